@@ -1,0 +1,186 @@
+gorizia-mlsd interface
+======================
+
+This document specifies what is seen at the block's ports and in its registers, fully enough to verify the block
+from. The arithmetic behind the outputs is in :doc:`specification`.
+
+Ports
+-----
+
+=======  ===================  ====  =====  =========  ============================================================
+edge     port                 dir   width  clock      use
+=======  ===================  ====  =====  =========  ============================================================
+west     ``fe_sample``        in    48     clk        antenna 0 I, antenna 0 Q, antenna 1 I, antenna 1 Q from bit 0
+west     ``fe_valid``         in    1      clk        qualifies ``fe_sample``
+west     ``fe_sof``           in    1      clk        with ``fe_valid``, marks word 0 of a frame
+west     ``fe_tent_valid``    out   1      clk        one pulse per data step of a detected block
+west     ``fe_tent_symbol``   out   2      clk        tentative symbol ``u`` of the step's best state
+west     ``fe_tent_phase``    out   4      clk        phase ``p`` of the step's best state
+west     ``fe_tent_first``    out   1      clk        the pulse belongs to data symbol 0 of its frame
+west     ``fe_tent_frame``    out   4      clk        frame number of the block
+east     ``m_axis_tdata``     out   8      clk        four decoded symbols
+east     ``m_axis_tvalid``    out   1      clk
+east     ``m_axis_tlast``     out   1      clk        on the 32nd byte of a block
+east     ``m_axis_tready``    in    1      clk
+north    ``ring_clk``         in    1                 35 MHz
+north    ``ring_rst_n``       in    1      async      ring reset, active low
+north    ``ring_in_data``     in    8      ring_clk
+north    ``ring_in_frame``    in    1      ring_clk   marks byte 0 of a ring frame
+north    ``ring_out_data``    out   8      ring_clk
+north    ``ring_out_frame``   out   1      ring_clk
+south    ``clk``              in    1                 138 MHz
+south    ``rst_n``            in    1      async      core reset, active low; also the east port's ARESETn
+south    ``scan_en``          in    1                 scan shift enable
+south    ``scan_mode``        in    1                 scan mode: bypasses the reset synchronisers
+south    ``scan_in``          in    8                 scan chain inputs
+south    ``scan_out``         out   8                 scan chain outputs
+=======  ===================  ====  =====  =========  ============================================================
+
+Every input of the west and east ports goes straight into a flop at the pin, except ``m_axis_tready``, and every
+output of both ports comes straight from a flop. ``scan_en`` and ``scan_mode`` must be low in functional operation.
+
+Front-end port
+--------------
+
+A word is taken in every cycle in which ``fe_valid`` is high. Words must be at least five cycles apart. A word with
+``fe_sof`` high starts a frame if it is accepted (see `Frames`_). ``fe_sof`` without ``fe_valid`` is ignored.
+
+Each detected block produces 128 tentative decisions, one for each data symbol, in symbol order. Pulse ``n`` of a
+block belongs to data symbol ``n`` of frame ``fe_tent_frame``, and ``fe_tent_first`` marks ``n = 0``. The frame
+number counts accepted frames modulo 16, from 0 for the first frame after a core reset. A block is detected after the
+next frame's pilot block has been estimated, so the decision on data symbol ``n`` of frame ``f`` comes between 1520
+and 2300 cycles after that symbol's last word at the nominal rate: detection of block ``f`` starts about 120 cycles
+after the pilot block of frame ``f+1`` ends and takes 10 cycles a step at 8 lanes. No pulses are given while
+``tent_enable`` (register CONTROL) was low when the frame started, nor for the tail steps.
+
+AXI4-Stream port
+----------------
+
+The port is an AXI4-Stream master with ``rst_n`` as ARESETn. A byte transfers in each cycle in which
+``m_axis_tvalid`` and ``m_axis_tready`` are both high. Byte ``j`` of a block holds symbols ``4j`` to ``4j+3``, the
+first in bits 1:0. Every block gives exactly 32 bytes, the last with ``m_axis_tlast``. Blocks leave in frame order.
+Once ``m_axis_tvalid`` is high it stays high, with ``m_axis_tdata`` and ``m_axis_tlast`` unchanged, until the byte
+transfers. ``m_axis_tready`` may change in any cycle.
+
+Bytes wait in a 64-byte FIFO. A block is admitted whole when its first symbol is decoded and at least 32 entries are
+free, and is otherwise dropped whole and counted in FIFO_DROPS. A receiver that holds ``m_axis_tready`` low therefore
+loses whole blocks, never parts of one, and never gets a packet longer or shorter than 32 bytes.
+
+Frames
+------
+
+A frame is 304 words: 48 pilot words, then 256 data words. The core counts words from the accepted ``fe_sof``.
+
+=============================================  ==============================================================
+event                                          outcome
+=============================================  ==============================================================
+``fe_sof`` with the first word after reset      accepted once the first settings pull after reset has completed;
+                                               ignored before that
+``fe_sof`` with word 304 (the expected one)     accepted; frame ``f`` is complete
+``fe_sof`` up to 64 cycles after word 303       accepted; frame ``f`` is complete and counted in LONG; the words
+                                               between are discarded
+no ``fe_sof`` within 64 cycles after word 303   block ``f`` is detected alone, with frame ``f``'s weights only,
+                                               and counted in ALONE; later words are discarded until an
+                                               ``fe_sof``
+``fe_sof`` with word 1 to 47 of frame ``f``     frame ``f`` is abandoned and counted in DROPPED; its pilot block
+                                               is lost, so block ``f-1``, if waiting, is detected alone and
+                                               counted in ALONE; the new frame starts
+``fe_sof`` with word 48 to 303 of frame ``f``   frame ``f``'s pilot block is kept and block ``f-1`` detected
+                                               normally; frame ``f``'s block is abandoned and counted in DROPPED;
+                                               the new frame starts
+=============================================  ==============================================================
+
+A block detected alone has no tail steps and no interpolation. The settings travel with their frame: frame ``f``'s
+pilot block is estimated with the ``h_first`` that the core held when frame ``f`` was accepted, and block ``f`` is
+combined and detected with that frame's ``interp_off``, ``scale_adj`` and ``tent_enable``.
+
+Configuration ring
+------------------
+
+The ring is a daisy chain of nodes on ``ring_clk``. Each node forwards every byte from ``ring_in_*`` to
+``ring_out_*`` exactly two ``ring_clk`` cycles later. A ring frame is three bytes, the first marked by
+``ring_in_frame``:
+
+=====  ===========  ==================================================================================
+byte   bits         content
+=====  ===========  ==================================================================================
+0      7:6          command: 0 idle, 1 write, 2 read, 3 served
+0      5:0          hop count: the number of nodes to pass before the addressed one
+1      7:0          register address
+2      7:0          write data, or the read data once served
+=====  ===========  ==================================================================================
+
+A node that receives a write or read with hop count 0 serves it: it writes the register, or replaces byte 2 with the
+register's value, and forwards byte 0 with command 3 and hop count 0. A node that receives a write or read with a
+non-zero hop count forwards it with the hop count one lower. Idle and served frames, and bytes outside frames, pass
+unchanged. A frame strobe always starts a new frame, and a frame cut short by it is forwarded as it came. A write to a
+read-only or unused address is served and ignored, and a read of an unused address returns 0.
+
+While ``ring_rst_n`` is low and for two ``ring_clk`` cycles after it rises, ``ring_out_data`` and ``ring_out_frame``
+are low and nothing is forwarded or served.
+
+Registers
+---------
+
+=======  ============  ====  =======  =================================================================
+address  name          type  reset    fields
+=======  ============  ====  =======  =================================================================
+0x00     ID            RO    0x4D     block identity
+0x01     CONTROL       RW    0x01     bit 0 ``tent_enable``, bit 1 ``interp_off``, bit 2 ``h_first``;
+                                      bits 7:3 read as written and have no effect
+0x02     SCALE         RW    0x00     bits 3:0 ``scale_adj``, signed, -8 to 7; bits 7:4 read as written
+0x03     SCRATCH       RW    0x00     no effect
+0x10     BLOCKS        RO    0x00     blocks sent on the AXI4-Stream port, modulo 256
+0x11     DROPPED       RO    0x00     frames abandoned by an early or extra ``fe_sof``, modulo 256
+0x12     ALONE         RO    0x00     blocks detected without the next pilot block, modulo 256
+0x13     LONG          RO    0x00     frames whose next ``fe_sof`` came late but in time, modulo 256
+0x14     FIFO_DROPS    RO    0x00     blocks dropped at the output for lack of room, modulo 256
+=======  ============  ====  =======  =================================================================
+
+*Settings.* CONTROL and SCALE are the settings. The core pulls them from the register bank once after each core
+reset and at every accepted ``fe_sof``. The settings that a frame uses are those the core held when the frame was
+accepted, so a pull at the ``fe_sof`` of frame ``f`` serves frame ``f+1``. A write that is served at least 16
+``ring_clk`` cycles before an accepted ``fe_sof`` is taken by that fe_sof's pull and applies from the next frame on.
+A write served within 16 ``ring_clk`` cycles of the pull may apply one frame later. The pull copies the registers
+into ring-side holding flops one ``ring_clk`` cycle before it acknowledges, and the core reads only those flops, so a
+write or a ring reset during a pull never gives the core a mixture of old and new bits.
+
+*Counters.* The counters count in the core. The core pushes a snapshot of all five to the ring side after each change,
+once the previous push has completed, and once after its reset, so a read may show a value a few ``ring_clk`` cycles
+old. The core copies the snapshot into holding flops before it raises its request.
+
+Resets
+------
+
+*Core reset alone* (``rst_n`` low while ``ring_rst_n`` stays high). The frame state, buffer pointers, estimates,
+trellis, traceback, FIFO and counters are cleared. ``m_axis_tvalid`` and ``fe_tent_valid`` are low from the cycle after
+``rst_n`` falls until new output is ready. An open AXI4-Stream packet is abandoned; the receiver shares ARESETn and is
+reset with it. ``fe_valid`` is ignored during the reset, and ``fe_sof`` is ignored after it until the first settings
+pull has completed. The ring node keeps forwarding and serving, and the register bank keeps its contents; the counters
+read the values of the last push until the core pushes zeros after its reset.
+
+*Ring reset alone* (``ring_rst_n`` low while ``rst_n`` stays high). The register bank returns to its reset values and
+the ring outputs are held idle. The core keeps its settings and keeps running. Its next pull after the ring leaves
+reset fetches the reset values, unless they have been written again. A pull in flight when the ring reset asserts
+ends in one of two ways. If the core has already seen the acknowledge, it takes the holding flops, which the reset
+does not clear, so it gets the settings from before the reset. Otherwise the pull completes after the ring leaves
+reset, with the register bank's values at that time.
+
+*Both resets.* Each domain behaves as above, and the core's first pull completes after the ring leaves reset.
+
+Concurrent requests
+-------------------
+
+=====================================================  =========================================================
+case                                                   outcome
+=====================================================  =========================================================
+ring write and settings pull on one register           the pull returns the holding flops, copied one
+                                                       ``ring_clk`` cycle before the acknowledge; the write applies
+                                                       to the next pull
+ring read of a counter and a status push                the read returns the old or the new snapshot, never a mix
+arriving word and a read of the same block buffer       the write takes the port; the read waits a cycle
+arriving word and a read of the pilot RAM               the write takes the port; chan_est goes before the combiner
+FIFO with fewer than 32 free entries at a block start   the whole block is dropped and counted
+``m_axis_tready`` falls while a byte is offered          the byte stays offered and unchanged
+``fe_sof`` and a pending settings pull                  the frame takes the settings held before the pull
+=====================================================  =========================================================

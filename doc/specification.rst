@@ -1,0 +1,428 @@
+gorizia-mlsd specification
+==========================
+
+gorizia-mlsd detects quaternary multi-h CPM with a 3RC pulse, received on two antennas. Modulation indices 4/16 and
+5/16 alternate from symbol to symbol. A frame is a 24-symbol pilot block followed by 128 data symbols, sampled twice a
+symbol. The block estimates each antenna's gain and the 2x2 noise covariance from the pilot block, combines the two
+antennas with weights interpolated between the estimates of the pilot blocks on either side of a data block, and
+detects the combined samples with a reduced 64-state trellis. Decoded symbols leave as bytes on an AXI4-Stream port.
+Tentative decisions go back to the front end for its decision-directed carrier loop.
+
+The block is one flat level, ``mlsd``, with top module ``mlsd`` and the parameter ``LANES``. Ports, registers and the
+configuration ring are specified in :doc:`interface`. This document specifies the arithmetic exactly, because the
+reference model (``model/``) and the RTL must agree bit for bit, and then the units, memories, clocking, floorplan and
+test structures.
+
+Notation
+--------
+
+All arithmetic is on integers. ``x >> s`` is an arithmetic shift right, which rounds towards minus infinity.
+``sat_N(x)`` clamps ``x`` to the range of an ``N``-bit two's-complement number. ``round_N(x, t)`` divides by ``2^t``
+and rounds to nearest with ties away from zero, then saturates to ``N`` bits::
+
+    round_N(x, 0) = sat_N(x)
+    round_N(x, t) = sat_N( sign(x) * ((|x| + 2^(t-1)) >> t) )       for t > 0
+
+``bitlen(x)`` of a non-negative ``x`` is the number of bits needed to write it (``bitlen(0) = 0``,
+``bitlen(2^15) = 16``). Complex values are pairs ``(re, im)`` and every operation on them is written out below. A
+conjugate product ``a * conj(b)`` is ``(a.re*b.re + a.im*b.im, a.im*b.re - a.re*b.im)``.
+
+Constants come from ``model/constants.py``, which also generates ``rtl/mlsd_pkg.sv``. Reference samples are rounded
+to nearest with ties away from zero.
+
+Frame and rates
+---------------
+
+A word is one sample instant of both antennas, carried by ``fe_sample`` as antenna 0 I (bits 11:0), antenna 0 Q,
+antenna 1 I and antenna 1 Q (bits 47:36), each a 12-bit two's-complement number. Word ``m`` of a frame lies in
+symbol ``m >> 1`` at offset ``(m & 1) * T/2``. Words 0 to 47 form the pilot block and words 48 to 303 the data
+block, so data symbol ``n`` (0 to 127) is frame symbol ``24 + n`` and uses words ``48 + 2n`` and ``49 + 2n``.
+
+The core clock is six times the 23 Msample/s word rate, so words nominally arrive every six cycles. The front end may
+deliver a word at most once in five cycles. A frame therefore lasts at least 1520 cycles and nominally 1824.
+
+With ``LANES`` lanes in groups of four, a trellis step takes ``64 / LANES + 2`` cycles: 10 at 8 lanes, 8 at 12 lanes
+rounded up to whole butterflies (``ceil(16 / (LANES/4)) + 2``), 6 at 16 lanes. ``LANES`` must be 8, 12 or 16, and
+elaboration fails for any other value. A block is 128 data steps plus the two tail steps described under Trellis, so
+detection takes 1300 cycles at 8 lanes. At the fastest word rate the budget of one frame is:
+
+=================================================  ========
+item                                               cycles
+=================================================  ========
+frame at one word in five cycles                   1520
+estimate after the last pilot word, at most        120
+detection of one block (130 steps of 10 cycles)    1300
+end-of-block flush (114 reads and pipeline)        about 130
+=================================================  ========
+
+Detection of block ``k`` starts once the estimate of frame ``k+1`` is done, that is 120 cycles after the pilot block
+of frame ``k+1`` ends, and ends 1420 cycles after that pilot block. The data block of frame ``k+2`` begins 1520 cycles
+after it, so the buffer of block ``k`` has been read 100 cycles before frame ``k+2`` writes it. The flush ends about
+1550 cycles after the pilot block, before the next detection can start at 1640.
+
+Signal model
+------------
+
+Symbols are written in the tilted form ``u`` in 0 to 3; the transmitted level is ``a = 2u - 3``. Frame symbol ``i``
+(the pilot block's first symbol is ``i = 0``) has modulation index ``h_i = k_i / 16`` with::
+
+    k_i = 4   if (i + h_first) is even
+    k_i = 5   otherwise
+
+where ``h_first`` is a setting of the frame (:doc:`interface`, register CONTROL). The 3RC phase pulse is::
+
+    q(t) = t / 6 - sin(2 pi t / 3) / (4 pi)    for 0 <= t <= 3 (t in symbol periods), 0 before, 1/2 after
+
+The samples arrive in the tilted-phase frame, so that the phase of the noiseless signal at time ``t`` is, in
+sixteenths of a turn::
+
+    psi(t) = sum_i 2 k_i u_i q(t - i)
+
+The front end removes the data-independent part of the physical phase before the block. A symbol's contribution is
+complete three symbols after it starts.
+
+The pilot block is the fixed sequence ``PILOT`` of ``model/constants.py``::
+
+    1 3 0 2 2 0 3 1 0 1 3 3 2 1 0 0 3 2 1 2 0 3 1 2
+
+Channel estimation
+------------------
+
+Only pilot words 4 to 47 enter the estimate, because words 0 to 3 still carry the tails of the previous frame's last
+two data symbols. For these words the previous frame adds only a constant phase, which the gains absorb, so the
+pilot reference is taken from phase state 0::
+
+    z[m] = round(127 * exp(j 2 pi psi_P(m/2) / 16))      m = 4..47
+
+where ``psi_P`` is ``psi`` of the pilot symbols alone. There are two tables, one for each value of ``h_first``.
+``E`` is the sum of ``z.re^2 + z.im^2`` over the 44 words, and ``c = round(2^34 / E)`` (24216 for ``h_first = 0``,
+24218 for ``h_first = 1``).
+
+Pass 1 runs while the pilot words arrive. For each antenna ``a`` it accumulates exactly::
+
+    G_a = sum_{m=4..47} r_a[m] * conj(z[m])
+    h_a = sat_16( G_a * c >> 24 )              each part separately
+
+so that ``h_a`` is the antenna's gain in units of the sample LSB, times 1024.
+
+Pass 2 reads the 44 words again from the pilot RAM, one word a cycle, and forms the residuals and the covariance::
+
+    p_a[m] = ( (h_a.re*z.re - h_a.im*z.im) >> 10 , (h_a.re*z.im + h_a.im*z.re) >> 10 )
+    e_a[m] = sat_12( r_a[m] - p_a[m] )         each part separately
+    R00 = 64 + sum (e_0.re^2 + e_0.im^2)
+    R11 = 64 + sum (e_1.re^2 + e_1.im^2)
+    R01 = sum e_0 * conj(e_1)
+
+The constant 64 loads the diagonal by about one LSB squared per word, so that a noise-free pilot still gives a
+usable covariance. The covariance is normalised by one power of two::
+
+    sR  = max(0, bitlen(max(R00, R11)) - 15)
+    S00 = R00 >> sR      S11 = R11 >> sR      S01 = R01 >> sR (each part)
+
+The weights are the adjugate of the covariance times the gains. The determinant is left out, since it scales every
+metric of a block alike::
+
+    v_0 = S11 * h_0 - S01 * h_1
+    v_1 = S00 * h_1 - conj(S01) * h_0
+
+Written out, ``S01 * h_1 = (S01.re*h_1.re - S01.im*h_1.im, S01.re*h_1.im + S01.im*h_1.re)`` and
+``conj(S01) * h_0 = (S01.re*h_0.re + S01.im*h_0.im, S01.re*h_0.im - S01.im*h_0.re)``. The weights are then normalised
+to 11 bits with their own exponent::
+
+    M  = largest magnitude of the four parts of v_0 and v_1
+    sw = max(0, bitlen(M) - 10)
+    w_a = v_a >> sw                 each part, so |w_a parts| <= 1024
+
+The estimate of a frame is ``(h_0, h_1, w_0, w_1, sw)``. It must be complete within 120 cycles of the last pilot word.
+
+Combiner
+--------
+
+Block ``k`` lies between the pilot blocks of frames ``k`` and ``k+1``. Its weights are those two estimates,
+written ``(hA, wA, sA)`` and ``(hB, wB, sB)``.
+
+*Alignment.* Frame ``k+1``'s pilot reference starts again from phase state 0, so its gains carry the phase that block
+``k``'s data added, a multiple of 1/16 turn. The rotation is found from the gains, which do not depend on the noise
+covariance::
+
+    g   = sum_a conj(hA_a) * hB_a       = sum_a (hA.re*hB.re + hA.im*hB.im , hA.re*hB.im - hA.im*hB.re)
+    g'  = g >> 12                        each part
+    j*  = the j in 0..15 with the largest  g'.re * C16[j] + g'.im * S16[j],  ties to the lowest j
+    wB' = ( (wB.re*C16[j*] + wB.im*S16[j*]) >> 6 , (wB.im*C16[j*] - wB.re*S16[j*]) >> 6 )
+
+``C16[j]`` and ``S16[j]`` are ``round(64 cos(2 pi j/16))`` and ``round(64 sin(2 pi j/16))``. The choice is right
+while the channel turns by less than 1/32 turn between two pilot blocks.
+
+*Common exponent.* ``s = max(sA, sB)``. The first endpoint is ``A = wA >> min(s - sA, 15)`` and the second is
+``B = wB' >> min(s - sB, 15)``, each part. If the block is detected alone (no next pilot block) or interpolation is
+off (register CONTROL), ``B = A``. ``D = B - A``.
+
+*Interpolation.* The weight of data symbol ``n``, for ``n`` = 0 to 129, is::
+
+    f_n = ((n + 12) * 431) >> 6
+    w_n = A + ((D * f_n) >> 10)        each part
+
+The fraction ``f_n / 1024`` approximates ``(n + 12) / 152``, the distance from the middle of one pilot block to the
+middle of the next.
+
+*Scale.* One power of two serves the whole block::
+
+    d = sum_a (A_a.re * hA_a.re + A_a.im * hA_a.im)
+    t = clamp(bitlen(max(d, 0)) - 12 + scale_adj, 0, 15)
+
+``scale_adj`` is a signed setting of the frame (register SCALE). With ``scale_adj = 0`` the combined signal has an
+amplitude between 256 and 512.
+
+*Combining.* Word ``m`` of the block (``m`` = 0 to 255, data words 48 to 303 of the frame; ``m`` = 256 to 259 are
+the next frame's pilot words 0 to 3) belongs to symbol ``n = m >> 1``::
+
+    y.re = sum_a (w_n,a.re * r_a.re + w_n,a.im * r_a.im)
+    y.im = sum_a (w_n,a.re * r_a.im - w_n,a.im * r_a.re)
+    x    = ( round_12(y.re, t), round_12(y.im, t) )
+
+Correlator and branch metrics
+-----------------------------
+
+Step ``n`` of a block uses the combined samples ``x0 = x[2n]`` and ``x1 = x[2n+1]``. Its table parity is
+``P = (n + h_first) mod 2``, so that ``k_n = 4 + P`` and ``k_(n-1) = 5 - P``. The reference waveforms are, for
+sample ``s`` in {0, 1} at ``tau = s/2``, predecessor symbol ``a`` and current symbol ``b``::
+
+    phi = 2 k_(n-1) a q(tau + 1) + 2 k_n b q(tau) + 1.5 k_n (2 q(tau + 2) - 1)      (sixteenths)
+    ref[P][s][a][b] = round(127 * exp(j 2 pi phi / 16))
+
+The last term is the mean of the symbol two back, whose remaining tail the reduced trellis does not track.
+``ref[P][0][a][b]`` does not depend on ``b``, because ``q(0) = 0``. The 16 correlations of a step are::
+
+    C[a][b]  = x0 * conj(ref[P][0][a][b]) + x1 * conj(ref[P][1][a][b])
+    C'[a][b] = C[a][b] >> 9            each part; |C'| parts stay within 12 bits
+
+The branch metric from predecessor ``(p, a)`` to successor ``(q, b)`` rotates the correlation by the predecessor's
+phase and saturates::
+
+    bm = sat_9( (C'.re * C16[p] + C'.im * S16[p]) >> 6 )
+
+Trellis
+-------
+
+*States.* A state is ``(p, u)``: the phase ``p`` in sixteenths, 0 to 15, and the last symbol ``u``. It is numbered
+``4p + u``. Before step ``n`` the state is ``(sum_{i <= n-2} k_i u_i mod 16, u_(n-1))`` over frame symbols, so the
+symbol two back counts in full. Step ``n`` with symbol ``b`` leads from ``(p, u)`` to ``(p + k_(n-1) u mod 16, b)``.
+
+*Butterflies.* Butterfly ``q`` (0 to 15) reads the four predecessors ``(q - k_(n-1) u mod 16, u)``, ``u`` = 0 to 3,
+and writes the four successors ``(q, b)``, ``b`` = 0 to 3. A group of four lanes computes one butterfly a cycle, lane
+``b`` of the group producing successor ``(q, b)``.
+
+*Add-compare-select.* For successor ``(q, b)`` and each ``u``::
+
+    s_u = (pm(q - k_(n-1) u, u) + bm_u) mod 4096            bm_u sign-extended
+
+Path metrics are 12-bit and wrap. ``diff(x)`` is ``x mod 4096`` read as a 12-bit signed number. ``s_i`` beats
+``s_j`` for ``i < j`` when ``diff(s_i - s_j) >= 0``, so a tie goes to the lower predecessor symbol. The six
+comparisons run in parallel. The survivor ``u*`` is the one that beats the other three; if the comparisons are not
+consistent, which cannot happen while the spread is below 2048, the first of 0 to 3 that beats all higher ones and
+none lower wins, else 3. The new metric is ``s_u*`` and the decision is ``u*``.
+
+*Spread.* Branch metrics lie in -256 to 255, and any state reaches any other in three steps, so the spread of the
+path metrics stays below 3 x 511 = 1533, within the 2047 that modulo comparison allows.
+
+*Start.* At a block's start the state before data symbol 0 is known from the pilot block: ``START_STATE`` (42 for
+``h_first = 0``, 34 for ``h_first = 1``). It starts at 0, and every other state at -512 (3584).
+
+*Tail steps.* A block that has a next pilot block runs two more steps, 128 and 129, on that block's words 0 to 3,
+which carry the last data symbols' tails. Their symbols are the known pilot symbols ``PILOT[0] = 1`` and
+``PILOT[1] = 3``. Step 128 runs as any other. Step 129 forces the decision of every successor to ``u* = PILOT[0]``,
+and the final best state is sought only among the states with ``u = PILOT[1]``. A block detected alone has no tail
+steps and ends after step 127 with an unrestricted best state.
+
+*Path-metric register file.* The 64 metrics are held in flops, in the entries of ``pm_regfile``. Each butterfly
+writes its new metrics into the four entries that it read, so the map from state to entry moves. The map is kept as
+four offsets ``o(u)``, one for each last symbol::
+
+    entry(p, u)  = 4 * ((p - o(u)) mod 16) + u
+    o(u) = 0 at the block's start;  after step n:  o(b) = o(b) + k_(n-1) b mod 16
+
+so successor ``(q, b)`` takes the entry of predecessor ``(q - k_(n-1) b, b)``. A group's read port ``u`` reads
+predecessor ``u`` and its write port ``b`` writes successor ``(q, b)``. Each read port's address is a full entry
+number, 0 to 63.
+
+*Pipeline.* Add-compare-select takes one cycle, from the registered read ports and branch metrics to the registered
+new metric. The new metric is written in the next cycle, and its first read in the next step comes at most three
+cycles after it was registered. A step issues its butterflies in ``16 / (LANES/4)`` cycles; the two spare cycles let
+the last new metrics be written before the next step reads them.
+
+*Best state.* Over each step's 64 new metrics, the best state is the one whose metric beats every other by
+``diff(m_i - m_j) > 0``, with ties to the lower state number. It is found as a running maximum while the lanes
+produce the metrics. Its phase and symbol are the tentative decision of the step.
+
+Traceback
+---------
+
+The decision vector of a step holds two bits for each state, ``u*`` of state ``s`` in bits ``2s+1:2s``. Bits 63:0
+(states 0 to 31) go to ``u_dec_ram0`` and bits 127:64 to ``u_dec_ram1``, at the address of the step number ``n``
+(0 to 129). Going back from the state ``(q, b)`` after step ``j`` with decision ``d``, the state before step ``j``
+is ``(q - k_(j-1) d mod 16, d)``, and the symbol of step ``j`` is ``b``.
+
+The traceback is one-pointer, with K = 4 blocks of 16 steps and a depth of 48, as in *Design and Implementation of a
+Space-Time Trellis Decoder* (section 3.3.2, One-Pointer Trace-Back). After steps 63, 79, 95 and 111 have been
+written, a pass starts at that step's best state, traces back 48 steps and decodes the next 16, which yields symbols
+0-15, 16-31, 32-47 and 48-63 in reverse order. Each pass reads 64 decision vectors during the next 16 steps, four
+reads a step.
+
+The flush starts once the last step is written and the last regular pass is done. One trace from the final best
+state reads steps 129 down to 64 (127 down to 64 for a block detected alone), saves the states after steps 127, 111
+and 95, and decodes symbols 79 down to 64 on its way. Three 16-step traces then decode 95-80, 111-96 and 127-112 from
+the saved states: 114 reads in all (112 alone). A 16-entry buffer reverses each group of 16, so symbols leave in
+order 0 to 127.
+
+Output stream
+-------------
+
+Four symbols make a byte, the first in bits 1:0, so byte ``j`` is ``{u_(4j+3), u_(4j+2), u_(4j+1), u_(4j)}``. A
+block gives 32 bytes, and ``m_axis_tlast`` marks the 32nd. The 64-byte FIFO admits a block whole or not at all: when
+the block's first symbol arrives and fewer than 32 entries are free, the whole block is dropped and counted
+(register FIFO_DROPS). Backpressure on ``m_axis_tready`` never stalls detection.
+
+Frames, settings and errors
+---------------------------
+
+The frame rules, settings and counters are given in :doc:`interface`. In short: an accepted ``fe_sof`` starts a
+frame; the settings held by the core at that moment travel with the frame and apply to its pilot estimate and its
+data block; the block is detected once the next frame's estimate is ready; a frame whose next ``fe_sof`` does not come
+in time has its block detected alone; an early or extra ``fe_sof`` abandons the frame being received.
+
+Units
+-----
+
+=============  =========================================================================================
+module         function
+=============  =========================================================================================
+``fe_port``    input flops at the west pins; output flops of the tentative decisions
+``frame_ctl``  word counting from ``fe_sof``, frame rules, steering to the pilot RAM and the block buffers,
+               port arbitration of those RAMs, start of estimation and detection, frame counters
+``chan_est``   pass 1 on arriving pilot words, pass 2 from the pilot RAM, covariance, adjugate, estimate write
+``combiner``   reads the two estimates, aligns and interpolates the weights, reads the block buffer and the
+               tail words, combines and rounds
+``bmu_corr``   16 correlations per step, double-buffered
+``acs_array``  step control, entry map, ``LANES`` instances of ``acs_lane``, ``pm_regfile`` and ``best_state``
+``acs_lane``   four rotations and saturations to branch metrics, add-compare-select of one successor
+``pm_regfile`` 64 x 12-bit flops, ``LANES`` read ports of 64 to 1 and ``LANES`` write ports
+``best_state`` running modulo maximum of a step's metrics and the tentative decision
+``traceback``  decision writes, passes and flush, symbol reversal
+``axis_out``   byte packing, 64-byte FIFO with block admission, AXI4-Stream master with skid buffer
+``ring_node``  configuration ring protocol and register bank on ``ring_clk``
+``cfg_sync``   settings pull and status push between the clocks, four-phase handshakes
+wrappers       ``sram_256x48``, ``sram_64x64``, ``sram_256x64``, ``clock_gate``, ``sync_2ff``,
+               ``reset_sync``: the only modules that name kit cells
+=============  =========================================================================================
+
+The unit boundaries are specified in `Unit interfaces`_ below.
+
+Memories
+--------
+
+==============  ==================================  ==========  ============================================
+instance        macro                               words x     use
+                                                    bits
+==============  ==================================  ==========  ============================================
+``u_blk_ram0``  RM_IHPSG13_1P_256x48_c2_bm_bist     256 x 48    data block buffer, ping-pong
+``u_blk_ram1``  RM_IHPSG13_1P_256x48_c2_bm_bist     256 x 48    data block buffer, ping-pong
+``u_pilot_ram`` RM_IHPSG13_1P_64x64_c2_bm_bist      64 x 64     pilot words, tail words and estimates
+``u_dec_ram0``  RM_IHPSG13_1P_256x64_c2_bm_bist     256 x 64    decisions of states 0 to 31
+``u_dec_ram1``  RM_IHPSG13_1P_256x64_c2_bm_bist     256 x 64    decisions of states 32 to 63
+==============  ==================================  ==========  ============================================
+
+Every wrapper registers the macro's inputs in flops beside it and captures ``A_DOUT`` in flops beside it, because
+the read access is 5.3 ns at the slow corner and the inputs need up to 1.13 ns of hold there. A request presented in
+cycle ``t`` is registered at the end of ``t``, the macro is clocked at the end of ``t+1``, and its read data is
+registered at the end of ``t+2`` and usable in cycle ``t+3``. A write and a read in one cycle cannot occur, since each
+macro has one port and one owner that arbitrates it. ``A_BM`` is tied high, the BIST pins low and ``A_DLY`` high.
+
+The block buffers alternate between kept frames: a frame whose block is dropped leaves the next frame in the same
+buffer. A write of an arriving word always takes the port. The pilot RAM holds:
+
+============================  ======================================================================
+address                       content
+============================  ======================================================================
+4 to 47                       pilot words 4 to 47 of the frame being received
+48 + 8s + i, i = 0..3         pilot words 0 to 3 of the last frame of slot ``s`` (tail words)
+52 + 8s                       ``h_0.re, h_0.im, h_1.re, h_1.im``, 16 bits each from bit 0
+53 + 8s                       ``w_0.re, w_0.im, w_1.re, w_1.im``, 12 bits each from bit 0, ``sw`` in 52:48
+============================  ======================================================================
+
+The slot ``s`` of a frame toggles at every accepted ``fe_sof``. The combiner reads both estimates when a block
+starts and the tail words when it reaches step 128.
+
+Clocks and resets
+-----------------
+
+============  ==========  =============================  =========================================
+clock         port        period                         domain
+============  ==========  =============================  =========================================
+``clk``       ``clk``     7.246 ns (138 MHz)             everything but the ring node
+``ring_clk``  ``ring_clk`` 28.571 ns (35 MHz), async      ``ring_node`` and the ring side of ``cfg_sync``
+============  ==========  =============================  =========================================
+
+In scan shift both clocks run at 25 MHz. ``rst_n`` and ``ring_rst_n`` assert asynchronously and release through a
+``reset_sync`` in their own domain, which ``scan_mode`` bypasses. Clock gates (``clock_gate``, with a test enable
+tied to ``scan_en``) sit on the register file's rows, the lanes, the correlator and the estimator.
+
+Test structures
+---------------
+
+Full scan with eight chains, stitched by location after placement. Chains 0 to 6 hold the ``clk`` flops in about
+equal lengths and chain 7 holds the ``ring_clk`` flops. No chain ends on a synchroniser's first stage. ``scan_in``
+and ``scan_out`` are declared in the RTL, with ``scan_out`` tied low there.
+
+Unit interfaces
+---------------
+
+All unit signals are on ``clk`` unless stated. A pulse is high for one cycle. Widths are in bits.
+
+*fe_port to frame_ctl.* ``word_valid`` (pulse), ``word_sof``, ``word_data[47:0]``: the pin flops, one cycle after
+the pins.
+
+*frame_ctl to chan_est.* ``pilot_valid`` (pulse), ``pilot_index[5:0]`` (4 to 47), ``pilot_data[47:0]``,
+``pilot_h_first``, ``pilot_slot``: each accepted pilot word 4 to 47, for pass 1. ``est_start`` (pulse) after word
+47, with the same ``pilot_h_first`` and ``pilot_slot`` held. chan_est answers ``est_done`` (pulse) after writing the
+estimate words, and ``est_idle``.
+
+*Pilot RAM port, arbitrated in frame_ctl.* Requesters ``est`` (chan_est) and ``cmb`` (combiner), each with
+``*_pram_req``, ``*_pram_write``, ``*_pram_addr[5:0]``, ``*_pram_wdata[63:0]``, and a ``*_pram_grant`` that frame_ctl
+raises in the same cycle when it takes the request. Priority: arriving words, then chan_est, then combiner. Read data
+``pram_rdata[63:0]`` with ``pram_rvalid`` (pulse) three cycles after the grant, shared by both requesters.
+
+*Block buffer read port, arbitrated in frame_ctl.* ``cmb_bram_req``, ``cmb_bram_sel`` (buffer 0 or 1),
+``cmb_bram_addr[7:0]``, ``cmb_bram_grant``; ``bram_rdata[47:0]`` and ``bram_rvalid`` three cycles after the grant.
+
+*frame_ctl to combiner.* ``det_start`` (pulse) with ``det_buffer``, ``det_slot_a`` (slot of frame ``k``),
+``det_slot_b`` (slot of frame ``k+1``), ``det_alone``, ``det_h_first``, ``det_interp_off``, ``det_scale_adj[3:0]``,
+``det_tent_enable``, ``det_frame[3:0]``. frame_ctl starts a block only while ``cmb_idle``, ``acs_idle`` and
+``tb_idle`` are all high.
+
+*combiner to bmu_corr.* One transfer a step: ``sym_valid``, ``sym_ready``, ``sym_x0_re``, ``sym_x0_im``,
+``sym_x1_re``, ``sym_x1_im`` (12 each), ``sym_step[7:0]``, ``sym_first``, ``sym_last``, ``sym_parity`` (``P``), and
+the block fields ``sym_h_first``, ``sym_alone``, ``sym_tent_enable``, ``sym_frame[3:0]``, which travel with every
+transfer.
+
+*bmu_corr to acs_array.* ``corr_valid``, ``corr_take`` (pulse; the array has taken the step and the buffer is free),
+``corr_re[a][b]``, ``corr_im[a][b]`` (12 each, the ``C'`` of the step), and the step fields of the transfer that
+formed them.
+
+*acs_array to traceback.* ``dec_valid`` (pulse, once a step), ``dec_vector[127:0]``, ``dec_step[7:0]``,
+``dec_best[5:0]`` (restricted at step 129), ``dec_first``, ``dec_last``, ``dec_h_first``, ``dec_alone``. No
+backpressure.
+
+*acs_array to fe_port.* ``tent_valid`` (pulse, data steps 0 to 127 only, and only with ``tent_enable``),
+``tent_symbol[1:0]``, ``tent_phase[3:0]``, ``tent_first``, ``tent_frame[3:0]``.
+
+*traceback to axis_out.* ``out_valid`` (pulse), ``out_symbol[1:0]``, ``out_first``, ``out_last``. No backpressure.
+
+*Counters to cfg_sync.* Pulses ``count_dropped``, ``count_alone``, ``count_long`` (frame_ctl), ``count_block``,
+``count_fifo_drop`` (axis_out).
+
+*cfg_sync to frame_ctl.* ``cfg_pull`` (pulse from frame_ctl at every accepted ``fe_sof``), ``cfg_ready`` (the first
+pull after reset has completed), ``cfg_control[7:0]`` and ``cfg_scale[7:0]``: the settings held by the core, updated
+when a pull completes.
+
+*ring_node and cfg_sync, on ring_clk.* ``bank_control[7:0]``, ``bank_scale[7:0]`` from the bank;
+``status_blocks``, ``status_dropped``, ``status_alone``, ``status_long``, ``status_fifo_drops`` (8 each) to it.
