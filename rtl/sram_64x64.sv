@@ -1,22 +1,46 @@
 module sram_64x64 (
   input  logic        clk,
+  input  logic        rst_n,
   input  logic        enable,
   input  logic        write,
   input  logic [5:0]  address,
   input  logic [63:0] write_data,
-  output logic [63:0] read_data
+  output logic [63:0] read_data,
+  output logic        read_valid
 );
+
+  logic        enable_q;
+  logic        write_q;
+  logic [5:0]  address_q;
+  logic [63:0] write_data_q;
+  logic        read_pending;
+  logic [63:0] macro_data;
+
+  // every macro input comes from a flop beside the macro
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      enable_q     <= 1'b0;
+      write_q      <= 1'b0;
+      address_q    <= '0;
+      write_data_q <= '0;
+    end else begin
+      enable_q     <= enable;
+      write_q      <= write;
+      address_q    <= address;
+      write_data_q <= write_data;
+    end
+  end
 
   // whole-word writes, bist port unused, delay select high as the datasheet asks
   RM_IHPSG13_1P_64x64_c2_bm_bist u_macro (
     .A_CLK       (clk),
-    .A_MEN       (enable),
-    .A_WEN       (write),
-    .A_REN       (~write),
-    .A_ADDR      (address),
-    .A_DIN       (write_data),
+    .A_MEN       (enable_q),
+    .A_WEN       (write_q),
+    .A_REN       (~write_q),
+    .A_ADDR      (address_q),
+    .A_DIN       (write_data_q),
     .A_DLY       (1'b1),
-    .A_DOUT      (read_data),
+    .A_DOUT      (macro_data),
     .A_BM        ({64{1'b1}}),
     .A_BIST_CLK  (1'b0),
     .A_BIST_EN   (1'b0),
@@ -27,5 +51,20 @@ module sram_64x64 (
     .A_BIST_DIN  (64'd0),
     .A_BIST_BM   (64'd0)
   );
+
+  // read data is captured beside the macro, a cycle after the access
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_pending <= 1'b0;
+      read_valid   <= 1'b0;
+      read_data    <= '0;
+    end else begin
+      read_pending <= enable_q & ~write_q;
+      read_valid   <= read_pending;
+      if (read_pending) begin
+        read_data <= macro_data;
+      end
+    end
+  end
 
 endmodule
