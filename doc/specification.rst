@@ -205,8 +205,9 @@ Trellis
 -------
 
 *States.* A state is ``(p, u)``: the phase ``p`` in sixteenths, 0 to 15, and the last symbol ``u``. It is numbered
-``4p + u``. Before step ``n`` the state is ``(sum_{i <= n-2} k_i u_i mod 16, u_(n-1))`` over frame symbols, so the
-symbol two back counts in full. Step ``n`` with symbol ``b`` leads from ``(p, u)`` to ``(p + k_(n-1) u mod 16, b)``.
+``4p + u``. Step ``n`` of a block detects frame symbol ``i = 24 + n``, and ``k_n`` stands for ``k_(24+n)``, which is
+``4 + P``. Before the step the state is ``(sum_{i' <= i-2} k_i' u_i' mod 16, u_(i-1))``, so the symbol two back
+counts in full. Step ``n`` with symbol ``b`` leads from ``(p, u)`` to ``(p + k_(n-1) u mod 16, b)``.
 
 *Butterflies.* Butterfly ``q`` (0 to 15) reads the four predecessors ``(q - k_(n-1) u mod 16, u)``, ``u`` = 0 to 3,
 and writes the four successors ``(q, b)``, ``b`` = 0 to 3. A group of four lanes computes one butterfly a cycle, lane
