@@ -1,0 +1,393 @@
+module frame_ctl (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        word_valid,
+  input  logic        word_sof,
+  input  logic [47:0] word_data,
+
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [7:0]  cfg_control,
+  input  logic [7:0]  cfg_scale,
+  // verilator lint_on UNUSEDSIGNAL
+  input  logic        cfg_ready,
+  output logic        cfg_pull,
+
+  output logic        pilot_valid,
+  output logic [5:0]  pilot_index,
+  output logic [47:0] pilot_data,
+  output logic        pilot_h_first,
+  output logic        pilot_slot,
+  output logic        est_start,
+  input  logic        est_done,
+
+  input  logic        est_pram_req,
+  input  logic        est_pram_write,
+  input  logic [5:0]  est_pram_addr,
+  input  logic [63:0] est_pram_wdata,
+  output logic        est_pram_grant,
+  input  logic        cmb_pram_req,
+  input  logic        cmb_pram_write,
+  input  logic [5:0]  cmb_pram_addr,
+  input  logic [63:0] cmb_pram_wdata,
+  output logic        cmb_pram_grant,
+  output logic [63:0] pram_rdata,
+  output logic        pram_rvalid,
+
+  input  logic        cmb_bram_req,
+  input  logic        cmb_bram_sel,
+  input  logic [7:0]  cmb_bram_addr,
+  output logic        cmb_bram_grant,
+  output logic [47:0] bram_rdata,
+  output logic        bram_rvalid,
+
+  input  logic        cmb_idle,
+  input  logic        acs_idle,
+  input  logic        tb_idle,
+  output logic        det_start,
+  output logic        det_buffer,
+  output logic        det_slot_a,
+  output logic        det_slot_b,
+  output logic        det_alone,
+  output logic        det_h_first,
+  output logic        det_interp_off,
+  output logic [3:0]  det_scale_adj,
+  output logic        det_tent_enable,
+  output logic [3:0]  det_frame,
+
+  output logic        count_dropped,
+  output logic        count_alone,
+  output logic        count_long
+);
+
+  localparam logic [8:0] LAST_PILOT_WORD = 9'd47;
+  localparam logic [8:0] FIRST_DATA_WORD = 9'd48;
+  localparam logic [8:0] LAST_WORD = 9'd303;
+  localparam logic [6:0] LATE_WINDOW = 7'd64;
+
+  typedef enum logic [1:0] {
+    FRAME_IDLE,
+    FRAME_RECEIVE,
+    FRAME_LATE
+  } frame_state_t;
+
+  typedef enum logic [1:0] {
+    BLOCK_EMPTY,
+    BLOCK_WAIT_PILOT,
+    BLOCK_WAIT_ESTIMATE,
+    BLOCK_READY
+  } block_state_t;
+
+  frame_state_t frame_state;
+  logic [8:0]   word_index;
+  logic [6:0]   late_cycles;
+  logic         late_extra;
+
+  logic         frame_slot;
+  logic         frame_buffer;
+  logic [3:0]   frame_number;
+  logic         frame_h_first;
+  logic         frame_interp_off;
+  logic         frame_tent_enable;
+  logic [3:0]   frame_scale_adj;
+
+  block_state_t block_state;
+  logic         block_buffer;
+  logic         block_slot;
+  logic         block_alone;
+  logic         block_h_first;
+  logic         block_interp_off;
+  logic         block_tent_enable;
+  logic [3:0]   block_scale_adj;
+  logic [3:0]   block_frame;
+
+  logic         write_pilot;
+  logic         write_block;
+  logic         write_buffer;
+  logic [7:0]   write_address;
+  logic [47:0]  write_data;
+
+  logic         frame_accept;
+  logic         frame_word;
+  logic         abandon;
+  logic         pilot_lost;
+  logic         pilot_complete;
+  logic         block_complete;
+  logic         late_timeout;
+  logic         make_alone;
+  logic         start_block;
+  logic         new_slot;
+  logic         new_buffer;
+  logic [8:0]   index;
+  logic         index_slot;
+  logic [7:0]   block_address;
+
+  // word classification
+  assign frame_accept = word_valid & word_sof & cfg_ready;
+  assign frame_word = frame_accept | ((frame_state == FRAME_RECEIVE) & word_valid);
+  assign abandon = (frame_state == FRAME_RECEIVE) & frame_accept;
+  assign pilot_lost = abandon & (word_index < FIRST_DATA_WORD);
+  assign pilot_complete = (frame_state == FRAME_RECEIVE) & word_valid & ~frame_accept & (word_index == LAST_PILOT_WORD);
+  assign block_complete = (frame_state == FRAME_RECEIVE) & word_valid & ~frame_accept & (word_index == LAST_WORD);
+  assign late_timeout = (frame_state == FRAME_LATE) & ~frame_accept & (late_cycles == LATE_WINDOW);
+
+  // attributes of an accepted frame
+  assign new_slot = pilot_lost ? frame_slot : ~frame_slot;
+  assign new_buffer = abandon ? frame_buffer : ~frame_buffer;
+
+  // frame sequence
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_state <= FRAME_IDLE;
+      word_index  <= '0;
+      late_cycles <= '0;
+      late_extra  <= 1'b0;
+    end else begin
+      if (frame_accept) begin
+        frame_state <= FRAME_RECEIVE;
+        word_index  <= 9'd1;
+      end else if (late_timeout) begin
+        frame_state <= FRAME_IDLE;
+      end else if (block_complete) begin
+        frame_state <= FRAME_LATE;
+        late_cycles <= 7'd1;
+        late_extra  <= 1'b0;
+      end else if (frame_state == FRAME_RECEIVE) begin
+        if (word_valid) begin
+          word_index <= word_index + 9'd1;
+        end
+      end else if (frame_state == FRAME_LATE) begin
+        late_cycles <= late_cycles + 7'd1;
+        if (word_valid) begin
+          late_extra <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // The attributes reset one frame back, so that the first frame accepted after reset takes frame number, slot and
+  // buffer 0. A frame whose pilot block is lost hands its slot on, so that the estimate of the block still waiting
+  // for detection is never overwritten by the frame after next.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_slot        <= 1'b1;
+      frame_buffer      <= 1'b1;
+      frame_number      <= 4'd15;
+      frame_h_first     <= 1'b0;
+      frame_interp_off  <= 1'b0;
+      frame_tent_enable <= 1'b0;
+      frame_scale_adj   <= '0;
+    end else if (frame_accept) begin
+      frame_slot        <= new_slot;
+      frame_buffer      <= new_buffer;
+      frame_number      <= frame_number + 4'd1;
+      frame_h_first     <= cfg_control[2];
+      frame_interp_off  <= cfg_control[1];
+      frame_tent_enable <= cfg_control[0];
+      frame_scale_adj   <= cfg_scale[3:0];
+    end
+  end
+
+  // word steering
+  assign index = frame_accept ? 9'd0 : word_index;
+  assign index_slot = frame_accept ? new_slot : frame_slot;
+  assign block_address = word_index[7:0] - FIRST_DATA_WORD[7:0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pilot   <= 1'b0;
+      write_block   <= 1'b0;
+      write_buffer  <= 1'b0;
+      write_address <= '0;
+      write_data    <= '0;
+    end else begin
+      write_pilot  <= frame_word & (index < FIRST_DATA_WORD);
+      write_block  <= frame_word & (index >= FIRST_DATA_WORD);
+      write_buffer <= frame_buffer;
+      write_data   <= word_data;
+      if (index >= FIRST_DATA_WORD) begin
+        write_address <= block_address;
+      end else if (index < 9'd4) begin
+        write_address <= {2'b00, 2'b11, index_slot, 1'b0, index[1:0]};
+      end else begin
+        write_address <= {2'b00, index[5:0]};
+      end
+    end
+  end
+
+  // pilot words to the estimator
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pilot_valid   <= 1'b0;
+      pilot_h_first <= 1'b0;
+      pilot_slot    <= 1'b0;
+      est_start     <= 1'b0;
+    end else begin
+      pilot_valid <= frame_word & (index >= 9'd4) & (index < FIRST_DATA_WORD);
+      est_start   <= pilot_valid & (pilot_index == LAST_PILOT_WORD[5:0]);
+      if (frame_word & (index >= 9'd4) & (index < FIRST_DATA_WORD)) begin
+        pilot_h_first <= frame_h_first;
+        pilot_slot    <= frame_slot;
+      end
+    end
+  end
+
+  assign pilot_index = write_address[5:0];
+  assign pilot_data = write_data;
+
+  // block waiting for detection
+  assign make_alone = (block_state == BLOCK_WAIT_PILOT) & (late_timeout | pilot_lost);
+  assign start_block = (block_state == BLOCK_READY) & cmb_idle & acs_idle & tb_idle & ~det_start;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      block_state       <= BLOCK_EMPTY;
+      block_buffer      <= 1'b0;
+      block_slot        <= 1'b0;
+      block_alone       <= 1'b0;
+      block_h_first     <= 1'b0;
+      block_interp_off  <= 1'b0;
+      block_tent_enable <= 1'b0;
+      block_scale_adj   <= '0;
+      block_frame       <= '0;
+    end else begin
+      if (block_complete) begin
+        block_state       <= BLOCK_WAIT_PILOT;
+        block_buffer      <= frame_buffer;
+        block_slot        <= frame_slot;
+        block_alone       <= 1'b0;
+        block_h_first     <= frame_h_first;
+        block_interp_off  <= frame_interp_off;
+        block_tent_enable <= frame_tent_enable;
+        block_scale_adj   <= frame_scale_adj;
+        block_frame       <= frame_number;
+      end else if (make_alone) begin
+        block_state <= BLOCK_READY;
+        block_alone <= 1'b1;
+      end else if ((block_state == BLOCK_WAIT_PILOT) & pilot_complete) begin
+        block_state <= BLOCK_WAIT_ESTIMATE;
+      end else if ((block_state == BLOCK_WAIT_ESTIMATE) & est_done) begin
+        block_state <= BLOCK_READY;
+      end else if (start_block) begin
+        block_state <= BLOCK_EMPTY;
+      end
+    end
+  end
+
+  // A block completes at least one frame after the previous block became ready, and detection is shorter than a
+  // frame, so one waiting block is enough while words keep their minimum spacing.
+  block_overrun : assert property (@(posedge clk) !(block_complete & (block_state != BLOCK_EMPTY)));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      det_start <= 1'b0;
+    end else begin
+      det_start <= start_block;
+    end
+  end
+
+  assign det_buffer = block_buffer;
+  assign det_slot_a = block_slot;
+  assign det_slot_b = ~block_slot;
+  assign det_alone = block_alone;
+  assign det_h_first = block_h_first;
+  assign det_interp_off = block_interp_off;
+  assign det_scale_adj = block_scale_adj;
+  assign det_tent_enable = block_tent_enable;
+  assign det_frame = block_frame;
+
+  // settings pull and counters
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_pull      <= 1'b0;
+      count_dropped <= 1'b0;
+      count_alone   <= 1'b0;
+      count_long    <= 1'b0;
+    end else begin
+      cfg_pull      <= frame_accept;
+      count_dropped <= abandon;
+      count_alone   <= make_alone;
+      count_long    <= (frame_state == FRAME_LATE) & frame_accept & late_extra;
+    end
+  end
+
+  // pilot ram, words first, then the estimator, then the combiner
+  logic        pram_enable;
+  logic        pram_write;
+  logic [5:0]  pram_address;
+  logic [63:0] pram_wdata;
+
+  assign est_pram_grant = est_pram_req & ~write_pilot;
+  assign cmb_pram_grant = cmb_pram_req & ~write_pilot & ~est_pram_req;
+
+  assign pram_enable = write_pilot | est_pram_req | cmb_pram_req;
+
+  always_comb begin
+    if (write_pilot) begin
+      pram_write   = 1'b1;
+      pram_address = write_address[5:0];
+      pram_wdata   = {16'd0, write_data};
+    end else if (est_pram_req) begin
+      pram_write   = est_pram_write;
+      pram_address = est_pram_addr;
+      pram_wdata   = est_pram_wdata;
+    end else begin
+      pram_write   = cmb_pram_write;
+      pram_address = cmb_pram_addr;
+      pram_wdata   = cmb_pram_wdata;
+    end
+  end
+
+  sram_64x64 u_pilot_ram (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .enable     (pram_enable),
+    .write      (pram_write),
+    .address    (pram_address),
+    .write_data (pram_wdata),
+    .read_data  (pram_rdata),
+    .read_valid (pram_rvalid)
+  );
+
+  // block buffers, words first, then the combiner
+  logic        block_write0;
+  logic        block_write1;
+  logic        block_read0;
+  logic        block_read1;
+  logic [47:0] block_rdata0;
+  logic [47:0] block_rdata1;
+  logic        block_rvalid0;
+  logic        block_rvalid1;
+
+  assign block_write0 = write_block & ~write_buffer;
+  assign block_write1 = write_block & write_buffer;
+  assign cmb_bram_grant = cmb_bram_req & ~(cmb_bram_sel ? block_write1 : block_write0);
+  assign block_read0 = cmb_bram_grant & ~cmb_bram_sel;
+  assign block_read1 = cmb_bram_grant & cmb_bram_sel;
+
+  sram_256x48 u_blk_ram0 (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .enable     (block_write0 | block_read0),
+    .write      (block_write0),
+    .address    (block_write0 ? write_address : cmb_bram_addr),
+    .write_data (write_data),
+    .read_data  (block_rdata0),
+    .read_valid (block_rvalid0)
+  );
+
+  sram_256x48 u_blk_ram1 (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .enable     (block_write1 | block_read1),
+    .write      (block_write1),
+    .address    (block_write1 ? write_address : cmb_bram_addr),
+    .write_data (write_data),
+    .read_data  (block_rdata1),
+    .read_valid (block_rvalid1)
+  );
+
+  assign bram_rdata = block_rvalid1 ? block_rdata1 : block_rdata0;
+  assign bram_rvalid = block_rvalid0 | block_rvalid1;
+
+endmodule
