@@ -1,0 +1,151 @@
+module ring_node (
+  input  logic       ring_clk,
+  input  logic       ring_rst_n,
+  input  logic [7:0] ring_in_data,
+  input  logic       ring_in_frame,
+  output logic [7:0] ring_out_data,
+  output logic       ring_out_frame,
+  output logic [7:0] bank_control,
+  output logic [7:0] bank_scale,
+  input  logic [7:0] status_blocks,
+  input  logic [7:0] status_dropped,
+  input  logic [7:0] status_alone,
+  input  logic [7:0] status_long,
+  input  logic [7:0] status_fifo_drops
+);
+
+  localparam logic [1:0] COMMAND_WRITE = 2'd1;
+  localparam logic [1:0] COMMAND_READ = 2'd2;
+  localparam logic [1:0] COMMAND_SERVED = 2'd3;
+
+  localparam logic [7:0] ADDRESS_ID = 8'h00;
+  localparam logic [7:0] ADDRESS_CONTROL = 8'h01;
+  localparam logic [7:0] ADDRESS_SCALE = 8'h02;
+  localparam logic [7:0] ADDRESS_SCRATCH = 8'h03;
+  localparam logic [7:0] ADDRESS_BLOCKS = 8'h10;
+  localparam logic [7:0] ADDRESS_DROPPED = 8'h11;
+  localparam logic [7:0] ADDRESS_ALONE = 8'h12;
+  localparam logic [7:0] ADDRESS_LONG = 8'h13;
+  localparam logic [7:0] ADDRESS_FIFO_DROPS = 8'h14;
+
+  localparam logic [7:0] BLOCK_ID = 8'h4D;
+  localparam logic [7:0] CONTROL_RESET = 8'h01;
+  localparam logic [7:0] SCALE_RESET = 8'h00;
+
+  logic [7:0] in_data;
+  logic       in_frame;
+  logic       expect_address;
+  logic       expect_data;
+  logic       serve_write;
+  logic       serve_read;
+  logic [7:0] address;
+  logic [7:0] scratch;
+
+  logic [1:0] command;
+  logic [5:0] hop_count;
+  logic       request;
+  logic       serve;
+  logic       at_address;
+  logic       at_data;
+  logic       write_strobe;
+  logic [7:0] read_value;
+  logic [7:0] forward_data;
+
+  // pin flops
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      in_data  <= '0;
+      in_frame <= 1'b0;
+    end else begin
+      in_data  <= ring_in_data;
+      in_frame <= ring_in_frame;
+    end
+  end
+
+  // frame decode
+  assign command = in_data[7:6];
+  assign hop_count = in_data[5:0];
+  assign request = (command == COMMAND_WRITE) || (command == COMMAND_READ);
+  assign serve = in_frame && request && (hop_count == 6'd0);
+  assign at_address = !in_frame && expect_address;
+  assign at_data = !in_frame && expect_data;
+  assign write_strobe = at_data && serve_write;
+
+  // a strobe restarts the frame, so a frame cut before its data byte writes nothing
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      expect_address <= 1'b0;
+      expect_data    <= 1'b0;
+      serve_write    <= 1'b0;
+      serve_read     <= 1'b0;
+      address        <= '0;
+    end else begin
+      expect_address <= in_frame;
+      expect_data    <= at_address;
+      if (in_frame) begin
+        serve_write <= serve && (command == COMMAND_WRITE);
+        serve_read  <= serve && (command == COMMAND_READ);
+      end
+      if (at_address) begin
+        address <= in_data;
+      end
+    end
+  end
+
+  // register bank
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      bank_control <= CONTROL_RESET;
+      bank_scale   <= SCALE_RESET;
+      scratch      <= '0;
+    end else if (write_strobe) begin
+      if (address == ADDRESS_CONTROL) begin
+        bank_control <= in_data;
+      end
+      if (address == ADDRESS_SCALE) begin
+        bank_scale <= in_data;
+      end
+      if (address == ADDRESS_SCRATCH) begin
+        scratch <= in_data;
+      end
+    end
+  end
+
+  always_comb begin
+    case (address)
+      ADDRESS_ID:         read_value = BLOCK_ID;
+      ADDRESS_CONTROL:    read_value = bank_control;
+      ADDRESS_SCALE:      read_value = bank_scale;
+      ADDRESS_SCRATCH:    read_value = scratch;
+      ADDRESS_BLOCKS:     read_value = status_blocks;
+      ADDRESS_DROPPED:    read_value = status_dropped;
+      ADDRESS_ALONE:      read_value = status_alone;
+      ADDRESS_LONG:       read_value = status_long;
+      ADDRESS_FIFO_DROPS: read_value = status_fifo_drops;
+      default:            read_value = 8'h00;
+    endcase
+  end
+
+  // forwarding
+  always_comb begin
+    forward_data = in_data;
+    if (serve) begin
+      forward_data = {COMMAND_SERVED, 6'd0};
+    end else if (in_frame && request) begin
+      forward_data = {command, hop_count - 6'd1};
+    end else if (at_data && serve_read) begin
+      forward_data = read_value;
+    end
+  end
+
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      ring_out_data  <= '0;
+      ring_out_frame <= 1'b0;
+    end else begin
+      ring_out_data  <= forward_data;
+      ring_out_frame <= in_frame;
+    end
+  end
+
+endmodule
