@@ -186,7 +186,7 @@ module traceback (
   logic [2:0] tag_load;
   logic [2:0] tag_emit;
   logic [2:0] tag_k5;
-  logic [1:0] tag_slot [3];
+  logic [2:0][1:0] tag_slot;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -194,7 +194,7 @@ module traceback (
       tag_load  <= '0;
       tag_emit  <= '0;
       tag_k5    <= '0;
-      tag_slot  <= '{default: 2'd0};
+      tag_slot  <= '0;
     end else begin
       tag_valid   <= {tag_valid[1:0], issue};
       tag_load    <= {tag_load[1:0], op_load};
