@@ -18,3 +18,10 @@ if [ "$unit" = traceback ] || [ "$unit" = all ]; then
   "$build/traceback/sim" +cases="$build/cases" +verilator+seed+"$seed"
 fi
 
+if [ "$unit" = axis_out ] || [ "$unit" = all ]; then
+  verilator --binary --timing --assert -j 4 -Wno-fatal --top-module back_axis_out_tb \
+    --Mdir "$build/axis_out" -o sim \
+    "$root/tests/unit/back_axis_out_tb.sv" "$root/rtl/axis_out.sv" \
+    > "$build/axis_out_build.log" 2>&1 || { cat "$build/axis_out_build.log"; exit 1; }
+  "$build/axis_out/sim" +seed="$seed"
+fi
