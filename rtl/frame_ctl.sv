@@ -165,9 +165,9 @@ module frame_ctl (
     end
   end
 
-  // The attributes reset one frame back, so that the first frame accepted after reset takes frame number, slot and
-  // buffer 0. A frame whose pilot block is lost hands its slot on, so that the estimate of the block still waiting
-  // for detection is never overwritten by the frame after next.
+  // the attributes reset one frame back, so that the first frame accepted after reset takes frame number, slot and
+  // buffer 0. a frame whose pilot block is lost hands its slot on, so that the estimate of a block still waiting for
+  // detection is never overwritten by the frame after next.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_slot        <= 1'b1;
@@ -237,7 +237,7 @@ module frame_ctl (
 
   // block waiting for detection
   assign make_alone = (block_state == BLOCK_WAIT_PILOT) & (late_timeout | pilot_lost);
-  assign start_block = (block_state == BLOCK_READY) & cmb_idle & acs_idle & tb_idle & ~det_start;
+  assign start_block = (block_state == BLOCK_READY) & cmb_idle & acs_idle & tb_idle;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -274,8 +274,8 @@ module frame_ctl (
     end
   end
 
-  // A block completes at least one frame after the previous block became ready, and detection is shorter than a
-  // frame, so one waiting block is enough while words keep their minimum spacing.
+  // a block completes at least one frame after the previous block became ready, and detection is shorter than a
+  // frame, so one waiting block is enough while words keep their minimum spacing
   block_overrun : assert property (@(posedge clk) !(block_complete & (block_state != BLOCK_EMPTY)));
 
   always_ff @(posedge clk or negedge rst_n) begin
