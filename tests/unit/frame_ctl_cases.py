@@ -1,0 +1,306 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import random
+
+FRAME_WORDS = 304
+PILOT_WORDS = 48
+LATE_WINDOW = 64
+
+# testbench timing, in drive cycles
+FIRST_RELEASE = 10
+READY_DELAY = 60
+PULL_DELAY = 40
+PULL_OFFSET = 2
+EST_DONE_DELAY = 110
+BUSY_LONGEST = 1500
+WAIT_MARGIN = 20
+BLOCK_READ_CYCLES = 600
+GUARD = 3
+
+
+class Stimulus:
+    def __init__(self, rng):
+        self.rng = rng
+        self.items = []
+
+    def word(self, gap, sof=False):
+        self.items.append(("W", gap, int(sof), self.rng.getrandbits(48)))
+
+    def words(self, count, gap=None):
+        for _ in range(count):
+            self.word(gap if gap else self.rng.randint(5, 7))
+
+    def frame(self, length=FRAME_WORDS, gap=None, first_gap=None):
+        self.word(first_gap if first_gap else (gap if gap else 6), sof=True)
+        self.words(length - 1, gap)
+
+    def reset(self, gap, length):
+        self.items.append(("R", gap, length, 0))
+
+
+class FrameModel:
+    def __init__(self, settings):
+        self.settings = settings
+        self.pull_next = 0
+        self.pilots = []
+        self.ests = []
+        self.dets = []
+        self.counts = {"dropped": 0, "alone": 0, "long": 0, "pulls": 0}
+        self.est_count = 0
+        self.last_det = -10 ** 9
+        self.restart(FIRST_RELEASE)
+
+    def restart(self, release):
+        self.state = "idle"
+        self.index = 0
+        self.t303 = 0
+        self.extra = False
+        self.slot = 1
+        self.buffer = 1
+        self.number = 15
+        self.frame = None
+        self.block = None
+        self.ready_at = release + READY_DELAY
+        self.ready_pull = self.pull_next
+        self.pull_next += 1
+        self.completions = []
+
+    def held(self, t):
+        index = self.ready_pull
+        for done, pull in self.completions:
+            if abs(t - done) <= GUARD:
+                raise ValueError(f"sof at {t} too close to a pull completion at {done}")
+            if done <= t:
+                index = pull
+        return self.settings[index]
+
+    def emit(self, ready):
+        block = self.block
+        margin = self.last_det + BUSY_LONGEST - ready
+        if abs(margin) <= WAIT_MARGIN:
+            raise ValueError(f"block ready at {ready} too close to the end of the previous detection")
+        start = max(ready + 2, self.last_det + BUSY_LONGEST + 2)
+        self.last_det = start
+        self.dets.append({
+            "buffer": block["buffer"],
+            "slot_a": block["slot"],
+            "slot_b": block["slot"] ^ 1,
+            "alone": int(block["alone"]),
+            "h_first": block["h_first"],
+            "interp_off": block["interp_off"],
+            "scale_adj": block["scale_adj"],
+            "tent_enable": block["tent_enable"],
+            "frame": block["number"],
+            "est_a": block["est_a"],
+            "est_b": block.get("est_b", 0),
+            "data": block["data"],
+            "tail": block.get("tail", 0),
+            "time": start,
+            "waits": margin > 0,
+            "longest": len(self.dets) % 3,
+        })
+        self.block = None
+
+    def make_alone(self, t):
+        self.block["alone"] = True
+        self.counts["alone"] += 1
+        self.emit(t)
+
+    def check_timeout(self, t):
+        if self.state == "late" and t - self.t303 > LATE_WINDOW:
+            self.state = "idle"
+            if self.block is not None and self.block["state"] == "pilot":
+                self.make_alone(self.t303 + LATE_WINDOW)
+
+    def word(self, t, sof, seq):
+        self.check_timeout(t)
+        if sof and abs(t - self.ready_at) <= GUARD:
+            raise ValueError(f"sof at {t} too close to the first pull at {self.ready_at}")
+        if sof and t >= self.ready_at:
+            self.accept(t, seq)
+        elif self.state == "recv":
+            self.frame_word(t, seq)
+        elif self.state == "late":
+            self.extra = True
+
+    def accept(self, t, seq):
+        abandon = self.state == "recv"
+        pilot_lost = abandon and self.index < PILOT_WORDS
+        if abandon:
+            self.counts["dropped"] += 1
+            if pilot_lost and self.block is not None and self.block["state"] == "pilot":
+                self.make_alone(t)
+        elif self.state == "late" and self.extra:
+            self.counts["long"] += 1
+        if not pilot_lost:
+            self.slot ^= 1
+        if not abandon:
+            self.buffer ^= 1
+        self.number = (self.number + 1) % 16
+        control, scale = self.held(t)
+        self.frame = {
+            "slot": self.slot,
+            "buffer": self.buffer,
+            "number": self.number,
+            "h_first": (control >> 2) & 1,
+            "interp_off": (control >> 1) & 1,
+            "tent_enable": control & 1,
+            "scale_adj": scale & 15,
+            "base": seq,
+            "est": None,
+        }
+        self.completions.append((t + PULL_OFFSET + PULL_DELAY, self.pull_next))
+        self.pull_next += 1
+        self.counts["pulls"] += 1
+        self.state = "recv"
+        self.index = 1
+
+    def frame_word(self, t, seq):
+        frame = self.frame
+        index = self.index
+        if 4 <= index < PILOT_WORDS:
+            self.pilots.append((index, seq, frame["h_first"], frame["slot"]))
+        if index == PILOT_WORDS - 1:
+            frame["est"] = self.est_count
+            self.ests.append((frame["h_first"], frame["slot"], frame["base"]))
+            self.est_count += 1
+            if self.block is not None and self.block["state"] == "pilot":
+                self.block["est_b"] = frame["est"]
+                self.block["tail"] = frame["base"]
+                self.emit(t + EST_DONE_DELAY + 6)
+        if index == FRAME_WORDS - 1:
+            if self.block is not None or self.last_det + WAIT_MARGIN > t:
+                raise ValueError(f"block complete at {t} while another waits")
+            self.block = dict(frame)
+            self.block.update(state="pilot", alone=False, est_a=frame["est"], data=frame["base"] + PILOT_WORDS)
+            self.state = "late"
+            self.t303 = t
+            self.extra = False
+        self.index += 1
+
+    def reset(self, start, release):
+        self.check_timeout(start)
+        if self.dets and self.dets[-1]["time"] + BLOCK_READ_CYCLES > start:
+            raise ValueError(f"reset at {start} while a block may still be read")
+        if self.block is not None and self.block["state"] != "pilot":
+            raise ValueError(f"reset at {start} with a block about to start")
+        self.restart(release)
+
+
+def build(rng):
+    stim = Stimulus(rng)
+
+    # sof before the first pull completes is ignored
+    stim.word(2, sof=True)
+    stim.words(10, 6)
+    stim.word(6, sof=True)
+
+    # frame 0 ends on time
+    stim.words(FRAME_WORDS - 1, 6)
+    # frame 1 ends late, after three extra words
+    stim.frame(gap=6)
+    stim.words(3, 6)
+    # frame 2 at the fastest rate, then frame 3 abandoned at word 20
+    stim.frame(gap=5, first_gap=6)
+    stim.frame(length=20, gap=5, first_gap=5)
+    # frame 4 times out: the first word after 65 cycles carries the sof
+    stim.frame(gap=5, first_gap=5)
+    stim.words(10, 6)
+    # frame 5 ends late with its sof exactly 64 cycles after word 303
+    stim.frame(gap=6, first_gap=5)
+    stim.words(11, 5)
+    # frame 6 on time, frame 7 abandoned at word 100 with its pilot block kept
+    stim.frame(gap=6, first_gap=9)
+    stim.frame(length=100, gap=6)
+    # frame 8 followed by a long pause
+    stim.frame(gap=6)
+    # frames 9 and 10 abandoned at words 1 and 47
+    stim.frame(length=1, first_gap=200)
+    stim.frame(length=47, gap=6)
+    # frame 11 on time, frame 12 abandoned at word 48, frame 13 at word 303
+    stim.frame(gap=6)
+    stim.frame(length=48, gap=5, first_gap=6)
+    stim.frame(length=303, first_gap=5)
+    # frames 14 to 19 wrap the frame number
+    for _ in range(6):
+        stim.frame()
+    # reset in mid-frame, with a sof in the first cycle after it
+    stim.frame(length=200)
+    stim.reset(6, 40)
+    stim.word(0, sof=True)
+    stim.words(8, 6)
+    stim.frame(first_gap=30)
+    stim.frame(gap=5)
+    stim.frame(length=10)
+    stim.frame(gap=5)
+    return stim
+
+
+def run_model(stim, settings):
+    model = FrameModel(settings)
+    end = FIRST_RELEASE
+    seq = 0
+    for kind, gap, value, data in stim.items:
+        if kind == "W":
+            end += gap
+            model.word(end, value, seq)
+            seq += 1
+        else:
+            start = end + gap
+            end = start + value
+            model.reset(start, end)
+    model.check_timeout(end + 10 ** 6)
+
+    # the unit that stays busy longest after a block start is the one the next start waits for
+    waiting = [index for index, det in enumerate(model.dets) if det["waits"]]
+    for turn, index in enumerate(waiting):
+        model.dets[index - 1]["longest"] = turn % 3
+    if len(waiting) < 3:
+        raise ValueError("fewer than three block starts wait for a busy unit")
+    return model
+
+
+def write(directory, stim, settings, model):
+    os.makedirs(directory, exist_ok=True)
+    with open(os.path.join(directory, "stimulus.txt"), "w") as out:
+        for kind, gap, value, data in stim.items:
+            out.write(f"{0 if kind == 'W' else 1} {gap} {value} {data:012x}\n")
+    with open(os.path.join(directory, "settings.txt"), "w") as out:
+        for control, scale in settings:
+            out.write(f"{control:02x} {scale:02x}\n")
+    with open(os.path.join(directory, "pilots.txt"), "w") as out:
+        for index, seq, h_first, slot in model.pilots:
+            out.write(f"{index} {seq} {h_first} {slot}\n")
+    with open(os.path.join(directory, "estimates.txt"), "w") as out:
+        for h_first, slot, base in model.ests:
+            out.write(f"{h_first} {slot} {base}\n")
+    fields = ["buffer", "slot_a", "slot_b", "alone", "h_first", "interp_off", "scale_adj", "tent_enable", "frame",
+              "est_a", "est_b", "data", "tail", "longest"]
+    with open(os.path.join(directory, "blocks.txt"), "w") as out:
+        for det in model.dets:
+            out.write(" ".join(str(det[name]) for name in fields) + "\n")
+    with open(os.path.join(directory, "totals.txt"), "w") as out:
+        counts = model.counts
+        out.write(f"{counts['dropped']} {counts['alone']} {counts['long']} {counts['pulls']}\n")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="word streams and expected outcomes for the frame_ctl testbench")
+    parser.add_argument("--out", required=True, help="output folder")
+    parser.add_argument("--seed", type=int, default=1)
+    args = parser.parse_args()
+
+    rng = random.Random(args.seed)
+    stim = build(rng)
+    settings = [(rng.getrandbits(8), rng.getrandbits(8)) for _ in range(64)]
+    model = run_model(stim, settings)
+    write(args.out, stim, settings, model)
+    counts = model.counts
+    print(f"{sum(1 for item in stim.items if item[0] == 'W')} words, {len(model.dets)} blocks, "
+          f"{len(model.ests)} estimates, dropped {counts['dropped']}, alone {counts['alone']}, "
+          f"long {counts['long']}, pulls {counts['pulls']}")
+
+
+if __name__ == "__main__":
+    main()

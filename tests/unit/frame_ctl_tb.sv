@@ -1,0 +1,816 @@
+`timescale 1ns / 1ps
+
+module frame_ctl_tb;
+
+  localparam int FIRST_RELEASE = 10;
+  localparam int READY_DELAY = 60;
+  localparam int PULL_DELAY = 40;
+  localparam int EST_DONE_DELAY = 110;
+  localparam int DRAIN_CYCLES = 4000;
+  localparam int BUSY_LONG = 1500;
+  localparam int BUSY_MIDDLE = 1200;
+  localparam int BUSY_SHORT = 400;
+
+  logic clk = 1'b0;
+  logic rst_n;
+  int   cycle = 0;
+
+  always #5 clk = ~clk;
+
+  always @(posedge clk) begin
+    cycle++;
+  end
+
+  // pins and unit ports
+  logic [47:0] fe_sample;
+  logic        fe_valid;
+  logic        fe_sof;
+  logic        fe_tent_valid;
+  logic [1:0]  fe_tent_symbol;
+  logic [3:0]  fe_tent_phase;
+  logic        fe_tent_first;
+  logic [3:0]  fe_tent_frame;
+  logic        tent_valid;
+  logic [1:0]  tent_symbol;
+  logic [3:0]  tent_phase;
+  logic        tent_first;
+  logic [3:0]  tent_frame;
+
+  logic        word_valid;
+  logic        word_sof;
+  logic [47:0] word_data;
+
+  logic [7:0]  cfg_control;
+  logic [7:0]  cfg_scale;
+  logic        cfg_ready;
+  logic        cfg_pull;
+
+  logic        pilot_valid;
+  logic [5:0]  pilot_index;
+  logic [47:0] pilot_data;
+  logic        pilot_h_first;
+  logic        pilot_slot;
+  logic        est_start;
+  logic        est_done;
+
+  logic        est_pram_req;
+  logic        est_pram_write;
+  logic [5:0]  est_pram_addr;
+  logic [63:0] est_pram_wdata;
+  logic        est_pram_grant;
+  logic        cmb_pram_req;
+  logic        cmb_pram_write;
+  logic [5:0]  cmb_pram_addr;
+  logic [63:0] cmb_pram_wdata;
+  logic        cmb_pram_grant;
+  logic [63:0] pram_rdata;
+  logic        pram_rvalid;
+
+  logic        cmb_bram_req;
+  logic        cmb_bram_sel;
+  logic [7:0]  cmb_bram_addr;
+  logic        cmb_bram_grant;
+  logic [47:0] bram_rdata;
+  logic        bram_rvalid;
+
+  logic        cmb_idle;
+  logic        acs_idle;
+  logic        tb_idle;
+  logic        det_start;
+  logic        det_buffer;
+  logic        det_slot_a;
+  logic        det_slot_b;
+  logic        det_alone;
+  logic        det_h_first;
+  logic        det_interp_off;
+  logic [3:0]  det_scale_adj;
+  logic        det_tent_enable;
+  logic [3:0]  det_frame;
+
+  logic        count_dropped;
+  logic        count_alone;
+  logic        count_long;
+
+  fe_port u_fe_port (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .fe_sample      (fe_sample),
+    .fe_valid       (fe_valid),
+    .fe_sof         (fe_sof),
+    .fe_tent_valid  (fe_tent_valid),
+    .fe_tent_symbol (fe_tent_symbol),
+    .fe_tent_phase  (fe_tent_phase),
+    .fe_tent_first  (fe_tent_first),
+    .fe_tent_frame  (fe_tent_frame),
+    .word_valid     (word_valid),
+    .word_sof       (word_sof),
+    .word_data      (word_data),
+    .tent_valid     (tent_valid),
+    .tent_symbol    (tent_symbol),
+    .tent_phase     (tent_phase),
+    .tent_first     (tent_first),
+    .tent_frame     (tent_frame)
+  );
+
+  frame_ctl dut (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .word_valid      (word_valid),
+    .word_sof        (word_sof),
+    .word_data       (word_data),
+    .cfg_control     (cfg_control),
+    .cfg_scale       (cfg_scale),
+    .cfg_ready       (cfg_ready),
+    .cfg_pull        (cfg_pull),
+    .pilot_valid     (pilot_valid),
+    .pilot_index     (pilot_index),
+    .pilot_data      (pilot_data),
+    .pilot_h_first   (pilot_h_first),
+    .pilot_slot      (pilot_slot),
+    .est_start       (est_start),
+    .est_done        (est_done),
+    .est_pram_req    (est_pram_req),
+    .est_pram_write  (est_pram_write),
+    .est_pram_addr   (est_pram_addr),
+    .est_pram_wdata  (est_pram_wdata),
+    .est_pram_grant  (est_pram_grant),
+    .cmb_pram_req    (cmb_pram_req),
+    .cmb_pram_write  (cmb_pram_write),
+    .cmb_pram_addr   (cmb_pram_addr),
+    .cmb_pram_wdata  (cmb_pram_wdata),
+    .cmb_pram_grant  (cmb_pram_grant),
+    .pram_rdata      (pram_rdata),
+    .pram_rvalid     (pram_rvalid),
+    .cmb_bram_req    (cmb_bram_req),
+    .cmb_bram_sel    (cmb_bram_sel),
+    .cmb_bram_addr   (cmb_bram_addr),
+    .cmb_bram_grant  (cmb_bram_grant),
+    .bram_rdata      (bram_rdata),
+    .bram_rvalid     (bram_rvalid),
+    .cmb_idle        (cmb_idle),
+    .acs_idle        (acs_idle),
+    .tb_idle         (tb_idle),
+    .det_start       (det_start),
+    .det_buffer      (det_buffer),
+    .det_slot_a      (det_slot_a),
+    .det_slot_b      (det_slot_b),
+    .det_alone       (det_alone),
+    .det_h_first     (det_h_first),
+    .det_interp_off  (det_interp_off),
+    .det_scale_adj   (det_scale_adj),
+    .det_tent_enable (det_tent_enable),
+    .det_frame       (det_frame),
+    .count_dropped   (count_dropped),
+    .count_alone     (count_alone),
+    .count_long      (count_long)
+  );
+
+  int errors = 0;
+
+  task automatic fail(input string message);
+    errors++;
+    if (errors <= 20) begin
+      $display("cycle %0d: %s", cycle, message);
+    end
+  endtask
+
+  // vectors
+  int          item_kind[$];
+  int          item_gap[$];
+  int          item_value[$];
+  logic [47:0] word_by_seq[$];
+  int          item_seq[$];
+  logic [7:0]  setting_control[$];
+  logic [7:0]  setting_scale[$];
+  int          pilot_index_expected[$];
+  int          pilot_seq_expected[$];
+  int          pilot_h_first_expected[$];
+  int          pilot_slot_expected[$];
+  int          est_h_first_expected[$];
+  int          est_slot_expected[$];
+  int          est_base_expected[$];
+  int          block_fields[$];
+  int          blocks_expected = 0;
+  int          dropped_expected;
+  int          alone_expected;
+  int          long_expected;
+  int          pulls_expected;
+
+  string directory;
+
+  task automatic load();
+    int          file;
+    int          kind;
+    int          gap;
+    int          value;
+    logic [47:0] data;
+    int          fields[14];
+    int          a;
+    int          b;
+    int          c;
+    int          d;
+    if (!$value$plusargs("cases=%s", directory)) begin
+      $fatal(1, "no +cases= folder given");
+    end
+
+    file = $fopen({directory, "/stimulus.txt"}, "r");
+    if (file == 0) $fatal(1, "cannot open stimulus.txt");
+    while ($fscanf(file, "%d %d %d %h", kind, gap, value, data) == 4) begin
+      item_kind.push_back(kind);
+      item_gap.push_back(gap);
+      item_value.push_back(value);
+      if (kind == 0) begin
+        item_seq.push_back(word_by_seq.size());
+        word_by_seq.push_back(data);
+      end else begin
+        item_seq.push_back(-1);
+      end
+    end
+    $fclose(file);
+
+    file = $fopen({directory, "/settings.txt"}, "r");
+    if (file == 0) $fatal(1, "cannot open settings.txt");
+    while ($fscanf(file, "%h %h", a, b) == 2) begin
+      setting_control.push_back(a[7:0]);
+      setting_scale.push_back(b[7:0]);
+    end
+    $fclose(file);
+
+    file = $fopen({directory, "/pilots.txt"}, "r");
+    if (file == 0) $fatal(1, "cannot open pilots.txt");
+    while ($fscanf(file, "%d %d %d %d", a, b, c, d) == 4) begin
+      pilot_index_expected.push_back(a);
+      pilot_seq_expected.push_back(b);
+      pilot_h_first_expected.push_back(c);
+      pilot_slot_expected.push_back(d);
+    end
+    $fclose(file);
+
+    file = $fopen({directory, "/estimates.txt"}, "r");
+    if (file == 0) $fatal(1, "cannot open estimates.txt");
+    while ($fscanf(file, "%d %d %d", a, b, c) == 3) begin
+      est_h_first_expected.push_back(a);
+      est_slot_expected.push_back(b);
+      est_base_expected.push_back(c);
+    end
+    $fclose(file);
+
+    file = $fopen({directory, "/blocks.txt"}, "r");
+    if (file == 0) $fatal(1, "cannot open blocks.txt");
+    while ($fscanf(file, "%d %d %d %d %d %d %d %d %d %d %d %d %d %d", fields[0], fields[1], fields[2], fields[3],
+                   fields[4], fields[5], fields[6], fields[7], fields[8], fields[9], fields[10], fields[11],
+                   fields[12], fields[13]) == 14) begin
+      for (int field = 0; field < 14; field++) block_fields.push_back(fields[field]);
+      blocks_expected++;
+    end
+    $fclose(file);
+
+    file = $fopen({directory, "/totals.txt"}, "r");
+    if (file == 0) $fatal(1, "cannot open totals.txt");
+    if ($fscanf(file, "%d %d %d %d", dropped_expected, alone_expected, long_expected, pulls_expected) != 4) begin
+      $fatal(1, "bad totals.txt");
+    end
+    $fclose(file);
+  endtask
+
+  function automatic logic [63:0] estimate_word(input int index, input int half);
+    estimate_word = {8'he5, 7'd0, half[0], index[15:0], index[15:0] * 16'h9e37, 16'h0f0f ^ index[15:0]};
+  endfunction
+
+  // stimulus state
+  int item_pointer = 0;
+  int next_time = 0;
+  int previous_end = 0;
+  bit          in_reset = 1'b1;
+  int reset_begin = 0;
+  int reset_end = FIRST_RELEASE;
+  int ready_time = 0;
+  int stimulus_done_time = -1;
+  bit draining = 1'b0;
+
+  // settings pull
+  int pull_next = 0;
+  int pull_due[$];
+  int pull_index[$];
+
+  // estimator model
+  bit          est_active = 1'b0;
+  int          est_begin = 0;
+  int          est_index = 0;
+  int          est_slot = 0;
+  int          est_base = 0;
+  int          est_read_address = 0;
+  int          est_writes = 0;
+  int          est_seen = 0;
+  int          est_finished = 0;
+
+  // combiner model
+  int          block_seen = 0;
+  int          busy_until[3] = '{0, 0, 0};
+  logic        idle_driven[3] = '{1'b1, 1'b1, 1'b1};
+  int          block_pram_address[$];
+  logic [63:0] block_pram_data[$];
+  int          block_bram_address[$];
+  logic [47:0] block_bram_data[$];
+  int          block_bram_sel = 0;
+  bit          background_pram = 1'b0;
+  logic        background_write = 1'b0;
+  int          background_address = 0;
+  logic [63:0] background_data = '0;
+  bit          background_bram = 1'b0;
+  int          background_sel = 0;
+  int          background_bram_address = 0;
+
+  // reads in flight, checked three cycles after the grant
+  int          pram_due[$];
+  logic [63:0] pram_expected[$];
+  logic        pram_check[$];
+  int          bram_due[$];
+  logic [47:0] bram_expected[$];
+  logic        bram_check[$];
+
+  // shadows of the memories, from the macro ports
+  logic [63:0] pilot_shadow[64];
+  logic        pilot_known[64];
+  logic [47:0] block_shadow[2][256];
+  logic        block_known[2][256];
+
+  // observed totals and coverage
+  int          pilots_seen = 0;
+  int          pulls_seen = 0;
+  int          dropped_seen = 0;
+  int          alone_seen = 0;
+  int          long_seen = 0;
+  int          est_blocked_by_word = 0;
+  int          cmb_blocked_by_word = 0;
+  int          cmb_blocked_by_est = 0;
+  int          bram_blocked_by_word = 0;
+  int          waited_for[3] = '{0, 0, 0};
+  int          block_reads_checked = 0;
+  int          background_reads_checked = 0;
+  logic [11:0] tent_driven = '0;
+  logic        reset_driven = 1'b1;
+
+  task automatic restart_models();
+    est_active = 1'b0;
+    pull_due.delete();
+    pull_index.delete();
+    block_pram_address.delete();
+    block_pram_data.delete();
+    block_bram_address.delete();
+    block_bram_data.delete();
+    background_pram = 1'b0;
+    background_bram = 1'b0;
+    pram_due.delete();
+    pram_expected.delete();
+    pram_check.delete();
+    bram_due.delete();
+    bram_expected.delete();
+    bram_check.delete();
+    for (int unit = 0; unit < 3; unit++) begin
+      busy_until[unit] = 0;
+    end
+    cfg_ready = 1'b0;
+  endtask
+
+  // registered outputs, sampled in the middle of the cycle
+  task automatic observe_outputs();
+    if (reset_driven) begin
+      if (word_valid) fail("word taken during reset");
+    end
+
+    if ({fe_tent_valid, fe_tent_symbol, fe_tent_phase, fe_tent_first, fe_tent_frame} !== (reset_driven ? 12'd0 : tent_driven)) begin
+      fail("tentative decision flops do not follow their inputs");
+    end
+
+    if (pilot_valid) begin
+      if (pilots_seen >= pilot_index_expected.size()) begin
+        fail("unexpected pilot word");
+      end else begin
+        if (pilot_index !== 6'(pilot_index_expected[pilots_seen])) fail($sformatf("pilot index %0d, expected %0d", pilot_index, pilot_index_expected[pilots_seen]));
+        if (pilot_data !== word_by_seq[pilot_seq_expected[pilots_seen]]) fail($sformatf("pilot word %0d data", pilot_index));
+        if (pilot_h_first !== 1'(pilot_h_first_expected[pilots_seen])) fail("pilot h_first");
+        if (pilot_slot !== 1'(pilot_slot_expected[pilots_seen])) fail("pilot slot");
+      end
+      pilots_seen++;
+    end
+
+    if (est_start) begin
+      if (est_seen >= est_h_first_expected.size()) begin
+        fail("unexpected est_start");
+      end else begin
+        if (pilot_h_first !== 1'(est_h_first_expected[est_seen])) fail("est_start h_first");
+        if (pilot_slot !== 1'(est_slot_expected[est_seen])) fail("est_start slot");
+        if (est_active) fail("est_start while the estimate runs");
+        est_active = 1'b1;
+        est_begin = cycle;
+        est_index = est_seen;
+        est_slot = est_slot_expected[est_seen];
+        est_base = est_base_expected[est_seen];
+        est_read_address = 4;
+        est_writes = 0;
+      end
+      est_seen++;
+    end
+
+    if (det_start) begin
+      if (!(idle_driven[0] && idle_driven[1] && idle_driven[2])) fail("det_start while a unit is busy");
+      if (block_seen >= blocks_expected) begin
+        fail("unexpected det_start");
+      end else begin
+        int expected[14];
+        int last;
+        for (int field = 0; field < 14; field++) expected[field] = block_fields[14 * block_seen + field];
+        if ({det_buffer, det_slot_a, det_slot_b, det_alone, det_h_first, det_interp_off, det_scale_adj, det_tent_enable, det_frame}
+            !== {1'(expected[0]), 1'(expected[1]), 1'(expected[2]), 1'(expected[3]), 1'(expected[4]), 1'(expected[5]),
+                 4'(expected[6]), 1'(expected[7]), 4'(expected[8])}) begin
+          fail($sformatf("block %0d fields: buffer %0d slots %0d %0d alone %0d h %0d interp_off %0d scale %0d tent %0d frame %0d",
+                         block_seen, det_buffer, det_slot_a, det_slot_b, det_alone, det_h_first, det_interp_off,
+                         det_scale_adj, det_tent_enable, det_frame));
+        end
+        if (block_pram_address.size() != 0 || block_bram_address.size() != 0) fail("det_start before the last block was read");
+        if (expected[9] >= est_finished || (expected[3] == 0 && expected[10] >= est_finished)) fail("det_start before its estimates were done");
+
+        // waiting for the last busy unit counts towards coverage
+        last = 0;
+        for (int unit = 1; unit < 3; unit++) begin
+          if (busy_until[unit] > busy_until[last]) last = unit;
+        end
+        if (busy_until[last] == cycle - 1) waited_for[last]++;
+
+        for (int unit = 0; unit < 3; unit++) begin
+          busy_until[unit] = cycle + ((unit == expected[13]) ? BUSY_LONG : ((unit == (expected[13] + 1) % 3) ? BUSY_MIDDLE : BUSY_SHORT));
+        end
+
+        // read back both estimates, the tail words and the block
+        block_pram_address.push_back(52 + 8 * expected[1]);
+        block_pram_data.push_back(estimate_word(expected[9], 0));
+        block_pram_address.push_back(53 + 8 * expected[1]);
+        block_pram_data.push_back(estimate_word(expected[9], 1));
+        if (expected[3] == 0) begin
+          block_pram_address.push_back(52 + 8 * expected[2]);
+          block_pram_data.push_back(estimate_word(expected[10], 0));
+          block_pram_address.push_back(53 + 8 * expected[2]);
+          block_pram_data.push_back(estimate_word(expected[10], 1));
+          for (int word = 0; word < 4; word++) begin
+            block_pram_address.push_back(48 + 8 * expected[2] + word);
+            block_pram_data.push_back({16'd0, word_by_seq[expected[12] + word]});
+          end
+        end
+        block_bram_sel = expected[0];
+        for (int word = 0; word < 256; word++) begin
+          block_bram_address.push_back(word);
+          block_bram_data.push_back(word_by_seq[expected[11] + word]);
+        end
+      end
+      block_seen++;
+    end
+
+    if (cfg_pull) begin
+      pulls_seen++;
+      pull_due.push_back(cycle + PULL_DELAY);
+      pull_index.push_back(pull_next);
+      pull_next++;
+    end
+    if (count_dropped) dropped_seen++;
+    if (count_alone) alone_seen++;
+    if (count_long) long_seen++;
+
+    if (pram_due.size() != 0 && pram_due[0] == cycle) begin
+      if (!pram_rvalid) begin
+        fail("pilot RAM read data missing");
+      end else if (pram_check[0] && pram_rdata !== pram_expected[0]) begin
+        fail($sformatf("pilot RAM read %h, expected %h", pram_rdata, pram_expected[0]));
+      end
+      void'(pram_due.pop_front());
+      void'(pram_expected.pop_front());
+      void'(pram_check.pop_front());
+    end else if (pram_rvalid) begin
+      fail("unexpected pilot RAM read data");
+    end
+
+    if (bram_due.size() != 0 && bram_due[0] == cycle) begin
+      if (!bram_rvalid) begin
+        fail("block buffer read data missing");
+      end else if (bram_check[0] && bram_rdata !== bram_expected[0]) begin
+        fail($sformatf("block buffer read %h, expected %h", bram_rdata, bram_expected[0]));
+      end
+      void'(bram_due.pop_front());
+      void'(bram_expected.pop_front());
+      void'(bram_check.pop_front());
+    end else if (bram_rvalid) begin
+      fail("unexpected block buffer read data");
+    end
+  endtask
+
+  // inputs for the next rising edge
+  task automatic drive_inputs();
+    fe_valid = 1'b0;
+    fe_sof = 1'b0;
+    fe_sample = 48'($urandom()) << 16 ^ 48'($urandom());
+
+    if (in_reset && cycle == reset_end) begin
+      rst_n = 1'b1;
+      in_reset = 1'b0;
+      previous_end = cycle;
+      ready_time = cycle + READY_DELAY;
+      if (item_pointer < item_kind.size()) next_time = previous_end + item_gap[item_pointer];
+    end
+
+    if (in_reset) begin
+      // words and sofs during reset must be ignored
+      if ((cycle - reset_begin) % 5 == 2) begin
+        fe_valid = 1'b1;
+        fe_sof = 1'($urandom());
+      end
+    end else if (item_pointer < item_kind.size() && cycle == next_time) begin
+      if (item_kind[item_pointer] == 0) begin
+        fe_valid = 1'b1;
+        fe_sof = 1'(item_value[item_pointer]);
+        fe_sample = word_by_seq[item_seq[item_pointer]];
+        previous_end = cycle;
+        item_pointer++;
+        if (item_pointer < item_kind.size()) next_time = previous_end + item_gap[item_pointer];
+      end else begin
+        rst_n = 1'b0;
+        in_reset = 1'b1;
+        reset_begin = cycle;
+        reset_end = cycle + item_value[item_pointer];
+        item_pointer++;
+        restart_models();
+      end
+      if (item_pointer == item_kind.size()) stimulus_done_time = cycle;
+    end
+    reset_driven = ~rst_n;
+
+    // settings pull
+    cfg_control = cfg_ready ? cfg_control : 8'($urandom());
+    if (!in_reset && cycle == ready_time) begin
+      cfg_ready = 1'b1;
+      cfg_control = setting_control[pull_next];
+      cfg_scale = setting_scale[pull_next];
+      pull_next++;
+    end
+    if (pull_due.size() != 0 && pull_due[0] == cycle) begin
+      cfg_control = setting_control[pull_index[0]];
+      cfg_scale = setting_scale[pull_index[0]];
+      void'(pull_due.pop_front());
+      void'(pull_index.pop_front());
+    end
+
+    // estimator
+    est_done = 1'b0;
+    est_pram_req = 1'b0;
+    est_pram_write = 1'b0;
+    est_pram_addr = 6'($urandom());
+    est_pram_wdata = {$urandom(), $urandom()};
+    if (est_active) begin
+      if (est_read_address <= 47) begin
+        est_pram_req = 1'b1;
+        est_pram_addr = 6'(est_read_address);
+      end else if (est_writes < 2) begin
+        est_pram_req = 1'b1;
+        est_pram_write = 1'b1;
+        est_pram_addr = 6'(52 + 8 * est_slot + est_writes);
+        est_pram_wdata = estimate_word(est_index, est_writes);
+      end
+      if (cycle == est_begin + EST_DONE_DELAY) begin
+        if (est_writes < 2) fail("estimate not written in time");
+        est_done = 1'b1;
+        est_active = 1'b0;
+        est_finished = est_index + 1;
+        est_pram_req = 1'b0;
+      end
+    end
+
+    // combiner and the detection units
+    for (int unit = 0; unit < 3; unit++) begin
+      idle_driven[unit] = (cycle >= busy_until[unit]);
+    end
+    cmb_idle = idle_driven[0];
+    acs_idle = idle_driven[1];
+    tb_idle = idle_driven[2];
+
+    cmb_pram_req = 1'b0;
+    cmb_pram_write = 1'b0;
+    cmb_pram_addr = 6'($urandom());
+    cmb_pram_wdata = {$urandom(), $urandom()};
+    if (block_pram_address.size() != 0) begin
+      cmb_pram_req = 1'b1;
+      cmb_pram_addr = 6'(block_pram_address[0]);
+    end else if (!in_reset && !draining) begin
+      if (!background_pram && ($urandom() % 3 == 0)) begin
+        background_pram = 1'b1;
+        background_write = ($urandom() % 4 == 0);
+        background_address = background_write ? int'($urandom() % 4) : int'($urandom() % 64);
+        background_data = {$urandom(), $urandom()};
+      end
+      if (background_pram) begin
+        cmb_pram_req = 1'b1;
+        cmb_pram_write = background_write;
+        cmb_pram_addr = 6'(background_address);
+        cmb_pram_wdata = background_data;
+      end
+    end
+
+    cmb_bram_req = 1'b0;
+    cmb_bram_sel = 1'($urandom());
+    cmb_bram_addr = 8'($urandom());
+    if (block_bram_address.size() != 0) begin
+      cmb_bram_req = 1'b1;
+      cmb_bram_sel = 1'(block_bram_sel);
+      cmb_bram_addr = 8'(block_bram_address[0]);
+    end else if (!in_reset && !draining) begin
+      if (!background_bram && ($urandom() % 3 == 0)) begin
+        background_bram = 1'b1;
+        background_sel = int'($urandom() % 2);
+        background_bram_address = int'($urandom() % 256);
+      end
+      if (background_bram) begin
+        cmb_bram_req = 1'b1;
+        cmb_bram_sel = 1'(background_sel);
+        cmb_bram_addr = 8'(background_bram_address);
+      end
+    end
+
+    tent_valid = 1'($urandom());
+    tent_symbol = 2'($urandom());
+    tent_phase = 4'($urandom());
+    tent_first = 1'($urandom());
+    tent_frame = 4'($urandom());
+    tent_driven = {tent_valid, tent_symbol, tent_phase, tent_first, tent_frame};
+  endtask
+
+  // grants and macro ports, after the inputs have settled
+  task automatic observe_ports();
+    logic pilot_enable;
+    logic pilot_write;
+    logic word_write;
+    logic [5:0] pilot_address;
+    logic [63:0] pilot_data_in;
+    logic [1:0] block_enable;
+    logic [1:0] block_write;
+    logic [7:0] block_address[2];
+    logic [47:0] block_data_in[2];
+
+    pilot_enable = dut.u_pilot_ram.enable;
+    pilot_write = dut.u_pilot_ram.write;
+    pilot_address = dut.u_pilot_ram.address;
+    pilot_data_in = dut.u_pilot_ram.write_data;
+    block_enable = {dut.u_blk_ram1.enable, dut.u_blk_ram0.enable};
+    block_write = {dut.u_blk_ram1.write, dut.u_blk_ram0.write};
+    block_address[0] = dut.u_blk_ram0.address;
+    block_address[1] = dut.u_blk_ram1.address;
+    block_data_in[0] = dut.u_blk_ram0.write_data;
+    block_data_in[1] = dut.u_blk_ram1.write_data;
+
+    if (reset_driven) return;
+
+    // pilot RAM arbitration
+    word_write = pilot_enable & pilot_write & ~est_pram_grant & ~cmb_pram_grant;
+    if (est_pram_grant && !est_pram_req) fail("estimator granted without a request");
+    if (cmb_pram_grant && !cmb_pram_req) fail("combiner granted without a request");
+    if (est_pram_grant && cmb_pram_grant) fail("both pilot RAM requesters granted");
+    if (est_pram_req && !est_pram_grant) begin
+      if (!word_write) fail("estimator refused without a word write");
+      est_blocked_by_word++;
+    end
+    if (cmb_pram_req && !cmb_pram_grant) begin
+      if (est_pram_grant) begin
+        cmb_blocked_by_est++;
+      end else if (word_write) begin
+        cmb_blocked_by_word++;
+      end else begin
+        fail("combiner refused without a competing request");
+      end
+    end
+    if (pilot_enable && !pilot_write && !est_pram_grant && !cmb_pram_grant) fail("pilot RAM read without a grant");
+    if (est_pram_grant) begin
+      if (pilot_address !== est_pram_addr || pilot_write !== est_pram_write || !pilot_enable) fail("estimator request not on the pilot RAM port");
+      if (est_pram_write && pilot_data_in !== est_pram_wdata) fail("estimator write data not on the pilot RAM port");
+    end
+    if (cmb_pram_grant) begin
+      if (pilot_address !== cmb_pram_addr || pilot_write !== cmb_pram_write || !pilot_enable) fail("combiner request not on the pilot RAM port");
+      if (cmb_pram_write && pilot_data_in !== cmb_pram_wdata) fail("combiner write data not on the pilot RAM port");
+    end
+
+    if (pilot_enable && pilot_write) begin
+      pilot_shadow[pilot_address] = pilot_data_in;
+      pilot_known[pilot_address] = 1'b1;
+    end
+
+    if (est_pram_grant) begin
+      if (!est_pram_write) begin
+        pram_due.push_back(cycle + 3);
+        pram_expected.push_back({16'd0, word_by_seq[est_base + est_read_address]});
+        pram_check.push_back(1'b1);
+        if (pilot_shadow[pilot_address] !== {16'd0, word_by_seq[est_base + est_read_address]}) fail($sformatf("pilot word %0d overwritten before the estimator read it", est_read_address));
+        est_read_address++;
+      end else begin
+        est_writes++;
+      end
+    end
+
+    if (cmb_pram_grant) begin
+      if (block_pram_address.size() != 0) begin
+        pram_due.push_back(cycle + 3);
+        pram_expected.push_back(block_pram_data[0]);
+        pram_check.push_back(1'b1);
+        void'(block_pram_address.pop_front());
+        void'(block_pram_data.pop_front());
+        block_reads_checked++;
+      end else begin
+        if (!cmb_pram_write) begin
+          // addresses never written are not checked
+          pram_due.push_back(cycle + 3);
+          pram_expected.push_back(pilot_shadow[pilot_address]);
+          pram_check.push_back(pilot_known[pilot_address]);
+          background_reads_checked++;
+        end
+        background_pram = 1'b0;
+      end
+    end
+
+    // block buffer arbitration
+    if (block_enable[0] && block_write[0] && block_enable[1] && block_write[1]) fail("words written to both buffers at once");
+    if (cmb_bram_grant && !cmb_bram_req) fail("block buffer granted without a request");
+    if (cmb_bram_req && !cmb_bram_grant) begin
+      if (!(block_enable[cmb_bram_sel] && block_write[cmb_bram_sel])) fail("block buffer read refused without a word write");
+      bram_blocked_by_word++;
+    end
+    for (int buffer = 0; buffer < 2; buffer++) begin
+      if (block_enable[buffer] && !block_write[buffer] && !(cmb_bram_grant && cmb_bram_sel == 1'(buffer))) fail("block buffer read without a grant");
+      if (block_enable[buffer] && block_write[buffer]) begin
+        block_shadow[buffer][block_address[buffer]] = block_data_in[buffer];
+        block_known[buffer][block_address[buffer]] = 1'b1;
+      end
+    end
+    if (cmb_bram_grant) begin
+      if (!block_enable[cmb_bram_sel] || block_write[cmb_bram_sel] || block_address[cmb_bram_sel] !== cmb_bram_addr) fail("combiner read not on the block buffer port");
+      bram_due.push_back(cycle + 3);
+      if (block_bram_address.size() != 0) begin
+        bram_expected.push_back(block_bram_data[0]);
+        bram_check.push_back(1'b1);
+        void'(block_bram_address.pop_front());
+        void'(block_bram_data.pop_front());
+        block_reads_checked++;
+      end else begin
+        bram_expected.push_back(block_shadow[cmb_bram_sel][cmb_bram_addr]);
+        bram_check.push_back(block_known[cmb_bram_sel][cmb_bram_addr]);
+        background_reads_checked++;
+        background_bram = 1'b0;
+      end
+    end
+  endtask
+
+  initial begin
+    load();
+    for (int address = 0; address < 64; address++) pilot_known[address] = 1'b0;
+    for (int buffer = 0; buffer < 2; buffer++) begin
+      for (int address = 0; address < 256; address++) block_known[buffer][address] = 1'b0;
+    end
+    rst_n = 1'b0;
+    cfg_ready = 1'b0;
+    cfg_control = '0;
+    cfg_scale = '0;
+    drive_inputs();
+
+    forever begin
+      @(negedge clk);
+      observe_outputs();
+      drive_inputs();
+      #1;
+      observe_ports();
+      if (stimulus_done_time >= 0 && cycle > stimulus_done_time + DRAIN_CYCLES - 20) draining = 1'b1;
+      if (stimulus_done_time >= 0 && cycle > stimulus_done_time + DRAIN_CYCLES) break;
+    end
+
+    if (block_seen != blocks_expected) fail($sformatf("%0d blocks started, expected %0d", block_seen, blocks_expected));
+    if (est_seen != est_h_first_expected.size()) fail($sformatf("%0d estimates started, expected %0d", est_seen, est_h_first_expected.size()));
+    if (pilots_seen != pilot_index_expected.size()) fail($sformatf("%0d pilot words, expected %0d", pilots_seen, pilot_index_expected.size()));
+    if (pulls_seen != pulls_expected) fail($sformatf("%0d pulls, expected %0d", pulls_seen, pulls_expected));
+    if (dropped_seen != dropped_expected) fail($sformatf("%0d dropped, expected %0d", dropped_seen, dropped_expected));
+    if (alone_seen != alone_expected) fail($sformatf("%0d alone, expected %0d", alone_seen, alone_expected));
+    if (long_seen != long_expected) fail($sformatf("%0d long, expected %0d", long_seen, long_expected));
+    if (pram_due.size() != 0 || bram_due.size() != 0) fail("reads still in flight");
+    if (est_blocked_by_word == 0) fail("no estimator read met a word write");
+    if (cmb_blocked_by_word == 0) fail("no combiner pilot RAM request met a word write");
+    if (cmb_blocked_by_est == 0) fail("no combiner request met an estimator request");
+    if (bram_blocked_by_word == 0) fail("no block buffer read met a word write");
+    for (int unit = 0; unit < 3; unit++) begin
+      if (waited_for[unit] == 0) fail($sformatf("no block start waited for idle unit %0d", unit));
+    end
+
+    $display("blocks %0d, estimates %0d, pilot words %0d, pulls %0d, dropped %0d, alone %0d, long %0d",
+             block_seen, est_seen, pilots_seen, pulls_seen, dropped_seen, alone_seen, long_seen);
+    $display("reads checked: block %0d, background %0d; refusals: estimator by word %0d, combiner by word %0d, by estimator %0d, block buffer by word %0d; waits for cmb/acs/tb %0d/%0d/%0d",
+             block_reads_checked, background_reads_checked, est_blocked_by_word, cmb_blocked_by_word,
+             cmb_blocked_by_est, bram_blocked_by_word, waited_for[0], waited_for[1], waited_for[2]);
+    if (errors != 0) begin
+      $fatal(1, "frame_ctl FAIL, %0d errors", errors);
+    end
+    $display("frame_ctl PASS");
+    $finish;
+  end
+
+endmodule
