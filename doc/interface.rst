@@ -77,8 +77,9 @@ event                                          outcome
 ``fe_sof`` with the first word after reset      accepted once the first settings pull after reset has completed;
                                                ignored before that
 ``fe_sof`` with word 304 (the expected one)     accepted; frame ``f`` is complete
-``fe_sof`` up to 64 cycles after word 303       accepted; frame ``f`` is complete and counted in LONG; the words
-                                               between are discarded
+``fe_sof`` up to 64 cycles after word 303       accepted; frame ``f`` is complete; if words without ``fe_sof``
+                                               came in between, they are discarded and the frame is counted in
+                                               LONG
 no ``fe_sof`` within 64 cycles after word 303   block ``f`` is detected alone, with frame ``f``'s weights only,
                                                and counted in ALONE; later words are discarded until an
                                                ``fe_sof``
@@ -90,7 +91,8 @@ no ``fe_sof`` within 64 cycles after word 303   block ``f`` is detected alone, w
                                                the new frame starts
 =============================================  ==============================================================
 
-A block detected alone has no tail steps and no interpolation. The settings travel with their frame: frame ``f``'s
+The first word after word 303 is the expected one even if it arrives late, so a ``fe_sof`` on it is on time
+whenever it comes. A block detected alone has no tail steps and no interpolation. The settings travel with their frame: frame ``f``'s
 pilot block is estimated with the ``h_first`` that the core held when frame ``f`` was accepted, and block ``f`` is
 combined and detected with that frame's ``interp_off``, ``scale_adj`` and ``tent_enable``.
 

@@ -350,8 +350,16 @@ address                       content
 53 + 8s                       ``w_0.re, w_0.im, w_1.re, w_1.im``, 12 bits each from bit 0, ``sw`` in 52:48
 ============================  ======================================================================
 
-The slot ``s`` of a frame toggles at every accepted ``fe_sof``. The combiner reads both estimates when a block
-starts and the tail words when it reaches step 128.
+The slot ``s`` of a frame toggles at every accepted ``fe_sof``, except after a frame whose pilot block was lost
+(``fe_sof`` with word 1 to 47): the next frame then reuses its slot, so that it cannot overwrite the estimate of the
+block that is waiting to be detected alone. The block buffer toggles at an accepted ``fe_sof`` unless the previous
+frame was dropped. The upper 16 bits of pilot and tail words are written as zero. The combiner reads both estimates
+when a block starts and the tail words when it reaches step 128.
+
+A ``fe_sof`` on word 48 starts the next frame while the estimate of the previous one is still running: its pilot
+words 4 and up arrive from about 25 cycles after ``est_start``. ``chan_est`` therefore takes new pilot words for
+pass 1 while pass 2 of the previous frame runs, and pass 2 reads each address before the next frame's word of that
+address can overwrite it.
 
 Clocks and resets
 -----------------
