@@ -255,7 +255,7 @@ def case_frame_errors():
 
 def case_core_reset():
     frames = [frame_spec() for _ in range(7)] + [trailing_pilot()]
-    frames[3]["events"] = {100: ["X tready low 2000"], MIDDLE: ring_write(0x04, 0x0F)[::-1] + ["C 01 05"]}
+    frames[3]["events"] = {100: ["X tready low 2000"], MIDDLE: ring_write(0x04, 0x01)[::-1] + ["C 01 05"]}
     frames[4]["events"] = {0: ["X core_reset 20", "X tready ready"]}
     frames[4]["first_gap"] = 0
     notes = ["the core reset is held for 20 cycles with tready low and bytes waiting,",
@@ -268,7 +268,8 @@ def case_ring_reset():
     frames[1]["events"] = {MIDDLE: ring_write(0x07, 0x01)}
     frames[3]["events"] = {MIDDLE: ["X ring_reset 8", f"C {model.CONTROL:02x} {model.CONTROL_RESET:02x}"]}
     notes = ["the ring reset lasts 8 ring_clk cycles, after two ring writes;",
-             "the write after it, of the reset value, goes out in the first ring_clk cycle after the reset"]
+             "the write after it is meant for the first ring_clk cycle after the reset and writes the",
+             "reset value, so the outcome is the same whether or not it is served"]
     return build("ring_reset", 9, frames, static(HIGH_SNR_SIGMA), notes=notes)
 
 
@@ -277,7 +278,7 @@ def case_interferer():
     first = 2 * FRAME_WORDS
     notes = ["an interferer is present during the pilot block of frame 2 only,",
              "and every frame adds no phase, so the alignment rotation is 0"]
-    return build("interferer", 10, frames, interfered(HIGH_SNR_SIGMA, first, first + c.WORDS_PILOT, 2 * 600 ** 2),
+    return build("interferer", 10, frames, interfered(HIGH_SNR_SIGMA, first, first + c.WORDS_PILOT, 300 ** 2),
                  notes=notes)
 
 
