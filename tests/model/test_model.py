@@ -1,0 +1,194 @@
+#!/usr/bin/env python3
+import math
+import pathlib
+import sys
+
+ROOT = pathlib.Path(__file__).resolve().parents[2]
+sys.path.insert(0, str(ROOT / "model"))
+
+import constants as c
+import gen_cases
+import mlsd_model as model
+
+CASES = ROOT / "tests" / "cases"
+failures = []
+
+
+def check(name, passed, detail):
+    print(f"{'PASS' if passed else 'FAIL'} {name}: {detail}")
+    if not passed:
+        failures.append(name)
+
+
+def run_case(name):
+    return model.run_stimulus((CASES / name / "stimulus.txt").read_text().splitlines())
+
+
+def read_truth(name):
+    truth = {}
+    for line in (CASES / name / "truth.txt").read_text().splitlines():
+        segment, frame, symbols = line.split()
+        truth[(int(segment), int(frame))] = [int(symbol) for symbol in symbols]
+    return truth
+
+
+def errors(decoded, sent):
+    return sum(1 for have, want in zip(decoded, sent) if have != want)
+
+
+def case_errors(name):
+    core = run_case(name)
+    truth = read_truth(name)
+    counts = []
+    for index, segment in enumerate(core.segments):
+        for block in segment.blocks:
+            counts.append(errors(block.result.symbols, truth[(index, block.frame.number)]))
+    return counts
+
+
+def stream_blocks(seed, count, channel, tail=True):
+    frames = [gen_cases.frame_spec() for _ in range(count)] + [gen_cases.trailing_pilot()]
+    texts = gen_cases.build("stream", seed, frames, channel)
+    core = model.run_stimulus(texts["stimulus.txt"].splitlines())
+    blocks = core.segments[0].blocks
+    return [(block, frames[index]["symbols"]) for index, block in enumerate(blocks)]
+
+
+# decoding at high snr
+
+def test_high_snr():
+    for name in ("nominal_static", "nominal_turning"):
+        counts = case_errors(name)
+        check(f"decoding {name}", sum(counts) == 0, f"errors per block {counts}, sigma {gen_cases.HIGH_SNR_SIGMA}")
+    channels = {"static": gen_cases.static(gen_cases.HIGH_SNR_SIGMA),
+                "turning": gen_cases.turning(gen_cases.HIGH_SNR_SIGMA, (1 / 36, -1 / 40))}
+    for seed, (label, channel) in enumerate(channels.items(), start=21):
+        counts = [errors(block.result.symbols, sent) for block, sent in stream_blocks(seed, 12, channel)]
+        check(f"decoding {label} stream", sum(counts) == 0, f"errors per block {counts}")
+
+
+# alignment rotation
+
+def weight_rotation(estimate_a, estimate_b):
+    real = sum(a[0] * b[0] + a[1] * b[1] for a, b in zip(estimate_a.w, estimate_b.w))
+    imaginary = sum(a[0] * b[1] - a[1] * b[0] for a, b in zip(estimate_a.w, estimate_b.w))
+    return round(math.atan2(imaginary, real) / (2 * math.pi) * 16) % 16
+
+
+def test_alignment():
+    core = run_case("interferer")
+    blocks = core.segments[0].blocks
+    gains = [block.result.j for block in blocks]
+    weights = [weight_rotation(block.frame.estimate, block.next.estimate) for block in blocks]
+    check("alignment from gains", gains == [0] * len(blocks), f"rotation per block {gains}")
+    check("alignment case discriminates", any(weights), f"rotation from weights would be {weights}")
+
+
+# tail steps
+
+def test_tail_steps():
+    sigma = 100
+    with_tail = 0
+    without_tail = 0
+    pairs = stream_blocks(30, 60, gen_cases.static(sigma))
+    for block, sent in pairs:
+        alone = model.run_block(block, tail=False)
+        with_tail += block.result.symbols[-1] != sent[-1]
+        without_tail += alone.symbols[-1] != sent[-1]
+    check("tail steps", 4 * with_tail <= without_tail,
+          f"last symbol wrong in {with_tail} of {len(pairs)} blocks with tail steps, {without_tail} without, "
+          f"sigma {sigma}")
+
+
+# documented ranges
+
+def test_ranges():
+    widest_weight = 0
+    widest_correlation = 0
+    widest_spread = 0
+    for folder in sorted(CASES.iterdir()):
+        core = run_case(folder.name)
+        for segment in core.segments:
+            for frame in segment.frames:
+                if frame.estimate is not None:
+                    widest_weight = max([widest_weight] + [abs(part) for pair in frame.estimate.w for part in pair])
+            for block in segment.blocks:
+                result = block.result
+                if result is None:
+                    continue
+                for step in range(result.steps):
+                    for row in result.correlations[step]:
+                        widest_correlation = max([widest_correlation] + [abs(part) for pair in row for part in pair])
+                    metrics = result.metrics[step]
+                    best = metrics[model.best_state(metrics, range(64))]
+                    spread = max(model.wrap12(best - metric) for metric in metrics)
+                    widest_spread = max(widest_spread, spread)
+    check("weight range", widest_weight <= 1024, f"largest weight part {widest_weight}")
+    check("correlation range", widest_correlation <= 2047, f"largest C' part {widest_correlation}")
+    check("metric spread", widest_spread < 1533, f"largest spread below the best state {widest_spread}")
+
+
+# frame rules
+
+def words(count, gap=5, sof_at=0, first_gap=None):
+    lines = []
+    for m in range(count):
+        lines.append(f"W {first_gap if m == 0 and first_gap is not None else gap} {int(m == sof_at)} 000000000000")
+    return lines
+
+
+def frame_rule(name, lines, counters, dispositions):
+    core = model.parse_stimulus(["C 01 01", "C 02 00"] + lines)
+    segment = core.segments[-1]
+    have = [segment.counters[key] for key in ("BLOCKS", "DROPPED", "ALONE", "LONG")]
+    blocks = [(block.frame.number, None if block.next is None else block.next.number) for block in segment.blocks]
+    check(f"frame rule {name}", have == counters and blocks == dispositions,
+          f"counters {have}, blocks (frame, next) {blocks}")
+
+
+def test_frame_rules():
+    full = c.WORDS_FRAME
+    pilot = c.WORDS_PILOT
+    frame_rule("normal", words(full, first_gap=400) + words(full) + words(pilot), [2, 0, 0, 0], [(0, 1), (1, 2)])
+    frame_rule("late with six more words", words(full, first_gap=400) + words(6, sof_at=None) + words(pilot),
+               [1, 0, 0, 1], [(0, 1)])
+    frame_rule("late by 64 cycles", words(full, first_gap=400) + words(pilot, first_gap=63), [1, 0, 0, 0],
+               [(0, 1)])
+    frame_rule("late by 65 cycles", words(full, first_gap=400) + words(pilot, first_gap=64), [1, 0, 1, 0],
+               [(0, None)])
+    frame_rule("missing", words(full, first_gap=400) + words(full, sof_at=None) + words(pilot),
+               [1, 0, 1, 0], [(0, None)])
+    frame_rule("extra at word 20", words(full, first_gap=400) + words(20) + words(full) + words(pilot),
+               [2, 1, 1, 0], [(0, None), (2, 3)])
+    frame_rule("early at word 100", words(full, first_gap=400) + words(100) + words(full) + words(pilot),
+               [2, 1, 0, 0], [(0, 1), (2, 3)])
+    frame_rule("sof in the first cycle after a reset", words(full, first_gap=400) + ["X core_reset 20"]
+               + words(full, first_gap=0) + words(full) + words(pilot), [1, 0, 0, 0], [(0, 1)])
+
+    # a write in frame 0 applies to frame 2
+    lines = words(full, first_gap=400)
+    lines[150:150] = ["C 01 05"]
+    core = model.parse_stimulus(["C 01 01", "C 02 00"] + lines + words(full) + words(full) + words(pilot))
+    h_first = [frame.settings["h_first"] for frame in core.segments[0].frames]
+    check("settings two frames later", h_first == [0, 0, 1, 1], f"h_first per frame {h_first}")
+
+
+# committed cases
+
+def test_regenerate():
+    for name, builder in gen_cases.CASE_BUILDERS.items():
+        texts = builder()
+        differing = [file for file, text in texts.items()
+                     if not (CASES / name / file).exists() or (CASES / name / file).read_text() != text]
+        check(f"regenerate {name}", not differing, f"differing files {differing}" if differing else "identical")
+
+
+if __name__ == "__main__":
+    test_frame_rules()
+    test_high_snr()
+    test_alignment()
+    test_ranges()
+    test_tail_steps()
+    test_regenerate()
+    print(f"{len(failures)} failed: {' '.join(failures)}" if failures else "all checks passed")
+    sys.exit(1 if failures else 0)
