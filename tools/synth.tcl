@@ -1,0 +1,51 @@
+# gatesyn tools/synth.tcl OUT_DIR LANES SDC RTL_FILES..
+lassign $argv out_dir lanes sdc_file
+set rtl_files [lrange $argv 3 end]
+file mkdir $out_dir
+
+set threads 8
+if {[info exists env(SYNTH_THREADS)]} {
+  set threads $env(SYNTH_THREADS)
+}
+set_thread_count $threads
+
+# slow corner, cells first so that they set the units
+set kit $env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set macros {RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+foreach macro $macros {
+  read_liberty $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
+}
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+foreach macro $macros {
+  read_lef $kit/sg13g2_sram/lef/$macro.lef
+}
+
+# scan flops come in after the floorplan, delay cells with hold repair
+set_dont_use {
+  sg13g2_sdf* sg13g2_dlygate* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+  sg13g2_ebufn_* sg13g2_einvn_* sg13g2_dl* sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*
+}
+set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO}
+
+# registers as written, for the register-level checks against the RTL
+set_design_rules -same_polarity
+set_register_policy keep
+set_keep_registers
+
+# units keep their names, so that counts and the register-file region find their cells
+set_keep_hierarchy -all -across
+
+read_rtl -top mlsd -parameter LANES=$lanes {*}$rtl_files
+read_sdc -read_dir /opt/signoff $sdc_file
+
+# clock gates are instantiated in their wrapper and must survive even where their enable is constant
+set_dont_touch [get_cells -hierarchical *u_cell]
+
+synthesize -stages $out_dir/stages
+report_results > $out_dir/results.rpt
+report_estimate > $out_dir/estimate.rpt
+report_cell_usage > $out_dir/cells_by_unit.rpt
+report_cell_usage -flat > $out_dir/cells.rpt
+write_netlist -flat -paths $out_dir/mlsd.v
