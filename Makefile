@@ -1,0 +1,115 @@
+include tools/tools.mk
+
+LANES ?= 8
+BUILD := build/flow
+export FLOW_BUILD := $(BUILD)
+
+RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+SDC_FILES := $(wildcard flow/sdc/*.sdc)
+SETTINGS := flow/settings.tcl
+
+.PHONY: all synth floorplan place timing picture ci ci-flow ci-eqcheck ci-early ci-floorplan-check clean FORCE
+.DELETE_ON_ERROR:
+
+all: timing picture
+
+# A stage runs again only when the content of its inputs changes. Each stage's sum file is rewritten only when the
+# sums of its inputs differ from the last run, and the stage's result depends on that file alone.
+define content_sum
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo "$(2)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# synthesis
+$(BUILD)/synth.sum: FORCE
+	$(call content_sum,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk,LANES=$(LANES))
+
+$(BUILD)/synth/mlsd.v: $(BUILD)/synth.sum
+	rm -rf $(BUILD)/synth
+	mkdir -p $(BUILD)/synth
+	$(SYNTHESIS) $(BUILD)/synth $(LANES) flow/sdc/func.sdc $(RTL_FILES) > $(BUILD)/synth/synth.log 2>&1 \
+	  || { tail -20 $(BUILD)/synth/synth.log; exit 1; }
+	python3 scripts/unit_counts.py $(BUILD)/synth/mlsd.v > $(BUILD)/synth/units.rpt
+
+synth: $(BUILD)/synth/mlsd.v
+
+# layout stages, each from the database of the one before
+$(BUILD)/floorplan.sum: $(BUILD)/synth/mlsd.v FORCE
+	$(call content_sum,$< flow/floorplan.tcl $(SETTINGS) $(SDC_FILES))
+
+$(BUILD)/floorplan/mlsd.odb: $(BUILD)/floorplan.sum
+	$(call run_stage,floorplan)
+
+$(BUILD)/scan_swap.sum: $(BUILD)/floorplan/mlsd.odb FORCE
+	$(call content_sum,$< flow/scan_swap.tcl $(SETTINGS))
+
+$(BUILD)/scan_swap/mlsd.odb: $(BUILD)/scan_swap.sum
+	$(call run_stage,scan_swap)
+
+$(BUILD)/global_place.sum: $(BUILD)/scan_swap/mlsd.odb FORCE
+	$(call content_sum,$< flow/global_place.tcl $(SETTINGS) $(SDC_FILES))
+
+$(BUILD)/global_place/mlsd.odb: $(BUILD)/global_place.sum
+	$(call run_stage,global_place)
+
+$(BUILD)/scan_stitch.sum: $(BUILD)/global_place/mlsd.odb FORCE
+	$(call content_sum,$< flow/scan_stitch.tcl $(SETTINGS) $(SDC_FILES))
+
+$(BUILD)/scan_stitch/mlsd.odb: $(BUILD)/scan_stitch.sum
+	$(call run_stage,scan_stitch)
+
+$(BUILD)/detail_place.sum: $(BUILD)/scan_stitch/mlsd.odb FORCE
+	$(call content_sum,$< flow/detail_place.tcl $(SETTINGS) $(SDC_FILES))
+
+$(BUILD)/detail_place/mlsd.odb: $(BUILD)/detail_place.sum
+	$(call run_stage,detail_place)
+
+define run_stage
+	rm -rf $(BUILD)/$(1)
+	mkdir -p $(BUILD)/$(1)
+	$(ROUTER) $(ROUTER_LOG) $(BUILD)/$(1)/$(1).log flow/$(1).tcl > /dev/null 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/$(1).log; exit 1; }
+endef
+
+floorplan: $(BUILD)/floorplan/mlsd.odb
+place: $(BUILD)/detail_place/mlsd.odb
+
+# placed timing and picture
+$(BUILD)/timing_placed.sum: $(BUILD)/detail_place/mlsd.odb FORCE
+	$(call content_sum,$< flow/timing_placed.tcl $(SETTINGS) $(SDC_FILES))
+
+$(BUILD)/timing_placed/timing_summary.rpt: $(BUILD)/timing_placed.sum
+	$(call run_stage,timing_placed)
+
+timing: $(BUILD)/timing_placed/timing_summary.rpt
+
+$(BUILD)/picture/placed.png: $(BUILD)/detail_place/mlsd.odb flow/picture.tcl
+	mkdir -p $(BUILD)/picture
+	$(PICTURE) flow/picture.tcl > $(BUILD)/picture/picture.log 2>&1 || { tail -20 $(BUILD)/picture/picture.log; exit 1; }
+
+picture: $(BUILD)/picture/placed.png
+
+# continuous integration
+ci: ci-flow ci-eqcheck ci-early ci-floorplan-check
+
+ci-flow: $(BUILD)/detail_place/mlsd.odb
+	for mode in func shift flow; do \
+	  CHECK_SDC=flow/sdc/$$mode.sdc $(ROUTER) $(ROUTER_LOG) $(BUILD)/check_$$mode.log scripts/check_flow.tcl > /dev/null 2>&1; \
+	  status=$$?; grep "^check_flow:" $(BUILD)/check_$$mode.log; test $$status -eq 0 || exit 1; \
+	done
+
+ci-eqcheck: $(BUILD)/detail_place/mlsd.odb
+	$(EQUIVALENCE) $(BUILD)/eqcheck $(BUILD)/detail_place/mlsd.v $(BUILD)/synth/stages $(LANES) $(RTL_FILES)
+
+ci-early: $(BUILD)/detail_place/mlsd.odb
+	$(SIGNOFF) run signoff/mlsd.toml --early $(BUILD)/detail_place/mlsd.def
+
+ci-floorplan-check: $(BUILD)/detail_place/mlsd.odb
+	$(ROUTER) $(ROUTER_LOG) $(BUILD)/check_floorplan.log scripts/check_floorplan.tcl > /dev/null 2>&1; \
+	  status=$$?; grep "^check_floorplan:" $(BUILD)/check_floorplan.log; exit $$status
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:

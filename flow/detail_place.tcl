@@ -1,0 +1,21 @@
+source flow/settings.tcl
+
+foreach lib $slow_libs {
+  read_liberty $lib
+}
+read_db $build_dir/scan_stitch/mlsd.odb
+read_sdc $flow_sdc
+source $platform/setRC.tcl
+set_dont_use $dont_use_cells
+
+# buffer trees for the shift enable, resets and wide selects, then legal rows
+estimate_parasitics -placement
+repair_design
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+file mkdir $build_dir/detail_place
+write_db $build_dir/detail_place/mlsd.odb
+write_def $build_dir/detail_place/mlsd.def
+write_verilog $build_dir/detail_place/mlsd.v

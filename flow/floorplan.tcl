@@ -1,0 +1,200 @@
+source flow/settings.tcl
+
+read_lef $tech_lef
+foreach lef $cell_lefs {
+  read_lef $lef
+}
+foreach lib $slow_libs {
+  read_liberty $lib
+}
+read_verilog $build_dir/synth/mlsd.v
+link_design mlsd
+read_sdc $flow_sdc
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# outline
+# The core holds the placed cells and the macros at the target utilisation, 1.4 times as wide as it is tall.
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  }
+}
+set core_area [expr {($placed_cell_area_um2 + $macro_area) / $target_utilisation}]
+set core_width [expr {$site_width * round(sqrt($core_area * $aspect_ratio) / $site_width)}]
+set core_height [expr {$row_height * round($core_area / $core_width / $row_height)}]
+set core_x0 [expr {$site_width * ceil($die_margin / $site_width)}]
+set core_y0 [expr {$row_height * ceil($die_margin / $row_height)}]
+set core_x1 [expr {$core_x0 + $core_width}]
+set core_y1 [expr {$core_y0 + $core_height}]
+set die_width [expr {$core_x1 + $core_x0}]
+set die_height [expr {$core_y1 + $core_y0}]
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_x0 $core_y0 $core_x1 $core_y1] -site $site
+set core [$block getCoreArea]
+set core_x0 [expr {[$core xMin] / double($dbu)}]
+set core_y0 [expr {[$core yMin] / double($dbu)}]
+set core_x1 [expr {[$core xMax] / double($dbu)}]
+set core_y1 [expr {[$core yMax] / double($dbu)}]
+set core_width [expr {$core_x1 - $core_x0}]
+set core_height [expr {$core_y1 - $core_y0}]
+puts [format "floorplan: macros %.0f um2, core %.2f x %.2f um (%.3f mm2), die %.2f x %.2f um" \
+  $macro_area $core_width $core_height [expr {$core_width * $core_height / 1e6}] $die_width $die_height]
+
+# tracks on the cells' grid
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0 -x_pitch $site_width -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 2.28 -y_offset 1.64 -y_pitch 2.28
+set_routing_layers -signal $signal_layers
+
+# macros
+# Each memory is found by its wrapper instance and placed with its lower left corner at x y, snapped to the site
+# and row grid of the core. R0 has the pins on the lower edge, MX on the upper edge.
+proc place_memory {wrapper x y orientation} {
+  global block dbu core_x0 core_y0 site_width row_height
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match "$wrapper.*" [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "place_memory: $wrapper matches [llength $found] macros"
+  }
+  set inst [lindex $found 0]
+  set x [expr {$core_x0 + $site_width * floor(($x - $core_x0) / $site_width + 1e-6)}]
+  set y [expr {$core_y0 + $row_height * floor(($y - $core_y0) / $row_height + 1e-6)}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  $inst setPlacementStatus FIRM
+  return $inst
+}
+
+proc memory_size {wrapper} {
+  global block dbu
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match "$wrapper.*" [$inst getName]]} {
+      set master [$inst getMaster]
+      return [list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]]
+    }
+  }
+  error "memory_size: no macro in $wrapper"
+}
+
+# block buffers in the south-west and decision memories in the south-east, each pair facing across a channel that
+# holds its interface flops; the pilot memory in the north-west with its pins down
+lassign [memory_size u_blk_ram0] block_ram_width block_ram_height
+lassign [memory_size u_dec_ram0] decision_ram_width decision_ram_height
+lassign [memory_size u_pilot_ram] pilot_ram_width pilot_ram_height
+set upper_ram_y [expr {$core_y0 + $block_ram_height + $ram_channel}]
+set decision_x [expr {$core_x1 - $decision_ram_width}]
+set memories {}
+lappend memories [place_memory u_blk_ram0 $core_x0 $core_y0 MX]
+lappend memories [place_memory u_blk_ram1 $core_x0 $upper_ram_y R0]
+lappend memories [place_memory u_dec_ram0 $decision_x $core_y0 MX]
+lappend memories [place_memory u_dec_ram1 $decision_x $upper_ram_y R0]
+lappend memories [place_memory u_pilot_ram $core_x0 [expr {$core_y1 - $pilot_ram_height}] R0]
+
+# keep-outs around the macros, and rows only where cells may stand
+foreach inst $memories {
+  set box [$inst getBBox]
+  set x0 [expr {max($core_x0, [$box xMin] / double($dbu) - $macro_halo)}]
+  set y0 [expr {max($core_y0, [$box yMin] / double($dbu) - $macro_halo)}]
+  set x1 [expr {min($core_x1, [$box xMax] / double($dbu) + $macro_halo)}]
+  set y1 [expr {min($core_y1, [$box yMax] / double($dbu) + $macro_halo)}]
+  create_blockage -region [list $x0 $y0 $x1 $y1]
+}
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# The channels between facing memories carry all their address, data and read wires. A density limit keeps the
+# placer from packing other logic into them, which would congest the channel mouths.
+set stack_top [expr {$upper_ram_y + $block_ram_height}]
+set channel_y0 [expr {$core_y0 + $block_ram_height + $macro_halo}]
+set channel_y1 [expr {$upper_ram_y - $macro_halo}]
+create_blockage -region [list $core_x0 $channel_y0 [expr {$core_x0 + $block_ram_width}] $channel_y1] -max_density 50
+create_blockage -region [list $decision_x $channel_y0 $core_x1 $channel_y1] -max_density 50
+
+# pins by edge
+set core_mid_y [expr {($core_y0 + $core_y1) / 2}]
+set south_gap_x0 [expr {$core_x0 + $block_ram_width + $macro_halo}]
+set south_gap_x1 [expr {$decision_x - $macro_halo}]
+set north_x0 [expr {$core_x0 + $pilot_ram_width + $macro_halo}]
+set west_pins {fe_sample[*] fe_valid fe_sof fe_tent_symbol[*] fe_tent_phase[*] fe_tent_valid fe_tent_first fe_tent_frame[*]}
+set east_pins {m_axis_tdata[*] m_axis_tvalid m_axis_tlast m_axis_tready}
+set north_pins {ring_clk ring_rst_n ring_in_data[*] ring_in_frame ring_out_data[*] ring_out_frame}
+set south_pins {clk rst_n scan_en scan_mode scan_in[*] scan_out[*]}
+set_io_pin_constraint -pin_names [get_ports $west_pins] \
+  -region left:[expr {$core_mid_y - 250}]-[expr {$core_mid_y + 250}]
+set_io_pin_constraint -pin_names [get_ports $east_pins] \
+  -region right:[expr {$core_mid_y - 100}]-[expr {$core_mid_y + 100}]
+set_io_pin_constraint -pin_names [get_ports $north_pins] \
+  -region top:[expr {($north_x0 + $core_x1) / 2}]-[expr {$core_x1 - 50}]
+set_io_pin_constraint -pin_names [get_ports $south_pins] -region bottom:$south_gap_x0-$south_gap_x1
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 4
+
+# power grid
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Metal1 rails join the TopMetal1 straps, which are the block's supply pins, by via stacks. Metal5 straps over the
+# cells would cut those stacks, so Metal5 carries supply only over the memories, where it picks up their Metal4 pins.
+define_pdn_grid -name core_grid -voltage_domains CORE -pins TopMetal1
+add_pdn_stripe -grid core_grid -layer Metal1 -width $rail_width -followpins
+add_pdn_stripe -grid core_grid -layer TopMetal1 -width $top_strap_width -pitch $top_strap_pitch \
+  -offset [expr {$top_strap_pitch / 4}]
+add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
+
+define_pdn_grid -name memory_grid -macro -cells {RM_IHPSG13_.*} \
+  -grid_over_boundary
+add_pdn_stripe -grid memory_grid -layer Metal5 -width $strap5_width -pitch $strap5_pitch \
+  -offset [expr {$strap5_pitch / 4}]
+add_pdn_connect -grid memory_grid -layers {Metal4 Metal5}
+add_pdn_connect -grid memory_grid -layers {Metal5 TopMetal1}
+pdngen
+
+# register-file region
+# The path-metric register file gets one exclusive rectangle in the middle of the core. It is sized from its cells,
+# counted with the scan flops that replace its flops, at the region's own density.
+set regfile_insts {}
+set regfile_area 0.0
+foreach inst [$block getInsts] {
+  if {![string match "*u_pm_regfile.*" [$inst getName]]} {
+    continue
+  }
+  lappend regfile_insts $inst
+  set master [$inst getMaster]
+  if {[dict exists $scan_twins [$master getName]]} {
+    set master [[ord::get_db] findMaster [dict get $scan_twins [$master getName]]]
+  }
+  set regfile_area [expr {$regfile_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+}
+if {![llength $regfile_insts]} {
+  error "floorplan: no cells of u_pm_regfile"
+}
+set region_area [expr {$regfile_area / $regfile_density}]
+set region_width [expr {$site_width * round(sqrt($region_area * $regfile_aspect) / $site_width)}]
+set region_height [expr {$row_height * round($region_area / $region_width / $row_height)}]
+set core_mid_x [expr {($core_x0 + $core_x1) / 2}]
+set region_x0 [expr {$core_x0 + $site_width * round(($core_mid_x - $region_width / 2 - $core_x0) / $site_width)}]
+set region_y0 [expr {$core_y0 + $row_height * round(($core_mid_y - $region_height / 2 - $core_y0) / $row_height)}]
+set region [odb::dbRegion_create $block pm_regfile]
+odb::dbBox_create $region [expr {round($region_x0 * $dbu)}] [expr {round($region_y0 * $dbu)}] \
+  [expr {round(($region_x0 + $region_width) * $dbu)}] [expr {round(($region_y0 + $region_height) * $dbu)}]
+$region setRegionType EXCLUSIVE
+set group [odb::dbGroup_create $region pm_regfile]
+foreach inst $regfile_insts {
+  $group addInst $inst
+}
+puts [format "floorplan: register file %d cells, %.0f um2 with scan, region %.2f x %.2f um at %.2f %.2f" \
+  [llength $regfile_insts] $regfile_area $region_width $region_height $region_x0 $region_y0]
+
+file mkdir $build_dir/floorplan
+write_db $build_dir/floorplan/mlsd.odb

@@ -1,0 +1,13 @@
+# clocks
+create_clock -name clk -period 7.246 [get_ports clk]
+create_clock -name ring_clk -period 28.571 [get_ports ring_clk]
+set_clock_uncertainty -setup 0.22 [get_clocks clk]
+set_clock_uncertainty -setup 0.85 [get_clocks ring_clk]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# test controls are low in functional operation
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_mode]
+
+set reset_bound 3.0
+source [file join [file dirname [info script]] interface.sdc]

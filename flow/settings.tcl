@@ -1,0 +1,59 @@
+# kit views
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set macro_cells {RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
+set tech_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lefs [list $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef]
+set slow_libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+foreach macro $macro_cells {
+  lappend cell_lefs $kit/sg13g2_sram/lef/$macro.lef
+  lappend slow_libs $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
+}
+
+set build_dir $::env(FLOW_BUILD)
+set flow_sdc flow/sdc/flow.sdc
+
+# floorplan
+set site CoreSite
+set row_height 3.78
+set site_width 0.48
+set aspect_ratio 1.4
+set target_utilisation 0.50
+set die_margin 20.0
+# Cell area of the placed and repaired design, from the first full synthesis: the netlist's cells, the scan flops'
+# extra area, and 18% for clock tree, repair and hold cells.
+set placed_cell_area_um2 600000.0
+set macro_halo 10.0
+set ram_channel 80.0
+set regfile_density 0.60
+set regfile_aspect 1.0
+
+# power grid
+set rail_width 0.44
+set strap5_width 2.0
+set strap5_pitch 30.0
+set top_strap_width 4.0
+set top_strap_pitch 75.6
+
+# layers
+set signal_layers Metal2-Metal5
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal2
+
+# placement
+set place_density 0.60
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp}
+
+# scan
+set scan_chains 8
+set core_chains 7
+set scan_twins {
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+}
+
+# timing at placement
+set derate_early 0.95
+set derate_late 1.05

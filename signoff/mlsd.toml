@@ -1,0 +1,52 @@
+include = "signoff/mlsd.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/synth/mlsd.v"
+def = "build/flow/final/mlsd.def"
+gds = "build/flow/final/mlsd.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops become scan flops after the floorplan and are stitched into eight chains after global placement; the RTL ties scan_out low"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_sync.pull_request", "u_cfg_sync.pull_acknowledge", "u_cfg_sync.push_request", "u_cfg_sync.push_acknowledge"]
+reason = "four-phase handshake requests and acknowledges of the settings pull and the status push, each into a sync_2ff"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_sync.hold_control", "u_cfg_sync.hold_scale", "u_cfg_sync.hold_blocks", "u_cfg_sync.hold_dropped", "u_cfg_sync.hold_alone", "u_cfg_sync.hold_long", "u_cfg_sync.hold_fifo_drops"]
+reason = "held settings and counts, captured only while the synchronised request or acknowledge shows them stable"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "each reset asserts at once and releases through the reset_sync of its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "scan_mode bypasses the reset synchronisers in test, where the tester holds both resets inactive during shift"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
