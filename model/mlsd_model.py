@@ -466,10 +466,13 @@ class Core:
             else:
                 counters["DROPPED"] += 1
                 frame.dropped = True
-                if m < c.WORDS_PILOT and self.pending is not None:
-                    counters["ALONE"] += 1
-                    self.dispatch(self.pending, None, time)
-                    self.pending = None
+                if m < c.WORDS_PILOT:
+                    # the lost pilot block leaves its slot free, and the waiting block keeps its own estimate
+                    self.slot = frame.slot
+                    if self.pending is not None:
+                        counters["ALONE"] += 1
+                        self.dispatch(self.pending, None, time)
+                        self.pending = None
 
         # settings pull
         for write_time, write_line in self.writes:
