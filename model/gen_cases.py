@@ -255,6 +255,8 @@ def case_frame_errors():
 
 def case_core_reset():
     frames = [frame_spec() for _ in range(7)] + [trailing_pilot()]
+    # the frame before the reset runs at one word in seven cycles, so that its block is detected well before
+    frames[3]["gap"] = 6
     frames[3]["events"] = {100: ["X tready low 2000"], MIDDLE: ring_write(0x04, 0x01)[::-1] + ["C 01 05"]}
     frames[4]["events"] = {0: ["X core_reset 20", "X tready ready"]}
     frames[4]["first_gap"] = 0
