@@ -106,7 +106,7 @@ def test_ranges():
     widest_weight = 0
     widest_correlation = 0
     widest_spread = 0
-    for folder in sorted(CASES.iterdir()):
+    for folder in sorted(path for path in CASES.iterdir() if path.is_dir()):
         core = run_case(folder.name)
         for segment in core.segments:
             for frame in segment.frames:
