@@ -6,9 +6,11 @@ import cmath
 import math
 import os
 import random
+import subprocess
 import sys
 
-sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "model"))
+MODEL = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "model")
+sys.path.insert(0, MODEL)
 
 import constants as C  # noqa: E402
 
@@ -284,12 +286,93 @@ def write_combiner_cases(path, count, rng):
     return len(scripted)
 
 
+# the reference model's own dumps for one stimulus
+
+def dump_rows(path):
+    with open(path) as handle:
+        return [line.split() for line in handle if line.strip() and not line.startswith("#")]
+
+
+def write_model_cases(case, out, rng):
+    import mlsd_model
+
+    dump = os.path.join(out, "model_" + os.path.basename(os.path.normpath(case)))
+    subprocess.run([sys.executable, os.path.join(MODEL, "mlsd_model.py"), "--case", case, "--debug", dump],
+                   check=True, stdout=subprocess.DEVNULL)
+    with open(os.path.join(case, "stimulus.txt")) as handle:
+        core = mlsd_model.run_stimulus(handle.read().splitlines())
+
+    # estimates, in the order of the dump
+    frames = [frame for segment in core.segments for frame in segment.frames if frame.estimate is not None]
+    rows = dump_rows(os.path.join(dump, "estimates.txt"))
+    assert len(frames) == len(rows)
+    estimates = {}
+    lines = []
+    for frame, row in zip(frames, rows):
+        fields = [int(x) for x in row]
+        assert fields[1] == frame.number and fields[2] == frame.slot
+        h_first = fields[3]
+        h = fields[8:12]
+        s_w = fields[25]
+        w = fields[26:30]
+        estimates[id(frame)] = (h, w, s_w)
+        assert estimate({m: unpack(frame.words[m], 4, 12) for m in range(C.WORDS_PILOT)}, h_first) == (h, w, s_w)
+        block = [0] * CASE_WORDS_EST
+        block[0] = h_first | (frame.slot << 1) | (rng.randint(5, 8) << 4)
+        for m in range(C.WORDS_PILOT):
+            block[1 + m] = frame.words[m] & ((1 << 48) - 1)
+        block[49] = gain_word(h)
+        block[50] = weight_word(w, s_w)
+        lines += ["%016x" % x for x in block]
+    with open(os.path.join(out, "est_chan_est_model.hex"), "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    est_count = len(frames)
+
+    # combined samples of every detected block
+    blocks = [block for segment in core.segments for block in segment.blocks if block.result is not None]
+    rows = dump_rows(os.path.join(dump, "blocks.txt"))
+    samples = {}
+    for row in dump_rows(os.path.join(dump, "combined.txt")):
+        samples.setdefault(int(row[0]), {})[int(row[1])] = (int(row[2]), int(row[3]))
+    assert len(blocks) == len(rows)
+    lines = []
+    for index, (block, row) in enumerate(zip(blocks, rows)):
+        alone, h_first, interp_off, scale_adj, tent_enable, slot_a = [int(x) for x in row[3:9]]
+        t = int(row[-1])
+        steps = 128 if alone else 130
+        words = block.frame.words[C.WORDS_PILOT:C.WORDS_FRAME]
+        words += [0, 0, 0, 0] if alone else block.next.words[0:4]
+        est_b = ([0] * 4, [0] * 4, 0) if alone else estimates[id(block.next)]
+        data = [0] * CASE_WORDS_CMB
+        data[0] = (alone | (interp_off << 1) | (h_first << 2) | (slot_a << 3) | ((1 - slot_a) << 4)
+                   | (block.frame.buffer << 5) | (tent_enable << 6) | (to_unsigned(scale_adj, 4) << 8)
+                   | (block.frame.number << 12) | (steps << 16) | (t << 24))
+        data[1] = gain_word(estimates[id(block.frame)][0])
+        data[2] = weight_word(*estimates[id(block.frame)][1:])
+        data[3] = gain_word(est_b[0])
+        data[4] = weight_word(*est_b[1:])
+        for i, word in enumerate(words):
+            data[8 + i] = word & ((1 << 48) - 1)
+        golden = combine(estimates[id(block.frame)], est_b, [unpack(word, 4, 12) for word in words], alone,
+                         interp_off, scale_adj)
+        assert golden[1] == t
+        for n in range(steps):
+            x0, x1 = samples[index][2 * n], samples[index][2 * n + 1]
+            data[272 + n] = pack([x0[0], x0[1], x1[0], x1[1]], 12)
+            assert golden[3][n] == [x0[0], x0[1], x1[0], x1[1]]
+        lines += ["%016x" % x for x in data]
+    with open(os.path.join(out, "est_combiner_model.hex"), "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    return est_count, len(blocks)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", required=True, help="folder for the vector files")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--est-cases", type=int, default=40)
     parser.add_argument("--cmb-cases", type=int, default=24)
+    parser.add_argument("--model-case", help="also write vectors from the reference model's dumps of this case")
     parser.add_argument("--corrupt", action="store_true",
                         help="flip one expected bit in each file, to see the benches fail")
     args = parser.parse_args()
@@ -301,8 +384,8 @@ def main():
     os.makedirs(args.out, exist_ok=True)
     est_path = os.path.join(args.out, "est_chan_est.hex")
     cmb_path = os.path.join(args.out, "est_combiner.hex")
-    est_count = write_estimator_cases(est_path, args.est_cases, rng)
-    cmb_count = write_combiner_cases(cmb_path, args.cmb_cases, rng)
+    est_count = write_estimator_cases(est_path, args.est_cases, rng) if args.est_cases else 0
+    cmb_count = write_combiner_cases(cmb_path, args.cmb_cases, rng) if args.cmb_cases else 0
 
     if args.corrupt:
         for path, line in ((est_path, 3 * CASE_WORDS_EST + 50), (cmb_path, 2 * CASE_WORDS_CMB + 272 + 77)):
@@ -312,8 +395,11 @@ def main():
             with open(path, "w") as handle:
                 handle.write("\n".join(lines) + "\n")
 
-    print("est_chan_est cases %d" % est_count)
-    print("est_combiner cases %d" % cmb_count)
+    if est_count or cmb_count:
+        print("est_chan_est cases %d, est_combiner cases %d" % (est_count, cmb_count))
+    if args.model_case:
+        est_count, cmb_count = write_model_cases(args.model_case, args.out, rng)
+        print("%s: est_chan_est_model cases %d, est_combiner_model cases %d" % (args.model_case, est_count, cmb_count))
 
 
 if __name__ == "__main__":
