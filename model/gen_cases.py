@@ -27,7 +27,7 @@ class Channel:
         self.sigma = sigma
         self.interferer = None
 
-    def add_interferer(self, rng, first_word, last_word, power, signature):
+    def add_interferer(self, first_word, last_word, power, signature):
         self.interferer = (first_word, last_word, power, np.array(signature))
 
 
@@ -177,7 +177,7 @@ def turning(sigma, turns):
 def interfered(sigma, first_word, last_word, power):
     def setup(rng):
         channel = Channel(rng, sigma)
-        channel.add_interferer(rng, first_word, last_word, power, (1.0, 0.9 * np.exp(2.2j)))
+        channel.add_interferer(first_word, last_word, power, (1.0, 0.9 * np.exp(2.2j)))
         return channel
     return setup
 

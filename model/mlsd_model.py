@@ -69,10 +69,6 @@ def unpack_word(word):
     return ((parts[0], parts[1]), (parts[2], parts[3]))
 
 
-def index_k(symbol, h_first):
-    return c.index_k(symbol, h_first)
-
-
 def settings_fields(control, scale):
     scale_adj = scale & 0xF
     if scale_adj >= 8:
@@ -425,7 +421,7 @@ class Core:
         self.cursor += cycles
         self.start_segment(self.cursor)
 
-    def ring_reset(self, cycles, line):
+    def ring_reset(self, line):
         self.bank = {CONTROL: CONTROL_RESET, SCALE: SCALE_RESET}
         self.writes.append((self.cursor, line))
 
@@ -529,7 +525,7 @@ def parse_stimulus(lines):
         elif kind == "X" and fields[1] == "core_reset":
             core.core_reset(int(fields[2]))
         elif kind == "X" and fields[1] == "ring_reset":
-            core.ring_reset(int(fields[2]), number)
+            core.ring_reset(number)
         elif kind == "X" and fields[1] == "tready":
             continue
         else:
