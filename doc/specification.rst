@@ -51,14 +51,17 @@ item                                               cycles
 =================================================  ========
 frame at one word in five cycles                   1520
 estimate after the last pilot word, at most        120
+combiner start-up (estimates, alignment, scale)    about 64
 detection of one block (130 steps of 10 cycles)    1300
-end-of-block flush (114 reads and pipeline)        about 130
+last step to last decoded symbol (flush)           about 140
 =================================================  ========
 
-Detection of block ``k`` starts once the estimate of frame ``k+1`` is done, that is 120 cycles after the pilot block
-of frame ``k+1`` ends, and ends 1420 cycles after that pilot block. The data block of frame ``k+2`` begins 1520 cycles
-after it, so the buffer of block ``k`` has been read 100 cycles before frame ``k+2`` writes it. The flush ends about
-1550 cycles after the pilot block, before the next detection can start at 1640.
+Detection of block ``k`` starts once the estimate of frame ``k+1`` is done, at most 120 cycles after the pilot block
+of frame ``k+1`` ends. Its first step follows the combiner's start-up, and its last data word is read about 1460
+cycles after that pilot block. The data block of frame ``k+2`` begins 1520 cycles after it, so the buffer of block
+``k`` has been read before frame ``k+2`` writes it. The flush ends about 1620 cycles after the pilot block, before the
+next detection can start at 1640. From one block's start to the next, the detector is busy for about 1500 of the
+frame's 1520 cycles.
 
 Signal model
 ------------
@@ -153,9 +156,9 @@ covariance::
 ``C16[j]`` and ``S16[j]`` are ``round(64 cos(2 pi j/16))`` and ``round(64 sin(2 pi j/16))``. The choice is right
 while the channel turns by less than 1/32 turn between two pilot blocks.
 
-*Common exponent.* ``s = max(sA, sB)``. The first endpoint is ``A = wA >> min(s - sA, 15)`` and the second is
-``B = wB' >> min(s - sB, 15)``, each part. If the block is detected alone (no next pilot block) or interpolation is
-off (register CONTROL), ``B = A``. ``D = B - A``.
+*Common exponent.* ``s = max(sA, sB)``, or ``s = sA`` for a block detected alone (no next pilot block). The first
+endpoint is ``A = wA >> min(s - sA, 15)`` and the second is ``B = wB' >> min(s - sB, 15)``, each part. If the block is
+detected alone, or interpolation is off (register CONTROL), ``B = A``. ``D = B - A``.
 
 *Interpolation.* The weight of data symbol ``n``, for ``n`` = 0 to 129, is::
 
@@ -219,9 +222,8 @@ and writes the four successors ``(q, b)``, ``b`` = 0 to 3. A group of four lanes
 
 Path metrics are 12-bit and wrap. ``diff(x)`` is ``x mod 4096`` read as a 12-bit signed number. ``s_i`` beats
 ``s_j`` for ``i < j`` when ``diff(s_i - s_j) >= 0``, so a tie goes to the lower predecessor symbol. The six
-comparisons run in parallel. The survivor ``u*`` is the one that beats the other three; if the comparisons are not
-consistent, which cannot happen while the spread is below 2048, the first of 0 to 3 that beats all higher ones and
-none lower wins, else 3. The new metric is ``s_u*`` and the decision is ``u*``.
+comparisons run in parallel. The survivor ``u*`` is the lowest ``u`` that wins all three of its comparisons, or 3 if none does; the comparisons
+are always consistent while the spread is below 2048. The new metric is ``s_u*`` and the decision is ``u*``.
 
 *Spread.* Branch metrics lie in -256 to 255, and any state reaches any other in three steps, so the spread of the
 path metrics stays below 3 x 511 = 1533, within the 2047 that modulo comparison allows.
@@ -231,8 +233,8 @@ path metrics stays below 3 x 511 = 1533, within the 2047 that modulo comparison 
 
 *Tail steps.* A block that has a next pilot block runs two more steps, 128 and 129, on that block's words 0 to 3,
 which carry the last data symbols' tails. Their symbols are the known pilot symbols ``PILOT[0] = 1`` and
-``PILOT[1] = 3``. Step 128 runs as any other. Step 129 forces the decision of every successor to ``u* = PILOT[0]``,
-and the final best state is sought only among the states with ``u = PILOT[1]``. A block detected alone has no tail
+``PILOT[1] = 3``. Step 128 runs as any other. Step 129 forces the decision of every successor to ``u* = PILOT[0]``, and its new
+metric is ``s_u*`` of that predecessor. The final best state is sought only among the states with ``u = PILOT[1]``. A block detected alone has no tail
 steps and ends after step 127 with an unrestricted best state.
 
 *Path-metric register file.* The 64 metrics are held in flops, in the entries of ``pm_regfile``. Each butterfly
@@ -250,6 +252,12 @@ number, 0 to 63.
 new metric. The new metric is written in the next cycle, and its first read in the next step comes at most three
 cycles after it was registered. A step issues its butterflies in ``16 / (LANES/4)`` cycles; the two spare cycles let
 the last new metrics be written before the next step reads them.
+
+*Tentative decisions.* The best state's phase is a good
+tentative phase, but its last symbol is decided from samples where that symbol's pulse has barely begun
+(``q(0) = 0``, ``q(1/2) = 0.014``), so the tentative symbol is mostly a guess; it is given for completeness. At high
+signal-to-noise ratio the model's tentative phases are right in 123 to 128 of 128 steps and its tentative symbols in
+about a third.
 
 *Best state.* Over each step's 64 new metrics, the best state is the one whose metric beats every other by
 ``diff(m_i - m_j) > 0``, with ties to the lower state number. It is found as a running maximum while the lanes
