@@ -1,0 +1,88 @@
+# corners
+# Setup is repaired at the slow corner and hold at both. The SRAMs' fast views are characterised at -55 C, the
+# cells' at -40 C, which is the closest pair the kit ships.
+set fast_libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+foreach macro $macro_cells {
+  lappend fast_libs $kit/sg13g2_sram/lib/${macro}_fast_1p32V_m55C.lib
+}
+
+proc read_corners {} {
+  global slow_libs fast_libs
+  define_corners slow fast
+  foreach lib $slow_libs {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $fast_libs {
+    read_liberty -corner fast $lib
+  }
+}
+
+# Every stage times with the sign-off derates, so that repair aims at the slack that sign-off reads.
+proc set_derates {} {
+  global derate_early derate_late
+  set_timing_derate -early -cell_delay $derate_early
+  set_timing_derate -early -net_delay $derate_early
+  set_timing_derate -late -cell_delay $derate_late
+  set_timing_derate -late -net_delay $derate_late
+}
+
+# clock tree
+# The kit's fanout limit of 8 holds on clock nets too, so a leaf drives eight sinks at most.
+set clock_leaf_sinks 8
+set clock_max_skew 0.15
+# Sign-off holds clock pins to 150 ps at the typical corner, about 0.7 of the slow corner's slew.
+set clock_sink_slew 0.2
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_buffer sg13g2_buf_16
+set clock_mend_buffer sg13g2_buf_4
+
+# timing repair
+set setup_margin 0.05
+set hold_margin 0.03
+# Macro inputs need about 1 ns of hold at the slow corner, and their delay chains lose most in extraction, so
+# their endpoints get an extra 0.1 ns while hold is repaired.
+set macro_hold_margin 0.1
+set hold_buffer sg13g2_dlygate4sd3_1
+
+# global routing
+set metal2_adjustment 0.65
+set metal3_adjustment 0.5
+set upper_adjustment 0.15
+set antenna_cell sg13g2_antennanp
+set antenna_ratio_margin 30
+
+# decoupling
+# Gate capacitance from the cells' devices, 2.84 um2 and 1.42 um2 of thin oxide at about 12 fF/um2.
+set decap_cells {sg13g2_decap_8 0.034 sg13g2_decap_4 0.017}
+set decap_target_pf 100.0
+
+# detailed routing
+set route_bottom_layer Metal1
+set route_top_layer Metal5
+
+# fill, without decap cells, which break Metal1 spacing when placed after the wires
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Slack at each corner, electrical limits, area and the spread of the clocks, for the stage's reports and log.
+proc report_stage {report_dir} {
+  set summary [open $report_dir/summary.rpt w]
+  foreach corner {slow fast} {
+    foreach side {max min} {
+      set slack [sta::worst_slack_scene [sta::find_scene $corner] $side]
+      set tns [sta::total_negative_slack_scene_cmd [sta::find_scene $corner] $side]
+      puts $summary [format "%-4s %-3s worst %8.3f ns  total %10.3f ns" $corner $side \
+        [sta::time_sta_ui $slack] [sta::time_sta_ui $tns]]
+    }
+  }
+  close $summary
+  report_design_area >> $report_dir/summary.rpt
+  foreach corner {slow fast} {
+    report_clock_latency -scenes $corner -digits 3 >> $report_dir/clocks.rpt
+  }
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/electrical.rpt
+  report_checks -scenes slow -path_delay max -group_path_count 20 -fields {fanout cap slew} -digits 3 \
+    > $report_dir/setup.rpt
+  report_checks -scenes fast -path_delay min -group_path_count 20 -fields {fanout cap slew} -digits 3 \
+    > $report_dir/hold.rpt
+  puts [read [set channel [open $report_dir/summary.rpt]]][close $channel]
+}

@@ -1,0 +1,51 @@
+source flow/settings.tcl
+source flow/backend_settings.tcl
+
+read_corners
+read_db $build_dir/detail_place/mlsd.odb
+read_sdc $flow_sdc
+source $platform/setRC.tcl
+set_dont_use $dont_use_cells
+set_derates
+set block [ord::get_db_block]
+
+# trees for clk and ring_clk, the memories on the register tree
+clock_tree_synthesis -sink_clustering_size $clock_leaf_sinks -max_skew $clock_max_skew \
+  -max_sink_slew $clock_sink_slew -buf_list $clock_buffers -root_buf $clock_root_buffer
+set_propagated_clock [all_clocks]
+
+# The tree builder can leave a clock that reaches ten registers or fewer wired straight from its port. Those sinks
+# get a buffer of their own, so that every sink hangs below a tree cell.
+set mended 0
+foreach clock {clk ring_clk} {
+  set net [[$block findBTerm $clock] getNet]
+  set sink_names {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      lappend sink_names [$iterm getName]
+    }
+  }
+  set sinks [lmap pin [get_pins -of_objects [get_nets [$net getName]]] {
+    expr {[get_full_name $pin] in $sink_names ? $pin : [continue]}
+  }]
+  if {[llength $sinks]} {
+    insert_buffer -load_pins $sinks -buffer_cell $clock_mend_buffer -buffer_name ${clock}_root \
+      -net_name ${clock}_root
+    incr mended [llength $sinks]
+  }
+}
+puts "cts: $mended sinks moved from a clock port behind a buffer"
+
+# legal rows again
+estimate_parasitics -placement
+detailed_placement
+check_placement -verbose
+
+# reports
+set report_dir $build_dir/cts
+report_cts -out_file $report_dir/cts.rpt
+report_clock_skew -scenes slow -digits 3 > $report_dir/skew.rpt
+report_clock_skew -scenes fast -hold -digits 3 >> $report_dir/skew.rpt
+report_stage $report_dir
+
+write_db $report_dir/mlsd.odb

@@ -1,0 +1,35 @@
+source flow/settings.tcl
+source flow/backend_settings.tcl
+
+read_corners
+read_db $build_dir/cts/mlsd.odb
+source $platform/setRC.tcl
+set_dont_use $dont_use_cells
+estimate_parasitics -placement
+
+# With the tree built, the constraints measure the port budgets from the registers' mean clock arrival.
+set ::clock_tree_built 1
+read_sdc $flow_sdc
+set_propagated_clock [all_clocks]
+set_derates
+
+# slew, capacitance and fanout left by the tree
+repair_design
+
+# setup at the slow corner
+repair_timing -setup -setup_margin $setup_margin
+
+# hold at both corners, with more in hand at the memories' inputs
+set macro_clock_pins [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] -filter "name == A_CLK"]
+set_clock_uncertainty -hold [expr {0.05 + $macro_hold_margin}] $macro_clock_pins
+repair_timing -hold -hold_margin $hold_margin
+unset_clock_uncertainty -hold $macro_clock_pins
+
+# legal rows again
+detailed_placement
+check_placement -verbose
+
+set report_dir $build_dir/repair_timing
+report_stage $report_dir
+
+write_db $report_dir/mlsd.odb
