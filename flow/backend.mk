@@ -1,0 +1,94 @@
+# clock tree, routing, GDS and views, each stage from the database of the one before
+BACKEND_SETTINGS := $(SETTINGS) flow/backend_settings.tcl
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+KLAYOUT_PYTHON ?= $(PYTHON_EXE)
+MACROS := RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+
+.PHONY: cts route views signoff picture-routed
+
+$(BUILD)/cts.sum: $(BUILD)/detail_place/mlsd.odb FORCE
+	$(call content_sum,$< flow/cts.tcl $(BACKEND_SETTINGS) $(SDC_FILES))
+
+$(BUILD)/cts/mlsd.odb: $(BUILD)/cts.sum
+	$(call run_stage,cts)
+
+$(BUILD)/repair_timing.sum: $(BUILD)/cts/mlsd.odb FORCE
+	$(call content_sum,$< flow/repair_timing.tcl $(BACKEND_SETTINGS) $(SDC_FILES))
+
+$(BUILD)/repair_timing/mlsd.odb: $(BUILD)/repair_timing.sum
+	$(call run_stage,repair_timing)
+
+$(BUILD)/global_route.sum: $(BUILD)/repair_timing/mlsd.odb FORCE
+	$(call content_sum,$< flow/global_route.tcl $(BACKEND_SETTINGS) $(SDC_FILES))
+
+$(BUILD)/global_route/mlsd.odb: $(BUILD)/global_route.sum
+	$(call run_stage,global_route)
+
+$(BUILD)/detail_route.sum: $(BUILD)/global_route/mlsd.odb FORCE
+	$(call content_sum,$< flow/detail_route.tcl $(BACKEND_SETTINGS) $(SDC_FILES))
+
+$(BUILD)/detail_route/mlsd.odb: $(BUILD)/detail_route.sum
+	$(call run_stage,detail_route)
+
+$(BUILD)/fill.sum: $(BUILD)/detail_route/mlsd.odb FORCE
+	$(call content_sum,$< flow/fill.tcl $(BACKEND_SETTINGS))
+
+$(BUILD)/fill/mlsd.odb: $(BUILD)/fill.sum
+	$(call run_stage,fill)
+
+$(BUILD)/final.sum: $(BUILD)/fill/mlsd.odb FORCE
+	$(call content_sum,$< flow/final.tcl $(BACKEND_SETTINGS))
+
+$(BUILD)/final/mlsd.odb: $(BUILD)/final.sum
+	$(call run_stage,final)
+
+cts: $(BUILD)/cts/mlsd.odb
+
+# GDS, streamed by KLayout from the final DEF with the cells' and memories' own layouts. The memories' bit-cell
+# kit holds placeholder cells without shapes.
+$(BUILD)/gds.sum: $(BUILD)/final/mlsd.odb FORCE
+	$(call content_sum,$(BUILD)/final/mlsd.def flow/merge_gds.py flow/backend.mk)
+
+$(BUILD)/final/mlsd.gds: $(BUILD)/gds.sum
+	$(KLAYOUT_PYTHON) flow/merge_gds.py --def $(BUILD)/final/mlsd.def --top mlsd \
+	  --tech $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyt \
+	  --lef $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef --lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+	  $(foreach macro,$(MACROS),--lef $(KIT)/sg13g2_sram/lef/$(macro).lef) \
+	  --gds $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+	  $(foreach macro,$(MACROS),--gds $(KIT)/sg13g2_sram/gds/$(macro).gds) \
+	  --allow-empty 'RM_IHPSG13_1P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
+	  --out $@ > $(BUILD)/final/merge_gds.log 2>&1 || { tail -20 $(BUILD)/final/merge_gds.log; exit 1; }
+
+route: $(BUILD)/final/mlsd.gds
+
+$(BUILD)/picture/routed.png: $(BUILD)/final/mlsd.odb flow/picture_routed.tcl
+	mkdir -p $(BUILD)/picture
+	$(PICTURE) flow/picture_routed.tcl > $(BUILD)/picture/routed.log 2>&1 || { tail -20 $(BUILD)/picture/routed.log; exit 1; }
+
+picture-routed: $(BUILD)/picture/routed.png
+
+# hand-off views: GDS, LEF abstract, Liberty at the slow and the fast corner, netlist, SPEF and SDC
+$(BUILD)/views.sum: $(BUILD)/final/mlsd.gds FORCE
+	$(call content_sum,$(BUILD)/final/mlsd.odb $(BUILD)/final/mlsd.gds flow/views.tcl $(BACKEND_SETTINGS) $(SDC_FILES))
+
+$(BUILD)/views/mlsd_slow.lib: $(BUILD)/views.sum
+	rm -rf $(BUILD)/views
+	mkdir -p $(BUILD)/views
+	for corner in slow fast; do \
+	  VIEW_CORNER=$$corner $(ROUTER) $(ROUTER_LOG) $(BUILD)/views/views_$$corner.log flow/views.tcl > /dev/null 2>&1 \
+	    || { tail -20 $(BUILD)/views/views_$$corner.log; exit 1; }; \
+	done
+	cp $(BUILD)/final/mlsd.gds $(BUILD)/final/mlsd.v $(BUILD)/views/
+
+views: $(BUILD)/views/mlsd_slow.lib
+
+# sign-off: the command's whole run, then the project's own scripts, which other includes add to SIGNOFF_SCRIPTS
+# as make targets. Both always run, and either one failing fails the target.
+SIGNOFF_SCRIPTS ?=
+
+signoff: route views
+	status=0; \
+	$(SIGNOFF) run signoff/mlsd.toml --out build/signoff/mlsd || status=1; \
+	if [ -z "$(strip $(SIGNOFF_SCRIPTS))" ]; then echo "signoff: no own sign-off scripts are listed"; status=1; \
+	else $(MAKE) -k $(SIGNOFF_SCRIPTS) || status=1; fi; \
+	exit $$status
