@@ -42,7 +42,6 @@ set hold_margin 0.03
 # Macro inputs need about 1 ns of hold at the slow corner, and their delay chains lose most in extraction, so
 # their endpoints get an extra 0.1 ns while hold is repaired.
 set macro_hold_margin 0.1
-set hold_buffer sg13g2_dlygate4sd3_1
 
 # global routing
 set metal2_adjustment 0.65
