@@ -113,3 +113,5 @@ clean:
 	rm -rf $(BUILD)
 
 FORCE:
+
+include scripts/checks.mk

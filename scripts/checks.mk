@@ -1,0 +1,120 @@
+include tools/checks.mk
+
+CHECKS := build/checks
+CHECK_THREADS := 4
+VERILATOR ?= verilator
+CHECK_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CHECK_MACROS := RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+export CELL_LIBERTY := $(CHECK_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+export SRAM_MODELS := $(foreach macro,$(CHECK_MACROS),$(CHECK_KIT)/sg13g2_sram/verilog/$(macro).v) \
+  $(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+export VERILATOR CHECK_THREADS
+
+.PHONY: checks scan-shift-check reset-x-check targets-check
+.PHONY: checks-faults scan-shift-check-fault reset-x-check-fault targets-check-fault
+
+checks: scan-shift-check reset-x-check targets-check
+
+# Each check is run once on a broken copy of its input in build/, and must fail there on the broken item.
+checks-faults: scan-shift-check-fault reset-x-check-fault targets-check-fault
+
+# scan shift, on the routed netlist, else on one written from the placed database
+SCAN_ROUTED := $(BUILD)/final/mlsd.v
+SCAN_PLACED := $(BUILD)/detail_place/mlsd.odb
+SCAN_NETLIST ?= $(if $(wildcard $(SCAN_ROUTED)),$(SCAN_ROUTED),$(CHECKS)/placed/mlsd.v)
+
+$(CHECKS)/placed/mlsd.v: THREADS = $(CHECK_THREADS)
+$(CHECKS)/placed/mlsd.v: FORCE
+	@test -f $(SCAN_PLACED) || { echo "scan_shift: no routed netlist and no placed database $(SCAN_PLACED)"; exit 1; }
+	mkdir -p $(@D)
+	CHECK_DATABASE=$(SCAN_PLACED) CHECK_NETLIST=$@ $(ROUTER) scripts/scan_shift/write_netlist.tcl \
+	  > $(@D)/write_netlist.log 2>&1 || { tail -20 $(@D)/write_netlist.log; exit 1; }
+
+scan-shift-check: $(SCAN_NETLIST)
+	sh scripts/scan_shift/check.sh $(SCAN_NETLIST) $(CHECKS)/scan_shift
+
+scan-shift-check-fault: $(SCAN_NETLIST)
+	mkdir -p $(CHECKS)/faults
+	python3 scripts/scan_shift/break_chain.py $(SCAN_NETLIST) $(CHECKS)/faults/broken_chain.v
+	@if sh scripts/scan_shift/check.sh $(CHECKS)/faults/broken_chain.v $(CHECKS)/faults/scan_shift; then \
+	  echo "scan-shift-check passed a netlist with a broken chain"; exit 1; \
+	fi
+	@grep -q '^chains: FAIL chain [0-7]: broken after' $(CHECKS)/faults/scan_shift/chains.rpt \
+	  && grep -q '^scan_shift: chain [0-7]: scan_out never repeats' $(CHECKS)/faults/scan_shift/sim.log \
+	  || { echo "scan-shift-check failed, but not on the broken chain"; exit 1; }
+	@echo "scan-shift-check failed on the broken chain, as it must"
+
+# four-state reset from an unknown start, on the RTL
+RESET_MODELS := $(SRAM_MODELS) $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+  $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+
+define reset_x_run
+	@rm -rf $(2)
+	@mkdir -p $(2)
+	@status=0; \
+	$(FOUR_STATE_SIM) $(2)/sim.log reset_x_tb scripts/reset_sim/reset_x_tb.sv $(1) $(RESET_MODELS) || status=$$?; \
+	if [ $$status -ne 0 ]; then grep -v '^reset_x\|^RESET X' $(2)/sim.log | tail -20; fi; \
+	grep '^reset_x\|^RESET X' $(2)/sim.log; \
+	[ $$status -eq 0 ] && grep -q '^RESET X PASS$$' $(2)/sim.log
+endef
+
+reset-x-check:
+	$(call reset_x_run,$(RTL_FILES),$(CHECKS)/reset_x)
+
+# The fault leaves scan_out undriven in a copy of the RTL.
+RESET_FAULT_RTL := $(addprefix $(CHECKS)/faults/rtl/,$(notdir $(RTL_FILES)))
+
+reset-x-check-fault:
+	rm -rf $(CHECKS)/faults/rtl
+	mkdir -p $(CHECKS)/faults/rtl
+	cp $(RTL_FILES) $(CHECKS)/faults/rtl/
+	sed -i '/assign *scan_out *=/d' $(CHECKS)/faults/rtl/mlsd.sv
+	@! cmp -s $(filter %/mlsd.sv,$(RTL_FILES)) $(CHECKS)/faults/rtl/mlsd.sv || { echo "reset-x-check-fault: scan_out is not assigned in mlsd.sv"; exit 1; }
+	@if $(MAKE) --no-print-directory reset-x-fault-run; then \
+	  echo "reset-x-check passed an undriven scan_out"; exit 1; \
+	fi
+	@grep -q '^reset_x: scan_out (control) X or Z' $(CHECKS)/faults/reset_x/sim.log \
+	  || { echo "reset-x-check failed, but not on scan_out"; exit 1; }
+	@echo "reset-x-check failed on an undriven scan_out, as it must"
+
+.PHONY: reset-x-fault-run
+reset-x-fault-run:
+	$(call reset_x_run,$(RESET_FAULT_RTL),$(CHECKS)/faults/reset_x)
+
+# targets of the placed or routed database
+TARGETS_DATABASE ?= $(firstword $(wildcard $(BUILD)/final/mlsd.odb $(BUILD)/detail_place/mlsd.odb))
+TARGETS_ENV = CHECK_SDC=flow/sdc/func.sdc CHECK_REGFILE_PARENT=u_acs_array
+
+define targets_run
+	@test -n "$(1)" && test -f "$(1)" || { echo "targets: no placed or routed database"; exit 1; }
+	@mkdir -p $(2)
+	@status=0; \
+	CHECK_DATABASE=$(1) $(TARGETS_ENV) $(ROUTER) scripts/targets/targets.tcl > $(2)/targets.log 2>&1 || status=$$?; \
+	if [ $$status -ne 0 ]; then grep -v '^targets\|^TARGETS' $(2)/targets.log | tail -20; fi; \
+	grep '^targets\|^TARGETS' $(2)/targets.log; \
+	[ $$status -eq 0 ] && grep -q '^TARGETS PASS$$' $(2)/targets.log
+endef
+
+targets-check: THREADS = $(CHECK_THREADS)
+targets-check:
+	$(call targets_run,$(TARGETS_DATABASE),$(CHECKS)/targets)
+
+# The fault moves one register-file cell to the corner of the core.
+targets-check-fault: THREADS = $(CHECK_THREADS)
+targets-check-fault:
+	@test -n "$(TARGETS_DATABASE)" || { echo "targets: no placed or routed database"; exit 1; }
+	mkdir -p $(CHECKS)/faults
+	CHECK_DATABASE=$(TARGETS_DATABASE) CHECK_FAULT_DATABASE=$(CHECKS)/faults/displaced.odb \
+	  $(ROUTER) scripts/targets/displace_regfile.tcl > $(CHECKS)/faults/displace.log 2>&1 \
+	  || { tail -20 $(CHECKS)/faults/displace.log; exit 1; }
+	@if $(MAKE) --no-print-directory targets-fault-run; then \
+	  echo "targets-check passed a displaced register-file cell"; exit 1; \
+	fi
+	@grep -q '^targets: regfile_contiguous  *FAIL' $(CHECKS)/faults/targets/targets.log \
+	  || { echo "targets-check failed, but not on the register-file region"; exit 1; }
+	@echo "targets-check failed on a displaced register-file cell, as it must"
+
+.PHONY: targets-fault-run
+targets-fault-run: THREADS = $(CHECK_THREADS)
+targets-fault-run:
+	$(call targets_run,$(CHECKS)/faults/displaced.odb,$(CHECKS)/faults/targets)
