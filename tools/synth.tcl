@@ -34,8 +34,12 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
-# units keep their names, so that counts and the register-file region find their cells
-set_keep_hierarchy -all -across
+# Units are kept where they stand, so that their cells carry the unit's name for the counts and the register-file
+# region. Keeping every module instead builds the repeated lanes once, which cost 0.4 ns on the metric path.
+set_keep_hierarchy -in_place {
+  fe_port frame_ctl chan_est combiner bmu_corr acs_array pm_regfile best_state traceback axis_out ring_node cfg_sync
+  sram_256x48 sram_64x64 sram_256x64
+}
 
 read_rtl -top mlsd -parameter LANES=$lanes {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc_file

@@ -7,7 +7,7 @@ SYNTHESIS = SYNTH_THREADS=$(THREADS) gatesyn tools/synth.tcl
 SYNTHESIS_VERSION = gatesyn --version
 
 # layout stages are the team's Tcl, run by the router
-ROUTER = laypnr -exit -no_splash -threads $(THREADS)
+ROUTER = laypnr -no_init -exit -no_splash -threads $(THREADS)
 ROUTER_LOG = -log
 ROUTER_VERSION = laypnr -version
 
