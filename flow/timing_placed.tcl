@@ -19,7 +19,7 @@ report_worst_slack -max -digits 3 > $report_dir/timing_summary.rpt
 report_tns -digits 3 >> $report_dir/timing_summary.rpt
 report_worst_slack -max -digits 3
 report_tns -digits 3
-report_checks -path_delay max -group_path_count 200 -endpoint_path_count 1 -format end -digits 3 \
+report_checks -path_delay max -group_path_count 200 -endpoint_path_count 1 -format summary -sort_by_slack -digits 3 \
   > $report_dir/timing_endpoints.rpt
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {fanout cap slew} -digits 3 \
   > $report_dir/timing_paths.rpt
