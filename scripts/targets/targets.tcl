@@ -75,9 +75,17 @@ set verdict [expr {abs($utilisation - $target_utilisation_pct) <= $utilisation_t
 result utilisation $verdict $text
 
 # timing at the slow corner
+# Where extraction fails, the figures below still come from placement estimates, and the check fails.
+set extracted 0
 if {$routed} {
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-} else {
+  if {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} message]} {
+    result parasitics fail "extraction failed ($message), timing below from placement estimates"
+  } else {
+    set extracted 1
+    result parasitics pass "extracted from the routed wires"
+  }
+}
+if {!$extracted} {
   source $platform/setRC.tcl
   estimate_parasitics -placement
 }
