@@ -1,0 +1,4 @@
+`verilator_config
+lint_off -file "*/sg13g2_stdcell.v"
+lint_off -file "*/sg13g2_udp.v"
+lint_off -rule UNUSEDPARAM -file "*/mlsd_pkg.sv"
