@@ -193,6 +193,7 @@ module mlsd_tb;
     string line;
     string kind;
     string word;
+    string mode;
     int    first;
     int    second;
     logic [47:0] sample;
@@ -222,9 +223,15 @@ module mlsd_tb;
           code = $sscanf(line, "%s %s %d", kind, word, first);
           if (code != 3) report_error({"bad stimulus line: ", line});
         end else if (word == "tready") begin
-          code = $sscanf(line, "%s %s %s %d", kind, word, word, first);
-          if (code < 3) report_error({"bad stimulus line: ", line});
-          word = {"tready_", word};
+          mode = "";
+          code = $sscanf(line, "%s %s %s", kind, word, mode);
+          if (mode == "random" || mode == "low") begin
+            code = $sscanf(line, "%s %s %s %d", kind, word, mode, first);
+            if (code != 4) report_error({"bad stimulus line: ", line});
+          end else if (mode != "ready") begin
+            report_error({"bad stimulus line: ", line});
+          end
+          word = {"tready_", mode};
         end else begin
           report_error({"unknown stimulus event: ", line});
         end
@@ -355,7 +362,7 @@ module mlsd_tb;
   int         counter_expected[5];
   bit         counter_known;
 
-  // the bench drives and samples on falling edges, so that no output is read in the cycle it changes
+  // the ring master drives and samples on falling edges, where no output of the design changes
   task automatic ring_edge();
     int slot;
     @(negedge ring_clk);
@@ -641,7 +648,7 @@ module mlsd_tb;
   endtask
 
   always @(posedge clk) begin
-    cycle++;
+    cycle <= cycle + 1;
   end
 
   // stream monitor
@@ -658,11 +665,8 @@ module mlsd_tb;
   logic         last_tlast;
   longint       last_activity;
 
-  function automatic bit packet_matches(input logic [255:0] packet, input int count, input int index);
-    for (int byte_index = 0; byte_index < count; byte_index++) begin
-      if (packet[255 - 8 * byte_index -: 8] !== axis_expected[index][255 - 8 * byte_index -: 8]) return 1'b0;
-    end
-    return 1'b1;
+  function automatic bit packet_matches(input logic [255:0] packet, input int index);
+    return packet === axis_expected[index];
   endfunction
 
   task automatic axis_packet_done();
@@ -673,7 +677,7 @@ module mlsd_tb;
     segment_end = axis_segment_end[axis_segment];
     found = -1;
     for (int index = axis_next; index < segment_end; index++) begin
-      if (packet_matches(axis_packet, BLOCK_BYTES, index)) begin
+      if (packet_matches(axis_packet, index)) begin
         found = index;
         break;
       end
@@ -708,21 +712,11 @@ module mlsd_tb;
     end
   endtask
 
-  always @(negedge clk) begin
-    logic ready;
+  // the monitors run at the rising edge and see every output as it was in the cycle that ends there
+  always @(posedge clk) begin
     logic transfer;
 
-    // tready for this cycle, decided after seeing m_axis_tvalid
-    if (cycle < tready_low_until) begin
-      ready = 1'b0;
-    end else if (tready_mode == TREADY_RANDOM) begin
-      ready = ($urandom % 100) < tready_percent;
-    end else begin
-      ready = 1'b1;
-    end
-    m_axis_tready = ready;
     transfer = 1'b0;
-
     if (monitors_on) begin
       if (rst_n !== 1'b1) begin
         if (last_rst_n === 1'b1 && !final_phase) begin
@@ -740,7 +734,7 @@ module mlsd_tb;
           axis_skipped_segment = 0;
         end
         axis_count = 0;
-        if (m_axis_tvalid !== 1'b0) begin
+        if (last_rst_n !== 1'b1 && m_axis_tvalid !== 1'b0) begin
           report_error("m_axis_tvalid is not low during the core reset");
         end
       end else begin
@@ -763,7 +757,7 @@ module mlsd_tb;
           end
         end
 
-        transfer = m_axis_tvalid === 1'b1 && ready;
+        transfer = m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1;
         if (transfer) begin
           last_activity = cycle;
           axis_packet[255 - 8 * axis_count -: 8] = m_axis_tdata;
@@ -786,6 +780,15 @@ module mlsd_tb;
     last_transfer = transfer;
     last_tdata = m_axis_tdata;
     last_tlast = m_axis_tlast;
+
+    // tready for the next cycle
+    if (cycle + 1 < tready_low_until) begin
+      m_axis_tready <= 1'b0;
+    end else if (tready_mode == TREADY_RANDOM) begin
+      m_axis_tready <= ($urandom % 100) < tready_percent;
+    end else begin
+      m_axis_tready <= 1'b1;
+    end
   end
 
   // tentative decision monitor
@@ -799,14 +802,16 @@ module mlsd_tb;
   longint tent_last_activity;
   logic   last_rst_n_tent;
 
-  always @(negedge clk) begin
+  always @(posedge clk) begin
     int expected_symbol;
     int expected_phase;
     if (monitors_on) begin
       if (rst_n !== 1'b1) begin
         if (last_rst_n_tent === 1'b1 && !final_phase) begin
-          if (tent_step != 0) begin
-            $display("tentative block abandoned after %0d pulses at the core reset", tent_step);
+          // every tentative block listed before a reset has come out by then
+          if (tent_step != 0 || tent_next != tent_segment_end[tent_segment]) begin
+            report_error($sformatf("core reset with tentative block %0d at pulse %0d, %0d blocks listed before it",
+                                   tent_next, tent_step, tent_segment_end[tent_segment]));
           end
           if (tent_segment + 1 < tent_segment_end.size()) begin
             tent_segment++;
@@ -816,7 +821,7 @@ module mlsd_tb;
           end
         end
         tent_step = 0;
-        if (fe_tent_valid !== 1'b0) begin
+        if (last_rst_n_tent !== 1'b1 && fe_tent_valid !== 1'b0) begin
           report_error("fe_tent_valid is not low during the core reset");
         end
       end else if ($isunknown(fe_tent_valid)) begin
