@@ -12,3 +12,11 @@ for seed in 1 2 3; do
   python3 tests/unit/ring_node_golden.py --seed "$seed" --cycles 40000 --output "$build/ring_node_$seed.hex"
   "$build/ring_node_obj/ring_node_tb" +vectors="$build/ring_node_$seed.hex"
 done
+
+# cfg_sync with both clocks at their real periods
+verilator --binary --timing -Wall -Wno-BLKSEQ -Wno-ZERODLY -Wno-SYNCASYNCNET -j 4 --top-module ring_cfg_sync_tb \
+  -Mdir "$build/cfg_sync_obj" -o ring_cfg_sync_tb \
+  tests/unit/ring_cfg_sync_tb.sv rtl/cfg_sync.sv rtl/sync_2ff.sv rtl/reset_sync.sv > "$build/cfg_sync_build.txt"
+for seed in 1 2 3 4; do
+  "$build/cfg_sync_obj/ring_cfg_sync_tb" +seed="$seed"
+done
