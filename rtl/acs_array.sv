@@ -148,28 +148,15 @@ module acs_array #(
   logic                   step_parity;
   logic                   step_tail;
   logic [3:0]             offset;
-  logic [3:0]             next_offset;
-  logic [3:0]             issue_offset;
-  logic [2:0]             k_previous;
   logic                   issue_valid;
   logic [INDEX_BITS-1:0]  issue_index;
-  logic                   issue_first;
-  logic                   issue_tail;
-  logic [12*ROTATION_SETS-1:0]   issue_row;
-  logic [12*ROTATION_SETS-1:0]   issue_phase;
 
   logic                   read_valid;
   logic [INDEX_BITS-1:0]  read_index;
-  logic                   read_preset;
-  logic                   read_tail;
-  logic [12*ROTATION_SETS-1:0]   read_row;
-  logic [12*ROTATION_SETS-1:0]   read_phase;
   logic                   acs_valid;
   logic [INDEX_BITS-1:0]  acs_index;
-  logic                   acs_tail;
   logic                   write_valid;
   logic [INDEX_BITS-1:0]  write_index;
-  logic                   write_tail;
 
   logic [6*LANES-1:0]     read_address;
   logic [12*LANES-1:0]    read_data;
@@ -209,14 +196,11 @@ module acs_array #(
     end
   end
 
-  // entry map
+  // step fields and entry map
   // The offset of symbol u moves by k_(n-1) u at every step, so it is always u times the offset of symbol 1,
   // which alone is kept. Successor (q, b) is stored in the entry 4 (q - o(b)) + b with the moved offsets,
-  // which is also where predecessor (q - k_(n-1) b, b) was read.
-  assign k_previous   = (take ? corr_parity : step_parity) ? 3'd4 : 3'd5;
-  assign next_offset  = (corr_first ? 4'd0 : offset) + 4'(k_previous);
-  assign issue_offset = take ? next_offset : offset;
-
+  // which is also where predecessor (q - k_(n-1) b, b) was read. The step registers hold from the take to
+  // the next one, which comes after the last write, so every stage of the step reads them directly.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       step_fields <= '0;
@@ -228,64 +212,29 @@ module acs_array #(
                        alone: corr_alone, tent_enable: corr_tent_enable, frame: corr_frame};
       step_parity <= corr_parity;
       step_tail   <= corr_step == TAIL_STEP;
-      offset      <= next_offset;
+      offset      <= (corr_first ? 4'd0 : offset) + (corr_parity ? 4'd4 : 4'd5);
     end
   end
 
-  // issue
+  // pipeline: issue, read, add-compare-select, write
   assign issue_valid = take || (busy && step_cycle < CYCLE_BITS'(ISSUES));
   assign issue_index = take ? '0 : INDEX_BITS'(step_cycle);
-  assign issue_first = take ? corr_first : step_fields.first;
-  assign issue_tail  = take ? corr_step == TAIL_STEP : step_tail;
-
-  // rows and phases of predecessors 1 to 3 for each set of rotations, predecessor 0 being (q, 0) in row q
-  always_comb begin
-    for (int r = 0; r < ROTATION_SETS; r++) begin
-      logic [3:0] q;
-      q = slot(issue_index, rotation_group(r))[3:0];
-      for (int u = 1; u < 4; u++) begin
-        issue_row[12*r + 4*(u - 1) +: 4]   = q - 4'(issue_offset * u);
-        issue_phase[12*r + 4*(u - 1) +: 4] = q - 4'(k_previous * u);
-      end
-    end
-  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_valid  <= 1'b0;
       read_index  <= '0;
-      read_preset <= 1'b0;
-      read_tail   <= 1'b0;
-      read_row    <= '0;
-      read_phase  <= '0;
-    end else begin
-      read_valid <= issue_valid;
-      if (issue_valid) begin
-        read_index  <= issue_index;
-        read_preset <= issue_first;
-        read_tail   <= issue_tail;
-        read_row    <= issue_row;
-        read_phase  <= issue_phase;
-      end
-    end
-  end
-
-  // pipeline: read, add-compare-select, write
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
       acs_valid   <= 1'b0;
       acs_index   <= '0;
-      acs_tail    <= 1'b0;
       write_valid <= 1'b0;
       write_index <= '0;
-      write_tail  <= 1'b0;
     end else begin
+      read_valid  <= issue_valid;
+      read_index  <= issue_index;
       acs_valid   <= read_valid;
       acs_index   <= read_index;
-      acs_tail    <= read_tail;
       write_valid <= acs_valid;
       write_index <= acs_index;
-      write_tail  <= acs_tail;
     end
   end
 
@@ -301,18 +250,14 @@ module acs_array #(
   end
 
   // register file ports: group port u reads predecessor u, group port b writes successor b
-  // The partner group's butterfly is q + 8, so its rows are those of its leader with bit 3 inverted.
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
-      int set;
-      logic [3:0] mirror;
+      logic [3:0] read_q;
       logic [3:0] write_q;
-      set     = (g < 2 * PAIRS) ? g / 2 : PAIRS;
-      mirror  = (g < 2 * PAIRS && g % 2 == 1) ? 4'd8 : 4'd0;
+      read_q  = slot(read_index, g)[3:0];
       write_q = slot(write_index, g)[3:0];
-      read_address[6*4*g +: 6] = {slot(read_index, g)[3:0], 2'd0};
-      for (int u = 1; u < 4; u++) begin
-        read_address[6*(4*g + u) +: 6] = {read_row[12*set + 4*(u - 1) +: 4] ^ mirror, 2'(u)};
+      for (int u = 0; u < 4; u++) begin
+        read_address[6*(4*g + u) +: 6] = {read_q - 4'(offset * u), 2'(u)};
       end
       for (int b = 0; b < 4; b++) begin
         write_enable[4*g + b]           = write_group_valid[g];
@@ -330,7 +275,7 @@ module acs_array #(
     .rst_n         (rst_n),
     .test_enable   (test_enable),
     .read_address  (read_address),
-    .read_preset   (read_preset),
+    .read_preset   (step_fields.first),
     .preset_entry  (step_fields.h_first ? mlsd_pkg::START_STATE_H1 : mlsd_pkg::START_STATE_H0),
     .read_data     (read_data),
     .write_enable  (write_enable),
@@ -348,7 +293,7 @@ module acs_array #(
         for (int u = 0; u < 4; u++) begin
           logic [3:0]  phase;
           logic [17:0] metrics;
-          phase   = (u == 0) ? slot(read_index, leader)[3:0] : read_phase[12*r + 4*(u - 1) +: 4];
+          phase   = slot(read_index, leader)[3:0] - 4'((step_parity ? 4 : 5) * u);
           metrics = rotate(corr_re[12*(4*u + b) +: 12], corr_im[12*(4*u + b) +: 12], phase);
           lane_branch[36*(4*leader + b) + 9*u +: 9] = metrics[8:0];
           if (r < PAIRS) begin
@@ -369,7 +314,7 @@ module acs_array #(
         .enable         (read_group_valid[g] || acs_group_valid[g]),
         .branch         (lane_branch[36*(4*g + b) +: 36]),
         .path_metric    (read_data[48*g +: 48]),
-        .force_decision (acs_tail),
+        .force_decision (step_tail),
         .metric         (lane_metric[12*(4*g + b) +: 12]),
         .decision       (lane_decision[2*(4*g + b) +: 2])
       );
@@ -393,7 +338,7 @@ module acs_array #(
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
       for (int b = 0; b < 4; b++) begin
-        candidate_valid[4*g + b] = write_group_valid[g] && (!write_tail || 2'(b) == mlsd_pkg::PILOT_SYMBOL_1);
+        candidate_valid[4*g + b] = write_group_valid[g] && (!step_tail || 2'(b) == mlsd_pkg::PILOT_SYMBOL_1);
       end
     end
   end

@@ -56,7 +56,8 @@ module best_state #(
   logic [11:0]             step_metric;
   logic [5:0]              step_state;
   logic                    step_valid;
-  logic [INDEX_BITS-1:0]   step_index;
+  logic                    step_first;
+  logic                    step_last;
   logic [11:0]             running_metric;
 
   // stage 1: best lane of each group, whose lanes share one butterfly
@@ -107,12 +108,14 @@ module best_state #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       step_valid  <= 1'b0;
-      step_index  <= '0;
+      step_first  <= 1'b0;
+      step_last   <= 1'b0;
       step_metric <= '0;
       step_state  <= '0;
     end else begin
       step_valid  <= group_valid;
-      step_index  <= group_index;
+      step_first  <= group_index == '0;
+      step_last   <= group_index == INDEX_BITS'(ISSUES - 1);
       step_metric <= step_next.metric;
       step_state  <= step_next.state;
     end
@@ -125,13 +128,13 @@ module best_state #(
       best           <= '0;
       best_valid     <= 1'b0;
     end else begin
-      if (step_valid && (step_index == '0 ||
+      if (step_valid && (step_first ||
                          wins('{valid: 1'b1, metric: running_metric, state: best},
                               '{valid: 1'b1, metric: step_metric, state: step_state}))) begin
         running_metric <= step_metric;
         best           <= step_state;
       end
-      best_valid <= step_valid && step_index == INDEX_BITS'(ISSUES - 1);
+      best_valid <= step_valid && step_last;
     end
   end
 
