@@ -66,7 +66,9 @@ module ring_node (
   assign command = in_data[7:6];
   assign hop_count = in_data[5:0];
   assign request = (command == COMMAND_WRITE) || (command == COMMAND_READ);
-  assign serve = in_frame && request && (hop_count == 6'd0);
+  // A strobe on the pin right behind byte 0 cuts the frame before byte 0 leaves, so byte 0 is forwarded as it
+  // came. This is the only logic on an input pin, within the port's half-cycle budget.
+  assign serve = in_frame && request && (hop_count == 6'd0) && !ring_in_frame;
   assign at_address = !in_frame && expect_address;
   assign at_data = !in_frame && expect_data;
   assign write_strobe = at_data && serve_write;
@@ -131,7 +133,7 @@ module ring_node (
     forward_data = in_data;
     if (serve) begin
       forward_data = {COMMAND_SERVED, 6'd0};
-    end else if (in_frame && request) begin
+    end else if (in_frame && request && !ring_in_frame) begin
       forward_data = {command, hop_count - 6'd1};
     end else if (at_data && serve_read) begin
       forward_data = read_value;

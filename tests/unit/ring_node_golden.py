@@ -53,7 +53,7 @@ class RingNode:
         self.serve = None
         self.address = 0
 
-    def take(self, frame, data, status):
+    def take(self, frame, data, status, next_frame):
         if frame:
             if self.position is not None:
                 self.counts["cut frames"] += 1
@@ -61,6 +61,9 @@ class RingNode:
             hop = data & 0x3F
             self.position = 1
             self.serve = None
+            if next_frame:
+                self.counts["frames cut after byte 0"] += 1
+                return 1, data
             if command in (1, 2) and hop == 0:
                 self.serve = command
                 return 1, 0xC0
@@ -179,8 +182,8 @@ def main():
 
     counts = {name: 0 for name in [
         "served writes", "writes ignored", "served reads", "counter reads", "unused reads", "hop decrements",
-        "idle or served frames", "cut frames", "bytes outside frames", "resets", "bytes dropped by reset",
-        "frames at first cycle after reset"]}
+        "idle or served frames", "cut frames", "frames cut after byte 0", "bytes outside frames", "resets",
+        "bytes dropped by reset", "frames at first cycle after reset"]}
     node = RingNode(counts)
     expected_out = [(0, 0)] * (length + 2)
     expected_bank = [(CONTROL_RESET, SCALE_RESET)] * (length + 2)
@@ -199,7 +202,8 @@ def main():
         if accepted:
             if frame[cycle] and not pin(cycle - 3):
                 counts["frames at first cycle after reset"] += 1
-            output = node.take(frame[cycle], data[cycle], status[cycle])
+            next_frame = frame[cycle + 1] if cycle + 1 < length else 0
+            output = node.take(frame[cycle], data[cycle], status[cycle], next_frame)
         else:
             if pin(cycle) and (frame[cycle] or data[cycle]):
                 counts["bytes dropped by reset"] += 1
