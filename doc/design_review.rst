@@ -131,3 +131,31 @@ Second review
      - the ring side copies the settings into holding flops without reset before it acknowledges, and the core
        reads only those; the status push does the same on the core side.
      - unit test of ``cfg_sync``; bench ``ring_reset``
+
+Changes after review
+--------------------
+
+Later changes to the architecture were checked against the requirements and the plan in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - case
+     - severity
+     - change
+     - covered by
+   * - C-1
+     - The plan's 64-to-1 read ports hold 48 inputs a port that the entry map can never select, because the map keeps
+       every state in the bank of its last symbol.
+     - minor
+     - read port ``u`` of a group is a 16-to-1 multiplexer over bank ``u``; the full 6-bit address stays, and an
+       assertion checks its bank bits. Each lane still has one read and one write port.
+     - trellis unit test (all lane counts); every bench run
+   * - C-2
+     - Generic rotations in every lane made the array about 32,700 cells at 8 lanes.
+     - minor
+     - butterflies ``q`` and ``q + 8`` run together and share one rotation, whose result they use with opposite
+       signs.
+     - trellis unit test; every bench run

@@ -245,8 +245,20 @@ four offsets ``o(u)``, one for each last symbol::
     o(u) = 0 at the block's start;  after step n:  o(b) = o(b) + k_(n-1) b mod 16
 
 so successor ``(q, b)`` takes the entry of predecessor ``(q - k_(n-1) b, b)``. A group's read port ``u`` reads
-predecessor ``u`` and its write port ``b`` writes successor ``(q, b)``. Each read port's address is a full entry
-number, 0 to 63.
+predecessor ``u`` and its write port ``b`` writes successor ``(q, b)``. Each port's address is a full entry number,
+0 to 63. Entries ``4i + u`` form bank ``u``, and since the map never moves a state to another bank, read port ``u``
+and write port ``u`` of every group only ever address bank ``u``. Each read port is therefore a 16-to-1 multiplexer
+of 12 bits, and assertions check the bank bits of every address and that no two write ports hit one entry in a
+cycle.
+
+At a block's start no initial values are written. During step 0 the read ports return 0 for ``START_STATE`` and
+3584 for every other state, which the first step's writes then replace.
+
+*Shared rotations.* Phase ``p + 8`` rotates a correlation
+to the negative of phase ``p``. The array issues butterflies ``q`` and ``q + 8`` in the same cycle, in two groups, and
+one rotation of each ``C'[u][b]`` serves both, so the rotations sit in ``acs_array`` and the lanes hold only the
+branch-metric registers and the add-compare-select. At 12 lanes the third group runs butterflies 6, 7, 14 and 15
+without a partner. Because the issue order does not follow state numbers, ``best_state`` breaks ties by state number.
 
 *Pipeline.* Add-compare-select takes one cycle, from the registered read ports and branch metrics to the registered
 new metric. The new metric is written in the next cycle, and its first read in the next step comes at most three
