@@ -115,11 +115,14 @@ byte   bits         content
 A node that receives a write or read with hop count 0 serves it: it writes the register, or replaces byte 2 with the
 register's value, and forwards byte 0 with command 3 and hop count 0. A node that receives a write or read with a
 non-zero hop count forwards it with the hop count one lower. Idle and served frames, and bytes outside frames, pass
-unchanged. A frame strobe always starts a new frame, and a frame cut short by it is forwarded as it came. A write to a
-read-only or unused address is served and ignored, and a read of an unused address returns 0.
+unchanged. A frame strobe always starts a new frame. A frame cut short right after byte 0 is forwarded as it came,
+because the node sees the strobe on the pin before it sends byte 0 on. A frame cut after byte 1 has already left with
+byte 0 changed; nothing is written for it and byte 2 is not replaced. A write to a read-only or unused address is
+served and ignored, and a read of an unused address returns 0.
 
-While ``ring_rst_n`` is low and for two ``ring_clk`` cycles after it rises, ``ring_out_data`` and ``ring_out_frame``
-are low and nothing is forwarded or served.
+While ``ring_rst_n`` is low, and until the third ``ring_clk`` edge after it rises, ``ring_out_data`` and
+``ring_out_frame`` are low and nothing is forwarded or served. Bytes sampled at the first two edges after the release
+are dropped.
 
 Registers
 ---------
@@ -149,7 +152,8 @@ write or a ring reset during a pull never gives the core a mixture of old and ne
 
 *Counters.* The counters count in the core. The core pushes a snapshot of all five to the ring side after each change,
 once the previous push has completed, and once after its reset, so a read may show a value a few ``ring_clk`` cycles
-old. The core copies the snapshot into holding flops before it raises its request.
+old. The core copies the snapshot into holding flops before it raises its request. After a ring reset the counters read
+0 until the core's next push, which follows the next change of any counter.
 
 Resets
 ------
@@ -158,7 +162,8 @@ Resets
 trellis, traceback, FIFO and counters are cleared. ``m_axis_tvalid`` and ``fe_tent_valid`` are low from the cycle after
 ``rst_n`` falls until new output is ready. An open AXI4-Stream packet is abandoned; the receiver shares ARESETn and is
 reset with it. ``fe_valid`` is ignored during the reset, and ``fe_sof`` is ignored after it until the first settings
-pull has completed. The ring node keeps forwarding and serving, and the register bank keeps its contents; the counters
+pull has completed, about 60 cycles after ``rst_n`` rises. The pull waits 31 cycles after the reset before it starts,
+so that a request still in the ring side's synchroniser from before the reset has been seen and answered. The ring node keeps forwarding and serving, and the register bank keeps its contents; the counters
 read the values of the last push until the core pushes zeros after its reset.
 
 *Ring reset alone* (``ring_rst_n`` low while ``rst_n`` stays high). The register bank returns to its reset values and
