@@ -355,6 +355,7 @@ module mlsd_tb;
   logic       ring_expect_frame[16];
   bit         ring_expect_care[16];
   bit         ring_expect_set[16];
+  string      ring_expect_note[16];
   logic [7:0] ring_seen_data[16];
   logic [7:0] bank_control;
   logic [7:0] bank_scale;
@@ -372,9 +373,10 @@ module mlsd_tb;
     if (ring_expect_set[slot]) begin
       if (ring_out_frame !== ring_expect_frame[slot] ||
           (ring_expect_care[slot] && ring_out_data !== ring_expect_data[slot])) begin
-        report_error($sformatf("ring output in ring cycle %0d: frame %b data %02h, expected frame %b data %02h%s",
-                               ring_cycle, ring_out_frame, ring_out_data, ring_expect_frame[slot],
-                               ring_expect_data[slot], ring_expect_care[slot] ? "" : " (data not compared)"));
+        report_error($sformatf("ring output in ring cycle %0d%s: frame %b data %02h, expected frame %b data %02h%s",
+                               ring_cycle, ring_expect_note[slot], ring_out_frame, ring_out_data,
+                               ring_expect_frame[slot], ring_expect_data[slot],
+                               ring_expect_care[slot] ? "" : " (data not compared)"));
       end
     end else if (ring_rst_n === 1'b1 && $isunknown({ring_out_frame, ring_out_data})) begin
       report_error("ring output unknown");
@@ -389,6 +391,7 @@ module mlsd_tb;
     ring_expect_frame[slot] = frame;
     ring_expect_data[slot] = data;
     ring_expect_care[slot] = care;
+    ring_expect_note[slot] = "";
   endtask
 
   // one byte in, and what must come out two cycles later
@@ -453,6 +456,9 @@ module mlsd_tb;
       care = register_expected(address, last_out);
     end
     ring_tick(1'b0, data, 1'b0, last_out, care, driven);
+    if (served && command == COMMAND_READ) begin
+      ring_expect_note[int'((driven + 2) % 16)] = $sformatf(" (read of register %02h)", address);
+    end
 
     if (served && command == COMMAND_WRITE) begin
       case (address)
@@ -542,6 +548,7 @@ module mlsd_tb;
       ring_expect_frame[slot] = 1'b0;
       ring_expect_data[slot] = 8'h00;
       ring_expect_care[slot] = 1'b0;
+      ring_expect_note[slot] = "";
       ring_seen_data[slot] = 8'h00;
     end
     for (int index = 0; index < 5; index++) begin
@@ -721,9 +728,9 @@ module mlsd_tb;
       if (rst_n !== 1'b1) begin
         if (last_rst_n === 1'b1 && !final_phase) begin
           // the receiver shares the reset: the open packet is abandoned
-          if (axis_count != 0) begin
-            $display("packet of %0d bytes abandoned at the core reset", axis_count);
-          end
+          $display("core reset at cycle %0d: %0d of %0d blocks received, a packet of %0d bytes abandoned", cycle,
+                   axis_received_segment, axis_segment_end[axis_segment] - axis_next + axis_received_segment +
+                   axis_skipped_segment, axis_count);
           if (axis_segment + 1 < axis_segment_end.size()) begin
             axis_segment++;
             axis_next = axis_segment_end[axis_segment - 1];
