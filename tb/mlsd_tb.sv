@@ -430,26 +430,29 @@ module mlsd_tb;
     return 1'b1;
   endfunction
 
-  // a whole frame, with the returned frame checked byte by byte
+  // a frame, with the returned frame checked byte by byte; cut_after 1 or 2 ends it early
   task automatic ring_frame(input logic [1:0] command, input logic [5:0] hop,
-                            input logic [7:0] address, input logic [7:0] data, input bit cut);
+                            input logic [7:0] address, input logic [7:0] data, input int cut_after);
     longint     driven;
+    bit         request;
     bit         served;
     bit         care;
     logic [7:0] first_out;
     logic [7:0] last_out;
 
-    served = (command == COMMAND_WRITE || command == COMMAND_READ) && hop == 6'd0 && !cut;
+    // the node sees a strobe right behind byte 0 before it sends byte 0 on
+    request = command == COMMAND_WRITE || command == COMMAND_READ;
     first_out = {command, hop};
-    if (served) begin
-      first_out = {COMMAND_SERVED, 6'd0};
-    end else if ((command == COMMAND_WRITE || command == COMMAND_READ) && !cut) begin
-      first_out = {command, hop - 6'd1};
+    if (request && cut_after != 1) begin
+      first_out = hop == 6'd0 ? {COMMAND_SERVED, 6'd0} : {command, hop - 6'd1};
     end
+    served = request && hop == 6'd0 && cut_after == 0;
     ring_tick(1'b1, {command, hop}, 1'b1, first_out, 1'b1, driven);
-    if (cut) return;
+    if (cut_after == 1) return;
 
     ring_tick(1'b0, address, 1'b0, address, 1'b1, driven);
+    if (cut_after == 2) return;
+
     last_out = data;
     care = 1'b1;
     if (served && command == COMMAND_READ) begin
@@ -522,10 +525,10 @@ module mlsd_tb;
 
   task automatic ring_execute(input ring_op_t op);
     case (op.kind)
-      OP_WRITE: ring_frame(COMMAND_WRITE, 6'd0, op.address, op.data, 1'b0);
-      OP_READ: ring_frame(COMMAND_READ, 6'd0, op.address, 8'($urandom), 1'b0);
-      OP_RAW: ring_frame(op.command, op.hop, op.address, op.data, 1'b0);
-      OP_CUT: ring_frame(op.command, op.hop, 8'h00, 8'h00, 1'b1);
+      OP_WRITE: ring_frame(COMMAND_WRITE, 6'd0, op.address, op.data, 0);
+      OP_READ: ring_frame(COMMAND_READ, 6'd0, op.address, 8'($urandom), 0);
+      OP_RAW: ring_frame(op.command, op.hop, op.address, op.data, 0);
+      OP_CUT: ring_frame(op.command, op.hop, op.address, 8'h00, int'(op.count));
       OP_RESET: ring_reset_cycle(int'(op.count), 1'b0);
       OP_RESET_IN_FRAME: ring_reset_cycle(int'(op.count), 1'b1);
       default: report_error("unknown ring operation");
@@ -637,11 +640,17 @@ module mlsd_tb;
     ring_push(OP_RAW, COMMAND_SERVED, 6'd0, ADDRESS_SCRATCH, 8'h69, 0);
     ring_push(OP_RAW, COMMAND_SERVED, 6'd2, ADDRESS_CONTROL, 8'h00, 0);
 
-    // a frame cut short by the next strobe passes as it came
-    ring_push(OP_CUT, COMMAND_WRITE, 6'd0, 0, 0, 0);
+    // a frame cut right after byte 0 passes as it came, one cut after byte 1 is marked served but not served
+    ring_push(OP_CUT, COMMAND_WRITE, 6'd0, ADDRESS_SCRATCH, 0, 1);
     ring_push(OP_READ, 0, 0, ADDRESS_SCRATCH, 0, 0);
-    ring_push(OP_CUT, COMMAND_READ, 6'd0, 0, 0, 0);
+    ring_push(OP_CUT, COMMAND_READ, 6'd0, ADDRESS_ID, 0, 1);
     ring_push(OP_READ, 0, 0, ADDRESS_ID, 0, 0);
+    ring_push(OP_CUT, COMMAND_WRITE, 6'd0, ADDRESS_SCRATCH, 0, 2);
+    ring_push(OP_READ, 0, 0, ADDRESS_SCRATCH, 0, 0);
+    ring_push(OP_CUT, COMMAND_READ, 6'd0, ADDRESS_CONTROL, 0, 2);
+    ring_push(OP_READ, 0, 0, ADDRESS_CONTROL, 0, 0);
+    ring_push(OP_CUT, COMMAND_WRITE, 6'd4, ADDRESS_SCRATCH, 0, 2);
+    ring_push(OP_READ, 0, 0, ADDRESS_SCRATCH, 0, 0);
     ring_wait();
   endtask
 
@@ -924,7 +933,7 @@ module mlsd_tb;
     release_pending = 1'b1;
   endtask
 
-  // a word with fe_sof in the first cycle after the release, to be ignored
+  // a word with fe_sof that must be ignored, the first one in the first cycle after the release
   task automatic first_cycle_word();
     drive_cycle(1'b1, 1'b1, {16'($urandom), 32'($urandom)});
     last_word_cycle = cycle;
@@ -1121,8 +1130,13 @@ module mlsd_tb;
     repeat (4) @(negedge clk);
     monitors_on <= 1'b1;
     repeat (8) @(negedge clk);
+    // the first pull waits 31 cycles after the release, so these words come before it completes
     release_pending = 1'b1;
     first_cycle_word();
+    repeat (2) begin
+      repeat (9) drive_cycle(1'b0, 1'b0, 48'h0);
+      first_cycle_word();
+    end
     repeat (12) drive_cycle(1'b0, 1'b0, 48'h0);
     ring_push(OP_RESET, 0, 0, 0, 0, 2);
     ring_wait();
@@ -1145,22 +1159,27 @@ module mlsd_tb;
     ring_wait();
     ring_protocol_checks();
 
-    // a last core reset clears the counters but not the bank
+    // a ring reset inside a frame returns the bank to its reset values, and the counters read 0 until a change
+    ring_push(OP_RESET_IN_FRAME, 0, 0, 0, 0, 3);
+    ring_wait();
+    for (int index = 0; index < 5; index++) begin
+      counter_expected[index] = 0;
+    end
+    ring_push(OP_READ, 0, 0, ADDRESS_ID, 0, 0);
+    ring_push(OP_READ, 0, 0, ADDRESS_CONTROL, 0, 0);
+    ring_push(OP_READ, 0, 0, ADDRESS_SCALE, 0, 0);
+    ring_push(OP_READ, 0, 0, ADDRESS_SCRATCH, 0, 0);
+    ring_wait();
+    ring_read_counters();
+    ring_push(OP_WRITE, 0, 0, ADDRESS_SCRATCH, 8'h3C, 0);
+    ring_wait();
+
+    // a last core reset, which leaves the bank as it is
     final_phase <= 1'b1;
     core_reset(20);
     first_cycle_word();
     repeat (300) drive_cycle(1'b0, 1'b0, 48'h0);
-    for (int index = 0; index < 5; index++) begin
-      counter_expected[index] = 0;
-    end
     ring_read_counters();
-    ring_push(OP_READ, 0, 0, ADDRESS_CONTROL, 0, 0);
-    ring_push(OP_READ, 0, 0, ADDRESS_SCALE, 0, 0);
-    ring_wait();
-
-    // a last ring reset inside a frame returns the bank to its reset values
-    ring_push(OP_RESET_IN_FRAME, 0, 0, 0, 0, 3);
-    ring_push(OP_READ, 0, 0, ADDRESS_ID, 0, 0);
     ring_push(OP_READ, 0, 0, ADDRESS_CONTROL, 0, 0);
     ring_push(OP_READ, 0, 0, ADDRESS_SCALE, 0, 0);
     ring_push(OP_READ, 0, 0, ADDRESS_SCRATCH, 0, 0);
