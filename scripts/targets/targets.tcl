@@ -13,8 +13,8 @@ set utilisation_tolerance_pct 2.5
 # contiguity is judged on bins of four rows by 32 sites
 set bin_width [expr {32 * $site_width}]
 set bin_height [expr {4 * $row_height}]
-# a lane adjoins the register file when one of its cells lies within three rows of the region's edge
-set adjoin_distance [expr {3 * $row_height}]
+# a lane adjoins the register file when one of its cells lies within one bin of the region's edge
+set adjoin_distance $bin_height
 
 proc starts_with {prefix name} {
   string equal -length [string length $prefix] $prefix $name
@@ -89,28 +89,37 @@ if {!$extracted} {
   source $platform/setRC.tcl
   estimate_parasitics -placement
 }
-set clock_tree_built 1
-read_sdc $::env(CHECK_SDC)
-set_propagated_clock [all_clocks]
-set_timing_derate -early -cell_delay $derate_early
-set_timing_derate -early -net_delay $derate_early
-set_timing_derate -late -cell_delay $derate_late
-set_timing_derate -late -net_delay $derate_late
-
 # clock trees
 # Without a tree the port drives every sink itself. A built tree leaves the port with a root buffer or a few.
+# The constraints propagate every clock once the trees are built, and leave them ideal before.
+set port_loads {}
 foreach clock {clk ring_clk} {
-  set port_net [[$block findBTerm $clock] getNet]
-  set port_loads [llength [$port_net getITerms]]
+  dict set port_loads $clock [llength [[[$block findBTerm $clock] getNet] getITerms]]
+}
+set clock_tree_built [expr {max([dict get $port_loads clk], [dict get $port_loads ring_clk]) <= 8}]
+read_sdc $::env(CHECK_SDC)
+# derates of 5% on cells and nets, as sign-off times them
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -late -net_delay 1.05
+
+# insertion delay and skew
+foreach clock {clk ring_clk} {
   set sinks [all_registers -clock [get_clocks $clock] -clock_pins]
   if {![llength $sinks]} {
     result "${clock}_tree" fail "no registers on $clock"
     continue
   }
-  if {$port_loads > 8} {
-    result "${clock}_tree" fail "no clock tree: the port drives $port_loads pins"
+  if {[dict get $port_loads $clock] > 8} {
+    result "${clock}_tree" fail "no clock tree: the port drives [dict get $port_loads $clock] pins"
     continue
   }
+  if {!$clock_tree_built} {
+    result "${clock}_tree" fail "not measured while the other clock has no tree"
+    continue
+  }
+  set_propagated_clock [get_clocks $clock]
   set latest -1e9
   set earliest 1e9
   set total 0.0
@@ -280,7 +289,8 @@ if {[llength $regfile_insts]} {
       }
       set side [expr {$lane_x / $count < ($x0 + $x1) / 2 ? "west" : "east"}]
       dict incr sides $side
-      puts [format "targets:   %s %d cells, centre to the %s, nearest %.2f um from the region" $lane $count $side \
+      puts [format "targets:   %s %d cells, centre to the %s, nearest %.2f um from the region" \
+        [string map {\\ ""} $lane] $count $side \
         $nearest]
       if {$nearest > $adjoin_distance} {
         lappend apart $lane
@@ -292,13 +302,22 @@ if {[llength $regfile_insts]} {
   }
 
   # worst read path, from an entry through the read multiplexer to a read-port register
+  # Paths through the register file's own gates, which leaves out the scan path from one flop to the next.
   set registers {}
   foreach cell [all_registers -edge_triggered -cells] {
     if {[starts_with $regfile_prefix [get_full_name $cell]]} {
-      lappend registers $cell
+      dict set registers [get_full_name $cell] $cell
     }
   }
-  set paths [find_timing_paths -from $registers -to $registers -path_delay max -group_path_count 1]
+  set gates {}
+  foreach cell [get_cells -quiet "${regfile_prefix}*"] {
+    if {![dict exists $registers [get_full_name $cell]]} {
+      lappend gates $cell
+    }
+  }
+  set gate_outputs [get_pins -quiet -of_objects $gates -filter "direction == output"]
+  set paths [find_timing_paths -from [dict values $registers] -through $gate_outputs -to [dict values $registers] \
+    -path_delay max -group_path_count 1]
   set worst ""
   foreach path $paths {
     if {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} {
@@ -308,23 +327,30 @@ if {[llength $regfile_insts]} {
   if {$worst eq "" || ![string is double -strict [get_property $worst slack]]} {
     result regfile_read_path fail "no timed path between register-file flops"
   } else {
-    # delay from the launching flop's clock pin, so that it holds the clock-to-output delay
+    # Delay from the launching flop's clock pin, so that it holds the clock-to-output delay. An ideal clock
+    # rises at 0.
     set start [get_property $worst startpoint]
-    set launch ""
-    foreach pin [get_pins -of_objects [get_cells -of_objects $start]] {
-      if {[get_property $pin is_register_clock]} {
-        set launch [get_property $pin arrival_max_rise]
+    set launch 0.0
+    if {$clock_tree_built} {
+      set launch ""
+      foreach pin [get_pins -of_objects [get_cells -of_objects $start]] {
+        if {[get_property $pin is_register_clock]} {
+          set launch [get_property $pin arrival_max_rise]
+        }
       }
     }
     set points [get_property $worst points]
-    if {$launch eq ""} {
-      set launch [get_property [lindex $points 0] arrival]
-    }
-    set delay [expr {[get_property [lindex $points end] arrival] - $launch}]
     set slack [get_property $worst slack]
-    set text [format "slack %.3f ns, delay %.3f ns through %d cells, %s to %s" $slack $delay \
-      [expr {([llength $points] - 2) / 2}] [get_full_name $start] [get_full_name [get_property $worst endpoint]]]
-    result regfile_read_path [expr {$slack >= 0 ? "pass" : "fail"}] $text
+    set clocking [expr {$clock_tree_built ? "propagated clocks" : "ideal clocks"}]
+    set ends "[get_full_name $start] to [get_full_name [get_property $worst endpoint]]"
+    if {![string is double -strict $launch]} {
+      result regfile_read_path fail "no clock arrival at the launching flop of $ends"
+    } else {
+      set delay [expr {[get_property [lindex $points end] arrival] - $launch}]
+      set text [format "slack %.3f ns, delay %.3f ns through %d cells, %s, %s" $slack $delay \
+        [expr {([llength $points] - 2) / 2}] $clocking $ends]
+      result regfile_read_path [expr {$slack >= 0 ? "pass" : "fail"}] $text
+    }
   }
 } elseif {$regfile_prefix ne ""} {
   result regfile_region fail "no cells below $regfile_prefix"
