@@ -118,3 +118,4 @@ clean:
 FORCE:
 
 include scripts/checks.mk
+include flow/backend.mk
