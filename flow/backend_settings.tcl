@@ -17,15 +17,6 @@ proc read_corners {} {
   }
 }
 
-# Every stage times with the sign-off derates, so that repair aims at the slack that sign-off reads.
-proc set_derates {} {
-  global derate_early derate_late
-  set_timing_derate -early -cell_delay $derate_early
-  set_timing_derate -early -net_delay $derate_early
-  set_timing_derate -late -cell_delay $derate_late
-  set_timing_derate -late -net_delay $derate_late
-}
-
 # clock tree
 # The kit's fanout limit of 8 holds on clock nets too, so a leaf drives eight sinks at most.
 set clock_leaf_sinks 8

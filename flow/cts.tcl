@@ -6,7 +6,6 @@ read_db $build_dir/detail_place/mlsd.odb
 read_sdc $flow_sdc
 source $platform/setRC.tcl
 set_dont_use $dont_use_cells
-set_derates
 set block [ord::get_db_block]
 
 # trees for clk and ring_clk, the memories on the register tree

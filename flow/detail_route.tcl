@@ -8,7 +8,6 @@ estimate_parasitics -global_routing
 set ::clock_tree_built 1
 read_sdc $flow_sdc
 set_propagated_clock [all_clocks]
-set_derates
 set report_dir $build_dir/detail_route
 
 # signals stay on Metal1 to Metal5, TopMetal1 carries only the supply straps

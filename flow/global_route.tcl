@@ -8,7 +8,6 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $flow_sdc
 set_propagated_clock [all_clocks]
-set_derates
 set report_dir $build_dir/global_route
 
 # Metal2 and Metal3 keep room for the detailed router's pin access, which is slow where they are crowded.

@@ -11,7 +11,6 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $flow_sdc
 set_propagated_clock [all_clocks]
-set_derates
 
 # slew, capacitance and fanout left by the tree
 repair_design

@@ -10,8 +10,8 @@ foreach lib $libs {
 read_db $build_dir/final/mlsd.odb
 set view_dir $build_dir/views
 
-# The block's arcs must not hold the drivers that the constraints assume outside it, or the top would count them
-# twice, so the models are written from a copy of the constraints without set_driving_cell.
+# The block's arcs must not hold the drivers that the constraints assume outside it, nor the derates that the top
+# applies again, so the models are written from a copy of the constraints without either.
 set session_dir $view_dir/$corner
 file mkdir $session_dir
 foreach name {func.sdc interface.sdc} {
@@ -20,7 +20,8 @@ foreach name {func.sdc interface.sdc} {
   close $source
   set copy [open $session_dir/$name w]
   foreach line $lines {
-    if {![string match "set_driving_cell *" [string trim $line]]} {
+    set command [lindex [split [string trim $line]] 0]
+    if {$command ni {set_driving_cell set_timing_derate}} {
       puts $copy $line
     }
   }
