@@ -51,8 +51,9 @@ set core [$block getCoreArea]
 set core_area [expr {[$core dx] * double([$core dy]) / ($dbu * $dbu)}]
 # Any width on the site grid can be chosen, so the height nearest to width / 1.4 lies within half a row.
 set height_error [expr {$die_height - $die_width / $target_aspect}]
-set text [format "die %.2f x %.2f um, %.4f:1, height %+.2f um from width / %.1f (half a row %.2f um)" \
-  $die_width $die_height [expr {$die_width / $die_height}] $height_error $target_aspect [expr {$row_height / 2}]]
+set text [format "die %.2f x %.2f um, %.4f:1, height %+.2f um from width / %.1f (half a row %.2f um), core %.4f:1" \
+  $die_width $die_height [expr {$die_width / $die_height}] $height_error $target_aspect [expr {$row_height / 2}] \
+  [expr {[$core dx] / double([$core dy])}]]
 result aspect_ratio [expr {abs($height_error) <= $row_height / 2 + 1e-6 ? "pass" : "fail"}] $text
 
 set cell_area 0.0
