@@ -121,16 +121,6 @@ module acs_array #(
     return 9'(value);
   endfunction
 
-  // Branch metrics of phases p and p + 8, {p + 8, p}. The second uses (-x) >> 6 == ~((x - 1) >> 6), with
-  // x - 1 formed in its own sum so that synthesis can take it from the same partial products.
-  function automatic logic [17:0] rotate(input logic [11:0] re, input logic [11:0] im, input logic [3:0] phase);
-    logic signed [20:0] product;
-    logic signed [20:0] below;
-    product = signed'(re) * mlsd_pkg::rot_cos(phase) + signed'(im) * mlsd_pkg::rot_sin(phase);
-    below   = signed'(re) * mlsd_pkg::rot_cos(phase) + signed'(im) * mlsd_pkg::rot_sin(phase) - 21'sd1;
-    return {saturate(~15'(below >>> 6)), saturate(15'(product >>> 6))};
-  endfunction
-
   typedef struct packed {
     logic [7:0] step;
     logic       first;
@@ -145,12 +135,25 @@ module acs_array #(
   logic [CYCLE_BITS-1:0]  step_cycle;
   logic                   take;
   fields_t                step_fields;
-  logic                   step_parity;
   logic                   step_tail;
   logic [3:0]             offset;
   logic                   issue_valid;
   logic [INDEX_BITS-1:0]  issue_index;
 
+  logic                          factor_clk;
+  logic                          product_clk;
+  logic [32*ROTATION_SETS-1:0]   issue_cosine;
+  logic [32*ROTATION_SETS-1:0]   issue_sine;
+  logic [32*ROTATION_SETS-1:0]   cosine;
+  logic [32*ROTATION_SETS-1:0]   sine;
+  logic [240*ROTATION_SETS-1:0]  rotate_value;
+  logic [16*ROTATION_SETS-1:0]   rotate_inexact;
+  logic [240*ROTATION_SETS-1:0]  rotated_value;
+  logic [16*ROTATION_SETS-1:0]   rotated_inexact;
+
+  logic                   rotate_valid;
+  logic [INDEX_BITS-1:0]  rotate_index;
+  logic                   step_load;
   logic                   read_valid;
   logic [INDEX_BITS-1:0]  read_index;
   logic                   acs_valid;
@@ -199,47 +202,53 @@ module acs_array #(
   // step fields and entry map
   // The offset of symbol u moves by k_(n-1) u at every step, so it is always u times the offset of symbol 1,
   // which alone is kept. Successor (q, b) is stored in the entry 4 (q - o(b)) + b with the moved offsets,
-  // which is also where predecessor (q - k_(n-1) b, b) was read. The step registers hold from the take to
-  // the next one, which comes after the last write, so every stage of the step reads them directly.
+  // which is also where predecessor (q - k_(n-1) b, b) was read. The step registers load one cycle after the
+  // take, in the cycle of the last write of the step before, and hold until the same point of the next step,
+  // so the read, add-compare-select and write stages read them directly. The factor and rotation stages run
+  // ahead of them on the correlator's own fields, which stay until the last rotation.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       step_fields <= '0;
-      step_parity <= 1'b0;
       step_tail   <= 1'b0;
       offset      <= '0;
-    end else if (take) begin
+    end else if (step_load) begin
       step_fields <= '{step: corr_step, first: corr_first, last: corr_last, h_first: corr_h_first,
                        alone: corr_alone, tent_enable: corr_tent_enable, frame: corr_frame};
-      step_parity <= corr_parity;
       step_tail   <= corr_step == TAIL_STEP;
       offset      <= (corr_first ? 4'd0 : offset) + (corr_parity ? 4'd4 : 4'd5);
     end
   end
 
-  // pipeline: issue, read, add-compare-select, write
+  // pipeline: issue with rotation factors, rotation, read, add-compare-select, write
   assign issue_valid = take || (busy && step_cycle < CYCLE_BITS'(ISSUES));
   assign issue_index = take ? '0 : INDEX_BITS'(step_cycle);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_valid  <= 1'b0;
-      read_index  <= '0;
-      acs_valid   <= 1'b0;
-      acs_index   <= '0;
-      write_valid <= 1'b0;
-      write_index <= '0;
+      rotate_valid <= 1'b0;
+      rotate_index <= '0;
+      read_valid   <= 1'b0;
+      read_index   <= '0;
+      acs_valid    <= 1'b0;
+      acs_index    <= '0;
+      write_valid  <= 1'b0;
+      write_index  <= '0;
     end else begin
-      read_valid  <= issue_valid;
-      read_index  <= issue_index;
-      acs_valid   <= read_valid;
-      acs_index   <= read_index;
-      write_valid <= acs_valid;
-      write_index <= acs_index;
+      rotate_valid <= issue_valid;
+      rotate_index <= issue_index;
+      read_valid   <= rotate_valid;
+      read_index   <= rotate_index;
+      acs_valid    <= read_valid;
+      acs_index    <= read_index;
+      write_valid  <= acs_valid;
+      write_index  <= acs_index;
     end
   end
 
-  // the correlations are free once the last butterflies have formed their branch metrics
-  assign corr_take = read_valid && read_index == INDEX_BITS'(ISSUES - 1);
+  assign step_load = rotate_valid && rotate_index == '0;
+
+  // the correlations are free once the last butterflies have been rotated
+  assign corr_take = rotate_valid && rotate_index == INDEX_BITS'(ISSUES - 1);
 
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
@@ -283,7 +292,70 @@ module acs_array #(
     .write_data    (lane_metric)
   );
 
+  // rotation factors of the predecessor phases, in the issue cycle
+  always_comb begin
+    for (int r = 0; r < ROTATION_SETS; r++) begin
+      for (int u = 0; u < 4; u++) begin
+        logic [3:0] phase;
+        phase = slot(issue_index, rotation_group(r))[3:0] - 4'((corr_parity ? 4 : 5) * u);
+        issue_cosine[8*(4*r + u) +: 8] = mlsd_pkg::rot_cos(phase);
+        issue_sine[8*(4*r + u) +: 8]   = mlsd_pkg::rot_sin(phase);
+      end
+    end
+  end
+
+  clock_gate u_factor_gate (
+    .clk         (clk),
+    .enable      (issue_valid),
+    .test_enable (test_enable),
+    .gated_clk   (factor_clk)
+  );
+
+  always_ff @(posedge factor_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cosine <= '0;
+      sine   <= '0;
+    end else begin
+      cosine <= issue_cosine;
+      sine   <= issue_sine;
+    end
+  end
+
+  // rotations, one product sum each, kept as bits 20:6 and a flag for nonzero bits 5:0
+  always_comb begin
+    for (int r = 0; r < ROTATION_SETS; r++) begin
+      for (int u = 0; u < 4; u++) begin
+        for (int b = 0; b < 4; b++) begin
+          logic signed [20:0] product;
+          product = signed'(corr_re[12*(4*u + b) +: 12]) * signed'(cosine[8*(4*r + u) +: 8]) +
+                    signed'(corr_im[12*(4*u + b) +: 12]) * signed'(sine[8*(4*r + u) +: 8]);
+          rotate_value[15*(16*r + 4*u + b) +: 15] = product[20:6];
+          rotate_inexact[16*r + 4*u + b]          = product[5:0] != 6'd0;
+        end
+      end
+    end
+  end
+
+  clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (rotate_valid),
+    .test_enable (test_enable),
+    .gated_clk   (product_clk)
+  );
+
+  always_ff @(posedge product_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rotated_value   <= '0;
+      rotated_inexact <= '0;
+    end else begin
+      rotated_value   <= rotate_value;
+      rotated_inexact <= rotate_inexact;
+    end
+  end
+
   // branch metrics: each set of rotations serves lane b of its leader group and of the partner group
+  // Phase p + 8 takes the negated product x, and (-x) >> 6 is ~(x >> 6) when bits 5:0 of x are not all zero
+  // and ~(x >> 6) + 1 when they are.
   always_comb begin
     lane_branch = '0;
     for (int r = 0; r < ROTATION_SETS; r++) begin
@@ -291,13 +363,13 @@ module acs_array #(
       leader = rotation_group(r);
       for (int b = 0; b < 4; b++) begin
         for (int u = 0; u < 4; u++) begin
-          logic [3:0]  phase;
-          logic [17:0] metrics;
-          phase   = slot(read_index, leader)[3:0] - 4'((step_parity ? 4 : 5) * u);
-          metrics = rotate(corr_re[12*(4*u + b) +: 12], corr_im[12*(4*u + b) +: 12], phase);
-          lane_branch[36*(4*leader + b) + 9*u +: 9] = metrics[8:0];
+          logic [14:0] value;
+          logic        inexact;
+          value   = rotated_value[15*(16*r + 4*u + b) +: 15];
+          inexact = rotated_inexact[16*r + 4*u + b];
+          lane_branch[36*(4*leader + b) + 9*u +: 9] = saturate(value);
           if (r < PAIRS) begin
-            lane_branch[36*(4*(leader + 1) + b) + 9*u +: 9] = metrics[17:9];
+            lane_branch[36*(4*(leader + 1) + b) + 9*u +: 9] = saturate(~value + 15'(!inexact));
           end
         end
       end
@@ -381,6 +453,7 @@ module acs_array #(
   assign tent_first  = out_fields.first;
   assign tent_frame  = out_fields.frame;
 
-  assign acs_idle = corr_idle && !corr_valid && !busy && !read_valid && !acs_valid && !write_valid && !best_busy;
+  assign acs_idle = corr_idle && !corr_valid && !busy && !rotate_valid && !read_valid && !acs_valid && !write_valid &&
+                    !best_busy;
 
 endmodule
