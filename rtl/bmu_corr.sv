@@ -48,15 +48,22 @@ module bmu_corr (
   logic               accept;
   logic               copy;
   logic               input_clk;
+  logic               operand_clk;
   logic               head_clk;
   logic               front_clk;
   logic [3:0]         row_clk;
-  logic signed [11:0] x0_re;
-  logic signed [11:0] x0_im;
   logic signed [11:0] x1_re;
   logic signed [11:0] x1_im;
   fields_t            fields;
   fields_t            front_fields;
+  logic signed [11:0] next_sample_re;
+  logic signed [11:0] next_sample_im;
+  logic signed [7:0]  next_reference_re [4];
+  logic signed [7:0]  next_reference_im [4];
+  logic signed [11:0] sample_re;
+  logic signed [11:0] sample_im;
+  logic signed [7:0]  reference_re [4];
+  logic signed [7:0]  reference_im [4];
   logic [19:0]        head_re [4];
   logic [19:0]        head_im [4];
   logic [191:0]       back_re;
@@ -66,7 +73,8 @@ module bmu_corr (
 
   // sequencing
   // Phase 0 forms the four sample-0 terms of the step (the heads, one per predecessor a), and phases 1 to 4
-  // each add one row a of sample-1 terms to its head.
+  // each add one row a of sample-1 terms to its head. The sample and references of a phase are registered in
+  // the cycle before it, those of phase 0 straight from the accepted transfer.
   assign copy      = back_full && (!corr_valid || corr_take);
   assign sym_ready = !busy && (!back_full || copy);
   assign accept    = sym_valid && sym_ready;
@@ -106,6 +114,13 @@ module bmu_corr (
     .gated_clk   (input_clk)
   );
 
+  clock_gate u_operand_gate (
+    .clk         (clk),
+    .enable      (accept || (busy && phase != 3'd4)),
+    .test_enable (test_enable),
+    .gated_clk   (operand_clk)
+  );
+
   clock_gate u_head_gate (
     .clk         (clk),
     .enable      (busy && phase == 3'd0),
@@ -132,14 +147,10 @@ module bmu_corr (
   // input register
   always_ff @(posedge input_clk or negedge rst_n) begin
     if (!rst_n) begin
-      x0_re  <= '0;
-      x0_im  <= '0;
       x1_re  <= '0;
       x1_im  <= '0;
       fields <= '0;
     end else begin
-      x0_re  <= sym_x0_re;
-      x0_im  <= sym_x0_im;
       x1_re  <= sym_x1_re;
       x1_im  <= sym_x1_im;
       fields <= '{step: sym_step, first: sym_first, last: sym_last, parity: sym_parity, h_first: sym_h_first,
@@ -147,34 +158,52 @@ module bmu_corr (
     end
   end
 
+  // operands of the next phase
+  always_comb begin
+    next_sample_re = busy ? x1_re : signed'(sym_x0_re);
+    next_sample_im = busy ? x1_im : signed'(sym_x0_im);
+    for (int j = 0; j < 4; j++) begin
+      if (busy) begin
+        next_reference_re[j] = mlsd_pkg::branch_ref_re(fields.parity, 1'b1, 2'(phase), 2'(j));
+        next_reference_im[j] = mlsd_pkg::branch_ref_im(fields.parity, 1'b1, 2'(phase), 2'(j));
+      end else begin
+        next_reference_re[j] = mlsd_pkg::branch_ref_re(sym_parity, 1'b0, 2'(j), 2'd0);
+        next_reference_im[j] = mlsd_pkg::branch_ref_im(sym_parity, 1'b0, 2'(j), 2'd0);
+      end
+    end
+  end
+
+  always_ff @(posedge operand_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sample_re <= '0;
+      sample_im <= '0;
+      for (int j = 0; j < 4; j++) begin
+        reference_re[j] <= '0;
+        reference_im[j] <= '0;
+      end
+    end else begin
+      sample_re <= next_sample_re;
+      sample_im <= next_sample_im;
+      for (int j = 0; j < 4; j++) begin
+        reference_re[j] <= next_reference_re[j];
+        reference_im[j] <= next_reference_im[j];
+      end
+    end
+  end
+
   // four complex products a cycle, each added to a head
   always_comb begin
-    logic               head_phase;
-    logic [1:0]         row;
-    logic signed [11:0] sample_re;
-    logic signed [11:0] sample_im;
+    logic       head_phase;
+    logic [1:0] row;
     head_phase = phase == 3'd0;
     row        = 2'(phase - 3'd1);
-    sample_re  = head_phase ? x0_re : x1_re;
-    sample_im  = head_phase ? x0_im : x1_im;
     for (int j = 0; j < 4; j++) begin
-      logic signed [7:0]  reference_re;
-      logic signed [7:0]  reference_im;
       logic signed [20:0] addend_re;
       logic signed [20:0] addend_im;
-      if (head_phase) begin
-        reference_re = mlsd_pkg::branch_ref_re(fields.parity, 1'b0, 2'(j), 2'd0);
-        reference_im = mlsd_pkg::branch_ref_im(fields.parity, 1'b0, 2'(j), 2'd0);
-        addend_re    = '0;
-        addend_im    = '0;
-      end else begin
-        reference_re = mlsd_pkg::branch_ref_re(fields.parity, 1'b1, row, 2'(j));
-        reference_im = mlsd_pkg::branch_ref_im(fields.parity, 1'b1, row, 2'(j));
-        addend_re    = 21'(signed'(head_re[row]));
-        addend_im    = 21'(signed'(head_im[row]));
-      end
-      result_re[j] = sample_re * reference_re + sample_im * reference_im + addend_re;
-      result_im[j] = sample_im * reference_re - sample_re * reference_im + addend_im;
+      addend_re    = head_phase ? 21'sd0 : 21'(signed'(head_re[row]));
+      addend_im    = head_phase ? 21'sd0 : 21'(signed'(head_im[row]));
+      result_re[j] = sample_re * reference_re[j] + sample_im * reference_im[j] + addend_re;
+      result_im[j] = sample_im * reference_re[j] - sample_re * reference_im[j] + addend_im;
     end
   end
 
