@@ -1053,8 +1053,6 @@ module mlsd_tb;
   endtask
 
   initial begin : main
-    int step_limit;
-
     error_count = 0;
     cycle = 0;
     rst_n = 1'b0;
