@@ -46,11 +46,13 @@ input_paths:
 verilog_design1_top: 'mlsd'
 verilog_design2_top: 'mlsd'
 liberty_files: [${quoted_libs%, }]
-registers: paired
 golden_x: free
 coarse_cells: true
 clock: ['clk', 'ring_clk']
 constants: {scan_en: 0}
+mode: reset
+reset: {rst_n: 0, ring_rst_n: 0}
+reset_cycles: 4
 control_rule: off
 hints: ['in/stages']
 threads: 8

@@ -29,17 +29,16 @@ set_dont_use {
 }
 set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO}
 
-# registers as written, for the register-level checks against the RTL
-set_design_rules -same_polarity
+# Registers stay as written, for the register-level checks against the RTL. Those on which no output depends go
+# too: kept, they would join scan chains that the equivalence check cannot pair with the RTL.
+set_design_rules -same_polarity -drop_unread_last
 set_register_policy keep
 set_keep_registers
 
-# Units are kept where they stand, so that their cells carry the unit's name for the counts and the register-file
-# region. Keeping every module instead builds the repeated lanes once, which cost 0.4 ns on the metric path.
-set_keep_hierarchy -in_place {
-  fe_port frame_ctl chan_est combiner bmu_corr acs_array pm_regfile best_state traceback axis_out ring_node cfg_sync
-  sram_256x48 sram_64x64 sram_256x64
-}
+# The register file is kept where it stands, so that its cells carry its name for the placement region and its
+# area report. Other units are flattened: a kept unit holds every bit of its input ports, and registers that feed only
+# unused bits would then stay and join the scan chains, where the equivalence check cannot pair them.
+set_keep_hierarchy -in_place pm_regfile
 
 read_rtl -top mlsd -parameter LANES=$lanes {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc_file
