@@ -8,9 +8,11 @@ read_sdc $flow_sdc
 source $platform/setRC.tcl
 set_dont_use $dont_use_cells
 
-# buffer trees for the shift enable, resets and wide selects, then legal rows
+# buffer trees for the shift enable, resets and wide selects, setup repair on placement wires, then legal rows
 estimate_parasitics -placement
 repair_design
+set_effort high
+repair_timing -setup
 detailed_placement
 optimize_mirroring
 check_placement -verbose

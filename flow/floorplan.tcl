@@ -58,7 +58,7 @@ proc place_memory {wrapper x y orientation} {
   global block dbu core_x0 core_y0 site_width row_height
   set found {}
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] && [string match "$wrapper.*" [$inst getName]]} {
+    if {[[$inst getMaster] isBlock] && [string match "*$wrapper.*" [$inst getName]]} {
       lappend found $inst
     }
   }
@@ -76,7 +76,7 @@ proc place_memory {wrapper x y orientation} {
 proc memory_size {wrapper} {
   global block dbu
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] && [string match "$wrapper.*" [$inst getName]]} {
+    if {[[$inst getMaster] isBlock] && [string match "*$wrapper.*" [$inst getName]]} {
       set master [$inst getMaster]
       return [list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]]
     }

@@ -77,42 +77,61 @@ proc u_order {insts} {
   return $order
 }
 
-# A synchroniser's first stage moves to just before its second stage, so that no chain ends on it and its output
-# feeds no other flop in shift.
-proc keep_synchronisers {chain} {
-  set names [lmap inst $chain {$inst getName}]
-  foreach inst $chain {
-    set name [$inst getName]
-    if {![regexp {^(.*)\.stage1(\$.*)?$} $name -> prefix]} {
-      continue
-    }
+# A synchroniser's first stage is left out of the ordering and goes in just before its second stage, so that no
+# chain ends on it and in shift it feeds no other flop.
+proc first_stage {inst} {
+  regexp {^(.*)\.stage1(\$.*)?$} [$inst getName] -> prefix
+}
+
+proc keep_synchronisers {chain firsts} {
+  foreach inst $firsts {
+    regexp {^(.*)\.stage1(\$.*)?$} [$inst getName] -> prefix
+    set names [lmap flop $chain {$flop getName}]
     set second [lsearch -glob $names "$prefix.stage2*"]
-    if {$second < 0} {
-      error "scan_stitch: no second stage for $name in its chain"
+    if {$second >= 0} {
+      set chain [linsert $chain $second $inst]
     }
-    set first [lsearch -exact $names $name]
-    set chain [lreplace $chain $first $first]
-    set names [lreplace $names $first $first]
-    set second [lsearch -glob $names "$prefix.stage2*"]
-    set chain [linsert $chain $second $inst]
-    set names [linsert $names $second $name]
   }
   return $chain
 }
 
 # core flops in vertical slabs of equal count, one chain each; the ring flops form the last chain
+set firsts {}
+set ordered_core {}
+foreach inst $core_flops {
+  if {[first_stage $inst]} {
+    lappend firsts $inst
+  } else {
+    lappend ordered_core $inst
+  }
+}
+set ordered_ring {}
+foreach inst $ring_flops {
+  if {[first_stage $inst]} {
+    lappend firsts $inst
+  } else {
+    lappend ordered_ring $inst
+  }
+}
 set by_x [lsort -command {apply {{a b} {
   set difference [expr {[lindex [centre $a] 0] - [lindex [centre $b] 0]}]
   expr {$difference < 0 ? -1 : ($difference > 0 ? 1 : 0)}
-}}} $core_flops]
+}}} $ordered_core]
 set chains {}
 set count [llength $by_x]
 for {set chain 0} {$chain < $core_chains} {incr chain} {
   set first [expr {$chain * $count / $core_chains}]
   set last [expr {($chain + 1) * $count / $core_chains - 1}]
-  lappend chains [keep_synchronisers [u_order [lrange $by_x $first $last]]]
+  lappend chains [keep_synchronisers [u_order [lrange $by_x $first $last]] $firsts]
 }
-lappend chains [keep_synchronisers [u_order $ring_flops]]
+lappend chains [keep_synchronisers [u_order $ordered_ring] $firsts]
+set placed 0
+foreach chain $chains {
+  incr placed [llength $chain]
+}
+if {$placed != [llength $core_flops] + [llength $ring_flops]} {
+  error "scan_stitch: a synchroniser's first stage found no second stage"
+}
 
 # A port's old driver goes if it drives nothing else, and so on back while cells are left without loads.
 proc release_port {port} {

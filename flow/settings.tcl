@@ -20,9 +20,10 @@ set site_width 0.48
 set aspect_ratio 1.4
 set target_utilisation 0.50
 set die_margin 20.0
-# Cell area of the placed and repaired design, from the first full synthesis: the netlist's cells, the scan flops'
-# extra area, and 18% for clock tree, repair and hold cells.
-set placed_cell_area_um2 600000.0
+# Cell area of the placed and repaired design, from the first full synthesis at eight lanes: 890,860 um2 of cells,
+# 101,650 um2 more for the scan flops that replace its 7,003 flops, and 18% on top for clock tree, repair and hold
+# cells. With the memories' 378,550 um2 at 50% this gives a core of 3.10 mm2.
+set placed_cell_area_um2 1171000.0
 set macro_halo 10.0
 set ram_channel 80.0
 set regfile_density 0.60
@@ -53,7 +54,3 @@ set scan_twins {
   sg13g2_dfrbp_1 sg13g2_sdfrbp_1
   sg13g2_dfrbp_2 sg13g2_sdfrbp_2
 }
-
-# timing at placement
-set derate_early 0.95
-set derate_late 1.05

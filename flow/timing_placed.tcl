@@ -7,11 +7,7 @@ read_db $build_dir/detail_place/mlsd.odb
 read_sdc flow/sdc/func.sdc
 source $platform/setRC.tcl
 
-# slow corner with 5% on either side, wires from placement, ideal clocks
-set_timing_derate -early -cell_delay $derate_early
-set_timing_derate -early -net_delay $derate_early
-set_timing_derate -late -cell_delay $derate_late
-set_timing_derate -late -net_delay $derate_late
+# slow corner, the constraints' 5% on either side, wires from placement, ideal clocks
 estimate_parasitics -placement
 
 set report_dir $build_dir/timing_placed
@@ -21,7 +17,7 @@ report_worst_slack -max -digits 3
 report_tns -digits 3
 report_checks -path_delay max -group_path_count 200 -endpoint_path_count 1 -format summary -sort_by_slack -digits 3 \
   > $report_dir/timing_endpoints.rpt
-report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {fanout cap slew} -digits 3 \
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -fields {fanout cap slew} -digits 3 \
   > $report_dir/timing_paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/electrical.rpt
 

@@ -63,7 +63,7 @@ set keepouts {}
 foreach {wrapper orientation vertical horizontal} $memories {
   set found {}
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] && [string match "$wrapper.*" [$inst getName]]} {
+    if {[[$inst getMaster] isBlock] && [string match "*$wrapper.*" [$inst getName]]} {
       lappend found $inst
     }
   }
