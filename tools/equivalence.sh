@@ -10,10 +10,10 @@ stages=$3
 lanes=$4
 shift 4
 
-kit=$PDK_ROOT/ihp-sg13g2/libs.ref
-libs=("$kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib")
+platform=$FLOW_HOME/platforms/ihp-sg13g2
+libs=("$platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib")
 for macro in RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist; do
-  libs+=("$kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib")
+  libs+=("$platform/lib/${macro}_slow_1p08V_125C.lib")
 done
 
 rm -rf "$work"

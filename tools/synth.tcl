@@ -9,17 +9,17 @@ if {[info exists env(SYNTH_THREADS)]} {
 }
 set_thread_count $threads
 
-# slow corner, cells first so that they set the units
-set kit $env(PDK_ROOT)/ihp-sg13g2/libs.ref
+# slow corner of the flow platform's views, cells first so that they set the units
+set platform $env(FLOW_HOME)/platforms/ihp-sg13g2
 set macros {RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 foreach macro $macros {
-  read_liberty $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
+  read_liberty $platform/lib/${macro}_slow_1p08V_125C.lib
 }
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
 foreach macro $macros {
-  read_lef $kit/sg13g2_sram/lef/$macro.lef
+  read_lef $platform/lef/$macro.lef
 }
 
 # scan flops come in after the floorplan, delay cells with hold repair
