@@ -1,13 +1,12 @@
-# kit views
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+# views of the flow platform, which sign-off reads too
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set macro_cells {RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
-set tech_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-set cell_lefs [list $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef]
-set slow_libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+set tech_lef $platform/lef/sg13g2_tech.lef
+set cell_lefs [list $platform/lef/sg13g2_stdcell.lef]
+set slow_libs [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
 foreach macro $macro_cells {
-  lappend cell_lefs $kit/sg13g2_sram/lef/$macro.lef
-  lappend slow_libs $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
+  lappend cell_lefs $platform/lef/$macro.lef
+  lappend slow_libs $platform/lib/${macro}_slow_1p08V_125C.lib
 }
 
 set build_dir $::env(FLOW_BUILD)

@@ -4,10 +4,9 @@ import re
 import sys
 from collections import defaultdict
 
-KIT = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
-LIBRARIES = [os.path.join(KIT, "sg13g2_stdcell", "lib", "sg13g2_stdcell_slow_1p08V_125C.lib")] + [
-    os.path.join(KIT, "sg13g2_sram", "lib", f"RM_IHPSG13_1P_{size}_c2_bm_bist_slow_1p08V_125C.lib")
-    for size in ("256x48", "64x64", "256x64")
+PLATFORM = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2", "lib")
+LIBRARIES = [os.path.join(PLATFORM, "sg13g2_stdcell_slow_1p08V_125C.lib")] + [
+    os.path.join(PLATFORM, f"RM_IHPSG13_1P_{size}_c2_bm_bist_slow_1p08V_125C.lib") for size in ("256x48", "64x64", "256x64")
 ]
 SUBUNITS = {"u_pm_regfile", "u_best_state", "u_blk_ram0", "u_blk_ram1", "u_pilot_ram", "u_dec_ram0", "u_dec_ram1"}
 FILLERS = ("sg13g2_fill_", "sg13g2_decap_")

@@ -8,4 +8,7 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 # scan_en and scan_mode stay free here, unlike in the sign-off modes, so that placement and repair see the shift
 # paths and the reset bypass alongside the functional ones
 set reset_bound 20.0
-source [file join [file dirname [info script]] interface.sdc]
+set constraints [file dirname [info script]]
+source [file join $constraints environment.sdc]
+source [file join $constraints ports_func.sdc]
+source [file join $constraints crossings.sdc]

@@ -9,5 +9,9 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_mode]
 
+# bound of the asynchronous resets
 set reset_bound 3.0
-source [file join [file dirname [info script]] interface.sdc]
+set constraints [file dirname [info script]]
+source [file join $constraints environment.sdc]
+source [file join $constraints ports_func.sdc]
+source [file join $constraints crossings.sdc]

@@ -10,4 +10,7 @@ set_case_analysis 1 [get_ports scan_mode]
 
 # in shift the raw resets reach every flop through the synchroniser bypass
 set reset_bound 20.0
-source [file join [file dirname [info script]] interface.sdc]
+set constraints [file dirname [info script]]
+source [file join $constraints environment.sdc]
+source [file join $constraints ports_shift.sdc]
+source [file join $constraints crossings.sdc]
