@@ -1,9 +1,9 @@
 # corners
 # Setup is repaired at the slow corner and hold at both. The SRAMs' fast views are characterised at -55 C, the
 # cells' at -40 C, which is the closest pair the kit ships.
-set fast_libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+set fast_libs [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
 foreach macro $macro_cells {
-  lappend fast_libs $kit/sg13g2_sram/lib/${macro}_fast_1p32V_m55C.lib
+  lappend fast_libs $platform/lib/${macro}_fast_1p32V_m55C.lib
 }
 
 proc read_corners {} {
@@ -35,6 +35,7 @@ set hold_margin 0.03
 set macro_hold_margin 0.1
 
 # global routing
+set tie_cells {sg13g2_tiehi sg13g2_tielo}
 set metal2_adjustment 0.65
 set metal3_adjustment 0.5
 set upper_adjustment 0.15
