@@ -1,6 +1,6 @@
 # clock tree, routing, GDS and views, each stage from the database of the one before
 BACKEND_SETTINGS := $(SETTINGS) flow/backend_settings.tcl
-KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 MACROS := RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 
@@ -44,18 +44,18 @@ $(BUILD)/final/mlsd.odb: $(BUILD)/final.sum
 
 cts: $(BUILD)/cts/mlsd.odb
 
-# GDS, streamed by KLayout from the final DEF with the cells' and memories' own layouts. The memories' bit-cell
-# kit holds placeholder cells without shapes.
+# GDS, streamed by KLayout from the final DEF with the cells' and memories' own layouts, from the same platform
+# views as the layout. The memories' bit-cell kit holds placeholder cells without shapes.
 $(BUILD)/gds.sum: $(BUILD)/final/mlsd.odb FORCE
 	$(call content_sum,$(BUILD)/final/mlsd.def flow/merge_gds.py flow/backend.mk)
 
 $(BUILD)/final/mlsd.gds: $(BUILD)/gds.sum
 	$(KLAYOUT_PYTHON) flow/merge_gds.py --def $(BUILD)/final/mlsd.def --top mlsd \
-	  --tech $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyt \
-	  --lef $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef --lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
-	  $(foreach macro,$(MACROS),--lef $(KIT)/sg13g2_sram/lef/$(macro).lef) \
-	  --gds $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
-	  $(foreach macro,$(MACROS),--gds $(KIT)/sg13g2_sram/gds/$(macro).gds) \
+	  --tech $(PLATFORM)/sg13g2.lyt \
+	  --lef $(PLATFORM)/lef/sg13g2_tech.lef --lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
+	  $(foreach macro,$(MACROS),--lef $(PLATFORM)/lef/$(macro).lef) \
+	  --gds $(PLATFORM)/gds/sg13g2_stdcell.gds \
+	  $(foreach macro,$(MACROS),--gds $(PLATFORM)/gds/$(macro).gds) \
 	  --allow-empty 'RM_IHPSG13_1P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
 	  --out $@ > $(BUILD)/final/merge_gds.log 2>&1 || { tail -20 $(BUILD)/final/merge_gds.log; exit 1; }
 
