@@ -11,7 +11,11 @@ set_dont_use $dont_use_cells
 # buffer trees for the shift enable, resets and wide selects, setup repair on placement wires, then legal rows
 estimate_parasitics -placement
 repair_design
+
+# Setup repair at high effort, with speed priced well above area: at the default price the repair stopped 1.1 ns
+# short, at this one 0.5 ns short for 3% more cell area.
 set_effort high
+set_opt_config -area_per_period 20
 repair_timing -setup
 detailed_placement
 optimize_mirroring

@@ -26,7 +26,8 @@ set placed_cell_area_um2 1171000.0
 set macro_halo 10.0
 set ram_channel 80.0
 set regfile_density 0.60
-set regfile_aspect 1.0
+# the register file's region is twice as tall as it is wide, so that both long sides face lanes
+set regfile_aspect 0.5
 
 # power grid
 set rail_width 0.44
