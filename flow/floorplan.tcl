@@ -98,7 +98,8 @@ lappend memories [place_memory u_dec_ram0 $decision_x $core_y0 MX]
 lappend memories [place_memory u_dec_ram1 $decision_x $upper_ram_y R0]
 lappend memories [place_memory u_pilot_ram $core_x0 [expr {$core_y1 - $pilot_ram_height}] R0]
 
-# keep-outs around the macros, and rows only where cells may stand
+# Keep-outs around the macros, and rows only where cells may stand. The channel between facing memories stays open,
+# because it holds the interface flops of both, whose pins face it.
 foreach inst $memories {
   set box [$inst getBBox]
   set x0 [expr {max($core_x0, [$box xMin] / double($dbu) - $macro_halo)}]
@@ -108,14 +109,6 @@ foreach inst $memories {
   create_blockage -region [list $x0 $y0 $x1 $y1]
 }
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
-
-# The channels between facing memories carry all their address, data and read wires. A density limit keeps the
-# placer from packing other logic into them, which would congest the channel mouths.
-set stack_top [expr {$upper_ram_y + $block_ram_height}]
-set channel_y0 [expr {$core_y0 + $block_ram_height + $macro_halo}]
-set channel_y1 [expr {$upper_ram_y - $macro_halo}]
-create_blockage -region [list $core_x0 $channel_y0 [expr {$core_x0 + $block_ram_width}] $channel_y1] -max_density 50
-create_blockage -region [list $decision_x $channel_y0 $core_x1 $channel_y1] -max_density 50
 
 # pins by edge
 set core_mid_y [expr {($core_y0 + $core_y1) / 2}]
