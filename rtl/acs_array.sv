@@ -137,6 +137,8 @@ module acs_array #(
   fields_t                step_fields;
   logic                   step_tail;
   logic [3:0]             offset;
+  logic [3:0]             step_offset;
+  logic [3:0]             address_offset;
   logic                   issue_valid;
   logic [INDEX_BITS-1:0]  issue_index;
 
@@ -161,6 +163,7 @@ module acs_array #(
   logic                   write_valid;
   logic [INDEX_BITS-1:0]  write_index;
 
+  logic [4*LANES-1:0]     read_row;
   logic [6*LANES-1:0]     read_address;
   logic [12*LANES-1:0]    read_data;
   logic [LANES-1:0]       write_enable;
@@ -206,6 +209,8 @@ module acs_array #(
   // take, in the cycle of the last write of the step before, and hold until the same point of the next step,
   // so the read, add-compare-select and write stages read them directly. The factor and rotation stages run
   // ahead of them on the correlator's own fields, which stay until the last rotation.
+  assign step_offset = (corr_first ? 4'd0 : offset) + (corr_parity ? 4'd4 : 4'd5);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       step_fields <= '0;
@@ -215,7 +220,7 @@ module acs_array #(
       step_fields <= '{step: corr_step, first: corr_first, last: corr_last, h_first: corr_h_first,
                        alone: corr_alone, tent_enable: corr_tent_enable, frame: corr_frame};
       step_tail   <= corr_step == TAIL_STEP;
-      offset      <= (corr_first ? 4'd0 : offset) + (corr_parity ? 4'd4 : 4'd5);
+      offset      <= step_offset;
     end
   end
 
@@ -259,14 +264,28 @@ module acs_array #(
   end
 
   // register file ports: group port u reads predecessor u, group port b writes successor b
+  // The read rows are registered in the rotation cycle. For the first butterflies of a step that is the cycle
+  // in which the step's offset loads, so they take the new offset ahead of its register.
+  assign address_offset = step_load ? step_offset : offset;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_row <= '0;
+    end else begin
+      for (int g = 0; g < GROUPS; g++) begin
+        for (int u = 0; u < 4; u++) begin
+          read_row[4*(4*g + u) +: 4] <= slot(rotate_index, g)[3:0] - 4'(address_offset * u);
+        end
+      end
+    end
+  end
+
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
-      logic [3:0] read_q;
       logic [3:0] write_q;
-      read_q  = slot(read_index, g)[3:0];
       write_q = slot(write_index, g)[3:0];
       for (int u = 0; u < 4; u++) begin
-        read_address[6*(4*g + u) +: 6] = {read_q - 4'(offset * u), 2'(u)};
+        read_address[6*(4*g + u) +: 6] = {read_row[4*(4*g + u) +: 4], 2'(u)};
       end
       for (int b = 0; b < 4; b++) begin
         write_enable[4*g + b]           = write_group_valid[g];
