@@ -62,3 +62,7 @@ name = "*"                     # scan shift at 25 MHz, every port against the te
 modes = ["shift"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
+
+[[timing.macro_pin]]
+name = ["u_frame_ctl.u_blk_ram0.u_macro/A_DOUT*", "u_frame_ctl.u_blk_ram1.u_macro/A_DOUT*", "u_frame_ctl.u_pilot_ram.u_macro/A_DOUT*", "u_traceback.u_dec_ram0.u_macro/A_DOUT*", "u_traceback.u_dec_ram1.u_macro/A_DOUT*"]
+reason = "the memories' Liberty limits A_DOUT to 6.4e-14 pF, below any wire; the constraints hold these outputs to 64 fF"
