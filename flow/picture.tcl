@@ -8,7 +8,7 @@ read_def $build_dir/detail_place/mlsd.def
 
 # cells and regions over the rails and straps
 file mkdir $build_dir/picture
-save_image -width 1400 \
+save_image -width 1000 \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Misc/Regions true} \

@@ -1,0 +1,69 @@
+Placed timing
+=============
+
+Setup is timed after detailed placement at the slow corner (1.08 V, 125 C) with the functional constraints: 5% early
+and late derates on cells and nets, 220 ps setup uncertainty on ``clk``, wires estimated from placement and ideal
+clocks. All 7,370 flops are scan flops and the clock gates are in place. The target at this stage is a worst setup
+slack of -0.36 ns or better.
+
+.. image:: placed.png
+
+Runs
+----
+
+======  ===========  ===============================================  =========  =========
+run     RTL          change                                           WNS (ns)   TNS (ns)
+======  ===========  ===============================================  =========  =========
+1       1e44962      buffering only, no setup repair                  -2.894     -1345.9
+2       1e44962      setup repair at normal effort                    -3.005     -936.9
+3       1e44962      setup repair at high effort                      -1.54      not taken
+4       4946746      rotations and correlator products registered     -1.085     -273.6
+5       4946746      tall register-file region, speed priced at 20    -0.540     -20.1
+6       4946746      channels between facing memories left open       -0.450     -21.8
+======  ===========  ===============================================  =========  =========
+
+Runs 1 to 3 read the kit's own views and kept every unit as a module. From run 4 on, the flow reads the flow
+platform's views, as sign-off does, and flattens all but the register file.
+
+Runs 1 to 3 were limited by the branch metrics: the read index selected each predecessor's phase, the phase chose a
+rotation, and the rotated and saturated metric was registered, all in one cycle of about 40 gates. Repair at normal
+effort strung chains of single-drive buffers on the index fan-out (``rebuffer16351`` to ``rebuffer16353``, each 0.37
+ns) and stopped. The RTL then formed the rotation factors in the issue cycle and the rotations in a cycle of their
+own, and registered each correlator phase's sample and references before the products (run 4).
+
+In run 4 the add-compare-select path from the register file's read registers to a lane's metric was -0.87 ns,
+because the read registers sat deep in a square region and drove 0.15 pF of wire to the lanes. A region twice as
+tall as wide lets the lanes line both long sides, and setup repair with ``set_opt_config -area_per_period 20`` went
+further than the default price, for 3% more cell area (run 5). The channels between facing memories had a 50%
+density limit, which global placement kept empty, so the interface flops of the south memories stood beyond the north
+ones; run 6 leaves them open.
+
+Worst paths of run 6
+--------------------
+
+==============================================  ==============================================  =========
+start                                           end                                             slack (ns)
+==============================================  ==============================================  =========
+``u_chan_est.error_product[5][2]``              ``u_chan_est.cov[2][29]``                       -0.450
+``u_bmu_corr.reference_re[1][1]``               ``u_bmu_corr.g_row[0..3].row_im[20]``           -0.438
+``u_bmu_corr.reference_re[1][1]``               ``u_bmu_corr.head_im[1][17]``                   -0.414
+``u_bmu_corr.sample_re[8]``                     ``u_bmu_corr.g_row[0..3].row_re[20]``           -0.352
+``u_acs_array.cosine[27]``                      ``u_acs_array.rotated_value[208]``              -0.337
+``u_acs_array.cosine[1]``                       ``u_acs_array.rotated_value[43]``               -0.320
+==============================================  ==============================================  =========
+
+The covariance accumulation in ``chan_est`` and the correlator rows in ``bmu_corr`` still add a full product into a
+wide sum in one cycle, and they are the only paths beyond -0.36 ns. The register file's worst read path, from
+``u_acs_array.u_pm_regfile.read_data[64]`` to ``g_group[1].g_lane[0].u_lane.metric[4]``, meets with 0.064 ns. The
+register file holds 4,515 cells and 864 flops in 88,518 um2, in a region of 276.5 x 551.9 um.
+
+Figures of run 6: 76,303 placed cells, 1,137,043 um2 of cells, utilisation 48.9% with the memories (plan 50%),
+global placement overflow 0.099.
+
+Not checked
+-----------
+
+Hold is not timed here, because the clocks are ideal until the tree is built. Every memory output missed its Liberty
+capacitance limit of 6.4e-14 pF, which no wire meets; the constraints now hold those pins to 64 fF. The flow, the
+floorplan and scan checks, the early sign-off run (sdc, constrained, exceptions) and the equivalence of the placed
+netlist with the RTL passed on run 6.

@@ -1,0 +1,7 @@
+run,record,rtl,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2
+placed-1,placed_timing.rst,1e44962,detailed placement,-2.894,-1345.9,,,,
+placed-2,placed_timing.rst,1e44962,detailed placement,-3.005,-936.9,,,,
+placed-3,placed_timing.rst,1e44962,detailed placement,-1.54,,,,,
+placed-4,placed_timing.rst,4946746,detailed placement,-1.085,-273.6,,0.099,,
+placed-5,placed_timing.rst,4946746,detailed placement,-0.540,-20.1,,0.099,,1135441
+placed-6,placed_timing.rst,4946746,detailed placement,-0.450,-21.8,,0.099,,1137043
