@@ -15,5 +15,4 @@ exited with 1::
     check_floorplan: 12 failures
 
 The flip moved the macro's outline by its own height, onto the interface flops in the channel, which now stand in
-its keep-out. Pin sides,
-chains and supply layers were not broken in this trial.
+its keep-out. Pin sides, chains and supply layers were not broken in this trial.
