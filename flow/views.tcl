@@ -14,8 +14,9 @@ set view_dir $build_dir/views
 # applies again, so the models are written from a copy of the constraints without either.
 set session_dir $view_dir/$corner
 file mkdir $session_dir
-foreach name {func.sdc interface.sdc} {
-  set source [open flow/sdc/$name]
+foreach path [glob flow/sdc/*.sdc] {
+  set name [file tail $path]
+  set source [open $path]
   set lines [split [read -nonewline $source] \n]
   close $source
   set copy [open $session_dir/$name w]
