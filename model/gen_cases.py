@@ -254,14 +254,18 @@ def case_frame_errors():
 
 
 def case_core_reset():
-    frames = [frame_spec() for _ in range(7)] + [trailing_pilot()]
+    frames = [frame_spec() for _ in range(10)] + [trailing_pilot()]
     # the frame before the reset runs at one word in seven cycles, so that its block is detected well before
     frames[3]["gap"] = 6
     frames[3]["events"] = {100: ["X tready low 2000"], MIDDLE: ring_write(0x04, 0x01)[::-1] + ["C 01 05"]}
     frames[4]["events"] = {0: ["X core_reset 20", "X tready ready"]}
     frames[4]["first_gap"] = 0
+    # the fe_sof right after the first reset is ignored, so sent frame 5 is frame 0 again, and the second reset,
+    # after word 10 of sent frame 7, comes while the last symbols of block 0 are written into the FIFO
+    frames[7]["events"] = {11: ["X core_reset 20"]}
     notes = ["the core reset is held for 20 cycles with tready low and bytes waiting,",
-             "after three ring writes, and the word after it, in the first cycle, carries fe_sof"]
+             "after three ring writes, and the word after it, in the first cycle, carries fe_sof;",
+             "a second core reset comes while a block is being written into the output FIFO"]
     return build("core_reset", 8, frames, static(HIGH_SNR_SIGMA), notes=notes)
 
 
