@@ -35,7 +35,6 @@ set hold_margin 0.03
 set macro_hold_margin 0.1
 
 # global routing
-set tie_cells {sg13g2_tiehi sg13g2_tielo}
 set metal2_adjustment 0.65
 set metal3_adjustment 0.5
 set upper_adjustment 0.15
