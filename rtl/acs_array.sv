@@ -148,9 +148,9 @@ module acs_array #(
   logic [32*ROTATION_SETS-1:0]   issue_sine;
   logic [32*ROTATION_SETS-1:0]   cosine;
   logic [32*ROTATION_SETS-1:0]   sine;
-  logic [240*ROTATION_SETS-1:0]  rotate_value;
+  logic [208*ROTATION_SETS-1:0]  rotate_value;
   logic [16*ROTATION_SETS-1:0]   rotate_inexact;
-  logic [240*ROTATION_SETS-1:0]  rotated_value;
+  logic [208*ROTATION_SETS-1:0]  rotated_value;
   logic [16*ROTATION_SETS-1:0]   rotated_inexact;
 
   logic                   rotate_valid;
@@ -340,15 +340,17 @@ module acs_array #(
     end
   end
 
-  // rotations, one product sum each, kept as bits 20:6 and a flag for nonzero bits 5:0
+  // rotations, one product sum each, kept as bits 18:6 and a flag for nonzero bits 5:0
+  // With correlation parts of 12 bits and |C16| + |S16| at most 90, no sum exceeds 2048 x 90 in magnitude, so
+  // it is formed in 19 bits and its carry chain stops there.
   always_comb begin
     for (int r = 0; r < ROTATION_SETS; r++) begin
       for (int u = 0; u < 4; u++) begin
         for (int b = 0; b < 4; b++) begin
-          logic signed [20:0] product;
+          logic signed [18:0] product;
           product = signed'(corr_re[12*(4*u + b) +: 12]) * signed'(cosine[8*(4*r + u) +: 8]) +
                     signed'(corr_im[12*(4*u + b) +: 12]) * signed'(sine[8*(4*r + u) +: 8]);
-          rotate_value[15*(16*r + 4*u + b) +: 15] = product[20:6];
+          rotate_value[13*(16*r + 4*u + b) +: 13] = product[18:6];
           rotate_inexact[16*r + 4*u + b]          = product[5:0] != 6'd0;
         end
       end
@@ -382,9 +384,9 @@ module acs_array #(
       leader = rotation_group(r);
       for (int b = 0; b < 4; b++) begin
         for (int u = 0; u < 4; u++) begin
-          logic [14:0] value;
-          logic        inexact;
-          value   = rotated_value[15*(16*r + 4*u + b) +: 15];
+          logic signed [14:0] value;
+          logic               inexact;
+          value   = 15'(signed'(rotated_value[13*(16*r + 4*u + b) +: 13]));
           inexact = rotated_inexact[16*r + 4*u + b];
           lane_branch[36*(4*leader + b) + 9*u +: 9] = saturate(value);
           if (r < PAIRS) begin
