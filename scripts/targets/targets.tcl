@@ -83,7 +83,7 @@ if {$routed} {
     result parasitics fail "extraction failed ($message), timing below from placement estimates"
   } else {
     set extracted 1
-    result parasitics pass "extracted from the routed wires"
+    result parasitics pass "extracted from the routed wires with the nominal rules"
   }
 }
 if {!$extracted} {
