@@ -114,6 +114,8 @@ module chan_est
   logic        stage_c_last;
   logic        stage_d_valid;
   logic        stage_d_last;
+  logic        stage_e_valid;
+  logic        stage_e_last;
   logic        cov_done;
 
   // pass 2 datapath
@@ -127,6 +129,7 @@ module chan_est
   logic signed [23:0] error_product [8];
 
   // covariance R00, R11, R01.re, R01.im
+  logic signed [24:0] pair_sum [4];
   logic signed [29:0] cov [4];
   logic [3:0]         cov_shift;
 
@@ -362,6 +365,8 @@ module chan_est
       stage_c_last  <= 1'b0;
       stage_d_valid <= 1'b0;
       stage_d_last  <= 1'b0;
+      stage_e_valid <= 1'b0;
+      stage_e_last  <= 1'b0;
       cov_done      <= 1'b0;
     end else begin
       read_tag <= {read_tag[1:0], est_pram_req & est_pram_grant & ~est_pram_write};
@@ -378,7 +383,9 @@ module chan_est
       stage_c_last  <= stage_b_last;
       stage_d_valid <= stage_c_valid;
       stage_d_last  <= stage_c_last;
-      cov_done      <= stage_d_last;
+      stage_e_valid <= stage_d_valid;
+      stage_e_last  <= stage_d_last;
+      cov_done      <= stage_e_last;
     end
   end
 
@@ -398,7 +405,8 @@ module chan_est
         error_im[a] <= '0;
       end
       for (int i = 0; i < 4; i++) begin
-        cov[i] <= '0;
+        pair_sum[i] <= '0;
+        cov[i]      <= '0;
       end
     end else begin
       // residuals
@@ -427,17 +435,22 @@ module chan_est
       error_product[6] <= error_im[0] * error_re[1];
       error_product[7] <= error_re[0] * error_im[1];
 
+      // product pairs, registered ahead of the wide sums
+      pair_sum[0] <= 25'(error_product[0]) + 25'(error_product[1]);
+      pair_sum[1] <= 25'(error_product[2]) + 25'(error_product[3]);
+      pair_sum[2] <= 25'(error_product[4]) + 25'(error_product[5]);
+      pair_sum[3] <= 25'(error_product[6]) - 25'(error_product[7]);
+
       // diagonal loading of 64
       if (state == GAIN) begin
         cov[0] <= 30'sd64;
         cov[1] <= 30'sd64;
         cov[2] <= 30'sd0;
         cov[3] <= 30'sd0;
-      end else if (stage_d_valid) begin
-        cov[0] <= cov[0] + 30'(error_product[0]) + 30'(error_product[1]);
-        cov[1] <= cov[1] + 30'(error_product[2]) + 30'(error_product[3]);
-        cov[2] <= cov[2] + 30'(error_product[4]) + 30'(error_product[5]);
-        cov[3] <= cov[3] + 30'(error_product[6]) - 30'(error_product[7]);
+      end else if (stage_e_valid) begin
+        for (int i = 0; i < 4; i++) begin
+          cov[i] <= cov[i] + 30'(pair_sum[i]);
+        end
       end
     end
   end
