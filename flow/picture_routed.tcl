@@ -8,7 +8,7 @@ read_def $build_dir/final/mlsd.def
 
 # cells, wires and macros, without the supply straps and fill
 file mkdir $build_dir/picture
-save_image -width 1400 \
+save_image -width 1000 \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {{Instances/Physical/Fill cell} false} \
