@@ -103,7 +103,7 @@ ci-flow: $(BUILD)/detail_place/mlsd.odb
 	done
 
 ci-eqcheck: $(BUILD)/detail_place/mlsd.odb
-	$(EQUIVALENCE) $(BUILD)/eqcheck $(BUILD)/detail_place/mlsd.v $(BUILD)/synth/stages $(LANES) $(RTL_FILES)
+	$(EQUIVALENCE) $(BUILD)/equivalence $(BUILD)/detail_place/mlsd.v $(BUILD)/synth/stages $(LANES) $(RTL_FILES)
 
 ci-early: $(BUILD)/detail_place/mlsd.odb
 	$(SIGNOFF) run signoff/mlsd.toml --early $(BUILD)/detail_place/mlsd.def
