@@ -3,7 +3,7 @@ Placed timing
 
 Setup is timed after detailed placement at the slow corner (1.08 V, 125 C) with the functional constraints: 5% early
 and late derates on cells and nets, 220 ps setup uncertainty on ``clk``, wires estimated from placement and ideal
-clocks. All 7,370 flops are scan flops and the clock gates are in place. The target at this stage is a worst setup
+clocks. Every flop is a scan flop and the clock gates are in place. The target at this stage is a worst setup
 slack of -0.36 ns or better.
 
 .. image:: placed.png
@@ -20,6 +20,8 @@ run     RTL          change                                           WNS (ns)  
 4       4946746      rotations and correlator products registered     -1.085     -273.6
 5       4946746      tall register-file region, speed priced at 20    -0.540     -20.1
 6       4946746      channels between facing memories left open       -0.450     -21.8
+7       6e1aaca      read rows registered in the rotation cycle       -0.761     -75.2
+8       6e1aaca      registers read by over 16 cells copied           -0.407     -13.6
 ======  ===========  ===============================================  =========  =========
 
 Runs 1 to 3 read the kit's own views and kept every unit as a module. From run 4 on, the flow reads the flow
@@ -38,27 +40,32 @@ further than the default price, for 3% more cell area (run 5). The channels betw
 density limit, which global placement kept empty, so the interface flops of the south memories stood beyond the north
 ones; run 6 leaves them open.
 
-Worst paths of run 6
+On the RTL of run 7 the correlator's sample and reference registers each fed all four rows of products through a
+chain of six buffers, 1.75 ns before the first gate of the product. Synthesis now copies every register that more
+than 16 cells read (``set_register_copies -max_fanout 16``), which added 70 flops and took the worst slack to -0.407
+ns (run 8).
+
+Worst paths of run 8
 --------------------
 
 ==============================================  ==============================================  =========
 start                                           end                                             slack (ns)
 ==============================================  ==============================================  =========
-``u_chan_est.error_product[5][2]``              ``u_chan_est.cov[2][29]``                       -0.450
-``u_bmu_corr.reference_re[1][1]``               ``u_bmu_corr.g_row[0..3].row_im[20]``           -0.438
-``u_bmu_corr.reference_re[1][1]``               ``u_bmu_corr.head_im[1][17]``                   -0.414
-``u_bmu_corr.sample_re[8]``                     ``u_bmu_corr.g_row[0..3].row_re[20]``           -0.352
-``u_acs_array.cosine[27]``                      ``u_acs_array.rotated_value[208]``              -0.337
-``u_acs_array.cosine[1]``                       ``u_acs_array.rotated_value[43]``               -0.320
+``u_bmu_corr.reference_im[2][1]``               ``u_bmu_corr.g_row[0,2,3].row_re[34]``          -0.407
+``u_bmu_corr.reference_im[2][1]``               ``u_bmu_corr.g_row[1].row_re[34]``              -0.371
+``u_bmu_corr.reference_im[2][1]``               ``u_bmu_corr.head_re[2][19]``                   -0.337
+``u_bmu_corr.sample_im[7]``                     ``u_bmu_corr.g_row[0..3].row_re[22]``           -0.328
+``u_acs_array.cosine[27]``                      ``u_acs_array.rotated_value[194]``              -0.255
 ==============================================  ==============================================  =========
 
-The covariance accumulation in ``chan_est`` and the correlator rows in ``bmu_corr`` still add a full product into a
-wide sum in one cycle, and they are the only paths beyond -0.36 ns. The register file's worst read path, from
-``u_acs_array.u_pm_regfile.read_data[64]`` to ``g_group[1].g_lane[0].u_lane.metric[4]``, meets with 0.064 ns. The
-register file holds 4,515 cells and 864 flops in 88,518 um2, in a region of 276.5 x 551.9 um.
+Only the correlator rows are beyond -0.36 ns: each row adds a full product of a sample and a reference into a wide
+sum in one cycle, and four endpoints miss by up to 0.05 ns more than the target. The register file's worst read path,
+from ``u_acs_array.u_pm_regfile.read_data[61]`` to ``g_group[1].g_lane[1].u_lane.metric[10]``, the one-cycle
+add-compare-select, is at -0.086 ns. The register file holds 4,533 cells and 864 flops in 88,406 um2, in a region of
+276.5 x 551.9 um.
 
-Figures of run 6: 76,303 placed cells, 1,137,043 um2 of cells, utilisation 48.9% with the memories (plan 50%),
-global placement overflow 0.099.
+Figures of run 8: 74,976 placed cells, 1,118,862 um2 of cells, utilisation 48.3% with the memories (plan 50%), global
+placement overflow 0.099.
 
 Not checked
 -----------
@@ -66,4 +73,4 @@ Not checked
 Hold is not timed here, because the clocks are ideal until the tree is built. Every memory output missed its Liberty
 capacitance limit of 6.4e-14 pF, which no wire meets; the constraints now hold those pins to 64 fF. The flow, the
 floorplan and scan checks, the early sign-off run (sdc, constrained, exceptions) and the equivalence of the placed
-netlist with the RTL passed on run 6.
+netlist with the RTL passed on runs 6 and 8.
