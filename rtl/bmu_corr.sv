@@ -51,7 +51,7 @@ module bmu_corr (
   logic               operand_clk;
   logic               head_clk;
   logic               front_clk;
-  logic [3:0]         row_clk;
+  logic               row_clk;
   logic signed [11:0] x1_re;
   logic signed [11:0] x1_im;
   fields_t            fields;
@@ -128,14 +128,12 @@ module bmu_corr (
     .gated_clk   (head_clk)
   );
 
-  for (genvar a = 0; a < 4; a++) begin : g_row_gate
-    clock_gate u_row_gate (
-      .clk         (clk),
-      .enable      (busy && phase == 3'(a + 1)),
-      .test_enable (test_enable),
-      .gated_clk   (row_clk[a])
-    );
-  end
+  clock_gate u_row_gate (
+    .clk         (clk),
+    .enable      (busy && phase != 3'd0),
+    .test_enable (test_enable),
+    .gated_clk   (row_clk)
+  );
 
   clock_gate u_front_gate (
     .clk         (clk),
@@ -223,24 +221,20 @@ module bmu_corr (
   end
 
   // back buffer: row a holds C'[a][0..3]
-  for (genvar a = 0; a < 4; a++) begin : g_row
-    logic [47:0] row_re;
-    logic [47:0] row_im;
-
-    always_ff @(posedge row_clk[a] or negedge rst_n) begin
-      if (!rst_n) begin
-        row_re <= '0;
-        row_im <= '0;
-      end else begin
-        for (int b = 0; b < 4; b++) begin
-          row_re[12*b +: 12] <= result_re[b][20:9];
-          row_im[12*b +: 12] <= result_im[b][20:9];
-        end
+  // Each row enters in the place of row 3 while the rows before it move down one place, so that every product
+  // sum drives one row register and a head rather than four rows spread over the buffer.
+  always_ff @(posedge row_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      back_re <= '0;
+      back_im <= '0;
+    end else begin
+      back_re[143:0] <= back_re[191:48];
+      back_im[143:0] <= back_im[191:48];
+      for (int b = 0; b < 4; b++) begin
+        back_re[144 + 12*b +: 12] <= result_re[b][20:9];
+        back_im[144 + 12*b +: 12] <= result_im[b][20:9];
       end
     end
-
-    assign back_re[48*a +: 48] = row_re;
-    assign back_im[48*a +: 48] = row_im;
   end
 
   // front buffer, read by the array through the whole step
