@@ -60,8 +60,8 @@ module bmu_corr (
   logic signed [11:0] next_sample_im;
   logic signed [7:0]  next_reference_re [4];
   logic signed [7:0]  next_reference_im [4];
-  logic signed [11:0] sample_re;
-  logic signed [11:0] sample_im;
+  logic signed [11:0] sample_re [4];
+  logic signed [11:0] sample_im [4];
   logic signed [7:0]  reference_re [4];
   logic signed [7:0]  reference_im [4];
   logic [19:0]        head_re [4];
@@ -171,18 +171,19 @@ module bmu_corr (
     end
   end
 
+  // The sample is held once for each column j, so that a copy feeds two products rather than eight.
   always_ff @(posedge operand_clk or negedge rst_n) begin
     if (!rst_n) begin
-      sample_re <= '0;
-      sample_im <= '0;
       for (int j = 0; j < 4; j++) begin
+        sample_re[j]    <= '0;
+        sample_im[j]    <= '0;
         reference_re[j] <= '0;
         reference_im[j] <= '0;
       end
     end else begin
-      sample_re <= next_sample_re;
-      sample_im <= next_sample_im;
       for (int j = 0; j < 4; j++) begin
+        sample_re[j]    <= next_sample_re;
+        sample_im[j]    <= next_sample_im;
         reference_re[j] <= next_reference_re[j];
         reference_im[j] <= next_reference_im[j];
       end
@@ -200,8 +201,8 @@ module bmu_corr (
       logic signed [20:0] addend_im;
       addend_re    = head_phase ? 21'sd0 : 21'(signed'(head_re[row]));
       addend_im    = head_phase ? 21'sd0 : 21'(signed'(head_im[row]));
-      result_re[j] = sample_re * reference_re[j] + sample_im * reference_im[j] + addend_re;
-      result_im[j] = sample_im * reference_re[j] - sample_re * reference_im[j] + addend_im;
+      result_re[j] = sample_re[j] * reference_re[j] + sample_im[j] * reference_im[j] + addend_re;
+      result_im[j] = sample_im[j] * reference_re[j] - sample_re[j] * reference_im[j] + addend_im;
     end
   end
 
