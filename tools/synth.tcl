@@ -35,11 +35,6 @@ set_design_rules -same_polarity -drop_unread_last
 set_register_policy keep
 set_keep_registers
 
-# Registers read by more than 16 cells get copies that share their readers out. The correlator's sample registers
-# each fed four rows through a chain of six buffers, 1.75 ns, and the placed worst slack was -0.76 ns without copies,
-# -0.41 ns with them.
-set_register_copies -max_fanout 16
-
 # The register file is kept where it stands, so that its cells carry its name for the placement region and its
 # area report. Other units are flattened: a kept unit holds every bit of its input ports, and registers that feed only
 # unused bits would then stay and join the scan chains, where the equivalence check cannot pair them.
