@@ -21,7 +21,8 @@ run     RTL          change                                           WNS (ns)  
 5       4946746      tall register-file region, speed priced at 20    -0.540     -20.1
 6       4946746      channels between facing memories left open       -0.450     -21.8
 7       6e1aaca      read rows registered in the rotation cycle       -0.761     -75.2
-8       6e1aaca      registers read by over 16 cells copied           -0.407     -13.6
+8       857af44      rotations in 19 bits, covariance pairs           -0.407     -13.6
+                     registered before the wide sums
 ======  ===========  ===============================================  =========  =========
 
 Runs 1 to 3 read the kit's own views and kept every unit as a module. From run 4 on, the flow reads the flow
@@ -40,10 +41,11 @@ further than the default price, for 3% more cell area (run 5). The channels betw
 density limit, which global placement kept empty, so the interface flops of the south memories stood beyond the north
 ones; run 6 leaves them open.
 
-On the RTL of run 7 the correlator's sample and reference registers each fed all four rows of products through a
-chain of six buffers, 1.75 ns before the first gate of the product. Synthesis now copies every register that more
-than 16 cells read (``set_register_copies -max_fanout 16``), which added 70 flops and took the worst slack to -0.407
-ns (run 8).
+In run 7 the correlator's sample and reference registers each fed all four rows of products through a chain of six
+buffers, 1.75 ns before the first gate of the product, and the worst slack was -0.761 ns. Copies of registers read by
+more than 16 cells were asked of synthesis, but it made none and the netlist did not change. The gain of run 8 comes
+from the RTL alone: the trellis array forms its rotations in 19 bits and the estimator registers its covariance
+product pairs before the wide sums.
 
 Worst paths of run 8
 --------------------
