@@ -142,12 +142,10 @@ module acs_array #(
   logic                   issue_valid;
   logic [INDEX_BITS-1:0]  issue_index;
 
-  logic                          factor_clk;
+  logic                          phase_clk;
   logic                          product_clk;
-  logic [32*ROTATION_SETS-1:0]   issue_cosine;
-  logic [32*ROTATION_SETS-1:0]   issue_sine;
-  logic [32*ROTATION_SETS-1:0]   cosine;
-  logic [32*ROTATION_SETS-1:0]   sine;
+  logic [16*ROTATION_SETS-1:0]   issue_phase;
+  logic [64*ROTATION_SETS-1:0]   phase;
   logic [208*ROTATION_SETS-1:0]  rotate_value;
   logic [16*ROTATION_SETS-1:0]   rotate_inexact;
   logic [208*ROTATION_SETS-1:0]  rotated_value;
@@ -207,7 +205,7 @@ module acs_array #(
   // which alone is kept. Successor (q, b) is stored in the entry 4 (q - o(b)) + b with the moved offsets,
   // which is also where predecessor (q - k_(n-1) b, b) was read. The step registers load one cycle after the
   // take, in the cycle of the last write of the step before, and hold until the same point of the next step,
-  // so the read, add-compare-select and write stages read them directly. The factor and rotation stages run
+  // so the read, add-compare-select and write stages read them directly. The phase and rotation stages run
   // ahead of them on the correlator's own fields, which stay until the last rotation.
   assign step_offset = (corr_first ? 4'd0 : offset) + (corr_parity ? 4'd4 : 4'd5);
 
@@ -224,7 +222,7 @@ module acs_array #(
     end
   end
 
-  // pipeline: issue with rotation factors, rotation, read, add-compare-select, write
+  // pipeline: issue with predecessor phases, rotation, read, add-compare-select, write
   assign issue_valid = take || (busy && step_cycle < CYCLE_BITS'(ISSUES));
   assign issue_index = take ? '0 : INDEX_BITS'(step_cycle);
 
@@ -311,32 +309,35 @@ module acs_array #(
     .write_data    (lane_metric)
   );
 
-  // rotation factors of the predecessor phases, in the issue cycle
+  // predecessor phases, in the issue cycle
   always_comb begin
     for (int r = 0; r < ROTATION_SETS; r++) begin
       for (int u = 0; u < 4; u++) begin
-        logic [3:0] phase;
-        phase = slot(issue_index, rotation_group(r))[3:0] - 4'((corr_parity ? 4 : 5) * u);
-        issue_cosine[8*(4*r + u) +: 8] = mlsd_pkg::rot_cos(phase);
-        issue_sine[8*(4*r + u) +: 8]   = mlsd_pkg::rot_sin(phase);
+        issue_phase[4*(4*r + u) +: 4] = slot(issue_index, rotation_group(r))[3:0] - 4'((corr_parity ? 4 : 5) * u);
       end
     end
   end
 
-  clock_gate u_factor_gate (
+  clock_gate u_phase_gate (
     .clk         (clk),
     .enable      (issue_valid),
     .test_enable (test_enable),
-    .gated_clk   (factor_clk)
+    .gated_clk   (phase_clk)
   );
 
-  always_ff @(posedge factor_clk or negedge rst_n) begin
+  // Each rotation gets its own copy of the phase, so that the tables of C16 and S16 sit in front of one
+  // multiplier each rather than fanning out to four.
+  always_ff @(posedge phase_clk or negedge rst_n) begin
     if (!rst_n) begin
-      cosine <= '0;
-      sine   <= '0;
+      phase <= '0;
     end else begin
-      cosine <= issue_cosine;
-      sine   <= issue_sine;
+      for (int r = 0; r < ROTATION_SETS; r++) begin
+        for (int u = 0; u < 4; u++) begin
+          for (int b = 0; b < 4; b++) begin
+            phase[4*(16*r + 4*u + b) +: 4] <= issue_phase[4*(4*r + u) +: 4];
+          end
+        end
+      end
     end
   end
 
@@ -348,8 +349,8 @@ module acs_array #(
       for (int u = 0; u < 4; u++) begin
         for (int b = 0; b < 4; b++) begin
           logic signed [18:0] product;
-          product = signed'(corr_re[12*(4*u + b) +: 12]) * signed'(cosine[8*(4*r + u) +: 8]) +
-                    signed'(corr_im[12*(4*u + b) +: 12]) * signed'(sine[8*(4*r + u) +: 8]);
+          product = signed'(corr_re[12*(4*u + b) +: 12]) * mlsd_pkg::rot_cos(phase[4*(16*r + 4*u + b) +: 4]) +
+                    signed'(corr_im[12*(4*u + b) +: 12]) * mlsd_pkg::rot_sin(phase[4*(16*r + 4*u + b) +: 4]);
           rotate_value[13*(16*r + 4*u + b) +: 13] = product[18:6];
           rotate_inexact[16*r + 4*u + b]          = product[5:0] != 6'd0;
         end
