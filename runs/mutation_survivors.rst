@@ -1,0 +1,66 @@
+Surviving mutants of the bench
+==============================
+
+The mutation check on the RTL of commit ca39898, with the ten bench runs of ``design.json``, caught 27 of the 30
+mutants drawn over all modules and 18 of the 20 drawn in control logic (limits 26 and 14). Two more were proved
+equivalent and one was set aside as a change to a memory's idle pins. The check took 529 s on four threads, and the
+ten runs together take 3.2 s. Coverage over the same runs is 99.1% of lines (1723 of 1739) and 97.7% of branches
+(629 of 644).
+
+=======  ===========================  ====================================================================
+mutant   place                        change
+=======  ===========================  ====================================================================
+1        ``axis_out.sv:28``           ``symbol_position`` is never reset
+20       ``frame_ctl.sv:219``         ``est_start`` is never reset
+32       ``pm_regfile.sv:36``         ``hit`` of entry 5 ignores the write enable of group 1
+95       ``frame_ctl.sv:228``         the capture condition of ``pilot_h_first`` is inverted
+106      ``cfg_sync.sv:136``          ``pull_acknowledge`` rises without waiting for ``pull_copied``
+=======  ===========================  ====================================================================
+
+None of the five changes an output in any cycle of the ten runs. Each was simulated beside an unmutated copy of the
+RTL, both driven by the bench, and every output was compared at every falling edge of its clock. The comparison
+also covered four extra runs at noise of 60 to 300 LSB. It is a scratch testbench, because it is built on the
+check's own mutated netlist, and it is not kept in the repository.
+
+Causes
+------
+
+*Mutant 1.* ``symbol_position`` is read only by the FIFO push, which also needs ``block_admitted``. That flag is
+reset, and after any reset the traceback's first output carries ``out_first``, because ``out_index`` is reset. The
+same cycle loads ``symbol_position`` with 1, so the value left from before the reset is never used. The second core
+reset of the ``core_reset`` case now comes while the last group of a block is being written into the FIFO, with
+``symbol_position`` at 1 and ``out_index`` at 122, and the blocks after it are unchanged under the mutant. The same
+stimulus fails the bench when ``out_index`` loses its reset instead.
+
+*Mutant 20.* ``est_start`` loads ``pilot_valid`` and the pilot index in every cycle, and ``pilot_valid`` is reset, so
+``est_start`` is low after the first clock edge of any reset. The reset synchroniser holds the core in reset for at
+least two edges, and chan_est, the only reader, ignores ``est_start`` while it is reset. A scratch run forced a core
+reset in the cycle of each of the first five ``est_start`` pulses of ``nominal_static``, and the outputs of the RTL
+with and without the mutation were the same for the 4000 cycles after each reset.
+
+*Mutant 32.* With eight lanes both groups write in the same cycles, so ``write_enable[1]`` and ``write_enable[5]``
+are one signal. Without the enable, port 5 writes entry 5 whenever its idle address points there. Between two steps
+of a block the write index idles at 0 and then 1, which point at entry 5 only at offsets 7 and 8. In both cases the
+entry has been read in that same cycle and is written properly two cycles later. An idle index of 2, which could
+spoil a read, needs a step more than 10 cycles after the one before, and in every run only the first step of a block
+came later than that. The first step reads the preset metrics and not the register file.
+
+*Mutant 95.* The inverted flop follows ``frame_h_first`` in every cycle except those of pilot words 4 to 47.
+``frame_h_first`` changes only when a frame is accepted, and pilot word 4 comes at least four words later, so at
+every ``pilot_valid`` and at ``est_start`` both versions hold the same frame's value.
+
+*Mutant 106.* The ring side then acknowledges in the ``ring_clk`` cycle in which it copies the register bank into the
+holding flops, rather than one cycle later. The core still takes the holding flops at least two ``clk`` edges after
+the acknowledge and gets the same values, and every pull ends one ``ring_clk`` cycle sooner.
+
+==================================  ========  =======
+first pull after a core reset       RTL       mutant
+==================================  ========  =======
+cycles from release to completion   48, 51    44, 47
+==================================  ========  =======
+
+The interface gives this delay only as about 60 cycles, and the model refuses an ``fe_sof`` between 8 and 300 cycles
+after a reset because it cannot tell whether the pull has completed. A ring reset in the cycle after the copy also
+ends differently, with the mutant's core keeping the settings from before the reset, and the interface allows both
+outcomes. The cycle that the mutant removes is margin for the crossing, which simulation without delays does not
+show, so no check of the bench is written for it.
