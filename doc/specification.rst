@@ -260,10 +260,27 @@ one rotation of each ``C'[u][b]`` serves both, so the rotations sit in ``acs_arr
 branch-metric registers and the add-compare-select. At 12 lanes the third group runs butterflies 6, 7, 14 and 15
 without a partner. Because the issue order does not follow state numbers, ``best_state`` breaks ties by state number.
 
-*Pipeline.* Add-compare-select takes one cycle, from the registered read ports and branch metrics to the registered
-new metric. The new metric is written in the next cycle, and its first read in the next step comes at most three
-cycles after it was registered. A step issues its butterflies in ``16 / (LANES/4)`` cycles; the two spare cycles let
-the last new metrics be written before the next step reads them.
+*Pipeline.* A step is taken in cycle ``T`` and issues butterfly ``i`` (0 to ``ISSUES - 1``, where ``ISSUES`` is
+``ceil(16 / (LANES/4))``) in cycle ``T + i``:
+
+==============  ==============================================================================================
+cycle           work
+==============  ==============================================================================================
+``T + i``       predecessor phases registered, one copy for each rotation
+``T + i + 1``   rotation factors looked up and the rotated sums registered (19 bits); read rows registered
+``T + i + 2``   16-to-1 read ports into the read registers; saturation and the ``q + 8`` sign give the
+                branch-metric registers
+``T + i + 3``   add-compare-select, one cycle, into the new-metric and decision registers
+``T + i + 4``   write into the register file
+==============  ==============================================================================================
+
+The next step is taken at ``T + ISSUES + 2``, so a step takes 10, 8 or 6 cycles, and its first read comes one cycle
+after the last write of the step before. A new metric reaches its first read three cycles after it was registered.
+
+*Correlator pipeline.* A transfer accepted in cycle ``A`` registers each phase's sample and references in the cycle
+before its products, forms the heads at ``A + 1`` and the rows at ``A + 2`` to ``A + 5``, and the rows shift into the
+back buffer, which is full at the end of ``A + 5``. Each product column has its own copy of the sample, to keep the
+sample's fan-out short.
 
 *Tentative decisions.* The best state's phase is a good
 tentative phase, but its last symbol is decided from samples where that symbol's pulse has barely begun
