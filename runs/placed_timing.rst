@@ -23,6 +23,8 @@ run     RTL          change                                           WNS (ns)  
 7       6e1aaca      read rows registered in the rotation cycle       -0.761     -75.2
 8       857af44      rotations in 19 bits, covariance pairs           -0.407     -13.6
                      registered before the wide sums
+9       c121bc7      correlator rows shifted into the back buffer,    -0.199     -2.5
+                     one sample copy a column
 ======  ===========  ===============================================  =========  =========
 
 Runs 1 to 3 read the kit's own views and kept every unit as a module. From run 4 on, the flow reads the flow
@@ -47,27 +49,33 @@ more than 16 cells were asked of synthesis, but it made none and the netlist did
 from the RTL alone: the trellis array forms its rotations in 19 bits and the estimator registers its covariance
 product pairs before the wide sums.
 
-Worst paths of run 8
+Run 9 meets the target. Trials on its netlist found nothing better in the flow: a price of 40 on speed left the
+correlator at -0.53 ns, and inclusive regions that held each memory's interface flops in its channel pulled the
+flops away from the logic that feeds them and left ``frame_ctl`` at -3.7 ns.
+
+Worst paths of run 9
 --------------------
 
 ==============================================  ==============================================  =========
 start                                           end                                             slack (ns)
 ==============================================  ==============================================  =========
-``u_bmu_corr.reference_im[2][1]``               ``u_bmu_corr.g_row[0,2,3].row_re[34]``          -0.407
-``u_bmu_corr.reference_im[2][1]``               ``u_bmu_corr.g_row[1].row_re[34]``              -0.371
-``u_bmu_corr.reference_im[2][1]``               ``u_bmu_corr.head_re[2][19]``                   -0.337
-``u_bmu_corr.sample_im[7]``                     ``u_bmu_corr.g_row[0..3].row_re[22]``           -0.328
-``u_acs_array.cosine[27]``                      ``u_acs_array.rotated_value[194]``              -0.255
+``u_frame_ctl.u_blk_ram0.u_macro/A_DOUT[20]``   ``u_frame_ctl.u_blk_ram0.read_data[20]``        -0.199
+``u_frame_ctl.u_blk_ram0.u_macro/A_DOUT[19]``   ``u_frame_ctl.u_blk_ram0.read_data[19]``        -0.181
+``u_combiner.stream_y[1][2]``                   ``u_combiner.stream_p[1][23]``                  -0.137
+``u_bmu_corr.reference_im[3][0]``               ``u_bmu_corr.back_im[191]``                     -0.133
+``u_frame_ctl.u_blk_ram1.u_macro/A_DOUT[19]``   ``u_frame_ctl.u_blk_ram1.read_data[19]``        -0.127
+``u_acs_array.cosine[1]``                       ``u_acs_array.rotated_value[12]``               -0.122
 ==============================================  ==============================================  =========
 
-Only the correlator rows are beyond -0.36 ns: each row adds a full product of a sample and a reference into a wide
-sum in one cycle, and four endpoints miss by up to 0.05 ns more than the target. The register file's worst read path,
-from ``u_acs_array.u_pm_regfile.read_data[61]`` to ``g_group[1].g_lane[1].u_lane.metric[10]``, the one-cycle
-add-compare-select, is at -0.086 ns. The register file holds 4,533 cells and 864 flops in 88,406 um2, in a region of
-276.5 x 551.9 um.
+The worst path is a block-buffer read: the access takes 5.53 ns, and ``A_DOUT[20]`` then drives 0.13 pF of wire
+through a single buffer to its capture flop, whose enable logic lies away from the macro. The register file's worst
+read path, from ``u_acs_array.u_pm_regfile.read_data[48]`` to ``g_group[1].g_lane[3].u_lane.metric[4]``, the
+one-cycle add-compare-select, is at -0.020 ns. The register file holds 4,571 cells and 864 flops in 88,481 um2, in a
+region of 276.5 x 555.7 um.
 
-Figures of run 8: 74,976 placed cells, 1,118,862 um2 of cells, utilisation 48.3% with the memories (plan 50%), global
-placement overflow 0.099.
+Figures of run 9: 66,713 synthesised cells with 7,544 flops, 75,562 placed cells, 1,146,031 um2 of cells,
+utilisation 49.1% with the memories (plan 50%, with 1,171,000 um2 planned for the cells after the tree and repair),
+global placement overflow 0.099.
 
 Not checked
 -----------
@@ -75,4 +83,4 @@ Not checked
 Hold is not timed here, because the clocks are ideal until the tree is built. Every memory output missed its Liberty
 capacitance limit of 6.4e-14 pF, which no wire meets; the constraints now hold those pins to 64 fF. The flow, the
 floorplan and scan checks, the early sign-off run (sdc, constrained, exceptions) and the equivalence of the placed
-netlist with the RTL passed on runs 6 and 8.
+netlist with the RTL passed on runs 6, 8 and 9.
