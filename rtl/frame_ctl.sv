@@ -80,7 +80,7 @@ module frame_ctl (
 
   frame_state_t frame_state;
   logic [8:0]   word_index;
-  logic [6:0]   late_cycles;
+  logic [6:0]   idle_cycles;
   logic         late_extra;
 
   logic         frame_slot;
@@ -113,7 +113,9 @@ module frame_ctl (
   logic         pilot_lost;
   logic         pilot_complete;
   logic         block_complete;
+  logic         idle_timeout;
   logic         late_timeout;
+  logic         stall_timeout;
   logic         make_alone;
   logic         start_block;
   logic         new_slot;
@@ -126,10 +128,14 @@ module frame_ctl (
   assign frame_accept = word_valid & word_sof & cfg_ready;
   assign frame_word = frame_accept | ((frame_state == FRAME_RECEIVE) & word_valid);
   assign abandon = (frame_state == FRAME_RECEIVE) & frame_accept;
-  assign pilot_lost = abandon & (word_index < FIRST_DATA_WORD);
+  assign pilot_lost = (abandon | stall_timeout) & (word_index < FIRST_DATA_WORD);
   assign pilot_complete = (frame_state == FRAME_RECEIVE) & word_valid & ~frame_accept & (word_index == LAST_PILOT_WORD);
   assign block_complete = (frame_state == FRAME_RECEIVE) & word_valid & ~frame_accept & (word_index == LAST_WORD);
-  assign late_timeout = (frame_state == FRAME_LATE) & ~frame_accept & (late_cycles == LATE_WINDOW);
+
+  // cycles since the frame's last word; words after word 303 do not restart the count
+  assign idle_timeout = (frame_state != FRAME_IDLE) & ~frame_word & (idle_cycles == LATE_WINDOW);
+  assign late_timeout = idle_timeout & (frame_state == FRAME_LATE);
+  assign stall_timeout = idle_timeout & (frame_state == FRAME_RECEIVE);
 
   // attributes of an accepted frame
   assign new_slot = pilot_lost ? frame_slot : ~frame_slot;
@@ -140,24 +146,28 @@ module frame_ctl (
     if (!rst_n) begin
       frame_state <= FRAME_IDLE;
       word_index  <= '0;
-      late_cycles <= '0;
+      idle_cycles <= '0;
       late_extra  <= 1'b0;
     end else begin
       if (frame_accept) begin
         frame_state <= FRAME_RECEIVE;
         word_index  <= 9'd1;
-      end else if (late_timeout) begin
+        idle_cycles <= 7'd1;
+      end else if (idle_timeout) begin
         frame_state <= FRAME_IDLE;
       end else if (block_complete) begin
         frame_state <= FRAME_LATE;
-        late_cycles <= 7'd1;
+        idle_cycles <= 7'd1;
         late_extra  <= 1'b0;
       end else if (frame_state == FRAME_RECEIVE) begin
         if (word_valid) begin
-          word_index <= word_index + 9'd1;
+          word_index  <= word_index + 9'd1;
+          idle_cycles <= 7'd1;
+        end else begin
+          idle_cycles <= idle_cycles + 7'd1;
         end
       end else if (frame_state == FRAME_LATE) begin
-        late_cycles <= late_cycles + 7'd1;
+        idle_cycles <= idle_cycles + 7'd1;
         if (word_valid) begin
           late_extra <= 1'b1;
         end
@@ -167,7 +177,8 @@ module frame_ctl (
 
   // the attributes reset one frame back, so that the first frame accepted after reset takes frame number, slot and
   // buffer 0. a frame whose pilot block is lost hands its slot on, so that the estimate of a block still waiting for
-  // detection is never overwritten by the frame after next.
+  // detection is never overwritten by the frame after next. a stalled frame hands its buffer, and its slot if the
+  // pilot block was lost, to the next frame by turning them back here, as an early fe_sof would.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_slot        <= 1'b1;
@@ -185,6 +196,11 @@ module frame_ctl (
       frame_interp_off  <= cfg_control[1];
       frame_tent_enable <= cfg_control[0];
       frame_scale_adj   <= cfg_scale[3:0];
+    end else if (stall_timeout) begin
+      frame_buffer <= ~frame_buffer;
+      if (pilot_lost) begin
+        frame_slot <= ~frame_slot;
+      end
     end
   end
 
@@ -305,7 +321,7 @@ module frame_ctl (
       count_long    <= 1'b0;
     end else begin
       cfg_pull      <= frame_accept;
-      count_dropped <= abandon;
+      count_dropped <= abandon | stall_timeout;
       count_alone   <= make_alone;
       count_long    <= (frame_state == FRAME_LATE) & frame_accept & late_extra;
     end

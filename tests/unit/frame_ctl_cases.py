@@ -54,8 +54,11 @@ class FrameModel:
     def restart(self, release):
         self.state = "idle"
         self.index = 0
+        self.last_word = 0
         self.t303 = 0
         self.extra = False
+        self.stalled = False
+        self.stalled_pilot_lost = False
         self.slot = 1
         self.buffer = 1
         self.number = 15
@@ -112,6 +115,14 @@ class FrameModel:
             self.state = "idle"
             if self.block is not None and self.block["state"] == "pilot":
                 self.make_alone(self.t303 + LATE_WINDOW)
+        elif self.state == "recv" and t - self.last_word > LATE_WINDOW:
+            # a stalled frame is dropped as if a sof had come, and the next frame takes its buffer
+            self.state = "idle"
+            self.counts["dropped"] += 1
+            self.stalled = True
+            self.stalled_pilot_lost = self.index < PILOT_WORDS
+            if self.stalled_pilot_lost and self.block is not None and self.block["state"] == "pilot":
+                self.make_alone(self.last_word + LATE_WINDOW)
 
     def word(self, t, sof, seq):
         self.check_timeout(t)
@@ -133,10 +144,12 @@ class FrameModel:
                 self.make_alone(t)
         elif self.state == "late" and self.extra:
             self.counts["long"] += 1
-        if not pilot_lost:
+        if not (pilot_lost or self.stalled_pilot_lost):
             self.slot ^= 1
-        if not abandon:
+        if not (abandon or self.stalled):
             self.buffer ^= 1
+        self.stalled = False
+        self.stalled_pilot_lost = False
         self.number = (self.number + 1) % 16
         control, scale = self.held(t)
         self.frame = {
@@ -155,10 +168,12 @@ class FrameModel:
         self.counts["pulls"] += 1
         self.state = "recv"
         self.index = 1
+        self.last_word = t
 
     def frame_word(self, t, seq):
         frame = self.frame
         index = self.index
+        self.last_word = t
         if 4 <= index < PILOT_WORDS:
             self.pilots.append((index, seq, frame["h_first"], frame["slot"]))
         if index == PILOT_WORDS - 1:
@@ -225,6 +240,23 @@ def build(rng):
     # frames 14 to 19 wrap the frame number
     for _ in range(6):
         stim.frame()
+    # frame 20 pauses for exactly 64 cycles before words 30 and 200 and goes on
+    stim.frame(length=30)
+    stim.word(LATE_WINDOW)
+    stim.words(169)
+    stim.word(LATE_WINDOW)
+    stim.words(103)
+    # frame 21 stops after word 46 for 65 cycles, so block 20 is detected alone and words wait for a sof
+    stim.frame(length=47)
+    stim.word(LATE_WINDOW + 1)
+    stim.words(5)
+    # frame 22 takes the slot and buffer of frame 21, and frame 23 stops after word 47 with its pilot block kept
+    stim.frame(first_gap=30)
+    stim.frame(length=48)
+    # frame 24 starts just after the timeout, frame 25 is abandoned by a sof 64 cycles after its word 39
+    stim.frame(first_gap=LATE_WINDOW + 1)
+    stim.frame(length=40)
+    stim.frame(first_gap=LATE_WINDOW)
     # reset in mid-frame, with a sof in the first cycle after it
     stim.frame(length=200)
     stim.reset(6, 40)

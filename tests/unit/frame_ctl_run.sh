@@ -2,7 +2,7 @@
 set -e
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build=$root/build/unit/frame
+build=${BUILD:-$root/build/unit/frame}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 mkdir -p "$build"
 
