@@ -89,7 +89,7 @@ proc memory_size {wrapper} {
 lassign [memory_size u_blk_ram0] block_ram_width block_ram_height
 lassign [memory_size u_dec_ram0] decision_ram_width decision_ram_height
 lassign [memory_size u_pilot_ram] pilot_ram_width pilot_ram_height
-set upper_ram_y [expr {$core_y0 + $block_ram_height + $ram_channel}]
+set upper_ram_y [expr {$core_y0 + $row_height * ceil(($block_ram_height + $ram_channel) / $row_height)}]
 set decision_x [expr {$core_x1 - $decision_ram_width}]
 set memories {}
 lappend memories [place_memory u_blk_ram0 $core_x0 $core_y0 MX]

@@ -25,6 +25,8 @@ run     RTL          change                                           WNS (ns)  
                      registered before the wide sums
 9       c121bc7      correlator rows shifted into the back buffer,    -0.199     -2.5
                      one sample copy a column
+10      c121bc7      upper memories on the row above an 80 um         -0.294     -1.9
+                     channel
 ======  ===========  ===============================================  =========  =========
 
 Runs 1 to 3 read the kit's own views and kept every unit as a module. From run 4 on, the flow reads the flow
@@ -77,10 +79,16 @@ Figures of run 9: 66,713 synthesised cells with 7,544 flops, 75,562 placed cells
 utilisation 49.1% with the memories (plan 50%, with 1,171,000 um2 planned for the cells after the tree and repair),
 global placement overflow 0.099.
 
+Run 10 is the flow as committed. The upper memory of each stack had been snapped down to the row grid, which left a
+channel of 77.8 um; it now stands on the first row above 80 um, which gives 81.6 um. The worst path moved to the
+trellis rotations, ``u_acs_array.sine[25]`` to ``u_acs_array.rotated_value[194]`` at -0.294 ns, with four endpoints
+below zero beyond -0.12 ns. The add-compare-select path is at -0.033 ns. Figures of run 10: 74,496 placed cells,
+1,122,023 um2 of cells, utilisation 48.4%, global placement overflow 0.099. The picture above is of run 10.
+
 Not checked
 -----------
 
 Hold is not timed here, because the clocks are ideal until the tree is built. Every memory output missed its Liberty
 capacitance limit of 6.4e-14 pF, which no wire meets; the constraints now hold those pins to 64 fF. The flow, the
 floorplan and scan checks, the early sign-off run (sdc, constrained, exceptions) and the equivalence of the placed
-netlist with the RTL passed on runs 6, 8 and 9.
+netlist with the RTL passed on runs 6, 8, 9 and 10.
