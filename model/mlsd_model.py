@@ -400,12 +400,11 @@ class Core:
         if m >= c.WORDS_FRAME:
             return
         frame.words.append(data)
+        frame.last_time = time
         if m == c.WORDS_PILOT:
             frame.data_time = time
         if m == c.WORDS_PILOT - 1:
             self.pilot_done(time)
-        if m == c.WORDS_FRAME - 1:
-            frame.last_time = time
 
     def write(self, address, value, line):
         if self.awaiting_word:
@@ -440,14 +439,30 @@ class Core:
 
     def expire(self, time):
         frame = self.frame
-        if frame is None or frame.count < c.WORDS_FRAME:
+        if frame is None:
             return
         if time is not None and time <= frame.last_time + LATE_WINDOW:
             return
         self.frame = None
+        if frame.count < c.WORDS_FRAME:
+            # the words stopped: dropped as if a fe_sof had come
+            self.drop(frame, frame.last_time + LATE_WINDOW + 1)
+            return
         self.segment.counters["ALONE"] += 1
         self.dispatch(frame, None, frame.last_time + LATE_WINDOW + 1)
         self.buffer ^= 1
+
+    def drop(self, frame, time):
+        counters = self.segment.counters
+        counters["DROPPED"] += 1
+        frame.dropped = True
+        if frame.count < c.WORDS_PILOT:
+            # the lost pilot block leaves its slot free, and the waiting block keeps its own estimate
+            self.slot = frame.slot
+            if self.pending is not None:
+                counters["ALONE"] += 1
+                self.dispatch(self.pending, None, time)
+                self.pending = None
 
     def accept(self, time, data, line):
         counters = self.segment.counters
@@ -460,15 +475,7 @@ class Core:
                 self.pending = frame
                 self.buffer ^= 1
             else:
-                counters["DROPPED"] += 1
-                frame.dropped = True
-                if m < c.WORDS_PILOT:
-                    # the lost pilot block leaves its slot free, and the waiting block keeps its own estimate
-                    self.slot = frame.slot
-                    if self.pending is not None:
-                        counters["ALONE"] += 1
-                        self.dispatch(self.pending, None, time)
-                        self.pending = None
+                self.drop(frame, time)
 
         # settings pull
         for write_time, write_line in self.writes:
@@ -484,6 +491,7 @@ class Core:
         new.buffer = self.buffer
         new.line = line
         new.start_time = time
+        new.last_time = time
         new.data_time = None
         new.words = [data]
         new.count = 1

@@ -149,21 +149,30 @@ def frame_rule(name, lines, counters, dispositions):
 def test_frame_rules():
     full = c.WORDS_FRAME
     pilot = c.WORDS_PILOT
-    frame_rule("normal", words(full, first_gap=400) + words(full) + words(pilot), [2, 0, 0, 0], [(0, 1), (1, 2)])
+    # the stream stops after the trailing pilot block, which is then dropped
+    frame_rule("normal", words(full, first_gap=400) + words(full) + words(pilot), [2, 1, 0, 0], [(0, 1), (1, 2)])
     frame_rule("late with six more words", words(full, first_gap=400) + words(6, sof_at=None) + words(pilot),
-               [1, 0, 0, 1], [(0, 1)])
-    frame_rule("late by 64 cycles", words(full, first_gap=400) + words(pilot, first_gap=63), [1, 0, 0, 0],
+               [1, 1, 0, 1], [(0, 1)])
+    frame_rule("late by 64 cycles", words(full, first_gap=400) + words(pilot, first_gap=63), [1, 1, 0, 0],
                [(0, 1)])
-    frame_rule("late by 65 cycles", words(full, first_gap=400) + words(pilot, first_gap=64), [1, 0, 1, 0],
+    frame_rule("late by 65 cycles", words(full, first_gap=400) + words(pilot, first_gap=64), [1, 1, 1, 0],
                [(0, None)])
     frame_rule("missing", words(full, first_gap=400) + words(full, sof_at=None) + words(pilot),
-               [1, 0, 1, 0], [(0, None)])
+               [1, 1, 1, 0], [(0, None)])
     frame_rule("extra at word 20", words(full, first_gap=400) + words(20) + words(full) + words(pilot),
-               [2, 1, 1, 0], [(0, None), (2, 3)])
+               [2, 2, 1, 0], [(0, None), (2, 3)])
     frame_rule("early at word 100", words(full, first_gap=400) + words(100) + words(full) + words(pilot),
-               [2, 1, 0, 0], [(0, 1), (2, 3)])
+               [2, 2, 0, 0], [(0, 1), (2, 3)])
     frame_rule("sof in the first cycle after a reset", words(full, first_gap=400) + ["X core_reset 20"]
-               + words(full, first_gap=0) + words(full) + words(pilot), [1, 0, 0, 0], [(0, 1)])
+               + words(full, first_gap=0) + words(full) + words(pilot), [1, 1, 0, 0], [(0, 1)])
+    frame_rule("pause of 64 cycles at word 20", words(full, first_gap=400) + words(20)
+               + words(full - 20, sof_at=None, first_gap=63) + words(pilot), [2, 1, 0, 0], [(0, 1), (1, 2)])
+    frame_rule("stop of 65 cycles at word 20", words(full, first_gap=400) + words(20)
+               + words(5, sof_at=None, first_gap=64) + words(full) + words(pilot), [2, 2, 1, 0],
+               [(0, None), (2, 3)])
+    frame_rule("stop at word 20 for good", words(full, first_gap=400) + words(20), [1, 1, 1, 0], [(0, None)])
+    frame_rule("stop of 65 cycles at word 100", words(full, first_gap=400) + words(100) + words(full, first_gap=64)
+               + words(pilot), [2, 2, 0, 0], [(0, 1), (2, 3)])
 
     # a write in frame 0 applies to frame 2
     lines = words(full, first_gap=400)
