@@ -33,7 +33,7 @@ class Channel:
 
 def frame_spec(**fields):
     spec = {"data": c.SYMBOLS_DATA, "guard": 0, "emit": None, "sof": True, "extra_sof": None, "gap": None,
-            "first_gap": None, "events": {}, "h_first": 0, "zero_phase": False}
+            "first_gap": None, "pauses": {}, "events": {}, "h_first": 0, "zero_phase": False}
     spec.update(fields)
     return spec
 
@@ -118,7 +118,7 @@ def stimulus_lines(header, settings, frames, words, gap):
                 lines.append(event)
             if m == 0:
                 starts.append(len(lines) + 1)
-            word_gap = frame_gap
+            word_gap = spec["pauses"].get(m, frame_gap)
             if m == 0 and spec["first_gap"] is not None:
                 word_gap = spec["first_gap"]
             if position + m == 0:
@@ -244,12 +244,15 @@ def case_frame_errors():
         frame_spec(data=100),
         frame_spec(),
         frame_spec(sof=False),
-        frame_spec(),
+        frame_spec(pauses={20: 63}),
+        frame_spec(emit=20),
+        frame_spec(first_gap=200),
         trailing_pilot(),
     ]
     notes = ["frame 0 is long (six extra words), an extra fe_sof comes at word 30 of frame 2,",
              "the frame started by it ends early at the next fe_sof, the fifth frame sent is short (248 words),",
-             "and the seventh frame sent has no fe_sof"]
+             "the seventh frame sent has no fe_sof, the eighth pauses for 64 cycles before word 20,",
+             "and the ninth stops after word 19 until a fe_sof 201 cycles later"]
     return build("frame_errors", 7, frames, static(HIGH_SNR_SIGMA), notes=notes)
 
 
