@@ -15,7 +15,9 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # outline
-# The core holds the placed cells and the macros at the target utilisation, 1.4 times as wide as it is tall.
+# The die is 1.4 times as wide as it is tall, and the core lies inside it with the margins. The die height is solved
+# from the core area that the cells and macros need at the target utilisation, (1.4 H - 2 x0) (H - 2 y0) = area, and
+# snapped to whole rows; the width then follows on the site grid.
 set macro_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -24,14 +26,17 @@ foreach inst [$block getInsts] {
   }
 }
 set core_area [expr {($placed_cell_area_um2 + $macro_area) / $target_utilisation}]
-set core_width [expr {$site_width * round(sqrt($core_area * $aspect_ratio) / $site_width)}]
-set core_height [expr {$row_height * round($core_area / $core_width / $row_height)}]
 set core_x0 [expr {$site_width * ceil($die_margin / $site_width)}]
 set core_y0 [expr {$row_height * ceil($die_margin / $row_height)}]
+set linear [expr {2 * $core_x0 + 2 * $aspect_ratio * $core_y0}]
+set constant [expr {4 * $core_x0 * $core_y0 - $core_area}]
+set die_height [expr {($linear + sqrt($linear * $linear - 4 * $aspect_ratio * $constant)) / (2 * $aspect_ratio)}]
+set core_height [expr {$row_height * round(($die_height - 2 * $core_y0) / $row_height)}]
+set die_height [expr {$core_height + 2 * $core_y0}]
+set die_width [expr {$site_width * round($aspect_ratio * $die_height / $site_width)}]
+set core_width [expr {$die_width - 2 * $core_x0}]
 set core_x1 [expr {$core_x0 + $core_width}]
 set core_y1 [expr {$core_y0 + $core_height}]
-set die_width [expr {$core_x1 + $core_x0}]
-set die_height [expr {$core_y1 + $core_y0}]
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_x0 $core_y0 $core_x1 $core_y1] -site $site
 set core [$block getCoreArea]
@@ -41,8 +46,9 @@ set core_x1 [expr {[$core xMax] / double($dbu)}]
 set core_y1 [expr {[$core yMax] / double($dbu)}]
 set core_width [expr {$core_x1 - $core_x0}]
 set core_height [expr {$core_y1 - $core_y0}]
-puts [format "floorplan: macros %.0f um2, core %.2f x %.2f um (%.3f mm2), die %.2f x %.2f um" \
-  $macro_area $core_width $core_height [expr {$core_width * $core_height / 1e6}] $die_width $die_height]
+puts [format "floorplan: macros %.0f um2, core %.2f x %.2f um (%.3f mm2), die %.2f x %.2f um (%.4f:1)" \
+  $macro_area $core_width $core_height [expr {$core_width * $core_height / 1e6}] $die_width $die_height \
+  [expr {$die_width / $die_height}]]
 
 # tracks on the cells' grid
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {

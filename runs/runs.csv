@@ -9,3 +9,5 @@ placed-7,placed_timing.rst,6e1aaca,detailed placement,-0.761,-75.2,,0.099,,
 placed-8,placed_timing.rst,857af44,detailed placement,-0.407,-13.6,,0.099,,1118862
 placed-9,placed_timing.rst,c121bc7,detailed placement,-0.199,-2.5,,0.099,,1146031
 placed-10,placed_timing.rst,c121bc7,detailed placement,-0.294,-1.9,,0.099,,1122023
+placed-11,outline.rst,6f3ad57,detailed placement,-0.381,-12.7,,0.099,,1106017
+placed-12,outline.rst,6f3ad57,detailed placement,-0.362,-3.9,,0.099,,1125775

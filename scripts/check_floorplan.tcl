@@ -22,12 +22,21 @@ proc microns {value} {
 }
 
 # outline and utilisation
+# The die's height lies within half a row of its width over the aspect ratio, and the core within the margins.
+set die [$block getDieArea]
+set die_width [microns [$die dx]]
+set die_height [microns [$die dy]]
+if {abs($die_height - $die_width / $aspect_ratio) > $row_height / 2} {
+  fail [format "die is %.2f x %.2f um, not %.2f:1" $die_width $die_height $aspect_ratio]
+}
 set core [$block getCoreArea]
 set core_width [microns [$core dx]]
 set core_height [microns [$core dy]]
 set core_area [expr {$core_width * $core_height}]
-if {abs($core_width / $core_height - $aspect_ratio) > 0.02 * $aspect_ratio} {
-  fail [format "core is %.1f x %.1f um, not %.2f:1" $core_width $core_height $aspect_ratio]
+set margins [list [expr {[$core xMin] - [$die xMin]}] [expr {[$die xMax] - [$core xMax]}] \
+  [expr {[$core yMin] - [$die yMin]}] [expr {[$die yMax] - [$core yMax]}]]
+if {[microns [tcl::mathfunc::min {*}$margins]] < $die_margin} {
+  fail [format "core margins below %.1f um" $die_margin]
 }
 set cell_area 0.0
 set macro_area 0.0
@@ -48,8 +57,8 @@ if {abs($planned - $target_utilisation) > 0.01} {
 if {$cell_area > $placed_cell_area_um2} {
   fail [format "cell area %.0f um2 already exceeds the planned %.0f um2" $cell_area $placed_cell_area_um2]
 }
-puts [format "check_floorplan: core %.1f x %.1f um, utilisation %.3f now, %.3f planned" \
-  $core_width $core_height $present $planned]
+puts [format "check_floorplan: die %.2f x %.2f um (%.4f:1), core %.2f x %.2f um, utilisation %.3f now, %.3f planned" \
+  $die_width $die_height [expr {$die_width / $die_height}] $core_width $core_height $present $planned]
 
 # macros: corner, orientation and keep-out
 set memories {
