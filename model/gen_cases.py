@@ -247,12 +247,13 @@ def case_frame_errors():
         frame_spec(pauses={20: 63}),
         frame_spec(emit=20),
         frame_spec(first_gap=200),
-        trailing_pilot(),
+        frame_spec(emit=20),
     ]
     notes = ["frame 0 is long (six extra words), an extra fe_sof comes at word 30 of frame 2,",
              "the frame started by it ends early at the next fe_sof, the fifth frame sent is short (248 words),",
              "the seventh frame sent has no fe_sof, the eighth pauses for 64 cycles before word 20,",
-             "and the ninth stops after word 19 until a fe_sof 201 cycles later"]
+             "the ninth stops after word 19 until a fe_sof 201 cycles later, and the stream ends after word 19",
+             "of the eleventh, so the block of the tenth is detected alone"]
     return build("frame_errors", 7, frames, static(HIGH_SNR_SIGMA), notes=notes)
 
 
