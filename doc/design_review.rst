@@ -53,7 +53,8 @@ First review
      - A missing ``fe_sof`` held a block without limit, then interpolated it across unrelated frames.
      - serious
      - a block whose next ``fe_sof`` does not come within 64 cycles is detected alone and counted; an early or
-       extra ``fe_sof`` abandons the frame and is counted.
+       extra ``fe_sof`` abandons the frame and is counted. A stream that stops in the middle of a frame, which the
+       first fix still held for ever, now abandons that frame after 64 cycles without a word.
      - bench ``frame_errors``
    * - DR-7
      - A core reset in mid-packet joined the first bytes of one block to the next block.

@@ -83,6 +83,10 @@ event                                          outcome
 no ``fe_sof`` within 64 cycles after word 303   block ``f`` is detected alone, with frame ``f``'s weights only,
                                                and counted in ALONE; later words are discarded until an
                                                ``fe_sof``
+no word for 64 cycles after word 0 to 302      frame ``f`` is abandoned and counted in DROPPED, as if a
+of frame ``f``                                 ``fe_sof`` had come; if fewer than 48 of its words came, block
+                                               ``f-1``, if waiting, is detected alone and counted in ALONE;
+                                               later words are discarded until an ``fe_sof``
 ``fe_sof`` with word 1 to 47 of frame ``f``     frame ``f`` is abandoned and counted in DROPPED; its pilot block
                                                is lost, so block ``f-1``, if waiting, is detected alone and
                                                counted in ALONE; the new frame starts
@@ -90,6 +94,11 @@ no ``fe_sof`` within 64 cycles after word 303   block ``f`` is detected alone, w
                                                normally; frame ``f``'s block is abandoned and counted in DROPPED;
                                                the new frame starts
 =============================================  ==============================================================
+
+The 64 cycles count from the frame's last word, so a word or ``fe_sof`` 64 cycles after it still belongs to the
+frame and one 65 cycles after it does not. Once word 303 has come, only the rule for the late ``fe_sof`` applies, and
+words without ``fe_sof`` in its window do not restart the count. A stream that stops in the middle of a frame
+therefore has that frame counted in DROPPED, and a block waiting for it is never held.
 
 The first word after word 303 is the expected one even if it arrives late, so a ``fe_sof`` on it is on time
 whenever it comes. A block detected alone has no tail steps and no interpolation. The settings travel with their frame: frame ``f``'s
@@ -136,7 +145,8 @@ address  name          type  reset    fields
 0x02     SCALE         RW    0x00     bits 3:0 ``scale_adj``, signed, -8 to 7; bits 7:4 read as written
 0x03     SCRATCH       RW    0x00     no effect
 0x10     BLOCKS        RO    0x00     blocks sent on the AXI4-Stream port, modulo 256
-0x11     DROPPED       RO    0x00     frames abandoned by an early or extra ``fe_sof``, modulo 256
+0x11     DROPPED       RO    0x00     frames abandoned by an early or extra ``fe_sof``, or because their
+                                      words stopped for 64 cycles, modulo 256
 0x12     ALONE         RO    0x00     blocks detected without the next pilot block, modulo 256
 0x13     LONG          RO    0x00     frames whose next ``fe_sof`` came late but in time, modulo 256
 0x14     FIFO_DROPS    RO    0x00     blocks dropped at the output for lack of room, modulo 256

@@ -388,7 +388,7 @@ address                       content
 ============================  ======================================================================
 
 The slot ``s`` of a frame toggles at every accepted ``fe_sof``, except after a frame whose pilot block was lost
-(``fe_sof`` with word 1 to 47): the next frame then reuses its slot, so that it cannot overwrite the estimate of the
+(``fe_sof`` with word 1 to 47, or words stopping before word 47): the next frame then reuses its slot, so that it cannot overwrite the estimate of the
 block that is waiting to be detected alone. The block buffer toggles at an accepted ``fe_sof`` unless the previous
 frame was dropped. The upper 16 bits of pilot and tail words are written as zero. The combiner reads both estimates
 when a block starts and the tail words when it reaches step 128.
