@@ -44,15 +44,27 @@ Port timing
 The budgets below are the block's share of each cycle, counted from the mean clock arrival at the block's port
 registers. The neighbour gets the rest of the cycle.
 
-==========================  =================  ===================================================================
-ports                       block's budget     note
-==========================  =================  ===================================================================
-``fe_*`` inputs             4.71 ns            flops at the pins; the front end drives from its interpolator
-``fe_*`` outputs            4.71 ns            flops at the pins; the front end's loop closes in the same cycle
-``m_axis_tready``           3.26 ns            drives the output register's load enable through one mux level
-``m_axis_*`` outputs        3.26 ns            flops at the pins
-``ring_in_*``, ``ring_out_*``  14.3 ns on ``ring_clk``   flops at the pins
-==========================  =================  ===================================================================
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - block's budget
+     - note
+   * - ``fe_*`` inputs
+     - 4.71 ns
+     - flops at the pins; the front end drives from its interpolator
+   * - ``fe_*`` outputs
+     - 4.71 ns
+     - flops at the pins; the front end's loop closes in the same cycle
+   * - ``m_axis_tready``
+     - 3.26 ns
+     - drives the output register's load enable through one mux level
+   * - ``m_axis_*`` outputs
+     - 3.26 ns
+     - flops at the pins
+   * - ``ring_in_*``, ``ring_out_*``
+     - 14.3 ns on ``ring_clk``
+     - flops at the pins
 
 Every input is characterised with an ``sg13g2_buf_2`` driver and every output with a 20 fF load.
 

@@ -71,29 +71,25 @@ Frames
 
 A frame is 304 words: 48 pilot words, then 256 data words. The core counts words from the accepted ``fe_sof``.
 
-=============================================  ==============================================================
-event                                          outcome
-=============================================  ==============================================================
-``fe_sof`` with the first word after reset      accepted once the first settings pull after reset has completed;
-                                               ignored before that
-``fe_sof`` with word 304 (the expected one)     accepted; frame ``f`` is complete
-``fe_sof`` up to 64 cycles after word 303       accepted; frame ``f`` is complete; if words without ``fe_sof``
-                                               came in between, they are discarded and the frame is counted in
-                                               LONG
-no ``fe_sof`` within 64 cycles after word 303   block ``f`` is detected alone, with frame ``f``'s weights only,
-                                               and counted in ALONE; later words are discarded until an
-                                               ``fe_sof``
-no word for 64 cycles after word 0 to 302      frame ``f`` is abandoned and counted in DROPPED, as if a
-of frame ``f``                                 ``fe_sof`` had come; if fewer than 48 of its words came, block
-                                               ``f-1``, if waiting, is detected alone and counted in ALONE;
-                                               later words are discarded until an ``fe_sof``
-``fe_sof`` with word 1 to 47 of frame ``f``     frame ``f`` is abandoned and counted in DROPPED; its pilot block
-                                               is lost, so block ``f-1``, if waiting, is detected alone and
-                                               counted in ALONE; the new frame starts
-``fe_sof`` with word 48 to 303 of frame ``f``   frame ``f``'s pilot block is kept and block ``f-1`` detected
-                                               normally; frame ``f``'s block is abandoned and counted in DROPPED;
-                                               the new frame starts
-=============================================  ==============================================================
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - outcome
+   * - ``fe_sof`` with the first word after reset
+     - accepted once the first settings pull after reset has completed; ignored before that
+   * - ``fe_sof`` with word 304 (the expected one)
+     - accepted; frame ``f`` is complete
+   * - ``fe_sof`` up to 64 cycles after word 303
+     - accepted; frame ``f`` is complete; if words without ``fe_sof`` came in between, they are discarded and the frame is counted in LONG
+   * - no ``fe_sof`` within 64 cycles after word 303
+     - block ``f`` is detected alone, with frame ``f``'s weights only, and counted in ALONE; later words are discarded until an ``fe_sof``
+   * - no word for 64 cycles after words 0 to 302
+     - frame ``f`` is abandoned and counted in DROPPED, as if a ``fe_sof`` had come; if fewer than 48 of its words came, block ``f-1``, if waiting, is detected alone and counted in ALONE; later words are discarded until an ``fe_sof``
+   * - ``fe_sof`` with word 1 to 47 of frame ``f``
+     - frame ``f`` is abandoned and counted in DROPPED; its pilot block is lost, so block ``f-1``, if waiting, is detected alone and counted in ALONE; the new frame starts
+   * - ``fe_sof`` with word 48 to 303 of frame ``f``
+     - frame ``f``'s pilot block is kept and block ``f-1`` detected normally; frame ``f``'s block is abandoned and counted in DROPPED; the new frame starts
 
 The 64 cycles count from the frame's last word, so a word or ``fe_sof`` 64 cycles after it still belongs to the
 frame and one 65 cycles after it does not. Once word 303 has come, only the rule for the late ``fe_sof`` applies, and

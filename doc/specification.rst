@@ -331,43 +331,73 @@ in time has its block detected alone; an early or extra ``fe_sof`` abandons the 
 Units
 -----
 
-=============  =========================================================================================
-module         function
-=============  =========================================================================================
-``fe_port``    input flops at the west pins; output flops of the tentative decisions
-``frame_ctl``  word counting from ``fe_sof``, frame rules, steering to the pilot RAM and the block buffers,
-               port arbitration of those RAMs, start of estimation and detection, frame counters
-``chan_est``   pass 1 on arriving pilot words, pass 2 from the pilot RAM, covariance, adjugate, estimate write
-``combiner``   reads the two estimates, aligns and interpolates the weights, reads the block buffer and the
-               tail words, combines and rounds
-``bmu_corr``   16 correlations per step, double-buffered
-``acs_array``  step control, entry map, ``LANES`` instances of ``acs_lane``, ``pm_regfile`` and ``best_state``
-``acs_lane``   four rotations and saturations to branch metrics, add-compare-select of one successor
-``pm_regfile`` 64 x 12-bit flops, ``LANES`` read ports of 64 to 1 and ``LANES`` write ports
-``best_state`` running modulo maximum of a step's metrics and the tentative decision
-``traceback``  decision writes, passes and flush, symbol reversal
-``axis_out``   byte packing, 64-byte FIFO with block admission, AXI4-Stream master with skid buffer
-``ring_node``  configuration ring protocol and register bank on ``ring_clk``
-``cfg_sync``   settings pull and status push between the clocks, four-phase handshakes
-wrappers       ``sram_256x48``, ``sram_64x64``, ``sram_256x64``, ``clock_gate``, ``sync_2ff``,
-               ``reset_sync``: the only modules that name kit cells
-=============  =========================================================================================
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - function
+   * - ``fe_port``
+     - input flops at the west pins; output flops of the tentative decisions
+   * - ``frame_ctl``
+     - word counting from ``fe_sof``, frame rules, steering to the pilot RAM and the block buffers, port arbitration of those RAMs, start of estimation and detection, frame counters
+   * - ``chan_est``
+     - pass 1 on arriving pilot words, pass 2 from the pilot RAM, covariance, adjugate, estimate write
+   * - ``combiner``
+     - reads the two estimates, aligns and interpolates the weights, reads the block buffer and the tail words, combines and rounds
+   * - ``bmu_corr``
+     - 16 correlations per step, double-buffered
+   * - ``acs_array``
+     - step control, entry map, shared rotations, ``LANES`` instances of ``acs_lane``, ``pm_regfile`` and
+       ``best_state``
+   * - ``acs_lane``
+     - branch-metric registers and the add-compare-select of one successor
+   * - ``pm_regfile``
+     - 64 x 12-bit flops in four banks, ``LANES`` read ports of 16 to 1 and ``LANES`` write ports
+   * - ``best_state``
+     - running modulo maximum of a step's metrics and the tentative decision
+   * - ``traceback``
+     - decision writes, passes and flush, symbol reversal
+   * - ``axis_out``
+     - byte packing, 64-byte FIFO with block admission, AXI4-Stream master with skid buffer
+   * - ``ring_node``
+     - configuration ring protocol and register bank on ``ring_clk``
+   * - ``cfg_sync``
+     - settings pull and status push between the clocks, four-phase handshakes
+   * - wrappers
+     - ``sram_256x48``, ``sram_64x64``, ``sram_256x64``, ``clock_gate``, ``sync_2ff``, ``reset_sync``: the only modules that name kit cells
 
 The unit boundaries are specified in `Unit interfaces`_ below.
 
 Memories
 --------
 
-==============  ==================================  ==========  ============================================
-instance        macro                               words x     use
-                                                    bits
-==============  ==================================  ==========  ============================================
-``u_blk_ram0``  RM_IHPSG13_1P_256x48_c2_bm_bist     256 x 48    data block buffer, ping-pong
-``u_blk_ram1``  RM_IHPSG13_1P_256x48_c2_bm_bist     256 x 48    data block buffer, ping-pong
-``u_pilot_ram`` RM_IHPSG13_1P_64x64_c2_bm_bist      64 x 64     pilot words, tail words and estimates
-``u_dec_ram0``  RM_IHPSG13_1P_256x64_c2_bm_bist     256 x 64    decisions of states 0 to 31
-``u_dec_ram1``  RM_IHPSG13_1P_256x64_c2_bm_bist     256 x 64    decisions of states 32 to 63
-==============  ==================================  ==========  ============================================
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - words x bits
+     - use
+   * - ``u_blk_ram0``
+     - RM_IHPSG13_1P_256x48_c2_bm_bist
+     - 256 x 48
+     - data block buffer, ping-pong
+   * - ``u_blk_ram1``
+     - RM_IHPSG13_1P_256x48_c2_bm_bist
+     - 256 x 48
+     - data block buffer, ping-pong
+   * - ``u_pilot_ram``
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - 64 x 64
+     - pilot words, tail words and estimates
+   * - ``u_dec_ram0``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 256 x 64
+     - decisions of states 0 to 31
+   * - ``u_dec_ram1``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 256 x 64
+     - decisions of states 32 to 63
 
 Every wrapper registers the macro's inputs in flops beside it and captures ``A_DOUT`` in flops beside it, because
 the read access is 5.3 ns at the slow corner and the inputs need up to 1.13 ns of hold there. A request presented in
@@ -401,12 +431,21 @@ address can overwrite it.
 Clocks and resets
 -----------------
 
-============  ==========  =============================  =========================================
-clock         port        period                         domain
-============  ==========  =============================  =========================================
-``clk``       ``clk``     7.246 ns (138 MHz)             everything but the ring node
-``ring_clk``  ``ring_clk`` 28.571 ns (35 MHz), async      ``ring_node`` and the ring side of ``cfg_sync``
-============  ==========  =============================  =========================================
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - period
+     - domain
+   * - ``clk``
+     - ``clk``
+     - 7.246 ns (138 MHz)
+     - everything but the ring node
+   * - ``ring_clk``
+     - ``ring_clk``
+     - 28.571 ns (35 MHz), asynchronous
+     - ``ring_node`` and the ring side of ``cfg_sync``
 
 In scan shift both clocks run at 25 MHz. ``rst_n`` and ``ring_rst_n`` assert asynchronously and release through a
 ``reset_sync`` in their own domain, which ``scan_mode`` bypasses. Clock gates (``clock_gate``, with a test enable
