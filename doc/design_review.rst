@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before design work from the requirements and the plan alone, and a second set of cases was
 raised later from the same two documents. Each row gives the failing case, its severity, the fix now in
-:doc:`specification` or :doc:`interface`, and the test or run that covers it. Bench runs are named by their
+*gorizia-mlsd specification* or *gorizia-mlsd interface*, and the test or run that covers it. Bench runs are named by their
 ``+case`` plusarg (``tb/mlsd_tb.sv``, vectors in ``tests/cases/``); model checks are in ``tests/model/``.
 
 First review

@@ -2,7 +2,7 @@ Integration notes
 =================
 
 gorizia-mlsd is one hardened block, ``mlsd``, placed once in the receiver. These notes are for the owner of the
-receiver's top level. Ports, registers and protocols are specified in :doc:`interface`; the hand-off views are built by
+receiver's top level. Ports, registers and protocols are specified in *gorizia-mlsd interface*; the hand-off views are built by
 ``make views`` and listed at the end.
 
 Placement and pins

@@ -2,7 +2,7 @@ gorizia-mlsd interface
 ======================
 
 This document specifies what is seen at the block's ports and in its registers, fully enough to verify the block
-from. The arithmetic behind the outputs is in :doc:`specification`.
+from. The arithmetic behind the outputs is in *gorizia-mlsd specification*.
 
 Ports
 -----

@@ -9,7 +9,7 @@ detects the combined samples with a reduced 64-state trellis. Decoded symbols le
 Tentative decisions go back to the front end for its decision-directed carrier loop.
 
 The block is one flat level, ``mlsd``, with top module ``mlsd`` and the parameter ``LANES``. Ports, registers and the
-configuration ring are specified in :doc:`interface`. This document specifies the arithmetic exactly, because the
+configuration ring are specified in *gorizia-mlsd interface*. This document specifies the arithmetic exactly, because the
 reference model (``model/``) and the RTL must agree bit for bit, and then the units, memories, clocking, floorplan and
 test structures.
 
@@ -72,7 +72,7 @@ Symbols are written in the tilted form ``u`` in 0 to 3; the transmitted level is
     k_i = 4   if (i + h_first) is even
     k_i = 5   otherwise
 
-where ``h_first`` is a setting of the frame (:doc:`interface`, register CONTROL). The 3RC phase pulse is::
+where ``h_first`` is a setting of the frame (*gorizia-mlsd interface*, register CONTROL). The 3RC phase pulse is::
 
     q(t) = t / 6 - sin(2 pi t / 3) / (4 pi)    for 0 <= t <= 3 (t in symbol periods), 0 before, 1/2 after
 
@@ -323,7 +323,7 @@ the block's first symbol arrives and fewer than 32 entries are free, the whole b
 Frames, settings and errors
 ---------------------------
 
-The frame rules, settings and counters are given in :doc:`interface`. In short: an accepted ``fe_sof`` starts a
+The frame rules, settings and counters are given in *gorizia-mlsd interface*. In short: an accepted ``fe_sof`` starts a
 frame; the settings held by the core at that moment travel with the frame and apply to its pilot estimate and its
 data block; the block is detected once the next frame's estimate is ready; a frame whose next ``fe_sof`` does not come
 in time has its block detected alone; an early or extra ``fe_sof`` abandons the frame being received.
