@@ -12,3 +12,10 @@ set constraints [file dirname [info script]]
 source [file join $constraints environment.sdc]
 source [file join $constraints ports_func.sdc]
 source [file join $constraints crossings.sdc]
+
+# The test controls carry an input delay on each clock, and a path from the delay on one clock to flops of the other
+# is timed between unrelated periods a few picoseconds apart. Those pairs are cut, so that repair does not chase
+# them. Each control stays timed against the flops of its own clock.
+set test_controls [get_ports {scan_en scan_mode}]
+set_false_path -from [get_clocks ring_clk] -through $test_controls -to [get_clocks clk]
+set_false_path -from [get_clocks clk] -through $test_controls -to [get_clocks ring_clk]
