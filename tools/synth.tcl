@@ -35,10 +35,11 @@ set_design_rules -same_polarity -drop_unread_last
 set_register_policy keep
 set_keep_registers
 
-# The register file is kept where it stands, so that its cells carry its name for the placement region and its
-# area report. Other units are flattened: a kept unit holds every bit of its input ports, and registers that feed only
-# unused bits would then stay and join the scan chains, where the equivalence check cannot pair them.
-set_keep_hierarchy -in_place pm_regfile
+# The register file and the lanes are kept where they stand, so that their cells carry their names for the placement
+# regions and the register file's area report. Other units are flattened: a kept unit holds every bit of its input
+# ports, and registers that feed only unused bits would then stay and join the scan chains, where the equivalence
+# check cannot pair them. A lane reads every bit of its inputs.
+set_keep_hierarchy -in_place {pm_regfile acs_lane}
 
 read_rtl -top mlsd -parameter LANES=$lanes {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc_file
