@@ -159,41 +159,82 @@ add_pdn_connect -grid memory_grid -layers {Metal4 Metal5}
 add_pdn_connect -grid memory_grid -layers {Metal5 TopMetal1}
 pdngen
 
-# register-file region
-# The path-metric register file gets one exclusive rectangle in the middle of the core. It is sized from its cells,
-# counted with the scan flops that replace its flops, at the region's own density.
+# register-file and lane regions
+# cell area with the scan flops that will replace the flops
+proc scan_area {insts} {
+  global scan_twins dbu
+  set area 0.0
+  foreach inst $insts {
+    set master [$inst getMaster]
+    if {[dict exists $scan_twins [$master getName]]} {
+      set master [[ord::get_db] findMaster [dict get $scan_twins [$master getName]]]
+    }
+    set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  }
+  return $area
+}
+
+proc make_region {name type x0 y0 x1 y1 insts} {
+  global block dbu
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] \
+    [expr {round($y1 * $dbu)}]
+  $region setRegionType $type
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $insts {
+    $group addInst $inst
+  }
+  puts [format "floorplan: region %s, %d cells, %.2f x %.2f um at %.2f %.2f" $name [llength $insts] \
+    [expr {$x1 - $x0}] [expr {$y1 - $y0}] $x0 $y0]
+}
+
+# The path-metric register file gets one exclusive rectangle in the middle of the core, sized at its own density.
 set regfile_insts {}
-set regfile_area 0.0
+set lane_insts [dict create]
 foreach inst [$block getInsts] {
-  if {![string match "*u_pm_regfile.*" [$inst getName]]} {
-    continue
+  set name [$inst getName]
+  if {[string match "*u_pm_regfile.*" $name]} {
+    lappend regfile_insts $inst
+  } elseif {[regexp {^u_acs_array\.g_group\\?\[(\d+)\\?\]\.g_lane\\?\[\d+\\?\]\.u_lane\.} $name -> lane_group]} {
+    dict lappend lane_insts $lane_group $inst
+  } elseif {[regexp {^u_acs_array\.u_best_state\.group_(?:metric|symbol)\\?\[(\d+)\\?\]} $name -> lane_group]} {
+    dict lappend lane_insts $lane_group $inst
   }
-  lappend regfile_insts $inst
-  set master [$inst getMaster]
-  if {[dict exists $scan_twins [$master getName]]} {
-    set master [[ord::get_db] findMaster [dict get $scan_twins [$master getName]]]
-  }
-  set regfile_area [expr {$regfile_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
 if {![llength $regfile_insts]} {
   error "floorplan: no cells of u_pm_regfile"
 }
-set region_area [expr {$regfile_area / $regfile_density}]
+set region_area [expr {[scan_area $regfile_insts] / $regfile_density}]
 set region_width [expr {$site_width * round(sqrt($region_area * $regfile_aspect) / $site_width)}]
 set region_height [expr {$row_height * round($region_area / $region_width / $row_height)}]
 set core_mid_x [expr {($core_x0 + $core_x1) / 2}]
 set region_x0 [expr {$core_x0 + $site_width * round(($core_mid_x - $region_width / 2 - $core_x0) / $site_width)}]
 set region_y0 [expr {$core_y0 + $row_height * round(($core_mid_y - $region_height / 2 - $core_y0) / $row_height)}]
-set region [odb::dbRegion_create $block pm_regfile]
-odb::dbBox_create $region [expr {round($region_x0 * $dbu)}] [expr {round($region_y0 * $dbu)}] \
-  [expr {round(($region_x0 + $region_width) * $dbu)}] [expr {round(($region_y0 + $region_height) * $dbu)}]
-$region setRegionType EXCLUSIVE
-set group [odb::dbGroup_create $region pm_regfile]
-foreach inst $regfile_insts {
-  $group addInst $inst
+set region_x1 [expr {$region_x0 + $region_width}]
+set region_y1 [expr {$region_y0 + $region_height}]
+make_region pm_regfile EXCLUSIVE $region_x0 $region_y0 $region_x1 $region_y1 $regfile_insts
+
+# Each group's lanes, with the best-state registers that compare that group's new metrics, go beside the register
+# file: the lower half of the groups against its west side and the rest against its east side, each region as tall
+# as the register file, so that every group's read-port registers face the lanes that read them. These two regions
+# admit other cells, which leaves room for the rotations and the step control that feed both sides.
+set groups [lsort -integer [dict keys $lane_insts]]
+if {[llength $groups] < 2} {
+  error "floorplan: lane cells of [llength $groups] ACS groups"
 }
-puts [format "floorplan: register file %d cells, %.0f um2 with scan, region %.2f x %.2f um at %.2f %.2f" \
-  [llength $regfile_insts] $regfile_area $region_width $region_height $region_x0 $region_y0]
+set west_lanes {}
+set east_lanes {}
+foreach lane_group $groups {
+  if {$lane_group < [llength $groups] / 2} {
+    lappend west_lanes {*}[dict get $lane_insts $lane_group]
+  } else {
+    lappend east_lanes {*}[dict get $lane_insts $lane_group]
+  }
+}
+set west_width [expr {$site_width * ceil([scan_area $west_lanes] / $lane_density / $region_height / $site_width)}]
+set east_width [expr {$site_width * ceil([scan_area $east_lanes] / $lane_density / $region_height / $site_width)}]
+make_region lanes_west INCLUSIVE [expr {$region_x0 - $west_width}] $region_y0 $region_x0 $region_y1 $west_lanes
+make_region lanes_east INCLUSIVE $region_x1 $region_y0 [expr {$region_x1 + $east_width}] $region_y1 $east_lanes
 
 file mkdir $build_dir/floorplan
 write_db $build_dir/floorplan/mlsd.odb

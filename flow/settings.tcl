@@ -28,6 +28,7 @@ set ram_channel 80.0
 set regfile_density 0.60
 # the register file's region is twice as tall as it is wide, so that both long sides face lanes
 set regfile_aspect 0.5
+set lane_density 0.60
 
 # power grid
 set rail_width 0.44

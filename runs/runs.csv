@@ -12,3 +12,4 @@ placed-10,placed_timing.rst,c121bc7,detailed placement,-0.294,-1.9,,0.099,,11220
 placed-11,outline.rst,6f3ad57,detailed placement,-0.381,-12.7,,0.099,,1106017
 placed-12,outline.rst,6f3ad57,detailed placement,-0.362,-3.9,,0.099,,1125775
 placed-13,test_control_paths.rst,6f3ad57,detailed placement,0.221,0.0,,0.099,,1059651
+placed-14,lane_regions.rst,6f3ad57,detailed placement,0.334,0.0,,0.096,,1066163

@@ -185,6 +185,41 @@ if {$region eq "NULL"} {
     [microns [$fence dy]]]
 }
 
+# lane regions
+# Lanes of the lower half of the ACS groups stand in the region west of the register file, the others east of it.
+set lane_cells [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^u_acs_array\.g_group\\?\[(\d+)\\?\]\.g_lane\\?\[\d+\\?\]\.u_lane\.} [$inst getName] -> lane_group]} {
+    dict lappend lane_cells $lane_group $inst
+  }
+}
+set group_count [dict size $lane_cells]
+if {$group_count < 2} {
+  fail "lane cells of $group_count ACS groups"
+}
+set misplaced 0
+dict for {lane_group insts} $lane_cells {
+  set side [expr {$lane_group < $group_count / 2 ? "lanes_west" : "lanes_east"}]
+  set region [$block findRegion $side]
+  if {$region eq "NULL"} {
+    fail "no region $side"
+    continue
+  }
+  set fence [lindex [$region getBoundaries] 0]
+  foreach inst $insts {
+    set group [$inst getGroup]
+    set box [$inst getBBox]
+    if {$group eq "NULL" || [$group getName] ne $side || [$box xMin] < [$fence xMin] || [$box xMax] > [$fence xMax] \
+      || [$box yMin] < [$fence yMin] || [$box yMax] > [$fence yMax]} {
+      incr misplaced
+    }
+  }
+  puts [format "check_floorplan: ACS group %s, %d lane cells in %s" $lane_group [llength $insts] $side]
+}
+if {$misplaced} {
+  fail "$misplaced lane cells lie outside their side's region"
+}
+
 # scan chains
 # Each chain is traced from its scan_in port through the scan data pins, across buffers, to its scan_out port.
 set ring_flops [dict create]
