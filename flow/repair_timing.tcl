@@ -12,6 +12,9 @@ set ::clock_tree_built 1
 read_sdc $flow_sdc
 set_propagated_clock [all_clocks]
 
+# every switching port behind a buffer of its own, also where a flop stands at the pin
+buffer_ports -inputs -outputs
+
 # slew, capacitance and fanout left by the tree
 repair_design
 
