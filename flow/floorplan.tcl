@@ -143,18 +143,23 @@ add_global_connection -net VSS -pin_pattern {^VSS!$}
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Metal1 rails join the TopMetal1 straps, which are the block's supply pins, by via stacks. Metal5 straps over the
-# cells would cut those stacks, so Metal5 carries supply only over the memories, where it picks up their Metal4 pins.
+# Metal1 rails join the TopMetal1 straps, which are the block's supply pins, by via stacks. Metal5 straps run across
+# the core between the rails and join the TopMetal1 straps where they cross. A Metal5 strap over a rail of the other
+# net would cut that rail's stacks, so each strap is centred on a row, and the two nets' straps lie half a pitch apart.
 define_pdn_grid -name core_grid -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core_grid -layer Metal1 -width $rail_width -followpins
+add_pdn_stripe -grid core_grid -layer Metal5 -width $strap5_width -pitch $strap5_pitch \
+  -offset [expr {$row_height * ($strap5_rows + 0.5)}]
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width $top_strap_width -pitch $top_strap_pitch \
   -offset [expr {$top_strap_pitch / 4}]
 add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core_grid -layers {Metal5 TopMetal1}
 
-define_pdn_grid -name memory_grid -macro -cells {RM_IHPSG13_.*} \
-  -grid_over_boundary
-add_pdn_stripe -grid memory_grid -layer Metal5 -width $strap5_width -pitch $strap5_pitch \
-  -offset [expr {$strap5_pitch / 4}]
+# Over the memories Metal5 straps stand closer, so that each of their Metal4 supply pins is crossed by a strap of its
+# net.
+define_pdn_grid -name memory_grid -macro -cells {RM_IHPSG13_.*} -grid_over_boundary
+add_pdn_stripe -grid memory_grid -layer Metal5 -width $memory_strap_width -pitch $memory_strap_pitch \
+  -offset [expr {$memory_strap_pitch / 4}]
 add_pdn_connect -grid memory_grid -layers {Metal4 Metal5}
 add_pdn_connect -grid memory_grid -layers {Metal5 TopMetal1}
 pdngen
