@@ -24,17 +24,17 @@ chip grid on TopMetal2 at the stock pitch would cross them. Feeding only every 3
 straps leave it unchanged on the same placement. They cost Metal5 tracks in global routing, and the overflow stayed
 within the spread between placements.
 
-==========================================  =========  ===========  ===========  ===========
-grid (Metal5 straps across the core)        none       1 um, 75.6   1 um, 37.8   1.5 um, 75.6
-==========================================  =========  ===========  ===========  ===========
-drop VDD / VSS on its own placement (%)     0.54/0.62  0.45/0.55    0.36/0.69    0.37/0.60
-drop on the placement of 1 um at 75.6 (%)   0.45/0.55  0.45/0.55
-Metal5 resources in global routing          821,379    791,370      760,842      772,020
-Metal5 usage                                14.3%      14.1%        13.8%        14.3%
-global routing overflow (tracks)            25         28           8            31
-worst setup slack at placement (ns)         +0.334     +0.364       +0.420       -0.110
-add-compare-select path (ns)                +0.530     +0.519       +0.483       +0.501
-==========================================  =========  ===========  ===========  ===========
+==========================================  ============  ============  ============  ============
+grid (Metal5 straps across the core)        none          1 um, 75.6    1 um, 37.8    1.5 um, 75.6
+==========================================  ============  ============  ============  ============
+drop VDD / VSS on its own placement (%)     0.54/0.62     0.45/0.55     0.36/0.69     0.37/0.60
+drop on the placement of 1 um at 75.6 (%)   0.45/0.55     0.45/0.55
+Metal5 resources in global routing          821,379       791,370       760,842       772,020
+Metal5 usage                                14.3%         14.1%         13.8%         14.3%
+global routing overflow (tracks)            25            28            8             31
+worst setup slack at placement (ns)         +0.334        +0.364        +0.420        -0.110
+add-compare-select path (ns)                +0.530        +0.519        +0.483        +0.501
+==========================================  ============  ============  ============  ============
 
 The first column is placed run 14 and the second placed run 15, the flow as committed. The requirement allows 3% of
 drop on each rail, shared with the chip grid, and the block's grid takes under 0.6% at 1.6 times the measured power.
