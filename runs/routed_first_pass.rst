@@ -63,7 +63,13 @@ hold slack, fast corner (ns)                 0.009                 0.034
 ports without a buffer                       50                    0
 ===========================================  ====================  =============================
 
-Other figures of the whole run: 78,273 placed cells, 1,159,173 um2 of cells (fill and decap aside), utilisation
+The same stages on the placement of commit 4c14fd1 (flow constraints without the cross-clock test paths, lanes in
+regions beside the register file) routed with no violations and met both checks in a run of slack and electrical
+alone: setup +0.130 ns at the slow corner and hold +0.035 ns at the fast corner, with 1,112,360 um2 of cells. Its
+clock tree of ``clk`` has 1,854 buffers, with a skew of 254 ps by the tree builder's own count. No whole run has been
+made on that layout.
+
+Other figures of the first whole run: 78,273 placed cells, 1,159,173 um2 of cells (fill and decap aside), utilisation
 49.6% with the memories, 3.55 m of signal wire with 556,711 vias, clock latency 1.70 ns and skew 0.186 ns at the slow
 corner, clock slew 54 ps, port skew 0.068 ns, power 53.7 mW on the sustained workload, static drop 0.056%
 (0.68 mV), 10 cycles per trellis step. The clock tree of ``clk`` has 1,399 buffers for 7,265 sinks, and that of

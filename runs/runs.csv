@@ -16,3 +16,4 @@ placed-14,lane_regions.rst,6f3ad57,detailed placement,0.334,0.0,,0.096,,1066163
 route-1,routed_first_pass.rst,d38e0ac,sign-off (whole run),-0.789,-14.21,0.009,0,0,1159173
 route-2,routed_first_pass.rst,d38e0ac,sign-off (slack and electrical),-0.747,-16.27,0.034,0,,1158179
 placed-15,power_grid.rst,6f3ad57,detailed placement,0.364,0.0,,0.096,,1065111
+route-3,routed_first_pass.rst,4c14fd1,sign-off (slack and electrical),0.130,0.0,0.035,0,,1112360
