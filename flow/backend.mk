@@ -4,7 +4,7 @@ PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 MACROS := RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 
-.PHONY: cts route views signoff picture-routed
+.PHONY: cts route views signoff picture-routed power-sources power-sources-check
 
 $(BUILD)/cts.sum: $(BUILD)/detail_place/mlsd.odb FORCE
 	$(call content_sum,$< flow/cts.tcl $(BACKEND_SETTINGS) $(SDC_FILES))
@@ -82,9 +82,22 @@ $(BUILD)/views/mlsd_slow.lib: $(BUILD)/views.sum
 
 views: $(BUILD)/views/mlsd_slow.lib
 
+# feed points of the static drop at the crossings of the assumed chip grid, written from the final layout; the
+# committed copy in signoff/ must equal the one built from the current layout
+$(BUILD)/final/power_sources.toml: $(BUILD)/final/mlsd.odb flow/power_sources.tcl
+	POWER_SOURCES=$@ $(ROUTER) $(ROUTER_LOG) $(BUILD)/final/power_sources.log flow/power_sources.tcl > /dev/null 2>&1 \
+	  || { tail -20 $(BUILD)/final/power_sources.log; exit 1; }
+
+power-sources: $(BUILD)/final/power_sources.toml
+	cp $< signoff/power_sources.toml
+
+power-sources-check: $(BUILD)/final/power_sources.toml
+	cmp $< signoff/power_sources.toml || { echo "power-sources-check: signoff/power_sources.toml is not the final layout's; run make power-sources"; exit 1; }
+
 # sign-off: the command's whole run, then the project's own scripts, which other includes add to SIGNOFF_SCRIPTS
 # as make targets. Both always run, and either one failing fails the target.
 SIGNOFF_SCRIPTS ?=
+SIGNOFF_SCRIPTS += power-sources-check
 
 signoff: route views
 	status=0; \

@@ -15,6 +15,8 @@ export VERILATOR CHECK_THREADS
 
 checks: scan-shift-check reset-x-check targets-check
 
+SIGNOFF_SCRIPTS += scan-shift-check reset-x-check targets-check
+
 # Each check is run once on a broken copy of its input in build/, and must fail there on the broken item.
 checks-faults: scan-shift-check-fault reset-x-check-fault targets-check-fault
 
