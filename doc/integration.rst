@@ -72,10 +72,13 @@ Power
 -----
 
 The block has one supply pair, ``VDD`` and ``VSS``, at 1.2 V nominal. Its supply pins are vertical TopMetal1 straps,
-4 um wide at a pitch of 75.6 um. The chip's grid on TopMetal2 must cross them with horizontal straps and connect at
-every crossing. The block's static drop is computed with feed points at such crossings, and the requirement's 3% per
-rail is shared between the chip's grid down to the block's pins and the block's own grid, because the two drops add.
-The share that the block uses is given in the README's table of results; the chip's grid may use the rest.
+4 um wide at a pitch of 75.6 um, alternating between the nets. The chip's grid on TopMetal2 must cross them with
+horizontal straps and connect at every crossing of equal nets. The block's static drop is computed for a chip grid
+with a strap of each net every 151.2 um (two TopMetal1 pitches), the nets half a pitch apart, fed at every such
+crossing (``signoff/power_sources.toml``, written from the final layout by ``make power-sources``). A denser chip grid
+lowers the block's drop. The requirement's 3% per rail is shared between the chip's grid down to the block's pins and
+the block's own grid, because the two drops add. The share that the block uses is given in the README's table of
+results; the chip's grid may use the rest.
 
 Test
 ----
