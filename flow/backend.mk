@@ -4,7 +4,7 @@ PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 MACROS := RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 
-.PHONY: cts route views signoff picture-routed power-sources power-sources-check
+.PHONY: cts route views signoff picture-routed power-sources power-sources-check macro-pins
 
 $(BUILD)/cts.sum: $(BUILD)/detail_place/mlsd.odb FORCE
 	$(call content_sum,$< flow/cts.tcl $(BACKEND_SETTINGS) $(SDC_FILES))
@@ -81,6 +81,17 @@ $(BUILD)/views/mlsd_slow.lib: $(BUILD)/views.sum
 	cp $(BUILD)/final/mlsd.gds $(BUILD)/final/mlsd.v $(BUILD)/views/
 
 views: $(BUILD)/views/mlsd_slow.lib
+
+# setup and hold on every memory input at both corners, on the views' extracted wires
+$(BUILD)/views/macro_pins.rpt: $(BUILD)/views/mlsd_slow.lib flow/report_macro_pins.tcl
+	for corner in slow fast; do \
+	  VIEW_CORNER=$$corner MACRO_PIN_REPORT=$(BUILD)/views/macro_pins_$$corner.rpt \
+	    $(ROUTER) $(ROUTER_LOG) $(BUILD)/views/macro_pins_$$corner.log flow/report_macro_pins.tcl > /dev/null 2>&1 \
+	    || { tail -20 $(BUILD)/views/macro_pins_$$corner.log; exit 1; }; \
+	done
+	cat $(BUILD)/views/macro_pins_slow.rpt $(BUILD)/views/macro_pins_fast.rpt > $@
+
+macro-pins: $(BUILD)/views/macro_pins.rpt
 
 # feed points of the static drop at the crossings of the assumed chip grid, written from the final layout; the
 # committed copy in signoff/ must equal the one built from the current layout
