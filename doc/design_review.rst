@@ -65,12 +65,12 @@ First review
      - The cell-area estimate could not hold the plan's own flops and multiplexers.
      - serious
      - area re-estimated at 0.61 mm2; the outline is fixed from the measured area.
-     - first synthesis by unit, ``runs/``
+     - first synthesis by unit and lane count, ``runs/first_synthesis.rst``
    * - DR-9
      - Every SRAM input needs about 1 ns of hold at the slow corner, against a 0.35 ns clock-to-output.
      - serious
      - every macro input is launched from a flop beside the macro, and hold repair adds delay.
-     - first full pass: hold on every macro input at both corners
+     - ``make macro-pins``: hold on every memory input at both corners, ``runs/macro_pins.rst``
    * - DR-10
      - The flush decoded the last 64 symbols in reverse into a 16-entry buffer.
      - minor
@@ -80,17 +80,19 @@ First review
      - ``LANES`` values other than 8, 12 and 16 leave lanes idle.
      - minor
      - ``LANES`` is checked at elaboration.
-     - ``make lanes-check`` (``LANES = 10`` must fail to elaborate)
+     - ``tests/bench/lanes_check.sh`` (``LANES = 10`` must fail to elaborate in the simulator and in synthesis)
    * - DR-12
      - Register-file entries, read selects and row clock gates exceed the fanout limit of 8.
      - minor
      - entry outputs, selects and gated clocks are buffered by the flow, and counted in the area.
-     - electrical check on the placed design; the register-file read path report
+     - sign-off's electrical check; ``make targets-check`` (the register file's worst read path);
+       ``runs/routed_first_pass.rst``
    * - DR-13
      - A two-level compare tree in the ACS does not fit the cycle.
      - minor
      - six pairwise modulo comparisons in parallel.
-     - placed slow-corner timing of the ACS path
+     - placed and routed slow-corner timing of the ACS path, ``runs/placed_timing.rst``,
+       ``runs/lane_regions.rst``
 
 Second review
 -------------
