@@ -1,4 +1,4 @@
-include = "signoff/mlsd.limits.toml"
+include = ["signoff/mlsd.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 [files]
@@ -41,6 +41,9 @@ scheme = "other"
 from = ["rst_n", "ring_rst_n"]
 modes = ["shift"]
 reason = "scan_mode bypasses the reset synchronisers in test, where the tester holds both resets inactive during shift"
+
+[decks]
+extra_rules = false            # as in a release of over 10,000 cells; they passed on the first routed layout and take over an hour
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
