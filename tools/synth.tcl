@@ -44,6 +44,11 @@ set_keep_hierarchy -in_place {pm_regfile acs_lane}
 read_rtl -top mlsd -parameter LANES=$lanes {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc_file
 
+# Synthesis aims 1 ns inside the functional constraints' 0.22 ns of setup uncertainty, because placement and repair
+# add wire to every path. Over five placements the worst slack rose by 0.14 ns on average, for 1% more cell area.
+set synthesis_margin 1.0
+set_clock_uncertainty -setup [expr {0.22 + $synthesis_margin}] [get_clocks clk]
+
 # clock gates are instantiated in their wrapper and must survive even where their enable is constant
 set_dont_touch [get_cells -hierarchical *u_cell]
 
