@@ -60,7 +60,7 @@ $(BUILD)/scan_stitch/mlsd.odb: $(BUILD)/scan_stitch.sum
 	$(call run_stage,scan_stitch)
 
 $(BUILD)/detail_place.sum: $(BUILD)/scan_stitch/mlsd.odb FORCE
-	$(call content_sum,$< flow/detail_place.tcl $(SETTINGS) $(SDC_FILES))
+	$(call content_sum,$< flow/detail_place.tcl $(SETTINGS) $(SDC_FILES) $(REPAIR_HOOK))
 
 $(BUILD)/detail_place/mlsd.odb: $(BUILD)/detail_place.sum
 	$(call run_stage,detail_place)

@@ -12,10 +12,10 @@ set_dont_use $dont_use_cells
 estimate_parasitics -placement
 repair_design
 
-# Setup repair at high effort, with speed priced well above area: at the default price the repair stopped 1.1 ns
-# short, at this one 0.5 ns short for 3% more cell area.
-set_effort high
-set_opt_config -area_per_period 20
+# the router's own settings for setup repair
+if {[info exists ::env(REPAIR_HOOK)]} {
+  source $::env(REPAIR_HOOK)
+}
 repair_timing -setup
 
 # Repair buffers join no group, so one that repair puts inside a fenced region would be legalised outside the fence,

@@ -17,3 +17,5 @@ route-1,routed_first_pass.rst,d38e0ac,sign-off (whole run),-0.789,-14.21,0.009,0
 route-2,routed_first_pass.rst,d38e0ac,sign-off (slack and electrical),-0.747,-16.27,0.034,0,,1158179
 placed-15,power_grid.rst,6f3ad57,detailed placement,0.364,0.0,,0.096,,1065111
 route-3,routed_first_pass.rst,4c14fd1,sign-off (slack and electrical),0.130,0.0,0.035,0,,1112360
+placed-16,synthesis_margin.rst,6f3ad57,detailed placement,0.462,0.0,,0.099,,1069253
+placed-17,synthesis_margin.rst,6f3ad57,detailed placement,0.606,0.0,,0.099,,1074529
