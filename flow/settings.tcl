@@ -19,10 +19,11 @@ set site_width 0.48
 set aspect_ratio 1.4
 set target_utilisation 0.50
 set die_margin 20.0
-# Cell area of the placed and repaired design, from the first full synthesis at eight lanes: 890,860 um2 of cells,
-# 101,650 um2 more for the scan flops that replace its 7,003 flops, and 18% on top for clock tree, repair and hold
-# cells. With the memories' 378,550 um2 at 50% this gives a core of 3.10 mm2.
-set placed_cell_area_um2 1171000.0
+# Cell area of the routed design, fill and decap aside, which sizes the core for 50% with the memories. A routed
+# layout of the lane floorplan held 4.1% more cell area than its placement (clock tree 2.9%, hold delay cells 1.0%),
+# and placement with the synthesis margin holds 1,074,500 um2. With the memories' 378,550 um2 this gives a core of
+# 2.99 mm2.
+set placed_cell_area_um2 1118000.0
 set macro_halo 10.0
 set ram_channel 80.0
 set regfile_density 0.60

@@ -47,3 +47,5 @@ memories at 50% utilisation the core is 3.10 mm2, 2083.2 x 1489.3 um at 1.4:1, a
 Later synthesis of the RTL with the rotations and correlator products registered (commit 4946746), flattened but for
 the register file, gave 66,916 cells, 7,370 flops and 920,485 um2; ``scripts/unit_counts.py`` now credits flattened
 logic to the unit whose registers it feeds. The outline was not resized for it.
+
+The outline has since been sized from the routed cell area of a later layout (``utilisation.rst``).

@@ -19,3 +19,5 @@ placed-15,power_grid.rst,6f3ad57,detailed placement,0.364,0.0,,0.096,,1065111
 route-3,routed_first_pass.rst,4c14fd1,sign-off (slack and electrical),0.130,0.0,0.035,0,,1112360
 placed-16,synthesis_margin.rst,6f3ad57,detailed placement,0.462,0.0,,0.099,,1069253
 placed-17,synthesis_margin.rst,6f3ad57,detailed placement,0.606,0.0,,0.099,,1074529
+placed-18,utilisation.rst,6f3ad57,detailed placement,0.477,0.0,,0.096,,1074738
+routed-18,utilisation.rst,6f3ad57,global route (detailed routing for violations),0.339,0.0,-0.007,0,0,1117650
