@@ -30,7 +30,14 @@ $(BUILD)/detail_route.sum: $(BUILD)/global_route/mlsd.odb FORCE
 $(BUILD)/detail_route/mlsd.odb: $(BUILD)/detail_route.sum
 	$(call run_stage,detail_route)
 
-$(BUILD)/fill.sum: $(BUILD)/detail_route/mlsd.odb FORCE
+# buffers on the memory outputs that the routed wires overload
+$(BUILD)/eco.sum: $(BUILD)/detail_route/mlsd.odb FORCE
+	$(call content_sum,$< flow/eco.tcl $(BACKEND_SETTINGS) $(SDC_FILES))
+
+$(BUILD)/eco/mlsd.odb: $(BUILD)/eco.sum
+	$(call run_stage,eco)
+
+$(BUILD)/fill.sum: $(BUILD)/eco/mlsd.odb FORCE
 	$(call content_sum,$< flow/fill.tcl $(BACKEND_SETTINGS))
 
 $(BUILD)/fill/mlsd.odb: $(BUILD)/fill.sum

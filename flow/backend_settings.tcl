@@ -50,6 +50,12 @@ set decap_target_pf 100.0
 set route_bottom_layer Metal1
 set route_top_layer Metal5
 
+# routed fixes
+# The memories' outputs are held to 64 fF, which repair can't see behind their Liberty limit of 0.064 fF. The
+# guides' estimate read 15% over the extraction on the longest of them, so a buffer goes in above 50 fF.
+set memory_output_load 0.050
+set memory_output_buffer sg13g2_buf_2
+
 # fill, without decap cells, which break Metal1 spacing when placed after the wires
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
