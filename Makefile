@@ -94,7 +94,7 @@ picture: $(BUILD)/picture/placed.png
 ci: ci-signoff ci-flow ci-eqcheck ci-early ci-floorplan-check
 
 ci-signoff:
-	$(SIGNOFF) run signoff/mlsd.toml --only lock,design,bench,mutants -j 8
+	$(SIGNOFF) run signoff/mlsd.toml --only lock,design,bench,coverage,mutants -j 8
 
 ci-flow: $(BUILD)/detail_place/mlsd.odb
 	for mode in func shift flow; do \

@@ -428,6 +428,72 @@ words 4 and up arrive from about 25 cycles after ``est_start``. ``chan_est`` the
 pass 1 while pass 2 of the previous frame runs, and pass 2 reads each address before the next frame's word of that
 address can overwrite it.
 
+Floorplan
+---------
+
+*Outline.* The block is a rectangle 1.4 times as wide as it is tall, at 50% utilisation, counted as the area of the
+standard cells and the memories over the core. The outline was fixed at RTL freeze from measured areas:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - area (um2)
+     - source
+   * - standard cells after synthesis (eight lanes, with the synthesis margin)
+     - 932,594
+     - 67,419 cells, ``runs/synthesis_margin.rst``
+   * - standard cells after placement (scan flops, repair)
+     - 1,074,500
+     - placed run 17
+   * - standard cells after routing (clock tree 2.9%, hold delay 1.1%), planned
+     - 1,118,000
+     - ``runs/utilisation.rst``
+   * - five memories
+     - 378,550
+     - the kit's LEF
+   * - core at 50%
+     - 2,993,100
+     -
+
+The die height ``H`` solves ``(1.4 H - 2 x0) (H - 2 y0) = 2,993,100 um2`` with margins ``x0 = 20.16`` um and
+``y0 = 22.68`` um (the first multiples of the site width and row height above 20 um), on the site and row grid. The
+die is 2100.96 x 1500.66 um (1.4000:1) and the core 2060.64 x 1455.30 um (3.00 mm2).
+
+*Memories.* Data flows from west to east. ``u_blk_ram0`` lies in the south-west corner on the core's edge (MX, pins
+up) and ``u_blk_ram1`` above it (R0, pins down), so that their pins face each other across an 80 um channel that holds
+their interface flops; ``u_dec_ram0`` and ``u_dec_ram1`` are stacked the same way in the south-east corner, and
+placement draws the traceback to them. ``u_pilot_ram`` lies on the north-west corner (R0, pins down). Every memory has
+a 10 um keep-out. The south gap between the two stacks carries ``clk``, the resets and the scan pins.
+
+*Register file and lanes.* ``pm_regfile`` is one rectangular region, 276 x 552 um, twice as tall as it is wide and
+filled to 60%, near the centre of the core. Group 0's four lanes lie in a region against its west side and group 1's
+in a region against its east side (98 and 94 um wide), each with its group's best-state registers, so that every read
+port and write port runs across one side of the region. The correlator, the rotations and the rest of the array are
+left to placement, which puts them around the regions.
+
+*Pins.* The ``fe_*`` pins lie on the west edge within 250 um of mid-height, the ``m_axis_*`` pins on the east edge
+within 100 um of mid-height, the ring pins on the east half of the north edge over ``ring_node`` and ``cfg_sync``,
+and ``clk``, the resets and the scan pins on the south edge between the memory stacks. Pins are on Metal2 and Metal3.
+
+*Power grid.* Metal1 rails (0.44 um) under every row join the TopMetal1 straps (4 um wide, 75.6 um pitch, the nets
+alternating), which are the block's supply pins, by via stacks. Metal5 straps (1 um) run across the core, one of each
+net in every TopMetal1 pitch, centred on a row so that they leave the rails' via stacks free. Over each memory, Metal5
+straps of 2 um at a 30 um pitch cross every Metal4 supply pin of the memory. Signals route on Metal2 to Metal5;
+TopMetal2 is left to the chip's grid.
+
+*Clock tree.* Both clocks enter on their pins (``clk`` in the south gap, ``ring_clk`` on the north edge). The tree is
+built after placement with leaves of at most eight sinks, the kit's fanout limit, and a skew bound of 0.15 ns; the
+memories hang on the register tree. Clock gates with a test enable sit on the register file's rows, the lanes, the
+correlator and the estimator, and the tree buffers below each gate within the same fanout limit.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit 6f3ad57, the last commit that changed ``rtl/``, with the outline above. After the freeze
+an RTL change needs a reason from a sign-off report, a review finding or a failing test, and coverage is part of
+continuous integration.
+
 Clocks and resets
 -----------------
 
