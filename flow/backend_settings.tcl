@@ -51,8 +51,8 @@ set route_bottom_layer Metal1
 set route_top_layer Metal5
 
 # routed fixes
-# The memories' outputs are held to 64 fF, which repair can't see behind their Liberty limit of 0.064 fF. The
-# guides' estimate read 15% over the extraction on the longest of them, so a buffer goes in above 50 fF.
+# The memories' outputs are held to 64 fF, which repair can't see behind their far lower Liberty limit. A buffer
+# goes in from 50 fF by the guides' estimate, which read 11% over sign-off's slow corner on the longest output.
 set memory_output_load 0.050
 set memory_output_buffer sg13g2_buf_2
 
