@@ -31,8 +31,9 @@ set clock_mend_buffer sg13g2_buf_4
 set setup_margin 0.05
 set hold_margin 0.03
 # Macro inputs need about 1 ns of hold at the slow corner, and their delay chains lose most in extraction, so
-# their endpoints get an extra 0.1 ns while hold is repaired.
-set macro_hold_margin 0.1
+# their endpoints get an extra 0.2 ns while hold is repaired. With 0.1 ns, sign-off's minimum-RC extraction left one
+# decision-memory address pin 15 ps short at the fast corner on the frozen outline.
+set macro_hold_margin 0.2
 
 # global routing
 set metal2_adjustment 0.65
