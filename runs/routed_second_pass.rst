@@ -89,7 +89,8 @@ Other lines of the report::
     PASS  lvs          12 of 12 items passed, 2191 s
 
 The row has been removed from ``signoff/pending``, which now lists nothing, and ``runs/signoff.csv`` holds this
-run's figures. The own scripts passed on the layout after the ECO:
+run's figures. A later run of slack, electrical and record alone on the same layout passed all three, the record
+with 4 of 4 items. The own scripts passed on the layout after the ECO:
 
 ==========================  ======  ==============================================================
 script                      result  figures
