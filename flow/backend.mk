@@ -119,7 +119,7 @@ SIGNOFF_SCRIPTS += power-sources-check
 
 signoff: route views
 	status=0; \
-	$(SIGNOFF) run signoff/mlsd.toml --out build/signoff/mlsd || status=1; \
+	$(SIGNOFF) run signoff/mlsd.toml -j 8 --out build/signoff/mlsd || status=1; \
 	if [ -z "$(strip $(SIGNOFF_SCRIPTS))" ]; then echo "signoff: no own sign-off scripts are listed"; status=1; \
 	else $(MAKE) -k $(SIGNOFF_SCRIPTS) || status=1; fi; \
 	exit $$status
