@@ -23,3 +23,4 @@ placed-18,utilisation.rst,6f3ad57,detailed placement,0.477,0.0,,0.096,,1074738
 routed-18,utilisation.rst,6f3ad57,global route (detailed routing for violations),0.339,0.0,-0.007,0,0,1117650
 route-4,routed_second_pass.rst,56b4296,sign-off (whole run),0.331,0.0,0.021,0,0,1108297
 route-5,routed_third_pass.rst,7dbe551,sign-off (whole run),0.335,0.0,-0.015,0,0,1117650
+route-6,routed_fourth_pass.rst,5683e4e,sign-off (whole run),0.335,0.0,0.026,0,0,1120855
