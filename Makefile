@@ -8,7 +8,7 @@ RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('des
 SDC_FILES := $(wildcard flow/sdc/*.sdc)
 SETTINGS := flow/settings.tcl
 
-.PHONY: all synth floorplan place timing picture ci ci-signoff ci-flow ci-eqcheck ci-early ci-floorplan-check clean FORCE
+.PHONY: all synth floorplan place timing picture ci ci-signoff ci-flow ci-equivalence ci-early ci-floorplan-check clean FORCE
 .DELETE_ON_ERROR:
 
 all: timing picture
@@ -91,7 +91,7 @@ $(BUILD)/picture/placed.png: $(BUILD)/detail_place/mlsd.odb flow/picture.tcl
 picture: $(BUILD)/picture/placed.png
 
 # continuous integration
-ci: ci-signoff ci-flow ci-eqcheck ci-early ci-floorplan-check
+ci: ci-signoff ci-flow ci-equivalence ci-early ci-floorplan-check
 
 ci-signoff:
 	$(SIGNOFF) run signoff/mlsd.toml --only lock,design,bench,coverage,mutants -j 8
@@ -102,7 +102,7 @@ ci-flow: $(BUILD)/detail_place/mlsd.odb
 	  status=$$?; grep "^check_flow:" $(BUILD)/check_$$mode.log; test $$status -eq 0 || exit 1; \
 	done
 
-ci-eqcheck: $(BUILD)/detail_place/mlsd.odb
+ci-equivalence: $(BUILD)/detail_place/mlsd.odb
 	$(EQUIVALENCE) $(BUILD)/equivalence $(BUILD)/detail_place/mlsd.v $(BUILD)/synth/stages $(LANES) $(RTL_FILES)
 
 ci-early: $(BUILD)/detail_place/mlsd.odb
