@@ -50,7 +50,9 @@ leaves them out), and metal density, the stricter antenna deck and the agreement
 are not checked. The worst hold slack is +26 ps at the fast corner. The cell count is over twice the requirements'
 estimate, which the outline follows; the estimator's parallel pass-2 products, the combiner and the correlator take
 most of the difference (`runs/first_synthesis.rst`). Known limits of the design itself are in
-`doc/specification.rst` (tentative symbols) and `runs/mutation_survivors.rst`.
+`doc/specification.rst` (tentative symbols) and `runs/mutation_survivors.rst`. The fourth pass's mutant draw left one
+survivor that that record does not cover, `u_bmu_corr.head_re` never reset (rtl/bmu_corr.sv), which still needs a
+test or an analysis.
 
 ## Building
 
