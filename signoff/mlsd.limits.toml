@@ -62,6 +62,10 @@ top_supply_layer = "TopMetal1"
 figure = "bench_step_cycles"   # FIGURE step_cycles from the sustained workload
 max = 10
 
+[[goal]]
+figure = "die_area_um2"        # outline fixed at RTL freeze: 2100.96 x 1500.66 um, 1.4:1 at 50% utilisation
+max = 3152830
+
 [[timing.port]]
 name = "*"                     # every other port and mode: clocks, resets, scan
 driver = "sg13g2_buf_2"
