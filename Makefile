@@ -90,6 +90,13 @@ $(BUILD)/picture/placed.png: $(BUILD)/detail_place/mlsd.odb flow/picture.tcl
 
 picture: $(BUILD)/picture/placed.png
 
+# pin table of the integration notes, from the routed DEF
+.PHONY: pin-table
+PIN_TABLE_DEF ?= $(BUILD)/final/mlsd.def
+
+pin-table: $(PIN_TABLE_DEF)
+	python3 scripts/pin_table.py $(PIN_TABLE_DEF) doc/pins.rst
+
 # continuous integration
 ci: ci-signoff ci-flow ci-equivalence ci-early ci-floorplan-check
 
