@@ -7,20 +7,25 @@ equivalent and one was set aside as a change to a memory's idle pins. The check 
 ten runs together take 3.2 s. Coverage over the same runs is 99.1% of lines (1723 of 1739) and 97.7% of branches
 (629 of 644).
 
+The same check on the frozen RTL of commit 6f3ad57 again caught 27 of 30 and 18 of 20, with one mutant proved
+equivalent and one set aside, in 432 s on four threads. Its survivors are mutants 1, 13, 20, 95 and 106. Mutant 32 is
+not drawn there, and mutants 20 and 95 sit at lines 235 and 244 of ``frame_ctl.sv``.
+
 =======  ===========================  ====================================================================
 mutant   place                        change
 =======  ===========================  ====================================================================
 1        ``axis_out.sv:28``           ``symbol_position`` is never reset
+13       ``bmu_corr.sv:210``          ``head_re`` is never reset
 20       ``frame_ctl.sv:219``         ``est_start`` is never reset
 32       ``pm_regfile.sv:36``         ``hit`` of entry 5 ignores the write enable of group 1
 95       ``frame_ctl.sv:228``         the capture condition of ``pilot_h_first`` is inverted
 106      ``cfg_sync.sv:136``          ``pull_acknowledge`` rises without waiting for ``pull_copied``
 =======  ===========================  ====================================================================
 
-None of the five changes an output in any cycle of the ten runs. Each was simulated beside an unmutated copy of the
-RTL, both driven by the bench, and every output was compared at every falling edge of its clock. The comparison
-also covered four extra runs at noise of 60 to 300 LSB. It is a scratch testbench, because it is built on the
-check's own mutated netlist, and it is not kept in the repository.
+None of the five drawn on ca39898 changes an output in any cycle of the ten runs. Each was simulated beside an
+unmutated copy of the RTL, both driven by the bench, and every output was compared at every falling edge of its
+clock. The comparison also covered four extra runs at noise of 60 to 300 LSB. It is a scratch testbench, because it
+is built on the check's own mutated netlist, and it is not kept in the repository.
 
 Causes
 ------
@@ -64,3 +69,49 @@ after a reset because it cannot tell whether the pull has completed. A ring rese
 ends differently, with the mutant's core keeping the settings from before the reset, and the interface allows both
 outcomes. The cycle that the mutant removes is margin for the crossing, which simulation without delays does not
 show, so no check of the bench is written for it.
+
+*Mutant 13.* In the check's netlist the mutation takes the reset off one head word, ``head_re[1]``, which then keeps
+its value through a core reset. A head is written only in phase 0 of a step, when ``head_clk`` runs, and is read only
+in phases 1 to 4 of the same step, where row ``phase - 1`` adds it to the products that enter the back buffer. Phase 0
+adds zero in its place. A core reset clears ``busy`` and ``phase``, and ``phase`` leaves 0 only after a cycle with
+``busy`` high in phase 0, so after any reset the first read comes one cycle after the heads are written (cycles
+``A + 1`` and ``A + 2`` of the correlator pipeline). With ``scan_en`` high the heads are written at every edge, and an
+idle correlator after a reset still adds zero, so the old value is not read there either.
+
+Two scratch simulations compared every output of the RTL and the mutant in every cycle. The first ran the ten bench
+cases on the check's mutated netlist beside the unmutated RTL, comparing at both clock edges and just after each reset
+assertion. It added core resets in each correlator state (phases 0 to 4, idle, and idle with the back buffer full) at
+0.15, 0.5 and 0.85 of the cycle after the rising edge, each at least two steps after the previous release. The second
+drove ``bmu_corr`` and a copy with none of its eight head words reset from random inputs at every port, ``test_enable``
+included in two runs, from a random start, with an asynchronous reset at a random point of about one cycle in 40, or one
+in 6 in two runs. Each simulation was also run with a mutation that an output shows (mutant 104 changes a bit of a
+reference value), to see that the comparison fails.
+
+=============================================  ==============================  ====================
+simulation                                     bench cases, mutated netlist    ``bmu_corr`` alone
+=============================================  ==============================  ====================
+cycles                                         about 205,000                   8,000,000
+correlator steps                               not counted                     1,000,409
+core resets added                              35, all 21 states and points    373,157
+comparisons                                    462,798                         32,000,015
+comparisons that differ                        0                               0
+comparisons that differ, check's mutant 104    6,862                           not run
+comparisons that differ, ``corr_re`` unreset   not run                         750,199 of 4,000,000
+=============================================  ==============================  ====================
+
+In the bench cases a step followed 35 of the releases, added or the bench's own. The first head write came 2,126 to
+5,489 cycles after the release and the first read one cycle after it. The correlator alone, which can start a step in
+the first cycle after a release, never read a head before its first write after a release. The first resets of the
+``workload`` case show the old word that the mutant keeps:
+
+=========================  ==================  =======================  ===========  ==========
+reset added                released after      ``head_re[1]``, RTL and  first write  first read
+                           cycle               mutant
+=========================  ==================  =======================  ===========  ==========
+phase 0, 0.15 of a cycle   3500                00000, 066e8             +3024        +3025
+phase 1, 0.15 of a cycle   6541                00000, f5ee8             +3023        +3024
+phase 2, 0.15 of a cycle   9582                00000, f2125             +3022        +3023
+phase 3, 0.15 of a cycle   12623               00000, f5788             none         none
+=========================  ==================  =======================  ===========  ==========
+
+The case ends before a step follows the last of these resets.
