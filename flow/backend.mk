@@ -4,7 +4,7 @@ PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 MACROS := RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 
-.PHONY: cts route views signoff picture-routed power-sources power-sources-check macro-pins
+.PHONY: cts route views handoff handoff-files signoff picture-routed power-sources power-sources-check macro-pins
 
 $(BUILD)/cts.sum: $(BUILD)/detail_place/mlsd.odb FORCE
 	$(call content_sum,$< flow/cts.tcl $(BACKEND_SETTINGS) $(SDC_FILES))
@@ -74,23 +74,31 @@ $(BUILD)/picture/routed.png: $(BUILD)/final/mlsd.odb flow/picture_routed.tcl
 
 picture-routed: $(BUILD)/picture/routed.png
 
-# hand-off views: GDS, LEF abstract, Liberty at the slow and the fast corner, netlist, SPEF and SDC
-$(BUILD)/views.sum: $(BUILD)/final/mlsd.gds FORCE
-	$(call content_sum,$(BUILD)/final/mlsd.odb $(BUILD)/final/mlsd.gds flow/views.tcl $(BACKEND_SETTINGS) $(SDC_FILES))
+# hand-off views: LEF abstract, netlists and extracted wires, then constraints for each mode and Liberty for each
+# mode and corner, every Liberty in a session of its own
+VIEW_SCRIPTS := flow/abstract.tcl flow/constraints.tcl flow/views.tcl
 
-$(BUILD)/views/mlsd_slow.lib: $(BUILD)/views.sum
+$(BUILD)/views.sum: $(BUILD)/final/mlsd.gds FORCE
+	$(call content_sum,$(BUILD)/final/mlsd.odb $(VIEW_SCRIPTS) $(BACKEND_SETTINGS) $(SDC_FILES))
+
+view_session = $(1) $(ROUTER) $(ROUTER_LOG) $(BUILD)/views/$(2).log flow/$(3).tcl > /dev/null 2>&1 \
+  || { tail -20 $(BUILD)/views/$(2).log; exit 1; }
+
+$(BUILD)/views/mlsd.lef: $(BUILD)/views.sum
 	rm -rf $(BUILD)/views
 	mkdir -p $(BUILD)/views
-	for corner in slow fast; do \
-	  VIEW_CORNER=$$corner $(ROUTER) $(ROUTER_LOG) $(BUILD)/views/views_$$corner.log flow/views.tcl > /dev/null 2>&1 \
-	    || { tail -20 $(BUILD)/views/views_$$corner.log; exit 1; }; \
+	$(call view_session,,abstract,abstract)
+	for mode in func shift; do \
+	  $(call view_session,VIEW_MODE=$$mode,constraints_$$mode,constraints); \
+	  for corner in slow fast; do \
+	    $(call view_session,VIEW_MODE=$$mode VIEW_CORNER=$$corner,views_$${mode}_$$corner,views); \
+	  done; \
 	done
-	cp $(BUILD)/final/mlsd.gds $(BUILD)/final/mlsd.v $(BUILD)/views/
 
-views: $(BUILD)/views/mlsd_slow.lib
+views: $(BUILD)/views/mlsd.lef
 
 # setup and hold on every memory input at both corners, on the views' extracted wires
-$(BUILD)/views/macro_pins.rpt: $(BUILD)/views/mlsd_slow.lib flow/report_macro_pins.tcl
+$(BUILD)/views/macro_pins.rpt: $(BUILD)/views/mlsd.lef flow/report_macro_pins.tcl
 	for corner in slow fast; do \
 	  VIEW_CORNER=$$corner MACRO_PIN_REPORT=$(BUILD)/views/macro_pins_$$corner.rpt \
 	    $(ROUTER) $(ROUTER_LOG) $(BUILD)/views/macro_pins_$$corner.log flow/report_macro_pins.tcl > /dev/null 2>&1 \
@@ -112,14 +120,29 @@ power-sources: $(BUILD)/final/power_sources.toml
 power-sources-check: $(BUILD)/final/power_sources.toml
 	cmp $< signoff/power_sources.toml || { echo "power-sources-check: signoff/power_sources.toml is not the final layout's; run make power-sources"; exit 1; }
 
-# sign-off: the command's whole run, then the project's own scripts, which other includes add to SIGNOFF_SCRIPTS
-# as make targets. Both always run, and either one failing fails the target.
+# hand-off set: the GDS and the views in one folder, with a manifest that is written after the sign-off run and
+# refuses the set unless that run passed on this GDS
+HANDOFF := build/handoff
+SIGNOFF_OUT := build/signoff/mlsd
+
+$(HANDOFF)/mlsd.gds: $(BUILD)/views/mlsd.lef $(BUILD)/final/mlsd.gds
+	python3 flow/handoff.py collect --views $(BUILD)/views --gds $(BUILD)/final/mlsd.gds --out $(HANDOFF)
+
+handoff-files: $(HANDOFF)/mlsd.gds
+
+handoff: $(HANDOFF)/mlsd.gds
+	python3 flow/handoff.py manifest --report $(SIGNOFF_OUT)/report.json --signed-gds $(BUILD)/final/mlsd.gds \
+	  --out $(HANDOFF)
+
+# sign-off: the command's whole run, the hand-off set, then the project's own scripts, which other includes add to
+# SIGNOFF_SCRIPTS as make targets. All three always run, and any one failing fails the target.
 SIGNOFF_SCRIPTS ?=
 SIGNOFF_SCRIPTS += power-sources-check
 
 signoff: route views
 	status=0; \
-	$(SIGNOFF) run signoff/mlsd.toml -j 8 --out build/signoff/mlsd || status=1; \
+	$(SIGNOFF) run signoff/mlsd.toml -j 8 --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
 	if [ -z "$(strip $(SIGNOFF_SCRIPTS))" ]; then echo "signoff: no own sign-off scripts are listed"; status=1; \
 	else $(MAKE) -k $(SIGNOFF_SCRIPTS) || status=1; fi; \
 	exit $$status

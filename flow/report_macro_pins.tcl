@@ -9,8 +9,7 @@ foreach lib $libs {
 }
 read_db $build_dir/final/mlsd.odb
 set view_dir $build_dir/views
-set spef [expr {$corner eq "slow" ? "$view_dir/mlsd.spef" : "$view_dir/fast/mlsd.spef"}]
-read_spef $spef
+read_spef $view_dir/mlsd_$corner.spef
 set ::clock_tree_built 1
 read_sdc flow/sdc/func.sdc
 set_propagated_clock [all_clocks]
