@@ -10,15 +10,15 @@ export SRAM_MODELS := $(foreach macro,$(CHECK_MACROS),$(CHECK_KIT)/sg13g2_sram/v
   $(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 export VERILATOR CHECK_THREADS
 
-.PHONY: checks scan-shift-check reset-x-check targets-check
-.PHONY: checks-faults scan-shift-check-fault reset-x-check-fault targets-check-fault
+.PHONY: checks scan-shift-check reset-x-check targets-check views-check
+.PHONY: checks-faults scan-shift-check-fault reset-x-check-fault targets-check-fault views-check-fault
 
 checks: scan-shift-check reset-x-check targets-check
 
-SIGNOFF_SCRIPTS += scan-shift-check reset-x-check targets-check
+SIGNOFF_SCRIPTS += scan-shift-check reset-x-check targets-check views-check
 
 # Each check is run once on a broken copy of its input in build/, and must fail there on the broken item.
-checks-faults: scan-shift-check-fault reset-x-check-fault targets-check-fault
+checks-faults: scan-shift-check-fault reset-x-check-fault targets-check-fault views-check-fault
 
 # scan shift, on the routed netlist, else on one written from the placed database
 SCAN_ROUTED := $(BUILD)/final/mlsd.v
@@ -120,3 +120,41 @@ targets-check-fault:
 targets-fault-run: THREADS = $(CHECK_THREADS)
 targets-fault-run:
 	$(call targets_run,$(CHECKS)/faults/displaced.odb,$(CHECKS)/faults/targets)
+
+# hand-off views against the final layout and against the block's own port timing
+VIEWS_DEF = $(BUILD)/final/mlsd.def
+
+define views_run
+	@mkdir -p $(2)
+	@status=0; \
+	ROUTER="$(ROUTER)" python3 scripts/views/check_views.py --handoff $(1) --def $(VIEWS_DEF) --out $(2) \
+	  > $(2)/views.log 2>&1 || status=$$?; \
+	cat $(2)/views.log; \
+	[ $$status -eq 0 ] && grep -q '^VIEWS PASS$$' $(2)/views.log
+endef
+
+views-check: THREADS = $(CHECK_THREADS)
+views-check: handoff-files
+	$(call views_run,$(HANDOFF),$(CHECKS)/views)
+
+# The fault moves one LEF pin, takes the clock flag off ring_clk in one model, lengthens one setup arc in another
+# and renames one pin in the functional constraints.
+views-check-fault: THREADS = $(CHECK_THREADS)
+views-check-fault: handoff-files
+	rm -rf $(CHECKS)/faults/handoff $(CHECKS)/faults/views
+	python3 scripts/views/break_views.py $(HANDOFF) $(CHECKS)/faults/handoff
+	@if $(MAKE) --no-print-directory views-fault-run; then \
+	  echo "views-check passed a broken hand-off set"; exit 1; \
+	fi
+	@log=$(CHECKS)/faults/views/views.log; \
+	grep -q '^views: lef_pins  *FAIL .*fe_sample\[0\]' $$log \
+	  && grep -q '^views: liberty_pins func fast  *FAIL .*clock pins clk;' $$log \
+	  && grep -q '^views: ports func_slow plain  *FAIL .*fe_sof setup' $$log \
+	  && grep -q '^views: sdc_read func_slow  *FAIL' $$log \
+	  || { echo "views-check failed, but not on each broken view"; exit 1; }
+	@echo "views-check failed on each broken view, as it must"
+
+.PHONY: views-fault-run
+views-fault-run: THREADS = $(CHECK_THREADS)
+views-fault-run:
+	$(call views_run,$(CHECKS)/faults/handoff,$(CHECKS)/faults/views)
