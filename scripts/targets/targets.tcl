@@ -79,7 +79,7 @@ result utilisation $verdict $text
 # Where extraction fails, the figures below still come from placement estimates, and the check fails.
 set extracted 0
 if {$routed} {
-  if {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} message]} {
+  if {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing} message]} {
     result parasitics fail "extraction failed ($message), timing below from placement estimates"
   } else {
     set extracted 1
