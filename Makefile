@@ -8,7 +8,7 @@ RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('des
 SDC_FILES := $(wildcard flow/sdc/*.sdc)
 SETTINGS := flow/settings.tcl
 
-.PHONY: all synth floorplan place timing picture ci ci-signoff ci-flow ci-equivalence ci-early ci-floorplan-check clean FORCE
+.PHONY: all synth floorplan place timing picture ci ci-signoff ci-flow ci-equivalence ci-early ci-floorplan-check routed-floorplan-check routed-floorplan-check-fault clock-groups clean FORCE
 .DELETE_ON_ERROR:
 
 all: timing picture
@@ -118,6 +118,41 @@ ci-early: $(BUILD)/detail_place/mlsd.odb
 ci-floorplan-check: $(BUILD)/detail_place/mlsd.odb
 	$(ROUTER) $(ROUTER_LOG) $(BUILD)/check_floorplan.log scripts/check_floorplan.tcl > /dev/null 2>&1; \
 	  status=$$?; grep "^check_floorplan:" $(BUILD)/check_floorplan.log; exit $$status
+
+# the same check on the routed layout, with the input diodes, run by make signoff
+routed-floorplan-check: $(BUILD)/final/mlsd.odb
+	CHECK_DB=$(BUILD)/final/mlsd.odb CHECK_ROUTED=1 $(ROUTER) $(ROUTER_LOG) $(BUILD)/check_floorplan_routed.log \
+	  scripts/check_floorplan.tcl > /dev/null 2>&1; \
+	  status=$$?; grep "^check_floorplan:" $(BUILD)/check_floorplan_routed.log; exit $$status
+
+SIGNOFF_SCRIPTS += routed-floorplan-check
+
+# The fault removes one input's diode and moves another away from its gate.
+routed-floorplan-check-fault: $(BUILD)/final/mlsd.odb
+	mkdir -p build/checks/faults
+	CHECK_DB=$< CHECK_FAULT_DB=build/checks/faults/diodes.odb $(ROUTER) $(ROUTER_LOG) \
+	  build/checks/faults/break_diodes.log scripts/break_diodes.tcl > /dev/null 2>&1
+	@if CHECK_DB=build/checks/faults/diodes.odb CHECK_ROUTED=1 $(ROUTER) $(ROUTER_LOG) \
+	  build/checks/faults/check_floorplan.log scripts/check_floorplan.tcl > /dev/null 2>&1; then \
+	  echo "routed-floorplan-check passed a layout with a missing and a misplaced diode"; exit 1; fi
+	@grep "^check_floorplan: FAIL" build/checks/faults/check_floorplan.log
+	@grep -q "FAIL input .* has 0 diodes" build/checks/faults/check_floorplan.log \
+	  && grep -q "FAIL diode of input .* lies" build/checks/faults/check_floorplan.log \
+	  || { echo "routed-floorplan-check failed, but not on the diodes"; exit 1; }
+	@echo "routed-floorplan-check failed on the diodes, as it must"
+
+checks-faults: routed-floorplan-check-fault
+
+# clock arrivals by sink group, after the tree and on the routed layout, each corner in a session of its own
+clock-groups: $(BUILD)/cts/mlsd.odb $(BUILD)/final/mlsd.odb
+	mkdir -p $(BUILD)/clock_groups
+	for stage in cts final; do for corner in slow fast; do \
+	  CLOCK_CORNER=$$corner CLOCK_DATABASE=$(BUILD)/$$stage/mlsd.odb CLOCK_EXTRACT=$$([ $$stage = final ] && echo 1 || echo 0) \
+	  CLOCK_REPORT=$(BUILD)/clock_groups/$${stage}_$$corner.rpt $(ROUTER) $(ROUTER_LOG) \
+	    $(BUILD)/clock_groups/$${stage}_$$corner.log flow/report_clock_groups.tcl > /dev/null 2>&1 \
+	    || { tail -20 $(BUILD)/clock_groups/$${stage}_$$corner.log; exit 1; }; \
+	done; done
+	cat $(BUILD)/clock_groups/*.rpt
 
 clean:
 	rm -rf $(BUILD)

@@ -21,19 +21,31 @@ proc read_corners {} {
 # The kit's fanout limit of 8 holds on clock nets too, so a leaf drives eight sinks at most.
 set clock_leaf_sinks 8
 set clock_max_skew 0.15
+set gated_max_skew 0.05
+set clock_gate_cell sg13g2_slgcp_1
 # Sign-off holds clock pins to 150 ps at the typical corner, about 0.7 of the slow corner's slew.
 set clock_sink_slew 0.2
-set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# One buffer size for the whole tree. With sizes 2 to 16, the delay of small buffers at the leaves and behind the
+# weak clock gates varied with their loads more than the tree builder foresaw, and cost 60 ps of skew.
+set clock_buffers {sg13g2_buf_8}
 set clock_root_buffer sg13g2_buf_16
 set clock_mend_buffer sg13g2_buf_4
 
 # timing repair
 set setup_margin 0.05
-set hold_margin 0.03
+# Repair reads hold from placement wires, and routing moves the leaves of the clock tree against each other. On the
+# fourth pass, endpoints repaired to 0.03 ns (port inputs to their first flops, scan data pins) read +0.026 ns in
+# sign-off at the fast corner. 0.08 ns keeps some 50 ps at sign-off.
+set hold_margin 0.08
 # Macro inputs need about 1 ns of hold at the slow corner, and their delay chains lose most in extraction, so
 # their endpoints get an extra 0.2 ns while hold is repaired. With 0.1 ns, sign-off's minimum-RC extraction left one
 # decision-memory address pin 15 ps short at the fast corner on the frozen outline.
 set macro_hold_margin 0.2
+# Input delays count from the registers' mean clock arrival, which is fixed when the constraints are read, while the
+# first flop's own arrival moves once the tree is routed. After routing, the twenty worst hold endpoints of clk were
+# all such flops (scan_in and fe_sample), down to +0.033 ns from the 0.08 ns that repair had left.
+set port_hold_inputs {fe_sample* fe_valid fe_sof m_axis_tready ring_in_* scan_in*}
+set port_hold_margin 0.05
 
 # global routing
 set metal2_adjustment 0.65

@@ -8,8 +8,21 @@ source $platform/setRC.tcl
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 
-# trees for clk and ring_clk, the memories on the register tree
-clock_tree_synthesis -sink_clustering_size $clock_leaf_sinks -max_skew $clock_max_skew \
+# trees behind the clock gates first
+# Built in one pass, the top tree balanced each gate against an estimate of the subtree below it, and the register
+# file's 64 entry gates came out up to 0.27 ns apart. Built first, the subtrees give the top tree their real delays.
+set gated_nets {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $clock_gate_cell} {
+    lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+clock_tree_synthesis -clk_nets $gated_nets -sink_clustering_size $clock_leaf_sinks -max_skew $gated_max_skew \
+  -max_sink_slew $clock_sink_slew -buf_list $clock_buffers
+puts "cts: trees below [llength $gated_nets] clock gates"
+
+# trees for clk and ring_clk above them, the memories on the register tree
+clock_tree_synthesis -clk_nets {clk ring_clk} -sink_clustering_size $clock_leaf_sinks -max_skew $clock_max_skew \
   -max_sink_slew $clock_sink_slew -buf_list $clock_buffers -root_buf $clock_root_buffer
 set_propagated_clock [all_clocks]
 

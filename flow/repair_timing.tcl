@@ -21,11 +21,15 @@ repair_design
 # setup at the slow corner
 repair_timing -setup -setup_margin $setup_margin
 
-# hold at both corners, with more in hand at the memories' inputs
+# hold at both corners, with more in hand at the memories' inputs and at the first flops behind the inputs
 set macro_clock_pins [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] -filter "name == A_CLK"]
 set_clock_uncertainty -hold [expr {0.05 + $macro_hold_margin}] $macro_clock_pins
+set port_flops [get_cells -of_objects [get_fanout -from [get_ports $port_hold_inputs] -endpoints_only -flat]]
+set port_clock_pins [get_pins -of_objects $port_flops -filter "name == CLK"]
+set_clock_uncertainty -hold [expr {0.05 + $port_hold_margin}] $port_clock_pins
+puts "repair_timing: [llength $port_clock_pins] flops behind the inputs get $port_hold_margin ns more hold"
 repair_timing -hold -hold_margin $hold_margin
-unset_clock_uncertainty -hold $macro_clock_pins
+unset_clock_uncertainty -hold [concat $macro_clock_pins $port_clock_pins]
 
 # legal rows again
 detailed_placement

@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/backend_settings.tcl
 
 set database $build_dir/detail_place/mlsd.odb
 if {[info exists ::env(CHECK_DB)]} {
@@ -54,7 +55,9 @@ set present [expr {($cell_area + $macro_area) / $core_area}]
 if {abs($planned - $target_utilisation) > 0.01} {
   fail [format "planned utilisation %.3f, target %.2f" $planned $target_utilisation]
 }
-if {$cell_area > $placed_cell_area_um2} {
+# A routed database holds the tree, repair and decap cells, which the planned area leaves out.
+set routed [expr {[info exists ::env(CHECK_ROUTED)] && $::env(CHECK_ROUTED)}]
+if {!$routed && $cell_area > $placed_cell_area_um2} {
   fail [format "cell area %.0f um2 already exceeds the planned %.0f um2" $cell_area $placed_cell_area_um2]
 }
 puts [format "check_floorplan: die %.2f x %.2f um (%.4f:1), core %.2f x %.2f um, utilisation %.3f now, %.3f planned" \
@@ -346,6 +349,54 @@ foreach bterm [$block getBTerms] {
       }
     }
   }
+}
+
+# input diodes
+# Each input has one diode beside its first gate. They go in before global routing, so a placed database has none.
+set diode_distance 20.0
+set inputs 0
+set diodes 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  incr inputs
+  set found {}
+  set gate NULL
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] eq $antenna_cell} {
+      lappend found $inst
+    } elseif {$gate eq "NULL" && [$iterm isInputSignal]} {
+      set gate $inst
+    }
+  }
+  if {!$routed} {
+    if {[llength $found]} {
+      fail "input [$bterm getName] has a diode in a placed database"
+    }
+    continue
+  }
+  if {[llength $found] != 1} {
+    fail "input [$bterm getName] has [llength $found] diodes"
+    continue
+  }
+  set diode_box [[lindex $found 0] getBBox]
+  set gate_box [$gate getBBox]
+  set dx [expr {max(0, max([$diode_box xMin] - [$gate_box xMax], [$gate_box xMin] - [$diode_box xMax]))}]
+  set dy [expr {max(0, max([$diode_box yMin] - [$gate_box yMax], [$gate_box yMin] - [$diode_box yMax]))}]
+  if {[microns [expr {hypot($dx, $dy)}]] > $diode_distance} {
+    fail [format "diode of input %s lies %.1f um from %s" [$bterm getName] [microns [expr {hypot($dx, $dy)}]] \
+      [$gate getName]]
+    continue
+  }
+  incr diodes
+}
+if {$routed} {
+  puts "check_floorplan: $diodes of $inputs inputs have a diode within $diode_distance um of their first gate"
+} else {
+  puts "check_floorplan: $inputs inputs, diodes follow before global routing"
 }
 
 foreach failure $failures {
