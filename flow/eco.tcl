@@ -72,7 +72,9 @@ check_antennas -report_file $report_dir/antenna.rpt
 write_db $report_dir/mlsd.odb
 
 # slack on the extracted wires, after the database is written
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $report_dir/mlsd.spef
+read_spef $report_dir/mlsd.spef
 report_stage $report_dir
 foreach pin [get_pins */A_DOUT*] {
   set load [[get_nets -of_objects $pin] capacitance $slow max]

@@ -13,7 +13,9 @@ source $platform/setRC.tcl
 if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
   read_spef $::env(CLOCK_SPEF)
 } elseif {[info exists ::env(CLOCK_EXTRACT)] && $::env(CLOCK_EXTRACT)} {
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef [file rootname $::env(CLOCK_REPORT)].spef
+  read_spef [file rootname $::env(CLOCK_REPORT)].spef
 } else {
   estimate_parasitics -placement
 }

@@ -91,7 +91,7 @@ define targets_run
 	@test -n "$(1)" && test -f "$(1)" || { echo "targets: no placed or routed database"; exit 1; }
 	@mkdir -p $(2)
 	@status=0; \
-	CHECK_DATABASE=$(1) $(TARGETS_ENV) $(ROUTER) scripts/targets/targets.tcl > $(2)/targets.log 2>&1 || status=$$?; \
+	CHECK_DATABASE=$(1) CHECK_SPEF=$(2)/mlsd.spef $(TARGETS_ENV) $(ROUTER) scripts/targets/targets.tcl > $(2)/targets.log 2>&1 || status=$$?; \
 	if [ $$status -ne 0 ]; then grep -v '^targets\|^TARGETS' $(2)/targets.log | tail -20; fi; \
 	grep '^targets\|^TARGETS' $(2)/targets.log; \
 	[ $$status -eq 0 ] && grep -q '^TARGETS PASS$$' $(2)/targets.log

@@ -79,7 +79,11 @@ result utilisation $verdict $text
 # Where extraction fails, the figures below still come from placement estimates, and the check fails.
 set extracted 0
 if {$routed} {
-  if {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing} message]} {
+  if {[catch {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $::env(CHECK_SPEF)
+    read_spef $::env(CHECK_SPEF)
+  } message]} {
     result parasitics fail "extraction failed ($message), timing below from placement estimates"
   } else {
     set extracted 1
