@@ -138,10 +138,12 @@ handoff: $(HANDOFF)/mlsd.gds
 # SIGNOFF_SCRIPTS as make targets. All three always run, and any one failing fails the target.
 SIGNOFF_SCRIPTS ?=
 SIGNOFF_SCRIPTS += power-sources-check
+# SIGNOFF_FLAGS=--record has the run write runs/signoff.csv, which later runs compare with
+SIGNOFF_FLAGS ?=
 
 signoff: route views
 	status=0; \
-	$(SIGNOFF) run signoff/mlsd.toml -j 8 --out $(SIGNOFF_OUT) || status=1; \
+	$(SIGNOFF) run signoff/mlsd.toml -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	if [ -z "$(strip $(SIGNOFF_SCRIPTS))" ]; then echo "signoff: no own sign-off scripts are listed"; status=1; \
 	else $(MAKE) -k $(SIGNOFF_SCRIPTS) || status=1; fi; \
