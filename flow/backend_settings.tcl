@@ -25,8 +25,9 @@ set gated_max_skew 0.05
 set clock_gate_cell sg13g2_slgcp_1
 # Sign-off holds clock pins to 150 ps at the typical corner, about 0.7 of the slow corner's slew.
 set clock_sink_slew 0.2
-# One buffer size for the whole tree. With sizes 2 to 16, the delay of small buffers at the leaves and behind the
-# weak clock gates varied with their loads more than the tree builder foresaw, and cost 60 ps of skew.
+# The tree starts from sg13g2_buf_8 alone, which the builder upsizes to buf_16 by load. With buf_2 and buf_4 in the
+# list, the small buffers at the leaves and behind the weak clock gates varied with their loads more than the builder
+# foresaw, and cost 60 ps of skew.
 set clock_buffers {sg13g2_buf_8}
 set clock_root_buffer sg13g2_buf_16
 set clock_mend_buffer sg13g2_buf_4
