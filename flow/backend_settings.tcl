@@ -34,19 +34,18 @@ set clock_mend_buffer sg13g2_buf_4
 
 # timing repair
 set setup_margin 0.05
-# Repair reads hold from placement wires, and routing moves the leaves of the clock tree against each other. On the
-# fourth pass, endpoints repaired to 0.03 ns (port inputs to their first flops, scan data pins) read +0.026 ns in
-# sign-off at the fast corner. 0.08 ns keeps some 50 ps at sign-off.
+# Repair reads hold from placement wires, and routing moves the leaves of the clock tree against each other. With
+# 0.08 ns, the worst path between registers read +0.063 ns in sign-off at the fast corner.
 set hold_margin 0.08
 # Macro inputs need about 1 ns of hold at the slow corner, and their delay chains lose most in extraction, so
 # their endpoints get an extra 0.2 ns while hold is repaired. With 0.1 ns, sign-off's minimum-RC extraction left one
 # decision-memory address pin 15 ps short at the fast corner on the frozen outline.
 set macro_hold_margin 0.2
-# Input delays count from the registers' mean clock arrival, which is fixed when the constraints are read, while the
-# first flop's own arrival moves once the tree is routed. After routing, the twenty worst hold endpoints of clk were
-# all such flops (scan_in and fe_sample), down to +0.033 ns from the 0.08 ns that repair had left.
+# Input delays count from one register near the mean clock arrival, while the first flop behind the input may hang
+# on another branch of the tree, and routing moves the two apart. From repair to sign-off, scan_in[3] to its flop went
+# from +0.134 to +0.022 ns at the fast corner, where no path between registers fell below +0.063 ns.
 set port_hold_inputs {fe_sample* fe_valid fe_sof m_axis_tready ring_in_* scan_in*}
-set port_hold_margin 0.05
+set port_hold_margin 0.15
 
 # global routing
 set metal2_adjustment 0.65
