@@ -13,7 +13,8 @@ foreach lef $cell_lefs {
 foreach lib [dict get [dict create slow $slow_libs fast $fast_libs] $corner] {
   read_liberty $lib
 }
-read_verilog $handoff/mlsd.v
+# the netlist with the physical cells, whose diodes the SPEF names
+read_verilog $handoff/mlsd_physical.v
 link_design mlsd
 read_spef $handoff/mlsd_$corner.spef
 read_sdc $sdc

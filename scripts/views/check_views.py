@@ -646,7 +646,7 @@ def compare_corner(report, handoff, out, mode, corner):
     status = run_router(os.path.join(here, "block_ports.tcl"), {**environment, "VIEWS_TABLE": table}, log)
     faults = session_faults(log)
     report.item(f"sdc_read {name}", status == 0 and not faults,
-                f"mlsd_{mode}.sdc on mlsd.v and mlsd_{corner}.spef"
+                f"mlsd_{mode}.sdc on mlsd_physical.v and mlsd_{corner}.spef"
                 + (f"; session ended with {status}" if status else "")
                 + (f"; {len(faults)} warnings or errors, first: {faults[0]}" if faults else ""))
     if status != 0 or not os.path.exists(table):
@@ -726,7 +726,7 @@ def main():
     os.makedirs(out, exist_ok=True)
     report = Report()
 
-    needed = ["mlsd.lef", "mlsd.v", "mlsd_func.sdc", "mlsd_shift.sdc"]
+    needed = ["mlsd.lef", "mlsd.v", "mlsd_physical.v", "mlsd_func.sdc", "mlsd_shift.sdc"]
     needed += [f"mlsd_{corner}.spef" for corner in CORNERS]
     needed += [f"mlsd_{mode}_{corner}.lib" for mode in MODES for corner in CORNERS]
     missing = [name for name in needed if not os.path.isfile(os.path.join(handoff, name))]
