@@ -17,6 +17,18 @@ foreach lib [dict get [dict create slow $slow_libs fast $fast_libs] $corner] {
 read_verilog $handoff/mlsd_physical.v
 link_design mlsd
 read_spef $handoff/mlsd_$corner.spef
+
+# The supply nets of the physical netlist are the only ones that the SPEF may leave out.
+suppress_message STA 3366
+set annotation [file rootname $::env(VIEWS_TABLE)]_annotation.rpt
+report_parasitic_annotation -report_unannotated > $annotation
+set channel [open $annotation]
+foreach line [split [read $channel] \n] {
+  if {[regexp {^ (\S+)$} $line -> net] && $net ni {VDD VSS}} {
+    puts "ERROR: $net drives a net without parasitics in mlsd_$corner.spef"
+  }
+}
+close $channel
 read_sdc $sdc
 
 # ports with a delay, and the registers that the delays count from
