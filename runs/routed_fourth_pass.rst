@@ -85,3 +85,12 @@ The kit's extra DRC rules (run and passed on the first pass only), metal density
 ``signoff help closing``, the inside of the memories, and whether the hand-off views agree with the layout. The worst hold
 slack at the fast corner is thin (+26 ps), from the core reset synchroniser (``u_rst_sync_core.stage2``) to a
 register-file entry.
+
+Corrections
+-----------
+
+Two statements above were wrong, as later runs found. The thin hold slack (+26 ps) was not on the core reset
+synchroniser's path, whose removal slack is +0.460 ns, but on ``scan_in[2]`` to its first flop (``hold_margin.rst``).
+And the clock and read-path figures of ``targets-check`` were timed without the routed wires, because the check's
+extraction never reached the timer; by this layout's SPEF the ``clk`` registers arrive from 1.706 to 2.018 ns
+(0.312 ns apart) at the slow corner (``clock_tree.rst``).

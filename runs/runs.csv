@@ -24,3 +24,8 @@ routed-18,utilisation.rst,6f3ad57,global route (detailed routing for violations)
 route-4,routed_second_pass.rst,56b4296,sign-off (whole run),0.331,0.0,0.021,0,0,1108297
 route-5,routed_third_pass.rst,7dbe551,sign-off (whole run),0.335,0.0,-0.015,0,0,1117650
 route-6,routed_fourth_pass.rst,5683e4e,sign-off (whole run),0.335,0.0,0.026,0,0,1120855
+route-6r,closing_run.rst,5683e4e,sign-off (--release),0.335,0.0,0.026,0,0,1120855
+route-7,hold_margin.rst,aba6d81,sign-off (whole run),0.336,0.0,0.022,0,0,1139363
+clock-1,clock_tree.rst,460b6b3 (tree buffers 2 to 16),sign-off (slack and power),0.391,0.0,0.052,0,,
+clock-2,clock_tree.rst,460b6b3 (tree buffers 4 and 8),sign-off (slack and power),0.284,0.0,0.059,0,,
+route-8,closing_run.rst,efbefd5,sign-off (whole run),0.361,0.0,0.060,0,0,1140316
