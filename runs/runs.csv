@@ -29,3 +29,4 @@ route-7,hold_margin.rst,aba6d81,sign-off (whole run),0.336,0.0,0.022,0,0,1139363
 clock-1,clock_tree.rst,460b6b3 (tree buffers 2 to 16),sign-off (slack and power),0.391,0.0,0.052,0,,
 clock-2,clock_tree.rst,460b6b3 (tree buffers 4 and 8),sign-off (slack and power),0.284,0.0,0.059,0,,
 route-8,closing_run.rst,efbefd5,sign-off (whole run),0.361,0.0,0.060,0,0,1140316
+route-9,release_1_0.rst,02d6d4e,sign-off (whole run and --release),0.361,0.0,0.060,0,0,1140316
