@@ -162,3 +162,84 @@ Later changes to the architecture were checked against the requirements and the 
      - butterflies ``q`` and ``q + 8`` run together and share one rotation, whose result they use with opposite
        signs.
      - trellis unit test; every bench run
+
+Release 1.1 review
+------------------
+
+The power recovery of release 1.1 (*gorizia-mlsd specification*, section Power) was reviewed in the same way, for
+faults between register clock gating, the rebuilt tree and the rest of the block, in operation, at mode changes and
+against the budgets. The gated-bank benches are in ``tests/gating/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-14
+     - The top converts its port budgets and balances its tree with release 1.0's mean ``clk`` insertion (1.732 ns
+       slow, 0.739 ns fast) and reference-register arrival (1.689 ns, 0.684 ns). New gate stages and a new tree move
+       these by 0.1 ns or more, which the west port's 2.54 ns at the front end cannot absorb unseen.
+     - serious
+     - release 1.1 is a physical drop-in only. Its Liberty, constraints and clock figures are issued anew, and the
+       integration notes list each moved figure against release 1.0.
+     - ``make views-check`` on the release 1.1 hand-off set; ``make footprint-check``; insertion and
+       reference-register arrivals of both releases at both corners in ``runs/release_1_1.rst``
+   * - DR-15
+     - The ungated banks first listed hold 3,070 flops and 16.0 mW. A gated flop still takes 1.2 to 2.3 uW and several
+       of those banks load in most cycles, so gating them saves about 7 to 10 mW, which misses a 20% target.
+     - serious
+     - load rates and a budget for each bank come before any RTL change. The scope includes the lanes' and register
+       file's ungated flops and the tree's buffer sizes, traded only with a record. The limit is 50.2 mW (15% below)
+       and the aim 47.3 mW.
+     - load rates and budget in ``runs/power_recovery.rst``; ``make power-breakdown``; the sign-off power check in
+       ``runs/release_1_1.rst``
+   * - DR-16
+     - ``sg13g2_slgcp_1`` cannot drive eight clock pins and a short wire within the clock slew limit, so the tree
+       builder adds a buffer below it and may upsize it to ``buf_16``, as at the register file's entry 61, which set
+       release 1.0's skew.
+     - serious
+     - banks of 16 to 64 flops, each gate driving one first-level buffer sized for its bank and never upsized, counted
+       in the budget. The hold margin is derived again from a gated trial run.
+     - sign-off's electrical and clocks checks; slew and arrival by sink group of the gated tree in
+       ``runs/release_1_1.rst``
+   * - DR-17
+     - ``best_state``'s registers load every cycle or on every win, so a gate enabled once a step would corrupt
+       ``dec_best``.
+     - serious
+     - ``best_state`` stays ungated.
+     - every bench run compares every block's symbols and tentative decisions with the model; load rate in
+       ``runs/power_recovery.rst``
+   * - DR-18
+     - A memory wrapper's read register loads two cycles after the access, so a gate shared with the access would
+       miss the read data.
+     - serious
+     - the read register gets a gate enabled by its own load condition, or stays ungated.
+     - gated-bank benches in ``tests/gating/``, each read checked against the written word; every bench run
+       bit-exact against the model
+   * - DR-19
+     - The testbench and its cases are locked, so tests for new enables and answers to new mutant survivors have
+       nowhere to go.
+     - minor
+     - they are extra benches in new files, counted by the sign-off run's coverage and mutant checks.
+     - ``tests/gating/``; sign-off's lock, coverage and mutants checks
+   * - DR-20
+     - ``cfg_sync``'s held settings are ``ring_clk`` flops, so a gate on ``clk`` in front of them would make a new
+       crossing.
+     - serious
+     - they are gated on ``ring_clk`` or left ungated.
+     - sign-off's crossings check; bench ``ring_reset``; unit test of ``cfg_sync``
+   * - DR-21
+     - A gate in front of memory-input flops adds clock delay, which costs hold cells at the macro inputs.
+     - minor
+     - memory-input flops are gated only where the record shows that the saving exceeds the cost of the extra hold
+       cells.
+     - ``make macro-pins``; hold-buffer count and budget in ``runs/power_recovery.rst``
+   * - DR-22
+     - The sign-off power check sets no window, so reset, the first block's fill and the drain flatter a gated design.
+     - minor
+     - a steady-state window of the workload, the same for both releases, is recorded beside the sign-off figure.
+     - ``make power-window`` with ``signoff/mlsd_window.toml``; ``runs/power_window.rst``

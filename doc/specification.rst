@@ -485,7 +485,8 @@ TopMetal2 is left to the chip's grid.
 *Clock tree.* Both clocks enter on their pins (``clk`` in the south gap, ``ring_clk`` on the north edge). The tree is
 built after placement with leaves of at most eight sinks, the kit's fanout limit, and a skew bound of 0.15 ns; the
 memories hang on the register tree. Clock gates with a test enable sit on the register file's rows, the lanes, the
-correlator and the estimator, and the tree buffers below each gate within the same fanout limit.
+correlator and the estimator, and the tree buffers below each gate within the same fanout limit. Release 1.1 adds
+gates and fixed first-level buffers on the banks chosen under `Power`_.
 
 RTL freeze
 ----------
@@ -515,7 +516,8 @@ Clocks and resets
 
 In scan shift both clocks run at 25 MHz. ``rst_n`` and ``ring_rst_n`` assert asynchronously and release through a
 ``reset_sync`` in their own domain, which ``scan_mode`` bypasses. Clock gates (``clock_gate``, with a test enable
-tied to ``scan_en``) sit on the register file's rows, the lanes, the correlator and the estimator.
+tied to ``scan_en``) sit on the register file's rows, the lanes, the correlator and the estimator, and in release
+1.1 on the banks chosen under `Power`_.
 
 Test structures
 ---------------
@@ -523,6 +525,135 @@ Test structures
 Full scan with eight chains, stitched by location after placement. Chains 0 to 6 hold the ``clk`` flops in about
 equal lengths and chain 7 holds the ``ring_clk`` flops. No chain ends on a synchroniser's first stage. ``scan_in``
 and ``scan_out`` are declared in the RTL, with ``scan_out`` tied low there.
+
+Power
+-----
+
+Release 1.0 (commit 02d6d4e) draws 59.1 mW in the sign-off power check, at the typical corner, on the ``workload``
+bench run and the final netlist with its extracted parasitics. Its per-instance report divides this as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - cells
+     - power (mW)
+   * - scan flops
+     - 7,544
+     - 27.3
+   * - clock tree buffers (``buf_8``, ``buf_16``)
+     - 1,364
+     - 16.3
+   * - logic
+     -
+     - 10.0
+   * - memories
+     - 5
+     - 5.0
+   * - clock gates and hold cells
+     -
+     - 0.5
+
+A flop on an ungated clock takes about 5 uW, and one behind a gate 1.2 to 2.3 uW. The kit's fanout limit of 8 also
+holds on clock nets, so about 1,080 buffers are the least that can reach 7,544 sinks. The lanes, the register file,
+the correlator and the estimator are gated already. The ungated banks are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - flops
+     - power (mW)
+   * - ``combiner``
+     - 1,443
+     - 7.6
+   * - memory wrappers, interface registers
+     - about 770
+     - 4.2
+   * - ``axis_out``
+     - 567
+     - 2.8
+   * - ``cfg_sync``
+     - 156
+     - 0.7
+   * - ``best_state``
+     - 72
+     -
+   * - ``fe_port``
+     - 62
+     -
+   * - lanes and register file, outside their gates
+     - about 390
+     -
+
+Release 1.1 recovers clock power at the same footprint and function. Its outline, pins, supply straps, macro places,
+``LANES`` = 8, clocks, modes, uncertainties, derates and function are those of release 1.0, and its LEF outline, pins
+and supply shapes must equal release 1.0's (``make footprint-check``). The clock tree changes, so its Liberty,
+constraints, insertion delays and reference-register arrivals are issued anew, and the integration notes list each of
+them against release 1.0.
+
+*Target.* The targets are measured on the same workload and corner as release 1.0, with every sign-off check passing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - release 1.1 limit
+     - aim
+   * - sign-off power check, whole workload
+     - 59.1 mW
+     - at most 50.2 mW (15% below)
+     - 47.3 mW (20% below)
+   * - sign-off power check, steady-state window
+     - ``runs/power_window.rst``
+     - at least 15% below release 1.0
+     - 20% below
+
+The steady-state window leaves out reset, the first block's fill and the drain after the last input, which would
+otherwise favour a gated design. It is set in ``signoff/mlsd_window.toml`` and is the same for both releases.
+
+*Budget.* Before any RTL change, the load rate of every bank of eight or more flops is measured on the workload, and
+the saving of each candidate bank is estimated from it: its flops' clock pins, its gate and first-level buffer, and
+the branch of the tree below the gate that stops. The target is checked against this budget before a gate is added.
+``make power-breakdown`` divides the sign-off power check's per-instance report by unit and by part, and
+``runs/power_recovery.rst`` keeps the load rates, the budget and the breakdown before and after.
+
+*Gating rules.* A bank whose load condition is false in most cycles is given a ``clock_gate``, with ``scan_en`` on its
+test enable, and the gate is enabled by that bank's own load condition. A register that loads on another condition
+gets a gate of its own or stays ungated. A wrapper's read register, for example, loads two cycles after the access and
+cannot share the access's gate. The enable comes from flops or a short decode of flops, so that it settles before the
+gate's latch closes at the slow corner, and placed timing reports the gating checks. Banks that load in most cycles
+stay ungated:
+
+- ``best_state``'s stages, which load every cycle or on every win, so that a gate per step would corrupt
+  ``dec_best``;
+- ``fe_port``;
+- the combiner's stream registers, which load in five cycles of ten.
+
+Registers on ``ring_clk``, such as ``cfg_sync``'s held settings, are gated on ``ring_clk`` or left ungated.
+
+*Bank size.* A gate serves a bank of 16 to 64 flops. ``sg13g2_slgcp_1`` is the kit's only gate with a test enable, and
+it cannot drive eight clock pins and their wire within the clock slew limit. Each gate therefore drives one
+first-level buffer sized for its bank, which is fixed in the tree and never upsized to ``buf_16``. Gates and these
+buffers are counted in the budget.
+
+*Operands.* Where the budget shows products that toggle while they are unused, the multiplier operands are registers
+that hold their value until the product is needed.
+
+*Clock tree.* The tree is still built below the gates first and above them second. Its buffer sizes are chosen from a
+record of clock power, skew, setup, hold and hold-buffer count on the gated netlist, with release 1.0's tree (0.270 ns
+sign-off skew, 16.6 mW, 1,055 hold buffers) as the reference. Skew is traded against power only with that record. The
+constraints' uncertainties and derates and the repair's hold margins are kept, and the hold margin is derived again
+from a gated trial run. Memory-input flops are gated only where the record shows that the hold cells which the gate's
+added clock delay costs at the macro inputs are fewer than the saving.
+
+*Scan.* In shift, ``scan_en`` opens every gate through its test enable, so every chain shifts through its full traced
+length as in release 1.0.
+
+*Tests.* The testbench and its cases are locked and unchanged. Tests of the new enables are extra benches in new files
+under ``tests/gating/``, which the sign-off run counts for coverage and mutants, and new survivors of the mutant draw
+are answered there.
 
 Unit interfaces
 ---------------
