@@ -160,4 +160,5 @@ clean:
 FORCE:
 
 include scripts/checks.mk
+include scripts/power/power.mk
 include flow/backend.mk

@@ -1,0 +1,27 @@
+# power record: breakdown of the sign-off power check and load rates of the register banks
+
+.PHONY: power-breakdown load-rates power-budget
+
+POWER_INSTANCES ?= $(SIGNOFF_OUT)/power/instances.tsv
+POWER_NETLIST ?= $(BUILD)/synth/mlsd.v
+RATES := build/power/rates
+
+# the testbench's workload case with a probe that samples every bank of eight or more flops at its clock
+$(RATES)/load_rates.tsv: $(POWER_NETLIST) scripts/power/load_rates.py $(RTL_FILES) tb/mlsd_tb.sv
+	rm -rf $(RATES)
+	python3 scripts/power/load_rates.py prepare $(POWER_NETLIST) rtl $(RATES)
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL --top-module load_probe \
+	  -Mdir $(RATES)/obj $(RTL_FILES) tb/mlsd_tb.sv $(RATES)/load_probe.sv $$(tests/bench/kit_models.sh) \
+	  > $(RATES)/build.log 2>&1 || { tail -20 $(RATES)/build.log; exit 1; }
+	$(RATES)/obj/Vload_probe +case=workload +period_ns=7.246 > $(RATES)/workload.log 2>&1
+	grep -q "^BENCH PASS" $(RATES)/workload.log
+	python3 scripts/power/load_rates.py report $(RATES) $(RATES)/workload.log
+
+load-rates: $(RATES)/load_rates.tsv
+
+power-breakdown: $(RATES)/load_rates.tsv
+	python3 scripts/power/breakdown.py $(POWER_INSTANCES) --rates $(RATES)/load_rates.tsv --out build/power/breakdown.rpt
+
+power-budget: $(RATES)/load_rates.tsv
+	python3 scripts/power/budget.py $(POWER_INSTANCES) $(RATES)/load_rates.tsv scripts/power/candidates.txt \
+	  --out build/power/budget.rpt
