@@ -137,7 +137,7 @@ handoff: $(HANDOFF)/mlsd.gds
 # sign-off: the command's whole run, the hand-off set, then the project's own scripts, which other includes add to
 # SIGNOFF_SCRIPTS as make targets. All three always run, and any one failing fails the target.
 SIGNOFF_SCRIPTS ?=
-SIGNOFF_SCRIPTS += power-sources-check
+SIGNOFF_SCRIPTS += power-sources-check footprint-check
 # SIGNOFF_FLAGS=--record has the run write runs/signoff.csv, which later runs compare with
 SIGNOFF_FLAGS ?=
 

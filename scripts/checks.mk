@@ -12,13 +12,14 @@ export VERILATOR CHECK_THREADS
 
 .PHONY: checks scan-shift-check reset-x-check targets-check views-check
 .PHONY: checks-faults scan-shift-check-fault reset-x-check-fault targets-check-fault views-check-fault
+.PHONY: footprint-check footprint-check-fault
 
 checks: scan-shift-check reset-x-check targets-check
 
 SIGNOFF_SCRIPTS += scan-shift-check reset-x-check targets-check views-check
 
 # Each check is run once on a broken copy of its input in build/, and must fail there on the broken item.
-checks-faults: scan-shift-check-fault reset-x-check-fault targets-check-fault views-check-fault
+checks-faults: scan-shift-check-fault reset-x-check-fault targets-check-fault views-check-fault footprint-check-fault
 
 # scan shift, on the routed netlist, else on one written from the placed database
 SCAN_ROUTED := $(BUILD)/final/mlsd.v
@@ -158,3 +159,32 @@ views-check-fault: handoff-files
 views-fault-run: THREADS = $(CHECK_THREADS)
 views-fault-run:
 	$(call views_run,$(CHECKS)/faults/handoff,$(CHECKS)/faults/views)
+
+# LEF outline, pins and supply shapes against release 1.0's
+FOOTPRINT := build/footprint
+FOOTPRINT_LEF ?= $(BUILD)/views/mlsd.lef
+FOOTPRINT_REFERENCE := scripts/footprint/release_1_0.footprint
+
+footprint-check: $(FOOTPRINT_LEF)
+	@mkdir -p $(FOOTPRINT)
+	python3 scripts/footprint/lef_footprint.py $(FOOTPRINT_LEF) --write $(FOOTPRINT)/mlsd.footprint \
+	  --compare $(FOOTPRINT_REFERENCE)
+
+# The fault moves fe_sample[0] by one track in one copy of the LEF and narrows a VDD strap in another.
+footprint-check-fault: $(FOOTPRINT_LEF)
+	rm -rf $(FOOTPRINT)/faults
+	mkdir -p $(FOOTPRINT)/faults
+	python3 scripts/footprint/break_lef.py $(FOOTPRINT_LEF) $(FOOTPRINT)/faults
+	@for fault in moved_pin changed_strap; do \
+	  if python3 scripts/footprint/lef_footprint.py $(FOOTPRINT)/faults/$$fault.lef --compare $(FOOTPRINT_REFERENCE) \
+	    > $(FOOTPRINT)/faults/$$fault.log 2>&1; then \
+	    cat $(FOOTPRINT)/faults/$$fault.log; echo "footprint-check passed a LEF with a $$fault"; exit 1; \
+	  fi; \
+	  grep '^footprint: only in' $(FOOTPRINT)/faults/$$fault.log; \
+	done
+	@grep -q '^footprint: only in the reference: pin fe_sample\[0\] shape' $(FOOTPRINT)/faults/moved_pin.log \
+	  && grep -q '^footprint: only in the LEF: *pin fe_sample\[0\] shape' $(FOOTPRINT)/faults/moved_pin.log \
+	  && grep -q '^footprint: only in the reference: supply VDD shape' $(FOOTPRINT)/faults/changed_strap.log \
+	  && grep -q '^footprint: only in the LEF: *supply VDD shape' $(FOOTPRINT)/faults/changed_strap.log \
+	  || { echo "footprint-check failed, but not on the moved pin and the changed strap"; exit 1; }
+	@echo "footprint-check failed on the moved pin and on the changed strap, as it must"
