@@ -138,8 +138,8 @@ views-check: THREADS = $(CHECK_THREADS)
 views-check: handoff-files
 	$(call views_run,$(HANDOFF),$(CHECKS)/views)
 
-# The fault moves one LEF pin, takes the clock flag off ring_clk in one model, lengthens one setup arc in another
-# and renames one pin in the functional constraints.
+# The fault moves one LEF pin, takes the clock flag off ring_clk in one model, lengthens one setup arc in another,
+# takes the late derate off one clock-to-output arc in a third and renames one pin in the functional constraints.
 views-check-fault: THREADS = $(CHECK_THREADS)
 views-check-fault: handoff-files
 	rm -rf $(CHECKS)/faults/handoff $(CHECKS)/faults/views
@@ -150,7 +150,8 @@ views-check-fault: handoff-files
 	@log=$(CHECKS)/faults/views/views.log; \
 	grep -q '^views: lef_pins  *FAIL .*fe_sample\[0\]' $$log \
 	  && grep -q '^views: liberty_pins func fast  *FAIL .*clock pins clk;' $$log \
-	  && grep -q '^views: ports func_slow plain  *FAIL .*fe_sof setup' $$log \
+	  && grep -q '^views: ports func_slow  *FAIL .*fe_sof setup' $$log \
+	  && grep -q '^views: ports shift_slow  *FAIL .*m_axis_tvalid setup' $$log \
 	  && grep -q '^views: sdc_read func_slow  *FAIL' $$log \
 	  || { echo "views-check failed, but not on each broken view"; exit 1; }
 	@echo "views-check failed on each broken view, as it must"

@@ -61,9 +61,13 @@ proc write_table {table label} {
   }
 }
 
-# as constrained, then without the derates, which the views leave to the top
+# As constrained, then without the pessimism removal on the clock path that a port register shares with the
+# reference register. The reference register stands for the neighbour's, which the top clocks from its own tree, so
+# no such credit reaches the top through the views. Last without the derates, for the arrivals alone.
 set table [open $::env(VIEWS_TABLE) w]
 write_table $table derated
+set sta_crpr_enabled 0
+write_table $table derated_no_crpr
 unset_timing_derate
 write_table $table plain
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Copies a hand-off set with four of its views broken, for the views check's fault run."""
+"""Copies a hand-off set with five of its views broken, for the views check's fault run."""
 
 import argparse
 import os
@@ -8,6 +8,8 @@ import sys
 
 MOVED_PIN = "fe_sample[0]"
 SLOWER_PIN = "fe_sof"
+UNDERATED_PIN = "m_axis_tvalid"
+LATE_DERATE = 1.05
 RENAMED_PIN = "u_frame_ctl.u_blk_ram0.u_macro/A_DOUT[0]"
 
 
@@ -58,6 +60,31 @@ def slow_down_setup(text):
     return text[:start] + pin[:arc_start] + table + pin[arc_end:] + text[end:]
 
 
+def drop_late_derate(text):
+    def earlier(match):
+        return re.sub(r"-?\d+\.\d+(?:e-?\d+)?", lambda number: f"{float(number.group(0)) / LATE_DERATE:.5f}",
+                      match.group(0))
+
+    start, end = group_span(text, f'pin("{UNDERATED_PIN}")')
+    pin = text[start:end]
+    found = 0
+    position = 0
+    while "timing()" in pin[position:]:
+        arc_start = pin.index("timing()", position)
+        arc_end = arc_start + group_span(pin[arc_start:], "timing()")[1]
+        arc = pin[arc_start:arc_end]
+        position = arc_end
+        if "timing_type : rising_edge;" not in arc or "sdf_cond" in arc:
+            continue
+        arc = re.sub(r"(cell_rise|cell_fall)\(\S*\) \{\s*values\(.*?\);", earlier, arc, flags=re.S)
+        pin = pin[:arc_start] + arc + pin[arc_end:]
+        position = arc_start + len(arc)
+        found += 1
+    if found != 1:
+        raise ValueError(f"{UNDERATED_PIN} has {found} late clock-to-output arcs")
+    return text[:start] + pin + text[end:]
+
+
 def rename_sdc_pin(text):
     old = f"[get_pins {{{RENAMED_PIN}}}]"
     if old not in text:
@@ -70,6 +97,7 @@ BREAKS = {
     "mlsd_func_fast.lib": drop_clock_flag,
     "mlsd_func_slow.lib": slow_down_setup,
     "mlsd_func.sdc": rename_sdc_pin,
+    "mlsd_shift_slow.lib": drop_late_derate,
 }
 
 

@@ -12,7 +12,8 @@ CORNERS = ("slow", "fast")
 MODES = ("func", "shift")
 CLOCKS = {"clk", "ring_clk"}
 
-# Port slacks through the wrapper must agree with the block's own within this, in ns, with neither side derated. The
+# Port slacks through the wrapper, which derates its own drivers but not the block's model, must agree within this, in
+# ns, with the block's own derated slacks less the credit for the clock path shared with the reference register. The
 # models hold each port arc as a table of nine slews by up to six loads, which the wrapper reads between the samples
 # at its driver's slew and load. 10 ps is a fifth of the constraints' 50 ps hold uncertainty.
 TOLERANCE_NS = 0.010
@@ -550,11 +551,11 @@ def sdc_commands(path):
 PORT_DELAY = re.compile(r"set_(input|output)_delay (\S+) -clock \[get_clocks \{(\S+)\}\] -(min|max)( -add_delay)?"
                         r"(?: -reference_pin \[get_pins \{(\S+)\}\])? \[get_ports \{(\S+)\}\]")
 KEPT = ("create_clock ", "set_clock_uncertainty ", "set_propagated_clock ", "set_case_analysis ", "set_load ",
-        "set_driving_cell ")
+        "set_driving_cell ", "set_timing_derate ")
 INNER = ("set_max_delay ", "set_false_path ", "set_multicycle_path ", "set_max_capacitance ")
 
 
-def wrapper_sdc(path, output_path, arrivals, derated):
+def wrapper_sdc(path, output_path, arrivals):
     """Writes the top's constraints from the block's: the port budgets counted from the reference register's clock
     arrival as a number, and nothing that names the block's inside."""
     lines = []
@@ -580,13 +581,13 @@ def wrapper_sdc(path, output_path, arrivals, derated):
             if "get_pins" in command or "get_cells" in command:
                 raise Unparsed(f"{path}: {command[:80]}")
             lines.append(command)
-        elif command.startswith("set_timing_derate "):
-            if derated:
-                lines.append(command)
         elif command.startswith(INNER) or command == "current_design mlsd":
             continue
         else:
             raise Unparsed(f"{path}: {command[:80]}")
+    # the top derates its own drivers and wires, but not the block's model, which holds the block's derates
+    lines += [f"set_timing_derate -{side} -{kind} 1.0 [get_cells u_block]"
+              for side in ("early", "late") for kind in ("cell_delay", "cell_check")]
     with open(output_path, "w") as output:
         output.write("\n".join(lines) + "\n")
     return budgets
@@ -654,28 +655,29 @@ def compare_corner(report, handoff, out, mode, corner):
         return
     arrivals, block, committed = read_table(table)
 
-    for variant in ("plain", "derated"):
-        sdc = os.path.join(out, f"wrapper_{name}_{variant}.sdc")
-        written = wrapper_sdc(os.path.join(handoff, f"mlsd_{mode}.sdc"), sdc, arrivals[variant], variant == "derated")
-        if variant == "plain" and corner == CORNERS[0]:
-            only_written = sorted(written - committed)
-            only_committed = sorted(committed - written)
-            report.item(f"sdc_budgets {mode}", written and not only_written and not only_committed,
-                        f"{len(written)} port delays in mlsd_{mode}.sdc, {len(committed)} in flow/sdc/ports_{mode}.sdc"
-                        + (f"; only written: {only_written[:3]}" if only_written else "")
-                        + (f"; only committed: {only_committed[:3]}" if only_committed else ""))
-        wrapper_table = os.path.join(out, f"wrapper_{name}_{variant}.tsv")
-        wrapper_log = os.path.join(out, f"wrapper_{name}_{variant}.log")
-        status = run_router(os.path.join(here, "wrapper_ports.tcl"),
-                            {**environment, "VIEWS_WRAPPER": os.path.join(out, "mlsd_top.v"),
-                             "VIEWS_SDC": sdc, "VIEWS_TABLE": wrapper_table}, wrapper_log)
-        faults = session_faults(wrapper_log)
-        if status != 0 or faults or not os.path.exists(wrapper_table):
-            report.fail(f"ports {name} {variant}", f"the wrapper session failed ({status}); "
-                        + (faults[0] if faults else f"see {wrapper_log}"))
-            continue
-        wrapper = read_table(wrapper_table)[1]
-        compare_ports(report, f"{name} {variant}", block[variant], wrapper["top"], variant == "plain", out)
+    # The views carry the block's derates, so the budgets are converted with the derated arrivals.
+    sdc = os.path.join(out, f"wrapper_{name}.sdc")
+    written = wrapper_sdc(os.path.join(handoff, f"mlsd_{mode}.sdc"), sdc, arrivals["derated"])
+    if corner == CORNERS[0]:
+        only_written = sorted(written - committed)
+        only_committed = sorted(committed - written)
+        report.item(f"sdc_budgets {mode}", written and not only_written and not only_committed,
+                    f"{len(written)} port delays in mlsd_{mode}.sdc, {len(committed)} in flow/sdc/ports_{mode}.sdc"
+                    + (f"; only written: {only_written[:3]}" if only_written else "")
+                    + (f"; only committed: {only_committed[:3]}" if only_committed else ""))
+    wrapper_table = os.path.join(out, f"wrapper_{name}.tsv")
+    wrapper_log = os.path.join(out, f"wrapper_{name}.log")
+    status = run_router(os.path.join(here, "wrapper_ports.tcl"),
+                        {**environment, "VIEWS_WRAPPER": os.path.join(out, "mlsd_top.v"),
+                         "VIEWS_SDC": sdc, "VIEWS_TABLE": wrapper_table}, wrapper_log)
+    faults = session_faults(wrapper_log)
+    if status != 0 or faults or not os.path.exists(wrapper_table):
+        report.fail(f"ports {name}", f"the wrapper session failed ({status}); "
+                    + (faults[0] if faults else f"see {wrapper_log}"))
+        return
+    wrapper = read_table(wrapper_table)[1]
+    compare_ports(report, name, block["derated_no_crpr"], wrapper["top"], True, out)
+    compare_ports(report, f"{name} with_crpr", block["derated"], wrapper["top"], False, out)
 
 
 def compare_ports(report, label, block, wrapper, binding, out):
