@@ -1,6 +1,7 @@
 module axis_out (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       test_enable,
   input  logic       out_valid,
   input  logic [1:0] out_symbol,
   input  logic       out_first,
@@ -52,19 +53,36 @@ module axis_out (
   // fifo
   // Every admitted block fills exactly 32 entries from a multiple of 32, so
   // tlast is the entry address rather than a stored bit.
-  logic [7:0] fifo_data [64];
   logic       fifo_empty;
   logic       refill;
+  logic [7:0] group_head [8];
   logic [8:0] fifo_head;
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      fifo_data[write_pointer[5:0]] <= {out_symbol, packed_symbols};
+  // eight rows to a gate, each row loading on its own write
+  for (genvar group = 0; group < 8; group++) begin : g_queue
+    logic       queue_clk;
+    logic [7:0] fifo_data [8];
+
+    clock_gate u_queue_gate (
+      .clk         (clk),
+      .enable      (push && write_pointer[5:3] == 3'(group)),
+      .test_enable (test_enable),
+      .gated_clk   (queue_clk)
+    );
+
+    always_ff @(posedge queue_clk) begin
+      for (int row = 0; row < 8; row++) begin
+        if (push && write_pointer[5:0] == 6'(8 * group + row)) begin
+          fifo_data[row] <= {out_symbol, packed_symbols};
+        end
+      end
     end
+
+    assign group_head[group] = fifo_data[read_pointer[2:0]];
   end
 
   assign fifo_empty = (write_pointer == read_pointer);
-  assign fifo_head  = {read_pointer[4:0] == 5'd31, fifo_data[read_pointer[5:0]]};
+  assign fifo_head  = {read_pointer[4:0] == 5'd31, group_head[read_pointer[5:3]]};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -156,21 +174,38 @@ module axis_out (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       m_axis_tvalid <= 1'b0;
-      m_axis_tlast  <= 1'b0;
-      m_axis_tdata  <= '0;
       skid_valid0   <= 1'b0;
       skid_valid1   <= 1'b0;
-      skid_entry0   <= '0;
-      skid_entry1   <= '0;
       count_block   <= 1'b0;
     end else begin
-      m_axis_tvalid                <= m_axis_tready ? take_out_valid : idle_out_valid;
+      m_axis_tvalid <= m_axis_tready ? take_out_valid : idle_out_valid;
+      skid_valid0   <= m_axis_tready ? take_valid0 : idle_valid0;
+      skid_valid1   <= m_axis_tready ? take_valid1 : idle_valid1;
+      count_block   <= m_axis_tready && m_axis_tvalid && m_axis_tlast;
+    end
+  end
+
+  // Entry 1 is never valid without entry 0, and while entry 0 is empty the output register holds the same value
+  // as entry 0. No entry can change unless entry 0 or the fifo holds data, which is the gate's enable.
+  logic entry_clk;
+
+  clock_gate u_entry_gate (
+    .clk         (clk),
+    .enable      (skid_valid0 || !fifo_empty),
+    .test_enable (test_enable),
+    .gated_clk   (entry_clk)
+  );
+
+  always_ff @(posedge entry_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      m_axis_tlast <= 1'b0;
+      m_axis_tdata <= '0;
+      skid_entry0  <= '0;
+      skid_entry1  <= '0;
+    end else begin
       {m_axis_tlast, m_axis_tdata} <= m_axis_tready ? take_out_entry : idle_out_entry;
-      skid_valid0                  <= m_axis_tready ? take_valid0 : idle_valid0;
-      skid_valid1                  <= m_axis_tready ? take_valid1 : idle_valid1;
       skid_entry0                  <= m_axis_tready ? take_entry0 : idle_entry0;
       skid_entry1                  <= m_axis_tready ? take_entry1 : idle_entry1;
-      count_block                  <= m_axis_tready && m_axis_tvalid && m_axis_tlast;
     end
   end
 

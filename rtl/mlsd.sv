@@ -404,6 +404,7 @@ module mlsd #(
   axis_out u_axis_out (
     .clk             (clk),
     .rst_n           (core_reset_n),
+    .test_enable     (scan_en),
     .out_valid       (out_valid),
     .out_symbol      (out_symbol),
     .out_first       (out_first),

@@ -4,6 +4,7 @@ module back_axis_out_tb;
 
   logic       clk = 1'b0;
   logic       rst_n = 1'b0;
+  logic       test_enable = 1'b0;
   logic       out_valid = 1'b0;
   logic [1:0] out_symbol = '0;
   logic       out_first = 1'b0;

@@ -5,6 +5,7 @@ unit=${1:-all}
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=$root/build/unit/back
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 seed=${SEED:-1}
 mkdir -p "$build"
 
@@ -19,9 +20,10 @@ if [ "$unit" = traceback ] || [ "$unit" = all ]; then
 fi
 
 if [ "$unit" = axis_out ] || [ "$unit" = all ]; then
-  verilator --binary --timing --assert -j 4 -Wno-fatal --top-module back_axis_out_tb \
+  verilator --binary --timing --assert -j 4 -Wno-fatal -DFUNCTIONAL --top-module back_axis_out_tb \
     --Mdir "$build/axis_out" -o sim \
-    "$root/tests/unit/back_axis_out_tb.sv" "$root/rtl/axis_out.sv" \
+    "$root/tests/unit/back_axis_out_tb.sv" "$root/rtl/axis_out.sv" "$root/rtl/clock_gate.sv" \
+    "$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v" \
     > "$build/axis_out_build.log" 2>&1 || { cat "$build/axis_out_build.log"; exit 1; }
   "$build/axis_out/sim" +seed="$seed"
 fi
