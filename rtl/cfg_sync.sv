@@ -3,6 +3,7 @@ module cfg_sync (
   input  logic       rst_n,
   input  logic       ring_clk,
   input  logic       ring_rst_n,
+  input  logic       test_enable,
   input  logic       cfg_pull,
   output logic       cfg_ready,
   output logic [7:0] cfg_control,
@@ -56,6 +57,10 @@ module cfg_sync (
 
   logic [4:0] settle;
   logic       settled;
+
+  logic       count_clk;
+  logic       hold_clk;
+  logic       status_clk;
 
   // synchronisers
   sync_2ff u_sync_pull_request (
@@ -148,7 +153,14 @@ module cfg_sync (
   // event counters
   assign count_any = count_block || count_dropped || count_alone || count_long || count_fifo_drop;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (count_any),
+    .test_enable (test_enable),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin
       count_blocks         <= '0;
       count_dropped_frames <= '0;
@@ -187,7 +199,14 @@ module cfg_sync (
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      (push_copy),
+    .test_enable (test_enable),
+    .gated_clk   (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
     if (push_copy) begin
       hold_blocks     <= count_blocks;
       hold_dropped    <= count_dropped_frames;
@@ -200,21 +219,32 @@ module cfg_sync (
   // status push, ring side
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
-      push_acknowledge  <= 1'b0;
+      push_acknowledge <= 1'b0;
+    end else begin
+      push_acknowledge <= push_request_ring;
+    end
+  end
+
+  clock_gate u_status_gate (
+    .clk         (ring_clk),
+    .enable      (push_request_ring && !push_acknowledge),
+    .test_enable (test_enable),
+    .gated_clk   (status_clk)
+  );
+
+  always_ff @(posedge status_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
       status_blocks     <= '0;
       status_dropped    <= '0;
       status_alone      <= '0;
       status_long       <= '0;
       status_fifo_drops <= '0;
-    end else begin
-      push_acknowledge <= push_request_ring;
-      if (push_request_ring && !push_acknowledge) begin
-        status_blocks     <= hold_blocks;
-        status_dropped    <= hold_dropped;
-        status_alone      <= hold_alone;
-        status_long       <= hold_long;
-        status_fifo_drops <= hold_fifo_drops;
-      end
+    end else if (push_request_ring && !push_acknowledge) begin
+      status_blocks     <= hold_blocks;
+      status_dropped    <= hold_dropped;
+      status_alone      <= hold_alone;
+      status_long       <= hold_long;
+      status_fifo_drops <= hold_fifo_drops;
     end
   end
 

@@ -421,6 +421,7 @@ module mlsd #(
   ring_node u_ring_node (
     .ring_clk          (ring_clk),
     .ring_rst_n        (ring_reset_n),
+    .test_enable       (scan_en),
     .ring_in_data      (ring_in_data),
     .ring_in_frame     (ring_in_frame),
     .ring_out_data     (ring_out_data),
@@ -439,6 +440,7 @@ module mlsd #(
     .rst_n             (core_reset_n),
     .ring_clk          (ring_clk),
     .ring_rst_n        (ring_reset_n),
+    .test_enable       (scan_en),
     .cfg_pull          (cfg_pull),
     .cfg_ready         (cfg_ready),
     .cfg_control       (cfg_control),

@@ -1,6 +1,7 @@
 module ring_node (
   input  logic       ring_clk,
   input  logic       ring_rst_n,
+  input  logic       test_enable,
   input  logic [7:0] ring_in_data,
   input  logic       ring_in_frame,
   output logic [7:0] ring_out_data,
@@ -50,6 +51,7 @@ module ring_node (
   logic       write_strobe;
   logic [7:0] read_value;
   logic [7:0] forward_data;
+  logic       bank_clk;
 
   // pin flops
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
@@ -80,7 +82,6 @@ module ring_node (
       expect_data    <= 1'b0;
       serve_write    <= 1'b0;
       serve_read     <= 1'b0;
-      address        <= '0;
     end else begin
       expect_address <= in_frame;
       expect_data    <= at_address;
@@ -88,27 +89,39 @@ module ring_node (
         serve_write <= serve && (command == COMMAND_WRITE);
         serve_read  <= serve && (command == COMMAND_READ);
       end
-      if (at_address) begin
-        address <= in_data;
-      end
     end
   end
 
-  // register bank
-  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+  // address and register bank
+  // The gate is also open in reset. A simulator that starts with the reset already low sees no reset edge, and
+  // bank_control would otherwise keep its initial value rather than CONTROL_RESET until the first write.
+  clock_gate u_bank_gate (
+    .clk         (ring_clk),
+    .enable      (at_address || write_strobe || !ring_rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (bank_clk)
+  );
+
+  always_ff @(posedge bank_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
+      address      <= '0;
       bank_control <= CONTROL_RESET;
       bank_scale   <= SCALE_RESET;
       scratch      <= '0;
-    end else if (write_strobe) begin
-      if (address == ADDRESS_CONTROL) begin
-        bank_control <= in_data;
+    end else begin
+      if (at_address) begin
+        address <= in_data;
       end
-      if (address == ADDRESS_SCALE) begin
-        bank_scale <= in_data;
-      end
-      if (address == ADDRESS_SCRATCH) begin
-        scratch <= in_data;
+      if (write_strobe) begin
+        if (address == ADDRESS_CONTROL) begin
+          bank_control <= in_data;
+        end
+        if (address == ADDRESS_SCALE) begin
+          bank_scale <= in_data;
+        end
+        if (address == ADDRESS_SCRATCH) begin
+          scratch <= in_data;
+        end
       end
     end
   end

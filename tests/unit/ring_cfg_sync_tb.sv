@@ -71,6 +71,7 @@ module ring_cfg_sync_tb;
     .rst_n             (rst_n),
     .ring_clk          (ring_clk),
     .ring_rst_n        (ring_rst_n),
+    .test_enable       (1'b0),
     .cfg_pull          (cfg_pull),
     .cfg_ready         (cfg_ready),
     .cfg_control       (cfg_control),

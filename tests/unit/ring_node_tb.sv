@@ -39,6 +39,7 @@ module ring_node_tb;
   ring_node dut (
     .ring_clk          (ring_clk),
     .ring_rst_n        (ring_rst_n),
+    .test_enable       (1'b0),
     .ring_in_data      (ring_in_data),
     .ring_in_frame     (ring_in_frame),
     .ring_out_data     (ring_out_data),
