@@ -141,6 +141,7 @@ module acs_array #(
   logic [3:0]             address_offset;
   logic                   issue_valid;
   logic [INDEX_BITS-1:0]  issue_index;
+  logic                   step_clk;
 
   logic                          phase_clk;
   logic                          product_clk;
@@ -177,6 +178,8 @@ module acs_array #(
   logic [5:0]             best;
   logic                   best_busy;
   fields_t                out_fields;
+  logic                   out_load;
+  logic                   out_clk;
 
   // step sequencing
   // A step is taken when the next correlations are ready and the last one has had its two spare cycles,
@@ -209,7 +212,14 @@ module acs_array #(
   // ahead of them on the correlator's own fields, which stay until the last rotation.
   assign step_offset = (corr_first ? 4'd0 : offset) + (corr_parity ? 4'd4 : 4'd5);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_step_gate (
+    .clk         (clk),
+    .enable      (step_load),
+    .test_enable (test_enable),
+    .gated_clk   (step_clk)
+  );
+
+  always_ff @(posedge step_clk or negedge rst_n) begin
     if (!rst_n) begin
       step_fields <= '0;
       step_tail   <= 1'b0;
@@ -453,10 +463,19 @@ module acs_array #(
   );
 
   // step fields for the outputs, copied before the next step can replace them
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign out_load = write_valid && write_index == INDEX_BITS'(ISSUES - 1);
+
+  clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (out_load),
+    .test_enable (test_enable),
+    .gated_clk   (out_clk)
+  );
+
+  always_ff @(posedge out_clk or negedge rst_n) begin
     if (!rst_n) begin
       out_fields <= '0;
-    end else if (write_valid && write_index == INDEX_BITS'(ISSUES - 1)) begin
+    end else if (out_load) begin
       out_fields <= step_fields;
     end
   end
