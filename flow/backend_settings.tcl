@@ -31,6 +31,19 @@ set clock_sink_slew 0.2
 set clock_buffers {sg13g2_buf_8}
 set clock_root_buffer sg13g2_buf_16
 set clock_mend_buffer sg13g2_buf_4
+# A gate's first buffer drives its bank's leaf buffers, one for each eight flops, or the flops themselves.
+set gate_buffer_sizes {16 sg13g2_buf_2 40 sg13g2_buf_4}
+set gate_buffer_largest sg13g2_buf_8
+
+proc gate_buffer_cell {sinks} {
+  global gate_buffer_sizes gate_buffer_largest
+  foreach {most cell} $gate_buffer_sizes {
+    if {$sinks <= $most} {
+      return $cell
+    }
+  }
+  return $gate_buffer_largest
+}
 
 # timing repair
 set setup_margin 0.05

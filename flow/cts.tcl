@@ -8,15 +8,32 @@ source $platform/setRC.tcl
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 
-# trees behind the clock gates first
+# one first-level buffer below each clock gate
+# The gate cell can't drive eight clock pins within the slew limit, and a buffer that the builder sizes by load
+# grew to buf_16 below the weakest gates and set the skew. Each gate gets one buffer sized for its bank, kept fixed.
+set gated_nets {}
+set gate_index 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $clock_gate_cell} {
+    continue
+  }
+  set gated_net [[$inst findITerm GCLK] getNet]
+  set loads [get_pins -of_objects [get_nets [$gated_net getName]] -filter "direction == input"]
+  # beside its gate, so that the weak gate drives no wire
+  set location [lmap coordinate [$inst getLocation] {expr {double($coordinate) / [$block getDbUnitsPerMicron]}}]
+  insert_buffer -load_pins $loads -buffer_cell [gate_buffer_cell [llength $loads]] -location $location \
+    -buffer_name gate_buffer_$gate_index -net_name gate_clock_$gate_index
+  # the buffer and net names get a number appended
+  set buffer [[lindex [$gated_net getITerms] [lsearch -exact [lmap iterm [$gated_net getITerms] {$iterm isInputSignal}] 1]] getInst]
+  set_dont_touch [get_cells [$buffer getName]]
+  lappend gated_nets [[[$buffer findITerm X] getNet] getName]
+  incr gate_index
+}
+puts "cts: $gate_index first-level buffers below the clock gates"
+
+# trees below the first-level buffers
 # Built in one pass, the top tree balanced each gate against an estimate of the subtree below it, and the register
 # file's 64 entry gates came out up to 0.27 ns apart. Built first, the subtrees give the top tree their real delays.
-set gated_nets {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $clock_gate_cell} {
-    lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
-  }
-}
 clock_tree_synthesis -clk_nets $gated_nets -sink_clustering_size $clock_leaf_sinks -max_skew $gated_max_skew \
   -max_sink_slew $clock_sink_slew -buf_list $clock_buffers
 puts "cts: trees below [llength $gated_nets] clock gates"
