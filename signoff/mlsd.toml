@@ -69,3 +69,9 @@ output_ns = [0.0, 10.0]
 [[timing.macro_pin]]
 name = ["u_frame_ctl.u_blk_ram0.u_macro/A_DOUT*", "u_frame_ctl.u_blk_ram1.u_macro/A_DOUT*", "u_frame_ctl.u_pilot_ram.u_macro/A_DOUT*", "u_traceback.u_dec_ram0.u_macro/A_DOUT*", "u_traceback.u_dec_ram1.u_macro/A_DOUT*"]
 reason = "the memories' Liberty limits A_DOUT to 6.4e-14 pF, below any wire; the constraints hold these outputs to 64 fF"
+
+[[extra_bench]]                # tests of the gated register banks, one run for each kind of bank
+top = "gating_tb"
+files = ["tests/gating/gating_tb.sv"]
+plusargs = ["+test=queue", "+test=weights", "+test=pipeline", "+test=memory_read", "+test=memory_input",
+            "+test=status", "+test=frontend"]
