@@ -3,6 +3,7 @@ module combiner
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
 
   input  logic        det_start,
   input  logic        det_buffer,
@@ -112,6 +113,7 @@ module combiner
   // pilot RAM reads
   logic [2:0]  pram_tag;
   logic        pram_data_valid;
+  logic        estimate_load;
   logic [2:0]  estimate_issue;
   logic [2:0]  estimate_next;
   logic [2:0]  estimate_return;
@@ -124,11 +126,13 @@ module combiner
   logic        word_granted;
   logic [8:0]  fetch_word_next;
   logic [2:0]  reserved_next;
+  logic [2:0]  bram_tag;
   logic [47:0] fifo [4];
   logic [1:0]  fifo_write;
   logic [1:0]  fifo_read;
   logic [2:0]  fifo_count;
   logic        fifo_push;
+  logic        fifo_fill;
   logic [47:0] fifo_push_data;
   logic        fifo_pop;
 
@@ -166,6 +170,7 @@ module combiner
   logic [7:0]         issue_n;
   logic [7:0]         weight_n;
   logic [1:0]         pending;
+  logic               step_ready;
   logic               step_issue;
   logic               stream_valid;
   logic               stream_weight;
@@ -186,6 +191,8 @@ module combiner
   logic               product_stream_sample;
   logic signed [11:0] weight_next [4];
   logic signed [11:0] weight [4];
+  logic signed [25:0] term_re;
+  logic signed [25:0] term_im;
   logic signed [25:0] partial_re;
   logic signed [25:0] partial_im;
   logic signed [25:0] combined_re;
@@ -202,10 +209,33 @@ module combiner
 
   // output queue, head on the sym port
   logic [1:0]         queue_valid;
-  logic [47:0]        queue_data [2];
+  logic [47:0]        queue_head;
+  logic [47:0]        queue_tail;
   logic               sym_take;
 
   logic [11:0] fraction;
+
+  // gated clocks
+  logic settings_clk;
+  logic gain_a_clk;
+  logic gain_b_clk;
+  logic start_clk;
+  logic slope_clk;
+  logic fetch_clk;
+  logic operand_clk;
+  logic product_clk;
+  logic sum_clk;
+  logic accumulator_clk;
+  logic angle_clk;
+  logic cross_clk;
+  logic symbol_clk;
+  logic weight_next_clk;
+  logic partial_clk;
+  logic combined_clk;
+  logic rounded_clk;
+  logic first_clk;
+  logic head_clk;
+  logic tail_clk;
 
   assign cmb_idle       = (state == IDLE);
   assign cmb_pram_write = 1'b0;
@@ -215,33 +245,13 @@ module combiner
   // block control
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state       <= IDLE;
-      buffer      <= 1'b0;
-      slot_a      <= 1'b0;
-      slot_b      <= 1'b0;
-      alone       <= 1'b0;
-      interpolate <= 1'b0;
-      h_first     <= 1'b0;
-      scale_adj   <= '0;
-      tent_enable <= 1'b0;
-      frame       <= '0;
-      last_step   <= '0;
-      step        <= '0;
+      state <= IDLE;
+      step  <= '0;
     end else begin
       case (state)
         IDLE: begin
           if (det_start) begin
-            buffer      <= det_buffer;
-            slot_a      <= det_slot_a;
-            slot_b      <= det_slot_b;
-            alone       <= det_alone;
-            interpolate <= ~det_alone & ~det_interp_off;
-            h_first     <= det_h_first;
-            scale_adj   <= det_scale_adj;
-            tent_enable <= det_tent_enable;
-            frame       <= det_frame;
-            last_step   <= det_alone ? 8'd127 : 8'd129;
-            state       <= FETCH;
+            state <= FETCH;
           end
         end
         FETCH: begin
@@ -268,6 +278,41 @@ module combiner
           state <= IDLE;
         end
       endcase
+    end
+  end
+
+  // block settings
+  // det_start comes straight from frame_ctl, so the gate opens for the whole idle state.
+  clock_gate u_settings_gate (
+    .clk         (clk),
+    .enable      (state == IDLE),
+    .test_enable (test_enable),
+    .gated_clk   (settings_clk)
+  );
+
+  always_ff @(posedge settings_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      buffer      <= 1'b0;
+      slot_a      <= 1'b0;
+      slot_b      <= 1'b0;
+      alone       <= 1'b0;
+      interpolate <= 1'b0;
+      h_first     <= 1'b0;
+      scale_adj   <= '0;
+      tent_enable <= 1'b0;
+      frame       <= '0;
+      last_step   <= '0;
+    end else if (state == IDLE && det_start) begin
+      buffer      <= det_buffer;
+      slot_a      <= det_slot_a;
+      slot_b      <= det_slot_b;
+      alone       <= det_alone;
+      interpolate <= ~det_alone & ~det_interp_off;
+      h_first     <= det_h_first;
+      scale_adj   <= det_scale_adj;
+      tent_enable <= det_tent_enable;
+      frame       <= det_frame;
+      last_step   <= det_alone ? 8'd127 : 8'd129;
     end
   end
 
@@ -312,33 +357,119 @@ module combiner
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // estimate words
+  // The gates open on the request tags rather than on pram_rvalid, which comes from the memory wrapper. Read data
+  // returns three cycles after the grant, so pram_tag[2] is high in every cycle that carries the combiner's data.
+  assign estimate_load = (state == FETCH) & pram_tag[2];
+
+  clock_gate u_gain_a_gate (
+    .clk         (clk),
+    .enable      (estimate_load && estimate_return[1:0] == 2'd0),
+    .test_enable (test_enable),
+    .gated_clk   (gain_a_clk)
+  );
+
+  always_ff @(posedge gain_a_clk or negedge rst_n) begin
     if (!rst_n) begin
-      exponent_a <= '0;
-      exponent_b <= '0;
       for (int i = 0; i < 4; i++) begin
         gain_a[i] <= '0;
+      end
+    end else if (state == FETCH && pram_data_valid && estimate_return[1:0] == 2'd0) begin
+      for (int i = 0; i < 4; i++) begin
+        gain_a[i] <= pram_rdata[16 * i +: 16];
+      end
+    end
+  end
+
+  clock_gate u_gain_b_gate (
+    .clk         (clk),
+    .enable      (estimate_load && estimate_return[1:0] == 2'd2),
+    .test_enable (test_enable),
+    .gated_clk   (gain_b_clk)
+  );
+
+  always_ff @(posedge gain_b_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < 4; i++) begin
         gain_b[i] <= '0;
       end
-    end else if (state == FETCH && pram_data_valid) begin
-      case (estimate_return[1:0])
-        2'd0: begin
+    end else if (state == FETCH && pram_data_valid && estimate_return[1:0] == 2'd2) begin
+      for (int i = 0; i < 4; i++) begin
+        gain_b[i] <= pram_rdata[16 * i +: 16];
+      end
+    end
+  end
+
+  // raw weights from the pilot RAM, then the common exponent
+  clock_gate u_start_gate (
+    .clk         (clk),
+    .enable      ((estimate_load && estimate_return[1:0] == 2'd1) || state == EXPONENT),
+    .test_enable (test_enable),
+    .gated_clk   (start_clk)
+  );
+
+  always_ff @(posedge start_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      exponent_a <= '0;
+      shift_b    <= '0;
+      for (int i = 0; i < 4; i++) begin
+        start[i] <= '0;
+      end
+    end else begin
+      if (state == FETCH && pram_data_valid && estimate_return[1:0] == 2'd1) begin
+        exponent_a <= pram_rdata[52:48];
+        for (int i = 0; i < 4; i++) begin
+          start[i] <= 13'(signed'(pram_rdata[12 * i +: 12]));
+        end
+      end
+      if (state == EXPONENT) begin
+        if (!alone && exponent_b > exponent_a) begin
           for (int i = 0; i < 4; i++) begin
-            gain_a[i] <= pram_rdata[16 * i +: 16];
+            start[i] <= start[i] >>> (((exponent_b - exponent_a) > 5'd15) ? 5'd15 : (exponent_b - exponent_a));
           end
+          shift_b <= 4'd0;
+        end else begin
+          shift_b <= ((exponent_a - exponent_b) > 5'd15) ? 4'd15 : 4'(exponent_a - exponent_b);
         end
-        2'd1: begin
-          exponent_a <= pram_rdata[52:48];
+      end
+    end
+  end
+
+  // slopes: raw, then rotated back by j* in the set-up
+  clock_gate u_slope_gate (
+    .clk         (clk),
+    .enable      ((estimate_load && estimate_return[1:0] == 2'd3) || state == EXPONENT
+                  || (acc_valid && acc_step >= STEP_ROTATE)),
+    .test_enable (test_enable),
+    .gated_clk   (slope_clk)
+  );
+
+  always_ff @(posedge slope_clk or negedge rst_n) begin
+    logic [1:0]         part;
+    logic signed [12:0] endpoint;
+
+    if (!rst_n) begin
+      exponent_b <= '0;
+      for (int i = 0; i < 4; i++) begin
+        slope[i] <= '0;
+      end
+    end else begin
+      if (acc_valid && acc_step >= STEP_ROTATE) begin
+        part     = 2'(acc_step - STEP_ROTATE);
+        endpoint = 13'(setup_acc >>> (5'd6 + 5'(shift_b)));
+        slope[part] <= endpoint - start[part];
+      end
+      if (state == FETCH && pram_data_valid && estimate_return[1:0] == 2'd3) begin
+        exponent_b <= pram_rdata[52:48];
+        for (int i = 0; i < 4; i++) begin
+          slope[i] <= 13'(signed'(pram_rdata[12 * i +: 12]));
         end
-        2'd2: begin
-          for (int i = 0; i < 4; i++) begin
-            gain_b[i] <= pram_rdata[16 * i +: 16];
-          end
+      end
+      if (state == EXPONENT && !interpolate) begin
+        for (int i = 0; i < 4; i++) begin
+          slope[i] <= '0;
         end
-        default: begin
-          exponent_b <= pram_rdata[52:48];
-        end
-      endcase
+      end
     end
   end
 
@@ -352,26 +483,20 @@ module combiner
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fetch_word    <= '0;
-      reserved      <= '0;
-      cmb_bram_req  <= 1'b0;
-      cmb_bram_addr <= '0;
-      fifo_write    <= '0;
-      fifo_read     <= '0;
-      fifo_count    <= '0;
+      reserved     <= '0;
+      cmb_bram_req <= 1'b0;
+      fifo_write   <= '0;
+      fifo_read    <= '0;
+      fifo_count   <= '0;
     end else if (state == IDLE) begin
-      fetch_word    <= '0;
-      reserved      <= '0;
-      cmb_bram_req  <= det_start;
-      cmb_bram_addr <= '0;
-      fifo_write    <= '0;
-      fifo_read     <= '0;
-      fifo_count    <= '0;
+      reserved     <= '0;
+      cmb_bram_req <= det_start;
+      fifo_write   <= '0;
+      fifo_read    <= '0;
+      fifo_count   <= '0;
     end else begin
-      fetch_word    <= fetch_word_next;
-      reserved      <= reserved_next;
-      cmb_bram_req  <= (fetch_word_next < 9'd256) & (reserved_next < 3'd4);
-      cmb_bram_addr <= fetch_word_next[7:0];
+      reserved     <= reserved_next;
+      cmb_bram_req <= (fetch_word_next < 9'd256) & (reserved_next < 3'd4);
       if (fifo_push) begin
         fifo_write <= fifo_write + 2'd1;
       end
@@ -382,14 +507,63 @@ module combiner
     end
   end
 
+  // word address
+  // Both registers change only on a granted word, and clear in the first idle cycle. cmb_bram_addr always equals
+  // fetch_word[7:0], so a zero fetch_word means both are clear.
+  clock_gate u_fetch_gate (
+    .clk         (clk),
+    .enable      (cmb_bram_req || cmb_pram_req || (state == IDLE && fetch_word != '0)),
+    .test_enable (test_enable),
+    .gated_clk   (fetch_clk)
+  );
+
+  always_ff @(posedge fetch_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_word    <= '0;
+      cmb_bram_addr <= '0;
+    end else if (state == IDLE) begin
+      fetch_word    <= '0;
+      cmb_bram_addr <= '0;
+    end else begin
+      fetch_word    <= fetch_word_next;
+      cmb_bram_addr <= fetch_word_next[7:0];
+    end
+  end
+
+  // block read tags, high with bram_rvalid three cycles after the grant
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int i = 0; i < 4; i++) begin
-        fifo[i] <= '0;
-      end
-    end else if (fifo_push) begin
-      fifo[fifo_write] <= fifo_push_data;
+      bram_tag <= '0;
+    end else begin
+      bram_tag <= {bram_tag[1:0], cmb_bram_req & cmb_bram_grant};
     end
+  end
+
+  // sample queue, one gate a row
+  // The row gates open on the read tags, as bram_rvalid and pram_rvalid come from the memory wrappers. The rows
+  // still load on fifo_push.
+  assign fifo_fill = bram_tag[2] | (state == STREAM & pram_tag[2]);
+
+  for (genvar row = 0; row < 4; row++) begin : g_fifo
+    logic        row_clk;
+    logic [47:0] word;
+
+    clock_gate u_row_gate (
+      .clk         (clk),
+      .enable      (fifo_fill && fifo_write == 2'(row)),
+      .test_enable (test_enable),
+      .gated_clk   (row_clk)
+    );
+
+    always_ff @(posedge row_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        word <= '0;
+      end else if (fifo_push && fifo_write == 2'(row)) begin
+        word <= fifo_push_data;
+      end
+    end
+
+    assign fifo[row] = word;
   end
 
   // setup operands
@@ -464,40 +638,59 @@ module combiner
   end
 
   // setup pipeline: operands, products, sum, accumulate, write back
-  always_ff @(posedge clk or negedge rst_n) begin
-    logic [1:0]         mode;
-    logic [1:0]         part;
-    logic [5:0]         length;
-    logic signed [7:0]  exponent;
-    logic signed [12:0] endpoint;
+  // Operands are zero outside the set-up and its valid steps, and so are the products and the sum one and two
+  // cycles later. Each gate stays open one cycle past its stage's valid, to load those zeros, and then closes.
+  clock_gate u_operand_gate (
+    .clk         (clk),
+    .enable      (state == SETUP || issue_valid),
+    .test_enable (test_enable),
+    .gated_clk   (operand_clk)
+  );
 
+  always_ff @(posedge operand_clk or negedge rst_n) begin
     if (!rst_n) begin
-      setup_x0    <= '0;
-      setup_x1    <= '0;
-      setup_y0    <= '0;
-      setup_y1    <= '0;
-      setup_p0    <= '0;
-      setup_p1    <= '0;
-      setup_sum   <= '0;
-      setup_acc   <= '0;
-      angle_best  <= '0;
-      angle       <= '0;
-      cross_re    <= '0;
-      cross_im    <= '0;
-      shift_b     <= '0;
-      scale_shift <= '0;
-      for (int i = 0; i < 4; i++) begin
-        start[i] <= '0;
-        slope[i] <= '0;
-      end
+      setup_x0 <= '0;
+      setup_x1 <= '0;
+      setup_y0 <= '0;
+      setup_y1 <= '0;
     end else begin
       setup_x0 <= setup_x0_next;
       setup_x1 <= setup_x1_next;
       setup_y0 <= setup_y0_next;
       setup_y1 <= setup_y1_next;
+    end
+  end
+
+  clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (issue_valid || product_valid),
+    .test_enable (test_enable),
+    .gated_clk   (product_clk)
+  );
+
+  always_ff @(posedge product_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      setup_p0 <= '0;
+      setup_p1 <= '0;
+    end else begin
       setup_p0 <= setup_x0 * setup_y0;
       setup_p1 <= setup_x1 * setup_y1;
+    end
+  end
 
+  clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (product_valid || sum_valid),
+    .test_enable (test_enable),
+    .gated_clk   (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk or negedge rst_n) begin
+    logic [1:0] mode;
+
+    if (!rst_n) begin
+      setup_sum <= '0;
+    end else begin
       if (product_step < STEP_ANGLE) begin
         mode = MODE_WIDE;
       end else if (product_step >= STEP_ROTATE && product_step[0] != STEP_ROTATE[0]) begin
@@ -510,27 +703,69 @@ module combiner
         MODE_DIFF: setup_sum <= 34'(setup_p0) - 34'(setup_p1);
         default:   setup_sum <= 34'(setup_p0) + 34'(setup_p1);
       endcase
+    end
+  end
 
-      // g.im takes hA.im hB.re with a minus sign
-      if (sum_valid) begin
-        if (sum_step == STEP_CROSS || sum_step == STEP_CROSS + 6'd4 || sum_step == STEP_DOT
-            || sum_step >= STEP_ROTATE) begin
-          setup_acc <= setup_sum;
-        end else if (sum_step == STEP_CROSS + 6'd5 || sum_step == STEP_CROSS + 6'd7) begin
-          setup_acc <= setup_acc - setup_sum;
-        end else begin
-          setup_acc <= setup_acc + setup_sum;
-        end
+  clock_gate u_accumulator_gate (
+    .clk         (clk),
+    .enable      (sum_valid),
+    .test_enable (test_enable),
+    .gated_clk   (accumulator_clk)
+  );
+
+  // g.im takes hA.im hB.re with a minus sign
+  always_ff @(posedge accumulator_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      setup_acc <= '0;
+    end else if (sum_valid) begin
+      if (sum_step == STEP_CROSS || sum_step == STEP_CROSS + 6'd4 || sum_step == STEP_DOT
+          || sum_step >= STEP_ROTATE) begin
+        setup_acc <= setup_sum;
+      end else if (sum_step == STEP_CROSS + 6'd5 || sum_step == STEP_CROSS + 6'd7) begin
+        setup_acc <= setup_acc - setup_sum;
+      end else begin
+        setup_acc <= setup_acc + setup_sum;
       end
+    end
+  end
 
-      // j* by the largest metric, ties to the lowest j
-      if (sum_valid && sum_step >= STEP_ANGLE && sum_step < STEP_ANGLE + 6'd16) begin
-        if (sum_step == STEP_ANGLE || setup_sum > angle_best) begin
-          angle_best <= setup_sum;
-          angle      <= 4'(sum_step - STEP_ANGLE);
-        end
+  clock_gate u_angle_gate (
+    .clk         (clk),
+    .enable      (sum_valid),
+    .test_enable (test_enable),
+    .gated_clk   (angle_clk)
+  );
+
+  // j* by the largest metric, ties to the lowest j
+  always_ff @(posedge angle_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      angle_best <= '0;
+      angle      <= '0;
+    end else if (sum_valid && sum_step >= STEP_ANGLE && sum_step < STEP_ANGLE + 6'd16) begin
+      if (sum_step == STEP_ANGLE || setup_sum > angle_best) begin
+        angle_best <= setup_sum;
+        angle      <= 4'(sum_step - STEP_ANGLE);
       end
+    end
+  end
 
+  clock_gate u_cross_gate (
+    .clk         (clk),
+    .enable      (acc_valid),
+    .test_enable (test_enable),
+    .gated_clk   (cross_clk)
+  );
+
+  // cross products and the block scale
+  always_ff @(posedge cross_clk or negedge rst_n) begin
+    logic [5:0]        length;
+    logic signed [7:0] exponent;
+
+    if (!rst_n) begin
+      cross_re    <= '0;
+      cross_im    <= '0;
+      scale_shift <= '0;
+    end else begin
       if (acc_valid && acc_step == STEP_CROSS + 6'd3) begin
         cross_re <= 22'(setup_acc >>> 12);
       end
@@ -548,48 +783,14 @@ module combiner
           scale_shift <= exponent[3:0];
         end
       end
-      if (acc_valid && acc_step >= STEP_ROTATE) begin
-        part     = 2'(acc_step - STEP_ROTATE);
-        endpoint = 13'(setup_acc >>> (5'd6 + 5'(shift_b)));
-        slope[part] <= endpoint - start[part];
-      end
-
-      // raw weights from the pilot RAM, then the common exponent
-      if (state == FETCH && pram_data_valid) begin
-        if (estimate_return[1:0] == 2'd1) begin
-          for (int i = 0; i < 4; i++) begin
-            start[i] <= 13'(signed'(pram_rdata[12 * i +: 12]));
-          end
-        end
-        if (estimate_return[1:0] == 2'd3) begin
-          for (int i = 0; i < 4; i++) begin
-            slope[i] <= 13'(signed'(pram_rdata[12 * i +: 12]));
-          end
-        end
-      end
-      if (state == EXPONENT) begin
-        if (!alone && exponent_b > exponent_a) begin
-          for (int i = 0; i < 4; i++) begin
-            start[i] <= start[i] >>> (((exponent_b - exponent_a) > 5'd15) ? 5'd15 : (exponent_b - exponent_a));
-          end
-          shift_b <= 4'd0;
-        end else begin
-          shift_b <= ((exponent_a - exponent_b) > 5'd15) ? 4'd15 : 4'(exponent_a - exponent_b);
-        end
-        if (!interpolate) begin
-          for (int i = 0; i < 4; i++) begin
-            slope[i] <= '0;
-          end
-        end
-      end
     end
   end
 
   // stream steps: slot 0 forms the next weight, slots 1 to 4 one antenna of one sample each
-  assign fraction   = 12'(((17'(weight_n) + 17'd12) * 17'd431) >> 6);
-  assign step_issue = (state == STREAM) & primed & (slot == 3'd0) & (issue_n <= last_step)
-                    & (pending < 2'd2) & (fifo_count >= 3'd2);
-  assign fifo_pop   = (slot == 3'd4);
+  assign fraction    = 12'(((17'(weight_n) + 17'd12) * 17'd431) >> 6);
+  assign step_ready  = (state == STREAM) & primed & (slot == 3'd0) & (pending < 2'd2) & (fifo_count >= 3'd2);
+  assign step_issue  = step_ready & (issue_n <= last_step);
+  assign fifo_pop    = (slot == 3'd4);
 
   always_comb begin
     logic [47:0]        word;
@@ -632,15 +833,11 @@ module combiner
       primed     <= 1'b0;
       prime_wait <= '0;
       slot       <= '0;
-      issue_n    <= '0;
-      weight_n   <= '0;
       pending    <= '0;
     end else if (state != STREAM) begin
       primed     <= 1'b0;
       prime_wait <= '0;
       slot       <= '0;
-      issue_n    <= '0;
-      weight_n   <= '0;
       pending    <= '0;
     end else begin
       // the first weight must be written before step 0 takes it
@@ -650,18 +847,47 @@ module combiner
           primed <= 1'b1;
         end
       end
-      if (stream_valid && stream_weight) begin
-        weight_n <= weight_n + 8'd1;
-      end
       if (step_issue) begin
-        slot    <= 3'd1;
-        issue_n <= issue_n + 8'd1;
+        slot <= 3'd1;
       end else if (slot == 3'd4) begin
         slot <= 3'd0;
       end else if (slot != 3'd0) begin
         slot <= slot + 3'd1;
       end
       pending <= pending + {1'b0, step_issue} - {1'b0, sym_take};
+    end
+  end
+
+  // step counts and the weight of the step
+  // The counts clear in the first cycle after the stream, while primed is still high, and stay clear until the
+  // next stream. In the stream they count only while priming or on a step.
+  clock_gate u_symbol_gate (
+    .clk         (clk),
+    .enable      (step_ready || ((state == STREAM) != primed)),
+    .test_enable (test_enable),
+    .gated_clk   (symbol_clk)
+  );
+
+  always_ff @(posedge symbol_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      issue_n  <= '0;
+      weight_n <= '0;
+      for (int i = 0; i < 4; i++) begin
+        weight[i] <= '0;
+      end
+    end else if (state != STREAM) begin
+      issue_n  <= '0;
+      weight_n <= '0;
+    end else begin
+      if (stream_valid && stream_weight) begin
+        weight_n <= weight_n + 8'd1;
+      end
+      if (step_issue) begin
+        issue_n <= issue_n + 8'd1;
+        for (int i = 0; i < 4; i++) begin
+          weight[i] <= weight_next[i];
+        end
+      end
     end
   end
 
@@ -695,66 +921,121 @@ module combiner
     end
   end
 
-  // stream pipeline: operands, products, weights and sums, rounding, saturation
+  // stream pipeline: operands and products
   always_ff @(posedge clk or negedge rst_n) begin
-    logic signed [25:0] term_re;
-    logic signed [25:0] term_im;
-    logic signed [26:0] bias_re;
-    logic signed [26:0] bias_im;
-    logic signed [26:0] half;
-
     if (!rst_n) begin
       for (int i = 0; i < 4; i++) begin
-        stream_x[i]    <= '0;
-        stream_y[i]    <= '0;
-        stream_p[i]    <= '0;
-        weight_next[i] <= '0;
-        weight[i]      <= '0;
+        stream_x[i] <= '0;
+        stream_y[i] <= '0;
+        stream_p[i] <= '0;
       end
-      partial_re   <= '0;
-      partial_im   <= '0;
-      combined_re  <= '0;
-      combined_im  <= '0;
-      rounded_re   <= '0;
-      rounded_im   <= '0;
-      first_sample <= '0;
     end else begin
       for (int i = 0; i < 4; i++) begin
         stream_x[i] <= stream_x_next[i];
         stream_y[i] <= stream_y_next[i];
         stream_p[i] <= stream_x[i] * stream_y[i];
       end
-      if (step_issue) begin
-        for (int i = 0; i < 4; i++) begin
-          weight[i] <= weight_next[i];
-        end
-      end
+    end
+  end
 
-      // w_n = A + (D f_n >> 10)
-      term_re = 26'(stream_p[0]) + 26'(stream_p[1]);
-      term_im = 26'(stream_p[2]) - 26'(stream_p[3]);
-      if (product_stream_valid && product_stream_weight) begin
-        for (int i = 0; i < 4; i++) begin
-          weight_next[i] <= 12'(start[i] + 13'(stream_p[i] >>> 10));
-        end
-      end else if (product_stream_valid && !product_stream_antenna) begin
-        partial_re <= term_re;
-        partial_im <= term_im;
-      end else if (product_stream_valid) begin
-        combined_re <= partial_re + term_re;
-        combined_im <= partial_im + term_im;
-      end
+  // w_n = A + (D f_n >> 10)
+  clock_gate u_weight_next_gate (
+    .clk         (clk),
+    .enable      (product_stream_valid && product_stream_weight),
+    .test_enable (test_enable),
+    .gated_clk   (weight_next_clk)
+  );
 
-      // nearest, ties away from zero
+  always_ff @(posedge weight_next_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < 4; i++) begin
+        weight_next[i] <= '0;
+      end
+    end else if (product_stream_valid && product_stream_weight) begin
+      for (int i = 0; i < 4; i++) begin
+        weight_next[i] <= 12'(start[i] + 13'(stream_p[i] >>> 10));
+      end
+    end
+  end
+
+  // antenna sums
+  assign term_re = 26'(stream_p[0]) + 26'(stream_p[1]);
+  assign term_im = 26'(stream_p[2]) - 26'(stream_p[3]);
+
+  clock_gate u_partial_gate (
+    .clk         (clk),
+    .enable      (product_stream_valid && !product_stream_weight && !product_stream_antenna),
+    .test_enable (test_enable),
+    .gated_clk   (partial_clk)
+  );
+
+  always_ff @(posedge partial_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      partial_re <= '0;
+      partial_im <= '0;
+    end else if (product_stream_valid && !product_stream_weight && !product_stream_antenna) begin
+      partial_re <= term_re;
+      partial_im <= term_im;
+    end
+  end
+
+  clock_gate u_combined_gate (
+    .clk         (clk),
+    .enable      (product_stream_valid && !product_stream_weight && product_stream_antenna),
+    .test_enable (test_enable),
+    .gated_clk   (combined_clk)
+  );
+
+  always_ff @(posedge combined_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      combined_re <= '0;
+      combined_im <= '0;
+    end else if (product_stream_valid && !product_stream_weight && product_stream_antenna) begin
+      combined_re <= partial_re + term_re;
+      combined_im <= partial_im + term_im;
+    end
+  end
+
+  // nearest, ties away from zero
+  // The sums change only in the cycle before combined_valid, and scale_shift only under acc_valid, which is
+  // still high in the cycle after, so the gate opens in every cycle where the rounded values could change.
+  clock_gate u_rounded_gate (
+    .clk         (clk),
+    .enable      (combined_valid || acc_valid),
+    .test_enable (test_enable),
+    .gated_clk   (rounded_clk)
+  );
+
+  always_ff @(posedge rounded_clk or negedge rst_n) begin
+    logic signed [26:0] bias_re;
+    logic signed [26:0] bias_im;
+    logic signed [26:0] half;
+
+    if (!rst_n) begin
+      rounded_re <= '0;
+      rounded_im <= '0;
+    end else begin
       half    = (scale_shift == 4'd0) ? 27'sd0 : (27'sd1 <<< (scale_shift - 4'd1));
       bias_re = half - ((scale_shift != 4'd0 && combined_re < 26'sd0) ? 27'sd1 : 27'sd0);
       bias_im = half - ((scale_shift != 4'd0 && combined_im < 26'sd0) ? 27'sd1 : 27'sd0);
       rounded_re <= 27'(combined_re) + bias_re;
       rounded_im <= 27'(combined_im) + bias_im;
+    end
+  end
 
-      if (rounded_valid && !rounded_sample) begin
-        first_sample <= {sat12(rounded_im >>> scale_shift), sat12(rounded_re >>> scale_shift)};
-      end
+  // saturation
+  clock_gate u_first_gate (
+    .clk         (clk),
+    .enable      (rounded_valid && !rounded_sample),
+    .test_enable (test_enable),
+    .gated_clk   (first_clk)
+  );
+
+  always_ff @(posedge first_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_sample <= '0;
+    end else if (rounded_valid && !rounded_sample) begin
+      first_sample <= {sat12(rounded_im >>> scale_shift), sat12(rounded_re >>> scale_shift)};
     end
   end
 
@@ -764,10 +1045,10 @@ module combiner
   // output queue of two, enough for the two steps in flight
   assign sym_take  = queue_valid[0] & sym_ready;
   assign sym_valid = queue_valid[0];
-  assign sym_x0_re = queue_data[0][11:0];
-  assign sym_x0_im = queue_data[0][23:12];
-  assign sym_x1_re = queue_data[0][35:24];
-  assign sym_x1_im = queue_data[0][47:36];
+  assign sym_x0_re = queue_head[11:0];
+  assign sym_x0_im = queue_head[23:12];
+  assign sym_x1_re = queue_head[35:24];
+  assign sym_x1_im = queue_head[47:36];
   assign sym_h_first     = h_first;
   assign sym_alone       = alone;
   assign sym_tent_enable = tent_enable;
@@ -776,8 +1057,6 @@ module combiner
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       queue_valid <= '0;
-      queue_data[0] <= '0;
-      queue_data[1] <= '0;
       sym_step    <= '0;
       sym_first   <= 1'b0;
       sym_last    <= 1'b0;
@@ -786,17 +1065,11 @@ module combiner
       if (sym_take) begin
         queue_valid[0] <= queue_valid[1] | result_push;
         queue_valid[1] <= queue_valid[1] & result_push;
-        queue_data[0]  <= queue_valid[1] ? queue_data[1] : result;
-        if (queue_valid[1]) begin
-          queue_data[1] <= result;
-        end
       end else if (result_push) begin
         if (!queue_valid[0]) begin
           queue_valid[0] <= 1'b1;
-          queue_data[0]  <= result;
         end else begin
           queue_valid[1] <= 1'b1;
-          queue_data[1]  <= result;
         end
       end
 
@@ -811,6 +1084,41 @@ module combiner
         sym_last   <= (sym_step + 8'd1 == last_step);
         sym_parity <= ~sym_parity;
       end
+    end
+  end
+
+  // queue rows
+  // A row loads only with a symbol and holds when a take leaves it empty, so the sym data hold while sym_valid is
+  // low. sym_take follows sym_ready from the correlator, so the gates open on result_push and a waiting second row.
+  clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (queue_valid[1] || result_push),
+    .test_enable (test_enable),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_head <= '0;
+    end else if (sym_take && queue_valid[1]) begin
+      queue_head <= queue_tail;
+    end else if (result_push && (sym_take || !queue_valid[0])) begin
+      queue_head <= result;
+    end
+  end
+
+  clock_gate u_tail_gate (
+    .clk         (clk),
+    .enable      (result_push),
+    .test_enable (test_enable),
+    .gated_clk   (tail_clk)
+  );
+
+  always_ff @(posedge tail_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_tail <= '0;
+    end else if (result_push && (sym_take ? queue_valid[1] : queue_valid[0])) begin
+      queue_tail <= result;
     end
   end
 

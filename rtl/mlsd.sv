@@ -270,6 +270,7 @@ module mlsd #(
   combiner u_combiner (
     .clk             (clk),
     .rst_n           (core_reset_n),
+    .test_enable     (scan_en),
     .det_start       (det_start),
     .det_buffer      (det_buffer),
     .det_slot_a      (det_slot_a),

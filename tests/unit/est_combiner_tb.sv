@@ -135,6 +135,7 @@ module est_combiner_tb;
   combiner u_dut (
     .clk             (clk),
     .rst_n           (rst_n),
+    .test_enable     (1'b0),
     .det_start       (det_start),
     .det_buffer      (det_buffer),
     .det_slot_a      (det_slot_a),

@@ -46,7 +46,8 @@ if [ "$unit" = combiner ] || [ "$unit" = all ]; then
   verilator --binary --timing -j 4 -Wno-fatal -DFUNCTIONAL --top-module est_combiner_tb \
     --Mdir "$build/combiner" -o sim \
     "$root/tests/unit/est_combiner_tb.sv" "$root/rtl/mlsd_pkg.sv" "$root/rtl/combiner.sv" \
-    "$root/rtl/sram_64x64.sv" "$root/rtl/sram_256x48.sv" \
+    "$root/rtl/clock_gate.sv" "$root/rtl/sram_64x64.sv" "$root/rtl/sram_256x48.sv" \
+    "$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v" \
     "$sram/RM_IHPSG13_1P_64x64_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_256x48_c2_bm_bist.v" \
     "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
     > "$build/combiner_build.log" 2>&1 || { cat "$build/combiner_build.log"; exit 1; }
