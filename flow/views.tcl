@@ -64,10 +64,12 @@ set lines [split [read -nonewline $source] \n]
 close $source
 set delay_types {rising_edge falling_edge combinational combinational_rise combinational_fall}
 set counts [dict create early 0 late 0]
-set scaled {}
+set note [format {/* flow/views.tcl scaled the clock-to-output delays by %s (late) and %s (early). */} \
+  [dict get $derates late cell] [dict get $derates early cell]]
+set scaled [list [lindex $lines 0] $note]
 set group {}
 set depth 0
-foreach line $lines {
+foreach line [lrange $lines 1 end] {
   if {$depth == 0 && ![regexp {^\s*timing\(\) \{$} $line]} {
     lappend scaled $line
     continue
