@@ -48,7 +48,8 @@ Results
 
 Before: the views check of release 1.0 (scripts of commit 1db5d94) on the release 1.0 hand-off set, whose wrapper
 derates everything, the model included. After: ``make views``, ``make views-check`` and ``make views-check-fault``
-with the scripts of commit e469c2e on the same layout. Worst slack in ns, the same port on all three sides:
+with the scripts of commit e469c2e on the same layout, repeated with d795b1a, whose views name the scaling in a comment,
+with the same figures. Worst slack in ns, the same port on all three sides:
 
 .. list-table::
    :header-rows: 1
