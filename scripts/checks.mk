@@ -102,7 +102,7 @@ targets-check: THREADS = $(CHECK_THREADS)
 targets-check:
 	$(call targets_run,$(TARGETS_DATABASE),$(CHECKS)/targets)
 
-# The fault moves one register-file cell to the corner of the core.
+# The fault moves one register-file cell to the corner of the core and grows one gate buffer to buf_16.
 targets-check-fault: THREADS = $(CHECK_THREADS)
 targets-check-fault:
 	@test -n "$(TARGETS_DATABASE)" || { echo "targets: no placed or routed database"; exit 1; }
@@ -114,8 +114,9 @@ targets-check-fault:
 	  echo "targets-check passed a displaced register-file cell"; exit 1; \
 	fi
 	@grep -q '^targets: regfile_contiguous  *FAIL' $(CHECKS)/faults/targets/targets.log \
-	  || { echo "targets-check failed, but not on the register-file region"; exit 1; }
-	@echo "targets-check failed on a displaced register-file cell, as it must"
+	  && grep -q '^targets: gate_buffers  *FAIL' $(CHECKS)/faults/targets/targets.log \
+	  || { echo "targets-check failed, but not on the register-file region and the gate buffer"; exit 1; }
+	@echo "targets-check failed on a displaced register-file cell and a grown gate buffer, as it must"
 
 .PHONY: targets-fault-run
 targets-fault-run: THREADS = $(CHECK_THREADS)

@@ -56,7 +56,7 @@ def main():
             row = dict(zip(header, line.rstrip("\n").split("\t")))
             rates[row["bank"]] = (int(row["flops"]), row["clock"], float(row["change_rate"]))
 
-    gated_clocks = {rate[1] for bank, rate in rates.items() if rate[1].endswith("_clk") and rate[1] != "ring_clk"}
+    gated_clocks = {rate[1] for bank, rate in rates.items() if ":" in rate[1]}
     ungated_flops = flop_count - sum(count for bank, (count, clock, _rate) in rates.items() if clock in gated_clocks)
     missing = [bank for bank in REFERENCE_BANKS if bank not in rates]
     if missing or not gate_power or leaf_power == 0.0:

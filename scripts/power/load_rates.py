@@ -38,12 +38,14 @@ def rtl_clocks(rtl_dir):
     """(module, register) -> clock of the always_ff that assigns it; instance -> module."""
     clocks = {}
     instances = {}
+    sources = {}
     for file_name in sorted(os.listdir(rtl_dir)):
         if not file_name.endswith(".sv"):
             continue
         module = None
         clock = None
         pending = None
+        gate_source = None
         with open(os.path.join(rtl_dir, file_name)) as handle:
             for line in handle:
                 code = line.split("//")[0]
@@ -61,6 +63,12 @@ def rtl_clocks(rtl_dir):
                 if found and pending:
                     instances[found.group(1)] = pending
                     pending = None
+                found = re.search(r"\.clk\s*\((\w+)\)", code)
+                if found:
+                    gate_source = found.group(1)
+                found = re.search(r"\.gated_clk\s*\((\w+)\)", code)
+                if found and module:
+                    sources[(module, found.group(1))] = gate_source
                 found = re.search(r"always_ff\s*@\(\s*posedge\s+(\w+)", code)
                 if found:
                     clock = found.group(1)
@@ -71,6 +79,10 @@ def rtl_clocks(rtl_dir):
                 found = re.match(r"^\s*(\w+)\s*(?:\[.*\])?(?:\.\w+)?\s*<=", code)
                 if found and clock and module:
                     clocks.setdefault((module, found.group(1)), clock)
+    # a gated clock belongs to the domain of the clock at its gate's input
+    for (module, register), clock in clocks.items():
+        if (module, clock) in sources:
+            clocks[(module, register)] = f"{clock}:{sources[(module, clock)]}"
     return clocks, instances
 
 
@@ -92,7 +104,7 @@ def prepare(netlist, rtl_dir, out_dir):
     rows = []
     for bank, count in banks.items():
         clock = bank_clock(bank, clocks, instances)
-        domain = "ring_clk" if clock in ("ring_clk",) else "clk"
+        domain = "ring_clk" if clock.split(":")[-1] == "ring_clk" else "clk"
         rows.append((bank, count, clock, domain))
     with open(os.path.join(out_dir, "banks.tsv"), "w") as handle:
         for bank, count, clock, domain in rows:

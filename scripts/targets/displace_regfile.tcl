@@ -10,4 +10,14 @@ foreach inst [$block getInsts] {
     break
   }
 }
+
+# the first clock gate's buffer grown to buf_16
+foreach inst [$block getInsts] {
+  if {[string match gate_buffer_* [$inst getName]]} {
+    $inst setDoNotTouch 0
+    $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_16]
+    puts "displace_regfile: [$inst getName] swapped to sg13g2_buf_16"
+    break
+  }
+}
 write_db $::env(CHECK_FAULT_DATABASE)

@@ -154,6 +154,53 @@ foreach clock {clk ring_clk} {
   puts "targets:   earliest $earliest_pin, latest $latest_pin"
 }
 
+# first-level buffers below the clock gates
+# Each gate drives one buffer of the size that its bank's sink count gives, never buf_16, once the tree is built.
+source flow/backend_settings.tcl
+proc register_sinks {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [string match sg13g2_slgcp* [$master getName]]} {
+      incr count
+    } elseif {[string match sg13g2_buf_* [$master getName]]} {
+      incr count [register_sinks [[[$iterm getInst] findITerm X] getNet]]
+    }
+  }
+  return $count
+}
+if {$clock_tree_built} {
+  set gates 0
+  set faults {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $clock_gate_cell} {
+      continue
+    }
+    incr gates
+    set loads [lmap iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+      expr {[$iterm isInputSignal] ? $iterm : [continue]}
+    }]
+    set buffer [[lindex $loads 0] getInst]
+    set cell [[$buffer getMaster] getName]
+    if {[llength $loads] != 1 || ![string match sg13g2_buf_* $cell]} {
+      lappend faults "[$inst getName] drives [llength $loads] pins, the first on $cell"
+      continue
+    }
+    set wanted [gate_buffer_cell [register_sinks [[$buffer findITerm X] getNet]]]
+    if {$cell ne $wanted} {
+      lappend faults "[$buffer getName] below [$inst getName] is $cell, not $wanted"
+    }
+  }
+  set text "$gates gates, each with one first-level buffer of its bank's size"
+  if {[llength $faults]} {
+    set text "[llength $faults] of $gates gates: [join [lrange $faults 0 4] {; }]"
+  }
+  result gate_buffers [expr {$gates > 0 && [llength $faults] == 0 ? "pass" : "fail"}] $text
+}
+
 # register-file region
 # The register file is the one instance below the ACS array whose name holds pm_regfile.
 set parent_prefix [expr {$regfile_parent eq "" ? "" : "$regfile_parent."}]
