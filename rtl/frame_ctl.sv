@@ -1,6 +1,7 @@
 module frame_ctl (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
 
   input  logic        word_valid,
   input  logic        word_sof,
@@ -355,14 +356,15 @@ module frame_ctl (
   end
 
   sram_64x64 u_pilot_ram (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .enable     (pram_enable),
-    .write      (pram_write),
-    .address    (pram_address),
-    .write_data (pram_wdata),
-    .read_data  (pram_rdata),
-    .read_valid (pram_rvalid)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (test_enable),
+    .enable      (pram_enable),
+    .write       (pram_write),
+    .address     (pram_address),
+    .write_data  (pram_wdata),
+    .read_data   (pram_rdata),
+    .read_valid  (pram_rvalid)
   );
 
   // block buffers, words first, then the combiner
@@ -382,25 +384,27 @@ module frame_ctl (
   assign block_read1 = cmb_bram_grant & cmb_bram_sel;
 
   sram_256x48 u_blk_ram0 (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .enable     (block_write0 | block_read0),
-    .write      (block_write0),
-    .address    (block_write0 ? write_address : cmb_bram_addr),
-    .write_data (write_data),
-    .read_data  (block_rdata0),
-    .read_valid (block_rvalid0)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (test_enable),
+    .enable      (block_write0 | block_read0),
+    .write       (block_write0),
+    .address     (block_write0 ? write_address : cmb_bram_addr),
+    .write_data  (write_data),
+    .read_data   (block_rdata0),
+    .read_valid  (block_rvalid0)
   );
 
   sram_256x48 u_blk_ram1 (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .enable     (block_write1 | block_read1),
-    .write      (block_write1),
-    .address    (block_write1 ? write_address : cmb_bram_addr),
-    .write_data (write_data),
-    .read_data  (block_rdata1),
-    .read_valid (block_rvalid1)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (test_enable),
+    .enable      (block_write1 | block_read1),
+    .write       (block_write1),
+    .address     (block_write1 ? write_address : cmb_bram_addr),
+    .write_data  (write_data),
+    .read_data   (block_rdata1),
+    .read_valid  (block_rvalid1)
   );
 
   assign bram_rdata = block_rvalid1 ? block_rdata1 : block_rdata0;

@@ -193,6 +193,7 @@ module mlsd #(
   frame_ctl u_frame_ctl (
     .clk             (clk),
     .rst_n           (core_reset_n),
+    .test_enable     (scan_en),
     .word_valid      (word_valid),
     .word_sof        (word_sof),
     .word_data       (word_data),
@@ -387,6 +388,7 @@ module mlsd #(
   traceback u_traceback (
     .clk         (clk),
     .rst_n       (core_reset_n),
+    .test_enable (scan_en),
     .dec_valid   (dec_valid),
     .dec_vector  (dec_vector),
     .dec_step    (dec_step),

@@ -1,6 +1,7 @@
 module sram_256x48 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        enable,
   input  logic        write,
   input  logic [7:0]  address,
@@ -15,17 +16,33 @@ module sram_256x48 (
   logic [47:0] write_data_q;
   logic        read_pending;
   logic [47:0] macro_data;
+  logic        input_clk;
+  logic        read_clk;
 
   // every macro input comes from a flop beside the macro
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      enable_q     <= 1'b0;
-      write_q      <= 1'b0;
+      enable_q <= 1'b0;
+      write_q  <= 1'b0;
+    end else begin
+      enable_q <= enable;
+      write_q  <= write;
+    end
+  end
+
+  // The macro ignores its address and data while A_MEN is low, so these flops load only with an access.
+  clock_gate u_input_gate (
+    .clk         (clk),
+    .enable      (enable),
+    .test_enable (test_enable),
+    .gated_clk   (input_clk)
+  );
+
+  always_ff @(posedge input_clk or negedge rst_n) begin
+    if (!rst_n) begin
       address_q    <= '0;
       write_data_q <= '0;
     end else begin
-      enable_q     <= enable;
-      write_q      <= write;
       address_q    <= address;
       write_data_q <= write_data;
     end
@@ -57,13 +74,25 @@ module sram_256x48 (
     if (!rst_n) begin
       read_pending <= 1'b0;
       read_valid   <= 1'b0;
-      read_data    <= '0;
     end else begin
       read_pending <= enable_q & ~write_q;
       read_valid   <= read_pending;
-      if (read_pending) begin
-        read_data <= macro_data;
-      end
+    end
+  end
+
+  // read register
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_pending),
+    .test_enable (test_enable),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_data <= '0;
+    end else begin
+      read_data <= macro_data;
     end
   end
 

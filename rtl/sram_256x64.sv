@@ -1,6 +1,7 @@
 module sram_256x64 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        enable,
   input  logic        write,
   input  logic [7:0]  address,
@@ -15,8 +16,10 @@ module sram_256x64 (
   logic [63:0] write_data_q;
   logic        read_pending;
   logic [63:0] macro_data;
+  logic        read_clk;
 
-  // every macro input comes from a flop beside the macro
+  // Every macro input comes from a flop beside the macro. These stay on clk, because decision writes and trace
+  // reads load them in a large share of the cycles.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       enable_q     <= 1'b0;
@@ -57,13 +60,25 @@ module sram_256x64 (
     if (!rst_n) begin
       read_pending <= 1'b0;
       read_valid   <= 1'b0;
-      read_data    <= '0;
     end else begin
       read_pending <= enable_q & ~write_q;
       read_valid   <= read_pending;
-      if (read_pending) begin
-        read_data <= macro_data;
-      end
+    end
+  end
+
+  // read register
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_pending),
+    .test_enable (test_enable),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_data <= '0;
+    end else begin
+      read_data <= macro_data;
     end
   end
 

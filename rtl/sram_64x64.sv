@@ -1,6 +1,7 @@
 module sram_64x64 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        enable,
   input  logic        write,
   input  logic [5:0]  address,
@@ -15,18 +16,35 @@ module sram_64x64 (
   logic [63:0] write_data_q;
   logic        read_pending;
   logic [63:0] macro_data;
+  logic        input_clk;
+  logic        read_clk;
 
   // every macro input comes from a flop beside the macro
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      enable_q     <= 1'b0;
-      write_q      <= 1'b0;
-      address_q    <= '0;
+      enable_q  <= 1'b0;
+      write_q   <= 1'b0;
+      address_q <= '0;
+    end else begin
+      enable_q  <= enable;
+      write_q   <= write;
+      address_q <= address;
+    end
+  end
+
+  // The macro ignores its data while A_MEN is low, so the data flops load only with an access. The address stays
+  // on clk to keep the gated bank at 64 flops.
+  clock_gate u_input_gate (
+    .clk         (clk),
+    .enable      (enable),
+    .test_enable (test_enable),
+    .gated_clk   (input_clk)
+  );
+
+  always_ff @(posedge input_clk or negedge rst_n) begin
+    if (!rst_n) begin
       write_data_q <= '0;
     end else begin
-      enable_q     <= enable;
-      write_q      <= write;
-      address_q    <= address;
       write_data_q <= write_data;
     end
   end
@@ -57,13 +75,25 @@ module sram_64x64 (
     if (!rst_n) begin
       read_pending <= 1'b0;
       read_valid   <= 1'b0;
-      read_data    <= '0;
     end else begin
       read_pending <= enable_q & ~write_q;
       read_valid   <= read_pending;
-      if (read_pending) begin
-        read_data <= macro_data;
-      end
+    end
+  end
+
+  // read register
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_pending),
+    .test_enable (test_enable),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_data <= '0;
+    end else begin
+      read_data <= macro_data;
     end
   end
 

@@ -1,6 +1,7 @@
 module traceback (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_enable,
   input  logic         dec_valid,
   input  logic [127:0] dec_vector,
   input  logic [7:0]   dec_step,
@@ -160,25 +161,27 @@ module traceback (
   assign ram_address = dec_valid ? dec_step : op_step;
 
   sram_256x64 u_dec_ram0 (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .enable     (ram_enable),
-    .write      (dec_valid),
-    .address    (ram_address),
-    .write_data (dec_vector[63:0]),
-    .read_data  (read_data0),
-    .read_valid (read_valid0)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (test_enable),
+    .enable      (ram_enable),
+    .write       (dec_valid),
+    .address     (ram_address),
+    .write_data  (dec_vector[63:0]),
+    .read_data   (read_data0),
+    .read_valid  (read_valid0)
   );
 
   sram_256x64 u_dec_ram1 (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .enable     (ram_enable),
-    .write      (dec_valid),
-    .address    (ram_address),
-    .write_data (dec_vector[127:64]),
-    .read_data  (read_data1),
-    .read_valid (read_valid1)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (test_enable),
+    .enable      (ram_enable),
+    .write       (dec_valid),
+    .address     (ram_address),
+    .write_data  (dec_vector[127:64]),
+    .read_data   (read_data1),
+    .read_valid  (read_valid1)
   );
 
   // op tags, three cycles to match the read latency

@@ -6,6 +6,7 @@ module back_traceback_tb;
 
   logic         clk = 1'b0;
   logic         rst_n = 1'b0;
+  logic         test_enable = 1'b0;
   logic         dec_valid = 1'b0;
   logic [127:0] dec_vector = '0;
   logic [7:0]   dec_step = '0;

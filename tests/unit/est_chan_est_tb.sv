@@ -72,6 +72,7 @@ module est_chan_est_tb;
   sram_64x64 u_pilot_ram (
     .clk        (clk),
     .rst_n      (rst_n),
+    .test_enable (1'b0),
     .enable     (ram_enable),
     .write      (ram_write),
     .address    (ram_address),

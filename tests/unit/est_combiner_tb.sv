@@ -94,6 +94,7 @@ module est_combiner_tb;
   sram_64x64 u_pilot_ram (
     .clk        (clk),
     .rst_n      (rst_n),
+    .test_enable (1'b0),
     .enable     (pram_enable),
     .write      (pram_write),
     .address    (pram_address),
@@ -123,6 +124,7 @@ module est_combiner_tb;
     sram_256x48 u_block_ram (
       .clk        (clk),
       .rst_n      (rst_n),
+      .test_enable (1'b0),
       .enable     (buffer_write[b] | buffer_read[b]),
       .write      (buffer_write[b]),
       .address    (buffer_write[b] ? block_address : cmb_bram_addr),

@@ -115,6 +115,7 @@ module frame_ctl_tb;
   frame_ctl dut (
     .clk             (clk),
     .rst_n           (rst_n),
+    .test_enable     (1'b0),
     .word_valid      (word_valid),
     .word_sof        (word_sof),
     .word_data       (word_data),
