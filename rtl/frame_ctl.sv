@@ -124,6 +124,8 @@ module frame_ctl (
   logic [8:0]   index;
   logic         index_slot;
   logic [7:0]   block_address;
+  logic         index_clk;
+  logic         data_clk;
 
   // word classification
   assign frame_accept = word_valid & word_sof & cfg_ready;
@@ -146,13 +148,11 @@ module frame_ctl (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_state <= FRAME_IDLE;
-      word_index  <= '0;
       idle_cycles <= '0;
       late_extra  <= 1'b0;
     end else begin
       if (frame_accept) begin
         frame_state <= FRAME_RECEIVE;
-        word_index  <= 9'd1;
         idle_cycles <= 7'd1;
       end else if (idle_timeout) begin
         frame_state <= FRAME_IDLE;
@@ -162,7 +162,6 @@ module frame_ctl (
         late_extra  <= 1'b0;
       end else if (frame_state == FRAME_RECEIVE) begin
         if (word_valid) begin
-          word_index  <= word_index + 9'd1;
           idle_cycles <= 7'd1;
         end else begin
           idle_cycles <= idle_cycles + 7'd1;
@@ -212,16 +211,42 @@ module frame_ctl (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_pilot   <= 1'b0;
-      write_block   <= 1'b0;
-      write_buffer  <= 1'b0;
-      write_address <= '0;
-      write_data    <= '0;
+      write_pilot  <= 1'b0;
+      write_block  <= 1'b0;
+      write_buffer <= 1'b0;
     end else begin
       write_pilot  <= frame_word & (index < FIRST_DATA_WORD);
       write_block  <= frame_word & (index >= FIRST_DATA_WORD);
       write_buffer <= frame_buffer;
-      write_data   <= word_data;
+    end
+  end
+
+  // Word assembly loads on frame words alone. Its address and data are read only in the cycle after a frame word
+  // (with write_pilot, write_block or pilot_valid), so they may hold between frame words.
+  clock_gate u_index_gate (
+    .clk         (clk),
+    .enable      (frame_word),
+    .test_enable (test_enable),
+    .gated_clk   (index_clk)
+  );
+
+  clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (frame_word),
+    .test_enable (test_enable),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge index_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_index    <= '0;
+      write_address <= '0;
+    end else begin
+      if (frame_accept) begin
+        word_index <= 9'd1;
+      end else if (!block_complete) begin
+        word_index <= word_index + 9'd1;
+      end
       if (index >= FIRST_DATA_WORD) begin
         write_address <= block_address;
       end else if (index < 9'd4) begin
@@ -229,6 +254,14 @@ module frame_ctl (
       end else begin
         write_address <= {2'b00, index[5:0]};
       end
+    end
+  end
+
+  always_ff @(posedge data_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_data <= '0;
+    end else begin
+      write_data <= word_data;
     end
   end
 
