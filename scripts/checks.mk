@@ -190,3 +190,17 @@ footprint-check-fault: $(FOOTPRINT_LEF)
 	  && grep -q '^footprint: only in the LEF: *supply VDD shape' $(FOOTPRINT)/faults/changed_strap.log \
 	  || { echo "footprint-check failed, but not on the moved pin and the changed strap"; exit 1; }
 	@echo "footprint-check failed on the moved pin and on the changed strap, as it must"
+
+# sign-off power check on the workload's steady-state window only
+POWER_WINDOW_OUT := build/signoff/mlsd_window
+
+.PHONY: power-window
+power-window: route
+	@mkdir -p $(dir $(POWER_WINDOW_OUT))
+	@status=0; \
+	$(SIGNOFF) run signoff/mlsd_window.toml --only power -j 4 --out $(POWER_WINDOW_OUT) \
+	  > $(POWER_WINDOW_OUT).log 2>&1 || status=$$?; \
+	cat $(POWER_WINDOW_OUT).log; \
+	[ $$status -eq 0 ] && grep -q '^PASS  *power' $(POWER_WINDOW_OUT).log \
+	  && grep -q 'note: activity is counted from' $(POWER_WINDOW_OUT).log \
+	  || { echo "power-window: no power figure over the window"; exit 1; }
