@@ -75,3 +75,39 @@ top = "gating_tb"
 files = ["tests/gating/gating_tb.sv"]
 plusargs = ["+test=queue", "+test=weights", "+test=pipeline", "+test=memory_read", "+test=memory_input",
             "+test=status", "+test=frontend"]
+
+[[fault]]
+name = "gate_queue"
+patch = "tests/faults/gate_queue.patch"
+command = "tests/gating/run.sh queue"
+says = "BENCH FAIL queue"
+
+[[fault]]
+name = "gate_weights"
+patch = "tests/faults/gate_weights.patch"
+command = "tests/gating/run.sh weights"
+says = "BENCH FAIL weights"
+
+[[fault]]
+name = "gate_pipeline"
+patch = "tests/faults/gate_pipeline.patch"
+command = "tests/gating/run.sh pipeline"
+says = "BENCH FAIL pipeline"
+
+[[fault]]
+name = "gate_memory_read"
+patch = "tests/faults/gate_memory_read.patch"
+command = "tests/gating/run.sh memory_read"
+says = "BENCH FAIL memory_read"
+
+[[fault]]
+name = "gate_memory_input"
+patch = "tests/faults/gate_memory_input.patch"
+command = "tests/gating/run.sh memory_input"
+says = "BENCH FAIL memory_input"
+
+[[fault]]
+name = "gate_frontend"
+patch = "tests/faults/gate_frontend.patch"
+command = "tests/gating/run.sh frontend"
+says = "BENCH FAIL frontend"

@@ -615,7 +615,9 @@ module gating_tb;
     end
   end
 
-  // tentative decisions
+  // tentative decisions; after a core reset the frame output reads 0 until the first block's step fields reach it
+  bit     tent_after_reset;
+  int     tent_reset_frame;
   int     tent_segment;
   int     tent_next;
   int     tent_step;
@@ -628,8 +630,15 @@ module gating_tb;
       if (fe_tent_valid !== 1'b0 && in_reset && monitors_on) report_error("fe_tent_valid high during the core reset");
     end else if ($isunknown(fe_tent_valid)) begin
       report_error("fe_tent_valid unknown");
-    end else if (fe_tent_valid) begin
+    end else if (!fe_tent_valid) begin
+      if (tent_after_reset && fe_tent_frame != 4'd0 && fe_tent_frame != 4'(tent_reset_frame)) begin
+        report_error($sformatf("fe_tent_frame is %0d after the core reset, before the first pulse of frame %0d",
+                               fe_tent_frame, tent_reset_frame));
+        tent_after_reset = 1'b0;
+      end
+    end else begin
       tent_activity = cycle;
+      tent_after_reset = 1'b0;
       if (tent_next >= tent_segment_end[tent_segment]) begin
         report_error($sformatf("extra tentative pulse: frame %0d symbol %0d phase %0d", fe_tent_frame, fe_tent_symbol,
                                fe_tent_phase));
@@ -654,8 +663,16 @@ module gating_tb;
   // front end, driven on falling edges with random data between words
   longint last_word_cycle;
 
+  // the core leaves reset in the cycle of the next word or idle cycle, so a gap of 0 places a word in the first
+  // cycle after a reset
+  bit release_pending;
+
   task automatic drive_cycle(input bit valid, input bit sof, input logic [47:0] sample);
     @(negedge clk);
+    if (release_pending) begin
+      rst_n <= 1'b1;
+      release_pending = 1'b0;
+    end
     fe_valid <= valid;
     fe_sof <= valid ? sof : 1'($urandom);
     fe_sample <= valid ? sample : {16'($urandom), 32'($urandom)};
@@ -675,9 +692,7 @@ module gating_tb;
     rst_n <= 1'b0;
     fe_valid <= 1'b0;
     repeat (cycles - 1) drive_cycle(1'b0, 1'b0, 48'h0);
-    @(negedge clk);
-    rst_n <= 1'b1;
-    fe_valid <= 1'b0;
+    release_pending = 1'b1;
     // blocks listed before the reset may be cut at any whole block, the tentative ones must all have come
     if (tent_step != 0 || tent_next != tent_segment_end[tent_segment]) begin
       report_error($sformatf("core reset with tentative block %0d at pulse %0d", tent_next, tent_step));
@@ -691,6 +706,8 @@ module gating_tb;
       tent_segment++;
     end
     tent_step = 0;
+    tent_after_reset = 1'b1;
+    tent_reset_frame = tent_next < tent_segment_end[tent_segment] ? tent_expected_frame[tent_next] : 0;
     axis_missing = 0;
     set_blocks_sent(0);
     counters_from_reset();
@@ -828,6 +845,9 @@ module gating_tb;
     tent_segment = 0;
     tent_next = 0;
     tent_step = 0;
+    tent_after_reset = 1'b0;
+    tent_reset_frame = 0;
+    release_pending = 1'b0;
     tent_activity = 0;
     last_word_cycle = -100;
 

@@ -130,16 +130,22 @@ def case_weights():
 
 
 def case_pipeline():
-    # h_first and tent_enable changing, a block detected alone, and word gaps from the least to a long one
-    writes = [(0x04, 0x00), (0x01, 0x00), (0x05, 0x00), (0x00, 0x00), (0x05, 0x0F), (0x01, 0x01), (0x01, 0x00)]
+    # h_first and tent_enable changing, a block detected alone, word gaps from the least to a long one, and a core
+    # reset between blocks, after which the step registers start again from their reset values
+    writes = [(0x04, 0x00), (0x01, 0x00), (0x05, 0x00), (0x00, 0x00), (0x05, 0x0F), (0x01, 0x01), (0x01, 0x00),
+              (0x01, 0x00), (0x05, 0x00), (0x01, 0x00), (0x01, 0x00)]
     frames = [g.frame_spec(events={MIDDLE: settings_write(*pair)}) for pair in writes]
     frames[1]["gap"] = 4
     frames[2]["gap"] = 7
     frames[3]["pauses"] = {100: 60, 101: 30}
     frames[4]["sof"] = False
+    frames[6]["gap"] = 6
+    frames[7]["events"] = {0: ["X core_reset 20"]}
+    frames[7]["first_gap"] = 0
     frames.append(g.trailing_pilot())
-    notes = ["h_first and tent_enable change from frame to frame, the word gap is 4, 5 and 7 cycles,",
-             "and the fifth frame sent has no fe_sof, so the block before it is detected alone"]
+    notes = ["h_first and tent_enable change from frame to frame, the word gap is 4, 5, 6 and 7 cycles,",
+             "the fifth frame sent has no fe_sof, so the block before it is detected alone, and a core reset",
+             "comes before the eighth, whose fe_sof in the first cycle after it is ignored"]
     return build("pipeline", 23, frames, 20, 300, 900, notes=notes)
 
 
