@@ -38,6 +38,30 @@ clock_tree_synthesis -clk_nets $gated_nets -sink_clustering_size $clock_leaf_sin
   -max_sink_slew $clock_sink_slew -buf_list $clock_buffers
 puts "cts: trees below [llength $gated_nets] clock gates"
 
+# The builder leaves a bank of a few more than eight flops on its first buffer alone, beyond the fanout limit. Those
+# sinks are split by position into groups of eight at most, each behind a leaf buffer.
+set split 0
+foreach name $gated_nets {
+  set loads [get_pins -of_objects [get_nets $name] -filter "direction == input"]
+  if {[llength $loads] <= $clock_leaf_sinks} {
+    continue
+  }
+  set x_of {}
+  foreach iterm [[$block findNet $name] getITerms] {
+    dict set x_of "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" [lindex [[$iterm getInst] getLocation] 0]
+  }
+  set loads [lsort -integer -index 1 [lmap pin $loads {list $pin [dict get $x_of [string map {\\ {}} [get_full_name $pin]]]}]]
+  set groups [expr {([llength $loads] + $clock_leaf_sinks - 1) / $clock_leaf_sinks}]
+  set size [expr {([llength $loads] + $groups - 1) / $groups}]
+  for {set first 0} {$first < [llength $loads]} {incr first $size} {
+    set group [lmap entry [lrange $loads $first [expr {$first + $size - 1}]] {lindex $entry 0}]
+    insert_buffer -load_pins $group -buffer_cell $clock_mend_buffer -buffer_name gate_leaf_$split \
+      -net_name gate_leaf_$split
+    incr split
+  }
+}
+puts "cts: $split leaf buffers below first-level buffers that drove more than $clock_leaf_sinks sinks"
+
 # trees for clk and ring_clk above them, the memories on the register tree
 clock_tree_synthesis -clk_nets {clk ring_clk} -sink_clustering_size $clock_leaf_sinks -max_skew $clock_max_skew \
   -max_sink_slew $clock_sink_slew -buf_list $clock_buffers -root_buf $clock_root_buffer

@@ -20,7 +20,7 @@ def part_of(name, cell):
         return "scan flops"
     if cell.startswith("sg13g2_slgcp") or cell.startswith("sg13g2_lgcp"):
         return "clock gates"
-    if name.startswith("clkbuf_") or name.startswith("clkload") or name.startswith("gate_buffer_"):
+    if name.startswith("clkbuf_") or name.startswith("clkload") or name.startswith("gate_buffer_") or name.startswith("gate_leaf_"):
         return "clock tree buffers"
     if name.startswith("hold") or cell.startswith("sg13g2_dlygate"):
         return "hold cells"
