@@ -112,3 +112,97 @@ leaves out the hold cells that a gate's clock delay may cost at the memory input
 are gated only if the gated trial run shows a net saving there. A tree of smaller leaf buffers (``buf_2`` to
 ``buf_16``, two passes) read 56.4 mW against 59.1 mW on release 1.0's layout (runs/clock_tree.rst), about 2.7 mW
 more, at 16 ps more skew.
+
+Gated trials
+------------
+
+The gates went in unit by unit (``axis_out``, ``cfg_sync``, ``ring_node``, the ACS array's step fields, the combiner,
+the memory wrappers and ``frame_ctl``'s word assembly: 49 gates over 2,484 flops, commits 622194a to f3bd44d). Each
+trial below is a clean clone of the commit named, taken through the flow to GDS and then through sign-off's power
+check alone (``signoff run signoff/mlsd.toml --only power``), with the workload, corner and settings of release 1.0.
+
+==========================================================  =========  ========  ========  =======
+Trial                                                       Gates      Power mW  Clock mW  Flops mW
+==========================================================  =========  ========  ========  =======
+release 1.0, 02d6d4e (sign-off run)                         80         59.133    16.572    27.298
+first-level buffers and the first 15 gates, 1c0b54a         95         54.137    14.933    23.953
+every gate, f3bd44d                                         129        43.229    12.066    16.193
+every gate, tree from ``buf_4`` and ``buf_8``, f3bd44d      129        43.322    12.151    16.187
+==========================================================  =========  ========  ========  =======
+
+A flop behind a gate that seldom opens takes far less than the budget's fitted 0.82 uW: the output queue's 512 flops
+took 0.29 uW each, and ``axis_out`` fell from 2.769 to 0.165 mW where the budget expected a saving of 3.38 mW of flops
+and leaf buffers together. The gated trial of f3bd44d draws 15.9 mW less than release 1.0 (27%), against the
+budget's 14.5 mW, and lies below both the 50.2 mW target and the 47.3 mW aim.
+
+By part (``make power-breakdown`` on the trial of f3bd44d):
+
+====================  ======  =======  =======
+Part                  Cells   Release  Trial
+                              1.0 mW   mW
+====================  ======  =======  =======
+Scan flops            7,547   27.292   16.188
+Clock tree buffers    1,828   16.279   11.707
+Clock gates           129     0.291    0.356
+Hold cells            1,115   0.250    0.151
+Logic                 63,783  9.967    9.950
+Memories              5       5.035    4.858
+====================  ======  =======  =======
+
+Flops by unit, trial against release 1.0: combiner 7.635 to 2.387 mW, ``frame_ctl`` 2.832 to 0.792, ``axis_out``
+2.769 to 0.165, ``traceback`` 2.181 to 1.694, ``cfg_sync`` 0.680 to 0.155, ``ring_node`` 0.097 to 0.052. The ACS
+array (6.809 mW), ``bmu_corr`` (2.110), ``chan_est`` (1.584) and ``fe_port`` (0.425) are as before. The logic did not
+change: the combiner's multiplier operands already hold while their products are unused (their bits toggle in 0.4%
+to 0.6% of the cycles during set-up and at most 15% in the stream, where every product is used), so decision 4 of
+the plan asked for no change.
+
+Memory input registers
+----------------------
+
+The block and pilot memories' address and data registers (182 flops) are gated on the access. In the trial they
+took 0.200 mW against 1.183 mW in release 1.0, and their three gates 9 uW. Hold cells in the chains that drive the
+memories' input pins numbered 10 at the block and pilot memories in release 1.0 and 6 in the trial (18 and 16 at all
+five memories), so the gates' clock delay cost no hold cells there and the gates stay. The decision memories' input
+registers, which change in 41% of the cycles, stay ungated.
+
+Clock tree
+----------
+
+Each gate drives one first-level buffer beside it, sized for its bank and fixed (``flow/cts.tcl``): 64 ``buf_2``,
+14 ``buf_4`` and 51 ``buf_8`` in the trial. Placed where the buffer insertion put it by default, the first buffer sat
+at its bank's centre, the gate drove 0.1 pF, and the tree grew 0.5 ns deeper (trial of release 1.0's RTL); beside the
+gate it added nothing to the insertion. The tree builder left twelve first-level buffers driving 9 to 11 flops,
+over the fanout limit of 8, which sign-off's electrical check failed; those sinks are now split by position between
+two leaf buffers (c3e607d).
+
+The second trial asked whether smaller tree buffers pay now that most leaves sit below gates. With ``buf_4`` beside
+``buf_8`` in the list, the builder placed 418 ``buf_4`` but grew more buffers in all (1,906 against 1,699), spread
+the routed ``clk`` registers over 0.286 ns at the slow corner against 0.234 ns, needed 1,252 hold cells against
+1,115, and drew 0.09 mW more. The tree stays built from ``buf_8`` that the builder upsizes by load, as in release 1.0.
+
+===============================================  ==============  =================  =================
+figure                                           release 1.0     trial, ``buf_8``   trial, ``buf_4``
+                                                 (sign-off run)  (f3bd44d)          and ``buf_8``
+===============================================  ==============  =================  =================
+tree buffers (without first-level buffers)       1,364           1,699              1,906
+hold cells                                       1,055           1,115              1,252
+routed spread of ``clk`` registers, slow / fast  0.250 / 0.101   0.234 / 0.117      0.286 / 0.153
+worst slack after the routed ECO, setup / hold   +0.415 /        +0.730 / +0.068    +0.422 / +0.071
+                                                 +0.066
+power / clock power, mW                          59.133 / 16.572 43.229 / 12.066    43.322 / 12.151
+===============================================  ==============  =================  =================
+
+Sign-off's timing and clock checks on the ``buf_8`` trial after the leaf split (``--only slack,electrical,clocks``)
+passed: setup +0.665 ns, hold +0.057 ns at the fast corner (release 1.0: +0.361 and +0.060 ns), ``clk`` skew 0.289
+ns (0.270), port skew 0.078 ns, mean ``clk`` insertion 1.860 / 0.792 ns slow / fast (1.732 / 0.739), ``ring_clk``
+0.824 / 0.348 ns (0.495 / 0.207). The ``ring_clk`` tree is deeper because it now balances two gated banks.
+
+Hold margin
+-----------
+
+Repair keeps 0.08 ns of hold everywhere, 0.15 ns more behind the inputs and 0.2 ns more at the memory inputs
+(``flow/backend_settings.tcl``). On the gated trial the worst hold read +0.081 ns at repair, +0.074 ns after the
+routed ECO and +0.057 ns in sign-off at the fast corner, a loss of 24 ps from repair to sign-off against 20 ps in
+release 1.0 (+0.080, +0.066, +0.060 ns). The five worst sign-off paths run between registers (``traceback`` into
+``bmu_corr`` and the ACS array, a block memory's write strobe into its data register) within 8 ps of each other. The
+margins leave positive hold at sign-off on the gated tree, so they stay as they are.
