@@ -116,23 +116,13 @@ foreach inst $memories {
 }
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# pins by edge
+# pins
+# Release 1.1 is a physical drop-in for release 1.0, so every pin stands where release 1.0's pin placer put it: the
+# front end's ports on the west edge, the stream port on the east, the ring on the north and clock, reset and test
+# on the south, each within the span of the logic that it serves. Placed again from the new netlist, 100 of the 113
+# pins moved.
 set core_mid_y [expr {($core_y0 + $core_y1) / 2}]
-set south_gap_x0 [expr {$core_x0 + $block_ram_width + $macro_halo}]
-set south_gap_x1 [expr {$decision_x - $macro_halo}]
-set north_x0 [expr {$core_x0 + $pilot_ram_width + $macro_halo}]
-set west_pins {fe_sample[*] fe_valid fe_sof fe_tent_symbol[*] fe_tent_phase[*] fe_tent_valid fe_tent_first fe_tent_frame[*]}
-set east_pins {m_axis_tdata[*] m_axis_tvalid m_axis_tlast m_axis_tready}
-set north_pins {ring_clk ring_rst_n ring_in_data[*] ring_in_frame ring_out_data[*] ring_out_frame}
-set south_pins {clk rst_n scan_en scan_mode scan_in[*] scan_out[*]}
-set_io_pin_constraint -pin_names [get_ports $west_pins] \
-  -region left:[expr {$core_mid_y - 250}]-[expr {$core_mid_y + 250}]
-set_io_pin_constraint -pin_names [get_ports $east_pins] \
-  -region right:[expr {$core_mid_y - 100}]-[expr {$core_mid_y + 100}]
-set_io_pin_constraint -pin_names [get_ports $north_pins] \
-  -region top:[expr {($north_x0 + $core_x1) / 2}]-[expr {$core_x1 - 50}]
-set_io_pin_constraint -pin_names [get_ports $south_pins] -region bottom:$south_gap_x0-$south_gap_x1
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 4
+source flow/pin_places.tcl
 
 # power grid
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
