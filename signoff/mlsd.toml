@@ -111,3 +111,9 @@ name = "gate_frontend"
 patch = "tests/faults/gate_frontend.patch"
 command = "tests/gating/run.sh frontend"
 says = "BENCH FAIL frontend"
+
+[[fault]]
+name = "gate_status"
+patch = "tests/faults/gate_status.patch"
+command = "tests/gating/run.sh status"
+says = "BENCH FAIL status"
