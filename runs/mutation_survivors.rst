@@ -115,3 +115,54 @@ phase 3, 0.15 of a cycle   12623               00000, f5788             none    
 =========================  ==================  =======================  ===========  ==========
 
 The case ends before a step follows the last of these resets.
+
+Release 1.1 draw
+----------------
+
+The mutation check on the gated RTL of release 1.1 (commit 515153d, whose RTL is that of c8229a5), with the ten bench
+runs and the seven runs of the gating testbench in ``tests/gating/``, caught 27 of the 30 mutants drawn over all
+modules and 17 of the 20 drawn in control logic (limits 26 and 14). Two more were proved equivalent, among them the
+ACS array's ``step_fields`` losing its reset, and one in each draw was set aside. The check took 338 s on eight
+threads. The bench alone catches 26 of 30 and 17 of 20. The gating testbench's ``pipeline`` run adds mutant 23, the
+ACS array's ``out_fields`` losing its reset, whose last frame number reaches ``fe_tent_frame`` after a core reset.
+
+=======  ===========================  ========================================================  ==================
+mutant   place                        change                                                    earlier draw
+=======  ===========================  ========================================================  ==================
+1        ``axis_out.sv:29``           ``symbol_position`` is never reset                        1
+13       ``bmu_corr.sv:210``          ``head_re`` is never reset                                13
+22       ``frame_ctl.sv:269``         ``est_start`` is never reset                              20
+94       ``frame_ctl.sv:278``         the capture condition of ``pilot_h_first`` is inverted    95
+95       ``chan_est.sv:233``          the load condition of ``pass1_ref_im`` is inverted        not drawn
+105      ``cfg_sync.sv:141``          ``pull_acknowledge`` rises without waiting for            106
+                                      ``pull_copied``
+=======  ===========================  ========================================================  ==================
+
+The gates leave the load conditions of these registers as they were, so the causes given above for mutants 1, 13,
+20, 95 and 106 hold for mutants 1, 13, 22, 94 and 105 of this draw. ``est_start``, ``pilot_h_first``, the pull
+handshake and ``symbol_position`` are still on the ungated clock, and the correlator's heads were gated before.
+
+*Mutant 95.* ``pass1_ref_im`` takes the pilot reference of ``pilot_index`` and ``pilot_h_first``, and pass 1 reads it
+only in phases 1 and 3, two and four cycles after ``pilot_valid``. With the condition inverted it loads in every cycle
+but that of ``pilot_valid``, so in the cycle after ``pilot_valid`` it takes the same reference one cycle late, in time
+for phase 1. ``pilot_index`` is ``frame_ctl``'s write address, which now loads only with a frame word and holds
+between words, and words are at least five cycles apart, so the reference does not change before phase 3 either.
+Before the word assembly was gated, the address followed the port in every cycle.
+
+Each survivor was simulated beside the unmutated RTL in a scratch copy of the gating testbench that prints every
+output at every falling edge of its clock (``m_axis_*``, ``fe_tent_*`` and ``scan_out`` on ``clk``, ``ring_out_*`` on
+``ring_clk``), and the two traces were compared. Each of the seven gating cases ran once as it is and twice with
+extra core resets of 3 to 7 cycles at random points 300 to 4,300 cycles apart, 141 resets in all. The scratch bench
+is not kept in the repository.
+
+======================================================  ==========  =============  ==========
+mutation                                                runs        comparisons    differing
+======================================================  ==========  =============  ==========
+each of mutants 1, 13, 22, 94, 95 and 105               21          577,917        0
+mutant 23, ``out_fields`` never reset (caught)          21          577,917        17,676
+``write_pointer`` of ``axis_out`` never reset           4           127,699        28,821
+======================================================  ==========  =============  ==========
+
+Mutant 23 differs in the ``pipeline`` case as it is and in both ``status`` runs with extra resets, and the unreset
+write pointer only in the runs with extra resets, which shows that the added resets reach the registers that they
+clear.

@@ -1,0 +1,98 @@
+Tests of the gated register banks
+=================================
+
+Release 1.1 puts the register banks chosen in ``runs/power_recovery.rst`` behind clock gates, each opened by its
+bank's own load condition. A gate that closes one cycle too early leaves its bank holding an old value, and the
+locked testbench was written before the gates. ``tests/gating/gating_tb.sv`` is a second testbench of the same top,
+listed as an extra bench in ``signoff/mlsd.toml``, with one run for each kind of gated bank. ``tests/gating/README.rst``
+describes its checks and cases.
+
+Every run compares every byte on the AXI4-Stream port, every tentative pulse and every ring access with the
+reference model, and reads the five counters over the ring between the case's own accesses. The cases come from
+``tests/gating/gen_gating_cases.py``, which sets each antenna's gain anew at every frame start, so that the estimates
+of neighbouring pilot blocks, and with them the weights, differ from block to block. On the gated RTL (commit
+515153d) the seven runs pass in 3.3 s together.
+
+Tests and faults
+----------------
+
+Each kind has a patch under ``tests/faults/`` that closes one of its gates one load too early, and a fault entry
+whose command is that kind's test. A patch changes only the gate's enable, so the bank's flops keep their own load
+condition and miss the clock edge. The sign-off bench check runs only the locked bench, and the coverage check, which
+also runs the extra benches, reports any failing run under one item, so each entry runs ``tests/gating/run.sh`` with
+its test and looks for its ``BENCH FAIL`` line.
+
+================  ========================================  ========================================  =================================================
+test              banks and what a missed load changes      fault                                     first line that showed it
+================  ========================================  ========================================  =================================================
+``queue``         output FIFO rows, skid entries and the    the combiner's sample queue rows miss     ``block 0 (frame 0) byte 31 is db, expected ab``
+                  combiner's queues: stream bytes under     the four tail words
+                  random tready and FIFO drops
+``weights``       the combiner's weights and set-up:        the slope gate closes before the last     ``tentative pulse 1 of block 0: first 0 frame 0
+                  pulses and bytes of every block           rotated slope                             symbol 3 phase 0, expected 0 0 1 0``
+``pipeline``      per-symbol and per-step registers:        the ACS array's output step fields miss   ``tentative pulse 0 of block 0: first 0 frame 0
+                  pulses, bytes, ``fe_tent_frame`` after a  step 0                                    symbol 0 phase 12, expected 1 0 2 4``
+                  core reset
+``memory_read``   read registers of the three memories:     the pilot memory's read register opens    ``tentative pulse 0 of block 0: first 1 frame 0
+                  pulses and bytes with buffers and slots   on the macro's enable, a cycle early      symbol 1 phase 4, expected 1 0 0 4``
+                  reused
+``memory_input``  block and pilot memory input registers:   the block memories' input registers load  ``tentative pulse 1 of block 0: first 0 frame 0
+                  pulses and bytes at the least spacing     only in the first cycle of a run          symbol 3 phase 0, expected 0 0 0 4``
+``status``        counts, held and status copies, register  cfg_sync's count gate leaves out FIFO     ``FIFO_DROPS reads 0, expected 2``
+                  bank: every counter and SCRATCH read      drops
+``frontend``      frame_ctl's word assembly: pulses and     the write data misses a frame's last      ``tentative pulse 127 of block 0: first 0 frame 0
+                  bytes with full-scale words               word                                      symbol 0 phase 6, expected 0 0 0 14``
+================  ========================================  ========================================  =================================================
+
+``signoff run signoff/mlsd.toml --only faults -j 4`` on the tree committed as 02096dc planted each patch in a copy of
+the project::
+
+    PASS  faults       7 of 7 items passed, 269 s
+
+Each command passed on the clean copy and, with its patch, exited with 1 and printed its ``BENCH FAIL`` line after
+the error above. The patches were first tried with ``tests/gating/run.sh`` on patched copies. The ``queue`` fault
+fails all seven runs there, and the others were tried on their own run only.
+
+Mutants
+-------
+
+``signoff run signoff/mlsd.toml --only mutants -j 8`` on commit 515153d:
+
+==================  ==========  =======  ========  ===========  ==========  =======
+draw                caught      limit    proved    set aside    survived    bench
+                                         equal                              alone
+==================  ==========  =======  ========  ===========  ==========  =======
+all modules         27 of 30    26       2         1            3           26
+control logic       17 of 20    14       0         1            3           17
+==================  ==========  =======  ========  ===========  ==========  =======
+
+The check took 338 s on eight threads. The gating testbench's ``pipeline`` run catches mutant 23 (the ACS array's
+``out_fields`` never reset), which the locked bench misses. The six survivors, mutants 1, 13, 22, 94, 95 and 105, are
+answered in ``runs/mutation_survivors.rst``: five are the survivors of the earlier draws, whose registers the gates
+left alone, and mutant 95 became unobservable when frame_ctl's write address began to hold between frame words. Side
+by side with the unmutated RTL, with 141 extra core resets, none of them changed any output in any cycle.
+
+A draw on commit 6565b61, before the memory and frame_ctl gates, caught only 25 of 30: the ACS array's
+``step_fields`` and ``out_fields`` losing their resets survived it. The core reset in the ``pipeline`` case and the
+check that ``fe_tent_frame`` reads 0 after it were added for ``out_fields``, and the final draw proves the other
+equivalent.
+
+Coverage over the seventeen runs on 515153d is 99.3% of lines (1808 of 1820) and 96.4% of branches (668 of 693), and
+the locked bench alone gives 99.1% and 96.1%. The twelve branch arms added since release 1.0 that stay uncovered
+are the hold arms of gated registers (``else if (step_load)`` and the like), reached only while ``scan_en`` opens
+the gates, which no run does in functional operation.
+
+Weaknesses
+----------
+
+A single missed load of the combiner's step weight changes the two combined samples of one step by a few LSB, and
+the detector absorbs most such changes. Emulated in the reference model on the ``weights`` case, one step weight
+left stale in one step changed the ports in 151 of 1,030 cases (mean largest change of a sample 0.8 LSB). Pilot
+blocks alternately weak and strong, which make the step weights change fastest, raised the change of a sample to 7.5
+LSB but the share seen only to 16 to 21% (132 cases each at noise of 10, 60, 150 and 300 LSB). A gate that closes early misses the same load in every
+block, which the runs see, but a single lost step weight is not assured to show.
+
+Counter reads between checkpoints hold DROPPED, ALONE and LONG only to never stepping back, and FIFO_DROPS to 0
+before backpressure, because the testbench cannot time those events. A held copy that misses one push is caught only
+where the stale value outlives the 400-cycle window, which holds for BLOCKS and at the ``R`` checkpoints of the
+``status`` case.
