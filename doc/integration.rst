@@ -3,9 +3,59 @@ Integration notes
 
 gorizia-mlsd is one hardened block, ``mlsd``, placed once in the receiver. These notes are for the owner of the
 receiver's top level. Ports, registers and protocols are specified in *gorizia-mlsd interface*; the hand-off set is
-built by ``make signoff`` and listed at the end. Layout figures come from the release run, the whole sign-off run of
-commit 02d6d4e from an empty build folder, unless another run is named. That run gave SIGNOFF PASS, and the
-project's own sign-off scripts passed on it.
+built by ``make signoff`` and listed at the end. Layout figures come from the release run of release 1.1, the whole
+sign-off run of commit 4c87997 from an empty build folder, unless another run is named. That run gave SIGNOFF PASS,
+and the project's own sign-off scripts passed on it.
+
+Changes from release 1.0
+------------------------
+
+Release 1.1 has the function, ports, outline, pins and supply straps of release 1.0 (commit 02d6d4e), and draws
+less power through register clock gating (*gorizia-mlsd specification*, Power). It is a physical drop-in: its
+abstract's outline, pins and supply shapes equal release 1.0's, which ``make footprint-check`` holds on every sign-off
+run, and its obstructions are the same. Only the pins' antenna figures differ, because they follow the block's own
+wires to its pins (Antenna protection). It is not a timing drop-in. The clock tree was rebuilt below 129 clock gates
+in place of 80, so the Liberty views, the constraints, the netlists and the SPEF are issued anew, and the top must
+time the block again with them. The figures that moved:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 (02d6d4e)
+     - release 1.1 (4c87997)
+   * - ``clk`` mean insertion delay, slow / fast
+     - 1.732 / 0.739 ns
+     - 1.785 / 0.751 ns
+   * - ``ring_clk`` mean insertion delay, slow / fast
+     - 0.495 / 0.207 ns
+     - 0.787 / 0.331 ns
+   * - ``clk`` reference register's arrival, slow / fast
+     - 1.689 / 0.684 ns
+     - 1.737 / 0.694 ns
+   * - ``ring_clk`` reference register's arrival, slow / fast
+     - 0.498 / 0.202 ns
+     - 0.779 / 0.321 ns
+   * - ``clk`` skew, port skew
+     - 0.270 ns, 0.074 ns
+     - 0.206 ns, 0.070 ns
+   * - power on the sustained workload, typical corner
+     - 59.1 mW
+     - 41.5 mW
+   * - power in the workload's steady-state window
+     - 71.7 mW
+     - 54.1 mW
+   * - clock gates, scan flops
+     - 80, 7,544
+     - 129, 7,547
+   * - Liberty views
+     - without derates
+     - with the block's derates, which the top must not apply again (Hand-off set)
+
+The reference registers themselves changed (Port timing). A top that balanced its tree against release 1.0's
+insertion delay or converted its budgets with release 1.0's reference arrivals must do both again with the figures
+of release 1.1. The west port's front-end inputs, for example, may now arrive up to 4.71 + 1.824 = 6.534 ns after the
+clock edge at the block's ``clk`` pin, against 4.71 + 1.774 = 6.484 ns in release 1.0.
 
 Placement
 ---------
@@ -53,7 +103,7 @@ Layers and keep-outs
 
 Signal pins are on Metal2 and Metal3. Signals route on Metal2 to Metal5 inside the block, and the block's supply pins
 are its TopMetal1 straps. The supply grid inside uses Metal1 rails, Metal5 straps and the TopMetal1 straps, and the
-memories' own layout uses the layers up to Metal4. The release run routed 3.39 m of signal wire on Metal1 to Metal5
+memories' own layout uses the layers up to Metal4. The release run routed 3.36 m of signal wire on Metal1 to Metal5
 and none above, and its GDS has no shape on TopVia2 or TopMetal2. The abstract obstructs Metal1 to TopMetal1 over the
 whole outline, so the top must not route on those layers over the block. TopMetal2 is left free for the chip's grid,
 and the chip's own wires may cross the block only there.
@@ -63,9 +113,11 @@ Clocks
 
 ``clk`` (138 MHz) and ``ring_clk`` (35 MHz) are unrelated. The block synchronises everything that crosses between
 them, so the top needs no constraint between the two clocks beyond declaring them asynchronous. Each clock enters on
-its own pin and is buffered inside the block. The tree of ``clk`` is built in two passes, first below the 80 clock
-gates and then above them, from ``sg13g2_buf_8`` that the tree builder upsizes to ``sg13g2_buf_16`` by load. The
-release run's tree has 653 and 711 of them (``runs/clock_tree.rst``).
+its own pin and is buffered inside the block. Each of the 129 clock gates drives one fixed first-level buffer beside
+it, sized for its bank (``sg13g2_buf_2`` to ``sg13g2_buf_8``). The tree is built in two passes, first below those
+buffers and then above the gates, from ``sg13g2_buf_8`` that the tree builder upsizes to ``sg13g2_buf_16`` by load.
+The release run's tree has 1,334 of them (1,062 ``sg13g2_buf_16``), with 129 first-level buffers and 8 leaf buffers that split
+four first-level buffers' sinks (``runs/power_recovery.rst``).
 
 The insertion delay below is the mean clock arrival at the block's registers, from the clock pin, with extracted
 parasitics, as sign-off reports it. The top balances the front end's and the frame synchroniser's registers against
@@ -84,8 +136,8 @@ it.
      - 0.495 ns
      - 0.207 ns
 
-In the same run the ``clk`` registers on port paths lay within 0.074 ns of the mean arrival at the slow corner (port
-skew), and the ``clk`` registers spread over 0.270 ns (clock skew). The Liberty views give the earliest and the
+In the same run the ``clk`` registers on port paths lay within 0.070 ns of the mean arrival at the slow corner
+(port skew), and the ``clk`` registers spread over 0.206 ns (clock skew). The Liberty views give the earliest and the
 latest arrival of each clock at the block's sinks as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, as a
 function of the slew at the clock pin, in the form that a top-level tree builder reads.
 
@@ -156,19 +208,24 @@ parentheses, with the constraints' early and late derates of 5%:
      - slow corner
      - fast corner
    * - ``clk``
-     - ``u_acs_array.u_pm_regfile.g_entry[33].value[7]$_DFF_PN0_/CLK``
-     - 1.689 ns (1.605 to 1.774 ns)
-     - 0.684 ns (0.650 to 0.718 ns)
+     - ``u_combiner.angle_best[13]$_DFFE_PP0P_/CLK``
+     - 1.737 ns (1.650 to 1.824 ns)
+     - 0.694 ns (0.660 to 0.729 ns)
    * - ``ring_clk``
-     - ``u_cfg_sync.status_alone[7]$_DFFE_PP0P_/CLK``
-     - 0.498 ns (0.473 to 0.523 ns)
-     - 0.202 ns (0.192 to 0.212 ns)
+     - ``u_ring_node.scratch[1]$_DFFE_PP0P_/CLK``
+     - 0.779 ns (0.740 to 0.818 ns)
+     - 0.321 ns (0.305 to 0.337 ns)
+
+In release 1.0 the reference registers were ``u_acs_array.u_pm_regfile.g_entry[33].value[7]`` at 1.689 ns (1.605 to
+1.774 ns) slow and 0.684 ns (0.650 to 0.718 ns) fast, and ``u_cfg_sync.status_alone[7]`` at 0.498 ns (0.473 to 0.523
+ns) and 0.202 ns (0.192 to 0.212 ns). The ring's status copies now stand behind a gate on ``ring_clk``, and the tree
+of ``ring_clk`` grew deeper to balance its two gated banks.
 
 The Liberty views have no such pin. A top that times the ports against the budgets therefore adds the reference
 register's arrival to each input budget and subtracts it from each output budget, as the views check does for its
 wrapper. Because the views carry the block's derates, the conversion uses the derated arrivals in parentheses: the
 late one for input setup and output hold, and the early one for input hold and output setup. At the slow corner, for
-example, ``fe_sample`` may arrive up to 4.71 + 1.774 = 6.484 ns after the clock edge at the block's ``clk`` pin. The
+example, ``fe_sample`` may arrive up to 4.71 + 1.824 = 6.534 ns after the clock edge at the block's ``clk`` pin. The
 conversion must use the reference register's arrival and not the mean insertion delay of the table above, which
 sign-off measures in a session of its own.
 
@@ -190,7 +247,7 @@ changed the drop by 0.01 to 0.02 points (``runs/power_grid.rst``).
 
 The block's requirements allow a static drop of 3% on each rail. That limit is shared between the chip's grid down
 to the block's pins and the block's own grid, because the two drops add. The block's figures come from the release
-run, on the workload's 59.1 mW and fed as above:
+run, on the workload's 41.5 mW and fed as above:
 
 .. list-table::
    :header-rows: 1
@@ -199,8 +256,8 @@ run, on the workload's 59.1 mW and fed as above:
      - ``VDD``
      - ``VSS``
    * - block, from its TopMetal1 pins to its cells
-     - 0.062% (0.745 mV)
-     - 0.053% (0.639 mV)
+     - 0.043% (0.516 mV)
+     - 0.042% (0.509 mV)
    * - chip, from its supply to the block's TopMetal1 pins
      - at most 2.93%
      - at most 2.94%
@@ -214,21 +271,21 @@ Full scan with eight chains, stitched by location after placement. ``scan_in[i]`
 =====  ============  =====
 chain  clock         flops
 =====  ============  =====
-0      ``clk``       1,061
+0      ``clk``       1,062
 1      ``clk``       1,062
-2      ``clk``       1,061
+2      ``clk``       1,062
 3      ``clk``       1,062
-4      ``clk``       1,062
+4      ``clk``       1,063
 5      ``clk``       1,064
 6      ``clk``       1,062
 7      ``ring_clk``  110
 =====  ============  =====
 
-The lengths come from ``make scan-shift-check`` on the routed netlist of the release run, which chained 7,544 of
-7,544 scan flops and shifted a pattern through every chain.
+The lengths come from ``make scan-shift-check`` on the routed netlist of the release run, which chained 7,547 of
+7,547 scan flops and shifted a pattern through every chain.
 
 Shift at up to 25 MHz on both clocks with ``scan_en`` and ``scan_mode`` high. The shift constraints leave the tester
-10 ns of the 40 ns cycle on each side of every port. ``scan_en`` also enables the 80 clock gates, so that every
+10 ns of the 40 ns cycle on each side of every port. ``scan_en`` also enables the 129 clock gates, so that every
 chain shifts. ``scan_mode`` bypasses the reset synchronisers, so both resets must be held inactive (high) during
 shift. Only functional operation and shift are signed off. A capture cycle (``scan_en`` low, ``scan_mode`` high) is
 not timed as a mode of its own.
@@ -269,20 +326,28 @@ route joins it to the pin, for example on ``fe_sample[0]``::
      - diode area, layer
    * - ``fe_sample``, ``fe_valid``, ``fe_sof``, ``m_axis_tready``
      - Metal3
-     - 0.1092 to 0.1807 um2, Metal3
+     - 0.1092 um2, Metal3
      - 2.0154 um2, Metal3
-   * - ``ring_in_*``, ``scan_in``, ``scan_en``
+   * - ``ring_in_*``, ``scan_in``
      - Metal2
      - 0.1092 to 0.2132 um2, Metal2
      - 2.0154 um2, Metal2
+   * - ``scan_en``
+     - Metal2
+     - 0.3146 um2, Metal3
+     - 2.0154 um2, Metal2
    * - ``scan_mode``
      - Metal2
-     - 0.7254 um2, Metal4
-     - 2.0154 um2, Metal4
-   * - ``rst_n``, ``ring_rst_n``
-     - Metal2
-     - 0.3146 um2, Metal2
+     - 0.7254 um2, Metal3
      - 2.0154 um2, Metal3
+   * - ``rst_n``
+     - Metal2
+     - 0.1807 um2, Metal2
+     - 2.0154 um2, Metal3
+   * - ``ring_rst_n``
+     - Metal2
+     - 0.3146 um2, Metal4
+     - 2.0154 um2, Metal4
    * - ``clk``, ``ring_clk``
      - Metal2
      - 1.4508 um2, Metal5
@@ -292,9 +357,10 @@ The top may rely on these diodes at every input. With 2.0154 um2 of diode on the
 a cumulative metal area of about 40,000 times the gate area in place of 200 times (``ANTENNACUMDIFFAREARATIO``), so
 the top's antenna check, which reads the abstract, can count the diode on the top's wire to each input. A stricter
 form of the kit's antenna deck gives credit only to diodes and not to drivers, and it counts these as well. On
-``rst_n`` and ``ring_rst_n`` the gate joins at Metal2 and the diode only at Metal3, so the top's Metal2 on those two
-nets is held to the limit of 200 times the gate area, of which the block's own wire already takes 16 and 35 (LEF
-``ANTENNAMAXAREACAR``). The top must keep its Metal2 short on those two nets.
+``rst_n`` the gate joins at Metal2 and the diode only at Metal3, so the top's Metal2 on that net is held to the limit
+of 200 times the gate area, of which the block's own wire already takes 128 (LEF ``ANTENNAMAXAREACAR``; 16 in
+release 1.0). The top must keep its Metal2 on ``rst_n`` short, within about 70 times 0.1807 um2 of metal area. The
+abstract's other antenna figures also follow the block's own wires to its pins, which changed from release 1.0.
 
 Each output gives only its driver's diffusion (``ANTENNADIFFAREA`` 0.7086 um2) and no diode. The technology LEF's
 rules count that diffusion, but the stricter form of the deck does not. The top must therefore place a diode beside
@@ -373,18 +439,17 @@ the top's tree builder balances against the insertion delay without derates.
 
 The manifest sets ``handed_off = true`` only if the run's verdict is SIGNOFF PASS, no check was left out, and the run
 judged this very GDS (its SHA-256 in the run's report). Otherwise it names the reason under ``refused`` and
-``make signoff`` fails. The release run's manifest gives commit 02d6d4e, a clean checkout, SIGNOFF PASS with 30
+``make signoff`` fails. The release run's manifest gives commit 4c87997, a clean checkout, SIGNOFF PASS with 30
 checks passed and none failed, and ``handed_off = true``.
 
 ``make views-check``, one of the project's own sign-off scripts (``scripts/views/``), holds the set to the final
-layout and to the block's own timing. The figures below are from the views and the check of commit e469c2e, run on
-the release run's layout:
+layout and to the block's own timing. The figures below are from the release run:
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - release layout, commit e469c2e
+     - release run
    * - LEF against the final DEF
      - 115 pins of 115 with their shapes, the outline equal to the die, obstructions on every layer that the layout
        wires (Metal1 to TopMetal1)
@@ -395,7 +460,7 @@ the release run's layout:
        delays in ``mlsd_func.sdc`` and 214 in ``mlsd_shift.sdc``, equal to the committed budgets
    * - wrapper top
      - 107 ports in both modes at both corners, each within 10 ps of the block's own derated slack without the
-       credit described below, at worst 3.5 ps at the slow corner and 2.5 ps at the fast corner
+       credit described below, at worst 3.9 ps
 
 The wrapper is a top that times the block from ``mlsd.lef`` and the Liberty view alone, with the budgets converted as
 in Port timing. It derates its input drivers as the block's constraints do and sets the block's instance to 1.0, as
@@ -418,11 +483,11 @@ in both modes):
      - output setup
      - output hold
    * - slow
-     - -0.062 ns (``scan_out[3]``)
-     - -0.057 ns (``scan_out[3]``)
+     - -0.076 ns (``fe_tent_frame[3]``)
+     - -0.071 ns (``fe_tent_frame[0]``)
    * - fast
-     - -0.025 ns (``scan_out[3]``)
-     - -0.023 ns (``scan_out[3]``)
+     - -0.030 ns (``fe_tent_frame[2]``)
+     - -0.027 ns (``fe_tent_frame[0]``)
 
 Output slacks read through the views therefore err on the safe side of the block's sign-off by up to these amounts, and
 input slacks agree with it. Sign-off met every port budget with the derates, so a top that meets the budgets through the

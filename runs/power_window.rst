@@ -73,6 +73,27 @@ energy (nJ)                 7,604.9         4,741.2
 The steady state draws 21% more than the whole-run average. Release 1.1 must stay at least 15% below release 1.0
 over this window, at most 60.98 mW.
 
+Release 1.1
+-----------
+
+The same configuration ran on the layout of run A of ``release_1_1.rst`` (commit 515153d, the layout of release 1.1,
+commit 4c87997), with ``signoff run signoff/mlsd_window.toml --only power -j 4`` in an output folder of its own:
+
+==========================  ==============  ==============  ==============
+figure                      release 1.0     release 1.1     change
+                            window          window
+==========================  ==============  ==============  ==============
+power (mW)                  71.746          54.123          -24.6%
+clock network (mW)          18.431          12.394          -32.8%
+sequential (mW)             31.355          20.292          -35.3%
+combinational (mW)          14.835          14.559          -1.9%
+memories (mW)               7.124           6.878           -3.5%
+==========================  ==============  ==============  ==============
+
+Release 1.1 draws 24.6% less than release 1.0 over the window, against the 15% asked, and 29.9% less over the whole
+run (41.477 against 59.133 mW). The gated design gains less in the window because the window holds the busiest
+frames, in which the gates open most.
+
 Not checked
 -----------
 
