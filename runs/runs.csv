@@ -30,3 +30,9 @@ clock-1,clock_tree.rst,460b6b3 (tree buffers 2 to 16),sign-off (slack and power)
 clock-2,clock_tree.rst,460b6b3 (tree buffers 4 and 8),sign-off (slack and power),0.284,0.0,0.059,0,,
 route-8,closing_run.rst,efbefd5,sign-off (whole run),0.361,0.0,0.060,0,0,1140316
 route-9,release_1_0.rst,02d6d4e,sign-off (whole run and --release),0.361,0.0,0.060,0,0,1140316
+gate-1,power_recovery.rst,f3bd44d (trial; tree from buf_8),routed ECO,0.730,0.0,0.068,0,,
+gate-2,power_recovery.rst,f3bd44d (trial; tree from buf_4 and buf_8),routed ECO,0.422,0.0,0.071,0,,
+gate-3,power_recovery.rst,f3bd44d with c3e607d's tree (trial),sign-off (slack electrical clocks),0.665,0.0,0.057,0,,
+route-10,release_1_1.rst,9198aa1,sign-off (whole run; footprint-check failed),0.665,0.0,0.057,0,0,1168867
+route-11,release_1_1.rst,515153d,sign-off (whole run with --record),0.695,0.0,0.056,0,0,1148669
+route-12,release_1_1.rst,4c87997,sign-off (whole run and --release),0.695,0.0,0.056,0,0,1148669

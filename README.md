@@ -9,60 +9,72 @@ symbols leave on an AXI4-Stream port; tentative decisions go back to the front e
 
 ![routed block](runs/routed.png)
 
-Release 1.0 is commit 02d6d4e. A clean checkout of it passed `make signoff`: the whole sign-off run ended in SIGNOFF
-PASS, the hand-off set was built with its manifest, and the project's own sign-off scripts passed. The release bars
-(`signoff run signoff/mlsd.toml --release`) passed on the same layout. `runs/release_1_0.rst` records the run, and
-`signoff/pending` lists nothing.
+Release 1.1 is commit 4c87997. It has the function, ports, outline, pins and supply straps of release 1.0 (commit
+02d6d4e) and draws 30% less power, through register clock gating (49 new gates over 2,405 flops) and a clock tree
+rebuilt below and above the gates. A clean checkout of 4c87997 passed `make signoff` (SIGNOFF PASS, the hand-off set
+with its manifest, and every own sign-off script, the footprint check against release 1.0 among them), and the
+release bars passed on the same layout. `runs/release_1_1.rst` records the run, `runs/power_recovery.rst` the power
+record, and `signoff/pending` lists nothing. Release 1.1 is a physical drop-in for release 1.0 but not a timing
+drop-in: its Liberty views, constraints and clock figures are issued anew (`doc/integration.rst`, Changes from
+release 1.0).
 
 ## Targets and results
 
-Every figure below comes from the release run of commit 02d6d4e (RTL frozen at 6f3ad57, outline frozen at a2d62ae)
-unless the row names another run.
+Each release's figures come from its release run: the whole sign-off run of a clean checkout of the release commit
+(release 1.0: `runs/release_1_0.rst`, release 1.1: `runs/release_1_1.rst`), unless the row names another run.
 
-| target (requirements) | measured | run |
+| target (requirements) | release 1.0 (02d6d4e) | release 1.1 (4c87997) |
 |---|---|---|
-| sign-off command: SIGNOFF PASS | SIGNOFF PASS, 30 checks passed (the record among them), none failed; `--release` PASS, 30 passed | `runs/release_1_0.rst` |
-| core clock 138 MHz, setup uncertainty 220 ps, slow corner | +0.361 ns worst setup slack, 5% derates, extracted parasitics | release run |
-| hold at the fast and the slow corner, 50 ps uncertainty | +0.060 ns at the fast corner, +0.206 ns at the slow corner; every memory input by +0.163 ns or more | release run, `make macro-pins` |
-| ring clock 35 MHz, setup uncertainty 0.85 ns | met in both modes | release run |
-| clock trees | `clk`: mean insertion 1.73 ns (slow), 0.74 ns (fast), skew 0.270 ns, slew 54 ps, port skew 0.074 ns; `ring_clk`: 0.50 ns (slow), 0.21 ns (fast) | release run, `runs/clock_tree.rst` |
-| scan shift at 25 MHz, full scan, clock gating | eight chains (seven of 1,061 to 1,064 `clk` flops, one of 110 `ring_clk` flops), 7,544 of 7,544 scan flops, 80 clock gates | `make scan-shift-check` |
-| port budgets (west 4.71 ns, east 3.26 ns, north 14.3 ns) | in the constraints through `at_mean_arrival`; met | sign-off sdc and slack checks |
-| outline 1.4:1 wide, die area at most 3,152,830 um2 | die 2100.96 x 1500.66 um (3,152,827 um2), core 2060.64 x 1455.30 um, 1.4000:1 | release run, `make targets-check` |
-| utilisation 50% | 50.65% (cells and memories over the core) | release run, `make targets-check` |
-| power on the sustained workload | 59.1 mW at 138 MHz (typical corner), 16.6 mW of it in the clock network | release run |
-| Metal1 to Metal5 and TopMetal1; TopMetal2 free | signals on Metal1 to Metal5, supply pins on TopMetal1 | sign-off routing check, `make routed-floorplan-check` |
-| static IR drop within 3% per rail | 0.062% (0.75 mV), fed at the crossings of an assumed TopMetal2 chip grid (`doc/integration.rst`) | release run |
-| DRC and LVS, no waiver | 0 markers, also with the kit's extra rules (run once on the release GDS); LVS clean | release run, `runs/closing_run.rst` |
-| at most 10 cycles per trellis step (sustained workload) | 10 | bench run `workload` |
-| bit-exact to the model | ten bench runs pass against the model's vectors | sign-off bench check |
-| register-file region and report | one region of 276 x 552 um, four lanes against each side; 4,474 cells, 88,060 um2; worst read path 2.102 ns (slack +4.250 ns) | `make targets-check` |
-| mutants (26 of 30, 14 of 20 in control) | 27 of 30, 18 of 20; every survivor answered in `runs/mutation_survivors.rst` | release run |
-| coverage (90% of lines and branches) | 99.08% of lines, 97.68% of branches | release run |
-| size (about 31,000 placed cells, estimate) | 67,414 synthesised and 75,472 placed cells at eight lanes, over twice the estimate | release run, `runs/first_synthesis.rst` |
-| hand-off views agree with the layout | LEF pins equal the DEF's, Liberty pins the netlist's, port slacks through the views within 10 ps of the block's own | `make views-check` |
+| sign-off command: SIGNOFF PASS | PASS, 30 passed; `--release` PASS | PASS, 31 passed (the seven gated-bank faults among them); `--release` PASS, 31 passed |
+| core clock 138 MHz, setup uncertainty 220 ps, slow corner | +0.361 ns worst setup slack | +0.695 ns |
+| hold at the fast and the slow corner, 50 ps uncertainty | +0.060 / +0.206 ns | +0.056 / +0.257 ns |
+| ring clock 35 MHz, setup uncertainty 0.85 ns | met in both modes | met in both modes |
+| clock trees, `clk` | mean insertion 1.732 / 0.739 ns (slow / fast), skew 0.270 ns, port skew 0.074 ns | 1.785 / 0.751 ns, skew 0.206 ns, port skew 0.070 ns |
+| clock trees, `ring_clk` | 0.495 / 0.207 ns | 0.787 / 0.331 ns |
+| scan shift at 25 MHz, full scan, clock gating | 8 chains, 7,544 scan flops, 80 clock gates | 8 chains, 7,547 scan flops, 129 clock gates (`make scan-shift-check`) |
+| port budgets (west 4.71 ns, east 3.26 ns, north 14.3 ns) | met | met |
+| outline 1.4:1 wide, die area at most 3,152,830 um2 | 2100.96 x 1500.66 um (3,152,827 um2) | the same outline, pins and straps (`make footprint-check`) |
+| utilisation 50% | 50.65% | 50.93% |
+| power on the sustained workload (release 1.1: at most 50.2 mW, aim 47.3 mW) | 59.1 mW at 138 MHz (typical corner), 16.6 mW in the clock network | 41.5 mW, 10.5 mW in the clock network |
+| power in the workload's steady-state window (release 1.1: at least 15% below release 1.0) | 71.7 mW | 54.1 mW (24.6% below), `make power-window` |
+| Metal1 to Metal5 and TopMetal1; TopMetal2 free | signals on Metal1 to Metal5, supply pins on TopMetal1 | the same |
+| static IR drop within 3% per rail | 0.062% (0.75 mV) | 0.043% (0.52 mV) |
+| DRC and LVS, no waiver | 0 markers (also the kit's extra rules, run once); LVS clean | 0 markers; LVS clean |
+| at most 10 cycles per trellis step (sustained workload) | 10 | 10 |
+| bit-exact to the model | ten bench runs pass | ten bench runs pass, and the seven runs of the gated-bank bench (`tests/gating/`) |
+| register-file region and read path | one region, worst read path +4.250 ns | one region, +4.384 ns (`make targets-check`) |
+| mutants (26 of 30, 14 of 20 in control) | 27 of 30, 18 of 20 | 27 of 30, 17 of 20 (26 of 30 by the locked testbench alone, as a release counts); survivors answered in `runs/mutation_survivors.rst` |
+| coverage (90% of lines and branches) | 99.08% / 97.68% | 99.34% / 96.39% |
+| size (about 31,000 placed cells, estimate) | 67,414 synthesised, 75,472 placed | 67,081 synthesised, 75,087 placed |
+| hand-off views agree with the layout | within 10 ps of the block's own port slacks, views without derates | within 10 ps of the block's derated port slacks (3.9 ps at worst), views with the block's derates (`make views-check`) |
+
+Release 1.0 is built from its own commit: `git checkout 02d6d4e`, then `make signoff` in an empty build folder. Its
+pins come from its own pin placer, and its flow, RTL and constraints are those of `runs/release_1_0.rst`.
 
 ## What is closed and what is open
 
-Closed: the specification (`doc/specification.rst`), the interface (`doc/interface.rst`), the design review table
-(`doc/design_review.rst`), the reference model and its vectors, the RTL of every unit at full size with `LANES` = 8,
-the self-checking testbench, constraints for the functional and the shift mode, the flow from synthesis to GDS, the
-hand-off set (`make signoff` builds it in `build/handoff/` with a manifest) with the integration notes
-(`doc/integration.rst`), and the project's own sign-off scripts.
+Closed: the specification (`doc/specification.rst`, with the power section of release 1.1), the interface
+(`doc/interface.rst`), the design review table (`doc/design_review.rst`, DR-1 to DR-22), the reference model and
+its vectors, the RTL of every unit at full size with `LANES` = 8, the self-checking testbench and the gated-bank
+bench with its faults (`runs/gating_tests.rst`), constraints for the functional and the shift mode, the flow from
+synthesis to GDS, the hand-off set (`make signoff` builds it in `build/handoff/` with a manifest) with the
+integration notes (`doc/integration.rst`), the power record (`make power-breakdown`, `runs/power_recovery.rst`),
+and the project's own sign-off scripts.
 
 Open, and not checked:
 
-- The `clk` skew is 0.270 ns in sign-off, against the flow's own aim of 0.15 ns; the tree that brought it down from
-  0.314 ns raised the clock network's power from 12.0 to 16.6 mW (`runs/clock_tree.rst`).
-- The cell count is over twice the requirements' estimate, which the outline follows; the estimator's parallel
-  pass-2 products, the combiner and the correlator take most of the difference (`runs/first_synthesis.rst`).
+- A single missed load of the combiner's per-step weight is not reliably seen by any test; a gate that misses the
+  same load in every block is (`runs/gating_tests.rst`).
+- The `traceback` step registers (16 flops, about 0.09 mW) stay ungated, because their unit bench drives their load
+  condition at the clock edge and a gated register then takes the new value in the simulator.
+- The cell count is over twice the requirements' estimate, which the outline follows (`runs/first_synthesis.rst`).
 - Metal density is not checked, and the block carries no metal fill (`doc/integration.rst`).
-- The GDS of two runs of the same commit differs in the dates of its headers alone; the netlists and the DEF are
-  identical (`runs/closing_run.rst`).
-- The stricter antenna deck of the sign-off command's notes found no marker on the release GDS, but it is not part
-  of `make signoff`; the chip's wires to the pins are the top's to check.
-- With the top's 5% derates set, the Liberty views' setup and hold checks are not derated, so port slacks read
-  through them differ from the block's own derated figures by up to 0.16 ns (`doc/integration.rst`).
+- The GDS of two runs of the same commit differs in the dates of its headers alone.
+- The stricter antenna deck of the sign-off command's notes found no marker on the GDS of either release, but it is
+  not part of `make signoff`. The kit's extra DRC rules passed on release 1.0's GDS and are unchecked on release
+  1.1's (`runs/release_1_1.rst`).
+- The Liberty views' clock-to-output arcs are scaled for the derates by a script after writing, because the timer
+  leaves them underated (`runs/liberty_derates.rst`).
 - Known limits of the design itself are in `doc/specification.rst` (tentative symbols) and
   `runs/mutation_survivors.rst`.
 
@@ -80,6 +92,9 @@ which is the project's sign-off.
 | `make route views` | clock tree, routing, GDS and the hand-off views |
 | `make signoff` | the whole sign-off run, the hand-off set in `build/handoff/` with its manifest, and the project's own checks |
 | `make clock-groups` | clock arrival by sink group after the tree and on the routed layout |
+| `make power-breakdown`, `make power-budget` | power by part, unit and bank from the sign-off run's power check, with the banks' load rates |
+| `make power-window` | the sign-off power check over the workload's steady-state window |
+| `make footprint-check` | the abstract's outline, pins and straps against release 1.0's |
 | `python3 model/gen_cases.py` | regenerates the bench vectors in `tests/cases/` |
 | `python3 tests/model/test_model.py` | the model's own checks |
 
