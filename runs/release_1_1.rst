@@ -87,7 +87,7 @@ mutants caught, coverage                         27 of 30, 18 of 20,       27 of
 ===============================================  ========================  ========================
 
 The tree buffers of release 1.1 count the 129 first-level buffers and 8 leaf buffers below four of them. The
-reference registers are those that the constraints' helper finds nearest the mean arrival:
+reference registers are those that the constraints' ``at_mean_arrival`` finds nearest the mean arrival:
 ``u_acs_array.u_pm_regfile.g_entry[33].value[7]`` and ``u_cfg_sync.status_alone[7]`` in release 1.0,
 ``u_combiner.angle_best[13]`` and ``u_ring_node.scratch[1]`` in release 1.1. ``ring_clk``'s tree now balances two
 gated banks of 40 and 32 flops, which made it 0.29 ns deeper at the slow corner.
