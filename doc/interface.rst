@@ -146,7 +146,16 @@ address  name          type  reset    fields
 0x12     ALONE         RO    0x00     blocks detected without the next pilot block, modulo 256
 0x13     LONG          RO    0x00     frames whose next ``fe_sof`` came late but in time, modulo 256
 0x14     FIFO_DROPS    RO    0x00     blocks dropped at the output for lack of room, modulo 256
+0x18     QFRAME        RO    0x00     bit 7 ``valid``, set once an estimate has completed since the core
+                                      reset; bits 6:0 the frame number, modulo 128, of the pilot block
+                                      that SIGNAL0 to NOISE1 describe
+0x19     SIGNAL0       RO    0x00     log code of antenna 0's gain magnitude ``|h_0|``
+0x1A     SIGNAL1       RO    0x00     log code of antenna 1's gain magnitude ``|h_1|``
+0x1B     NOISE0        RO    0x00     log code of ``R00``, antenna 0's residual power
+0x1C     NOISE1        RO    0x00     log code of ``R11``, antenna 1's residual power
 =======  ============  ====  =======  =================================================================
+
+Registers 0x18 to 0x1C exist from release 1.2. Every other address, 0x04, 0x15, 0x20 and 0x81 among them, is unused.
 
 *Settings.* CONTROL and SCALE are the settings. The core pulls them from the register bank once after each core
 reset and at every accepted ``fe_sof``. The settings that a frame uses are those the core held when the frame was
@@ -156,10 +165,68 @@ A write served within 16 ``ring_clk`` cycles of the pull may apply one frame lat
 into ring-side holding flops one ``ring_clk`` cycle before it acknowledges, and the core reads only those flops, so a
 write or a ring reset during a pull never gives the core a mixture of old and new bits.
 
-*Counters.* The counters count in the core. The core pushes a snapshot of all five to the ring side after each change,
-once the previous push has completed, and once after its reset, so a read may show a value a few ``ring_clk`` cycles
-old. The core copies the snapshot into holding flops before it raises its request. After a ring reset the counters read
-0 until the core's next push, which follows the next change of any counter.
+*Counters.* The counters count in the core. BLOCKS changes in the core at the ``clk`` edge that follows the edge at
+which a block's last byte transfers.
+
+*Antenna quality.* QFRAME, SIGNAL0, SIGNAL1, NOISE0 and NOISE1 describe the last pilot block whose estimate has
+completed. The core loads all five together at the end of the cycle in which an estimate completes, which is at most
+120 ``clk`` cycles after pilot word 47 of the frame was taken. Every frame whose 48 pilot words arrive is estimated,
+including a frame whose data block is later abandoned. The frame number in bits 6:0 of QFRAME counts accepted frames
+as ``fe_tent_frame`` does, modulo 128 instead of 16, so its low four bits equal ``fe_tent_frame`` of the same frame.
+A frame whose pilot block is lost is not estimated and leaves the five registers as they were, so the next QFRAME
+skips its number.
+
+The gain magnitude and the residual powers are those of the estimate, as defined in *gorizia-mlsd specification*,
+section Channel estimation. The log code of an unsigned number ``X`` is::
+
+    L = bitlen(X)
+    code(X) = 0                                          X = 0
+    code(X) = 8 L + ((X << (4 - L)) & 7)                 1 <= L <= 3
+    code(X) = 8 L + ((X >> (L - 4)) & 7)                 L >= 4
+
+so bits 7:3 hold ``bitlen(X)`` and bits 2:0 the three bits below the leading one, truncated, with zeros below a short
+``X``. For example ``code(1) = 0x08``, ``code(3) = 0x14``, ``code(64) = 0x38`` and ``code(1000) = 0x57``. A step
+of the code is a factor of about 2^(1/8), 0.75 dB of amplitude for SIGNAL and 0.38 dB of power for NOISE.
+``|h_a|`` is below 2^16, so SIGNAL is at most 0x87, and ``R_aa`` lies between 64 and 2^29, so NOISE lies between 0x38
+(a noise-free pilot block) and 0xEF once an estimate has completed.
+
+A reader that reads QFRAME, then the other four, then QFRAME again, and sees the same value with bit 7 set both
+times, has read the four from one estimate, unless a core reset came between its reads. After a core reset QFRAME
+reads 0 until the first estimate after the reset has been pushed.
+
+*Status push.* The core pushes a snapshot of the five counters and the five quality registers to the ring side by a
+four-phase handshake. It copies the snapshot into holding flops, raises its request, and the ring side copies the
+holding flops into the status registers at the first ``ring_clk`` edge at which its synchroniser shows the request,
+and acknowledges. The core lowers its request once it has seen the acknowledge, the ring side then lowers the
+acknowledge, and the next copy may be taken once the core has seen it low. A push starts after each change of a
+counter, after each completed estimate and once after a core reset, as soon as the previous push has completed.
+Changes that come while a push is in flight travel together in the next push. Every read returns one snapshot's
+value.
+
+The time from the ``clk`` edge at which a counter or the quality registers change to the ``ring_clk`` edge at which
+the status registers hold the new value is bounded by the steps of the handshake. Each synchroniser has two stages,
+so a level change is seen at most two destination edges after the first destination edge that samples it, plus one
+edge if that first sample is metastable and resolves to the old value:
+
+==========================================================  ==================  =======================
+step                                                         at most            without metastability
+==========================================================  ==================  =======================
+change to copy into the holding flops                        1 ``clk``          1 ``clk``
+copy to request                                              1 ``clk``          1 ``clk``
+request to status registers loaded and acknowledge raised    4 ``ring_clk``     3 ``ring_clk``
+acknowledge raised to request lowered                        4 ``clk``          3 ``clk``
+request lowered to acknowledge lowered                       4 ``ring_clk``     3 ``ring_clk``
+acknowledge lowered to the next copy                         4 ``clk``          3 ``clk``
+==========================================================  ==================  =======================
+
+With no push in flight the new value is loaded at most 2 ``clk`` + 4 ``ring_clk`` cycles (128.8 ns) after the
+change. A change that comes in the cycle in which another push copies its snapshot waits for that push to complete
+and then for its own, at most 10 ``clk`` + 12 ``ring_clk`` cycles (415.3 ns). This is the longest wait, and it is the
+same whether the push in flight carries a counter change or a completed estimate. In a simulation, where a
+synchroniser is never metastable, the bounds are 2 ``clk`` + 3 ``ring_clk`` and 8 ``clk`` + 9 ``ring_clk`` cycles. A
+read returns the new value if its data byte leaves the node at a ``ring_clk`` edge after the load. After a ring reset
+the counters and the quality registers read 0 until a push reaches the ring side: a push in flight completes after
+the ring leaves reset, and otherwise the next push follows the next counter change or completed estimate.
 
 Resets
 ------
@@ -169,12 +236,17 @@ trellis, traceback, FIFO and counters are cleared. ``m_axis_tvalid`` and ``fe_te
 ``rst_n`` falls until new output is ready. An open AXI4-Stream packet is abandoned; the receiver shares ARESETn and is
 reset with it. ``fe_valid`` is ignored during the reset, and ``fe_sof`` is ignored after it until the first settings
 pull has completed, about 60 cycles after ``rst_n`` rises. The pull waits 31 cycles after the reset before it starts,
-so that a request still in the ring side's synchroniser from before the reset has been seen and answered. The ring node keeps forwarding and serving, and the register bank keeps its contents; the counters
-read the values of the last push until the core pushes zeros after its reset.
+so that a request still in the ring side's synchroniser from before the reset has been seen and answered. The ring
+node keeps forwarding and serving, and the register bank keeps its contents. The counters and the quality registers
+are cleared in the core, and the ring side reads the values of the last push until the core pushes zeros after its
+reset. That push waits 31 cycles after the reset, as the pull does, and its request rises 35
+``clk`` cycles after ``rst_n`` rises (36 if the reset synchroniser's first sample is metastable), so QFRAME reads 0
+from at most 36 ``clk`` + 4 ``ring_clk`` cycles after ``rst_n`` rises until an estimate sets bit 7 again. An estimate
+that has not completed when ``rst_n`` falls is lost.
 
-*Ring reset alone* (``ring_rst_n`` low while ``rst_n`` stays high). The register bank returns to its reset values and
-the ring outputs are held idle. The core keeps its settings and keeps running. Its next pull after the ring leaves
-reset fetches the reset values, unless they have been written again. A pull in flight when the ring reset asserts
+*Ring reset alone* (``ring_rst_n`` low while ``rst_n`` stays high). The register bank returns to its reset values, the
+status registers read 0 and the ring outputs are held idle. The core keeps its settings and keeps running. Its next
+pull after the ring leaves reset fetches the reset values, unless they have been written again. A pull in flight when the ring reset asserts
 ends in one of two ways. If the core has already seen the acknowledge, it takes the holding flops, which the reset
 does not clear, so it gets the settings from before the reset. Otherwise the pull completes after the ring leaves
 reset, with the register bank's values at that time.
@@ -184,16 +256,36 @@ reset, with the register bank's values at that time.
 Concurrent requests
 -------------------
 
-=====================================================  =========================================================
-case                                                   outcome
-=====================================================  =========================================================
-ring write and settings pull on one register           the pull returns the holding flops, copied one
-                                                       ``ring_clk`` cycle before the acknowledge; the write applies
-                                                       to the next pull
-ring read of a counter and a status push                the read returns the old or the new snapshot, never a mix
-arriving word and a read of the same block buffer       the write takes the port; the read waits a cycle
-arriving word and a read of the pilot RAM               the write takes the port; chan_est goes before the combiner
-FIFO with fewer than 32 free entries at a block start   the whole block is dropped and counted
-``m_axis_tready`` falls while a byte is offered          the byte stays offered and unchanged
-``fe_sof`` and a pending settings pull                  the frame takes the settings held before the pull
-=====================================================  =========================================================
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - ring write and settings pull on one register
+     - the pull returns the holding flops, copied one ``ring_clk`` cycle before the acknowledge; the write applies to the next pull
+   * - ring read of a counter and a status push
+     - the read returns the old or the new snapshot, never a mix
+   * - ring read of a quality register and a status push
+     - the read returns the old or the new snapshot, never a mix; QFRAME read before and after the other four shows whether they came from one estimate
+   * - estimate completes while a push is in flight
+     - the quality registers travel in the next push, with every counter change since the copy
+   * - estimate completes and a counter changes in one cycle
+     - both travel in the same push
+   * - ring read of a quality register and a core reset
+     - the read returns the last push until the core's first push after the reset, then 0
+   * - ring read of a quality register and a ring reset
+     - nothing is served during the reset; after it the read returns 0 until a push reaches the ring side
+   * - estimate running and a core reset
+     - the estimate is lost and the quality registers are cleared in the core
+   * - lost pilot block (``fe_sof`` with word 1 to 47, or the words stopping before word 47)
+     - the quality registers keep the last estimate, and the lost frame's number is skipped
+   * - arriving word and a read of the same block buffer
+     - the write takes the port; the read waits a cycle
+   * - arriving word and a read of the pilot RAM
+     - the write takes the port; chan_est goes before the combiner
+   * - FIFO with fewer than 32 free entries at a block start
+     - the whole block is dropped and counted
+   * - ``m_axis_tready`` falls while a byte is offered
+     - the byte stays offered and unchanged
+   * - ``fe_sof`` and a pending settings pull
+     - the frame takes the settings held before the pull

@@ -138,6 +138,18 @@ to 11 bits with their own exponent::
 
 The estimate of a frame is ``(h_0, h_1, w_0, w_1, sw)``. It must be complete within 120 cycles of the last pilot word.
 
+*Antenna quality.* From release 1.2, when an estimate completes the estimator also captures the frame's antenna
+quality, which registers QFRAME to NOISE1 show (*gorizia-mlsd interface*, section Registers). The gain magnitude of
+antenna ``a`` is taken from the saturated gains, with the smaller part halved and rounded down::
+
+    |h_a| = max(|h_a.re|, |h_a.im|) + (min(|h_a.re|, |h_a.im|) >> 1)
+    SIGNALa = code(|h_a|)
+    NOISEa  = code(R_aa)
+
+``R_aa`` is ``R00`` or ``R11`` above, with its diagonal loading of 64 and before the normalisation by ``sR``.
+``code`` is the log code given with the registers. QFRAME holds 1 in bit 7 and the frame number of the estimated pilot
+block, modulo 128, in bits 6:0.
+
 Combiner
 --------
 
@@ -341,7 +353,8 @@ Units
    * - ``frame_ctl``
      - word counting from ``fe_sof``, frame rules, steering to the pilot RAM and the block buffers, port arbitration of those RAMs, start of estimation and detection, frame counters
    * - ``chan_est``
-     - pass 1 on arriving pilot words, pass 2 from the pilot RAM, covariance, adjugate, estimate write
+     - pass 1 on arriving pilot words, pass 2 from the pilot RAM, covariance, adjugate, estimate write, capture of
+       the antenna quality
    * - ``combiner``
      - reads the two estimates, aligns and interpolates the weights, reads the block buffer and the tail words, combines and rounds
    * - ``bmu_corr``
@@ -362,7 +375,8 @@ Units
    * - ``ring_node``
      - configuration ring protocol and register bank on ``ring_clk``
    * - ``cfg_sync``
-     - settings pull and status push between the clocks, four-phase handshakes
+     - settings pull, and status push of the counters and the antenna quality, between the clocks by four-phase
+       handshakes
    * - wrappers
      - ``sram_256x48``, ``sram_64x64``, ``sram_256x64``, ``clock_gate``, ``sync_2ff``, ``reset_sync``: the only modules that name kit cells
 
@@ -655,6 +669,53 @@ length as in release 1.0.
 under ``tests/gating/``, which the sign-off run counts for coverage and mutants, and new survivors of the mutant draw
 are answered there.
 
+Release 1.2
+-----------
+
+Release 1.2 adds the antenna quality registers QFRAME, SIGNAL0, SIGNAL1, NOISE0 and NOISE1 and changes nothing else
+that the ports show. It is an engineering change of release 1.1's layout: ``rtl/`` and ``model/`` keep release 1.1,
+and ``eco/quality.patch`` holds the change, which the build applies to a copy of the tree. The patch adds no clock
+and no clock gate. It keeps the name of every existing register, and the logic of all but two.
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - unit
+     - flops
+     - clock and load
+     - reset
+   * - ``frame_number_high``
+     - ``frame_ctl``
+     - 3
+     - ``clk``, an accepted frame after frame number 15
+     - ``rst_n``, to 7
+   * - ``estimate_frame``
+     - ``chan_est``
+     - 7
+     - ``clk``, ``est_start`` in idle
+     - ``rst_n``
+   * - ``quality_frame``, ``quality_signal0``, ``quality_signal1``, ``quality_noise0``, ``quality_noise1``
+     - ``chan_est``
+     - 40
+     - ``clk``, ``est_done``
+     - ``rst_n``
+   * - ``hold_quality_frame``, ``hold_signal0``, ``hold_signal1``, ``hold_noise0``, ``hold_noise1``
+     - ``cfg_sync``
+     - 40
+     - ``clk``, ``push_copy``
+     - none, as the other holding flops
+   * - ``status_quality_frame``, ``status_signal0``, ``status_signal1``, ``status_noise0``, ``status_noise1``
+     - ``cfg_sync``
+     - 40
+     - ``ring_clk``, the status registers' capture condition
+     - ``ring_rst_n``
+
+Every new register holds by its load enable. Each loads at most once a frame, except the status copies, which load
+once a push, and none has a gate of its own. Of the existing registers, ``push_dirty`` is also set by ``est_done``,
+so that a completed estimate is pushed as a counter change is, and ``ring_out_data`` reads the five new addresses.
+``frame_number`` keeps its four bits, and ``frame_number_high`` extends it to the seven of QFRAME.
+
 Unit interfaces
 ---------------
 
@@ -665,7 +726,8 @@ the pins.
 
 *frame_ctl to chan_est.* ``pilot_valid`` (pulse), ``pilot_index[5:0]`` (4 to 47), ``pilot_data[47:0]``,
 ``pilot_h_first``, ``pilot_slot``: each accepted pilot word 4 to 47, for pass 1. ``est_start`` (pulse) after word
-47, with the same ``pilot_h_first`` and ``pilot_slot`` held. chan_est answers ``est_done`` (pulse) after writing the
+47, with the same ``pilot_h_first`` and ``pilot_slot`` held. ``pilot_frame[6:0]``: the number of the frame being
+received, modulo 128, which chan_est takes with ``est_start``. chan_est answers ``est_done`` (pulse) after writing the
 estimate words, and ``est_idle``.
 
 *Pilot RAM port, arbitrated in frame_ctl.* Requesters ``est`` (chan_est) and ``cmb`` (combiner), each with
@@ -702,9 +764,14 @@ backpressure.
 *Counters to cfg_sync.* Pulses ``count_dropped``, ``count_alone``, ``count_long`` (frame_ctl), ``count_block``,
 ``count_fifo_drop`` (axis_out).
 
+*chan_est to cfg_sync.* ``est_done`` as ``quality_load``, and the capture registers ``quality_frame``,
+``quality_signal0``, ``quality_signal1``, ``quality_noise0`` and ``quality_noise1`` (8 each), which load at the end of
+the cycle in which ``est_done`` is high and are cleared by the core reset.
+
 *cfg_sync to frame_ctl.* ``cfg_pull`` (pulse from frame_ctl at every accepted ``fe_sof``), ``cfg_ready`` (the first
 pull after reset has completed), ``cfg_control[7:0]`` and ``cfg_scale[7:0]``: the settings held by the core, updated
 when a pull completes.
 
 *ring_node and cfg_sync, on ring_clk.* ``bank_control[7:0]``, ``bank_scale[7:0]`` from the bank;
-``status_blocks``, ``status_dropped``, ``status_alone``, ``status_long``, ``status_fifo_drops`` (8 each) to it.
+``status_blocks``, ``status_dropped``, ``status_alone``, ``status_long``, ``status_fifo_drops``,
+``status_quality_frame``, ``status_signal0``, ``status_signal1``, ``status_noise0``, ``status_noise1`` (8 each) to it.
