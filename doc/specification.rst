@@ -711,10 +711,10 @@ and no clock gate. It keeps the name of every existing register, and the logic o
      - ``ring_clk``, the status registers' capture condition
      - ``ring_rst_n``
 
-Every new register holds by its load enable. Each loads at most once a frame, except the status copies, which load
-once a push, and none has a gate of its own. Of the existing registers, ``push_dirty`` is also set by ``est_done``,
-so that a completed estimate is pushed as a counter change is, and ``ring_out_data`` reads the five new addresses.
-``frame_number`` keeps its four bits, and ``frame_number_high`` extends it to the seven of QFRAME.
+Every new register holds by its load enable and none has a gate of its own. The capture registers load at most once
+a frame, and the holding and status copies once a push. Of the existing registers, ``push_dirty`` is also set by
+``est_done``, so that a completed estimate is pushed as a counter change is, and ``ring_out_data`` reads the five new
+addresses. ``frame_number`` keeps its four bits, and ``frame_number_high`` extends it to the seven of QFRAME.
 
 Unit interfaces
 ---------------
