@@ -245,11 +245,11 @@ from at most 36 ``clk`` + 4 ``ring_clk`` cycles after ``rst_n`` rises until an e
 that has not completed when ``rst_n`` falls is lost.
 
 *Ring reset alone* (``ring_rst_n`` low while ``rst_n`` stays high). The register bank returns to its reset values, the
-status registers read 0 and the ring outputs are held idle. The core keeps its settings and keeps running. Its next
-pull after the ring leaves reset fetches the reset values, unless they have been written again. A pull in flight when the ring reset asserts
-ends in one of two ways. If the core has already seen the acknowledge, it takes the holding flops, which the reset
-does not clear, so it gets the settings from before the reset. Otherwise the pull completes after the ring leaves
-reset, with the register bank's values at that time.
+status registers read 0 and the ring outputs are held idle. The core keeps its settings and keeps running. Its next pull
+after the ring leaves reset fetches the reset values, unless they have been written again. A pull in flight when the
+ring reset asserts ends in one of two ways. If the core has already seen the acknowledge, it takes the holding flops,
+which the reset does not clear, so it gets the settings from before the reset. Otherwise the pull completes after the
+ring leaves reset, with the register bank's values at that time.
 
 *Both resets.* Each domain behaves as above, and the core's first pull completes after the ring leaves reset.
 
