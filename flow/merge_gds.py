@@ -61,6 +61,8 @@ def main():
     # only the design's own tree, without unused library cells
     save = db.SaveLayoutOptions()
     save.format = "GDS2"
+    # no creation and modification dates in the header, so that two streams of one layout are byte-identical
+    save.gds2_write_timestamps = False
     save.select_cell(top.cell_index())
     layout.write(arguments.out, save)
     print(f"merge_gds: {arguments.out}, {len(list(top.each_inst()))} instances")
