@@ -56,15 +56,19 @@ cts: $(BUILD)/cts/mlsd.odb
 $(BUILD)/gds.sum: $(BUILD)/final/mlsd.odb FORCE
 	$(call content_sum,$(BUILD)/final/mlsd.def flow/merge_gds.py flow/backend.mk)
 
-$(BUILD)/final/mlsd.gds: $(BUILD)/gds.sum
-	$(KLAYOUT_PYTHON) flow/merge_gds.py --def $(BUILD)/final/mlsd.def --top mlsd \
+define merge_gds
+	$(KLAYOUT_PYTHON) flow/merge_gds.py --def $(1) --top mlsd \
 	  --tech $(PLATFORM)/sg13g2.lyt \
 	  --lef $(PLATFORM)/lef/sg13g2_tech.lef --lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
 	  $(foreach macro,$(MACROS),--lef $(PLATFORM)/lef/$(macro).lef) \
 	  --gds $(PLATFORM)/gds/sg13g2_stdcell.gds \
 	  $(foreach macro,$(MACROS),--gds $(PLATFORM)/gds/$(macro).gds) \
 	  --allow-empty 'RM_IHPSG13_1P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
-	  --out $@ > $(BUILD)/final/merge_gds.log 2>&1 || { tail -20 $(BUILD)/final/merge_gds.log; exit 1; }
+	  --out $(2) > $(3) 2>&1 || { tail -20 $(3); exit 1; }
+endef
+
+$(BUILD)/final/mlsd.gds: $(BUILD)/gds.sum
+	$(call merge_gds,$(BUILD)/final/mlsd.def,$@,$(BUILD)/final/merge_gds.log)
 
 route: $(BUILD)/final/mlsd.gds
 
