@@ -201,10 +201,10 @@ index 07836c0..bdab44a 100644
 +
  endmodule
 diff --git a/rtl/chan_est.sv b/rtl/chan_est.sv
-index bd7327e..01fa47b 100644
+index bd7327e..ae0848a 100644
 --- a/rtl/chan_est.sv
 +++ b/rtl/chan_est.sv
-@@ -10,10 +10,17 @@ module chan_est
+@@ -10,10 +10,18 @@ module chan_est
    input  logic [47:0] pilot_data,
    input  logic        pilot_h_first,
    input  logic        pilot_slot,
@@ -218,11 +218,12 @@ index bd7327e..01fa47b 100644
 +  output logic [7:0]  quality_signal1,
 +  output logic [7:0]  quality_noise0,
 +  output logic [7:0]  quality_noise1,
++  output logic        quality_load,
 +
    output logic        est_pram_req,
    output logic        est_pram_write,
    output logic [5:0]  est_pram_addr,
-@@ -73,6 +80,33 @@ module chan_est
+@@ -73,6 +81,33 @@ module chan_est
      end
    endfunction
  
@@ -256,17 +257,19 @@ index bd7327e..01fa47b 100644
    state_t      state;
    logic        slot;
    logic        h_first;
-@@ -169,6 +203,9 @@ module chan_est
+@@ -169,6 +204,11 @@ module chan_est
  
    logic [14:0] reciprocal;
  
 +  // antenna quality
 +  logic [6:0]  estimate_frame;
++  logic [15:0] magnitude0;
++  logic [15:0] magnitude1;
 +
    assign reciprocal = h_first ? EST_RECIPROCAL_H1 : EST_RECIPROCAL_H0;
  
    // clock gate
-@@ -346,6 +383,31 @@ module chan_est
+@@ -346,6 +386,47 @@ module chan_est
  
    assign est_idle = (state == IDLE);
  
@@ -279,6 +282,22 @@ index bd7327e..01fa47b 100644
 +    end
 +  end
 +
++  // The magnitudes are registered as the estimate completes and the codes follow one cycle later, because
++  // magnitude and code together take more than one cycle. The gains and the covariance hold until the next estimate.
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      quality_load <= 1'b0;
++      magnitude0   <= '0;
++      magnitude1   <= '0;
++    end else begin
++      quality_load <= est_done;
++      if (est_done) begin
++        magnitude0 <= gain_magnitude(gain[0], gain[1]);
++        magnitude1 <= gain_magnitude(gain[2], gain[3]);
++      end
++    end
++  end
++
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
 +      quality_frame   <= '0;
@@ -286,10 +305,10 @@ index bd7327e..01fa47b 100644
 +      quality_signal1 <= '0;
 +      quality_noise0  <= '0;
 +      quality_noise1  <= '0;
-+    end else if (est_done) begin
++    end else if (quality_load) begin
 +      quality_frame   <= {1'b1, estimate_frame};
-+      quality_signal0 <= log_code(29'(gain_magnitude(gain[0], gain[1])));
-+      quality_signal1 <= log_code(29'(gain_magnitude(gain[2], gain[3])));
++      quality_signal0 <= log_code(29'(magnitude0));
++      quality_signal1 <= log_code(29'(magnitude1));
 +      quality_noise0  <= log_code(cov[0][28:0]);
 +      quality_noise1  <= log_code(cov[1][28:0]);
 +    end
@@ -343,10 +362,10 @@ index 0ef1d71..7476930 100644
    // block waiting for detection
    assign make_alone = (block_state == BLOCK_WAIT_PILOT) & (late_timeout | pilot_lost);
 diff --git a/rtl/mlsd.sv b/rtl/mlsd.sv
-index 1212779..c74d249 100644
+index 1212779..f325e6b 100644
 --- a/rtl/mlsd.sv
 +++ b/rtl/mlsd.sv
-@@ -50,9 +50,16 @@ module mlsd #(
+@@ -50,9 +50,17 @@ module mlsd #(
    logic [47:0]  pilot_data;
    logic         pilot_h_first;
    logic         pilot_slot;
@@ -355,6 +374,7 @@ index 1212779..c74d249 100644
    logic         est_done;
  
 +  logic [7:0]   quality_frame;
++  logic         quality_load;
 +  logic [7:0]   quality_signal0;
 +  logic [7:0]   quality_signal1;
 +  logic [7:0]   quality_noise0;
@@ -363,7 +383,7 @@ index 1212779..c74d249 100644
    logic         est_pram_req;
    logic         est_pram_write;
    logic [5:0]   est_pram_addr;
-@@ -149,6 +156,11 @@ module mlsd #(
+@@ -149,6 +157,11 @@ module mlsd #(
    logic [7:0]   status_alone;
    logic [7:0]   status_long;
    logic [7:0]   status_fifo_drops;
@@ -375,7 +395,7 @@ index 1212779..c74d249 100644
  
    // the flow stitches the chains after placement
    assign scan_out = '0;
-@@ -206,6 +218,7 @@ module mlsd #(
+@@ -206,6 +219,7 @@ module mlsd #(
      .pilot_data      (pilot_data),
      .pilot_h_first   (pilot_h_first),
      .pilot_slot      (pilot_slot),
@@ -383,7 +403,7 @@ index 1212779..c74d249 100644
      .est_start       (est_start),
      .est_done        (est_done),
      .est_pram_req    (est_pram_req),
-@@ -246,26 +259,32 @@ module mlsd #(
+@@ -246,26 +260,33 @@ module mlsd #(
  
    // estimation and combining
    chan_est u_chan_est (
@@ -419,6 +439,7 @@ index 1212779..c74d249 100644
 -    .est_pram_grant (est_pram_grant),
 -    .pram_rdata     (pram_rdata),
 -    .pram_rvalid    (pram_rvalid)
++    .quality_load    (quality_load),
 +    .quality_frame   (quality_frame),
 +    .quality_signal0 (quality_signal0),
 +    .quality_signal1 (quality_signal1),
@@ -434,7 +455,7 @@ index 1212779..c74d249 100644
    );
  
    combiner u_combiner (
-@@ -422,44 +441,60 @@ module mlsd #(
+@@ -422,44 +443,60 @@ module mlsd #(
  
    // configuration ring and the crossing
    ring_node u_ring_node (
@@ -509,7 +530,7 @@ index 1212779..c74d249 100644
 +    .count_alone          (count_alone),
 +    .count_long           (count_long),
 +    .count_fifo_drop      (count_fifo_drop),
-+    .quality_load         (est_done),
++    .quality_load         (quality_load),
 +    .quality_frame        (quality_frame),
 +    .quality_signal0      (quality_signal0),
 +    .quality_signal1      (quality_signal1),
