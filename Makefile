@@ -162,3 +162,4 @@ FORCE:
 include scripts/checks.mk
 include scripts/power/power.mk
 include flow/backend.mk
+include eco/eco.mk

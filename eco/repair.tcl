@@ -1,0 +1,51 @@
+source flow/settings.tcl
+source flow/backend_settings.tcl
+
+set eco_dir $::env(ECO_BUILD)
+set report_dir $eco_dir/repair
+read_corners
+read_db $eco_dir/route/mlsd.odb
+source $platform/setRC.tcl
+set ::clock_tree_built 1
+read_sdc $flow_sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+
+# Setup is repaired on the new logic. Hold is repaired on every path, because new sinks on a leaf delay the flops already there and the patch's nets
+# have new wires. Cells of the release keep their sizes and places: repair adds delay cells only.
+set release_cells {}
+foreach inst [$block getInsts] {
+  if {![string match eco_* [$inst getName]] && [[$inst getMaster] getType] eq "CORE"} {
+    lappend release_cells [$inst getName]
+  }
+}
+# Sign-off read hold about 0.02 ns below the routed estimate in release 1.1 (+0.074 against +0.057 ns), so the
+# repair keeps 0.05 ns.
+set eco_hold_margin 0.05
+# The routed wires of the new logic cost about 0.05 ns against the repair's own estimate.
+set eco_setup_margin 0.15
+puts "eco: before repair"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+follow_edits
+set_dont_touch [get_cells $release_cells]
+
+# setup on the extracted wires, by the new cells alone
+repair_timing -setup -setup_margin $eco_setup_margin -skip_placing_again -skip_cell_moves -verbose
+repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only -skip_cell_moves -skip_placing_again -verbose
+unset_dont_touch [get_cells $release_cells]
+
+# new delay cells placed and routed
+set result [follow_edits -detailed -route_args [list -bottom_routing_layer $route_bottom_layer \
+  -top_routing_layer $route_top_layer -output_drc $report_dir/route_drc.rpt]]
+puts "eco: follow_edits $result"
+global_route -end_incremental
+finish_route
+puts "eco: [check_wiring] wiring faults"
+puts "eco: after repair"
+report_worst_slack -min -digits 3
+report_worst_slack -max -digits 3
+check_antennas -report_file $report_dir/antenna.rpt
+
+write_db $report_dir/mlsd.odb
