@@ -249,3 +249,40 @@ clock network (sign-off's clock power)      16.572 mW     10.475 mW     -36.8%
 The target was at most 50.2 mW and at least 15% less in the window, with 47.3 mW the aim. The budget had expected
 14.5 mW from the gates alone; the release saves 17.7 mW, because a flop behind a seldom-opened gate takes less than
 the budget's fit, and its leaf buffers stop with it.
+
+Traceback step registers after the bench change
+-----------------------------------------------
+
+``op_step`` and ``start_step`` (16 flops, 0.084 mW, 0.090 mW saved in the budget) stayed on ``clk`` in release 1.1
+because the traceback unit bench changed ``dec_valid`` and the other decision inputs at the rising edge. In the
+simulator those values reached the traceback's ``clk`` registers in that same edge, while a clock gate's latch had
+already closed on the old enable, so a gated register took a different load from its ungated neighbours. The bench
+(``tests/unit/back_traceback_tb.sv``) now changes every input, the reset included, 1 ns after the rising edge, and
+keeps all of its checks.
+
+``start_step`` and ``start_state`` load when ``dec_valid`` is high with a pass step or ``dec_last``, which are
+inputs of the unit alone. ``op_step`` loads when the idle sequencer takes a pending start, when a flush trace moves
+to its next phase, and on every issued read, and ``issue`` depends on ``dec_valid`` because a decision write takes
+the memory port. With the inputs stable around every edge, a gate's latch and the ungated registers see the same
+``dec_valid``, so neither enable races in the bench any more, and the registers could be gated in a later release.
+In the design these inputs come from ``best_state``'s valid and the ACS array's output step fields, which are
+registers, so the race was the bench's own. The RTL stays ungated in this release.
+
+The runs build the bench as ``tests/unit/back_run.sh traceback`` does. For the comparisons a copy of the bench prints
+the registers at every falling edge. The gated copy is a trial copy of ``rtl/traceback.sv`` with ``op_step`` behind
+one gate and ``start_step`` with ``start_state`` behind another.
+
+=================================================  =====  ===========================================================
+RTL and bench                                      seeds  result
+=================================================  =====  ===========================================================
+release RTL, bench as changed                      1-5    PASS, 24 blocks, 3072 symbols, last step to last symbol at
+                                                          most 138 cycles, as before
+release RTL, bench as changed against the old one  1      input, start and output registers of the traceback equal
+                                                          in all 27,321 cycles, one cycle later
+gated copy, bench as changed                       1-5    PASS, ``op_step``, ``start_step``, ``start_state`` and
+                                                          ``out_symbol`` equal to the release RTL in every cycle
+gated copy, bench before the change                1      fails: ``block 0 symbol 1: got 0, expected 2``
+=================================================  =====  ===========================================================
+
+The gated copy was built for this check only and is not part of the project. The top-level benches, the gate-level
+runs, timing and the power check were not run with the traceback gated.

@@ -106,9 +106,13 @@ module back_traceback_tb;
     end
     $fclose(fd);
 
+    // Inputs change 1 ns after the rising edge. Changed at the edge, they reach the clk registers in that same
+    // edge in the simulator, while a clock gate's latch has already closed on the old enable.
     repeat (4) @(posedge clk);
+    #1;
     rst_n <= 1'b1;
     repeat (2) @(posedge clk);
+    #1;
 
     fd = $fopen({path, "/traceback_stimulus.txt"}, "r");
     if (fd == 0) begin
@@ -122,9 +126,13 @@ module back_traceback_tb;
       if (first != 0) begin
         while (!tb_idle) begin
           @(posedge clk);
+          #1;
         end
       end
-      repeat (wait_cycles - 1) @(posedge clk);
+      if (wait_cycles > 1) begin
+        repeat (wait_cycles - 1) @(posedge clk);
+        #1;
+      end
       dec_valid   <= 1'b1;
       dec_vector  <= vector;
       dec_step    <= 8'(step);
@@ -134,12 +142,13 @@ module back_traceback_tb;
       dec_h_first <= h_first[0];
       dec_alone   <= alone[0];
       @(posedge clk);
+      if (last != 0) begin
+        last_step_cycle = cycle;
+      end
+      #1;
       if (first != 0) begin
         blocks_sent++;
         block_open <= 1'b1;
-      end
-      if (last != 0) begin
-        last_step_cycle = cycle - 1;
       end
       dec_valid  <= 1'b0;
       dec_vector <= {$urandom, $urandom, $urandom, $urandom};
