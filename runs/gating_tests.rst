@@ -53,6 +53,59 @@ Each command passed on the clean copy and, with its patch, exited with 1 and pri
 the error above. The patches were first tried with ``tests/gating/run.sh`` on patched copies. The ``queue`` fault
 fails all seven runs there, and the others were tried on their own run only.
 
+Single missed load of the step weight
+-------------------------------------
+
+The combiner's step weight (``weight``, four 12-bit parts) loads from ``weight_next`` once a step. A single missed
+load leaves one step combined with the weight of the step before, which the runs above see only where it changes a
+port. ``tests/unit/est_step_weight_run.sh`` runs the combiner unit testbench (``tests/unit/est_combiner_tb.sv``) on
+six interpolated blocks written by ``tests/unit/est_step_weight_cases.py``. Their endpoints differ by 400 or more in
+one part, so the weight changes in every step, and the words of each step are drawn until the weight before it
+would move a combined sample of the step by 2 LSB or more (median 8 LSB at seed 1). Before the first step of a block
+that weight is the last one of the block before, or zero after the reset. The expected samples come from the
+reference model's combining and are checked against the specification's formulas (``tests/unit/est_golden.py``).
+The bench compares every sample and field at the unit's ``sym`` port, so a missed load in any step fails it. Blocks
+detected alone or without interpolation hold one weight through the block, so a missed load there changes nothing.
+The run takes 0.03 s after a build of about 9 s, and an RTL folder can be given as its argument.
+
+``tests/faults/combiner_weight_missed.patch`` makes the weight skip its load in step 77 of the first block after a
+reset, once:
+
+================================  ==========================  ===================================================
+RTL                               verdict                     first error
+================================  ==========================  ===================================================
+release RTL                       ``STEP WEIGHT PASS``        none, ``PASS combiner: 6 cases``
+``combiner_weight_missed.patch``  ``STEP WEIGHT FAIL``, 1     ``case 0 step 77: x f14 d3f de8 1be, expected f20
+                                  error                       d3a ddf 1c7``
+``gate_weights.patch``            ``STEP WEIGHT FAIL``, 780   ``case 0 step 0: x f92 2bc b1d 235, expected f70 27e
+                                  errors                      b24 1fc``
+================================  ==========================  ===================================================
+
+Sign-off's fault check on a copy of ``signoff/mlsd.toml`` whose only fault entries were these two patches, each
+with the run as its command and ``STEP WEIGHT FAIL`` as its text, gave ``PASS  faults  2 of 2 items passed, 31 s``.
+``tests/faults/combiner_weight_missed_eco.patch`` holds the same change for the patched design copy under
+``build/eco/src/rtl``, where the run takes that folder as its argument. It was tried on a copy of ``rtl/`` placed
+there, with the same first error.
+
+To see which loads each run catches, a trial copy of the combiner skipped the load chosen by number, and every run
+was repeated once for each load that it makes. Steps in alone blocks and blocks without interpolation count among
+the loads of the older runs.
+
+===========================================================  ======  ==============
+run                                                          loads   loads caught
+===========================================================  ======  ==============
+cases of ``est_step_weight_cases.py``, seeds 1, 2 and 3      780     780 each
+combiner unit bench, random cases of ``est_golden.py``       3,110   550 (17.7%)
+combiner unit bench, ``nominal_turning`` model case          780     577 (74.0%)
+combiner unit bench, ``settings_every_frame`` model case     910     364 (40.0%)
+combiner unit bench, ``frame_errors`` model case             772     151 (19.6%)
+gating testbench, ``weights``                                1,038   138 (13.3%)
+===========================================================  ======  ==============
+
+At step 77 the patch also happens to fail the unit bench's ``settings_every_frame`` case and the gating
+testbench's ``queue`` run, as the figures above allow. The same trial on ``weight_next``, the stage before,
+was caught in 780 of its 786 loads. The six others are the loads after each block's last step, which no step uses.
+
 Mutants
 -------
 
@@ -90,7 +143,9 @@ the detector absorbs most such changes. Emulated in the reference model on the `
 left stale in one step changed the ports in 151 of 1,030 cases (mean largest change of a sample 0.8 LSB). Pilot
 blocks alternately weak and strong, which make the step weights change fastest, raised the change of a sample to 7.5
 LSB but the share seen only to 16 to 21% (132 cases each at noise of 10, 60, 150 and 300 LSB). A gate that closes early misses the same load in every
-block, which the runs see, but a single lost step weight is not assured to show.
+block, which the runs see, but a single lost step weight is not assured to show at the ports. The step weight run
+above catches it at the combiner's boundary in every step. Being a unit run, it counts for neither the coverage nor
+the mutant check.
 
 Counter reads between checkpoints hold DROPPED, ALONE and LONG only to never stepping back, and FIFO_DROPS to 0
 before backpressure, because the testbench cannot time those events. A held copy that misses one push is caught only
