@@ -169,8 +169,8 @@ write or a ring reset during a pull never gives the core a mixture of old and ne
 which a block's last byte transfers.
 
 *Antenna quality.* QFRAME, SIGNAL0, SIGNAL1, NOISE0 and NOISE1 describe the last pilot block whose estimate has
-completed. The core loads all five together at the end of the cycle in which an estimate completes, which is at most
-120 ``clk`` cycles after pilot word 47 of the frame was taken. Every frame whose 48 pilot words arrive is estimated,
+completed. The core loads all five together one ``clk`` cycle after the cycle in which an estimate completes, which
+is at most 121 ``clk`` cycles after pilot word 47 of the frame was taken. Every frame whose 48 pilot words arrive is estimated,
 including a frame whose data block is later abandoned. The frame number in bits 6:0 of QFRAME counts accepted frames
 as ``fe_tent_frame`` does, modulo 128 instead of 16, so its low four bits equal ``fe_tent_frame`` of the same frame.
 A frame whose pilot block is lost is not estimated and leaves the five registers as they were, so the next QFRAME

@@ -695,10 +695,20 @@ and no clock gate. It keeps the name of every existing register, and the logic o
      - 7
      - ``clk``, ``est_start`` in idle
      - ``rst_n``
+   * - ``magnitude0``, ``magnitude1``
+     - ``chan_est``
+     - 32
+     - ``clk``, ``est_done``
+     - ``rst_n``
+   * - ``quality_load``
+     - ``chan_est``
+     - 1
+     - ``clk``, every cycle (``est_done`` delayed by one)
+     - ``rst_n``
    * - ``quality_frame``, ``quality_signal0``, ``quality_signal1``, ``quality_noise0``, ``quality_noise1``
      - ``chan_est``
      - 40
-     - ``clk``, ``est_done``
+     - ``clk``, ``quality_load``
      - ``rst_n``
    * - ``hold_quality_frame``, ``hold_signal0``, ``hold_signal1``, ``hold_noise0``, ``hold_noise1``
      - ``cfg_sync``
@@ -711,10 +721,12 @@ and no clock gate. It keeps the name of every existing register, and the logic o
      - ``ring_clk``, the status registers' capture condition
      - ``ring_rst_n``
 
-Every new register holds by its load enable and none has a gate of its own. The capture registers load at most once
-a frame, and the holding and status copies once a push. Of the existing registers, ``push_dirty`` is also set by
-``est_done``, so that a completed estimate is pushed as a counter change is, and ``ring_out_data`` reads the five new
-addresses. ``frame_number`` keeps its four bits, and ``frame_number_high`` extends it to the seven of QFRAME.
+Every new register holds by its load enable and none has a gate of its own. The gain magnitudes are registered as
+the estimate completes and the codes one cycle later, because a magnitude and its code together take more than one
+period at the slow corner. The gains and ``R_aa`` hold until the next estimate starts, so the second step reads the
+same estimate. The capture registers load at most once a frame, and the holding and status copies once a push. Of the
+existing registers, ``push_dirty`` is also set by ``quality_load``, so that a completed estimate is pushed as a
+counter change is, and ``ring_out_data`` reads the five new addresses. ``frame_number`` keeps its four bits, and ``frame_number_high`` extends it to the seven of QFRAME.
 
 Unit interfaces
 ---------------
@@ -764,9 +776,9 @@ backpressure.
 *Counters to cfg_sync.* Pulses ``count_dropped``, ``count_alone``, ``count_long`` (frame_ctl), ``count_block``,
 ``count_fifo_drop`` (axis_out).
 
-*chan_est to cfg_sync.* ``est_done`` as ``quality_load``, and the capture registers ``quality_frame``,
-``quality_signal0``, ``quality_signal1``, ``quality_noise0`` and ``quality_noise1`` (8 each), which load at the end of
-the cycle in which ``est_done`` is high and are cleared by the core reset.
+*chan_est to cfg_sync.* ``quality_load`` (pulse, ``est_done`` delayed by one cycle), and the capture registers
+``quality_frame``, ``quality_signal0``, ``quality_signal1``, ``quality_noise0`` and ``quality_noise1`` (8 each), which
+load at the end of the cycle in which ``quality_load`` is high and are cleared by the core reset.
 
 *cfg_sync to frame_ctl.* ``cfg_pull`` (pulse from frame_ctl at every accepted ``fe_sof``), ``cfg_ready`` (the first
 pull after reset has completed), ``cfg_control[7:0]`` and ``cfg_scale[7:0]``: the settings held by the core, updated
