@@ -3,6 +3,8 @@ include tools/tools.mk
 LANES ?= 8
 BUILD := build/flow
 export FLOW_BUILD := $(BUILD)
+# the routed layout that the hand-off and the own sign-off scripts read: release 1.1's, or the ECO's in build/eco
+LAYOUT ?= $(BUILD)
 
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 SDC_FILES := $(wildcard flow/sdc/*.sdc)
@@ -120,10 +122,10 @@ ci-floorplan-check: $(BUILD)/detail_place/mlsd.odb
 	  status=$$?; grep "^check_floorplan:" $(BUILD)/check_floorplan.log; exit $$status
 
 # the same check on the routed layout, with the input diodes, run by make signoff
-routed-floorplan-check: $(BUILD)/final/mlsd.odb
-	CHECK_DB=$(BUILD)/final/mlsd.odb CHECK_ROUTED=1 $(ROUTER) $(ROUTER_LOG) $(BUILD)/check_floorplan_routed.log \
+routed-floorplan-check: $(LAYOUT)/final/mlsd.odb
+	CHECK_DB=$(LAYOUT)/final/mlsd.odb CHECK_ROUTED=1 $(ROUTER) $(ROUTER_LOG) $(LAYOUT)/check_floorplan_routed.log \
 	  scripts/check_floorplan.tcl > /dev/null 2>&1; \
-	  status=$$?; grep "^check_floorplan:" $(BUILD)/check_floorplan_routed.log; exit $$status
+	  status=$$?; grep "^check_floorplan:" $(LAYOUT)/check_floorplan_routed.log; exit $$status
 
 SIGNOFF_SCRIPTS += routed-floorplan-check
 

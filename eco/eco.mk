@@ -11,7 +11,7 @@ ECO_LIBERTY := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(foreach macro,$(MACROS),$(PLATFORM)/lib/$(macro)_slow_1p08V_125C.lib)
 ECO_SCRIPTS := eco/netlist.tcl eco/route.tcl eco/repair.tcl eco/final.tcl
 
-.PHONY: eco-source eco-synth eco-patch eco eco-route eco-views eco-signoff eco-handoff
+.PHONY: eco-source eco-synth eco-patch eco eco-route eco-views
 
 # patched copy of the RTL and the model
 $(ECO_BUILD)/source.sum: FORCE
@@ -96,3 +96,23 @@ $(ECO_BUILD)/final/mlsd.gds: $(ECO_BUILD)/gds.sum
 	$(call merge_gds,$(ECO_BUILD)/final/mlsd.def,$@,$(ECO_BUILD)/final/merge_gds.log)
 
 eco-route: $(ECO_BUILD)/final/mlsd.gds
+
+# hand-off views of the ECO layout, made as release 1.1's, every Liberty in a session of its own
+eco_view_session = FLOW_BUILD=$(ECO_BUILD) $(1) $(ROUTER) $(ROUTER_LOG) $(ECO_BUILD)/views/$(2).log flow/$(3).tcl \
+  > /dev/null 2>&1 || { tail -20 $(ECO_BUILD)/views/$(2).log; exit 1; }
+
+$(ECO_BUILD)/views.sum: $(ECO_BUILD)/final/mlsd.gds FORCE
+	$(call content_sum,$(ECO_BUILD)/final/mlsd.odb $(VIEW_SCRIPTS) $(BACKEND_SETTINGS) $(SDC_FILES))
+
+$(ECO_BUILD)/views/mlsd.lef: $(ECO_BUILD)/views.sum
+	rm -rf $(ECO_BUILD)/views
+	mkdir -p $(ECO_BUILD)/views
+	$(call eco_view_session,,abstract,abstract)
+	for mode in func shift; do \
+	  $(call eco_view_session,VIEW_MODE=$$mode,constraints_$$mode,constraints); \
+	  for corner in slow fast; do \
+	    $(call eco_view_session,VIEW_MODE=$$mode VIEW_CORNER=$$corner,views_$${mode}_$$corner,views); \
+	  done; \
+	done
+
+eco-views: $(ECO_BUILD)/views/mlsd.lef

@@ -13,8 +13,8 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
-# Every cell of the release is fixed where it stands, so that only new cells are placed. Fill cells stay free, and
-# go where a new cell needs their room.
+# Every cell of the release, decap cells too, is fixed where it stands and kept from the repairs, so that only new
+# cells are placed. Fill cells stay free, and go where a new cell needs their room. The list goes to the later stages.
 set fill_masters [concat $fill_cells]
 set release_status {}
 foreach inst [$block getInsts] {
@@ -22,7 +22,7 @@ foreach inst [$block getInsts] {
     continue
   }
   dict set release_status [$inst getName] [$inst getPlacementStatus]
-  $inst setPlacementStatus LOCKED
+  $inst setPlacementStatus FIXED
 }
 
 # edits, generated from the patched synthesis
@@ -129,10 +129,7 @@ set result [follow_edits]
 puts "eco: follow_edits $result"
 
 # Slew, load and setup are repaired on the new logic alone: cells of the release keep their sizes.
-set release_cells [lmap name [dict keys $release_status] {
-  if {[[[$block findInst $name] getMaster] getType] ne "CORE"} continue
-  set name
-}]
+set release_cells [dict keys $release_status]
 set_dont_touch [get_cells $release_cells]
 estimate_parasitics -global_routing
 repair_design
@@ -144,8 +141,16 @@ global_route -end_incremental
 check_placement -verbose
 
 foreach {name status} $release_status {
-  [$block findInst $name] setPlacementStatus $status
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    $inst setPlacementStatus $status
+  }
 }
+set channel [open $report_dir/release_cells.txt w]
+foreach {name status} $release_status {
+  puts $channel [list $name $status]
+}
+close $channel
 
 set channel [open $report_dir/touched_nets.txt w]
 puts $channel [join [lsort [dict keys $touched_nets]] \n]

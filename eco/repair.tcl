@@ -12,19 +12,21 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 
-# Setup is repaired on the new logic. Hold is repaired on every path, because new sinks on a leaf delay the flops already there and the patch's nets
-# have new wires. Cells of the release keep their sizes and places: repair adds delay cells only.
-set release_cells {}
-foreach inst [$block getInsts] {
-  if {![string match eco_* [$inst getName]] && [[$inst getMaster] getType] eq "CORE"} {
-    lappend release_cells [$inst getName]
+# Setup is repaired on the new logic. Hold is repaired on every path, because new sinks on a leaf delay the flops
+# already there and the patch's nets have new wires. Cells of the release keep their sizes and places: repair adds
+# cells only.
+set release_status {}
+set channel [open $eco_dir/netlist/release_cells.txt]
+while {[gets $channel line] >= 0} {
+  lassign $line name status
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    dict set release_status $name $status
+    $inst setPlacementStatus FIXED
   }
 }
-# Sign-off read hold about 0.02 ns below the routed estimate in release 1.1 (+0.074 against +0.057 ns), so the
-# repair keeps 0.05 ns.
-set eco_hold_margin 0.05
-# The routed wires of the new logic cost about 0.05 ns against the repair's own estimate.
-set eco_setup_margin 0.15
+close $channel
+set release_cells [dict keys $release_status]
 puts "eco: before repair"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
@@ -42,6 +44,9 @@ set result [follow_edits -detailed -route_args [list -bottom_routing_layer $rout
 puts "eco: follow_edits $result"
 global_route -end_incremental
 finish_route
+foreach {name status} $release_status {
+  [$block findInst $name] setPlacementStatus $status
+}
 puts "eco: [check_wiring] wiring faults"
 puts "eco: after repair"
 report_worst_slack -min -digits 3

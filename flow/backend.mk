@@ -114,41 +114,44 @@ macro-pins: $(BUILD)/views/macro_pins.rpt
 
 # feed points of the static drop at the crossings of the assumed chip grid, written from the final layout; the
 # committed copy in signoff/ must equal the one built from the current layout
-$(BUILD)/final/power_sources.toml: $(BUILD)/final/mlsd.odb flow/power_sources.tcl
-	POWER_SOURCES=$@ $(ROUTER) $(ROUTER_LOG) $(BUILD)/final/power_sources.log flow/power_sources.tcl > /dev/null 2>&1 \
-	  || { tail -20 $(BUILD)/final/power_sources.log; exit 1; }
+$(LAYOUT)/final/power_sources.toml: $(LAYOUT)/final/mlsd.odb flow/power_sources.tcl
+	FLOW_BUILD=$(LAYOUT) POWER_SOURCES=$@ $(ROUTER) $(ROUTER_LOG) $(LAYOUT)/final/power_sources.log flow/power_sources.tcl \
+	  > /dev/null 2>&1 || { tail -20 $(LAYOUT)/final/power_sources.log; exit 1; }
 
-power-sources: $(BUILD)/final/power_sources.toml
+power-sources: $(LAYOUT)/final/power_sources.toml
 	cp $< signoff/power_sources.toml
 
-power-sources-check: $(BUILD)/final/power_sources.toml
+power-sources-check: $(LAYOUT)/final/power_sources.toml
 	cmp $< signoff/power_sources.toml || { echo "power-sources-check: signoff/power_sources.toml is not the final layout's; run make power-sources"; exit 1; }
 
 # hand-off set: the GDS and the views in one folder, with a manifest that is written after the sign-off run and
 # refuses the set unless that run passed on this GDS
 HANDOFF := build/handoff
-SIGNOFF_OUT := build/signoff/mlsd
+SIGNOFF_OUT ?= build/signoff/mlsd
 
-$(HANDOFF)/mlsd.gds: $(BUILD)/views/mlsd.lef $(BUILD)/final/mlsd.gds
-	python3 flow/handoff.py collect --views $(BUILD)/views --gds $(BUILD)/final/mlsd.gds --out $(HANDOFF)
+$(HANDOFF)/mlsd.gds: $(LAYOUT)/views/mlsd.lef $(LAYOUT)/final/mlsd.gds
+	python3 flow/handoff.py collect --views $(LAYOUT)/views --gds $(LAYOUT)/final/mlsd.gds --out $(HANDOFF)
 
 handoff-files: $(HANDOFF)/mlsd.gds
 
 handoff: $(HANDOFF)/mlsd.gds
-	python3 flow/handoff.py manifest --report $(SIGNOFF_OUT)/report.json --signed-gds $(BUILD)/final/mlsd.gds \
+	python3 flow/handoff.py manifest --report $(SIGNOFF_OUT)/report.json --signed-gds $(LAYOUT)/final/mlsd.gds \
 	  --out $(HANDOFF)
 
-# sign-off: the command's whole run, the hand-off set, then the project's own scripts, which other includes add to
-# SIGNOFF_SCRIPTS as make targets. All three always run, and any one failing fails the target.
+# sign-off: release 1.1's layout by its configuration, then release 1.2's ECO layout by its own; the hand-off set
+# and the project's own scripts, which other includes add to SIGNOFF_SCRIPTS as make targets, come from the ECO
+# layout. Every step always runs, and any one failing fails the target.
 SIGNOFF_SCRIPTS ?=
 SIGNOFF_SCRIPTS += power-sources-check footprint-check
-# SIGNOFF_FLAGS=--record has the run write runs/signoff.csv, which later runs compare with
+# SIGNOFF_FLAGS=--record has the runs write runs/signoff.csv, which later runs compare with
 SIGNOFF_FLAGS ?=
+ECO_LAYOUT_VARS = LAYOUT=build/eco SIGNOFF_OUT=build/signoff/mlsd_eco RESET_RTL="$(ECO_RTL_FILES)"
 
-signoff: route views
+signoff: route views eco-route eco-views
 	status=0; \
-	$(SIGNOFF) run signoff/mlsd.toml -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
-	$(MAKE) --no-print-directory handoff || status=1; \
+	$(SIGNOFF) run signoff/mlsd.toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/mlsd || status=1; \
+	$(SIGNOFF) run signoff/mlsd_eco.toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/mlsd_eco || status=1; \
+	$(MAKE) --no-print-directory handoff $(ECO_LAYOUT_VARS) || status=1; \
 	if [ -z "$(strip $(SIGNOFF_SCRIPTS))" ]; then echo "signoff: no own sign-off scripts are listed"; status=1; \
-	else $(MAKE) -k $(SIGNOFF_SCRIPTS) || status=1; fi; \
+	else $(MAKE) -k $(SIGNOFF_SCRIPTS) $(ECO_LAYOUT_VARS) || status=1; fi; \
 	exit $$status

@@ -22,7 +22,7 @@ SIGNOFF_SCRIPTS += scan-shift-check reset-x-check targets-check views-check
 checks-faults: scan-shift-check-fault reset-x-check-fault targets-check-fault views-check-fault footprint-check-fault
 
 # scan shift, on the routed netlist, else on one written from the placed database
-SCAN_ROUTED := $(BUILD)/final/mlsd.v
+SCAN_ROUTED := $(LAYOUT)/final/mlsd.v
 SCAN_PLACED := $(BUILD)/detail_place/mlsd.odb
 SCAN_NETLIST ?= $(if $(wildcard $(SCAN_ROUTED)),$(SCAN_ROUTED),$(CHECKS)/placed/mlsd.v)
 
@@ -61,8 +61,11 @@ define reset_x_run
 	[ $$status -eq 0 ] && grep -q '^RESET X PASS$$' $(2)/sim.log
 endef
 
+# the RTL of the layout under check; the ECO's sign-off gives the patched copy
+RESET_RTL ?= $(RTL_FILES)
+
 reset-x-check:
-	$(call reset_x_run,$(RTL_FILES),$(CHECKS)/reset_x)
+	$(call reset_x_run,$(RESET_RTL),$(CHECKS)/reset_x)
 
 # The fault leaves scan_out undriven in a copy of the RTL.
 RESET_FAULT_RTL := $(addprefix $(CHECKS)/faults/rtl/,$(notdir $(RTL_FILES)))
@@ -85,7 +88,7 @@ reset-x-fault-run:
 	$(call reset_x_run,$(RESET_FAULT_RTL),$(CHECKS)/faults/reset_x)
 
 # targets of the placed or routed database
-TARGETS_DATABASE ?= $(firstword $(wildcard $(BUILD)/final/mlsd.odb $(BUILD)/detail_place/mlsd.odb))
+TARGETS_DATABASE ?= $(firstword $(wildcard $(LAYOUT)/final/mlsd.odb $(BUILD)/detail_place/mlsd.odb))
 TARGETS_ENV = CHECK_SDC=flow/sdc/func.sdc CHECK_REGFILE_PARENT=u_acs_array
 
 define targets_run
@@ -124,7 +127,7 @@ targets-fault-run:
 	$(call targets_run,$(CHECKS)/faults/displaced.odb,$(CHECKS)/faults/targets)
 
 # hand-off views against the final layout and against the block's own port timing
-VIEWS_DEF = $(BUILD)/final/mlsd.def
+VIEWS_DEF = $(LAYOUT)/final/mlsd.def
 
 define views_run
 	@mkdir -p $(2)
@@ -164,7 +167,7 @@ views-fault-run:
 
 # LEF outline, pins and supply shapes against release 1.0's
 FOOTPRINT := build/footprint
-FOOTPRINT_LEF ?= $(BUILD)/views/mlsd.lef
+FOOTPRINT_LEF ?= $(LAYOUT)/views/mlsd.lef
 FOOTPRINT_REFERENCE := scripts/footprint/release_1_0.footprint
 
 footprint-check: $(FOOTPRINT_LEF)
