@@ -86,20 +86,32 @@ class Cases:
         return texts["stimulus.txt"]
 
     def first_push(self):
-        # a core reset between two frames, then a core reset two words after pilot word 47, while the estimate
-        # runs; each is followed by frames whose first estimate is pushed over the zeros of the reset
+        # 18 frames, so that QFRAME passes 15 before a core reset between two frames, then a core reset two words
+        # after pilot word 47, while the estimate runs; each is followed by frames whose first estimate is pushed
+        # over the zeros of the reset
         g = self.g
-        frames = [g.frame_spec() for _ in range(9)] + [g.trailing_pilot()]
+        frames = [g.frame_spec() for _ in range(24)] + [g.trailing_pilot()]
         # one word in eight cycles, so that the block before it has left detection when the reset comes
-        frames[2]["gap"] = 7
-        frames[3]["events"] = {0: ["X core_reset 20"]}
-        frames[3]["first_gap"] = 300
-        frames[5]["emit"] = self.c.WORDS_PILOT + 2
-        frames[6]["events"] = {0: ["X core_reset 16"]}
-        frames[6]["first_gap"] = 300
-        notes = ["a core reset after the last word of the third frame sent, and one two words after pilot word 47",
-                 "of the sixth, which meets its running estimate; the word after each comes 300 cycles later"]
+        frames[17]["gap"] = 7
+        frames[18]["events"] = {0: ["X core_reset 20"]}
+        frames[18]["first_gap"] = 300
+        frames[20]["emit"] = self.c.WORDS_PILOT + 2
+        frames[21]["events"] = {0: ["X core_reset 16"]}
+        frames[21]["first_gap"] = 300
+        notes = ["a core reset after the last word of the 18th frame sent, and one two words after pilot word 47",
+                 "of the 21st, which meets its running estimate; the word after each comes 300 cycles later"]
         return self.own_stimulus("first_push", 31, frames, self.g.static(10), gap=5, notes=notes)
+
+    def abandoned(self):
+        # frames whose next fe_sof comes 1, 2, 4 and 8 words after pilot word 47, so that each is estimated while
+        # the next frame has already been accepted and its own block is abandoned
+        g = self.g
+        frames = [g.frame_spec() for _ in range(4)]
+        for words in (1, 2, 4, 8):
+            frames += [g.frame_spec(emit=self.c.WORDS_PILOT + words), g.frame_spec()]
+        frames.append(g.trailing_pilot())
+        notes = ["the fifth, seventh, ninth and eleventh frames sent end 1, 2, 4 and 8 words after pilot word 47"]
+        return self.own_stimulus("abandoned", 35, frames, self.g.static(10), gap=4, notes=notes)
 
     def ring_reset(self):
         # a ring reset with no push near it, after ring writes that change h_first, and a long ring reset that
@@ -150,6 +162,7 @@ RUNS = {
     "interferer": ("tests/cases/interferer/stimulus.txt", None),
     "lost_pilot": ("tests/cases/frame_errors/stimulus.txt", None),
     "core_reset": ("tests/cases/core_reset/stimulus.txt", None),
+    "abandoned": (None, "abandoned"),
     "first_push": (None, "first_push"),
     "ring_reset": (None, "ring_reset"),
     "code_range": (None, "code_range"),

@@ -5,7 +5,7 @@ cd "$(dirname "$0")/../.."
 source_root=${QUALITY_SOURCES:-build/eco/src}
 expected=${QUALITY_EXPECTED:-build/eco/quality}
 out=${QUALITY_OUT:-build/quality_bench}
-all="settings interferer lost_pilot core_reset first_push ring_reset code_range push_wait"
+all="settings interferer lost_pilot core_reset abandoned first_push ring_reset code_range push_wait"
 
 if [ ! -d "$source_root/rtl" ]; then
   echo "no patched copy in $source_root"
