@@ -243,3 +243,57 @@ against the budgets. The gated-bank benches are in ``tests/gating/``.
      - minor
      - a steady-state window of the workload, the same for both releases, is recorded beside the sign-off figure.
      - ``make power-window`` with ``signoff/mlsd_window.toml``; ``runs/power_window.rst``
+
+Release 1.2 review
+------------------
+
+The plan of release 1.2, the antenna quality registers as an ECO of release 1.1, was reviewed where the new
+registers, the status push, the ECO procedure and the released layout meet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-23
+     - Changing the RTL in place and rebuilding release 1.1 from its commit needs that commit's history, and gives
+       no checksum to compare the rebuilt start with; a frozen design's RTL and scripts must also stay as they are.
+     - serious
+     - release 1.1's RTL, scripts and configuration stay in the tree and make rebuilds its database; the change is
+       ``eco/quality.patch``, applied to a copy in ``build/eco/src``; the ECO has its own configuration
+       ``signoff/mlsd_eco.toml`` with the locked limits and a ``[frozen]`` table; the start's DEF and netlist
+       sums in ``runs/release_1_1_start.sha256`` are checked before any edit.
+     - a clean ``make signoff``, which builds and signs off release 1.1 and then the ECO (``runs/release_1_2.rst``)
+   * - DR-24
+     - A new clock gate tapped at a leaf at about 1.7 ns would put its bank near 2.2 ns, outside every clock group.
+     - serious
+     - the patch adds no clock gate: the new registers hold by load enables, and each new flop joins a leaf of
+       its ungated clock with room, or a new leaf buffer beside a sibling leaf under the same parent, or, where
+       every parent is full, a new branch beside a parent under its own parent, so that it sits as deep in the
+       tree as the flops already there.
+     - ``make clock-groups`` on the ECO layout against release 1.1's (``runs/release_1_2.rst``); sign-off's
+       clocks and slack checks
+   * - DR-25
+     - "Nearest chain" would stitch a ``ring_clk`` status copy into a ``clk`` chain, which misses hold in shift by
+       about 0.4 ns at the fast corner, and 40 flops into one chain unbalance it.
+     - serious
+     - ``ring_clk`` flops go into chain 7 only and ``clk`` flops into the shortest of chains 0 to 6 with a flop
+       within 1200 um, each between two neighbours.
+     - ``make scan-shift-check`` on the ECO layout; sign-off's slack check in the shift mode
+   * - DR-26
+     - New sinks on an existing leaf delay the flops already there, so hold repair on the patch's paths alone
+       would leave misses on untouched paths at release 1.1's +0.056 ns.
+     - serious
+     - hold is repaired on every path of the ECO layout, on its extracted wires, with 0.05 ns kept.
+     - sign-off's slack check, hold at both corners in both modes
+   * - DR-27
+     - After a core reset the core pushes zeros and the first frame is number 0, so a reader straddling the first
+       push sees QFRAME = 0 twice and takes a zero SIGNAL0 for a failed antenna.
+     - serious
+     - QFRAME bit 7 is set once an estimate has completed since the reset, bits 6:0 hold the frame number modulo
+       128.
+     - ``tests/quality/quality_tb.sv``, runs ``core_reset`` and ``first_push``
