@@ -11,7 +11,7 @@ ECO_LIBERTY := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(foreach macro,$(MACROS),$(PLATFORM)/lib/$(macro)_slow_1p08V_125C.lib)
 ECO_SCRIPTS := eco/netlist.tcl eco/route.tcl eco/repair.tcl eco/final.tcl
 
-.PHONY: eco-source eco-synth eco-patch eco eco-route eco-views
+.PHONY: eco-source eco-cases eco-synth eco-patch eco eco-route eco-views ci-eco
 
 # patched copy of the RTL and the model
 $(ECO_BUILD)/source.sum: FORCE
@@ -24,6 +24,18 @@ $(ECO_BUILD)/src/rtl/mlsd.sv: $(ECO_BUILD)/source.sum
 	patch -p1 --no-backup-if-mismatch --fuzz=0 -d $(ECO_BUILD)/src < $(ECO_PATCH)
 
 eco-source: $(ECO_BUILD)/src/rtl/mlsd.sv
+
+# expected register values and stimulus of the quality tests, from the patched model
+$(ECO_BUILD)/quality.sum: $(ECO_BUILD)/src/rtl/mlsd.sv FORCE
+	$(call content_sum,$(wildcard $(ECO_BUILD)/src/model/*.py) tests/quality/gen_quality_cases.py)
+
+$(ECO_BUILD)/quality/done: $(ECO_BUILD)/quality.sum
+	rm -rf $(ECO_BUILD)/quality
+	python3 tests/quality/gen_quality_cases.py --model $(ECO_BUILD)/src/model --out $(ECO_BUILD)/quality \
+	  > $(ECO_BUILD)/quality.log 2>&1 || { tail -20 $(ECO_BUILD)/quality.log; exit 1; }
+	touch $@
+
+eco-cases: $(ECO_BUILD)/quality/done
 
 # the patched design, synthesised whole with release 1.1's script and constraints
 $(ECO_BUILD)/synth.sum: $(ECO_BUILD)/src/rtl/mlsd.sv FORCE
@@ -116,3 +128,7 @@ $(ECO_BUILD)/views/mlsd.lef: $(ECO_BUILD)/views.sum
 	done
 
 eco-views: $(ECO_BUILD)/views/mlsd.lef
+
+# the ECO configuration's bench on the patched copy, for continuous integration
+ci-eco: eco-cases
+	$(SIGNOFF) run signoff/mlsd_eco.toml --only lock,design,bench -j 8 --out build/signoff/ci_eco

@@ -22,8 +22,13 @@ foreach inst [$block getInsts] {
     continue
   }
   dict set release_status [$inst getName] [$inst getPlacementStatus]
-  $inst setPlacementStatus FIXED
+  $inst setPlacementStatus FIRM
 }
+set decaps [lmap inst [$block getInsts] {
+  if {![dict exists $decap_cells [[$inst getMaster] getName]]} continue
+  $inst getName
+}]
+set_dont_touch [get_cells $decaps]
 
 # edits, generated from the patched synthesis
 set touched_nets {}
@@ -118,7 +123,8 @@ proc eco_place {name x y} {
   $inst setPlacementStatus PLACED
 }
 
-# the router tracks the edits from here
+# the router tracks the edits from here; it takes out the fill cells, and the decap cells unless they are
+# dont_touch
 follow_edits
 source $eco_dir/patch/edits.tcl
 global_connect

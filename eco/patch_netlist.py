@@ -19,7 +19,7 @@ import netlist as nl
 
 MAX_FANOUT = 8
 LEAF_REACH_UM = 120.0
-SCAN_REACH_UM = 600.0
+SCAN_REACH_UM = 1200.0
 STAGE_UM = 300.0
 REGISTER_SCAN = {
     'sg13g2_dfrbpq_1': 'sg13g2_sdfrbpq_1',
@@ -268,8 +268,11 @@ class Routed:
 
     def nearest_copy(self, candidates, place):
         """The nearest of equal nets with room for one more load, a plain driver before a delay cell."""
-        with_room = [candidate for candidate in candidates if self.fanout(candidate) < MAX_FANOUT]
-        pool = with_room or list(candidates)
+        # An input port's own net keeps its load: the port's buffer and diode serve the block behind it.
+        inside = [candidate for candidate in candidates
+                  if (self.graph.driver.get(candidate) or ('port', ''))[0] != 'port'] or list(candidates)
+        with_room = [candidate for candidate in inside if self.fanout(candidate) < MAX_FANOUT]
+        pool = with_room or inside
 
         def cost(candidate):
             driver = self.graph.driver.get(candidate)

@@ -22,28 +22,32 @@ while {[gets $channel line] >= 0} {
   set inst [$block findInst $name]
   if {$inst ne "NULL"} {
     dict set release_status $name $status
-    $inst setPlacementStatus FIXED
+    $inst setPlacementStatus FIRM
   }
 }
 close $channel
 set release_cells [dict keys $release_status]
+
+# Sign-off read hold about 0.02 ns below the routed estimate in release 1.1 (+0.074 against +0.057 ns), so the
+# repair keeps 0.05 ns. The routed wires of the new logic cost about 0.05 ns against the repair's own estimate.
+set eco_hold_margin 0.05
+set eco_setup_margin 0.15
 puts "eco: before repair"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
-follow_edits
 set_dont_touch [get_cells $release_cells]
+follow_edits
 
 # setup on the extracted wires, by the new cells alone
 repair_timing -setup -setup_margin $eco_setup_margin -skip_placing_again -skip_cell_moves -verbose
 repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only -skip_cell_moves -skip_placing_again -verbose
-unset_dont_touch [get_cells $release_cells]
 
 # new delay cells placed and routed
 set result [follow_edits -detailed -route_args [list -bottom_routing_layer $route_bottom_layer \
   -top_routing_layer $route_top_layer -output_drc $report_dir/route_drc.rpt]]
 puts "eco: follow_edits $result"
 global_route -end_incremental
-finish_route
+unset_dont_touch [get_cells $release_cells]
 foreach {name status} $release_status {
   [$block findInst $name] setPlacementStatus $status
 }

@@ -14,8 +14,6 @@ set_propagated_clock [all_clocks]
 # to Metal5, as in the release.
 detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
   -output_drc $report_dir/route_drc.rpt -verbose 1
-# rings of wire that the router left on nets it passed are opened
-finish_route
 set faults [check_wiring]
 puts "eco: $faults wiring faults"
 check_antennas -report_file $report_dir/antenna.rpt
