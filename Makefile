@@ -100,7 +100,7 @@ pin-table: $(PIN_TABLE_DEF)
 	python3 scripts/pin_table.py $(PIN_TABLE_DEF) doc/pins.rst
 
 # continuous integration
-ci: ci-signoff ci-flow ci-equivalence ci-early ci-floorplan-check
+ci: ci-signoff ci-eco ci-flow ci-equivalence ci-early ci-floorplan-check
 
 ci-signoff:
 	$(SIGNOFF) run signoff/mlsd.toml --only lock,design,bench,coverage,mutants -j 8

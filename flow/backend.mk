@@ -147,7 +147,7 @@ SIGNOFF_SCRIPTS += power-sources-check footprint-check
 SIGNOFF_FLAGS ?=
 ECO_LAYOUT_VARS = LAYOUT=build/eco SIGNOFF_OUT=build/signoff/mlsd_eco RESET_RTL="$(ECO_RTL_FILES)"
 
-signoff: route views eco-route eco-views
+signoff: route views eco-route eco-views eco-cases
 	status=0; \
 	$(SIGNOFF) run signoff/mlsd.toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/mlsd || status=1; \
 	$(SIGNOFF) run signoff/mlsd_eco.toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/mlsd_eco || status=1; \

@@ -10,7 +10,24 @@ gds = "build/eco/final/mlsd.gds"
 [frozen]
 start = "build/flow/final/mlsd.def"
 keep = ["pins", "pin_order", "outline", "placement"]
+# The 46 cells that the patch leaves without a load, swept by eco/patch_netlist.py (build/eco/patch/patch.rpt): the
+# gates of the old read multiplexer of ring_out_data and of the old next state of push_dirty.
+except = [
+          "_052040_", "_053875_", "_053887_", "_053888_", "_053891_", "_053892_", "_064428_", "_064429_",
+          "_064444_", "_064457_", "_064876_", "_064877_", "_073607_", "_073608_", "_073611_", "_073614_",
+          "_073615_", "_073617_", "_073618_", "_073619_", "_073620_", "_080213_", "_080572_", "_080591_",
+          "_080594_", "_080595_", "_080596_", "_080597_", "_080719_", "_080720_", "_080721_", "_080722_",
+          "_080723_", "_080724_", "_080725_", "_080726_", "_080727_", "_080728_", "_080729_", "_080730_",
+          "_080731_", "_080732_", "_080733_", "_080734_", "_080735_", "_080736_"]
 reason = "release 1.2 adds the antenna quality registers to the signed-off layout of release 1.1 as a metal and new-cell change"
+
+[[goal]]
+figure = "cells_moved"         # no cell of release 1.1 moves
+max = 0
+
+[[goal]]
+figure = "power_mw"            # release 1.1's 41.48 mW, 163 new flops at 5 uW and 18 clock buffers at 7 uW, rounded up
+max = 42.5
 
 [[mode]]
 name = "func"
@@ -87,6 +104,24 @@ top = "gating_tb"
 files = ["tests/gating/gating_tb.sv"]
 plusargs = ["+test=queue", "+test=weights", "+test=pipeline", "+test=memory_read", "+test=memory_input",
             "+test=status", "+test=frontend"]
+
+[[extra_bench]]                # the antenna quality registers against the patched model (tests/quality/README.rst)
+top = "quality_tb"
+files = ["tests/quality/quality_tb.sv"]
+plusargs = ["+run=settings", "+run=interferer", "+run=lost_pilot", "+run=core_reset", "+run=abandoned",
+            "+run=first_push", "+run=ring_reset", "+run=code_range", "+run=push_wait"]
+
+[[fault]]
+name = "quality_late"
+patch = "tests/faults/quality_late.patch"
+command = "tests/quality/run.sh settings"
+says = "BENCH FAIL settings"
+
+[[fault]]
+name = "combiner_weight_missed"
+patch = "tests/faults/combiner_weight_missed_eco.patch"
+command = "tests/unit/est_step_weight_run.sh build/eco/src/rtl"
+says = "STEP WEIGHT FAIL"
 
 [[fault]]
 name = "gate_queue"
