@@ -54,7 +54,9 @@ proc eco_cell {name master_name} {
   if {$master eq "NULL"} {
     error "eco: no cell $master_name"
   }
-  set inst [odb::dbInst_create $block $master $name]
+  # Brackets in a register's name are escaped, as the netlist reader stores the release's, so that the netlist and
+  # parasitics written later name the new registers as they do the old.
+  set inst [odb::dbInst_create $block $master [string map {{[} {\[} {]} {\]}} $name]]
   if {$inst eq "NULL"} {
     error "eco: cannot create $name"
   }
