@@ -11,6 +11,7 @@ ROUTER = laypnr -no_init -exit -no_splash -threads $(THREADS)
 ROUTER_LOG = -log
 ROUTER_VERSION = laypnr -version
 export REPAIR_HOOK := tools/repair_hook.tcl
+export ECO_HOOK := tools/eco_hook.tcl
 
 # pictures come from the open viewer, which reads the router's DEF
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
