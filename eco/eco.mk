@@ -75,25 +75,25 @@ define eco_stage
 endef
 
 $(ECO_BUILD)/netlist.sum: $(ECO_BUILD)/patch/edits.tcl FORCE
-	$(call content_sum,$< $(ECO_START) eco/netlist.tcl $(BACKEND_SETTINGS) $(SDC_FILES))
+	$(call content_sum,$< $(ECO_START) eco/netlist.tcl $(ECO_HOOK) $(BACKEND_SETTINGS) $(SDC_FILES))
 
 $(ECO_BUILD)/netlist/mlsd.odb: $(ECO_BUILD)/netlist.sum
 	$(call eco_stage,netlist)
 
 $(ECO_BUILD)/route.sum: $(ECO_BUILD)/netlist/mlsd.odb FORCE
-	$(call content_sum,$< eco/route.tcl $(BACKEND_SETTINGS) $(SDC_FILES))
+	$(call content_sum,$< eco/route.tcl $(ECO_HOOK) $(BACKEND_SETTINGS) $(SDC_FILES))
 
 $(ECO_BUILD)/route/mlsd.odb: $(ECO_BUILD)/route.sum
 	$(call eco_stage,route)
 
 $(ECO_BUILD)/repair.sum: $(ECO_BUILD)/route/mlsd.odb FORCE
-	$(call content_sum,$< eco/repair.tcl $(BACKEND_SETTINGS) $(SDC_FILES))
+	$(call content_sum,$< eco/repair.tcl $(ECO_HOOK) $(BACKEND_SETTINGS) $(SDC_FILES))
 
 $(ECO_BUILD)/repair/mlsd.odb: $(ECO_BUILD)/repair.sum
 	$(call eco_stage,repair)
 
 $(ECO_BUILD)/final.sum: $(ECO_BUILD)/repair/mlsd.odb FORCE
-	$(call content_sum,$< eco/final.tcl $(BACKEND_SETTINGS))
+	$(call content_sum,$< eco/final.tcl $(ECO_HOOK) $(BACKEND_SETTINGS))
 
 $(ECO_BUILD)/final/mlsd.odb: $(ECO_BUILD)/final.sum
 	$(call eco_stage,final)

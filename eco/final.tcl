@@ -2,6 +2,7 @@ source flow/settings.tcl
 source flow/backend_settings.tcl
 
 set eco_dir $::env(ECO_BUILD)
+source $::env(ECO_HOOK)
 set report_dir $eco_dir/final
 read_corners
 read_db $eco_dir/repair/mlsd.odb
@@ -19,6 +20,6 @@ write_verilog -remove_cells $physical_cells $report_dir/mlsd.v
 write_verilog -include_pwr_gnd $report_dir/mlsd_power.v
 
 check_antennas -report_file $report_dir/antenna.rpt
-set faults [check_wiring]
+set faults [eco_wiring_faults]
 puts "eco: $faults wiring faults"
 report_design_area

@@ -2,6 +2,7 @@ source flow/settings.tcl
 source flow/backend_settings.tcl
 
 set eco_dir $::env(ECO_BUILD)
+source $::env(ECO_HOOK)
 set report_dir $eco_dir/netlist
 read_corners
 read_db $::env(ECO_START)
@@ -125,26 +126,24 @@ proc eco_place {name x y} {
   $inst setPlacementStatus PLACED
 }
 
-# the router tracks the edits from here; it takes out the fill cells, and the decap cells unless they are
-# dont_touch
-follow_edits
+# the router tracks the edits from here
+eco_start_edits
 source $eco_dir/patch/edits.tcl
 global_connect
 puts "eco: [llength $new_cells] cells added, [dict size $touched_nets] nets touched"
 
 # new cells into free sites beside their estimated places, then routed globally
-set result [follow_edits]
-puts "eco: follow_edits $result"
+set result [eco_place_edits]
+puts "eco: placed $result"
 
 # Slew, load and setup are repaired on the new logic alone: cells of the release keep their sizes.
 set release_cells [dict keys $release_status]
 set_dont_touch [get_cells $release_cells]
 estimate_parasitics -global_routing
-repair_design
-repair_timing -setup -setup_margin $setup_margin -skip_placing_again -verbose
+eco_repair_new_logic $setup_margin
 unset_dont_touch [get_cells $release_cells]
-set result [follow_edits]
-puts "eco: follow_edits after repair $result"
+set result [eco_place_edits]
+puts "eco: placed after repair $result"
 global_route -end_incremental
 check_placement -verbose
 

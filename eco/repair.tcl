@@ -2,6 +2,7 @@ source flow/settings.tcl
 source flow/backend_settings.tcl
 
 set eco_dir $::env(ECO_BUILD)
+source $::env(ECO_HOOK)
 set report_dir $eco_dir/repair
 read_corners
 read_db $eco_dir/route/mlsd.odb
@@ -36,22 +37,22 @@ puts "eco: before repair"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 set_dont_touch [get_cells $release_cells]
-follow_edits
+eco_start_edits
 
 # setup on the extracted wires, by the new cells alone
-repair_timing -setup -setup_margin $eco_setup_margin -skip_placing_again -skip_cell_moves -verbose
-repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only -skip_cell_moves -skip_placing_again -verbose
+eco_repair_setup $eco_setup_margin
+eco_repair_hold $eco_hold_margin
 
 # new delay cells placed and routed
-set result [follow_edits -detailed -route_args [list -bottom_routing_layer $route_bottom_layer \
+set result [eco_place_and_route_edits [list -bottom_routing_layer $route_bottom_layer \
   -top_routing_layer $route_top_layer -output_drc $report_dir/route_drc.rpt]]
-puts "eco: follow_edits $result"
+puts "eco: placed and routed $result"
 global_route -end_incremental
 unset_dont_touch [get_cells $release_cells]
 foreach {name status} $release_status {
   [$block findInst $name] setPlacementStatus $status
 }
-puts "eco: [check_wiring] wiring faults"
+puts "eco: [eco_wiring_faults] wiring faults"
 puts "eco: after repair"
 report_worst_slack -min -digits 3
 report_worst_slack -max -digits 3
