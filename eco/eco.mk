@@ -11,7 +11,7 @@ ECO_LIBERTY := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(foreach macro,$(MACROS),$(PLATFORM)/lib/$(macro)_slow_1p08V_125C.lib)
 ECO_SCRIPTS := eco/netlist.tcl eco/route.tcl eco/repair.tcl eco/final.tcl
 
-.PHONY: eco-source eco-cases eco-synth eco-patch eco eco-route eco-views ci-eco
+.PHONY: eco-source eco-cases eco-synth eco-patch eco eco-route eco-views ci-eco eco-power-window
 
 # patched copy of the RTL and the model
 $(ECO_BUILD)/source.sum: FORCE
@@ -132,3 +132,8 @@ eco-views: $(ECO_BUILD)/views/mlsd.lef
 # the ECO configuration's bench on the patched copy, for continuous integration
 ci-eco: eco-cases
 	$(SIGNOFF) run signoff/mlsd_eco.toml --only lock,design,bench -j 8 --out build/signoff/ci_eco
+
+# sign-off power check of the ECO layout over the workload's steady-state window of release 1.1
+eco-power-window: eco-route eco-cases
+	$(MAKE) --no-print-directory power-window POWER_WINDOW_CONFIG=signoff/mlsd_eco_window.toml \
+	  POWER_WINDOW_OUT=build/signoff/mlsd_eco_window

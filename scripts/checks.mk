@@ -195,13 +195,15 @@ footprint-check-fault: $(FOOTPRINT_LEF)
 	@echo "footprint-check failed on the moved pin and on the changed strap, as it must"
 
 # sign-off power check on the workload's steady-state window only
-POWER_WINDOW_OUT := build/signoff/mlsd_window
+POWER_WINDOW_OUT ?= build/signoff/mlsd_window
+# signoff/mlsd_eco_window.toml gives release 1.2's layout the same window
+POWER_WINDOW_CONFIG ?= signoff/mlsd_window.toml
 
 .PHONY: power-window
 power-window: route
 	@mkdir -p $(dir $(POWER_WINDOW_OUT))
 	@status=0; \
-	$(SIGNOFF) run signoff/mlsd_window.toml --only power -j 4 --out $(POWER_WINDOW_OUT) \
+	$(SIGNOFF) run $(POWER_WINDOW_CONFIG) --only power -j 4 --out $(POWER_WINDOW_OUT) \
 	  > $(POWER_WINDOW_OUT).log 2>&1 || status=$$?; \
 	cat $(POWER_WINDOW_OUT).log; \
 	[ $$status -eq 0 ] && grep -q '^PASS  *power' $(POWER_WINDOW_OUT).log \
