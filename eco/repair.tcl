@@ -30,9 +30,10 @@ close $channel
 set release_cells [dict keys $release_status]
 
 # Sign-off read hold about 0.02 ns below the routed estimate in release 1.1 (+0.074 against +0.057 ns), so the
-# repair keeps 0.05 ns. The routed wires of the new logic cost about 0.05 ns against the repair's own estimate.
+# repair keeps 0.05 ns. Sign-off read the new logic's setup 0.39 ns below the router's extraction (-0.155 against
+# +0.232 ns, at its maximum RC and with the 5% derates), so the repair keeps 0.5 ns.
 set eco_hold_margin 0.05
-set eco_setup_margin 0.15
+set eco_setup_margin 0.5
 puts "eco: before repair"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
