@@ -136,9 +136,11 @@ puts "eco: [llength $new_cells] cells added, [dict size $touched_nets] nets touc
 set result [eco_place_edits]
 puts "eco: placed $result"
 
-# Slew, load and setup are repaired on the new logic alone: cells of the release keep their sizes.
+# Slew, load and setup are repaired on the new logic alone: cells of the release keep their sizes, and so do the new
+# gates' first-level and leaf buffers, sized for their banks as the release's are.
 set release_cells [dict keys $release_status]
 set_dont_touch [get_cells $release_cells]
+set_dont_touch [get_cells -quiet eco_gate_*]
 estimate_parasitics -global_routing
 eco_repair_new_logic $setup_margin
 unset_dont_touch [get_cells $release_cells]

@@ -19,6 +19,9 @@ import netlist as nl
 
 MAX_FANOUT = 8
 LEAF_REACH_UM = 120.0
+# a gate's first buffer by the flops of its bank, as release 1.1's tree has them (flow/backend_settings.tcl)
+GATE_BUFFERS = {16: 'sg13g2_buf_2', 40: 'sg13g2_buf_4', 64: 'sg13g2_buf_8'}
+GATE_LEAF_BUFFER = 'sg13g2_buf_8'
 SCAN_REACH_UM = 1200.0
 STAGE_UM = 300.0
 REGISTER_SCAN = {
@@ -332,10 +335,14 @@ def main():
     added = sorted(set(patched_registers) - set(routed.by_register))
     if removed:
         sys.exit('patch_netlist: the patch removes registers, which this script does not handle: %s' % removed[:10])
+    new_gates = []
     for name in added:
         kind = cells[patched.netlist.cells[patched_registers[name]]].kind
-        if kind != 'register':
-            sys.exit('patch_netlist: new %s %s; only new registers are handled' % (kind, name))
+        if kind == 'gate':
+            new_gates.append(name)
+        elif kind != 'register':
+            sys.exit('patch_netlist: new %s %s; only new registers and clock gates are handled' % (kind, name))
+    added = [name for name in added if name not in new_gates]
 
     # endpoints whose logic differs from the routed netlist's on some pattern, or that read a new register: a read
     # that only a rare pattern selects, such as one register address, may not show in the patterns
@@ -370,7 +377,7 @@ def main():
 
     changed = []
     for key, endpoint in sorted(patched_endpoints.items()):
-        if key[0] != 'port' and key[0] in added:
+        if key[0] != 'port' and (key[0] in added or key[0] in new_gates):
             continue
         if key not in routed_endpoints:
             sys.exit('patch_netlist: endpoint %s %s is new on an existing register or memory' % key)
@@ -412,6 +419,21 @@ def main():
         new_register_cells[name] = instance
         net = edits.net('eco_register')
         new_register_output[name] = net
+    new_gate_cells = {}
+    new_gate_output = {}
+    for name in new_gates:
+        instance = patched_registers[name]
+        new_gate_cells[name] = instance
+        new_gate_output[patched.pin_net(instance, 'GCLK')] = (name, edits.net('eco_gated_clock'))
+
+    def clock_domain(instance):
+        """The clock port behind a new register's or gate's clock pin in the patched synthesis."""
+        driver = patched.driver.get(patched.pin_net(instance, 'CLK'))
+        if driver is not None and driver[0] != 'port' and cells[patched.netlist.cells[driver[0]]].kind == 'gate':
+            driver = patched.driver.get(patched.pin_net(driver[0], 'CLK'))
+        if driver is None or driver[0] != 'port':
+            sys.exit('patch_netlist: %s is clocked neither from a clock port nor through one gate' % instance)
+        return driver[1]
 
     # cones to copy, from each changed endpoint and each input of a new register
     roots = []
@@ -419,6 +441,11 @@ def main():
         roots.append((key, endpoint_net(patched, patched_endpoints[key])))
     for name in added:
         instance = new_register_cells[name]
+        for pin in sorted(cells[patched.netlist.cells[instance]].inputs()):
+            if pin not in CLOCK_PINS:
+                roots.append(((name, pin), patched.pin_net(instance, pin)))
+    for name in new_gates:
+        instance = new_gate_cells[name]
         for pin in sorted(cells[patched.netlist.cells[instance]].inputs()):
             if pin not in CLOCK_PINS:
                 roots.append(((name, pin), patched.pin_net(instance, pin)))
@@ -481,7 +508,7 @@ def main():
 
     endpoint_place = {}
     for key, net in roots:
-        if key[0] in new_register_cells:
+        if key[0] in new_register_cells or key[0] in new_gate_cells:
             continue
         if key[0] == 'port':
             endpoint_place[key] = routed.places.get('port ' + key[1])
@@ -596,6 +623,25 @@ def main():
                 continue
             edits.connect(instance, pin, source_net(patched.pin_net(instance, pin), place['register:' + name]))
 
+    # new clock gates stand at the centre of their banks
+    gate_banks = {name: [] for name in new_gates}
+    for name in added:
+        driver = patched.driver.get(patched.pin_net(new_register_cells[name], 'CLK'))
+        if driver is not None and driver[0] != 'port' and patched.pin_net(driver[0], 'GCLK') in new_gate_output:
+            gate_banks[new_gate_output[patched.pin_net(driver[0], 'GCLK')][0]].append(name)
+    gate_place = {}
+    for name in new_gates:
+        instance = new_gate_cells[name]
+        gate_place[name] = centroid([place['register:' + flop] for flop in gate_banks[name]])
+        if gate_place[name] is None:
+            sys.exit('patch_netlist: new clock gate %s clocks no new register' % name)
+        edits.cell(instance, patched.netlist.cells[instance], gate_place[name])
+        edits.connect(instance, 'GCLK', new_gate_output[patched.pin_net(instance, 'GCLK')][1])
+        for pin in sorted(cells[patched.netlist.cells[instance]].inputs()):
+            if pin in CLOCK_PINS:
+                continue
+            edits.connect(instance, pin, source_net(patched.pin_net(instance, pin), gate_place[name]))
+
     # changed endpoints take their new logic; the old nets are swept below
     detached = []
     for key in changed:
@@ -678,12 +724,12 @@ def main():
     clock_lines = []
     new_leaves = {}
     branches = {}
+    gated = {flop for bank in gate_banks.values() for flop in bank}
     for name in added:
         instance = new_register_cells[name]
-        root = patched.driver.get(patched.pin_net(instance, 'CLK'))
-        if root is None or root[0] != 'port':
-            sys.exit('patch_netlist: new register %s is not clocked straight from a clock port' % name)
-        clock = root[1]
+        if name in gated:
+            continue
+        clock = clock_domain(instance)
         where = place['register:' + name]
         choices = [(distance(leaf['place'], where), net) for net, leaf in leaves.items()
                    if leaf['root'] == clock and leaf['sinks'] < MAX_FANOUT]
@@ -738,6 +784,50 @@ def main():
         edits.connect(instance, 'CLK', leaf_net)
         clock_lines.append('  %s on new leaf %s, a sibling of %s' % (name, leaf_net, sibling))
 
+    # Each new gate taps the tree where release 1.1's gates do, on the nearest net with room that drives a gate of
+    # its clock, and drives one first-level buffer sized for its bank, which drives the flops or a leaf buffer for
+    # each eight of them.
+    gate_taps = {}
+    for instance, cell_name in routed_graph.netlist.cells.items():
+        if cells[cell_name].kind != 'gate':
+            continue
+        net = routed_graph.pin_net(instance, 'CLK')
+        root = clock_root(net)
+        if root is not None:
+            gate_taps[net] = root
+    for name in new_gates:
+        instance = new_gate_cells[name]
+        clock = clock_domain(instance)
+        where = gate_place[name]
+        taps = sorted((distance(routed.place_of_net(net) or where, where), net) for net, root in gate_taps.items()
+                      if root == clock and routed.fanout(net) < MAX_FANOUT)
+        if not taps:
+            sys.exit('patch_netlist: no gate tap with room for %s' % name)
+        tap = taps[0][1]
+        edits.connect(instance, 'CLK', tap)
+        routed.added[tap] = routed.added.get(tap, 0) + 1
+        bank = gate_banks[name]
+        first = 'eco_gate_buffer_%d' % (new_gates.index(name) + 1)
+        edits.cell(first, GATE_BUFFERS[min(size for size in GATE_BUFFERS if size >= len(bank))], where)
+        first_net = edits.net('eco_gate_net')
+        edits.connect(first, 'A', new_gate_output[patched.pin_net(instance, 'GCLK')][1])
+        edits.connect(first, 'X', first_net)
+        clock_lines.append('  gate %s on %s, %d flops' % (name, tap, len(bank)))
+        if len(bank) <= MAX_FANOUT:
+            for flop in bank:
+                edits.connect(new_register_cells[flop], 'CLK', first_net)
+            continue
+        ordered = sorted(bank, key=lambda flop: (place['register:' + flop][0], place['register:' + flop][1]))
+        for start in range(0, len(ordered), MAX_FANOUT):
+            group = ordered[start:start + MAX_FANOUT]
+            leaf = 'eco_gate_leaf_%d_%d' % (new_gates.index(name) + 1, start // MAX_FANOUT)
+            edits.cell(leaf, GATE_LEAF_BUFFER, centroid([place['register:' + flop] for flop in group]))
+            leaf_net = edits.net('eco_gate_net')
+            edits.connect(leaf, 'A', first_net)
+            edits.connect(leaf, 'X', leaf_net)
+            for flop in group:
+                edits.connect(new_register_cells[flop], 'CLK', leaf_net)
+
     # scan: chains traced from the scan inputs, through buffers, by the SCD pins
     def next_flop(net):
         for copy in routed.copies(net):
@@ -763,7 +853,7 @@ def main():
     for name in added:
         instance = new_register_cells[name]
         where = place['register:' + name]
-        clock = patched.driver[patched.pin_net(instance, 'CLK')][1]
+        clock = clock_domain(instance)
         allowed = [7] if clock == 'ring_clk' else list(range(7))
         candidates = []
         for chain_index in allowed:
@@ -824,6 +914,7 @@ def main():
     report.append('scan chain lengths before: %s' % ' '.join(str(n) for n in lengths_before))
     report.append('scan chain lengths after:  %s' % ' '.join(str(len(chain)) for chain in chains))
     report.extend(scan_lines)
+    report.append('new clock gates: %d' % len(new_gates))
     report.append('new registers:')
     for name in added:
         report.append('  %s %s' % (name, REGISTER_SCAN[patched.netlist.cells[new_register_cells[name]]]))

@@ -110,7 +110,7 @@ index cbbcf77..5b9a213 100644
          return 1
      print(f"PASS {arguments.case}")
 diff --git a/rtl/cfg_sync.sv b/rtl/cfg_sync.sv
-index 07836c0..bdab44a 100644
+index 07836c0..e99b119 100644
 --- a/rtl/cfg_sync.sv
 +++ b/rtl/cfg_sync.sv
 @@ -13,13 +13,24 @@ module cfg_sync (
@@ -151,7 +151,16 @@ index 07836c0..bdab44a 100644
  
    logic [4:0] settle;
    logic       settled;
-@@ -185,7 +201,7 @@ module cfg_sync (
+@@ -61,6 +77,8 @@ module cfg_sync (
+   logic       count_clk;
+   logic       hold_clk;
+   logic       status_clk;
++  logic       quality_hold_clk;
++  logic       quality_status_clk;
+ 
+   // synchronisers
+   sync_2ff u_sync_pull_request (
+@@ -185,7 +203,7 @@ module cfg_sync (
        push_copied  <= 1'b0;
        push_request <= 1'b0;
      end else begin
@@ -160,13 +169,19 @@ index 07836c0..bdab44a 100644
        if (push_copy) begin
          push_copied <= 1'b1;
        end else if (push_request && push_acknowledge_core) begin
-@@ -216,6 +232,18 @@ module cfg_sync (
+@@ -216,6 +234,24 @@ module cfg_sync (
      end
    end
  
-+  // The quality copies, here and on the ring side, hold by their load enable on the ungated clocks, so that they join
-+  // the released clock trees without a new gate.
-+  always_ff @(posedge clk) begin
++  // the quality copies, beside the counts' holding flops
++  clock_gate u_quality_hold_gate (
++    .clk         (clk),
++    .enable      (push_copy),
++    .test_enable (test_enable),
++    .gated_clk   (quality_hold_clk)
++  );
++
++  always_ff @(posedge quality_hold_clk) begin
 +    if (push_copy) begin
 +      hold_quality_frame <= quality_frame;
 +      hold_signal0       <= quality_signal0;
@@ -179,11 +194,18 @@ index 07836c0..bdab44a 100644
    // status push, ring side
    always_ff @(posedge ring_clk or negedge ring_rst_n) begin
      if (!ring_rst_n) begin
-@@ -248,4 +276,20 @@ module cfg_sync (
+@@ -248,4 +284,27 @@ module cfg_sync (
      end
    end
  
-+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
++  clock_gate u_quality_status_gate (
++    .clk         (ring_clk),
++    .enable      (push_request_ring && !push_acknowledge),
++    .test_enable (test_enable),
++    .gated_clk   (quality_status_clk)
++  );
++
++  always_ff @(posedge quality_status_clk or negedge ring_rst_n) begin
 +    if (!ring_rst_n) begin
 +      status_quality_frame <= '0;
 +      status_signal0       <= '0;
@@ -201,7 +223,7 @@ index 07836c0..bdab44a 100644
 +
  endmodule
 diff --git a/rtl/chan_est.sv b/rtl/chan_est.sv
-index bd7327e..ae0848a 100644
+index bd7327e..41d9454 100644
 --- a/rtl/chan_est.sv
 +++ b/rtl/chan_est.sv
 @@ -10,10 +10,18 @@ module chan_est
@@ -257,7 +279,7 @@ index bd7327e..ae0848a 100644
    state_t      state;
    logic        slot;
    logic        h_first;
-@@ -169,6 +204,11 @@ module chan_est
+@@ -169,6 +204,13 @@ module chan_est
  
    logic [14:0] reciprocal;
  
@@ -265,11 +287,13 @@ index bd7327e..ae0848a 100644
 +  logic [6:0]  estimate_frame;
 +  logic [15:0] magnitude0;
 +  logic [15:0] magnitude1;
++  logic        magnitude_clk;
++  logic        quality_clk;
 +
    assign reciprocal = h_first ? EST_RECIPROCAL_H1 : EST_RECIPROCAL_H0;
  
    // clock gate
-@@ -346,6 +386,47 @@ module chan_est
+@@ -346,6 +388,65 @@ module chan_est
  
    assign est_idle = (state == IDLE);
  
@@ -287,18 +311,36 @@ index bd7327e..ae0848a 100644
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
 +      quality_load <= 1'b0;
-+      magnitude0   <= '0;
-+      magnitude1   <= '0;
 +    end else begin
 +      quality_load <= est_done;
-+      if (est_done) begin
-+        magnitude0 <= gain_magnitude(gain[0], gain[1]);
-+        magnitude1 <= gain_magnitude(gain[2], gain[3]);
-+      end
 +    end
 +  end
 +
-+  always_ff @(posedge clk or negedge rst_n) begin
++  clock_gate u_magnitude_gate (
++    .clk         (clk),
++    .enable      (est_done),
++    .test_enable (test_enable),
++    .gated_clk   (magnitude_clk)
++  );
++
++  always_ff @(posedge magnitude_clk or negedge rst_n) begin
++    if (!rst_n) begin
++      magnitude0 <= '0;
++      magnitude1 <= '0;
++    end else if (est_done) begin
++      magnitude0 <= gain_magnitude(gain[0], gain[1]);
++      magnitude1 <= gain_magnitude(gain[2], gain[3]);
++    end
++  end
++
++  clock_gate u_quality_gate (
++    .clk         (clk),
++    .enable      (quality_load),
++    .test_enable (test_enable),
++    .gated_clk   (quality_clk)
++  );
++
++  always_ff @(posedge quality_clk or negedge rst_n) begin
 +    if (!rst_n) begin
 +      quality_frame   <= '0;
 +      quality_signal0 <= '0;

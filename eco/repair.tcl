@@ -38,6 +38,7 @@ puts "eco: before repair"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 set_dont_touch [get_cells $release_cells]
+set_dont_touch [get_cells -quiet eco_gate_*]
 eco_start_edits
 
 # setup on the extracted wires, by the new cells alone
