@@ -271,12 +271,12 @@ registers, the status push, the ECO procedure and the released layout meet.
    * - DR-24
      - A new clock gate tapped at a leaf at about 1.7 ns would put its bank near 2.2 ns, outside every clock group.
      - serious
-     - the patch adds no clock gate: the new registers hold by load enables, and each new flop joins a leaf of
-       its ungated clock with room, or a new leaf buffer beside a sibling leaf under the same parent, or, where
-       every parent is full, a new branch beside a parent under its own parent, so that it sits as deep in the
-       tree as the flops already there.
-     - ``make clock-groups`` on the ECO layout against release 1.1's (``runs/release_1_2.rst``); sign-off's
-       clocks and slack checks
+     - the four new banks of 32 and 40 flops stand behind gates of their own, each tapped on the nearest net with
+       room that feeds a gate of release 1.1 of its clock, with one first-level buffer sized for its bank and a leaf
+       buffer for each eight flops; the eleven other new flops join a leaf of the free-running clock with room, or
+       a new leaf buffer under the nearest parent of that clock's leaves with room.
+     - the clock-group report on the ECO layout against release 1.1's (``runs/release_1_2.rst``); sign-off's
+       clocks, slack and power checks
    * - DR-25
      - "Nearest chain" would stitch a ``ring_clk`` status copy into a ``clk`` chain, which misses hold in shift by
        about 0.4 ns at the fast corner, and 40 flops into one chain unbalance it.

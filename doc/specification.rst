@@ -674,8 +674,8 @@ Release 1.2
 
 Release 1.2 adds the antenna quality registers QFRAME, SIGNAL0, SIGNAL1, NOISE0 and NOISE1 and changes nothing else
 that the ports show. It is an engineering change of release 1.1's layout: ``rtl/`` and ``model/`` keep release 1.1,
-and ``eco/quality.patch`` holds the change, which the build applies to a copy of the tree. The patch adds no clock
-and no clock gate. It keeps the name of every existing register, and the logic of all but two.
+and ``eco/quality.patch`` holds the change, which the build applies to a copy of the tree. The patch adds four clock
+gates and no clock. It keeps the name of every existing register, and the logic of all but two.
 
 .. list-table::
    :header-rows: 1
@@ -698,7 +698,7 @@ and no clock gate. It keeps the name of every existing register, and the logic o
    * - ``magnitude0``, ``magnitude1``
      - ``chan_est``
      - 32
-     - ``clk``, ``est_done``
+     - ``clk`` through gate ``u_magnitude_gate``, ``est_done``
      - ``rst_n``
    * - ``quality_load``
      - ``chan_est``
@@ -708,25 +708,29 @@ and no clock gate. It keeps the name of every existing register, and the logic o
    * - ``quality_frame``, ``quality_signal0``, ``quality_signal1``, ``quality_noise0``, ``quality_noise1``
      - ``chan_est``
      - 40
-     - ``clk``, ``quality_load``
+     - ``clk`` through gate ``u_quality_gate``, ``quality_load``
      - ``rst_n``
    * - ``hold_quality_frame``, ``hold_signal0``, ``hold_signal1``, ``hold_noise0``, ``hold_noise1``
      - ``cfg_sync``
      - 40
-     - ``clk``, ``push_copy``
+     - ``clk`` through gate ``u_quality_hold_gate``, ``push_copy``
      - none, as the other holding flops
    * - ``status_quality_frame``, ``status_signal0``, ``status_signal1``, ``status_noise0``, ``status_noise1``
      - ``cfg_sync``
      - 40
-     - ``ring_clk``, the status registers' capture condition
+     - ``ring_clk`` through gate ``u_quality_status_gate``, the status registers' capture condition
      - ``ring_rst_n``
 
-Every new register holds by its load enable and none has a gate of its own. The gain magnitudes are registered as
+The four banks of 32 or 40 flops each stand behind a clock gate of their own, enabled by the bank's load condition,
+with ``test_enable`` opening it in shift as every gate does. The other eleven new flops hold by their load enables on
+the free-running ``clk``. On the free-running clocks the four banks and their clock buffers took 1.1 mW more by the
+sign-off power check. The gain magnitudes are registered as
 the estimate completes and the codes one cycle later, because a magnitude and its code together take more than one
 period at the slow corner. The gains and ``R_aa`` hold until the next estimate starts, so the second step reads the
 same estimate. The capture registers load at most once a frame, and the holding and status copies once a push. Of the
 existing registers, ``push_dirty`` is also set by ``quality_load``, so that a completed estimate is pushed as a
-counter change is, and ``ring_out_data`` reads the five new addresses. ``frame_number`` keeps its four bits, and ``frame_number_high`` extends it to the seven of QFRAME.
+counter change is, and ``ring_out_data`` reads the five new addresses. ``frame_number`` keeps its four bits, and
+``frame_number_high`` extends it to the seven of QFRAME.
 
 Unit interfaces
 ---------------
