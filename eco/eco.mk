@@ -11,7 +11,7 @@ ECO_LIBERTY := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(foreach macro,$(MACROS),$(PLATFORM)/lib/$(macro)_slow_1p08V_125C.lib)
 ECO_SCRIPTS := eco/netlist.tcl eco/route.tcl eco/repair.tcl eco/final.tcl
 
-.PHONY: eco-source eco-cases eco-synth eco-patch eco eco-route eco-views ci-eco eco-power-window
+.PHONY: eco-source eco-cases eco-synth eco-patch eco eco-route eco-views ci-eco eco-power-window eco-clock-groups
 
 # patched copy of the RTL and the model
 $(ECO_BUILD)/source.sum: FORCE
@@ -137,3 +137,16 @@ ci-eco: eco-cases
 eco-power-window: eco-route eco-cases
 	$(MAKE) --no-print-directory power-window POWER_WINDOW_CONFIG=signoff/mlsd_eco_window.toml \
 	  POWER_WINDOW_OUT=build/signoff/mlsd_eco_window
+
+# clock arrival by sink group on release 1.1's routed layout and on the ECO layout, each corner in a session of its
+# own, on each layout's own extraction
+eco-clock-groups: $(BUILD)/final/mlsd.odb $(ECO_BUILD)/final/mlsd.odb
+	mkdir -p $(ECO_BUILD)/clock_groups
+	for layout in $(BUILD) $(ECO_BUILD); do for corner in slow fast; do \
+	  name=$$(basename $$layout)_$$corner; \
+	  CLOCK_CORNER=$$corner CLOCK_DATABASE=$$layout/final/mlsd.odb CLOCK_EXTRACT=1 \
+	  CLOCK_REPORT=$(ECO_BUILD)/clock_groups/$$name.rpt $(ROUTER) $(ROUTER_LOG) \
+	    $(ECO_BUILD)/clock_groups/$$name.log flow/report_clock_groups.tcl > /dev/null 2>&1 \
+	    || { tail -20 $(ECO_BUILD)/clock_groups/$$name.log; exit 1; }; \
+	done; done
+	cat $(ECO_BUILD)/clock_groups/*.rpt

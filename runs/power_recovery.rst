@@ -286,3 +286,29 @@ gated copy, bench before the change                1      fails: ``block 0 symbo
 
 The gated copy was built for this check only and is not part of the project. The top-level benches, the gate-level
 runs, timing and the power check were not run with the traceback gated.
+
+Release 1.2's registers
+-----------------------
+
+Release 1.2 adds 163 flops to release 1.1's layout as an ECO (``release_1_2.rst``). Its goal, set before the layout
+was built, is release 1.1's 41.48 mW plus 163 flops at 5 uW and 18 clock buffers at 7 uW, rounded up to 42.5 mW
+(``signoff/mlsd_eco.toml``). With every new register on the free-running clocks, held by its load enable, the power
+check read 42.96 mW. Behind four gates of their own, tapped where release 1.1's gates are, the four banks of 32 and
+40 flops load once a frame or once a push, and the check reads 41.86 mW. The difference to release 1.1, by the power
+check's table of instances on the gated trial, whose layout equals the release's:
+
+=========================================  =====  ========
+cells                                      count  mW
+=========================================  =====  ========
+release 1.1's cells, change                       +0.192
+new flops                                  163    0.077
+new clock gates                            4      0.007
+new clock buffers                          26     0.045
+new logic, tie cells and repair buffers    3,479  0.065
+release 1.1's cells removed                46     -0.002
+total                                             +0.383
+=========================================  =====  ========
+
+Most of the change in release 1.1's own cells is the clock buffers whose leaves the new gates' clock pins and the
+eleven ungated new flops load. On the free-running clocks the flops alone took 0.71 mW and their 23 new leaf
+buffers 0.38 mW.
