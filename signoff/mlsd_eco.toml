@@ -14,8 +14,8 @@ keep = ["pins", "pin_order", "outline", "placement"]
 # gates of the old read multiplexer of ring_out_data and of the old next state of push_dirty.
 except = [
           "_052040_", "_053875_", "_053887_", "_053888_", "_053891_", "_053892_", "_064428_", "_064429_",
-          "_064444_", "_064457_", "_064876_", "_064877_", "_073607_", "_073608_", "_073611_", "_073614_",
-          "_073615_", "_073617_", "_073618_", "_073619_", "_073620_", "_080213_", "_080572_", "_080591_",
+          "_064457_", "_064877_", "_073607_", "_073608_", "_073610_", "_073611_", "_073614_", "_073615_",
+          "_073616_", "_073617_", "_073618_", "_073619_", "_073620_", "_080213_", "_080572_", "_080591_",
           "_080594_", "_080595_", "_080596_", "_080597_", "_080719_", "_080720_", "_080721_", "_080722_",
           "_080723_", "_080724_", "_080725_", "_080726_", "_080727_", "_080728_", "_080729_", "_080730_",
           "_080731_", "_080732_", "_080733_", "_080734_", "_080735_", "_080736_"]
