@@ -3,9 +3,65 @@ Integration notes
 
 gorizia-mlsd is one hardened block, ``mlsd``, placed once in the receiver. These notes are for the owner of the
 receiver's top level. Ports, registers and protocols are specified in *gorizia-mlsd interface*; the hand-off set is
-built by ``make signoff`` and listed at the end. Layout figures come from the release run of release 1.1, the whole
-sign-off run of commit 4c87997 from an empty build folder, unless another run is named. That run gave SIGNOFF PASS,
-and the project's own sign-off scripts passed on it.
+built by ``make signoff`` and listed at the end. Layout figures come from the release run of release 1.2 (Changes
+from release 1.1) unless another run is named.
+
+Changes from release 1.1
+------------------------
+
+Release 1.2 adds the antenna quality registers QFRAME, SIGNAL0, SIGNAL1, NOISE0 and NOISE1 at 0x18 to 0x1C
+(*gorizia-mlsd interface*, Registers) and changes nothing else at the ports. Its layout is an engineering change of
+release 1.1's (commit 4c87997): 46 cells were removed and 3,672 added, among them 163 flops and 4 clock gates, and no
+cell of release 1.1 moved (sign-off's ``[frozen]`` check against release 1.1's routed DEF, ``runs/release_1_2.rst``).
+It is a physical drop-in: ``make footprint-check`` holds its abstract's outline, pins and supply shapes to release
+1.0's, which release 1.1 has too, and its obstructions are the same. It is not a timing drop-in. The new clock gates
+and flops load the clock tree, so the Liberty views, the constraints, the netlists and the SPEF are issued anew, and
+the top must time the block again with them. The figures that moved:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 (4c87997)
+     - release 1.2 (9b8c7e7)
+   * - registers at 0x18 to 0x1C
+     - unused, read 0
+     - QFRAME, SIGNAL0, SIGNAL1, NOISE0, NOISE1 (*gorizia-mlsd interface*, Registers)
+   * - ``clk`` mean insertion delay, slow / fast
+     - 1.785 / 0.751 ns
+     - 1.820 / 0.765 ns
+   * - ``ring_clk`` mean insertion delay, slow / fast
+     - 0.787 / 0.331 ns
+     - 0.788 / 0.329 ns
+   * - ``clk`` reference register
+     - ``u_combiner.angle_best[13]``, 1.737 / 0.694 ns
+     - ``u_acs_array.g_group[0].g_lane[3].u_lane.branch_metric[1][8]``, 1.765 / 0.707 ns
+   * - ``ring_clk`` reference register
+     - ``u_ring_node.scratch[1]``, 0.779 / 0.321 ns
+     - ``u_ring_node.bank_control[5]``, 0.784 / 0.322 ns
+   * - ``clk`` skew, port skew
+     - 0.206 ns, 0.070 ns
+     - 0.296 ns, 0.075 ns
+   * - power on the sustained workload, typical corner
+     - 41.5 mW
+     - 41.9 mW
+   * - power in the workload's steady-state window
+     - 54.1 mW
+     - 54.6 mW
+   * - clock gates, scan flops, chains
+     - 129, 7,547, chains of 1,062 to 1,064 and 110 flops
+     - 133, 7,710, chains of 1,080 and 150 flops
+   * - static drop
+     - 0.043%
+     - 0.045%
+
+The reference registers' arrivals are given without derates, slow / fast; with the derates they are 1.676 to 1.853 ns
+and 0.672 to 0.743 ns for ``clk``, and 0.745 to 0.823 ns and 0.306 to 0.339 ns for ``ring_clk`` (Port timing). The
+west port's front-end inputs, for example, may now arrive up to 4.71 + 1.853 = 6.563 ns after the clock edge at the
+block's ``clk`` pin, against 6.534 ns in release 1.1. The abstract equals release 1.1's but for the antenna ratios of
+eleven input pins (ten ``fe_sample`` bits and ``scan_in[4]``), whose wires inside the block the ECO's router
+rerouted: they moved by under 1%, for example ``ANTENNAMAXSIDEAREACAR`` on Metal3 of ``fe_sample[23]`` from 199.0 to
+200.3, both with the pin's diode beside its gate (Antenna protection).
 
 Changes from release 1.0
 ------------------------
@@ -113,11 +169,13 @@ Clocks
 
 ``clk`` (138 MHz) and ``ring_clk`` (35 MHz) are unrelated. The block synchronises everything that crosses between
 them, so the top needs no constraint between the two clocks beyond declaring them asynchronous. Each clock enters on
-its own pin and is buffered inside the block. Each of the 129 clock gates drives one fixed first-level buffer beside
-it, sized for its bank (``sg13g2_buf_2`` to ``sg13g2_buf_8``). The tree is built in two passes, first below those
-buffers and then above the gates, from ``sg13g2_buf_8`` that the tree builder upsizes to ``sg13g2_buf_16`` by load.
-The release run's tree has 1,334 of them (1,062 ``sg13g2_buf_16``), with 129 first-level buffers and 8 leaf buffers that split
-four first-level buffers' sinks (``runs/power_recovery.rst``).
+its own pin and is buffered inside the block. Each of the 133 clock gates drives one fixed first-level buffer beside
+it, sized for its bank (``sg13g2_buf_2`` to ``sg13g2_buf_8``). Release 1.1's tree was built in two passes, first
+below those buffers and then above the gates, from ``sg13g2_buf_8`` that the tree builder upsizes to
+``sg13g2_buf_16`` by load: 1,334 of them (1,062 ``sg13g2_buf_16``), with 129 first-level buffers and 8 leaf buffers
+that split four first-level buffers' sinks (``runs/power_recovery.rst``). Release 1.2's ECO added 4 gates, each tapped
+on a leaf that feeds a gate of release 1.1, with its first-level buffer and a leaf buffer for each eight of its flops,
+and 3 leaf buffers for eleven flops on the free-running ``clk`` (``runs/release_1_2.rst``).
 
 The insertion delay below is the mean clock arrival at the block's registers, from the clock pin, with extracted
 parasitics, as sign-off reports it. The top balances the front end's and the frame synchroniser's registers against
@@ -130,14 +188,14 @@ it.
      - slow corner (1.08 V, 125 C)
      - fast corner (1.32 V, -40 C)
    * - ``clk``
-     - 1.732 ns
-     - 0.739 ns
+     - 1.820 ns
+     - 0.765 ns
    * - ``ring_clk``
-     - 0.495 ns
-     - 0.207 ns
+     - 0.788 ns
+     - 0.329 ns
 
-In the same run the ``clk`` registers on port paths lay within 0.070 ns of the mean arrival at the slow corner
-(port skew), and the ``clk`` registers spread over 0.206 ns (clock skew). The Liberty views give the earliest and the
+In the same run the ``clk`` registers on port paths lay within 0.075 ns of the mean arrival at the slow corner
+(port skew), and the ``clk`` registers spread over 0.296 ns (clock skew; 0.206 ns in release 1.1). The Liberty views give the earliest and the
 latest arrival of each clock at the block's sinks as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, as a
 function of the slew at the clock pin, in the form that a top-level tree builder reads.
 
@@ -208,15 +266,17 @@ parentheses, with the constraints' early and late derates of 5%:
      - slow corner
      - fast corner
    * - ``clk``
-     - ``u_combiner.angle_best[13]$_DFFE_PP0P_/CLK``
-     - 1.737 ns (1.650 to 1.824 ns)
-     - 0.694 ns (0.660 to 0.729 ns)
+     - ``u_acs_array.g_group[0].g_lane[3].u_lane.branch_metric[1][8]$_DFF_PN0_/CLK``
+     - 1.765 ns (1.676 to 1.853 ns)
+     - 0.707 ns (0.672 to 0.743 ns)
    * - ``ring_clk``
-     - ``u_ring_node.scratch[1]$_DFFE_PP0P_/CLK``
-     - 0.779 ns (0.740 to 0.818 ns)
-     - 0.321 ns (0.305 to 0.337 ns)
+     - ``u_ring_node.bank_control[5]$_DFFE_PP0P_/CLK``
+     - 0.784 ns (0.745 to 0.823 ns)
+     - 0.322 ns (0.306 to 0.339 ns)
 
-In release 1.0 the reference registers were ``u_acs_array.u_pm_regfile.g_entry[33].value[7]`` at 1.689 ns (1.605 to
+In release 1.1 the reference registers were ``u_combiner.angle_best[13]`` at 1.737 ns (1.650 to 1.824 ns) slow and
+0.694 ns (0.660 to 0.729 ns) fast, and ``u_ring_node.scratch[1]`` at 0.779 ns (0.740 to 0.818 ns) and 0.321 ns (0.305
+to 0.337 ns). In release 1.0 they were ``u_acs_array.u_pm_regfile.g_entry[33].value[7]`` at 1.689 ns (1.605 to
 1.774 ns) slow and 0.684 ns (0.650 to 0.718 ns) fast, and ``u_cfg_sync.status_alone[7]`` at 0.498 ns (0.473 to 0.523
 ns) and 0.202 ns (0.192 to 0.212 ns). The ring's status copies now stand behind a gate on ``ring_clk``, and the tree
 of ``ring_clk`` grew deeper to balance its two gated banks.
@@ -225,7 +285,7 @@ The Liberty views have no such pin. A top that times the ports against the budge
 register's arrival to each input budget and subtracts it from each output budget, as the views check does for its
 wrapper. Because the views carry the block's derates, the conversion uses the derated arrivals in parentheses: the
 late one for input setup and output hold, and the early one for input hold and output setup. At the slow corner, for
-example, ``fe_sample`` may arrive up to 4.71 + 1.824 = 6.534 ns after the clock edge at the block's ``clk`` pin. The
+example, ``fe_sample`` may arrive up to 4.71 + 1.853 = 6.563 ns after the clock edge at the block's ``clk`` pin. The
 conversion must use the reference register's arrival and not the mean insertion delay of the table above, which
 sign-off measures in a session of its own.
 
@@ -247,7 +307,7 @@ changed the drop by 0.01 to 0.02 points (``runs/power_grid.rst``).
 
 The block's requirements allow a static drop of 3% on each rail. That limit is shared between the chip's grid down
 to the block's pins and the block's own grid, because the two drops add. The block's figures come from the release
-run, on the workload's 41.5 mW and fed as above:
+run, on the workload's 41.9 mW and fed as above:
 
 .. list-table::
    :header-rows: 1
@@ -256,11 +316,11 @@ run, on the workload's 41.5 mW and fed as above:
      - ``VDD``
      - ``VSS``
    * - block, from its TopMetal1 pins to its cells
-     - 0.043% (0.516 mV)
-     - 0.042% (0.509 mV)
+     - 0.044% (0.531 mV)
+     - 0.045% (0.544 mV)
    * - chip, from its supply to the block's TopMetal1 pins
-     - at most 2.93%
-     - at most 2.94%
+     - at most 2.95%
+     - at most 2.95%
 
 Test
 ----
@@ -271,21 +331,23 @@ Full scan with eight chains, stitched by location after placement. ``scan_in[i]`
 =====  ============  =====
 chain  clock         flops
 =====  ============  =====
-0      ``clk``       1,062
-1      ``clk``       1,062
-2      ``clk``       1,062
-3      ``clk``       1,062
-4      ``clk``       1,063
-5      ``clk``       1,064
-6      ``clk``       1,062
-7      ``ring_clk``  110
+0      ``clk``       1,080
+1      ``clk``       1,080
+2      ``clk``       1,080
+3      ``clk``       1,080
+4      ``clk``       1,080
+5      ``clk``       1,080
+6      ``clk``       1,080
+7      ``ring_clk``  150
 =====  ============  =====
 
-The lengths come from ``make scan-shift-check`` on the routed netlist of the release run, which chained 7,547 of
-7,547 scan flops and shifted a pattern through every chain.
+The lengths come from ``make scan-shift-check`` on the routed netlist of the release run, which chained 7,710 of
+7,710 scan flops and shifted a pattern through every chain. Release 1.2's ECO put its 123 new ``clk`` flops into the
+shortest of chains 0 to 6 and its 40 ``ring_clk`` flops into chain 7, each between two neighbours (release 1.1:
+chains of 1,062 to 1,064 and 110 flops).
 
 Shift at up to 25 MHz on both clocks with ``scan_en`` and ``scan_mode`` high. The shift constraints leave the tester
-10 ns of the 40 ns cycle on each side of every port. ``scan_en`` also enables the 129 clock gates, so that every
+10 ns of the 40 ns cycle on each side of every port. ``scan_en`` also enables the 133 clock gates, so that every
 chain shifts. ``scan_mode`` bypasses the reset synchronisers, so both resets must be held inactive (high) during
 shift. Only functional operation and shift are signed off. A capture cycle (``scan_en`` low, ``scan_mode`` high) is
 not timed as a mode of its own.
@@ -366,7 +428,8 @@ Each output gives only its driver's diffusion (``ANTENNADIFFAREA`` 0.7086 um2) a
 rules count that diffusion, but the stricter form of the deck does not. The top must therefore place a diode beside
 each of its own gates on a net that a block output drives, and protect its gates on the nets into the block's inputs
 as on any other net, because the block's diode reaches them only through the pin. The merged GDS must be checked with
-the kit's antenna deck, including the stricter form, which the block's sign-off does not run.
+the kit's antenna deck, including the stricter form, which the block's sign-off does not run. On the block's own
+GDS that stricter form found no marker in release 1.1 and in release 1.2 (``runs/release_1_2.rst``).
 
 Fill and metal density
 ----------------------
@@ -374,8 +437,34 @@ Fill and metal density
 The block carries no metal fill. Its rows are closed with the kit's filler cells (``sg13g2_fill_1`` to
 ``sg13g2_fill_8``) and the flow's decoupling cells (``sg13g2_decap_4`` and ``sg13g2_decap_8``), and the GDS is
 streamed from the final DEF with the cells' and memories' own layouts and nothing else (``flow/fill.tcl``,
-``flow/merge_gds.py``). The release run's GDS has no shape on a fill datatype, and the block's metal density was not
-checked.
+``flow/merge_gds.py``). The release run's GDS has no shape on a fill datatype. The block's sign-off does not check
+density. The kit's density rules (``run_drc.py --density_only``, outside sign-off) on release 1.2's GDS, with the
+outline as the only window, read the block alone as follows, against the kit's minimum global densities:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - density
+     - kit's range
+   * - Activ
+     - 33.15%
+     - 35 to 55%
+   * - GatPoly
+     - 23.31%
+     - at least 15%
+   * - Metal1
+     - 26.38%
+     - 35 to 60%
+   * - Metal2, Metal3, Metal4, Metal5
+     - 10.96%, 13.81%, 11.05%, 8.47%
+     - 35 to 60%
+   * - TopMetal1, TopMetal2
+     - 10.16%, 0.00%
+     - 25 to 70%
+
+Every global minimum but GatPoly's is missed, and the 800 um windows of Metal1 to Metal5 (``M1Fil.h`` to
+``M5Fil.h``, 25%) are missed in 62 places: 70 markers in all.
 
 The chip's fill must therefore cover the block's area on every layer that the kit's density rules count, keeping the
 kit's spacing to the block's shapes. It must work from the merged GDS, because the abstract obstructs Metal1 to
@@ -439,8 +528,10 @@ the top's tree builder balances against the insertion delay without derates.
 
 The manifest sets ``handed_off = true`` only if the run's verdict is SIGNOFF PASS, no check was left out, and the run
 judged this very GDS (its SHA-256 in the run's report). Otherwise it names the reason under ``refused`` and
-``make signoff`` fails. The release run's manifest gives commit 4c87997, a clean checkout, SIGNOFF PASS with 30
-checks passed and none failed, and ``handed_off = true``.
+``make signoff`` fails. Release 1.2's set comes from the ECO layout in ``build/eco/``, which ``make signoff`` signs
+off with ``signoff/mlsd_eco.toml`` after release 1.1's layout. The manifest of the release commit's ``make signoff``
+(run E of ``runs/release_1_2.rst``) gives commit 9b8c7e7, a clean tree, SIGNOFF PASS with 32 checks passed and none
+failed, and ``handed_off = true``.
 
 ``make views-check``, one of the project's own sign-off scripts (``scripts/views/``), holds the set to the final
 layout and to the block's own timing. The figures below are from the release run:
@@ -483,11 +574,11 @@ in both modes):
      - output setup
      - output hold
    * - slow
-     - -0.076 ns (``fe_tent_frame[3]``)
-     - -0.071 ns (``fe_tent_frame[0]``)
+     - -0.077 ns (``fe_tent_frame[3]``)
+     - -0.072 ns (``scan_out[3]``)
    * - fast
-     - -0.030 ns (``fe_tent_frame[2]``)
-     - -0.027 ns (``fe_tent_frame[0]``)
+     - -0.031 ns (``fe_tent_frame[2]``)
+     - -0.028 ns (``scan_out[2]``)
 
 Output slacks read through the views therefore err on the safe side of the block's sign-off by up to these amounts, and
 input slacks agree with it. Sign-off met every port budget with the derates, so a top that meets the budgets through the

@@ -9,6 +9,12 @@ for every estimated frame of its cases and holds every read to the reference mod
 push bounds of *gorizia-mlsd interface*, section Registers. On the RTL of ``eco/quality.patch`` applied to release
 1.1 the nine runs pass in 9.5 s together (8.0 s with coverage counting).
 
+The runs above were made on the first form of the patch, which loaded the five registers in one step on the
+free-running clocks. The released patch registers the gain magnitudes first and loads the codes one cycle later,
+behind four clock gates of their own (``release_1_2.rst``). On it the nine runs pass, the fault below fails them with
+the same first error, and the release run's bench, faults (9 of 9) and mutant checks pass (27 of 30 and 17 of 20, with
+release 1.1's survivors 1, 13, 22 and 105); the tables below keep the first form's figures.
+
 Fault
 -----
 

@@ -36,3 +36,15 @@ gate-3,power_recovery.rst,f3bd44d with c3e607d's tree (trial),sign-off (slack el
 route-10,release_1_1.rst,9198aa1,sign-off (whole run; footprint-check failed),0.665,0.0,0.057,0,0,1168867
 route-11,release_1_1.rst,515153d,sign-off (whole run with --record),0.695,0.0,0.056,0,0,1148669
 route-12,release_1_1.rst,4c87997,sign-off (whole run and --release),0.695,0.0,0.056,0,0,1148669
+eco-1,release_1_2.rst,a146209 (ungated),sign-off (ECO; slack -0.155 ns; parasitics and power failed on unescaped names; stopped),-0.155,-0.303,,0,,
+eco-2,release_1_2.rst,a0dee64 (ungated),sign-off (ECO parasitics power: 42.96 mW against the 42.5 mW goal),,,,0,,
+eco-3,release_1_2.rst,3daffed (ungated),sign-off (ECO slack),0.165,0.0,0.050,0,,
+eco-4,release_1_2.rst,4fbec82 (gated),sign-off (ECO slack power: 41.86 mW),0.015,0.0,0.053,0,,
+drc-1,release_1_2.rst,515153d (release 1.1),sign-off (drc with the kit's extra rules; 93 min),,,,,0,
+route-13,release_1_2.rst,b5462a8,make signoff (release 1.1 PASS; ECO failed frozen on two stale exceptions; stopped),0.015,0.0,0.053,0,,1192656
+drc-2,release_1_2.rst,b5462a8 (release 1.2),sign-off (drc with the kit's extra rules; 87 min),,,,,0,
+route-14,release_1_2.rst,50fb5b7 on route-13's build,sign-off (ECO whole run with --record; SIGNOFF PASS),0.015,0.0,0.053,0,0,1192656
+route-15,release_1_2.rst,9b8c7e7,make signoff from a clean checkout (release 1.1 and ECO SIGNOFF PASS; hand-off and own scripts pass),0.015,0.0,0.053,0,0,1192656
+route-16,release_1_2.rst,9b8c7e7 on route-15's build,sign-off (ECO --release; SIGNOFF PASS),0.015,0.0,0.053,0,0,1192656
+drc-3,release_1_2.rst,9b8c7e7 (release 1.2),stricter antenna deck of the sign-off notes (KLayout; 25 min; no marker),,,,,0,
+drc-4,release_1_2.rst,9b8c7e7 (release 1.2),the kit's density rules (11 min; no fill; minimum densities missed),,,,,70,
