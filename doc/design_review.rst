@@ -276,7 +276,10 @@ registers, the status push, the ECO procedure and the released layout meet.
        buffer for each eight flops; the eleven other new flops join a leaf of the free-running clock with room, or
        a new leaf buffer under the nearest parent of that clock's leaves with room.
      - the clock-group report on the ECO layout against release 1.1's (``runs/release_1_2.rst``); sign-off's
-       clocks, slack and power checks
+       clocks, slack and power checks. Open: the capture registers' bank arrives up to 0.066 ns before release
+       1.1's gated group at the slow corner, so it misses this aim by that much; the status copies arrive up to
+       0.001 ns early and the eleven other new ``clk`` flops up to 0.018 ns after their groups, the holding copies
+       and gain magnitudes within theirs, and sign-off's checks pass.
    * - DR-25
      - "Nearest chain" would stitch a ``ring_clk`` status copy into a ``clk`` chain, which misses hold in shift by
        about 0.4 ns at the fast corner, and 40 flops into one chain unbalance it.

@@ -342,7 +342,8 @@ Not checked
 -----------
 
 - The capture registers arrive up to 0.066 ns ahead of release 1.1's gated group (Figures), which misses the plan's
-  aim for DR-24 by that much; sign-off's clock and skew checks pass, with the skew at 0.296 ns.
+  aim for DR-24 by that much; the status copies arrive up to 0.001 ns early and the eleven other new ``clk`` flops
+  up to 0.018 ns late. Sign-off's clock and skew checks pass, with the skew at 0.296 ns.
 - The netlist stage's setup repair on global-route estimates bought most of the 2,065 repair buffers (Edits).
 - The new logic's worst setup path keeps +0.015 ns at sign-off, against +0.22 ns on the router's extraction.
 - The block carries no metal fill, as in release 1.1, and misses the kit's minimum densities on every layer but
