@@ -162,9 +162,10 @@ Release 1.2 is commit 9b8c7e7. Its layout is the one that b5462a8 builds: the fo
 specification, the power record and a report target (db3c095, b2f29e3), the ECO configuration's ``[frozen]``
 exceptions (50fb5b7) and its record (9b8c7e7), and no input of a build stage; run E's DEF and GDS equal run C's. The
 runs' rows in ``runs.csv`` are route-13 (run C), route-14 (D), route-15 (E) and route-16 (F), with the trials' eco-1
-to eco-4. Run C was ``make signoff`` (``--record``) of a clean checkout of b5462a8 from an empty build folder, on
-eight threads: synthesis to release 1.1's GDS, the ECO and both sets of views took 9 min, and release 1.1's sign-off
-40 min. Release 1.1's configuration gave SIGNOFF PASS, 30 passed, with its 14 recorded figures equal to
+to eco-4; the extra DRC rules' runs are drc-1, drc-2 and drc-5, and the stricter antenna deck and the density rules
+drc-3 and drc-4. Run C was ``make signoff`` (``--record``) of a clean checkout of b5462a8 from an empty build folder,
+on eight threads: synthesis to release 1.1's GDS, the ECO and both sets of views took 9 min, and release 1.1's
+sign-off 40 min. Release 1.1's configuration gave SIGNOFF PASS, 30 passed, with its 14 recorded figures equal to
 ``runs/signoff.csv`` of release 1.1 (the file did not change), and its synthesised netlist, routed netlist and DEF
 equal to the start's sums. The ECO's configuration then failed one check::
 
@@ -248,10 +249,12 @@ Run F is the ``--release`` run of the ECO configuration on run E's layout, in th
 ``signoff/pending`` is empty, so nothing stands open; the figures equal run E's (setup +0.0146 ns, power 41.86 mW).
 The kit's extra rules, which a release of this size leaves out, ran on the same GDS in a run of their own (below).
 
-The kit's extra DRC rules ran to their end on release 1.2's GDS: a scratch copy of ``signoff/mlsd_eco.toml`` with
-``extra_rules = true``, ``--only drc -j 4`` on run C's GDS (SHA-256 9f8f8843...), passed 3 of 3 items in 87 min. It
-was started beside run C rather than alone. The same check on release 1.1's GDS (run A of release 1.1, 515153d) passed
-in 93 min earlier in the day, so the extra rules are now checked on both releases.
+The kit's extra DRC rules ran to their end on release 1.2's GDS twice. A scratch copy of ``signoff/mlsd_eco.toml``
+with ``extra_rules = true``, run as ``signoff run COPY --only drc -j 4``, passed 3 of 3 items on run C's GDS (SHA-256
+9f8f8843...) in 87 min, started beside run C. Run alone on run E's GDS, the same file, after run F and CI had ended
+and with nothing else on the machine, it ran 862 KLayout rules (the release run runs 590) and passed 3 of 3 items in
+42 min (2,524 s). The same check on release 1.1's GDS (run A of release 1.1, 515153d) passed in 93 min, so the extra
+rules are checked on both releases.
 
 The stricter copy of the kit's antenna deck that the sign-off command's notes give (``signoff help closing``, section
 ihp-sg13g2) ran by KLayout on release 1.2's GDS (SHA-256 9f8f8843..., the GDS of run E) with ``mlsd`` as its top cell.

@@ -48,3 +48,4 @@ route-15,release_1_2.rst,9b8c7e7,make signoff from a clean checkout (release 1.1
 route-16,release_1_2.rst,9b8c7e7 on route-15's build,sign-off (ECO --release; SIGNOFF PASS),0.015,0.0,0.053,0,0,1192656
 drc-3,release_1_2.rst,9b8c7e7 (release 1.2),stricter antenna deck of the sign-off notes (KLayout; 25 min; no marker),,,,,0,
 drc-4,release_1_2.rst,9b8c7e7 (release 1.2),the kit's density rules (11 min; no fill; minimum densities missed),,,,,70,
+drc-5,release_1_2.rst,9b8c7e7 (release 1.2),sign-off (drc with the kit's extra rules; run alone; 862 rules; 42 min),,,,,0,

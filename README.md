@@ -46,7 +46,7 @@ in the previous revision of this table (commit c0737e7).
 | power in the workload's steady-state window | 54.1 mW, `make power-window` | 54.6 mW (`make eco-power-window` on the ECO layout, `runs/release_1_2.rst`) |
 | Metal1 to Metal5 and TopMetal1; TopMetal2 free | signals on Metal1 to Metal5, supply pins on TopMetal1 | the same |
 | static IR drop within 3% per rail | 0.043% (0.52 mV) | 0.045% (0.54 mV) |
-| DRC and LVS, no waiver | 0 markers; LVS clean; the kit's extra rules passed (a run of their own) | 0 markers; LVS clean; the kit's extra rules passed (a run of their own) |
+| DRC and LVS, no waiver | 0 markers; LVS clean; the kit's extra rules passed (a run of their own) | 0 markers; LVS clean; the kit's extra rules passed (a run of their own, 42 min alone) |
 | at most 10 cycles per trellis step (sustained workload) | 10 | 10 |
 | bit-exact to the model | ten bench runs pass, and the seven runs of the gated-bank bench (`tests/gating/`) | the same on the patched RTL, and the nine runs of the quality bench (`tests/quality/`) |
 | register-file region and read path | one region, +4.384 ns (`make targets-check`) | one region, +4.331 ns |
