@@ -7,7 +7,8 @@ export FLOW_BUILD := $(BUILD)
 LAYOUT ?= $(BUILD)
 
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
-SDC_FILES := $(wildcard flow/sdc/*.sdc)
+CLOCK_PERIOD := $(shell python3 -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])")
+SDC_FILES := $(wildcard flow/sdc/*.sdc) flow/sdc/clock_period.tcl design.json
 SETTINGS := flow/settings.tcl
 
 .PHONY: all synth floorplan place timing picture ci ci-signoff ci-flow ci-equivalence ci-early ci-floorplan-check routed-floorplan-check routed-floorplan-check-fault clock-groups clean FORCE

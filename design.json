@@ -27,8 +27,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 7.246,
-      "target_ns": 7.246
+      "period_ns": 6.25,
+      "target_ns": 6.25
     },
     {
       "port": "ring_clk",

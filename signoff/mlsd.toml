@@ -1,6 +1,14 @@
 include = ["signoff/mlsd.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
+[[goal]]
+figure = "period_ns"           # the 160 MHz grade; the locked 138 MHz limit binds as well
+max = 6.25
+
+[[goal]]
+figure = "power_mw"            # release 1.2's 41.86 mW at 160 MHz (48.5 mW) plus 5%
+max = 51.0
+
 [files]
 synth = "build/flow/synth/mlsd.v"
 def = "build/flow/final/mlsd.def"

@@ -1,5 +1,6 @@
 # clocks
-create_clock -name clk -period 7.246 [get_ports clk]
+source flow/sdc/clock_period.tcl
+create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name ring_clk -period 28.571 [get_ports ring_clk]
 set_clock_uncertainty -setup 0.22 [get_clocks clk]
 set_clock_uncertainty -setup 0.85 [get_clocks ring_clk]

@@ -13,7 +13,7 @@ $(RATES)/load_rates.tsv: $(POWER_NETLIST) scripts/power/load_rates.py $(RTL_FILE
 	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL --top-module load_probe \
 	  -Mdir $(RATES)/obj $(RTL_FILES) tb/mlsd_tb.sv $(RATES)/load_probe.sv $$(tests/bench/kit_models.sh) \
 	  > $(RATES)/build.log 2>&1 || { tail -20 $(RATES)/build.log; exit 1; }
-	$(RATES)/obj/Vload_probe +case=workload +period_ns=7.246 > $(RATES)/workload.log 2>&1
+	$(RATES)/obj/Vload_probe +case=workload +period_ns=$(CLOCK_PERIOD) > $(RATES)/workload.log 2>&1
 	grep -q "^BENCH PASS" $(RATES)/workload.log
 	python3 scripts/power/load_rates.py report $(RATES) $(RATES)/workload.log
 
