@@ -300,3 +300,65 @@ registers, the status push, the ECO procedure and the released layout meet.
      - QFRAME bit 7 is set once an estimate has completed since the reset, bits 6:0 hold the frame number modulo
        128.
      - ``tests/quality/quality_tb.sv``, runs ``core_reset`` and ``first_push``
+
+Release 1.3 review
+------------------
+
+The plan of release 1.3, a 160 MHz speed grade at the released footprint, was reviewed where the faster clock, the
+footprint, the folded logic of release 1.2 and the budgets meet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-28
+     - Release 1.2's worst setup path, from ``u_chan_est.cov`` into the NOISE1 code, signed off at +0.015 ns at
+       7.246 ns, so it misses by 0.98 ns at 6.25 ns and by 0.56 ns at 6.667 ns. The critical paths first counted
+       for the grade were release 1.1's, which lack this logic.
+     - serious
+     - the bit lengths of ``R00``, ``R11`` and the gain magnitudes are registered while ``w = adj(R) g`` is formed,
+       and the codes still load one cycle after the estimate completes.
+     - the trial placement at 6.25 ns (``runs/speed_grade_placed.rst``); the quality bench unchanged
+       (``tests/quality/``). Open until release 1.3's run records it.
+   * - DR-29
+     - With the west flops at the pins and clocked at the mean, release 1.0 had ``fe_sample`` at +0.929 ns and
+       ``fe_tent_symbol[1]`` at +0.896 ns at 7.246 ns, paths of 1.39 and 1.42 ns against the 1.32 ns that 6.25 ns
+       leaves after the 4.71 ns budget and the uncertainty. The inputs had already lost 0.45 ns to extra hold delay
+       at the first flops behind them.
+     - serious
+     - input hold is repaired on the routed extraction to what the fast corner needs; the output flops and buffers
+       are sized for the 20 fF load, and if the outputs still miss, the ``fe_tent_*`` flops get an early clock as a
+       designed offset of the clock plan, with its output-hold cost.
+     - the port slacks through the hand-off views at both corners, ``make views-check`` (integration notes,
+       section Hand-off set). Open until release 1.3's run records it.
+   * - DR-30
+     - The targets check holds utilisation to 50 +- 2.5% of the fixed core, and release 1.2 stands at 52.39%. The
+       folded logic and every sizing, buffering, offset and hold cell of the grade must fit in about 47,000 um2
+       over release 1.1, about 4% of its cell area.
+     - serious
+     - the limit is the check's window, at most 52.5%, measured at the trial synthesis and placement before
+       routing; a miss counts against an attempt under the fallback rule.
+     - ``make targets-check`` on the trial placement and on the release layout. Open until release 1.3's run
+       records it.
+   * - DR-31
+     - At ten cycles a step and one word in five cycles, release 1.2 already carries 13.8 Msymbol/s, so a
+       13.3 Msymbol/s link gave no reason for 160 MHz, and a miss at the 150 MHz floor had no outcome.
+     - minor
+     - the grade's purpose is the ceiling, 16 Msymbol/s at 160 MHz and 15 Msymbol/s at 150 MHz; if 150 MHz misses,
+       there is no new grade and release 1.2 stays the hand-off.
+     - the sustained workload's step cycles at the release period (``FIGURE step_cycles`` of bench ``workload``).
+       Open until release 1.3's run records it.
+   * - DR-32
+     - The steady-state power window is set in nanoseconds. Cycles 4,608 to 13,728 at 7.246 ns would at 6.25 ns
+       start inside frame 2 and end in the drain, and the bench's set-up waits on ``ring_clk``, so even the cycles
+       move.
+     - minor
+     - the window is derived again at 6.25 ns from the bench's printed cycles over the same frames, and both
+       releases are recorded over those frames.
+     - the power-window check at 6.25 ns, ``make power-window`` (``runs/power_window.rst``). Open until release
+       1.3's run records it.

@@ -521,7 +521,7 @@ Clocks and resets
      - domain
    * - ``clk``
      - ``clk``
-     - 7.246 ns (138 MHz)
+     - 7.246 ns (138 MHz), 6.25 ns (160 MHz) in release 1.3
      - everything but the ring node
    * - ``ring_clk``
      - ``ring_clk``
@@ -673,9 +673,10 @@ Release 1.2
 -----------
 
 Release 1.2 adds the antenna quality registers QFRAME, SIGNAL0, SIGNAL1, NOISE0 and NOISE1 and changes nothing else
-that the ports show. It is an engineering change of release 1.1's layout: ``rtl/`` and ``model/`` keep release 1.1,
-and ``eco/quality.patch`` holds the change, which the build applies to a copy of the tree. The patch adds four clock
-gates and no clock. It keeps the name of every existing register, and the logic of all but two.
+that the ports show. It is an engineering change of release 1.1's layout. In its commit (9b8c7e7) ``rtl/`` and
+``model/`` keep release 1.1, and ``eco/quality.patch`` holds the change, which the build applies to a copy of the
+tree. The patch adds four clock gates and no clock. It keeps the name of every existing register, and the logic of
+all but two.
 
 .. list-table::
    :header-rows: 1
@@ -731,6 +732,136 @@ same estimate. The capture registers load at most once a frame, and the holding 
 existing registers, ``push_dirty`` is also set by ``quality_load``, so that a completed estimate is pushed as a
 counter change is, and ``ring_out_data`` reads the five new addresses. ``frame_number`` keeps its four bits, and
 ``frame_number_high`` extends it to the seven of QFRAME.
+
+Release 1.3
+-----------
+
+Release 1.3 is a speed grade of release 1.2. Its core clock is 6.25 ns (160 MHz) in the functional mode, and its
+function, ports, registers and cycle behaviour are those of release 1.2. At ten cycles a trellis step and one word in
+five cycles at most, the block then detects up to 160 / 10 = 16 Msymbol/s, against 13.8 Msymbol/s at 138 MHz, and
+this higher ceiling is the purpose of the grade. The cycle figures of `Frame and rates`_ are unchanged. At the
+nominal six cycles a word the front end delivers 26.7 Msample/s.
+
+Release 1.3 is implemented anew from synthesis and is not an engineering change. The quality registers of release
+1.2 are part of ``rtl/`` and ``model/``, and no patch is applied. Releases 1.0, 1.1 and 1.2 are built from their own
+commits (02d6d4e, 4c87997 and 9b8c7e7). Release 1.3 keeps release 1.0's outline, pins, pin order and supply straps
+and is a physical drop-in for release 1.2, which ``make footprint-check`` holds. Its timing views are issued anew.
+
+Targets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - release 1.3
+   * - ``clk`` period in ``func``
+     - 7.246 ns (138 MHz)
+     - 6.25 ns (160 MHz)
+   * - ``clk`` uncertainty, setup / hold
+     - 220 / 50 ps
+     - 220 / 50 ps
+   * - derates on cells and wires, early / late
+     - 0.95 / 1.05
+     - 0.95 / 1.05
+   * - ``ring_clk`` period and setup uncertainty
+     - 28.571 ns, 0.85 ns
+     - 28.571 ns, 0.85 ns
+   * - period of both clocks in ``shift``
+     - 40 ns
+     - 40 ns
+   * - port budgets, ``fe_*``, ``m_axis_*``, ring
+     - 4.71 ns, 3.26 ns, 14.3 ns
+     - 4.71 ns, 3.26 ns, 14.3 ns
+   * - ``clk`` time left to the block at the west edge, each direction
+     - 2.54 ns (2.32 ns after uncertainty)
+     - 1.54 ns (1.32 ns after uncertainty)
+   * - ``LANES``, cycles a trellis step on the sustained workload
+     - 8, at most 10
+     - 8, at most 10
+   * - throughput ceiling
+     - 13.8 Msymbol/s
+     - 16 Msymbol/s
+   * - power on the sustained workload, typical corner
+     - at most 42.5 mW
+     - at most 51.0 mW
+   * - utilisation in release 1.0's outline
+     - 50 +- 2.5%
+     - 50 +- 2.5%, which leaves at most 52.5%
+
+Every other target is that of release 1.2. Hold must be met at both corners, and the targets for skew, static drop
+(3% per rail), DRC and LVS without waiver, the kit's extra rules, full scan and clock gating, and the register-file
+region and its read path are unchanged.
+
+The locked limits keep the 138 MHz period and still bind, and the 6.25 ns period is a goal of release 1.3's own
+sign-off configuration. Every other bound in the limits and in the constraints is in nanoseconds, so a layout that
+passes at 6.25 ns also passes the 138 MHz limits. Each ``clk`` setup check, the ports' included, gains
+7.246 - 6.25 = 0.996 ns at 138 MHz, and the hold, ``ring_clk`` and shift checks are the same at both periods.
+
+The port budgets stay as they are in nanoseconds. At the west edge the front end takes 4.71 ns of the cycle, which
+leaves the block 6.25 - 4.71 = 1.54 ns in each direction, and 1.54 - 0.22 = 1.32 ns after the setup uncertainty.
+Because 4.71 ns is more than 65% of 6.25 ns (4.06 ns), a front end that keeps its share of the faster cycle still
+fits the budget. The west flops already stand at their pins and are clocked at the mean insertion delay. In release
+1.0 their paths took 1.39 ns (``fe_sample``) and 1.42 ns (``fe_tent_symbol[1]``), more than 1.32 ns, and about 0.45
+ns of the input paths was hold delay at the first flops behind the pins. Hold there is repaired on the routed
+extraction to what sign-off needs at the fast corner and no more, because every delay added there comes out of the
+1.32 ns. The ``fe_tent_*`` output flops and their output buffers are sized for the 20 fF load. If the outputs still
+miss, the ``fe_tent_*`` flops may be clocked early as a designed offset (`Clock plan`_), at the cost of output hold
+at the fast corner.
+
+The power limit follows from release 1.2, which draws 41.86 mW in the sign-off power check. At the same energy per
+cycle, 160 MHz gives 41.86 x 160 / 138 = 48.5 mW, and the limit adds 5% to this, 50.96 mW rounded to 51.0 mW. The
+energy per word therefore grows by at most 5%.
+
+The targets check holds the area of the standard cells and the memories to 50 +- 2.5% of the 3.00 mm2 core.
+Release 1.1 stands at 50.93% and release 1.2 at 52.39%. The quality logic and every sizing, buffering, offset and
+hold cell of the grade must fit in the 52.5 - 50.93 = 1.57% of the core above release 1.1, about 47,000 um2.
+
+``LANES`` stays 8, the add-compare-select takes one cycle, and a new metric reaches its first use within three
+cycles, because these are architectural. Every port and register keeps its cycle behaviour, which the locked
+testbench and the quality bench check.
+
+*Quality codes.* The worst setup path of release 1.2 runs from ``u_chan_est.cov`` into the NOISE1 code and signed
+off at +0.015 ns at 7.246 ns, which would be -0.98 ns at 6.25 ns. ``R00`` and ``R11`` are complete before the weights
+``w = adj(R) g`` are formed, so in release 1.3 the bit lengths of ``R00``, ``R11`` and the gain magnitudes are
+registered during those cycles. The capture registers still load one cycle after ``est_done``, as `Unit interfaces`_
+states.
+
+*RTL changes.* An RTL change for the grade needs a reason from the placed timing report at 6.25 ns. It must keep the
+model bit-exact and the cycle behaviour of every port and register, and pass the locked testbench, the gated-bank
+bench, the quality bench, the faults and the mutant draw.
+
+Clock plan
+~~~~~~~~~~
+
+The grade keeps the clocks of `Clocks and resets`_ with the uncertainties above, and the tree is built as in release
+1.1, below the gates first and above them second. Insertion delay and skew are those of the routed tree, as sign-off
+and ``make clock-groups`` measure them, and are issued with the timing views. The sink groups are those of
+``make clock-groups`` (``runs/clock_tree.rst``). Useful skew is allowed only as a designed offset of a sink group,
+listed in this section with the offset, its reason and its hold cost at the fast corner. No other sink group may
+leave the tree's balance. The grade has no designed offset unless this section lists it.
+
+Steady-state power window
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The steady-state window runs from the cycle in which the testbench drives frame 2's ``fe_sof`` to the cycle in which
+it drives frame 8's, and ``signoff/mlsd_window.toml`` gives it in nanoseconds for 7.246 ns a cycle
+(``runs/power_window.rst``). At 6.25 ns those times would start inside frame 2 and end in the drain. The testbench's
+set-up before the first word also waits on ``ring_clk``, so even the cycle numbers move with the period. The window
+of release 1.3 is therefore derived again from the cycles that the testbench prints at 6.25 ns, over the same frames
+2 to 8, and release 1.2 and release 1.3 are both recorded over those frames.
+
+Fallback
+~~~~~~~~
+
+A trial synthesis and placement at 6.25 ns, with the quality logic in the RTL, is measured against the timing and
+the utilisation window before any routing. If three well-founded attempts, each fixing a distinct cause found in the
+paths, miss 160 MHz within the utilisation window, the grade is set at the shortest period that closes with every
+other target met. A miss of the utilisation window at the trial placement counts as a miss of that attempt. The
+period must not be longer than 6.667 ns (150 MHz), whose ceiling of 15 Msymbol/s is still above release 1.2's 13.8.
+160 MHz then stays open with its best figure and the paths that limit it. If 150 MHz misses too, there is no new
+grade, and release 1.2 remains the hand-off.
 
 Unit interfaces
 ---------------
