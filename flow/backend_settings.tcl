@@ -35,6 +35,12 @@ set clock_mend_buffer sg13g2_buf_4
 set gate_buffer_sizes {16 sg13g2_buf_2 40 sg13g2_buf_4}
 set gate_buffer_largest sg13g2_buf_8
 
+# A read takes 5.53 ns of the 6.25 ns cycle at the slow corner, which leaves the read registers' setup and the wire
+# short by tens of picoseconds with the memories' clock at the registers' mean. Each memory's clock is tapped this
+# much ahead of its read registers. Its inputs keep over 3 ns of setup, and the read data's earliest arrival at the
+# fast corner is 1.9 ns after the clock, far beyond any hold need.
+set memory_clock_offset 0.3
+
 proc gate_buffer_cell {sinks} {
   global gate_buffer_sizes gate_buffer_largest
   foreach {most cell} $gate_buffer_sizes {
@@ -57,8 +63,14 @@ set macro_hold_margin 0.2
 # Input delays count from one register near the mean clock arrival, while the first flop behind the input may hang
 # on another branch of the tree, and routing moves the two apart. From repair to sign-off, scan_in[3] to its flop went
 # from +0.134 to +0.022 ns at the fast corner, where no path between registers fell below +0.063 ns.
-set port_hold_inputs {fe_sample* fe_valid fe_sof m_axis_tready ring_in_* scan_in*}
+# The west inputs are left out, because at 6.25 ns their 1.32 ns of setup can't carry the extra delay. The routed
+# hold repair pads them to what the fast corner needs.
+set port_hold_inputs {m_axis_tready ring_in_* scan_in*}
 set port_hold_margin 0.15
+
+# routed hold repair
+# Sign-off read hold about 0.02 ns below the router's extraction in release 1.1 (+0.057 against +0.074 ns).
+set routed_hold_margin 0.05
 
 # global routing
 set metal2_adjustment 0.65

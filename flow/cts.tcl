@@ -89,6 +89,95 @@ foreach clock {clk ring_clk} {
 }
 puts "cts: $mended sinks moved from a clock port behind a buffer"
 
+# memory clocks ahead of their read registers
+# Each memory's clock pin is tried on every net of its branch from its leaf up to the root, and stays on the one
+# whose arrival with the memory on it comes closest to memory_clock_offset before the mean arrival of the memory's
+# read registers. A leaf buffer that is left with no sink is removed.
+estimate_parasitics -placement
+proc clock_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+proc pin_arrival {name} {
+  get_property [get_pins $name] arrival_max_rise
+}
+
+foreach memory [get_cells -hierarchical *u_macro] {
+  set name [get_full_name $memory]
+  set readers [lsort -unique [lmap pin [get_fanout -from [get_pins $name/A_DOUT*] -endpoints_only -flat] {
+    get_full_name [get_cells -of_objects $pin]
+  }]]
+  set reader_total 0.0
+  foreach reader $readers {
+    set reader_total [expr {$reader_total + [pin_arrival $reader/CLK]}]
+  }
+  set target [expr {$reader_total / [llength $readers] - $memory_clock_offset}]
+
+  set clock_iterm [$block findITerm $name/A_CLK]
+  set leaf_net [$clock_iterm getNet]
+  set branch {}
+  set net $leaf_net
+  while {$net ne "NULL"} {
+    lappend branch $net
+    set driver [clock_driver $net]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set input NULL
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+        set input $iterm
+      }
+    }
+    if {$input eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+
+  set best_net $leaf_net
+  set best_error 1e9
+  foreach net $branch {
+    $clock_iterm disconnect
+    $clock_iterm connect $net
+    estimate_parasitics -placement
+    set arrival [pin_arrival $name/A_CLK]
+    set error [expr {abs($arrival - $target)}]
+    puts [format "cts: %s on %s arrives at %.3f ns, aim %.3f ns" $name [$net getName] $arrival $target]
+    if {$error < $best_error} {
+      set best_error $error
+      set best_net $net
+    }
+  }
+  $clock_iterm disconnect
+  $clock_iterm connect $best_net
+
+  # buffers left without a sink
+  set net $leaf_net
+  while {$net ne $best_net && [llength [$net getITerms]] == 1} {
+    set driver [clock_driver $net]
+    set input NULL
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+        set input $iterm
+      }
+    }
+    set next [$input getNet]
+    puts "cts: removed [$driver getName], left without a sink"
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $next
+  }
+  estimate_parasitics -placement
+  puts [format "cts: %s clock on %s at %.3f ns, %d read registers at a mean of %.3f ns" $name [$best_net getName] \
+    [pin_arrival $name/A_CLK] [llength $readers] [expr {$target + $memory_clock_offset}]]
+}
+
 # legal rows again
 estimate_parasitics -placement
 detailed_placement

@@ -38,3 +38,4 @@ puts $report [format "register file: %d cells, %d flops, %.0f um2" [llength $reg
   $regfile_area]
 close $report
 report_checks -path_delay max -from $regfile_flops -fields {fanout cap slew} -digits 3 >> $report_dir/regfile.rpt
+source flow/report_path_classes.tcl
