@@ -42,7 +42,12 @@ set_keep_registers
 set_keep_hierarchy -in_place {pm_regfile acs_lane}
 
 read_rtl -top mlsd -parameter LANES=$lanes {*}$rtl_files
-read_sdc -read_dir /opt/signoff $sdc_file
+# The constraints read the clock period from design.json in the project's root. The reader turns a failing command
+# into a warning, so a missing clock stops the run here.
+read_sdc -read_dir /opt/signoff -read_dir [pwd] $sdc_file
+if {[llength [get_clocks -quiet clk]] == 0} {
+  error "synth: the constraints define no clock clk"
+}
 
 # Synthesis aims 1 ns inside the functional constraints' 0.22 ns of setup uncertainty, because placement and repair
 # add wire to every path. Over five placements the worst slack rose by 0.14 ns on average, for 1% more cell area.
