@@ -151,6 +151,33 @@ def estimate(words, h_first):
     return result
 
 
+# antenna quality
+
+def log_code(value):
+    length = value.bit_length()
+    if length == 0:
+        return 0
+    if length < 4:
+        below = (value << (4 - length)) & 7
+    else:
+        below = (value >> (length - 4)) & 7
+    return (length << 3) | below
+
+
+def gain_magnitude(gain):
+    smaller, larger = sorted((abs(gain[0]), abs(gain[1])))
+    return larger + (smaller >> 1)
+
+
+# QFRAME, SIGNAL0, SIGNAL1, NOISE0 and NOISE1 once the estimate of frame `number` has completed
+def quality_registers(result, number):
+    return [0x80 | (number % 128),
+            log_code(gain_magnitude(result.h[0])),
+            log_code(gain_magnitude(result.h[1])),
+            log_code(result.R[0]),
+            log_code(result.R[1])]
+
+
 # combiner
 
 class BlockResult:
@@ -354,6 +381,7 @@ class Segment:
     def __init__(self):
         self.frames = []
         self.blocks = []
+        self.estimated = []
         self.counters = {"BLOCKS": 0, "DROPPED": 0, "ALONE": 0, "LONG": 0}
         self.reset_time = None
 
@@ -486,6 +514,7 @@ class Core:
 
         new = Frame()
         new.number = self.count % 16
+        new.quality_number = self.count % 128
         new.settings = settings_fields(self.held[CONTROL], self.held[SCALE])
         new.slot = self.slot
         new.buffer = self.buffer
@@ -506,6 +535,9 @@ class Core:
     def pilot_done(self, time):
         frame = self.frame
         frame.estimate = estimate(frame.words, frame.settings["h_first"])
+        frame.estimate_time = time
+        frame.quality = quality_registers(frame.estimate, frame.quality_number)
+        self.segment.estimated.append(frame)
         if self.pending is not None:
             self.dispatch(self.pending, frame, time + ESTIMATE_CYCLES)
             self.pending = None
@@ -614,6 +646,20 @@ def expected_texts(core):
             "expected_status.txt": "\n".join(status) + "\n"}
 
 
+# one line per completed estimate: the segment, then QFRAME, SIGNAL0, SIGNAL1, NOISE0 and NOISE1 in hex
+def quality_texts(core):
+    lines = []
+    for index, segment in enumerate(core.segments):
+        reset = segment.reset_time
+        for frame in segment.estimated:
+            done = frame.estimate_time + ESTIMATE_CYCLES + RESET_MARGIN_CYCLES
+            if reset is not None and frame.estimate_time <= reset < done:
+                raise StimulusError(f"frame {frame.quality_number} (line {frame.line}): the core reset may meet "
+                                    f"its estimate")
+            lines.append(f"{index} " + " ".join(f"{value:02x}" for value in frame.quality))
+    return "\n".join(lines) + "\n" if lines else ""
+
+
 # debug dumps
 
 def pairs(values):
@@ -704,6 +750,7 @@ def main():
     parser = argparse.ArgumentParser(description="bit-exact reference model of mlsd")
     parser.add_argument("--case", required=True, help="case folder holding stimulus.txt and expected_*.txt")
     parser.add_argument("--debug", help="folder for per-frame, per-block and per-step dumps")
+    parser.add_argument("--quality", help="file for the quality registers after every estimate")
     arguments = parser.parse_args()
     try:
         lines = (pathlib.Path(arguments.case) / "stimulus.txt").read_text().splitlines()
@@ -713,7 +760,16 @@ def main():
         return 1
     if arguments.debug:
         write_debug(core, arguments.debug)
-    if not compare(arguments.case, expected_texts(core)):
+    texts = expected_texts(core)
+    try:
+        if arguments.quality:
+            pathlib.Path(arguments.quality).write_text(quality_texts(core))
+        if (pathlib.Path(arguments.case) / "expected_quality.txt").exists():
+            texts["expected_quality.txt"] = quality_texts(core)
+    except StimulusError as error:
+        print(f"{arguments.case}: {error}")
+        return 1
+    if not compare(arguments.case, texts):
         print(f"FAIL {arguments.case}")
         return 1
     print(f"PASS {arguments.case}")

@@ -13,13 +13,24 @@ module cfg_sync (
   input  logic       count_alone,
   input  logic       count_long,
   input  logic       count_fifo_drop,
+  input  logic       quality_load,
+  input  logic [7:0] quality_frame,
+  input  logic [7:0] quality_signal0,
+  input  logic [7:0] quality_signal1,
+  input  logic [7:0] quality_noise0,
+  input  logic [7:0] quality_noise1,
   input  logic [7:0] bank_control,
   input  logic [7:0] bank_scale,
   output logic [7:0] status_blocks,
   output logic [7:0] status_dropped,
   output logic [7:0] status_alone,
   output logic [7:0] status_long,
-  output logic [7:0] status_fifo_drops
+  output logic [7:0] status_fifo_drops,
+  output logic [7:0] status_quality_frame,
+  output logic [7:0] status_signal0,
+  output logic [7:0] status_signal1,
+  output logic [7:0] status_noise0,
+  output logic [7:0] status_noise1
 );
 
   localparam logic [7:0] CONTROL_RESET = 8'h01;
@@ -54,6 +65,11 @@ module cfg_sync (
   logic [7:0] hold_alone;
   logic [7:0] hold_long;
   logic [7:0] hold_fifo_drops;
+  logic [7:0] hold_quality_frame;
+  logic [7:0] hold_signal0;
+  logic [7:0] hold_signal1;
+  logic [7:0] hold_noise0;
+  logic [7:0] hold_noise1;
 
   logic [4:0] settle;
   logic       settled;
@@ -61,6 +77,8 @@ module cfg_sync (
   logic       count_clk;
   logic       hold_clk;
   logic       status_clk;
+  logic       quality_hold_clk;
+  logic       quality_status_clk;
 
   // synchronisers
   sync_2ff u_sync_pull_request (
@@ -185,7 +203,7 @@ module cfg_sync (
       push_copied  <= 1'b0;
       push_request <= 1'b0;
     end else begin
-      push_dirty <= count_any || (push_dirty && !push_copy);
+      push_dirty <= count_any || quality_load || (push_dirty && !push_copy);
       if (push_copy) begin
         push_copied <= 1'b1;
       end else if (push_request && push_acknowledge_core) begin
@@ -213,6 +231,24 @@ module cfg_sync (
       hold_alone      <= count_alone_blocks;
       hold_long       <= count_long_frames;
       hold_fifo_drops <= count_fifo_drops;
+    end
+  end
+
+  // the quality copies, beside the counts' holding flops
+  clock_gate u_quality_hold_gate (
+    .clk         (clk),
+    .enable      (push_copy),
+    .test_enable (test_enable),
+    .gated_clk   (quality_hold_clk)
+  );
+
+  always_ff @(posedge quality_hold_clk) begin
+    if (push_copy) begin
+      hold_quality_frame <= quality_frame;
+      hold_signal0       <= quality_signal0;
+      hold_signal1       <= quality_signal1;
+      hold_noise0        <= quality_noise0;
+      hold_noise1        <= quality_noise1;
     end
   end
 
@@ -245,6 +281,29 @@ module cfg_sync (
       status_alone      <= hold_alone;
       status_long       <= hold_long;
       status_fifo_drops <= hold_fifo_drops;
+    end
+  end
+
+  clock_gate u_quality_status_gate (
+    .clk         (ring_clk),
+    .enable      (push_request_ring && !push_acknowledge),
+    .test_enable (test_enable),
+    .gated_clk   (quality_status_clk)
+  );
+
+  always_ff @(posedge quality_status_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      status_quality_frame <= '0;
+      status_signal0       <= '0;
+      status_signal1       <= '0;
+      status_noise0        <= '0;
+      status_noise1        <= '0;
+    end else if (push_request_ring && !push_acknowledge) begin
+      status_quality_frame <= hold_quality_frame;
+      status_signal0       <= hold_signal0;
+      status_signal1       <= hold_signal1;
+      status_noise0        <= hold_noise0;
+      status_noise1        <= hold_noise1;
     end
   end
 

@@ -10,9 +10,17 @@ module chan_est
   input  logic [47:0] pilot_data,
   input  logic        pilot_h_first,
   input  logic        pilot_slot,
+  input  logic [6:0]  pilot_frame,
   input  logic        est_start,
   output logic        est_done,
   output logic        est_idle,
+
+  output logic [7:0]  quality_frame,
+  output logic [7:0]  quality_signal0,
+  output logic [7:0]  quality_signal1,
+  output logic [7:0]  quality_noise0,
+  output logic [7:0]  quality_noise1,
+  output logic        quality_load,
 
   output logic        est_pram_req,
   output logic        est_pram_write,
@@ -70,6 +78,33 @@ module chan_est
       sat16 = -16'sd32768;
     end else begin
       sat16 = value[15:0];
+    end
+  endfunction
+
+  // max(|re|, |im|) + min(|re|, |im|) / 2, rounded down
+  function automatic logic [15:0] gain_magnitude(input logic signed [15:0] real_part,
+                                                 input logic signed [15:0] imaginary_part);
+    logic [15:0] real_size;
+    logic [15:0] imaginary_size;
+    real_size = real_part[15] ? 16'(-real_part) : 16'(real_part);
+    imaginary_size = imaginary_part[15] ? 16'(-imaginary_part) : 16'(imaginary_part);
+    if (real_size > imaginary_size) begin
+      gain_magnitude = real_size + (imaginary_size >> 1);
+    end else begin
+      gain_magnitude = imaginary_size + (real_size >> 1);
+    end
+  endfunction
+
+  // bit length in bits 7:3, the three bits below the leading one in bits 2:0
+  function automatic logic [7:0] log_code(input logic [28:0] value);
+    logic [5:0] length;
+    logic [2:0] below;
+    length = bit_length(32'(value));
+    below = 3'({value, 3'b000} >> (length - 6'd1));
+    if (length == 6'd0) begin
+      log_code = 8'd0;
+    end else begin
+      log_code = {length[4:0], below};
     end
   endfunction
 
@@ -168,6 +203,13 @@ module chan_est
   logic signed [11:0] weight;
 
   logic [14:0] reciprocal;
+
+  // antenna quality
+  logic [6:0]  estimate_frame;
+  logic [15:0] magnitude0;
+  logic [15:0] magnitude1;
+  logic        magnitude_clk;
+  logic        quality_clk;
 
   assign reciprocal = h_first ? EST_RECIPROCAL_H1 : EST_RECIPROCAL_H0;
 
@@ -345,6 +387,65 @@ module chan_est
   end
 
   assign est_idle = (state == IDLE);
+
+  // antenna quality, from the gains and the unnormalised covariance as the estimate completes
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      estimate_frame <= '0;
+    end else if (est_start && (state == IDLE)) begin
+      estimate_frame <= pilot_frame;
+    end
+  end
+
+  // The magnitudes are registered as the estimate completes and the codes follow one cycle later, because
+  // magnitude and code together take more than one cycle. The gains and the covariance hold until the next estimate.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      quality_load <= 1'b0;
+    end else begin
+      quality_load <= est_done;
+    end
+  end
+
+  clock_gate u_magnitude_gate (
+    .clk         (clk),
+    .enable      (est_done),
+    .test_enable (test_enable),
+    .gated_clk   (magnitude_clk)
+  );
+
+  always_ff @(posedge magnitude_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      magnitude0 <= '0;
+      magnitude1 <= '0;
+    end else if (est_done) begin
+      magnitude0 <= gain_magnitude(gain[0], gain[1]);
+      magnitude1 <= gain_magnitude(gain[2], gain[3]);
+    end
+  end
+
+  clock_gate u_quality_gate (
+    .clk         (clk),
+    .enable      (quality_load),
+    .test_enable (test_enable),
+    .gated_clk   (quality_clk)
+  );
+
+  always_ff @(posedge quality_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      quality_frame   <= '0;
+      quality_signal0 <= '0;
+      quality_signal1 <= '0;
+      quality_noise0  <= '0;
+      quality_noise1  <= '0;
+    end else if (quality_load) begin
+      quality_frame   <= {1'b1, estimate_frame};
+      quality_signal0 <= log_code(29'(magnitude0));
+      quality_signal1 <= log_code(29'(magnitude1));
+      quality_noise0  <= log_code(cov[0][28:0]);
+      quality_noise1  <= log_code(cov[1][28:0]);
+    end
+  end
 
   assign est_pram_wdata = est_pram_addr[0]
     ? {11'd0, weight_shift, adjugate[3][11:0], adjugate[2][11:0], adjugate[1][11:0], adjugate[0][11:0]}

@@ -19,6 +19,7 @@ module frame_ctl (
   output logic [47:0] pilot_data,
   output logic        pilot_h_first,
   output logic        pilot_slot,
+  output logic [6:0]  pilot_frame,
   output logic        est_start,
   input  logic        est_done,
 
@@ -87,6 +88,7 @@ module frame_ctl (
   logic         frame_slot;
   logic         frame_buffer;
   logic [3:0]   frame_number;
+  logic [2:0]   frame_number_high;
   logic         frame_h_first;
   logic         frame_interp_off;
   logic         frame_tent_enable;
@@ -204,6 +206,15 @@ module frame_ctl (
     end
   end
 
+  // upper frame number bits for the quality registers, reset one frame back as frame_number is
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_number_high <= 3'd7;
+    end else if (frame_accept && (frame_number == 4'd15)) begin
+      frame_number_high <= frame_number_high + 3'd1;
+    end
+  end
+
   // word steering
   assign index = frame_accept ? 9'd0 : word_index;
   assign index_slot = frame_accept ? new_slot : frame_slot;
@@ -284,6 +295,7 @@ module frame_ctl (
 
   assign pilot_index = write_address[5:0];
   assign pilot_data = write_data;
+  assign pilot_frame = {frame_number_high, frame_number};
 
   // block waiting for detection
   assign make_alone = (block_state == BLOCK_WAIT_PILOT) & (late_timeout | pilot_lost);

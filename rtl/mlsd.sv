@@ -50,8 +50,16 @@ module mlsd #(
   logic [47:0]  pilot_data;
   logic         pilot_h_first;
   logic         pilot_slot;
+  logic [6:0]   pilot_frame;
   logic         est_start;
   logic         est_done;
+
+  logic [7:0]   quality_frame;
+  logic         quality_load;
+  logic [7:0]   quality_signal0;
+  logic [7:0]   quality_signal1;
+  logic [7:0]   quality_noise0;
+  logic [7:0]   quality_noise1;
 
   logic         est_pram_req;
   logic         est_pram_write;
@@ -149,6 +157,11 @@ module mlsd #(
   logic [7:0]   status_alone;
   logic [7:0]   status_long;
   logic [7:0]   status_fifo_drops;
+  logic [7:0]   status_quality_frame;
+  logic [7:0]   status_signal0;
+  logic [7:0]   status_signal1;
+  logic [7:0]   status_noise0;
+  logic [7:0]   status_noise1;
 
   // the flow stitches the chains after placement
   assign scan_out = '0;
@@ -206,6 +219,7 @@ module mlsd #(
     .pilot_data      (pilot_data),
     .pilot_h_first   (pilot_h_first),
     .pilot_slot      (pilot_slot),
+    .pilot_frame     (pilot_frame),
     .est_start       (est_start),
     .est_done        (est_done),
     .est_pram_req    (est_pram_req),
@@ -246,26 +260,33 @@ module mlsd #(
 
   // estimation and combining
   chan_est u_chan_est (
-    .clk            (clk),
-    .rst_n          (core_reset_n),
-    .test_enable    (scan_en),
-    .pilot_valid    (pilot_valid),
-    .pilot_index    (pilot_index),
-    .pilot_data     (pilot_data),
-    .pilot_h_first  (pilot_h_first),
-    .pilot_slot     (pilot_slot),
-    .est_start      (est_start),
-    .est_done       (est_done),
+    .clk             (clk),
+    .rst_n           (core_reset_n),
+    .test_enable     (scan_en),
+    .pilot_valid     (pilot_valid),
+    .pilot_index     (pilot_index),
+    .pilot_data      (pilot_data),
+    .pilot_h_first   (pilot_h_first),
+    .pilot_slot      (pilot_slot),
+    .pilot_frame     (pilot_frame),
+    .est_start       (est_start),
+    .est_done        (est_done),
     // verilator lint_off PINCONNECTEMPTY
-    .est_idle       (),
+    .est_idle        (),
     // verilator lint_on PINCONNECTEMPTY
-    .est_pram_req   (est_pram_req),
-    .est_pram_write (est_pram_write),
-    .est_pram_addr  (est_pram_addr),
-    .est_pram_wdata (est_pram_wdata),
-    .est_pram_grant (est_pram_grant),
-    .pram_rdata     (pram_rdata),
-    .pram_rvalid    (pram_rvalid)
+    .quality_load    (quality_load),
+    .quality_frame   (quality_frame),
+    .quality_signal0 (quality_signal0),
+    .quality_signal1 (quality_signal1),
+    .quality_noise0  (quality_noise0),
+    .quality_noise1  (quality_noise1),
+    .est_pram_req    (est_pram_req),
+    .est_pram_write  (est_pram_write),
+    .est_pram_addr   (est_pram_addr),
+    .est_pram_wdata  (est_pram_wdata),
+    .est_pram_grant  (est_pram_grant),
+    .pram_rdata      (pram_rdata),
+    .pram_rvalid     (pram_rvalid)
   );
 
   combiner u_combiner (
@@ -422,44 +443,60 @@ module mlsd #(
 
   // configuration ring and the crossing
   ring_node u_ring_node (
-    .ring_clk          (ring_clk),
-    .ring_rst_n        (ring_reset_n),
-    .test_enable       (scan_en),
-    .ring_in_data      (ring_in_data),
-    .ring_in_frame     (ring_in_frame),
-    .ring_out_data     (ring_out_data),
-    .ring_out_frame    (ring_out_frame),
-    .bank_control      (bank_control),
-    .bank_scale        (bank_scale),
-    .status_blocks     (status_blocks),
-    .status_dropped    (status_dropped),
-    .status_alone      (status_alone),
-    .status_long       (status_long),
-    .status_fifo_drops (status_fifo_drops)
+    .ring_clk             (ring_clk),
+    .ring_rst_n           (ring_reset_n),
+    .test_enable          (scan_en),
+    .ring_in_data         (ring_in_data),
+    .ring_in_frame        (ring_in_frame),
+    .ring_out_data        (ring_out_data),
+    .ring_out_frame       (ring_out_frame),
+    .bank_control         (bank_control),
+    .bank_scale           (bank_scale),
+    .status_blocks        (status_blocks),
+    .status_dropped       (status_dropped),
+    .status_alone         (status_alone),
+    .status_long          (status_long),
+    .status_fifo_drops    (status_fifo_drops),
+    .status_quality_frame (status_quality_frame),
+    .status_signal0       (status_signal0),
+    .status_signal1       (status_signal1),
+    .status_noise0        (status_noise0),
+    .status_noise1        (status_noise1)
   );
 
   cfg_sync u_cfg_sync (
-    .clk               (clk),
-    .rst_n             (core_reset_n),
-    .ring_clk          (ring_clk),
-    .ring_rst_n        (ring_reset_n),
-    .test_enable       (scan_en),
-    .cfg_pull          (cfg_pull),
-    .cfg_ready         (cfg_ready),
-    .cfg_control       (cfg_control),
-    .cfg_scale         (cfg_scale),
-    .count_block       (count_block),
-    .count_dropped     (count_dropped),
-    .count_alone       (count_alone),
-    .count_long        (count_long),
-    .count_fifo_drop   (count_fifo_drop),
-    .bank_control      (bank_control),
-    .bank_scale        (bank_scale),
-    .status_blocks     (status_blocks),
-    .status_dropped    (status_dropped),
-    .status_alone      (status_alone),
-    .status_long       (status_long),
-    .status_fifo_drops (status_fifo_drops)
+    .clk                  (clk),
+    .rst_n                (core_reset_n),
+    .ring_clk             (ring_clk),
+    .ring_rst_n           (ring_reset_n),
+    .test_enable          (scan_en),
+    .cfg_pull             (cfg_pull),
+    .cfg_ready            (cfg_ready),
+    .cfg_control          (cfg_control),
+    .cfg_scale            (cfg_scale),
+    .count_block          (count_block),
+    .count_dropped        (count_dropped),
+    .count_alone          (count_alone),
+    .count_long           (count_long),
+    .count_fifo_drop      (count_fifo_drop),
+    .quality_load         (quality_load),
+    .quality_frame        (quality_frame),
+    .quality_signal0      (quality_signal0),
+    .quality_signal1      (quality_signal1),
+    .quality_noise0       (quality_noise0),
+    .quality_noise1       (quality_noise1),
+    .bank_control         (bank_control),
+    .bank_scale           (bank_scale),
+    .status_blocks        (status_blocks),
+    .status_dropped       (status_dropped),
+    .status_alone         (status_alone),
+    .status_long          (status_long),
+    .status_fifo_drops    (status_fifo_drops),
+    .status_quality_frame (status_quality_frame),
+    .status_signal0       (status_signal0),
+    .status_signal1       (status_signal1),
+    .status_noise0        (status_noise0),
+    .status_noise1        (status_noise1)
   );
 
 endmodule

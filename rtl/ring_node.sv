@@ -12,7 +12,12 @@ module ring_node (
   input  logic [7:0] status_dropped,
   input  logic [7:0] status_alone,
   input  logic [7:0] status_long,
-  input  logic [7:0] status_fifo_drops
+  input  logic [7:0] status_fifo_drops,
+  input  logic [7:0] status_quality_frame,
+  input  logic [7:0] status_signal0,
+  input  logic [7:0] status_signal1,
+  input  logic [7:0] status_noise0,
+  input  logic [7:0] status_noise1
 );
 
   localparam logic [1:0] COMMAND_WRITE = 2'd1;
@@ -28,6 +33,11 @@ module ring_node (
   localparam logic [7:0] ADDRESS_ALONE = 8'h12;
   localparam logic [7:0] ADDRESS_LONG = 8'h13;
   localparam logic [7:0] ADDRESS_FIFO_DROPS = 8'h14;
+  localparam logic [7:0] ADDRESS_QFRAME = 8'h18;
+  localparam logic [7:0] ADDRESS_SIGNAL0 = 8'h19;
+  localparam logic [7:0] ADDRESS_SIGNAL1 = 8'h1A;
+  localparam logic [7:0] ADDRESS_NOISE0 = 8'h1B;
+  localparam logic [7:0] ADDRESS_NOISE1 = 8'h1C;
 
   localparam logic [7:0] BLOCK_ID = 8'h4D;
   localparam logic [7:0] CONTROL_RESET = 8'h01;
@@ -137,6 +147,11 @@ module ring_node (
       ADDRESS_ALONE:      read_value = status_alone;
       ADDRESS_LONG:       read_value = status_long;
       ADDRESS_FIFO_DROPS: read_value = status_fifo_drops;
+      ADDRESS_QFRAME:     read_value = status_quality_frame;
+      ADDRESS_SIGNAL0:    read_value = status_signal0;
+      ADDRESS_SIGNAL1:    read_value = status_signal1;
+      ADDRESS_NOISE0:     read_value = status_noise0;
+      ADDRESS_NOISE1:     read_value = status_noise1;
       default:            read_value = 8'h00;
     endcase
   end

@@ -83,9 +83,8 @@ release RTL                       ``STEP WEIGHT PASS``        none, ``PASS combi
 
 Sign-off's fault check on a copy of ``signoff/mlsd.toml`` whose only fault entries were these two patches, each
 with the run as its command and ``STEP WEIGHT FAIL`` as its text, gave ``PASS  faults  2 of 2 items passed, 31 s``.
-``tests/faults/combiner_weight_missed_eco.patch`` holds the same change for the patched design copy under
-``build/eco/src/rtl``, where the run takes that folder as its argument. It was tried on a copy of ``rtl/`` placed
-there, with the same first error.
+Release 1.2 kept a second copy of the patch for its patched design copy under ``build/eco/src/rtl``. Release 1.3
+folds that design into ``rtl/``, so the copy is gone and ``signoff/mlsd.toml`` plants the one patch above.
 
 To see which loads each run catches, a trial copy of the combiner skipped the load chosen by number, and every run
 was repeated once for each load that it makes. Steps in alone blocks and blocks without interpolation count among

@@ -15,6 +15,13 @@ behind four clock gates of their own (``release_1_2.rst``). On it the nine runs 
 the same first error, and the release run's bench, faults (9 of 9) and mutant checks pass (27 of 30 and 17 of 20, with
 release 1.1's survivors 1, 13, 22 and 105); the tables below keep the first form's figures.
 
+Release 1.3 folds the patch into ``rtl/`` and ``model/``, and the bench now runs on the tree itself. Its expected
+values and own stimulus are committed under ``tests/quality/cases/``, written from ``model/`` by
+``tests/quality/gen_quality_cases.py``, so that sign-off's extra bench finds them without a build. On the folded
+RTL the nine runs pass, with the longest waits of the table below (11 changes behind a quality push, where the first
+form had 13), and the fault below, now a patch of ``rtl/chan_est.sv``, fails the ``settings`` run with the same first
+error.
+
 Fault
 -----
 

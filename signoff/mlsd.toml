@@ -76,6 +76,24 @@ files = ["tests/gating/gating_tb.sv"]
 plusargs = ["+test=queue", "+test=weights", "+test=pipeline", "+test=memory_read", "+test=memory_input",
             "+test=status", "+test=frontend"]
 
+[[extra_bench]]                # the antenna quality registers against the model (tests/quality/README.rst)
+top = "quality_tb"
+files = ["tests/quality/quality_tb.sv"]
+plusargs = ["+run=settings", "+run=interferer", "+run=lost_pilot", "+run=core_reset", "+run=abandoned",
+            "+run=first_push", "+run=ring_reset", "+run=code_range", "+run=push_wait"]
+
+[[fault]]
+name = "quality_late"
+patch = "tests/faults/quality_late.patch"
+command = "tests/quality/run.sh settings"
+says = "BENCH FAIL settings"
+
+[[fault]]
+name = "combiner_weight_missed"
+patch = "tests/faults/combiner_weight_missed.patch"
+command = "tests/unit/est_step_weight_run.sh"
+says = "STEP WEIGHT FAIL"
+
 [[fault]]
 name = "gate_queue"
 patch = "tests/faults/gate_queue.patch"

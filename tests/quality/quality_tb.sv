@@ -1110,7 +1110,7 @@ module quality_tb;
       report_error("no +run given");
       finish_run();
     end
-    if (!$value$plusargs("quality=%s", root)) root = "build/eco/quality";
+    if (!$value$plusargs("quality=%s", root)) root = "tests/quality/cases";
     folder = {root, "/", run_name};
     load_expected();
     load_stimulus();

@@ -1,32 +1,12 @@
 #!/bin/sh
-# builds the quality testbench in Verilator on the patched copy and runs the named runs, all of them by default
+# builds the quality testbench in Verilator and runs the named runs, all of them by default
 set -e
 cd "$(dirname "$0")/../.."
-source_root=${QUALITY_SOURCES:-build/eco/src}
-expected=${QUALITY_EXPECTED:-build/eco/quality}
+expected=${QUALITY_EXPECTED:-tests/quality/cases}
 out=${QUALITY_OUT:-build/quality_bench}
 all="settings interferer lost_pilot core_reset abandoned first_push ring_reset code_range push_wait"
 
-if [ ! -d "$source_root/rtl" ]; then
-  echo "no patched copy in $source_root"
-  exit 1
-fi
-
-# design files in the order of design.json, taken from the patched copy
-sources=$(python3 - "$source_root" <<'PYTHON'
-import json
-import pathlib
-import sys
-
-root = pathlib.Path(sys.argv[1])
-listed = [root / name for name in json.load(open("design.json"))["files"]]
-missing = [str(path) for path in listed if not path.exists()]
-extra = sorted(str(path) for path in (root / "rtl").glob("*.sv") if path not in listed)
-if missing or extra:
-    sys.exit(f"patched copy and design.json differ: missing {missing}, not listed {extra}")
-print(" ".join(str(path) for path in listed))
-PYTHON
-)
+sources=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 
 mkdir -p "$out"
