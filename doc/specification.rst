@@ -727,10 +727,14 @@ the free-running ``clk``. On the free-running clocks the four banks and their cl
 sign-off power check. The gain magnitudes are registered as
 the estimate completes and the codes one cycle later, because a magnitude and its code together take more than one
 period at the slow corner. The gains and ``R_aa`` hold until the next estimate starts, so the second step reads the
-same estimate. The capture registers load at most once a frame, and the holding and status copies once a push. Of the
-existing registers, ``push_dirty`` is also set by ``quality_load``, so that a completed estimate is pushed as a
-counter change is, and ``ring_out_data`` reads the five new addresses. ``frame_number`` keeps its four bits, and
-``frame_number_high`` extends it to the seven of QFRAME.
+same estimate. From release 1.3 the magnitudes and bit lengths are formed earlier, while the weights are, so that the
+load one cycle after ``est_done`` only shifts each value by its registered length. ``u_magnitude_gate`` loads the
+larger part of each gain at ``NORM_COV``, with ``real_larger`` (2 flops), and adds half the smaller one at
+``NORM_WEIGHT``. ``u_length_gate`` loads ``signal_length0``, ``signal_length1``, ``noise_length0`` and
+``noise_length1`` (20 flops) in the first ``SHIFT`` cycle. The capture registers load at most once a frame, and the
+holding and status copies once a push. Of the existing registers, ``push_dirty`` is also set by ``quality_load``, so
+that a completed estimate is pushed as a counter change is, and ``ring_out_data`` reads the five new addresses.
+``frame_number`` keeps its four bits, and ``frame_number_high`` extends it to the seven of QFRAME.
 
 Unit interfaces
 ---------------

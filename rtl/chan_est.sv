@@ -81,31 +81,13 @@ module chan_est
     end
   endfunction
 
-  // max(|re|, |im|) + min(|re|, |im|) / 2, rounded down
-  function automatic logic [15:0] gain_magnitude(input logic signed [15:0] real_part,
-                                                 input logic signed [15:0] imaginary_part);
-    logic [15:0] real_size;
-    logic [15:0] imaginary_size;
-    real_size = real_part[15] ? 16'(-real_part) : 16'(real_part);
-    imaginary_size = imaginary_part[15] ? 16'(-imaginary_part) : 16'(imaginary_part);
-    if (real_size > imaginary_size) begin
-      gain_magnitude = real_size + (imaginary_size >> 1);
-    end else begin
-      gain_magnitude = imaginary_size + (real_size >> 1);
-    end
+  function automatic logic [15:0] part_size(input logic signed [15:0] part);
+    part_size = part[15] ? 16'(-part) : 16'(part);
   endfunction
 
-  // bit length in bits 7:3, the three bits below the leading one in bits 2:0
-  function automatic logic [7:0] log_code(input logic [28:0] value);
-    logic [5:0] length;
-    logic [2:0] below;
-    length = bit_length(32'(value));
-    below = 3'({value, 3'b000} >> (length - 6'd1));
-    if (length == 6'd0) begin
-      log_code = 8'd0;
-    end else begin
-      log_code = {length[4:0], below};
-    end
+  // the three bits below the leading one, from the value and its bit length
+  function automatic logic [2:0] code_fraction(input logic [28:0] value, input logic [4:0] length);
+    code_fraction = 3'({value, 4'b0000} >> length);
   endfunction
 
   state_t      state;
@@ -206,9 +188,18 @@ module chan_est
 
   // antenna quality
   logic [6:0]  estimate_frame;
+  logic [15:0] gain_size [4];
   logic [15:0] magnitude0;
   logic [15:0] magnitude1;
+  logic [1:0]  real_larger;
+  logic [4:0]  signal_length0;
+  logic [4:0]  signal_length1;
+  logic [4:0]  noise_length0;
+  logic [4:0]  noise_length1;
+  logic        magnitude_load;
+  logic        length_load;
   logic        magnitude_clk;
+  logic        length_clk;
   logic        quality_clk;
 
   assign reciprocal = h_first ? EST_RECIPROCAL_H1 : EST_RECIPROCAL_H0;
@@ -388,7 +379,7 @@ module chan_est
 
   assign est_idle = (state == IDLE);
 
-  // antenna quality, from the gains and the unnormalised covariance as the estimate completes
+  // antenna quality, from the gains and the unnormalised covariance of the estimate
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       estimate_frame <= '0;
@@ -397,8 +388,12 @@ module chan_est
     end
   end
 
-  // The magnitudes are registered as the estimate completes and the codes follow one cycle later, because
-  // magnitude and code together take more than one cycle. The gains and the covariance hold until the next estimate.
+  // The gains and R are complete at NORM_COV and hold until the next estimate starts. The magnitudes and the bit
+  // lengths are formed in steps while the weights are, because a code formed whole from R takes more than a period,
+  // so the load one cycle after est_done only shifts each value by its registered length.
+  assign magnitude_load = (state == NORM_COV) || (state == NORM_WEIGHT);
+  assign length_load    = (state == SHIFT) && (step == 5'd0);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       quality_load <= 1'b0;
@@ -407,23 +402,59 @@ module chan_est
     end
   end
 
+  // gain magnitudes, the larger part first and half the smaller one added
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      gain_size[i] = part_size(gain[i]);
+    end
+  end
+
   clock_gate u_magnitude_gate (
     .clk         (clk),
-    .enable      (est_done),
+    .enable      (magnitude_load),
     .test_enable (test_enable),
     .gated_clk   (magnitude_clk)
   );
 
   always_ff @(posedge magnitude_clk or negedge rst_n) begin
     if (!rst_n) begin
-      magnitude0 <= '0;
-      magnitude1 <= '0;
-    end else if (est_done) begin
-      magnitude0 <= gain_magnitude(gain[0], gain[1]);
-      magnitude1 <= gain_magnitude(gain[2], gain[3]);
+      magnitude0  <= '0;
+      magnitude1  <= '0;
+      real_larger <= '0;
+    end else if (state == NORM_COV) begin
+      real_larger[0] <= gain_size[0] > gain_size[1];
+      real_larger[1] <= gain_size[2] > gain_size[3];
+      magnitude0     <= (gain_size[0] > gain_size[1]) ? gain_size[0] : gain_size[1];
+      magnitude1     <= (gain_size[2] > gain_size[3]) ? gain_size[2] : gain_size[3];
+    end else if (state == NORM_WEIGHT) begin
+      magnitude0 <= magnitude0 + ((real_larger[0] ? gain_size[1] : gain_size[0]) >> 1);
+      magnitude1 <= magnitude1 + ((real_larger[1] ? gain_size[3] : gain_size[2]) >> 1);
     end
   end
 
+  // bit lengths
+  clock_gate u_length_gate (
+    .clk         (clk),
+    .enable      (length_load),
+    .test_enable (test_enable),
+    .gated_clk   (length_clk)
+  );
+
+  always_ff @(posedge length_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      signal_length0 <= '0;
+      signal_length1 <= '0;
+      noise_length0  <= '0;
+      noise_length1  <= '0;
+    end else if (length_load) begin
+      signal_length0 <= 5'(bit_length(32'(magnitude0)));
+      signal_length1 <= 5'(bit_length(32'(magnitude1)));
+      noise_length0  <= 5'(bit_length(32'(cov[0][28:0])));
+      noise_length1  <= 5'(bit_length(32'(cov[1][28:0])));
+    end
+  end
+
+  // codes
   clock_gate u_quality_gate (
     .clk         (clk),
     .enable      (quality_load),
@@ -440,10 +471,10 @@ module chan_est
       quality_noise1  <= '0;
     end else if (quality_load) begin
       quality_frame   <= {1'b1, estimate_frame};
-      quality_signal0 <= log_code(29'(magnitude0));
-      quality_signal1 <= log_code(29'(magnitude1));
-      quality_noise0  <= log_code(cov[0][28:0]);
-      quality_noise1  <= log_code(cov[1][28:0]);
+      quality_signal0 <= {signal_length0, code_fraction(29'(magnitude0), signal_length0)};
+      quality_signal1 <= {signal_length1, code_fraction(29'(magnitude1), signal_length1)};
+      quality_noise0  <= {noise_length0, code_fraction(cov[0][28:0], noise_length0)};
+      quality_noise1  <= {noise_length1, code_fraction(cov[1][28:0], noise_length1)};
     end
   end
 

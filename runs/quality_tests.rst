@@ -132,6 +132,61 @@ and branches left uncovered is in the patch. They are those of release 1.1 but o
 for the pilot memory's port, which the ``abandoned`` run reaches with pilot words of the next frame arriving during
 pass 2.
 
+Codes formed ahead of the load
+------------------------------
+
+Release 1.2's worst setup path ran from ``u_chan_est.cov`` through the log code into ``quality_noise1``, signed off at
++0.015 ns at 7.246 ns (``release_1_2.rst``). In release 1.3 the gain magnitudes are formed in two steps at
+``NORM_COV`` and ``NORM_WEIGHT``, the four bit lengths are registered in the first ``SHIFT`` cycle, and the load one
+cycle after ``est_done`` only shifts each value by its registered length (*gorizia-mlsd specification*, section
+Release 1.2). The codes load in the same cycle as before.
+
+Synthesis of the whole design with the clock at 6.25 ns, in a working copy whose constraints had only the period
+changed, gave the same figures before and after in its log: FLOW-040 misses the clock by 0.70 ns, and FLOW-046 names
+``u_frame_ctl.u_blk_ram1.u_macro/A_DOUT[0]`` into ``read_data[0]``, 5.581 ns against 5.562 ns in ``estimate.rpt``. The
+quality paths do not reach the report's list, so they were taken from the timing report of the same synthesis, to the
+``D`` pins of each bank (slack with the synthesis margin of 1 ns on top of the 0.22 ns uncertainty):
+
+=============================================  ============================  ============================
+endpoint                                       folded release 1.2 RTL        release 1.3 RTL
+=============================================  ============================  ============================
+``quality_noise1``, ``quality_noise0``         -0.520 ns, from ``cov[1]``    +1.640 ns, from
+                                                                             ``noise_length0``
+``magnitude0``, ``magnitude1``                 -0.648 ns, from ``gain[1]``   -0.508 ns, from ``gain[3]``
+``real_larger``                                none                          +0.036 ns
+``signal_length*``, ``noise_length*``          none                          +0.774 ns
+worst path in ``chan_est``                     -0.849 ns, ``pass1_product``  -0.925 ns, ``pass1_product``
+worst path of the design                       -0.971 ns, ``u_axis_out``     -1.173 ns, ``u_axis_out``
+cells, area                                    71,162, 1,354,293 um2         70,396, 1,348,073 um2
+=============================================  ============================  ============================
+
+The capture registers now load from a shift of at most 33 bits by a registered length. The magnitude sum, an absolute
+value and a 16-bit addition from ``gain``, stays the deepest quality path, 0.14 ns shorter than release 1.2's
+magnitude path at ``est_done`` and 0.42 ns inside the estimator's multipliers. Paths elsewhere moved by up to 0.2 ns
+between the two syntheses, with no change in their units, so differences of that size are not the change's.
+
+The nine quality runs pass on the restructured RTL, the fault patch, rewritten for it, fails all nine with the first
+errors above, and a check of the new code step against release 1.2's log code and gain magnitude over 3.6 million
+values and all bit lengths found no difference. Hand mutations of the new logic, each in a scratch copy:
+
+=======================================================  ===========  ===============================================
+mutation                                                 failing      first error
+                                                         runs
+=======================================================  ===========  ===============================================
+no addition at ``NORM_WEIGHT``                           9 of 9       ``SIGNAL0 reads 6a``
+``u_magnitude_gate`` enabled at ``NORM_COV`` alone       9 of 9       ``SIGNAL0 reads 6a``
+``real_larger[0]`` inverted                              9 of 9       ``SIGNAL0 reads 6f``
+bit lengths loaded at ``NORM_WEIGHT``, before the sum    7 of 9       ``SIGNAL1 reads 64``
+bit lengths never loaded                                 9 of 9       ``SIGNAL0 reads 00``
+``noise_length1`` taken from ``R00``                     9 of 9       ``NOISE1 reads 6b``
+code fraction one bit lower                              9 of 9       ``NOISE1 reads 74``
+``real_larger[1]`` set on equal parts                    0 of 9       none
+``magnitude0`` never reset                               0 of 9       none
+=======================================================  ===========  ===============================================
+
+The last two change nothing that a register shows: with equal parts either one is the larger, and ``magnitude0`` is
+loaded at ``NORM_COV`` of every estimate before it is read.
+
 Weaknesses
 ----------
 
