@@ -25,15 +25,16 @@ module traceback (
   logic       flush_pending;
   logic [5:0] start_state;
   logic [7:0] start_step;
+  logic       start_load;
+  logic       start_clk;
   logic       block_h_first;
   logic       block_alone;
 
-  assign pass_step = (dec_step[3:0] == 4'd15) && (dec_step[7:4] >= 4'd3) && (dec_step[7:4] <= 4'd6);
+  assign pass_step  = (dec_step[3:0] == 4'd15) && (dec_step[7:4] >= 4'd3) && (dec_step[7:4] <= 4'd6);
+  assign start_load = dec_valid && (pass_step || dec_last);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      start_state   <= '0;
-      start_step    <= '0;
       block_h_first <= 1'b0;
       block_alone   <= 1'b0;
     end else if (dec_valid) begin
@@ -43,10 +44,23 @@ module traceback (
       if (dec_last) begin
         block_alone <= dec_alone;
       end
-      if (pass_step || dec_last) begin
-        start_state <= dec_best;
-        start_step  <= dec_step;
-      end
+    end
+  end
+
+  clock_gate u_start_gate (
+    .clk         (clk),
+    .enable      (start_load),
+    .test_enable (test_enable),
+    .gated_clk   (start_clk)
+  );
+
+  always_ff @(posedge start_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_state <= '0;
+      start_step  <= '0;
+    end else if (start_load) begin
+      start_state <= dec_best;
+      start_step  <= dec_step;
     end
   end
 
@@ -59,6 +73,8 @@ module traceback (
   logic [1:0] flush_phase;
   logic       op_load;
   logic [7:0] op_step;
+  logic       op_step_load;
+  logic       op_step_clk;
   logic [6:0] op_count;
   logic       issue;
   logic       issue_read;
@@ -101,7 +117,6 @@ module traceback (
       trace_flush   <= 1'b0;
       flush_phase   <= 2'd0;
       op_load       <= 1'b0;
-      op_step       <= '0;
       op_count      <= '0;
     end else begin
       if (dec_valid && pass_step) begin
@@ -117,7 +132,6 @@ module traceback (
           trace_active <= 1'b1;
           trace_flush  <= 1'b0;
           op_load      <= 1'b1;
-          op_step      <= start_step;
           op_count     <= 7'd64;
         end else if (flush_pending) begin
           flush_pending <= 1'b0;
@@ -125,7 +139,6 @@ module traceback (
           trace_flush   <= 1'b1;
           flush_phase   <= 2'd0;
           op_load       <= 1'b1;
-          op_step       <= start_step;
           op_count      <= 7'(start_step - 8'd63);
         end
       end else if (trace_done) begin
@@ -133,7 +146,6 @@ module traceback (
         if (trace_flush && flush_phase != 2'd3) begin
           flush_phase <= flush_phase + 2'd1;
           op_load     <= 1'b1;
-          op_step     <= 8'd95 + {2'b00, flush_phase, 4'b0000};
           op_count    <= 7'd16;
         end else begin
           trace_active <= 1'b0;
@@ -141,9 +153,31 @@ module traceback (
       end else if (issue) begin
         op_load  <= 1'b0;
         op_count <= op_count - 7'd1;
-        if (!op_load) begin
-          op_step <= op_step - 8'd1;
-        end
+      end
+    end
+  end
+
+  // read step, loaded at a trace's start, at each flush trace's start and at every read
+  assign op_step_load = trace_active ? (trace_done ? (trace_flush && flush_phase != 2'd3) : issue_read)
+                                     : (pass_pending || flush_pending);
+
+  clock_gate u_op_step_gate (
+    .clk         (clk),
+    .enable      (op_step_load),
+    .test_enable (test_enable),
+    .gated_clk   (op_step_clk)
+  );
+
+  always_ff @(posedge op_step_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      op_step <= '0;
+    end else if (op_step_load) begin
+      if (!trace_active) begin
+        op_step <= start_step;
+      end else if (trace_done) begin
+        op_step <= 8'd95 + {2'b00, flush_phase, 4'b0000};
+      end else begin
+        op_step <= op_step - 8'd1;
       end
     end
   end

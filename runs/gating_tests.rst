@@ -53,6 +53,26 @@ Each command passed on the clean copy and, with its patch, exited with 1 and pri
 the error above. The patches were first tried with ``tests/gating/run.sh`` on patched copies. The ``queue`` fault
 fails all seven runs there, and the others were tried on their own run only.
 
+Traceback step registers
+------------------------
+
+Release 1.3 puts the traceback's ``op_step`` behind gate ``u_op_step_gate``, and ``start_step`` with ``start_state``
+behind ``u_start_gate``, each enabled by exactly its registers' load conditions (``runs/power_recovery.rst``, section
+Traceback step registers after the bench change). ``tests/unit/back_run.sh traceback`` passes at seeds 1 to 5, 24
+blocks and 3,072 symbols each, and a copy of its bench that printed ``op_step``, ``start_step``, ``start_state``,
+``out_valid``, ``out_symbol`` and ``tb_idle`` at every falling edge gave the same lines on the gated RTL as on the
+ungated one at all five seeds (26,965 to 27,322 cycles).
+
+``tests/faults/traceback_gate.patch`` leaves the start of each 16-step flush trace out of ``u_op_step_gate``'s enable,
+so the three traces after the first read on from the step where the trace before stopped. Its fault entry runs the
+unit bench, which stops at the first wrong symbol::
+
+    %Error: back_traceback_tb.sv:49: Assertion failed in back_traceback_tb: block 0 symbol 83: got 3, expected 1
+
+The gating testbench's ``pipeline`` run fails on it too (``block 0 (frame 0) byte 20 is b0, expected 33``). Two more
+trial enables, ``u_start_gate`` without ``dec_last`` or without the pass steps, failed the unit bench at block 0
+symbol 98 and symbol 1.
+
 Single missed load of the step weight
 -------------------------------------
 

@@ -95,6 +95,12 @@ command = "tests/unit/est_step_weight_run.sh"
 says = "STEP WEIGHT FAIL"
 
 [[fault]]
+name = "traceback_gate"
+patch = "tests/faults/traceback_gate.patch"
+command = "tests/unit/back_run.sh traceback"
+says = "block 0 symbol 83: got 3, expected 1"
+
+[[fault]]
 name = "gate_queue"
 patch = "tests/faults/gate_queue.patch"
 command = "tests/gating/run.sh queue"
