@@ -166,3 +166,30 @@ mutant 23, ``out_fields`` never reset (caught)          21          577,917     
 Mutant 23 differs in the ``pipeline`` case as it is and in both ``status`` runs with extra resets, and the unreset
 write pointer only in the runs with extra resets, which shows that the added resets reach the registers that they
 clear.
+
+Release 1.3 draw
+----------------
+
+The mutation check on commit 6431e9e, with the quality registers folded into ``rtl/``, their codes formed ahead of the
+load and the traceback's step registers behind gates, ran the ten bench runs, the seven runs of the gating testbench
+and the nine of the quality testbench. It caught 27 of the 30 mutants drawn over all modules and 17 of the 20 drawn in
+control logic (limits 26 and 14), in 425 s on four threads. Three were set aside and redrawn, among them mutant 98,
+the condition of the magnitudes' second load stuck at 1, which differs only while ``scan_en`` holds the gate open. The
+bench alone catches 26 of 30 and 17 of 20, and the gating testbench's ``pipeline`` run adds one. Mutant 0,
+``start_step[6]`` of the traceback stuck at 0, lies in a newly gated bank and is caught by the bench.
+
+=======  ===========================  ========================================================  ==================
+mutant   place                        change                                                    release 1.1 draw
+=======  ===========================  ========================================================  ==================
+2        ``axis_out.sv:29``           ``symbol_position`` is never reset                        1
+13       ``bmu_corr.sv:210``          ``head_re`` is never reset                                13
+23       ``frame_ctl.sv:280``         ``est_start`` is never reset                              22
+94       ``frame_ctl.sv:289``         the capture condition of ``pilot_h_first`` is inverted    94
+95       ``chan_est.sv:266``          the load condition of ``pass1_ref_im`` is inverted        95
+106      ``cfg_sync.sv:159``          ``pull_acknowledge`` rises without waiting for            105
+                                      ``pull_copied``
+=======  ===========================  ========================================================  ==================
+
+The six survivors are release 1.1's, on lines that the fold moved. None of the three changes touches these registers
+or their load conditions, so the causes above hold. The one new reader among them, ``estimate_frame`` on
+``est_start``, is answered in ``runs/quality_tests.rst``, section Mutants.
