@@ -10,9 +10,17 @@ module chan_est
   input  logic [47:0] pilot_data,
   input  logic        pilot_h_first,
   input  logic        pilot_slot,
+  input  logic [6:0]  pilot_frame,
   input  logic        est_start,
   output logic        est_done,
   output logic        est_idle,
+
+  output logic [7:0]  quality_frame,
+  output logic [7:0]  quality_signal0,
+  output logic [7:0]  quality_signal1,
+  output logic [7:0]  quality_noise0,
+  output logic [7:0]  quality_noise1,
+  output logic        quality_load,
 
   output logic        est_pram_req,
   output logic        est_pram_write,
@@ -71,6 +79,15 @@ module chan_est
     end else begin
       sat16 = value[15:0];
     end
+  endfunction
+
+  function automatic logic [15:0] part_size(input logic signed [15:0] part);
+    part_size = part[15] ? 16'(-part) : 16'(part);
+  endfunction
+
+  // the three bits below the leading one, from the value and its bit length
+  function automatic logic [2:0] code_fraction(input logic [28:0] value, input logic [4:0] length);
+    code_fraction = 3'({value, 4'b0000} >> length);
   endfunction
 
   state_t      state;
@@ -168,6 +185,22 @@ module chan_est
   logic signed [11:0] weight;
 
   logic [14:0] reciprocal;
+
+  // antenna quality
+  logic [6:0]  estimate_frame;
+  logic [15:0] gain_size [4];
+  logic [15:0] magnitude0;
+  logic [15:0] magnitude1;
+  logic [1:0]  real_larger;
+  logic [4:0]  signal_length0;
+  logic [4:0]  signal_length1;
+  logic [4:0]  noise_length0;
+  logic [4:0]  noise_length1;
+  logic        magnitude_load;
+  logic        length_load;
+  logic        magnitude_clk;
+  logic        length_clk;
+  logic        quality_clk;
 
   assign reciprocal = h_first ? EST_RECIPROCAL_H1 : EST_RECIPROCAL_H0;
 
@@ -345,6 +378,105 @@ module chan_est
   end
 
   assign est_idle = (state == IDLE);
+
+  // antenna quality, from the gains and the unnormalised covariance of the estimate
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      estimate_frame <= '0;
+    end else if (est_start && (state == IDLE)) begin
+      estimate_frame <= pilot_frame;
+    end
+  end
+
+  // The gains and R are complete at NORM_COV and hold until the next estimate starts. The magnitudes and the bit
+  // lengths are formed in steps while the weights are, because a code formed whole from R takes more than a period,
+  // so the load one cycle after est_done only shifts each value by its registered length.
+  assign magnitude_load = (state == NORM_COV) || (state == NORM_WEIGHT);
+  assign length_load    = (state == SHIFT) && (step == 5'd0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      quality_load <= 1'b0;
+    end else begin
+      quality_load <= est_done;
+    end
+  end
+
+  // gain magnitudes, the larger part first and half the smaller one added
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      gain_size[i] = part_size(gain[i]);
+    end
+  end
+
+  clock_gate u_magnitude_gate (
+    .clk         (clk),
+    .enable      (magnitude_load),
+    .test_enable (test_enable),
+    .gated_clk   (magnitude_clk)
+  );
+
+  always_ff @(posedge magnitude_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      magnitude0  <= '0;
+      magnitude1  <= '0;
+      real_larger <= '0;
+    end else if (state == NORM_COV) begin
+      real_larger[0] <= gain_size[0] > gain_size[1];
+      real_larger[1] <= gain_size[2] > gain_size[3];
+      magnitude0     <= (gain_size[0] > gain_size[1]) ? gain_size[0] : gain_size[1];
+      magnitude1     <= (gain_size[2] > gain_size[3]) ? gain_size[2] : gain_size[3];
+    end else if (state == NORM_WEIGHT) begin
+      magnitude0 <= magnitude0 + ((real_larger[0] ? gain_size[1] : gain_size[0]) >> 1);
+      magnitude1 <= magnitude1 + ((real_larger[1] ? gain_size[3] : gain_size[2]) >> 1);
+    end
+  end
+
+  // bit lengths
+  clock_gate u_length_gate (
+    .clk         (clk),
+    .enable      (length_load),
+    .test_enable (test_enable),
+    .gated_clk   (length_clk)
+  );
+
+  always_ff @(posedge length_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      signal_length0 <= '0;
+      signal_length1 <= '0;
+      noise_length0  <= '0;
+      noise_length1  <= '0;
+    end else if (length_load) begin
+      signal_length0 <= 5'(bit_length(32'(magnitude0)));
+      signal_length1 <= 5'(bit_length(32'(magnitude1)));
+      noise_length0  <= 5'(bit_length(32'(cov[0][28:0])));
+      noise_length1  <= 5'(bit_length(32'(cov[1][28:0])));
+    end
+  end
+
+  // codes
+  clock_gate u_quality_gate (
+    .clk         (clk),
+    .enable      (quality_load),
+    .test_enable (test_enable),
+    .gated_clk   (quality_clk)
+  );
+
+  always_ff @(posedge quality_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      quality_frame   <= '0;
+      quality_signal0 <= '0;
+      quality_signal1 <= '0;
+      quality_noise0  <= '0;
+      quality_noise1  <= '0;
+    end else if (quality_load) begin
+      quality_frame   <= {1'b1, estimate_frame};
+      quality_signal0 <= {signal_length0, code_fraction(29'(magnitude0), signal_length0)};
+      quality_signal1 <= {signal_length1, code_fraction(29'(magnitude1), signal_length1)};
+      quality_noise0  <= {noise_length0, code_fraction(cov[0][28:0], noise_length0)};
+      quality_noise1  <= {noise_length1, code_fraction(cov[1][28:0], noise_length1)};
+    end
+  end
 
   assign est_pram_wdata = est_pram_addr[0]
     ? {11'd0, weight_shift, adjugate[3][11:0], adjugate[2][11:0], adjugate[1][11:0], adjugate[0][11:0]}
