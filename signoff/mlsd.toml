@@ -39,6 +39,12 @@ from = ["u_cfg_sync.hold_control", "u_cfg_sync.hold_scale", "u_cfg_sync.hold_blo
 reason = "held settings and counts, captured only while the synchronised request or acknowledge shows them stable"
 
 [[crossing]]
+scheme = "qualified"
+from = ["u_cfg_sync.hold_quality_frame", "u_cfg_sync.hold_signal0", "u_cfg_sync.hold_signal1", "u_cfg_sync.hold_noise0", "u_cfg_sync.hold_noise1"]
+to = ["u_cfg_sync.status_quality_frame", "u_cfg_sync.status_signal0", "u_cfg_sync.status_signal1", "u_cfg_sync.status_noise0", "u_cfg_sync.status_noise1"]
+reason = "antenna quality copies, held beside the counts and captured into the status snapshot by the same push"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
