@@ -20,3 +20,9 @@ source [file join $constraints crossings.sdc]
 set test_controls [get_ports {scan_en scan_mode}]
 set_false_path -from [get_clocks ring_clk] -through $test_controls -to [get_clocks clk]
 set_false_path -from [get_clocks clk] -through $test_controls -to [get_clocks ring_clk]
+
+# Sign-off holds scan_en and scan_mode constant in both modes, and a tester changes them between its own 40 ns
+# cycles. Timed at the 6.25 ns core period from a 2 ns input delay, their high-fanout nets cost repair 2,048 resized
+# cells for a 2.4 ns miss that no mode has. They are given six core cycles here, the length of a shift cycle.
+set_multicycle_path -setup 6 -from $test_controls
+set_multicycle_path -hold 5 -from $test_controls
