@@ -21,6 +21,10 @@ repair_design
 # setup at the slow corner
 repair_timing -setup -setup_margin $setup_margin
 
+# The setup repair sizes cells on paths that meet as well, and at 6.25 ns left the core at 52.94%, over the 52.5%
+# window. Slack beyond the margin goes back into area and power.
+repair_timing -recover_power 100 -setup_margin $setup_margin
+
 # hold at both corners, with more in hand at the memories' inputs and at the first flops behind the inputs
 set macro_clock_pins [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] -filter "name == A_CLK"]
 set_clock_uncertainty -hold [expr {0.05 + $macro_hold_margin}] $macro_clock_pins
