@@ -49,3 +49,9 @@ route-16,release_1_2.rst,9b8c7e7 on route-15's build,sign-off (ECO --release; SI
 drc-3,release_1_2.rst,9b8c7e7 (release 1.2),stricter antenna deck of the sign-off notes (KLayout; 25 min; no marker),,,,,0,
 drc-4,release_1_2.rst,9b8c7e7 (release 1.2),the kit's density rules (11 min; no fill; minimum densities missed),,,,,70,
 drc-5,release_1_2.rst,9b8c7e7 (release 1.2),sign-off (drc with the kit's extra rules; run alone; 862 rules; 42 min),,,,,0,
+grade-A,speed_grade_placed.rst,431df6c with clk at 6.25 ns,routed (sign-off slack and clocks only),-0.016,,0.052,0,,
+grade-A2,speed_grade_placed.rst,as grade-A with memory clocks tapped early,routed (sign-off slack and clocks only),0.011,,0.041,0,,
+grade-A3,speed_grade_placed.rst,10e1aa4 on release 1.1's RTL,routed (sign-off slack and clocks only),0.097,,0.047,0,,1188719
+grade-B,speed_grade_placed.rst,05edd02 (folded RTL),routed (sign-off slack and clocks only),0.055,,0.063,0,,1207251
+grade-C,speed_grade_placed.rst,05edd02 with repair price 3 (not kept),routed (sign-off slack and clocks only),0.101,,0.044,0,,
+grade-D,speed_grade_placed.rst,233d7b5,routed (sign-off slack and clocks only),0.019,,0.043,0,,1190622
