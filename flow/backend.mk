@@ -37,14 +37,14 @@ $(BUILD)/eco.sum: $(BUILD)/detail_route/mlsd.odb FORCE
 $(BUILD)/eco/mlsd.odb: $(BUILD)/eco.sum
 	$(call run_stage,eco)
 
-# hold on the routed extraction, at the ends that miss the margin
-$(BUILD)/hold_routed.sum: $(BUILD)/eco/mlsd.odb FORCE
-	$(call content_sum,$< flow/hold_routed.tcl $(ECO_HOOK) $(BACKEND_SETTINGS) $(SDC_FILES))
+# slew, capacitance and hold on the routed extraction, at the pins and ends that miss
+$(BUILD)/repair_routed.sum: $(BUILD)/eco/mlsd.odb FORCE
+	$(call content_sum,$< flow/repair_routed.tcl $(ECO_HOOK) $(BACKEND_SETTINGS) $(SDC_FILES))
 
-$(BUILD)/hold_routed/mlsd.odb: $(BUILD)/hold_routed.sum
-	$(call run_stage,hold_routed)
+$(BUILD)/repair_routed/mlsd.odb: $(BUILD)/repair_routed.sum
+	$(call run_stage,repair_routed)
 
-$(BUILD)/fill.sum: $(BUILD)/hold_routed/mlsd.odb FORCE
+$(BUILD)/fill.sum: $(BUILD)/repair_routed/mlsd.odb FORCE
 	$(call content_sum,$< flow/fill.tcl $(BACKEND_SETTINGS))
 
 $(BUILD)/fill/mlsd.odb: $(BUILD)/fill.sum

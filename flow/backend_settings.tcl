@@ -68,9 +68,11 @@ set macro_hold_margin 0.2
 set port_hold_inputs {m_axis_tready ring_in_* scan_in*}
 set port_hold_margin 0.15
 
-# routed hold repair
+# routed repair
 # Sign-off read hold about 0.02 ns below the router's extraction in release 1.1 (+0.057 against +0.074 ns).
 set routed_hold_margin 0.05
+# percent of the slew and capacitance limits kept in hand
+set routed_design_margin 15
 
 # global routing
 set metal2_adjustment 0.65

@@ -1,7 +1,7 @@
 source flow/settings.tcl
 source flow/backend_settings.tcl
 
-read_db $build_dir/hold_routed/mlsd.odb
+read_db $build_dir/repair_routed/mlsd.odb
 
 filler_placement $fill_cells
 global_connect

@@ -8,26 +8,38 @@ source $platform/setRC.tcl
 set ::clock_tree_built 1
 read_sdc $flow_sdc
 set_propagated_clock [all_clocks]
-set report_dir $build_dir/hold_routed
+set report_dir $build_dir/repair_routed
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+
+puts "repair_routed: before repair"
+report_worst_slack -min -digits 3
+report_worst_slack -max -digits 3
+report_check_types -max_slew -max_capacitance -violators
+eco_start_edits
+
+# slew, capacitance and fanout on the routed wires
+# The router can take a net far round a crowded place. At 6.25 ns one such net, 160 um from driver to load, was
+# routed over 1.46 mm, and its 0.18 pF gave sign-off a slew of 2.67 ns against the 2.51 ns limit, while this
+# extraction read it within the limit. Sign-off's slow corner takes the capacitance 12% higher, so the repair keeps
+# a margin beyond that.
+repair_design -slew_margin $routed_design_margin -cap_margin $routed_design_margin
 
 # hold on the routed wires
 # Placement's repair gives the west inputs no extra hold, because at 6.25 ns their 1.32 ns can't carry it. Every end
 # that the routed extraction leaves under the margin is padded here, and only those, so that the ports get what the
 # fast corner needs and no more.
-puts "hold_routed: before repair"
-report_worst_slack -min -digits 3
-report_worst_slack -max -digits 3
-eco_start_edits
 eco_repair_hold $routed_hold_margin
+
+# new and changed cells placed and routed
 set result [eco_place_and_route_edits [list -bottom_routing_layer $route_bottom_layer \
   -top_routing_layer $route_top_layer -output_drc $report_dir/route_drc.rpt]]
-puts "hold_routed: placed and routed $result"
+puts "repair_routed: placed and routed $result"
 global_route -end_incremental
-puts "hold_routed: [eco_wiring_faults] wiring faults"
-puts "hold_routed: after repair"
+puts "repair_routed: [eco_wiring_faults] wiring faults"
+puts "repair_routed: after repair"
 report_worst_slack -min -digits 3
 report_worst_slack -max -digits 3
+report_check_types -max_slew -max_capacitance -violators
 check_antennas -report_file $report_dir/antenna.rpt
 
 write_db $report_dir/mlsd.odb
