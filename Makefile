@@ -3,7 +3,7 @@ include tools/tools.mk
 LANES ?= 8
 BUILD := build/flow
 export FLOW_BUILD := $(BUILD)
-# the routed layout that the hand-off and the own sign-off scripts read: release 1.1's, or the ECO's in build/eco
+# the routed layout that the hand-off and the own sign-off scripts read: the flow's, or an ECO's (eco/eco.mk)
 LAYOUT ?= $(BUILD)
 
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
@@ -100,7 +100,7 @@ pin-table: $(PIN_TABLE_DEF)
 	python3 scripts/pin_table.py $(PIN_TABLE_DEF) doc/pins.rst
 
 # continuous integration
-ci: ci-signoff ci-eco ci-flow ci-equivalence ci-early ci-floorplan-check
+ci: ci-signoff ci-flow ci-equivalence ci-early ci-floorplan-check
 
 ci-signoff:
 	$(SIGNOFF) run signoff/mlsd.toml --only lock,design,bench,coverage,mutants -j 8

@@ -1,44 +1,45 @@
-# Release 1.2: the antenna quality registers, as an ECO on release 1.1's routed database. The patch is applied to a
-# copy of the RTL and the model, the copy is synthesised whole, and the edits that take release 1.1's routed netlist
-# to the patched design are written by eco/patch_netlist.py and applied, placed and routed stage by stage.
-ECO_BUILD := build/eco
-ECO_PATCH := eco/quality.patch
-ECO_DESIGN := eco/design.json
-ECO_RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(ECO_DESIGN)'))['files']))")
-ECO_START := $(BUILD)/final/mlsd.odb
-ECO_START_SUMS := runs/release_1_1_start.sha256
+# ECO on a routed database: the patch is applied to a copy of the RTL, the model and design.json, the copy is
+# synthesised whole, and the edits that take the start's routed netlist to the patched design are written by
+# eco/patch_netlist.py and applied, placed and routed stage by stage (eco/README.rst).
+ECO_PATCH ?=
+ECO_BUILD ?= build/eco
+ECO_START ?= $(BUILD)/final/mlsd.odb
+# the ECO's own settings beside its patch, which give at least ECO_START_SUMS and ECO_CONFIG, and ECO_SIGNOFF_INPUTS
+# for what its configuration reads besides the layout and its views, such as generated test data
+ECO_SETTINGS ?= $(patsubst %.patch,%.mk,$(ECO_PATCH))
+ifneq ($(ECO_PATCH),)
+ifneq ($(wildcard $(ECO_SETTINGS)),)
+include $(ECO_SETTINGS)
+endif
+endif
+
+ECO_START_DEF = $(ECO_START:.odb=.def)
+ECO_START_NETLIST = $(ECO_START:.odb=.v)
+ECO_SIGNOFF_OUT ?= build/signoff/$(basename $(notdir $(ECO_CONFIG)))
+# read once the patched copy exists
+ECO_RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('$(ECO_BUILD)/design.json'))['files']))" \
+  2> /dev/null)
 ECO_LIBERTY := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(foreach macro,$(MACROS),$(PLATFORM)/lib/$(macro)_slow_1p08V_125C.lib)
-ECO_SCRIPTS := eco/netlist.tcl eco/route.tcl eco/repair.tcl eco/final.tcl
 
-.PHONY: eco-source eco-cases eco-synth eco-patch eco eco-route eco-views ci-eco eco-power-window eco-clock-groups
+.PHONY: eco-source eco-synth eco-patch eco eco-route eco-views eco-start-sums eco-config ci-eco eco-clock-groups
 
-# patched copy of the RTL and the model
+# patched copy of the sources
 $(ECO_BUILD)/source.sum: FORCE
-	$(call content_sum,$(RTL_FILES) $(wildcard model/*.py) $(ECO_PATCH) $(ECO_DESIGN))
+	@test -n "$(ECO_PATCH)" || { echo "eco: no patch given; set ECO_PATCH"; exit 1; }
+	$(call content_sum,design.json $(RTL_FILES) $(wildcard model/*.py) $(ECO_PATCH))
 
-$(ECO_BUILD)/src/rtl/mlsd.sv: $(ECO_BUILD)/source.sum
+$(ECO_BUILD)/design.json: $(ECO_BUILD)/source.sum
 	rm -rf $(ECO_BUILD)/src
 	mkdir -p $(ECO_BUILD)/src
-	cp -r rtl model $(ECO_BUILD)/src/
+	cp -r design.json rtl model $(ECO_BUILD)/src/
 	patch -p1 --no-backup-if-mismatch --fuzz=0 -d $(ECO_BUILD)/src < $(ECO_PATCH)
+	python3 eco/patched_design.py $(ECO_BUILD)/src $@
 
-eco-source: $(ECO_BUILD)/src/rtl/mlsd.sv
+eco-source: $(ECO_BUILD)/design.json
 
-# expected register values and stimulus of the quality tests, from the patched model
-$(ECO_BUILD)/quality.sum: $(ECO_BUILD)/src/rtl/mlsd.sv FORCE
-	$(call content_sum,$(wildcard $(ECO_BUILD)/src/model/*.py) tests/quality/gen_quality_cases.py)
-
-$(ECO_BUILD)/quality/done: $(ECO_BUILD)/quality.sum
-	rm -rf $(ECO_BUILD)/quality
-	python3 tests/quality/gen_quality_cases.py --model $(ECO_BUILD)/src/model --out $(ECO_BUILD)/quality \
-	  > $(ECO_BUILD)/quality.log 2>&1 || { tail -20 $(ECO_BUILD)/quality.log; exit 1; }
-	touch $@
-
-eco-cases: $(ECO_BUILD)/quality/done
-
-# the patched design, synthesised whole with release 1.1's script and constraints
-$(ECO_BUILD)/synth.sum: $(ECO_BUILD)/src/rtl/mlsd.sv FORCE
+# the patched design, synthesised whole with the flow's script and constraints
+$(ECO_BUILD)/synth.sum: $(ECO_BUILD)/design.json FORCE
 	$(call content_sum,$(ECO_RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk,LANES=$(LANES))
 
 $(ECO_BUILD)/synth/mlsd.v: $(ECO_BUILD)/synth.sum
@@ -49,22 +50,31 @@ $(ECO_BUILD)/synth/mlsd.v: $(ECO_BUILD)/synth.sum
 
 eco-synth: $(ECO_BUILD)/synth/mlsd.v
 
-# The start must be release 1.1's routed database as released: its DEF and netlist are held to the recorded sums
-# before anything is edited.
+# The start must be the released database: its DEF and netlist are held to the sums recorded at its release before
+# anything is edited.
 $(ECO_BUILD)/patch.sum: $(ECO_BUILD)/synth/mlsd.v $(ECO_START) FORCE
+	@test -n "$(ECO_START_SUMS)" || { echo "eco: no sums of the start given; set ECO_START_SUMS"; exit 1; }
+	@for file in $(ECO_START_DEF) $(ECO_START_NETLIST); do \
+	  grep -q " $$file$$" $(ECO_START_SUMS) || { echo "eco: $(ECO_START_SUMS) holds no sum of $$file"; exit 1; }; \
+	done
 	sha256sum --check --strict $(ECO_START_SUMS)
-	$(call content_sum,$< $(BUILD)/final/mlsd.v $(BUILD)/final/mlsd.def eco/patch_netlist.py eco/netlist.py)
+	$(call content_sum,$< $(ECO_START_NETLIST) $(ECO_START_DEF) eco/patch_netlist.py eco/netlist.py)
 
 $(ECO_BUILD)/patch/edits.tcl: $(ECO_BUILD)/patch.sum
 	rm -rf $(ECO_BUILD)/patch
 	mkdir -p $(ECO_BUILD)/patch
 	python3 eco/patch_netlist.py $(foreach lib,$(ECO_LIBERTY),--liberty $(lib)) \
-	  --patched-synthesis $(ECO_BUILD)/synth/mlsd.v --routed-netlist $(BUILD)/final/mlsd.v \
-	  --routed-def $(BUILD)/final/mlsd.def --edits $@.new --report $(ECO_BUILD)/patch/patch.rpt \
+	  --patched-synthesis $(ECO_BUILD)/synth/mlsd.v --routed-netlist $(ECO_START_NETLIST) \
+	  --routed-def $(ECO_START_DEF) --edits $@.new --report $(ECO_BUILD)/patch/patch.rpt \
 	  > $(ECO_BUILD)/patch/patch.log 2>&1 || { tail -20 $(ECO_BUILD)/patch/patch.log; exit 1; }
 	mv $@.new $@
 
 eco-patch: $(ECO_BUILD)/patch/edits.tcl
+
+# sums of a start as released, for the next ECO's settings
+eco-start-sums: $(ECO_START)
+	@test -n "$(ECO_START_SUMS)" || { echo "eco: set ECO_START_SUMS to the file to write"; exit 1; }
+	sha256sum $(ECO_START_DEF) $(ECO_START_NETLIST) > $(ECO_START_SUMS)
 
 # layout stages, each from the database of the one before
 define eco_stage
@@ -100,7 +110,7 @@ $(ECO_BUILD)/final/mlsd.odb: $(ECO_BUILD)/final.sum
 
 eco: $(ECO_BUILD)/final/mlsd.odb
 
-# GDS of the ECO layout, streamed as release 1.1's
+# GDS of the ECO layout, streamed as the flow's
 $(ECO_BUILD)/gds.sum: $(ECO_BUILD)/final/mlsd.odb FORCE
 	$(call content_sum,$(ECO_BUILD)/final/mlsd.def flow/merge_gds.py flow/backend.mk)
 
@@ -109,7 +119,7 @@ $(ECO_BUILD)/final/mlsd.gds: $(ECO_BUILD)/gds.sum
 
 eco-route: $(ECO_BUILD)/final/mlsd.gds
 
-# hand-off views of the ECO layout, made as release 1.1's, every Liberty in a session of its own
+# hand-off views of the ECO layout, made as the flow's, every Liberty in a session of its own
 eco_view_session = FLOW_BUILD=$(ECO_BUILD) $(1) $(ROUTER) $(ROUTER_LOG) $(ECO_BUILD)/views/$(2).log flow/$(3).tcl \
   > /dev/null 2>&1 || { tail -20 $(ECO_BUILD)/views/$(2).log; exit 1; }
 
@@ -129,22 +139,29 @@ $(ECO_BUILD)/views/mlsd.lef: $(ECO_BUILD)/views.sum
 
 eco-views: $(ECO_BUILD)/views/mlsd.lef
 
-# the ECO configuration's bench on the patched copy, for continuous integration
-ci-eco: eco-cases
-	$(SIGNOFF) run signoff/mlsd_eco.toml --only lock,design,bench -j 8 --out build/signoff/ci_eco
+# With a patch, make signoff also signs off the ECO layout by the ECO's configuration, and takes the hand-off set and
+# the own scripts from it (flow/backend.mk); continuous integration runs the bench of that configuration.
+ECO_LAYOUT_VARS = LAYOUT=$(ECO_BUILD) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) RESET_RTL="$(ECO_RTL_FILES)"
 
-# sign-off power check of the ECO layout over the workload's steady-state window of release 1.1
-eco-power-window: eco-route eco-cases
-	$(MAKE) --no-print-directory power-window POWER_WINDOW_CONFIG=signoff/mlsd_eco_window.toml \
-	  POWER_WINDOW_OUT=build/signoff/mlsd_eco_window
+ifneq ($(ECO_PATCH),)
+signoff: eco-config eco-route eco-views $(ECO_SIGNOFF_INPUTS)
+ci: ci-eco
+endif
 
-# clock arrival by sink group on release 1.1's routed layout and on the ECO layout, each corner in a session of its
-# own, on each layout's own extraction
-eco-clock-groups: $(BUILD)/final/mlsd.odb $(ECO_BUILD)/final/mlsd.odb
+eco-config:
+	@test -n "$(ECO_CONFIG)" && test -f "$(ECO_CONFIG)" \
+	  || { echo "eco: no sign-off configuration of the ECO; set ECO_CONFIG"; exit 1; }
+
+ci-eco: eco-config eco-source $(ECO_SIGNOFF_INPUTS)
+	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench -j 8 --out build/signoff/ci_eco
+
+# clock arrival by sink group on the start and on the ECO layout, each corner in a session of its own, on each
+# layout's own extraction
+eco-clock-groups: $(ECO_START) $(ECO_BUILD)/final/mlsd.odb
 	mkdir -p $(ECO_BUILD)/clock_groups
-	for layout in $(BUILD) $(ECO_BUILD); do for corner in slow fast; do \
-	  name=$$(basename $$layout)_$$corner; \
-	  CLOCK_CORNER=$$corner CLOCK_DATABASE=$$layout/final/mlsd.odb CLOCK_EXTRACT=1 \
+	for layout in start:$(ECO_START) eco:$(ECO_BUILD)/final/mlsd.odb; do for corner in slow fast; do \
+	  name=$${layout%%:*}_$$corner; \
+	  CLOCK_CORNER=$$corner CLOCK_DATABASE=$${layout#*:} CLOCK_EXTRACT=1 \
 	  CLOCK_REPORT=$(ECO_BUILD)/clock_groups/$$name.rpt $(ROUTER) $(ROUTER_LOG) \
 	    $(ECO_BUILD)/clock_groups/$$name.log flow/report_clock_groups.tcl > /dev/null 2>&1 \
 	    || { tail -20 $(ECO_BUILD)/clock_groups/$$name.log; exit 1; }; \

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Writes the edits that turn release 1.1's routed netlist into the patched design.
+"""Writes the edits that turn the start's routed netlist into the patched design.
 
 Registers, memories and ports are matched by name between the patched synthesis and the routed netlist, and every net
 of both is simulated on the same random patterns at those boundaries. An endpoint (a register or memory input, or an
@@ -19,8 +19,9 @@ import netlist as nl
 
 MAX_FANOUT = 8
 LEAF_REACH_UM = 120.0
-# a gate's first buffer by the flops of its bank, as release 1.1's tree has them (flow/backend_settings.tcl)
-GATE_BUFFERS = {16: 'sg13g2_buf_2', 40: 'sg13g2_buf_4', 64: 'sg13g2_buf_8'}
+# a gate's first buffer by the flops of its bank, as the flow's tree has them (flow/backend_settings.tcl)
+GATE_BUFFERS = [(16, 'sg13g2_buf_2'), (40, 'sg13g2_buf_4')]
+GATE_BUFFER_LARGEST = 'sg13g2_buf_8'
 GATE_LEAF_BUFFER = 'sg13g2_buf_8'
 SCAN_REACH_UM = 1200.0
 STAGE_UM = 300.0
@@ -35,6 +36,9 @@ BUFFER = re.compile(r'^sg13g2_buf_\d+$')
 DIODE = 'sg13g2_antennanp'
 TIE = {'sg13g2_tiehi': "1'b1", 'sg13g2_tielo': "1'b0"}
 SYNCHRONISER_FIRST = re.compile(r'\.stage1(\$|$)')
+# Leaves of the register file and the lanes take no new flop, so that their region holds their own cells alone.
+CLOSED_LEAVES = re.compile(r'^u_acs_array|pm_regfile')
+SCAN_IN = re.compile(r'^scan_in\[(\d+)\]$')
 
 
 def arguments():
@@ -195,6 +199,13 @@ def read_def_places(path):
                 if match and pin_name:
                     places['port ' + pin_name] = (int(match.group(1)) / scale, int(match.group(2)) / scale)
     return places
+
+
+def gate_buffer(flops):
+    for most, cell in GATE_BUFFERS:
+        if flops <= most:
+            return cell
+    return GATE_BUFFER_LARGEST
 
 
 def distance(a, b):
@@ -713,7 +724,7 @@ def main():
                  and cells[routed_graph.netlist.cells[load[0]]].kind == 'register']
         if not sinks or len(sinks) != len(loads):
             continue
-        if any(load[0].startswith('u_acs_array') or 'pm_regfile' in load[0] for load in sinks):
+        if any(CLOSED_LEAVES.search(load[0]) for load in sinks):
             continue
         root = clock_root(net)
         if root is None:
@@ -808,7 +819,7 @@ def main():
         routed.added[tap] = routed.added.get(tap, 0) + 1
         bank = gate_banks[name]
         first = 'eco_gate_buffer_%d' % (new_gates.index(name) + 1)
-        edits.cell(first, GATE_BUFFERS[min(size for size in GATE_BUFFERS if size >= len(bank))], where)
+        edits.cell(first, gate_buffer(len(bank)), where)
         first_net = edits.net('eco_gate_net')
         edits.connect(first, 'A', new_gate_output[patched.pin_net(instance, 'GCLK')][1])
         edits.connect(first, 'X', first_net)
@@ -836,9 +847,31 @@ def main():
                     return instance, copy
         return None, None
 
+    def clock_port(net):
+        """The clock port behind a clock pin's net, through buffers, inverters and clock gates."""
+        seen = 0
+        while seen < 64:
+            driver = routed_graph.driver.get(net)
+            if driver is None:
+                return None
+            instance, pin = driver
+            if instance == 'port':
+                return pin
+            cell = cells[routed_graph.netlist.cells[instance]]
+            if cell.kind == 'gate':
+                net = routed_graph.pin_net(instance, 'CLK')
+            elif cell.functions.get(pin) in ('A', '!(A)'):
+                net = routed_graph.pin_net(instance, 'A')
+            else:
+                return None
+            seen += 1
+        return None
+
+    scan_inputs = sorted(int(SCAN_IN.match(port).group(1)) for port, direction in routed_graph.netlist.ports.items()
+                         if direction == 'input' and SCAN_IN.match(port))
     chains = []
     chain_of = {}
-    for index in range(8):
+    for index in scan_inputs:
         flop, _ = next_flop(routed_graph.net('scan_in[%d]' % index))
         chain = []
         while flop is not None and flop not in chain_of:
@@ -848,13 +881,19 @@ def main():
         chains.append(chain)
     lengths_before = [len(chain) for chain in chains]
 
+    # each chain shifts on one clock, so a new flop joins only a chain of its own clock
+    chain_clocks = []
+    for chain in chains:
+        clocks = {clock_port(routed_graph.pin_net(flop, 'CLK')) for flop in chain}
+        chain_clocks.append(clocks.pop() if len(clocks) == 1 else None)
+
     scan_lines = []
     scan_enable = routed_graph.net('scan_en')
     for name in added:
         instance = new_register_cells[name]
         where = place['register:' + name]
         clock = clock_domain(instance)
-        allowed = [7] if clock == 'ring_clk' else list(range(7))
+        allowed = [index for index, chain_clock in enumerate(chain_clocks) if chain_clock == clock]
         candidates = []
         for chain_index in allowed:
             chain = chains[chain_index]
@@ -913,6 +952,7 @@ def main():
     report.extend(clock_lines)
     report.append('scan chain lengths before: %s' % ' '.join(str(n) for n in lengths_before))
     report.append('scan chain lengths after:  %s' % ' '.join(str(len(chain)) for chain in chains))
+    report.append('scan chain clocks: %s' % ' '.join(str(clock) for clock in chain_clocks))
     report.extend(scan_lines)
     report.append('new clock gates: %d' % len(new_gates))
     report.append('new registers:')

@@ -138,20 +138,24 @@ handoff: $(HANDOFF)/mlsd.gds
 	python3 flow/handoff.py manifest --report $(SIGNOFF_OUT)/report.json --signed-gds $(LAYOUT)/final/mlsd.gds \
 	  --out $(HANDOFF)
 
-# sign-off: release 1.1's layout by its configuration, then release 1.2's ECO layout by its own; the hand-off set
-# and the project's own scripts, which other includes add to SIGNOFF_SCRIPTS as make targets, come from the ECO
-# layout. Every step always runs, and any one failing fails the target.
+# sign-off of the flow's layout by its configuration. With an ECO (eco/eco.mk), the ECO layout is then signed off by
+# the ECO's own configuration, and the hand-off set and the project's own scripts, which other includes add to
+# SIGNOFF_SCRIPTS as make targets, come from the ECO layout. Every step always runs, and any one failing fails the
+# target.
 SIGNOFF_SCRIPTS ?=
 SIGNOFF_SCRIPTS += power-sources-check footprint-check
 # SIGNOFF_FLAGS=--record has the runs write runs/signoff.csv, which later runs compare with
 SIGNOFF_FLAGS ?=
-ECO_LAYOUT_VARS = LAYOUT=build/eco SIGNOFF_OUT=build/signoff/mlsd_eco RESET_RTL="$(ECO_RTL_FILES)"
 
-signoff: route views eco-route eco-views eco-cases
+# The sub-makes are called through SIGNOFF_MAKE rather than MAKE by name, because make -n runs every recipe line that
+# names MAKE, and this line also starts the sign-off runs.
+SIGNOFF_MAKE = $(MAKE)
+
+signoff: route views
 	status=0; \
 	$(SIGNOFF) run signoff/mlsd.toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/mlsd || status=1; \
-	$(SIGNOFF) run signoff/mlsd_eco.toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/mlsd_eco || status=1; \
-	$(MAKE) --no-print-directory handoff $(ECO_LAYOUT_VARS) || status=1; \
+	$(if $(ECO_PATCH),$(SIGNOFF) run $(ECO_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT) || status=1;) \
+	$(SIGNOFF_MAKE) --no-print-directory handoff $(if $(ECO_PATCH),$(ECO_LAYOUT_VARS)) || status=1; \
 	if [ -z "$(strip $(SIGNOFF_SCRIPTS))" ]; then echo "signoff: no own sign-off scripts are listed"; status=1; \
-	else $(MAKE) -k $(SIGNOFF_SCRIPTS) $(ECO_LAYOUT_VARS) || status=1; fi; \
+	else $(SIGNOFF_MAKE) -k $(SIGNOFF_SCRIPTS) $(if $(ECO_PATCH),$(ECO_LAYOUT_VARS)) || status=1; fi; \
 	exit $$status

@@ -61,7 +61,7 @@ define reset_x_run
 	[ $$status -eq 0 ] && grep -q '^RESET X PASS$$' $(2)/sim.log
 endef
 
-# the RTL of the layout under check; the ECO's sign-off gives the patched copy
+# the RTL of the layout under check; an ECO's sign-off gives the patched copy
 RESET_RTL ?= $(RTL_FILES)
 
 reset-x-check:
@@ -196,7 +196,6 @@ footprint-check-fault: $(FOOTPRINT_LEF)
 
 # sign-off power check on the workload's steady-state window only
 POWER_WINDOW_OUT ?= build/signoff/mlsd_window
-# signoff/mlsd_eco_window.toml gives release 1.2's layout the same window
 POWER_WINDOW_CONFIG ?= signoff/mlsd_window.toml
 
 .PHONY: power-window

@@ -1,166 +1,0 @@
-include = ["signoff/mlsd.limits.toml", "signoff/power_sources.toml"]
-design = "eco/design.json"     # the RTL as patched by eco/quality.patch, in build/eco/src
-
-[files]
-synth = "build/eco/synth/mlsd.v"
-def = "build/eco/final/mlsd.def"
-gds = "build/eco/final/mlsd.gds"
-
-# Release 1.2 is an ECO on release 1.1's routed database: pins, their order, the outline and every placed cell stay.
-[frozen]
-start = "build/flow/final/mlsd.def"
-keep = ["pins", "pin_order", "outline", "placement"]
-# The 46 cells that the patch leaves without a load, swept by eco/patch_netlist.py (build/eco/patch/patch.rpt): the
-# gates of the old read multiplexer of ring_out_data and of the old next state of push_dirty.
-except = [
-          "_052040_", "_053875_", "_053887_", "_053888_", "_053891_", "_053892_", "_064428_", "_064429_",
-          "_064457_", "_064877_", "_073607_", "_073608_", "_073610_", "_073611_", "_073614_", "_073615_",
-          "_073616_", "_073617_", "_073618_", "_073619_", "_073620_", "_080213_", "_080572_", "_080591_",
-          "_080594_", "_080595_", "_080596_", "_080597_", "_080719_", "_080720_", "_080721_", "_080722_",
-          "_080723_", "_080724_", "_080725_", "_080726_", "_080727_", "_080728_", "_080729_", "_080730_",
-          "_080731_", "_080732_", "_080733_", "_080734_", "_080735_", "_080736_"]
-reason = "release 1.2 adds the antenna quality registers to the signed-off layout of release 1.1 as a metal and new-cell change"
-
-[[goal]]
-figure = "cells_moved"         # no cell of release 1.1 moves
-max = 0
-
-[[goal]]
-figure = "power_mw"            # release 1.1's 41.48 mW, 163 new flops at 5 uW and 18 clock buffers at 7 uW, rounded up
-max = 42.5
-
-[[mode]]
-name = "func"
-sdc = ["flow/sdc/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["flow/sdc/shift.sdc"]
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "flops become scan flops after the floorplan and are stitched into eight chains after global placement; the RTL ties scan_out low"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_cfg_sync.pull_request", "u_cfg_sync.pull_acknowledge", "u_cfg_sync.push_request", "u_cfg_sync.push_acknowledge"]
-reason = "four-phase handshake requests and acknowledges of the settings pull and the status push, each into a sync_2ff"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_cfg_sync.hold_control", "u_cfg_sync.hold_scale", "u_cfg_sync.hold_blocks", "u_cfg_sync.hold_dropped", "u_cfg_sync.hold_alone", "u_cfg_sync.hold_long", "u_cfg_sync.hold_fifo_drops"]
-reason = "held settings and counts, captured only while the synchronised request or acknowledge shows them stable"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_cfg_sync.hold_quality_frame", "u_cfg_sync.hold_signal0", "u_cfg_sync.hold_signal1", "u_cfg_sync.hold_noise0", "u_cfg_sync.hold_noise1"]
-to = ["u_cfg_sync.status_quality_frame", "u_cfg_sync.status_signal0", "u_cfg_sync.status_signal1", "u_cfg_sync.status_noise0", "u_cfg_sync.status_noise1"]
-reason = "antenna quality copies of release 1.2, held beside the counts and captured into the status snapshot by the same push"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "ring_rst_n"]
-modes = ["func"]
-reason = "each reset asserts at once and releases through the reset_sync of its own domain"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "scan_mode bypasses the reset synchronisers in test, where the tester holds both resets inactive during shift"
-
-[decks]
-extra_rules = false            # as in a release of over 10,000 cells; they passed on the first routed layout and take over an hour
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-
-[[timing.port]]
-name = "scan_*"                # south, scan chains outside shift
-modes = ["func"]
-input_ns = [0.0, 2.0]
-output_ns = [0.0, 2.0]
-
-[[timing.port]]
-name = "*"                     # scan shift at 25 MHz, every port against the tester
-modes = ["shift"]
-input_ns = [0.0, 10.0]
-output_ns = [0.0, 10.0]
-
-[[timing.macro_pin]]
-name = ["u_frame_ctl.u_blk_ram0.u_macro/A_DOUT*", "u_frame_ctl.u_blk_ram1.u_macro/A_DOUT*", "u_frame_ctl.u_pilot_ram.u_macro/A_DOUT*", "u_traceback.u_dec_ram0.u_macro/A_DOUT*", "u_traceback.u_dec_ram1.u_macro/A_DOUT*"]
-reason = "the memories' Liberty limits A_DOUT to 6.4e-14 pF, below any wire; the constraints hold these outputs to 64 fF"
-
-[[extra_bench]]                # tests of the gated register banks, one run for each kind of bank
-top = "gating_tb"
-files = ["tests/gating/gating_tb.sv"]
-plusargs = ["+test=queue", "+test=weights", "+test=pipeline", "+test=memory_read", "+test=memory_input",
-            "+test=status", "+test=frontend"]
-
-[[extra_bench]]                # the antenna quality registers against the patched model (tests/quality/README.rst)
-top = "quality_tb"
-files = ["tests/quality/quality_tb.sv"]
-plusargs = ["+run=settings", "+run=interferer", "+run=lost_pilot", "+run=core_reset", "+run=abandoned",
-            "+run=first_push", "+run=ring_reset", "+run=code_range", "+run=push_wait"]
-
-[[fault]]
-name = "quality_late"
-patch = "tests/faults/quality_late.patch"
-command = "tests/quality/run.sh settings"
-says = "BENCH FAIL settings"
-
-[[fault]]
-name = "combiner_weight_missed"
-patch = "tests/faults/combiner_weight_missed_eco.patch"
-command = "tests/unit/est_step_weight_run.sh build/eco/src/rtl"
-says = "STEP WEIGHT FAIL"
-
-[[fault]]
-name = "gate_queue"
-patch = "tests/faults/gate_queue.patch"
-command = "tests/gating/run.sh queue"
-says = "BENCH FAIL queue"
-
-[[fault]]
-name = "gate_weights"
-patch = "tests/faults/gate_weights.patch"
-command = "tests/gating/run.sh weights"
-says = "BENCH FAIL weights"
-
-[[fault]]
-name = "gate_pipeline"
-patch = "tests/faults/gate_pipeline.patch"
-command = "tests/gating/run.sh pipeline"
-says = "BENCH FAIL pipeline"
-
-[[fault]]
-name = "gate_memory_read"
-patch = "tests/faults/gate_memory_read.patch"
-command = "tests/gating/run.sh memory_read"
-says = "BENCH FAIL memory_read"
-
-[[fault]]
-name = "gate_memory_input"
-patch = "tests/faults/gate_memory_input.patch"
-command = "tests/gating/run.sh memory_input"
-says = "BENCH FAIL memory_input"
-
-[[fault]]
-name = "gate_frontend"
-patch = "tests/faults/gate_frontend.patch"
-command = "tests/gating/run.sh frontend"
-says = "BENCH FAIL frontend"
-
-[[fault]]
-name = "gate_status"
-patch = "tests/faults/gate_status.patch"
-command = "tests/gating/run.sh status"
-says = "BENCH FAIL status"
