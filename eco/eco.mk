@@ -19,6 +19,7 @@ ECO_SIGNOFF_OUT ?= build/signoff/$(basename $(notdir $(ECO_CONFIG)))
 # read once the patched copy exists
 ECO_RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('$(ECO_BUILD)/design.json'))['files']))" \
   2> /dev/null)
+ECO_PATCH_SCRIPTS := eco/patch_netlist.py eco/netlist.py
 ECO_LIBERTY := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(foreach macro,$(MACROS),$(PLATFORM)/lib/$(macro)_slow_1p08V_125C.lib)
 
@@ -50,22 +51,34 @@ $(ECO_BUILD)/synth/mlsd.v: $(ECO_BUILD)/synth.sum
 
 eco-synth: $(ECO_BUILD)/synth/mlsd.v
 
+# clock arrival at the start's gates and their banks, by which the patch script picks the new gates' taps
+$(ECO_BUILD)/arrivals.sum: $(ECO_START) FORCE
+	$(call content_sum,$(ECO_START) eco/gate_arrivals.tcl $(BACKEND_SETTINGS) $(SDC_FILES))
+
+$(ECO_BUILD)/arrivals/gates.tsv: $(ECO_BUILD)/arrivals.sum
+	rm -rf $(ECO_BUILD)/arrivals
+	mkdir -p $(ECO_BUILD)/arrivals
+	GATE_ARRIVAL_DATABASE=$(ECO_START) GATE_ARRIVAL_REPORT=$@ $(ROUTER) $(ROUTER_LOG) \
+	  $(ECO_BUILD)/arrivals/gate_arrivals.log eco/gate_arrivals.tcl > /dev/null 2>&1 \
+	  || { tail -20 $(ECO_BUILD)/arrivals/gate_arrivals.log; exit 1; }
+
 # The start must be the released database: its DEF and netlist are held to the sums recorded at its release before
 # anything is edited.
-$(ECO_BUILD)/patch.sum: $(ECO_BUILD)/synth/mlsd.v $(ECO_START) FORCE
+$(ECO_BUILD)/patch.sum: $(ECO_BUILD)/synth/mlsd.v $(ECO_START) $(ECO_BUILD)/arrivals/gates.tsv FORCE
 	@test -n "$(ECO_START_SUMS)" || { echo "eco: no sums of the start given; set ECO_START_SUMS"; exit 1; }
 	@for file in $(ECO_START_DEF) $(ECO_START_NETLIST); do \
 	  grep -q " $$file$$" $(ECO_START_SUMS) || { echo "eco: $(ECO_START_SUMS) holds no sum of $$file"; exit 1; }; \
 	done
 	sha256sum --check --strict $(ECO_START_SUMS)
-	$(call content_sum,$< $(ECO_START_NETLIST) $(ECO_START_DEF) eco/patch_netlist.py eco/netlist.py)
+	$(call content_sum,$< $(ECO_START_NETLIST) $(ECO_START_DEF) $(ECO_BUILD)/arrivals/gates.tsv $(ECO_PATCH_SCRIPTS))
 
 $(ECO_BUILD)/patch/edits.tcl: $(ECO_BUILD)/patch.sum
 	rm -rf $(ECO_BUILD)/patch
 	mkdir -p $(ECO_BUILD)/patch
 	python3 eco/patch_netlist.py $(foreach lib,$(ECO_LIBERTY),--liberty $(lib)) \
 	  --patched-synthesis $(ECO_BUILD)/synth/mlsd.v --routed-netlist $(ECO_START_NETLIST) \
-	  --routed-def $(ECO_START_DEF) --edits $@.new --report $(ECO_BUILD)/patch/patch.rpt \
+	  --routed-def $(ECO_START_DEF) --gate-arrivals $(ECO_BUILD)/arrivals/gates.tsv \
+	  --edits $@.new --report $(ECO_BUILD)/patch/patch.rpt \
 	  > $(ECO_BUILD)/patch/patch.log 2>&1 || { tail -20 $(ECO_BUILD)/patch/patch.log; exit 1; }
 	mv $@.new $@
 
@@ -156,8 +169,9 @@ ci-eco: eco-config eco-source $(ECO_SIGNOFF_INPUTS)
 	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench -j 8 --out build/signoff/ci_eco
 
 # clock arrival by sink group on the start and on the ECO layout, each corner in a session of its own, on each
-# layout's own extraction
-eco-clock-groups: $(ECO_START) $(ECO_BUILD)/final/mlsd.odb
+# layout's own extraction; then the slow-corner arrival of every gate's bank on the ECO layout, the new gates marked
+eco-clock-groups: $(ECO_START) $(ECO_BUILD)/final/mlsd.odb $(ECO_BUILD)/arrivals/gates.tsv
+	rm -rf $(ECO_BUILD)/clock_groups
 	mkdir -p $(ECO_BUILD)/clock_groups
 	for layout in start:$(ECO_START) eco:$(ECO_BUILD)/final/mlsd.odb; do for corner in slow fast; do \
 	  name=$${layout%%:*}_$$corner; \
@@ -166,4 +180,9 @@ eco-clock-groups: $(ECO_START) $(ECO_BUILD)/final/mlsd.odb
 	    $(ECO_BUILD)/clock_groups/$$name.log flow/report_clock_groups.tcl > /dev/null 2>&1 \
 	    || { tail -20 $(ECO_BUILD)/clock_groups/$$name.log; exit 1; }; \
 	done; done
+	GATE_ARRIVAL_DATABASE=$(ECO_BUILD)/final/mlsd.odb GATE_ARRIVAL_REPORT=$(ECO_BUILD)/clock_groups/gates.tsv \
+	  $(ROUTER) $(ROUTER_LOG) $(ECO_BUILD)/clock_groups/gate_arrivals.log eco/gate_arrivals.tcl > /dev/null 2>&1 \
+	  || { tail -20 $(ECO_BUILD)/clock_groups/gate_arrivals.log; exit 1; }
 	cat $(ECO_BUILD)/clock_groups/*.rpt
+	awk -F '\t' 'NR == FNR { start[$$1] = 1; next } FNR == 1 || !($$1 in start) { print }' \
+	  $(ECO_BUILD)/arrivals/gates.tsv $(ECO_BUILD)/clock_groups/gates.tsv

@@ -24,6 +24,7 @@ GATE_BUFFERS = [(16, 'sg13g2_buf_2'), (40, 'sg13g2_buf_4')]
 GATE_BUFFER_LARGEST = 'sg13g2_buf_8'
 GATE_LEAF_BUFFER = 'sg13g2_buf_8'
 SCAN_REACH_UM = 1200.0
+TAP_REACH_UM = 600.0
 STAGE_UM = 300.0
 REGISTER_SCAN = {
     'sg13g2_dfrbpq_1': 'sg13g2_sdfrbpq_1',
@@ -47,6 +48,7 @@ def arguments():
     parser.add_argument('--patched-synthesis', required=True)
     parser.add_argument('--routed-netlist', required=True)
     parser.add_argument('--routed-def', required=True)
+    parser.add_argument('--gate-arrivals', required=True)
     parser.add_argument('--edits', required=True)
     parser.add_argument('--report', required=True)
     return parser.parse_args()
@@ -199,6 +201,26 @@ def read_def_places(path):
                 if match and pin_name:
                     places['port ' + pin_name] = (int(match.group(1)) / scale, int(match.group(2)) / scale)
     return places
+
+
+def read_gate_arrivals(path):
+    """Clock gates of the start with their tap net, the tap's arrival and their bank's mean arrival, in ns."""
+    gates = []
+    with open(path) as handle:
+        columns = handle.readline().rstrip('\n').split('\t')
+        for line in handle:
+            row = dict(zip(columns, line.rstrip('\n').split('\t')))
+            gates.append({'tap': row['tap'].replace('\\', ''), 'tap_arrival': float(row['tap_arrival']),
+                          'flops': int(row['flops']), 'mean': float(row['mean'])})
+    if not gates:
+        sys.exit('patch_netlist: %s lists no clock gate' % path)
+    return gates
+
+
+def median(values):
+    ordered = sorted(values)
+    middle = len(ordered) // 2
+    return ordered[middle] if len(ordered) % 2 else (ordered[middle - 1] + ordered[middle]) / 2
 
 
 def gate_buffer(flops):
@@ -795,9 +817,10 @@ def main():
         edits.connect(instance, 'CLK', leaf_net)
         clock_lines.append('  %s on new leaf %s, a sibling of %s' % (name, leaf_net, sibling))
 
-    # Each new gate taps the tree where release 1.1's gates do, on the nearest net with room that drives a gate of
-    # its clock, and drives one first-level buffer sized for its bank, which drives the flops or a leaf buffer for
-    # each eight of them.
+    # Each new gate taps a net of its clock that already feeds a gate and has room for one more load. Its bank should
+    # arrive with the clock's gated registers, so of the taps within TAP_REACH_UM of the bank it takes the one whose
+    # arrival, plus the insertion below the start's gates of the same first buffer, lands nearest their mean arrival.
+    # The nearest tap can be an early leaf, which puts the whole bank ahead of its group.
     gate_taps = {}
     for instance, cell_name in routed_graph.netlist.cells.items():
         if cells[cell_name].kind != 'gate':
@@ -806,24 +829,53 @@ def main():
         root = clock_root(net)
         if root is not None:
             gate_taps[net] = root
+    start_gates = read_gate_arrivals(options.gate_arrivals)
+    tap_arrivals = {}
+    for gate in start_gates:
+        tap_arrivals.setdefault(gate['tap'], []).append(gate['tap_arrival'])
+    missing = sorted(net for net in gate_taps if net not in tap_arrivals)
+    if missing:
+        sys.exit('patch_netlist: no arrival for the gate taps %s' % missing[:5])
+    gated_flops = {}
+    gated_total = {}
+    for gate in start_gates:
+        root = gate_taps.get(gate['tap'])
+        gated_flops[root] = gated_flops.get(root, 0) + gate['flops']
+        gated_total[root] = gated_total.get(root, 0.0) + gate['mean'] * gate['flops']
+    insertions = {}
+    for gate in start_gates:
+        insertions.setdefault(gate_buffer(gate['flops']), []).append(gate['mean'] - gate['tap_arrival'])
+
     for name in new_gates:
         instance = new_gate_cells[name]
         clock = clock_domain(instance)
         where = gate_place[name]
-        taps = sorted((distance(routed.place_of_net(net) or where, where), net) for net, root in gate_taps.items()
-                      if root == clock and routed.fanout(net) < MAX_FANOUT)
+        bank = gate_banks[name]
+        if clock not in gated_flops:
+            sys.exit('patch_netlist: no gate of the start on %s to take the arrival of %s from' % (clock, name))
+        target = gated_total[clock] / gated_flops[clock]
+        insertion = median(insertions.get(gate_buffer(len(bank)), [value for values in insertions.values()
+                                                                   for value in values]))
+        taps = []
+        for net, root in gate_taps.items():
+            if root != clock or routed.fanout(net) >= MAX_FANOUT:
+                continue
+            expected = sum(tap_arrivals[net]) / len(tap_arrivals[net]) + insertion
+            gap = distance(routed.place_of_net(net) or where, where)
+            taps.append((abs(expected - target), gap, net, expected))
         if not taps:
             sys.exit('patch_netlist: no gate tap with room for %s' % name)
-        tap = taps[0][1]
+        within = [tap for tap in taps if tap[1] <= TAP_REACH_UM] or taps
+        _, gap, tap, expected = min(within)
         edits.connect(instance, 'CLK', tap)
         routed.added[tap] = routed.added.get(tap, 0) + 1
-        bank = gate_banks[name]
         first = 'eco_gate_buffer_%d' % (new_gates.index(name) + 1)
         edits.cell(first, gate_buffer(len(bank)), where)
         first_net = edits.net('eco_gate_net')
         edits.connect(first, 'A', new_gate_output[patched.pin_net(instance, 'GCLK')][1])
         edits.connect(first, 'X', first_net)
-        clock_lines.append('  gate %s on %s, %d flops' % (name, tap, len(bank)))
+        clock_lines.append('  gate %s on %s, %d flops, %.0f um away; bank expected at %.3f ns, gated registers at %.3f ns'
+                           % (name, tap, len(bank), gap, expected, target))
         if len(bank) <= MAX_FANOUT:
             for flop in bank:
                 edits.connect(new_register_cells[flop], 'CLK', first_net)
