@@ -17,8 +17,8 @@ ECO_START_DEF = $(ECO_START:.odb=.def)
 ECO_START_NETLIST = $(ECO_START:.odb=.v)
 ECO_SIGNOFF_OUT ?= build/signoff/$(basename $(notdir $(ECO_CONFIG)))
 # read once the patched copy exists
-ECO_RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('$(ECO_BUILD)/design.json'))['files']))" \
-  2> /dev/null)
+ECO_RTL_FILES = $(shell python3 -c \
+  "import json; print(' '.join(json.load(open('$(ECO_BUILD)/design.json'))['files']))" 2> /dev/null)
 ECO_PATCH_SCRIPTS := eco/patch_netlist.py eco/netlist.py
 ECO_LIBERTY := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(foreach macro,$(MACROS),$(PLATFORM)/lib/$(macro)_slow_1p08V_125C.lib)

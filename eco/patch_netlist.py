@@ -874,8 +874,8 @@ def main():
         first_net = edits.net('eco_gate_net')
         edits.connect(first, 'A', new_gate_output[patched.pin_net(instance, 'GCLK')][1])
         edits.connect(first, 'X', first_net)
-        clock_lines.append('  gate %s on %s, %d flops, %.0f um away; bank expected at %.3f ns, gated registers at %.3f ns'
-                           % (name, tap, len(bank), gap, expected, target))
+        clock_lines.append('  gate %s on %s, %d flops, %.0f um away; bank expected at %.3f ns, gated registers at '
+                           '%.3f ns' % (name, tap, len(bank), gap, expected, target))
         if len(bank) <= MAX_FANOUT:
             for flop in bank:
                 edits.connect(new_register_cells[flop], 'CLK', first_net)

@@ -29,9 +29,8 @@ while {[gets $channel line] >= 0} {
 close $channel
 set release_cells [dict keys $release_status]
 
-# Sign-off read hold about 0.02 ns below the routed estimate in release 1.1 (+0.074 against +0.057 ns), so the
-# repair keeps 0.05 ns. Sign-off read the new logic's setup 0.39 ns below the router's extraction (-0.155 against
-# +0.232 ns, at its maximum RC and with the 5% derates), so the repair keeps 0.5 ns.
+# Sign-off reads hold and setup below the router's extraction, setup by up to 0.39 ns at its maximum RC with the
+# derates (eco/README.rst, Margins).
 set eco_hold_margin 0.05
 set eco_setup_margin 0.5
 puts "eco: before repair"
