@@ -55,13 +55,6 @@ in the previous revision of this table (commit c0737e7).
 | size (about 31,000 placed cells, estimate) | 67,081 synthesised, 75,087 placed | 68,682 synthesised, 78,713 placed (3,672 added, 46 removed) |
 | hand-off views agree with the layout | within 10 ps of the block's derated port slacks (3.9 ps at worst) (`make views-check`) | the same, 3.9 ps at worst |
 
-Release 1.2 is built by `make signoff` from a clean checkout of this tree: it builds and signs off release 1.1's
-layout in `build/flow/` and then the ECO in `build/eco/`, and takes the hand-off set and the own scripts from the ECO
-layout. Release 1.1 alone is `make route views` and `signoff run signoff/mlsd.toml` in the same tree (its RTL, flow
-and configuration are unchanged), or `make signoff` in a checkout of 4c87997. Release 1.0 is built from its own
-commit: `git checkout 02d6d4e`, then `make signoff` in an empty build folder; its pins come from its own pin placer,
-and its flow, RTL and constraints are those of `runs/release_1_0.rst`.
-
 ## What is closed and what is open
 
 Closed: the specification (`doc/specification.rst`, with the power section of release 1.1 and the quality registers
@@ -98,14 +91,27 @@ equivalence checker, each named only in `tools/`), the open tools that the kit's
 KLayout for the GDS), Verilator, Python 3 with NumPy, the IHP SG13G2 kit in `$PDK_ROOT`, and the `signoff` command,
 which is the project's sign-off.
 
+Each release is built from its own commit, by `git checkout COMMIT` and then `make signoff` in an empty build folder:
+
+| release | commit | what its `make signoff` builds |
+|---|---|---|
+| 1.0 | 02d6d4e | the flow's layout in `build/flow/`, its sign-off, the hand-off set and the own checks. Its pins come from its own pin placer, and its flow, RTL and constraints are those of `runs/release_1_0.rst`. |
+| 1.1 | 4c87997 | the same for release 1.1, whose routed DEF and netlist have the sums in `runs/release_1_1_start.sha256` |
+| 1.2 | 9b8c7e7 | release 1.1's layout in `build/flow/`, signed off by `signoff/mlsd.toml`, then the ECO of `eco/quality.patch` in `build/eco/`, signed off by `signoff/mlsd_eco.toml`. The hand-off set and the own checks come from the ECO layout, whose DEF and GDS have the SHA-256 sums 4c682ef3... and 9f8f8843... (`runs/release_1_2.rst`). |
+
+The GDS of releases 1.0 and 1.1 carries the date of its build in its header, and a rebuilt GDS differs from the
+released one there alone. Their DEF and netlists are the same. The README of commit 9b8c7e7 still describes release
+1.1, and release 1.2's record is `runs/release_1_2.rst` of the later commits. Release 1.2's `make signoff` took about
+an hour on eight threads, most of it in the two sign-off runs.
+
 | command | result |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the ECO configuration's bench on the patched copy, the flow through placement with its checks, equivalence of the placed netlist with the RTL, and the early sign-off run |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the flow through placement with its checks, equivalence of the placed netlist with the RTL, and the early sign-off run, and with `ECO_PATCH` the bench of the ECO's configuration |
 | `make place` | synthesis, floorplan, scan, placement (`build/flow/`) |
 | `make route views` | clock tree, routing, GDS and the hand-off views |
-| `make signoff` | the sign-off runs of release 1.1's layout and of release 1.2's ECO layout, the hand-off set from the ECO layout in `build/handoff/` with its manifest, and the project's own checks on it |
-| `make eco-route eco-views` | release 1.2's ECO on release 1.1's routed database (`build/eco/`), its GDS and views |
-| `make eco-clock-groups`, `make eco-power-window` | clock arrival by sink group on both layouts; the ECO layout's power over the steady-state window |
+| `make signoff` | the sign-off run of the flow's layout, the hand-off set in `build/handoff/` with its manifest, and the project's own checks. With `ECO_PATCH`, the ECO layout is signed off too, and the hand-off set and the checks come from it. |
+| `make eco-route eco-views ECO_PATCH=eco/NAME.patch` | an ECO on the flow's routed database (`build/eco/`), its GDS and views (`eco/README.rst`) |
+| `make eco-clock-groups ECO_PATCH=eco/NAME.patch` | clock arrival by sink group on the start and on the ECO layout, and the arrival of each new gate's bank |
 | `make clock-groups` | clock arrival by sink group after the tree and on the routed layout |
 | `make power-breakdown`, `make power-budget` | power by part, unit and bank from the sign-off run's power check, with the banks' load rates |
 | `make power-window` | the sign-off power check over the workload's steady-state window |
