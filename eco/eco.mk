@@ -169,7 +169,7 @@ ci-eco: eco-config eco-source $(ECO_SIGNOFF_INPUTS)
 	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench -j 8 --out build/signoff/ci_eco
 
 # clock arrival by sink group on the start and on the ECO layout, each corner in a session of its own, on each
-# layout's own extraction; then the slow-corner arrival of every gate's bank on the ECO layout, the new gates marked
+# layout's own extraction, then the slow-corner arrival of each new gate's bank on the ECO layout
 eco-clock-groups: $(ECO_START) $(ECO_BUILD)/final/mlsd.odb $(ECO_BUILD)/arrivals/gates.tsv
 	rm -rf $(ECO_BUILD)/clock_groups
 	mkdir -p $(ECO_BUILD)/clock_groups
