@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Writes the edits that turn release 1.1's routed netlist into the patched design.
+"""Writes the edits that turn the start's routed netlist into the patched design.
 
 Registers, memories and ports are matched by name between the patched synthesis and the routed netlist, and every net
 of both is simulated on the same random patterns at those boundaries. An endpoint (a register or memory input, or an
@@ -19,10 +19,12 @@ import netlist as nl
 
 MAX_FANOUT = 8
 LEAF_REACH_UM = 120.0
-# a gate's first buffer by the flops of its bank, as release 1.1's tree has them (flow/backend_settings.tcl)
-GATE_BUFFERS = {16: 'sg13g2_buf_2', 40: 'sg13g2_buf_4', 64: 'sg13g2_buf_8'}
+# a gate's first buffer by the flops of its bank, as the flow's tree has them (flow/backend_settings.tcl)
+GATE_BUFFERS = [(16, 'sg13g2_buf_2'), (40, 'sg13g2_buf_4')]
+GATE_BUFFER_LARGEST = 'sg13g2_buf_8'
 GATE_LEAF_BUFFER = 'sg13g2_buf_8'
 SCAN_REACH_UM = 1200.0
+TAP_REACH_UM = 600.0
 STAGE_UM = 300.0
 REGISTER_SCAN = {
     'sg13g2_dfrbpq_1': 'sg13g2_sdfrbpq_1',
@@ -35,6 +37,9 @@ BUFFER = re.compile(r'^sg13g2_buf_\d+$')
 DIODE = 'sg13g2_antennanp'
 TIE = {'sg13g2_tiehi': "1'b1", 'sg13g2_tielo': "1'b0"}
 SYNCHRONISER_FIRST = re.compile(r'\.stage1(\$|$)')
+# Leaves of the register file and the lanes take no new flop, so that their region holds their own cells alone.
+CLOSED_LEAVES = re.compile(r'^u_acs_array|pm_regfile')
+SCAN_IN = re.compile(r'^scan_in\[(\d+)\]$')
 
 
 def arguments():
@@ -43,6 +48,7 @@ def arguments():
     parser.add_argument('--patched-synthesis', required=True)
     parser.add_argument('--routed-netlist', required=True)
     parser.add_argument('--routed-def', required=True)
+    parser.add_argument('--gate-arrivals', required=True)
     parser.add_argument('--edits', required=True)
     parser.add_argument('--report', required=True)
     return parser.parse_args()
@@ -195,6 +201,33 @@ def read_def_places(path):
                 if match and pin_name:
                     places['port ' + pin_name] = (int(match.group(1)) / scale, int(match.group(2)) / scale)
     return places
+
+
+def read_gate_arrivals(path):
+    """Clock gates of the start with their tap net, the tap's arrival and their bank's mean arrival, in ns."""
+    gates = []
+    with open(path) as handle:
+        columns = handle.readline().rstrip('\n').split('\t')
+        for line in handle:
+            row = dict(zip(columns, line.rstrip('\n').split('\t')))
+            gates.append({'tap': row['tap'].replace('\\', ''), 'tap_arrival': float(row['tap_arrival']),
+                          'flops': int(row['flops']), 'mean': float(row['mean'])})
+    if not gates:
+        sys.exit('patch_netlist: %s lists no clock gate' % path)
+    return gates
+
+
+def median(values):
+    ordered = sorted(values)
+    middle = len(ordered) // 2
+    return ordered[middle] if len(ordered) % 2 else (ordered[middle - 1] + ordered[middle]) / 2
+
+
+def gate_buffer(flops):
+    for most, cell in GATE_BUFFERS:
+        if flops <= most:
+            return cell
+    return GATE_BUFFER_LARGEST
 
 
 def distance(a, b):
@@ -713,7 +746,7 @@ def main():
                  and cells[routed_graph.netlist.cells[load[0]]].kind == 'register']
         if not sinks or len(sinks) != len(loads):
             continue
-        if any(load[0].startswith('u_acs_array') or 'pm_regfile' in load[0] for load in sinks):
+        if any(CLOSED_LEAVES.search(load[0]) for load in sinks):
             continue
         root = clock_root(net)
         if root is None:
@@ -784,9 +817,10 @@ def main():
         edits.connect(instance, 'CLK', leaf_net)
         clock_lines.append('  %s on new leaf %s, a sibling of %s' % (name, leaf_net, sibling))
 
-    # Each new gate taps the tree where release 1.1's gates do, on the nearest net with room that drives a gate of
-    # its clock, and drives one first-level buffer sized for its bank, which drives the flops or a leaf buffer for
-    # each eight of them.
+    # Each new gate taps a net of its clock that already feeds a gate and has room for one more load. Its bank should
+    # arrive with the clock's gated registers, so of the taps within TAP_REACH_UM of the bank it takes the one whose
+    # arrival, plus the insertion below the start's gates of the same first buffer, lands nearest their mean arrival.
+    # The nearest tap can be an early leaf, which puts the whole bank ahead of its group.
     gate_taps = {}
     for instance, cell_name in routed_graph.netlist.cells.items():
         if cells[cell_name].kind != 'gate':
@@ -795,24 +829,53 @@ def main():
         root = clock_root(net)
         if root is not None:
             gate_taps[net] = root
+    start_gates = read_gate_arrivals(options.gate_arrivals)
+    tap_arrivals = {}
+    for gate in start_gates:
+        tap_arrivals.setdefault(gate['tap'], []).append(gate['tap_arrival'])
+    missing = sorted(net for net in gate_taps if net not in tap_arrivals)
+    if missing:
+        sys.exit('patch_netlist: no arrival for the gate taps %s' % missing[:5])
+    gated_flops = {}
+    gated_total = {}
+    for gate in start_gates:
+        root = gate_taps.get(gate['tap'])
+        gated_flops[root] = gated_flops.get(root, 0) + gate['flops']
+        gated_total[root] = gated_total.get(root, 0.0) + gate['mean'] * gate['flops']
+    insertions = {}
+    for gate in start_gates:
+        insertions.setdefault(gate_buffer(gate['flops']), []).append(gate['mean'] - gate['tap_arrival'])
+
     for name in new_gates:
         instance = new_gate_cells[name]
         clock = clock_domain(instance)
         where = gate_place[name]
-        taps = sorted((distance(routed.place_of_net(net) or where, where), net) for net, root in gate_taps.items()
-                      if root == clock and routed.fanout(net) < MAX_FANOUT)
+        bank = gate_banks[name]
+        if clock not in gated_flops:
+            sys.exit('patch_netlist: no gate of the start on %s to take the arrival of %s from' % (clock, name))
+        target = gated_total[clock] / gated_flops[clock]
+        insertion = median(insertions.get(gate_buffer(len(bank)), [value for values in insertions.values()
+                                                                   for value in values]))
+        taps = []
+        for net, root in gate_taps.items():
+            if root != clock or routed.fanout(net) >= MAX_FANOUT:
+                continue
+            expected = sum(tap_arrivals[net]) / len(tap_arrivals[net]) + insertion
+            gap = distance(routed.place_of_net(net) or where, where)
+            taps.append((abs(expected - target), gap, net, expected))
         if not taps:
             sys.exit('patch_netlist: no gate tap with room for %s' % name)
-        tap = taps[0][1]
+        within = [tap for tap in taps if tap[1] <= TAP_REACH_UM] or taps
+        _, gap, tap, expected = min(within)
         edits.connect(instance, 'CLK', tap)
         routed.added[tap] = routed.added.get(tap, 0) + 1
-        bank = gate_banks[name]
         first = 'eco_gate_buffer_%d' % (new_gates.index(name) + 1)
-        edits.cell(first, GATE_BUFFERS[min(size for size in GATE_BUFFERS if size >= len(bank))], where)
+        edits.cell(first, gate_buffer(len(bank)), where)
         first_net = edits.net('eco_gate_net')
         edits.connect(first, 'A', new_gate_output[patched.pin_net(instance, 'GCLK')][1])
         edits.connect(first, 'X', first_net)
-        clock_lines.append('  gate %s on %s, %d flops' % (name, tap, len(bank)))
+        clock_lines.append('  gate %s on %s, %d flops, %.0f um away; bank expected at %.3f ns, gated registers at '
+                           '%.3f ns' % (name, tap, len(bank), gap, expected, target))
         if len(bank) <= MAX_FANOUT:
             for flop in bank:
                 edits.connect(new_register_cells[flop], 'CLK', first_net)
@@ -836,9 +899,31 @@ def main():
                     return instance, copy
         return None, None
 
+    def clock_port(net):
+        """The clock port behind a clock pin's net, through buffers, inverters and clock gates."""
+        seen = 0
+        while seen < 64:
+            driver = routed_graph.driver.get(net)
+            if driver is None:
+                return None
+            instance, pin = driver
+            if instance == 'port':
+                return pin
+            cell = cells[routed_graph.netlist.cells[instance]]
+            if cell.kind == 'gate':
+                net = routed_graph.pin_net(instance, 'CLK')
+            elif cell.functions.get(pin) in ('A', '!(A)'):
+                net = routed_graph.pin_net(instance, 'A')
+            else:
+                return None
+            seen += 1
+        return None
+
+    scan_inputs = sorted(int(SCAN_IN.match(port).group(1)) for port, direction in routed_graph.netlist.ports.items()
+                         if direction == 'input' and SCAN_IN.match(port))
     chains = []
     chain_of = {}
-    for index in range(8):
+    for index in scan_inputs:
         flop, _ = next_flop(routed_graph.net('scan_in[%d]' % index))
         chain = []
         while flop is not None and flop not in chain_of:
@@ -848,13 +933,19 @@ def main():
         chains.append(chain)
     lengths_before = [len(chain) for chain in chains]
 
+    # each chain shifts on one clock, so a new flop joins only a chain of its own clock
+    chain_clocks = []
+    for chain in chains:
+        clocks = {clock_port(routed_graph.pin_net(flop, 'CLK')) for flop in chain}
+        chain_clocks.append(clocks.pop() if len(clocks) == 1 else None)
+
     scan_lines = []
     scan_enable = routed_graph.net('scan_en')
     for name in added:
         instance = new_register_cells[name]
         where = place['register:' + name]
         clock = clock_domain(instance)
-        allowed = [7] if clock == 'ring_clk' else list(range(7))
+        allowed = [index for index, chain_clock in enumerate(chain_clocks) if chain_clock == clock]
         candidates = []
         for chain_index in allowed:
             chain = chains[chain_index]
@@ -913,6 +1004,7 @@ def main():
     report.extend(clock_lines)
     report.append('scan chain lengths before: %s' % ' '.join(str(n) for n in lengths_before))
     report.append('scan chain lengths after:  %s' % ' '.join(str(len(chain)) for chain in chains))
+    report.append('scan chain clocks: %s' % ' '.join(str(clock) for clock in chain_clocks))
     report.extend(scan_lines)
     report.append('new clock gates: %d' % len(new_gates))
     report.append('new registers:')
