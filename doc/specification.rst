@@ -844,7 +844,26 @@ The grade keeps the clocks of `Clocks and resets`_ with the uncertainties above,
 and ``make clock-groups`` measure them, and are issued with the timing views. The sink groups are those of
 ``make clock-groups`` (``runs/clock_tree.rst``). Useful skew is allowed only as a designed offset of a sink group,
 listed in this section with the offset, its reason and its hold cost at the fast corner. No other sink group may
-leave the tree's balance. The grade has no designed offset unless this section lists it.
+leave the tree's balance. The grade has one designed offset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sink group
+     - offset
+     - reason
+     - hold cost at the fast corner
+   * - the five memories' ``A_CLK``
+     - each memory's clock is tapped on its own branch of the tree, on the net whose arrival comes closest to 0.3 ns
+       ahead of the mean arrival of its read registers (``memory_clock_offset``); the branch offers steps of 0.1 to
+       0.2 ns
+     - a read takes 5.53 ns of the cycle at the slow corner, derated, which left the read registers' setup and the
+       wire tens of picoseconds short with the clock at the registers' mean
+     - none on the read paths, whose data reach the registers 1.6 ns or more after the memory's clock; the memory
+       inputs gain hold by the same offset and keep over 3.5 ns of setup
+
+The offsets that the routed layout gives, and the hold and setup slack of each memory's paths, are recorded with the
+release (``runs/release_1_3.rst``).
 
 Steady-state power window
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -77,7 +77,7 @@ after the memory's clock, so the offset costs no hold there. This is the clock p
 With the memories early, run A2 was limited by the west inputs, ``fe_sample[22]`` at +0.011 ns. Its path carried a
 0.39 ns delay cell and two buffers that the placed hold repair had added for the 0.15 ns of extra hold that the
 first flops behind the inputs were given, and the fast corner still showed +0.152 ns of hold on those inputs. The
-west inputs now get only the common hold margin at placement, and a routed stage (``flow/hold_routed.tcl``) pads
+west inputs now get only the common hold margin at placement, and a routed stage (``flow/repair_routed.tcl``) pads
 every end that the router's extraction leaves below 0.05 ns. In run A3 it found none to pad, and the worst setup
 moved to +0.097 ns.
 
@@ -96,6 +96,12 @@ Run B closed timing but filled the core to 52.88%. The post-tree repair resized 
 most on paths that met (the router reports as much). A lower price of speed (run C) gave a better slack and no less
 area. Giving slack beyond the setup margin back to area and power after the setup repair (run D) resized 5,530
 cells, 3,742 of them down, and left the core at 52.33%, inside the window, with +0.019 ns at the correlator's back buffer.
+
+A full sign-off of run D's layout failed only the electrical check (besides the record, which still held release
+1.2's figures): one net, 160 um from an ``o21ai_1`` to a buffer, had been routed over 1.46 mm, and its 0.18 pF gave a
+slew of 2.67 ns against the 2.51 ns limit at the slow corner, where sign-off takes the capacitance 12% above the
+extraction. The routed stage now also repairs slew and capacitance with 15% of each limit in hand; it sized two
+cells and added two buffers, and the electrical check passed with the slack unchanged.
 
 West outputs stayed at +0.24 ns or more after routing in every run, so neither the output flops' sizes nor an
 early clock for the ``fe_tent_*`` flops were needed.
