@@ -19,12 +19,12 @@ done
 rm -rf "$work"
 mkdir -p "$work/in"
 
-# reference without the scan outputs, which the RTL ties low
+# reference without the scan outputs, which the RTL ties low, with array bits named as synthesis names them
 lib_args=()
 for lib in "${libs[@]}"; do
   lib_args+=(--lib "$lib")
 done
-gatesyn ref --top mlsd -G "LANES=$lanes" "${lib_args[@]}" --remove-port scan_out \
+gatesyn ref --top mlsd -G "LANES=$lanes" --names slang "${lib_args[@]}" --remove-port scan_out \
   --findings "$work/in/ref.findings" -o "$work/in/ref.v" "$@"
 
 # the netlist keeps its chains, with scan_out turned into a plain wire

@@ -41,7 +41,10 @@ set_keep_registers
 # check cannot pair them. A lane reads every bit of its inputs.
 set_keep_hierarchy -in_place {pm_regfile acs_lane}
 
-read_rtl -top mlsd -parameter LANES=$lanes {*}$rtl_files
+# Bits of unpacked arrays are named as sign-off's reader of the RTL names them, counted over the whole array. Named
+# by element, none of the 2,156 register bits of two-dimensional arrays found a partner in sign-off's comparison of
+# the routed netlist with the RTL once the quality registers were folded in, which release 1.1's RTL had passed.
+read_rtl -top mlsd -arrays bits -parameter LANES=$lanes {*}$rtl_files
 # The constraints read the clock period from design.json in the project's root. The reader turns a failing command
 # into a warning, so a missing clock stops the run here.
 read_sdc -read_dir /opt/signoff -read_dir [pwd] $sdc_file
