@@ -186,14 +186,26 @@ proc make_region {name type x0 y0 x1 y1 insts} {
 # The path-metric register file gets one exclusive rectangle in the middle of the core, sized at its own density.
 set regfile_insts {}
 set lane_insts [dict create]
+set best_insts [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[string match "*u_pm_regfile.*" $name]} {
     lappend regfile_insts $inst
   } elseif {[regexp {^u_acs_array\.g_group\\?\[(\d+)\\?\]\.g_lane\\?\[\d+\\?\]\.u_lane\.} $name -> lane_group]} {
     dict lappend lane_insts $lane_group $inst
-  } elseif {[regexp {^u_acs_array\.u_best_state\.group_(?:metric|symbol)\\?\[(\d+)\\?\]} $name -> lane_group]} {
-    dict lappend lane_insts $lane_group $inst
+  } elseif {[regexp {^u_acs_array\.u_best_state\.group_(metric|symbol)\\?\[(\d+)\\?\]} $name -> field bit]} {
+    dict lappend best_insts $field [list $bit $inst]
+  }
+}
+
+# Synthesis counts the bits of an array over the whole array, so a best-state bit's group is its index over the
+# field's width, which is the field's bit count over the number of groups.
+set group_count [llength [dict keys $lane_insts]]
+dict for {field entries} $best_insts {
+  set bits [lsort -unique -integer [lmap entry $entries {lindex $entry 0}]]
+  set width [expr {([lindex $bits end] + 1) / $group_count}]
+  foreach entry $entries {
+    dict lappend lane_insts [expr {[lindex $entry 0] / $width}] [lindex $entry 1]
   }
 }
 if {![llength $regfile_insts]} {

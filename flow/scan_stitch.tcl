@@ -83,11 +83,21 @@ proc first_stage {inst} {
   regexp {^(.*)\.stage1(\$.*)?$} [$inst getName] -> prefix
 }
 
+# The second stage is the flop that the first stage's output drives, whatever synthesis named it (a stage that
+# drives the synchroniser's output takes that port's name).
+proc second_stage {first} {
+  foreach iterm [[[$first findITerm Q] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "D"} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  return ""
+}
+
 proc keep_synchronisers {chain firsts} {
   foreach inst $firsts {
-    regexp {^(.*)\.stage1(\$.*)?$} [$inst getName] -> prefix
     set names [lmap flop $chain {$flop getName}]
-    set second [lsearch -glob $names "$prefix.stage2*"]
+    set second [lsearch -exact $names [second_stage $inst]]
     if {$second >= 0} {
       set chain [linsert $chain $second $inst]
     }
