@@ -55,3 +55,4 @@ grade-A3,speed_grade_placed.rst,10e1aa4 on release 1.1's RTL,routed (sign-off sl
 grade-B,speed_grade_placed.rst,05edd02 (folded RTL),routed (sign-off slack and clocks only),0.055,,0.063,0,,1207251
 grade-C,speed_grade_placed.rst,05edd02 with repair price 3 (not kept),routed (sign-off slack and clocks only),0.101,,0.044,0,,
 grade-D,speed_grade_placed.rst,233d7b5,routed (sign-off slack and clocks only),0.019,,0.043,0,,1190622
+grade-E,speed_grade_placed.rst,d511530,routed (sign-off slack clocks electrical rtl crossings equiv),0.084,,0.067,0,,1178293

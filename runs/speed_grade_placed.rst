@@ -23,6 +23,8 @@ B     quality registers folded, DR-28,    as A3, test controls at six cycles in 
       traceback gated                     flow constraints
 C     as B                                as B, repair's price of speed at 3          +0.101    +0.044    52.96
 D     as B                                as B, spare slack given back to area        +0.019    +0.043    52.33
+E     as B                                as D, array bits named as sign-off's RTL    +0.084    +0.067    51.92
+                                          reader names them
 ====  ==================================  ==========================================  ========  ========  ======
 
 Run C's price was not kept. A first attempt at run B synthesised without a clock and is not counted: the
@@ -97,11 +99,23 @@ most on paths that met (the router reports as much). A lower price of speed (run
 area. Giving slack beyond the setup margin back to area and power after the setup repair (run D) resized 5,530
 cells, 3,742 of them down, and left the core at 52.33%, inside the window, with +0.019 ns at the correlator's back buffer.
 
-A full sign-off of run D's layout failed only the electrical check (besides the record, which still held release
-1.2's figures): one net, 160 um from an ``o21ai_1`` to a buffer, had been routed over 1.46 mm, and its 0.18 pF gave a
-slew of 2.67 ns against the 2.51 ns limit at the slow corner, where sign-off takes the capacitance 12% above the
-extraction. The routed stage now also repairs slew and capacitance with 15% of each limit in hand; it sized two
-cells and added two buffers, and the electrical check passed with the slack unchanged.
+A full sign-off of run D's layout failed three checks: the electrical check, the comparison with the RTL (below) and
+the record, which still held release 1.2's figures. In the electrical check one net, 160 um from an ``o21ai_1`` to a
+buffer, had been routed over 1.46 mm, and its 0.18 pF gave a slew of 2.67 ns against the 2.51 ns limit at the slow
+corner, where sign-off takes the capacitance 12% above the extraction. The routed stage now also repairs slew and
+capacitance with 15% of each limit in hand; it sized two cells and added two buffers, and the electrical check passed
+with the slack unchanged.
+
+The full sign-off of run D's layout also failed the comparison of the routed netlist with the RTL: none of the 2,156
+register bits of two-dimensional arrays found a partner, and the 538 registers that they feed then differed. Release
+1.1's RTL passed the same check on the same flow (run A3's layout, 7 of 7), and a layout of the fold alone failed it
+as well, so the pairing of synthesis's names by element (``gain[1][0]``) with the reader's names counted over the
+whole array (``gain[16]``) had broken down for the folded RTL as a whole. A run with three times the check's patience
+built a proof problem of the same size and was stopped. Synthesis now names array bits as the reader does. Run E
+passed the check in 330 s (7 of 7), and the new names also gave a smaller netlist, 69,078 cells against 70,445. The
+floorplan's lane groups and the scan stitcher's synchroniser pairs, which read those names, were changed to follow
+them. Run E placed with every class positive (ACS loop +0.221 ns, memory reads +0.029 ns, correlator +0.162 ns, west
+outputs +0.362 ns).
 
 West outputs stayed at +0.24 ns or more after routing in every run, so neither the output flops' sizes nor an
 early clock for the ``fe_tent_*`` flops were needed.
