@@ -94,6 +94,37 @@ Release 1.1 draws 24.6% less than release 1.0 over the window, against the 15% a
 run (41.477 against 59.133 mW). The gated design gains less in the window because the window holds the busiest
 frames, in which the gates open most.
 
+Release 1.3
+-----------
+
+The window follows frames and not nanoseconds. At 6.25 ns the testbench's set-up before the first word, which waits
+on ``ring_clk``, takes more cycles, and the ``workload`` run printed::
+
+    stimulus done at cycle 14140
+
+so frame 8's ``fe_sof`` is in cycle 14,140 - 47 x 5 = 13,905 and frame 2's in cycle 13,905 - 6 x 1,520 = 4,785, which
+is 29,906.25 to 86,906.25 ns at 6.25 ns a cycle. ``signoff/mlsd_window.toml`` gives that window now. The same run
+at 7.246 ns still prints cycle 13963, the window above. Both releases are therefore measured over frames 2 to 8, each
+at its own period.
+
+Release 1.3's layout (the flow of commit d511530, GDS 7c159c0f...) was measured with
+``signoff run signoff/mlsd_window.toml --only power -j 4``; release 1.2's figure is that of its release record:
+
+==========================  ==============  ==============
+figure                      release 1.2     release 1.3
+                            at 7.246 ns     at 6.25 ns
+==========================  ==============  ==============
+power (mW)                  54.59           63.379
+clock network (mW)                          14.447
+sequential (mW)                             23.585
+combinational (mW)                          17.372
+memories (mW)                               7.974
+==========================  ==============  ==============
+
+The window's six frames last 57,000 ns at 6.25 ns against 66,083.5 ns at 7.246 ns, so the energy over the same
+frames is 3.613 uJ in release 1.3 against 3.608 uJ in release 1.2, 0.1% more. Release 1.2's parts over the window
+were not recorded.
+
 Not checked
 -----------
 
