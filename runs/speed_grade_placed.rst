@@ -35,21 +35,21 @@ the project's root open and stops when ``clk`` is missing.
 Worst placed path by class
 --------------------------
 
-=========================================  =========  =========
-class                                      run A      run B
-=========================================  =========  =========
-ACS loop, register-file read to new metric +0.147     +0.127
-memory reads                               -0.040     +0.035
-west inputs                                +0.490     +0.704
-west outputs                               +0.349     +0.440
-east input                                 +0.824     +0.691
-east outputs                               +2.269     +1.758
-quality codes                              no class   +1.887
-estimator                                  +0.274     +0.141
-combiner                                   +0.581     +0.461
-correlator                                 +0.151     +0.154
-clock-gate enables                         +1.365     +1.895
-=========================================  =========  =========
+===========================================  =========  =========
+class                                        run A      run B
+===========================================  =========  =========
+ACS loop, register-file read to new metric   +0.147     +0.127
+memory reads                                 -0.040     +0.035
+west inputs                                  +0.490     +0.704
+west outputs                                 +0.349     +0.440
+east input                                   +0.824     +0.691
+east outputs                                 +2.269     +1.758
+quality codes                                no class   +1.887
+estimator                                    +0.274     +0.141
+combiner                                     +0.581     +0.461
+correlator                                   +0.151     +0.154
+clock-gate enables                           +1.365     +1.895
+===========================================  =========  =========
 
 Placed utilisation was 48.91% in run A and 49.74% in run B.
 
