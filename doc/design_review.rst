@@ -279,7 +279,8 @@ registers, the status push, the ECO procedure and the released layout meet.
        clocks, slack and power checks. Open: the capture registers' bank arrives up to 0.066 ns before release
        1.1's gated group at the slow corner, so it misses this aim by that much; the status copies arrive up to
        0.001 ns early and the eleven other new ``clk`` flops up to 0.018 ns after their groups, the holding copies
-       and gain magnitudes within theirs, and sign-off's checks pass.
+       and gain magnitudes within theirs, and sign-off's checks pass. The ECO scripts now choose a new gate's tap by
+       the arrival of the bank that it gives (``eco/README.rst``).
    * - DR-25
      - "Nearest chain" would stitch a ``ring_clk`` status copy into a ``clk`` chain, which misses hold in shift by
        about 0.4 ns at the fast corner, and 40 flops into one chain unbalance it.
@@ -323,8 +324,9 @@ footprint, the folded logic of release 1.2 and the budgets meet.
      - serious
      - the bit lengths of ``R00``, ``R11`` and the gain magnitudes are registered while ``w = adj(R) g`` is formed,
        and the codes still load one cycle after the estimate completes.
-     - the trial placement at 6.25 ns (``runs/speed_grade_placed.rst``); the quality bench unchanged
-       (``tests/quality/``). Open until release 1.3's run records it.
+     - the trial placement at 6.25 ns (``runs/speed_grade_placed.rst``): the quality codes' class placed at +1.887
+       ns; the quality bench unchanged (``tests/quality/``, nine runs pass on the RTL). Closed by release 1.3's
+       run (``runs/release_1_3.rst``).
    * - DR-29
      - With the west flops at the pins and clocked at the mean, release 1.0 had ``fe_sample`` at +0.929 ns and
        ``fe_tent_symbol[1]`` at +0.896 ns at 7.246 ns, paths of 1.39 and 1.42 ns against the 1.32 ns that 6.25 ns
@@ -335,7 +337,9 @@ footprint, the folded logic of release 1.2 and the budgets meet.
        are sized for the 20 fF load, and if the outputs still miss, the ``fe_tent_*`` flops get an early clock as a
        designed offset of the clock plan, with its output-hold cost.
      - the port slacks through the hand-off views at both corners, ``make views-check`` (integration notes,
-       section Hand-off set). Open until release 1.3's run records it.
+       Changes from release 1.2): the west inputs keep +0.085 ns of setup at the slow corner and +0.108 ns of hold
+       at the fast corner, the outputs +0.304 and +0.146 ns, so no early clock was needed. Closed by release 1.3's
+       run.
    * - DR-30
      - The targets check holds utilisation to 50 +- 2.5% of the fixed core, and release 1.2 stands at 52.39%. The
        folded logic and every sizing, buffering, offset and hold cell of the grade must fit in about 47,000 um2
@@ -343,16 +347,17 @@ footprint, the folded logic of release 1.2 and the budgets meet.
      - serious
      - the limit is the check's window, at most 52.5%, measured at the trial synthesis and placement before
        routing; a miss counts against an attempt under the fallback rule.
-     - ``make targets-check`` on the trial placement and on the release layout. Open until release 1.3's run
-       records it.
+     - ``make targets-check`` on the trial placement and on the release layout. The first routed trial of the
+       folded RTL reached 52.88%; slack beyond the margin given back to area and the new array names brought the
+       release layout to 51.91% (``runs/speed_grade_placed.rst``). Closed by release 1.3's run.
    * - DR-31
      - At ten cycles a step and one word in five cycles, release 1.2 already carries 13.8 Msymbol/s, so a
        13.3 Msymbol/s link gave no reason for 160 MHz, and a miss at the 150 MHz floor had no outcome.
      - minor
      - the grade's purpose is the ceiling, 16 Msymbol/s at 160 MHz and 15 Msymbol/s at 150 MHz; if 150 MHz misses,
        there is no new grade and release 1.2 stays the hand-off.
-     - the sustained workload's step cycles at the release period (``FIGURE step_cycles`` of bench ``workload``).
-       Open until release 1.3's run records it.
+     - the sustained workload's step cycles at the release period (``FIGURE step_cycles`` of bench ``workload``):
+       10 at 6.25 ns, as sign-off's goal check reads it. Closed by release 1.3's run.
    * - DR-32
      - The steady-state power window is set in nanoseconds. Cycles 4,608 to 13,728 at 7.246 ns would at 6.25 ns
        start inside frame 2 and end in the drain, and the bench's set-up waits on ``ring_clk``, so even the cycles
@@ -360,5 +365,6 @@ footprint, the folded logic of release 1.2 and the budgets meet.
      - minor
      - the window is derived again at 6.25 ns from the bench's printed cycles over the same frames, and both
        releases are recorded over those frames.
-     - the power-window check at 6.25 ns, ``make power-window`` (``runs/power_window.rst``). Open until release
-       1.3's run records it.
+     - the power-window check at 6.25 ns, ``make power-window`` (``runs/power_window.rst``): frames 2 to 8 are
+       cycles 4,785 to 13,905 at 6.25 ns, where release 1.3 draws 63.379 mW against release 1.2's 54.59 mW at
+       7.246 ns, 0.1% more energy over the same frames. Closed.

@@ -3,8 +3,97 @@ Integration notes
 
 gorizia-mlsd is one hardened block, ``mlsd``, placed once in the receiver. These notes are for the owner of the
 receiver's top level. Ports, registers and protocols are specified in *gorizia-mlsd interface*; the hand-off set is
-built by ``make signoff`` and listed at the end. Layout figures come from the release run of release 1.2 (Changes
-from release 1.1) unless another run is named.
+built by ``make signoff`` and listed at the end. Layout figures come from the release run of release 1.3 (Changes
+from release 1.2) unless another run is named.
+
+Changes from release 1.2
+------------------------
+
+Release 1.3 is a speed grade. Its core clock is 6.25 ns (160 MHz) and its function, ports, registers and cycle
+behaviour are release 1.2's, so the block's ceiling rises from 13.8 to 16 Msymbol/s. The quality registers are now
+part of the RTL, and the layout is a new implementation from synthesis, not an engineering change of release 1.2's.
+It is a physical drop-in: ``make footprint-check`` holds its abstract's outline, 113 signal pins and supply shapes to
+release 1.0's, and the abstract equals release 1.2's but for the pins' antenna figures, which follow the new
+routing inside the block (every input keeps its diode beside its first gate, Antenna protection). It is not a timing drop-in, and every view is issued anew.
+
+The port budgets are unchanged in nanoseconds, so a top that keeps 138 MHz can take release 1.3 as it stands. The same
+layout timed at 7.246 ns keeps +1.080 ns of setup, against release 1.2's +0.015 ns. At 6.25 ns the west edge leaves
+the block 1.54 ns in each direction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2 (9b8c7e7)
+     - release 1.3
+   * - ``clk`` period
+     - 7.246 ns (138 MHz)
+     - 6.25 ns (160 MHz)
+   * - worst setup slack, slow corner, at 6.25 ns / at 7.246 ns
+     - not timed / +0.015 ns
+     - +0.084 / +1.080 ns
+   * - worst hold slack, fast / slow corner
+     - +0.053 / +0.258 ns
+     - +0.067 / +0.277 ns
+   * - ``clk`` mean insertion delay, slow / fast
+     - 1.820 / 0.765 ns
+     - 1.633 / 0.709 ns
+   * - ``ring_clk`` mean insertion delay, slow / fast
+     - 0.788 / 0.329 ns
+     - 0.897 / 0.389 ns
+   * - ``clk`` reference register
+     - ``u_acs_array.g_group[0].g_lane[3].u_lane.branch_metric[1][8]``, 1.765 / 0.707 ns
+     - ``u_combiner.start[50]``, 1.574 / 0.641 ns
+   * - ``ring_clk`` reference register
+     - ``u_ring_node.bank_control[5]``, 0.784 / 0.322 ns
+     - ``u_cfg_sync.status_signal0[2]``, 0.886 / 0.378 ns
+   * - ``clk`` skew, port skew
+     - 0.296 ns, 0.075 ns
+     - 0.255 ns, 0.080 ns
+   * - designed clock offsets
+     - none
+     - the five memories' clocks, 0.28 to 0.45 ns ahead of their read registers at the slow corner (Clocks)
+   * - power on the sustained workload, typical corner
+     - 41.9 mW
+     - 47.7 mW
+   * - power in the workload's steady-state window (frames 2 to 8)
+     - 54.6 mW
+     - 63.4 mW
+   * - clock gates, scan flops, chains
+     - 133, 7,710, chains of 1,080 and 150 flops
+     - 136, 7,732, chains of 1,082 to 1,084 and 150 flops
+   * - static drop
+     - 0.045%
+     - 0.075%
+
+The west port's inputs, for example, may now arrive up to 4.71 + 1.653 = 6.363 ns after the clock edge at the block's
+``clk`` pin at the slow corner, where release 1.2 allowed 6.563 ns, because the tree's insertion delay fell. Port slacks through
+the hand-off views, the block's budgets included, are the worst of each group in the functional mode, in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - release 1.2, setup slow / hold fast
+     - release 1.3, setup slow / hold fast
+   * - ``fe_*`` inputs
+     - +0.921 / +0.192
+     - +0.085 / +0.108
+   * - ``fe_*`` outputs
+     - +1.222 / +0.091
+     - +0.304 / +0.146
+   * - ``m_axis_tready``
+     - +0.667 / +0.327
+     - +0.201 / +0.344
+   * - ``m_axis_*`` outputs
+     - +2.972 / +0.071
+     - +1.659 / +0.067
+   * - ``ring_in_*``
+     - +11.431 / +0.225
+     - +11.809 / +0.159
+   * - ``ring_out_*``
+     - +12.669 / +0.125
+     - +12.408 / +0.171
 
 Changes from release 1.1
 ------------------------
@@ -167,15 +256,21 @@ and the chip's own wires may cross the block only there.
 Clocks
 ------
 
-``clk`` (138 MHz) and ``ring_clk`` (35 MHz) are unrelated. The block synchronises everything that crosses between
-them, so the top needs no constraint between the two clocks beyond declaring them asynchronous. Each clock enters on
-its own pin and is buffered inside the block. Each of the 133 clock gates drives one fixed first-level buffer beside
-it, sized for its bank (``sg13g2_buf_2`` to ``sg13g2_buf_8``). Release 1.1's tree was built in two passes, first
-below those buffers and then above the gates, from ``sg13g2_buf_8`` that the tree builder upsizes to
-``sg13g2_buf_16`` by load: 1,334 of them (1,062 ``sg13g2_buf_16``), with 129 first-level buffers and 8 leaf buffers
-that split four first-level buffers' sinks (``runs/power_recovery.rst``). Release 1.2's ECO added 4 gates, each tapped
-on a leaf that feeds a gate of release 1.1, with its first-level buffer and a leaf buffer for each eight of its flops,
-and 3 leaf buffers for eleven flops on the free-running ``clk`` (``runs/release_1_2.rst``).
+``clk`` (160 MHz in release 1.3) and ``ring_clk`` (35 MHz) are unrelated. The block synchronises everything that
+crosses between them, so the top needs no constraint between the two clocks beyond declaring them asynchronous. Each
+clock enters on its own pin and is buffered inside the block. Each of the 136 clock gates drives one fixed
+first-level buffer beside it, sized for its bank (``sg13g2_buf_2`` to ``sg13g2_buf_8``). The tree is built in two
+passes, first below those buffers and then above the gates, from ``sg13g2_buf_8`` that the tree builder upsizes to
+``sg13g2_buf_16`` by load: 1,339 of them (1,053 ``sg13g2_buf_16``), with 136 first-level buffers and 15 leaf buffers
+that split the sinks of first-level buffers with more than eight.
+
+The tree has one designed offset. Each of the five memories takes its clock from the net of its own branch whose
+arrival comes closest to 0.3 ns ahead of the mean arrival at its read registers, because a read takes 5.53 ns of the
+6.25 ns cycle at the slow corner. On the routed layout the memories' clocks arrive 0.28 to 0.45 ns ahead of their
+read registers at the slow corner and 0.15 to 0.18 ns ahead at the fast corner. Their read paths keep 1.66 ns or more of
+hold at the fast corner, and their inputs 3.59 ns or more of setup at the slow corner and 0.12 ns or more of hold at
+the fast corner (*gorizia-mlsd specification*, Release 1.3, Clock plan). The memories are internal, so the offset does
+not reach the ports.
 
 The insertion delay below is the mean clock arrival at the block's registers, from the clock pin, with extracted
 parasitics, as sign-off reports it. The top balances the front end's and the frame synchroniser's registers against
@@ -188,16 +283,17 @@ it.
      - slow corner (1.08 V, 125 C)
      - fast corner (1.32 V, -40 C)
    * - ``clk``
-     - 1.820 ns
-     - 0.765 ns
+     - 1.633 ns
+     - 0.709 ns
    * - ``ring_clk``
-     - 0.788 ns
-     - 0.329 ns
+     - 0.897 ns
+     - 0.389 ns
 
-In the same run the ``clk`` registers on port paths lay within 0.075 ns of the mean arrival at the slow corner
-(port skew), and the ``clk`` registers spread over 0.296 ns (clock skew; 0.206 ns in release 1.1). The Liberty views give the earliest and the
-latest arrival of each clock at the block's sinks as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, as a
-function of the slew at the clock pin, in the form that a top-level tree builder reads.
+In the same run the ``clk`` registers on port paths lay within 0.080 ns of the mean arrival at the slow corner
+(port skew), and the ``clk`` registers spread over 0.255 ns (clock skew; 0.296 ns in release 1.2). The Liberty views
+give the earliest and the latest arrival of each clock at the block's sinks as ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs, as a function of the slew at the clock pin, in the form that a top-level tree builder
+reads.
 
 Resets
 ------
@@ -266,15 +362,17 @@ parentheses, with the constraints' early and late derates of 5%:
      - slow corner
      - fast corner
    * - ``clk``
-     - ``u_acs_array.g_group[0].g_lane[3].u_lane.branch_metric[1][8]$_DFF_PN0_/CLK``
-     - 1.765 ns (1.676 to 1.853 ns)
-     - 0.707 ns (0.672 to 0.743 ns)
+     - ``u_combiner.start[50]$_DFFE_PP0P_/CLK``
+     - 1.574 ns (1.496 to 1.653 ns)
+     - 0.641 ns (0.609 to 0.673 ns)
    * - ``ring_clk``
-     - ``u_ring_node.bank_control[5]$_DFFE_PP0P_/CLK``
-     - 0.784 ns (0.745 to 0.823 ns)
-     - 0.322 ns (0.306 to 0.339 ns)
+     - ``u_cfg_sync.status_signal0[2]$_DFFE_PP0P_/CLK``
+     - 0.886 ns (0.842 to 0.930 ns)
+     - 0.378 ns (0.359 to 0.397 ns)
 
-In release 1.1 the reference registers were ``u_combiner.angle_best[13]`` at 1.737 ns (1.650 to 1.824 ns) slow and
+In release 1.2 the reference registers were ``u_acs_array.g_group[0].g_lane[3].u_lane.branch_metric[1][8]`` at 1.765
+ns (1.676 to 1.853 ns) slow and 0.707 ns (0.672 to 0.743 ns) fast, and ``u_ring_node.bank_control[5]`` at 0.784 ns
+(0.745 to 0.823 ns) and 0.322 ns (0.306 to 0.339 ns). In release 1.1 the reference registers were ``u_combiner.angle_best[13]`` at 1.737 ns (1.650 to 1.824 ns) slow and
 0.694 ns (0.660 to 0.729 ns) fast, and ``u_ring_node.scratch[1]`` at 0.779 ns (0.740 to 0.818 ns) and 0.321 ns (0.305
 to 0.337 ns). In release 1.0 they were ``u_acs_array.u_pm_regfile.g_entry[33].value[7]`` at 1.689 ns (1.605 to
 1.774 ns) slow and 0.684 ns (0.650 to 0.718 ns) fast, and ``u_cfg_sync.status_alone[7]`` at 0.498 ns (0.473 to 0.523
@@ -285,7 +383,7 @@ The Liberty views have no such pin. A top that times the ports against the budge
 register's arrival to each input budget and subtracts it from each output budget, as the views check does for its
 wrapper. Because the views carry the block's derates, the conversion uses the derated arrivals in parentheses: the
 late one for input setup and output hold, and the early one for input hold and output setup. At the slow corner, for
-example, ``fe_sample`` may arrive up to 4.71 + 1.853 = 6.563 ns after the clock edge at the block's ``clk`` pin. The
+example, ``fe_sample`` may arrive up to 4.71 + 1.653 = 6.363 ns after the clock edge at the block's ``clk`` pin. The
 conversion must use the reference register's arrival and not the mean insertion delay of the table above, which
 sign-off measures in a session of its own.
 
@@ -438,7 +536,7 @@ The block carries no metal fill. Its rows are closed with the kit's filler cells
 ``sg13g2_fill_8``) and the flow's decoupling cells (``sg13g2_decap_4`` and ``sg13g2_decap_8``), and the GDS is
 streamed from the final DEF with the cells' and memories' own layouts and nothing else (``flow/fill.tcl``,
 ``flow/merge_gds.py``). The release run's GDS has no shape on a fill datatype. The block's sign-off does not check
-density. The kit's density rules (``run_drc.py --density_only``, outside sign-off) on release 1.2's GDS, with the
+density. The kit's density rules (``run_drc.py --density_only``, outside sign-off) on release 1.3's GDS, with the
 outline as the only window, read the block alone as follows, against the kit's minimum global densities:
 
 .. list-table::
@@ -448,23 +546,24 @@ outline as the only window, read the block alone as follows, against the kit's m
      - density
      - kit's range
    * - Activ
-     - 33.15%
+     - 32.92%
      - 35 to 55%
    * - GatPoly
-     - 23.31%
+     - 23.40%
      - at least 15%
    * - Metal1
-     - 26.38%
+     - 25.74%
      - 35 to 60%
    * - Metal2, Metal3, Metal4, Metal5
-     - 10.96%, 13.81%, 11.05%, 8.47%
+     - 10.84%, 13.90%, 10.93%, 7.86%
      - 35 to 60%
    * - TopMetal1, TopMetal2
      - 10.16%, 0.00%
      - 25 to 70%
 
 Every global minimum but GatPoly's is missed, and the 800 um windows of Metal1 to Metal5 (``M1Fil.h`` to
-``M5Fil.h``, 25%) are missed in 62 places: 70 markers in all.
+``M5Fil.h``, 25%) are missed in 63 places: 71 markers in all. Release 1.2's GDS read within 0.7% of these figures
+(70 markers).
 
 The chip's fill must therefore cover the block's area on every layer that the kit's density rules count, keeping the
 kit's spacing to the block's shapes. It must work from the merged GDS, because the abstract obstructs Metal1 to
@@ -528,10 +627,10 @@ the top's tree builder balances against the insertion delay without derates.
 
 The manifest sets ``handed_off = true`` only if the run's verdict is SIGNOFF PASS, no check was left out, and the run
 judged this very GDS (its SHA-256 in the run's report). Otherwise it names the reason under ``refused`` and
-``make signoff`` fails. Release 1.2's set comes from the ECO layout in ``build/eco/``, which ``make signoff`` signs
-off with ``signoff/mlsd_eco.toml`` after release 1.1's layout. The manifest of the release commit's ``make signoff``
-(run E of ``runs/release_1_2.rst``) gives commit 9b8c7e7, a clean tree, SIGNOFF PASS with 32 checks passed and none
-failed, and ``handed_off = true``.
+``make signoff`` fails. The manifest of release 1.3's release commit's ``make signoff`` (run C of
+``runs/release_1_3.rst``) gives commit 7e01015, a clean tree, SIGNOFF PASS with 31 checks passed and none failed, and
+``handed_off = true``, and the SHA-256 sum of its GDS begins with 7c159c0f. Release 1.2's set came from its ECO layout in
+``build/eco/`` and is rebuilt from its own commit (9b8c7e7).
 
 ``make views-check``, one of the project's own sign-off scripts (``scripts/views/``), holds the set to the final
 layout and to the block's own timing. The figures below are from the release run:
@@ -551,7 +650,7 @@ layout and to the block's own timing. The figures below are from the release run
        delays in ``mlsd_func.sdc`` and 214 in ``mlsd_shift.sdc``, equal to the committed budgets
    * - wrapper top
      - 107 ports in both modes at both corners, each within 10 ps of the block's own derated slack without the
-       credit described below, at worst 3.9 ps
+       credit described below, at worst 3.0 ps
 
 The wrapper is a top that times the block from ``mlsd.lef`` and the Liberty view alone, with the budgets converted as
 in Port timing. It derates its input drivers as the block's constraints do and sets the block's instance to 1.0, as

@@ -28,7 +28,7 @@ north    ``ring_in_data``     in    8      ring_clk
 north    ``ring_in_frame``    in    1      ring_clk   marks byte 0 of a ring frame
 north    ``ring_out_data``    out   8      ring_clk
 north    ``ring_out_frame``   out   1      ring_clk
-south    ``clk``              in    1                 138 MHz
+south    ``clk``              in    1                 160 MHz in release 1.3 (138 MHz in releases 1.0 to 1.2)
 south    ``rst_n``            in    1      async      core reset, active low; also the east port's ARESETn
 south    ``scan_en``          in    1                 scan shift enable
 south    ``scan_mode``        in    1                 scan mode: bypasses the reset synchronisers

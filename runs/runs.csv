@@ -56,3 +56,11 @@ grade-B,speed_grade_placed.rst,05edd02 (folded RTL),routed (sign-off slack and c
 grade-C,speed_grade_placed.rst,05edd02 with repair price 3 (not kept),routed (sign-off slack and clocks only),0.101,,0.044,0,,
 grade-D,speed_grade_placed.rst,233d7b5,routed (sign-off slack and clocks only),0.019,,0.043,0,,1190622
 grade-E,speed_grade_placed.rst,d511530,routed (sign-off slack clocks electrical rtl crossings equiv),0.084,,0.067,0,,1178293
+route-17,release_1_3.rst,d511530,sign-off (whole run with --record; SIGNOFF PASS),0.084,0.0,0.067,0,0,1178293
+route-18,release_1_3.rst,7e01015,make signoff from a clean checkout (SIGNOFF PASS; hand-off and own scripts pass),0.084,0.0,0.067,0,0,1178293
+timing-1,release_1_3.rst,d511530 layout (GDS equal to route-18s),sign-off slack with clk at 7.246 ns (scratch configuration),1.080,,0.067,,,
+power-1,power_window.rst,d511530 layout,sign-off power over frames 2 to 8 at 6.25 ns (63.379 mW),,,,,,
+route-19,release_1_3.rst,7e01015 on route-18's build,sign-off (--release; SIGNOFF PASS),0.084,0.0,0.067,0,0,1178293
+drc-6,release_1_3.rst,d511530 layout (GDS equal to route-18s),sign-off (drc with the kit's extra rules; 862 rules; 35 min beside other runs),,,,,0,
+drc-7,release_1_3.rst,7e01015 (release 1.3),the kit's density rules (8 min; no fill; minimum densities missed),,,,,71,
+drc-8,release_1_3.rst,7e01015 (release 1.3),stricter antenna deck of the sign-off notes (KLayout; 15 min; no marker),,,,,0,
