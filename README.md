@@ -1,24 +1,25 @@
 # gorizia-mlsd
 
 gorizia-mlsd is the joint two-antenna channel estimator and multi-h CPM sequence detector of a flight-test telemetry
-receiver, hardened as one flat IHP SG13G2 block (`mlsd`) at 138 MHz with five SRAM macros. Each antenna delivers
-12-bit I/Q at two samples per symbol. From each frame's 24-symbol pilot block the block estimates the antennas' gains
-and the noise covariance, combines the two antennas with weights interpolated across the 128 data symbols, and
-detects them with a reduced 64-state trellis of eight add-compare-select lanes and a one-pointer traceback. Decoded
-symbols leave on an AXI4-Stream port; tentative decisions go back to the front end.
+receiver, hardened as one flat IHP SG13G2 block (`mlsd`) at 160 MHz (138 MHz up to release 1.2) with five SRAM macros.
+Each antenna delivers 12-bit I/Q at two samples per symbol. From each frame's 24-symbol pilot block the block
+estimates the antennas' gains and the noise covariance, combines the two antennas with weights interpolated across the
+128 data symbols, and detects them with a reduced 64-state trellis of eight add-compare-select lanes and a one-pointer
+traceback. Decoded symbols leave on an AXI4-Stream port; tentative decisions go back to the front end.
 
 ![routed block](runs/routed.png)
 
-Release 1.3 is the same design closed at a 160 MHz core clock (6.25 ns), which raises the block's ceiling from 13.8
-to 16 Msymbol/s at ten cycles a trellis step. It keeps release 1.2's function, ports, registers and cycle behaviour
-and release 1.0's outline, pins, pin order and supply straps, so it is a physical drop-in for release 1.2 with new
-timing views (`doc/integration.rst`, Changes from release 1.2). It is a new implementation from synthesis: the
-antenna quality registers of release 1.2 are part of `rtl/` and `model/`, their codes are formed while the weights
-are (DR-28), and the `traceback` step registers are gated. The port budgets are unchanged in nanoseconds, so the
-same layout also passes the 138 MHz limits, with +1.080 ns of setup at 7.246 ns. The grade's plan, targets and
-clock plan are in `doc/specification.rst` (Release 1.3) and its review in `doc/design_review.rst` (DR-28 to DR-32);
-the trial at placement that decided the RTL and flow changes is `runs/speed_grade_placed.rst`, and the release is
-recorded in `runs/release_1_3.rst`.
+Release 1.3 is commit 7e01015, signed off (SIGNOFF PASS in its clean `make signoff` and in `--release` on the same
+layout). It is the same design closed at a 160 MHz core clock (6.25 ns), which raises the block's ceiling from 13.8 to
+16 Msymbol/s at ten cycles a trellis step. It keeps release 1.2's function, ports, registers and cycle behaviour and
+release 1.0's outline, pins, pin order and supply straps, so it is a physical drop-in for release 1.2 with new timing
+views (`doc/integration.rst`, Changes from release 1.2). It is a new implementation from synthesis: the antenna
+quality registers of release 1.2 are part of `rtl/` and `model/`, their codes are formed while the weights are
+(DR-28), and the `traceback` step registers are gated. The port budgets are unchanged in nanoseconds, so the same
+layout also passes the 138 MHz limits, with +1.080 ns of setup at 7.246 ns. The grade's plan, targets and clock plan
+are in `doc/specification.rst` (Release 1.3) and its review in `doc/design_review.rst` (DR-28 to DR-32); the trial at
+placement that decided the RTL and flow changes is `runs/speed_grade_placed.rst`, and the release is recorded in
+`runs/release_1_3.rst`.
 
 Release 1.2 (commit 9b8c7e7) added the antenna quality registers QFRAME, SIGNAL0, SIGNAL1, NOISE0 and NOISE1 at 0x18
 to 0x1C (`doc/interface.rst`, Registers) as an ECO of release 1.1 (commit 4c87997), which draws 30% less power than
