@@ -810,9 +810,10 @@ fits the budget. The west flops already stand at their pins and are clocked at t
 1.0 their paths took 1.39 ns (``fe_sample``) and 1.42 ns (``fe_tent_symbol[1]``), more than 1.32 ns, and about 0.45
 ns of the input paths was hold delay at the first flops behind the pins. Hold there is repaired on the routed
 extraction to what sign-off needs at the fast corner and no more, because every delay added there comes out of the
-1.32 ns. The ``fe_tent_*`` output flops and their output buffers are sized for the 20 fF load. If the outputs still
-miss, the ``fe_tent_*`` flops may be clocked early as a designed offset (`Clock plan`_), at the cost of output hold
-at the fast corner.
+1.32 ns. The ``fe_tent_*`` output flops and their output buffers are sized for the 20 fF load by the flow's repair. Had
+the outputs still missed, the ``fe_tent_*`` flops could have been clocked early as a designed offset (`Clock plan`_),
+at the cost of output hold at the fast corner; release 1.3's outputs keep +0.30 ns of setup through the views, so
+they are not.
 
 The power limit follows from release 1.2, which draws 41.86 mW in the sign-off power check. At the same energy per
 cycle, 160 MHz gives 41.86 x 160 / 138 = 48.5 mW, and the limit adds 5% to this, 50.96 mW rounded to 51.0 mW. The

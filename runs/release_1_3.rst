@@ -33,7 +33,7 @@ D      ``signoff run signoff/mlsd.toml --release -j 8`` on run    17 min      SI
                                                                               ``signoff/pending`` empty
 E      the kit's extra DRC rules: a scratch copy of the           35 min      PASS, 3 of 3 items, 862 KLayout rules,
        configuration with ``extra_rules = true``, ``--only drc                no marker
-       -j 4`` on run A's GDS
+       -j 4`` on run A's GDS, beside runs A and C
 F      the same layout at 7.246 ns: a scratch copy of the         4 min       slack PASS, setup +1.080 ns, hold +0.067
        configuration whose ``func`` mode sets ``CLK_PERIOD_NS``               ns
        to 7.246, ``--only slack -j 4``
@@ -41,12 +41,16 @@ G      ``signoff/mlsd_window.toml --only power -j 4``, frames 2   5 min       63
        to 8 at 6.25 ns
 H      the kit's density rules (``run_drc.py --density_only       8 min       71 markers: no fill, every layer but
        --density_thr=2``) on run C's GDS, outside sign-off                    GatPoly below its minimum (below)
+I      run E again on run C's GDS, with nothing else on the       32 min      PASS, 3 of 3 items, 862 KLayout rules,
+       machine                                                                no marker
+J      a second clean checkout of 7e01015, ``make route``, 8      2 min       GDS and DEF equal run C's
+       threads
 =====  =========================================================  ==========  ========================================
 
-The GDS of runs A, B and C has the SHA-256 sum
+The GDS of runs A, B, C and J has the SHA-256 sum
 ``7c159c0f8412e632904dde062cf1e428057fda71dd09cefe93de82fcb22c25c2`` and the final DEF
-``a97b45274f6c37d0e1b446b3cad46dc6ef365a9d7d86ef15abf692da4a0f86f8``: three builds from empty folders gave
-byte-identical files. Run E ran beside runs A and C, not alone.
+``a97b45274f6c37d0e1b446b3cad46dc6ef365a9d7d86ef15abf692da4a0f86f8``: four builds from empty folders gave
+byte-identical files, two of them (C and J) from the release commit itself.
 
 Figures
 -------
@@ -154,6 +158,6 @@ marker in 15 min.
 Not checked
 -----------
 
-The power breakdown by bank (``make power-breakdown``) was not run again; its scripts read register names, which
-synthesis now counts over whole arrays. Glitch power is left out of every power figure, since the activity comes from
-a simulation without cell delays. The extra DRC rules (run E) ran beside other runs, not alone.
+The power breakdown by part, unit and bank (``make power-breakdown``, ``make power-budget``) was not run on release
+1.3's layout. Glitch power is left out of every power figure, since the activity comes from
+a simulation without cell delays.

@@ -64,3 +64,5 @@ route-19,release_1_3.rst,7e01015 on route-18's build,sign-off (--release; SIGNOF
 drc-6,release_1_3.rst,d511530 layout (GDS equal to route-18s),sign-off (drc with the kit's extra rules; 862 rules; 35 min beside other runs),,,,,0,
 drc-7,release_1_3.rst,7e01015 (release 1.3),the kit's density rules (8 min; no fill; minimum densities missed),,,,,71,
 drc-8,release_1_3.rst,7e01015 (release 1.3),stricter antenna deck of the sign-off notes (KLayout; 15 min; no marker),,,,,0,
+drc-9,release_1_3.rst,7e01015 (release 1.3),sign-off (drc with the kit's extra rules; run alone; 862 rules; 32 min),,,,,0,
+route-20,release_1_3.rst,7e01015,second clean build (make route; GDS and DEF equal route-18's),,,,,,

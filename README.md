@@ -47,7 +47,7 @@ records and in the previous revisions of this table (commits c0737e7 and 431df6c
 | power in the workload's steady-state window (frames 2 to 8) | 54.6 mW at 7.246 ns | 63.4 mW at 6.25 ns, 0.1% more energy over the same frames (`runs/power_window.rst`) |
 | Metal1 to Metal5 and TopMetal1; TopMetal2 free | signals on Metal1 to Metal5, supply pins on TopMetal1 | the same |
 | static IR drop within 3% per rail | 0.045% (0.54 mV) | 0.075% (0.90 mV) |
-| DRC and LVS, no waiver | 0 markers; LVS clean; the kit's extra rules passed (a run of their own, 42 min alone) | 0 markers; LVS clean; the kit's extra rules passed (862 rules, 35 min beside other runs) |
+| DRC and LVS, no waiver | 0 markers; LVS clean; the kit's extra rules passed (a run of their own, 42 min alone) | 0 markers; LVS clean; the kit's extra rules passed (862 rules, a run of their own, 32 min alone) |
 | at most 10 cycles per trellis step (sustained workload) | 10 | 10 at 6.25 ns |
 | bit-exact to the model | ten bench runs pass on the patched RTL, the seven runs of the gated-bank bench and the nine of the quality bench | the same on `rtl/`, the traceback unit bench with its gate fault |
 | register-file region and read path | one region, +4.331 ns | one region, +3.107 ns at 6.25 ns (`make targets-check`) |
@@ -83,7 +83,6 @@ Open, and not checked:
   cover the block (`doc/integration.rst`, Fill and metal density).
 - The stricter antenna deck of the sign-off command's notes found no marker on the GDS of releases 1.1, 1.2 and 1.3;
   it is not part of `make signoff`.
-- The kit's extra DRC rules passed on release 1.3's GDS in a run beside other runs, not alone.
 - The Liberty views' clock-to-output arcs are scaled for the derates by a script after writing, because the timer
   leaves them underated (`runs/liberty_derates.rst`).
 - Known limits of the design itself are in `doc/specification.rst` (tentative symbols) and
