@@ -7,7 +7,8 @@ CANDIDATES holds one pattern (a Python regular expression over bank names) and a
 to the release's own figures: a gated flop's power against its gate's load rate from two gated banks, the leaf clock
 buffers' power per ungated flop, and the mean power of a clock gate. A bank of N flops at load rate r then saves its
 present flop power, less N gated flops at r, plus the leaf buffers' share of N flops for the cycles the gate is shut,
-less one gate and its first buffer (as a leaf buffer at r) for every 48 flops.
+less one gate and its first buffer (as a leaf buffer at r) for every 48 flops. A bank that a gate already clocks saves
+nothing more and is counted apart.
 """
 import argparse
 import collections
@@ -78,6 +79,7 @@ def main():
     total_flops = 0
     total_now = 0.0
     total_save = 0.0
+    gated_flops = 0
     for entry in open(args.candidates):
         entry = entry.strip()
         if not entry or entry.startswith("#"):
@@ -86,6 +88,12 @@ def main():
         matched = sorted(bank for bank in rates if re.fullmatch(pattern, bank))
         if not matched:
             sys.exit(f"budget: no bank matches {pattern}")
+        already = [bank for bank in matched if ":" in rates[bank][1]]
+        gated_flops += sum(rates[bank][0] for bank in already)
+        matched = [bank for bank in matched if bank not in already]
+        if not matched:
+            lines.append(f"{pattern:50s} {'':5s} {'':6s} {'':7s} {'':8s}  gated already: {reason.strip()}")
+            continue
         flops = sum(rates[bank][0] for bank in matched)
         rate = max(rates[bank][2] for bank in matched)
         now = sum(bank_power[bank] for bank in matched)
@@ -99,6 +107,7 @@ def main():
         lines.append(f"{pattern:50s} {flops:5d} {rate:6.3f} {now * 1e3:7.3f} {save * 1e3:8.3f}  {reason.strip()}")
     lines.append("")
     lines.append(f"{'total':50s} {total_flops:5d} {'':6s} {total_now * 1e3:7.3f} {total_save * 1e3:8.3f}")
+    lines.append(f"{gated_flops} flops of the candidates are gated already and left out")
     text = "\n".join(lines) + "\n"
     if args.out:
         with open(args.out, "w") as handle:

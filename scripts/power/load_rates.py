@@ -1,8 +1,10 @@
 #!/usr/bin/env python3
 """Load rates of the register banks on the sustained workload.
 
-A bank is one register of the RTL (one variable, or one element of an unpacked array) with at least eight flops in
-the synthesised netlist. The script writes a probe that samples every bank at each rising edge of its clock, builds
+A bank is one register of the RTL with at least eight flops in the synthesised netlist. Synthesis names the bits of
+an unpacked array by one running index, so such an array is one bank, and the probe packs its elements, each
+zero-extended from the width that the RTL declares; an element count that disagrees with the simulator's stops the
+run. The script writes a probe that samples every bank at each rising edge of its clock, builds
 it with the testbench in the simulator, runs the workload case and prints, for each bank, the share of its clock's
 cycles in which any of its flops took a new value. A gate driven by the bank's load condition opens in at least
 those cycles, so the figure is a lower bound of the load rate.
@@ -39,6 +41,8 @@ def rtl_clocks(rtl_dir):
     clocks = {}
     instances = {}
     sources = {}
+    arrays = {}
+    parameters = collections.defaultdict(dict)
     for file_name in sorted(os.listdir(rtl_dir)):
         if not file_name.endswith(".sv"):
             continue
@@ -69,6 +73,14 @@ def rtl_clocks(rtl_dir):
                 found = re.search(r"\.gated_clk\s*\((\w+)\)", code)
                 if found and module:
                     sources[(module, found.group(1))] = gate_source
+                found = re.match(r"^\s*(?:localparam|parameter)\s+(?:int\s+)?(\w+)\s*=\s*([\w\s+\-*/()]+?)\s*[,;]?\s*$",
+                                 code)
+                if found and module:
+                    parameters[module][found.group(1)] = found.group(2)
+                found = re.match(r"^\s*(?:logic|reg)\s+(?:signed\s+)?\[(\d+):(\d+)\]\s*(\w+)\s*\[([^]]+)\]\s*;", code)
+                if found and module:
+                    width = abs(int(found.group(1)) - int(found.group(2))) + 1
+                    arrays[(module, found.group(3))] = (width, found.group(4))
                 found = re.search(r"always_ff\s*@\(\s*posedge\s+(\w+)", code)
                 if found:
                     clock = found.group(1)
@@ -83,28 +95,57 @@ def rtl_clocks(rtl_dir):
     for (module, register), clock in clocks.items():
         if (module, clock) in sources:
             clocks[(module, register)] = f"{clock}:{sources[(module, clock)]}"
-    return clocks, instances
+    return clocks, instances, arrays, parameters
 
 
-def bank_clock(bank, clocks, instances):
+def evaluate(expression, values):
+    """An integer expression of a module's parameters, at their default values."""
+    names = {}
+    for name in re.findall(r"[A-Za-z_]\w*", expression):
+        if name not in values:
+            sys.exit(f"load_rates: no value for {name} in {expression}")
+        names[name] = evaluate(values[name], values)
+    return int(eval(expression.replace("/", "//"), {"__builtins__": {}}, names))
+
+
+def bank_register(bank, instances):
+    """(module, register) of a bank."""
     parts = bank.split(".")
     module = "mlsd"
     for part in parts[:-1]:
         name = re.sub(r"\[\d+\]$", "", part)
         if name in instances:
             module = instances[name]
-    register = re.sub(r"\[\d+\]$", "", parts[-1])
-    return clocks.get((module, register), "unknown")
+    return module, re.sub(r"\[\d+\]$", "", parts[-1])
+
+
+def bank_clock(bank, clocks, instances):
+    return clocks.get(bank_register(bank, instances), "unknown")
+
+
+def bank_value(bank, arrays, parameters, instances):
+    """The bank's bits as one packed expression, and its width; for an unpacked array also its element count."""
+    path = "tb.dut." + bank
+    module, register = bank_register(bank, instances)
+    # a bank named with an element's index is that element, a packed value
+    if (module, register) not in arrays or bank.split(".")[-1] != register:
+        return path, None, None
+    width, count = arrays[(module, register)]
+    elements = evaluate(count, parameters[module])
+    packed = ", ".join(f"{width}'($unsigned({path}[{index}]))" for index in reversed(range(elements)))
+    return "{" + packed + "}", width * elements, elements
 
 
 def prepare(netlist, rtl_dir, out_dir):
     banks = {bank: count for bank, count in netlist_banks(netlist).items() if count >= MINIMUM_FLOPS}
-    clocks, instances = rtl_clocks(rtl_dir)
+    clocks, instances, arrays, parameters = rtl_clocks(rtl_dir)
     os.makedirs(out_dir, exist_ok=True)
     rows = []
+    values = {}
     for bank, count in banks.items():
         clock = bank_clock(bank, clocks, instances)
         domain = "ring_clk" if clock.split(":")[-1] == "ring_clk" else "clk"
+        values[len(rows)] = bank_value(bank, arrays, parameters, instances)
         rows.append((bank, count, clock, domain))
     with open(os.path.join(out_dir, "banks.tsv"), "w") as handle:
         for bank, count, clock, domain in rows:
@@ -116,7 +157,8 @@ def prepare(netlist, rtl_dir, out_dir):
         lines.append(f"  longint unsigned cycles_{domain};")
         lines.append(f"  real first_ns_{domain};")
         for index, row in members:
-            lines.append(f"  logic [{row[1] - 1}:0] last_{index};")
+            width = values[index][1] or row[1]
+            lines.append(f"  logic [{width - 1}:0] last_{index};")
             lines.append(f"  longint unsigned changed_{index};")
             lines.append(f"  longint unsigned toggles_{index};")
         lines.append("")
@@ -125,19 +167,25 @@ def prepare(netlist, rtl_dir, out_dir):
         lines.append(f"    if ($realtime >= from_ns && $realtime <= to_ns) begin")
         lines.append(f"      cycles_{domain} <= cycles_{domain} + 1;")
         for index, row in members:
-            path = "tb.dut." + row[0]
-            lines.append(f"      if (cycles_{domain} > 0 && {row[1]}'({path}) != last_{index}) begin")
+            value, width = values[index][0], values[index][1] or row[1]
+            lines.append(f"      if (cycles_{domain} > 0 && {width}'({value}) != last_{index}) begin")
             lines.append(f"        changed_{index} <= changed_{index} + 1;")
-            lines.append(f"        toggles_{index} <= toggles_{index} + $countones({row[1]}'({path}) ^ last_{index});")
+            lines.append(f"        toggles_{index} <= toggles_{index} + $countones({width}'({value}) ^ last_{index});")
             lines.append("      end")
         lines.append("    end")
         for index, row in members:
-            lines.append(f"    last_{index} <= {row[1]}'(tb.dut.{row[0]});")
+            value, width = values[index][0], values[index][1] or row[1]
+            lines.append(f"    last_{index} <= {width}'({value});")
         lines.append("  end")
         lines.append("")
     lines.append("  real from_ns;")
     lines.append("  real to_ns;")
     lines.append("  initial begin")
+    for index, row in enumerate(rows):
+        if values[index][2] is not None:
+            lines.append(f"    if ($size(tb.dut.{row[0]}) != {values[index][2]})")
+            lines.append(f"      $fatal(1, \"load probe: {row[0]} has %0d elements, the RTL's default parameters "
+                         f"give {values[index][2]}\", $size(tb.dut.{row[0]}));")
     lines.append("    if (!$value$plusargs(\"probe_from_ns=%f\", from_ns)) from_ns = 0.0;")
     lines.append("    if (!$value$plusargs(\"probe_to_ns=%f\", to_ns)) to_ns = 1.0e12;")
     for index, row in enumerate(rows):

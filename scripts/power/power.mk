@@ -4,7 +4,15 @@
 
 POWER_INSTANCES ?= $(SIGNOFF_OUT)/power/instances.tsv
 POWER_NETLIST ?= $(BUILD)/synth/mlsd.v
+POWER_SPEF ?= $(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef
 RATES := build/power/rates
+TREE_TABLE := build/power/clock_tree.tsv
+
+# the clock network's cells with their levels and loads, on the layout and extraction that the power check read
+$(TREE_TABLE): $(LAYOUT)/final/mlsd.odb $(POWER_SPEF) scripts/power/clock_tree.tcl flow/settings.tcl
+	mkdir -p $(@D)
+	TREE_DATABASE=$(LAYOUT)/final/mlsd.odb TREE_SPEF=$(POWER_SPEF) TREE_TABLE=$@ $(ROUTER) $(ROUTER_LOG) \
+	  build/power/clock_tree.log scripts/power/clock_tree.tcl > /dev/null 2>&1 || { tail -20 build/power/clock_tree.log; exit 1; }
 
 # the testbench's workload case with a probe that samples every bank of eight or more flops at its clock
 $(RATES)/load_rates.tsv: $(POWER_NETLIST) scripts/power/load_rates.py $(RTL_FILES) tb/mlsd_tb.sv
@@ -19,8 +27,9 @@ $(RATES)/load_rates.tsv: $(POWER_NETLIST) scripts/power/load_rates.py $(RTL_FILE
 
 load-rates: $(RATES)/load_rates.tsv
 
-power-breakdown: $(RATES)/load_rates.tsv
-	python3 scripts/power/breakdown.py $(POWER_INSTANCES) --rates $(RATES)/load_rates.tsv --out build/power/breakdown.rpt
+power-breakdown: $(RATES)/load_rates.tsv $(TREE_TABLE)
+	python3 scripts/power/breakdown.py $(POWER_INSTANCES) --rates $(RATES)/load_rates.tsv --tree $(TREE_TABLE) \
+	  --out build/power/breakdown.rpt
 
 power-budget: $(RATES)/load_rates.tsv
 	python3 scripts/power/budget.py $(POWER_INSTANCES) $(RATES)/load_rates.tsv scripts/power/candidates.txt \
