@@ -146,12 +146,21 @@ routed-floorplan-check-fault: $(BUILD)/final/mlsd.odb
 
 checks-faults: routed-floorplan-check-fault
 
-# clock arrivals by sink group, after the tree and on the routed layout, each corner in a session of its own
+# clock arrivals by sink group, the port group against the mean and each memory's clock offset with its read setup
+# and input hold, after the tree and on the routed layout, each corner in a session of its own. The routed layout is
+# timed on sign-off's extraction where CLOCK_SPEF_DIR names its folder, else on the router's.
+CLOCK_SPEF_DIR ?=
+CLOCK_SPEF_slow = $(if $(CLOCK_SPEF_DIR),$(CLOCK_SPEF_DIR)/slow_1p08V_125C.spef)
+CLOCK_SPEF_fast = $(if $(CLOCK_SPEF_DIR),$(CLOCK_SPEF_DIR)/fast_1p32V_m40C.spef)
+
 clock-groups: $(BUILD)/cts/mlsd.odb $(BUILD)/final/mlsd.odb
 	mkdir -p $(BUILD)/clock_groups
+	$(if $(CLOCK_SPEF_DIR),test -f $(CLOCK_SPEF_slow) && test -f $(CLOCK_SPEF_fast))
 	for stage in cts final; do for corner in slow fast; do \
+	  spef=; [ $$stage = final ] && [ $$corner = slow ] && spef="$(CLOCK_SPEF_slow)"; \
+	  [ $$stage = final ] && [ $$corner = fast ] && spef="$(CLOCK_SPEF_fast)"; \
 	  CLOCK_CORNER=$$corner CLOCK_DATABASE=$(BUILD)/$$stage/mlsd.odb CLOCK_EXTRACT=$$([ $$stage = final ] && echo 1 || echo 0) \
-	  CLOCK_REPORT=$(BUILD)/clock_groups/$${stage}_$$corner.rpt $(ROUTER) $(ROUTER_LOG) \
+	  CLOCK_SPEF=$$spef CLOCK_REPORT=$(BUILD)/clock_groups/$${stage}_$$corner.rpt $(ROUTER) $(ROUTER_LOG) \
 	    $(BUILD)/clock_groups/$${stage}_$$corner.log flow/report_clock_groups.tcl > /dev/null 2>&1 \
 	    || { tail -20 $(BUILD)/clock_groups/$${stage}_$$corner.log; exit 1; }; \
 	done; done

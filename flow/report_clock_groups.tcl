@@ -12,12 +12,15 @@ source $platform/setRC.tcl
 # extracted wires on a routed database, placement estimates before
 if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
   read_spef $::env(CLOCK_SPEF)
+  set parasitics "extraction $::env(CLOCK_SPEF)"
 } elseif {[info exists ::env(CLOCK_EXTRACT)] && $::env(CLOCK_EXTRACT)} {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef [file rootname $::env(CLOCK_REPORT)].spef
   read_spef [file rootname $::env(CLOCK_REPORT)].spef
+  set parasitics "the router's extraction"
 } else {
   estimate_parasitics -placement
+  set parasitics "placement estimates"
 }
 set ::clock_tree_built 1
 read_sdc $flow_sdc
@@ -141,7 +144,45 @@ foreach pin $sinks {
   add $group $name $arrival $depth
 }
 
+# the port group against the mean arrival of the registers, from which every port budget counts
+set register_count 0
+set register_total 0.0
+foreach group {gated regfile lanes ports rest} {
+  incr register_count [dict get $stats $group count]
+  set register_total [expr {$register_total + [dict get $stats $group total]}]
+}
+set register_mean [expr {$register_total / $register_count}]
+
+# each memory's clock against the mean arrival of its read registers, with its read setup and input hold
+set memory_lines {}
+foreach memory [get_cells -hierarchical *u_macro] {
+  set name [get_full_name $memory]
+  set readers [lsort -unique [lmap pin [get_fanout -from [get_pins $name/A_DOUT*] -endpoints_only -flat] {
+    get_full_name [get_cells -of_objects $pin]
+  }]]
+  if {![llength $readers]} {
+    puts "clock_groups: $name has no read register"
+    exit 1
+  }
+  set reader_total 0.0
+  foreach reader $readers {
+    set reader_total [expr {$reader_total + [get_property [get_pins $reader/CLK] arrival_max_rise]}]
+  }
+  set reader_mean [expr {$reader_total / [llength $readers]}]
+  set clock_arrival [get_property [get_pins $name/A_CLK] arrival_max_rise]
+  set read_paths [find_timing_paths -from [get_pins $name/A_CLK] -path_delay max -group_path_count 1]
+  set input_paths [find_timing_paths -to [get_pins $name/A_*] -path_delay min -group_path_count 1]
+  if {![llength $read_paths] || ![llength $input_paths]} {
+    puts "clock_groups: $name has no timed read or input path"
+    exit 1
+  }
+  lappend memory_lines [format "%-9s %-36s %8.3f %8.3f %8.3f %9.3f %9.3f  %d" $corner $name $clock_arrival $reader_mean \
+    [expr {$reader_mean - $clock_arrival}] [get_property [lindex $read_paths 0] slack] \
+    [get_property [lindex $input_paths 0] slack] [llength $readers]]
+}
+
 set report [open $::env(CLOCK_REPORT) w]
+puts $report "parasitics: $parasitics"
 puts $report [format "%-9s %-5s %6s %8s %8s %8s %8s %6s  %s" corner group sinks earliest mean latest spread depth \
   "earliest and latest sink"]
 foreach group $groups {
@@ -154,6 +195,18 @@ foreach group $groups {
     [dict get $entry low] [expr {[dict get $entry total] / $count}] [dict get $entry high] \
     [expr {[dict get $entry high] - [dict get $entry low]}] [dict get $entry depth_low] \
     [dict get $entry depth_high] [dict get $entry low_pin] [dict get $entry high_pin]]
+}
+puts $report ""
+set ports [dict get $stats ports]
+puts $report [format "%-9s registers' mean arrival %.3f ns (%d sinks); port registers' mean %.3f ns, %+.3f ns from it, earliest %+.3f, latest %+.3f" \
+  $corner $register_mean $register_count [expr {[dict get $ports total] / [dict get $ports count]}] \
+  [expr {[dict get $ports total] / [dict get $ports count] - $register_mean}] \
+  [expr {[dict get $ports low] - $register_mean}] [expr {[dict get $ports high] - $register_mean}]]
+puts $report ""
+puts $report [format "%-9s %-36s %8s %8s %8s %9s %9s  %s" corner memory clock readers ahead "read max" "input min" \
+  "read registers (read max: worst setup slack from the memory's clock; input min: worst hold slack at its inputs)"]
+foreach line $memory_lines {
+  puts $report $line
 }
 close $report
 puts [read [set channel [open $::env(CLOCK_REPORT)]]][close $channel]
