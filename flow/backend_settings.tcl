@@ -25,12 +25,16 @@ set gated_max_skew 0.05
 set clock_gate_cell sg13g2_slgcp_1
 # Sign-off holds clock pins to 150 ps at the typical corner, about 0.7 of the slow corner's slew.
 set clock_sink_slew 0.2
-# The tree starts from sg13g2_buf_8 alone, which the builder upsizes to buf_16 by load. With buf_2 and buf_4 in the
-# list, the small buffers at the leaves and behind the weak clock gates varied with their loads more than the builder
-# foresaw, and cost 60 ps of skew.
+# Inner levels of the trees are sg13g2_buf_8 and the root sg13g2_buf_16. With buf_2 and buf_4 in the inner list, the
+# small buffers behind the weak clock gates varied with their loads more than the builder foresaw, and cost 60 ps of
+# skew.
 set clock_buffers {sg13g2_buf_8}
 set clock_root_buffer sg13g2_buf_16
 set clock_mend_buffer sg13g2_buf_4
+# Leaves drive eight clock pins of about 3 fF and their wire, 20 to 60 fF. The builder picks each leaf from this list
+# by its load. By the kit's slow tables (0.1 ns input), buf_2 reaches 0.14 ns at 40 fF, buf_4 0.09 ns and buf_8
+# 0.05 ns; the typical corner is about two thirds of that, against sign-off's 150 ps limit on clock pins.
+set clock_leaf_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 # A gate's first buffer drives its bank's leaf buffers, one for each eight flops, or the flops themselves.
 set gate_buffer_sizes {16 sg13g2_buf_2 40 sg13g2_buf_4}
 set gate_buffer_largest sg13g2_buf_8

@@ -35,7 +35,7 @@ puts "cts: $gate_index first-level buffers below the clock gates"
 # Built in one pass, the top tree balanced each gate against an estimate of the subtree below it, and the register
 # file's 64 entry gates came out up to 0.27 ns apart. Built first, the subtrees give the top tree their real delays.
 clock_tree_synthesis -clk_nets $gated_nets -sink_clustering_size $clock_leaf_sinks -max_skew $gated_max_skew \
-  -max_sink_slew $clock_sink_slew -buf_list $clock_buffers
+  -max_sink_slew $clock_sink_slew -buf_list $clock_buffers -sink_clustering_buffer $clock_leaf_buffers
 puts "cts: trees below [llength $gated_nets] clock gates"
 
 # The builder leaves a bank of a few more than eight flops on its first buffer alone, beyond the fanout limit. Those
@@ -63,8 +63,21 @@ foreach name $gated_nets {
 puts "cts: $split leaf buffers below first-level buffers that drove more than $clock_leaf_sinks sinks"
 
 # trees for clk and ring_clk above them, the memories on the register tree
+# The second pass resizes every cell of the trees below the gates: all of release 1.3's 1,049 buf_16 were buf_8 that
+# the first pass had sized by load. Held for the second pass, the cells keep their sizes, and the trees above are
+# balanced against them as they are.
+set held {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_* [$inst getName]] || [string match gate_leaf_* [$inst getName]]} {
+    lappend held [$inst getName]
+  }
+}
+set_dont_touch [get_cells $held]
+puts "cts: [llength $held] cells of the trees below the gates held for the second pass"
 clock_tree_synthesis -clk_nets {clk ring_clk} -sink_clustering_size $clock_leaf_sinks -max_skew $clock_max_skew \
-  -max_sink_slew $clock_sink_slew -buf_list $clock_buffers -root_buf $clock_root_buffer
+  -max_sink_slew $clock_sink_slew -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  -sink_clustering_buffer $clock_leaf_buffers
+unset_dont_touch [get_cells $held]
 set_propagated_clock [all_clocks]
 
 # The tree builder can leave a clock that reaches ten registers or fewer wired straight from its port. Those sinks
