@@ -6,8 +6,12 @@ figure = "period_ns"           # the 160 MHz grade; the locked 138 MHz limit bin
 max = 6.25
 
 [[goal]]
-figure = "power_mw"            # release 1.2's 41.86 mW at 160 MHz (48.5 mW) plus 5%
-max = 51.0
+figure = "power_mw"            # release 1.4: release 1.3's 47.73 mW less the clock network's 10%, rounded down
+max = 46.5
+
+[[goal]]
+figure = "cell_area_um2"       # release 1.4: 51.47% of the core with the memories
+max = 1165000
 
 [files]
 synth = "build/flow/synth/mlsd.v"
