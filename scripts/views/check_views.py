@@ -12,7 +12,7 @@ CORNERS = ("slow", "fast")
 MODES = ("func", "shift")
 CLOCKS = {"clk", "ring_clk"}
 
-# Port slacks through the wrapper, which derates its own drivers but not the block's model, must agree within this, in
+# Port slacks through the wrapper must also be at least 0 in both directions. They must agree within this, in
 # ns, with the block's own derated slacks less the credit for the clock path shared with the reference register. The
 # models hold each port arc as a table of nine slews by up to six loads, which the wrapper reads between the samples
 # at its driver's slew and load. 10 ps is a fifth of the constraints' 50 ps hold uncertainty.
@@ -713,6 +713,19 @@ def compare_ports(report, label, block, wrapper, binding, out):
         if len(problems) > 3:
             problems = problems[:3] + [f"and {len(problems) - 3} more"]
         report.item(f"ports {label}", not problems, text + ("; " + "; ".join(problems) if problems else ""))
+        # Every port met in both directions through the views, as the top will time it.
+        least = {}
+        for row in rows:
+            port, direction, check, _, theirs, _ = row.split("\t")
+            key = (direction, check)
+            if key not in least or float(theirs) < least[key][0]:
+                least[key] = (float(theirs), port)
+        missed = [row.split("\t")[0] + " " + row.split("\t")[2] for row in rows if float(row.split("\t")[4]) < 0.0]
+        least_text = "; ".join(f"{direction} {check} least {value:+.4f} ns at {port}"
+                               for (direction, check), (value, port) in sorted(least.items()))
+        report.item(f"slack {label}", bool(least) and not missed,
+                    f"through the views: {least_text}"
+                    + (f"; {len(missed)} missed, first: {', '.join(missed[:3])}" if missed else ""))
     else:
         print(f"views: ports {label:<22} INFO  {text}")
 
