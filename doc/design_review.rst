@@ -368,3 +368,58 @@ footprint, the folded logic of release 1.2 and the budgets meet.
      - the power-window check at 6.25 ns, ``make power-window`` (``runs/power_window.rst``): frames 2 to 8 are
        cycles 4,785 to 13,905 at 6.25 ns, where release 1.3 draws 63.379 mW against release 1.2's 54.59 mW at
        7.246 ns, 0.1% more energy over the same frames. Closed.
+
+Release 1.4 review
+------------------
+
+The plan of release 1.4, clock-tree power and area recovery at the 160 MHz grade, was reviewed where the new trees
+meet the ports, the memories' designed offset, routing, hold and the budgets. Three target figures were corrected by
+the same review: the cell-area goal is at most 1,165,000 um2 (51.47% of the core with the memories), since no run
+supported a lower one; the clock-power target is 10% (at most 10.9 mW, total at most 46.5 mW) with its aim set from
+the baseline breakdown, since a 15% target had no budget behind it; and the port skew is held to the clocks check's
+bar, not to release 1.3's own figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-33
+     - Holding the port registers' absolute arrival to release 1.3's: every port budget counts from the mean clock
+       arrival at the registers (``at_mean_arrival``), so launch and capture move with the tree. A tree whose mean
+       rises 0.10 ns with the port group held in place leaves that group about 0.18 ns before the mean, the west
+       inputs about 0.015 ns short and the port skew over the bar.
+     - serious
+     - the port group's arrival is held against the mean, nearer it than release 1.3's, within the clocks check's
+       port-skew bar, with every port at least 0 in both directions at both corners through the views; no second
+       designed offset.
+     - sign-off's clocks check (port skew), ``make clock-groups CLOCK_SPEF_DIR=...`` (the port group against the
+       registers' mean) and the wrapper's port slacks of ``make views-check`` at both corners
+       (``runs/clock_tree_recovery.rst``, ``runs/release_1_4.rst``).
+   * - DR-34
+     - A floor of 0.25 ns on the memories' offset lets a block memory's read fail: read setup follows the offset one
+       for one, and routing moves the taps from their placement-time arrival, so no placement-time figure can hold
+       the floor.
+     - serious
+     - each memory's tap is accepted by its own read setup at the slow corner and input hold at the fast corner on
+       sign-off's extraction, around the 0.3 ns aim.
+     - ``make clock-groups CLOCK_SPEF_DIR=build/signoff/mlsd/parasitics``: each memory's offset, worst read setup
+       and worst input hold from ``flow/report_clock_groups.tcl``, whose read setups equal those of a session with
+       sign-off's own libraries and constraints on release 1.3. It replaces release 1.3's table from a timing
+       outside the scripts, whose block-memory read setups (+0.166 and +0.209 ns) were withdrawn for +0.258 and
+       +0.254 ns (``runs/release_1_3.rst``).
+   * - DR-35
+     - Trees judged before routing pick small leaves that routing spoils: release 1.0's smaller-leaf trees routed to
+       0.286 and 0.309 ns of spread against 0.250 ns, and on release 1.1's gated design ``buf_4`` added 137 hold
+       cells. With release 1.3's 0.255 ns, 0.05 ns more exceeds the 0.30 ns goal, and hold cells count against the
+       area goal.
+     - serious
+     - every candidate tree is judged on a routed layout (clock groups; sign-off's slack, clocks, electrical and
+       power checks; routed hold cells and cell area), and the smallest leaf cell is set from that evidence.
+     - the routed trial table of ``runs/clock_tree_recovery.rst``: three trees on release 1.3's placement; the
+       leaves from ``buf_2``, ``buf_4`` and ``buf_8`` met every target, the leaves from ``buf_4`` and ``buf_8`` missed
+       four (skew 0.336 ns, west-input setup -0.068 ns, the block memories' clock slew, cell area).

@@ -887,6 +887,106 @@ period must not be longer than 6.667 ns (150 MHz), whose ceiling of 15 Msymbol/s
 160 MHz then stays open with its best figure and the paths that limit it. If 150 MHz misses too, there is no new
 grade, and release 1.2 remains the hand-off.
 
+Release 1.4
+-----------
+
+Release 1.4 recovers clock power and cell area at the 160 MHz grade. Its RTL, synthesis netlist, constraints, port
+budgets, outline, pins, pin order, supply straps and macro places are those of release 1.3 (commit 7e01015), and so
+are the function and every cycle of it. The RTL is frozen; a change to it needs a failing test. What changes is the
+clock trees and what follows from them: legalisation, hold repair, routing and the timing views. Release 1.4 is a
+physical drop-in for release 1.3 with new timing views, which ``make footprint-check`` holds, and release 1.3 stays
+buildable from its commit.
+
+In release 1.3 the clock network draws 12.12 mW of the block's 47.73 mW. Its trees hold 1,339 buffers below and above
+the 136 gates' first-level buffers, 1,053 of them ``sg13g2_buf_16`` (45.4 um2, 17 fF input). The leaves drive up to
+eight clock pins of about 3 fF each, and by the kit's typical tables a ``sg13g2_buf_8`` drives 187 fF with a 0.105 ns
+edge, so a leaf's load is within the 150 ps typical clock-pin limit for a ``sg13g2_buf_4`` or a ``sg13g2_buf_8``.
+The large leaves cost their own internal power, the load on every level above them, and 22 to 31 um2 a cell. They
+were the tree builder's stock choice, not a designed clock structure.
+
+Targets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.3 (its release run)
+     - release 1.4
+   * - clock network power, sustained workload, typical corner, 6.25 ns
+     - 12.12 mW
+     - at most 10.9 mW (10% less), by ``make power-breakdown`` from the sign-off power check; the aim is set from the
+       baseline breakdown's leaf level
+   * - power on the sustained workload (goal ``power_mw``)
+     - 47.73 mW
+     - at most 46.5 mW; the steady-state window measured over the same frames as release 1.3
+   * - standard-cell area (goal ``cell_area_um2``)
+     - 1,178,293 um2, utilisation 51.91% with the memories
+     - at most 1,165,000 um2 (51.47% with the memories), hold cells and any added leaf buffers included
+   * - clock-pin slew
+     - within the 150 ps typical limit
+     - the same
+   * - ``clk`` skew at sign-off
+     - 0.255 ns
+     - at most 0.30 ns, with setup at 6.25 ns and hold at both corners and in both modes met
+   * - port clock
+     - port registers before the mean arrival
+     - the port registers nearer the mean, within the clocks check's port-skew bar; every port at least 0 in both
+       directions at both corners through the timing views
+   * - memories' designed offset
+     - 0.3 ns aim
+     - each tap accepted by its own read setup at the slow corner and input hold at the fast corner on sign-off's
+       extraction, around the 0.3 ns aim
+   * - synthesised netlist
+     - ``build/flow/synth/mlsd.v`` of commit 7e01015
+     - the same file, compared by its checksum
+   * - everything else
+     - release 1.3's targets
+     - unchanged: 6.25 ns and the 138 MHz limits, ``ring_clk`` and shift, static drop, DRC and LVS, the kit's extra
+       rules, scan, gating, the register-file region and its read path
+
+The locked limits stay as they are and still bind. The goals ``period_ns``, ``power_mw`` and ``cell_area_um2`` are in
+``signoff/mlsd.toml``.
+
+Baseline and aim. ``make power-breakdown`` on release 1.3's layout, with the clock network's table of
+``scripts/power/clock_tree.tcl``, puts 7.23 mW of the network's 12.12 mW in its 1,124 leaves (59.6%), 4.09 mW in 230
+inner buffers, 0.38 mW in the 136 first-level buffers and 0.43 mW in the gates. 943 of the leaves are ``buf_16`` at a
+mean load of 34 fF. The aim is the leaf level: leaves sized for their loads halve the leaves' own power and cut the
+input load on the level above them, which the 1.22 mW of the target needs (`runs/clock_tree_recovery.rst`).
+
+Clock plan
+~~~~~~~~~~
+
+The trees are built as in release 1.3, below the clock gates first and above them second, with the gates' fixed
+first-level buffers, as in the clock plan of release 1.3. Two things change:
+
+- *The trees below the gates are held while the trees above them are built.* The builder's second pass resized every
+  cell of the trees below the gates, which the first pass had sized by load as ``buf_8``, to ``buf_16``: all of release
+  1.3's ``buf_16`` but four came from this. Held, they keep their sizes, and the trees above are balanced against
+  them as they are.
+- *Each leaf is chosen from its load.* Sinks are clustered by position, eight at most a leaf, in both passes, and the
+  builder picks each leaf buffer from ``sg13g2_buf_2``, ``sg13g2_buf_4`` and ``sg13g2_buf_8`` by its load and wire.
+  The ungated ``clk`` trees and ``ring_clk`` are built the same way. Inner levels stay ``sg13g2_buf_8`` and the root
+  ``sg13g2_buf_16``. The smallest leaf cell is set from routed trials, not from the slew tables alone (DR-35).
+
+The port group is held against the mean clock arrival of the registers, from which every port budget counts, not
+as an absolute arrival (DR-33); it is no designed offset. The memories keep the one designed offset of release 1.3:
+each memory's tap is chosen again after the tree by arrival around the 0.3 ns aim, and is accepted by its own read
+setup at the slow corner and its input hold at the fast corner on sign-off's extraction, which ``make clock-groups
+CLOCK_SPEF_DIR=build/signoff/mlsd/parasitics`` reports (DR-34).
+
+Every candidate tree is judged on a routed layout: the clock groups, sign-off's slack, clocks, electrical and power
+checks, routed hold cells and cell area.
+
+Fallback
+~~~~~~~~
+
+If three well-founded attempts, each at a distinct cause found in the tree's reports, miss the clock-power target
+with every other target met, the best tree that meets every other target and saves at least 5% of the clock
+network's power is released, and the goals that it misses stay in ``signoff/pending`` with their best figures and
+what limits them. If no tree saves 5%, there is no release 1.4: the work is kept with its records, and release 1.3
+stays the hand-off.
+
 Unit interfaces
 ---------------
 

@@ -102,23 +102,28 @@ rest       781     1.706-1.787 / 0.723-0.778   759     1.497-1.598 / 0.634-0.690
 
 The memories are the grade's one designed offset (*gorizia-mlsd specification*, Release 1.3, Clock plan). Each
 memory's clock was tapped on its branch at the net whose arrival came closest to 0.3 ns ahead of its read registers'
-mean. On sign-off's extraction (run A's slow and fast SPEF) the offsets and the memories' paths are:
+mean. The table below comes from the project's clock-group script (``flow/report_clock_groups.tcl``, one corner a
+session) on run C's routed database and run C's sign-off extraction, run during the release 1.4 work
+(``clock_tree_recovery.rst``). "Ahead" is the mean arrival of the memory's read registers less the arrival at its
+clock pin, both late-derated; read setup is the worst setup slack from the memory's clock at the slow corner, input
+hold the worst hold slack at its inputs at the fast corner.
 
-=============================  ============  ============  ===========  ===========  ===========  ===========
-memory                         ahead, slow   ahead, fast   read setup   read hold    input        input hold
-                                                           (slow)       (fast)       setup        (fast)
-                                                                                     (slow)
-=============================  ============  ============  ===========  ===========  ===========  ===========
-``u_frame_ctl.u_blk_ram0``     0.422 ns      0.163 ns      +0.166 ns    +1.716 ns    +3.588 ns    +0.281 ns
-``u_frame_ctl.u_blk_ram1``     0.448 ns      0.173 ns      +0.209 ns    +1.706 ns    +3.662 ns    +0.295 ns
-``u_frame_ctl.u_pilot_ram``    0.276 ns      0.145 ns      +0.247 ns    +1.670 ns    +3.926 ns    +0.340 ns
-``u_traceback.u_dec_ram0``     0.394 ns      0.175 ns      +0.421 ns    +1.667 ns    +4.205 ns    +0.273 ns
-``u_traceback.u_dec_ram1``     0.403 ns      0.162 ns      +0.375 ns    +1.658 ns    +4.144 ns    +0.117 ns
-=============================  ============  ============  ===========  ===========  ===========  ===========
+=============================  ============  ============  ===========  ===========
+memory                         ahead, slow   ahead, fast   read setup   input hold
+                                                           (slow)       (fast)
+=============================  ============  ============  ===========  ===========
+``u_frame_ctl.u_blk_ram0``     0.405 ns      0.195 ns      +0.258 ns    +0.448 ns
+``u_frame_ctl.u_blk_ram1``     0.443 ns      0.185 ns      +0.254 ns    +0.398 ns
+``u_frame_ctl.u_pilot_ram``    0.329 ns      0.151 ns      +0.324 ns    +0.197 ns
+``u_traceback.u_dec_ram0``     0.242 ns      0.116 ns      +0.307 ns    +0.258 ns
+``u_traceback.u_dec_ram1``     0.232 ns      0.113 ns      +0.307 ns    +0.187 ns
+=============================  ============  ============  ===========  ===========
 
-These come from a timing of the final database with run A's SPEF, one corner a session, outside the project's
-scripts. Every other group stays within the tree's balance: the gated, register-file, lane, port and rest groups
-overlap within 0.23 ns at the slow corner.
+A session with sign-off's own libraries, database, extraction and functional constraints gave the same read setup
+slacks at the slow corner (+0.258, +0.254, +0.323, +0.307 and +0.307 ns). The table that stood here first came from a
+timing of the final database outside the project's scripts and read the block memories' read setup as +0.166 and
++0.209 ns and ``u_traceback.u_dec_ram1``'s input hold as +0.117 ns; those figures are withdrawn. Every other group
+stays within the tree's balance.
 
 Port slacks through the views
 -----------------------------
