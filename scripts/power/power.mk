@@ -2,6 +2,8 @@
 
 .PHONY: power-breakdown load-rates power-budget
 
+# the sign-off run whose power check is broken down (flow/backend.mk gives the same default)
+SIGNOFF_OUT ?= build/signoff/mlsd
 POWER_INSTANCES ?= $(SIGNOFF_OUT)/power/instances.tsv
 POWER_NETLIST ?= $(BUILD)/synth/mlsd.v
 POWER_SPEF ?= $(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef
