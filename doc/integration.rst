@@ -3,8 +3,106 @@ Integration notes
 
 gorizia-mlsd is one hardened block, ``mlsd``, placed once in the receiver. These notes are for the owner of the
 receiver's top level. Ports, registers and protocols are specified in *gorizia-mlsd interface*; the hand-off set is
-built by ``make signoff`` and listed at the end. Layout figures come from the release run of release 1.3 (Changes
-from release 1.2) unless another run is named.
+built by ``make signoff`` and listed at the end. Layout figures come from the release run of release 1.4 (Changes
+from release 1.3) unless another run is named.
+
+Changes from release 1.3
+------------------------
+
+Release 1.4 recovers clock power and cell area. Its RTL, synthesis netlist, constraints, port budgets, function and
+cycle behaviour are release 1.3's (commit 7e01015), and only the clock trees and what follows from them changed:
+legalisation, hold repair, routing and the timing views. It is a physical drop-in: ``make footprint-check`` holds its
+abstract's outline, 113 signal pins and supply shapes to release 1.0's. It is not a timing drop-in, and every view is
+issued anew. The figures are those of release 1.4's release run (``runs/release_1_4.rst``) and, for release 1.3, of
+its own (``runs/release_1_3.rst``); both corners are the sign-off corners (slow 1.08 V, 125 C; fast 1.32 V, -40 C).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.3 (7e01015)
+     - release 1.4
+   * - ``clk`` mean insertion delay, slow / fast
+     - 1.633 / 0.709 ns
+     - 1.720 / 0.727 ns
+   * - ``ring_clk`` mean insertion delay, slow / fast
+     - 0.897 / 0.389 ns
+     - 0.831 / 0.359 ns
+   * - ``clk`` reference register of the views' constraints, slow / fast, without derates
+     - ``u_combiner.start[50]``, 1.574 / 0.641 ns
+     - ``u_frame_ctl.u_blk_ram1.read_data[42]``, 1.669 / 0.671 ns
+   * - ``ring_clk`` reference register, slow / fast, without derates
+     - ``u_cfg_sync.status_signal0[2]``, 0.886 / 0.378 ns
+     - ``u_cfg_sync.status_noise1[1]``, 0.822 / 0.347 ns
+   * - ``clk`` skew, port skew (sign-off, slow)
+     - 0.255 ns, 0.080 ns
+     - 0.276 ns, 0.120 ns
+   * - port registers' mean arrival against all registers' mean, slow / fast (``make clock-groups`` on sign-off's
+       extraction)
+     - -0.041 / -0.039 ns
+     - -0.013 / -0.034 ns
+   * - clock tree buffers below and above the first-level buffers
+     - 1,354: 1,053 ``sg13g2_buf_16``, 286 ``sg13g2_buf_8``, 15 ``sg13g2_buf_4``
+     - 1,418: 4 ``sg13g2_buf_16``, 1,028 ``sg13g2_buf_8``, 368 ``sg13g2_buf_4``, 18 ``sg13g2_buf_2``
+   * - memories' clocks ahead of their read registers, slow / fast
+     - 0.232 to 0.443 / 0.113 to 0.195 ns
+     - 0.270 to 0.378 / 0.117 to 0.173 ns
+   * - worst setup slack, slow corner, at 6.25 ns / at 7.246 ns
+     - +0.084 / +1.080 ns
+     - +0.125 ns / see ``runs/release_1_4.rst``
+   * - worst hold slack, fast / slow corner
+     - +0.067 / +0.277 ns
+     - +0.051 / +0.140 ns
+   * - power on the sustained workload, typical corner; in the clock network
+     - 47.7 mW; 12.1 mW
+     - 44.6 mW; 9.1 mW
+   * - standard-cell area, utilisation with the memories
+     - 1,178,293 um2, 51.91%
+     - 1,154,630 um2, 51.13%
+   * - hold cells
+     - 1,010
+     - 1,068
+   * - static drop
+     - 0.075%
+     - 0.059%
+
+The insertion delay of ``clk`` rose by 0.087 ns at the slow corner, and that of ``ring_clk`` fell by 0.066 ns. Every
+port budget counts from the mean clock arrival at the registers, and the views' constraints name the reference
+register above, so a top that balances its tree against the views' ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs takes the change with the views. A top balanced by hand to release 1.3's figures must
+move its ``clk`` balance 0.087 ns later at the slow corner (0.018 ns at the fast corner) and its ``ring_clk`` balance
+0.066 ns earlier (0.030 ns).
+
+Port slacks through the hand-off views, the block's budgets included, are the worst of each group in the functional
+mode, in ns (``make views-check``, which now also holds every port to at least 0):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - release 1.3, setup slow / hold fast
+     - release 1.4, setup slow / hold fast
+   * - ``fe_*`` inputs
+     - +0.085 / +0.108
+     - +0.152 / +0.055
+   * - ``fe_*`` outputs
+     - +0.304 / +0.146
+     - +0.213 / +0.149
+   * - ``m_axis_tready``
+     - +0.201 / +0.344
+     - +0.248 / +0.319
+   * - ``m_axis_*`` outputs
+     - +1.659 / +0.067
+     - +1.974 / +0.086
+   * - ``ring_in_*``
+     - +11.809 / +0.159
+     - +11.777 / +0.164
+   * - ``ring_out_*``
+     - +12.408 / +0.171
+     - +12.468 / +0.174
+
+The abstract (LEF) is release 1.3's but for the pins' antenna figures, which follow the new routing inside the block;
+``make footprint-check`` compares outline, pins and supply shapes and allows those.
 
 Changes from release 1.2
 ------------------------
@@ -256,21 +354,21 @@ and the chip's own wires may cross the block only there.
 Clocks
 ------
 
-``clk`` (160 MHz in release 1.3) and ``ring_clk`` (35 MHz) are unrelated. The block synchronises everything that
+``clk`` (160 MHz since release 1.3) and ``ring_clk`` (35 MHz) are unrelated. The block synchronises everything that
 crosses between them, so the top needs no constraint between the two clocks beyond declaring them asynchronous. Each
 clock enters on its own pin and is buffered inside the block. Each of the 136 clock gates drives one fixed
 first-level buffer beside it, sized for its bank (``sg13g2_buf_2`` to ``sg13g2_buf_8``). The tree is built in two
-passes, first below those buffers and then above the gates, from ``sg13g2_buf_8`` that the tree builder upsizes to
-``sg13g2_buf_16`` by load: 1,339 of them (1,053 ``sg13g2_buf_16``), with 136 first-level buffers and 15 leaf buffers
-that split the sinks of first-level buffers with more than eight.
+passes, first below those buffers and then above the gates, with the trees below the gates held while the trees
+above are built. Inner levels are ``sg13g2_buf_8`` with an ``sg13g2_buf_16`` root, and each leaf, eight clock pins at
+most, is ``sg13g2_buf_2``, ``sg13g2_buf_4`` or ``sg13g2_buf_8`` as its load needs: 1,418 tree buffers (1,186
+leaves), with 136 first-level buffers (*gorizia-mlsd specification*, Release 1.4, Clock plan).
 
 The tree has one designed offset. Each of the five memories takes its clock from the net of its own branch whose
 arrival comes closest to 0.3 ns ahead of the mean arrival at its read registers, because a read takes 5.53 ns of the
-6.25 ns cycle at the slow corner. On the routed layout the memories' clocks arrive 0.28 to 0.45 ns ahead of their
-read registers at the slow corner and 0.15 to 0.18 ns ahead at the fast corner. Their read paths keep 1.66 ns or more of
-hold at the fast corner, and their inputs 3.59 ns or more of setup at the slow corner and 0.12 ns or more of hold at
-the fast corner (*gorizia-mlsd specification*, Release 1.3, Clock plan). The memories are internal, so the offset does
-not reach the ports.
+6.25 ns cycle at the slow corner. On the routed layout and sign-off's extraction the memories' clocks arrive 0.270 to
+0.378 ns ahead of their read registers at the slow corner and 0.117 to 0.173 ns ahead at the fast corner; their reads
+keep +0.225 ns or more of setup at the slow corner and their inputs +0.165 ns or more of hold at the fast corner
+(``make clock-groups``). The memories are internal, so the offset does not reach the ports.
 
 The insertion delay below is the mean clock arrival at the block's registers, from the clock pin, with extracted
 parasitics, as sign-off reports it. The top balances the front end's and the frame synchroniser's registers against
@@ -283,17 +381,17 @@ it.
      - slow corner (1.08 V, 125 C)
      - fast corner (1.32 V, -40 C)
    * - ``clk``
-     - 1.633 ns
-     - 0.709 ns
+     - 1.720 ns
+     - 0.727 ns
    * - ``ring_clk``
-     - 0.897 ns
-     - 0.389 ns
+     - 0.831 ns
+     - 0.359 ns
 
-In the same run the ``clk`` registers on port paths lay within 0.080 ns of the mean arrival at the slow corner
-(port skew), and the ``clk`` registers spread over 0.255 ns (clock skew; 0.296 ns in release 1.2). The Liberty views
-give the earliest and the latest arrival of each clock at the block's sinks as ``min_clock_tree_path`` and
-``max_clock_tree_path`` arcs, as a function of the slew at the clock pin, in the form that a top-level tree builder
-reads.
+In the same run the ``clk`` registers on port paths lay within 0.120 ns of the mean arrival at the slow corner
+(port skew; their mean 0.013 ns before it), and the clock skew of ``clk`` was 0.276 ns (0.255 ns in release 1.3).
+The Liberty views give the earliest and the latest arrival of each clock at the block's sinks as
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, as a function of the slew at the clock pin, in the form
+that a top-level tree builder reads.
 
 Resets
 ------

@@ -55,35 +55,48 @@ The cause of the ``buf_16`` cells
 Release 1.3's flow builds the trees in two passes (``flow/cts.tcl``): the trees below the 136 first-level buffers
 first, then ``clk`` and ``ring_clk`` above them. The counts below come from a scratch copy of release 1.3's
 ``flow/cts.tcl`` run on release 1.3's placed database, counting the tree cells by master after each pass (placement
-estimates; the first column is the level: leaf drives clock pins only).
+estimates; a leaf drives clock pins only, an inner cell other cells of the tree).
 
-=====================================  ==========================  ====================================
-run (scratch, on 7e01015's placement)  after the first pass        after the second pass
-=====================================  ==========================  ====================================
-release 1.3's settings                 943 leaf and 106 inner      943 leaf and 110 inner ``buf_16``;
-                                       ``buf_8``                   215 leaf and 76 inner ``buf_8``
-second pass with ``-max_slew 0.15``    the same                    943 leaf ``buf_16``, unchanged
-second pass with ``-root_buf``         the same                    943 leaf ``buf_16``, unchanged
-``sg13g2_buf_8``
-second pass with ``-max_skew 0.3``     the same                    943 leaf ``buf_16``, unchanged
-second pass with ``-no_tree_balance``  the same                    943 leaf ``buf_16``, unchanged
-the first pass's cells held            the same                    1,147 leaf ``buf_8``, 3 inner
-(``set_dont_touch``) for the second                                ``buf_16``
-=====================================  ==========================  ====================================
+.. list-table::
+   :header-rows: 1
+   :widths: 40 25 35
 
-The first pass sizes the leaves below the gates as ``buf_8`` by their loads. The second pass, whose nets are
-``clk`` and ``ring_clk``, resizes every cell of the trees below the gates that it reaches (943 leaves and 106 inner
-cells) to ``buf_16``, whatever its slew aim, root cell or skew bound. The stages after the tree do not touch the
-clock cells: release 1.3's database holds the same 1,053 ``buf_16`` after the tree, after timing repair and in the
-final layout. The builder's own leaf aim was not the cause either: its log gave 83.6 ps at the registers from the
-libraries (the same in both passes), which a ``buf_8`` meets at every leaf load, and a ``-max_slew`` of 0.15 ns moved
-the aim without changing a cell. The earlier attempts recorded in ``speed_grade_placed.rst`` (root, tree and cluster
-cell, looser aims) all acted on the second pass's own choices, not on its resizing of the first pass's cells.
+   * - run (scratch, on 7e01015's placement)
+     - after the first pass
+     - after the second pass
+   * - release 1.3's settings
+     - 943 leaf and 106 inner ``buf_8``
+     - 943 leaf and 110 inner ``buf_16``; 215 leaf and 76 inner ``buf_8``
+   * - second pass with a slew aim of 0.15 ns for the leaves
+     - the same
+     - 943 leaf ``buf_16``, unchanged
+   * - second pass with ``sg13g2_buf_8`` as its root cell
+     - the same
+     - 943 leaf ``buf_16``, unchanged
+   * - second pass with a skew bound of 0.3 ns
+     - the same
+     - 943 leaf ``buf_16``, unchanged
+   * - second pass without waiting between trees for hold
+     - the same
+     - 943 leaf ``buf_16``, unchanged
+   * - the first pass's cells held (``set_dont_touch``) for the second pass
+     - the same
+     - 1,147 leaf ``buf_8``, 3 inner ``buf_16``
+
+The first pass sizes the leaves below the gates as ``buf_8`` by their loads. The second pass, whose nets are ``clk``
+and ``ring_clk``, resizes every cell of the trees below the gates that it reaches (943 leaves and 106 inner cells) to
+``buf_16``, whatever its slew aim, root cell or skew bound. The stages after the tree do not touch the clock cells:
+release 1.3's database holds the same 1,053 ``buf_16`` after the tree, after timing repair and in the final layout.
+The builder's own leaf slew aim was not the cause either: its log gave 84 ps at the registers, taken from the
+libraries and the same in both passes, which a ``buf_8`` meets at every leaf load, and an aim of 0.15 ns moved it
+without changing a cell (``tools/log_excerpts.rst``, Clock trees). The earlier attempts recorded in
+``speed_grade_placed.rst`` (root, tree and cluster cell, looser aims) all acted on the second pass's own choices, not
+on its resizing of the first pass's cells.
 
 The fix is in ``flow/cts.tcl``: the trees below the gates are held (``set_dont_touch``) while the second pass
 builds the trees above them and released after it, so the second pass balances against them as they are. The
 first-level buffers stay fixed as before. Each leaf, in both passes, is picked by the builder from the list
-``clock_leaf_buffers`` of ``flow/backend_settings.tcl`` by its load (``-sink_clustering_buffer``), eight clock pins at
+``clock_leaf_buffers`` of ``flow/backend_settings.tcl`` by its load (the sink-cluster cells), eight clock pins at
 most; the inner levels stay ``buf_8`` and the root ``buf_16``. The builder can be set to choose the leaves, so no
 leaf-sizing script of the project's own was needed.
 
