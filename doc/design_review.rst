@@ -399,7 +399,9 @@ bar, not to release 1.3's own figure.
        designed offset.
      - sign-off's clocks check (port skew), ``make clock-groups CLOCK_SPEF_DIR=...`` (the port group against the
        registers' mean) and the wrapper's port slacks of ``make views-check`` at both corners
-       (``runs/clock_tree_recovery.rst``, ``runs/release_1_4.rst``).
+       (``runs/clock_tree_recovery.rst``, ``runs/release_1_4.rst``): the port group 0.013 ns before the mean at the
+       slow corner (release 1.3: 0.041 ns), port skew 0.120 ns, every port at least +0.055 ns through the views; the
+       views check now fails a port below 0. Closed by release 1.4's run.
    * - DR-34
      - A floor of 0.25 ns on the memories' offset lets a block memory's read fail: read setup follows the offset one
        for one, and routing moves the taps from their placement-time arrival, so no placement-time figure can hold
@@ -411,7 +413,8 @@ bar, not to release 1.3's own figure.
        and worst input hold from ``flow/report_clock_groups.tcl``, whose read setups equal those of a session with
        sign-off's own libraries and constraints on release 1.3. It replaces release 1.3's table from a timing
        outside the scripts, whose block-memory read setups (+0.166 and +0.209 ns) were withdrawn for +0.258 and
-       +0.254 ns (``runs/release_1_3.rst``).
+       +0.254 ns (``runs/release_1_3.rst``). Release 1.4: 0.270 to 0.378 ns ahead, reads +0.225 ns or more, inputs
+       +0.165 ns or more of hold (``runs/release_1_4.rst``). Closed by release 1.4's run.
    * - DR-35
      - Trees judged before routing pick small leaves that routing spoils: release 1.0's smaller-leaf trees routed to
        0.286 and 0.309 ns of spread against 0.250 ns, and on release 1.1's gated design ``buf_4`` added 137 hold
@@ -420,6 +423,8 @@ bar, not to release 1.3's own figure.
      - serious
      - every candidate tree is judged on a routed layout (clock groups; sign-off's slack, clocks, electrical and
        power checks; routed hold cells and cell area), and the smallest leaf cell is set from that evidence.
-     - the routed trial table of ``runs/clock_tree_recovery.rst``: three trees on release 1.3's placement; the
-       leaves from ``buf_2``, ``buf_4`` and ``buf_8`` met every target, the leaves from ``buf_4`` and ``buf_8`` missed
-       four (skew 0.336 ns, west-input setup -0.068 ns, the block memories' clock slew, cell area).
+     - the routed trial table of ``runs/clock_tree_recovery.rst``: three trees on release 1.3's placement; the leaves
+       from ``buf_2``, ``buf_4`` and ``buf_8`` met every target, the leaves from ``buf_4`` and ``buf_8`` missed four
+       (skew 0.336 ns, west-input setup -0.068 ns, the block memories' clock slew, cell area). Release 1.4's tree is
+       the one with ``buf_2``, ``buf_4`` and ``buf_8`` leaves; its routed skew is 0.276 ns and it holds 1,068 hold
+       cells in 1,154,630 um2. Closed by release 1.4's run.

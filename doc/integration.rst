@@ -361,7 +361,7 @@ first-level buffer beside it, sized for its bank (``sg13g2_buf_2`` to ``sg13g2_b
 passes, first below those buffers and then above the gates, with the trees below the gates held while the trees
 above are built. Inner levels are ``sg13g2_buf_8`` with an ``sg13g2_buf_16`` root, and each leaf, eight clock pins at
 most, is ``sg13g2_buf_2``, ``sg13g2_buf_4`` or ``sg13g2_buf_8`` as its load needs: 1,418 tree buffers (1,186
-leaves), with 136 first-level buffers (*gorizia-mlsd specification*, Release 1.4, Clock plan).
+leaves), with 136 first-level buffers (*gorizia-mlsd specification*, Release 1.4 clock plan).
 
 The tree has one designed offset. Each of the five memories takes its clock from the net of its own branch whose
 arrival comes closest to 0.3 ns ahead of the mean arrival at its read registers, because a read takes 5.53 ns of the

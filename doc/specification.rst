@@ -954,8 +954,8 @@ inner buffers, 0.38 mW in the 136 first-level buffers and 0.43 mW in the gates. 
 mean load of 34 fF. The aim is the leaf level: leaves sized for their loads halve the leaves' own power and cut the
 input load on the level above them, which the 1.22 mW of the target needs (`runs/clock_tree_recovery.rst`).
 
-Clock plan
-~~~~~~~~~~
+Release 1.4 clock plan
+~~~~~~~~~~~~~~~~~~~~~~
 
 The trees are built as in release 1.3, below the clock gates first and above them second, with the gates' fixed
 first-level buffers, as in the clock plan of release 1.3. Two things change:

@@ -125,6 +125,25 @@ The window's six frames last 57,000 ns at 6.25 ns against 66,083.5 ns at 7.246 n
 frames is 3.613 uJ in release 1.3 against 3.608 uJ in release 1.2, 0.1% more. Release 1.2's parts over the window
 were not recorded.
 
+Release 1.4
+-----------
+
+Release 1.4's layout (the flow of commit 4447d55, the same GDS as its release commit c4c8442's build, 75aa890e...)
+was measured with ``make power-window`` over the same frames and window (run G of ``release_1_4.rst``):
+
+==========================  ==============  ==============
+figure                      release 1.3     release 1.4
+==========================  ==============  ==============
+power (mW)                  63.379          59.409
+clock network (mW)          14.447          10.535
+sequential (mW)             23.585          23.561
+combinational (mW)          17.372          17.339
+memories (mW)               7.974           7.974
+energy, frames 2-8 (uJ)     3.613           3.386
+==========================  ==============  ==============
+
+Over the window the clock network draws 27.1% less than release 1.3's, and the block 6.3% less.
+
 Not checked
 -----------
 
