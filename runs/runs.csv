@@ -66,3 +66,15 @@ drc-7,release_1_3.rst,7e01015 (release 1.3),the kit's density rules (8 min; no f
 drc-8,release_1_3.rst,7e01015 (release 1.3),stricter antenna deck of the sign-off notes (KLayout; 15 min; no marker),,,,,0,
 drc-9,release_1_3.rst,7e01015 (release 1.3),sign-off (drc with the kit's extra rules; run alone; 862 rules; 32 min),,,,,0,
 route-20,release_1_3.rst,7e01015,second clean build (make route; GDS and DEF equal route-18's),,,,,,
+power-2,clock_tree_recovery.rst,7e01015 (release 1.3; route-18's layout and sign-off run),power breakdown by clock-tree level (clock network 12.118 mW) and power budget,,,,,,
+tree-1,clock_tree_recovery.rst,43aa44c with the gated trees held and buf_8 leaves,routed (sign-off slack clocks electrical power; clock 9.926 mW),0.090,0.0,0.062,0,,1153066
+tree-2,clock_tree_recovery.rst,43aa44c with the gated trees held and leaves of buf_2 buf_4 buf_8 (kept),routed (sign-off slack clocks electrical power; clock 9.063 mW),0.125,0.0,0.051,0,,1154630
+tree-3,clock_tree_recovery.rst,43aa44c with the gated trees held and leaves of buf_4 buf_8,routed (sign-off slack clocks electrical power; clock 9.311 mW; slack and electrical fail),-0.068,-0.235,0.072,0,,1167650
+route-21,release_1_4.rst,4447d55 (tree-2's build),make signoff with --record (SIGNOFF PASS; own scripts pass),0.125,0.0,0.051,0,0,1154630
+route-22,release_1_4.rst,c4c8442,make signoff from a clean checkout (SIGNOFF PASS; hand-off and own scripts pass),0.125,0.0,0.051,0,0,1154630
+timing-2,release_1_4.rst,4447d55 layout (GDS equal to route-22's),sign-off slack with clk at 7.246 ns (scratch configuration),1.121,,0.051,,,
+power-3,release_1_4.rst,4447d55 layout (GDS equal to route-22's),sign-off power over frames 2 to 8 at 6.25 ns (59.409 mW),,,,,,
+route-23,release_1_4.rst,c4c8442 on route-22's build,sign-off (--release; SIGNOFF PASS),0.125,0.0,0.051,0,0,1154630
+drc-10,release_1_4.rst,c4c8442 (release 1.4),sign-off (drc with the kit's extra rules; run alone; 862 rules; 40 min),,,,,0,
+drc-11,release_1_4.rst,c4c8442 (release 1.4),stricter antenna deck of the sign-off notes (KLayout; 17 min; no marker),,,,,0,
+route-24,release_1_4.rst,c4c8442,second clean build (make route at 4 threads; GDS and DEF equal route-22's),,,,,,
