@@ -65,6 +65,10 @@ Runs
      - a second clean checkout of c4c8442, ``make route``, 4 threads, beside run D
      - 2 min
      - GDS and DEF equal run C's
+   * - K
+     - the kit's density rules (``run_drc.py --density_only --density_thr=2``) on run C's GDS, outside sign-off
+     - 6 min
+     - 72 markers: no fill, every layer but GatPoly below its minimum (below)
 
 The GDS of runs A, C and J has the SHA-256 sum ``75aa890e4a5fd9f0016494df1e7c898fa52b24a1be349414d63e8d98d793c571``
 and the final DEF ``1d40ce31df129b2fe5c215ac8c7273351c5f715e17437d688da9a909a5c35b1a``: the two builds of the release
@@ -172,11 +176,18 @@ the west inputs' worst setup as +0.125 ns (``fe_sample[8]``), 0.027 ns below the
 delays from ``u_combiner.gain_b[39]``, the views' constraints from ``u_frame_ctl.u_blk_ram1.read_data[42]``, each the
 register that its own session found nearest the mean arrival.
 
+Density
+-------
+
+The kit's density rules (run K) read run C's GDS as a block without fill: Activ 32.70%, GatPoly 23.45%, Metal1 25.50%, Metal2 10.89%, Metal3 13.90%,
+Metal4 10.93%, Metal5 7.89%, TopMetal1 10.16% and TopMetal2 0.00%, against global minima of 35% (Activ, Metal1 to
+Metal5) and 25% (TopMetal1 and 2); 72 markers against release 1.3's 71. The block carries no fill, as in release 1.3,
+and ``doc/integration.rst`` (Fill and metal density) leaves the fill to the chip.
+
 Not checked
 -----------
 
 Glitch power is left out of every power figure, since the activity comes from a simulation without cell delays. The
-block carries no metal fill, as in release 1.3, and the kit's density rules were not run on release 1.4's GDS. The
 release's ``clk`` skew of 0.276 ns leaves 24 ps to its goal, and the routed trials spread from 0.208 to 0.336 ns with
 small changes of the leaf list (``clock_tree_recovery.rst``), so a later change of the tree needs its skew judged on
 a routed layout again.

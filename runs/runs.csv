@@ -78,3 +78,4 @@ route-23,release_1_4.rst,c4c8442 on route-22's build,sign-off (--release; SIGNOF
 drc-10,release_1_4.rst,c4c8442 (release 1.4),sign-off (drc with the kit's extra rules; run alone; 862 rules; 40 min),,,,,0,
 drc-11,release_1_4.rst,c4c8442 (release 1.4),stricter antenna deck of the sign-off notes (KLayout; 17 min; no marker),,,,,0,
 route-24,release_1_4.rst,c4c8442,second clean build (make route at 4 threads; GDS and DEF equal route-22's),,,,,,
+drc-12,release_1_4.rst,c4c8442 (release 1.4),the kit's density rules (6 min; no fill; minimum densities missed),,,,,72,
