@@ -3,8 +3,11 @@ Integration notes
 
 gorizia-mlsd is one hardened block, ``mlsd``, placed once in the receiver. These notes are for the owner of the
 receiver's top level. Ports, registers and protocols are specified in *gorizia-mlsd interface*; the hand-off set is
-built by ``make signoff`` and listed at the end. Layout figures come from the release run of release 1.4 (Changes
-from release 1.3) unless another run is named.
+built by ``make signoff`` and listed at the end. The notes describe release 1.4 (commit c4c8442), and their layout
+figures come from its release run (run C of ``runs/release_1_4.rst``) unless another run is named. The tables taken
+from that run's reports are generated into ``doc/tables/`` by ``make notes-tables`` (``scripts/notes/``), and
+``make signoff`` writes them again from its own run and fails where one differs from the committed table. What
+changed at releases 1.0 to 1.3 is in ``doc/releases.rst``.
 
 Changes from release 1.3
 ------------------------
@@ -49,7 +52,7 @@ its own (``runs/release_1_3.rst``); both corners are the sign-off corners (slow 
      - 0.270 to 0.378 / 0.117 to 0.173 ns
    * - worst setup slack, slow corner, at 6.25 ns / at 7.246 ns
      - +0.084 / +1.080 ns
-     - +0.125 ns / see ``runs/release_1_4.rst``
+     - +0.125 / +1.121 ns (run F)
    * - worst hold slack, fast / slow corner
      - +0.067 / +0.277 ns
      - +0.051 / +0.140 ns
@@ -104,202 +107,6 @@ mode, in ns (``make views-check``, which now also holds every port to at least 0
 The abstract (LEF) is release 1.3's but for the pins' antenna figures, which follow the new routing inside the block;
 ``make footprint-check`` compares outline, pins and supply shapes and allows those.
 
-Changes from release 1.2
-------------------------
-
-Release 1.3 is a speed grade. Its core clock is 6.25 ns (160 MHz) and its function, ports, registers and cycle
-behaviour are release 1.2's, so the block's ceiling rises from 13.8 to 16 Msymbol/s. The quality registers are now
-part of the RTL, and the layout is a new implementation from synthesis, not an engineering change of release 1.2's.
-It is a physical drop-in: ``make footprint-check`` holds its abstract's outline, 113 signal pins and supply shapes to
-release 1.0's, and the abstract equals release 1.2's but for the pins' antenna figures, which follow the new
-routing inside the block (every input keeps its diode beside its first gate, Antenna protection). It is not a timing drop-in, and every view is issued anew.
-
-The port budgets are unchanged in nanoseconds, so a top that keeps 138 MHz can take release 1.3 as it stands. The same
-layout timed at 7.246 ns keeps +1.080 ns of setup, against release 1.2's +0.015 ns. At 6.25 ns the west edge leaves
-the block 1.54 ns in each direction.
-
-.. list-table::
-   :header-rows: 1
-
-   * - figure
-     - release 1.2 (9b8c7e7)
-     - release 1.3
-   * - ``clk`` period
-     - 7.246 ns (138 MHz)
-     - 6.25 ns (160 MHz)
-   * - worst setup slack, slow corner, at 6.25 ns / at 7.246 ns
-     - not timed / +0.015 ns
-     - +0.084 / +1.080 ns
-   * - worst hold slack, fast / slow corner
-     - +0.053 / +0.258 ns
-     - +0.067 / +0.277 ns
-   * - ``clk`` mean insertion delay, slow / fast
-     - 1.820 / 0.765 ns
-     - 1.633 / 0.709 ns
-   * - ``ring_clk`` mean insertion delay, slow / fast
-     - 0.788 / 0.329 ns
-     - 0.897 / 0.389 ns
-   * - ``clk`` reference register
-     - ``u_acs_array.g_group[0].g_lane[3].u_lane.branch_metric[1][8]``, 1.765 / 0.707 ns
-     - ``u_combiner.start[50]``, 1.574 / 0.641 ns
-   * - ``ring_clk`` reference register
-     - ``u_ring_node.bank_control[5]``, 0.784 / 0.322 ns
-     - ``u_cfg_sync.status_signal0[2]``, 0.886 / 0.378 ns
-   * - ``clk`` skew, port skew
-     - 0.296 ns, 0.075 ns
-     - 0.255 ns, 0.080 ns
-   * - designed clock offsets
-     - none
-     - the five memories' clocks, 0.28 to 0.45 ns ahead of their read registers at the slow corner (Clocks)
-   * - power on the sustained workload, typical corner
-     - 41.9 mW
-     - 47.7 mW
-   * - power in the workload's steady-state window (frames 2 to 8)
-     - 54.6 mW
-     - 63.4 mW
-   * - clock gates, scan flops, chains
-     - 133, 7,710, chains of 1,080 and 150 flops
-     - 136, 7,732, chains of 1,082 to 1,084 and 150 flops
-   * - static drop
-     - 0.045%
-     - 0.075%
-
-The west port's inputs, for example, may now arrive up to 4.71 + 1.653 = 6.363 ns after the clock edge at the block's
-``clk`` pin at the slow corner, where release 1.2 allowed 6.563 ns, because the tree's insertion delay fell. Port slacks through
-the hand-off views, the block's budgets included, are the worst of each group in the functional mode, in ns:
-
-.. list-table::
-   :header-rows: 1
-
-   * - ports
-     - release 1.2, setup slow / hold fast
-     - release 1.3, setup slow / hold fast
-   * - ``fe_*`` inputs
-     - +0.921 / +0.192
-     - +0.085 / +0.108
-   * - ``fe_*`` outputs
-     - +1.222 / +0.091
-     - +0.304 / +0.146
-   * - ``m_axis_tready``
-     - +0.667 / +0.327
-     - +0.201 / +0.344
-   * - ``m_axis_*`` outputs
-     - +2.972 / +0.071
-     - +1.659 / +0.067
-   * - ``ring_in_*``
-     - +11.431 / +0.225
-     - +11.809 / +0.159
-   * - ``ring_out_*``
-     - +12.669 / +0.125
-     - +12.408 / +0.171
-
-Changes from release 1.1
-------------------------
-
-Release 1.2 adds the antenna quality registers QFRAME, SIGNAL0, SIGNAL1, NOISE0 and NOISE1 at 0x18 to 0x1C
-(*gorizia-mlsd interface*, Registers) and changes nothing else at the ports. Its layout is an engineering change of
-release 1.1's (commit 4c87997): 46 cells were removed and 3,672 added, among them 163 flops and 4 clock gates, and no
-cell of release 1.1 moved (sign-off's ``[frozen]`` check against release 1.1's routed DEF, ``runs/release_1_2.rst``).
-It is a physical drop-in: ``make footprint-check`` holds its abstract's outline, pins and supply shapes to release
-1.0's, which release 1.1 has too, and its obstructions are the same. It is not a timing drop-in. The new clock gates
-and flops load the clock tree, so the Liberty views, the constraints, the netlists and the SPEF are issued anew, and
-the top must time the block again with them. The figures that moved:
-
-.. list-table::
-   :header-rows: 1
-
-   * - figure
-     - release 1.1 (4c87997)
-     - release 1.2 (9b8c7e7)
-   * - registers at 0x18 to 0x1C
-     - unused, read 0
-     - QFRAME, SIGNAL0, SIGNAL1, NOISE0, NOISE1 (*gorizia-mlsd interface*, Registers)
-   * - ``clk`` mean insertion delay, slow / fast
-     - 1.785 / 0.751 ns
-     - 1.820 / 0.765 ns
-   * - ``ring_clk`` mean insertion delay, slow / fast
-     - 0.787 / 0.331 ns
-     - 0.788 / 0.329 ns
-   * - ``clk`` reference register
-     - ``u_combiner.angle_best[13]``, 1.737 / 0.694 ns
-     - ``u_acs_array.g_group[0].g_lane[3].u_lane.branch_metric[1][8]``, 1.765 / 0.707 ns
-   * - ``ring_clk`` reference register
-     - ``u_ring_node.scratch[1]``, 0.779 / 0.321 ns
-     - ``u_ring_node.bank_control[5]``, 0.784 / 0.322 ns
-   * - ``clk`` skew, port skew
-     - 0.206 ns, 0.070 ns
-     - 0.296 ns, 0.075 ns
-   * - power on the sustained workload, typical corner
-     - 41.5 mW
-     - 41.9 mW
-   * - power in the workload's steady-state window
-     - 54.1 mW
-     - 54.6 mW
-   * - clock gates, scan flops, chains
-     - 129, 7,547, chains of 1,062 to 1,064 and 110 flops
-     - 133, 7,710, chains of 1,080 and 150 flops
-   * - static drop
-     - 0.043%
-     - 0.045%
-
-The reference registers' arrivals are given without derates, slow / fast; with the derates they are 1.676 to 1.853 ns
-and 0.672 to 0.743 ns for ``clk``, and 0.745 to 0.823 ns and 0.306 to 0.339 ns for ``ring_clk`` (Port timing). The
-west port's front-end inputs, for example, may now arrive up to 4.71 + 1.853 = 6.563 ns after the clock edge at the
-block's ``clk`` pin, against 6.534 ns in release 1.1. The abstract equals release 1.1's but for the antenna ratios of
-eleven input pins (ten ``fe_sample`` bits and ``scan_in[4]``), whose wires inside the block the ECO's router
-rerouted: they moved by under 1%, for example ``ANTENNAMAXSIDEAREACAR`` on Metal3 of ``fe_sample[23]`` from 199.0 to
-200.3, both with the pin's diode beside its gate (Antenna protection).
-
-Changes from release 1.0
-------------------------
-
-Release 1.1 has the function, ports, outline, pins and supply straps of release 1.0 (commit 02d6d4e), and draws
-less power through register clock gating (*gorizia-mlsd specification*, Power). It is a physical drop-in: its
-abstract's outline, pins and supply shapes equal release 1.0's, which ``make footprint-check`` holds on every sign-off
-run, and its obstructions are the same. Only the pins' antenna figures differ, because they follow the block's own
-wires to its pins (Antenna protection). It is not a timing drop-in. The clock tree was rebuilt below 129 clock gates
-in place of 80, so the Liberty views, the constraints, the netlists and the SPEF are issued anew, and the top must
-time the block again with them. The figures that moved:
-
-.. list-table::
-   :header-rows: 1
-
-   * - figure
-     - release 1.0 (02d6d4e)
-     - release 1.1 (4c87997)
-   * - ``clk`` mean insertion delay, slow / fast
-     - 1.732 / 0.739 ns
-     - 1.785 / 0.751 ns
-   * - ``ring_clk`` mean insertion delay, slow / fast
-     - 0.495 / 0.207 ns
-     - 0.787 / 0.331 ns
-   * - ``clk`` reference register's arrival, slow / fast
-     - 1.689 / 0.684 ns
-     - 1.737 / 0.694 ns
-   * - ``ring_clk`` reference register's arrival, slow / fast
-     - 0.498 / 0.202 ns
-     - 0.779 / 0.321 ns
-   * - ``clk`` skew, port skew
-     - 0.270 ns, 0.074 ns
-     - 0.206 ns, 0.070 ns
-   * - power on the sustained workload, typical corner
-     - 59.1 mW
-     - 41.5 mW
-   * - power in the workload's steady-state window
-     - 71.7 mW
-     - 54.1 mW
-   * - clock gates, scan flops
-     - 80, 7,544
-     - 129, 7,547
-   * - Liberty views
-     - without derates
-     - with the block's derates, which the top must not apply again (Hand-off set)
-
-The reference registers themselves changed (Port timing). A top that balanced its tree against release 1.0's
-insertion delay or converted its budgets with release 1.0's reference arrivals must do both again with the figures
-of release 1.1. The west port's front-end inputs, for example, may now arrive up to 4.71 + 1.824 = 6.534 ns after the
-clock edge at the block's ``clk`` pin, against 4.71 + 1.774 = 6.484 ns in release 1.0.
-
 Placement
 ---------
 
@@ -344,51 +151,42 @@ tables below are generated by ``make pin-table`` (``scripts/pin_table.py``) from
 Layers and keep-outs
 --------------------
 
-Signal pins are on Metal2 and Metal3. Signals route on Metal2 to Metal5 inside the block, and the block's supply pins
+Signal pins are on Metal2 and Metal3. Signals route on Metal1 to Metal5 inside the block, and the block's supply pins
 are its TopMetal1 straps. The supply grid inside uses Metal1 rails, Metal5 straps and the TopMetal1 straps, and the
-memories' own layout uses the layers up to Metal4. The release run routed 3.36 m of signal wire on Metal1 to Metal5
-and none above, and its GDS has no shape on TopVia2 or TopMetal2. The abstract obstructs Metal1 to TopMetal1 over the
-whole outline, so the top must not route on those layers over the block. TopMetal2 is left free for the chip's grid,
-and the chip's own wires may cross the block only there.
+memories' own layout uses the layers up to Metal4. The abstract obstructs Metal1 to TopMetal1 over the whole outline,
+so the top must not route on those layers over the block. TopMetal2 is left free for the chip's grid, and the chip's
+own wires may cross the block only there. The block's GDS has no shape on TopMetal2 (Fill and metal density).
+
+.. include:: tables/routing.rst
 
 Clocks
 ------
 
 ``clk`` (160 MHz since release 1.3) and ``ring_clk`` (35 MHz) are unrelated. The block synchronises everything that
 crosses between them, so the top needs no constraint between the two clocks beyond declaring them asynchronous. Each
-clock enters on its own pin and is buffered inside the block. Each of the 136 clock gates drives one fixed
-first-level buffer beside it, sized for its bank (``sg13g2_buf_2`` to ``sg13g2_buf_8``). The tree is built in two
-passes, first below those buffers and then above the gates, with the trees below the gates held while the trees
-above are built. Inner levels are ``sg13g2_buf_8`` with an ``sg13g2_buf_16`` root, and each leaf, eight clock pins at
-most, is ``sg13g2_buf_2``, ``sg13g2_buf_4`` or ``sg13g2_buf_8`` as its load needs: 1,418 tree buffers (1,186
-leaves), with 136 first-level buffers (*gorizia-mlsd specification*, Release 1.4 clock plan).
+clock enters on its own pin and is buffered inside the block. Each clock gate drives one fixed first-level buffer
+beside it, sized for its bank (``sg13g2_buf_2`` to ``sg13g2_buf_8``). The tree is built in two passes, first below
+those buffers and then above the gates, with the trees below the gates held while the trees above are built. Inner
+levels are ``sg13g2_buf_8`` with an ``sg13g2_buf_16`` root, and each leaf, eight clock pins at most, is
+``sg13g2_buf_2``, ``sg13g2_buf_4`` or ``sg13g2_buf_8`` as its load needs (*gorizia-mlsd specification*, Release 1.4
+clock plan). Release 1.4's layout has 1,418 tree buffers, 1,186 of them leaves, and 136 first-level buffers below
+136 gates (``runs/release_1_4.rst``, Clock network power).
 
 The tree has one designed offset. Each of the five memories takes its clock from the net of its own branch whose
 arrival comes closest to 0.3 ns ahead of the mean arrival at its read registers, because a read takes 5.53 ns of the
-6.25 ns cycle at the slow corner. On the routed layout and sign-off's extraction the memories' clocks arrive 0.270 to
-0.378 ns ahead of their read registers at the slow corner and 0.117 to 0.173 ns ahead at the fast corner; their reads
-keep +0.225 ns or more of setup at the slow corner and their inputs +0.165 ns or more of hold at the fast corner
-(``make clock-groups``). The memories are internal, so the offset does not reach the ports.
+6.25 ns cycle at the slow corner. On release 1.4's routed layout and sign-off's extraction (run H of
+``runs/release_1_4.rst``, ``make clock-groups``) the memories' clocks arrive 0.270 to 0.378 ns ahead of their read
+registers at the slow corner and 0.117 to 0.173 ns ahead at the fast corner. Their reads keep +0.225 ns or more of
+setup at the slow corner and their inputs +0.165 ns or more of hold at the fast corner. The memories are internal, so
+the offset does not reach the ports.
 
 The insertion delay below is the mean clock arrival at the block's registers, from the clock pin, with extracted
 parasitics, as sign-off reports it. The top balances the front end's and the frame synchroniser's registers against
 it.
 
-.. list-table::
-   :header-rows: 1
+.. include:: tables/insertion.rst
 
-   * - clock
-     - slow corner (1.08 V, 125 C)
-     - fast corner (1.32 V, -40 C)
-   * - ``clk``
-     - 1.720 ns
-     - 0.727 ns
-   * - ``ring_clk``
-     - 0.831 ns
-     - 0.359 ns
-
-In the same run the ``clk`` registers on port paths lay within 0.120 ns of the mean arrival at the slow corner
-(port skew; their mean 0.013 ns before it), and the clock skew of ``clk`` was 0.276 ns (0.255 ns in release 1.3).
+The port registers' mean arrival lay 0.013 ns before the mean of all registers at the slow corner (run H).
 The Liberty views give the earliest and the latest arrival of each clock at the block's sinks as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, as a function of the slew at the clock pin, in the form
 that a top-level tree builder reads.
@@ -452,37 +250,13 @@ as the register nearest the mean arrival at both corners when the constraints we
 release run, read by the views check on ``mlsd_physical.v`` with the hand-off SPEF, is given without derates and, in
 parentheses, with the constraints' early and late derates of 5%:
 
-.. list-table::
-   :header-rows: 1
-
-   * - clock
-     - reference register's clock pin
-     - slow corner
-     - fast corner
-   * - ``clk``
-     - ``u_combiner.start[50]$_DFFE_PP0P_/CLK``
-     - 1.574 ns (1.496 to 1.653 ns)
-     - 0.641 ns (0.609 to 0.673 ns)
-   * - ``ring_clk``
-     - ``u_cfg_sync.status_signal0[2]$_DFFE_PP0P_/CLK``
-     - 0.886 ns (0.842 to 0.930 ns)
-     - 0.378 ns (0.359 to 0.397 ns)
-
-In release 1.2 the reference registers were ``u_acs_array.g_group[0].g_lane[3].u_lane.branch_metric[1][8]`` at 1.765
-ns (1.676 to 1.853 ns) slow and 0.707 ns (0.672 to 0.743 ns) fast, and ``u_ring_node.bank_control[5]`` at 0.784 ns
-(0.745 to 0.823 ns) and 0.322 ns (0.306 to 0.339 ns). In release 1.1 the reference registers were ``u_combiner.angle_best[13]`` at 1.737 ns (1.650 to 1.824 ns) slow and
-0.694 ns (0.660 to 0.729 ns) fast, and ``u_ring_node.scratch[1]`` at 0.779 ns (0.740 to 0.818 ns) and 0.321 ns (0.305
-to 0.337 ns). In release 1.0 they were ``u_acs_array.u_pm_regfile.g_entry[33].value[7]`` at 1.689 ns (1.605 to
-1.774 ns) slow and 0.684 ns (0.650 to 0.718 ns) fast, and ``u_cfg_sync.status_alone[7]`` at 0.498 ns (0.473 to 0.523
-ns) and 0.202 ns (0.192 to 0.212 ns). The ring's status copies now stand behind a gate on ``ring_clk``, and the tree
-of ``ring_clk`` grew deeper to balance its two gated banks.
+.. include:: tables/reference_registers.rst
 
 The Liberty views have no such pin. A top that times the ports against the budgets therefore adds the reference
 register's arrival to each input budget and subtracts it from each output budget, as the views check does for its
 wrapper. Because the views carry the block's derates, the conversion uses the derated arrivals in parentheses: the
-late one for input setup and output hold, and the early one for input hold and output setup. At the slow corner, for
-example, ``fe_sample`` may arrive up to 4.71 + 1.653 = 6.363 ns after the clock edge at the block's ``clk`` pin. The
-conversion must use the reference register's arrival and not the mean insertion delay of the table above, which
+late one for input setup and output hold, and the early one for input hold and output setup, as in the example
+above. The conversion must use the reference register's arrival and not the mean insertion delay of Clocks, which
 sign-off measures in a session of its own.
 
 Supply
@@ -502,48 +276,21 @@ a little: on the placed grid study, feeding the TopMetal1 straps only every 302.
 changed the drop by 0.01 to 0.02 points (``runs/power_grid.rst``).
 
 The block's requirements allow a static drop of 3% on each rail. That limit is shared between the chip's grid down
-to the block's pins and the block's own grid, because the two drops add. The block's figures come from the release
-run, on the workload's 41.9 mW and fed as above:
+to the block's pins and the block's own grid, because the two drops add.
 
-.. list-table::
-   :header-rows: 1
-
-   * - part
-     - ``VDD``
-     - ``VSS``
-   * - block, from its TopMetal1 pins to its cells
-     - 0.044% (0.531 mV)
-     - 0.045% (0.544 mV)
-   * - chip, from its supply to the block's TopMetal1 pins
-     - at most 2.95%
-     - at most 2.95%
+.. include:: tables/static_drop.rst
 
 Test
 ----
 
 Full scan with eight chains, stitched by location after placement. ``scan_in[i]`` and ``scan_out[i]`` are chain
-``i``, and every chain is non-inverting:
+``i``, and every chain is non-inverting. The lengths come from ``make scan-shift-check`` on the routed netlist of the
+release run, which also shifted a pattern through every chain:
 
-=====  ============  =====
-chain  clock         flops
-=====  ============  =====
-0      ``clk``       1,080
-1      ``clk``       1,080
-2      ``clk``       1,080
-3      ``clk``       1,080
-4      ``clk``       1,080
-5      ``clk``       1,080
-6      ``clk``       1,080
-7      ``ring_clk``  150
-=====  ============  =====
-
-The lengths come from ``make scan-shift-check`` on the routed netlist of the release run, which chained 7,710 of
-7,710 scan flops and shifted a pattern through every chain. Release 1.2's ECO put its 123 new ``clk`` flops into the
-shortest of chains 0 to 6 and its 40 ``ring_clk`` flops into chain 7, each between two neighbours (release 1.1:
-chains of 1,062 to 1,064 and 110 flops).
+.. include:: tables/scan_chains.rst
 
 Shift at up to 25 MHz on both clocks with ``scan_en`` and ``scan_mode`` high. The shift constraints leave the tester
-10 ns of the 40 ns cycle on each side of every port. ``scan_en`` also enables the 133 clock gates, so that every
+10 ns of the 40 ns cycle on each side of every port. ``scan_en`` also enables every clock gate, so that every
 chain shifts. ``scan_mode`` bypasses the reset synchronisers, so both resets must be held inactive (high) during
 shift. Only functional operation and shift are signed off. A capture cycle (``scan_en`` low, ``scan_mode`` high) is
 not timed as a mode of its own.
@@ -566,66 +313,34 @@ Each of the block's 74 inputs, the clocks and resets included, has an ``sg13g2_a
 that its net reaches inside the block. That gate is the input buffer (on most data inputs resized to a delay cell by
 hold repair), the root buffer of the clock tree, or a buffer that repair put in their place. The diodes are placed
 before global routing (``flow/global_route.tcl``), and ``make routed-floorplan-check`` found all 74 within 20 um of
-their gates on the release run's layout. The flow's antenna repair added three more diodes on nets inside the
-block, and sign-off's antenna check, which applies the technology LEF's rules, found no net that breaks them.
+their gates on the release run's layout. Sign-off's antenna check, which applies the technology LEF's rules, found no
+net that breaks them.
 
 The abstract gives each input the diode's diffusion area and the gate's area, each on the layer at which the block's
-route joins it to the pin, for example on ``fe_sample[0]``::
+route joins it to the pin, for example::
 
     ANTENNADIFFAREA 2.015400 LAYER Metal3 ;
     ANTENNAGATEAREA 0.109200 LAYER Metal3 ;
 
-.. list-table::
-   :header-rows: 1
+The figures follow the block's own wires to its pins, so they change with every routing of the block. Those of the
+release run, by input:
 
-   * - inputs
-     - pin layer
-     - gate area, layer
-     - diode area, layer
-   * - ``fe_sample``, ``fe_valid``, ``fe_sof``, ``m_axis_tready``
-     - Metal3
-     - 0.1092 um2, Metal3
-     - 2.0154 um2, Metal3
-   * - ``ring_in_*``, ``scan_in``
-     - Metal2
-     - 0.1092 to 0.2132 um2, Metal2
-     - 2.0154 um2, Metal2
-   * - ``scan_en``
-     - Metal2
-     - 0.3146 um2, Metal3
-     - 2.0154 um2, Metal2
-   * - ``scan_mode``
-     - Metal2
-     - 0.7254 um2, Metal3
-     - 2.0154 um2, Metal3
-   * - ``rst_n``
-     - Metal2
-     - 0.1807 um2, Metal2
-     - 2.0154 um2, Metal3
-   * - ``ring_rst_n``
-     - Metal2
-     - 0.3146 um2, Metal4
-     - 2.0154 um2, Metal4
-   * - ``clk``, ``ring_clk``
-     - Metal2
-     - 1.4508 um2, Metal5
-     - 2.0154 um2, Metal5
+.. include:: tables/antenna.rst
 
 The top may rely on these diodes at every input. With 2.0154 um2 of diode on the net, the kit's technology LEF allows
 a cumulative metal area of about 40,000 times the gate area in place of 200 times (``ANTENNACUMDIFFAREARATIO``), so
 the top's antenna check, which reads the abstract, can count the diode on the top's wire to each input. A stricter
-form of the kit's antenna deck gives credit only to diodes and not to drivers, and it counts these as well. On
-``rst_n`` the gate joins at Metal2 and the diode only at Metal3, so the top's Metal2 on that net is held to the limit
-of 200 times the gate area, of which the block's own wire already takes 128 (LEF ``ANTENNAMAXAREACAR``; 16 in
-release 1.0). The top must keep its Metal2 on ``rst_n`` short, within about 70 times 0.1807 um2 of metal area. The
-abstract's other antenna figures also follow the block's own wires to its pins, which changed from release 1.0.
+form of the kit's antenna deck gives credit only to diodes and not to drivers, and it counts these as well. Where
+the diode joins on a higher layer than the gate (the rows above whose diode layer lies above the gate layer), the
+top's wire on the gate's layer is held to 200 times the gate area, of which the block's own wire already takes the
+ratio in the last column, so the top must keep its wire on that layer short.
 
-Each output gives only its driver's diffusion (``ANTENNADIFFAREA`` 0.7086 um2) and no diode. The technology LEF's
-rules count that diffusion, but the stricter form of the deck does not. The top must therefore place a diode beside
-each of its own gates on a net that a block output drives, and protect its gates on the nets into the block's inputs
-as on any other net, because the block's diode reaches them only through the pin. The merged GDS must be checked with
-the kit's antenna deck, including the stricter form, which the block's sign-off does not run. On the block's own
-GDS that stricter form found no marker in release 1.1 and in release 1.2 (``runs/release_1_2.rst``).
+The outputs carry no diode, and the technology LEF's rules count the driver's diffusion, but the stricter form of the
+deck does not. The top must therefore place a diode beside each of its own gates on a net that a block output
+drives, and protect its gates on the nets into the block's inputs as on any other net, because the block's diode
+reaches them only through the pin. The merged GDS must be checked with the kit's antenna deck, including the stricter
+form, which the block's sign-off does not run. On release 1.4's GDS that stricter form found no marker (run I of
+``runs/release_1_4.rst``).
 
 Fill and metal density
 ----------------------
@@ -633,35 +348,15 @@ Fill and metal density
 The block carries no metal fill. Its rows are closed with the kit's filler cells (``sg13g2_fill_1`` to
 ``sg13g2_fill_8``) and the flow's decoupling cells (``sg13g2_decap_4`` and ``sg13g2_decap_8``), and the GDS is
 streamed from the final DEF with the cells' and memories' own layouts and nothing else (``flow/fill.tcl``,
-``flow/merge_gds.py``). The release run's GDS has no shape on a fill datatype. The block's sign-off does not check
-density. The kit's density rules (``run_drc.py --density_only``, outside sign-off) on release 1.3's GDS, with the
-outline as the only window, read the block alone as follows, against the kit's minimum global densities:
+``flow/merge_gds.py``). The release run's GDS has no shape on the fill datatype 22 of any layer. The block's sign-off
+does not check density, so ``make signoff`` runs the kit's density rules (``run_drc.py --density_only``) on the GDS
+with the outline as the only window, for the table below. It reads the block alone against the kit's global
+densities:
 
-.. list-table::
-   :header-rows: 1
+.. include:: tables/density.rst
 
-   * - layer
-     - density
-     - kit's range
-   * - Activ
-     - 32.92%
-     - 35 to 55%
-   * - GatPoly
-     - 23.40%
-     - at least 15%
-   * - Metal1
-     - 25.74%
-     - 35 to 60%
-   * - Metal2, Metal3, Metal4, Metal5
-     - 10.84%, 13.90%, 10.93%, 7.86%
-     - 35 to 60%
-   * - TopMetal1, TopMetal2
-     - 10.16%, 0.00%
-     - 25 to 70%
-
-Every global minimum but GatPoly's is missed, and the 800 um windows of Metal1 to Metal5 (``M1Fil.h`` to
-``M5Fil.h``, 25%) are missed in 63 places: 71 markers in all. Release 1.2's GDS read within 0.7% of these figures
-(70 markers).
+Every global minimum but GatPoly's is missed (``AFil.g``, ``M1.j`` to ``M5.j``, ``TM1.c``, ``TM2.c``), and the
+``M1Fil.h`` to ``M5Fil.h`` markers are the 800 um windows of Metal1 to Metal5 below 25%.
 
 The chip's fill must therefore cover the block's area on every layer that the kit's density rules count, keeping the
 kit's spacing to the block's shapes. It must work from the merged GDS, because the abstract obstructs Metal1 to
@@ -725,30 +420,14 @@ the top's tree builder balances against the insertion delay without derates.
 
 The manifest sets ``handed_off = true`` only if the run's verdict is SIGNOFF PASS, no check was left out, and the run
 judged this very GDS (its SHA-256 in the run's report). Otherwise it names the reason under ``refused`` and
-``make signoff`` fails. The manifest of release 1.3's release commit's ``make signoff`` (run C of
-``runs/release_1_3.rst``) gives commit 7e01015, a clean tree, SIGNOFF PASS with 31 checks passed and none failed, and
-``handed_off = true``, and the SHA-256 sum of its GDS begins with 7c159c0f. Release 1.2's set came from its ECO layout in
-``build/eco/`` and is rebuilt from its own commit (9b8c7e7).
+``make signoff`` fails. The manifest of release 1.4's release run (run C of ``runs/release_1_4.rst``) gives commit
+c4c8442, a clean tree, SIGNOFF PASS with 31 checks passed and none failed, and ``handed_off = true``, and the SHA-256
+sum of its GDS begins with 75aa890e.
 
 ``make views-check``, one of the project's own sign-off scripts (``scripts/views/``), holds the set to the final
 layout and to the block's own timing. The figures below are from the release run:
 
-.. list-table::
-   :header-rows: 1
-
-   * - item
-     - release run
-   * - LEF against the final DEF
-     - 115 pins of 115 with their shapes, the outline equal to the die, obstructions on every layer that the layout
-       wires (Metal1 to TopMetal1)
-   * - Liberty against ``mlsd.v``
-     - 113 pins for 113 ports in each of the four views, ``clk`` and ``ring_clk`` as clocks
-   * - constraints
-     - read without a warning on ``mlsd_physical.v`` with the SPEF in both modes at both corners, with 222 port
-       delays in ``mlsd_func.sdc`` and 214 in ``mlsd_shift.sdc``, equal to the committed budgets
-   * - wrapper top
-     - 107 ports in both modes at both corners, each within 10 ps of the block's own derated slack without the
-       credit described below, at worst 3.0 ps
+.. include:: tables/views_check.rst
 
 The wrapper is a top that times the block from ``mlsd.lef`` and the Liberty view alone, with the budgets converted as
 in Port timing. It derates its input drivers as the block's constraints do and sets the block's instance to 1.0, as
@@ -761,24 +440,11 @@ The block's own output slacks include a credit that no top gets. The block's tim
 the clock path that the launching register shares with the reference register, but the reference register stands for
 the neighbour's register, which the top clocks from its own tree. The views do not carry that credit, and the check
 compares the wrapper with the block's derated slacks without it. Input slacks get no such credit in the block. Against
-the block's derated figures with the credit, the wrapper reads output slacks lower by at most the following (the same
-in both modes):
+the block's derated figures with the credit, the wrapper reads output slacks lower by at most the following in the
+functional mode:
 
-.. list-table::
-   :header-rows: 1
-
-   * - corner
-     - output setup
-     - output hold
-   * - slow
-     - -0.077 ns (``fe_tent_frame[3]``)
-     - -0.072 ns (``scan_out[3]``)
-   * - fast
-     - -0.031 ns (``fe_tent_frame[2]``)
-     - -0.028 ns (``scan_out[2]``)
+.. include:: tables/views_credit.rst
 
 Output slacks read through the views therefore err on the safe side of the block's sign-off by up to these amounts, and
 input slacks agree with it. Sign-off met every port budget with the derates, so a top that meets the budgets through the
-views needs no margin beyond them. The views of release 1.0 (commit 02d6d4e) carry no derates. Through them, input
-slacks read up to 0.160 ns better than the block's own whether or not the top derates the model, and output slacks up to
-0.103 ns better where it does not (``runs/liberty_derates.rst``).
+views needs no margin beyond them.

@@ -208,3 +208,53 @@ power-window: route
 	[ $$status -eq 0 ] && grep -q '^PASS  *power' $(POWER_WINDOW_OUT).log \
 	  && grep -q 'note: activity is counted from' $(POWER_WINDOW_OUT).log \
 	  || { echo "power-window: no power figure over the window"; exit 1; }
+
+# Tables of the integration notes, written from the release run's reports. The check runs after the scan-shift and
+# views checks of the same make call, and fails when a table differs from the committed one in doc/tables/, so that a
+# release whose notes were not renewed cannot pass.
+NOTES := build/notes
+NOTES_TABLES := doc/tables
+DENSITY := $(LAYOUT)/density
+PYTHON_EXE ?= python3
+DENSITY_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
+NOTES_INPUTS = --report $(SIGNOFF_OUT)/report.json --chains $(CHECKS)/scan_shift/chains.rpt --views $(CHECKS)/views \
+  --sdc $(HANDOFF)/mlsd_func.sdc --lef $(HANDOFF)/mlsd.lef --def $(LAYOUT)/final/mlsd.def --density $(DENSITY)
+
+.PHONY: density notes-tables notes-tables-check notes-tables-check-fault
+
+# the kit's density rules on the block alone; markers are expected without fill, so only a missing table fails
+$(DENSITY)/density.done: $(LAYOUT)/final/mlsd.gds
+	rm -rf $(DENSITY)
+	mkdir -p $(DENSITY)
+	-$(PYTHON_EXE) $(DENSITY_DECK) --path=$< --topcell=mlsd --run_dir=$(DENSITY) --density_only \
+	  --density_thr=$(CHECK_THREADS) > $(DENSITY)/run_drc.log 2>&1
+	@grep -q "density table completed" $(DENSITY)/*_density.log \
+	  || { tail -20 $(DENSITY)/run_drc.log; echo "density: the kit's density rules did not finish"; exit 1; }
+	touch $@
+
+density: $(DENSITY)/density.done
+
+notes-tables: $(DENSITY)/density.done
+	python3 scripts/notes/notes_tables.py $(NOTES_INPUTS) --out $(NOTES_TABLES)
+
+notes-tables-check: $(DENSITY)/density.done
+	python3 scripts/notes/notes_tables.py $(NOTES_INPUTS) --out $(NOTES) --compare $(NOTES_TABLES)
+
+SIGNOFF_SCRIPTS += notes-tables-check
+
+# The fault puts a wrong length on chain 0 in a copy of the scan-shift check's report.
+notes-tables-check-fault: $(DENSITY)/density.done
+	rm -rf $(CHECKS)/faults/notes
+	mkdir -p $(CHECKS)/faults/notes
+	sed 's/^chains: chain 0: \([0-9]*\) flops/chains: chain 0: 1\1 flops/' $(CHECKS)/scan_shift/chains.rpt \
+	  > $(CHECKS)/faults/notes/chains.rpt
+	@if python3 scripts/notes/notes_tables.py $(subst $(CHECKS)/scan_shift/chains.rpt,$(CHECKS)/faults/notes/chains.rpt,$(NOTES_INPUTS)) \
+	  --out $(CHECKS)/faults/notes/tables --compare $(NOTES_TABLES) > $(CHECKS)/faults/notes/notes.log; then \
+	  cat $(CHECKS)/faults/notes/notes.log; echo "notes-tables-check passed a changed chain length"; exit 1; fi
+	@cat $(CHECKS)/faults/notes/notes.log
+	@grep -q "FAIL $(NOTES_TABLES)/scan_chains.rst differs" $(CHECKS)/faults/notes/notes.log \
+	  && [ $$(grep -c "FAIL $(NOTES_TABLES)/.* differs" $(CHECKS)/faults/notes/notes.log) -eq 1 ] \
+	  || { echo "notes-tables-check failed, but not on the scan chain table alone"; exit 1; }
+	@echo "notes-tables-check failed on the scan chain table, as it must"
+
+checks-faults: notes-tables-check-fault

@@ -48,7 +48,9 @@ Release 1.3's figures are those of its release run (`runs/release_1_3.rst`, run 
 Closed: the specification, interface and integration notes (`doc/`), the design review DR-1 to DR-35, the reference
 model, the RTL at full size, the testbenches with their faults, the constraints, the flow from synthesis to GDS, the
 hand-off set with its manifest, the power record (`make power-breakdown`, `make power-budget`), the clock-group and
-the project's own sign-off scripts. `signoff/pending` is empty.
+the project's own sign-off scripts. The integration notes describe release 1.4 throughout, and the tables that come
+from its release run's reports are generated (`doc/tables/`) and checked by `make signoff` against its own run.
+`signoff/pending` is empty.
 
 Open, and not checked:
 
@@ -77,6 +79,7 @@ with NumPy, the IHP SG13G2 kit in `$PDK_ROOT`, and the `signoff` command, which 
 | `make signoff` | the sign-off run, the hand-off set in `build/handoff/` with its manifest, and the project's own checks |
 | `make clock-groups CLOCK_SPEF_DIR=build/signoff/mlsd/parasitics` | clock arrival by sink group, the port group and the memories' offsets on sign-off's extraction |
 | `make power-breakdown`, `make power-budget`, `make power-window` | power by part, unit, bank and clock-tree level; gating candidates; the steady-state window |
+| `make notes-tables` | the tables of `doc/integration.rst` in `doc/tables/`, written from the last sign-off run's reports (the kit's density rules included); `make signoff` checks them against that run |
 
 `build/` is a scratch folder that everything in it is rebuilt into from the committed files; point it at a cache disk
 with a symbolic link if you like. The folders: `rtl/`, `tb/` and `tests/` (RTL and tests), `model/` (the reference
