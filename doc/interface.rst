@@ -28,7 +28,7 @@ north    ``ring_in_data``     in    8      ring_clk
 north    ``ring_in_frame``    in    1      ring_clk   marks byte 0 of a ring frame
 north    ``ring_out_data``    out   8      ring_clk
 north    ``ring_out_frame``   out   1      ring_clk
-south    ``clk``              in    1                 160 MHz in release 1.3 (138 MHz in releases 1.0 to 1.2)
+south    ``clk``              in    1                 160 MHz from release 1.3 (138 MHz in releases 1.0 to 1.2)
 south    ``rst_n``            in    1      async      core reset, active low; also the east port's ARESETn
 south    ``scan_en``          in    1                 scan shift enable
 south    ``scan_mode``        in    1                 scan mode: bypasses the reset synchronisers
@@ -219,9 +219,9 @@ request lowered to acknowledge lowered                       4 ``ring_clk``     
 acknowledge lowered to the next copy                         4 ``clk``          3 ``clk``
 ==========================================================  ==================  =======================
 
-With no push in flight the new value is loaded at most 2 ``clk`` + 4 ``ring_clk`` cycles (128.8 ns) after the
-change. A change that comes in the cycle in which another push copies its snapshot waits for that push to complete
-and then for its own, at most 10 ``clk`` + 12 ``ring_clk`` cycles (415.3 ns). This is the longest wait, and it is the
+With no push in flight the new value is loaded at most 2 ``clk`` + 4 ``ring_clk`` cycles (126.8 ns at 160 MHz)
+after the change. A change that comes in the cycle in which another push copies its snapshot waits for that push to
+complete and then for its own, at most 10 ``clk`` + 12 ``ring_clk`` cycles (405.4 ns). This is the longest wait, and it is the
 same whether the push in flight carries a counter change or a completed estimate. In a simulation, where a
 synchroniser is never metastable, the bounds are 2 ``clk`` + 3 ``ring_clk`` and 8 ``clk`` + 9 ``ring_clk`` cycles. A
 read returns the new value if its data byte leaves the node at a ``ring_clk`` edge after the load. After a ring reset

@@ -497,10 +497,12 @@ straps of 2 um at a 30 um pitch cross every Metal4 supply pin of the memory. Sig
 TopMetal2 is left to the chip's grid.
 
 *Clock tree.* Both clocks enter on their pins (``clk`` in the south gap, ``ring_clk`` on the north edge). The tree is
-built after placement with leaves of at most eight sinks, the kit's fanout limit, and a skew bound of 0.15 ns; the
-memories hang on the register tree. Clock gates with a test enable sit on the register file's rows, the lanes, the
-correlator and the estimator, and the tree buffers below each gate within the same fanout limit. Release 1.1 adds
-gates and fixed first-level buffers on the banks chosen under `Power`_.
+built after placement with leaves of at most eight sinks, the kit's fanout limit, and a skew bound of 0.15 ns. Clock
+gates with a test enable sit on the register file's rows, the lanes, the correlator and the estimator, and the tree
+buffers below each gate within the same fanout limit. Release 1.0 hangs the memories on the register tree. Release
+1.1 adds gates and fixed first-level buffers on the banks chosen under `Power`_, release 1.3 taps each memory's clock
+ahead of its read registers (`Clock plan`_), and release 1.4 sizes the leaves by their load (`Release 1.4 clock
+plan`_).
 
 RTL freeze
 ----------
