@@ -184,6 +184,42 @@ Metal4 10.93%, Metal5 7.89%, TopMetal1 10.16% and TopMetal2 0.00%, against globa
 Metal5) and 25% (TopMetal1 and 2); 72 markers against release 1.3's 71. The block carries no fill, as in release 1.3,
 and ``doc/integration.rst`` (Fill and metal density) leaves the fill to the chip.
 
+Integration notes renewed
+-------------------------
+
+The integration notes gave several figures of releases 1.1 to 1.3 as release 1.4's. From commit 1ee56d2 the tables
+that come from a release run's reports are written into ``doc/tables/`` by ``scripts/notes/notes_tables.py`` (``make
+notes-tables``), and ``make signoff`` writes them again from its own run and compares them (``notes-tables-check``,
+after the kit's density rules on the run's GDS). Two runs show the check:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 45 10 40
+
+   * - run
+     - what
+     - time
+     - result
+   * - L
+     - ``notes_tables.py --compare doc/tables`` on the reports of release 1.3's release run (its run C build: sign-off
+       report, scan-shift and views checks, hand-off set, final DEF, and the density run of its record), and
+       ``make notes-tables-check-fault`` (chain 0's length changed in a copy of run C's chain report)
+     - 1 min
+     - release 1.3: FAIL, 8 of 9 tables differ (insertion, reference registers, static drop, routing, antenna,
+       density, views check and credit; the scan chains are equal, from the same netlist); the tables written from
+       release 1.3's reports give its old figures, ``u_combiner.start[50]`` at 1.574 ns and 4.71 + 1.653 = 6.363 ns.
+       The fault: FAIL on ``scan_chains.rst`` alone, as it must
+   * - M
+     - documents-only release run: a clean checkout of b1d226f (the corrected notes), empty build folder,
+       ``make signoff``, 8 threads
+     - 33 min
+     - SIGNOFF PASS, 31 passed (record 16 of 16, faults 10 of 10, goals 5 of 5); hand-off set with manifest commit
+       b1d226f, clean tree, ``handed_off = true``; ``notes-tables: PASS 9 tables equal the committed ones``; the
+       other own scripts pass; make exits 0. GDS ``75aa890e...``, DEF ``1d40ce31...`` and synthesis netlist
+       ``53fc809f...``, each equal to run C's
+
+Run M took 12 minutes longer than run C, of which about 6 are the density rules that ``make signoff`` now runs.
+
 Not checked
 -----------
 

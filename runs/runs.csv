@@ -79,3 +79,5 @@ drc-10,release_1_4.rst,c4c8442 (release 1.4),sign-off (drc with the kit's extra 
 drc-11,release_1_4.rst,c4c8442 (release 1.4),stricter antenna deck of the sign-off notes (KLayout; 17 min; no marker),,,,,0,
 route-24,release_1_4.rst,c4c8442,second clean build (make route at 4 threads; GDS and DEF equal route-22's),,,,,,
 drc-12,release_1_4.rst,c4c8442 (release 1.4),the kit's density rules (6 min; no fill; minimum densities missed),,,,,72,
+notes-1,release_1_4.rst,c4c8442 (release 1.4),notes tables on release 1.3's reports: 8 of 9 differ; the fault fails on the chain table,,,,,,
+signoff-m,release_1_4.rst,b1d226f (release 1.4 notes),documents-only make signoff from an empty build (33 min; SIGNOFF PASS 31; notes tables equal; GDS equal run C's),0.125,,0.051,,0,1154630

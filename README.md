@@ -14,7 +14,9 @@ layout (`runs/release_1_4.rst`). It is release 1.3 (commit 7e01015) with clock t
 same RTL, synthesis netlist, constraints, outline, pins and supply straps, 25% less clock-network power and 2% less
 cell area, and new timing views (`doc/integration.rst`, Changes from release 1.3). The plan is the specification's
 Release 1.4 section, its review DR-33 to DR-35 of `doc/design_review.rst`, and the trials `runs/clock_tree_recovery.rst`.
-Earlier releases and how to build them: `doc/releases.rst`.
+Earlier releases and how to build them: `doc/releases.rst`. The integration notes describe release 1.4 throughout
+from commit b1d226f, whose documents-only `make signoff` from an empty build folder passed with the same GDS and
+checked the notes' generated tables against its own run (`runs/release_1_4.rst`, run M).
 
 ## Targets and results
 
