@@ -428,3 +428,84 @@ bar, not to release 1.3's own figure.
        (skew 0.336 ns, west-input setup -0.068 ns, the block memories' clock slew, cell area). Release 1.4's tree is
        the one with ``buf_2``, ``buf_4`` and ``buf_8`` leaves; its routed skew is 0.276 ns and it holds 1,068 hold
        cells in 1,154,630 um2. Closed by release 1.4's run.
+
+Release 1.5 review
+------------------
+
+The plan of release 1.5, a memory built-in self-test, was reviewed where the self-test meets the function, the ring
+and its crossing, the resets, the macros' rules, the bench and its mutant draw, and the budgets. The test time
+(5,120 operation cycles, 32 us), the utilisation arithmetic and the Liberty facts (``A_DOUT`` timed from ``A_CLK``
+only, no ``A_BIST_CLK`` power while the BIST enables are low) were recomputed and stand. None of the runs below has
+been made yet: each is planned for the self-test's first landing or for release 1.5's layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-36
+     - Every wrapper loads ``read_data`` through ``u_read_gate``, enabled by the functional read alone, which the
+       datasheet's rule holds low during a test. In a test from idle after reset ``read_data`` keeps its reset 0, so
+       "up r0 w1" passes without reading, "up r1 w0" expects ones and sees 0, all five good memories fail, and a
+       cell stuck at 1 is never seen.
+     - serious
+     - the read gate also opens for a BIST read, enabled by the engine's flop ``bist_capture``; ``read_valid``
+       stays functional.
+     - planned: the test from idle after reset in ``tb/mlsd_tb.sv`` (status 0x02, signature 0xD11E), the fault bench
+       under ``tests/`` (stuck-at 1 in each memory), and the gated-bank bench's ``memory_read`` run
+   * - DR-37
+     - One launch flop for each BIST pin, as the functional inputs have, is 341 flops (21,655 um2), and the 288
+       bits' compare adds about 4,200 um2: about 37,800 um2 placed, 1,192,400 um2 of cells (52.39%) against a goal
+       of 1,180,000 and 3,400 um2 from the 52.5% window, while the tree alone moved cell area by 23,663 um2 between
+       releases 1.3 and 1.4.
+     - serious
+     - the engines' own state flops drive the pins from beside the macro and ``A_BIST_DIN`` fans out from two
+       flops; a budget of 32,000 um2 counted item by item, signatures included; the goal becomes at most
+       1,190,000 um2 (52.30%).
+     - planned: the synthesized area of the self-test's logic by item, cell area and utilisation at the trial
+       placement (``make targets-check``) and at sign-off (goal ``cell_area_um2``)
+   * - DR-38
+     - With fault-free memory models every read matches, so a mutant that counts a down element up, holds the solid
+       background or sticks one compare lane at "equal" still ends with done, no fail and the same 5,120 cycles. No
+       proof removes it, the set-aside rule does not cover it, and the fault bench does not count at a release. A
+       tester could not see such a controller fault either.
+     - serious
+     - a 16-bit signature in each engine over every operation (element, address, write, background, data bits) and
+       every bit's compare result, folded across the five into MBIST_SIGNATURE, readable over the ring, with its
+       fault-free and compare-check values from the model.
+     - planned: the signature checks of the main bench's self-test runs, and the mutant draw at the first landing of
+       the self-test RTL; the model's checks in ``tests/model/`` (a changed element or background changes the
+       signature)
+   * - DR-39
+     - Each reset clears only its own side of a handshake, so the ring side holds a start request up until it sees
+       the acknowledge. A core reset while the request waits for an idle core makes the test run again after the
+       reset and closes the input for 32 us. The asynchronous reset also clears ``A_BIST_EN`` in a cycle in which
+       ``A_BIST_MEN`` was high, which the wrapper's assertion would flag in the core-reset run.
+     - minor
+     - the core answers a start once, when it sees it, and holds it until the test can run; a core reset ends a
+       waiting or running test, and a request seen within the 31-cycle settling time after a core reset is
+       answered and not run. The reset's break of the datasheet rule is accepted and written down, and the
+       assertion holds outside reset.
+     - planned: each reset alone during a waiting and during a running test in ``tb/mlsd_tb.sv``, with the
+       assertion active in every run
+   * - DR-40
+     - MBIST_CONTROL, the ring side of the status and signature and the handshake's ring side run on ``ring_clk``.
+       On a ``clk`` chain they fail the floorplan and scan check, and in shift a ring flop (0.359 ns insertion, fast
+       corner) feeding a ``clk`` flop (0.727 ns) misses hold by about 0.32 ns.
+     - minor
+     - the new ``ring_clk`` flops go on chain 7, and the new ``clk`` flops on chains 0 to 6.
+     - planned: the scan-shift simulation through every chain, and the floorplan and scan check in continuous
+       integration
+   * - DR-41
+     - ``A_BIST_EN`` has no timing arc in the Liberty of any of the three macros at either corner, so its path is
+       never timed, while the datasheet's idle cycle assumes it settles within one. The new handshake's synchroniser
+       inputs and held bits, left out of the crossing lists, would be timed as synchronous ``clk`` to ``ring_clk``
+       paths and fail.
+     - minor
+     - a maximum delay of one ``clk`` period on every path to ``A_BIST_EN``, with its reason, reported with the
+       memory pins; the handshake's synchronisers, held bits and the wider push join the crossing lists.
+     - planned: sign-off's slack check (the maximum delays) and crossings check, and the memory-pin report

@@ -90,6 +90,8 @@ A frame is 304 words: 48 pilot words, then 256 data words. The core counts words
      - frame ``f`` is abandoned and counted in DROPPED; its pilot block is lost, so block ``f-1``, if waiting, is detected alone and counted in ALONE; the new frame starts
    * - ``fe_sof`` with word 48 to 303 of frame ``f``
      - frame ``f``'s pilot block is kept and block ``f-1`` detected normally; frame ``f``'s block is abandoned and counted in DROPPED; the new frame starts
+   * - ``fe_sof`` while a self-test waits or runs (from release 1.5)
+     - ignored; frame ``f`` keeps its words and, with no next ``fe_sof``, its block is detected alone (section `Memory self-test`_)
 
 The 64 cycles count from the frame's last word, so a word or ``fe_sof`` 64 cycles after it still belongs to the
 frame and one 65 cycles after it does not. Once word 303 has come, only the rule for the late ``fe_sof`` applies, and
@@ -132,30 +134,37 @@ are dropped.
 Registers
 ---------
 
-=======  ============  ====  =======  =================================================================
-address  name          type  reset    fields
-=======  ============  ====  =======  =================================================================
-0x00     ID            RO    0x4D     block identity
-0x01     CONTROL       RW    0x01     bit 0 ``tent_enable``, bit 1 ``interp_off``, bit 2 ``h_first``;
-                                      bits 7:3 read as written and have no effect
-0x02     SCALE         RW    0x00     bits 3:0 ``scale_adj``, signed, -8 to 7; bits 7:4 read as written
-0x03     SCRATCH       RW    0x00     no effect
-0x10     BLOCKS        RO    0x00     blocks sent on the AXI4-Stream port, modulo 256
-0x11     DROPPED       RO    0x00     frames abandoned by an early or extra ``fe_sof``, or because their
-                                      words stopped for 64 cycles, modulo 256
-0x12     ALONE         RO    0x00     blocks detected without the next pilot block, modulo 256
-0x13     LONG          RO    0x00     frames whose next ``fe_sof`` came late but in time, modulo 256
-0x14     FIFO_DROPS    RO    0x00     blocks dropped at the output for lack of room, modulo 256
-0x18     QFRAME        RO    0x00     bit 7 ``valid``, set once an estimate has completed since the core
-                                      reset; bits 6:0 the frame number, modulo 128, of the pilot block
-                                      that SIGNAL0 to NOISE1 describe
-0x19     SIGNAL0       RO    0x00     log code of antenna 0's gain magnitude ``|h_0|``
-0x1A     SIGNAL1       RO    0x00     log code of antenna 1's gain magnitude ``|h_1|``
-0x1B     NOISE0        RO    0x00     log code of ``R00``, antenna 0's residual power
-0x1C     NOISE1        RO    0x00     log code of ``R11``, antenna 1's residual power
-=======  ============  ====  =======  =================================================================
+=======  ================  ====  =======  =================================================================
+address  name              type  reset    fields
+=======  ================  ====  =======  =================================================================
+0x00     ID                RO    0x4D     block identity
+0x01     CONTROL           RW    0x01     bit 0 ``tent_enable``, bit 1 ``interp_off``, bit 2 ``h_first``;
+                                          bits 7:3 read as written and have no effect
+0x02     SCALE             RW    0x00     bits 3:0 ``scale_adj``, signed, -8 to 7; bits 7:4 read as written
+0x03     SCRATCH           RW    0x00     no effect
+0x08     MBIST_CONTROL     RW    0x00     bit 0 ``start``; bits 5:1 ``check``, one for each memory; bits 7:6
+                                          read 0 (section `Memory self-test`_)
+0x09     MBIST_STATUS      RO    0x00     bit 0 ``busy``, bit 1 ``done``, bits 6:2 ``fail``, one for each
+                                          memory; bit 7 reads 0
+0x0A     MBIST_SIGNATURE0  RO    0x00     bits 7:0 of MBIST_SIGNATURE
+0x0B     MBIST_SIGNATURE1  RO    0x00     bits 15:8 of MBIST_SIGNATURE
+0x10     BLOCKS            RO    0x00     blocks sent on the AXI4-Stream port, modulo 256
+0x11     DROPPED           RO    0x00     frames abandoned by an early or extra ``fe_sof``, or because their
+                                          words stopped for 64 cycles, modulo 256
+0x12     ALONE             RO    0x00     blocks detected without the next pilot block, modulo 256
+0x13     LONG              RO    0x00     frames whose next ``fe_sof`` came late but in time, modulo 256
+0x14     FIFO_DROPS        RO    0x00     blocks dropped at the output for lack of room, modulo 256
+0x18     QFRAME            RO    0x00     bit 7 ``valid``, set once an estimate has completed since the core
+                                          reset; bits 6:0 the frame number, modulo 128, of the pilot block
+                                          that SIGNAL0 to NOISE1 describe
+0x19     SIGNAL0           RO    0x00     log code of antenna 0's gain magnitude ``|h_0|``
+0x1A     SIGNAL1           RO    0x00     log code of antenna 1's gain magnitude ``|h_1|``
+0x1B     NOISE0            RO    0x00     log code of ``R00``, antenna 0's residual power
+0x1C     NOISE1            RO    0x00     log code of ``R11``, antenna 1's residual power
+=======  ================  ====  =======  =================================================================
 
-Registers 0x18 to 0x1C exist from release 1.2. Every other address, 0x04, 0x15, 0x20 and 0x81 among them, is unused.
+Registers 0x18 to 0x1C exist from release 1.2 and registers 0x08 to 0x0B from release 1.5. Every other address,
+0x04, 0x15, 0x20 and 0x81 among them, is unused.
 
 *Settings.* CONTROL and SCALE are the settings. The core pulls them from the register bank once after each core
 reset and at every accepted ``fe_sof``. The settings that a frame uses are those the core held when the frame was
@@ -199,7 +208,9 @@ four-phase handshake. It copies the snapshot into holding flops, raises its requ
 holding flops into the status registers at the first ``ring_clk`` edge at which its synchroniser shows the request,
 and acknowledges. The core lowers its request once it has seen the acknowledge, the ring side then lowers the
 acknowledge, and the next copy may be taken once the core has seen it low. A push starts after each change of a
-counter, after each completed estimate and once after a core reset, as soon as the previous push has completed.
+counter, after each completed estimate and once after a core reset, as soon as the previous push has completed. From
+release 1.5 the snapshot also holds the self-test's ``busy``, ``done``, fail bits and signature, and a push also
+starts when the core answers a start and when a test ends.
 Changes that come while a push is in flight travel together in the next push. Every read returns one snapshot's
 value.
 
@@ -227,6 +238,146 @@ synchroniser is never metastable, the bounds are 2 ``clk`` + 3 ``ring_clk`` and 
 read returns the new value if its data byte leaves the node at a ``ring_clk`` edge after the load. After a ring reset
 the counters and the quality registers read 0 until a push reaches the ring side: a push in flight completes after
 the ring leaves reset, and otherwise the next push follows the next counter change or completed estimate.
+
+Memory self-test
+----------------
+
+From release 1.5 the block tests its five memories on request from the ring. A test writes and reads every word of
+every memory with the March C- sequence on a solid and on a checkerboard background, and reports a fail bit for each
+memory and a 16-bit signature of the whole test. The sequence, the signature and the memory numbering are specified
+in *gorizia-mlsd specification*, section Release 1.5. The memories are numbered 0 ``u_blk_ram0``, 1 ``u_blk_ram1``,
+2 ``u_pilot_ram``, 3 ``u_dec_ram0`` and 4 ``u_dec_ram1``.
+
+Self-test registers
+~~~~~~~~~~~~~~~~~~~
+
+=================  ====  ==============  ========================================================================
+register           bits  name            meaning
+=================  ====  ==============  ========================================================================
+MBIST_CONTROL      0     ``start``       write 1 to request a test; reads 1 from the write until the core has
+                                         answered the request, then 0
+MBIST_CONTROL      5:1   ``check``       bit ``1 + n`` inverts the expected data of memory ``n``, so that every
+                                         read of that memory fails; taken with the start
+MBIST_CONTROL      7:6                   read 0, writes have no effect
+MBIST_STATUS       0     ``busy``        a start is in flight, or a test waits or runs
+MBIST_STATUS       1     ``done``        the last test taken has completed; cleared when a test is taken and by
+                                         the core reset
+MBIST_STATUS       6:2   ``fail``        bit ``2 + n`` is set when a read of memory ``n`` differed in the last
+                                         completed test
+MBIST_STATUS       7                     reads 0
+MBIST_SIGNATURE0   7:0                   bits 7:0 of the last completed test's signature
+MBIST_SIGNATURE1   7:0                   bits 15:8 of the signature
+=================  ====  ==============  ========================================================================
+
+A write to MBIST_CONTROL while MBIST_STATUS shows ``busy`` is ignored whole, start and check bits alike. A write
+with ``start`` at 0 only sets the check bits. While a test waits or runs, MBIST_STATUS reads ``busy`` with ``done``,
+``fail`` and the signature at 0. MBIST_STATUS and the signature reach the ring side by the status push (section
+Registers), so they change together, in one snapshot.
+
+Test sequence
+~~~~~~~~~~~~~
+
+When the core sees a start, it answers the request and takes the test. From the cycle after the take no ``fe_sof``
+is accepted, so the frame in flight keeps its remaining words and its block is detected alone, as when the next
+pilot block is missing, and counted in ALONE. The test then waits until the core is idle: no frame is being received
+or waits for a late ``fe_sof``, no block waits for detection or is being detected, the output FIFO is empty and no
+AXI4-Stream packet is open. No transfer on any port is cut. With a frame just started and a receiver that takes
+every byte, the wait lasts up to about 3,600 cycles; a receiver that holds ``m_axis_tready`` low holds the test.
+
+The test itself takes 5,126 ``clk`` cycles, during which the west and east ports are idle, ``fe_valid`` is ignored
+outside a frame, and the counters do not change. At its end MBIST_STATUS shows ``done`` with the fail bits and the
+signature, and the core restarts its frame state as after a core reset, with its settings kept: the next accepted
+frame is frame 0 (``fe_tent_frame``, and QFRAME's frame number), and the counters and the quality registers keep
+their values. An ``fe_sof`` is accepted again in the first cycle after the test.
+
+=====================================================================  ==================================
+interval (idle core at the take, no status push in flight)             at most
+=====================================================================  ==================================
+take to the first cycle in which an ``fe_sof`` is accepted             5,129 ``clk`` (32.06 us at 160 MHz)
+``ring_clk`` edge at which the start is written to MBIST_STATUS        5,134 ``clk`` + 4 ``ring_clk``
+showing ``done``                                                       (32.20 us, 1,128 ``ring_clk`` edges)
+the same, without a metastable synchroniser sample                     5,133 ``clk`` + 3 ``ring_clk``
+                                                                       (1,126 ``ring_clk`` edges)
+=====================================================================  ==================================
+
+A read returns the new status if its data byte leaves the node at a ``ring_clk`` edge after the status load. A
+status push in flight at the start or at the end adds at most 8 ``clk`` + 9 ``ring_clk`` cycles, and a wait for an
+idle core adds its own length. MBIST_CONTROL bit 0 reads 1 until the core's answer, which follows one status push
+after the core has seen the request (about 12 ``clk`` + 8 ``ring_clk`` cycles, 0.3 us, with no push in flight).
+
+Signatures
+~~~~~~~~~~
+
+With good memories the test ends with these values. Each compare-check setting makes every read of its memories fail,
+so each setting also shows that the fail path and the compare of every bit work.
+
+===========================  ==================  ================  ===================
+compare check                MBIST_CONTROL       MBIST_STATUS      MBIST_SIGNATURE
+                             written             after the test
+===========================  ==================  ================  ===================
+none                         0x01                0x02              0xD11E
+memory 0 ``u_blk_ram0``      0x03                0x06              0xA588
+memory 1 ``u_blk_ram1``      0x05                0x0A              0x3832
+memory 2 ``u_pilot_ram``     0x09                0x12              0x1EB8
+memory 3 ``u_dec_ram0``      0x11                0x22              0x75AD
+memory 4 ``u_dec_ram1``      0x21                0x42              0x9879
+all five                     0x3F                0x7E              0x6ED6
+===========================  ==================  ================  ===================
+
+The values come from ``model/mbist_model.py`` (``python3 model/mbist_model.py --check N`` gives any other setting,
+with the bits 5:1 of MBIST_CONTROL shifted down as ``N``). A faulty memory sets its fail bit and, in general, changes
+the signature as well.
+
+Tester procedure
+~~~~~~~~~~~~~~~~
+
+1. Stop the frames, or accept that the frame in flight is detected alone and later ``fe_sof`` are ignored until
+   the test ends. Read MBIST_STATUS and wait while ``busy`` is set.
+2. Write 0x01 to MBIST_CONTROL.
+3. After 33 us, read MBIST_STATUS until ``busy`` is 0 and ``done`` is 1.
+4. Read MBIST_SIGNATURE0 and MBIST_SIGNATURE1.
+5. Write 0x3F to MBIST_CONTROL and repeat steps 3 and 4.
+
+The memories pass when the first test gives MBIST_STATUS 0x02 and MBIST_SIGNATURE 0xD11E, and the second 0x7E and
+0x6ED6. A fail bit in the first test names a failing memory. A signature that differs while the fail bits are
+clear, or a second test that does not fail every memory, means that the self-test itself did not run as specified.
+``done`` at 0 with ``busy`` at 0 after a start means that the request was answered without a test (see below), and
+the test is repeated from step 1.
+
+Self-test resets and collisions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - core reset while a test waits or runs
+     - the test ends at once and the core is reset as in section Resets. The reset clears ``A_BIST_EN`` at once,
+       possibly while ``A_BIST_MEN`` is high, which the memories' datasheet forbids; this is accepted, because the
+       reset discards the memories' contents anyway. MBIST_STATUS reads the last push until the core's first push
+       after the reset (35 ``clk`` cycles after ``rst_n`` rises), then 0x00, and the signature 0
+   * - core reset while a start is in flight (written, not yet answered)
+     - the request reaches the core within its 31-cycle settling time after the reset and is answered without a
+       test; MBIST_CONTROL bit 0 falls once it is answered, and MBIST_STATUS reads 0x00 after the core's first push.
+       A start written within that settling time is answered without a test as well
+   * - ring reset while a test waits or runs
+     - MBIST_CONTROL returns to 0x00, and MBIST_STATUS and the signature read 0 until a push reaches the ring side.
+       The test runs on, and the push at its end shows ``done``, the fail bits and the signature. A push in flight
+       at the reset completes after it and may show ``busy``
+   * - ring reset while a start is in flight
+     - the ring side drops the request. If the core had seen it, the test runs with the check bits written;
+       otherwise no test runs. The next push shows which
+   * - start written while MBIST_STATUS shows ``busy``
+     - the write is ignored
+   * - start that reaches the core while a test waits or runs (possible only after a ring reset)
+     - answered without a test; MBIST_STATUS shows ``busy`` until that test ends, then its ``done``, fail bits and
+       signature, which are those of the check bits taken with it
+   * - ``fe_sof`` while a test waits or runs
+     - ignored, as in section Frames
+   * - ring read of MBIST_STATUS or the signature and a status push
+     - the read returns the old or the new snapshot, never a mix; a signature read in two bytes is consistent once
+       ``done`` is set, because nothing changes it until the next take
 
 Resets
 ------

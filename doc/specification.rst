@@ -377,6 +377,8 @@ Units
    * - ``cfg_sync``
      - settings pull, and status push of the counters and the antenna quality, between the clocks by four-phase
        handshakes
+   * - ``mbist_ctl``, ``mbist_engine``
+     - memory self-test from release 1.5: control in the core, and one engine beside each memory wrapper
    * - wrappers
      - ``sram_256x48``, ``sram_64x64``, ``sram_256x64``, ``clock_gate``, ``sync_2ff``, ``reset_sync``: the only modules that name kit cells
 
@@ -417,7 +419,8 @@ Every wrapper registers the macro's inputs in flops beside it and captures ``A_D
 the read access is 5.3 ns at the slow corner and the inputs need up to 1.13 ns of hold there. A request presented in
 cycle ``t`` is registered at the end of ``t``, the macro is clocked at the end of ``t+1``, and its read data is
 registered at the end of ``t+2`` and usable in cycle ``t+3``. A write and a read in one cycle cannot occur, since each
-macro has one port and one owner that arbitrates it. ``A_BM`` is tied high, the BIST pins low and ``A_DLY`` high.
+macro has one port and one owner that arbitrates it. ``A_BM`` is tied high and ``A_DLY`` high. Up to release 1.4 the
+BIST pins are tied low; from release 1.5 the self-test's engines drive them (`Release 1.5`_).
 
 The block buffers alternate between kept frames: a frame whose block is dropped leaves the next frame in the same
 buffer. A write of an arriving word always takes the port. The pilot RAM holds:
@@ -987,6 +990,319 @@ network's power is released, and the goals that it misses stay in ``signoff/pend
 what limits them. If no tree saves 5%, there is no release 1.4: the work is kept with its records, and release 1.3
 stays the hand-off.
 
+Release 1.5
+-----------
+
+Release 1.5 adds a memory built-in self-test of the five macros, started and read over the configuration ring. It is
+implemented anew from synthesis at the 160 MHz grade from release 1.4 (commit c4c8442), whose outline, pins, pin
+order, supply straps, macro places, port budgets, constraints by mode and clock plan it keeps. While no test is
+requested, every port and register of release 1.4 keeps its cycle behaviour. Release 1.5 is a physical drop-in for
+release 1.4 with new timing views and four new registers (*gorizia-mlsd interface*, section Memory self-test), which
+``make footprint-check`` holds, and release 1.4 stays buildable from its commit.
+
+The five macros hold 378,550 um2, a quarter of the block's cell and macro area, and no test reaches their arrays.
+Scan covers only the flops around them, and the function writes every word before it reads it, so a stuck or coupled
+bit shows only as wrong symbols. The self-test gives a pass or fail for each macro within 33 us, with no frames
+running, and a signature that shows that the test ran in full.
+
+Self-test units
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - instances
+     - function
+   * - ``mbist_engine``
+     - ``u_frame_ctl.u_blk_mbist0``, ``u_frame_ctl.u_blk_mbist1``, ``u_frame_ctl.u_pilot_mbist``,
+       ``u_traceback.u_dec_mbist0``, ``u_traceback.u_dec_mbist1``
+     - one beside each memory wrapper, with the parameters ``WORDS`` and ``BITS``: drives the macro's BIST port,
+       compares the read data, holds the fail flag and the memory's signature
+   * - ``mbist_ctl``
+     - ``u_mbist_ctl``
+     - in the core: takes a start from ``cfg_sync``, holds off new frames, waits for an idle core, starts the
+       engines together, collects done, fail and the signatures, and restarts the frame state
+   * - ``cfg_sync``
+     - ``u_cfg_sync``
+     - the start's own four-phase handshake into ``clk``, and the results in a wider status push
+   * - ``ring_node``
+     - ``u_ring_node``
+     - registers MBIST_CONTROL, MBIST_STATUS and the two bytes of MBIST_SIGNATURE
+
+The memories are numbered in the order of the register bits:
+
+=====  ================  ==============
+index  memory            words x bits
+=====  ================  ==============
+0      ``u_blk_ram0``    256 x 48
+1      ``u_blk_ram1``    256 x 48
+2      ``u_pilot_ram``   64 x 64
+3      ``u_dec_ram0``    256 x 64
+4      ``u_dec_ram1``    256 x 64
+=====  ================  ==============
+
+Access through the BIST port
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The engine's own flops drive the macro's BIST pins, with no logic between them: ``bist_enable`` drives
+``A_BIST_EN``, ``bist_memory_enable`` drives ``A_BIST_MEN``, ``bist_write`` drives ``A_BIST_WEN`` and, inverted,
+``A_BIST_REN``, and the address counter ``bist_address`` drives ``A_BIST_ADDR``. A background word has only two
+values, so ``A_BIST_DIN`` fans out from two flops, ``bist_data_even`` to the even bits and ``bist_data_odd`` to the
+odd bits. ``A_BIST_BM`` is tied high, as ``A_BM`` is. ``A_BIST_CLK`` is connected to the net of ``A_CLK``, because
+the kit's Liberty times ``A_DOUT`` from ``A_CLK`` only, so a BIST read is timed only when both pins share one
+arrival. The Liberty gives ``A_BIST_CLK`` no internal power while the BIST enables are low. The functional inputs,
+their flops, their clock gate and their hold repair are unchanged.
+
+The read data returns through the wrapper's existing capture flops (``read_data``). Their clock gate
+``u_read_gate`` opens for a functional read as before and also for a BIST read, enabled by the engine's flop
+``bist_capture`` (DR-36). ``read_valid`` stays functional and does not rise for a BIST read.
+
+An engine counts its cycles ``k`` from the cycle in which the start from ``mbist_ctl`` is high at its input. ``N``
+is the number of operations, 20 for each word: 5,120 at 256 words and 1,280 at 64 words.
+
+==============  =====================================================================================
+cycle ``k``     engine
+==============  =====================================================================================
+0               start high; the engine loads its state at the end of the cycle
+1               ``A_BIST_EN`` high, ``A_BIST_MEN`` low
+2 to N + 1      operation ``k - 2``, one in each cycle
+N + 2           ``A_BIST_MEN`` low, ``A_BIST_EN`` still high; the last read is captured
+N + 3           ``A_BIST_EN`` low; the last read is compared, and fail and signature are final
+N + 4           done high, until the next start or a core reset
+==============  =====================================================================================
+
+A read driven in cycle ``c`` is sampled by the macro at the end of ``c``, captured into ``read_data`` at the end of
+``c + 1`` and compared in cycle ``c + 2``, whose end updates the fail flag and the signature. A write is sampled at
+the end of its cycle and has ``A_BIST_REN`` low.
+
+The macros' datasheet forbids any operation in the cycle before and the cycle after ``A_BIST_EN`` changes. In the
+cycle before ``A_BIST_EN`` rises and in cycle 1 the engine keeps ``A_BIST_MEN`` low and the core keeps ``A_MEN``
+low, because the core is idle from before the start; cycles ``N + 2`` and ``N + 3`` do the same when it falls.
+Each wrapper holds this rule in the assertion ``bist_enable_idle``: at every ``clk`` edge at which ``A_BIST_EN``
+differs from its value at the edge before, ``A_MEN`` and ``A_BIST_MEN`` are low now and were low at the edge before.
+The assertion is off while the wrapper's reset is asserted and while ``test_enable`` is high. The asynchronous core
+reset can clear ``A_BIST_EN`` in a cycle in which ``A_BIST_MEN`` is high, which breaks the rule; this is accepted,
+because a core reset discards the memories' contents anyway (DR-39). In scan shift the BIST enables may toggle, as
+the functional enables already do, which only changes the memories' contents.
+
+March sequence
+~~~~~~~~~~~~~~
+
+Each engine runs March C- twice, first on the solid background and then on the checkerboard:
+
+=======  =========  ========================================
+element  direction  operations at each address
+=======  =========  ========================================
+0        up         write 0
+1        up         read 0, write 1
+2        up         read 1, write 0
+3        down       read 0, write 1
+4        down       read 1, write 0
+5        up         read 0
+=======  =========  ========================================
+
+Up runs from address 0 to ``WORDS - 1`` and down the reverse way. With background ``B`` (0 solid, 1 checkerboard),
+the value ``v`` of an element is written to and expected from bit ``i`` of the word at address ``a`` as
+``v XOR (B AND ((a XOR i) AND 1))``. In a checkerboard the bits therefore alternate along the word and between
+neighbouring addresses, and the two data flops hold ``v XOR (B AND a[0])`` for the even bits and
+``v XOR (B AND NOT a[0])`` for the odd bits. For a read, the data flops hold the expected word. The operations follow
+each other in consecutive cycles, a read and the write after it at one address included, and the checkerboard
+follows the solid background without a gap. ``A_BIST_EN`` stays high between the backgrounds.
+
+All five engines start in the same cycle and run at the ``clk`` rate. The pilot memory's engine runs its 1,280
+operations and is done at ``k`` = 1,284, after which its ``A_BIST_EN`` stays low. The four 256-word engines run
+their 5,120 operations side by side and are done together at ``k`` = 5,124. The test ends with the last engine.
+
+In cycle ``c + 2`` of a read the engine compares ``read_data`` with the expected word, which is the read's two data
+bits delayed by two cycles. When the compare check of the memory is set (register MBIST_CONTROL), the expected word
+is inverted in every bit, so that every read of a good memory differs. A read with any differing bit sets the
+engine's fail flag, which holds until the next start or a core reset.
+
+Signature
+~~~~~~~~~
+
+Each engine compresses its test into a 16-bit multiple-input signature register ``S`` (DR-38). It is loaded with
+0xFFFF at the end of cycle 0. At the end of each cycle in which the engine drives an operation or compares a read,
+it takes the word ``X`` of that cycle::
+
+    S' = ((S << 1) AND 0xFFFF) XOR (0x1021 if bit 15 of S is set, else 0) XOR X
+
+that is, the polynomial x^16 + x^12 + x^5 + 1. ``X`` is ``D XOR C``, where ``D`` describes the operation driven in
+the cycle (0 if none) and ``C`` is the compare result of the read compared in the cycle (0 if none):
+
+========  ===============================================================
+bits      ``D``
+========  ===============================================================
+7:0       address (bits 7:6 are 0 at 64 words)
+8         1 for a write, 0 for a read
+9         background ``B``
+12:10     element, 0 to 5
+13        data bit of the even bits (for a read, the expected value)
+14        data bit of the odd bits
+15        0
+========  ===============================================================
+
+The compare gives a mismatch bit ``m[i]`` for each bit ``i`` of the word, read data XOR expected data after the
+compare check. ``C`` has 16 lanes, and lane ``j`` is the XOR of every ``m[i]`` mapped to it. Bit ``i`` maps to lane
+``i mod 16`` for ``i`` below 48 and to lane ``2i mod 16`` for bits 48 to 63. A lane of a 48-bit word holds three
+bits, and an even lane of a 64-bit word holds five and an odd lane three, so a word in which every bit differs gives
+``C`` = 0xFFFF in both widths. At 256 words an engine takes 5,120 operation words and two compare-only words in
+cycles ``N + 2`` and ``N + 3``.
+
+``mbist_ctl`` folds the five signatures into MBIST_SIGNATURE. The signature of memory ``n`` is rotated left by ``n``
+bits and the five are combined by XOR. The rotation keeps the equal signatures of the two block buffers, and of the
+two decision memories, from cancelling. The fault-free value and the value for each compare-check setting are listed
+in *gorizia-mlsd interface*, section Memory self-test, computed by ``model/mbist_model.py``, which also takes a memory
+model with a fault.
+
+Control and the core during a test
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``mbist_ctl`` has three states: idle, waiting and running. When ``cfg_sync`` takes a start in cycle ``t``
+(``mbist_take``), ``mbist_ctl`` registers the five compare-check bits and enters the waiting state at the end of
+``t``. From cycle ``t + 1`` its hold output keeps ``frame_ctl`` from accepting any ``fe_sof``, and the status shows
+busy with done, fail and signature cleared. The frame in flight keeps its words, and with no ``fe_sof`` its block is
+detected alone when the 64-cycle window after its word 303 ends, as when the next pilot block is missing.
+
+The core is idle when all of these hold in one cycle:
+
+- ``frame_ctl`` receives no frame and waits for no late ``fe_sof``, holds no block waiting for detection, and has no
+  pilot word, estimate start, memory write or detection start in flight;
+- ``chan_est``, the combiner, the correlator and the array, and the traceback are idle (``est_idle``, ``cmb_idle``,
+  ``acs_idle``, ``tb_idle``);
+- ``axis_out`` has no symbol arriving, its FIFO, skid buffer and output register are empty, so no AXI4-Stream packet
+  is open (``out_idle``).
+
+No memory is then accessed, and with ``fe_sof`` held off none will be. ``mbist_ctl`` registers the idle condition in
+each waiting cycle, and the first registered high starts the engines at the next edge. With an idle core the start
+is therefore high in cycle ``t + 3``, which is cycle 0 of the engines. While running, ``mbist_ctl`` waits for all
+five done flags; at the end of the cycle in which they are all high (``k`` = 5,124) the status shows done, with the
+fail flags and the folded signature, and busy falls. In the next cycle (``k`` = 5,125) ``mbist_ctl`` restarts the
+frame state and releases the hold, so an ``fe_sof`` is accepted again from ``k`` = 5,126.
+
+The memories then hold test patterns, so ``frame_ctl`` returns the frame state to its values after a core reset:
+frame number, its upper bits for QFRAME, slot, buffer, the per-frame settings and the frame sequence. The next
+accepted frame is frame 0 in slot 0 and buffer 0. The settings in ``cfg_sync`` are kept, so that frame is accepted at
+once, and the counters and quality registers keep their values.
+
+Only the start, the compare-check bits, done, fail and the signatures cross the die. The start comes from a flop of
+``mbist_ctl`` and is registered again in the engines. The compare-check bits come from ``mbist_ctl``'s flops and are
+constant from one take to the next. Done, fail and signature leave from the engines' flops, and the folded signature and the fail flags are
+registered at the core end in ``cfg_sync``'s holding flops of the status push.
+
+=======================================================================  ===============
+interval                                                                  ``clk`` cycles
+=======================================================================  ===============
+operations of one 256-word engine                                         5,120
+engine start (``k`` = 0) to all five done                                 5,124
+engine start to the status showing done                                   5,125
+take (``t``) to the engine start, with an idle core                       3
+take to the first cycle in which an ``fe_sof`` is accepted again          5,129 (32.06 us)
+=======================================================================  ===============
+
+The start handshake
+~~~~~~~~~~~~~~~~~~~
+
+The ring side raises ``mbist_request`` when a start is written, and ``mbist_check`` in ``ring_node`` holds the
+compare-check bits, which no write can change while the request or a test is in flight. The core sees the request
+through ``u_sync_mbist_request`` and answers it once: it takes the start if no test is waiting or running and its
+31-cycle settling time after a core reset has passed, and otherwise answers without a test. Either way it marks the
+status for a push and raises ``mbist_acknowledge`` once a push copied after the answer has been acknowledged by the
+ring side. The ring side's status registers therefore show the answer before its synchroniser
+``u_sync_mbist_acknowledge`` shows the acknowledge. The ring side then lowers the request and the core lowers the
+acknowledge, as in the other handshakes. Each reset clears only its own side. A request that was raised before a
+core reset reaches the core within its settling time, so it is answered and not run (DR-39). The results return by
+the status push, which carries busy, done, the five fail flags and the signature with the counters.
+
+Clocks, scan and constraints
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The self-test adds no clock. The engines, ``mbist_ctl`` and the core side of the handshake are on ``clk``, and
+``ring_node``'s MBIST_CONTROL bits, ``mbist_request``, the acknowledge synchroniser and the ring side's status copies
+are on ``ring_clk``. The new ``clk`` flops are scan flops on chains 0 to 6, which stay about equal in length, and
+the new ``ring_clk`` flops go on chain 7 (DR-40). The memories' taps are chosen again after the tree as in release
+1.4 and each now serves ``A_CLK`` and ``A_BIST_CLK``.
+
+``func`` at 6.25 ns times the test's paths: engine flop to macro pin, macro to capture flop (the read timed from
+``A_CLK``), capture flop to compare and fail flag, and the signatures' fold into the holding flops. The constraints
+add two things (DR-41):
+
+- a maximum delay of one ``clk`` period on every path to a macro's ``A_BIST_EN``, reported with the memory pins.
+  The kit's Liberty has no timing arc on ``A_BIST_EN`` at either corner, so the path is otherwise untimed, while the
+  datasheet's idle cycle assumes that the pin settles within a cycle. Its drivers are the five engines'
+  ``bist_enable`` flops;
+- the start handshake in the crossing lists: the synchroniser inputs ``u_cfg_sync.mbist_request`` and
+  ``u_cfg_sync.mbist_acknowledge``, the held bits ``u_ring_node.mbist_check``, which the core samples while the
+  synchronised request shows them stable, and the holding flops ``u_cfg_sync.hold_mbist_state`` and
+  ``u_cfg_sync.hold_mbist_signature``, which the ring side copies into ``status_mbist_state`` and
+  ``status_mbist_signature`` by the status push.
+
+Self-test area
+~~~~~~~~~~~~~~
+
+Release 1.4 signed off at 1,154,630 um2 of standard cells. The self-test's budget after routing is 32,000 um2,
+counted item by item at 63.5 um2 for each scan flop (DR-37):
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - content
+     - um2
+   * - engine sequencing
+     - 128 flops (address, enables, data, element, background, capture and expected pipeline, fail, done) and
+       their next-state logic
+     - 9,500
+   * - signatures
+     - 80 flops, the five signature registers' feedback and input logic, and the fold
+     - 7,000
+   * - compare
+     - 288 bits' XOR, the five mismatch reductions and the lane folds
+     - 8,000
+   * - control, registers, handshake, status push
+     - ``mbist_ctl`` (11 flops), the handshake (8 flops), 46 holding and status flops, MBIST_CONTROL (5 flops),
+       the register reads and the idle condition
+     - 5,000
+   * - clock and hold
+     - six clock gates, their first-level buffers and leaves, and hold cells on the BIST inputs
+     - 2,500
+   * - total
+     -
+     - 32,000
+
+The goal ``cell_area_um2`` becomes at most 1,190,000 um2, 52.30% of the core with the memories, which leaves about
+5,800 um2 to the targets check's 52.5%.
+
+Self-test power
+~~~~~~~~~~~~~~~
+
+Each engine clocks its flops through a ``clock_gate`` of its own (``u_engine_gate``), enabled by the start and by
+its own flops while it runs, and ``mbist_ctl`` through ``u_ctl_gate``, enabled from the take until the hold is
+released. Each gate's ``test_enable`` is ``scan_en``, as for every gate in the block. Outside a test these clocks
+stop, and the wrappers' read gates stay closed for BIST reads because ``bist_capture`` is low. The 23 new holding
+and status bits of the push join ``cfg_sync``'s push gates, which load once a push. The workload's power goal
+therefore stays at most 46.5 mW. The power drawn during a test is measured from the test's run, for the tester's
+supply.
+
+Self-test verification
+~~~~~~~~~~~~~~~~~~~~~~
+
+The self-test's runs are part of ``tb/mlsd_tb.sv``, written from this section and the interface by someone other
+than the author of the RTL: a test from idle after reset with its signature, a start requested in mid-traffic, each
+reset alone during a test, the compare check on each memory, and a frame in the first cycle after a test ends. A
+bench of its own under ``tests/`` puts faults into the macros' simulation models (stuck-at 0 and 1, a transition
+fault, a coupling between two words, two addresses decoded as one) in each memory in turn, and the test must flag
+exactly that memory. The mutant draw runs at the first landing of the self-test RTL. Until the bench is locked again,
+it differs from release 1.4's locked bench and stands in ``signoff/pending``.
+
+Fallback
+~~~~~~~~
+
+If three well-founded attempts, each at a distinct cause in the reports, miss 160 MHz or the utilisation window
+with the self-test in, there is no release 1.5. The work is kept with its records, release 1.4 stays the hand-off,
+and the README says so.
+
 Unit interfaces
 ---------------
 
@@ -1046,3 +1362,26 @@ when a pull completes.
 *ring_node and cfg_sync, on ring_clk.* ``bank_control[7:0]``, ``bank_scale[7:0]`` from the bank;
 ``status_blocks``, ``status_dropped``, ``status_alone``, ``status_long``, ``status_fifo_drops``,
 ``status_quality_frame``, ``status_signal0``, ``status_signal1``, ``status_noise0``, ``status_noise1`` (8 each) to it.
+
+From release 1.5 the self-test adds these unit signals. The vectors of five bits and the five 16-bit fields of
+``engine_signature[79:0]`` follow the memory index of `Release 1.5`_.
+
+*Core idle to mbist_ctl.* ``frame_idle`` (frame_ctl), ``est_idle``, ``cmb_idle``, ``acs_idle``, ``tb_idle`` and
+``out_idle`` (axis_out), combined in ``mlsd`` into ``core_idle``.
+
+*mbist_ctl to frame_ctl.* ``mbist_hold``: no ``fe_sof`` is accepted while it is high. ``frame_restart`` (pulse): the
+frame state returns to its reset values at the end of the cycle.
+
+*mbist_ctl and the engines.* ``engine_start`` (pulse) and ``engine_check[4:0]`` to them; ``engine_done[4:0]``,
+``engine_fail[4:0]`` and ``engine_signature[79:0]`` from their flops.
+
+*Engine and wrapper.* ``bist_enable``, ``bist_memory_enable``, ``bist_write``, ``bist_address``,
+``bist_data_even``, ``bist_data_odd`` and ``bist_capture`` from the engine's flops to the wrapper; ``read_data`` back.
+
+*cfg_sync and mbist_ctl.* ``mbist_take`` (pulse) to mbist_ctl; ``mbist_busy``, ``mbist_done``, ``mbist_fail[4:0]``,
+``mbist_signature[15:0]`` and ``mbist_update`` (pulse, a push is due) to cfg_sync. ``mbist_check[4:0]`` comes
+straight from ``ring_node``'s held bits.
+
+*ring_node and cfg_sync, on ring_clk.* ``mbist_start`` (pulse, a served start) to cfg_sync; ``mbist_request``,
+``mbist_busy_ring``, ``status_mbist_state[6:0]`` (busy, done, fail from bit 0) and
+``status_mbist_signature[15:0]`` to ring_node.

@@ -8,6 +8,7 @@ sys.path.insert(0, str(ROOT / "model"))
 
 import constants as c
 import gen_cases
+import mbist_model
 import mlsd_model as model
 
 CASES = ROOT / "tests" / "cases"
@@ -182,6 +183,76 @@ def test_frame_rules():
     check("settings two frames later", h_first == [0, 0, 1, 1], f"h_first per frame {h_first}")
 
 
+# memory self-test
+
+def documented_signatures():
+    """Rows of the interface's signature table: (MBIST_CONTROL, MBIST_STATUS, MBIST_SIGNATURE)."""
+    rows = []
+    text = (ROOT / "doc" / "interface.rst").read_text()
+    section = text.split("\nSignatures\n~~~~~~~~~~\n", 1)[1].split("\nTester procedure\n", 1)[0]
+    for line in section.splitlines():
+        fields = line.split()
+        if len(fields) >= 3 and all(field.startswith("0x") for field in fields[-3:]):
+            rows.append(tuple(int(field, 16) for field in fields[-3:]))
+    return rows
+
+
+def test_self_test():
+    clean = {}
+    for name, checks in mbist_model.settings():
+        signature, fail, _, _ = mbist_model.run_test(checks)
+        clean[checks] = signature
+        check(f"self-test fail bits, check {name}", fail == checks, f"fail 0x{fail:02X}, check 0x{checks:02X}")
+    check("self-test signatures differ by setting", len(set(clean.values())) == len(clean),
+          " ".join(f"{value:04X}" for value in clean.values()))
+
+    rows = documented_signatures()
+    model_rows = [(1 | (checks << 1), 0x02 | (checks << 2), signature) for checks, signature in clean.items()]
+    check("self-test signatures in the interface", rows == model_rows,
+          f"{len(rows)} rows, first {' '.join(f'{value:X}' for value in rows[0]) if rows else 'none'}")
+
+    engines, start_to_status, take_to_open = mbist_model.test_cycles()
+    check("self-test cycles", (engines, start_to_status, take_to_open) == (5124, 5125, 5129),
+          f"engines {engines}, start to status {start_to_status}, take to open {take_to_open}")
+    result = mbist_model.run_engine(256, 48)
+    check("self-test engine run", result.cycles == 5124 and result.fail == 0 and result.mismatches == 0,
+          f"{result.cycles} cycles, fail {result.fail}")
+
+    # every fault flags its own memory and no other
+    for index, (name, words, bits) in enumerate(mbist_model.MEMORIES):
+        faults = {
+            "stuck at 0": mbist_model.StuckAt(words, bits, words // 3, bits - 1, 0),
+            "stuck at 1": mbist_model.StuckAt(words, bits, words - 1, 0, 1),
+            "no rising transition": mbist_model.Transition(words, bits, 5, 7, True),
+            "no falling transition": mbist_model.Transition(words, bits, words - 2, bits // 2, False),
+            "coupling": mbist_model.Coupling(words, bits, 3, words - 4, 9),
+            "two addresses as one": mbist_model.Alias(words, bits, 1, words // 2 + 1),
+        }
+        for fault, memory in faults.items():
+            signature, fail, _, _ = mbist_model.run_test(0, {index: memory})
+            check(f"self-test {fault} in {name}", fail == 1 << index and signature != clean[0],
+                  f"fail 0x{fail:02X}, signature {signature:04X}")
+
+    # a weakened sequence keeps the fail bits clear but changes the signature
+    saved = mbist_model.ELEMENTS[:], mbist_model.BACKGROUNDS
+    mbist_model.ELEMENTS[3] = (+1, 0, 1)
+    up, up_fail, _, _ = mbist_model.run_test(0)
+    mbist_model.ELEMENTS[:] = saved[0]
+    mbist_model.BACKGROUNDS = (0, 0)
+    solid, solid_fail, _, _ = mbist_model.run_test(0)
+    mbist_model.BACKGROUNDS = saved[1]
+    check("self-test element 3 counted up", up_fail == 0 and up != clean[0], f"signature {up:04X}")
+    check("self-test solid background twice", solid_fail == 0 and solid != clean[0], f"signature {solid:04X}")
+
+    # a compare lane stuck at equal under the compare check, seen as a read whose bit 0 always matches
+    class LaneEqual(mbist_model.Memory):
+        def read(self, address):
+            return super().read(address) ^ 1
+
+    lane, _, _, _ = mbist_model.run_test(0x01, {0: LaneEqual(256, 48)})
+    check("self-test compare lane stuck at equal", lane != clean[0x01], f"signature {lane:04X}")
+
+
 # committed cases
 
 def test_regenerate():
@@ -198,6 +269,7 @@ if __name__ == "__main__":
     test_alignment()
     test_ranges()
     test_tail_steps()
+    test_self_test()
     test_regenerate()
     print(f"{len(failures)} failed: {' '.join(failures)}" if failures else "all checks passed")
     sys.exit(1 if failures else 0)
