@@ -1265,7 +1265,7 @@ counted item by item at 63.5 um2 for each scan flop (DR-37):
        the register reads and the idle condition
      - 5,000
    * - clock and hold
-     - six clock gates, their first-level buffers and leaves, and hold cells on the BIST inputs
+     - eleven clock gates, their first-level buffers and leaves, and hold cells on the BIST inputs
      - 2,500
    * - total
      -
@@ -1278,8 +1278,11 @@ Self-test power
 ~~~~~~~~~~~~~~~
 
 Each engine clocks its flops through a ``clock_gate`` of its own (``u_engine_gate``), enabled by the start and by
-its own flops while it runs, and ``mbist_ctl`` through ``u_ctl_gate``, enabled from the take until the hold is
-released. Each gate's ``test_enable`` is ``scan_en``, as for every gate in the block. Outside a test these clocks
+its own flops while it runs, and its signature register through a second one (``u_signature_gate``), enabled in the
+cycles in which the register loads. ``mbist_ctl`` clocks its flops through ``u_ctl_gate``, enabled from the take
+until the hold is released. These gates also open while their reset is asserted, so that the flops take their reset
+values even when the reset was low from the start of a simulation. Each gate's ``test_enable`` is ``scan_en``, as
+for every gate in the block. Outside a test these clocks
 stop, and the wrappers' read gates stay closed for BIST reads because ``bist_capture`` is low. The 23 new holding
 and status bits of the push join ``cfg_sync``'s push gates, which load once a push. The workload's power goal
 therefore stays at most 46.5 mW. The power drawn during a test is measured from the test's run, for the tester's

@@ -59,7 +59,13 @@ module frame_ctl (
 
   output logic        count_dropped,
   output logic        count_alone,
-  output logic        count_long
+  output logic        count_long,
+
+  input  logic        mbist_start,
+  input  logic [2:0]  mbist_check,
+  output logic [2:0]  mbist_done,
+  output logic [2:0]  mbist_fail,
+  output logic [47:0] mbist_signature
 );
 
   localparam logic [8:0] LAST_PILOT_WORD = 9'd47;
@@ -400,16 +406,53 @@ module frame_ctl (
     end
   end
 
+  logic        pilot_bist_enable;
+  logic        pilot_bist_memory_enable;
+  logic        pilot_bist_write;
+  logic [5:0]  pilot_bist_address;
+  logic        pilot_bist_data_even;
+  logic        pilot_bist_data_odd;
+  logic        pilot_bist_capture;
+
   sram_64x64 u_pilot_ram (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .test_enable (test_enable),
-    .enable      (pram_enable),
-    .write       (pram_write),
-    .address     (pram_address),
-    .write_data  (pram_wdata),
-    .read_data   (pram_rdata),
-    .read_valid  (pram_rvalid)
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .test_enable        (test_enable),
+    .enable             (pram_enable),
+    .write              (pram_write),
+    .address            (pram_address),
+    .write_data         (pram_wdata),
+    .read_data          (pram_rdata),
+    .read_valid         (pram_rvalid),
+    .bist_enable        (pilot_bist_enable),
+    .bist_memory_enable (pilot_bist_memory_enable),
+    .bist_write         (pilot_bist_write),
+    .bist_address       (pilot_bist_address),
+    .bist_data_even     (pilot_bist_data_even),
+    .bist_data_odd      (pilot_bist_data_odd),
+    .bist_capture       (pilot_bist_capture)
+  );
+
+  mbist_engine #(
+    .WORDS (64),
+    .BITS  (64)
+  ) u_pilot_mbist (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .test_enable        (test_enable),
+    .start              (mbist_start),
+    .check              (mbist_check[2]),
+    .read_data          (pram_rdata),
+    .bist_enable        (pilot_bist_enable),
+    .bist_memory_enable (pilot_bist_memory_enable),
+    .bist_write         (pilot_bist_write),
+    .bist_address       (pilot_bist_address),
+    .bist_data_even     (pilot_bist_data_even),
+    .bist_data_odd      (pilot_bist_data_odd),
+    .bist_capture       (pilot_bist_capture),
+    .done               (mbist_done[2]),
+    .fail               (mbist_fail[2]),
+    .signature          (mbist_signature[47:32])
   );
 
   // block buffers, words first, then the combiner
@@ -421,6 +464,13 @@ module frame_ctl (
   logic [47:0] block_rdata1;
   logic        block_rvalid0;
   logic        block_rvalid1;
+  logic [1:0]  block_bist_enable;
+  logic [1:0]  block_bist_memory_enable;
+  logic [1:0]  block_bist_write;
+  logic [7:0]  block_bist_address [2];
+  logic [1:0]  block_bist_data_even;
+  logic [1:0]  block_bist_data_odd;
+  logic [1:0]  block_bist_capture;
 
   assign block_write0 = write_block & ~write_buffer;
   assign block_write1 = write_block & write_buffer;
@@ -429,27 +479,85 @@ module frame_ctl (
   assign block_read1 = cmb_bram_grant & cmb_bram_sel;
 
   sram_256x48 u_blk_ram0 (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .test_enable (test_enable),
-    .enable      (block_write0 | block_read0),
-    .write       (block_write0),
-    .address     (block_write0 ? write_address : cmb_bram_addr),
-    .write_data  (write_data),
-    .read_data   (block_rdata0),
-    .read_valid  (block_rvalid0)
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .test_enable        (test_enable),
+    .enable             (block_write0 | block_read0),
+    .write              (block_write0),
+    .address            (block_write0 ? write_address : cmb_bram_addr),
+    .write_data         (write_data),
+    .read_data          (block_rdata0),
+    .read_valid         (block_rvalid0),
+    .bist_enable        (block_bist_enable[0]),
+    .bist_memory_enable (block_bist_memory_enable[0]),
+    .bist_write         (block_bist_write[0]),
+    .bist_address       (block_bist_address[0]),
+    .bist_data_even     (block_bist_data_even[0]),
+    .bist_data_odd      (block_bist_data_odd[0]),
+    .bist_capture       (block_bist_capture[0])
+  );
+
+  mbist_engine #(
+    .WORDS (256),
+    .BITS  (48)
+  ) u_blk_mbist0 (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .test_enable        (test_enable),
+    .start              (mbist_start),
+    .check              (mbist_check[0]),
+    .read_data          (block_rdata0),
+    .bist_enable        (block_bist_enable[0]),
+    .bist_memory_enable (block_bist_memory_enable[0]),
+    .bist_write         (block_bist_write[0]),
+    .bist_address       (block_bist_address[0]),
+    .bist_data_even     (block_bist_data_even[0]),
+    .bist_data_odd      (block_bist_data_odd[0]),
+    .bist_capture       (block_bist_capture[0]),
+    .done               (mbist_done[0]),
+    .fail               (mbist_fail[0]),
+    .signature          (mbist_signature[15:0])
   );
 
   sram_256x48 u_blk_ram1 (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .test_enable (test_enable),
-    .enable      (block_write1 | block_read1),
-    .write       (block_write1),
-    .address     (block_write1 ? write_address : cmb_bram_addr),
-    .write_data  (write_data),
-    .read_data   (block_rdata1),
-    .read_valid  (block_rvalid1)
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .test_enable        (test_enable),
+    .enable             (block_write1 | block_read1),
+    .write              (block_write1),
+    .address            (block_write1 ? write_address : cmb_bram_addr),
+    .write_data         (write_data),
+    .read_data          (block_rdata1),
+    .read_valid         (block_rvalid1),
+    .bist_enable        (block_bist_enable[1]),
+    .bist_memory_enable (block_bist_memory_enable[1]),
+    .bist_write         (block_bist_write[1]),
+    .bist_address       (block_bist_address[1]),
+    .bist_data_even     (block_bist_data_even[1]),
+    .bist_data_odd      (block_bist_data_odd[1]),
+    .bist_capture       (block_bist_capture[1])
+  );
+
+  mbist_engine #(
+    .WORDS (256),
+    .BITS  (48)
+  ) u_blk_mbist1 (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .test_enable        (test_enable),
+    .start              (mbist_start),
+    .check              (mbist_check[1]),
+    .read_data          (block_rdata1),
+    .bist_enable        (block_bist_enable[1]),
+    .bist_memory_enable (block_bist_memory_enable[1]),
+    .bist_write         (block_bist_write[1]),
+    .bist_address       (block_bist_address[1]),
+    .bist_data_even     (block_bist_data_even[1]),
+    .bist_data_odd      (block_bist_data_odd[1]),
+    .bist_capture       (block_bist_capture[1]),
+    .done               (mbist_done[1]),
+    .fail               (mbist_fail[1]),
+    .signature          (mbist_signature[31:16])
   );
 
   assign bram_rdata = block_rvalid1 ? block_rdata1 : block_rdata0;

@@ -163,6 +163,12 @@ module mlsd #(
   logic [7:0]   status_noise0;
   logic [7:0]   status_noise1;
 
+  logic         engine_start;
+  logic [4:0]   engine_check;
+  logic [4:0]   engine_done;
+  logic [4:0]   engine_fail;
+  logic [79:0]  engine_signature;
+
   // the flow stitches the chains after placement
   assign scan_out = '0;
 
@@ -255,7 +261,12 @@ module mlsd #(
     .det_frame       (det_frame),
     .count_dropped   (count_dropped),
     .count_alone     (count_alone),
-    .count_long      (count_long)
+    .count_long      (count_long),
+    .mbist_start     (engine_start),
+    .mbist_check     (engine_check[2:0]),
+    .mbist_done      (engine_done[2:0]),
+    .mbist_fail      (engine_fail[2:0]),
+    .mbist_signature (engine_signature[47:0])
   );
 
   // estimation and combining
@@ -407,22 +418,27 @@ module mlsd #(
 
   // decoding and the east port
   traceback u_traceback (
-    .clk         (clk),
-    .rst_n       (core_reset_n),
-    .test_enable (scan_en),
-    .dec_valid   (dec_valid),
-    .dec_vector  (dec_vector),
-    .dec_step    (dec_step),
-    .dec_best    (dec_best),
-    .dec_first   (dec_first),
-    .dec_last    (dec_last),
-    .dec_h_first (dec_h_first),
-    .dec_alone   (dec_alone),
-    .out_valid   (out_valid),
-    .out_symbol  (out_symbol),
-    .out_first   (out_first),
-    .out_last    (out_last),
-    .tb_idle     (tb_idle)
+    .clk             (clk),
+    .rst_n           (core_reset_n),
+    .test_enable     (scan_en),
+    .dec_valid       (dec_valid),
+    .dec_vector      (dec_vector),
+    .dec_step        (dec_step),
+    .dec_best        (dec_best),
+    .dec_first       (dec_first),
+    .dec_last        (dec_last),
+    .dec_h_first     (dec_h_first),
+    .dec_alone       (dec_alone),
+    .out_valid       (out_valid),
+    .out_symbol      (out_symbol),
+    .out_first       (out_first),
+    .out_last        (out_last),
+    .tb_idle         (tb_idle),
+    .mbist_start     (engine_start),
+    .mbist_check     (engine_check[4:3]),
+    .mbist_done      (engine_done[4:3]),
+    .mbist_fail      (engine_fail[4:3]),
+    .mbist_signature (engine_signature[79:48])
   );
 
   axis_out u_axis_out (
@@ -498,5 +514,9 @@ module mlsd #(
     .status_noise0        (status_noise0),
     .status_noise1        (status_noise1)
   );
+
+  // the engines are not started until the control joins them
+  assign engine_start = 1'b0;
+  assign engine_check = '0;
 
 endmodule

@@ -7,7 +7,14 @@ module sram_64x64 (
   input  logic [5:0]  address,
   input  logic [63:0] write_data,
   output logic [63:0] read_data,
-  output logic        read_valid
+  output logic        read_valid,
+  input  logic        bist_enable,
+  input  logic        bist_memory_enable,
+  input  logic        bist_write,
+  input  logic [5:0]  bist_address,
+  input  logic        bist_data_even,
+  input  logic        bist_data_odd,
+  input  logic        bist_capture
 );
 
   logic        enable_q;
@@ -49,7 +56,8 @@ module sram_64x64 (
     end
   end
 
-  // whole-word writes, bist port unused, delay select high as the datasheet asks
+  // Whole-word writes on both ports, and the delay select high as the datasheet asks. A_BIST_CLK shares the A_CLK
+  // net, because the Liberty times A_DOUT from A_CLK alone.
   RM_IHPSG13_1P_64x64_c2_bm_bist u_macro (
     .A_CLK       (clk),
     .A_MEN       (enable_q),
@@ -60,15 +68,20 @@ module sram_64x64 (
     .A_DLY       (1'b1),
     .A_DOUT      (macro_data),
     .A_BM        ({64{1'b1}}),
-    .A_BIST_CLK  (1'b0),
-    .A_BIST_EN   (1'b0),
-    .A_BIST_MEN  (1'b0),
-    .A_BIST_WEN  (1'b0),
-    .A_BIST_REN  (1'b0),
-    .A_BIST_ADDR (6'd0),
-    .A_BIST_DIN  (64'd0),
-    .A_BIST_BM   (64'd0)
+    .A_BIST_CLK  (clk),
+    .A_BIST_EN   (bist_enable),
+    .A_BIST_MEN  (bist_memory_enable),
+    .A_BIST_WEN  (bist_write),
+    .A_BIST_REN  (~bist_write),
+    .A_BIST_ADDR (bist_address),
+    .A_BIST_DIN  ({32{bist_data_odd, bist_data_even}}),
+    .A_BIST_BM   ({64{1'b1}})
   );
+
+  // no access in the cycle before or after A_BIST_EN changes; the asynchronous reset may break this
+  bist_enable_idle : assert property (@(posedge clk) disable iff (!rst_n || test_enable)
+    (bist_enable == $past(bist_enable))
+    || !(enable_q || bist_memory_enable || $past(enable_q) || $past(bist_memory_enable)));
 
   // read data is captured beside the macro, a cycle after the access
   always_ff @(posedge clk or negedge rst_n) begin
@@ -81,10 +94,10 @@ module sram_64x64 (
     end
   end
 
-  // read register
+  // read register, also loaded for a self-test read
   clock_gate u_read_gate (
     .clk         (clk),
-    .enable      (read_pending),
+    .enable      (read_pending || bist_capture),
     .test_enable (test_enable),
     .gated_clk   (read_clk)
   );

@@ -14,7 +14,12 @@ module traceback (
   output logic [1:0]   out_symbol,
   output logic         out_first,
   output logic         out_last,
-  output logic         tb_idle
+  output logic         tb_idle,
+  input  logic         mbist_start,
+  input  logic [1:0]   mbist_check,
+  output logic [1:0]   mbist_done,
+  output logic [1:0]   mbist_fail,
+  output logic [31:0]  mbist_signature
 );
 
   // trace start requests
@@ -190,32 +195,97 @@ module traceback (
   logic [63:0] read_data1;
   logic        read_valid0;
   logic        read_valid1;
+  logic [1:0]  bist_enable;
+  logic [1:0]  bist_memory_enable;
+  logic [1:0]  bist_write;
+  logic [7:0]  bist_address [2];
+  logic [1:0]  bist_data_even;
+  logic [1:0]  bist_data_odd;
+  logic [1:0]  bist_capture;
 
   assign ram_enable  = dec_valid || issue_read;
   assign ram_address = dec_valid ? dec_step : op_step;
 
   sram_256x64 u_dec_ram0 (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .test_enable (test_enable),
-    .enable      (ram_enable),
-    .write       (dec_valid),
-    .address     (ram_address),
-    .write_data  (dec_vector[63:0]),
-    .read_data   (read_data0),
-    .read_valid  (read_valid0)
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .test_enable        (test_enable),
+    .enable             (ram_enable),
+    .write              (dec_valid),
+    .address            (ram_address),
+    .write_data         (dec_vector[63:0]),
+    .read_data          (read_data0),
+    .read_valid         (read_valid0),
+    .bist_enable        (bist_enable[0]),
+    .bist_memory_enable (bist_memory_enable[0]),
+    .bist_write         (bist_write[0]),
+    .bist_address       (bist_address[0]),
+    .bist_data_even     (bist_data_even[0]),
+    .bist_data_odd      (bist_data_odd[0]),
+    .bist_capture       (bist_capture[0])
+  );
+
+  mbist_engine #(
+    .WORDS (256),
+    .BITS  (64)
+  ) u_dec_mbist0 (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .test_enable        (test_enable),
+    .start              (mbist_start),
+    .check              (mbist_check[0]),
+    .read_data          (read_data0),
+    .bist_enable        (bist_enable[0]),
+    .bist_memory_enable (bist_memory_enable[0]),
+    .bist_write         (bist_write[0]),
+    .bist_address       (bist_address[0]),
+    .bist_data_even     (bist_data_even[0]),
+    .bist_data_odd      (bist_data_odd[0]),
+    .bist_capture       (bist_capture[0]),
+    .done               (mbist_done[0]),
+    .fail               (mbist_fail[0]),
+    .signature          (mbist_signature[15:0])
   );
 
   sram_256x64 u_dec_ram1 (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .test_enable (test_enable),
-    .enable      (ram_enable),
-    .write       (dec_valid),
-    .address     (ram_address),
-    .write_data  (dec_vector[127:64]),
-    .read_data   (read_data1),
-    .read_valid  (read_valid1)
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .test_enable        (test_enable),
+    .enable             (ram_enable),
+    .write              (dec_valid),
+    .address            (ram_address),
+    .write_data         (dec_vector[127:64]),
+    .read_data          (read_data1),
+    .read_valid         (read_valid1),
+    .bist_enable        (bist_enable[1]),
+    .bist_memory_enable (bist_memory_enable[1]),
+    .bist_write         (bist_write[1]),
+    .bist_address       (bist_address[1]),
+    .bist_data_even     (bist_data_even[1]),
+    .bist_data_odd      (bist_data_odd[1]),
+    .bist_capture       (bist_capture[1])
+  );
+
+  mbist_engine #(
+    .WORDS (256),
+    .BITS  (64)
+  ) u_dec_mbist1 (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .test_enable        (test_enable),
+    .start              (mbist_start),
+    .check              (mbist_check[1]),
+    .read_data          (read_data1),
+    .bist_enable        (bist_enable[1]),
+    .bist_memory_enable (bist_memory_enable[1]),
+    .bist_write         (bist_write[1]),
+    .bist_address       (bist_address[1]),
+    .bist_data_even     (bist_data_even[1]),
+    .bist_data_odd      (bist_data_odd[1]),
+    .bist_capture       (bist_capture[1]),
+    .done               (mbist_done[1]),
+    .fail               (mbist_fail[1]),
+    .signature          (mbist_signature[31:16])
   );
 
   // op tags, three cycles to match the read latency

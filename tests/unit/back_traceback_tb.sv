@@ -20,6 +20,11 @@ module back_traceback_tb;
   logic         out_first;
   logic         out_last;
   logic         tb_idle;
+  logic         mbist_start = 1'b0;
+  logic [1:0]   mbist_check = '0;
+  logic [1:0]   mbist_done;
+  logic [1:0]   mbist_fail;
+  logic [31:0]  mbist_signature;
 
   traceback dut (.*);
 
