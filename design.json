@@ -13,6 +13,7 @@
     "rtl/combiner.sv",
     "rtl/fe_port.sv",
     "rtl/frame_ctl.sv",
+    "rtl/mbist_ctl.sv",
     "rtl/mbist_engine.sv",
     "rtl/mlsd.sv",
     "rtl/pm_regfile.sv",

@@ -1234,9 +1234,10 @@ add two things (DR-41):
   ``bist_enable`` flops;
 - the start handshake in the crossing lists: the synchroniser inputs ``u_cfg_sync.mbist_request`` and
   ``u_cfg_sync.mbist_acknowledge``, the held bits ``u_ring_node.mbist_check``, which the core samples while the
-  synchronised request shows them stable, and the holding flops ``u_cfg_sync.hold_mbist_state`` and
-  ``u_cfg_sync.hold_mbist_signature``, which the ring side copies into ``status_mbist_state`` and
-  ``status_mbist_signature`` by the status push.
+  synchronised request shows them stable (into ``u_mbist_ctl.engine_check``), and the holding flops
+  ``u_cfg_sync.hold_mbist_state`` and ``u_cfg_sync.hold_mbist_signature``, which the ring side copies into
+  ``status_mbist_busy``, ``status_mbist_done``, ``status_mbist_fail`` and ``status_mbist_signature`` by the status
+  push.
 
 Self-test area
 ~~~~~~~~~~~~~~
@@ -1386,5 +1387,5 @@ frame state returns to its reset values at the end of the cycle.
 straight from ``ring_node``'s held bits.
 
 *ring_node and cfg_sync, on ring_clk.* ``mbist_start`` (pulse, a served start) to cfg_sync; ``mbist_request``,
-``mbist_busy_ring``, ``status_mbist_state[6:0]`` (busy, done, fail from bit 0) and
-``status_mbist_signature[15:0]`` to ring_node.
+``mbist_busy_ring`` (the request, its acknowledge or the pushed busy), ``status_mbist_done``,
+``status_mbist_fail[4:0]`` and ``status_mbist_signature[15:0]`` to ring_node.

@@ -1,36 +1,48 @@
 module cfg_sync (
-  input  logic       clk,
-  input  logic       rst_n,
-  input  logic       ring_clk,
-  input  logic       ring_rst_n,
-  input  logic       test_enable,
-  input  logic       cfg_pull,
-  output logic       cfg_ready,
-  output logic [7:0] cfg_control,
-  output logic [7:0] cfg_scale,
-  input  logic       count_block,
-  input  logic       count_dropped,
-  input  logic       count_alone,
-  input  logic       count_long,
-  input  logic       count_fifo_drop,
-  input  logic       quality_load,
-  input  logic [7:0] quality_frame,
-  input  logic [7:0] quality_signal0,
-  input  logic [7:0] quality_signal1,
-  input  logic [7:0] quality_noise0,
-  input  logic [7:0] quality_noise1,
-  input  logic [7:0] bank_control,
-  input  logic [7:0] bank_scale,
-  output logic [7:0] status_blocks,
-  output logic [7:0] status_dropped,
-  output logic [7:0] status_alone,
-  output logic [7:0] status_long,
-  output logic [7:0] status_fifo_drops,
-  output logic [7:0] status_quality_frame,
-  output logic [7:0] status_signal0,
-  output logic [7:0] status_signal1,
-  output logic [7:0] status_noise0,
-  output logic [7:0] status_noise1
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        ring_clk,
+  input  logic        ring_rst_n,
+  input  logic        test_enable,
+  input  logic        cfg_pull,
+  output logic        cfg_ready,
+  output logic [7:0]  cfg_control,
+  output logic [7:0]  cfg_scale,
+  input  logic        count_block,
+  input  logic        count_dropped,
+  input  logic        count_alone,
+  input  logic        count_long,
+  input  logic        count_fifo_drop,
+  input  logic        quality_load,
+  input  logic [7:0]  quality_frame,
+  input  logic [7:0]  quality_signal0,
+  input  logic [7:0]  quality_signal1,
+  input  logic [7:0]  quality_noise0,
+  input  logic [7:0]  quality_noise1,
+  input  logic        mbist_busy,
+  input  logic        mbist_done,
+  input  logic [4:0]  mbist_fail,
+  input  logic [15:0] mbist_signature,
+  input  logic        mbist_update,
+  output logic        mbist_take,
+  input  logic [7:0]  bank_control,
+  input  logic [7:0]  bank_scale,
+  output logic [7:0]  status_blocks,
+  output logic [7:0]  status_dropped,
+  output logic [7:0]  status_alone,
+  output logic [7:0]  status_long,
+  output logic [7:0]  status_fifo_drops,
+  output logic [7:0]  status_quality_frame,
+  output logic [7:0]  status_signal0,
+  output logic [7:0]  status_signal1,
+  output logic [7:0]  status_noise0,
+  output logic [7:0]  status_noise1,
+  input  logic        mbist_start,
+  output logic        mbist_request,
+  output logic        mbist_busy_ring,
+  output logic        status_mbist_done,
+  output logic [4:0]  status_mbist_fail,
+  output logic [15:0] status_mbist_signature
 );
 
   localparam logic [7:0] CONTROL_RESET = 8'h01;
@@ -70,6 +82,17 @@ module cfg_sync (
   logic [7:0] hold_signal1;
   logic [7:0] hold_noise0;
   logic [7:0] hold_noise1;
+  logic [6:0] hold_mbist_state;
+  logic [15:0] hold_mbist_signature;
+
+  logic       mbist_request_core;
+  logic       mbist_sight;
+  logic       mbist_seen;
+  logic       mbist_answer_copied;
+  logic       mbist_answer;
+  logic       mbist_acknowledge;
+  logic       mbist_acknowledge_ring;
+  logic       status_mbist_busy;
 
   logic [4:0] settle;
   logic       settled;
@@ -107,6 +130,20 @@ module cfg_sync (
     .rst_n    (rst_n),
     .data_in  (push_acknowledge),
     .data_out (push_acknowledge_core)
+  );
+
+  sync_2ff u_sync_mbist_request (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .data_in  (mbist_request),
+    .data_out (mbist_request_core)
+  );
+
+  sync_2ff u_sync_mbist_acknowledge (
+    .clk      (ring_clk),
+    .rst_n    (ring_rst_n),
+    .data_in  (mbist_acknowledge),
+    .data_out (mbist_acknowledge_ring)
   );
 
   // After a core reset the ring side may still act on the request from before it for up to five ring_clk cycles,
@@ -203,7 +240,7 @@ module cfg_sync (
       push_copied  <= 1'b0;
       push_request <= 1'b0;
     end else begin
-      push_dirty <= count_any || quality_load || (push_dirty && !push_copy);
+      push_dirty <= count_any || quality_load || mbist_sight || mbist_update || (push_dirty && !push_copy);
       if (push_copy) begin
         push_copied <= 1'b1;
       end else if (push_request && push_acknowledge_core) begin
@@ -244,13 +281,60 @@ module cfg_sync (
 
   always_ff @(posedge quality_hold_clk) begin
     if (push_copy) begin
-      hold_quality_frame <= quality_frame;
-      hold_signal0       <= quality_signal0;
-      hold_signal1       <= quality_signal1;
-      hold_noise0        <= quality_noise0;
-      hold_noise1        <= quality_noise1;
+      hold_quality_frame   <= quality_frame;
+      hold_signal0         <= quality_signal0;
+      hold_signal1         <= quality_signal1;
+      hold_noise0          <= quality_noise0;
+      hold_noise1          <= quality_noise1;
+      hold_mbist_state     <= {mbist_fail, mbist_done, mbist_busy};
+      hold_mbist_signature <= mbist_signature;
     end
   end
+
+  // self-test start, core side
+  // A request is answered once, after a push that shows the answer has reached the ring side, so that the status
+  // there already holds it when the request falls. It is taken only when no test waits or runs and the settling time
+  // after a core reset has passed, which answers a request left from before the reset without a test.
+  assign mbist_sight = mbist_request_core && !mbist_seen && !mbist_acknowledge;
+  assign mbist_take = mbist_sight && settled && !mbist_busy;
+  assign mbist_answer = mbist_answer_copied && push_request && push_acknowledge_core;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mbist_seen          <= 1'b0;
+      mbist_answer_copied <= 1'b0;
+      mbist_acknowledge   <= 1'b0;
+    end else begin
+      if (mbist_sight) begin
+        mbist_seen <= 1'b1;
+      end else if (mbist_answer) begin
+        mbist_seen <= 1'b0;
+      end
+      if (push_copy && mbist_seen) begin
+        mbist_answer_copied <= 1'b1;
+      end else if (mbist_answer) begin
+        mbist_answer_copied <= 1'b0;
+      end
+      if (mbist_answer) begin
+        mbist_acknowledge <= 1'b1;
+      end else if (!mbist_request_core) begin
+        mbist_acknowledge <= 1'b0;
+      end
+    end
+  end
+
+  // self-test start, ring side; ring_node takes a start only while mbist_busy_ring is low
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      mbist_request <= 1'b0;
+    end else if (mbist_start) begin
+      mbist_request <= 1'b1;
+    end else if (mbist_acknowledge_ring) begin
+      mbist_request <= 1'b0;
+    end
+  end
+
+  assign mbist_busy_ring = mbist_request || mbist_acknowledge_ring || status_mbist_busy;
 
   // status push, ring side
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
@@ -293,17 +377,25 @@ module cfg_sync (
 
   always_ff @(posedge quality_status_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
-      status_quality_frame <= '0;
-      status_signal0       <= '0;
-      status_signal1       <= '0;
-      status_noise0        <= '0;
-      status_noise1        <= '0;
+      status_quality_frame   <= '0;
+      status_signal0         <= '0;
+      status_signal1         <= '0;
+      status_noise0          <= '0;
+      status_noise1          <= '0;
+      status_mbist_busy      <= 1'b0;
+      status_mbist_done      <= 1'b0;
+      status_mbist_fail      <= '0;
+      status_mbist_signature <= '0;
     end else if (push_request_ring && !push_acknowledge) begin
-      status_quality_frame <= hold_quality_frame;
-      status_signal0       <= hold_signal0;
-      status_signal1       <= hold_signal1;
-      status_noise0        <= hold_noise0;
-      status_noise1        <= hold_noise1;
+      status_quality_frame   <= hold_quality_frame;
+      status_signal0         <= hold_signal0;
+      status_signal1         <= hold_signal1;
+      status_noise0          <= hold_noise0;
+      status_noise1          <= hold_noise1;
+      status_mbist_busy      <= hold_mbist_state[0];
+      status_mbist_done      <= hold_mbist_state[1];
+      status_mbist_fail      <= hold_mbist_state[6:2];
+      status_mbist_signature <= hold_mbist_signature;
     end
   end
 

@@ -163,11 +163,24 @@ module mlsd #(
   logic [7:0]   status_noise0;
   logic [7:0]   status_noise1;
 
+  logic         mbist_take;
+  logic [4:0]   mbist_check;
+  logic         mbist_start;
+  logic         mbist_request;
+  logic         mbist_busy_ring;
   logic         engine_start;
   logic [4:0]   engine_check;
   logic [4:0]   engine_done;
   logic [4:0]   engine_fail;
   logic [79:0]  engine_signature;
+  logic         mbist_busy;
+  logic         mbist_done;
+  logic [4:0]   mbist_fail;
+  logic [15:0]  mbist_signature;
+  logic         mbist_update;
+  logic         status_mbist_done;
+  logic [4:0]   status_mbist_fail;
+  logic [15:0]  status_mbist_signature;
 
   // the flow stitches the chains after placement
   assign scan_out = '0;
@@ -459,64 +472,103 @@ module mlsd #(
 
   // configuration ring and the crossing
   ring_node u_ring_node (
-    .ring_clk             (ring_clk),
-    .ring_rst_n           (ring_reset_n),
-    .test_enable          (scan_en),
-    .ring_in_data         (ring_in_data),
-    .ring_in_frame        (ring_in_frame),
-    .ring_out_data        (ring_out_data),
-    .ring_out_frame       (ring_out_frame),
-    .bank_control         (bank_control),
-    .bank_scale           (bank_scale),
-    .status_blocks        (status_blocks),
-    .status_dropped       (status_dropped),
-    .status_alone         (status_alone),
-    .status_long          (status_long),
-    .status_fifo_drops    (status_fifo_drops),
-    .status_quality_frame (status_quality_frame),
-    .status_signal0       (status_signal0),
-    .status_signal1       (status_signal1),
-    .status_noise0        (status_noise0),
-    .status_noise1        (status_noise1)
+    .ring_clk               (ring_clk),
+    .ring_rst_n             (ring_reset_n),
+    .test_enable            (scan_en),
+    .ring_in_data           (ring_in_data),
+    .ring_in_frame          (ring_in_frame),
+    .ring_out_data          (ring_out_data),
+    .ring_out_frame         (ring_out_frame),
+    .bank_control           (bank_control),
+    .bank_scale             (bank_scale),
+    .status_blocks          (status_blocks),
+    .status_dropped         (status_dropped),
+    .status_alone           (status_alone),
+    .status_long            (status_long),
+    .status_fifo_drops      (status_fifo_drops),
+    .status_quality_frame   (status_quality_frame),
+    .status_signal0         (status_signal0),
+    .status_signal1         (status_signal1),
+    .status_noise0          (status_noise0),
+    .status_noise1          (status_noise1),
+    .mbist_request          (mbist_request),
+    .mbist_busy             (mbist_busy_ring),
+    .status_mbist_done      (status_mbist_done),
+    .status_mbist_fail      (status_mbist_fail),
+    .status_mbist_signature (status_mbist_signature),
+    .mbist_start            (mbist_start),
+    .mbist_check            (mbist_check)
   );
 
   cfg_sync u_cfg_sync (
-    .clk                  (clk),
-    .rst_n                (core_reset_n),
-    .ring_clk             (ring_clk),
-    .ring_rst_n           (ring_reset_n),
-    .test_enable          (scan_en),
-    .cfg_pull             (cfg_pull),
-    .cfg_ready            (cfg_ready),
-    .cfg_control          (cfg_control),
-    .cfg_scale            (cfg_scale),
-    .count_block          (count_block),
-    .count_dropped        (count_dropped),
-    .count_alone          (count_alone),
-    .count_long           (count_long),
-    .count_fifo_drop      (count_fifo_drop),
-    .quality_load         (quality_load),
-    .quality_frame        (quality_frame),
-    .quality_signal0      (quality_signal0),
-    .quality_signal1      (quality_signal1),
-    .quality_noise0       (quality_noise0),
-    .quality_noise1       (quality_noise1),
-    .bank_control         (bank_control),
-    .bank_scale           (bank_scale),
-    .status_blocks        (status_blocks),
-    .status_dropped       (status_dropped),
-    .status_alone         (status_alone),
-    .status_long          (status_long),
-    .status_fifo_drops    (status_fifo_drops),
-    .status_quality_frame (status_quality_frame),
-    .status_signal0       (status_signal0),
-    .status_signal1       (status_signal1),
-    .status_noise0        (status_noise0),
-    .status_noise1        (status_noise1)
+    .clk                    (clk),
+    .rst_n                  (core_reset_n),
+    .ring_clk               (ring_clk),
+    .ring_rst_n             (ring_reset_n),
+    .test_enable            (scan_en),
+    .cfg_pull               (cfg_pull),
+    .cfg_ready              (cfg_ready),
+    .cfg_control            (cfg_control),
+    .cfg_scale              (cfg_scale),
+    .count_block            (count_block),
+    .count_dropped          (count_dropped),
+    .count_alone            (count_alone),
+    .count_long             (count_long),
+    .count_fifo_drop        (count_fifo_drop),
+    .quality_load           (quality_load),
+    .quality_frame          (quality_frame),
+    .quality_signal0        (quality_signal0),
+    .quality_signal1        (quality_signal1),
+    .quality_noise0         (quality_noise0),
+    .quality_noise1         (quality_noise1),
+    .mbist_busy             (mbist_busy),
+    .mbist_done             (mbist_done),
+    .mbist_fail             (mbist_fail),
+    .mbist_signature        (mbist_signature),
+    .mbist_update           (mbist_update),
+    .mbist_take             (mbist_take),
+    .bank_control           (bank_control),
+    .bank_scale             (bank_scale),
+    .status_blocks          (status_blocks),
+    .status_dropped         (status_dropped),
+    .status_alone           (status_alone),
+    .status_long            (status_long),
+    .status_fifo_drops      (status_fifo_drops),
+    .status_quality_frame   (status_quality_frame),
+    .status_signal0         (status_signal0),
+    .status_signal1         (status_signal1),
+    .status_noise0          (status_noise0),
+    .status_noise1          (status_noise1),
+    .mbist_start            (mbist_start),
+    .mbist_request          (mbist_request),
+    .mbist_busy_ring        (mbist_busy_ring),
+    .status_mbist_done      (status_mbist_done),
+    .status_mbist_fail      (status_mbist_fail),
+    .status_mbist_signature (status_mbist_signature)
   );
 
-  // the engines are not started until the control joins them
-  assign engine_start = 1'b0;
-  assign engine_check = '0;
+  // memory self-test; the core's idle condition joins in the next step, and until then a test waits
+  mbist_ctl u_mbist_ctl (
+    .clk              (clk),
+    .rst_n            (core_reset_n),
+    .test_enable      (scan_en),
+    .take             (mbist_take),
+    .take_check       (mbist_check),
+    .core_idle        (1'b0),
+    .engine_done      (engine_done),
+    .engine_fail      (engine_fail),
+    .engine_signature (engine_signature),
+    .engine_start     (engine_start),
+    .engine_check     (engine_check),
+    // verilator lint_off PINCONNECTEMPTY
+    .hold             (),
+    .frame_restart    (),
+    // verilator lint_on PINCONNECTEMPTY
+    .busy             (mbist_busy),
+    .done             (mbist_done),
+    .fail             (mbist_fail),
+    .signature        (mbist_signature),
+    .update           (mbist_update)
+  );
 
 endmodule

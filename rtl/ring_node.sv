@@ -1,23 +1,30 @@
 module ring_node (
-  input  logic       ring_clk,
-  input  logic       ring_rst_n,
-  input  logic       test_enable,
-  input  logic [7:0] ring_in_data,
-  input  logic       ring_in_frame,
-  output logic [7:0] ring_out_data,
-  output logic       ring_out_frame,
-  output logic [7:0] bank_control,
-  output logic [7:0] bank_scale,
-  input  logic [7:0] status_blocks,
-  input  logic [7:0] status_dropped,
-  input  logic [7:0] status_alone,
-  input  logic [7:0] status_long,
-  input  logic [7:0] status_fifo_drops,
-  input  logic [7:0] status_quality_frame,
-  input  logic [7:0] status_signal0,
-  input  logic [7:0] status_signal1,
-  input  logic [7:0] status_noise0,
-  input  logic [7:0] status_noise1
+  input  logic        ring_clk,
+  input  logic        ring_rst_n,
+  input  logic        test_enable,
+  input  logic [7:0]  ring_in_data,
+  input  logic        ring_in_frame,
+  output logic [7:0]  ring_out_data,
+  output logic        ring_out_frame,
+  output logic [7:0]  bank_control,
+  output logic [7:0]  bank_scale,
+  input  logic [7:0]  status_blocks,
+  input  logic [7:0]  status_dropped,
+  input  logic [7:0]  status_alone,
+  input  logic [7:0]  status_long,
+  input  logic [7:0]  status_fifo_drops,
+  input  logic [7:0]  status_quality_frame,
+  input  logic [7:0]  status_signal0,
+  input  logic [7:0]  status_signal1,
+  input  logic [7:0]  status_noise0,
+  input  logic [7:0]  status_noise1,
+  input  logic        mbist_request,
+  input  logic        mbist_busy,
+  input  logic        status_mbist_done,
+  input  logic [4:0]  status_mbist_fail,
+  input  logic [15:0] status_mbist_signature,
+  output logic        mbist_start,
+  output logic [4:0]  mbist_check
 );
 
   localparam logic [1:0] COMMAND_WRITE = 2'd1;
@@ -28,6 +35,10 @@ module ring_node (
   localparam logic [7:0] ADDRESS_CONTROL = 8'h01;
   localparam logic [7:0] ADDRESS_SCALE = 8'h02;
   localparam logic [7:0] ADDRESS_SCRATCH = 8'h03;
+  localparam logic [7:0] ADDRESS_MBIST_CONTROL = 8'h08;
+  localparam logic [7:0] ADDRESS_MBIST_STATUS = 8'h09;
+  localparam logic [7:0] ADDRESS_MBIST_SIGNATURE0 = 8'h0A;
+  localparam logic [7:0] ADDRESS_MBIST_SIGNATURE1 = 8'h0B;
   localparam logic [7:0] ADDRESS_BLOCKS = 8'h10;
   localparam logic [7:0] ADDRESS_DROPPED = 8'h11;
   localparam logic [7:0] ADDRESS_ALONE = 8'h12;
@@ -59,6 +70,7 @@ module ring_node (
   logic       at_address;
   logic       at_data;
   logic       write_strobe;
+  logic       mbist_write;
   logic [7:0] read_value;
   logic [7:0] forward_data;
   logic       bank_clk;
@@ -84,6 +96,10 @@ module ring_node (
   assign at_address = !in_frame && expect_address;
   assign at_data = !in_frame && expect_data;
   assign write_strobe = at_data && serve_write;
+
+  // The core samples the check bits while its request is in flight, so a write is refused until the test is over.
+  assign mbist_write = write_strobe && (address == ADDRESS_MBIST_CONTROL) && !mbist_busy;
+  assign mbist_start = mbist_write && in_data[0];
 
   // a strobe restarts the frame, so a frame cut before its data byte writes nothing
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
@@ -118,6 +134,7 @@ module ring_node (
       bank_control <= CONTROL_RESET;
       bank_scale   <= SCALE_RESET;
       scratch      <= '0;
+      mbist_check  <= '0;
     end else begin
       if (at_address) begin
         address <= in_data;
@@ -132,27 +149,34 @@ module ring_node (
         if (address == ADDRESS_SCRATCH) begin
           scratch <= in_data;
         end
+        if (mbist_write) begin
+          mbist_check <= in_data[5:1];
+        end
       end
     end
   end
 
   always_comb begin
     case (address)
-      ADDRESS_ID:         read_value = BLOCK_ID;
-      ADDRESS_CONTROL:    read_value = bank_control;
-      ADDRESS_SCALE:      read_value = bank_scale;
-      ADDRESS_SCRATCH:    read_value = scratch;
-      ADDRESS_BLOCKS:     read_value = status_blocks;
-      ADDRESS_DROPPED:    read_value = status_dropped;
-      ADDRESS_ALONE:      read_value = status_alone;
-      ADDRESS_LONG:       read_value = status_long;
-      ADDRESS_FIFO_DROPS: read_value = status_fifo_drops;
-      ADDRESS_QFRAME:     read_value = status_quality_frame;
-      ADDRESS_SIGNAL0:    read_value = status_signal0;
-      ADDRESS_SIGNAL1:    read_value = status_signal1;
-      ADDRESS_NOISE0:     read_value = status_noise0;
-      ADDRESS_NOISE1:     read_value = status_noise1;
-      default:            read_value = 8'h00;
+      ADDRESS_ID:               read_value = BLOCK_ID;
+      ADDRESS_CONTROL:          read_value = bank_control;
+      ADDRESS_SCALE:            read_value = bank_scale;
+      ADDRESS_SCRATCH:          read_value = scratch;
+      ADDRESS_MBIST_CONTROL:    read_value = {2'b00, mbist_check, mbist_request};
+      ADDRESS_MBIST_STATUS:     read_value = {1'b0, status_mbist_fail, status_mbist_done, mbist_busy};
+      ADDRESS_MBIST_SIGNATURE0: read_value = status_mbist_signature[7:0];
+      ADDRESS_MBIST_SIGNATURE1: read_value = status_mbist_signature[15:8];
+      ADDRESS_BLOCKS:           read_value = status_blocks;
+      ADDRESS_DROPPED:          read_value = status_dropped;
+      ADDRESS_ALONE:            read_value = status_alone;
+      ADDRESS_LONG:             read_value = status_long;
+      ADDRESS_FIFO_DROPS:       read_value = status_fifo_drops;
+      ADDRESS_QFRAME:           read_value = status_quality_frame;
+      ADDRESS_SIGNAL0:          read_value = status_signal0;
+      ADDRESS_SIGNAL1:          read_value = status_signal1;
+      ADDRESS_NOISE0:           read_value = status_noise0;
+      ADDRESS_NOISE1:           read_value = status_noise1;
+      default:                  read_value = 8'h00;
     endcase
   end
 
