@@ -466,8 +466,9 @@ been made yet: each is planned for the self-test's first landing or for release 
      - the engines' own state flops drive the pins from beside the macro and ``A_BIST_DIN`` fans out from two
        flops; a budget of 32,000 um2 counted item by item, signatures included; the goal becomes at most
        1,190,000 um2 (52.30%).
-     - planned: the synthesized area of the self-test's logic by item, cell area and utilisation at the trial
-       placement (``make targets-check``) and at sign-off (goal ``cell_area_um2``)
+     - the synthesized area of the self-test's logic by item (specification, Self-test area): 35,625 um2 before
+       the scan flops, over the budget, about 41,000 um2 expected after routing. Planned: cell area and utilisation
+       at the trial placement (``make targets-check``) and at sign-off (goal ``cell_area_um2``)
    * - DR-38
      - With fault-free memory models every read matches, so a mutant that counts a down element up, holds the solid
        background or sticks one compare lane at "equal" still ends with done, no fail and the same 5,120 cycles. No

@@ -1243,34 +1243,46 @@ Self-test area
 ~~~~~~~~~~~~~~
 
 Release 1.4 signed off at 1,154,630 um2 of standard cells. The self-test's budget after routing is 32,000 um2,
-counted item by item at 63.5 um2 for each scan flop (DR-37):
+counted item by item at 63.5 um2 for each scan flop (DR-37). The synthesized column is the flow's synthesis of the
+self-test RTL (``build/flow/synth/units.rpt``, with each cell counted with the register that it feeds), before the
+scan flops replace the 49 um2 flops and before the tree and hold repair:
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - content
-     - um2
+     - budget (um2)
+     - synthesized (um2)
    * - engine sequencing
-     - 128 flops (address, enables, data, element, background, capture and expected pipeline, fail, done) and
-       their next-state logic
+     - 123 flops (address, enables, data, element, background, capture and expected pipeline, done) and their
+       next-state logic
      - 9,500
-   * - signatures
-     - 80 flops, the five signature registers' feedback and input logic, and the fold
-     - 7,000
-   * - compare
-     - 288 bits' XOR, the five mismatch reductions and the lane folds
-     - 8,000
+     - 13,126
+   * - signatures and compare
+     - 80 signature flops, their feedback and input logic and the lane folds of the read data; the five fail flags
+       and the reductions of each half word
+     - 15,000
+     - 15,462
    * - control, registers, handshake, status push
-     - ``mbist_ctl`` (11 flops), the handshake (8 flops), 46 holding and status flops, MBIST_CONTROL (5 flops),
-       the register reads and the idle condition
+     - ``mbist_ctl`` (11 flops), the handshake (8 flops), 46 holding and status flops, MBIST_CONTROL (5 flops), the
+       signatures' fold, the register reads and the idle condition
      - 5,000
+     - 6,687
    * - clock and hold
      - eleven clock gates, their first-level buffers and leaves, and hold cells on the BIST inputs
      - 2,500
+     - 350 (gates only)
    * - total
      -
      - 32,000
+     - 35,625
+
+The whole design synthesizes to 992,755 um2 against release 1.4's 957,673 um2 from the same flow, 35,082 um2 more.
+The 278 new flops add 4,031 um2 more when they become scan flops, so the self-test is expected at about 41,000 um2
+after routing, 9,000 um2 over its budget. On release 1.4's 1,154,630 um2 that is about 1,195,600 um2 and 52.59% of
+the core with the memories, above the goal of 1,190,000 um2 and the 52.5% window. The trial placement decides this
+under the fallback rule below.
 
 The goal ``cell_area_um2`` becomes at most 1,190,000 um2, 52.30% of the core with the memories, which leaves about
 5,800 um2 to the targets check's 52.5%.

@@ -11,7 +11,8 @@ module axis_out (
   output logic       m_axis_tlast,
   input  logic       m_axis_tready,
   output logic       count_block,
-  output logic       count_fifo_drop
+  output logic       count_fifo_drop,
+  output logic       out_idle
 );
 
   // byte packing and block admission
@@ -108,6 +109,9 @@ module axis_out (
   logic [8:0] skid_entry1;
 
   assign refill = !fifo_empty && !skid_valid1;
+
+  // nothing arriving, queued or offered, so no packet is open
+  assign out_idle = !out_valid && fifo_empty && !skid_valid0 && !m_axis_tvalid;
 
   // next state when the output register takes skid entry 0
   logic       take_out_valid;

@@ -61,6 +61,9 @@ module frame_ctl (
   output logic        count_alone,
   output logic        count_long,
 
+  input  logic        mbist_hold,
+  input  logic        frame_restart,
+  output logic        frame_idle,
   input  logic        mbist_start,
   input  logic [2:0]  mbist_check,
   output logic [2:0]  mbist_done,
@@ -136,7 +139,7 @@ module frame_ctl (
   logic         data_clk;
 
   // word classification
-  assign frame_accept = word_valid & word_sof & cfg_ready;
+  assign frame_accept = word_valid & word_sof & cfg_ready & ~mbist_hold;
   assign frame_word = frame_accept | ((frame_state == FRAME_RECEIVE) & word_valid);
   assign abandon = (frame_state == FRAME_RECEIVE) & frame_accept;
   assign pilot_lost = (abandon | stall_timeout) & (word_index < FIRST_DATA_WORD);
@@ -152,9 +155,13 @@ module frame_ctl (
   assign new_slot = pilot_lost ? frame_slot : ~frame_slot;
   assign new_buffer = abandon ? frame_buffer : ~frame_buffer;
 
-  // frame sequence
+  // frame sequence, restarted after a self-test as after a reset
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      frame_state <= FRAME_IDLE;
+      idle_cycles <= '0;
+      late_extra  <= 1'b0;
+    end else if (frame_restart) begin
       frame_state <= FRAME_IDLE;
       idle_cycles <= '0;
       late_extra  <= 1'b0;
@@ -196,6 +203,14 @@ module frame_ctl (
       frame_interp_off  <= 1'b0;
       frame_tent_enable <= 1'b0;
       frame_scale_adj   <= '0;
+    end else if (frame_restart) begin
+      frame_slot        <= 1'b1;
+      frame_buffer      <= 1'b1;
+      frame_number      <= 4'd15;
+      frame_h_first     <= 1'b0;
+      frame_interp_off  <= 1'b0;
+      frame_tent_enable <= 1'b0;
+      frame_scale_adj   <= '0;
     end else if (frame_accept) begin
       frame_slot        <= new_slot;
       frame_buffer      <= new_buffer;
@@ -215,6 +230,8 @@ module frame_ctl (
   // upper frame number bits for the quality registers, reset one frame back as frame_number is
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      frame_number_high <= 3'd7;
+    end else if (frame_restart) begin
       frame_number_high <= 3'd7;
     end else if (frame_accept && (frame_number == 4'd15)) begin
       frame_number_high <= frame_number_high + 3'd1;
@@ -353,6 +370,10 @@ module frame_ctl (
       det_start <= start_block;
     end
   end
+
+  // nothing received, waiting or in flight towards the memories, the estimator or the combiner
+  assign frame_idle = (frame_state == FRAME_IDLE) & (block_state == BLOCK_EMPTY) & ~det_start & ~pilot_valid
+                      & ~est_start & ~write_pilot & ~write_block;
 
   assign det_buffer = block_buffer;
   assign det_slot_a = block_slot;

@@ -163,6 +163,10 @@ module mlsd #(
   logic [7:0]   status_noise0;
   logic [7:0]   status_noise1;
 
+  logic         est_idle;
+  logic         frame_idle;
+  logic         out_idle;
+  logic         core_idle;
   logic         mbist_take;
   logic [4:0]   mbist_check;
   logic         mbist_start;
@@ -173,6 +177,8 @@ module mlsd #(
   logic [4:0]   engine_done;
   logic [4:0]   engine_fail;
   logic [79:0]  engine_signature;
+  logic         mbist_hold;
+  logic         frame_restart;
   logic         mbist_busy;
   logic         mbist_done;
   logic [4:0]   mbist_fail;
@@ -275,6 +281,9 @@ module mlsd #(
     .count_dropped   (count_dropped),
     .count_alone     (count_alone),
     .count_long      (count_long),
+    .mbist_hold      (mbist_hold),
+    .frame_restart   (frame_restart),
+    .frame_idle      (frame_idle),
     .mbist_start     (engine_start),
     .mbist_check     (engine_check[2:0]),
     .mbist_done      (engine_done[2:0]),
@@ -295,9 +304,7 @@ module mlsd #(
     .pilot_frame     (pilot_frame),
     .est_start       (est_start),
     .est_done        (est_done),
-    // verilator lint_off PINCONNECTEMPTY
-    .est_idle        (),
-    // verilator lint_on PINCONNECTEMPTY
+    .est_idle        (est_idle),
     .quality_load    (quality_load),
     .quality_frame   (quality_frame),
     .quality_signal0 (quality_signal0),
@@ -467,7 +474,8 @@ module mlsd #(
     .m_axis_tlast    (m_axis_tlast),
     .m_axis_tready   (m_axis_tready),
     .count_block     (count_block),
-    .count_fifo_drop (count_fifo_drop)
+    .count_fifo_drop (count_fifo_drop),
+    .out_idle        (out_idle)
   );
 
   // configuration ring and the crossing
@@ -547,23 +555,23 @@ module mlsd #(
     .status_mbist_signature (status_mbist_signature)
   );
 
-  // memory self-test; the core's idle condition joins in the next step, and until then a test waits
+  // memory self-test
+  assign core_idle = frame_idle & est_idle & cmb_idle & acs_idle & tb_idle & out_idle;
+
   mbist_ctl u_mbist_ctl (
     .clk              (clk),
     .rst_n            (core_reset_n),
     .test_enable      (scan_en),
     .take             (mbist_take),
     .take_check       (mbist_check),
-    .core_idle        (1'b0),
+    .core_idle        (core_idle),
     .engine_done      (engine_done),
     .engine_fail      (engine_fail),
     .engine_signature (engine_signature),
     .engine_start     (engine_start),
     .engine_check     (engine_check),
-    // verilator lint_off PINCONNECTEMPTY
-    .hold             (),
-    .frame_restart    (),
-    // verilator lint_on PINCONNECTEMPTY
+    .hold             (mbist_hold),
+    .frame_restart    (frame_restart),
     .busy             (mbist_busy),
     .done             (mbist_done),
     .fail             (mbist_fail),

@@ -15,6 +15,7 @@ module back_axis_out_tb;
   logic       m_axis_tready = 1'b0;
   logic       count_block;
   logic       count_fifo_drop;
+  logic       out_idle;
 
   axis_out dut (.*);
 
