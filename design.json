@@ -70,7 +70,9 @@
       "+case=frame_errors",
       "+case=core_reset",
       "+case=ring_reset",
-      "+case=interferer"
+      "+case=interferer",
+      "+case=self_test",
+      "+case=self_test_traffic"
     ]
   },
   "spec": "doc/specification.rst",
