@@ -355,8 +355,9 @@ def case_self_test():
 
 
 def case_self_test_traffic():
-    notes = ["a start in the data words of a frame while a block leaves on a slow receiver: the frame is",
-             "detected alone and the next frame is ignored; after the test the frames count from 0 with the",
+    notes = ["a start in the data words of a frame while a block leaves and the receiver stalls for 3,500",
+             "cycles: the frame is detected alone, the next frame is ignored, and the test waits for the",
+             "output; after the test the frames count from 0 with the",
              "settings the core held; then a core reset while a test waits for a full output FIFO, a ring reset",
              "while a test waits, a ring reset while one runs with a start after it, and a core reset while",
              "one runs"]
@@ -370,7 +371,7 @@ def case_self_test_traffic():
     script.frame()
     script.frame()
     script.frame(events={100: [lambda: script.write(0x01, 0x05)],
-                         230: [lambda: script.start(0x11, traffic)]})
+                         230: [lambda: script.line("tready low 3500"), lambda: script.start(0x11, traffic)]})
     script.frame(emit=100)
     script.line(f"mbist_done {traffic}")
     script.counters()

@@ -467,6 +467,7 @@ module mlsd_tb;
   int         counter_expected[5];
   bit         counter_known;
   logic [7:0] ring_results[int];
+  longint     ring_results_cycle[int];
   real        last_clk_rise;
 
   // self-test writes as served, and expected results
@@ -486,6 +487,9 @@ module mlsd_tb;
   bit         mbist_checked[int];
   longint     quiet_from;
   longint     quiet_until;
+  longint     port_active_from[$];
+  longint     port_active_until[$];
+  bit         port_was_active;
 
   // lone fe_sof words that find the first cycle accepting fe_sof after a test
   int         probe_offset[$];
@@ -685,11 +689,12 @@ module mlsd_tb;
     end
   endtask
 
-  task automatic ring_poll(input ring_op_t op, output logic [7:0] value);
+  task automatic ring_poll(input ring_op_t op, output logic [7:0] value, output longint read_cycle);
     longint driven;
     ring_tick(1'b1, {COMMAND_READ, 6'd0}, 1'b1, {COMMAND_SERVED, 6'd0}, 1'b1, driven);
     ring_tick(1'b0, op.address, 1'b0, op.address, 1'b1, driven);
     ring_tick(1'b0, 8'($urandom), 1'b0, 8'h00, 1'b0, driven);
+    read_cycle = cycle;
     ring_idle(3);
     value = ring_seen_data[int'((driven + 2) % 16)];
   endtask
@@ -728,6 +733,7 @@ module mlsd_tb;
 
   task automatic ring_execute(input ring_op_t op);
     logic [7:0] value;
+    longint     read_cycle;
     case (op.kind)
       OP_WRITE: ring_frame(COMMAND_WRITE, 6'd0, op.address, op.data, 0);
       OP_READ: ring_frame(COMMAND_READ, 6'd0, op.address, 8'($urandom), 0);
@@ -737,8 +743,9 @@ module mlsd_tb;
       OP_RESET_IN_FRAME: ring_reset_cycle(int'(op.count), 1'b1);
       OP_CHECK: ring_check(op);
       OP_POLL: begin
-        ring_poll(op, value);
+        ring_poll(op, value, read_cycle);
         ring_results[ring_ops_done + 1] = value;
+        ring_results_cycle[ring_ops_done + 1] = read_cycle;
       end
       OP_MBIST: ring_mbist_write(op.data);
       default: report_error("unknown ring operation");
@@ -753,6 +760,7 @@ module mlsd_tb;
     ring_cycle = 0;
     ring_ops_done = 0;
     ring_results.delete();
+    ring_results_cycle.delete();
     bank_control = CONTROL_RESET;
     bank_scale = 8'h00;
     bank_scratch = 8'h00;
@@ -881,10 +889,23 @@ module mlsd_tb;
              result, mbist_written[result], mbist_status[result], mbist_signature[result], edges_before, edges_after);
   endtask
 
+  function automatic bit ports_active_between(input longint first, input longint last);
+    for (int index = port_active_from.size() - 1; index >= 0; index--) begin
+      if (port_active_from[index] <= last &&
+          (index >= port_active_until.size() || port_active_until[index] > first)) return 1'b1;
+      if (port_active_from[index] < first) break;
+    end
+    return 1'b0;
+  endfunction
+
   // polled until done, for a test that may wait for the core or meet a ring reset
   task automatic self_test_poll(input int result, input longint written_cycle, input bit traffic);
-    int ticket;
+    int     ticket;
     logic [7:0] value;
+    longint busy_seen;
+    longint done_seen;
+    longint quiet_first;
+    longint quiet_last;
 
     if (traffic) begin
       if (axis_count == 0) begin
@@ -893,11 +914,13 @@ module mlsd_tb;
         $display("start written with %0d bytes of a packet transferred", axis_count);
       end
     end
+    busy_seen = 0;
     forever begin
       ticket = ring_push_poll(ADDRESS_MBIST_STATUS);
       ring_wait_for(ticket);
       value = ring_results[ticket];
       if (value[1] && !value[0]) break;
+      if (value[0]) busy_seen = ring_results_cycle[ticket];
       if (value[7] || (!value[0] && value != 8'h00)) begin
         report_error($sformatf("MBIST_STATUS reads %02h while a test waits or runs", value));
       end
@@ -907,8 +930,18 @@ module mlsd_tb;
       end
       repeat (8) @(negedge ring_clk);
     end
+    done_seen = ring_results_cycle[ticket];
     $display("self-test %0d (MBIST_CONTROL %02h): done seen %0d cycles after the write", result, mbist_written[result],
-             cycle - written_cycle);
+             done_seen - written_cycle);
+
+    // the engines run from 3 cycles after the take until take_to_status cycles after it, and the status
+    // loads a push later, so they ran between these two cycles, with a few cycles to spare on each side
+    quiet_first = done_seen - take_to_status + 12;
+    quiet_last = busy_seen - 30;
+    if (busy_seen > written_cycle && ports_active_between(quiet_first, quiet_last)) begin
+      report_error($sformatf("m_axis_tvalid or fe_tent_valid high between cycles %0d and %0d, while the test ran",
+                             quiet_first, quiet_last));
+    end
     void'(ring_push_check(ADDRESS_MBIST_STATUS, mbist_status[result], 8'hFF, 0));
     void'(ring_push_check(ADDRESS_MBIST_SIGNATURE0, mbist_signature[result][7:0], 8'hFF, 0));
     void'(ring_push_check(ADDRESS_MBIST_SIGNATURE1, mbist_signature[result][15:8], 8'hFF, 0));
@@ -1012,6 +1045,15 @@ module mlsd_tb;
   always @(posedge clk) begin
     cycle <= cycle + 1;
     last_clk_rise = $realtime;
+  end
+
+  // spans of cycles with m_axis_tvalid or fe_tent_valid high, for the checks of a polled test
+  always @(posedge clk) begin
+    logic active;
+    active = monitors_on && rst_n === 1'b1 && (m_axis_tvalid !== 1'b0 || fe_tent_valid !== 1'b0);
+    if (active && !port_was_active) port_active_from.push_back(cycle);
+    if (!active && port_was_active) port_active_until.push_back(cycle);
+    port_was_active = active;
   end
 
   // the ports stay quiet while a test from an idle core runs
@@ -1623,6 +1665,7 @@ module mlsd_tb;
     take_to_status = 0;
     quiet_from = 0;
     quiet_until = 0;
+    port_was_active = 1'b0;
     probe_write = 0;
     probe_dropped_before = 0;
     probe_drops = 0;
