@@ -49,8 +49,8 @@ class Script:
     def write(self, address, value):
         self.items.append(("C", address, value))
 
-    def start(self, value, result=None, takes=True):
-        self.items.append(("start", value, result, takes))
+    def start(self, value, result=None):
+        self.items.append(("start", value, result))
 
     def result(self, written, kind, control=None):
         """A test whose outcome the bench checks; control is MBIST_CONTROL after it, if not the bits written."""
@@ -154,15 +154,16 @@ def probe_outcome(offset):
 
 
 def render(script, words):
-    """Stimulus lines, and for each item the line number it starts on."""
+    """Stimulus lines, with one placeholder line for each group of reads that the model fills in."""
     lines = [f"# {script.name}: seed {script.seed}; {GENERATED}"]
     lines += [f"# {text}" for text in script.notes]
-    numbers = []
+    first_lines = {}
     for item in script.items:
-        numbers.append(len(lines) + 1)
         kind = item[0]
         if kind == "W":
             _, gap, sof, frame, m = item
+            if m == 0:
+                first_lines[frame] = len(lines) + 1
             value = words[frame][m] if words is not None else 0
             lines.append(f"W {gap} {sof} {value:012x}")
         elif kind == "C":
@@ -170,72 +171,85 @@ def render(script, words):
         elif kind == "X":
             lines.append(f"X {item[1]}")
         elif kind == "start":
-            _, value, result, _ = item
+            _, value, result = item
             lines.append(f"X mbist {value:02x} {'-' if result is None else result}")
-        elif kind in ("counters", "quality"):
-            lines += ["X read"] * len(STATUS_ADDRESSES)
-    return lines, numbers
+        else:
+            lines.append(f"X {kind}")
+    return lines, first_lines
 
 
-def evaluate(script, words):
-    """Runs the model over the script; fills the computed reads and returns the core and the lines."""
-    lines, numbers = render(script, words)
+def reset_follows(lines, index):
+    """True when a start_reset follows the line with nothing but ring reads and waits between."""
+    for text in lines[index + 1:]:
+        fields = text.split()
+        if fields[:2] == ["X", "start_reset"]:
+            return True
+        if fields[:2] not in (["X", "read"], ["X", "ring_wait"]):
+            return False
+    return False
+
+
+def run_stimulus(lines):
+    """Runs the model over self-test stimulus; returns the core and the lines with the model's reads filled in.
+
+    A start is taken when it has its start bit, no test waits or runs, and no core reset follows it at once."""
     core = SelfTestCore()
-    for item, number in zip(script.items, numbers):
-        kind = item[0]
+    filled = []
+    for index, text in enumerate(lines):
+        number = index + 1
+        fields = text.split()
+        filled.append(text)
+        if not fields or fields[0].startswith("#"):
+            continue
+        kind = fields[0]
         if kind == "W":
-            _, gap, sof, frame, m = item
-            core.word(gap, sof, words[frame][m] if words is not None else 0, number)
-        elif kind == "C":
-            core.write(item[1], item[2], number)
-        elif kind == "start":
-            _, _, _, takes = item
+            core.word(int(fields[1]), int(fields[2]), int(fields[3], 16), number)
+            continue
+        if kind == "C":
+            core.write(int(fields[1], 16), int(fields[2], 16), number)
+            continue
+        if kind != "X" or len(fields) < 2:
+            raise model.StimulusError(f"line {number}: cannot read '{text}'")
+        event = fields[1]
+        if event == "mbist":
             core.start_cursor = core.cursor
-            if takes:
+            if int(fields[2], 16) & 1 and not core.hold and not reset_follows(lines, index):
                 core.take()
-        elif kind == "counters":
+        elif event == "counters":
             # no block has been dropped at the output before these reads
             counters = core.segment.counters
             values = [counters["BLOCKS"], counters["DROPPED"], counters["ALONE"], counters["LONG"], 0]
-            for offset, (address, value) in enumerate(zip(STATUS_ADDRESSES, values)):
-                lines[number - 1 + offset] = f"X read {address:02x} {value % 256:02x}"
-        elif kind == "quality":
+            filled[-1:] = [f"X read {address:02x} {value % 256:02x}" for address, value in zip(STATUS_ADDRESSES, values)]
+        elif event == "quality":
             if not core.segment.estimated:
                 raise model.StimulusError(f"line {number}: no estimate to read")
             values = core.segment.estimated[-1].quality
-            for offset, (address, value) in enumerate(zip(QUALITY_ADDRESSES, values)):
-                lines[number - 1 + offset] = f"X read {address:02x} {value:02x}"
-        else:
-            fields = item[1].split()
-            event = fields[0]
-            if event == "core_reset" or event == "start_reset":
-                core.core_reset(int(fields[1]))
-            elif event == "ring_reset":
-                core.ring_reset(number)
-            elif event == "idle":
-                core.cursor += int(fields[1])
-            elif event == "probe":
-                offset = fields[1]
-                core.cursor = max(core.cursor, core.start_cursor + SERVE_SLACK + probe_offset(offset))
-                core.probe(probe_outcome(offset), number)
-                core.cursor += 1
-            elif event == "after_test":
-                core.cursor = max(core.cursor, core.start_cursor + SERVE_SLACK + FIRST_OPEN_LATEST)
+            filled[-1:] = [f"X read {address:02x} {value:02x}" for address, value in zip(QUALITY_ADDRESSES, values)]
+        elif event in ("core_reset", "start_reset"):
+            core.core_reset(int(fields[2]))
+        elif event == "ring_reset":
+            core.ring_reset(number)
+        elif event == "idle":
+            core.cursor += int(fields[2])
+        elif event == "probe":
+            offset = fields[2]
+            core.cursor = max(core.cursor, core.start_cursor + SERVE_SLACK + probe_offset(offset))
+            core.probe(probe_outcome(offset), number)
+            core.cursor += 1
+        elif event == "after_test":
+            core.cursor = max(core.cursor, core.start_cursor + SERVE_SLACK + FIRST_OPEN_LATEST)
+            core.end_test()
+        elif event == "mbist_done":
+            if core.hold:
                 core.end_test()
-            elif event == "mbist_done":
-                if core.hold:
-                    core.end_test()
-            elif event in ("tready", "read", "ring_wait"):
-                pass
-            else:
-                raise model.StimulusError(f"line {number}: unknown event '{item[1]}'")
+        elif event not in ("tready", "read", "ring_wait"):
+            raise model.StimulusError(f"line {number}: cannot read '{text}'")
     core.finish()
     for segment in core.segments:
         model.schedule(segment)
         for block in segment.blocks:
             block.result = model.run_block(block) if block.axis else None
-    text = "\n".join(lines) + "\n"
-    return core, text
+    return core, filled
 
 
 def result_lines(script):
@@ -256,12 +270,8 @@ def build(script, channel_setup):
     channel = channel_setup(rng)
 
     # h_first of every accepted frame, from a pass with empty words
-    core, _ = evaluate(script, None)
-    lines, numbers = render(script, None)
-    first_lines = {}
-    for item, number in zip(script.items, numbers):
-        if item[0] == "W" and item[4] == 0:
-            first_lines[item[3]] = number
+    lines, first_lines = render(script, None)
+    core, _ = run_stimulus(lines)
     accepted = {frame.line: frame for segment in core.segments for frame in segment.frames}
     h_first = 0
     for index, spec in enumerate(script.frames):
@@ -279,9 +289,9 @@ def build(script, channel_setup):
         words.append(stream[position:position + length])
         position += length
 
-    core, stimulus = evaluate(script, words)
+    core, stimulus = run_stimulus(render(script, words)[0])
     texts = model.expected_texts(core)
-    texts["stimulus.txt"] = stimulus
+    texts["stimulus.txt"] = "\n".join(stimulus) + "\n"
     texts["expected_mbist.txt"] = result_lines(script)
     return texts
 
@@ -309,7 +319,7 @@ def case_self_test():
     script.line("mbist_done 0")
 
     # check bits without start: no test, the last result stays
-    script.start(0x0A, takes=False)
+    script.start(0x0A)
     script.line("idle 1500")
     signature = mbist_model.run_test(0)[0]
     script.reads([(0x08, 0x0A), (0x09, 0x02), (0x0A, signature & 0xFF), (0x0B, signature >> 8)])
@@ -342,7 +352,7 @@ def case_self_test():
     script.line("idle 3000")
 
     # a start written right before a core reset reaches the core after it and runs no test
-    script.start(0x01, takes=False)
+    script.start(0x01)
     script.reads([(0x08, 0x01)])
     script.line("read 09 01 01")
     script.line("start_reset 100")
@@ -417,7 +427,7 @@ def case_self_test_traffic():
     script.line("ring_reset 8")
     script.reads(read_zero([0x08, 0x09, 0x0A, 0x0B]))
     script.line("ring_wait")
-    script.start(0x3F, takes=False)
+    script.start(0x3F)
     script.line("idle 800")
     script.reads([(0x09, 0x01), (0x08, 0x3E)])
     script.line(f"mbist_done {running}")
@@ -460,6 +470,12 @@ def main():
         if arguments.check:
             differing = [file for file, text in texts.items()
                          if not (folder / file).exists() or (folder / file).read_text() != text]
+
+            # the committed stimulus alone gives the committed outputs
+            core, _ = run_stimulus((folder / "stimulus.txt").read_text().splitlines())
+            for file, text in model.expected_texts(core).items():
+                if (folder / file).read_text() != text and file not in differing:
+                    differing.append(file)
             print(f"{name}: {'differs in ' + ' '.join(differing) if differing else 'identical'}")
             status |= bool(differing)
             continue
