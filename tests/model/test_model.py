@@ -8,6 +8,7 @@ sys.path.insert(0, str(ROOT / "model"))
 
 import constants as c
 import gen_cases
+import gen_mbist_cases
 import mbist_model
 import mlsd_model as model
 
@@ -22,7 +23,12 @@ def check(name, passed, detail):
 
 
 def run_case(name):
-    return model.run_stimulus((CASES / name / "stimulus.txt").read_text().splitlines())
+    lines = (CASES / name / "stimulus.txt").read_text().splitlines()
+    # self-test stimulus has its own reader
+    if (CASES / name / "expected_mbist.txt").exists():
+        core, _ = gen_mbist_cases.run_stimulus(lines)
+        return core
+    return model.run_stimulus(lines)
 
 
 def read_truth(name):
