@@ -122,7 +122,9 @@ byte   bits         content
 A node that receives a write or read with hop count 0 serves it: it writes the register, or replaces byte 2 with the
 register's value, and forwards byte 0 with command 3 and hop count 0. A node that receives a write or read with a
 non-zero hop count forwards it with the hop count one lower. Idle and served frames, and bytes outside frames, pass
-unchanged. A frame strobe always starts a new frame. A frame cut short right after byte 0 is forwarded as it came,
+unchanged. A write takes effect at the ``ring_clk`` edge at which the node sends its byte 2 on at ``ring_out_data``,
+one edge after the edge that samples byte 2 at ``ring_in_data``, and the register holds the new value from that edge.
+A frame strobe always starts a new frame. A frame cut short right after byte 0 is forwarded as it came,
 because the node sees the strobe on the pin before it sends byte 0 on. A frame cut after byte 1 has already left with
 byte 0 changed; nothing is written for it and byte 2 is not replaced. A write to a read-only or unused address is
 served and ignored, and a read of an unused address returns 0.
@@ -277,33 +279,47 @@ Registers), so they change together, in one snapshot.
 Test sequence
 ~~~~~~~~~~~~~
 
-When the core sees a start, it answers the request and takes the test. From the cycle after the take no ``fe_sof``
-is accepted, so the frame in flight keeps its remaining words and its block is detected alone, as when the next
-pilot block is missing, and counted in ALONE. The test then waits until the core is idle: no frame is being received
-or waits for a late ``fe_sof``, no block waits for detection or is being detected, the output FIFO is empty and no
-AXI4-Stream packet is open. No transfer on any port is cut. With a frame just started and a receiver that takes
-every byte, the wait lasts up to about 3,600 cycles; a receiver that holds ``m_axis_tready`` low holds the test.
+A test is timed from the write edge, the ``ring_clk`` edge at which the write of MBIST_CONTROL with ``start`` set
+takes effect (section `Configuration ring`_). Rising ``clk`` edges are numbered from the first one after the write
+edge, which is ``clk`` edge 1, and ``ring_clk`` edge ``n`` comes ``n`` ``ring_clk`` cycles after the write edge.
+
+The core sees the start through a synchroniser, answers the request and takes the test in the ``clk`` cycle that
+ends at edge 3, or at edge 4 when the synchroniser's first sample is metastable. An ``fe_sof`` sampled at the pins up
+to the edge that ends that cycle is accepted as usual. From the next edge on no ``fe_sof`` is accepted until the test
+has ended, so the frame in flight keeps its remaining words and its block is detected alone, as when the next pilot
+block is missing, and counted in ALONE. The test then waits until the core is idle: no frame is being received or
+waits for a late ``fe_sof``, no block waits for detection or is being detected, the output FIFO is empty and no
+AXI4-Stream packet is open. No transfer on any port is cut. With a frame just started and a receiver that takes every
+byte, the wait lasts up to about 3,600 cycles, and a receiver that holds ``m_axis_tready`` low holds the test.
 
 The test itself takes 5,126 ``clk`` cycles, during which the west and east ports are idle, ``fe_valid`` is ignored
 outside a frame, and the counters do not change. At its end MBIST_STATUS shows ``done`` with the fail bits and the
 signature, and the core restarts its frame state as after a core reset, with its settings kept: the next accepted
 frame is frame 0 (``fe_tent_frame``, and QFRAME's frame number), and the counters and the quality registers keep
-their values. An ``fe_sof`` is accepted again in the first cycle after the test.
+their values.
+With an idle core at the write and no status push in flight, the end is seen at the ports as follows:
 
-=====================================================================  ==================================
-interval (idle core at the take, no status push in flight)             at most
-=====================================================================  ==================================
-take to the first cycle in which an ``fe_sof`` is accepted             5,129 ``clk`` (32.06 us at 160 MHz)
-``ring_clk`` edge at which the start is written to MBIST_STATUS        5,134 ``clk`` + 4 ``ring_clk``
-showing ``done``                                                       (32.20 us, 1,128 ``ring_clk`` edges)
-the same, without a metastable synchroniser sample                     5,133 ``clk`` + 3 ``ring_clk``
-                                                                       (1,126 ``ring_clk`` edges)
-=====================================================================  ==================================
+.. list-table::
+   :header-rows: 1
 
-A read returns the new status if its data byte leaves the node at a ``ring_clk`` edge after the status load. A
-status push in flight at the start or at the end adds at most 8 ``clk`` + 9 ``ring_clk`` cycles, and a wait for an
-idle core adds its own length. MBIST_CONTROL bit 0 reads 1 until the core's answer, which follows one status push
-after the core has seen the request (about 12 ``clk`` + 8 ``ring_clk`` cycles, 0.3 us, with no push in flight).
+   * - event, counted from the write edge
+     - in a simulation
+     - with metastable synchroniser samples
+   * - first ``clk`` edge at which an ``fe_sof`` at the pins is accepted again
+     - edge 5,131 (32.07 us at 160 MHz)
+     - edge 5,131 or 5,132
+   * - ``ring_clk`` edge at which MBIST_STATUS loads ``done``
+     - at most 5,133 ``clk`` + 3 ``ring_clk`` cycles (32.17 us) after the write edge, which is ``ring_clk`` edge
+       1,125 at 160 MHz and 35 MHz
+     - at most 5,134 ``clk`` + 4 ``ring_clk`` cycles (32.20 us), ``ring_clk`` edge 1,125 to 1,127
+
+A read returns the new status if its data byte leaves the node at a ``ring_clk`` edge after the status load. At
+160 MHz and 35 MHz a read of MBIST_STATUS whose data byte leaves at ``ring_clk`` edge 1,125 or earlier therefore shows
+``busy``, and one that leaves at edge 1,126 or later shows ``done`` (edge 1,128 or later with metastable samples). A
+status push in flight at the start or at the end adds at most 8 ``clk`` + 9 ``ring_clk`` cycles to the status load,
+and a wait for an idle core adds its own length to both events. MBIST_CONTROL bit 0 reads 1 until the core's answer,
+which follows one status push after the core has seen the request (about 12 ``clk`` + 8 ``ring_clk`` cycles, 0.3 us,
+with no push in flight).
 
 Signatures
 ~~~~~~~~~~

@@ -1161,9 +1161,11 @@ Control and the core during a test
 
 ``mbist_ctl`` has three states: idle, waiting and running. When ``cfg_sync`` takes a start in cycle ``t``
 (``mbist_take``), ``mbist_ctl`` registers the five compare-check bits and enters the waiting state at the end of
-``t``. From cycle ``t + 1`` its hold output keeps ``frame_ctl`` from accepting any ``fe_sof``, and the status shows
-busy with done, fail and signature cleared. The frame in flight keeps its words, and with no ``fe_sof`` its block is
-detected alone when the 64-cycle window after its word 303 ends, as when the next pilot block is missing.
+``t``. Cycle ``t`` starts at the second rising ``clk`` edge after the ``ring_clk`` edge that registers the start in
+``ring_node``, or at the third when the first sample of ``u_sync_mbist_request`` is metastable. From cycle ``t + 1``
+its hold output keeps ``frame_ctl`` from accepting any ``fe_sof``, and the status shows busy with done, fail and
+signature cleared. The frame in flight keeps its words, and with no ``fe_sof`` its block is detected alone when the
+64-cycle window after its word 303 ends, as when the next pilot block is missing.
 
 The core is idle when all of these hold in one cycle:
 
@@ -1198,22 +1200,27 @@ operations of one 256-word engine                                         5,120
 engine start (``k`` = 0) to all five done                                 5,124
 engine start to the status showing done                                   5,125
 take (``t``) to the engine start, with an idle core                       3
-take to the first cycle in which an ``fe_sof`` is accepted again          5,129 (32.06 us)
+take to the first cycle in which ``frame_ctl`` accepts an ``fe_sof``      5,129 (32.06 us)
 =======================================================================  ===============
+
+These are ``frame_ctl``'s cycles. Its ``fe_sof`` comes from ``fe_port``'s pin flop, which samples the pin at the edge
+that starts the cycle, so the first ``fe_sof`` accepted again is the one sampled at the pins at the 5,131st rising
+``clk`` edge after the ``ring_clk`` edge that registers the start (2 + 5,129). *gorizia-mlsd interface*, section
+Memory self-test, gives this and the status load at the ports.
 
 The start handshake
 ~~~~~~~~~~~~~~~~~~~
 
-The ring side raises ``mbist_request`` when a start is written, and ``mbist_check`` in ``ring_node`` holds the
-compare-check bits, which no write can change while the request or a test is in flight. The core sees the request
-through ``u_sync_mbist_request`` and answers it once: it takes the start if no test is waiting or running and its
-31-cycle settling time after a core reset has passed, and otherwise answers without a test. Either way it marks the
-status for a push and raises ``mbist_acknowledge`` once a push copied after the answer has been acknowledged by the
-ring side. The ring side's status registers therefore show the answer before its synchroniser
+The ring side raises ``mbist_request`` at the ``ring_clk`` edge at which a start is written, and ``mbist_check`` in
+``ring_node`` holds the compare-check bits, which no write can change while the request or a test is in flight. The
+core sees the request through ``u_sync_mbist_request`` and answers it once: it takes the start if no test is waiting
+or running and its 31-cycle settling time after a core reset has passed, and otherwise answers without a test. Either
+way it marks the status for a push and raises ``mbist_acknowledge`` once a push copied after the answer has been
+acknowledged by the ring side. The ring side's status registers therefore show the answer before its synchroniser
 ``u_sync_mbist_acknowledge`` shows the acknowledge. The ring side then lowers the request and the core lowers the
-acknowledge, as in the other handshakes. Each reset clears only its own side. A request that was raised before a
-core reset reaches the core within its settling time, so it is answered and not run (DR-39). The results return by
-the status push, which carries busy, done, the five fail flags and the signature with the counters.
+acknowledge, as in the other handshakes. Each reset clears only its own side. A request that was raised before a core
+reset reaches the core within its settling time, so it is answered and not run (DR-39). The results return by the
+status push, which carries busy, done, the five fail flags and the signature with the counters.
 
 Clocks, scan and constraints
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
