@@ -91,7 +91,7 @@ A frame is 304 words: 48 pilot words, then 256 data words. The core counts words
    * - ``fe_sof`` with word 48 to 303 of frame ``f``
      - frame ``f``'s pilot block is kept and block ``f-1`` detected normally; frame ``f``'s block is abandoned and counted in DROPPED; the new frame starts
    * - ``fe_sof`` while a self-test waits or runs (from release 1.5)
-     - ignored; frame ``f`` keeps its words and, with no next ``fe_sof``, its block is detected alone (section `Memory self-test`_)
+     - ignored; the word is handled as a word without ``fe_sof``. While frame ``f`` has received fewer than 304 words it is frame ``f``'s next word, sample included. Otherwise it is discarded and does not restart the 64 cycles after word 303. With no accepted ``fe_sof``, block ``f`` is detected alone (section `Memory self-test`_)
 
 The 64 cycles count from the frame's last word, so a word or ``fe_sof`` 64 cycles after it still belongs to the
 frame and one 65 cycles after it does not. Once word 303 has come, only the rule for the late ``fe_sof`` applies, and
@@ -271,8 +271,10 @@ MBIST_SIGNATURE0   7:0                   bits 7:0 of the last completed test's s
 MBIST_SIGNATURE1   7:0                   bits 15:8 of the signature
 =================  ====  ==============  ========================================================================
 
-A write to MBIST_CONTROL while MBIST_STATUS shows ``busy`` is ignored whole, start and check bits alike. A write
-with ``start`` at 0 only sets the check bits. While a test waits or runs, MBIST_STATUS reads ``busy`` with ``done``,
+A write to MBIST_CONTROL while MBIST_STATUS shows ``busy`` is ignored whole, start and check bits alike. The node
+decides this from the ``busy`` that MBIST_STATUS reads on the ring side at the write, so after a ring reset during a
+test a write is taken until a push shows ``busy`` again (see `Self-test resets and collisions`_). A write with
+``start`` at 0 only sets the check bits. While a test waits or runs, MBIST_STATUS reads ``busy`` with ``done``,
 ``fail`` and the signature at 0. MBIST_STATUS and the signature reach the ring side by the status push (section
 Registers), so they change together, in one snapshot.
 
@@ -294,9 +296,8 @@ byte, the wait lasts up to about 3,600 cycles, and a receiver that holds ``m_axi
 
 The test itself takes 5,126 ``clk`` cycles, during which the west and east ports are idle, ``fe_valid`` is ignored
 outside a frame, and the counters do not change. At its end MBIST_STATUS shows ``done`` with the fail bits and the
-signature, and the core restarts its frame state as after a core reset, with its settings kept: the next accepted
-frame is frame 0 (``fe_tent_frame``, and QFRAME's frame number), and the counters and the quality registers keep
-their values.
+signature, and the frame numbering restarts as after a core reset, with the settings kept: the next accepted frame is
+frame 0 (``fe_tent_frame``, and QFRAME's frame number), and the counters and the quality registers keep their values.
 With an idle core at the write and no status push in flight, the end is seen at the ports as follows:
 
 .. list-table::
@@ -372,23 +373,32 @@ Self-test resets and collisions
      - the test ends at once and the core is reset as in section Resets. The reset clears ``A_BIST_EN`` at once,
        possibly while ``A_BIST_MEN`` is high, which the memories' datasheet forbids; this is accepted, because the
        reset discards the memories' contents anyway. MBIST_STATUS reads the last push until the core's first push
-       after the reset (35 ``clk`` cycles after ``rst_n`` rises), then 0x00, and the signature 0
+       after the reset (35 ``clk`` cycles after ``rst_n`` rises), then 0x00, and the signature 0. MBIST_CONTROL is
+       on the ring side and keeps its check bits, with bit 0 at 0 (a start written as 0x21 reads 0x20)
    * - core reset while a start is in flight (written, not yet answered)
      - the request reaches the core within its 31-cycle settling time after the reset and is answered without a
-       test; MBIST_CONTROL bit 0 falls once it is answered, and MBIST_STATUS reads 0x00 after the core's first push.
-       A start written within that settling time is answered without a test as well
+       test; MBIST_CONTROL keeps its check bits and bit 0 falls once the request is answered (a start written as 0x0B
+       reads 0x0A), and MBIST_STATUS reads 0x00 after the core's first push. A start written within that settling
+       time is answered without a test as well
    * - ring reset while a test waits or runs
      - MBIST_CONTROL returns to 0x00, and MBIST_STATUS and the signature read 0 until a push reaches the ring side.
        The test runs on, and the push at its end shows ``done``, the fail bits and the signature. A push in flight
        at the reset completes after it and may show ``busy``
    * - ring reset while a start is in flight
-     - the ring side drops the request. If the core had seen it, the test runs with the check bits written;
-       otherwise no test runs. The next push shows which
+     - the ring side drops the request and clears the check bits at once. With ``clk`` edges numbered from the write
+       edge as in `Test sequence`_, a ring reset before edge 1 runs no test, and MBIST_STATUS reads 0x00. A reset
+       after edge 1 and before edge 3, when the core has sampled the request but not yet taken the check bits, runs
+       a test without compare check (0x02 and 0xD11E with good memories). A reset after edge 3 runs the test with the
+       check bits written. These edges hold without metastable samples. Otherwise each may come one edge later, and
+       a reset close to the take can leave the test with any mix of the written check bits and 0. The fail bits of a
+       test on good memories show which bits it took
    * - start written while MBIST_STATUS shows ``busy``
      - the write is ignored
    * - start that reaches the core while a test waits or runs (possible only after a ring reset)
-     - answered without a test; MBIST_STATUS shows ``busy`` until that test ends, then its ``done``, fail bits and
-       signature, which are those of the check bits taken with it
+     - answered without a test. MBIST_CONTROL reads the value written until the answer and then its check bits (a
+       start written as 0x3F reads 0x3F, then 0x3E), and once the answer's push shows ``busy`` a further write is
+       ignored. MBIST_STATUS shows ``busy`` until the running test ends, then its ``done``, fail bits and signature,
+       which follow the check bits taken at that test's own start, not those that MBIST_CONTROL reads
    * - ``fe_sof`` while a test waits or runs
      - ignored, as in section Frames
    * - ring read of MBIST_STATUS or the signature and a status push

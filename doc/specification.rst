@@ -1164,8 +1164,10 @@ Control and the core during a test
 ``t``. Cycle ``t`` starts at the second rising ``clk`` edge after the ``ring_clk`` edge that registers the start in
 ``ring_node``, or at the third when the first sample of ``u_sync_mbist_request`` is metastable. From cycle ``t + 1``
 its hold output keeps ``frame_ctl`` from accepting any ``fe_sof``, and the status shows busy with done, fail and
-signature cleared. The frame in flight keeps its words, and with no ``fe_sof`` its block is detected alone when the
-64-cycle window after its word 303 ends, as when the next pilot block is missing.
+signature cleared. ``frame_ctl`` then handles a word with ``fe_sof`` as one without it. The frame in flight takes such
+a word as its next word while it has received fewer than 304, and otherwise the word is discarded. With no accepted
+``fe_sof`` the frame's block is detected alone when the 64-cycle window after its word 303 ends, as when the next
+pilot block is missing.
 
 The core is idle when all of these hold in one cycle:
 
@@ -1181,12 +1183,14 @@ each waiting cycle, and the first registered high starts the engines at the next
 is therefore high in cycle ``t + 3``, which is cycle 0 of the engines. While running, ``mbist_ctl`` waits for all
 five done flags; at the end of the cycle in which they are all high (``k`` = 5,124) the status shows done, with the
 fail flags and the folded signature, and busy falls. In the next cycle (``k`` = 5,125) ``mbist_ctl`` restarts the
-frame state and releases the hold, so an ``fe_sof`` is accepted again from ``k`` = 5,126.
+frame attributes and releases the hold, so an ``fe_sof`` is accepted again from ``k`` = 5,126.
 
-The memories then hold test patterns, so ``frame_ctl`` returns the frame state to its values after a core reset:
-frame number, its upper bits for QFRAME, slot, buffer, the per-frame settings and the frame sequence. The next
-accepted frame is frame 0 in slot 0 and buffer 0. The settings in ``cfg_sync`` are kept, so that frame is accepted at
-once, and the counters and quality registers keep their values.
+The memories then hold test patterns, so ``frame_restart`` returns ``frame_ctl``'s frame attributes to their values
+after a core reset: frame number, its upper bits for QFRAME, slot, buffer and the per-frame settings. The next
+accepted frame is frame 0 in slot 0 and buffer 0, and its number shows at the ports in ``fe_tent_frame`` and QFRAME.
+The receiving state is already idle at the restart, because the engines start only after ``frame_idle`` and no
+``fe_sof`` is accepted during the hold, so restarting it as well changes nothing. The settings in ``cfg_sync`` are
+kept, so that frame is accepted at once, and the counters and quality registers keep their values.
 
 Only the start, the compare-check bits, done, fail and the signatures cross the die. The start comes from a flop of
 ``mbist_ctl`` and is registered again in the engines. The compare-check bits come from ``mbist_ctl``'s flops and are
@@ -1212,15 +1216,24 @@ The start handshake
 ~~~~~~~~~~~~~~~~~~~
 
 The ring side raises ``mbist_request`` at the ``ring_clk`` edge at which a start is written, and ``mbist_check`` in
-``ring_node`` holds the compare-check bits, which no write can change while the request or a test is in flight. The
-core sees the request through ``u_sync_mbist_request`` and answers it once: it takes the start if no test is waiting
-or running and its 31-cycle settling time after a core reset has passed, and otherwise answers without a test. Either
-way it marks the status for a push and raises ``mbist_acknowledge`` once a push copied after the answer has been
-acknowledged by the ring side. The ring side's status registers therefore show the answer before its synchroniser
-``u_sync_mbist_acknowledge`` shows the acknowledge. The ring side then lowers the request and the core lowers the
-acknowledge, as in the other handshakes. Each reset clears only its own side. A request that was raised before a core
-reset reaches the core within its settling time, so it is answered and not run (DR-39). The results return by the
-status push, which carries busy, done, the five fail flags and the signature with the counters.
+``ring_node`` holds the compare-check bits. The core sees the request through ``u_sync_mbist_request`` and answers it
+once: it takes the start if no test is waiting or running and its 31-cycle settling time after a core reset has
+passed, and otherwise answers without a test. Either way it marks the status for a push and raises
+``mbist_acknowledge`` once a push copied after the answer has been acknowledged by the ring side. The ring side's
+status registers therefore show the answer before its synchroniser ``u_sync_mbist_acknowledge`` shows the acknowledge.
+The ring side then lowers the request and the core lowers the acknowledge, as in the other handshakes. Each reset
+clears only its own side. A request that was raised before a core reset reaches the core within its settling time, so
+it is answered and not run (DR-39). The results return by the status push, which carries busy, done, the five fail
+flags and the signature with the counters.
+
+``ring_node`` refuses a write to MBIST_CONTROL while ``mbist_busy_ring`` is high, that is while the ring side shows
+the request, its synchronised acknowledge or the pushed busy, which is what MBIST_STATUS bit 0 reads. The rule takes
+the ring side's view. A ring reset clears all three while a test may still wait or run, so until a push shows busy
+again a write is taken and changes ``mbist_check``. The test in flight is not affected, because ``mbist_ctl``
+registered its check bits in ``engine_check`` at the take, and a start in that write reaches the core while it is
+busy and is answered without a test. A ring reset between the core's first sample of the request and the end of the
+take cycle clears the bits before the take registers them, so that test runs without compare check
+(*gorizia-mlsd interface*, section Self-test resets and collisions).
 
 Clocks, scan and constraints
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1393,7 +1406,7 @@ From release 1.5 the self-test adds these unit signals. The vectors of five bits
 ``out_idle`` (axis_out), combined in ``mlsd`` into ``core_idle``.
 
 *mbist_ctl to frame_ctl.* ``mbist_hold``: no ``fe_sof`` is accepted while it is high. ``frame_restart`` (pulse): the
-frame state returns to its reset values at the end of the cycle.
+frame attributes return to their reset values at the end of the cycle.
 
 *mbist_ctl and the engines.* ``engine_start`` (pulse) and ``engine_check[4:0]`` to them; ``engine_done[4:0]``,
 ``engine_fail[4:0]`` and ``engine_signature[79:0]`` from their flops.
