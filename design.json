@@ -13,6 +13,8 @@
     "rtl/combiner.sv",
     "rtl/fe_port.sv",
     "rtl/frame_ctl.sv",
+    "rtl/mbist_ctl.sv",
+    "rtl/mbist_engine.sv",
     "rtl/mlsd.sv",
     "rtl/pm_regfile.sv",
     "rtl/reset_sync.sv",
@@ -68,7 +70,9 @@
       "+case=frame_errors",
       "+case=core_reset",
       "+case=ring_reset",
-      "+case=interferer"
+      "+case=interferer",
+      "+case=self_test",
+      "+case=self_test_traffic"
     ]
   },
   "spec": "doc/specification.rst",

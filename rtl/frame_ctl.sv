@@ -59,7 +59,16 @@ module frame_ctl (
 
   output logic        count_dropped,
   output logic        count_alone,
-  output logic        count_long
+  output logic        count_long,
+
+  input  logic        mbist_hold,
+  input  logic        frame_restart,
+  output logic        frame_idle,
+  input  logic        mbist_start,
+  input  logic [2:0]  mbist_check,
+  output logic [2:0]  mbist_done,
+  output logic [2:0]  mbist_fail,
+  output logic [47:0] mbist_signature
 );
 
   localparam logic [8:0] LAST_PILOT_WORD = 9'd47;
@@ -130,7 +139,7 @@ module frame_ctl (
   logic         data_clk;
 
   // word classification
-  assign frame_accept = word_valid & word_sof & cfg_ready;
+  assign frame_accept = word_valid & word_sof & cfg_ready & ~mbist_hold;
   assign frame_word = frame_accept | ((frame_state == FRAME_RECEIVE) & word_valid);
   assign abandon = (frame_state == FRAME_RECEIVE) & frame_accept;
   assign pilot_lost = (abandon | stall_timeout) & (word_index < FIRST_DATA_WORD);
@@ -146,9 +155,13 @@ module frame_ctl (
   assign new_slot = pilot_lost ? frame_slot : ~frame_slot;
   assign new_buffer = abandon ? frame_buffer : ~frame_buffer;
 
-  // frame sequence
+  // frame sequence, restarted after a self-test as after a reset
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      frame_state <= FRAME_IDLE;
+      idle_cycles <= '0;
+      late_extra  <= 1'b0;
+    end else if (frame_restart) begin
       frame_state <= FRAME_IDLE;
       idle_cycles <= '0;
       late_extra  <= 1'b0;
@@ -190,6 +203,14 @@ module frame_ctl (
       frame_interp_off  <= 1'b0;
       frame_tent_enable <= 1'b0;
       frame_scale_adj   <= '0;
+    end else if (frame_restart) begin
+      frame_slot        <= 1'b1;
+      frame_buffer      <= 1'b1;
+      frame_number      <= 4'd15;
+      frame_h_first     <= 1'b0;
+      frame_interp_off  <= 1'b0;
+      frame_tent_enable <= 1'b0;
+      frame_scale_adj   <= '0;
     end else if (frame_accept) begin
       frame_slot        <= new_slot;
       frame_buffer      <= new_buffer;
@@ -209,6 +230,8 @@ module frame_ctl (
   // upper frame number bits for the quality registers, reset one frame back as frame_number is
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      frame_number_high <= 3'd7;
+    end else if (frame_restart) begin
       frame_number_high <= 3'd7;
     end else if (frame_accept && (frame_number == 4'd15)) begin
       frame_number_high <= frame_number_high + 3'd1;
@@ -348,6 +371,10 @@ module frame_ctl (
     end
   end
 
+  // nothing received, waiting or in flight towards the memories, the estimator or the combiner
+  assign frame_idle = (frame_state == FRAME_IDLE) & (block_state == BLOCK_EMPTY) & ~det_start & ~pilot_valid
+                      & ~est_start & ~write_pilot & ~write_block;
+
   assign det_buffer = block_buffer;
   assign det_slot_a = block_slot;
   assign det_slot_b = ~block_slot;
@@ -400,16 +427,53 @@ module frame_ctl (
     end
   end
 
+  logic        pilot_bist_enable;
+  logic        pilot_bist_memory_enable;
+  logic        pilot_bist_write;
+  logic [5:0]  pilot_bist_address;
+  logic        pilot_bist_data_even;
+  logic        pilot_bist_data_odd;
+  logic        pilot_bist_capture;
+
   sram_64x64 u_pilot_ram (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .test_enable (test_enable),
-    .enable      (pram_enable),
-    .write       (pram_write),
-    .address     (pram_address),
-    .write_data  (pram_wdata),
-    .read_data   (pram_rdata),
-    .read_valid  (pram_rvalid)
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .test_enable        (test_enable),
+    .enable             (pram_enable),
+    .write              (pram_write),
+    .address            (pram_address),
+    .write_data         (pram_wdata),
+    .read_data          (pram_rdata),
+    .read_valid         (pram_rvalid),
+    .bist_enable        (pilot_bist_enable),
+    .bist_memory_enable (pilot_bist_memory_enable),
+    .bist_write         (pilot_bist_write),
+    .bist_address       (pilot_bist_address),
+    .bist_data_even     (pilot_bist_data_even),
+    .bist_data_odd      (pilot_bist_data_odd),
+    .bist_capture       (pilot_bist_capture)
+  );
+
+  mbist_engine #(
+    .WORDS (64),
+    .BITS  (64)
+  ) u_pilot_mbist (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .test_enable        (test_enable),
+    .start              (mbist_start),
+    .check              (mbist_check[2]),
+    .read_data          (pram_rdata),
+    .bist_enable        (pilot_bist_enable),
+    .bist_memory_enable (pilot_bist_memory_enable),
+    .bist_write         (pilot_bist_write),
+    .bist_address       (pilot_bist_address),
+    .bist_data_even     (pilot_bist_data_even),
+    .bist_data_odd      (pilot_bist_data_odd),
+    .bist_capture       (pilot_bist_capture),
+    .done               (mbist_done[2]),
+    .fail               (mbist_fail[2]),
+    .signature          (mbist_signature[47:32])
   );
 
   // block buffers, words first, then the combiner
@@ -421,6 +485,13 @@ module frame_ctl (
   logic [47:0] block_rdata1;
   logic        block_rvalid0;
   logic        block_rvalid1;
+  logic [1:0]  block_bist_enable;
+  logic [1:0]  block_bist_memory_enable;
+  logic [1:0]  block_bist_write;
+  logic [7:0]  block_bist_address [2];
+  logic [1:0]  block_bist_data_even;
+  logic [1:0]  block_bist_data_odd;
+  logic [1:0]  block_bist_capture;
 
   assign block_write0 = write_block & ~write_buffer;
   assign block_write1 = write_block & write_buffer;
@@ -429,27 +500,85 @@ module frame_ctl (
   assign block_read1 = cmb_bram_grant & cmb_bram_sel;
 
   sram_256x48 u_blk_ram0 (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .test_enable (test_enable),
-    .enable      (block_write0 | block_read0),
-    .write       (block_write0),
-    .address     (block_write0 ? write_address : cmb_bram_addr),
-    .write_data  (write_data),
-    .read_data   (block_rdata0),
-    .read_valid  (block_rvalid0)
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .test_enable        (test_enable),
+    .enable             (block_write0 | block_read0),
+    .write              (block_write0),
+    .address            (block_write0 ? write_address : cmb_bram_addr),
+    .write_data         (write_data),
+    .read_data          (block_rdata0),
+    .read_valid         (block_rvalid0),
+    .bist_enable        (block_bist_enable[0]),
+    .bist_memory_enable (block_bist_memory_enable[0]),
+    .bist_write         (block_bist_write[0]),
+    .bist_address       (block_bist_address[0]),
+    .bist_data_even     (block_bist_data_even[0]),
+    .bist_data_odd      (block_bist_data_odd[0]),
+    .bist_capture       (block_bist_capture[0])
+  );
+
+  mbist_engine #(
+    .WORDS (256),
+    .BITS  (48)
+  ) u_blk_mbist0 (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .test_enable        (test_enable),
+    .start              (mbist_start),
+    .check              (mbist_check[0]),
+    .read_data          (block_rdata0),
+    .bist_enable        (block_bist_enable[0]),
+    .bist_memory_enable (block_bist_memory_enable[0]),
+    .bist_write         (block_bist_write[0]),
+    .bist_address       (block_bist_address[0]),
+    .bist_data_even     (block_bist_data_even[0]),
+    .bist_data_odd      (block_bist_data_odd[0]),
+    .bist_capture       (block_bist_capture[0]),
+    .done               (mbist_done[0]),
+    .fail               (mbist_fail[0]),
+    .signature          (mbist_signature[15:0])
   );
 
   sram_256x48 u_blk_ram1 (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .test_enable (test_enable),
-    .enable      (block_write1 | block_read1),
-    .write       (block_write1),
-    .address     (block_write1 ? write_address : cmb_bram_addr),
-    .write_data  (write_data),
-    .read_data   (block_rdata1),
-    .read_valid  (block_rvalid1)
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .test_enable        (test_enable),
+    .enable             (block_write1 | block_read1),
+    .write              (block_write1),
+    .address            (block_write1 ? write_address : cmb_bram_addr),
+    .write_data         (write_data),
+    .read_data          (block_rdata1),
+    .read_valid         (block_rvalid1),
+    .bist_enable        (block_bist_enable[1]),
+    .bist_memory_enable (block_bist_memory_enable[1]),
+    .bist_write         (block_bist_write[1]),
+    .bist_address       (block_bist_address[1]),
+    .bist_data_even     (block_bist_data_even[1]),
+    .bist_data_odd      (block_bist_data_odd[1]),
+    .bist_capture       (block_bist_capture[1])
+  );
+
+  mbist_engine #(
+    .WORDS (256),
+    .BITS  (48)
+  ) u_blk_mbist1 (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .test_enable        (test_enable),
+    .start              (mbist_start),
+    .check              (mbist_check[1]),
+    .read_data          (block_rdata1),
+    .bist_enable        (block_bist_enable[1]),
+    .bist_memory_enable (block_bist_memory_enable[1]),
+    .bist_write         (block_bist_write[1]),
+    .bist_address       (block_bist_address[1]),
+    .bist_data_even     (block_bist_data_even[1]),
+    .bist_data_odd      (block_bist_data_odd[1]),
+    .bist_capture       (block_bist_capture[1]),
+    .done               (mbist_done[1]),
+    .fail               (mbist_fail[1]),
+    .signature          (mbist_signature[31:16])
   );
 
   assign bram_rdata = block_rvalid1 ? block_rdata1 : block_rdata0;
