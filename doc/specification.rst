@@ -1234,42 +1234,55 @@ add two things (DR-41):
   ``bist_enable`` flops;
 - the start handshake in the crossing lists: the synchroniser inputs ``u_cfg_sync.mbist_request`` and
   ``u_cfg_sync.mbist_acknowledge``, the held bits ``u_ring_node.mbist_check``, which the core samples while the
-  synchronised request shows them stable, and the holding flops ``u_cfg_sync.hold_mbist_state`` and
-  ``u_cfg_sync.hold_mbist_signature``, which the ring side copies into ``status_mbist_state`` and
-  ``status_mbist_signature`` by the status push.
+  synchronised request shows them stable (into ``u_mbist_ctl.engine_check``), and the holding flops
+  ``u_cfg_sync.hold_mbist_state`` and ``u_cfg_sync.hold_mbist_signature``, which the ring side copies into
+  ``status_mbist_busy``, ``status_mbist_done``, ``status_mbist_fail`` and ``status_mbist_signature`` by the status
+  push.
 
 Self-test area
 ~~~~~~~~~~~~~~
 
 Release 1.4 signed off at 1,154,630 um2 of standard cells. The self-test's budget after routing is 32,000 um2,
-counted item by item at 63.5 um2 for each scan flop (DR-37):
+counted item by item at 63.5 um2 for each scan flop (DR-37). The synthesized column is the flow's synthesis of the
+self-test RTL (``build/flow/synth/units.rpt``, with each cell counted with the register that it feeds), before the
+scan flops replace the 49 um2 flops and before the tree and hold repair:
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - content
-     - um2
+     - budget (um2)
+     - synthesized (um2)
    * - engine sequencing
-     - 128 flops (address, enables, data, element, background, capture and expected pipeline, fail, done) and
-       their next-state logic
+     - 123 flops (address, enables, data, element, background, capture and expected pipeline, done) and their
+       next-state logic
      - 9,500
-   * - signatures
-     - 80 flops, the five signature registers' feedback and input logic, and the fold
-     - 7,000
-   * - compare
-     - 288 bits' XOR, the five mismatch reductions and the lane folds
-     - 8,000
+     - 13,126
+   * - signatures and compare
+     - 80 signature flops, their feedback and input logic and the lane folds of the read data; the five fail flags
+       and the reductions of each half word
+     - 15,000
+     - 15,462
    * - control, registers, handshake, status push
-     - ``mbist_ctl`` (11 flops), the handshake (8 flops), 46 holding and status flops, MBIST_CONTROL (5 flops),
-       the register reads and the idle condition
+     - ``mbist_ctl`` (11 flops), the handshake (8 flops), 46 holding and status flops, MBIST_CONTROL (5 flops), the
+       signatures' fold, the register reads and the idle condition
      - 5,000
+     - 6,687
    * - clock and hold
-     - six clock gates, their first-level buffers and leaves, and hold cells on the BIST inputs
+     - eleven clock gates, their first-level buffers and leaves, and hold cells on the BIST inputs
      - 2,500
+     - 350 (gates only)
    * - total
      -
      - 32,000
+     - 35,625
+
+The whole design synthesizes to 992,755 um2 against release 1.4's 957,673 um2 from the same flow, 35,082 um2 more.
+The 278 new flops add 4,031 um2 more when they become scan flops, so the self-test is expected at about 41,000 um2
+after routing, 9,000 um2 over its budget. On release 1.4's 1,154,630 um2 that is about 1,195,600 um2 and 52.59% of
+the core with the memories, above the goal of 1,190,000 um2 and the 52.5% window. The trial placement decides this
+under the fallback rule below.
 
 The goal ``cell_area_um2`` becomes at most 1,190,000 um2, 52.30% of the core with the memories, which leaves about
 5,800 um2 to the targets check's 52.5%.
@@ -1278,8 +1291,11 @@ Self-test power
 ~~~~~~~~~~~~~~~
 
 Each engine clocks its flops through a ``clock_gate`` of its own (``u_engine_gate``), enabled by the start and by
-its own flops while it runs, and ``mbist_ctl`` through ``u_ctl_gate``, enabled from the take until the hold is
-released. Each gate's ``test_enable`` is ``scan_en``, as for every gate in the block. Outside a test these clocks
+its own flops while it runs, and its signature register through a second one (``u_signature_gate``), enabled in the
+cycles in which the register loads. ``mbist_ctl`` clocks its flops through ``u_ctl_gate``, enabled from the take
+until the hold is released. These gates also open while their reset is asserted, so that the flops take their reset
+values even when the reset was low from the start of a simulation. Each gate's ``test_enable`` is ``scan_en``, as
+for every gate in the block. Outside a test these clocks
 stop, and the wrappers' read gates stay closed for BIST reads because ``bist_capture`` is low. The 23 new holding
 and status bits of the push join ``cfg_sync``'s push gates, which load once a push. The workload's power goal
 therefore stays at most 46.5 mW. The power drawn during a test is measured from the test's run, for the tester's
@@ -1383,5 +1399,5 @@ frame state returns to its reset values at the end of the cycle.
 straight from ``ring_node``'s held bits.
 
 *ring_node and cfg_sync, on ring_clk.* ``mbist_start`` (pulse, a served start) to cfg_sync; ``mbist_request``,
-``mbist_busy_ring``, ``status_mbist_state[6:0]`` (busy, done, fail from bit 0) and
-``status_mbist_signature[15:0]`` to ring_node.
+``mbist_busy_ring`` (the request, its acknowledge or the pushed busy), ``status_mbist_done``,
+``status_mbist_fail[4:0]`` and ``status_mbist_signature[15:0]`` to ring_node.

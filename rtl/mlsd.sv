@@ -163,6 +163,31 @@ module mlsd #(
   logic [7:0]   status_noise0;
   logic [7:0]   status_noise1;
 
+  logic         est_idle;
+  logic         frame_idle;
+  logic         out_idle;
+  logic         core_idle;
+  logic         mbist_take;
+  logic [4:0]   mbist_check;
+  logic         mbist_start;
+  logic         mbist_request;
+  logic         mbist_busy_ring;
+  logic         engine_start;
+  logic [4:0]   engine_check;
+  logic [4:0]   engine_done;
+  logic [4:0]   engine_fail;
+  logic [79:0]  engine_signature;
+  logic         mbist_hold;
+  logic         frame_restart;
+  logic         mbist_busy;
+  logic         mbist_done;
+  logic [4:0]   mbist_fail;
+  logic [15:0]  mbist_signature;
+  logic         mbist_update;
+  logic         status_mbist_done;
+  logic [4:0]   status_mbist_fail;
+  logic [15:0]  status_mbist_signature;
+
   // the flow stitches the chains after placement
   assign scan_out = '0;
 
@@ -255,7 +280,15 @@ module mlsd #(
     .det_frame       (det_frame),
     .count_dropped   (count_dropped),
     .count_alone     (count_alone),
-    .count_long      (count_long)
+    .count_long      (count_long),
+    .mbist_hold      (mbist_hold),
+    .frame_restart   (frame_restart),
+    .frame_idle      (frame_idle),
+    .mbist_start     (engine_start),
+    .mbist_check     (engine_check[2:0]),
+    .mbist_done      (engine_done[2:0]),
+    .mbist_fail      (engine_fail[2:0]),
+    .mbist_signature (engine_signature[47:0])
   );
 
   // estimation and combining
@@ -271,9 +304,7 @@ module mlsd #(
     .pilot_frame     (pilot_frame),
     .est_start       (est_start),
     .est_done        (est_done),
-    // verilator lint_off PINCONNECTEMPTY
-    .est_idle        (),
-    // verilator lint_on PINCONNECTEMPTY
+    .est_idle        (est_idle),
     .quality_load    (quality_load),
     .quality_frame   (quality_frame),
     .quality_signal0 (quality_signal0),
@@ -407,22 +438,27 @@ module mlsd #(
 
   // decoding and the east port
   traceback u_traceback (
-    .clk         (clk),
-    .rst_n       (core_reset_n),
-    .test_enable (scan_en),
-    .dec_valid   (dec_valid),
-    .dec_vector  (dec_vector),
-    .dec_step    (dec_step),
-    .dec_best    (dec_best),
-    .dec_first   (dec_first),
-    .dec_last    (dec_last),
-    .dec_h_first (dec_h_first),
-    .dec_alone   (dec_alone),
-    .out_valid   (out_valid),
-    .out_symbol  (out_symbol),
-    .out_first   (out_first),
-    .out_last    (out_last),
-    .tb_idle     (tb_idle)
+    .clk             (clk),
+    .rst_n           (core_reset_n),
+    .test_enable     (scan_en),
+    .dec_valid       (dec_valid),
+    .dec_vector      (dec_vector),
+    .dec_step        (dec_step),
+    .dec_best        (dec_best),
+    .dec_first       (dec_first),
+    .dec_last        (dec_last),
+    .dec_h_first     (dec_h_first),
+    .dec_alone       (dec_alone),
+    .out_valid       (out_valid),
+    .out_symbol      (out_symbol),
+    .out_first       (out_first),
+    .out_last        (out_last),
+    .tb_idle         (tb_idle),
+    .mbist_start     (engine_start),
+    .mbist_check     (engine_check[4:3]),
+    .mbist_done      (engine_done[4:3]),
+    .mbist_fail      (engine_fail[4:3]),
+    .mbist_signature (engine_signature[79:48])
   );
 
   axis_out u_axis_out (
@@ -438,65 +474,109 @@ module mlsd #(
     .m_axis_tlast    (m_axis_tlast),
     .m_axis_tready   (m_axis_tready),
     .count_block     (count_block),
-    .count_fifo_drop (count_fifo_drop)
+    .count_fifo_drop (count_fifo_drop),
+    .out_idle        (out_idle)
   );
 
   // configuration ring and the crossing
   ring_node u_ring_node (
-    .ring_clk             (ring_clk),
-    .ring_rst_n           (ring_reset_n),
-    .test_enable          (scan_en),
-    .ring_in_data         (ring_in_data),
-    .ring_in_frame        (ring_in_frame),
-    .ring_out_data        (ring_out_data),
-    .ring_out_frame       (ring_out_frame),
-    .bank_control         (bank_control),
-    .bank_scale           (bank_scale),
-    .status_blocks        (status_blocks),
-    .status_dropped       (status_dropped),
-    .status_alone         (status_alone),
-    .status_long          (status_long),
-    .status_fifo_drops    (status_fifo_drops),
-    .status_quality_frame (status_quality_frame),
-    .status_signal0       (status_signal0),
-    .status_signal1       (status_signal1),
-    .status_noise0        (status_noise0),
-    .status_noise1        (status_noise1)
+    .ring_clk               (ring_clk),
+    .ring_rst_n             (ring_reset_n),
+    .test_enable            (scan_en),
+    .ring_in_data           (ring_in_data),
+    .ring_in_frame          (ring_in_frame),
+    .ring_out_data          (ring_out_data),
+    .ring_out_frame         (ring_out_frame),
+    .bank_control           (bank_control),
+    .bank_scale             (bank_scale),
+    .status_blocks          (status_blocks),
+    .status_dropped         (status_dropped),
+    .status_alone           (status_alone),
+    .status_long            (status_long),
+    .status_fifo_drops      (status_fifo_drops),
+    .status_quality_frame   (status_quality_frame),
+    .status_signal0         (status_signal0),
+    .status_signal1         (status_signal1),
+    .status_noise0          (status_noise0),
+    .status_noise1          (status_noise1),
+    .mbist_request          (mbist_request),
+    .mbist_busy             (mbist_busy_ring),
+    .status_mbist_done      (status_mbist_done),
+    .status_mbist_fail      (status_mbist_fail),
+    .status_mbist_signature (status_mbist_signature),
+    .mbist_start            (mbist_start),
+    .mbist_check            (mbist_check)
   );
 
   cfg_sync u_cfg_sync (
-    .clk                  (clk),
-    .rst_n                (core_reset_n),
-    .ring_clk             (ring_clk),
-    .ring_rst_n           (ring_reset_n),
-    .test_enable          (scan_en),
-    .cfg_pull             (cfg_pull),
-    .cfg_ready            (cfg_ready),
-    .cfg_control          (cfg_control),
-    .cfg_scale            (cfg_scale),
-    .count_block          (count_block),
-    .count_dropped        (count_dropped),
-    .count_alone          (count_alone),
-    .count_long           (count_long),
-    .count_fifo_drop      (count_fifo_drop),
-    .quality_load         (quality_load),
-    .quality_frame        (quality_frame),
-    .quality_signal0      (quality_signal0),
-    .quality_signal1      (quality_signal1),
-    .quality_noise0       (quality_noise0),
-    .quality_noise1       (quality_noise1),
-    .bank_control         (bank_control),
-    .bank_scale           (bank_scale),
-    .status_blocks        (status_blocks),
-    .status_dropped       (status_dropped),
-    .status_alone         (status_alone),
-    .status_long          (status_long),
-    .status_fifo_drops    (status_fifo_drops),
-    .status_quality_frame (status_quality_frame),
-    .status_signal0       (status_signal0),
-    .status_signal1       (status_signal1),
-    .status_noise0        (status_noise0),
-    .status_noise1        (status_noise1)
+    .clk                    (clk),
+    .rst_n                  (core_reset_n),
+    .ring_clk               (ring_clk),
+    .ring_rst_n             (ring_reset_n),
+    .test_enable            (scan_en),
+    .cfg_pull               (cfg_pull),
+    .cfg_ready              (cfg_ready),
+    .cfg_control            (cfg_control),
+    .cfg_scale              (cfg_scale),
+    .count_block            (count_block),
+    .count_dropped          (count_dropped),
+    .count_alone            (count_alone),
+    .count_long             (count_long),
+    .count_fifo_drop        (count_fifo_drop),
+    .quality_load           (quality_load),
+    .quality_frame          (quality_frame),
+    .quality_signal0        (quality_signal0),
+    .quality_signal1        (quality_signal1),
+    .quality_noise0         (quality_noise0),
+    .quality_noise1         (quality_noise1),
+    .mbist_busy             (mbist_busy),
+    .mbist_done             (mbist_done),
+    .mbist_fail             (mbist_fail),
+    .mbist_signature        (mbist_signature),
+    .mbist_update           (mbist_update),
+    .mbist_take             (mbist_take),
+    .bank_control           (bank_control),
+    .bank_scale             (bank_scale),
+    .status_blocks          (status_blocks),
+    .status_dropped         (status_dropped),
+    .status_alone           (status_alone),
+    .status_long            (status_long),
+    .status_fifo_drops      (status_fifo_drops),
+    .status_quality_frame   (status_quality_frame),
+    .status_signal0         (status_signal0),
+    .status_signal1         (status_signal1),
+    .status_noise0          (status_noise0),
+    .status_noise1          (status_noise1),
+    .mbist_start            (mbist_start),
+    .mbist_request          (mbist_request),
+    .mbist_busy_ring        (mbist_busy_ring),
+    .status_mbist_done      (status_mbist_done),
+    .status_mbist_fail      (status_mbist_fail),
+    .status_mbist_signature (status_mbist_signature)
+  );
+
+  // memory self-test
+  assign core_idle = frame_idle & est_idle & cmb_idle & acs_idle & tb_idle & out_idle;
+
+  mbist_ctl u_mbist_ctl (
+    .clk              (clk),
+    .rst_n            (core_reset_n),
+    .test_enable      (scan_en),
+    .take             (mbist_take),
+    .take_check       (mbist_check),
+    .core_idle        (core_idle),
+    .engine_done      (engine_done),
+    .engine_fail      (engine_fail),
+    .engine_signature (engine_signature),
+    .engine_start     (engine_start),
+    .engine_check     (engine_check),
+    .hold             (mbist_hold),
+    .frame_restart    (frame_restart),
+    .busy             (mbist_busy),
+    .done             (mbist_done),
+    .fail             (mbist_fail),
+    .signature        (mbist_signature),
+    .update           (mbist_update)
   );
 
 endmodule
