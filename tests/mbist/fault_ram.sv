@@ -179,6 +179,7 @@ module fault_ram #(
   // datasheet rule: no access in the cycle before and the cycle after A_BIST_EN changes
   logic bist_enable_last;
   logic access_last;
+  logic access_now;
 
   initial begin
     bist_enable_last = 1'b0;
@@ -186,10 +187,9 @@ module fault_ram #(
   end
 
   always @(posedge clk) begin
-    logic access_now;
     access_now = memory_enable || bist_memory_enable;
     if (bist_enable != bist_enable_last && (access_now || access_last)) begin
-      $error("%m: A_BIST_EN changed from %0d to %0d with an enable high at this edge or the one before",
+      $error("A_BIST_EN changed from %0d to %0d with an enable high at this edge or the one before",
              bist_enable_last, bist_enable);
     end
     bist_enable_last = bist_enable;

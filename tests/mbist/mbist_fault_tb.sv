@@ -160,6 +160,7 @@ module mbist_fault_tb;
     logic [7:0]  status;
     logic [15:0] signature;
     realtime     start_ns;
+    realtime     test_ns;
     bit          finished;
 
     errors = 0;
@@ -212,15 +213,15 @@ module mbist_fault_tb;
       ring_read(ADDRESS_MBIST_STATUS, status);
       finished = !status[0] && status[1];
     end
+    test_ns = $realtime - start_ns;
     if (!finished) begin
-      fail($sformatf("MBIST_STATUS reads 0x%02h %0.1f us after the start", status,
-                     ($realtime - start_ns) / 1000.0));
+      fail($sformatf("MBIST_STATUS reads 0x%02h %0.1f us after the start", status, test_ns / 1000.0));
     end
 
     ring_read(ADDRESS_MBIST_SIGNATURE0, signature[7:0]);
     ring_read(ADDRESS_MBIST_SIGNATURE1, signature[15:8]);
     $display("RESULT %s status 0x%02h signature 0x%04h after %0.2f us", case_name, status, signature,
-             ($realtime - start_ns) / 1000.0);
+             test_ns / 1000.0);
 
     // verdict
     if (status != 8'(expect_status)) begin

@@ -39,7 +39,7 @@ python3 tests/mbist/cases.py $names > "$out/cases.txt" || {
 build() {
   verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL --top-module mbist_fault_tb \
     -Mdir "$out/$1" $sources tests/mbist/mbist_fault_tb.sv $2 $cells > "$out/$1.log" 2>&1 || {
-    tail -20 "$out/$1.log"
+    grep -m 5 '%Error' "$out/$1.log" || tail -5 "$out/$1.log"
     echo "MBIST FAULTS FAIL: the $1 build failed"
     exit 1
   }
@@ -97,8 +97,8 @@ done < "$out/cases.txt"
 if [ "$kit" -eq 1 ]; then
   build kit "$kit_memories"
   for name in clean check_all; do
-    line=$(python3 tests/mbist/cases.py "$name")
-    if run_case kit $line; then
+    line=$(grep "^$name " "$out/cases.txt" || true)
+    if [ -n "$line" ] && run_case kit $line; then
       own=$(grep '^RESULT ' "$out/own/$name.log" | cut -d' ' -f3-6)
       theirs=$(grep '^RESULT ' "$out/kit/$name.log" | cut -d' ' -f3-6)
       if [ -n "$own" ] && [ "$own" = "$theirs" ]; then
