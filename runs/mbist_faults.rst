@@ -101,6 +101,13 @@ expected word also differs on the even bits. The compare check therefore cannot 
 with a fault on an odd bit can. A second change, tried on the copy and not kept as a patch, held the fail flag at 0.
 It failed every fault case and the compare check on both models (37 of 39), and the fault-free runs passed.
 
+The fault entry ``mbist_compare_odd`` runs ``tests/mbist/run.sh`` and looks for the line of ``blk_ram0.stuck1``.
+Sign-off's fault check, run on a copy of the configuration that held this entry alone, passed it::
+
+    PASS  faults       1 of 1 items passed, 66 s
+
+with the item's text "the command exited with 1 and printed 'FAIL own.blk_ram0.stuck1'".
+
 An engine changed on the copy to raise ``A_BIST_MEN`` in the cycle after ``A_BIST_EN`` rises stopped the fault-free
 run at the wrappers' assertion ``bist_enable_idle``, before the models' own check of the same datasheet rule. That
 check was seen to fail only in a harness outside the repository.
