@@ -13,6 +13,7 @@ set constraints [file dirname [info script]]
 source [file join $constraints environment.sdc]
 source [file join $constraints ports_func.sdc]
 source [file join $constraints crossings.sdc]
+source [file join $constraints memory_test.sdc]
 
 # The test controls carry an input delay on each clock, and a path from the delay on one clock to flops of the other
 # is timed between unrelated periods a few picoseconds apart. Those pairs are cut, so that repair does not chase
