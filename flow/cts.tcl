@@ -8,6 +8,18 @@ source $platform/setRC.tcl
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 
+# The memories' test clocks are taken off the clock net while the trees are built, so that the builder does not give
+# them leaves of their own; each joins its A_CLK again where the memory's tap is chosen below.
+set test_clock_iterms {}
+foreach inst [$block getInsts] {
+  set iterm [$inst findITerm A_BIST_CLK]
+  if {[[$inst getMaster] isBlock] && $iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+    lappend test_clock_iterms $iterm
+    $iterm disconnect
+  }
+}
+puts "cts: [llength $test_clock_iterms] memory test clocks held off the trees"
+
 # one first-level buffer below each clock gate
 # The gate cell can't drive eight clock pins within the slew limit, and a buffer that the builder sizes by load
 # grew to buf_16 below the weakest gates and set the skew. Each gate gets one buffer sized for its bank, kept fixed.
@@ -34,8 +46,12 @@ puts "cts: $gate_index first-level buffers below the clock gates"
 # trees below the first-level buffers
 # Built in one pass, the top tree balanced each gate against an estimate of the subtree below it, and the register
 # file's 64 entry gates came out up to 0.27 ns apart. Built first, the subtrees give the top tree their real delays.
-clock_tree_synthesis -clk_nets $gated_nets -sink_clustering_size $clock_leaf_sinks -max_skew $gated_max_skew \
-  -max_sink_slew $clock_sink_slew -buf_list $clock_buffers -sink_clustering_buffer $clock_leaf_buffers
+# Each is built on its own: built together, the trees were balanced against each other, and on release 1.5's
+# placement they took 1,475 cells in place of 1,114 (1,108 and 1,050 on release 1.4's).
+foreach gated_net $gated_nets {
+  clock_tree_synthesis -clk_nets [list $gated_net] -sink_clustering_size $clock_leaf_sinks -max_skew $gated_max_skew \
+    -max_sink_slew $clock_sink_slew -buf_list $clock_buffers -sink_clustering_buffer $clock_leaf_buffers
+}
 puts "cts: trees below [llength $gated_nets] clock gates"
 
 # The builder leaves a bank of a few more than eight flops on its first buffer alone, beyond the fanout limit. Those
@@ -103,9 +119,11 @@ foreach clock {clk ring_clk} {
 puts "cts: $mended sinks moved from a clock port behind a buffer"
 
 # memory clocks ahead of their read registers
-# Each memory's clock pin is tried on every net of its branch from its leaf up to the root, and stays on the one
+# Each memory's clock pins are tried on every net of its branch from its leaf up to the root, and stay on the one
 # whose arrival with the memory on it comes closest to memory_clock_offset before the mean arrival of the memory's
-# read registers. A leaf buffer that is left with no sink is removed.
+# read registers. A leaf buffer that is left with no sink is removed. A_BIST_CLK moves with A_CLK, because the
+# memories' Liberty times A_DOUT from A_CLK alone, so a read through the test port is timed only while both pins
+# share one net.
 estimate_parasitics -placement
 proc clock_driver {net} {
   foreach iterm [$net getITerms] {
@@ -133,6 +151,12 @@ foreach memory [get_cells -hierarchical *u_macro] {
 
   set clock_iterm [$block findITerm $name/A_CLK]
   set leaf_net [$clock_iterm getNet]
+  set clock_iterms [list $clock_iterm]
+  set test_clock_iterm [$block findITerm $name/A_BIST_CLK]
+  if {[lsearch -exact $test_clock_iterms $test_clock_iterm] >= 0} {
+    $test_clock_iterm connect $leaf_net
+    lappend clock_iterms $test_clock_iterm
+  }
   set branch {}
   set net $leaf_net
   while {$net ne "NULL"} {
@@ -156,8 +180,10 @@ foreach memory [get_cells -hierarchical *u_macro] {
   set best_net $leaf_net
   set best_error 1e9
   foreach net $branch {
-    $clock_iterm disconnect
-    $clock_iterm connect $net
+    foreach iterm $clock_iterms {
+      $iterm disconnect
+      $iterm connect $net
+    }
     estimate_parasitics -placement
     set arrival [pin_arrival $name/A_CLK]
     set error [expr {abs($arrival - $target)}]
@@ -167,8 +193,10 @@ foreach memory [get_cells -hierarchical *u_macro] {
       set best_net $net
     }
   }
-  $clock_iterm disconnect
-  $clock_iterm connect $best_net
+  foreach iterm $clock_iterms {
+    $iterm disconnect
+    $iterm connect $best_net
+  }
 
   # buffers left without a sink
   set net $leaf_net
@@ -187,8 +215,15 @@ foreach memory [get_cells -hierarchical *u_macro] {
     set net $next
   }
   estimate_parasitics -placement
-  puts [format "cts: %s clock on %s at %.3f ns, %d read registers at a mean of %.3f ns" $name [$best_net getName] \
-    [pin_arrival $name/A_CLK] [llength $readers] [expr {$target + $memory_clock_offset}]]
+  puts [format "cts: %s clock on %s at %.3f ns, %d clock pins, %d read registers at a mean of %.3f ns" $name \
+    [$best_net getName] [pin_arrival $name/A_CLK] [llength $clock_iterms] [llength $readers] \
+    [expr {$target + $memory_clock_offset}]]
+}
+
+foreach iterm $test_clock_iterms {
+  if {[$iterm getNet] eq "NULL"} {
+    error "cts: [[$iterm getInst] getName]/A_BIST_CLK was not joined to its A_CLK"
+  }
 }
 
 # legal rows again
