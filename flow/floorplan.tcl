@@ -243,5 +243,90 @@ set east_width [expr {$site_width * ceil([scan_area $east_lanes] / $lane_density
 make_region lanes_west INCLUSIVE [expr {$region_x0 - $west_width}] $region_y0 $region_x0 $region_y1 $west_lanes
 make_region lanes_east INCLUSIVE $region_x1 $region_y0 [expr {$region_x1 + $east_width}] $region_y1 $east_lanes
 
+# memory test engines
+# Each engine's flops drive its memory's test pins. The engine stands beside the end of its memory's pin edge that
+# is nearer the core's centre, level with that edge and outside the keep-out. The rows along the pin edge stay with
+# the wrapper's input and capture flops and their hold cells: trials that put the engines there pushed capture flops
+# to the far side of their memory, or left hold repair no room.
+set core_centre_x [expr {($core_x0 + $core_x1) / 2}]
+foreach {engine wrapper} $memory_test_engines {
+  set engine_insts {}
+  foreach inst [$block getInsts] {
+    if {[string match "*.$engine.*" [$inst getName]]} {
+      lappend engine_insts $inst
+    }
+  }
+  set memory {}
+  foreach inst $memories {
+    if {[string match "*$wrapper.*" [$inst getName]]} {
+      set memory $inst
+    }
+  }
+  if {![llength $engine_insts] || $memory eq ""} {
+    error "floorplan: engine $engine has [llength $engine_insts] cells and memory $wrapper [llength $memory] macros"
+  }
+  set box [$memory getBBox]
+  set height [expr {$memory_test_rows * $row_height}]
+  set width [expr {$site_width * ceil([scan_area $engine_insts] / $memory_test_density / $height / $site_width)}]
+  if {([$box xMin] + [$box xMax]) / 2.0 / $dbu < $core_centre_x} {
+    set x0 [expr {$core_x0 + $site_width * ceil(([$box xMax] / double($dbu) + $macro_halo - $core_x0) / $site_width)}]
+    set x1 [expr {$x0 + $width}]
+  } else {
+    set x1 [expr {$core_x0 + $site_width * floor(([$box xMin] / double($dbu) - $macro_halo - $core_x0) / $site_width)}]
+    set x0 [expr {$x1 - $width}]
+  }
+  if {[$memory getOrient] eq "MX"} {
+    set y0 [expr {$core_y0 + $row_height * floor(([$box yMax] / double($dbu) - $core_y0) / $row_height)}]
+    set y1 [expr {$y0 + $height}]
+  } else {
+    set y1 [expr {$core_y0 + $row_height * ceil(([$box yMin] / double($dbu) - $core_y0) / $row_height)}]
+    set y0 [expr {$y1 - $height}]
+  }
+  make_region $engine INCLUSIVE $x0 $y0 $x1 $y1 $engine_insts
+
+  # The wrapper's capture flops take the read from A_DOUT in 5.53 ns of the cycle, so they stay in the rows along
+  # the pin edge. Without this, trials placed some of them on the far side of their memory.
+  set capture_insts {}
+  foreach inst [$block getInsts] {
+    if {[string match "*$wrapper.read_data*" [$inst getName]]} {
+      lappend capture_insts $inst
+    }
+  }
+  set strip_depth [expr {$memory_capture_rows * $row_height}]
+  if {[$memory getOrient] eq "MX"} {
+    set y0 [expr {$core_y0 + $row_height * ceil(([$box yMax] / double($dbu) + $macro_halo - $core_y0) / $row_height)}]
+    set y1 [expr {$y0 + $strip_depth}]
+  } else {
+    set y1 [expr {$core_y0 + $row_height * floor(([$box yMin] / double($dbu) - $macro_halo - $core_y0) / $row_height)}]
+    set y0 [expr {$y1 - $strip_depth}]
+  }
+  make_region ${wrapper}_capture INCLUSIVE [expr {[$box xMin] / double($dbu)}] $y0 [expr {[$box xMax] / double($dbu)}] \
+    $y1 $capture_insts
+}
+
+# ring node and settings synchroniser
+# The ring node, cfg_sync and the ring's reset synchroniser stay along the north edge, west of the ring pins, where
+# release 1.4 placed them unconstrained. The self-test's status path drew the whole group 1,000 um south in a trial,
+# which lengthened ring_rst_n beyond its 3 ns bound and the ring_clk tree by 0.5 ns.
+set ring_insts {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(u_ring_node|u_cfg_sync|u_rst_sync_ring)\.} [$inst getName]]} {
+    lappend ring_insts $inst
+  }
+}
+set ring_pin_x {}
+foreach bterm [$block getBTerms] {
+  if {[string match ring_* [$bterm getName]]} {
+    lappend ring_pin_x [expr {[lindex [$bterm getFirstPinLocation] 1] / double($dbu)}]
+  }
+}
+if {![llength $ring_insts] || ![llength $ring_pin_x]} {
+  error "floorplan: [llength $ring_insts] ring cells and [llength $ring_pin_x] ring pins"
+}
+set ring_height [expr {$ring_rows * $row_height}]
+set ring_width [expr {$site_width * ceil([scan_area $ring_insts] / $ring_density / $ring_height / $site_width)}]
+set ring_x1 [expr {$core_x0 + $site_width * floor(([tcl::mathfunc::max {*}$ring_pin_x] - $core_x0) / $site_width)}]
+make_region ring INCLUSIVE [expr {$ring_x1 - $ring_width}] [expr {$core_y1 - $ring_height}] $ring_x1 $core_y1 $ring_insts
+
 file mkdir $build_dir/floorplan
 write_db $build_dir/floorplan/mlsd.odb
