@@ -177,12 +177,23 @@ foreach memory [get_cells -hierarchical *u_macro] {
     set net [$input getNet]
   }
 
-  set best_net $leaf_net
+  # a net stays within the fanout limit with both clock pins on it
+  set best_net ""
   set best_error 1e9
   foreach net $branch {
     foreach iterm $clock_iterms {
       $iterm disconnect
       $iterm connect $net
+    }
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads > $clock_leaf_sinks} {
+      puts "cts: $name not on [$net getName], which would drive $loads pins"
+      continue
     }
     estimate_parasitics -placement
     set arrival [pin_arrival $name/A_CLK]
@@ -192,6 +203,9 @@ foreach memory [get_cells -hierarchical *u_macro] {
       set best_error $error
       set best_net $net
     }
+  }
+  if {$best_net eq ""} {
+    error "cts: no net of the branch of $name has room for its [llength $clock_iterms] clock pins"
   }
   foreach iterm $clock_iterms {
     $iterm disconnect

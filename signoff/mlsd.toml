@@ -10,8 +10,8 @@ figure = "power_mw"            # release 1.4: release 1.3's 47.73 mW less the cl
 max = 46.5
 
 [[goal]]
-figure = "cell_area_um2"       # release 1.4: 51.47% of the core with the memories
-max = 1165000
+figure = "cell_area_um2"       # release 1.5: release 1.4's cells and the self-test, 52.30% of the core with the memories
+max = 1190000
 
 [files]
 synth = "build/flow/synth/mlsd.v"
@@ -47,6 +47,23 @@ scheme = "qualified"
 from = ["u_cfg_sync.hold_quality_frame", "u_cfg_sync.hold_signal0", "u_cfg_sync.hold_signal1", "u_cfg_sync.hold_noise0", "u_cfg_sync.hold_noise1"]
 to = ["u_cfg_sync.status_quality_frame", "u_cfg_sync.status_signal0", "u_cfg_sync.status_signal1", "u_cfg_sync.status_noise0", "u_cfg_sync.status_noise1"]
 reason = "antenna quality copies, held beside the counts and captured into the status snapshot by the same push"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_sync.mbist_request", "u_cfg_sync.mbist_acknowledge"]
+reason = "four-phase handshake request and acknowledge of the memory self-test's start, each into a sync_2ff"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.mbist_check"]
+to = ["u_mbist_ctl.engine_check"]
+reason = "compare-check bits, held while a start request is open and taken by mbist_ctl when the synchronised request shows them"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_sync.hold_mbist_state", "u_cfg_sync.hold_mbist_signature"]
+to = ["u_cfg_sync.status_mbist_busy", "u_cfg_sync.status_mbist_done", "u_cfg_sync.status_mbist_fail", "u_cfg_sync.status_mbist_signature"]
+reason = "self-test status and signature, held beside the counts and captured into the status snapshot by the same push"
 
 [[crossing]]
 scheme = "reset"
@@ -159,3 +176,9 @@ name = "gate_status"
 patch = "tests/faults/gate_status.patch"
 command = "tests/gating/run.sh status"
 says = "BENCH FAIL status"
+
+[[fault]]
+name = "mbist_compare_odd"
+patch = "tests/faults/mbist_compare_odd.patch"
+command = "tests/mbist/run.sh"
+says = "FAIL own.blk_ram0.stuck1"
