@@ -33,6 +33,7 @@ module mlsd_tb;
   localparam int  MBIST_MIDDLE_CYCLES = 1500;
   localparam int  MBIST_POLL_LIMIT_CYCLES = 20000;
   localparam int  PROBE_SETTLE_CYCLES = 300;
+  localparam int  START_READ_PAIRS = 5;
 
   localparam logic [1:0] COMMAND_IDLE   = 2'd0;
   localparam logic [1:0] COMMAND_WRITE  = 2'd1;
@@ -461,6 +462,7 @@ module mlsd_tb;
   bit         ring_expect_set[16];
   string      ring_expect_note[16];
   logic [7:0] ring_seen_data[16];
+  logic [7:0] ring_history[64];
   logic [7:0] bank_control;
   logic [7:0] bank_scale;
   logic [7:0] bank_scratch;
@@ -507,6 +509,7 @@ module mlsd_tb;
     ring_cycle++;
     slot = int'(ring_cycle % 16);
     ring_seen_data[slot] = ring_out_data;
+    ring_history[int'(ring_cycle % 64)] = ring_out_data;
     if (ring_expect_set[slot]) begin
       if (ring_out_frame !== ring_expect_frame[slot] ||
           (ring_expect_care[slot] &&
@@ -704,7 +707,7 @@ module mlsd_tb;
   // then stay at least 0.5 ns from a rising clk edge, so the cycle in which the core sees the start
   // is the same in every test whichever of them raises the request, and a core reset at the next
   // falling clk edge comes before the core can see it
-  task automatic ring_mbist_write(input logic [7:0] value);
+  task automatic ring_mbist_write(input logic [7:0] value, input bit start_reads);
     longint driven;
     real    edge_time;
     real    offset;
@@ -728,7 +731,61 @@ module mlsd_tb;
     mbist_served_cycle.push_back(cycle);
     mbist_served_ring.push_back(driven);
     mbist_writes_served++;
+    if (start_reads) begin
+      ring_start_reads(value);
+    end else begin
+      ring_idle(3);
+    end
+  endtask
+
+  // MBIST_STATUS and MBIST_CONTROL read back to back from the cycle after the write of a start taken by an idle
+  // core. The push that carries the answer loads MBIST_STATUS before the core raises its acknowledge, and the ring
+  // side lowers the request two edges after its synchroniser first samples that acknowledge, so the status read
+  // three edges before the first read with the start bit clear must already show the answer
+  task automatic ring_start_reads(input logic [7:0] value);
+    longint     driven;
+    longint     data_cycle[2 * START_READ_PAIRS];
+    logic [7:0] status;
+    logic [7:0] control;
+    bit         status_answered;
+    bit         control_answered;
+    string      reads;
+
+    for (int index = 0; index < 2 * START_READ_PAIRS; index++) begin
+      ring_tick(1'b1, {COMMAND_READ, 6'd0}, 1'b1, {COMMAND_SERVED, 6'd0}, 1'b1, driven);
+      ring_tick(1'b0, index % 2 == 0 ? ADDRESS_MBIST_STATUS : ADDRESS_MBIST_CONTROL, 1'b0,
+                index % 2 == 0 ? ADDRESS_MBIST_STATUS : ADDRESS_MBIST_CONTROL, 1'b1, driven);
+      ring_tick(1'b0, 8'($urandom), 1'b0, 8'h00, 1'b0, driven);
+      data_cycle[index] = driven + 2;
+    end
     ring_idle(3);
+
+    status_answered = 1'b0;
+    control_answered = 1'b0;
+    reads = "";
+    for (int pair = 0; pair < START_READ_PAIRS; pair++) begin
+      status = ring_history[int'(data_cycle[2 * pair] % 64)];
+      control = ring_history[int'(data_cycle[2 * pair + 1] % 64)];
+      reads = {reads, $sformatf(" %02h %02h", status, control)};
+      if (!status[0] || status[7] || (status_answered && status != 8'h01)) begin
+        report_error($sformatf("MBIST_STATUS reads %02h in read %0d after the start %02h, before the test", status,
+                               pair, value));
+      end
+      status_answered = status_answered || status == 8'h01;
+      if (control[7:1] !== {2'b00, value[5:1]} || (control_answered && control[0])) begin
+        report_error($sformatf("MBIST_CONTROL reads %02h in read %0d after the start %02h", control, pair, value));
+      end
+      if (!control[0] && !control_answered && status != 8'h01) begin
+        report_error($sformatf("MBIST_CONTROL reads %02h three ring_clk cycles after MBIST_STATUS read %02h: the start was answered before the status showed it",
+                               control, status));
+      end
+      control_answered = control_answered || !control[0];
+    end
+    if (!control_answered) begin
+      report_error($sformatf("MBIST_CONTROL bit 0 still set %0d ring_clk cycles after the start %02h",
+                             6 * START_READ_PAIRS, value));
+    end
+    $display("start %02h: MBIST_STATUS and MBIST_CONTROL read%s", value, reads);
   endtask
 
   task automatic ring_execute(input ring_op_t op);
@@ -747,7 +804,7 @@ module mlsd_tb;
         ring_results[ring_ops_done + 1] = value;
         ring_results_cycle[ring_ops_done + 1] = read_cycle;
       end
-      OP_MBIST: ring_mbist_write(op.data);
+      OP_MBIST: ring_mbist_write(op.data, op.count != 0);
       default: report_error("unknown ring operation");
     endcase
   endtask
@@ -1215,12 +1272,14 @@ module mlsd_tb;
   longint tent_last_cycle;
   longint tent_last_activity;
   logic   last_rst_n_tent;
+  bit     reset_fallen;
 
   always @(posedge clk) begin
     int expected_symbol;
     int expected_phase;
     if (monitors_on) begin
       if (rst_n !== 1'b1) begin
+        reset_fallen = reset_fallen || last_rst_n_tent === 1'b1;
         if (last_rst_n_tent === 1'b1 && !final_phase) begin
           // every tentative block listed before a reset has come out by then
           if (tent_step != 0 || tent_next != tent_segment_end[tent_segment]) begin
@@ -1240,7 +1299,15 @@ module mlsd_tb;
         end
       end else if ($isunknown(fe_tent_valid)) begin
         report_error("fe_tent_valid unknown");
-      end else if (fe_tent_valid) begin
+      end else if (!fe_tent_valid) begin
+        // No block can have been detected since the reset, so the cleared trellis still drives the outputs. The
+        // reset at the start has no falling edge, and flops behind a closed clock gate miss it in simulation.
+        if (reset_fallen && words_since_reset < FRAME_WORDS &&
+            {fe_tent_first, fe_tent_frame, fe_tent_phase, fe_tent_symbol} !== '0) begin
+          report_error($sformatf("fe_tent_first %b frame %0d phase %0d symbol %0d after only %0d words since the reset",
+                                 fe_tent_first, fe_tent_frame, fe_tent_phase, fe_tent_symbol, words_since_reset));
+        end
+      end else begin
         tent_last_activity = cycle;
         if (words_since_reset < FRAME_WORDS) begin
           report_error($sformatf("fe_tent_valid high after only %0d words since the reset", words_since_reset));
@@ -1465,7 +1532,7 @@ module mlsd_tb;
     if (result >= 0 && (!mbist_written.exists(result) || mbist_written[result] !== value)) begin
       report_error($sformatf("MBIST_CONTROL write %02h does not match result %0d of expected_mbist.txt", value, result));
     end
-    ring_push(OP_MBIST, 0, 0, ADDRESS_MBIST_CONTROL, value, 0);
+    ring_push(OP_MBIST, 0, 0, ADDRESS_MBIST_CONTROL, value, int'(result >= 0 && mbist_kind[result] == "idle"));
     mbist_write_result.push_back(result);
     mbist_writes_issued++;
   endtask
@@ -1653,6 +1720,7 @@ module mlsd_tb;
     tent_last_cycle = 0;
     last_rst_n = 1'b0;
     last_rst_n_tent = 1'b0;
+    reset_fallen = 1'b0;
     last_tvalid = 1'b0;
     last_transfer = 1'b0;
     last_tdata = 8'h00;
