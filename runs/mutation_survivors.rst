@@ -193,3 +193,106 @@ mutant   place                        change                                    
 The six survivors are release 1.1's, on lines that the fold moved. None of the three changes touches these registers
 or their load conditions, so the causes above hold. The one new reader among them, ``estimate_frame`` on
 ``est_start``, is answered in ``runs/quality_tests.rst``, section Mutants.
+
+Release 1.5 draw
+----------------
+
+The mutation check on the self-test RTL of release 1.5 (the RTL of commit 6b054aa) ran the twelve runs of the
+testbench alone, as at a release, from a copy of ``signoff/mlsd.toml`` without its extra testbenches. With the
+testbench of that commit it caught 23 of the 30 mutants drawn over all modules and 18 of the 20 drawn in control logic
+(limits 26 and 14). Two more were proved equivalent, and mutant 98 of the control draw was set aside. The testbench of
+commit f303892 adds two checks and catches mutants 0 and 28 on the same draw, so 25 of 30 over all modules and 18 of
+20 in control. The all-modules limit is still missed by one, because none of the five survivors left changes an
+output. The check took 222 s on six threads, and the twelve runs together simulate in 3.3 s.
+
+=======================  ===========  ============
+draw                     testbench    testbench
+                         6b054aa      f303892
+=======================  ===========  ============
+all modules, caught      23 of 30     25 of 30
+control logic, caught    18 of 20     18 of 20
+proved equivalent        2            2
+set aside                1            1
+=======================  ===========  ============
+
+=======  ===========================  ==========================================================  ================
+mutant   place                        change                                                      answer
+=======  ===========================  ==========================================================  ================
+0        ``cfg_sync.sv:300``          the start is answered without waiting for the acknowledge   caught
+                                      of the status push
+4        ``axis_out.sv:30``           ``symbol_position`` is never reset                          no output
+11       ``acs_array.sv:222``         ``step_fields`` is never reset                              no output
+15       ``bmu_corr.sv:210``          ``head_re`` is never reset                                  no output
+17       ``sram_256x64.sv:50``        ``A_REN`` of ``u_dec_ram0`` high during a write             no output
+27       ``frame_ctl.sv:303``         ``est_start`` is never reset                                no output
+28       ``acs_array.sv:475``         ``out_fields`` is never reset                               caught
+94       ``frame_ctl.sv:312``         the capture condition of ``pilot_h_first`` is inverted      no output
+95       ``chan_est.sv:266``          the load condition of ``pass1_ref_im`` is inverted          no output
+=======  ===========================  ==========================================================  ================
+
+*Mutant 0.* The core raises its start acknowledge in the cycle after the push that carries its answer is requested,
+rather than once the ring side has loaded that push. The request on the ring side then falls one ``ring_clk`` edge
+after MBIST_STATUS loads the answer. Without the mutation it falls three edges after the load, because the push's
+acknowledge must first reach the core and the core's own acknowledge cross back. Busy stays set throughout, since
+MBIST_STATUS bit 0 also reads the synchronised acknowledge. A scratch simulation of ``self_test`` with the mutation
+applied by hand to a copy of the RTL shows the ring side's registers for the start 0x03:
+
+===============================================  =======  ========
+``ring_clk`` edges after the write edge          RTL      mutant
+===============================================  =======  ========
+MBIST_STATUS loads the answer (busy, done 0)     3        3
+synchronised acknowledge rises                   5        3
+request falls (MBIST_CONTROL bit 0 reads 0)      6        4
+===============================================  =======  ========
+
+The testbench now reads MBIST_STATUS and MBIST_CONTROL alternately, back to back, from the cycle after the write of
+every start to an idle core, and requires that the first read of MBIST_CONTROL with bit 0 clear follows a read of
+MBIST_STATUS that already shows the answer, three cycles earlier. For the start 0x03, after a test that gave 0x02, the
+RTL reads MBIST_STATUS 0x03 and MBIST_CONTROL 0x03, then 0x01 and 0x02, and the mutant reads 0x03 and 0x02 in the
+first pair. Six of the seven tests of ``self_test`` fail. The first cannot, because no earlier test has set ``done``,
+so the status reads 0x01 before the answer as well.
+
+*Mutant 28.* ``out_fields`` drives ``fe_tent_frame`` and ``fe_tent_first`` through the pin flops in every cycle, also
+between pulses. After a core reset the testbench now requires the four tentative outputs to read 0 until 304 words
+have come, because no block can be detected before then. This fails 11 of the 12 runs, each at a reset that follows a
+block of frame 2 to 9. ``self_test`` passes, because its only blocks are of frame 0. The reset at the start of a run
+is left out of the check, because the simulator sees no falling edge there, and a flop behind a closed clock gate then
+keeps its initial value with or without the mutation.
+
+*Mutant 11.* ``step_fields`` loads one cycle after the take of every step, before the read stage of the step's first
+butterflies and before ``out_fields`` copies it at the step's last write. Its only other reader is the preset select
+of the register file's read registers, which load in every cycle. In the first cycle of a step they load with the
+fields of the step before, which the mutant may keep from before a reset, but the lanes that take them in the read
+cycle load again in the add-compare-select cycle before anything reads their metric. The release 1.1 draw proved this
+mutant equivalent. This draw could not, and it stays a survivor.
+
+*Mutant 17.* With ``A_REN`` high, every functional write of ``u_dec_ram0`` is also a read, and the memory puts the
+written word on ``A_DOUT``. The read register beside the macro loads ``A_DOUT`` only at the end of the cycle after a
+read, when it still holds that read's word, because a write in that cycle changes ``A_DOUT`` only at the edge. During
+a self-test ``A_BIST_EN`` selects ``A_BIST_REN``, which the mutation does not touch. The written word could reach the
+read register only with ``scan_en`` high, which holds every clock gate open and is not functional operation.
+
+*Mutants 4, 15, 27, 94 and 95.* These are mutants 2, 13, 23, 94 and 95 of the release 1.3 draw on lines that the
+self-test moved, and the causes above hold. The one new reader among them is the self-test's idle condition, which
+includes ``est_start``. Only ``mbist_ctl`` reads it, while a test waits, and ``mbist_ctl`` stays in reset until the
+first clock edge of the reset has cleared ``est_start``.
+
+Every survivor was simulated beside the unmutated RTL in a scratch copy of the testbench on the check's own mutated
+netlist, which is not kept in the repository. It folds every output into a hash at both edges of ``clk`` and
+``ring_clk`` and just after every change of the core reset, and the hashes of the two runs are compared. Each of the
+twelve cases ran once as it is and twice with added core resets of 3 to 7 cycles, 300 to 4,300 cycles apart, asserted
+at 0.15, 0.5 or 0.85 of a cycle (272 resets over the 24 runs), both from the all-ones start that the check uses and
+from a start of zeros.
+
+==========================================  ===========  ================  =========================
+mutation                                    runs         comparisons       runs that differ, from
+                                                                           all ones and from zeros
+==========================================  ===========  ================  =========================
+each of mutants 4, 11, 15, 17, 27, 94, 95   36 + 36      2 x 2,481,489     0 and 0
+mutant 28 (caught)                          36 + 36      2 x 2,481,489     36 and 23
+mutant 0 (caught)                           36 + 36      2 x 2,481,489     3 and 3
+==========================================  ===========  ================  =========================
+
+From a start of zeros mutant 28 differs only after a reset, in the runs as they are and in those with the second set
+of added resets. Mutant 0 differs only in the three ``self_test`` runs, which hold the reads that show it. The
+all-modules limit of 26 is not met on this draw, and no check at the ports can catch the survivors left.
