@@ -70,9 +70,7 @@
       "+case=frame_errors",
       "+case=core_reset",
       "+case=ring_reset",
-      "+case=interferer",
-      "+case=self_test",
-      "+case=self_test_traffic"
+      "+case=interferer"
     ]
   },
   "spec": "doc/specification.rst",

@@ -105,6 +105,13 @@ output_ns = [0.0, 10.0]
 name = ["u_frame_ctl.u_blk_ram0.u_macro/A_DOUT*", "u_frame_ctl.u_blk_ram1.u_macro/A_DOUT*", "u_frame_ctl.u_pilot_ram.u_macro/A_DOUT*", "u_traceback.u_dec_ram0.u_macro/A_DOUT*", "u_traceback.u_dec_ram1.u_macro/A_DOUT*"]
 reason = "the memories' Liberty limits A_DOUT to 6.4e-14 pF, below any wire; the constraints hold these outputs to 64 fF"
 
+[[extra_bench]]                # release 1.5's testbench with the self-test runs, to take the locked bench's place (tb/release_1_5/README.rst)
+top = "mlsd_tb"
+files = ["tb/release_1_5/mlsd_tb.sv"]
+plusargs = ["+case=workload", "+case=nominal_static", "+case=nominal_turning", "+case=settings_every_frame",
+            "+case=tready_random", "+case=backpressure", "+case=frame_errors", "+case=core_reset", "+case=ring_reset",
+            "+case=interferer", "+case=self_test", "+case=self_test_traffic"]
+
 [[extra_bench]]                # tests of the gated register banks, one run for each kind of bank
 top = "gating_tb"
 files = ["tests/gating/gating_tb.sv"]

@@ -22,18 +22,6 @@ module mlsd_tb;
   localparam logic [7:0] ADDRESS_FIFO_DROPS = 8'h14;
   localparam logic [7:0] ID_VALUE           = 8'h4D;
   localparam logic [7:0] CONTROL_RESET      = 8'h01;
-  localparam logic [7:0] ADDRESS_MBIST_CONTROL    = 8'h08;
-  localparam logic [7:0] ADDRESS_MBIST_STATUS     = 8'h09;
-  localparam logic [7:0] ADDRESS_MBIST_SIGNATURE0 = 8'h0A;
-  localparam logic [7:0] ADDRESS_MBIST_SIGNATURE1 = 8'h0B;
-
-  // self-test runs
-  localparam real MBIST_PHASE_MIN_NS = 0.5;
-  localparam real MBIST_PHASE_MAX_NS = 2.18;
-  localparam int  MBIST_MIDDLE_CYCLES = 1500;
-  localparam int  MBIST_POLL_LIMIT_CYCLES = 20000;
-  localparam int  PROBE_SETTLE_CYCLES = 300;
-  localparam int  START_READ_PAIRS = 5;
 
   localparam logic [1:0] COMMAND_IDLE   = 2'd0;
   localparam logic [1:0] COMMAND_WRITE  = 2'd1;
@@ -47,9 +35,6 @@ module mlsd_tb;
   localparam int OP_CUT   = 3;
   localparam int OP_RESET = 4;
   localparam int OP_RESET_IN_FRAME = 5;
-  localparam int OP_CHECK = 6;
-  localparam int OP_POLL  = 7;
-  localparam int OP_MBIST = 8;
 
   typedef struct packed {
     logic [3:0]  kind;
@@ -58,8 +43,6 @@ module mlsd_tb;
     logic [7:0]  address;
     logic [7:0]  data;
     logic [15:0] count;
-    logic [7:0]  mask;
-    logic [31:0] start;
   } ring_op_t;
 
   // dut ports
@@ -239,28 +222,6 @@ module mlsd_tb;
         if (word == "core_reset" || word == "ring_reset") begin
           code = $sscanf(line, "%s %s %d", kind, word, first);
           if (code != 3) report_error({"bad stimulus line: ", line});
-        end else if (word == "idle" || word == "start_reset" || word == "mbist_done") begin
-          code = $sscanf(line, "%s %s %d", kind, word, first);
-          if (code != 3) report_error({"bad stimulus line: ", line});
-        end else if (word == "mbist") begin
-          mode = "";
-          code = $sscanf(line, "%s %s %h %s", kind, word, first, mode);
-          if (code != 4) report_error({"bad stimulus line: ", line});
-          second = mode == "-" ? -1 : mode.atoi();
-          mbist_file_needed = 1'b1;
-        end else if (word == "probe") begin
-          mode = "";
-          code = $sscanf(line, "%s %s %s", kind, word, mode);
-          if (code != 3 || !parse_offset(mode, first, second)) report_error({"bad stimulus line: ", line});
-        end else if (word == "read") begin
-          code = $sscanf(line, "%s %s %h %h %h", kind, word, first, second, sample);
-          if (code != 5) begin
-            sample = 48'hFF;
-            code = $sscanf(line, "%s %s %h %h", kind, word, first, second);
-            if (code != 4) report_error({"bad stimulus line: ", line});
-          end
-        end else if (word == "after_test" || word == "ring_wait") begin
-          code = 2;
         end else if (word == "tready") begin
           mode = "";
           code = $sscanf(line, "%s %s %s", kind, word, mode);
@@ -284,71 +245,6 @@ module mlsd_tb;
       stimulus_text.push_back(word);
     end
     $fclose(file);
-  endtask
-
-  // F, F+n or F-n counts from the first cycle found by the probes, a number from the write's edge
-  function automatic bit parse_offset(input string text, output int offset, output int relative);
-    offset = 0;
-    relative = 0;
-    if (text.len() == 0) return 1'b0;
-    if (text[0] != "F") begin
-      offset = text.atoi();
-      return text[0] >= "0" && text[0] <= "9";
-    end
-    relative = 1;
-    if (text.len() == 1) return 1'b1;
-    if (text.len() < 3 || (text[1] != "+" && text[1] != "-")) return 1'b0;
-    offset = text.substr(2, text.len() - 1).atoi();
-    if (text[1] == "-") offset = -offset;
-    return 1'b1;
-  endfunction
-
-  task automatic load_mbist();
-    int    file;
-    int    code;
-    int    index;
-    string line;
-    string first_field;
-    string kind;
-    logic [7:0]  written;
-    logic [7:0]  status;
-    logic [15:0] signature;
-    logic [7:0]  control;
-
-    take_to_open = -1;
-    take_to_status = -1;
-    file = $fopen({case_path, "/expected_mbist.txt"}, "r");
-    if (file == 0) begin
-      report_error({"cannot open ", case_path, "/expected_mbist.txt"});
-      finish_run();
-    end
-    while ($fgets(line, file) != 0) begin
-      first_field = "";
-      code = $sscanf(line, "%s", first_field);
-      if (code != 1 || first_field == "" || first_field[0] == "#") continue;
-      if (first_field == "timing") begin
-        code = $sscanf(line, "%s %d %d", first_field, take_to_open, take_to_status);
-        if (code != 3) report_error({"bad expected_mbist line: ", line});
-      end else if (first_field == "result") begin
-        code = $sscanf(line, "%s %d %h %s %h %h %h", first_field, index, written, kind, status, signature, control);
-        if (code != 7 || (kind != "idle" && kind != "poll" && kind != "traffic")) begin
-          report_error({"bad expected_mbist line: ", line});
-          continue;
-        end
-        mbist_written[index] = written;
-        mbist_kind[index] = kind;
-        mbist_status[index] = status;
-        mbist_signature[index] = signature;
-        mbist_control[index] = control;
-        mbist_checked[index] = 1'b0;
-      end else begin
-        report_error({"bad expected_mbist line: ", line});
-      end
-    end
-    $fclose(file);
-    if (take_to_open < 0 || take_to_status < 0) begin
-      report_error("expected_mbist.txt lacks its timing line");
-    end
   endtask
 
   task automatic load_axis();
@@ -456,51 +352,16 @@ module mlsd_tb;
   int       ring_ops_done;
   longint   ring_cycle;
   logic [7:0] ring_expect_data[16];
-  logic [7:0] ring_expect_mask[16];
   logic       ring_expect_frame[16];
   bit         ring_expect_care[16];
   bit         ring_expect_set[16];
   string      ring_expect_note[16];
   logic [7:0] ring_seen_data[16];
-  logic [7:0] ring_history[64];
   logic [7:0] bank_control;
   logic [7:0] bank_scale;
   logic [7:0] bank_scratch;
   int         counter_expected[5];
   bit         counter_known;
-  logic [7:0] ring_results[int];
-  longint     ring_results_cycle[int];
-  real        last_clk_rise;
-
-  // self-test writes as served, and expected results
-  int         mbist_writes_issued;
-  int         mbist_writes_served;
-  longint     mbist_served_cycle[$];
-  longint     mbist_served_ring[$];
-  int         mbist_write_result[$];
-  bit         mbist_file_needed;
-  int         take_to_open;
-  int         take_to_status;
-  logic [7:0] mbist_written[int];
-  string      mbist_kind[int];
-  logic [7:0] mbist_status[int];
-  logic [15:0] mbist_signature[int];
-  logic [7:0] mbist_control[int];
-  bit         mbist_checked[int];
-  longint     quiet_from;
-  longint     quiet_until;
-  longint     port_active_from[$];
-  longint     port_active_until[$];
-  bit         port_was_active;
-
-  // lone fe_sof words that find the first cycle accepting fe_sof after a test
-  int         probe_offset[$];
-  longint     probe_cycle[$];
-  int         probe_write;
-  int         probe_dropped_before;
-  int         probe_drops;
-  int         first_open_low;
-  int         first_open_high;
 
   // the ring master drives and samples on falling edges, where no output of the design changes
   task automatic ring_edge();
@@ -509,11 +370,9 @@ module mlsd_tb;
     ring_cycle++;
     slot = int'(ring_cycle % 16);
     ring_seen_data[slot] = ring_out_data;
-    ring_history[int'(ring_cycle % 64)] = ring_out_data;
     if (ring_expect_set[slot]) begin
       if (ring_out_frame !== ring_expect_frame[slot] ||
-          (ring_expect_care[slot] &&
-           (ring_out_data & ring_expect_mask[slot]) !== (ring_expect_data[slot] & ring_expect_mask[slot]))) begin
+          (ring_expect_care[slot] && ring_out_data !== ring_expect_data[slot])) begin
         report_error($sformatf("ring output in ring cycle %0d%s: frame %b data %02h, expected frame %b data %02h%s",
                                ring_cycle, ring_expect_note[slot], ring_out_frame, ring_out_data,
                                ring_expect_frame[slot], ring_expect_data[slot],
@@ -531,7 +390,6 @@ module mlsd_tb;
     ring_expect_set[slot] = 1'b1;
     ring_expect_frame[slot] = frame;
     ring_expect_data[slot] = data;
-    ring_expect_mask[slot] = 8'hFF;
     ring_expect_care[slot] = care;
     ring_expect_note[slot] = "";
   endtask
@@ -665,132 +523,7 @@ module mlsd_tb;
     ring_idle(3);
   endtask
 
-  // a read whose data byte must match in the bits of mask, started at ring cycle start if that is not 0
-  task automatic ring_check(input ring_op_t op);
-    longint driven;
-    int     slot;
-
-    if (op.start != 0) begin
-      if (ring_cycle + 1 > longint'(op.start)) begin
-        report_error($sformatf("read of register %02h due in ring cycle %0d starts in ring cycle %0d", op.address,
-                               op.start, ring_cycle + 1));
-      end
-      while (ring_cycle + 1 < longint'(op.start)) begin
-        ring_idle(1);
-      end
-    end
-    ring_tick(1'b1, {COMMAND_READ, 6'd0}, 1'b1, {COMMAND_SERVED, 6'd0}, 1'b1, driven);
-    ring_tick(1'b0, op.address, 1'b0, op.address, 1'b1, driven);
-    ring_tick(1'b0, 8'($urandom), 1'b0, op.data, 1'b1, driven);
-    slot = int'((driven + 2) % 16);
-    ring_expect_mask[slot] = op.mask;
-    ring_expect_note[slot] = $sformatf(" (read of register %02h, bits %02h)", op.address, op.mask);
-
-    // reads due at an exact edge follow each other without a gap
-    if (op.start == 0) begin
-      ring_idle(3);
-    end
-  endtask
-
-  task automatic ring_poll(input ring_op_t op, output logic [7:0] value, output longint read_cycle);
-    longint driven;
-    ring_tick(1'b1, {COMMAND_READ, 6'd0}, 1'b1, {COMMAND_SERVED, 6'd0}, 1'b1, driven);
-    ring_tick(1'b0, op.address, 1'b0, op.address, 1'b1, driven);
-    ring_tick(1'b0, 8'($urandom), 1'b0, 8'h00, 1'b0, driven);
-    read_cycle = cycle;
-    ring_idle(3);
-    value = ring_seen_data[int'((driven + 2) % 16)];
-  endtask
-
-  // MBIST_CONTROL written so that the node takes byte 2 at a rising ring_clk edge between
-  // MBIST_PHASE_MIN_NS and MBIST_PHASE_MAX_NS after a rising clk edge. That edge and the next two
-  // then stay at least 0.5 ns from a rising clk edge, so the cycle in which the core sees the start
-  // is the same in every test whichever of them raises the request, and a core reset at the next
-  // falling clk edge comes before the core can see it
-  task automatic ring_mbist_write(input logic [7:0] value, input bit start_reads);
-    longint driven;
-    real    edge_time;
-    real    offset;
-    real    phase;
-
-    forever begin
-      edge_time = $realtime + 3.5 * RING_PERIOD_NS;
-      offset = edge_time - last_clk_rise;
-      phase = offset - period_ns * $floor(offset / period_ns);
-      if (phase >= MBIST_PHASE_MIN_NS && phase <= MBIST_PHASE_MAX_NS) break;
-      ring_idle(1);
-    end
-    ring_tick(1'b1, {COMMAND_WRITE, 6'd0}, 1'b1, {COMMAND_SERVED, 6'd0}, 1'b1, driven);
-    ring_tick(1'b0, ADDRESS_MBIST_CONTROL, 1'b0, ADDRESS_MBIST_CONTROL, 1'b1, driven);
-    ring_tick(1'b0, value, 1'b0, value, 1'b1, driven);
-    @(posedge ring_clk);
-    offset = $realtime - last_clk_rise;
-    if (offset < MBIST_PHASE_MIN_NS - 0.01 || offset > MBIST_PHASE_MAX_NS + 0.01) begin
-      report_error($sformatf("MBIST_CONTROL written %0.3f ns after a rising clk edge", offset));
-    end
-    mbist_served_cycle.push_back(cycle);
-    mbist_served_ring.push_back(driven);
-    mbist_writes_served++;
-    if (start_reads) begin
-      ring_start_reads(value);
-    end else begin
-      ring_idle(3);
-    end
-  endtask
-
-  // MBIST_STATUS and MBIST_CONTROL read back to back from the cycle after the write of a start taken by an idle
-  // core. The push that carries the answer loads MBIST_STATUS before the core raises its acknowledge, and the ring
-  // side lowers the request two edges after its synchroniser first samples that acknowledge, so the status read
-  // three edges before the first read with the start bit clear must already show the answer
-  task automatic ring_start_reads(input logic [7:0] value);
-    longint     driven;
-    longint     data_cycle[2 * START_READ_PAIRS];
-    logic [7:0] status;
-    logic [7:0] control;
-    bit         status_answered;
-    bit         control_answered;
-    string      reads;
-
-    for (int index = 0; index < 2 * START_READ_PAIRS; index++) begin
-      ring_tick(1'b1, {COMMAND_READ, 6'd0}, 1'b1, {COMMAND_SERVED, 6'd0}, 1'b1, driven);
-      ring_tick(1'b0, index % 2 == 0 ? ADDRESS_MBIST_STATUS : ADDRESS_MBIST_CONTROL, 1'b0,
-                index % 2 == 0 ? ADDRESS_MBIST_STATUS : ADDRESS_MBIST_CONTROL, 1'b1, driven);
-      ring_tick(1'b0, 8'($urandom), 1'b0, 8'h00, 1'b0, driven);
-      data_cycle[index] = driven + 2;
-    end
-    ring_idle(3);
-
-    status_answered = 1'b0;
-    control_answered = 1'b0;
-    reads = "";
-    for (int pair = 0; pair < START_READ_PAIRS; pair++) begin
-      status = ring_history[int'(data_cycle[2 * pair] % 64)];
-      control = ring_history[int'(data_cycle[2 * pair + 1] % 64)];
-      reads = {reads, $sformatf(" %02h %02h", status, control)};
-      if (!status[0] || status[7] || (status_answered && status != 8'h01)) begin
-        report_error($sformatf("MBIST_STATUS reads %02h in read %0d after the start %02h, before the test", status,
-                               pair, value));
-      end
-      status_answered = status_answered || status == 8'h01;
-      if (control[7:1] !== {2'b00, value[5:1]} || (control_answered && control[0])) begin
-        report_error($sformatf("MBIST_CONTROL reads %02h in read %0d after the start %02h", control, pair, value));
-      end
-      if (!control[0] && !control_answered && status != 8'h01) begin
-        report_error($sformatf("MBIST_CONTROL reads %02h three ring_clk cycles after MBIST_STATUS read %02h: the start was answered before the status showed it",
-                               control, status));
-      end
-      control_answered = control_answered || !control[0];
-    end
-    if (!control_answered) begin
-      report_error($sformatf("MBIST_CONTROL bit 0 still set %0d ring_clk cycles after the start %02h",
-                             6 * START_READ_PAIRS, value));
-    end
-    $display("start %02h: MBIST_STATUS and MBIST_CONTROL read%s", value, reads);
-  endtask
-
   task automatic ring_execute(input ring_op_t op);
-    logic [7:0] value;
-    longint     read_cycle;
     case (op.kind)
       OP_WRITE: ring_frame(COMMAND_WRITE, 6'd0, op.address, op.data, 0);
       OP_READ: ring_frame(COMMAND_READ, 6'd0, op.address, 8'($urandom), 0);
@@ -798,13 +531,6 @@ module mlsd_tb;
       OP_CUT: ring_frame(op.command, op.hop, op.address, 8'h00, int'(op.count));
       OP_RESET: ring_reset_cycle(int'(op.count), 1'b0);
       OP_RESET_IN_FRAME: ring_reset_cycle(int'(op.count), 1'b1);
-      OP_CHECK: ring_check(op);
-      OP_POLL: begin
-        ring_poll(op, value, read_cycle);
-        ring_results[ring_ops_done + 1] = value;
-        ring_results_cycle[ring_ops_done + 1] = read_cycle;
-      end
-      OP_MBIST: ring_mbist_write(op.data, op.count != 0);
       default: report_error("unknown ring operation");
     endcase
   endtask
@@ -816,8 +542,6 @@ module mlsd_tb;
     ring_in_data = 8'h00;
     ring_cycle = 0;
     ring_ops_done = 0;
-    ring_results.delete();
-    ring_results_cycle.delete();
     bank_control = CONTROL_RESET;
     bank_scale = 8'h00;
     bank_scratch = 8'h00;
@@ -826,7 +550,6 @@ module mlsd_tb;
       ring_expect_set[slot] = 1'b0;
       ring_expect_frame[slot] = 1'b0;
       ring_expect_data[slot] = 8'h00;
-      ring_expect_mask[slot] = 8'hFF;
       ring_expect_care[slot] = 1'b0;
       ring_expect_note[slot] = "";
       ring_seen_data[slot] = 8'h00;
@@ -856,174 +579,15 @@ module mlsd_tb;
     op.address = address;
     op.data = data;
     op.count = 16'(count);
-    op.mask = 8'hFF;
-    op.start = 0;
     ring_queue.push_back(op);
     ring_ops_issued++;
   endtask
-
-  // a read checked against value in the bits of mask; returns its place in the queue
-  function automatic int ring_push_check(input logic [7:0] address, input logic [7:0] value,
-                                         input logic [7:0] mask, input longint start);
-    ring_op_t op;
-    op = '0;
-    op.kind = 4'(OP_CHECK);
-    op.address = address;
-    op.data = value;
-    op.mask = mask;
-    op.start = 32'(start);
-    ring_queue.push_back(op);
-    ring_ops_issued++;
-    return ring_ops_issued;
-  endfunction
-
-  function automatic int ring_push_poll(input logic [7:0] address);
-    ring_op_t op;
-    op = '0;
-    op.kind = 4'(OP_POLL);
-    op.address = address;
-    ring_queue.push_back(op);
-    ring_ops_issued++;
-    return ring_ops_issued;
-  endfunction
 
   task automatic ring_wait();
     while (ring_ops_done != ring_ops_issued) begin
       @(negedge ring_clk);
     end
   endtask
-
-  task automatic ring_wait_for(input int ticket);
-    while (ring_ops_done < ticket) begin
-      @(negedge ring_clk);
-    end
-  endtask
-
-  // a test from an idle core, timed from the edge that served the start
-  task automatic self_test_idle(input int result, input longint written_cycle, input longint written_ring);
-    int     ticket;
-    int     edges_before;
-    int     edges_after;
-    longint first_read;
-    logic [7:0] unused[7];
-
-    quiet_from = written_cycle + 1;
-    quiet_until = written_cycle + take_to_open;
-
-    // in the middle of the test, with a start written that must be ignored
-    while (cycle < written_cycle + MBIST_MIDDLE_CYCLES) begin
-      @(negedge clk);
-    end
-    void'(ring_push_check(ADDRESS_MBIST_STATUS, 8'h01, 8'hFF, 0));
-    void'(ring_push_check(ADDRESS_MBIST_SIGNATURE0, 8'h00, 8'hFF, 0));
-    void'(ring_push_check(ADDRESS_MBIST_SIGNATURE1, 8'h00, 8'hFF, 0));
-    void'(ring_push_check(ADDRESS_MBIST_CONTROL, mbist_control[result], 8'hFF, 0));
-    unused = '{8'h04, 8'h07, 8'h0C, 8'h15, 8'h20, 8'h81, 8'h88};
-    foreach (unused[index]) begin
-      void'(ring_push_check(unused[index], 8'h00, 8'hFF, 0));
-    end
-    ring_push(OP_WRITE, 0, 0, ADDRESS_MBIST_CONTROL, (mbist_written[result] ^ 8'h3E) | 8'h01, 0);
-    void'(ring_push_check(ADDRESS_MBIST_CONTROL, mbist_control[result], 8'hFF, 0));
-    ticket = ring_push_check(ADDRESS_MBIST_STATUS, 8'h01, 8'hFF, 0);
-    ring_wait_for(ticket);
-
-    // MBIST_STATUS must turn to done between two reads. The first leaves the node before the status can
-    // load, take_to_status + 3 clk and a ring_clk after the write's edge. The second leaves after the
-    // interface's bound of take_to_status + 5 clk and 3 ring_clk, counted from the edge after the write's
-    edges_before = int'($floor(((take_to_status + 3) * period_ns + RING_PERIOD_NS) / RING_PERIOD_NS));
-    edges_after = int'($floor(((take_to_status + 5) * period_ns + 4.0 * RING_PERIOD_NS) / RING_PERIOD_NS)) + 1;
-    first_read = written_ring + edges_before - 3;
-    while (ring_cycle < first_read - 12) begin
-      @(negedge ring_clk);
-    end
-    void'(ring_push_check(ADDRESS_MBIST_STATUS, 8'h01, 8'hFF, first_read));
-    void'(ring_push_check(ADDRESS_MBIST_STATUS, mbist_status[result], 8'hFF, first_read + edges_after - edges_before));
-    void'(ring_push_check(ADDRESS_MBIST_SIGNATURE0, mbist_signature[result][7:0], 8'hFF, 0));
-    void'(ring_push_check(ADDRESS_MBIST_SIGNATURE1, mbist_signature[result][15:8], 8'hFF, 0));
-    ticket = ring_push_check(ADDRESS_MBIST_CONTROL, mbist_control[result], 8'hFF, 0);
-    ring_wait_for(ticket);
-    $display("self-test %0d (MBIST_CONTROL %02h): status %02h signature %04h expected, done loaded between ring edges %0d and %0d after the write",
-             result, mbist_written[result], mbist_status[result], mbist_signature[result], edges_before, edges_after);
-  endtask
-
-  function automatic bit ports_active_between(input longint first, input longint last);
-    for (int index = port_active_from.size() - 1; index >= 0; index--) begin
-      if (port_active_from[index] <= last &&
-          (index >= port_active_until.size() || port_active_until[index] > first)) return 1'b1;
-      if (port_active_from[index] < first) break;
-    end
-    return 1'b0;
-  endfunction
-
-  // polled until done, for a test that may wait for the core or meet a ring reset
-  task automatic self_test_poll(input int result, input longint written_cycle, input bit traffic);
-    int     ticket;
-    logic [7:0] value;
-    longint busy_seen;
-    longint done_seen;
-    longint quiet_first;
-    longint quiet_last;
-
-    if (traffic) begin
-      if (axis_count == 0) begin
-        report_error("no AXI4-Stream packet open when the start was written");
-      end else begin
-        $display("start written with %0d bytes of a packet transferred", axis_count);
-      end
-    end
-    busy_seen = 0;
-    forever begin
-      ticket = ring_push_poll(ADDRESS_MBIST_STATUS);
-      ring_wait_for(ticket);
-      value = ring_results[ticket];
-      if (value[1] && !value[0]) break;
-      if (value[0]) busy_seen = ring_results_cycle[ticket];
-      if (value[7] || (!value[0] && value != 8'h00)) begin
-        report_error($sformatf("MBIST_STATUS reads %02h while a test waits or runs", value));
-      end
-      if (cycle - written_cycle > MBIST_POLL_LIMIT_CYCLES) begin
-        report_error($sformatf("MBIST_STATUS still %02h %0d cycles after the start", value, cycle - written_cycle));
-        break;
-      end
-      repeat (8) @(negedge ring_clk);
-    end
-    done_seen = ring_results_cycle[ticket];
-    $display("self-test %0d (MBIST_CONTROL %02h): done seen %0d cycles after the write", result, mbist_written[result],
-             done_seen - written_cycle);
-
-    // the engines run from 3 cycles after the take until take_to_status cycles after it, and the status
-    // loads a push later, so they ran between these two cycles, with a few cycles to spare on each side
-    quiet_first = done_seen - take_to_status + 12;
-    quiet_last = busy_seen - 30;
-    if (busy_seen > written_cycle && ports_active_between(quiet_first, quiet_last)) begin
-      report_error($sformatf("m_axis_tvalid or fe_tent_valid high between cycles %0d and %0d, while the test ran",
-                             quiet_first, quiet_last));
-    end
-    void'(ring_push_check(ADDRESS_MBIST_STATUS, mbist_status[result], 8'hFF, 0));
-    void'(ring_push_check(ADDRESS_MBIST_SIGNATURE0, mbist_signature[result][7:0], 8'hFF, 0));
-    void'(ring_push_check(ADDRESS_MBIST_SIGNATURE1, mbist_signature[result][15:8], 8'hFF, 0));
-    ticket = ring_push_check(ADDRESS_MBIST_CONTROL, mbist_control[result], 8'hFF, 0);
-    ring_wait_for(ticket);
-  endtask
-
-  initial begin : self_test_checker
-    int handled;
-    int result;
-    #1;
-    handled = 0;
-    forever begin
-      wait (mbist_writes_served > handled);
-      result = mbist_write_result[handled];
-      handled++;
-      if (result < 0) continue;
-      if (mbist_kind[result] == "idle") begin
-        self_test_idle(result, mbist_served_cycle[handled - 1], mbist_served_ring[handled - 1]);
-      end else begin
-        self_test_poll(result, mbist_served_cycle[handled - 1], mbist_kind[result] == "traffic");
-      end
-      mbist_checked[result] = 1'b1;
-    end
-  end
 
   // register and protocol checks, none of which changes a setting's effect
   task automatic ring_protocol_checks();
@@ -1101,25 +665,6 @@ module mlsd_tb;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
-    last_clk_rise = $realtime;
-  end
-
-  // spans of cycles with m_axis_tvalid or fe_tent_valid high, for the checks of a polled test
-  always @(posedge clk) begin
-    logic active;
-    active = monitors_on && rst_n === 1'b1 && (m_axis_tvalid !== 1'b0 || fe_tent_valid !== 1'b0);
-    if (active && !port_was_active) port_active_from.push_back(cycle);
-    if (!active && port_was_active) port_active_until.push_back(cycle);
-    port_was_active = active;
-  end
-
-  // the ports stay quiet while a test from an idle core runs
-  always @(posedge clk) begin
-    if (monitors_on && rst_n === 1'b1 && cycle >= quiet_from && cycle < quiet_until &&
-        (m_axis_tvalid !== 1'b0 || fe_tent_valid !== 1'b0)) begin
-      report_error($sformatf("m_axis_tvalid %b fe_tent_valid %b while the self-test runs", m_axis_tvalid,
-                             fe_tent_valid));
-    end
   end
 
   // stream monitor
@@ -1272,14 +817,12 @@ module mlsd_tb;
   longint tent_last_cycle;
   longint tent_last_activity;
   logic   last_rst_n_tent;
-  bit     reset_fallen;
 
   always @(posedge clk) begin
     int expected_symbol;
     int expected_phase;
     if (monitors_on) begin
       if (rst_n !== 1'b1) begin
-        reset_fallen = reset_fallen || last_rst_n_tent === 1'b1;
         if (last_rst_n_tent === 1'b1 && !final_phase) begin
           // every tentative block listed before a reset has come out by then
           if (tent_step != 0 || tent_next != tent_segment_end[tent_segment]) begin
@@ -1299,15 +842,7 @@ module mlsd_tb;
         end
       end else if ($isunknown(fe_tent_valid)) begin
         report_error("fe_tent_valid unknown");
-      end else if (!fe_tent_valid) begin
-        // No block can have been detected since the reset, so the cleared trellis still drives the outputs. The
-        // reset at the start has no falling edge, and flops behind a closed clock gate miss it in simulation.
-        if (reset_fallen && words_since_reset < FRAME_WORDS &&
-            {fe_tent_first, fe_tent_frame, fe_tent_phase, fe_tent_symbol} !== '0) begin
-          report_error($sformatf("fe_tent_first %b frame %0d phase %0d symbol %0d after only %0d words since the reset",
-                                 fe_tent_first, fe_tent_frame, fe_tent_phase, fe_tent_symbol, words_since_reset));
-        end
-      end else begin
+      end else if (fe_tent_valid) begin
         tent_last_activity = cycle;
         if (words_since_reset < FRAME_WORDS) begin
           report_error($sformatf("fe_tent_valid high after only %0d words since the reset", words_since_reset));
@@ -1385,11 +920,6 @@ module mlsd_tb;
   // reset held for some cycles; words sent during it must be ignored
   task automatic core_reset(input int cycles);
     @(negedge clk);
-    core_reset_now(cycles);
-  endtask
-
-  task automatic core_reset_now(input int cycles);
-    probe_drops = 0;
     rst_n <= 1'b0;
     fe_valid <= 1'b0;
     words_since_reset <= 0;
@@ -1409,158 +939,15 @@ module mlsd_tb;
     last_word_cycle = cycle;
   endtask
 
-  // self-test events of the stream
-  task automatic stream_until_served();
-    while (mbist_writes_served < mbist_writes_issued) begin
-      drive_cycle(1'b0, 1'b0, 48'h0);
-    end
-  endtask
-
-  task automatic stream_until_done(input int ticket);
-    while (ring_ops_done < ticket) begin
-      drive_cycle(1'b0, 1'b0, 48'h0);
-    end
-  endtask
-
-  // the next drive_cycle falls in the given cycle
-  task automatic stream_align(input longint target, input string what);
-    if (cycle + 1 > target) begin
-      report_error($sformatf("%s is due in cycle %0d, and the stream is at cycle %0d", what, target, cycle + 1));
-    end
-    while (cycle + 1 < target) begin
-      drive_cycle(1'b0, 1'b0, 48'h0);
-    end
-  endtask
-
-  function automatic int window_low();
-    return take_to_open + 1;
-  endfunction
-
-  // the interface leaves open whether the start counts from the edge that takes byte 2 or the next one
-  function automatic int window_high();
-    return take_to_open + 3 + int'($ceil(RING_PERIOD_NS / period_ns));
-  endfunction
-
-  task automatic first_open(output int offset);
-    if (first_open_low != first_open_high) begin
-      report_error($sformatf("the first cycle that accepts fe_sof after a test is not known: between %0d and %0d",
-                             first_open_low, first_open_high));
-    end
-    offset = first_open_high;
-  endtask
-
-  task automatic send_probe(input int offset, input int relative);
-    int ticket;
-    int first;
-    if (mbist_writes_issued == 0) begin
-      report_error("probe before any write of MBIST_CONTROL");
-      return;
-    end
-    stream_until_served();
-    if (probe_write != mbist_writes_issued) begin
-      probe_write = mbist_writes_issued;
-      probe_offset.delete();
-      probe_cycle.delete();
-      ticket = ring_push_poll(ADDRESS_DROPPED);
-      stream_until_done(ticket);
-      probe_dropped_before = int'(ring_results[ticket]);
-    end
-    if (relative) begin
-      first_open(first);
-      offset += first;
-    end
-    stream_align(mbist_served_cycle[$] + offset, $sformatf("probe at write + %0d", offset));
-    drive_word(0, 1'b1, {16'($urandom), 32'($urandom)});
-    probe_offset.push_back(offset);
-    probe_cycle.push_back(cycle);
-  endtask
-
-  // DROPPED counts the probes that were accepted, which are the last ones of the test
-  task automatic probe_outcome();
-    int ticket;
-    int accepted;
-    int count;
-    bit taken;
-
-    count = probe_offset.size();
-    while (cycle < probe_cycle[$] + PROBE_SETTLE_CYCLES) begin
-      drive_cycle(1'b0, 1'b0, 48'h0);
-    end
-    ticket = ring_push_poll(ADDRESS_DROPPED);
-    stream_until_done(ticket);
-    accepted = (int'(ring_results[ticket]) - probe_dropped_before) & 255;
-    if (accepted > count) begin
-      report_error($sformatf("DROPPED rose by %0d for %0d probes", accepted, count));
-      accepted = count;
-    end
-    for (int index = 0; index < count; index++) begin
-      taken = index >= count - accepted;
-      if (taken && probe_offset[index] < first_open_high) first_open_high = probe_offset[index];
-      if (!taken && probe_offset[index] + 1 > first_open_low) first_open_low = probe_offset[index] + 1;
-      if (taken && probe_offset[index] < window_low()) begin
-        report_error($sformatf("fe_sof accepted at write + %0d, before the test can have ended", probe_offset[index]));
-      end
-      if (!taken && probe_offset[index] > window_high()) begin
-        report_error($sformatf("fe_sof ignored at write + %0d, after the test must have ended", probe_offset[index]));
-      end
-    end
-    if (first_open_low > first_open_high) begin
-      report_error($sformatf("probes disagree: fe_sof accepted from write + %0d but ignored at write + %0d",
-                             first_open_high, first_open_low - 1));
-    end
-    $display("probes at write + %0d to %0d: %0d of %0d accepted; first accepting cycle write + %0d to %0d", probe_offset[0],
-             probe_offset[$], accepted, count, first_open_low, first_open_high);
-    probe_drops += accepted;
-    probe_offset.delete();
-    probe_cycle.delete();
-  endtask
-
-  task automatic mbist_done(input int result);
-    if (!mbist_checked.exists(result)) begin
-      report_error($sformatf("no result %0d in expected_mbist.txt", result));
-      return;
-    end
-    while (!mbist_checked[result]) begin
-      drive_cycle(1'b0, 1'b0, 48'h0);
-    end
-    if (probe_offset.size() != 0) begin
-      probe_outcome();
-    end
-  endtask
-
-  task automatic mbist_start(input logic [7:0] value, input int result);
-    if (result >= 0 && (!mbist_written.exists(result) || mbist_written[result] !== value)) begin
-      report_error($sformatf("MBIST_CONTROL write %02h does not match result %0d of expected_mbist.txt", value, result));
-    end
-    ring_push(OP_MBIST, 0, 0, ADDRESS_MBIST_CONTROL, value, int'(result >= 0 && mbist_kind[result] == "idle"));
-    mbist_write_result.push_back(result);
-    mbist_writes_issued++;
-  endtask
-
-  // the core reset falls at the first falling clk edge after the edge that served the write
-  task automatic start_reset(input int cycles);
-    wait (mbist_writes_served == mbist_writes_issued);
-    @(negedge clk);
-    if (cycle != mbist_served_cycle[$]) begin
-      report_error($sformatf("core reset %0d cycles after the write of MBIST_CONTROL", cycle - mbist_served_cycle[$]));
-    end
-    core_reset_now(cycles);
-  endtask
-
   task automatic run_stimulus();
     int next_word;
-    int first;
     for (int line = 0; line < stimulus_kind.size(); line++) begin
       if (stimulus_kind[line] == "W") begin
         drive_word(stimulus_first[line], stimulus_second[line] != 0, stimulus_word[line]);
       end else if (stimulus_kind[line] == "C") begin
         ring_push(OP_WRITE, 0, 0, 8'(stimulus_first[line]), 8'(stimulus_second[line]), 0);
-      end else if (stimulus_text[line] == "core_reset" || stimulus_text[line] == "start_reset") begin
-        if (stimulus_text[line] == "start_reset") begin
-          start_reset(stimulus_first[line]);
-        end else begin
-          core_reset(stimulus_first[line]);
-        end
+      end else if (stimulus_text[line] == "core_reset") begin
+        core_reset(stimulus_first[line]);
         next_word = -1;
         for (int ahead = line + 1; ahead < stimulus_kind.size(); ahead++) begin
           if (stimulus_kind[ahead] == "W") begin
@@ -1589,22 +976,6 @@ module mlsd_tb;
       end else if (stimulus_text[line] == "tready_low") begin
         tready_low_until <= cycle + stimulus_first[line];
         backpressure_seen <= 1'b1;
-      end else if (stimulus_text[line] == "idle") begin
-        repeat (stimulus_first[line]) drive_cycle(1'b0, 1'b0, 48'h0);
-      end else if (stimulus_text[line] == "mbist") begin
-        mbist_start(8'(stimulus_first[line]), stimulus_second[line]);
-      end else if (stimulus_text[line] == "probe") begin
-        send_probe(stimulus_first[line], stimulus_second[line]);
-      end else if (stimulus_text[line] == "after_test") begin
-        stream_until_served();
-        first_open(first);
-        stream_align(mbist_served_cycle[$] + first, "the first word after the test");
-      end else if (stimulus_text[line] == "read") begin
-        void'(ring_push_check(8'(stimulus_first[line]), 8'(stimulus_second[line]), stimulus_word[line][7:0], 0));
-      end else if (stimulus_text[line] == "ring_wait") begin
-        stream_until_done(ring_ops_issued);
-      end else if (stimulus_text[line] == "mbist_done") begin
-        mbist_done(stimulus_first[line]);
       end
     end
   endtask
@@ -1668,7 +1039,7 @@ module mlsd_tb;
     // counters over the ring, once the last push has settled
     repeat (200) @(negedge clk);
     counter_expected[0] = (status_blocks - missing) % 256;
-    counter_expected[1] = (status_dropped + probe_drops) % 256;
+    counter_expected[1] = status_dropped % 256;
     counter_expected[2] = status_alone % 256;
     counter_expected[3] = status_long % 256;
     counter_expected[4] = missing % 256;
@@ -1720,25 +1091,10 @@ module mlsd_tb;
     tent_last_cycle = 0;
     last_rst_n = 1'b0;
     last_rst_n_tent = 1'b0;
-    reset_fallen = 1'b0;
     last_tvalid = 1'b0;
     last_transfer = 1'b0;
     last_tdata = 8'h00;
     last_tlast = 1'b0;
-    last_clk_rise = 0.0;
-    mbist_writes_issued = 0;
-    mbist_writes_served = 0;
-    mbist_file_needed = 1'b0;
-    take_to_open = 0;
-    take_to_status = 0;
-    quiet_from = 0;
-    quiet_until = 0;
-    port_was_active = 1'b0;
-    probe_write = 0;
-    probe_dropped_before = 0;
-    probe_drops = 0;
-    first_open_low = 0;
-    first_open_high = 1 << 30;
 
     if (!$value$plusargs("case=%s", case_name)) begin
       case_name = "";
@@ -1754,9 +1110,6 @@ module mlsd_tb;
     load_axis();
     load_tent();
     load_status();
-    if (mbist_file_needed) begin
-      load_mbist();
-    end
     $display("case %s: %0d stimulus lines, %0d blocks, %0d tentative blocks, %0d segments", case_name,
              stimulus_kind.size(), axis_expected.size(), tent_symbols.size(), axis_segment_end.size());
     if (axis_segment_end.size() != tent_segment_end.size()) begin
@@ -1769,9 +1122,6 @@ module mlsd_tb;
       if (stimulus_text[line] == "core_reset") watchdog_cycles += stimulus_first[line] + 8;
       if (stimulus_text[line] == "ring_reset") watchdog_cycles += 4 * stimulus_first[line] + 64;
       if (stimulus_text[line] == "tready_low") watchdog_cycles += stimulus_first[line];
-      if (stimulus_text[line] == "idle") watchdog_cycles += stimulus_first[line];
-      if (stimulus_text[line] == "start_reset") watchdog_cycles += stimulus_first[line] + 8;
-      if (stimulus_text[line] == "mbist") watchdog_cycles += 12000;
     end
 
     // both resets, the core released first with a word in its first cycle
