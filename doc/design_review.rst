@@ -455,8 +455,10 @@ been made yet: each is planned for the self-test's first landing or for release 
      - serious
      - the read gate also opens for a BIST read, enabled by the engine's flop ``bist_capture``; ``read_valid``
        stays functional.
-     - planned: the test from idle after reset in ``tb/mlsd_tb.sv`` (status 0x02, signature 0xD11E), the fault bench
-       under ``tests/`` (stuck-at 1 in each memory), and the gated-bank bench's ``memory_read`` run
+     - the ``self_test`` run of release 1.5's testbench (``tb/release_1_5/``): seven tests from an idle core, 0x02
+       and 0xD11E without a compare check; the memory fault bench ``tests/mbist/`` (stuck-at 1 and a bit that cannot
+       rise in each memory flag exactly that memory, ``runs/mbist_faults.rst``); the gated-bank bench's
+       ``memory_read`` run, whose fault follows the gate's new enable
    * - DR-37
      - One launch flop for each BIST pin, as the functional inputs have, is 341 flops (21,655 um2), and the 288
        bits' compare adds about 4,200 um2: about 37,800 um2 placed, 1,192,400 um2 of cells (52.39%) against a goal
@@ -466,9 +468,9 @@ been made yet: each is planned for the self-test's first landing or for release 
      - the engines' own state flops drive the pins from beside the macro and ``A_BIST_DIN`` fans out from two
        flops; a budget of 32,000 um2 counted item by item, signatures included; the goal becomes at most
        1,190,000 um2 (52.30%).
-     - the synthesized area of the self-test's logic by item (specification, Self-test area): 35,625 um2 before
-       the scan flops, over the budget, about 41,000 um2 expected after routing. Planned: cell area and utilisation
-       at the trial placement (``make targets-check``) and at sign-off (goal ``cell_area_um2``)
+     - not met: synthesis gives the self-test's logic 35,625 um2 before the scan flops, and the routed trials
+       about 40,000 um2 of its own cells; three layout attempts missed the 52.5% window (53.43%, 53.13%, 52.81%,
+       ``runs/mbist.rst``), so there is no release 1.5
    * - DR-38
      - With fault-free memory models every read matches, so a mutant that counts a down element up, holds the solid
        background or sticks one compare lane at "equal" still ends with done, no fail and the same 5,120 cycles. No
@@ -478,9 +480,9 @@ been made yet: each is planned for the self-test's first landing or for release 
      - a 16-bit signature in each engine over every operation (element, address, write, background, data bits) and
        every bit's compare result, folded across the five into MBIST_SIGNATURE, readable over the ring, with its
        fault-free and compare-check values from the model.
-     - planned: the signature checks of the main bench's self-test runs, and the mutant draw at the first landing of
-       the self-test RTL; the model's checks in ``tests/model/`` (a changed element or background changes the
-       signature)
+     - the signature checks of the two self-test runs (every compare-check setting against the model); the model's
+       checks in ``tests/model/``; the mutant draw at the first landing, judged without extra benches: 25 of 30 over
+       all modules (bar 26) and 18 of 20 in control, no survivor in the engines (``runs/mutation_survivors.rst``)
    * - DR-39
      - Each reset clears only its own side of a handshake, so the ring side holds a start request up until it sees
        the acknowledge. A core reset while the request waits for an idle core makes the test run again after the
@@ -491,16 +493,17 @@ been made yet: each is planned for the self-test's first landing or for release 
        waiting or running test, and a request seen within the 31-cycle settling time after a core reset is
        answered and not run. The reset's break of the datasheet rule is accepted and written down, and the
        assertion holds outside reset.
-     - planned: each reset alone during a waiting and during a running test in ``tb/mlsd_tb.sv``, with the
-       assertion active in every run
+     - the ``self_test_traffic`` run: a core reset and a ring reset each while a test waits and while one runs,
+       and a start written before a core reset in ``self_test``, with the assertion ``bist_enable_idle`` active in
+       every run
    * - DR-40
      - MBIST_CONTROL, the ring side of the status and signature and the handshake's ring side run on ``ring_clk``.
        On a ``clk`` chain they fail the floorplan and scan check, and in shift a ring flop (0.359 ns insertion, fast
        corner) feeding a ``clk`` flop (0.727 ns) misses hold by about 0.32 ns.
      - minor
      - the new ``ring_clk`` flops go on chain 7, and the new ``clk`` flops on chains 0 to 6.
-     - planned: the scan-shift simulation through every chain, and the floorplan and scan check in continuous
-       integration
+     - on trial T4's routed netlist (``runs/mbist.rst``): the scan-shift simulation chained 8,010 of 8,010 flops,
+       chain 7 holding the 181 ``ring_clk`` flops, and the routed floorplan and scan check passed
    * - DR-41
      - ``A_BIST_EN`` has no timing arc in the Liberty of any of the three macros at either corner, so its path is
        never timed, while the datasheet's idle cycle assumes it settles within one. The new handshake's synchroniser
@@ -509,4 +512,5 @@ been made yet: each is planned for the self-test's first landing or for release 
      - minor
      - a maximum delay of one ``clk`` period on every path to ``A_BIST_EN``, with its reason, reported with the
        memory pins; the handshake's synchronisers, held bits and the wider push join the crossing lists.
-     - planned: sign-off's slack check (the maximum delays) and crossings check, and the memory-pin report
+     - sign-off's crossings check on trial T4 (10 of 10 items) and its slack check, which met the ``A_BIST_EN``
+       bounds on T4 and T5; the memory-pin report with ``A_BIST_EN`` was not run, as no trial has timing views

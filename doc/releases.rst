@@ -39,6 +39,11 @@ folder. The release records in ``runs/`` hold each release's runs and figures.
        and 75aa890e...
      - ``runs/release_1_4.rst``
 
+There is no release 1.5. The memory self-test that it was to add is on main from the commits after b1d226f, but its
+layout missed the utilisation window in three attempts, so ``make signoff`` on main builds a layout that is not
+signed off (``runs/mbist.rst``). Release 1.4 is built from commit c4c8442, or from b1d226f, which builds the same
+layout with the renewed integration notes (``runs/release_1_4.rst``, run M).
+
 The GDS of releases 1.0 and 1.1 carries the date of its build in its header, and a rebuilt GDS differs from the
 released one there alone. Their DEF and netlists are the same. The README of commit 9b8c7e7 still describes release
 1.1, and release 1.2's record is ``runs/release_1_2.rst`` of the later commits. Release 1.2's ``make signoff`` took

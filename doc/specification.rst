@@ -1326,13 +1326,14 @@ supply.
 Self-test verification
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The self-test's runs are part of ``tb/mlsd_tb.sv``, written from this section and the interface by someone other
-than the author of the RTL: a test from idle after reset with its signature, a start requested in mid-traffic, each
+The self-test's runs are part of release 1.5's testbench, written from this section and the interface by someone
+other than the author of the RTL: a test from idle after reset with its signature, a start requested in mid-traffic, each
 reset alone during a test, the compare check on each memory, and a frame in the first cycle after a test ends. A
 bench of its own under ``tests/`` puts faults into the macros' simulation models (stuck-at 0 and 1, a transition
 fault, a coupling between two words, two addresses decoded as one) in each memory in turn, and the test must flag
-exactly that memory. The mutant draw runs at the first landing of the self-test RTL. Until the bench is locked again,
-it differs from release 1.4's locked bench and stands in ``signoff/pending``.
+exactly that memory. The mutant draw runs at the first landing of the self-test RTL. Until the locked testbench
+follows it, release 1.5's testbench stands in ``tb/release_1_5/`` beside the locked one and runs as an extra bench,
+because the sign-off command refuses an open row for the lock (``tb/release_1_5/README.rst``).
 
 Fallback
 ~~~~~~~~
@@ -1340,6 +1341,13 @@ Fallback
 If three well-founded attempts, each at a distinct cause in the reports, miss 160 MHz or the utilisation window
 with the self-test in, there is no release 1.5. The work is kept with its records, release 1.4 stays the hand-off,
 and the README says so.
+
+This is what happened. Three attempts, each at a cause found in the reports of the one before, missed the window of
+52.5%: 53.43%, 53.13% and 52.81% (``runs/mbist.rst``). The last met every timing check at 160 MHz and the power goal
+(45.72 mW), with 1,205,206 um2 of cells against the goal of 1,190,000 um2. The self-test's own cells take about
+40,000 um2 after scan replacement, against the 32,000 um2 of the budget above, and the goal leaves 35,370 um2 above
+release 1.4 for them and for all that the layout adds. There is therefore no release 1.5, and release 1.4 stays the
+hand-off.
 
 Unit interfaces
 ---------------

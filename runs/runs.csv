@@ -81,3 +81,12 @@ route-24,release_1_4.rst,c4c8442,second clean build (make route at 4 threads; GD
 drc-12,release_1_4.rst,c4c8442 (release 1.4),the kit's density rules (6 min; no fill; minimum densities missed),,,,,72,
 notes-1,release_1_4.rst,c4c8442 (release 1.4),notes tables on release 1.3's reports: 8 of 9 differ; the fault fails on the chain table,,,,,,
 signoff-m,release_1_4.rst,b1d226f (release 1.4 notes),documents-only make signoff from an empty build (33 min; SIGNOFF PASS 31; notes tables equal; GDS equal run C's),0.125,,0.051,,0,1154630
+route-25,mbist.rst,d433c92 (self-test),trial T1: engines in strips along the pin edges (partial sign-off; 53.43%),-0.239,,0.024,,,1223610
+route-26,mbist.rst,d433c92 (self-test),trial T2: capture flops at the pin edges and engines set back in the channel (partial sign-off; 53.25%),-1.136,,-0.023,,,1218214
+route-27,mbist.rst,d433c92 (self-test),trial T3: engines beside the ends of the pin edges (partial sign-off; 53.13%),-0.474,,0.042,,,1214857
+route-28,mbist.rst,d433c92 (self-test),trial T4: ring group along the north edge and gated subtrees one by one (partial sign-off; 52.81%; one tap net of 10 pins),0.134,,0.033,,,1205206
+route-29,mbist.rst,d433c92 (self-test),trial T5: taps within eight pins (partial sign-off; 53.45%),-0.356,,0.034,,,1224243
+power-4,mbist.rst,d433c92 (self-test),sign-off power over the first test of the self_test run on T4 (54.10 mW),,,,,,
+mutants-15a,mutation_survivors.rst,d433c92 (self-test),mutant draw without extra benches (23 of 30 and 18 of 20),,,,,,
+mutants-15b,mutation_survivors.rst,d433c92 (self-test),mutant draw without extra benches after the bench's answers (25 of 30 and 18 of 20),,,,,,
+faults-15,mbist_faults.rst,d433c92 (self-test),memory fault bench (39 of 39 cases in 32 s),,,,,,

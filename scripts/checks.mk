@@ -209,6 +209,21 @@ power-window: route
 	  && grep -q 'note: activity is counted from' $(POWER_WINDOW_OUT).log \
 	  || { echo "power-window: no power figure over the window"; exit 1; }
 
+# sign-off power check while the memory self-test runs, for the tester's supply
+POWER_SELFTEST_OUT ?= build/signoff/mlsd_selftest
+POWER_SELFTEST_CONFIG ?= signoff/mlsd_selftest.toml
+
+.PHONY: power-selftest
+power-selftest: route
+	@mkdir -p $(dir $(POWER_SELFTEST_OUT))
+	@status=0; \
+	$(SIGNOFF) run $(POWER_SELFTEST_CONFIG) --only power -j 4 --out $(POWER_SELFTEST_OUT) \
+	  > $(POWER_SELFTEST_OUT).log 2>&1 || status=$$?; \
+	cat $(POWER_SELFTEST_OUT).log; \
+	[ $$status -eq 0 ] && grep -q '^PASS  *power' $(POWER_SELFTEST_OUT).log \
+	  && grep -q 'note: activity is counted from' $(POWER_SELFTEST_OUT).log \
+	  || { echo "power-selftest: no power figure over the test"; exit 1; }
+
 # Tables of the integration notes, written from the release run's reports. The check runs after the scan-shift and
 # views checks of the same make call, and fails when a table differs from the committed one in doc/tables/, so that a
 # release whose notes were not renewed cannot pass.

@@ -18,6 +18,14 @@ Earlier releases and how to build them: `doc/releases.rst`. The integration note
 from commit b1d226f, whose documents-only `make signoff` from an empty build folder passed with the same GDS and
 checked the notes' generated tables against its own run (`runs/release_1_4.rst`, run M).
 
+There is no release 1.5. Its memory self-test of the five macros (the specification's and the interface's Release
+1.5 sections) is designed, verified and on main, but three layout attempts at 160 MHz, each at a cause of its own in
+the reports, missed the utilisation window of 52.5% (53.43%, 53.13% and 52.81%), and the best had 1,205,206 um2 of
+cells against the goal of 1,190,000 um2: the self-test's own cells take about 40,000 um2 against the 32,000 um2
+planned (`runs/mbist.rst`). Under the specification's fallback rule release 1.4 stays the hand-off. `make signoff` on
+main builds the self-test's layout, which is not signed off; release 1.4 is built from its own commit
+(`doc/releases.rst`).
+
 ## Targets and results
 
 Release 1.3's figures are those of its release run (`runs/release_1_3.rst`, run C), release 1.4's those of its own
@@ -47,14 +55,24 @@ Release 1.3's figures are those of its release run (`runs/release_1_3.rst`, run 
 
 ## Closed and open
 
-Closed: the specification, interface and integration notes (`doc/`), the design review DR-1 to DR-35, the reference
+Closed: the specification, interface and integration notes (`doc/`), the design review DR-1 to DR-41, the reference
 model, the RTL at full size, the testbenches with their faults, the constraints, the flow from synthesis to GDS, the
 hand-off set with its manifest, the power record (`make power-breakdown`, `make power-budget`), the clock-group and
 the project's own sign-off scripts. The integration notes describe release 1.4 throughout, and the tables that come
 from its release run's reports are generated (`doc/tables/`) and checked by `make signoff` against its own run.
-`signoff/pending` is empty.
+
 
 Open, and not checked:
+
+- No release 1.5 (above). `signoff/pending` lists what main's self-test layout and bench miss: the cell-area goal, a
+  recovery path of the core reset in the last trial, and the mutant draw over all modules (25 of 30 against 26; its
+  five survivors lie in release 1.4's logic and changed no output in any run, `runs/mutation_survivors.rst`). No
+  whole sign-off run was made on a self-test layout.
+- The self-test's testbench stands in `tb/release_1_5/` and runs as an extra bench, beside the locked testbench of
+  release 1.4, because the sign-off command refuses an open row for the lock ("the lock can't be left open"), so it
+  does not count at a release until the locked copy follows it (`tb/release_1_5/README.rst`). Under
+  `+verilator+rand+reset+2` it fails, because flops behind closed clock gates keep their initial values where the
+  simulator sees no falling reset edge; gate-level simulation of it was not run.
 
 - The block carries no metal fill; the kit's density rules read every layer but GatPoly below its minimum, so the
   chip's fill must cover the block (`doc/integration.rst`, Fill and metal density).
@@ -76,11 +94,13 @@ with NumPy, the IHP SG13G2 kit in `$PDK_ROOT`, and the `signoff` command, which 
 
 | command | result |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the flow through placement with its checks, equivalence of the placed netlist with the RTL, and the early sign-off run |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the memory fault bench, the flow through placement with its checks, equivalence of the placed netlist with the RTL, and the early sign-off run |
 | `make place` / `make route views` | synthesis to placement; clock tree, routing, GDS and the hand-off views (`build/flow/`) |
 | `make signoff` | the sign-off run, the hand-off set in `build/handoff/` with its manifest, and the project's own checks |
 | `make clock-groups CLOCK_SPEF_DIR=build/signoff/mlsd/parasitics` | clock arrival by sink group, the port group and the memories' offsets on sign-off's extraction |
 | `make power-breakdown`, `make power-budget`, `make power-window` | power by part, unit, bank and clock-tree level; gating candidates; the steady-state window |
+| `make power-selftest` | sign-off's power check over the first memory self-test of the `self_test` run (`signoff/mlsd_selftest.toml`) |
+| `tests/mbist/run.sh` (in `make ci`) | the memory fault bench: 35 faults, each of which the self-test must flag in exactly its memory |
 | `make notes-tables` | the tables of `doc/integration.rst` in `doc/tables/`, written from the last sign-off run's reports (the kit's density rules included); `make signoff` checks them against that run |
 
 `build/` is a scratch folder that everything in it is rebuilt into from the committed files; point it at a cache disk
