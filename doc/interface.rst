@@ -250,6 +250,10 @@ memory and a 16-bit signature of the whole test. The sequence, the signature and
 in *gorizia-mlsd specification*, section Release 1.5. The memories are numbered 0 ``u_blk_ram0``, 1 ``u_blk_ram1``,
 2 ``u_pilot_ram``, 3 ``u_dec_ram0`` and 4 ``u_dec_ram1``.
 
+Release 1.5 has not been released, because its layout missed the utilisation window (*gorizia-mlsd specification*,
+Release 1.5, Fallback). The released block is release 1.4, in which the self-test registers are unused addresses and
+read 0. This section describes the self-test of the RTL, for a later release.
+
 Self-test registers
 ~~~~~~~~~~~~~~~~~~~
 
