@@ -160,10 +160,25 @@ to 1,120 ``clk`` flops, chain 7 of 181 ``ring_clk`` flops) and shifted a pattern
 floorplan and scan check passed (DR-40). Sign-off's crossings check passed on it with the self-test's handshake in
 its list (DR-41).
 
+Placement on main
+-----------------
+
+``make ci`` on a clean clone of 53528ac (run ci-15) passed every step but one: the fault bench (39 of 39), the
+placement's constraint checks, equivalence of the placed netlist with the self-test RTL (equivalent, with scan held
+off) and the early sign-off run. The floorplan check failed on the placement's cell area::
+
+  check_floorplan: FAIL cell area 1147860 um2 already exceeds the planned 1118000 um2
+
+The core of release 1.0's outline was sized for 1,118,000 um2 of placed cells, so this is the same miss as the
+routed trials', seen one stage earlier. The check now reports it as open while ``signoff/pending`` lists the
+cell-area goal, and still fails on it with that row taken away (a scratch pending file without it gave the line
+above and exit status 1).
+
 Not checked
 -----------
 
-No whole sign-off run was made on any trial, and no timing views, equivalence, gate-level simulation, DRC or LVS. The
+No whole sign-off run was made on any trial, and no timing views, gate-level simulation, DRC or LVS. Equivalence was
+checked only on the placed netlist of ``make ci``. The
 memory-pin report with ``A_BIST_EN`` needs the views and was not run; sign-off's slack check timed the
 ``A_BIST_EN`` bounds in T4 and T5 and found them met. The area of the self-test alone is counted by the names that
 synthesis keeps (flops and gates); its other logic is inferred from the change of the unnamed logic, which also

@@ -90,3 +90,4 @@ power-4,mbist.rst,d433c92 (self-test),sign-off power over the first test of the 
 mutants-15a,mutation_survivors.rst,d433c92 (self-test),mutant draw without extra benches (23 of 30 and 18 of 20),,,,,,
 mutants-15b,mutation_survivors.rst,d433c92 (self-test),mutant draw without extra benches after the bench's answers (25 of 30 and 18 of 20),,,,,,
 faults-15,mbist_faults.rst,d433c92 (self-test),memory fault bench (39 of 39 cases in 32 s),,,,,,
+ci-15,mbist.rst,53528ac (self-test),make ci on a clean clone: every step passed but the floorplan check (placement 1147860 um2 over the planned 1118000 um2),,,,,,1147860

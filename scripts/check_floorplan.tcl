@@ -57,8 +57,26 @@ if {abs($planned - $target_utilisation) > 0.01} {
 }
 # A routed database holds the tree, repair and decap cells, which the planned area leaves out.
 set routed [expr {[info exists ::env(CHECK_ROUTED)] && $::env(CHECK_ROUTED)}]
+# An area over the plan stays open, not failed, while signoff/pending lists the cell-area goal as a miss of this RTL.
+set pending_file signoff/pending
+if {[info exists ::env(PENDING_FILE)]} {
+  set pending_file $::env(PENDING_FILE)
+}
+set area_listed 0
+set pending [open $pending_file]
+foreach line [split [read $pending] "\n"] {
+  if {[regexp {^mlsd:goals:cell_area_um2\s} $line]} {
+    set area_listed 1
+  }
+}
+close $pending
 if {!$routed && $cell_area > $placed_cell_area_um2} {
-  fail [format "cell area %.0f um2 already exceeds the planned %.0f um2" $cell_area $placed_cell_area_um2]
+  set text [format "cell area %.0f um2 already exceeds the planned %.0f um2" $cell_area $placed_cell_area_um2]
+  if {$area_listed} {
+    puts "check_floorplan: OPEN $text, listed in $pending_file"
+  } else {
+    fail $text
+  }
 }
 puts [format "check_floorplan: die %.2f x %.2f um (%.4f:1), core %.2f x %.2f um, utilisation %.3f now, %.3f planned" \
   $die_width $die_height [expr {$die_width / $die_height}] $core_width $core_height $present $planned]

@@ -67,7 +67,9 @@ Open, and not checked:
 - No release 1.5 (above). `signoff/pending` lists what main's self-test layout and bench miss: the cell-area goal, a
   recovery path of the core reset in the last trial, and the mutant draw over all modules (25 of 30 against 26; its
   five survivors lie in release 1.4's logic and changed no output in any run, `runs/mutation_survivors.rst`). No
-  whole sign-off run was made on a self-test layout.
+  whole sign-off run was made on a self-test layout. The floorplan check of `make ci` reports the self-test's
+  placement (1,147,860 um2 of cells against the 1,118,000 um2 that sized the core) as open rather than failed while
+  `signoff/pending` lists the cell-area goal, and fails on it without that row.
 - The self-test's testbench stands in `tb/release_1_5/` and runs as an extra bench, beside the locked testbench of
   release 1.4, because the sign-off command refuses an open row for the lock ("the lock can't be left open"), so it
   does not count at a release until the locked copy follows it (`tb/release_1_5/README.rst`). Under
