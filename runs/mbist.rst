@@ -174,6 +174,24 @@ routed trials', seen one stage earlier. The check now reports it as open while `
 cell-area goal, and still fails on it with that row taken away (a scratch pending file without it gave the line
 above and exit status 1).
 
+Random start state
+------------------
+
+The release 1.5 testbench was built in Verilator with ``--x-initial unique --x-assign unique`` and run with
+``+verilator+rand+reset+2``, so that every flop starts from a random value, on the RTL of 53528ac:
+
+==========================================  ====================================================================
+build                                       result
+==========================================  ====================================================================
+assertions in, seed 3                       stops at 3 ns: ``traceback.sv:317`` (wrapper read latency) fails
+assertions compiled out, seeds 1 and 2      every run of the twelve passes (24 of 24)
+release 1.4 (c4c8442), locked testbench     stops at 3 ns: ``traceback.sv:247`` fails
+==========================================  ====================================================================
+
+The concurrent assertions of ``traceback`` are not disabled while the core reset is asserted, so a random start
+trips them at the first ``clk`` edge in reset, in release 1.4 as in 1.5. The flops behind the self-test's closed
+clock gates, which see no clock edge during reset, did not change any result in the 24 runs.
+
 Not checked
 -----------
 

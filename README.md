@@ -72,9 +72,11 @@ Open, and not checked:
   `signoff/pending` lists the cell-area goal, and fails on it without that row.
 - The self-test's testbench stands in `tb/release_1_5/` and runs as an extra bench, beside the locked testbench of
   release 1.4, because the sign-off command refuses an open row for the lock ("the lock can't be left open"), so it
-  does not count at a release until the locked copy follows it (`tb/release_1_5/README.rst`). Under
-  `+verilator+rand+reset+2` it fails, because flops behind closed clock gates keep their initial values where the
-  simulator sees no falling reset edge; gate-level simulation of it was not run.
+  does not count at a release until the locked copy follows it (`tb/release_1_5/README.rst`). From a
+  random start state (`+verilator+rand+reset+2`) its twelve runs pass with two seeds when the RTL's assertions are
+  compiled out, and with them in, an assertion that reset does not disable stops it at the first `clk` edge, as it
+  stops release 1.4's RTL under the locked testbench (`runs/mbist.rst`, Random start state). Gate-level simulation
+  of it was not run.
 
 - The block carries no metal fill; the kit's density rules read every layer but GatPoly below its minimum, so the
   chip's fill must cover the block (`doc/integration.rst`, Fill and metal density).
