@@ -6,6 +6,20 @@ import random
 FRAME_WORDS = 304
 PILOT_WORDS = 48
 LATE_WINDOW = 64
+FRAME_NUMBERS = 128
+
+# memory self-test: frame_ctl's engines in mbist_check bit order, and the core's other two for the fold
+ENGINES = [(256, 48), (256, 48), (64, 64)]
+DECISION_ENGINES = [(256, 64), (256, 64)]
+# MBIST_SIGNATURE for each compare-check setting, as the interface lists them
+INTERFACE_SIGNATURES = {0x00: 0xD11E, 0x01: 0xA588, 0x02: 0x3832, 0x04: 0x1EB8, 0x08: 0x75AD, 0x10: 0x9879,
+                        0x1F: 0x6ED6}
+MARCH = [(+1, None, 0), (+1, 0, 1), (+1, 1, 0), (-1, 0, 1), (-1, 1, 0), (+1, 0, None)]
+# engine cycle of the first operation; self-test control cycles from the first idle cycle to the engine start, and
+# from the engine start to the restart
+FIRST_OPERATION = 2
+START_AFTER_IDLE = 2
+RESTART_AFTER_START = 5125
 
 # testbench timing, in drive cycles
 FIRST_RELEASE = 10
@@ -17,6 +31,9 @@ BUSY_LONGEST = 1500
 WAIT_MARGIN = 20
 BLOCK_READ_CYCLES = 600
 GUARD = 3
+# Unless the core is idle at the take, the engine start is predicted to within a few cycles, so no word of the test
+# may come this close to the predicted restart.
+TEST_GUARD = 30
 
 
 class Stimulus:
@@ -38,6 +55,73 @@ class Stimulus:
     def reset(self, gap, length):
         self.items.append(("R", gap, length, 0))
 
+    def take(self, gap, check):
+        self.items.append(("T", gap, check, 0))
+
+    def resume(self, gap, sof=False):
+        """A word timed from the cycle in which the test's restart is high."""
+        self.items.append(("S", gap, int(sof), self.rng.getrandbits(48)))
+
+
+def run_engine(words, bits, check):
+    """One engine on a good memory: fail flag and signature, from the march sequence and the signature rules."""
+    memory = [0] * words
+    drive = {}
+    mismatch = {}
+    operation = 0
+    for background in (0, 1):
+        for element, (direction, read_value, write_value) in enumerate(MARCH):
+            addresses = range(words) if direction > 0 else range(words - 1, -1, -1)
+            for address in addresses:
+                for write, value in ((0, read_value), (1, write_value)):
+                    if value is None:
+                        continue
+                    even = value ^ (background & address & 1)
+                    odd = value ^ (background & (~address & 1))
+                    word = 0
+                    for bit in range(bits):
+                        word |= (odd if bit & 1 else even) << bit
+                    cycle = FIRST_OPERATION + operation
+                    drive[cycle] = address | (write << 8) | (background << 9) | (element << 10) | (even << 13) | \
+                        (odd << 14)
+                    if write:
+                        memory[address] = word
+                    else:
+                        expected = word ^ ((1 << bits) - 1 if check else 0)
+                        mismatch[cycle + 2] = memory[address] ^ expected
+                    operation += 1
+    signature = 0xFFFF
+    fail = 0
+    for cycle in range(FIRST_OPERATION, FIRST_OPERATION + operation + 2):
+        value = drive.get(cycle, 0)
+        if cycle in mismatch:
+            lanes = 0
+            for bit in range(bits):
+                if (mismatch[cycle] >> bit) & 1:
+                    lanes ^= 1 << (bit % 16 if bit < 48 else (2 * bit) % 16)
+            value ^= lanes
+            fail |= int(mismatch[cycle] != 0)
+        feedback = 0x1021 if signature & 0x8000 else 0
+        signature = ((signature << 1) & 0xFFFF) ^ feedback ^ value
+    return fail, signature
+
+
+def check_interface_table():
+    """The engines folded as MBIST_SIGNATURE must give the interface's table, or the golden values are wrong."""
+    results = {}
+    for words, bits in ENGINES + DECISION_ENGINES:
+        for check in (0, 1):
+            results[(words, bits, check)] = run_engine(words, bits, check)
+    for checks, expected in INTERFACE_SIGNATURES.items():
+        folded = 0
+        for index, (words, bits) in enumerate(ENGINES + DECISION_ENGINES):
+            signature = results[(words, bits, (checks >> index) & 1)][1]
+            folded ^= ((signature << index) | (signature >> (16 - index))) & 0xFFFF
+        if folded != expected:
+            raise ValueError(f"check 0x{checks:02x}: engines fold to 0x{folded:04x}, the interface lists "
+                             f"0x{expected:04x}")
+    return results
+
 
 class FrameModel:
     def __init__(self, settings):
@@ -49,6 +133,11 @@ class FrameModel:
         self.counts = {"dropped": 0, "alone": 0, "long": 0, "pulls": 0}
         self.est_count = 0
         self.last_det = -10 ** 9
+        self.last_est_done = -10 ** 9
+        self.tests = []
+        self.test = None
+        self.sofs_held = 0
+        self.latest_word = 0
         self.restart(FIRST_RELEASE)
 
     def restart(self, release):
@@ -57,17 +146,22 @@ class FrameModel:
         self.last_word = 0
         self.t303 = 0
         self.extra = False
-        self.stalled = False
-        self.stalled_pilot_lost = False
-        self.slot = 1
-        self.buffer = 1
-        self.number = 15
+        self.idle_since = release
+        self.restart_attributes()
         self.frame = None
         self.block = None
         self.ready_at = release + READY_DELAY
         self.ready_pull = self.pull_next
         self.pull_next += 1
         self.completions = []
+
+    def restart_attributes(self):
+        # the first frame accepted after a core reset or a self-test is frame 0 in slot 0 and buffer 0
+        self.stalled = False
+        self.stalled_pilot_lost = False
+        self.slot = 1
+        self.buffer = 1
+        self.number = FRAME_NUMBERS - 1
 
     def held(self, t):
         index = self.ready_pull
@@ -113,11 +207,13 @@ class FrameModel:
     def check_timeout(self, t):
         if self.state == "late" and t - self.t303 > LATE_WINDOW:
             self.state = "idle"
+            self.idle_since = self.t303 + LATE_WINDOW
             if self.block is not None and self.block["state"] == "pilot":
                 self.make_alone(self.t303 + LATE_WINDOW)
         elif self.state == "recv" and t - self.last_word > LATE_WINDOW:
             # a stalled frame is dropped as if a sof had come, and the next frame takes its buffer
             self.state = "idle"
+            self.idle_since = self.last_word + LATE_WINDOW
             self.counts["dropped"] += 1
             self.stalled = True
             self.stalled_pilot_lost = self.index < PILOT_WORDS
@@ -126,6 +222,14 @@ class FrameModel:
 
     def word(self, t, sof, seq):
         self.check_timeout(t)
+        self.latest_word = t
+        test = self.test
+        if test is not None and test["restart"] is not None and t >= test["restart"]:
+            self.test = None
+        elif test is not None and t >= test["take"] and sof:
+            # the hold lasts from the cycle after the take to the restart, and a sof in it is a plain word
+            self.sofs_held += 1
+            sof = 0
         if sof and abs(t - self.ready_at) <= GUARD:
             raise ValueError(f"sof at {t} too close to the first pull at {self.ready_at}")
         if sof and t >= self.ready_at:
@@ -150,12 +254,13 @@ class FrameModel:
             self.buffer ^= 1
         self.stalled = False
         self.stalled_pilot_lost = False
-        self.number = (self.number + 1) % 16
+        self.number = (self.number + 1) % FRAME_NUMBERS
         control, scale = self.held(t)
         self.frame = {
             "slot": self.slot,
             "buffer": self.buffer,
-            "number": self.number,
+            "number": self.number % 16,
+            "number7": self.number,
             "h_first": (control >> 2) & 1,
             "interp_off": (control >> 1) & 1,
             "tent_enable": control & 1,
@@ -175,11 +280,12 @@ class FrameModel:
         index = self.index
         self.last_word = t
         if 4 <= index < PILOT_WORDS:
-            self.pilots.append((index, seq, frame["h_first"], frame["slot"]))
+            self.pilots.append((index, seq, frame["h_first"], frame["slot"], frame["number7"]))
         if index == PILOT_WORDS - 1:
             frame["est"] = self.est_count
-            self.ests.append((frame["h_first"], frame["slot"], frame["base"]))
+            self.ests.append((frame["h_first"], frame["slot"], frame["base"], frame["number7"]))
             self.est_count += 1
+            self.last_est_done = t + EST_DONE_DELAY + 6
             if self.block is not None and self.block["state"] == "pilot":
                 self.block["est_b"] = frame["est"]
                 self.block["tail"] = frame["base"]
@@ -194,8 +300,41 @@ class FrameModel:
             self.extra = False
         self.index += 1
 
+    def take(self, t, check):
+        self.check_timeout(t)
+        if self.test is not None:
+            raise ValueError(f"take at {t} while a test is in flight")
+        self.test = {"take": t, "check": check, "restart": None, "aborted": False}
+        self.tests.append(self.test)
+
+    def predict_start(self):
+        # the core is idle once the frame has ended, its block has been detected and every unit is idle again
+        test = self.test
+        take = test["take"]
+        busy_until = max(self.idle_since + 2, self.last_det + BUSY_LONGEST + 1, self.last_est_done)
+        idle = max(take + 1, busy_until)
+        test["exact"] = int(self.state == "idle" and self.block is None and busy_until + TEST_GUARD < take)
+        test["wait"] = idle + START_AFTER_IDLE - take
+
+    def end_of_test(self):
+        """Predicts the test's start and restart once every word before the restart has come."""
+        test = self.test
+        self.check_timeout(10 ** 12)
+        self.predict_start()
+        test["restart"] = test["take"] + test["wait"] + RESTART_AFTER_START
+        if not test["exact"] and self.latest_word >= test["restart"] - TEST_GUARD:
+            raise ValueError(f"word at {self.latest_word} too close to the predicted restart at {test['restart']}")
+        self.restart_attributes()
+        return test["restart"]
+
     def reset(self, start, release):
         self.check_timeout(start)
+        if self.test is not None and self.test["restart"] is None:
+            self.predict_start()
+            if not self.test["exact"] or start <= self.test["take"] + self.test["wait"]:
+                raise ValueError(f"reset at {start} is not in the test taken at {self.test['take']} by an idle core")
+            self.test["aborted"] = True
+            self.test = None
         if self.dets and self.dets[-1]["time"] + BLOCK_READ_CYCLES > start:
             raise ValueError(f"reset at {start} while a block may still be read")
         if self.block is not None and self.block["state"] != "pilot":
@@ -266,6 +405,52 @@ def build(rng):
     stim.frame(gap=5)
     stim.frame(length=10)
     stim.frame(gap=5)
+    # 130 short frames, each abandoned by the next sof, carry the frame number past 127
+    for _ in range(130):
+        stim.frame(length=6, gap=5, first_gap=5)
+    stim.frame(first_gap=5)
+
+    # a test taken by an idle core ignores words with and without sof; the first sof after it is frame 0
+    stim.take(3000, 0)
+    stim.word(1000, sof=True)
+    stim.words(3, 7)
+    stim.word(2000)
+    stim.resume(0, sof=True)
+    stim.words(FRAME_WORDS - 1, 6)
+
+    # a test taken in mid-frame: a sof in the hold is the frame's next word, and the block is detected alone
+    stim.frame()
+    stim.frame(length=100)
+    stim.take(6, 0b111)
+    stim.word(6, sof=True)
+    stim.words(FRAME_WORDS - 101, 5)
+    stim.words(2, 6)
+    stim.resume(10, sof=True)
+    stim.words(FRAME_WORDS - 1, 6)
+
+    # a sof sampled at the edge that starts the take cycle still starts a frame, which is received whole
+    stim.word(3000, sof=True)
+    stim.take(1, 0b010)
+    stim.words(FRAME_WORDS - 1, 6)
+    stim.resume(7, sof=True)
+    stim.words(FRAME_WORDS - 1, 6)
+
+    # a sof sampled at the edge that ends the take cycle, and one in the cycle of the restart, are held off
+    stim.take(3000, 0b101)
+    stim.word(0, sof=True)
+    stim.words(3, 6)
+    stim.resume(-1, sof=True)
+    stim.word(5, sof=True)
+    stim.words(FRAME_WORDS - 1, 6)
+
+    # a core reset while the engines run ends the test, and the next test passes
+    stim.take(3000, 0b011)
+    stim.reset(2500, 40)
+    stim.frame(first_gap=100, gap=6)
+    stim.frame(gap=5)
+    stim.take(3000, 0)
+    stim.resume(5, sof=True)
+    stim.words(FRAME_WORDS - 1, 6)
     return stim
 
 
@@ -278,11 +463,20 @@ def run_model(stim, settings):
             end += gap
             model.word(end, value, seq)
             seq += 1
+        elif kind == "S":
+            end = model.end_of_test() + gap
+            model.word(end, value, seq)
+            seq += 1
+        elif kind == "T":
+            end += gap
+            model.take(end, value)
         else:
             start = end + gap
             end = start + value
             model.reset(start, end)
     model.check_timeout(end + 10 ** 6)
+    if model.test is not None:
+        raise ValueError("the last test has no restart")
 
     # the unit that stays busy longest after a block start is the one the next start waits for
     waiting = [index for index, det in enumerate(model.dets) if det["waits"]]
@@ -293,20 +487,21 @@ def run_model(stim, settings):
     return model
 
 
-def write(directory, stim, settings, model):
+def write(directory, stim, settings, model, engine_results):
     os.makedirs(directory, exist_ok=True)
+    kinds = {"W": 0, "R": 1, "T": 2, "S": 3}
     with open(os.path.join(directory, "stimulus.txt"), "w") as out:
         for kind, gap, value, data in stim.items:
-            out.write(f"{0 if kind == 'W' else 1} {gap} {value} {data:012x}\n")
+            out.write(f"{kinds[kind]} {gap} {value} {data:012x}\n")
     with open(os.path.join(directory, "settings.txt"), "w") as out:
         for control, scale in settings:
             out.write(f"{control:02x} {scale:02x}\n")
     with open(os.path.join(directory, "pilots.txt"), "w") as out:
-        for index, seq, h_first, slot in model.pilots:
-            out.write(f"{index} {seq} {h_first} {slot}\n")
+        for index, seq, h_first, slot, number in model.pilots:
+            out.write(f"{index} {seq} {h_first} {slot} {number}\n")
     with open(os.path.join(directory, "estimates.txt"), "w") as out:
-        for h_first, slot, base in model.ests:
-            out.write(f"{h_first} {slot} {base}\n")
+        for h_first, slot, base, number in model.ests:
+            out.write(f"{h_first} {slot} {base} {number}\n")
     fields = ["buffer", "slot_a", "slot_b", "alone", "h_first", "interp_off", "scale_adj", "tent_enable", "frame",
               "est_a", "est_b", "data", "tail", "longest"]
     with open(os.path.join(directory, "blocks.txt"), "w") as out:
@@ -315,6 +510,18 @@ def write(directory, stim, settings, model):
     with open(os.path.join(directory, "totals.txt"), "w") as out:
         counts = model.counts
         out.write(f"{counts['dropped']} {counts['alone']} {counts['long']} {counts['pulls']}\n")
+    # check bits, exact wait, wait from the take to the engine start, aborted, fail bits, three signatures
+    with open(os.path.join(directory, "tests.txt"), "w") as out:
+        for test in model.tests:
+            fail = 0
+            signatures = []
+            for index, (words, bits) in enumerate(ENGINES):
+                check = (test["check"] >> index) & 1
+                engine_fail, signature = engine_results[(words, bits, check)]
+                fail |= engine_fail << index
+                signatures.append(signature)
+            out.write(f"{test['check']} {test['exact']} {test['wait']} {int(test['aborted'])} {fail} "
+                      + " ".join(f"{signature:04x}" for signature in signatures) + "\n")
 
 
 def main():
@@ -325,13 +532,15 @@ def main():
 
     rng = random.Random(args.seed)
     stim = build(rng)
-    settings = [(rng.getrandbits(8), rng.getrandbits(8)) for _ in range(64)]
+    settings = [(rng.getrandbits(8), rng.getrandbits(8)) for _ in range(512)]
     model = run_model(stim, settings)
-    write(args.out, stim, settings, model)
+    engine_results = check_interface_table()
+    write(args.out, stim, settings, model, engine_results)
     counts = model.counts
-    print(f"{sum(1 for item in stim.items if item[0] == 'W')} words, {len(model.dets)} blocks, "
+    print(f"{sum(1 for item in stim.items if item[0] in 'WS')} words, {len(model.dets)} blocks, "
           f"{len(model.ests)} estimates, dropped {counts['dropped']}, alone {counts['alone']}, "
-          f"long {counts['long']}, pulls {counts['pulls']}")
+          f"long {counts['long']}, pulls {counts['pulls']}, self-tests {len(model.tests)} "
+          f"({sum(test['exact'] for test in model.tests)} taken by an idle core), sofs held off {model.sofs_held}")
 
 
 if __name__ == "__main__":

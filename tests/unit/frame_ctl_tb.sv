@@ -10,6 +10,7 @@ module frame_ctl_tb;
   localparam int BUSY_LONG = 1500;
   localparam int BUSY_MIDDLE = 1200;
   localparam int BUSY_SHORT = 400;
+  localparam int TEST_TOLERANCE = 8;
 
   logic clk = 1'b0;
   logic rst_n;
@@ -50,6 +51,7 @@ module frame_ctl_tb;
   logic [47:0] pilot_data;
   logic        pilot_h_first;
   logic        pilot_slot;
+  logic [6:0]  pilot_frame;
   logic        est_start;
   logic        est_done;
 
@@ -91,6 +93,15 @@ module frame_ctl_tb;
   logic        count_alone;
   logic        count_long;
 
+  logic        mbist_hold;
+  logic        frame_restart;
+  logic        frame_idle;
+  logic        mbist_start;
+  logic [2:0]  mbist_check;
+  logic [2:0]  mbist_done;
+  logic [2:0]  mbist_fail;
+  logic [47:0] mbist_signature;
+
   fe_port u_fe_port (
     .clk            (clk),
     .rst_n          (rst_n),
@@ -128,6 +139,7 @@ module frame_ctl_tb;
     .pilot_data      (pilot_data),
     .pilot_h_first   (pilot_h_first),
     .pilot_slot      (pilot_slot),
+    .pilot_frame     (pilot_frame),
     .est_start       (est_start),
     .est_done        (est_done),
     .est_pram_req    (est_pram_req),
@@ -163,7 +175,15 @@ module frame_ctl_tb;
     .det_frame       (det_frame),
     .count_dropped   (count_dropped),
     .count_alone     (count_alone),
-    .count_long      (count_long)
+    .count_long      (count_long),
+    .mbist_hold      (mbist_hold),
+    .frame_restart   (frame_restart),
+    .frame_idle      (frame_idle),
+    .mbist_start     (mbist_start),
+    .mbist_check     (mbist_check),
+    .mbist_done      (mbist_done),
+    .mbist_fail      (mbist_fail),
+    .mbist_signature (mbist_signature)
   );
 
   int errors = 0;
@@ -187,9 +207,17 @@ module frame_ctl_tb;
   int          pilot_seq_expected[$];
   int          pilot_h_first_expected[$];
   int          pilot_slot_expected[$];
+  int          pilot_frame_expected[$];
   int          est_h_first_expected[$];
   int          est_slot_expected[$];
   int          est_base_expected[$];
+  int          est_frame_expected[$];
+  int          test_check_expected[$];
+  int          test_exact_expected[$];
+  int          test_wait_expected[$];
+  int          test_aborted_expected[$];
+  int          test_fail_expected[$];
+  logic [15:0] test_signature_expected[$];
   int          block_fields[$];
   int          blocks_expected = 0;
   int          dropped_expected;
@@ -210,6 +238,9 @@ module frame_ctl_tb;
     int          b;
     int          c;
     int          d;
+    int          e;
+    int          f;
+    logic [15:0] signatures[3];
     if (!$value$plusargs("cases=%s", directory)) begin
       $fatal(1, "no +cases= folder given");
     end
@@ -220,7 +251,7 @@ module frame_ctl_tb;
       item_kind.push_back(kind);
       item_gap.push_back(gap);
       item_value.push_back(value);
-      if (kind == 0) begin
+      if (kind == 0 || kind == 3) begin
         item_seq.push_back(word_by_seq.size());
         word_by_seq.push_back(data);
       end else begin
@@ -239,20 +270,22 @@ module frame_ctl_tb;
 
     file = $fopen({directory, "/pilots.txt"}, "r");
     if (file == 0) $fatal(1, "cannot open pilots.txt");
-    while ($fscanf(file, "%d %d %d %d", a, b, c, d) == 4) begin
+    while ($fscanf(file, "%d %d %d %d %d", a, b, c, d, e) == 5) begin
       pilot_index_expected.push_back(a);
       pilot_seq_expected.push_back(b);
       pilot_h_first_expected.push_back(c);
       pilot_slot_expected.push_back(d);
+      pilot_frame_expected.push_back(e);
     end
     $fclose(file);
 
     file = $fopen({directory, "/estimates.txt"}, "r");
     if (file == 0) $fatal(1, "cannot open estimates.txt");
-    while ($fscanf(file, "%d %d %d", a, b, c) == 3) begin
+    while ($fscanf(file, "%d %d %d %d", a, b, c, d) == 4) begin
       est_h_first_expected.push_back(a);
       est_slot_expected.push_back(b);
       est_base_expected.push_back(c);
+      est_frame_expected.push_back(d);
     end
     $fclose(file);
 
@@ -270,6 +303,19 @@ module frame_ctl_tb;
     if (file == 0) $fatal(1, "cannot open totals.txt");
     if ($fscanf(file, "%d %d %d %d", dropped_expected, alone_expected, long_expected, pulls_expected) != 4) begin
       $fatal(1, "bad totals.txt");
+    end
+    $fclose(file);
+
+    file = $fopen({directory, "/tests.txt"}, "r");
+    if (file == 0) $fatal(1, "cannot open tests.txt");
+    while ($fscanf(file, "%d %d %d %d %d %h %h %h", a, b, c, d, e, signatures[0], signatures[1], signatures[2])
+           == 8) begin
+      test_check_expected.push_back(a);
+      test_exact_expected.push_back(b);
+      test_wait_expected.push_back(c);
+      test_aborted_expected.push_back(d);
+      test_fail_expected.push_back(e);
+      for (f = 0; f < 3; f++) test_signature_expected.push_back(signatures[f]);
     end
     $fclose(file);
   endtask
@@ -330,11 +376,33 @@ module frame_ctl_tb;
   logic [47:0] bram_expected[$];
   logic        bram_check[$];
 
-  // shadows of the memories, from the macro ports
+  // shadows of the memories, from the macro ports and the last completed self-test
   logic [63:0] pilot_shadow[64];
   logic        pilot_known[64];
+  logic        pilot_pattern[64];
   logic [47:0] block_shadow[2][256];
   logic        block_known[2][256];
+  logic        block_pattern[2][256];
+
+  // self-test control stand-in, cycle by cycle as the specification gives it
+  int          engine_words[3] = '{256, 256, 64};
+  bit          test_take = 1'b0;
+  bit          test_waiting = 1'b0;
+  bit          test_running = 1'b0;
+  bit          test_idle_seen = 1'b0;
+  bit          test_start = 1'b0;
+  bit          test_restart = 1'b0;
+  bit          test_finish = 1'b0;
+  bit          core_idle = 1'b0;
+  logic [2:0]  test_check = '0;
+  int          test_index = -1;
+  int          test_take_cycle = 0;
+  int          test_start_cycle = -1;
+  int          engine_test = 0;
+  logic [2:0]  engine_check = '0;
+  int          tests_completed = 0;
+  int          tests_aborted = 0;
+  int          pattern_reads_checked = 0;
 
   // observed totals and coverage
   int          pilots_seen = 0;
@@ -372,6 +440,138 @@ module frame_ctl_tb;
       busy_until[unit] = 0;
     end
     cfg_ready = 1'b0;
+
+    // a core reset ends a test at once; the memories then hold part of its patterns
+    if (test_take || test_waiting || test_running || test_restart) begin
+      tests_aborted++;
+      if (test_aborted_expected[test_index] == 0) fail($sformatf("test %0d ended by a core reset", test_index));
+      for (int address = 0; address < 64; address++) begin
+        pilot_known[address] = 1'b0;
+        pilot_pattern[address] = 1'b0;
+      end
+      for (int buffer = 0; buffer < 2; buffer++) begin
+        for (int address = 0; address < 256; address++) begin
+          block_known[buffer][address] = 1'b0;
+          block_pattern[buffer][address] = 1'b0;
+        end
+      end
+    end
+    test_take = 1'b0;
+    test_waiting = 1'b0;
+    test_running = 1'b0;
+    test_idle_seen = 1'b0;
+    test_start = 1'b0;
+    test_restart = 1'b0;
+    test_finish = 1'b0;
+    test_check = '0;
+    test_start_cycle = -1;
+    engine_check = '0;
+  endtask
+
+  function automatic logic [63:0] pattern_word(input int address);
+    // the last write of a test is element 4 on the checkerboard, value 0: bit i is (address XOR i) AND 1
+    for (int bit_index = 0; bit_index < 64; bit_index++) begin
+      pattern_word[bit_index] = 1'((address ^ bit_index) & 1);
+    end
+  endfunction
+
+  // mbist_ctl's registers, from the values of the cycle before
+  task automatic self_test_cycle();
+    bit waiting;
+    bit running;
+    bit idle_seen;
+    test_start = test_waiting && test_idle_seen;
+    test_restart = test_finish;
+    waiting = test_waiting;
+    running = test_running;
+    idle_seen = test_idle_seen;
+    if (test_take) begin
+      waiting = 1'b1;
+      idle_seen = 1'b0;
+    end else if (test_waiting) begin
+      idle_seen = core_idle;
+      if (test_idle_seen) begin
+        waiting = 1'b0;
+        running = 1'b1;
+      end
+    end else if (test_finish) begin
+      running = 1'b0;
+    end
+    test_take = 1'b0;
+    test_waiting = waiting;
+    test_running = running;
+    test_idle_seen = idle_seen;
+
+    // the engines' done still holds the last test's in the start cycle
+    test_finish = test_running && !test_start && (&mbist_done);
+    if (test_finish && item_pointer < item_kind.size() && item_kind[item_pointer] == 3) begin
+      next_time = cycle + 1 + item_gap[item_pointer];
+    end
+
+    if (test_start) begin
+      test_start_cycle = cycle;
+      engine_test = test_index;
+      engine_check = test_check;
+      if ((test_exact_expected[test_index] != 0) ? (cycle - test_take_cycle != test_wait_expected[test_index])
+          : (cycle - test_take_cycle - test_wait_expected[test_index] > TEST_TOLERANCE
+             || test_wait_expected[test_index] - (cycle - test_take_cycle) > TEST_TOLERANCE)) begin
+        fail($sformatf("test %0d started %0d cycles after the take, expected %0d", test_index,
+                       cycle - test_take_cycle, test_wait_expected[test_index]));
+      end
+      $display("self-test %0d: check %03b, engines started %0d cycles after the take, %0d expected (%0s)", test_index,
+               test_check, cycle - test_take_cycle, test_wait_expected[test_index],
+               (test_exact_expected[test_index] != 0) ? "exact" : "within 8");
+    end
+
+    if (test_restart) begin
+      tests_completed++;
+      for (int address = 0; address < 64; address++) begin
+        pilot_shadow[address] = pattern_word(address);
+        pilot_known[address] = 1'b1;
+        pilot_pattern[address] = 1'b1;
+      end
+      for (int buffer = 0; buffer < 2; buffer++) begin
+        for (int address = 0; address < 256; address++) begin
+          block_shadow[buffer][address] = pattern_word(address)[47:0];
+          block_known[buffer][address] = 1'b1;
+          block_pattern[buffer][address] = 1'b1;
+        end
+      end
+    end
+  endtask
+
+  // engine outputs against the test's expected fail bits and signatures
+  task automatic check_engines();
+    for (int engine = 0; engine < 3; engine++) begin
+      bit          done;
+      bit          failed;
+      int          operations;
+      int          elapsed;
+      logic [15:0] signature;
+      done = 1'b0;
+      failed = 1'b0;
+      signature = test_signature_expected[3 * engine_test + engine];
+      operations = 20 * engine_words[engine];
+      elapsed = cycle - test_start_cycle;
+      if (test_start_cycle >= 0 && elapsed > 0) begin
+        // a read is compared two cycles after it is driven; the first read is operation WORDS, driven at k = WORDS + 2
+        failed = engine_check[engine] && elapsed >= engine_words[engine] + 5;
+        done = elapsed >= operations + 4;
+        if (done && failed != test_fail_expected[engine_test][engine]) fail("golden fail bit and check bit differ");
+      end
+      if (test_start_cycle >= 0 && elapsed == 0) begin
+        continue;
+      end
+      if (mbist_done[engine] !== done) begin
+        fail($sformatf("engine %0d done %0d, expected %0d (cycle %0d of its test)", engine, mbist_done[engine], done, elapsed));
+      end
+      if (mbist_fail[engine] !== failed) begin
+        fail($sformatf("engine %0d fail %0d, expected %0d (cycle %0d of its test)", engine, mbist_fail[engine], failed, elapsed));
+      end
+      if (done && mbist_signature[16 * engine +: 16] !== signature) begin
+        fail($sformatf("engine %0d signature %04h, expected %04h", engine, mbist_signature[16 * engine +: 16], signature));
+      end
+    end
   endtask
 
   // registered outputs, sampled in the middle of the cycle
@@ -392,6 +592,7 @@ module frame_ctl_tb;
         if (pilot_data !== word_by_seq[pilot_seq_expected[pilots_seen]]) fail($sformatf("pilot word %0d data", pilot_index));
         if (pilot_h_first !== 1'(pilot_h_first_expected[pilots_seen])) fail("pilot h_first");
         if (pilot_slot !== 1'(pilot_slot_expected[pilots_seen])) fail("pilot slot");
+        if (pilot_frame !== 7'(pilot_frame_expected[pilots_seen])) fail($sformatf("pilot frame %0d, expected %0d", pilot_frame, pilot_frame_expected[pilots_seen]));
       end
       pilots_seen++;
     end
@@ -402,6 +603,7 @@ module frame_ctl_tb;
       end else begin
         if (pilot_h_first !== 1'(est_h_first_expected[est_seen])) fail("est_start h_first");
         if (pilot_slot !== 1'(est_slot_expected[est_seen])) fail("est_start slot");
+        if (pilot_frame !== 7'(est_frame_expected[est_seen])) fail($sformatf("est_start frame %0d, expected %0d", pilot_frame, est_frame_expected[est_seen]));
         if (est_active) fail("est_start while the estimate runs");
         est_active = 1'b1;
         est_begin = cycle;
@@ -524,25 +726,39 @@ module frame_ctl_tb;
         fe_valid = 1'b1;
         fe_sof = 1'($urandom());
       end
-    end else if (item_pointer < item_kind.size() && cycle == next_time) begin
-      if (item_kind[item_pointer] == 0) begin
-        fe_valid = 1'b1;
-        fe_sof = 1'(item_value[item_pointer]);
-        fe_sample = word_by_seq[item_seq[item_pointer]];
+    end else begin
+      self_test_cycle();
+      // a take and a word may share a cycle; a word after a test waits for the cycle of its restart
+      while (!in_reset && item_pointer < item_kind.size() && cycle == next_time) begin
+        if (item_kind[item_pointer] == 0 || item_kind[item_pointer] == 3) begin
+          fe_valid = 1'b1;
+          fe_sof = 1'(item_value[item_pointer]);
+          fe_sample = word_by_seq[item_seq[item_pointer]];
+        end else if (item_kind[item_pointer] == 2) begin
+          test_take = 1'b1;
+          test_check = 3'(item_value[item_pointer]);
+          test_index++;
+          test_take_cycle = cycle;
+        end else begin
+          rst_n = 1'b0;
+          in_reset = 1'b1;
+          reset_begin = cycle;
+          reset_end = cycle + item_value[item_pointer];
+          restart_models();
+        end
         previous_end = cycle;
         item_pointer++;
-        if (item_pointer < item_kind.size()) next_time = previous_end + item_gap[item_pointer];
-      end else begin
-        rst_n = 1'b0;
-        in_reset = 1'b1;
-        reset_begin = cycle;
-        reset_end = cycle + item_value[item_pointer];
-        item_pointer++;
-        restart_models();
+        if (item_pointer == item_kind.size()) stimulus_done_time = cycle;
+        if (item_pointer < item_kind.size()) begin
+          next_time = (item_kind[item_pointer] == 3) ? -1 : previous_end + item_gap[item_pointer];
+        end
       end
-      if (item_pointer == item_kind.size()) stimulus_done_time = cycle;
     end
     reset_driven = ~rst_n;
+    mbist_hold = test_waiting || test_running || test_restart;
+    mbist_start = test_start;
+    frame_restart = test_restart;
+    mbist_check = test_check;
 
     // settings pull
     cfg_control = cfg_ready ? cfg_control : 8'($urandom());
@@ -599,7 +815,7 @@ module frame_ctl_tb;
     if (block_pram_address.size() != 0) begin
       cmb_pram_req = 1'b1;
       cmb_pram_addr = 6'(block_pram_address[0]);
-    end else if (!in_reset && !draining) begin
+    end else if (!in_reset && !draining && !mbist_hold) begin
       if (!background_pram && ($urandom() % 3 == 0)) begin
         background_pram = 1'b1;
         background_write = ($urandom() % 4 == 0);
@@ -621,7 +837,7 @@ module frame_ctl_tb;
       cmb_bram_req = 1'b1;
       cmb_bram_sel = 1'(block_bram_sel);
       cmb_bram_addr = 8'(block_bram_address[0]);
-    end else if (!in_reset && !draining) begin
+    end else if (!in_reset && !draining && !mbist_hold) begin
       if (!background_bram && ($urandom() % 3 == 0)) begin
         background_bram = 1'b1;
         background_sel = int'($urandom() % 2);
@@ -640,6 +856,12 @@ module frame_ctl_tb;
     tent_first = 1'($urandom());
     tent_frame = 4'($urandom());
     tent_driven = {tent_valid, tent_symbol, tent_phase, tent_first, tent_frame};
+
+    // the core is idle for the self-test when frame_ctl, the estimator and the detection units all are
+    core_idle = frame_idle && idle_driven[0] && idle_driven[1] && idle_driven[2] && !est_active
+                && block_pram_address.size() == 0 && block_bram_address.size() == 0;
+    if (!reset_driven) check_engines();
+    if ((test_start || test_running || test_restart) && !frame_idle) fail("frame_idle low while the engines run");
   endtask
 
   // grants and macro ports, after the inputs have settled
@@ -698,7 +920,15 @@ module frame_ctl_tb;
     if (pilot_enable && pilot_write) begin
       pilot_shadow[pilot_address] = pilot_data_in;
       pilot_known[pilot_address] = 1'b1;
+      pilot_pattern[pilot_address] = 1'b0;
     end
+
+    // nothing of a frame is in flight while frame_idle is high, and no function reaches a memory during a test
+    if (frame_idle && (pilot_valid || est_start || det_start || word_write || (block_enable[0] && block_write[0])
+                       || (block_enable[1] && block_write[1]))) begin
+      fail("frame_idle high with a word, an estimate start or a detection start in flight");
+    end
+    if ((test_running || test_restart) && (pilot_enable || block_enable != '0)) fail("memory accessed while the engines run");
 
     if (est_pram_grant) begin
       if (!est_pram_write) begin
@@ -727,6 +957,7 @@ module frame_ctl_tb;
           pram_expected.push_back(pilot_shadow[pilot_address]);
           pram_check.push_back(pilot_known[pilot_address]);
           background_reads_checked++;
+          if (pilot_pattern[pilot_address]) pattern_reads_checked++;
         end
         background_pram = 1'b0;
       end
@@ -744,6 +975,7 @@ module frame_ctl_tb;
       if (block_enable[buffer] && block_write[buffer]) begin
         block_shadow[buffer][block_address[buffer]] = block_data_in[buffer];
         block_known[buffer][block_address[buffer]] = 1'b1;
+        block_pattern[buffer][block_address[buffer]] = 1'b0;
       end
     end
     if (cmb_bram_grant) begin
@@ -759,6 +991,7 @@ module frame_ctl_tb;
         bram_expected.push_back(block_shadow[cmb_bram_sel][cmb_bram_addr]);
         bram_check.push_back(block_known[cmb_bram_sel][cmb_bram_addr]);
         background_reads_checked++;
+        if (block_pattern[cmb_bram_sel][cmb_bram_addr]) pattern_reads_checked++;
         background_bram = 1'b0;
       end
     end
@@ -766,9 +999,15 @@ module frame_ctl_tb;
 
   initial begin
     load();
-    for (int address = 0; address < 64; address++) pilot_known[address] = 1'b0;
+    for (int address = 0; address < 64; address++) begin
+      pilot_known[address] = 1'b0;
+      pilot_pattern[address] = 1'b0;
+    end
     for (int buffer = 0; buffer < 2; buffer++) begin
-      for (int address = 0; address < 256; address++) block_known[buffer][address] = 1'b0;
+      for (int address = 0; address < 256; address++) begin
+        block_known[buffer][address] = 1'b0;
+        block_pattern[buffer][address] = 1'b0;
+      end
     end
     rst_n = 1'b0;
     cfg_ready = 1'b0;
@@ -801,9 +1040,14 @@ module frame_ctl_tb;
     for (int unit = 0; unit < 3; unit++) begin
       if (waited_for[unit] == 0) fail($sformatf("no block start waited for idle unit %0d", unit));
     end
+    if (test_index + 1 != test_check_expected.size()) fail($sformatf("%0d tests taken, expected %0d", test_index + 1, test_check_expected.size()));
+    if (tests_completed + tests_aborted != test_index + 1) fail("a test neither completed nor ended by a reset");
+    if (pattern_reads_checked == 0) fail("no read checked a memory word that a test left");
 
     $display("blocks %0d, estimates %0d, pilot words %0d, pulls %0d, dropped %0d, alone %0d, long %0d",
              block_seen, est_seen, pilots_seen, pulls_seen, dropped_seen, alone_seen, long_seen);
+    $display("self-tests: %0d completed, %0d ended by a core reset; reads of words a test left %0d",
+             tests_completed, tests_aborted, pattern_reads_checked);
     $display("reads checked: block %0d, background %0d; refusals: estimator by word %0d, combiner by word %0d, by estimator %0d, block buffer by word %0d; waits for cmb/acs/tb %0d/%0d/%0d",
              block_reads_checked, background_reads_checked, est_blocked_by_word, cmb_blocked_by_word,
              cmb_blocked_by_est, bram_blocked_by_word, waited_for[0], waited_for[1], waited_for[2]);
