@@ -95,6 +95,7 @@ module ring_cfg_sync_tb;
   bit          sight_take;
   bit          busy_watch;
   logic        request_previous;
+  logic        acknowledge_previous;
   int          starts;
   int          takes;
   int          answers_unsettled;
@@ -384,6 +385,18 @@ module ring_cfg_sync_tb;
     request_previous = mbist_request;
   end
 
+  // the core acknowledges a taken start only once the ring side has loaded a push that shows the test
+  always @(posedge clk) begin
+    #1;
+    if (dut.mbist_acknowledge && !acknowledge_previous && start_open && start_takes == 1 && !start_reset) begin
+      checks++;
+      if (!dut.status_mbist_busy) begin
+        fail("the start's acknowledge rose before the ring side's status showed the test");
+      end
+    end
+    acknowledge_previous = dut.mbist_acknowledge;
+  end
+
   always @(posedge ring_clk) begin
     if (mbist_start && ring_rst_n) begin
       start_edge = $time;
@@ -621,6 +634,7 @@ module ring_cfg_sync_tb;
     start_open = 1'b0;
     busy_watch = 1'b0;
     request_previous = 1'b0;
+    acknowledge_previous = 1'b0;
     starts = 0;
     takes = 0;
     answers_unsettled = 0;
