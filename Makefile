@@ -11,7 +11,7 @@ CLOCK_PERIOD := $(shell python3 -c "import json; print(json.load(open('design.js
 SDC_FILES := $(wildcard flow/sdc/*.sdc) flow/sdc/clock_period.tcl design.json
 SETTINGS := flow/settings.tcl
 
-.PHONY: all synth floorplan place timing picture ci ci-signoff ci-mbist ci-flow ci-equivalence ci-early ci-floorplan-check routed-floorplan-check routed-floorplan-check-fault clock-groups clean FORCE
+.PHONY: all synth floorplan place timing picture ci ci-signoff ci-mbist ci-unit ci-flow ci-equivalence ci-early ci-floorplan-check routed-floorplan-check routed-floorplan-check-fault clock-groups clean FORCE
 .DELETE_ON_ERROR:
 
 all: timing picture
@@ -101,7 +101,7 @@ pin-table: $(PIN_TABLE_DEF)
 	python3 scripts/pin_table.py $(PIN_TABLE_DEF) doc/pins.rst
 
 # continuous integration
-ci: ci-signoff ci-mbist ci-flow ci-equivalence ci-early ci-floorplan-check
+ci: ci-signoff ci-mbist ci-unit ci-flow ci-equivalence ci-early ci-floorplan-check
 
 ci-signoff:
 	$(SIGNOFF) run signoff/mlsd.toml --only lock,design,bench,coverage,mutants -j 8
@@ -109,6 +109,14 @@ ci-signoff:
 # the memory fault bench: each fault in each memory must be flagged by the self-test (tests/mbist/README.rst)
 ci-mbist:
 	MBIST_OUT=build/mbist_faults sh tests/mbist/run.sh
+
+# unit benches
+ci-unit:
+	mkdir -p build
+	for unit in est est_step_weight back trellis ring frame_ctl; do \
+	  bash tests/unit/$${unit}_run.sh > build/unit_$$unit.log 2>&1 || { tail -20 build/unit_$$unit.log; exit 1; }; \
+	  echo "unit $$unit: PASS"; \
+	done
 
 ci-flow: $(BUILD)/detail_place/mlsd.odb
 	for mode in func shift flow; do \

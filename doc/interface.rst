@@ -289,10 +289,10 @@ A test is timed from the write edge, the ``ring_clk`` edge at which the write of
 takes effect (section `Configuration ring`_). Rising ``clk`` edges are numbered from the first one after the write
 edge, which is ``clk`` edge 1, and ``ring_clk`` edge ``n`` comes ``n`` ``ring_clk`` cycles after the write edge.
 
-The core sees the start through a synchroniser, answers the request and takes the test in the ``clk`` cycle that
-ends at edge 3, or at edge 4 when the synchroniser's first sample is metastable. An ``fe_sof`` sampled at the pins up
-to the edge that ends that cycle is accepted as usual. From the next edge on no ``fe_sof`` is accepted until the test
-has ended, so the frame in flight keeps its remaining words and its block is detected alone, as when the next pilot
+The core sees the start through a synchroniser, answers the request and takes the test in the ``clk`` cycle from
+edge 2 to edge 3, or from edge 3 to edge 4 when the synchroniser's first sample is metastable. An ``fe_sof`` sampled
+at the pins up to the edge that starts that cycle is accepted as usual. From the edge that ends it on, no ``fe_sof``
+is accepted until the test has ended, so the frame in flight keeps its remaining words and its block is detected alone, as when the next pilot
 block is missing, and counted in ALONE. The test then waits until the core is idle: no frame is being received or
 waits for a late ``fe_sof``, no block waits for detection or is being detected, the output FIFO is empty and no
 AXI4-Stream packet is open. No transfer on any port is cut. With a frame just started and a receiver that takes every

@@ -192,6 +192,40 @@ The concurrent assertions of ``traceback`` are not disabled while the core reset
 trips them at the first ``clk`` edge in reset, in release 1.4 as in 1.5. The flops behind the self-test's closed
 clock gates, which see no clock edge during reset, did not change any result in the 24 runs.
 
+Unit testbenches
+----------------
+
+The unit testbenches of ``ring_node``, ``cfg_sync`` and ``frame_ctl`` had not built since release 1.2, because they
+did not connect the ports that releases 1.2 and 1.5 added and ``frame_ctl``'s script did not compile
+``mbist_engine``, and no record said so. They now connect every port, their models have the registers of both
+releases, and they check the self-test's start, hold, restart and refusal of writes from the specification. All six
+unit scripts now run in ``make ci`` (``ci-unit``):
+
+============================  ======  ==================================================================================
+script                        time    checks
+============================  ======  ==================================================================================
+``ring_run.sh``               24 s    ``ring_node`` 3 seeds of 40,000 cycles (68 to 89 starts, 158 to 168 refused writes
+                                      each), ``cfg_sync`` 4 seeds (95 starts each), top lint and elaboration at 8, 12 and
+                                      16 lanes
+``frame_ctl_run.sh``          8 s     8 seeds, with six tests of a self-test control written from the specification
+``trellis_run.sh``            35 s    unchanged
+``est_run.sh``                16 s    unchanged
+``est_step_weight_run.sh``    5 s     unchanged
+``back_run.sh``               11 s    unchanged
+============================  ======  ==================================================================================
+
+Each new check was seen to fail on a scratch change: the refusal of busy writes removed (``mbist_check is 06,
+expected 00``), the settling time left out of the take (``start taken 21 cycles after the core reset with busy 0``),
+the acknowledge raised at the push request (``the start's acknowledge rose before the ring side's status showed the
+test``), the hold of ``fe_sof`` removed (``frame_idle low while the engines run``), and another signature polynomial
+(``engine 2 signature f29b, expected b25f``).
+
+The ``frame_ctl`` testbench found the interface one edge late at the start of a test. An ``fe_sof`` sampled at the
+pins at the edge that ends the take cycle was ignored, as the specification gives it, while the interface (Memory
+self-test, Test sequence) said that it is accepted. The interface now says that the last ``fe_sof`` accepted is the
+one sampled at the edge that starts the take cycle. This agrees with the scratch simulation recorded with commit
+fdc744c, in which probes at ``clk`` edges 1 and 2 were accepted and at 3 and 4 ignored.
+
 Not checked
 -----------
 

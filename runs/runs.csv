@@ -92,3 +92,4 @@ mutants-15b,mutation_survivors.rst,d433c92 (self-test),mutant draw without extra
 faults-15,mbist_faults.rst,d433c92 (self-test),memory fault bench (39 of 39 cases in 32 s),,,,,,
 ci-15,mbist.rst,53528ac (self-test),make ci on a clean clone: every step passed but the floorplan check (placement 1147860 um2 over the planned 1118000 um2),,,,,,1147860
 randstart-15,mbist.rst,53528ac (self-test),release 1.5 testbench from a random start state (24 of 24 runs pass with assertions compiled out; with them in an assertion stops it at 3 ns as in release 1.4),,,,,,
+unit-15,mbist.rst,f3bb5fb (self-test),unit testbenches of ring_node cfg_sync and frame_ctl repaired; all six unit scripts pass (99 s) and join make ci,,,,,,

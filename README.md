@@ -98,7 +98,7 @@ with NumPy, the IHP SG13G2 kit in `$PDK_ROOT`, and the `signoff` command, which 
 
 | command | result |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the memory fault bench, the flow through placement with its checks, equivalence of the placed netlist with the RTL, and the early sign-off run |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the memory fault bench, the unit testbenches (`tests/unit/`), the flow through placement with its checks, equivalence of the placed netlist with the RTL, and the early sign-off run |
 | `make place` / `make route views` | synthesis to placement; clock tree, routing, GDS and the hand-off views (`build/flow/`) |
 | `make signoff` | the sign-off run, the hand-off set in `build/handoff/` with its manifest, and the project's own checks |
 | `make clock-groups CLOCK_SPEF_DIR=build/signoff/mlsd/parasitics` | clock arrival by sink group, the port group and the memories' offsets on sign-off's extraction |
