@@ -226,12 +226,56 @@ self-test, Test sequence) said that it is accepted. The interface now says that 
 one sampled at the edge that starts the take cycle. This agrees with the scratch simulation recorded with commit
 fdc744c, in which probes at ``clk`` edges 1 and 2 were accepted and at 3 and 4 ignored.
 
+Whole sign-off of main's layout
+-------------------------------
+
+Run signoff-15 was ``make signoff`` on a clean clone of a3a015a with an empty build folder and 8 threads, in 38 min 42 s.
+It built the layout of T5 again (the same cell area and recovery miss) and gave SIGNOFF FAIL, with 26 items passed:
+
+===========================  ==========================================================================================
+check                        result
+===========================  ==========================================================================================
+drc, lvs                     pass: 590 rules, no marker; 212,319 instances and 81,382 nets compared, no open or short
+gatesim                      pass: the ten locked runs on the synthesis and the final netlist, from three seeds and ones
+equiv, rtl                   pass: 8,010 of 8,010 registers and 1,278 memory inputs proved equal to synthesis
+routing, antenna, ir         pass: no violation, VDD 0.052% and VSS 0.049% static drop
+power                        pass: 45.77 mW on the workload (goal 46.5 mW)
+clocks, crossings, macros    pass: ``clk`` port skew 0.201 ns, clock-pin slew 52.5 ps, 10 of 10 crossings
+slack                        open: recovery -0.356 ns at the slow corner, ``u_rst_sync_core.stage2`` to 19 flops of
+                             ``u_frame_ctl.u_pilot_ram.write_data_q`` (3.827 ns in all). Setup +0.129 ns, hold +0.034 ns
+goals                        open: 1,224,243 um2 of cells against 1,190,000 um2, 53.45% utilisation
+mutants                      open: 25 of 30 over all modules (``runs/mutation_survivors.rst``)
+record                       fail: 9 of 16 figures differ from release 1.4's record, as they must for another netlist
+lock                         not applicable: the clone had no locked limits beside it (CI compares them, 3 of 3 passed)
+===========================  ==========================================================================================
+
+The hand-off set was not handed off, because the verdict was not PASS. Of the project's own checks, scan shift
+(8,010 of 8,010 flops in 8 chains, 147 gates), the reset-X check and the footprint passed. The targets check failed on
+utilisation alone. The views check failed in two items, and the notes tables were not compared, because their script
+refuses to run after a failed views check. In both the slow and the fast view, reading the hand-off constraints
+gave one warning, on the bounds to the memories' ``A_BIST_EN``::
+
+  [WARNING STA-3441] mlsd_func.sdc line 372, set_max_delay: paths end at 'u_frame_ctl.u_blk_ram0.u_macro/A_BIST_EN'
+  and 4 more, and all others are cut there.
+
+The memories' Liberty has no arc through ``A_BIST_EN``, so no path is cut. The check takes any warning as a fault,
+though, and a release of the self-test would need these bounds written so that the views read them without
+warnings. Every port met its budget through the views.
+
+The memory-pin report (``make macro-pins``) was run on this layout's views:
+
+===========================  ===============  ===============  ===============
+port group of each memory    slow setup (ns)  slow hold (ns)   fast hold (ns)
+===========================  ===============  ===============  ===============
+function                     3.359 to 3.952   0.411 to 0.712   0.106 to 0.298
+test (``A_BIST_*``)          2.594 to 3.864   0.131 to 0.631   0.048 to 0.251
+``A_BIST_EN`` bound          3.243 to 3.782   -                -
+===========================  ===============  ===============  ===============
+
 Not checked
 -----------
 
-No whole sign-off run was made on any trial, and no timing views, gate-level simulation, DRC or LVS. Equivalence was
-checked only on the placed netlist of ``make ci``. The
-memory-pin report with ``A_BIST_EN`` needs the views and was not run; sign-off's slack check timed the
-``A_BIST_EN`` bounds in T4 and T5 and found them met. The area of the self-test alone is counted by the names that
-synthesis keeps (flops and gates); its other logic is inferred from the change of the unnamed logic, which also
-holds the unchanged units' differences.
+Only the ten locked runs were simulated at gate level, not the self-test's two. Timing views, DRC and LVS were run only on
+main's layout (signoff-15), not on T4. The area of the self-test alone is counted by the names that synthesis keeps
+(flops and gates). Its other logic is inferred from the change of the unnamed logic, which also holds the unchanged
+units' differences.

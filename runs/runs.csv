@@ -93,3 +93,4 @@ faults-15,mbist_faults.rst,d433c92 (self-test),memory fault bench (39 of 39 case
 ci-15,mbist.rst,53528ac (self-test),make ci on a clean clone: every step passed but the floorplan check (placement 1147860 um2 over the planned 1118000 um2),,,,,,1147860
 randstart-15,mbist.rst,53528ac (self-test),release 1.5 testbench from a random start state (24 of 24 runs pass with assertions compiled out; with them in an assertion stops it at 3 ns as in release 1.4),,,,,,
 unit-15,mbist.rst,f3bb5fb (self-test),unit testbenches of ring_node cfg_sync and frame_ctl repaired; all six unit scripts pass (99 s) and join make ci,,,,,,
+signoff-15,mbist.rst,a3a015a (self-test),make signoff on a clean clone: SIGNOFF FAIL (record); open slack recovery goals mutants; drc lvs gatesim equiv pass; 45.77 mW,-0.356,-3.827,0.034,,0,1224243

@@ -66,8 +66,11 @@ Open, and not checked:
 
 - No release 1.5 (above). `signoff/pending` lists what main's self-test layout and bench miss: the cell-area goal, a
   recovery path of the core reset in the last trial, and the mutant draw over all modules (25 of 30 against 26; its
-  five survivors lie in release 1.4's logic and changed no output in any run, `runs/mutation_survivors.rst`). No
-  whole sign-off run was made on a self-test layout. The floorplan check of `make ci` reports the self-test's
+  five survivors lie in release 1.4's logic and changed no output in any run, `runs/mutation_survivors.rst`). The
+  whole sign-off of main's self-test layout (`runs/mbist.rst`, run signoff-15 on a3a015a) failed only on these and
+  on release 1.4's record, and passed DRC, LVS, gate-level simulation of the locked runs and power (45.77 mW). The
+  views check failed on a warning that the bounds to the memories' `A_BIST_EN` give when the views read the hand-off
+  constraints. The floorplan check of `make ci` reports the self-test's
   placement (1,147,860 um2 of cells against the 1,118,000 um2 that sized the core) as open rather than failed while
   `signoff/pending` lists the cell-area goal, and fails on it without that row.
 - The self-test's testbench stands in `tb/release_1_5/` and runs as an extra bench, beside the locked testbench of
@@ -75,8 +78,8 @@ Open, and not checked:
   does not count at a release until the locked copy follows it (`tb/release_1_5/README.rst`). From a
   random start state (`+verilator+rand+reset+2`) its twelve runs pass with two seeds when the RTL's assertions are
   compiled out, and with them in, an assertion that reset does not disable stops it at the first `clk` edge, as it
-  stops release 1.4's RTL under the locked testbench (`runs/mbist.rst`, Random start state). Gate-level simulation
-  of it was not run.
+  stops release 1.4's RTL under the locked testbench (`runs/mbist.rst`, Random start state). Its two self-test runs were not
+  simulated at gate level.
 
 - The block carries no metal fill; the kit's density rules read every layer but GatPoly below its minimum, so the
   chip's fill must cover the block (`doc/integration.rst`, Fill and metal density).
