@@ -513,4 +513,6 @@ been made yet: each is planned for the self-test's first landing or for release 
      - a maximum delay of one ``clk`` period on every path to ``A_BIST_EN``, with its reason, reported with the
        memory pins; the handshake's synchronisers, held bits and the wider push join the crossing lists.
      - sign-off's crossings check on trial T4 (10 of 10 items) and its slack check, which met the ``A_BIST_EN``
-       bounds on T4 and T5; the memory-pin report with ``A_BIST_EN`` was not run, as no trial has timing views
+       bounds on T4 and T5; the memory-pin report on the views of main's layout (run signoff-15), which met every
+       ``A_BIST_EN`` bound by 3.243 ns or more. The same bounds give a warning when the views read the hand-off
+       constraints, which fails the views check (``runs/mbist.rst``)
