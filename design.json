@@ -13,8 +13,8 @@
     "rtl/combiner.sv",
     "rtl/fe_port.sv",
     "rtl/frame_ctl.sv",
+    "rtl/mbist_compare.sv",
     "rtl/mbist_ctl.sv",
-    "rtl/mbist_engine.sv",
     "rtl/mlsd.sv",
     "rtl/pm_regfile.sv",
     "rtl/reset_sync.sv",

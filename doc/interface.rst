@@ -330,19 +330,21 @@ Signatures
 ~~~~~~~~~~
 
 With good memories the test ends with these values. Each compare-check setting makes every read of its memories fail,
-so each setting also shows that the fail path and the compare of every bit work.
+so each setting shows that the memory's fail path works: its compare station, its mismatch bit into the signature
+and its fail flag. A station reduces each read to one mismatch bit, so the setting does not show the compare of each
+bit; that is verified in the RTL by the station's unit testbench (*gorizia-mlsd specification*, Release 1.5).
 
 ===========================  ==================  ================  ===================
 compare check                MBIST_CONTROL       MBIST_STATUS      MBIST_SIGNATURE
                              written             after the test
 ===========================  ==================  ================  ===================
-none                         0x01                0x02              0xD11E
-memory 0 ``u_blk_ram0``      0x03                0x06              0xA588
-memory 1 ``u_blk_ram1``      0x05                0x0A              0x3832
-memory 2 ``u_pilot_ram``     0x09                0x12              0x1EB8
-memory 3 ``u_dec_ram0``      0x11                0x22              0x75AD
-memory 4 ``u_dec_ram1``      0x21                0x42              0x9879
-all five                     0x3F                0x7E              0x6ED6
+none                         0x01                0x02              0x5475
+memory 0 ``u_blk_ram0``      0x03                0x06              0xC2DF
+memory 1 ``u_blk_ram1``      0x05                0x0A              0x6900
+memory 2 ``u_pilot_ram``     0x09                0x12              0xE8BE
+memory 3 ``u_dec_ram0``      0x11                0x22              0xA1A1
+memory 4 ``u_dec_ram1``      0x21                0x42              0xAFFC
+all five                     0x3F                0x7E              0x4D3C
 ===========================  ==================  ================  ===================
 
 The values come from ``model/mbist_model.py`` (``python3 model/mbist_model.py --check N`` gives any other setting,
@@ -359,8 +361,8 @@ Tester procedure
 4. Read MBIST_SIGNATURE0 and MBIST_SIGNATURE1.
 5. Write 0x3F to MBIST_CONTROL and repeat steps 3 and 4.
 
-The memories pass when the first test gives MBIST_STATUS 0x02 and MBIST_SIGNATURE 0xD11E, and the second 0x7E and
-0x6ED6. A fail bit in the first test names a failing memory. A signature that differs while the fail bits are
+The memories pass when the first test gives MBIST_STATUS 0x02 and MBIST_SIGNATURE 0x5475, and the second 0x7E and
+0x4D3C. A fail bit in the first test names a failing memory. A signature that differs while the fail bits are
 clear, or a second test that does not fail every memory, means that the self-test itself did not run as specified.
 ``done`` at 0 with ``busy`` at 0 after a start means that the request was answered without a test (see below), and
 the test is repeated from step 1.
@@ -392,7 +394,7 @@ Self-test resets and collisions
      - the ring side drops the request and clears the check bits at once. With ``clk`` edges numbered from the write
        edge as in `Test sequence`_, a ring reset before edge 1 runs no test, and MBIST_STATUS reads 0x00. A reset
        after edge 1 and before edge 3, when the core has sampled the request but not yet taken the check bits, runs
-       a test without compare check (0x02 and 0xD11E with good memories). A reset after edge 3 runs the test with the
+       a test without compare check (0x02 and 0x5475 with good memories). A reset after edge 3 runs the test with the
        check bits written. These edges hold without metastable samples. Otherwise each may come one edge later, and
        a reset close to the take can leave the test with any mix of the written check bits and 0. The fail bits of a
        test on good memories show which bits it took

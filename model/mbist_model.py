@@ -13,6 +13,8 @@ MEMORIES = [
 
 POLYNOMIAL = 0x1021
 SEED = 0xFFFF
+SEQUENCE_WORDS = 256
+MISMATCH_SHIFT = 11
 
 # march C-: direction and the values read and written at each address
 ELEMENTS = [
@@ -25,7 +27,7 @@ ELEMENTS = [
 ]
 BACKGROUNDS = (0, 1)
 
-# engine cycles counted from the cycle in which the start reaches the engines
+# sequencer cycles counted from the cycle in which its start is high
 FIRST_OPERATION = 2
 TAIL_CYCLES = 3
 
@@ -141,18 +143,6 @@ def expand(even, odd, bits):
     return word
 
 
-def lane(bit):
-    return bit % 16 if bit < 48 else (2 * bit) % 16
-
-
-def fold(mismatch, bits):
-    lanes = 0
-    for bit in range(bits):
-        if (mismatch >> bit) & 1:
-            lanes ^= 1 << lane(bit)
-    return lanes
-
-
 def descriptor(background, element, address, write, even, odd):
     return address | (write << 8) | (background << 9) | (element << 10) | (even << 13) | (odd << 14)
 
@@ -162,84 +152,78 @@ def misr(state, word):
     return ((state << 1) & 0xFFFF) ^ feedback ^ word
 
 
-def rotate(value, count):
-    count %= 16
-    return ((value << count) | (value >> (16 - count))) & 0xFFFF
-
-
-def engine_cycles(words):
-    """Cycles from the engine's start cycle to the first cycle in which its done is high."""
+def sequencer_cycles(words):
+    """Cycles from the sequencer's start cycle to the first cycle in which its done is high."""
     return FIRST_OPERATION + 10 * len(BACKGROUNDS) * words + TAIL_CYCLES - 1
 
 
-class EngineResult:
-    def __init__(self, signature, fail, cycles, mismatches):
-        self.signature = signature
+def enabled(words, element, address):
+    """The pilot memory runs inside the 256-word sequence: addresses 0 to 63 up, 255 to 192 down."""
+    if words == SEQUENCE_WORDS:
+        return True
+    down = ELEMENTS[element][0] < 0
+    return address >= SEQUENCE_WORDS - words if down else address < words
+
+
+class MemoryResult:
+    def __init__(self, fail, mismatches, compares):
         self.fail = fail
-        self.cycles = cycles
         self.mismatches = mismatches
-
-
-def run_engine(words, bits, check=0, memory=None):
-    """One engine's test, cycle by cycle, on a memory model."""
-    if memory is None:
-        memory = Memory(words, bits)
-    sequence = list(operations(words))
-    count = len(sequence)
-    inverse = (1 << bits) - 1 if check else 0
-
-    # the operations in order, with what each read returned
-    drive = {}
-    compare = {}
-    for index, (background, element, address, write, value) in enumerate(sequence):
-        even, odd = data_bits(value, background, address)
-        cycle = FIRST_OPERATION + index
-        drive[cycle] = descriptor(background, element, address, write, even, odd)
-        if write:
-            memory.write(address, expand(even, odd, bits))
-        else:
-            expected = expand(even, odd, bits) ^ inverse
-            compare[cycle + 2] = memory.read(address) ^ expected
-
-    # the signature absorbs the driven operation and the compared read of each cycle
-    signature = SEED
-    fail = 0
-    mismatches = 0
-    last = FIRST_OPERATION + count - 1 + 2
-    for cycle in range(FIRST_OPERATION, last + 1):
-        if cycle not in drive and cycle not in compare:
-            continue
-        word = drive.get(cycle, 0)
-        if cycle in compare:
-            word ^= fold(compare[cycle], bits)
-            if compare[cycle]:
-                fail = 1
-                mismatches += 1
-        signature = misr(signature, word)
-    return EngineResult(signature, fail, last + 1, mismatches)
+        self.compares = compares
 
 
 def run_test(checks=0, memories=None):
-    """The whole test: MBIST_SIGNATURE, the fail bits and the cycle count from the start of the engines."""
-    results = []
+    """The whole test, cycle by cycle: MBIST_SIGNATURE, the fail bits, the cycle count from the sequencer's start and
+    each memory's result."""
+    models = []
     for index, (_, words, bits) in enumerate(MEMORIES):
         memory = memories.get(index) if memories else None
-        results.append(run_engine(words, bits, (checks >> index) & 1, memory))
-    signature = 0
+        models.append(memory if memory is not None else Memory(words, bits))
+
+    drive = {}
+    compared = set()
+    mismatch = {}
+    results = [MemoryResult(0, 0, 0) for _ in MEMORIES]
+    for index, (background, element, address, write, value) in enumerate(operations(SEQUENCE_WORDS)):
+        even, odd = data_bits(value, background, address)
+        cycle = FIRST_OPERATION + index
+        drive[cycle] = descriptor(background, element, address, write, even, odd)
+        if not write:
+            compared.add(cycle + 2)
+        for number, (_, words, bits) in enumerate(MEMORIES):
+            if not enabled(words, element, address):
+                continue
+            memory = models[number]
+            local = address % words
+            if write:
+                memory.write(local, expand(even, odd, bits))
+                continue
+            expected = expand(even, odd, bits) ^ ((1 << bits) - 1 if (checks >> number) & 1 else 0)
+            results[number].compares += 1
+            if memory.read(local) != expected:
+                mismatch[cycle + 2] = mismatch.get(cycle + 2, 0) | (1 << number)
+                results[number].mismatches += 1
+                results[number].fail = 1
+
+    # the signature takes the operation driven and the mismatch bits of the reads compared in each cycle
+    signature = SEED
+    last = max(compared)
+    for cycle in range(FIRST_OPERATION, last + 1):
+        if cycle not in drive and cycle not in compared:
+            continue
+        signature = misr(signature, drive.get(cycle, 0) ^ (mismatch.get(cycle, 0) << MISMATCH_SHIFT))
     fail = 0
-    for index, result in enumerate(results):
-        signature ^= rotate(result.signature, index)
-        fail |= result.fail << index
-    cycles = max(result.cycles for result in results)
-    return signature, fail, cycles, results
+    for number, result in enumerate(results):
+        fail |= result.fail << number
+    return signature, fail, last + 1, results
 
 
 def test_cycles():
     """Cycle counts of one test at 256 words: start to status, and take to the first fe_sof accepted again."""
-    engines = engine_cycles(max(words for _, words, _ in MEMORIES))
-    start_to_status = engines + DONE_TO_STATUS
+    sequencer = sequencer_cycles(SEQUENCE_WORDS)
+    start_to_status = sequencer + DONE_TO_STATUS
     take_to_open = TAKE_TO_START + start_to_status + STATUS_TO_OPEN
-    return engines, start_to_status, take_to_open
+    return sequencer, start_to_status, take_to_open
 
 
 def settings():
@@ -257,14 +241,14 @@ def main():
     arguments = parser.parse_args()
 
     rows = settings() if arguments.check is None else [(f"0x{value:02X}", value) for value in arguments.check]
-    print(f"{'compare check':<14} {'bits 5:1':>8} {'MBIST_SIGNATURE':>15} {'fail':>6}  engines")
+    print(f"{'compare check':<14} {'bits 5:1':>8} {'MBIST_SIGNATURE':>15} {'fail':>6}  compares")
     for name, checks in rows:
         signature, fail, _, results = run_test(checks)
-        engines = " ".join(f"{result.signature:04X}" for result in results)
-        print(f"{name:<14} {checks:>8} {'0x%04X' % signature:>15} {'0x%02X' % fail:>6}  {engines}")
+        compares = " ".join(str(result.compares) for result in results)
+        print(f"{name:<14} {checks:>8} {'0x%04X' % signature:>15} {'0x%02X' % fail:>6}  {compares}")
 
-    engines, start_to_status, take_to_open = test_cycles()
-    print(f"engines {engines} cycles, start to status {start_to_status}, take to open {take_to_open}"
+    sequencer, start_to_status, take_to_open = test_cycles()
+    print(f"sequencer {sequencer} cycles, start to status {start_to_status}, take to open {take_to_open}"
           f" ({take_to_open / CLOCK_MHZ:.2f} us at {CLOCK_MHZ:.0f} MHz)")
     return 0
 

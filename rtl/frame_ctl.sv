@@ -66,9 +66,17 @@ module frame_ctl (
   output logic        frame_idle,
   input  logic        mbist_start,
   input  logic [2:0]  mbist_check,
-  output logic [2:0]  mbist_done,
-  output logic [2:0]  mbist_fail,
-  output logic [47:0] mbist_signature
+  input  logic        mbist_enable,
+  input  logic        mbist_memory_enable,
+  input  logic        mbist_pilot_memory_enable,
+  input  logic        mbist_write,
+  input  logic [7:0]  mbist_address,
+  input  logic        mbist_data_even,
+  input  logic        mbist_data_odd,
+  input  logic        mbist_expected_even,
+  input  logic        mbist_expected_odd,
+  output logic [2:0]  mbist_mismatch,
+  output logic [2:0]  mbist_fail
 );
 
   localparam logic [8:0] LAST_PILOT_WORD = 9'd47;
@@ -359,9 +367,19 @@ module frame_ctl (
     end
   end
 
+  // Checks run from the first reset on, because a simulation may start in any state before it.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // a block completes at least one frame after the previous block became ready, and detection is shorter than a
   // frame, so one waiting block is enough while words keep their minimum spacing
-  block_overrun : assert property (@(posedge clk) !(block_complete & (block_state != BLOCK_EMPTY)));
+  block_overrun : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    !(block_complete & (block_state != BLOCK_EMPTY)));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -427,12 +445,6 @@ module frame_ctl (
     end
   end
 
-  logic        pilot_bist_enable;
-  logic        pilot_bist_memory_enable;
-  logic        pilot_bist_write;
-  logic [5:0]  pilot_bist_address;
-  logic        pilot_bist_data_even;
-  logic        pilot_bist_data_odd;
   logic        pilot_bist_capture;
 
   sram_64x64 u_pilot_ram (
@@ -445,35 +457,30 @@ module frame_ctl (
     .write_data         (pram_wdata),
     .read_data          (pram_rdata),
     .read_valid         (pram_rvalid),
-    .bist_enable        (pilot_bist_enable),
-    .bist_memory_enable (pilot_bist_memory_enable),
-    .bist_write         (pilot_bist_write),
-    .bist_address       (pilot_bist_address),
-    .bist_data_even     (pilot_bist_data_even),
-    .bist_data_odd      (pilot_bist_data_odd),
+    .bist_enable        (mbist_enable),
+    .bist_memory_enable (mbist_pilot_memory_enable),
+    .bist_write         (mbist_write),
+    .bist_address       (mbist_address[5:0]),
+    .bist_data_even     (mbist_data_even),
+    .bist_data_odd      (mbist_data_odd),
     .bist_capture       (pilot_bist_capture)
   );
 
-  mbist_engine #(
-    .WORDS (64),
-    .BITS  (64)
-  ) u_pilot_mbist (
-    .clk                (clk),
-    .rst_n              (rst_n),
-    .test_enable        (test_enable),
-    .start              (mbist_start),
-    .check              (mbist_check[2]),
-    .read_data          (pram_rdata),
-    .bist_enable        (pilot_bist_enable),
-    .bist_memory_enable (pilot_bist_memory_enable),
-    .bist_write         (pilot_bist_write),
-    .bist_address       (pilot_bist_address),
-    .bist_data_even     (pilot_bist_data_even),
-    .bist_data_odd      (pilot_bist_data_odd),
-    .bist_capture       (pilot_bist_capture),
-    .done               (mbist_done[2]),
-    .fail               (mbist_fail[2]),
-    .signature          (mbist_signature[47:32])
+  mbist_compare #(
+    .BITS (64)
+  ) u_pilot_compare (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .start         (mbist_start),
+    .check         (mbist_check[2]),
+    .memory_enable (mbist_pilot_memory_enable),
+    .write         (mbist_write),
+    .expected_even (mbist_expected_even),
+    .expected_odd  (mbist_expected_odd),
+    .read_data     (pram_rdata),
+    .capture       (pilot_bist_capture),
+    .mismatch      (mbist_mismatch[2]),
+    .fail          (mbist_fail[2])
   );
 
   // block buffers, words first, then the combiner
@@ -485,12 +492,6 @@ module frame_ctl (
   logic [47:0] block_rdata1;
   logic        block_rvalid0;
   logic        block_rvalid1;
-  logic [1:0]  block_bist_enable;
-  logic [1:0]  block_bist_memory_enable;
-  logic [1:0]  block_bist_write;
-  logic [7:0]  block_bist_address [2];
-  logic [1:0]  block_bist_data_even;
-  logic [1:0]  block_bist_data_odd;
   logic [1:0]  block_bist_capture;
 
   assign block_write0 = write_block & ~write_buffer;
@@ -509,35 +510,30 @@ module frame_ctl (
     .write_data         (write_data),
     .read_data          (block_rdata0),
     .read_valid         (block_rvalid0),
-    .bist_enable        (block_bist_enable[0]),
-    .bist_memory_enable (block_bist_memory_enable[0]),
-    .bist_write         (block_bist_write[0]),
-    .bist_address       (block_bist_address[0]),
-    .bist_data_even     (block_bist_data_even[0]),
-    .bist_data_odd      (block_bist_data_odd[0]),
+    .bist_enable        (mbist_enable),
+    .bist_memory_enable (mbist_memory_enable),
+    .bist_write         (mbist_write),
+    .bist_address       (mbist_address),
+    .bist_data_even     (mbist_data_even),
+    .bist_data_odd      (mbist_data_odd),
     .bist_capture       (block_bist_capture[0])
   );
 
-  mbist_engine #(
-    .WORDS (256),
-    .BITS  (48)
-  ) u_blk_mbist0 (
-    .clk                (clk),
-    .rst_n              (rst_n),
-    .test_enable        (test_enable),
-    .start              (mbist_start),
-    .check              (mbist_check[0]),
-    .read_data          (block_rdata0),
-    .bist_enable        (block_bist_enable[0]),
-    .bist_memory_enable (block_bist_memory_enable[0]),
-    .bist_write         (block_bist_write[0]),
-    .bist_address       (block_bist_address[0]),
-    .bist_data_even     (block_bist_data_even[0]),
-    .bist_data_odd      (block_bist_data_odd[0]),
-    .bist_capture       (block_bist_capture[0]),
-    .done               (mbist_done[0]),
-    .fail               (mbist_fail[0]),
-    .signature          (mbist_signature[15:0])
+  mbist_compare #(
+    .BITS (48)
+  ) u_blk_compare0 (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .start         (mbist_start),
+    .check         (mbist_check[0]),
+    .memory_enable (mbist_memory_enable),
+    .write         (mbist_write),
+    .expected_even (mbist_expected_even),
+    .expected_odd  (mbist_expected_odd),
+    .read_data     (block_rdata0),
+    .capture       (block_bist_capture[0]),
+    .mismatch      (mbist_mismatch[0]),
+    .fail          (mbist_fail[0])
   );
 
   sram_256x48 u_blk_ram1 (
@@ -550,35 +546,30 @@ module frame_ctl (
     .write_data         (write_data),
     .read_data          (block_rdata1),
     .read_valid         (block_rvalid1),
-    .bist_enable        (block_bist_enable[1]),
-    .bist_memory_enable (block_bist_memory_enable[1]),
-    .bist_write         (block_bist_write[1]),
-    .bist_address       (block_bist_address[1]),
-    .bist_data_even     (block_bist_data_even[1]),
-    .bist_data_odd      (block_bist_data_odd[1]),
+    .bist_enable        (mbist_enable),
+    .bist_memory_enable (mbist_memory_enable),
+    .bist_write         (mbist_write),
+    .bist_address       (mbist_address),
+    .bist_data_even     (mbist_data_even),
+    .bist_data_odd      (mbist_data_odd),
     .bist_capture       (block_bist_capture[1])
   );
 
-  mbist_engine #(
-    .WORDS (256),
-    .BITS  (48)
-  ) u_blk_mbist1 (
-    .clk                (clk),
-    .rst_n              (rst_n),
-    .test_enable        (test_enable),
-    .start              (mbist_start),
-    .check              (mbist_check[1]),
-    .read_data          (block_rdata1),
-    .bist_enable        (block_bist_enable[1]),
-    .bist_memory_enable (block_bist_memory_enable[1]),
-    .bist_write         (block_bist_write[1]),
-    .bist_address       (block_bist_address[1]),
-    .bist_data_even     (block_bist_data_even[1]),
-    .bist_data_odd      (block_bist_data_odd[1]),
-    .bist_capture       (block_bist_capture[1]),
-    .done               (mbist_done[1]),
-    .fail               (mbist_fail[1]),
-    .signature          (mbist_signature[31:16])
+  mbist_compare #(
+    .BITS (48)
+  ) u_blk_compare1 (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .start         (mbist_start),
+    .check         (mbist_check[1]),
+    .memory_enable (mbist_memory_enable),
+    .write         (mbist_write),
+    .expected_even (mbist_expected_even),
+    .expected_odd  (mbist_expected_odd),
+    .read_data     (block_rdata1),
+    .capture       (block_bist_capture[1]),
+    .mismatch      (mbist_mismatch[1]),
+    .fail          (mbist_fail[1])
   );
 
   assign bram_rdata = block_rvalid1 ? block_rdata1 : block_rdata0;

@@ -172,11 +172,19 @@ module mlsd #(
   logic         mbist_start;
   logic         mbist_request;
   logic         mbist_busy_ring;
-  logic         engine_start;
+  logic         test_start;
   logic [4:0]   engine_check;
-  logic [4:0]   engine_done;
-  logic [4:0]   engine_fail;
-  logic [79:0]  engine_signature;
+  logic         bist_enable;
+  logic         bist_memory_enable;
+  logic         pilot_memory_enable;
+  logic         bist_write;
+  logic [7:0]   bist_address;
+  logic         bist_data_even;
+  logic         bist_data_odd;
+  logic         expected_even;
+  logic         expected_odd;
+  logic [4:0]   memory_mismatch;
+  logic [4:0]   memory_fail;
   logic         mbist_hold;
   logic         frame_restart;
   logic         mbist_busy;
@@ -284,11 +292,19 @@ module mlsd #(
     .mbist_hold      (mbist_hold),
     .frame_restart   (frame_restart),
     .frame_idle      (frame_idle),
-    .mbist_start     (engine_start),
-    .mbist_check     (engine_check[2:0]),
-    .mbist_done      (engine_done[2:0]),
-    .mbist_fail      (engine_fail[2:0]),
-    .mbist_signature (engine_signature[47:0])
+    .mbist_start               (test_start),
+    .mbist_check               (engine_check[2:0]),
+    .mbist_enable              (bist_enable),
+    .mbist_memory_enable       (bist_memory_enable),
+    .mbist_pilot_memory_enable (pilot_memory_enable),
+    .mbist_write               (bist_write),
+    .mbist_address             (bist_address),
+    .mbist_data_even           (bist_data_even),
+    .mbist_data_odd            (bist_data_odd),
+    .mbist_expected_even       (expected_even),
+    .mbist_expected_odd        (expected_odd),
+    .mbist_mismatch            (memory_mismatch[2:0]),
+    .mbist_fail                (memory_fail[2:0])
   );
 
   // estimation and combining
@@ -454,11 +470,18 @@ module mlsd #(
     .out_first       (out_first),
     .out_last        (out_last),
     .tb_idle         (tb_idle),
-    .mbist_start     (engine_start),
-    .mbist_check     (engine_check[4:3]),
-    .mbist_done      (engine_done[4:3]),
-    .mbist_fail      (engine_fail[4:3]),
-    .mbist_signature (engine_signature[79:48])
+    .mbist_start         (test_start),
+    .mbist_check         (engine_check[4:3]),
+    .mbist_enable        (bist_enable),
+    .mbist_memory_enable (bist_memory_enable),
+    .mbist_write         (bist_write),
+    .mbist_address       (bist_address),
+    .mbist_data_even     (bist_data_even),
+    .mbist_data_odd      (bist_data_odd),
+    .mbist_expected_even (expected_even),
+    .mbist_expected_odd  (expected_odd),
+    .mbist_mismatch      (memory_mismatch[4:3]),
+    .mbist_fail          (memory_fail[4:3])
   );
 
   axis_out u_axis_out (
@@ -559,24 +582,32 @@ module mlsd #(
   assign core_idle = frame_idle & est_idle & cmb_idle & acs_idle & tb_idle & out_idle;
 
   mbist_ctl u_mbist_ctl (
-    .clk              (clk),
-    .rst_n            (core_reset_n),
-    .test_enable      (scan_en),
-    .take             (mbist_take),
-    .take_check       (mbist_check),
-    .core_idle        (core_idle),
-    .engine_done      (engine_done),
-    .engine_fail      (engine_fail),
-    .engine_signature (engine_signature),
-    .engine_start     (engine_start),
-    .engine_check     (engine_check),
-    .hold             (mbist_hold),
-    .frame_restart    (frame_restart),
-    .busy             (mbist_busy),
-    .done             (mbist_done),
-    .fail             (mbist_fail),
-    .signature        (mbist_signature),
-    .update           (mbist_update)
+    .clk                 (clk),
+    .rst_n               (core_reset_n),
+    .test_enable         (scan_en),
+    .take                (mbist_take),
+    .take_check          (mbist_check),
+    .core_idle           (core_idle),
+    .mismatch            (memory_mismatch),
+    .memory_fail         (memory_fail),
+    .test_start          (test_start),
+    .engine_check        (engine_check),
+    .bist_enable         (bist_enable),
+    .bist_memory_enable  (bist_memory_enable),
+    .pilot_memory_enable (pilot_memory_enable),
+    .bist_write          (bist_write),
+    .bist_address        (bist_address),
+    .bist_data_even      (bist_data_even),
+    .bist_data_odd       (bist_data_odd),
+    .expected_even       (expected_even),
+    .expected_odd        (expected_odd),
+    .hold                (mbist_hold),
+    .frame_restart       (frame_restart),
+    .busy                (mbist_busy),
+    .done                (mbist_done),
+    .fail                (mbist_fail),
+    .signature           (mbist_signature),
+    .update              (mbist_update)
   );
 
 endmodule

@@ -77,8 +77,17 @@ module sram_256x48 (
     .A_BIST_BM   ({48{1'b1}})
   );
 
+  // Checks run from the first reset on, because a simulation may start in any state before it.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // no access in the cycle before or after A_BIST_EN changes; the asynchronous reset may break this
-  bist_enable_idle : assert property (@(posedge clk) disable iff (!rst_n || test_enable)
+  bist_enable_idle : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen || test_enable)
     (bist_enable == $past(bist_enable))
     || !(enable_q || bist_memory_enable || $past(enable_q) || $past(bist_memory_enable)));
 

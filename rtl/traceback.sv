@@ -17,9 +17,16 @@ module traceback (
   output logic         tb_idle,
   input  logic         mbist_start,
   input  logic [1:0]   mbist_check,
-  output logic [1:0]   mbist_done,
-  output logic [1:0]   mbist_fail,
-  output logic [31:0]  mbist_signature
+  input  logic         mbist_enable,
+  input  logic         mbist_memory_enable,
+  input  logic         mbist_write,
+  input  logic [7:0]   mbist_address,
+  input  logic         mbist_data_even,
+  input  logic         mbist_data_odd,
+  input  logic         mbist_expected_even,
+  input  logic         mbist_expected_odd,
+  output logic [1:0]   mbist_mismatch,
+  output logic [1:0]   mbist_fail
 );
 
   // trace start requests
@@ -195,12 +202,6 @@ module traceback (
   logic [63:0] read_data1;
   logic        read_valid0;
   logic        read_valid1;
-  logic [1:0]  bist_enable;
-  logic [1:0]  bist_memory_enable;
-  logic [1:0]  bist_write;
-  logic [7:0]  bist_address [2];
-  logic [1:0]  bist_data_even;
-  logic [1:0]  bist_data_odd;
   logic [1:0]  bist_capture;
 
   assign ram_enable  = dec_valid || issue_read;
@@ -216,35 +217,30 @@ module traceback (
     .write_data         (dec_vector[63:0]),
     .read_data          (read_data0),
     .read_valid         (read_valid0),
-    .bist_enable        (bist_enable[0]),
-    .bist_memory_enable (bist_memory_enable[0]),
-    .bist_write         (bist_write[0]),
-    .bist_address       (bist_address[0]),
-    .bist_data_even     (bist_data_even[0]),
-    .bist_data_odd      (bist_data_odd[0]),
+    .bist_enable        (mbist_enable),
+    .bist_memory_enable (mbist_memory_enable),
+    .bist_write         (mbist_write),
+    .bist_address       (mbist_address),
+    .bist_data_even     (mbist_data_even),
+    .bist_data_odd      (mbist_data_odd),
     .bist_capture       (bist_capture[0])
   );
 
-  mbist_engine #(
-    .WORDS (256),
-    .BITS  (64)
-  ) u_dec_mbist0 (
-    .clk                (clk),
-    .rst_n              (rst_n),
-    .test_enable        (test_enable),
-    .start              (mbist_start),
-    .check              (mbist_check[0]),
-    .read_data          (read_data0),
-    .bist_enable        (bist_enable[0]),
-    .bist_memory_enable (bist_memory_enable[0]),
-    .bist_write         (bist_write[0]),
-    .bist_address       (bist_address[0]),
-    .bist_data_even     (bist_data_even[0]),
-    .bist_data_odd      (bist_data_odd[0]),
-    .bist_capture       (bist_capture[0]),
-    .done               (mbist_done[0]),
-    .fail               (mbist_fail[0]),
-    .signature          (mbist_signature[15:0])
+  mbist_compare #(
+    .BITS (64)
+  ) u_dec_compare0 (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .start         (mbist_start),
+    .check         (mbist_check[0]),
+    .memory_enable (mbist_memory_enable),
+    .write         (mbist_write),
+    .expected_even (mbist_expected_even),
+    .expected_odd  (mbist_expected_odd),
+    .read_data     (read_data0),
+    .capture       (bist_capture[0]),
+    .mismatch      (mbist_mismatch[0]),
+    .fail          (mbist_fail[0])
   );
 
   sram_256x64 u_dec_ram1 (
@@ -257,35 +253,30 @@ module traceback (
     .write_data         (dec_vector[127:64]),
     .read_data          (read_data1),
     .read_valid         (read_valid1),
-    .bist_enable        (bist_enable[1]),
-    .bist_memory_enable (bist_memory_enable[1]),
-    .bist_write         (bist_write[1]),
-    .bist_address       (bist_address[1]),
-    .bist_data_even     (bist_data_even[1]),
-    .bist_data_odd      (bist_data_odd[1]),
+    .bist_enable        (mbist_enable),
+    .bist_memory_enable (mbist_memory_enable),
+    .bist_write         (mbist_write),
+    .bist_address       (mbist_address),
+    .bist_data_even     (mbist_data_even),
+    .bist_data_odd      (mbist_data_odd),
     .bist_capture       (bist_capture[1])
   );
 
-  mbist_engine #(
-    .WORDS (256),
-    .BITS  (64)
-  ) u_dec_mbist1 (
-    .clk                (clk),
-    .rst_n              (rst_n),
-    .test_enable        (test_enable),
-    .start              (mbist_start),
-    .check              (mbist_check[1]),
-    .read_data          (read_data1),
-    .bist_enable        (bist_enable[1]),
-    .bist_memory_enable (bist_memory_enable[1]),
-    .bist_write         (bist_write[1]),
-    .bist_address       (bist_address[1]),
-    .bist_data_even     (bist_data_even[1]),
-    .bist_data_odd      (bist_data_odd[1]),
-    .bist_capture       (bist_capture[1]),
-    .done               (mbist_done[1]),
-    .fail               (mbist_fail[1]),
-    .signature          (mbist_signature[31:16])
+  mbist_compare #(
+    .BITS (64)
+  ) u_dec_compare1 (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .start         (mbist_start),
+    .check         (mbist_check[1]),
+    .memory_enable (mbist_memory_enable),
+    .write         (mbist_write),
+    .expected_even (mbist_expected_even),
+    .expected_odd  (mbist_expected_odd),
+    .read_data     (read_data1),
+    .capture       (bist_capture[1]),
+    .mismatch      (mbist_mismatch[1]),
+    .fail          (mbist_fail[1])
   );
 
   // op tags, three cycles to match the read latency
@@ -313,8 +304,18 @@ module traceback (
     end
   end
 
+  // Checks run from the first reset on, because a simulation may start in any state before it.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // wrapper read latency
-  assert property (@(posedge clk) (read_valid0 == (tag_valid[2] && !tag_load[2])) && (read_valid1 == read_valid0));
+  read_latency : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    (read_valid0 == (tag_valid[2] && !tag_load[2])) && (read_valid1 == read_valid0));
 
   // state update
   logic         return_valid;

@@ -217,12 +217,16 @@ def test_self_test():
     check("self-test signatures in the interface", rows == model_rows,
           f"{len(rows)} rows, first {' '.join(f'{value:X}' for value in rows[0]) if rows else 'none'}")
 
-    engines, start_to_status, take_to_open = mbist_model.test_cycles()
-    check("self-test cycles", (engines, start_to_status, take_to_open) == (5124, 5125, 5129),
-          f"engines {engines}, start to status {start_to_status}, take to open {take_to_open}")
-    result = mbist_model.run_engine(256, 48)
-    check("self-test engine run", result.cycles == 5124 and result.fail == 0 and result.mismatches == 0,
-          f"{result.cycles} cycles, fail {result.fail}")
+    sequencer, start_to_status, take_to_open = mbist_model.test_cycles()
+    check("self-test cycles", (sequencer, start_to_status, take_to_open) == (5124, 5125, 5129),
+          f"sequencer {sequencer}, start to status {start_to_status}, take to open {take_to_open}")
+    _, fail, cycles, results = mbist_model.run_test(0)
+    compares = [result.compares for result in results]
+    check("self-test run", cycles == 5124 and fail == 0 and compares == [2560, 2560, 640, 2560, 2560]
+          and not any(result.mismatches for result in results), f"{cycles} cycles, fail {fail}, compares {compares}")
+    _, fail, _, results = mbist_model.run_test(0x04)
+    check("self-test pilot check alone", fail == 0x04 and results[2].mismatches == 640,
+          f"fail 0x{fail:02X}, pilot mismatches {results[2].mismatches}")
 
     # every fault flags its own memory and no other
     for index, (name, words, bits) in enumerate(mbist_model.MEMORIES):
@@ -250,13 +254,14 @@ def test_self_test():
     check("self-test element 3 counted up", up_fail == 0 and up != clean[0], f"signature {up:04X}")
     check("self-test solid background twice", solid_fail == 0 and solid != clean[0], f"signature {solid:04X}")
 
-    # a compare lane stuck at equal under the compare check, seen as a read whose bit 0 always matches
-    class LaneEqual(mbist_model.Memory):
+    # One mismatch bit per read: under the compare check a read whose bit 0 matches still mismatches, so the check
+    # cannot show one bit's compare (the station's unit testbench does).
+    class BitEqual(mbist_model.Memory):
         def read(self, address):
             return super().read(address) ^ 1
 
-    lane, _, _, _ = mbist_model.run_test(0x01, {0: LaneEqual(256, 48)})
-    check("self-test compare lane stuck at equal", lane != clean[0x01], f"signature {lane:04X}")
+    one_bit, one_fail, _, _ = mbist_model.run_test(0x01, {0: BitEqual(256, 48)})
+    check("self-test check blind to one bit", one_bit == clean[0x01] and one_fail == 0x01, f"signature {one_bit:04X}")
 
 
 # committed cases
