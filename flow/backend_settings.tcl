@@ -44,6 +44,8 @@ set gate_buffer_largest sg13g2_buf_8
 # much ahead of its read registers. Its inputs keep over 3 ns of setup, and the read data's earliest arrival at the
 # fast corner is 1.9 ns after the clock, far beyond any hold need.
 set memory_clock_offset 0.3
+# each memory's two clock pins, a few microns from its leaf
+set memory_clock_leaf_buffer sg13g2_buf_4
 
 proc gate_buffer_cell {sinks} {
   global gate_buffer_sizes gate_buffer_largest

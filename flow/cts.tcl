@@ -119,11 +119,13 @@ foreach clock {clk ring_clk} {
 puts "cts: $mended sinks moved from a clock port behind a buffer"
 
 # memory clocks ahead of their read registers
-# Each memory's clock pins are tried on every net of its branch from its leaf up to the root, and stay on the one
-# whose arrival with the memory on it comes closest to memory_clock_offset before the mean arrival of the memory's
-# read registers. A leaf buffer that is left with no sink is removed. A_BIST_CLK moves with A_CLK, because the
-# memories' Liberty times A_DOUT from A_CLK alone, so a read through the test port is timed only while both pins
-# share one net.
+# Each memory's A_CLK and A_BIST_CLK hang on a leaf buffer of their own beside the memory. The leaf's input is tried on
+# every net of the memory's branch from its first leaf up to the root, and stays on the one whose arrival at A_CLK
+# comes closest to memory_clock_offset before the mean arrival of the memory's read registers, among the nets that
+# stay within the fanout limit with it. A leaf buffer that is left with no sink is removed. A_BIST_CLK shares A_CLK's
+# net, because the memories' Liberty times A_DOUT from A_CLK alone, so a read through the test port is timed only
+# while both pins share one arrival. Trials of release 1.5's first self-test put both pins on a net of the branch:
+# one drove ten clock pins, and another tapped a memory 0.51 ns ahead of its readers and bought setup repair.
 estimate_parasitics -placement
 proc clock_driver {net} {
   foreach iterm [$net getITerms] {
@@ -134,10 +136,20 @@ proc clock_driver {net} {
   return NULL
 }
 
+proc clock_input {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
 proc pin_arrival {name} {
   get_property [get_pins $name] arrival_max_rise
 }
 
+set dbu [$block getDbUnitsPerMicron]
 foreach memory [get_cells -hierarchical *u_macro] {
   set name [get_full_name $memory]
   set readers [lsort -unique [lmap pin [get_fanout -from [get_pins $name/A_DOUT*] -endpoints_only -flat] {
@@ -150,41 +162,49 @@ foreach memory [get_cells -hierarchical *u_macro] {
   set target [expr {$reader_total / [llength $readers] - $memory_clock_offset}]
 
   set clock_iterm [$block findITerm $name/A_CLK]
-  set leaf_net [$clock_iterm getNet]
-  set clock_iterms [list $clock_iterm]
+  set first_net [$clock_iterm getNet]
   set test_clock_iterm [$block findITerm $name/A_BIST_CLK]
-  if {[lsearch -exact $test_clock_iterms $test_clock_iterm] >= 0} {
-    $test_clock_iterm connect $leaf_net
-    lappend clock_iterms $test_clock_iterm
+  if {[lsearch -exact $test_clock_iterms $test_clock_iterm] < 0} {
+    error "cts: $name/A_BIST_CLK was not held off the trees"
   }
+  $test_clock_iterm connect $first_net
+
+  # the leaf stands in the rows outside the keep-out, level with the clock pin
+  set macro [$block findInst $name]
+  set box [$macro getBBox]
+  set pin_box [$clock_iterm getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+  if {[$macro getOrient] eq "MX"} {
+    set leaf_y [expr {[$box yMax] / double($dbu) + $macro_halo + 2.0}]
+  } else {
+    set leaf_y [expr {[$box yMin] / double($dbu) - $macro_halo - 6.0}]
+  }
+  set leaf_name [string map {. _ / _} $name]_clock
+  insert_buffer -load_pins [get_pins [list $name/A_CLK $name/A_BIST_CLK]] -buffer_cell $memory_clock_leaf_buffer \
+    -location [list $pin_x $leaf_y] -buffer_name $leaf_name -net_name $leaf_name
+  set leaf [clock_driver [$clock_iterm getNet]]
+  set leaf_input [clock_input $leaf]
+
   set branch {}
-  set net $leaf_net
+  set net $first_net
   while {$net ne "NULL"} {
     lappend branch $net
     set driver [clock_driver $net]
     if {$driver eq "NULL"} {
       break
     }
-    set input NULL
-    foreach iterm [$driver getITerms] {
-      if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "SIGNAL"} {
-        set input $iterm
-      }
-    }
+    set input [clock_input $driver]
     if {$input eq "NULL"} {
       break
     }
     set net [$input getNet]
   }
 
-  # a net stays within the fanout limit with both clock pins on it
   set best_net ""
   set best_error 1e9
   foreach net $branch {
-    foreach iterm $clock_iterms {
-      $iterm disconnect
-      $iterm connect $net
-    }
+    $leaf_input disconnect
+    $leaf_input connect $net
     set loads 0
     foreach iterm [$net getITerms] {
       if {[$iterm isInputSignal]} {
@@ -192,45 +212,40 @@ foreach memory [get_cells -hierarchical *u_macro] {
       }
     }
     if {$loads > $clock_leaf_sinks} {
-      puts "cts: $name not on [$net getName], which would drive $loads pins"
+      puts "cts: $name leaf not on [$net getName], which would drive $loads pins"
       continue
     }
     estimate_parasitics -placement
     set arrival [pin_arrival $name/A_CLK]
     set error [expr {abs($arrival - $target)}]
-    puts [format "cts: %s on %s arrives at %.3f ns, aim %.3f ns" $name [$net getName] $arrival $target]
+    puts [format "cts: %s leaf on %s arrives at %.3f ns, aim %.3f ns" $name [$net getName] $arrival $target]
     if {$error < $best_error} {
       set best_error $error
       set best_net $net
     }
   }
   if {$best_net eq ""} {
-    error "cts: no net of the branch of $name has room for its [llength $clock_iterms] clock pins"
+    error "cts: no net of the branch of $name has room for its clock leaf"
   }
-  foreach iterm $clock_iterms {
-    $iterm disconnect
-    $iterm connect $best_net
-  }
+  $leaf_input disconnect
+  $leaf_input connect $best_net
+  set_dont_touch [get_cells [$leaf getName]]
 
   # buffers left without a sink
-  set net $leaf_net
+  set net $first_net
   while {$net ne $best_net && [llength [$net getITerms]] == 1} {
     set driver [clock_driver $net]
-    set input NULL
-    foreach iterm [$driver getITerms] {
-      if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "SIGNAL"} {
-        set input $iterm
-      }
-    }
-    set next [$input getNet]
+    set next [[clock_input $driver] getNet]
     puts "cts: removed [$driver getName], left without a sink"
     odb::dbInst_destroy $driver
     odb::dbNet_destroy $net
     set net $next
   }
   estimate_parasitics -placement
-  puts [format "cts: %s clock on %s at %.3f ns, %d clock pins, %d read registers at a mean of %.3f ns" $name \
-    [$best_net getName] [pin_arrival $name/A_CLK] [llength $clock_iterms] [llength $readers] \
+  set leaf_net [$clock_iterm getNet]
+  set pins [llength [lsearch -all -inline [lmap iterm [$leaf_net getITerms] {$iterm isInputSignal}] 1]]
+  puts [format "cts: %s clock on its leaf %s from %s at %.3f ns, %d clock pins, %d read registers at a mean of %.3f ns" \
+    $name [$leaf getName] [$best_net getName] [pin_arrival $name/A_CLK] $pins [llength $readers] \
     [expr {$target + $memory_clock_offset}]]
 }
 

@@ -243,49 +243,22 @@ set east_width [expr {$site_width * ceil([scan_area $east_lanes] / $lane_density
 make_region lanes_west INCLUSIVE [expr {$region_x0 - $west_width}] $region_y0 $region_x0 $region_y1 $west_lanes
 make_region lanes_east INCLUSIVE $region_x1 $region_y0 [expr {$region_x1 + $east_width}] $region_y1 $east_lanes
 
-# memory test engines
-# Each engine's flops drive its memory's test pins. The engine stands beside the end of its memory's pin edge that
-# is nearer the core's centre, level with that edge and outside the keep-out. The rows along the pin edge stay with
-# the wrapper's input and capture flops and their hold cells: trials that put the engines there pushed capture flops
-# to the far side of their memory, or left hold repair no room.
-set core_centre_x [expr {($core_x0 + $core_x1) / 2}]
-foreach {engine wrapper} $memory_test_engines {
-  set engine_insts {}
-  foreach inst [$block getInsts] {
-    if {[string match "*.$engine.*" [$inst getName]]} {
-      lappend engine_insts $inst
-    }
-  }
+# capture strips
+foreach wrapper $memory_wrappers {
   set memory {}
   foreach inst $memories {
     if {[string match "*$wrapper.*" [$inst getName]]} {
       set memory $inst
     }
   }
-  if {![llength $engine_insts] || $memory eq ""} {
-    error "floorplan: engine $engine has [llength $engine_insts] cells and memory $wrapper [llength $memory] macros"
+  if {$memory eq ""} {
+    error "floorplan: no macro in $wrapper"
   }
   set box [$memory getBBox]
-  set height [expr {$memory_test_rows * $row_height}]
-  set width [expr {$site_width * ceil([scan_area $engine_insts] / $memory_test_density / $height / $site_width)}]
-  if {([$box xMin] + [$box xMax]) / 2.0 / $dbu < $core_centre_x} {
-    set x0 [expr {$core_x0 + $site_width * ceil(([$box xMax] / double($dbu) + $macro_halo - $core_x0) / $site_width)}]
-    set x1 [expr {$x0 + $width}]
-  } else {
-    set x1 [expr {$core_x0 + $site_width * floor(([$box xMin] / double($dbu) - $macro_halo - $core_x0) / $site_width)}]
-    set x0 [expr {$x1 - $width}]
-  }
-  if {[$memory getOrient] eq "MX"} {
-    set y0 [expr {$core_y0 + $row_height * floor(([$box yMax] / double($dbu) - $core_y0) / $row_height)}]
-    set y1 [expr {$y0 + $height}]
-  } else {
-    set y1 [expr {$core_y0 + $row_height * ceil(([$box yMin] / double($dbu) - $core_y0) / $row_height)}]
-    set y0 [expr {$y1 - $height}]
-  }
-  make_region $engine INCLUSIVE $x0 $y0 $x1 $y1 $engine_insts
 
   # The wrapper's capture flops take the read from A_DOUT in 5.53 ns of the cycle, so they stay in the rows along
-  # the pin edge. Without this, trials placed some of them on the far side of their memory.
+  # the pin edge. Without this, trials of release 1.5's first self-test placed some of them on the far side of their
+  # memory.
   set capture_insts {}
   foreach inst [$block getInsts] {
     if {[string match "*$wrapper.read_data*" [$inst getName]]} {

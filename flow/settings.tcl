@@ -30,16 +30,8 @@ set regfile_density 0.60
 # the register file's region is twice as tall as it is wide, so that both long sides face lanes
 set regfile_aspect 0.5
 set lane_density 0.60
-# memory test engines and the wrapper beside each
-set memory_test_engines {
-  u_blk_mbist0 u_blk_ram0
-  u_blk_mbist1 u_blk_ram1
-  u_pilot_mbist u_pilot_ram
-  u_dec_mbist0 u_dec_ram0
-  u_dec_mbist1 u_dec_ram1
-}
-set memory_test_density 0.60
-set memory_test_rows 8
+# memory wrappers, each with its capture strip
+set memory_wrappers {u_blk_ram0 u_blk_ram1 u_pilot_ram u_dec_ram0 u_dec_ram1}
 set memory_capture_rows 3
 # ring node and settings synchroniser
 set ring_rows 40

@@ -70,8 +70,14 @@ foreach line [split [read $pending] "\n"] {
   }
 }
 close $pending
-if {!$routed && $cell_area > $placed_cell_area_um2} {
-  set text [format "cell area %.0f um2 already exceeds the planned %.0f um2" $cell_area $placed_cell_area_um2]
+# The core was sized for release 1.0's placed cells. Release 1.5 adds its self-test's budget at placement
+# (gorizia-mlsd specification, Release 1.5, Self-test area): the sequencer, signature and control, the compare
+# stations, the registers, handshake and status push, and the distribution buffers; the clock leaves and hold cells
+# come with the tree and the routed repair.
+set self_test_placed_um2 18000.0
+set placement_plan [expr {$placed_cell_area_um2 + $self_test_placed_um2}]
+if {!$routed && $cell_area > $placement_plan} {
+  set text [format "cell area %.0f um2 already exceeds the planned %.0f um2" $cell_area $placement_plan]
   if {$area_listed} {
     puts "check_floorplan: OPEN $text, listed in $pending_file"
   } else {
