@@ -8,7 +8,8 @@ PLATFORM = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2", "lib
 LIBRARIES = [os.path.join(PLATFORM, "sg13g2_stdcell_slow_1p08V_125C.lib")] + [
     os.path.join(PLATFORM, f"RM_IHPSG13_1P_{size}_c2_bm_bist_slow_1p08V_125C.lib") for size in ("256x48", "64x64", "256x64")
 ]
-SUBUNITS = {"u_pm_regfile", "u_best_state", "u_blk_ram0", "u_blk_ram1", "u_pilot_ram", "u_dec_ram0", "u_dec_ram1"}
+SUBUNITS = {"u_pm_regfile", "u_best_state", "u_blk_ram0", "u_blk_ram1", "u_pilot_ram", "u_dec_ram0", "u_dec_ram1",
+            "u_blk_compare0", "u_blk_compare1", "u_pilot_compare", "u_dec_compare0", "u_dec_compare1"}
 FILLERS = ("sg13g2_fill_", "sg13g2_decap_")
 sys.setrecursionlimit(100000)
 
