@@ -377,8 +377,9 @@ Units
    * - ``cfg_sync``
      - settings pull, and status push of the counters and the antenna quality, between the clocks by four-phase
        handshakes
-   * - ``mbist_ctl``, ``mbist_engine``
-     - memory self-test from release 1.5: control in the core, and one engine beside each memory wrapper
+   * - ``mbist_ctl``, ``mbist_compare``
+     - memory self-test from release 1.5: control and the March sequencer in the core, and one compare station
+       beside each memory wrapper
    * - wrappers
      - ``sram_256x48``, ``sram_64x64``, ``sram_256x64``, ``clock_gate``, ``sync_2ff``, ``reset_sync``: the only modules that name kit cells
 
@@ -420,7 +421,7 @@ the read access is 5.3 ns at the slow corner and the inputs need up to 1.13 ns o
 cycle ``t`` is registered at the end of ``t``, the macro is clocked at the end of ``t+1``, and its read data is
 registered at the end of ``t+2`` and usable in cycle ``t+3``. A write and a read in one cycle cannot occur, since each
 macro has one port and one owner that arbitrates it. ``A_BM`` is tied high and ``A_DLY`` high. Up to release 1.4 the
-BIST pins are tied low; from release 1.5 the self-test's engines drive them (`Release 1.5`_).
+BIST pins are tied low; from release 1.5 the self-test's sequencer drives them (`Release 1.5`_).
 
 The block buffers alternate between kept frames: a frame whose block is dropped leaves the next frame in the same
 buffer. A write of an arriving word always takes the port. The pilot RAM holds:
@@ -1007,6 +1008,14 @@ Scan covers only the flops around them, and the function writes every word befor
 bit shows only as wrong symbols. The self-test gives a pass or fail for each macro within 33 us, with no frames
 running, and a signature that shows that the test ran in full.
 
+The self-test described here is the second implementation. The first gave each memory an engine of its own, with its
+own sequencer and signature, although four of the engines drove the same operations in the same cycles and the fifth
+a subset of them. It met timing at 160 MHz and the power goal, but its self-test took about 40,000 um2 of cells after
+routing against 32,000 um2 planned, and its best layout reached 52.81% against the 52.5% window
+(``runs/mbist.rst``). One sequencer now drives all five memories, and a small compare station beside each memory
+checks its reads. The registers, the cycles of a test at the ports, the handshake and the reset cases are those of the
+first implementation.
+
 Self-test units
 ~~~~~~~~~~~~~~~
 
@@ -1016,15 +1025,17 @@ Self-test units
    * - module
      - instances
      - function
-   * - ``mbist_engine``
-     - ``u_frame_ctl.u_blk_mbist0``, ``u_frame_ctl.u_blk_mbist1``, ``u_frame_ctl.u_pilot_mbist``,
-       ``u_traceback.u_dec_mbist0``, ``u_traceback.u_dec_mbist1``
-     - one beside each memory wrapper, with the parameters ``WORDS`` and ``BITS``: drives the macro's BIST port,
-       compares the read data, holds the fail flag and the memory's signature
    * - ``mbist_ctl``
      - ``u_mbist_ctl``
-     - in the core: takes a start from ``cfg_sync``, holds off new frames, waits for an idle core, starts the
-       engines together, collects done, fail and the signatures, and restarts the frame state
+     - in the core: takes a start from ``cfg_sync``, holds off new frames, waits for an idle core, runs the March
+       sequencer that drives the BIST port of all five memories, delays the expected data for the compare stations,
+       compresses the test into the signature, collects the fail flags and restarts the frame state
+   * - ``mbist_compare``
+     - ``u_frame_ctl.u_blk_compare0``, ``u_frame_ctl.u_blk_compare1``, ``u_frame_ctl.u_pilot_compare``,
+       ``u_traceback.u_dec_compare0``, ``u_traceback.u_dec_compare1``
+     - one beside each memory wrapper, with the word width as parameter ``BITS``: opens the wrapper's read gate for
+       the memory's own BIST reads, compares each captured word with the expected word, gives one mismatch bit per
+       read and holds the memory's fail flag
    * - ``cfg_sync``
      - ``u_cfg_sync``
      - the start's own four-phase handshake into ``clk``, and the results in a wider status push
@@ -1047,31 +1058,53 @@ index  memory            words x bits
 Access through the BIST port
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The engine's own flops drive the macro's BIST pins, with no logic between them: ``bist_enable`` drives
-``A_BIST_EN``, ``bist_memory_enable`` drives ``A_BIST_MEN``, ``bist_write`` drives ``A_BIST_WEN`` and, inverted,
-``A_BIST_REN``, and the address counter ``bist_address`` drives ``A_BIST_ADDR``. A background word has only two
-values, so ``A_BIST_DIN`` fans out from two flops, ``bist_data_even`` to the even bits and ``bist_data_odd`` to the
-odd bits. ``A_BIST_BM`` is tied high, as ``A_BM`` is. ``A_BIST_CLK`` is connected to the net of ``A_CLK``, because
-the kit's Liberty times ``A_DOUT`` from ``A_CLK`` only, so a BIST read is timed only when both pins share one
-arrival. The Liberty gives ``A_BIST_CLK`` no internal power while the BIST enables are low. The functional inputs,
-their flops, their clock gate and their hold repair are unchanged.
+The sequencer's flops in ``mbist_ctl`` drive the BIST pins of all five macros over buffered nets, with no logic
+between them:
 
-The read data returns through the wrapper's existing capture flops (``read_data``). Their clock gate
-``u_read_gate`` opens for a functional read as before and also for a BIST read, enabled by the engine's flop
-``bist_capture`` (DR-36). ``read_valid`` stays functional and does not rise for a BIST read.
+==========================  ==========================================================================
+sequencer flop              macro pins
+==========================  ==========================================================================
+``bist_enable``             ``A_BIST_EN`` of all five memories
+``bist_memory_enable``      ``A_BIST_MEN`` of the four 256-word memories
+``pilot_memory_enable``     ``A_BIST_MEN`` of ``u_pilot_ram``
+``bist_write``              ``A_BIST_WEN``, and ``A_BIST_REN`` inverted in each wrapper
+``bist_address[7:0]``       ``A_BIST_ADDR``; ``u_pilot_ram`` takes bits 5:0
+``bist_data_even``          the even bits of ``A_BIST_DIN``
+``bist_data_odd``           the odd bits of ``A_BIST_DIN``
+==========================  ==========================================================================
 
-An engine counts its cycles ``k`` from the cycle in which the start from ``mbist_ctl`` is high at its input. ``N``
-is the number of operations, 20 for each word: 5,120 at 256 words and 1,280 at 64 words.
+A background word has only two values, so ``A_BIST_DIN`` fans out from two flops. ``A_BIST_BM`` is tied high, as
+``A_BM`` is. ``A_BIST_CLK`` is connected to the net of ``A_CLK``, because the kit's Liberty times ``A_DOUT`` from
+``A_CLK`` only, so a BIST read is timed only when both pins share one arrival. The Liberty gives ``A_BIST_CLK`` no
+internal power while the BIST enables are low. The functional inputs, their flops, their clock gate and their hold
+repair are unchanged.
+
+Each path from a sequencer flop to a macro pin takes one cycle, with no register stage on the way, so every macro
+samples an operation at the end of the cycle in which the sequencer drives it (DR-43). The kit's Liberty gives the BIST
+address pins a negative setup, and the longest buffered net, about 3 mm, costs about 1.5 ns at the slow corner. The
+macros' hold of up to 0.9 ns at the slow corner, less the memories' clock lead of 0.27 to 0.38 ns, is met by the wire
+and, where it is not, by hold repair on the test inputs only. A register stage in front of some memories alone would
+move their reads a cycle against their compares. If a stage is ever needed, it stands in front of all five memories with
+the enables, and the sequencer starts a cycle earlier, so that the macros see the same cycles.
+
+The read data returns through the wrapper's existing capture flops (``read_data``). Their clock gate ``u_read_gate``
+opens for a functional read as before and also for a BIST read, enabled by the compare station's flop ``capture``,
+which is the memory's own BIST read (its ``A_BIST_MEN`` high with ``bist_write`` low) one cycle late (DR-36, DR-42).
+``read_valid`` stays functional and does not rise for a BIST read.
+
+The test's cycles ``k`` are counted from the cycle in which the sequencer's start ``test_start`` is high. ``N`` is the
+number of operations of the sequence, 5,120.
 
 ==============  =====================================================================================
-cycle ``k``     engine
+cycle ``k``     sequencer
 ==============  =====================================================================================
-0               start high; the engine loads its state at the end of the cycle
-1               ``A_BIST_EN`` high, ``A_BIST_MEN`` low
+0               ``test_start`` high; the sequencer loads its state and the signature its seed at the end of
+                the cycle, and the stations clear their fail flags
+1               ``A_BIST_EN`` high on all five memories, ``A_BIST_MEN`` low
 2 to N + 1      operation ``k - 2``, one in each cycle
 N + 2           ``A_BIST_MEN`` low, ``A_BIST_EN`` still high; the last read is captured
-N + 3           ``A_BIST_EN`` low; the last read is compared, and fail and signature are final
-N + 4           done high, until the next start or a core reset
+N + 3           ``A_BIST_EN`` low; the last read is compared, and the fail flags and the signature are final
+N + 4           the sequence's done (``sequence_done``) high, until the next start or a core reset
 ==============  =====================================================================================
 
 A read driven in cycle ``c`` is sampled by the macro at the end of ``c``, captured into ``read_data`` at the end of
@@ -1079,19 +1112,22 @@ A read driven in cycle ``c`` is sampled by the macro at the end of ``c``, captur
 the end of its cycle and has ``A_BIST_REN`` low.
 
 The macros' datasheet forbids any operation in the cycle before and the cycle after ``A_BIST_EN`` changes. In the
-cycle before ``A_BIST_EN`` rises and in cycle 1 the engine keeps ``A_BIST_MEN`` low and the core keeps ``A_MEN``
-low, because the core is idle from before the start; cycles ``N + 2`` and ``N + 3`` do the same when it falls.
-Each wrapper holds this rule in the assertion ``bist_enable_idle``: at every ``clk`` edge at which ``A_BIST_EN``
-differs from its value at the edge before, ``A_MEN`` and ``A_BIST_MEN`` are low now and were low at the edge before.
-The assertion is off while the wrapper's reset is asserted and while ``test_enable`` is high. The asynchronous core
-reset can clear ``A_BIST_EN`` in a cycle in which ``A_BIST_MEN`` is high, which breaks the rule; this is accepted,
-because a core reset discards the memories' contents anyway (DR-39). In scan shift the BIST enables may toggle, as
-the functional enables already do, which only changes the memories' contents.
+cycle before ``A_BIST_EN`` rises and in cycle 1 the sequencer keeps both ``A_BIST_MEN`` nets low and the core keeps
+``A_MEN`` low, because the core is idle from before the start; cycles ``N + 2`` and ``N + 3`` do the same when it
+falls. Each wrapper holds this rule in the assertion ``bist_enable_idle``: at every ``clk`` edge at which
+``A_BIST_EN`` differs from its value at the edge before, ``A_MEN`` and ``A_BIST_MEN`` are low now and were low at the
+edge before. The assertion is off while ``test_enable`` is high, while the wrapper's reset is asserted, and until that
+reset has been asserted once, because a simulation may start in any state before the first reset. The assertions
+``read_latency`` of ``traceback`` and ``block_overrun`` of ``frame_ctl`` are likewise off while their reset is asserted
+and until it has been asserted once. The
+asynchronous core reset can clear ``A_BIST_EN`` in a cycle in which ``A_BIST_MEN`` is high, which breaks the rule;
+this is accepted, because a core reset discards the memories' contents anyway (DR-39). In scan shift the BIST enables
+may toggle, as the functional enables already do, which only changes the memories' contents.
 
 March sequence
 ~~~~~~~~~~~~~~
 
-Each engine runs March C- twice, first on the solid background and then on the checkerboard:
+The sequencer runs March C- twice over 256 addresses, first on the solid background and then on the checkerboard:
 
 =======  =========  ========================================
 element  direction  operations at each address
@@ -1104,39 +1140,50 @@ element  direction  operations at each address
 5        up         read 0
 =======  =========  ========================================
 
-Up runs from address 0 to ``WORDS - 1`` and down the reverse way. With background ``B`` (0 solid, 1 checkerboard),
-the value ``v`` of an element is written to and expected from bit ``i`` of the word at address ``a`` as
+Up runs from address 0 to 255 and down the reverse way. With background ``B`` (0 solid, 1 checkerboard), the value
+``v`` of an element is written to and expected from bit ``i`` of the word at address ``a`` as
 ``v XOR (B AND ((a XOR i) AND 1))``. In a checkerboard the bits therefore alternate along the word and between
 neighbouring addresses, and the two data flops hold ``v XOR (B AND a[0])`` for the even bits and
 ``v XOR (B AND NOT a[0])`` for the odd bits. For a read, the data flops hold the expected word. The operations follow
 each other in consecutive cycles, a read and the write after it at one address included, and the checkerboard
 follows the solid background without a gap. ``A_BIST_EN`` stays high between the backgrounds.
 
-All five engines start in the same cycle and run at the ``clk`` rate. The pilot memory's engine runs its 1,280
-operations and is done at ``k`` = 1,284, after which its ``A_BIST_EN`` stays low. The four 256-word engines run
-their 5,120 operations side by side and are done together at ``k`` = 5,124. The test ends with the last engine.
+The four 256-word memories take every operation. ``u_pilot_ram`` takes address bits 5:0, and its ``A_BIST_MEN`` is
+high only at the sequence's addresses 0 to 63 in an up element and 255 to 192 in a down element. It therefore sees a
+whole March C- on its 64 words in the right order, in the same cycles as the others: 1,280 operations, 640 of them
+reads, one access for every four of a 256-word memory. Its ``A_BIST_EN`` is high for the whole test, as the others'
+are. Address bit 0 is the same in both numberings, so its checkerboard is the one of the rule above.
 
-In cycle ``c + 2`` of a read the engine compares ``read_data`` with the expected word, which is the read's two data
-bits delayed by two cycles. When the compare check of the memory is set (register MBIST_CONTROL), the expected word
-is inverted in every bit, so that every read of a good memory differs. A read with any differing bit sets the
-engine's fail flag, which holds until the next start or a core reset.
+Each station compares the reads of its own memory. Its flop ``capture`` is the memory's read one cycle late and opens
+the wrapper's read gate, and its flop ``strobe`` is the read two cycles late, so a memory that is idle in some cycles
+of the sequence never compares a capture that it did not read (DR-42). A station compares 2,560 reads of a 256-word
+memory and 640 of ``u_pilot_ram``. The expected word's two data bits come from ``mbist_ctl``, which delays the read's
+``bist_data_even`` and ``bist_data_odd`` by two cycles (``expected_even``, ``expected_odd``). When the compare check
+of the memory is set (register MBIST_CONTROL), both are inverted, so that every bit of every read of a good memory
+differs.
+
+An expected word has one value on its even bits and one on its odd bits, so each half of the captured word reduces to
+an AND and an OR of its bits: a half that should hold ones matches when its AND is 1, and one that should hold zeros
+when its OR is 0. The station's ``mismatch`` is high when its strobe is high and either half differs, and low
+outside the strobe, so that the net to the signature register stays still during the function. A mismatch sets the
+station's fail flag, which holds until the next ``test_start`` or a core reset.
 
 Signature
 ~~~~~~~~~
 
-Each engine compresses its test into a 16-bit multiple-input signature register ``S`` (DR-38). It is loaded with
-0xFFFF at the end of cycle 0. At the end of each cycle in which the engine drives an operation or compares a read,
-it takes the word ``X`` of that cycle::
+One 16-bit multiple-input signature register ``S`` in ``mbist_ctl`` compresses the whole test (DR-38). It is loaded
+with 0xFFFF at the end of cycle 0. At the end of each cycle in which the sequencer drives an operation or a station's
+compare falls, it takes the word ``X`` of that cycle::
 
     S' = ((S << 1) AND 0xFFFF) XOR (0x1021 if bit 15 of S is set, else 0) XOR X
 
-that is, the polynomial x^16 + x^12 + x^5 + 1. ``X`` is ``D XOR C``, where ``D`` describes the operation driven in
-the cycle (0 if none) and ``C`` is the compare result of the read compared in the cycle (0 if none):
+that is, the polynomial x^16 + x^12 + x^5 + 1. ``X`` is ``D XOR (m << 11)``. ``D`` describes the operation driven in
+the cycle and is 0 when none is driven:
 
 ========  ===============================================================
 bits      ``D``
 ========  ===============================================================
-7:0       address (bits 7:6 are 0 at 64 words)
+7:0       address of the sequence
 8         1 for a write, 0 for a read
 9         background ``B``
 12:10     element, 0 to 5
@@ -1145,18 +1192,19 @@ bits      ``D``
 15        0
 ========  ===============================================================
 
-The compare gives a mismatch bit ``m[i]`` for each bit ``i`` of the word, read data XOR expected data after the
-compare check. ``C`` has 16 lanes, and lane ``j`` is the XOR of every ``m[i]`` mapped to it. Bit ``i`` maps to lane
-``i mod 16`` for ``i`` below 48 and to lane ``2i mod 16`` for bits 48 to 63. A lane of a 48-bit word holds three
-bits, and an even lane of a 64-bit word holds five and an odd lane three, so a word in which every bit differs gives
-``C`` = 0xFFFF in both widths. At 256 words an engine takes 5,120 operation words and two compare-only words in
-cycles ``N + 2`` and ``N + 3``.
-
-``mbist_ctl`` folds the five signatures into MBIST_SIGNATURE. The signature of memory ``n`` is rotated left by ``n``
-bits and the five are combined by XOR. The rotation keeps the equal signatures of the two block buffers, and of the
-two decision memories, from cancelling. The fault-free value and the value for each compare-check setting are listed
-in *gorizia-mlsd interface*, section Memory self-test, computed by ``model/mbist_model.py``, which also takes a memory
+``m[n]`` is the mismatch bit of memory ``n``'s station in the cycle, so that memory's failing reads enter at bit ``11 +
+n``. The register takes 5,120 operation words and two compare-only words, in cycles ``N + 2`` and ``N + 3``. A sequencer
+that skips, repeats or reorders an operation, counts an element the wrong way or holds one background changes the words
+``D`` that the register takes, and any failing read of any memory changes ``m``. MBIST_SIGNATURE is ``S`` itself, as it
+stands at the end of the test. The fault-free value and the value for each compare-check setting are listed in
+*gorizia-mlsd interface*, section Memory self-test, computed by ``model/mbist_model.py``, which also takes a memory
 model with a fault.
+
+Since a station reduces each read to one mismatch bit, the compare check shows that each memory's fail path works
+(its station, its mismatch bit into the signature and its fail flag) but not that every bit of the word is compared
+(DR-44). Each bit position's compare is verified by the station's unit testbench (`Self-test verification`_). The
+stations' gates lie between scan flops like the rest of the logic. The project generates no test patterns, so no
+production coverage of them is claimed.
 
 Control and the core during a test
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1181,31 +1229,31 @@ The core is idle when all of these hold in one cycle:
   is open (``out_idle``).
 
 No memory is then accessed, and with ``fe_sof`` held off none will be. ``mbist_ctl`` registers the idle condition in
-each waiting cycle, and the first registered high starts the engines at the next edge. With an idle core the start
-is therefore high in cycle ``t + 3``, which is cycle 0 of the engines. While running, ``mbist_ctl`` waits for all
-five done flags; at the end of the cycle in which they are all high (``k`` = 5,124) the status shows done, with the
-fail flags and the folded signature, and busy falls. In the next cycle (``k`` = 5,125) ``mbist_ctl`` restarts the
-frame attributes and releases the hold, so an ``fe_sof`` is accepted again from ``k`` = 5,126.
+each waiting cycle, and the first registered high raises ``test_start`` at the next edge. With an idle core
+``test_start`` is therefore high in cycle ``t + 3``, which is cycle 0 of the sequencer. While running, ``mbist_ctl``
+waits for the sequence's done; at the end of the cycle in which it is high (``k`` = 5,124) the status shows done, with
+the fail flags and the signature, and busy falls. In the next cycle (``k`` = 5,125) ``mbist_ctl`` restarts the frame
+attributes and releases the hold, so an ``fe_sof`` is accepted again from ``k`` = 5,126.
 
 The memories then hold test patterns, so ``frame_restart`` returns ``frame_ctl``'s frame attributes to their values
 after a core reset: frame number, its upper bits for QFRAME, slot, buffer and the per-frame settings. The next
 accepted frame is frame 0 in slot 0 and buffer 0, and its number shows at the ports in ``fe_tent_frame`` and QFRAME.
-The receiving state is already idle at the restart, because the engines start only after ``frame_idle`` and no
+The receiving state is already idle at the restart, because the sequencer starts only after ``frame_idle`` and no
 ``fe_sof`` is accepted during the hold, so restarting it as well changes nothing. The settings in ``cfg_sync`` are
 kept, so that frame is accepted at once, and the counters and quality registers keep their values.
 
-Only the start, the compare-check bits, done, fail and the signatures cross the die. The start comes from a flop of
-``mbist_ctl`` and is registered again in the engines. The compare-check bits come from ``mbist_ctl``'s flops and are
-constant from one take to the next. Done, fail and signature leave from the engines' flops, and the folded signature and the fail flags are
-registered at the core end in ``cfg_sync``'s holding flops of the status push.
+The sequencer's flops drive the five memories across the die, and ``test_start``, the compare-check bits
+(``engine_check``, constant from one take to the next) and the expected data bits go to the stations. Each station's
+mismatch bit returns to the signature register in the cycle of its compare, and its fail flag to ``mbist_ctl``. Done,
+the fail flags and the signature are registered at the core end in ``cfg_sync``'s holding flops of the status push.
 
 =======================================================================  ===============
 interval                                                                  ``clk`` cycles
 =======================================================================  ===============
-operations of one 256-word engine                                         5,120
-engine start (``k`` = 0) to all five done                                 5,124
-engine start to the status showing done                                   5,125
-take (``t``) to the engine start, with an idle core                       3
+operations of the sequence                                                5,120
+sequencer start (``k`` = 0) to the sequence's done                        5,124
+sequencer start to the status showing done                                5,125
+take (``t``) to the sequencer start, with an idle core                    3
 take to the first cycle in which ``frame_ctl`` accepts an ``fe_sof``      5,129 (32.06 us)
 =======================================================================  ===============
 
@@ -1226,7 +1274,8 @@ status registers therefore show the answer before its synchroniser ``u_sync_mbis
 The ring side then lowers the request and the core lowers the acknowledge, as in the other handshakes. Each reset
 clears only its own side. A request that was raised before a core reset reaches the core within its settling time, so
 it is answered and not run (DR-39). The results return by the status push, which carries busy, done, the five fail
-flags and the signature with the counters.
+flags and the signature with the counters. They are not read from the core as held bits, because a core reset would
+clear them while the ring side still shows done (DR-45).
 
 ``ring_node`` refuses a write to MBIST_CONTROL while ``mbist_busy_ring`` is high, that is while the ring side shows
 the request, its synchronised acknowledge or the pushed busy, which is what MBIST_STATUS bit 0 reads. The rule takes
@@ -1240,20 +1289,27 @@ take cycle clears the bits before the take registers them, so that test runs wit
 Clocks, scan and constraints
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The self-test adds no clock. The engines, ``mbist_ctl`` and the core side of the handshake are on ``clk``, and
-``ring_node``'s MBIST_CONTROL bits, ``mbist_request``, the acknowledge synchroniser and the ring side's status copies
-are on ``ring_clk``. The new ``clk`` flops are scan flops on chains 0 to 6, which stay about equal in length, and
-the new ``ring_clk`` flops go on chain 7 (DR-40). The memories' taps are chosen again after the tree as in release
-1.4 and each now serves ``A_CLK`` and ``A_BIST_CLK``.
+The self-test adds no clock. ``mbist_ctl``, the compare stations and the core side of the handshake are on ``clk``,
+and ``ring_node``'s MBIST_CONTROL bits, ``mbist_request``, the acknowledge synchroniser and the ring side's status
+copies are on ``ring_clk``. The new ``clk`` flops are scan flops on chains 0 to 6, which stay about equal in length,
+and the new ``ring_clk`` flops go on chain 7 (DR-40).
 
-``func`` at 6.25 ns times the test's paths: engine flop to macro pin, macro to capture flop (the read timed from
-``A_CLK``), capture flop to compare and fail flag, and the signatures' fold into the holding flops. The constraints
-add two things (DR-41):
+Each memory's ``A_CLK`` and ``A_BIST_CLK`` hang on a leaf buffer of their own beside the memory, so that no clock net
+drives more than eight pins (DR-46). After the tree is built, the leaf's input is tried on each net of the memory's
+branch, among those that stay within the eight-pin limit, and kept on the one at which ``A_CLK`` arrives closest to
+0.3 ns before the mean arrival of the memory's read registers (``flow/cts.tcl``). Each tap is accepted by the
+memory's own read setup at the slow corner and its input hold at the fast corner on sign-off's extraction, as in
+release 1.4 (DR-34).
 
-- a maximum delay of one ``clk`` period on every path to a macro's ``A_BIST_EN``, reported with the memory pins.
+``func`` at 6.25 ns times the test's paths: sequencer flop to macro pin over the buffered nets, macro to capture flop
+(the read timed from ``A_CLK``), capture flop to the station's compare, fail flag and mismatch bit, mismatch bit to
+the signature register, and the results into the holding flops. The constraints add two things (DR-41):
+
+- a maximum delay of one ``clk`` period on every path through a macro's ``A_BIST_EN``, reported with the memory pins.
   The kit's Liberty has no timing arc on ``A_BIST_EN`` at either corner, so the path is otherwise untimed, while the
-  datasheet's idle cycle assumes that the pin settles within a cycle. Its drivers are the five engines'
-  ``bist_enable`` flops;
+  datasheet's idle cycle assumes that the pin settles within a cycle. The bound is given with ``-through`` the pins
+  (``flow/sdc/memory_test.sdc``): given with ``-to``, it made the pins endpoints, and the timer warned that other
+  paths through them were cut, which failed the views check. Its driver is ``u_mbist_ctl.bist_enable``;
 - the start handshake in the crossing lists: the synchroniser inputs ``u_cfg_sync.mbist_request`` and
   ``u_cfg_sync.mbist_acknowledge``, the held bits ``u_ring_node.mbist_check``, which the core samples while the
   synchronised request shows them stable (into ``u_mbist_ctl.engine_check``), and the holding flops
@@ -1261,13 +1317,14 @@ add two things (DR-41):
   ``status_mbist_busy``, ``status_mbist_done``, ``status_mbist_fail`` and ``status_mbist_signature`` by the status
   push.
 
+The memory-pin report covers every BIST input of every macro, ``A_BIST_EN`` included.
+
 Self-test area
 ~~~~~~~~~~~~~~
 
-Release 1.4 signed off at 1,154,630 um2 of standard cells. The self-test's budget after routing is 32,000 um2,
-counted item by item at 63.5 um2 for each scan flop (DR-37). The synthesized column is the flow's synthesis of the
-self-test RTL (``build/flow/synth/units.rpt``, with each cell counted with the register that it feeds), before the
-scan flops replace the 49 um2 flops and before the tree and hold repair:
+Release 1.4 signed off at 1,154,630 um2 of standard cells. The self-test's budget after routing is 21,000 um2, counted
+item by item at 63.5 um2 for each scan flop. The synthesized column is the flow's synthesis of the self-test RTL
+(``build/flow/synth/units.rpt``), before the scan flops replace the 49 um2 flops and before the tree and hold repair:
 
 .. list-table::
    :header-rows: 1
@@ -1276,50 +1333,55 @@ scan flops replace the 49 um2 flops and before the tree and hold repair:
      - content
      - budget (um2)
      - synthesized (um2)
-   * - engine sequencing
-     - 123 flops (address, enables, data, element, background, capture and expected pipeline, done) and their
-       next-state logic
-     - 9,500
-     - 13,126
-   * - signatures and compare
-     - 80 signature flops, their feedback and input logic and the lane folds of the read data; the five fail flags
-       and the reductions of each half word
-     - 15,000
-     - 15,462
-   * - control, registers, handshake, status push
-     - ``mbist_ctl`` (11 flops), the handshake (8 flops), 46 holding and status flops, MBIST_CONTROL (5 flops), the
-       signatures' fold, the register reads and the idle condition
+   * - sequencer, signature and control in ``mbist_ctl``
+     - 53 flops (control 11, sequencer 20, expected data and compare delay 6, signature 16), their next-state and
+       feedback logic, and the clock gates ``u_ctl_gate`` and ``u_signature_gate``
+     - 6,000
+     - TBD
+   * - five compare stations
+     - three flops each (``capture``, ``strobe``, fail flag), and the AND and the OR of each half word over the 288
+       read bits of the five memories
+     - 4,000
+     - TBD
+   * - registers, handshake and status push
+     - the handshake (8 flops), 46 holding and status flops, MBIST_CONTROL (5 flops), the register reads and the idle
+       condition
+     - 6,000
+     - TBD
+   * - distribution and clock
+     - buffers of the sequencer's nets to the memories and stations, the memories' clock leaves, the clock gates'
+       leaves and hold cells on the test inputs
      - 5,000
-     - 6,687
-   * - clock and hold
-     - eleven clock gates, their first-level buffers and leaves, and hold cells on the BIST inputs
-     - 2,500
-     - 350 (gates only)
+     - TBD
    * - total
      -
-     - 32,000
-     - 35,625
+     - 21,000
+     - TBD
 
-The whole design synthesizes to 992,755 um2 against release 1.4's 957,673 um2 from the same flow, 35,082 um2 more.
-The 278 new flops add 4,031 um2 more when they become scan flops, so the self-test is expected at about 41,000 um2
-after routing, 9,000 um2 over its budget. On release 1.4's 1,154,630 um2 that is about 1,195,600 um2 and 52.59% of
-the core with the memories, above the goal of 1,190,000 um2 and the 52.5% window. The trial placement decides this
-under the fallback rule below.
+At placement the budget is 18,000 um2: the first three items and 2,000 um2 of distribution buffers, since the clock
+leaves and hold cells come with the tree. The floorplan check adds it to release 1.0's plan of 1,118,000 um2 of placed
+cells, 1,136,000 um2 in all.
 
-The goal ``cell_area_um2`` becomes at most 1,190,000 um2, 52.30% of the core with the memories, which leaves about
-5,800 um2 to the targets check's 52.5%.
+The goal ``cell_area_um2`` is at most 1,190,000 um2, 52.31% of the 2,998,849 um2 core with the memories' 378,550 um2,
+and utilisation must stay inside the 52.5% window, which 1,195,846 um2 of cells reaches. Release 1.4's 1,154,630 um2
+plus the budget is 1,175,630 um2 (51.83%). The first implementation's layouts leave less headroom than that suggests.
+With its self-test cells (about 39,700 um2) replaced by the budget, its trial T4 would come to about 1,186,500 um2
+and T5 to about 1,205,600 um2 (``runs/mbist.rst``). T4 broke the eight-pin limit on one clock net, and T5's misplaced
+memory tap kept 20,414 um2 more of setup repair than release 1.4; the memories' clock leaves above remove T5's cause.
+The first trial of this implementation is therefore judged at placement, against the floorplan check and the goal,
+before it is routed.
 
 Self-test power
 ~~~~~~~~~~~~~~~
 
-Each engine clocks its flops through a ``clock_gate`` of its own (``u_engine_gate``), enabled by the start and by
-its own flops while it runs, and its signature register through a second one (``u_signature_gate``), enabled in the
-cycles in which the register loads. ``mbist_ctl`` clocks its flops through ``u_ctl_gate``, enabled from the take
-until the hold is released. These gates also open while their reset is asserted, so that the flops take their reset
-values even when the reset was low from the start of a simulation. Each gate's ``test_enable`` is ``scan_en``, as
-for every gate in the block. Outside a test these clocks
-stop, and the wrappers' read gates stay closed for BIST reads because ``bist_capture`` is low. The 23 new holding
-and status bits of the push join ``cfg_sync``'s push gates, which load once a push. The workload's power goal
+``mbist_ctl`` clocks its control and sequencer flops through ``u_ctl_gate``, enabled from the take until the restart,
+and its signature register through ``u_signature_gate``, enabled at the start and in the cycles with an operation or
+a compare. Both gates also open while their reset is asserted, so that the flops take their reset values even when the
+reset was low from the start of a simulation. Each gate's ``test_enable`` is ``scan_en``, as for every gate in the
+block. The stations' three flops each are on ``clk`` without a gate: outside a test their inputs stay constant, so
+they do not toggle. Outside a test the sequencer's nets to the memories hold still, the wrappers' read gates stay
+closed for BIST reads because the stations' ``capture`` flops are low, and the mismatch nets are low. The 23 new
+holding and status bits of the push join ``cfg_sync``'s push gates, which load once a push. The workload's power goal
 therefore stays at most 46.5 mW. The power drawn during a test is measured from the test's run, for the tester's
 supply.
 
@@ -1327,27 +1389,40 @@ Self-test verification
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The self-test's runs are part of release 1.5's testbench, written from this section and the interface by someone
-other than the author of the RTL: a test from idle after reset with its signature, a start requested in mid-traffic, each
-reset alone during a test, the compare check on each memory, and a frame in the first cycle after a test ends. A
-bench of its own under ``tests/`` puts faults into the macros' simulation models (stuck-at 0 and 1, a transition
-fault, a coupling between two words, two addresses decoded as one) in each memory in turn, and the test must flag
-exactly that memory. The mutant draw runs at the first landing of the self-test RTL. Until the locked testbench
-follows it, release 1.5's testbench stands in ``tb/release_1_5/`` beside the locked one and runs as an extra bench,
-because the sign-off command refuses an open row for the lock (``tb/release_1_5/README.rst``).
+other than the author of the RTL: a test from idle after reset with its signature, a start requested in mid-traffic,
+each reset alone during a test, the compare check on each memory and on all five, a core reset after a failing test
+with MBIST_STATUS and both signature bytes read across it, and a frame in the first cycle after a test ends. Until the
+locked testbench follows it, release 1.5's testbench stands in ``tb/release_1_5/`` beside the locked one and runs as
+an extra bench, because the sign-off command refuses an open row for the lock (``tb/release_1_5/README.rst``).
+
+The station's unit testbench ``tests/unit/mbist_compare_tb.sv`` verifies the compare of each bit position, which the
+compare check cannot show (DR-44). It flips every bit of the captured word in turn on both backgrounds, with the
+compare check off and on, and counts the compares of each station in a test, 640 for ``u_pilot_ram`` and 2,560 for
+each 256-word memory (DR-42). The fault patch that leaves the odd bits out of the compare, applied to a station, must
+fail it.
+
+A bench of its own under ``tests/mbist/`` puts faults into the macros' simulation models (stuck-at 0 and 1, a
+transition fault, a coupling between two words, two addresses decoded as one) in each memory in turn, and the test
+must flag exactly that memory. It adds stuck-at faults at bit positions spread over both halves of the word of each
+memory, and must fail with the odd-bit fault patch on a station.
+
+The mutant draw is judged with release 1.5's testbench as the only bench, as at a release, where extra benches do not
+count; mutants in the self-test's logic must be caught by that testbench, not by the station's unit testbench or the
+fault bench.
 
 Fallback
 ~~~~~~~~
 
-If three well-founded attempts, each at a distinct cause in the reports, miss 160 MHz or the utilisation window
-with the self-test in, there is no release 1.5. The work is kept with its records, release 1.4 stays the hand-off,
-and the README says so.
+If three well-founded attempts, each at a distinct cause in the reports, miss 160 MHz or the utilisation window with
+the self-test in, there is no release 1.5. The work is kept with its records, release 1.4 stays the hand-off, and the
+README says so.
 
-This is what happened. Three attempts, each at a cause found in the reports of the one before, missed the window of
-52.5%: 53.43%, 53.13% and 52.81% (``runs/mbist.rst``). The last met every timing check at 160 MHz and the power goal
-(45.72 mW), with 1,205,206 um2 of cells against the goal of 1,190,000 um2. The self-test's own cells take about
-40,000 um2 after scan replacement, against the 32,000 um2 of the budget above, and the goal leaves 35,370 um2 above
-release 1.4 for them and for all that the layout adds. There is therefore no release 1.5, and release 1.4 stays the
-hand-off.
+The first implementation's three attempts, each at a cause found in the reports of the one before, missed the window
+of 52.5%: 53.43%, 53.13% and 52.81% (``runs/mbist.rst``). The last met every timing check at 160 MHz and the power
+goal (45.72 mW), with 1,205,206 um2 of cells against the goal of 1,190,000 um2. The design above is a revision of its
+microarchitecture, not a fourth layout attempt, and it follows the same rule with three attempts of its own. If they
+miss, the self-test leaves main's build, which returns to release 1.4's RTL, constraints and flow so that
+``make signoff`` on main passes again, and the self-test stays in the history at a named commit with its records.
 
 Unit interfaces
 ---------------
@@ -1409,8 +1484,8 @@ when a pull completes.
 ``status_blocks``, ``status_dropped``, ``status_alone``, ``status_long``, ``status_fifo_drops``,
 ``status_quality_frame``, ``status_signal0``, ``status_signal1``, ``status_noise0``, ``status_noise1`` (8 each) to it.
 
-From release 1.5 the self-test adds these unit signals. The vectors of five bits and the five 16-bit fields of
-``engine_signature[79:0]`` follow the memory index of `Release 1.5`_.
+From release 1.5 the self-test adds these unit signals. The vectors of five bits follow the memory index of
+`Release 1.5`_.
 
 *Core idle to mbist_ctl.* ``frame_idle`` (frame_ctl), ``est_idle``, ``cmb_idle``, ``acs_idle``, ``tb_idle`` and
 ``out_idle`` (axis_out), combined in ``mlsd`` into ``core_idle``.
@@ -1418,11 +1493,16 @@ From release 1.5 the self-test adds these unit signals. The vectors of five bits
 *mbist_ctl to frame_ctl.* ``mbist_hold``: no ``fe_sof`` is accepted while it is high. ``frame_restart`` (pulse): the
 frame attributes return to their reset values at the end of the cycle.
 
-*mbist_ctl and the engines.* ``engine_start`` (pulse) and ``engine_check[4:0]`` to them; ``engine_done[4:0]``,
-``engine_fail[4:0]`` and ``engine_signature[79:0]`` from their flops.
+*mbist_ctl to the wrappers.* ``bist_enable``, ``bist_memory_enable`` (the four 256-word memories),
+``pilot_memory_enable`` (``u_pilot_ram``), ``bist_write``, ``bist_address[7:0]`` (bits 5:0 to ``u_pilot_ram``),
+``bist_data_even`` and ``bist_data_odd``, from the sequencer's flops.
 
-*Engine and wrapper.* ``bist_enable``, ``bist_memory_enable``, ``bist_write``, ``bist_address``,
-``bist_data_even``, ``bist_data_odd`` and ``bist_capture`` from the engine's flops to the wrapper; ``read_data`` back.
+*mbist_ctl and the compare stations.* ``test_start`` (pulse), ``engine_check[4:0]`` (one bit to each station),
+``expected_even`` and ``expected_odd`` to them, and the same enables and ``bist_write`` as their wrappers;
+``mismatch[4:0]`` (each low outside its station's strobe) and ``memory_fail[4:0]`` from them.
+
+*Compare station and wrapper.* ``capture`` from the station's flop to the wrapper's ``bist_capture``, which opens
+the read gate; ``read_data`` back.
 
 *cfg_sync and mbist_ctl.* ``mbist_take`` (pulse) to mbist_ctl; ``mbist_busy``, ``mbist_done``, ``mbist_fail[4:0]``,
 ``mbist_signature[15:0]`` and ``mbist_update`` (pulse, a push is due) to cfg_sync. ``mbist_check[4:0]`` comes
