@@ -250,9 +250,10 @@ memory and a 16-bit signature of the whole test. The sequence, the signature and
 in *gorizia-mlsd specification*, section Release 1.5. The memories are numbered 0 ``u_blk_ram0``, 1 ``u_blk_ram1``,
 2 ``u_pilot_ram``, 3 ``u_dec_ram0`` and 4 ``u_dec_ram1``.
 
-Release 1.5 has not been released, because its layout missed the utilisation window (*gorizia-mlsd specification*,
-Release 1.5, Fallback). The released block is release 1.4, in which the self-test registers are unused addresses and
-read 0. This section describes the self-test of the RTL, for a later release.
+Release 1.5 has not been released. The layout of the self-test's first implementation missed the utilisation window,
+and this section describes the revised self-test of the RTL, whose registers, cycles and reset cases are the same
+(*gorizia-mlsd specification*, Release 1.5). Until a release carries it, the released block is release 1.4, in which
+the self-test registers are unused addresses and read 0.
 
 Self-test registers
 ~~~~~~~~~~~~~~~~~~~
@@ -332,7 +333,7 @@ Signatures
 With good memories the test ends with these values. Each compare-check setting makes every read of its memories fail,
 so each setting shows that the memory's fail path works: its compare station, its mismatch bit into the signature
 and its fail flag. A station reduces each read to one mismatch bit, so the setting does not show the compare of each
-bit; that is verified in the RTL by the station's unit testbench (*gorizia-mlsd specification*, Release 1.5).
+bit, which the station's unit testbench verifies in the RTL (*gorizia-mlsd specification*, Release 1.5).
 
 ===========================  ==================  ================  ===================
 compare check                MBIST_CONTROL       MBIST_STATUS      MBIST_SIGNATURE
