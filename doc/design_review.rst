@@ -435,8 +435,9 @@ Release 1.5 review
 The plan of release 1.5, a memory built-in self-test, was reviewed where the self-test meets the function, the ring
 and its crossing, the resets, the macros' rules, the bench and its mutant draw, and the budgets. The test time
 (5,120 operation cycles, 32 us), the utilisation arithmetic and the Liberty facts (``A_DOUT`` timed from ``A_CLK``
-only, no ``A_BIST_CLK`` power while the BIST enables are low) were recomputed and stand. None of the runs below has
-been made yet: each is planned for the self-test's first landing or for release 1.5's layout.
+only, no ``A_BIST_CLK`` power while the BIST enables are low) were recomputed and stand. The runs below were made
+on the first implementation, with its five engines (``runs/mbist.rst``, ``runs/mbist_faults.rst``). Where the revised
+self-test changes a row, the row says so, and the revision's own review follows.
 
 .. list-table::
    :header-rows: 1
@@ -454,11 +455,13 @@ been made yet: each is planned for the self-test's first landing or for release 
        cell stuck at 1 is never seen.
      - serious
      - the read gate also opens for a BIST read, enabled by the engine's flop ``bist_capture``; ``read_valid``
-       stays functional.
+       stays functional. In the revision the enable is the compare station's flop ``capture``, its own memory's
+       read one cycle late (DR-42).
      - the ``self_test`` run of release 1.5's testbench (``tb/release_1_5/``): seven tests from an idle core, 0x02
        and 0xD11E without a compare check; the memory fault bench ``tests/mbist/`` (stuck-at 1 and a bit that cannot
        rise in each memory flag exactly that memory, ``runs/mbist_faults.rst``); the gated-bank bench's
-       ``memory_read`` run, whose fault follows the gate's new enable
+       ``memory_read`` run, whose fault follows the gate's new enable. On the revised RTL (commit 3692347) the
+       ``self_test`` run gives 0x02 and 0x5475 without a compare check; the fault bench is to be run on it
    * - DR-37
      - One launch flop for each BIST pin, as the functional inputs have, is 341 flops (21,655 um2), and the 288
        bits' compare adds about 4,200 um2: about 37,800 um2 placed, 1,192,400 um2 of cells (52.39%) against a goal
@@ -467,10 +470,11 @@ been made yet: each is planned for the self-test's first landing or for release 
      - serious
      - the engines' own state flops drive the pins from beside the macro and ``A_BIST_DIN`` fans out from two
        flops; a budget of 32,000 um2 counted item by item, signatures included; the goal becomes at most
-       1,190,000 um2 (52.30%).
-     - not met: synthesis gives the self-test's logic 35,625 um2 before the scan flops, and the routed trials
-       about 40,000 um2 of its own cells; three layout attempts missed the 52.5% window (53.43%, 53.13%, 52.81%,
-       ``runs/mbist.rst``), so there is no release 1.5
+       1,190,000 um2 (52.30%). The revision drives the pins from one sequencer's flops over buffered nets (DR-43),
+       with a budget of 21,000 um2 and the same goal (DR-46).
+     - not met by the first implementation: synthesis gives the self-test's logic 35,625 um2 before the scan flops,
+       and the routed trials about 40,000 um2 of its own cells; three layout attempts missed the 52.5% window
+       (53.43%, 53.13%, 52.81%, ``runs/mbist.rst``). The revision's area is to be measured (DR-46)
    * - DR-38
      - With fault-free memory models every read matches, so a mutant that counts a down element up, holds the solid
        background or sticks one compare lane at "equal" still ends with done, no fail and the same 5,120 cycles. No
@@ -479,10 +483,14 @@ been made yet: each is planned for the self-test's first landing or for release 
      - serious
      - a 16-bit signature in each engine over every operation (element, address, write, background, data bits) and
        every bit's compare result, folded across the five into MBIST_SIGNATURE, readable over the ring, with its
-       fault-free and compare-check values from the model.
+       fault-free and compare-check values from the model. In the revision one signature register takes the
+       operation word and one mismatch bit per memory, so there are no compare lanes and the signature no longer
+       shows each bit's compare (DR-44).
      - the signature checks of the two self-test runs (every compare-check setting against the model); the model's
        checks in ``tests/model/``; the mutant draw at the first landing, judged without extra benches: 25 of 30 over
-       all modules (bar 26) and 18 of 20 in control, no survivor in the engines (``runs/mutation_survivors.rst``)
+       all modules (bar 26) and 18 of 20 in control, no survivor in the engines (``runs/mutation_survivors.rst``).
+       On the revised RTL (commit 3692347) the ``self_test`` run gives the model's seven values; the draw, judged
+       with release 1.5's testbench as the only bench, is to be run
    * - DR-39
      - Each reset clears only its own side of a handshake, so the ring side holds a start request up until it sees
        the acknowledge. A core reset while the request waits for an idle core makes the test run again after the
@@ -492,10 +500,11 @@ been made yet: each is planned for the self-test's first landing or for release 
      - the core answers a start once, when it sees it, and holds it until the test can run; a core reset ends a
        waiting or running test, and a request seen within the 31-cycle settling time after a core reset is
        answered and not run. The reset's break of the datasheet rule is accepted and written down, and the
-       assertion holds outside reset.
+       assertion holds outside reset. In the revision it also holds only from the first reset on, because a
+       simulation may start in any state before it.
      - the ``self_test_traffic`` run: a core reset and a ring reset each while a test waits and while one runs,
        and a start written before a core reset in ``self_test``, with the assertion ``bist_enable_idle`` active in
-       every run
+       every run. Both runs pass on the revised RTL (commit 3692347) with the assertion compiled in
    * - DR-40
      - MBIST_CONTROL, the ring side of the status and signature and the handshake's ring side run on ``ring_clk``.
        On a ``clk`` chain they fail the floorplan and scan check, and in shift a ring flop (0.359 ns insertion, fast
@@ -503,7 +512,9 @@ been made yet: each is planned for the self-test's first landing or for release 
      - minor
      - the new ``ring_clk`` flops go on chain 7, and the new ``clk`` flops on chains 0 to 6.
      - on trial T4's routed netlist (``runs/mbist.rst``): the scan-shift simulation chained 8,010 of 8,010 flops,
-       chain 7 holding the 181 ``ring_clk`` flops, and the routed floorplan and scan check passed
+       chain 7 holding the 181 ``ring_clk`` flops, and the routed floorplan and scan check passed. In the revision the
+       ring side is unchanged and the sequencer's and stations' flops go on chains 0 to 6; its scan-shift simulation
+       is to be run
    * - DR-41
      - ``A_BIST_EN`` has no timing arc in the Liberty of any of the three macros at either corner, so its path is
        never timed, while the datasheet's idle cycle assumes it settles within one. The new handshake's synchroniser
@@ -511,8 +522,98 @@ been made yet: each is planned for the self-test's first landing or for release 
        paths and fail.
      - minor
      - a maximum delay of one ``clk`` period on every path to ``A_BIST_EN``, with its reason, reported with the
-       memory pins; the handshake's synchronisers, held bits and the wider push join the crossing lists.
+       memory pins; the handshake's synchronisers, held bits and the wider push join the crossing lists. The bound
+       is now given through the pins, not to them, and its one driver is ``u_mbist_ctl.bist_enable``: given to the
+       pins it made them endpoints, and the timer warned that all other paths through them were cut.
      - sign-off's crossings check on trial T4 (10 of 10 items) and its slack check, which met the ``A_BIST_EN``
        bounds on T4 and T5; the memory-pin report on the views of main's layout (run signoff-15), which met every
        ``A_BIST_EN`` bound by 3.243 ns or more. The same bounds give a warning when the views read the hand-off
-       constraints, which fails the views check (``runs/mbist.rst``)
+       constraints, which fails the views check (``runs/mbist.rst``). The views check with the bound through the
+       pins is to be run
+
+Release 1.5 revision review
+---------------------------
+
+The revised self-test (*gorizia-mlsd specification*, section Release 1.5: one March sequencer, a compare station
+beside each memory, one signature register and the memories' clock leaves) was reviewed in the same way, where a test
+from idle meets the pilot memory inside the shared sequence, the resets and the crossing, and the budgets against the
+first implementation's measured figures. Recomputed and sound: the pilot memory's address windows give it a whole
+March C- in the right order on both backgrounds; the datasheet's idle cycles around ``A_BIST_EN`` hold for all five
+memories without a register stage; the interface's 5,128 and 5,129 cycles stand; the BIST pins' setup (negative in
+the Liberty) and hold (0.6 to 0.75 ns of path after the memories' lead) are met.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-42
+     - The plan gave every station one compare strobe from the sequencer. The pilot memory reads in only 320 of each
+       background's 1,280 read cycles, and in the other 960 its capture register holds its last real read. On the
+       checkerboard its last read of element 1 is at address 63 (even bits 1, odd 0), and at address 64 the
+       expected word is even 0, odd 1, so every bit differs. A good chip reads MBIST_STATUS 0x12 for 0x02, and the
+       signature table cannot be computed.
+     - serious
+     - each station's read-gate enable (``capture``) and compare strobe (``strobe``) are its own memory's reads one
+       and two cycles late.
+     - the ``self_test`` run of release 1.5's testbench on the revised RTL (commit 3692347): 0x02 with 0x5475
+       without a compare check, and 0x12 with the model's 0xE8BE with the check on the pilot memory alone. The
+       station's unit testbench, counting 640 compares for the pilot memory and 2,560 for each 256-word memory, is
+       to be run
+   * - DR-43
+     - A register stage "where the distance needs it" was allowed. With the stage on the south-east stack only, its
+       reads land a cycle late against strobes timed from the sequencer, so each station compares the previous read
+       (address 254's word for 255's) and a good chip fails. Staging the strobes too moves done to 5,129 cycles, and
+       leaving ``A_BIST_EN`` unstaged puts the last read in the cycle before it falls, against the datasheet rule.
+     - minor
+     - one cycle from the sequencer's flops to every macro, over buffered nets with no stage. A stage, if ever
+       needed, stands in front of all five memories with the enables, and the sequencer starts a cycle earlier.
+     - the ``self_test`` run with the wrappers' assertion ``bist_enable_idle`` compiled in, on commit 3692347: in
+       each of its seven tests MBIST_STATUS turned to done between ``ring_clk`` edges 1,123 and 1,127 after the
+       write, within the interface's bound. The memory-pin report of the trial and sign-off layouts, every BIST
+       input of every macro with the ``A_BIST_EN`` bound, is to be run
+   * - DR-44
+     - With the expected word inverted every bit differs, so one working bit raises a station's mismatch bit. A
+       station that leaves out bit 10 of ``u_dec_ram1`` passes the test without check (0x02), with every check
+       (0x7E and the table's signature) and every bench, and a part with that bit stuck passes the tester. The first
+       implementation's compare lanes would have changed the signature.
+     - minor
+     - the claim that the compare check shows every bit's compare is withdrawn, and the interface says that it
+       shows each memory's fail path. Each bit position's compare is verified in the RTL by the station's unit
+       testbench (every bit flipped, both backgrounds, check on and off), which the odd-bit fault patch, moved onto
+       a station, must fail; the fault bench adds stuck-at faults at bit positions spread over both halves of the
+       word.
+     - to be run: the station's unit testbench ``tests/unit/mbist_compare_tb.sv``; the odd-bit patch on a station,
+       which must fail that testbench and the fault bench; the fault bench's spread stuck-at cases in each memory
+   * - DR-45
+     - Read as held bits in ``clk`` flops, the fail flags and signature clear at once on a core reset, while the
+       ring side's done stays high until the first push after it (35 ``clk`` cycles after ``rst_n`` rises, then 3
+       or 4 ``ring_clk`` cycles). A read then returns 0x02 with a zero signature after a failing test, and a ring
+       edge can sample a changing held bit.
+     - minor
+     - the results stay in the status push of the first implementation, which is built, listed in the crossings and
+       verified; the held-bit read, which would save about 2,700 um2, is not taken.
+     - to be run: release 1.5's testbench with a core reset after a failing test, reading MBIST_STATUS and both
+       signature bytes before, during and after the reset
+   * - DR-46
+     - The plan added its budget to release 1.4's area and kept 15,000 um2 for the layout's spread. The first
+       implementation's T4 drove ten clock pins from one net (limit eight), and T5 kept every tap within eight but
+       tapped ``u_dec_ram1`` 0.51 ns ahead of its readers and kept 20,414 um2 more of setup repair. With its
+       self-test cells (about 39,700 um2) replaced by the 21,000 um2 budget, T5 gives about 1,205,600 um2 (52.82%),
+       over the goal and the window, and T4 about 1,186,500 um2, 3,500 um2 under the goal.
+     - serious
+     - each memory's ``A_CLK`` and ``A_BIST_CLK`` on a leaf buffer of their own beside the memory, whose input is
+       kept on the net of the memory's branch, within the eight-pin limit, at which ``A_CLK`` arrives closest to
+       0.3 ns before the memory's read registers; the headroom stated from the measured figures; the status path
+       decided (DR-45); the first trial judged at placement against the goal and the floorplan check's 1,136,000 um2
+       before it is routed.
+     - to be run: a trial placement and a routed trial, each with the clock-net fanout report and the cell classes
+       against release 1.4
+
+The same review corrected three figures of the plan before they reached the specification: 1,174,630 um2 is 51.79% of
+the core with the memories, not 52.0%; the pilot memory has one access for every four of a 256-word memory, not the
+reverse; the macros' BIST hold is about 0.9 ns at the sign-off clock slew, not 0.85 ns.
