@@ -1374,15 +1374,15 @@ before it is routed.
 Self-test power
 ~~~~~~~~~~~~~~~
 
-``mbist_ctl`` clocks its control and sequencer flops through ``u_ctl_gate``, enabled from the take until the restart,
-and its signature register through ``u_signature_gate``, enabled at the start and in the cycles with an operation or
-a compare. Both gates also open while their reset is asserted, so that the flops take their reset values even when the
-reset was low from the start of a simulation. Each gate's ``test_enable`` is ``scan_en``, as for every gate in the
-block. The stations' three flops each are on ``clk`` without a gate: outside a test their inputs stay constant, so
-they do not toggle. Outside a test the sequencer's nets to the memories hold still, the wrappers' read gates stay
-closed for BIST reads because the stations' ``capture`` flops are low, and the mismatch nets are low. The 23 new
-holding and status bits of the push join ``cfg_sync``'s push gates, which load once a push. The workload's power goal
-therefore stays at most 46.5 mW. The power drawn during a test is measured from the test's run, for the tester's
+``mbist_ctl`` clocks its control, sequencer and delay flops through ``u_ctl_gate``, enabled from the take until the
+restart, and its signature register through ``u_signature_gate``, enabled at the start and in the cycles with an
+operation or a compare. Both gates also open while their reset is asserted, so that the flops take their reset values
+even when the reset was low from the start of a simulation. Each gate's ``test_enable`` is ``scan_en``, as for every
+gate in the block. The stations' three flops each are on ``clk`` without a gate: outside a test their inputs stay
+constant, so they do not toggle. Outside a test the sequencer's nets to the memories hold still, the wrappers' read
+gates stay closed for BIST reads because the stations' ``capture`` flops are low, and the mismatch nets are low. The 23
+new holding and status bits of the push join ``cfg_sync``'s push gates, which load once a push. The workload's power
+goal therefore stays at most 46.5 mW. The power drawn during a test is measured from the test's run, for the tester's
 supply.
 
 Self-test verification
