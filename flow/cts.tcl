@@ -200,32 +200,58 @@ foreach memory [get_cells -hierarchical *u_macro] {
     set net [$input getNet]
   }
 
+  # The leaf alone, and then with a second buffer behind it, which gives 0.1 to 0.15 ns more where every net of the
+  # branch brings the clock too early or too late by more than that.
   set best_net ""
   set best_error 1e9
-  foreach net $branch {
-    $leaf_input disconnect
-    $leaf_input connect $net
-    set loads 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        incr loads
+  set best_stages 1
+  set second NULL
+  foreach stages {1 2} {
+    if {$stages == 2} {
+      insert_buffer -load_pins [get_pins [list $name/A_CLK $name/A_BIST_CLK]] -buffer_cell $memory_clock_leaf_buffer \
+        -location [list $pin_x $leaf_y] -buffer_name ${leaf_name}_second -net_name ${leaf_name}_second
+      set second [clock_driver [$clock_iterm getNet]]
+    }
+    foreach net $branch {
+      $leaf_input disconnect
+      $leaf_input connect $net
+      set loads 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          incr loads
+        }
       }
-    }
-    if {$loads > $clock_leaf_sinks} {
-      puts "cts: $name leaf not on [$net getName], which would drive $loads pins"
-      continue
-    }
-    estimate_parasitics -placement
-    set arrival [pin_arrival $name/A_CLK]
-    set error [expr {abs($arrival - $target)}]
-    puts [format "cts: %s leaf on %s arrives at %.3f ns, aim %.3f ns" $name [$net getName] $arrival $target]
-    if {$error < $best_error} {
-      set best_error $error
-      set best_net $net
+      if {$loads > $clock_leaf_sinks} {
+        puts "cts: $name leaf not on [$net getName], which would drive $loads pins"
+        continue
+      }
+      estimate_parasitics -placement
+      set arrival [pin_arrival $name/A_CLK]
+      set error [expr {abs($arrival - $target)}]
+      puts [format "cts: %s leaf of %d buffers on %s arrives at %.3f ns, aim %.3f ns" $name $stages [$net getName] \
+        $arrival $target]
+      if {$error < $best_error} {
+        set best_error $error
+        set best_net $net
+        set best_stages $stages
+      }
     }
   }
   if {$best_net eq ""} {
     error "cts: no net of the branch of $name has room for its clock leaf"
+  }
+  if {$best_stages == 1} {
+    set second_net [$clock_iterm getNet]
+    set leaf_net [[[$second findITerm A] getNet] getName]
+    foreach pin {A_CLK A_BIST_CLK} {
+      set iterm [$block findITerm $name/$pin]
+      $iterm disconnect
+      $iterm connect [$block findNet $leaf_net]
+    }
+    odb::dbInst_destroy $second
+    odb::dbNet_destroy $second_net
+  } else {
+    set_dont_touch [get_cells [$second getName]]
   }
   $leaf_input disconnect
   $leaf_input connect $best_net
@@ -244,9 +270,10 @@ foreach memory [get_cells -hierarchical *u_macro] {
   estimate_parasitics -placement
   set leaf_net [$clock_iterm getNet]
   set pins [llength [lsearch -all -inline [lmap iterm [$leaf_net getITerms] {$iterm isInputSignal}] 1]]
-  puts [format "cts: %s clock on its leaf %s from %s at %.3f ns, %d clock pins, %d read registers at a mean of %.3f ns" \
-    $name [$leaf getName] [$best_net getName] [pin_arrival $name/A_CLK] $pins [llength $readers] \
-    [expr {$target + $memory_clock_offset}]]
+  set text "cts: %s clock on its leaf %s of %d buffers from %s at %.3f ns, %d clock pins"
+  append text ", %d read registers at a mean of %.3f ns"
+  puts [format $text $name [$leaf getName] $best_stages [$best_net getName] [pin_arrival $name/A_CLK] $pins \
+    [llength $readers] [expr {$target + $memory_clock_offset}]]
 }
 
 foreach iterm $test_clock_iterms {
