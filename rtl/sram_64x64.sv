@@ -79,11 +79,15 @@ module sram_64x64 (
   );
 
   // Checks run from the first reset on, because a simulation may start in any state before it.
-  logic reset_seen = 1'b0;
+  logic reset_seen;
 
-  always @(posedge clk or negedge rst_n) begin
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reset_seen <= 1'b1;
+    end else begin
+      reset_seen <= reset_seen;
     end
   end
 
