@@ -113,7 +113,7 @@ ci-mbist:
 # unit benches
 ci-unit:
 	mkdir -p build
-	for unit in est est_step_weight back trellis ring frame_ctl; do \
+	for unit in est est_step_weight back trellis ring frame_ctl mbist_compare; do \
 	  bash tests/unit/$${unit}_run.sh > build/unit_$$unit.log 2>&1 || { tail -20 build/unit_$$unit.log; exit 1; }; \
 	  echo "unit $$unit: PASS"; \
 	done
