@@ -9,8 +9,8 @@ import mbist_model  # noqa: E402
 
 # interface values of the fault-free test: compare check, MBIST_STATUS, MBIST_SIGNATURE
 CLEAN_RUNS = [
-    ("clean", 0x00, 0x02, 0xD11E),
-    ("check_all", 0x1F, 0x7E, 0x6ED6),
+    ("clean", 0x00, 0x02, 0x5475),
+    ("check_all", 0x1F, 0x7E, 0x4D3C),
 ]
 
 # fault positions in each memory: word, other word, bit
@@ -65,6 +65,18 @@ FAULTS = {
 }
 
 
+# stuck-at cells: bit, word stuck at 0, word stuck at 1
+# A station reduces the even and the odd bits of a read to an AND and an OR each, so the bits lie low and high in
+# each half, and the top odd bit is in every memory.
+STUCK_BITS = {
+    "u_blk_ram0": [(0, 3, 250), (1, 128, 12), (46, 77, 0), (47, 255, 64)],
+    "u_blk_ram1": [(2, 0, 191), (3, 66, 129), (44, 100, 7), (47, 31, 200)],
+    "u_pilot_ram": [(0, 62, 5), (1, 0, 33), (62, 17, 63), (63, 48, 2)],
+    "u_dec_ram0": [(2, 255, 90), (3, 1, 160), (60, 140, 30), (63, 222, 0)],
+    "u_dec_ram1": [(4, 64, 253), (5, 190, 3), (62, 11, 127), (63, 0, 255)],
+}
+
+
 def faulty_memory(kind, words, bits, word, other, bit):
     if kind == "stuck0":
         return "stuck0", mbist_model.StuckAt(words, bits, word, bit, 0)
@@ -85,13 +97,13 @@ def status_word(fail):
     return 0x02 | (fail << 2)
 
 
-def folded(results):
-    signature = 0
-    fail = 0
-    for index, result in enumerate(results):
-        signature ^= mbist_model.rotate(result.signature, index)
-        fail |= result.fail << index
-    return signature, fail
+def fault_list(memory):
+    """Faults of one memory: case kind, fault kind, word, other word, bit."""
+    faults = [(kind, kind, word, other, bit) for kind, word, other, bit in FAULTS[memory]]
+    for bit, word0, word1 in STUCK_BITS[memory]:
+        faults.append((f"stuck0_bit{bit}", "stuck0", word0, 0, bit))
+        faults.append((f"stuck1_bit{bit}", "stuck1", word1, 0, bit))
+    return faults
 
 
 def cases():
@@ -104,24 +116,18 @@ def cases():
                              f" the interface 0x{status:02X} 0x{signature:04X}")
         rows.append((name, [f"+check={check}"], status, signature))
 
-    # the fault-free engines are run once and the faulty one for each case
     clean_signature = CLEAN_RUNS[0][3]
-    clean_results = mbist_model.run_test(0)[3]
-    if folded(clean_results) != (clean_signature, 0):
-        raise SystemExit("the fold of the model's engines differs from its test")
     for index, (memory, words, bits) in enumerate(mbist_model.MEMORIES):
-        for kind, word, other, bit in FAULTS[memory]:
+        for case, kind, word, other, bit in fault_list(memory):
             fault, model = faulty_memory(kind, words, bits, word, other, bit)
-            results = list(clean_results)
-            results[index] = mbist_model.run_engine(words, bits, 0, model)
-            signature, fail = folded(results)
+            signature, fail, _, _ = mbist_model.run_test(0, {index: model})
 
             # a fault that the march cannot see would make a case that proves nothing
             if fail != 1 << index or signature == clean_signature:
-                raise SystemExit(f"{memory} {kind}: the model gives fail 0x{fail:02X} signature 0x{signature:04X}")
+                raise SystemExit(f"{memory} {case}: the model gives fail 0x{fail:02X} signature 0x{signature:04X}")
             plusargs = [f"+fault_memory={memory}", f"+fault={fault}", f"+fault_word={word}",
                         f"+fault_other={other}", f"+fault_bit={bit}"]
-            rows.append((f"{memory[2:]}.{kind}", plusargs, status_word(fail), signature))
+            rows.append((f"{memory[2:]}.{case}", plusargs, status_word(fail), signature))
     return rows
 
 

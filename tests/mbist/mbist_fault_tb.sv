@@ -15,7 +15,7 @@ module mbist_fault_tb;
   localparam logic [7:0] ADDRESS_MBIST_SIGNATURE1 = 8'h0B;
 
   localparam logic [7:0]  ID_VALUE = 8'h4D;
-  localparam logic [15:0] CLEAN_SIGNATURE = 16'hD11E;
+  localparam logic [15:0] CLEAN_SIGNATURE = 16'h5475;
 
   localparam logic [1:0] COMMAND_WRITE  = 2'd1;
   localparam logic [1:0] COMMAND_READ   = 2'd2;
