@@ -167,6 +167,7 @@ module mbist_compare_tb;
   int mismatching_reads [UNITS];
   int quiet_cycles [UNITS];
   int fail_rises [UNITS];
+  int station_errors [UNITS];
 
   // Inputs change 1 ns after the rising edge, outputs are checked at the falling edge against the reference, and
   // the reference's flops advance at the rising edge.
@@ -204,6 +205,10 @@ module mbist_compare_tb;
           end
         end else if (differs) begin
           quiet_cycles[other]++;
+        end
+        if (station_capture[other] != capture_reference[other] || station_mismatch[other] != mismatch_expected[other]
+            || station_fail[other] != fail_reference[other]) begin
+          station_errors[other]++;
         end
         if (station_capture[other] != capture_reference[other]) begin
           report($sformatf("station %0d: capture %0d, expected %0d", unit_bits(other), station_capture[other],
@@ -685,6 +690,7 @@ module mbist_compare_tb;
       mismatching_reads[unit] = 0;
       quiet_cycles[unit] = 0;
       fail_rises[unit] = 0;
+      station_errors[unit] = 0;
     end
 
     // reads and starts in reset
@@ -715,8 +721,9 @@ module mbist_compare_tb;
       random_reads(unit);
     end
     for (int unit = 0; unit < UNITS; unit++) begin
-      $display("station %0d: %0d reads compared, %0d of them differing, fail rose %0d times, %0d differing words outside the strobe",
-               unit_bits(unit), tested_reads[unit], mismatching_reads[unit], fail_rises[unit], quiet_cycles[unit]);
+      $display("station %0d: %0d reads compared, %0d of them differing, fail rose %0d times, %0d differing words outside the strobe, %0d cycles in error",
+               unit_bits(unit), tested_reads[unit], mismatching_reads[unit], fail_rises[unit], quiet_cycles[unit],
+               station_errors[unit]);
     end
 
     // whole tests with the sequencer, one for each compare-check setting of the model
