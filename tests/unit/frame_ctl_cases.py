@@ -3,23 +3,18 @@ import argparse
 import os
 import random
 
+import mbist_sequence
+
 FRAME_WORDS = 304
 PILOT_WORDS = 48
 LATE_WINDOW = 64
 FRAME_NUMBERS = 128
 
-# memory self-test: frame_ctl's engines in mbist_check bit order, and the core's other two for the fold
-ENGINES = [(256, 48), (256, 48), (64, 64)]
-DECISION_ENGINES = [(256, 64), (256, 64)]
-# MBIST_SIGNATURE for each compare-check setting, as the interface lists them
-INTERFACE_SIGNATURES = {0x00: 0xD11E, 0x01: 0xA588, 0x02: 0x3832, 0x04: 0x1EB8, 0x08: 0x75AD, 0x10: 0x9879,
-                        0x1F: 0x6ED6}
-MARCH = [(+1, None, 0), (+1, 0, 1), (+1, 1, 0), (-1, 0, 1), (-1, 1, 0), (+1, 0, None)]
-# engine cycle of the first operation; self-test control cycles from the first idle cycle to the engine start, and
-# from the engine start to the restart
-FIRST_OPERATION = 2
+# self-test control cycles from the first idle cycle to the sequencer start, and from the start to the restart
 START_AFTER_IDLE = 2
 RESTART_AFTER_START = 5125
+# frame_ctl's memories in mbist_check bit order
+MEMORIES = 3
 
 # testbench timing, in drive cycles
 FIRST_RELEASE = 10
@@ -31,7 +26,7 @@ BUSY_LONGEST = 1500
 WAIT_MARGIN = 20
 BLOCK_READ_CYCLES = 600
 GUARD = 3
-# Unless the core is idle at the take, the engine start is predicted to within a few cycles, so no word of the test
+# Unless the core is idle at the take, the sequencer start is predicted to within a few cycles, so no word of the test
 # may come this close to the predicted restart.
 TEST_GUARD = 30
 
@@ -55,72 +50,12 @@ class Stimulus:
     def reset(self, gap, length):
         self.items.append(("R", gap, length, 0))
 
-    def take(self, gap, check):
-        self.items.append(("T", gap, check, 0))
+    def take(self, gap, check, flipped=False):
+        self.items.append(("T", gap, check, int(flipped)))
 
     def resume(self, gap, sof=False):
         """A word timed from the cycle in which the test's restart is high."""
         self.items.append(("S", gap, int(sof), self.rng.getrandbits(48)))
-
-
-def run_engine(words, bits, check):
-    """One engine on a good memory: fail flag and signature, from the march sequence and the signature rules."""
-    memory = [0] * words
-    drive = {}
-    mismatch = {}
-    operation = 0
-    for background in (0, 1):
-        for element, (direction, read_value, write_value) in enumerate(MARCH):
-            addresses = range(words) if direction > 0 else range(words - 1, -1, -1)
-            for address in addresses:
-                for write, value in ((0, read_value), (1, write_value)):
-                    if value is None:
-                        continue
-                    even = value ^ (background & address & 1)
-                    odd = value ^ (background & (~address & 1))
-                    word = 0
-                    for bit in range(bits):
-                        word |= (odd if bit & 1 else even) << bit
-                    cycle = FIRST_OPERATION + operation
-                    drive[cycle] = address | (write << 8) | (background << 9) | (element << 10) | (even << 13) | \
-                        (odd << 14)
-                    if write:
-                        memory[address] = word
-                    else:
-                        expected = word ^ ((1 << bits) - 1 if check else 0)
-                        mismatch[cycle + 2] = memory[address] ^ expected
-                    operation += 1
-    signature = 0xFFFF
-    fail = 0
-    for cycle in range(FIRST_OPERATION, FIRST_OPERATION + operation + 2):
-        value = drive.get(cycle, 0)
-        if cycle in mismatch:
-            lanes = 0
-            for bit in range(bits):
-                if (mismatch[cycle] >> bit) & 1:
-                    lanes ^= 1 << (bit % 16 if bit < 48 else (2 * bit) % 16)
-            value ^= lanes
-            fail |= int(mismatch[cycle] != 0)
-        feedback = 0x1021 if signature & 0x8000 else 0
-        signature = ((signature << 1) & 0xFFFF) ^ feedback ^ value
-    return fail, signature
-
-
-def check_interface_table():
-    """The engines folded as MBIST_SIGNATURE must give the interface's table, or the golden values are wrong."""
-    results = {}
-    for words, bits in ENGINES + DECISION_ENGINES:
-        for check in (0, 1):
-            results[(words, bits, check)] = run_engine(words, bits, check)
-    for checks, expected in INTERFACE_SIGNATURES.items():
-        folded = 0
-        for index, (words, bits) in enumerate(ENGINES + DECISION_ENGINES):
-            signature = results[(words, bits, (checks >> index) & 1)][1]
-            folded ^= ((signature << index) | (signature >> (16 - index))) & 0xFFFF
-        if folded != expected:
-            raise ValueError(f"check 0x{checks:02x}: engines fold to 0x{folded:04x}, the interface lists "
-                             f"0x{expected:04x}")
-    return results
 
 
 class FrameModel:
@@ -300,11 +235,11 @@ class FrameModel:
             self.extra = False
         self.index += 1
 
-    def take(self, t, check):
+    def take(self, t, check, flipped):
         self.check_timeout(t)
         if self.test is not None:
             raise ValueError(f"take at {t} while a test is in flight")
-        self.test = {"take": t, "check": check, "restart": None, "aborted": False}
+        self.test = {"take": t, "check": check, "flipped": flipped, "restart": None, "aborted": False}
         self.tests.append(self.test)
 
     def predict_start(self):
@@ -443,12 +378,17 @@ def build(rng):
     stim.word(5, sof=True)
     stim.words(FRAME_WORDS - 1, 6)
 
-    # a core reset while the engines run ends the test, and the next test passes
+    # a core reset while the sequence runs ends the test, and the next test passes
     stim.take(3000, 0b011)
     stim.reset(2500, 40)
     stim.frame(first_gap=100, gap=6)
     stim.frame(gap=5)
     stim.take(3000, 0)
+    stim.resume(5, sof=True)
+    stim.words(FRAME_WORDS - 1, 6)
+
+    # each bit of each memory differs once in a read of 0 and once in a read of 1
+    stim.take(3000, 0, flipped=True)
     stim.resume(5, sof=True)
     stim.words(FRAME_WORDS - 1, 6)
     return stim
@@ -469,7 +409,7 @@ def run_model(stim, settings):
             seq += 1
         elif kind == "T":
             end += gap
-            model.take(end, value)
+            model.take(end, value, data)
         else:
             start = end + gap
             end = start + value
@@ -487,7 +427,7 @@ def run_model(stim, settings):
     return model
 
 
-def write(directory, stim, settings, model, engine_results):
+def write(directory, stim, settings, model, rng):
     os.makedirs(directory, exist_ok=True)
     kinds = {"W": 0, "R": 1, "T": 2, "S": 3}
     with open(os.path.join(directory, "stimulus.txt"), "w") as out:
@@ -510,18 +450,23 @@ def write(directory, stim, settings, model, engine_results):
     with open(os.path.join(directory, "totals.txt"), "w") as out:
         counts = model.counts
         out.write(f"{counts['dropped']} {counts['alone']} {counts['long']} {counts['pulls']}\n")
-    # check bits, exact wait, wait from the take to the engine start, aborted, fail bits, three signatures
-    with open(os.path.join(directory, "tests.txt"), "w") as out:
-        for test in model.tests:
-            fail = 0
-            signatures = []
-            for index, (words, bits) in enumerate(ENGINES):
-                check = (test["check"] >> index) & 1
-                engine_fail, signature = engine_results[(words, bits, check)]
-                fail |= engine_fail << index
-                signatures.append(signature)
-            out.write(f"{test['check']} {test['exact']} {test['wait']} {int(test['aborted'])} {fail} "
-                      + " ".join(f"{signature:04x}" for signature in signatures) + "\n")
+    # check bits, exact wait, wait from the take to the sequencer start, aborted, fail bits, and for each memory the
+    # reads and the mismatches
+    with open(os.path.join(directory, "tests.txt"), "w") as tests, \
+            open(os.path.join(directory, "flips.txt"), "w") as flips:
+        for index, test in enumerate(model.tests):
+            chosen = []
+            if test["flipped"]:
+                for memory in range(MEMORIES):
+                    chosen += mbist_sequence.choose_flips(rng, memory)
+                chosen.sort()
+            _, fail, reads, mismatches = mbist_sequence.run(test["check"], chosen)
+            counts = reads[:MEMORIES] + mismatches[:MEMORIES]
+            tests.write(f"{test['check']} {test['exact']} {test['wait']} {int(test['aborted'])} "
+                        f"{fail & ((1 << MEMORIES) - 1)} " + " ".join(str(count) for count in counts) + "\n")
+            for operation, memory, address, bit in chosen:
+                flips.write(f"{index} {operation} {memory} {address} {bit}\n")
+    mbist_sequence.write_sequence(os.path.join(directory, "sequence.txt"))
 
 
 def main():
@@ -534,8 +479,7 @@ def main():
     stim = build(rng)
     settings = [(rng.getrandbits(8), rng.getrandbits(8)) for _ in range(512)]
     model = run_model(stim, settings)
-    engine_results = check_interface_table()
-    write(args.out, stim, settings, model, engine_results)
+    write(args.out, stim, settings, model, rng)
     counts = model.counts
     print(f"{sum(1 for item in stim.items if item[0] in 'WS')} words, {len(model.dets)} blocks, "
           f"{len(model.ests)} estimates, dropped {counts['dropped']}, alone {counts['alone']}, "

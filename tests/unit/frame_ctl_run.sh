@@ -17,7 +17,7 @@ verilator --binary --timing --assert -j 4 -Wno-SPECIFYIGN -DFUNCTIONAL --top-mod
   "$root/tests/unit/frame_ctl_tb.sv" \
   "$root/rtl/fe_port.sv" \
   "$root/rtl/frame_ctl.sv" \
-  "$root/rtl/mbist_engine.sv" \
+  "$root/rtl/mbist_compare.sv" \
   "$root/rtl/clock_gate.sv" \
   "$root/rtl/sram_64x64.sv" \
   "$root/rtl/sram_256x48.sv" \

@@ -11,6 +11,10 @@ module frame_ctl_tb;
   localparam int BUSY_MIDDLE = 1200;
   localparam int BUSY_SHORT = 400;
   localparam int TEST_TOLERANCE = 8;
+  // sequencer cycles counted from its start: the first operation, and the first cycle with the sequence done
+  localparam int OPERATIONS = 5120;
+  localparam int FIRST_OPERATION = 2;
+  localparam int SEQUENCE_DONE = OPERATIONS + 4;
 
   logic clk = 1'b0;
   logic rst_n;
@@ -98,9 +102,17 @@ module frame_ctl_tb;
   logic        frame_idle;
   logic        mbist_start;
   logic [2:0]  mbist_check;
-  logic [2:0]  mbist_done;
+  logic        mbist_enable;
+  logic        mbist_memory_enable;
+  logic        mbist_pilot_memory_enable;
+  logic        mbist_write;
+  logic [7:0]  mbist_address;
+  logic        mbist_data_even;
+  logic        mbist_data_odd;
+  logic        mbist_expected_even;
+  logic        mbist_expected_odd;
+  logic [2:0]  mbist_mismatch;
   logic [2:0]  mbist_fail;
-  logic [47:0] mbist_signature;
 
   fe_port u_fe_port (
     .clk            (clk),
@@ -179,11 +191,19 @@ module frame_ctl_tb;
     .mbist_hold      (mbist_hold),
     .frame_restart   (frame_restart),
     .frame_idle      (frame_idle),
-    .mbist_start     (mbist_start),
-    .mbist_check     (mbist_check),
-    .mbist_done      (mbist_done),
-    .mbist_fail      (mbist_fail),
-    .mbist_signature (mbist_signature)
+    .mbist_start               (mbist_start),
+    .mbist_check               (mbist_check),
+    .mbist_enable              (mbist_enable),
+    .mbist_memory_enable       (mbist_memory_enable),
+    .mbist_pilot_memory_enable (mbist_pilot_memory_enable),
+    .mbist_write               (mbist_write),
+    .mbist_address             (mbist_address),
+    .mbist_data_even           (mbist_data_even),
+    .mbist_data_odd            (mbist_data_odd),
+    .mbist_expected_even       (mbist_expected_even),
+    .mbist_expected_odd        (mbist_expected_odd),
+    .mbist_mismatch            (mbist_mismatch),
+    .mbist_fail                (mbist_fail)
   );
 
   int errors = 0;
@@ -217,7 +237,18 @@ module frame_ctl_tb;
   int          test_wait_expected[$];
   int          test_aborted_expected[$];
   int          test_fail_expected[$];
-  logic [15:0] test_signature_expected[$];
+  int          test_reads_expected[$];
+  int          test_mismatches_expected[$];
+  logic        sequence_write[$];
+  logic [7:0]  sequence_address[$];
+  logic        sequence_even[$];
+  logic        sequence_odd[$];
+  logic        sequence_pilot[$];
+  int          flip_test[$];
+  int          flip_operation[$];
+  int          flip_memory[$];
+  int          flip_address[$];
+  int          flip_bit[$];
   int          block_fields[$];
   int          blocks_expected = 0;
   int          dropped_expected;
@@ -239,8 +270,7 @@ module frame_ctl_tb;
     int          c;
     int          d;
     int          e;
-    int          f;
-    logic [15:0] signatures[3];
+    int          counts[6];
     if (!$value$plusargs("cases=%s", directory)) begin
       $fatal(1, "no +cases= folder given");
     end
@@ -308,14 +338,40 @@ module frame_ctl_tb;
 
     file = $fopen({directory, "/tests.txt"}, "r");
     if (file == 0) $fatal(1, "cannot open tests.txt");
-    while ($fscanf(file, "%d %d %d %d %d %h %h %h", a, b, c, d, e, signatures[0], signatures[1], signatures[2])
-           == 8) begin
+    while ($fscanf(file, "%d %d %d %d %d %d %d %d %d %d %d", a, b, c, d, e, counts[0], counts[1], counts[2], counts[3],
+                   counts[4], counts[5]) == 11) begin
       test_check_expected.push_back(a);
       test_exact_expected.push_back(b);
       test_wait_expected.push_back(c);
       test_aborted_expected.push_back(d);
       test_fail_expected.push_back(e);
-      for (f = 0; f < 3; f++) test_signature_expected.push_back(signatures[f]);
+      for (int memory = 0; memory < 3; memory++) begin
+        test_reads_expected.push_back(counts[memory]);
+        test_mismatches_expected.push_back(counts[3 + memory]);
+      end
+    end
+    $fclose(file);
+
+    file = $fopen({directory, "/sequence.txt"}, "r");
+    if (file == 0) $fatal(1, "cannot open sequence.txt");
+    while ($fscanf(file, "%d %d %d %d %d", a, b, c, d, e) == 5) begin
+      sequence_write.push_back(a[0]);
+      sequence_address.push_back(b[7:0]);
+      sequence_even.push_back(c[0]);
+      sequence_odd.push_back(d[0]);
+      sequence_pilot.push_back(e[0]);
+    end
+    $fclose(file);
+    if (sequence_write.size() != OPERATIONS) $fatal(1, "sequence.txt has %0d operations", sequence_write.size());
+
+    file = $fopen({directory, "/flips.txt"}, "r");
+    if (file == 0) $fatal(1, "cannot open flips.txt");
+    while ($fscanf(file, "%d %d %d %d %d", a, b, c, d, e) == 5) begin
+      flip_test.push_back(a);
+      flip_operation.push_back(b);
+      flip_memory.push_back(c);
+      flip_address.push_back(d);
+      flip_bit.push_back(e);
     end
     $fclose(file);
   endtask
@@ -384,8 +440,7 @@ module frame_ctl_tb;
   logic        block_known[2][256];
   logic        block_pattern[2][256];
 
-  // self-test control stand-in, cycle by cycle as the specification gives it
-  int          engine_words[3] = '{256, 256, 64};
+  // self-test control and sequencer stand-in, cycle by cycle as the specification gives it
   bit          test_take = 1'b0;
   bit          test_waiting = 1'b0;
   bit          test_running = 1'b0;
@@ -395,14 +450,33 @@ module frame_ctl_tb;
   bit          test_finish = 1'b0;
   bit          core_idle = 1'b0;
   logic [2:0]  test_check = '0;
+  logic [2:0]  taken_check = '0;
   int          test_index = -1;
   int          test_take_cycle = 0;
   int          test_start_cycle = -1;
-  int          engine_test = 0;
-  logic [2:0]  engine_check = '0;
+  int          running_test = 0;
+  int          sequence_cycle = -1;
+  logic [1:0]  even_history = '0;
+  logic [1:0]  odd_history = '0;
+  int          flip_next = 0;
   int          tests_completed = 0;
   int          tests_aborted = 0;
   int          pattern_reads_checked = 0;
+
+  // the compare stations' reference: memory words as the test wrote them, compares due in this cycle, the next and
+  // the one after, and the sticky fail bits
+  logic [47:0] reference_block[2][256];
+  logic [63:0] reference_pilot[64];
+  logic [2:0]  strobe_now = '0;
+  logic [2:0]  strobe_next = '0;
+  logic [2:0]  strobe_later = '0;
+  logic [2:0]  mismatch_now = '0;
+  logic [2:0]  mismatch_next = '0;
+  logic [2:0]  mismatch_later = '0;
+  logic [2:0]  fail_reference = '0;
+  int          reads_seen[3] = '{0, 0, 0};
+  int          mismatches_seen[3] = '{0, 0, 0};
+  int          flips_applied = 0;
 
   // observed totals and coverage
   int          pilots_seen = 0;
@@ -464,8 +538,18 @@ module frame_ctl_tb;
     test_restart = 1'b0;
     test_finish = 1'b0;
     test_check = '0;
+    taken_check = '0;
     test_start_cycle = -1;
-    engine_check = '0;
+    sequence_cycle = -1;
+    even_history = '0;
+    odd_history = '0;
+    strobe_now = '0;
+    strobe_next = '0;
+    strobe_later = '0;
+    mismatch_now = '0;
+    mismatch_next = '0;
+    mismatch_later = '0;
+    fail_reference = '0;
   endtask
 
   function automatic logic [63:0] pattern_word(input int address);
@@ -488,6 +572,7 @@ module frame_ctl_tb;
     if (test_take) begin
       waiting = 1'b1;
       idle_seen = 1'b0;
+      taken_check = test_check;
     end else if (test_waiting) begin
       idle_seen = core_idle;
       if (test_idle_seen) begin
@@ -502,29 +587,55 @@ module frame_ctl_tb;
     test_running = running;
     test_idle_seen = idle_seen;
 
-    // the engines' done still holds the last test's in the start cycle
-    test_finish = test_running && !test_start && (&mbist_done);
+    if (test_start) begin
+      sequence_cycle = 0;
+    end else if (sequence_cycle >= 0 && sequence_cycle < SEQUENCE_DONE) begin
+      sequence_cycle++;
+    end
+    test_finish = test_running && !test_start && sequence_cycle == SEQUENCE_DONE;
     if (test_finish && item_pointer < item_kind.size() && item_kind[item_pointer] == 3) begin
       next_time = cycle + 1 + item_gap[item_pointer];
     end
 
     if (test_start) begin
       test_start_cycle = cycle;
-      engine_test = test_index;
-      engine_check = test_check;
+      running_test = test_index;
+      for (int memory = 0; memory < 3; memory++) begin
+        reads_seen[memory] = 0;
+        mismatches_seen[memory] = 0;
+      end
+      flip_next = 0;
+      while (flip_next < flip_test.size() && flip_test[flip_next] < test_index) flip_next++;
       if ((test_exact_expected[test_index] != 0) ? (cycle - test_take_cycle != test_wait_expected[test_index])
           : (cycle - test_take_cycle - test_wait_expected[test_index] > TEST_TOLERANCE
              || test_wait_expected[test_index] - (cycle - test_take_cycle) > TEST_TOLERANCE)) begin
         fail($sformatf("test %0d started %0d cycles after the take, expected %0d", test_index,
                        cycle - test_take_cycle, test_wait_expected[test_index]));
       end
-      $display("self-test %0d: check %03b, engines started %0d cycles after the take, %0d expected (%0s)", test_index,
-               test_check, cycle - test_take_cycle, test_wait_expected[test_index],
+      $display("self-test %0d: check %03b, sequence started %0d cycles after the take, %0d expected (%0s)", test_index,
+               taken_check, cycle - test_take_cycle, test_wait_expected[test_index],
                (test_exact_expected[test_index] != 0) ? "exact" : "within 8");
     end
 
     if (test_restart) begin
       tests_completed++;
+      for (int memory = 0; memory < 3; memory++) begin
+        if (reads_seen[memory] != test_reads_expected[3 * running_test + memory]) begin
+          fail($sformatf("test %0d: %0d reads of memory %0d compared, expected %0d", running_test, reads_seen[memory],
+                         memory, test_reads_expected[3 * running_test + memory]));
+        end
+        if (mismatches_seen[memory] != test_mismatches_expected[3 * running_test + memory]) begin
+          fail($sformatf("test %0d: %0d mismatches of memory %0d, expected %0d", running_test, mismatches_seen[memory],
+                         memory, test_mismatches_expected[3 * running_test + memory]));
+        end
+      end
+      if (fail_reference != 3'(test_fail_expected[running_test])) begin
+        fail($sformatf("test %0d: fail bits %03b, expected %03b", running_test, fail_reference,
+                       3'(test_fail_expected[running_test])));
+      end
+      $display("self-test %0d: fail %03b, reads %0d %0d %0d, mismatches %0d %0d %0d", running_test, mbist_fail,
+               reads_seen[0], reads_seen[1], reads_seen[2], mismatches_seen[0], mismatches_seen[1],
+               mismatches_seen[2]);
       for (int address = 0; address < 64; address++) begin
         pilot_shadow[address] = pattern_word(address);
         pilot_known[address] = 1'b1;
@@ -540,38 +651,100 @@ module frame_ctl_tb;
     end
   endtask
 
-  // engine outputs against the test's expected fail bits and signatures
-  task automatic check_engines();
-    for (int engine = 0; engine < 3; engine++) begin
-      bit          done;
-      bit          failed;
-      int          operations;
-      int          elapsed;
-      logic [15:0] signature;
-      done = 1'b0;
-      failed = 1'b0;
-      signature = test_signature_expected[3 * engine_test + engine];
-      operations = 20 * engine_words[engine];
-      elapsed = cycle - test_start_cycle;
-      if (test_start_cycle >= 0 && elapsed > 0) begin
-        // a read is compared two cycles after it is driven; the first read is operation WORDS, driven at k = WORDS + 2
-        failed = engine_check[engine] && elapsed >= engine_words[engine] + 5;
-        done = elapsed >= operations + 4;
-        if (done && failed != test_fail_expected[engine_test][engine]) fail("golden fail bit and check bit differ");
+  // The sequencer's outputs of this cycle. A read is compared two cycles after it is driven, against the data bits
+  // driven with it.
+  task automatic drive_sequencer();
+    int          operation;
+    logic [47:0] block_word;
+    logic [63:0] pilot_word;
+    int          flip_word;
+    int          flip_position;
+    operation = sequence_cycle - FIRST_OPERATION;
+    mbist_start = test_start;
+    mbist_check = taken_check;
+    mbist_enable = sequence_cycle >= 1 && sequence_cycle <= OPERATIONS + FIRST_OPERATION;
+    mbist_memory_enable = sequence_cycle >= 0 && operation >= 0 && operation < OPERATIONS;
+    mbist_pilot_memory_enable = 1'b0;
+
+    // address, data and write are don't-care without an operation
+    mbist_write = 1'($urandom());
+    mbist_address = 8'($urandom());
+    mbist_data_even = 1'($urandom());
+    mbist_data_odd = 1'($urandom());
+
+    strobe_now = strobe_next;
+    mismatch_now = mismatch_next;
+    strobe_next = strobe_later;
+    mismatch_next = mismatch_later;
+    strobe_later = '0;
+    mismatch_later = '0;
+
+    if (mbist_memory_enable) begin
+      // bits inverted in the macros before this operation, and in the reference alike
+      while (flip_next < flip_test.size() && flip_test[flip_next] == running_test
+             && flip_operation[flip_next] == operation) begin
+        flip_word = flip_address[flip_next];
+        flip_position = flip_bit[flip_next];
+        if (flip_memory[flip_next] == 0) begin
+          dut.u_blk_ram0.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[flip_word][flip_position] ^= 1'b1;
+          reference_block[0][flip_word][flip_position] ^= 1'b1;
+        end else if (flip_memory[flip_next] == 1) begin
+          dut.u_blk_ram1.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[flip_word][flip_position] ^= 1'b1;
+          reference_block[1][flip_word][flip_position] ^= 1'b1;
+        end else begin
+          dut.u_pilot_ram.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[flip_word][flip_position] ^= 1'b1;
+          reference_pilot[flip_word][flip_position] ^= 1'b1;
+        end
+        flips_applied++;
+        flip_next++;
       end
-      if (test_start_cycle >= 0 && elapsed == 0) begin
-        continue;
+
+      mbist_write = sequence_write[operation];
+      mbist_address = sequence_address[operation];
+      mbist_data_even = sequence_even[operation];
+      mbist_data_odd = sequence_odd[operation];
+      mbist_pilot_memory_enable = sequence_pilot[operation];
+      block_word = {24{mbist_data_odd, mbist_data_even}};
+      pilot_word = {32{mbist_data_odd, mbist_data_even}};
+      for (int buffer = 0; buffer < 2; buffer++) begin
+        if (mbist_write) begin
+          reference_block[buffer][mbist_address] = block_word;
+        end else begin
+          strobe_later[buffer] = 1'b1;
+          mismatch_later[buffer] = reference_block[buffer][mbist_address] != (block_word ^ {48{taken_check[buffer]}});
+        end
       end
-      if (mbist_done[engine] !== done) begin
-        fail($sformatf("engine %0d done %0d, expected %0d (cycle %0d of its test)", engine, mbist_done[engine], done, elapsed));
-      end
-      if (mbist_fail[engine] !== failed) begin
-        fail($sformatf("engine %0d fail %0d, expected %0d (cycle %0d of its test)", engine, mbist_fail[engine], failed, elapsed));
-      end
-      if (done && mbist_signature[16 * engine +: 16] !== signature) begin
-        fail($sformatf("engine %0d signature %04h, expected %04h", engine, mbist_signature[16 * engine +: 16], signature));
+      if (mbist_pilot_memory_enable) begin
+        if (mbist_write) begin
+          reference_pilot[mbist_address[5:0]] = pilot_word;
+        end else begin
+          strobe_later[2] = 1'b1;
+          mismatch_later[2] = reference_pilot[mbist_address[5:0]] != (pilot_word ^ {64{taken_check[2]}});
+        end
       end
     end
+
+    mbist_expected_even = even_history[1];
+    mbist_expected_odd = odd_history[1];
+    even_history = {even_history[0], mbist_data_even};
+    odd_history = {odd_history[0], mbist_data_odd};
+  endtask
+
+  // each station's mismatch and fail against the reference, after the inputs have settled
+  task automatic check_stations();
+    for (int memory = 0; memory < 3; memory++) begin
+      if (mbist_mismatch[memory] !== mismatch_now[memory]) begin
+        fail($sformatf("memory %0d mismatch %b, expected %b (cycle %0d of the sequence)", memory,
+                       mbist_mismatch[memory], mismatch_now[memory], sequence_cycle));
+      end
+      if (mbist_fail[memory] !== fail_reference[memory]) begin
+        fail($sformatf("memory %0d fail %b, expected %b (cycle %0d of the sequence)", memory, mbist_fail[memory],
+                       fail_reference[memory], sequence_cycle));
+      end
+      if (strobe_now[memory]) reads_seen[memory]++;
+      if (mbist_mismatch[memory] === 1'b1) mismatches_seen[memory]++;
+    end
+    fail_reference = mbist_start ? 3'b000 : (fail_reference | mismatch_now);
   endtask
 
   // registered outputs, sampled in the middle of the cycle
@@ -756,9 +929,8 @@ module frame_ctl_tb;
     end
     reset_driven = ~rst_n;
     mbist_hold = test_waiting || test_running || test_restart;
-    mbist_start = test_start;
     frame_restart = test_restart;
-    mbist_check = test_check;
+    drive_sequencer();
 
     // settings pull
     cfg_control = cfg_ready ? cfg_control : 8'($urandom());
@@ -860,8 +1032,7 @@ module frame_ctl_tb;
     // the core is idle for the self-test when frame_ctl, the estimator and the detection units all are
     core_idle = frame_idle && idle_driven[0] && idle_driven[1] && idle_driven[2] && !est_active
                 && block_pram_address.size() == 0 && block_bram_address.size() == 0;
-    if (!reset_driven) check_engines();
-    if ((test_start || test_running || test_restart) && !frame_idle) fail("frame_idle low while the engines run");
+    if ((test_start || test_running || test_restart) && !frame_idle) fail("frame_idle low while the self-test runs");
   endtask
 
   // grants and macro ports, after the inputs have settled
@@ -888,6 +1059,7 @@ module frame_ctl_tb;
     block_data_in[1] = dut.u_blk_ram1.write_data;
 
     if (reset_driven) return;
+    check_stations();
 
     // pilot RAM arbitration
     word_write = pilot_enable & pilot_write & ~est_pram_grant & ~cmb_pram_grant;
@@ -928,7 +1100,7 @@ module frame_ctl_tb;
                        || (block_enable[1] && block_write[1]))) begin
       fail("frame_idle high with a word, an estimate start or a detection start in flight");
     end
-    if ((test_running || test_restart) && (pilot_enable || block_enable != '0)) fail("memory accessed while the engines run");
+    if ((test_running || test_restart) && (pilot_enable || block_enable != '0)) fail("memory accessed while the self-test runs");
 
     if (est_pram_grant) begin
       if (!est_pram_write) begin
@@ -1043,11 +1215,14 @@ module frame_ctl_tb;
     if (test_index + 1 != test_check_expected.size()) fail($sformatf("%0d tests taken, expected %0d", test_index + 1, test_check_expected.size()));
     if (tests_completed + tests_aborted != test_index + 1) fail("a test neither completed nor ended by a reset");
     if (pattern_reads_checked == 0) fail("no read checked a memory word that a test left");
+    if (flips_applied != flip_test.size()) begin
+      fail($sformatf("%0d bits inverted, expected %0d", flips_applied, flip_test.size()));
+    end
 
     $display("blocks %0d, estimates %0d, pilot words %0d, pulls %0d, dropped %0d, alone %0d, long %0d",
              block_seen, est_seen, pilots_seen, pulls_seen, dropped_seen, alone_seen, long_seen);
-    $display("self-tests: %0d completed, %0d ended by a core reset; reads of words a test left %0d",
-             tests_completed, tests_aborted, pattern_reads_checked);
+    $display("self-tests: %0d completed, %0d ended by a core reset; bits inverted %0d; reads of words a test left %0d",
+             tests_completed, tests_aborted, flips_applied, pattern_reads_checked);
     $display("reads checked: block %0d, background %0d; refusals: estimator by word %0d, combiner by word %0d, by estimator %0d, block buffer by word %0d; waits for cmb/acs/tb %0d/%0d/%0d",
              block_reads_checked, background_reads_checked, est_blocked_by_word, cmb_blocked_by_word,
              cmb_blocked_by_est, bram_blocked_by_word, waited_for[0], waited_for[1], waited_for[2]);
