@@ -14,7 +14,7 @@ if [ "$unit" = traceback ] || [ "$unit" = all ]; then
   verilator --binary --timing --assert -j 4 -Wno-fatal -DFUNCTIONAL --top-module back_traceback_tb \
     --Mdir "$build/traceback" -o sim \
     "$root/tests/unit/back_traceback_tb.sv" "$root/rtl/traceback.sv" "$root/rtl/sram_256x64.sv" \
-    "$root/rtl/mbist_engine.sv" \
+    "$root/rtl/mbist_compare.sv" \
     "$root/rtl/clock_gate.sv" "$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v" \
     "$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
     > "$build/traceback_build.log" 2>&1 || { cat "$build/traceback_build.log"; exit 1; }

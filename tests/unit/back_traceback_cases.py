@@ -6,10 +6,17 @@ import argparse
 import random
 from pathlib import Path
 
+import mbist_sequence
+
 START_STATE = {0: 42, 1: 34}
 PILOT_0 = 1
 PILOT_1 = 3
 PASS_STEPS = (63, 79, 95, 111)
+# self-tests before the blocks and after them: the decision memories' compare-check bits, and whether each bit of
+# the second memory is inverted once before a read of 0 and once before a read of 1
+SELF_TESTS = [(0b01, True), (0b00, False)]
+# the decision memories' numbers in the self-test
+FIRST_MEMORY = 3
 
 
 def k_before(step, h_first):
@@ -120,6 +127,20 @@ def main():
 
     (args.out / "traceback_stimulus.txt").write_text("\n".join(stimulus) + "\n")
     (args.out / "traceback_expected.txt").write_text("\n".join(expected) + "\n")
+
+    # check bits, fail bits, and for each memory the reads and the mismatches
+    tests = []
+    flips = []
+    for index, (check, flipped) in enumerate(SELF_TESTS):
+        chosen = mbist_sequence.choose_flips(rng, FIRST_MEMORY + 1) if flipped else []
+        _, fail, reads, mismatches = mbist_sequence.run(check << FIRST_MEMORY, chosen)
+        counts = reads[FIRST_MEMORY:] + mismatches[FIRST_MEMORY:]
+        tests.append(f"{check} {fail >> FIRST_MEMORY} " + " ".join(str(count) for count in counts))
+        for operation, memory, address, bit in chosen:
+            flips.append(f"{index} {operation} {memory - FIRST_MEMORY} {address} {bit}")
+    (args.out / "self_tests.txt").write_text("\n".join(tests) + "\n")
+    (args.out / "flips.txt").write_text("\n".join(flips) + "\n")
+    mbist_sequence.write_sequence(args.out / "sequence.txt")
 
 
 if __name__ == "__main__":
