@@ -306,7 +306,8 @@ def case_self_test():
     notes = ["tests from an idle core: no check, each memory's check, then all five with bits 7:6 set;",
              "lone fe_sof words (probes) before and after each test's end find the first cycle that accepts",
              "fe_sof again, and the last test has a frame in that cycle, with settings changed in the bank",
-             "since the last pull; a core reset that comes before the core sees a start ends the run"]
+             "since the last pull; a core reset follows the failing test with its results read across it, and",
+             "a core reset that comes before the core sees a start ends the run"]
     script = Script("self_test", 21, notes)
     script.write(0x01, 0x05)
     script.write(0x02, 0x03)
@@ -350,6 +351,21 @@ def case_self_test():
     script.pilot()
     script.line(f"mbist_done {result}")
     script.line("idle 3000")
+
+    # A core reset after the failing test: the ring side keeps its results until the core's first push after the
+    # reset, 35 cycles after the release. The reads queued with the reset leave the node while rst_n is low, the one
+    # queued at the release within 26 cycles of it, and those after the idle well after the push.
+    signature, fail, _, _ = mbist_model.run_test(0x1F)
+    kept = [(0x09, 0x02 | (fail << 2)), (0x0A, signature & 0xFF), (0x0B, signature >> 8), (0x08, 0x3E)]
+    script.reads(kept)
+    script.line("ring_wait")
+    script.reads(kept)
+    script.line("core_reset 200")
+    script.reads(kept[:1])
+    script.line("idle 100")
+    script.reads(read_zero([0x09, 0x0A, 0x0B]) + [(0x08, 0x3E)])
+    script.line("ring_wait")
+    script.line("idle 400")
 
     # a start written right before a core reset reaches the core after it and runs no test
     script.start(0x01)
