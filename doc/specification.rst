@@ -1324,7 +1324,11 @@ Self-test area
 
 Release 1.4 signed off at 1,154,630 um2 of standard cells. The self-test's budget after routing is 21,000 um2, counted
 item by item at 63.5 um2 for each scan flop. The synthesized column is the flow's synthesis of the self-test RTL
-(``build/flow/synth/units.rpt``), before the scan flops replace the 49 um2 flops and before the tree and hold repair:
+(``build/flow/synth/units.rpt``), before the scan flops replace the 49 um2 flops and before the tree and hold repair,
+counted against release 1.4's synthesis by the same flow (957,673 um2). The report counts each cell with the register
+that it feeds, and the AND and OR of the stations feed both the fail flags and the signature, so they are counted in
+the first row. The layout adds the fourth item and the scan flops; the figures after routing are in
+``runs/mbist.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -1337,26 +1341,29 @@ item by item at 63.5 um2 for each scan flop. The synthesized column is the flow'
      - 53 flops (control 11, sequencer 20, expected data and compare delay 6, signature 16), their next-state and
        feedback logic, and the clock gates ``u_ctl_gate`` and ``u_signature_gate``
      - 6,000
-     - TBD
+     - 7,596
    * - five compare stations
      - three flops each (``capture``, ``strobe``, fail flag), and the AND and the OR of each half word over the 288
        read bits of the five memories
      - 4,000
-     - TBD
+     - 826
    * - registers, handshake and status push
      - the handshake (8 flops), 46 holding and status flops, MBIST_CONTROL (5 flops), the register reads and the idle
        condition
      - 6,000
-     - TBD
+     - 4,195
    * - distribution and clock
      - buffers of the sequencer's nets to the memories and stations, the memories' clock leaves, the clock gates'
        leaves and hold cells on the test inputs
      - 5,000
-     - TBD
+     - 0
    * - total
      -
      - 21,000
-     - TBD
+     - 12,617
+
+The whole design synthesizes to 973,053 um2, 15,380 um2 more than release 1.4. The other 2,763 um2 lie in units whose
+RTL did not change, because synthesis optimises the netlist as a whole.
 
 At placement the budget is 18,000 um2: the first three items and 2,000 um2 of distribution buffers, since the clock
 leaves and hold cells come with the tree. The floorplan check adds it to release 1.0's plan of 1,118,000 um2 of placed
