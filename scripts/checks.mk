@@ -215,7 +215,13 @@ POWER_SELFTEST_CONFIG ?= signoff/mlsd_selftest.toml
 
 .PHONY: power-selftest
 power-selftest: route
-	@mkdir -p $(dir $(POWER_SELFTEST_OUT))
+	@mkdir -p $(dir $(POWER_SELFTEST_OUT)) build/selftest
+	@python3 -c "import json; d = json.load(open('design.json')); d['bench']['files'] = ['tb/release_1_5/mlsd_tb.sv']; \
+	  d['bench']['plusargs'] += ['+case=self_test', '+case=self_test_traffic']; \
+	  json.dump(d, open('build/selftest/design.json', 'w'), indent=2)"
+	@sed 's|^design = "design.json"|design = "build/selftest/design.json"|' signoff/mlsd.toml > build/selftest/mlsd.toml
+	@grep -q '^design = "build/selftest/design.json"' build/selftest/mlsd.toml \
+	  || { echo "power-selftest: signoff/mlsd.toml names no design.json to replace"; exit 1; }
 	@status=0; \
 	$(SIGNOFF) run $(POWER_SELFTEST_CONFIG) --only power -j 4 --out $(POWER_SELFTEST_OUT) \
 	  > $(POWER_SELFTEST_OUT).log 2>&1 || status=$$?; \
