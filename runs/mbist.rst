@@ -1,17 +1,19 @@
 Memory self-test: budget, test and layout trials
 ================================================
 
-The memory self-test of the specification's Release 1.5 section was implemented from synthesis at the 160 MHz grade
-on release 1.4's outline, pins, pin order, supply straps, macro places, port budgets and flow, and judged at
-placement and after routing in five trials. Three of them, each at a distinct cause found in the reports of the one
-before, missed the utilisation window of 52.5% with the self-test in, and the best reached 52.81%. Under the
-specification's fallback rule there is no release 1.5: the self-test's RTL, testbench, fault bench, constraints and
-flow are kept on main with these records, and release 1.4 (commit c4c8442) stays the hand-off.
+The memory self-test of the specification's Release 1.5 section was first implemented with one engine beside each
+memory, from synthesis at the 160 MHz grade on release 1.4's outline, pins, pin order, supply straps, macro places,
+port budgets and flow, and judged at placement and after routing in five trials. Three of them, each at a distinct
+cause found in the reports of the one before, missed the utilisation window of 52.5% with the self-test in, and the
+best reached 52.81%. The sections up to "Not checked" record that first implementation. The last section, "Revision:
+one March sequencer", records the self-test as the specification now gives it, with one sequencer and a compare
+station beside each memory, which met every goal in its second trial.
 
-The trials ran on this machine on 2026-12-22, each a ``make place`` and ``make route`` at 8 threads in a build folder
-of its own, judged by ``signoff run signoff/mlsd.toml --only slack,clocks,electrical,power,placement,size`` with an
-``--out`` of its own. Release 1.4's figures are those of its release run (``release_1_4.rst``, run C). The cell
-classes below come from the final DEF of each layout, counted by master and instance name in a scratch script.
+The first implementation's trials ran on this machine on 2026-12-22, each a ``make place`` and ``make route`` at 8
+threads in a build folder of its own, judged by
+``signoff run signoff/mlsd.toml --only slack,clocks,electrical,power,placement,size`` with an ``--out`` of its own.
+Release 1.4's figures are those of its release run (``release_1_4.rst``, run C). The cell classes below come from the
+final DEF of each layout, counted by master and instance name in a scratch script.
 
 Area against the budget
 -----------------------
@@ -279,3 +281,148 @@ Only the ten locked runs were simulated at gate level, not the self-test's two. 
 main's layout (signoff-15), not on T4. The area of the self-test alone is counted by the names that synthesis keeps
 (flops and gates). Its other logic is inferred from the change of the unnamed logic, which also holds the unchanged
 units' differences.
+
+Revision: one March sequencer
+-----------------------------
+
+The revision (the specification's Release 1.5 section; review rows DR-42 to DR-46) replaces the five engines by one
+sequencer in ``mbist_ctl`` and a compare station beside each memory (RTL from commit 3692347). Its trials ran on this
+machine on 2026-12-22 from synthesis on release 1.4's outline, pins, pin order, supply straps, macro places, port
+budgets and flow, at 8 threads (trial R2 at 6), each judged by
+``signoff run signoff/mlsd.toml --only slack,clocks,electrical,power,placement,size`` with an ``--out`` of its own.
+Release 1.4's layout for the comparisons below was built again from its commit c4c8442 (``make route``, 4 threads), and
+its GDS (75aa890e...) is byte-identical to its release run's.
+
+Synthesis gives 973,053 um2 of cells against release 1.4's 957,673 um2 from the same flow, 15,380 um2 more
+(``build/flow/synth/units.rpt``): ``u_mbist_ctl`` 7,596 um2 (53 flops, with the stations' AND and OR, which feed both
+the signature and the fail flags), the five stations 826 um2, ``u_cfg_sync`` and ``u_ring_node`` 4,195 um2 more, and
+2,763 um2 in units whose RTL did not change.
+
+.. image:: mbist_routed.png
+
+Trial R2's routed layout (``make picture-routed``), which main's flow builds.
+
+Trials
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 12 18 12 18
+
+   * - trial
+     - what changed, and why
+     - cells, utilisation
+     - worst setup or recovery (slow)
+     - hold (fast)
+     - other
+   * - R1
+     - the revised RTL with the flow of commit bbf69af: the engines' regions gone, each memory's two clock pins on a
+       leaf buffer of their own fed from the net of its branch nearest the designed lead within the eight-pin limit
+       (DR-46), the ``A_BIST_EN`` bound named with ``-through``. Placement: 1,121,854 um2 of cells against the
+       floorplan check's plan of 1,136,000 um2 (release 1.0's 1,118,000 and the self-test's 18,000 at placement;
+       release 1.4 places 1,104,746 um2), worst placed slack -0.004 ns (a memory read, before the memories' taps)
+     - 1,189,784 um2, 52.30%
+     - recovery -0.662 ns (core reset into ``u_acs_array.u_pm_regfile``; -0.396 ns in the flow)
+     - +0.074 ns
+     - ``u_blk_ram1`` tapped 0.476 ns ahead of its readers; the setup repair after the tree added 33,169 um2 against
+       release 1.4's 17,273; skew 0.305 ns; 45.70 mW
+   * - R1b
+     - R1's routed stage again with the reset trees held in the routed repair (commit f5f2836): that repair had sized
+       three ``sg13g2_buf_16`` of the core reset's tree down to ``sg13g2_buf_1`` and buffered their routed wires with
+       30 buffers in series, taking the path from +3.206 ns to -0.396 ns in the flow. The first implementation's
+       recovery miss (-0.356 ns into ``u_pilot_ram.write_data_q``) ran through 22 such buffers.
+     - 1,189,022 um2, 52.27%
+     - setup +0.070 ns, recovery met
+     - +0.074 ns
+     - skew 0.305 ns, over the 0.30 ns goal; 45.70 mW
+   * - R2
+     - a memory's leaf may take a second buffer, where no net of the branch within the limit comes near the lead
+       (commit 6885937); ``u_blk_ram1`` and ``u_dec_ram1`` take it
+     - 1,171,389 um2, 51.68%
+     - setup +0.042 ns, recovery met
+     - +0.051 ns
+     - skew 0.299 ns, port skew 0.166 ns, clock-pin slew 54.2 ps; 45.56 mW (clock network 9.59 mW)
+
+R1 and R1b share a placement and a tree. R2 rebuilds the tree and everything after it from R1's placement. The setup
+repair after the tree added 15,497 um2 in R2. In the routed repair 1,381 cells and 1,383 nets of the two reset trees
+were held.
+
+Memory clock leaves in R2, on the flow's estimate after the tree (slow corner):
+
+===========================  =========  ==============================  ===================================
+memory                       buffers    leaf fed from                   ahead of the read registers' mean
+===========================  =========  ==============================  ===================================
+``u_blk_ram0``               1          ``clknet_leaf_7_clk``           0.293 ns
+``u_blk_ram1``               2          ``clknet_4_1__f_clk``           0.343 ns
+``u_pilot_ram``              1          ``clknet_leaf_3_clk``           0.359 ns
+``u_dec_ram0``               1          ``clknet_7_20_0_clk``           0.253 ns
+``u_dec_ram1``               2          ``clknet_leaf_30_clk``          0.286 ns
+===========================  =========  ==============================  ===================================
+
+R1 made the cause that the review named for the first implementation's trial T5 (DR-46) visible again: with
+``u_blk_ram1`` 0.476 ns ahead, the setup repair after the tree added 17,672 um2 more than in R2, about the whole
+difference in cell area between R1b and R2 (17,633 um2).
+
+Area against the budget
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/self_test_area.py`` counts R2's final netlist against release 1.4's by cell class, and the self-test by the
+budget's items. Cells are counted by name and, where synthesis or repair left no name, with the unit that they feed
+(as ``scripts/unit_counts.py`` does); the distribution buffers are the buffers, inverters and delay cells reached from
+the sequencer's output flops. Its totals leave out filler, tap, decoupling and antenna cells and lie within 0.04% of
+sign-off's (1,154,630 and 1,171,389 um2).
+
+================================================  ===========  ===========  ==========
+cells (um2)                                       release 1.4  trial R2     change
+================================================  ===========  ===========  ==========
+flops                                             492,220      500,584      +8,364
+clock gates                                       4,195        4,257        +62
+clock tree                                        32,011       33,624       +1,613
+hold cells                                        14,076       11,859       -2,217
+repair and port buffers                           92,045       96,649       +4,605
+other logic                                       520,288      524,860      +4,572
+total                                             1,154,834    1,171,833    +16,999
+================================================  ===========  ===========  ==========
+
+======================================================  ===========  ================
+self-test item                                          budget       trial R2 (um2)
+======================================================  ===========  ================
+sequencer, signature and control in ``mbist_ctl``       6,000        10,083
+five compare stations                                   4,000        2,749
+registers, handshake and status push                    6,000        6,021
+distribution buffers, memory clock leaves, hold cells   5,000        1,610
+total                                                   21,000       20,463
+======================================================  ===========  ================
+
+The first two rows split the stations' AND and OR between them by the unit that each cell feeds, and the two together
+(12,832 um2) exceed their 10,000 um2. The third row is the growth of ``u_cfg_sync`` and ``u_ring_node`` against
+release 1.4, counted the same way. The fourth holds 1,508 um2 of distribution buffers, the five leaves (102 um2) and
+no hold cell: every test input of every memory met its hold on the wire. The clock gates' leaves are in the clock
+tree's class. The rest of the layout came out 3,464 um2 smaller than release 1.4's: the total's change less the
+items.
+
+Power during a test
+~~~~~~~~~~~~~~~~~~~
+
+``make power-selftest`` on R2's layout (the same layout as main's build at commit ac891e5) gave 52.437 mW over 12,425
+to 44,350 ns of the ``self_test`` run, the first test from an idle core without compare check: 1,674 nJ in 31.9 us.
+The memories draw 32.96 mW of it and the clock network 6.99 mW. The target now builds its copy of the configuration
+with release 1.5's testbench itself, because the locked testbench has no ``self_test`` run.
+
+Memory pins and mutants
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The memory-pin report (``make macro-pins``) on R2's views:
+
+===========================  ===============  ===============  ===============
+port group of each memory    slow setup (ns)  slow hold (ns)   fast hold (ns)
+===========================  ===============  ===============  ===============
+function                     3.613 to 4.077   0.586 to 0.788   0.166 to 0.275
+test (``A_BIST_*``)          1.774 to 3.598   0.299 to 0.699   0.063 to 0.205
+``A_BIST_EN`` bound          1.680 to 3.410   -                -
+===========================  ===============  ===============  ===============
+
+The mutant check as a release judges it, from a scratch configuration whose only bench is the release 1.5
+testbench's twelve runs, caught 26 of 30 mutants over all modules (3 more proved equivalent) and 17 of 20 in control
+(3 set aside by the check's rule), on the RTL of commit 76967c8; the limits are 26 and 14. ``make ci-signoff`` with
+every bench gave the same draw and figures. The survivors are in ``runs/mutation_survivors.rst``.

@@ -94,3 +94,8 @@ ci-15,mbist.rst,53528ac (self-test),make ci on a clean clone: every step passed 
 randstart-15,mbist.rst,53528ac (self-test),release 1.5 testbench from a random start state (24 of 24 runs pass with assertions compiled out; with them in an assertion stops it at 3 ns as in release 1.4),,,,,,
 unit-15,mbist.rst,f3bb5fb (self-test),unit testbenches of ring_node cfg_sync and frame_ctl repaired; all six unit scripts pass (99 s) and join make ci,,,,,,
 signoff-15,mbist.rst,a3a015a (self-test),make signoff on a clean clone: SIGNOFF FAIL (record); open slack recovery goals mutants; drc lvs gatesim equiv pass; 45.77 mW,-0.356,-3.827,0.034,,0,1224243
+r15-r1,mbist.rst,3692347 (revised self-test),trial R1: placement 1121854 um2 against the plan of 1136000; routed with one-buffer memory leaves; sign-off slack (recovery into the register file) and clocks; skew 0.305 ns; 45.70 mW,-0.662,,0.074,0,,1189784
+r15-r1b,mbist.rst,3692347 (revised self-test),trial R1b: reset trees held in the routed repair (f5f2836); recovery met; skew 0.305 ns; 45.70 mW,0.070,0,0.074,0,,1189022
+r15-r2,mbist.rst,3692347 (revised self-test),trial R2: memory leaves of one or two buffers (6885937); skew 0.299 ns; 45.56 mW; every goal met,0.042,0,0.051,0,,1171389
+selftest-power-r2,mbist.rst,ac891e5 (revised self-test),make power-selftest on R2's layout: 52.437 mW over the first test (1674 nJ in 31.9 us),,,,,,
+mutants-r15,mbist.rst,76967c8 (revised self-test),mutant check with the release 1.5 testbench alone: 26 of 30 over all modules and 17 of 20 in control; make ci-signoff with every bench the same,,,,,,
