@@ -142,6 +142,14 @@ routed-floorplan-check: $(LAYOUT)/final/mlsd.odb
 
 SIGNOFF_SCRIPTS += routed-floorplan-check
 
+# every net that reaches a clock pin within the kit's eight pins, and each memory's two clock pins on a leaf alone
+.PHONY: clock-fanout-check
+clock-fanout-check: $(LAYOUT)/final/mlsd.odb
+	CHECK_DB=$(LAYOUT)/final/mlsd.odb $(ROUTER) $(ROUTER_LOG) $(LAYOUT)/clock_fanout.log scripts/clock_fanout.tcl \
+	  > /dev/null 2>&1; status=$$?; grep "^clock_fanout:" $(LAYOUT)/clock_fanout.log; exit $$status
+
+SIGNOFF_SCRIPTS += clock-fanout-check
+
 # The fault removes one input's diode and moves another away from its gate.
 routed-floorplan-check-fault: $(BUILD)/final/mlsd.odb
 	mkdir -p build/checks/faults
