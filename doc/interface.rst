@@ -174,7 +174,8 @@ accepted, so a pull at the ``fe_sof`` of frame ``f`` serves frame ``f+1``. A wri
 ``ring_clk`` cycles before an accepted ``fe_sof`` is taken by that fe_sof's pull and applies from the next frame on.
 A write served within 16 ``ring_clk`` cycles of the pull may apply one frame later. The pull copies the registers
 into ring-side holding flops one ``ring_clk`` cycle before it acknowledges, and the core reads only those flops, so a
-write or a ring reset during a pull never gives the core a mixture of old and new bits.
+write or a ring reset during a pull never gives the core a mixture of old and new bits. A copy taken at the edge at
+which a write takes effect holds the value from before the write.
 
 *Counters.* The counters count in the core. BLOCKS changes in the core at the ``clk`` edge that follows the edge at
 which a block's last byte transfers.
