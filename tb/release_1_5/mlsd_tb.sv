@@ -35,6 +35,16 @@ module mlsd_tb;
   localparam int  PROBE_SETTLE_CYCLES = 300;
   localparam int  START_READ_PAIRS = 5;
 
+  // settings pull against a ring reset
+  localparam real RACE_PHASE_MIN_NS = 3.0;
+  localparam real RACE_PHASE_MAX_NS = 4.0;
+  localparam int  RACE_FIRST_EDGE = 6;
+  localparam int  RACE_LAST_EDGE = 13;
+  localparam int  RACE_RESET_CYCLES = 3;
+  localparam int  RACE_SETTLE_CYCLES = 200;
+  localparam int  RACE_DETECT_CYCLES = 4000;
+  localparam int  RACE_TRIAL_CYCLES = 6000;
+
   localparam logic [1:0] COMMAND_IDLE   = 2'd0;
   localparam logic [1:0] COMMAND_WRITE  = 2'd1;
   localparam logic [1:0] COMMAND_READ   = 2'd2;
@@ -50,6 +60,7 @@ module mlsd_tb;
   localparam int OP_CHECK = 6;
   localparam int OP_POLL  = 7;
   localparam int OP_MBIST = 8;
+  localparam int OP_RACE  = 9;
 
   typedef struct packed {
     logic [3:0]  kind;
@@ -155,6 +166,11 @@ module mlsd_tb;
   int  tready_mode;
   int  tready_percent;
   longint tready_low_until;
+
+  // frames of the pull races, whose blocks are only counted
+  bit  race_frames;
+  int  race_blocks;
+  int  race_pulses;
 
   localparam int TREADY_READY  = 0;
   localparam int TREADY_RANDOM = 1;
@@ -471,6 +487,7 @@ module mlsd_tb;
   logic [7:0] ring_results[int];
   longint     ring_results_cycle[int];
   real        last_clk_rise;
+  real        last_ring_rise;
 
   // self-test writes as served, and expected results
   int         mbist_writes_issued;
@@ -788,6 +805,25 @@ module mlsd_tb;
     $display("start %02h: MBIST_STATUS and MBIST_CONTROL read%s", value, reads);
   endtask
 
+  // CONTROL written so that it takes effect at the rising edge before ring cycle start + 4, then a ring reset from the
+  // falling edge half a cycle after the next rising edge
+  task automatic ring_race(input ring_op_t op);
+    longint driven;
+    while (ring_cycle + 1 < longint'(op.start)) begin
+      ring_idle(1);
+    end
+    if (ring_cycle + 1 > longint'(op.start)) begin
+      report_error($sformatf("write of CONTROL due in ring cycle %0d starts in ring cycle %0d", op.start,
+                             ring_cycle + 1));
+    end
+    ring_tick(1'b1, {COMMAND_WRITE, 6'd0}, 1'b1, {COMMAND_SERVED, 6'd0}, 1'b1, driven);
+    ring_tick(1'b0, ADDRESS_CONTROL, 1'b0, ADDRESS_CONTROL, 1'b1, driven);
+    ring_tick(1'b0, op.data, 1'b0, op.data, 1'b1, driven);
+    bank_control = op.data;
+    ring_idle(2);
+    ring_reset_cycle(int'(op.count), 1'b0);
+  endtask
+
   task automatic ring_execute(input ring_op_t op);
     logic [7:0] value;
     longint     read_cycle;
@@ -805,6 +841,7 @@ module mlsd_tb;
         ring_results_cycle[ring_ops_done + 1] = read_cycle;
       end
       OP_MBIST: ring_mbist_write(op.data, op.count != 0);
+      OP_RACE: ring_race(op);
       default: report_error("unknown ring operation");
     endcase
   endtask
@@ -1104,6 +1141,10 @@ module mlsd_tb;
     last_clk_rise = $realtime;
   end
 
+  always @(posedge ring_clk) begin
+    last_ring_rise = $realtime;
+  end
+
   // spans of cycles with m_axis_tvalid or fe_tent_valid high, for the checks of a polled test
   always @(posedge clk) begin
     logic active;
@@ -1145,6 +1186,10 @@ module mlsd_tb;
     int first_difference;
     int segment_end;
 
+    if (race_frames) begin
+      race_blocks++;
+      return;
+    end
     segment_end = axis_segment_end[axis_segment];
     found = -1;
     for (int index = axis_next; index < segment_end; index++) begin
@@ -1312,37 +1357,41 @@ module mlsd_tb;
         if (words_since_reset < FRAME_WORDS) begin
           report_error($sformatf("fe_tent_valid high after only %0d words since the reset", words_since_reset));
         end
-        if (fe_tent_first === 1'b1 && tent_step != 0) begin
-          report_error($sformatf("block %0d ended after %0d pulses", tent_next, tent_step));
-          tent_next++;
-          tent_step = 0;
-        end
-        if (tent_next >= tent_segment_end[tent_segment]) begin
-          report_error($sformatf("extra tentative pulse: frame %0d symbol %0d phase %0d first %b",
-                                 fe_tent_frame, fe_tent_symbol, fe_tent_phase, fe_tent_first));
+        if (race_frames) begin
+          race_pulses++;
         end else begin
-          expected_symbol = hex_value(tent_symbols[tent_next][tent_step]);
-          expected_phase = hex_value(tent_phases[tent_next][tent_step]);
-          if (fe_tent_first !== (tent_step == 0) ||
-              fe_tent_frame !== 4'(tent_expected_frame[tent_next]) ||
-              fe_tent_symbol !== 2'(expected_symbol) ||
-              fe_tent_phase !== 4'(expected_phase)) begin
-            report_error($sformatf("tentative pulse %0d of block %0d: first %b frame %0d symbol %0d phase %0d, expected first %b frame %0d symbol %0d phase %0d",
-                                   tent_step, tent_next, fe_tent_first, fe_tent_frame, fe_tent_symbol, fe_tent_phase,
-                                   tent_step == 0, tent_expected_frame[tent_next] % 16, expected_symbol, expected_phase));
-          end
-          if (tent_step != 0) begin
-            if (int'(cycle - tent_last_cycle) > step_cycles_max) begin
-              step_cycles_max = int'(cycle - tent_last_cycle);
-            end
-          end
-          tent_last_cycle = cycle;
-          tent_step++;
-          if (tent_step == BLOCK_STEPS) begin
-            tent_step = 0;
+          if (fe_tent_first === 1'b1 && tent_step != 0) begin
+            report_error($sformatf("block %0d ended after %0d pulses", tent_next, tent_step));
             tent_next++;
-            tent_blocks_done++;
-            step_blocks_measured++;
+            tent_step = 0;
+          end
+          if (tent_next >= tent_segment_end[tent_segment]) begin
+            report_error($sformatf("extra tentative pulse: frame %0d symbol %0d phase %0d first %b",
+                                   fe_tent_frame, fe_tent_symbol, fe_tent_phase, fe_tent_first));
+          end else begin
+            expected_symbol = hex_value(tent_symbols[tent_next][tent_step]);
+            expected_phase = hex_value(tent_phases[tent_next][tent_step]);
+            if (fe_tent_first !== (tent_step == 0) ||
+                fe_tent_frame !== 4'(tent_expected_frame[tent_next]) ||
+                fe_tent_symbol !== 2'(expected_symbol) ||
+                fe_tent_phase !== 4'(expected_phase)) begin
+              report_error($sformatf("tentative pulse %0d of block %0d: first %b frame %0d symbol %0d phase %0d, expected first %b frame %0d symbol %0d phase %0d",
+                                     tent_step, tent_next, fe_tent_first, fe_tent_frame, fe_tent_symbol, fe_tent_phase,
+                                     tent_step == 0, tent_expected_frame[tent_next] % 16, expected_symbol, expected_phase));
+            end
+            if (tent_step != 0) begin
+              if (int'(cycle - tent_last_cycle) > step_cycles_max) begin
+                step_cycles_max = int'(cycle - tent_last_cycle);
+              end
+            end
+            tent_last_cycle = cycle;
+            tent_step++;
+            if (tent_step == BLOCK_STEPS) begin
+              tent_step = 0;
+              tent_next++;
+              tent_blocks_done++;
+              step_blocks_measured++;
+            end
           end
         end
       end
@@ -1609,6 +1658,71 @@ module mlsd_tb;
     end
   endtask
 
+  // A write of CONTROL reaches the holding flops only at a rising ring_clk edge after the one at which it takes
+  // effect, and the pull acknowledges one ring_clk cycle after that copy. A write that takes effect one edge before
+  // the last rising edge ahead of a ring reset can therefore be copied only at that last edge, the reset comes
+  // before the acknowledge of such a copy, and the core must get the reset values. The core reset before each trial
+  // is released at one phase of ring_clk, so that its pull copies at the same edge every time, and the write steps
+  // across the edges around it. The pull's request rises 33 clk cycles after the release and the copy comes at the
+  // third rising ring_clk edge after that, edge 10 with a clk period of 6.25 ns and edge 11 with 7.246 ns.
+  task automatic pull_race(input int edge_index);
+    ring_op_t   op;
+    int         ticket;
+    longint     released_ring;
+    longint     last_word;
+    real        offset;
+    real        phase;
+    logic [7:0] settings;
+
+    ring_wait();
+    settings = bank_control;
+    @(negedge clk);
+    rst_n <= 1'b0;
+    fe_valid <= 1'b0;
+    words_since_reset <= 0;
+    repeat (RACE_RESET_CYCLES) drive_cycle(1'b0, 1'b0, 48'h0);
+    forever begin
+      offset = $realtime + period_ns - last_ring_rise;
+      phase = offset - RING_PERIOD_NS * $floor(offset / RING_PERIOD_NS);
+      if (phase >= RACE_PHASE_MIN_NS && phase <= RACE_PHASE_MAX_NS) break;
+      drive_cycle(1'b0, 1'b0, 48'h0);
+    end
+    release_pending = 1'b1;
+    drive_cycle(1'b0, 1'b0, 48'h0);
+    released_ring = ring_cycle;
+
+    // byte 2 goes out at ring cycle start + 2, and the write takes effect at the rising edge after the next
+    op = '0;
+    op.kind = 4'(OP_RACE);
+    op.data = settings ^ 8'h01;
+    op.count = 16'(RACE_RESET_CYCLES);
+    op.start = 32'(released_ring + edge_index - 3);
+    ring_queue.push_back(op);
+    ring_ops_issued++;
+    ticket = ring_ops_issued;
+    stream_until_done(ticket);
+    repeat (RACE_SETTLE_CYCLES) drive_cycle(1'b0, 1'b0, 48'h0);
+
+    // one frame and no fe_sof after it, so its block is detected alone
+    race_blocks = 0;
+    race_pulses = 0;
+    drive_word(0, 1'b1, {16'($urandom), 32'($urandom)});
+    repeat (FRAME_WORDS - 1) drive_word(WORD_SPACING - 1, 1'b0, {16'($urandom), 32'($urandom)});
+    last_word = cycle;
+    while (race_blocks == 0 && cycle < last_word + RACE_DETECT_CYCLES) begin
+      drive_cycle(1'b0, 1'b0, 48'h0);
+    end
+    if (race_blocks == 0) begin
+      report_error($sformatf("pull race with the write at ring edge %0d after the release: no block from its frame",
+                             edge_index));
+    end else if (race_pulses != (settings[0] ? BLOCK_STEPS : 0)) begin
+      report_error($sformatf("pull race with the write at ring edge %0d after the release: %0d tentative pulses with CONTROL %02h: the core took the write of %02h, although the ring reset came before any acknowledge of a copy that holds it",
+                             edge_index, race_pulses, settings, op.data));
+    end
+    $display("pull race with the write at ring edge %0d after the release: %0d tentative pulses", edge_index,
+             race_pulses);
+  endtask
+
   // watchdog
   longint watchdog_cycles;
 
@@ -1694,6 +1808,9 @@ module mlsd_tb;
     scan_in = 8'h00;
     monitors_on = 1'b0;
     final_phase = 1'b0;
+    race_frames = 1'b0;
+    race_blocks = 0;
+    race_pulses = 0;
     backpressure_seen = 1'b0;
     words_since_reset = 0;
     tready_mode = TREADY_READY;
@@ -1726,6 +1843,7 @@ module mlsd_tb;
     last_tdata = 8'h00;
     last_tlast = 1'b0;
     last_clk_rise = 0.0;
+    last_ring_rise = 0.0;
     mbist_writes_issued = 0;
     mbist_writes_served = 0;
     mbist_file_needed = 1'b0;
@@ -1772,6 +1890,9 @@ module mlsd_tb;
       if (stimulus_text[line] == "idle") watchdog_cycles += stimulus_first[line];
       if (stimulus_text[line] == "start_reset") watchdog_cycles += stimulus_first[line] + 8;
       if (stimulus_text[line] == "mbist") watchdog_cycles += 12000;
+    end
+    if (case_name == "ring_reset") begin
+      watchdog_cycles += (RACE_LAST_EDGE - RACE_FIRST_EDGE + 1) * RACE_TRIAL_CYCLES;
     end
 
     // both resets, the core released first with a word in its first cycle
@@ -1832,6 +1953,15 @@ module mlsd_tb;
     ring_push(OP_READ, 0, 0, ADDRESS_SCALE, 0, 0);
     ring_push(OP_READ, 0, 0, ADDRESS_SCRATCH, 0, 0);
     ring_wait();
+
+    // settings pulls against ring resets, with the blocks counted and not compared
+    if (case_name == "ring_reset") begin
+      race_frames = 1'b1;
+      for (int edge_index = RACE_FIRST_EDGE; edge_index <= RACE_LAST_EDGE; edge_index++) begin
+        pull_race(edge_index);
+      end
+      race_frames = 1'b0;
+    end
 
     if (step_blocks_measured > 0) begin
       $display("FIGURE step_cycles %0d", step_cycles_max);
