@@ -296,3 +296,125 @@ mutant 0 (caught)                           36 + 36      2 x 2,481,489     3 and
 From a start of zeros mutant 28 differs only after a reset, in the runs as they are and in those with the second set
 of added resets. Mutant 0 differs only in the three ``self_test`` runs, which hold the reads that show it. The
 all-modules limit of 26 is not met on this draw, and no check at the ports can catch the survivors left.
+
+Release 1.5 revised draw
+------------------------
+
+The mutation check on the revised self-test RTL of commit 76967c8 (one March sequencer in ``mbist_ctl`` and a compare
+station beside each memory wrapper) again ran the twelve runs of the release 1.5 testbench alone. Its configuration is a
+copy of ``signoff/mlsd.toml`` without the extra testbenches, whose design file is a copy of ``design.json`` with
+``tb/release_1_5/mlsd_tb.sv`` and its twelve runs as the bench. It was run as::
+
+    signoff run build/r15cfg/mlsd_r15.toml --only mutants -j 6 --out build/mutants_r15
+
+and caught 26 of the 30 mutants drawn over all modules and 17 of the 20 drawn in control logic (limits 26 and 14), in
+258 s. Three more of the all-modules draw were proved equivalent, among them ``step_fields`` of the ACS array losing its
+reset (mutant 11 of the release 1.5 draw), and mutants 97, 106 and 109 of the control draw were set aside by rule and
+redrawn.
+
+The testbench of commit d8863e3 adds a check to the ``ring_reset`` run that catches mutant 107. The same command on that
+commit, with four threads instead of six, drew the same mutants at the same places and caught 26 of 30 and 18 of 20, in
+339 s. The twelve runs then take 4.6 s together on one thread, against 4.3 s before, because ``ring_reset`` simulates
+274 us instead of 106 us.
+
+=======================  ===========  ============
+draw                     testbench    testbench
+                         76967c8      d8863e3
+=======================  ===========  ============
+all modules, caught      26 of 30     26 of 30
+control logic, caught    17 of 20     18 of 20
+proved equivalent        3            3
+set aside                3            3
+=======================  ===========  ============
+
+=======  ===========================  ==========================================================  ================
+mutant   place                        change                                                      answer
+=======  ===========================  ==========================================================  ================
+4        ``axis_out.sv:30``           ``symbol_position`` is never reset                          no output
+14       ``bmu_corr.sv:210``          ``head_re`` is never reset                                  no output
+16       ``sram_256x64.sv:50``        ``A_REN`` of ``u_dec_ram0`` high during a write             no output
+27       ``frame_ctl.sv:311``         ``est_start`` is never reset                                no output
+94       ``frame_ctl.sv:320``         the capture condition of ``pilot_h_first`` is inverted      no output
+95       ``chan_est.sv:266``          the load condition of ``pass1_ref_im`` is inverted          no output
+107      ``cfg_sync.sv:196``          ``pull_acknowledge`` rises without waiting for              caught by
+                                      ``pull_copied``                                             d8863e3
+=======  ===========================  ==========================================================  ================
+
+*Mutant 107.* This is mutant 106 of the first draws, the release 1.1 draw's mutant 105 and the release 1.3 draw's mutant
+106. The ring side acknowledges in the ``ring_clk`` cycle of its copy into the holding flops instead of one cycle later,
+so every pull completes one ``ring_clk`` cycle sooner. The earlier answer compared only the settings from before a ring
+reset with the reset values, both of which the interface allows. A write that lands between the copy and the reset shows
+more. A write takes effect at a rising ``ring_clk`` edge, and a copy at that edge still holds the value from before it,
+so the write can reach the holding flops only at a later edge. When it takes effect one edge before the last rising edge
+ahead of a ring reset, only a copy at that last edge holds it, and the acknowledge of that copy falls after the reset.
+The interface then requires the pull to complete after the ring leaves reset with the reset values, and the written
+value never reaches the core. Under the mutant the copy at that edge is acknowledged at once, and the core takes the
+written value.
+
+The ``ring_reset`` run now ends with eight such races. Each follows a core reset released 3.0 to 4.0 ns after a rising
+``ring_clk`` edge, so that the pull copies at the same edge each time. CONTROL is written with ``tent_enable`` cleared,
+taking effect at one of the rising edges 6 to 13 after the release, and the ring reset asserts at the falling edge that
+follows the next rising edge. A frame with no ``fe_sof`` after it follows, and its block, detected alone, must give 128
+tentative pulses. The statement that a copy at the edge of a write holds the old value was added to the interface's
+settings paragraph, because the test depends on it. The race at edge 9 with a ``clk`` period of 6.25 ns, as the check
+runs it, shows the two outcomes:
+
+====================================================  ==========================  ======================
+after the core reset's release                        RTL                         mutant
+====================================================  ==========================  ======================
+pull request rises                                    209.4 ns (33.5 cycles)      209.4 ns
+CONTROL 0x00 takes effect                             ``ring_clk`` edge 9         edge 9
+holding flops copy 0x00                               edge 10                     edge 10
+acknowledge rises                                     after the ring reset        edge 10
+pull completes                                        93.5 cycles, with 0x01      47.5 cycles, with 0x00
+tentative pulses of the next block                    128                         0
+====================================================  ==========================  ======================
+
+The ring reset asserts at 296.7 ns, half a cycle after edge 10. The RTL copies again at edge 19, after the ring has left
+reset. On a scratch copy of the RTL with the mutation made by hand, ``ring_reset`` fails at the race of edge 9 with a
+``clk`` period of 6.25 ns and at the race of edge 10 with 7.246 ns, and the other eleven runs pass. On the RTL all
+twelve runs pass at both periods, from a start of ones, of zeros and of random values, and ``ring_reset`` also passes in
+the four-state simulator. ``python3 model/gen_mbist_cases.py --check`` reports both self-test folders identical. In the
+revised draw the check catches mutant 107 in ``ring_reset``.
+
+*Mutants 4, 14, 16, 27, 94 and 95.* These are mutants 4, 15, 17, 27, 94 and 95 of the release 1.5 draw. The revision
+leaves ``axis_out.sv``, ``bmu_corr.sv`` and ``chan_est.sv`` as they were, and ``bmu_corr.sv`` has not changed since the
+correlator alone was simulated for mutant 13 of the first draws. ``traceback.sv`` keeps its reset of ``out_index`` and
+``out_first``. In ``frame_ctl.sv`` the revision moves the lines but keeps ``pilot_valid``, ``est_start`` and
+``pilot_h_first`` and their load conditions, the loads of ``frame_h_first``, which change only at an accepted frame or
+at the frame restart after a self-test, and the write address that gives ``pilot_index``, which loads only with a frame
+word. The only other reader of ``est_start`` is still the idle condition of ``mbist_ctl``, which reads it only while a
+test waits, and a test can be taken only 31 cycles after a core reset. Mutant 16 leaves ``A_BIST_REN`` as it was. The
+read register loads only at the edge after a functional read or, by the compare station's ``capture``, after a self-test
+read, while ``A_DOUT`` still holds that read's word, and a functional write with ``A_REN`` high changes ``A_DOUT`` only
+after that edge. The causes given above therefore hold for all six.
+
+Each survivor was simulated again beside the unmutated RTL, with the check's own mutated netlist (``mutated.v``, mutant
+chosen at run time) as the testbench's design and ``rtl/mlsd.sv`` under another name as the reference. Every output was
+compared at both edges of ``clk`` and ``ring_clk`` and just after every change of the core reset. Each of the twelve
+runs of testbench d8863e3 ran as it is and with added core resets of 3 to 7 cycles, 300 to 4,300 cycles apart, asserted
+at 0.15, 0.5 or 0.85 of a cycle after a rising edge (two seeds), from a start of all ones as the check uses and from a
+start of zeros. The comparison ran at ``clk`` periods of 6.25 ns (362 added resets over the 24 runs with added resets of
+each start) and 7.246 ns (336 added resets, 5,597,794 comparisons). Mutants 28 and 0, which the testbench catches, and
+the netlist with no mutant were run the same way. The scratch testbench is not kept in the repository.
+
+==========================================  ===========  ================  ========================================
+mutation                                    runs         comparisons,      runs that differ, from all ones and
+                                                         6.25 ns           from zeros, at 6.25 ns and at 7.246 ns
+==========================================  ===========  ================  ========================================
+no mutant                                   2 x 72       5,527,510         0 and 0, 0 and 0
+each of mutants 4, 14, 16, 27, 94, 95       2 x 72       5,527,510         0 and 0, 0 and 0
+mutant 107 (caught)                         2 x 72       5,527,510         2 and 2, 2 and 2
+mutant 28 (caught)                          2 x 72       5,527,510         36 and 13, 36 and 14
+mutant 0 (caught)                           2 x 72       5,527,510         3 and 3, 3 and 3
+==========================================  ===========  ================  ========================================
+
+Mutant 107 differs only in ``ring_reset``, as it is and with the first seed of added resets. With the second seed an
+added reset cuts short the race that shows it (edge 9 at 6.25 ns, edge 10 at 7.246 ns), and both designs give no
+tentative pulses there. No other run shows the mutant, added resets included. Mutant 28 differs from a start of zeros
+only after a reset, and mutant 0 only in the three ``self_test`` runs, as in the release 1.5 draw.
+
+Not re-run on this RTL were the correlator alone from random inputs and the bench cases with resets placed in each
+correlator phase (mutant 14), and the core resets forced at ``est_start`` (mutant 27). Those files are unchanged or keep
+the registers concerned as they were. No check at the ports is known for mutants 4, 14, 16 and 27, and the all-modules
+limit of 26 is met with no margin.

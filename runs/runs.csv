@@ -94,3 +94,5 @@ ci-15,mbist.rst,53528ac (self-test),make ci on a clean clone: every step passed 
 randstart-15,mbist.rst,53528ac (self-test),release 1.5 testbench from a random start state (24 of 24 runs pass with assertions compiled out; with them in an assertion stops it at 3 ns as in release 1.4),,,,,,
 unit-15,mbist.rst,f3bb5fb (self-test),unit testbenches of ring_node cfg_sync and frame_ctl repaired; all six unit scripts pass (99 s) and join make ci,,,,,,
 signoff-15,mbist.rst,a3a015a (self-test),make signoff on a clean clone: SIGNOFF FAIL (record); open slack recovery goals mutants; drc lvs gatesim equiv pass; 45.77 mW,-0.356,-3.827,0.034,,0,1224243
+mutants-15c,mutation_survivors.rst,76967c8 (revised self-test),mutant draw without extra benches (26 of 30 and 17 of 20),,,,,,
+mutants-15d,mutation_survivors.rst,76967c8 (revised self-test),mutant draw without extra benches with the settings pull races of d8863e3 (26 of 30 and 18 of 20),,,,,,
