@@ -99,3 +99,5 @@ r15-r1b,mbist.rst,3692347 (revised self-test),trial R1b: reset trees held in the
 r15-r2,mbist.rst,3692347 (revised self-test),trial R2: memory leaves of one or two buffers (6885937); skew 0.299 ns; 45.56 mW; every goal met,0.042,0,0.051,0,,1171389
 selftest-power-r2,mbist.rst,ac891e5 (revised self-test),make power-selftest on R2's layout: 52.437 mW over the first test (1674 nJ in 31.9 us),,,,,,
 mutants-r15,mbist.rst,76967c8 (revised self-test),mutant check with the release 1.5 testbench alone: 26 of 30 over all modules and 17 of 20 in control; make ci-signoff with every bench the same,,,,,,
+mutants-15c,mutation_survivors.rst,76967c8 (revised self-test),mutant draw without extra benches (26 of 30 and 17 of 20),,,,,,
+mutants-15d,mutation_survivors.rst,76967c8 (revised self-test),mutant draw without extra benches with the settings pull races of d8863e3 (26 of 30 and 18 of 20),,,,,,
