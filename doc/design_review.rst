@@ -461,7 +461,8 @@ self-test changes a row, the row says so, and the revision's own review follows.
        and 0xD11E without a compare check; the memory fault bench ``tests/mbist/`` (stuck-at 1 and a bit that cannot
        rise in each memory flag exactly that memory, ``runs/mbist_faults.rst``); the gated-bank bench's
        ``memory_read`` run, whose fault follows the gate's new enable. On the revised RTL (commit 3692347) the
-       ``self_test`` run gives 0x02 and 0x5475 without a compare check; the fault bench is to be run on it
+       ``self_test`` run gives 0x02 and 0x5475 without a compare check, and the fault bench passes 79 of 79 cases, 75
+       faults among them (``tests/mbist/README.rst``)
    * - DR-37
      - One launch flop for each BIST pin, as the functional inputs have, is 341 flops (21,655 um2), and the 288
        bits' compare adds about 4,200 um2: about 37,800 um2 placed, 1,192,400 um2 of cells (52.39%) against a goal
@@ -474,7 +475,8 @@ self-test changes a row, the row says so, and the revision's own review follows.
        with a budget of 21,000 um2 and the same goal (DR-46).
      - not met by the first implementation: synthesis gives the self-test's logic 35,625 um2 before the scan flops,
        and the routed trials about 40,000 um2 of its own cells; three layout attempts missed the 52.5% window
-       (53.43%, 53.13%, 52.81%, ``runs/mbist.rst``). The revision's area is to be measured (DR-46)
+       (53.43%, 53.13%, 52.81%, ``runs/mbist.rst``). The revision's trial R2 takes 20,463 um2 for the self-test and
+       1,171,389 um2 of cells in all (51.68%), and its sign-off run S1 the same (``runs/mbist.rst``, Revision)
    * - DR-38
      - With fault-free memory models every read matches, so a mutant that counts a down element up, holds the solid
        background or sticks one compare lane at "equal" still ends with done, no fail and the same 5,120 cycles. No
@@ -490,7 +492,8 @@ self-test changes a row, the row says so, and the revision's own review follows.
        checks in ``tests/model/``; the mutant draw at the first landing, judged without extra benches: 25 of 30 over
        all modules (bar 26) and 18 of 20 in control, no survivor in the engines (``runs/mutation_survivors.rst``).
        On the revised RTL (commit 3692347) the ``self_test`` run gives the model's seven values; the draw, judged
-       with release 1.5's testbench as the only bench, is to be run
+       with release 1.5's testbench as the only bench, catches 26 of 30 over all modules and 18 of 20 in control
+       with the pull races of d8863e3 (``runs/mutation_survivors.rst``, Release 1.5 revised draw)
    * - DR-39
      - Each reset clears only its own side of a handshake, so the ring side holds a start request up until it sees
        the acknowledge. A core reset while the request waits for an idle core makes the test run again after the
@@ -513,8 +516,9 @@ self-test changes a row, the row says so, and the revision's own review follows.
      - the new ``ring_clk`` flops go on chain 7, and the new ``clk`` flops on chains 0 to 6.
      - on trial T4's routed netlist (``runs/mbist.rst``): the scan-shift simulation chained 8,010 of 8,010 flops,
        chain 7 holding the 181 ``ring_clk`` flops, and the routed floorplan and scan check passed. In the revision the
-       ring side is unchanged and the sequencer's and stations' flops go on chains 0 to 6; its scan-shift simulation
-       is to be run
+       ring side is unchanged and the sequencer's and stations' flops go on chains 0 to 6; in sign-off run S1 the
+       scan-shift simulation chained 7,859 of 7,859 flops (chains 0 to 6 of 1,096 to 1,099 ``clk`` flops, chain 7
+       of 181 ``ring_clk`` flops) and the routed floorplan and scan check passed
    * - DR-41
      - ``A_BIST_EN`` has no timing arc in the Liberty of any of the three macros at either corner, so its path is
        never timed, while the datasheet's idle cycle assumes it settles within one. The new handshake's synchroniser
@@ -528,8 +532,9 @@ self-test changes a row, the row says so, and the revision's own review follows.
      - sign-off's crossings check on trial T4 (10 of 10 items) and its slack check, which met the ``A_BIST_EN``
        bounds on T4 and T5; the memory-pin report on the views of main's layout (run signoff-15), which met every
        ``A_BIST_EN`` bound by 3.243 ns or more. The same bounds give a warning when the views read the hand-off
-       constraints, which fails the views check (``runs/mbist.rst``). The views check with the bound through the
-       pins is to be run
+       constraints, which fails the views check (``runs/mbist.rst``). With the bound through the pins the views
+       read the hand-off constraints without a warning and the views check passed in sign-off run S1, and the
+       memory-pin report met every ``A_BIST_EN`` bound by 1.680 ns or more
 
 Release 1.5 revision review
 ---------------------------
@@ -562,8 +567,8 @@ the Liberty) and hold (0.6 to 0.75 ns of path after the memories' lead) are met.
        and two cycles late.
      - the ``self_test`` run of release 1.5's testbench on the revised RTL (commit 3692347): 0x02 with 0x5475
        without a compare check, and 0x12 with the model's 0xE8BE with the check on the pilot memory alone. The
-       station's unit testbench, counting 640 compares for the pilot memory and 2,560 for each 256-word memory, is
-       to be run
+       station's unit testbench counts 640 compares for the pilot memory and 2,560 for each 256-word memory in each of
+       seven whole tests, with the model's signature
    * - DR-43
      - A register stage "where the distance needs it" was allowed. With the stage on the south-east stack only, its
        reads land a cycle late against strobes timed from the sequencer, so each station compares the previous read
@@ -574,8 +579,9 @@ the Liberty) and hold (0.6 to 0.75 ns of path after the memories' lead) are met.
        needed, stands in front of all five memories with the enables, and the sequencer starts a cycle earlier.
      - the ``self_test`` run with the wrappers' assertion ``bist_enable_idle`` compiled in, on commit 3692347: in
        each of its seven tests MBIST_STATUS turned to done between ``ring_clk`` edges 1,123 and 1,127 after the
-       write, within the interface's bound. The memory-pin report of the trial and sign-off layouts, every BIST
-       input of every macro with the ``A_BIST_EN`` bound, is to be run
+       write, within the interface's bound. The memory-pin report of trial R2's views, which sign-off run S1
+       signed off: every test input met setup by 1.774 ns and hold by 0.299 ns (slow) and 0.063 ns (fast), with no
+       hold cell, and every ``A_BIST_EN`` bound by 1.680 ns (``runs/mbist.rst``, Revision)
    * - DR-44
      - With the expected word inverted every bit differs, so one working bit raises a station's mismatch bit. A
        station that leaves out bit 10 of ``u_dec_ram1`` passes the test without check (0x02), with every check
@@ -587,8 +593,10 @@ the Liberty) and hold (0.6 to 0.75 ns of path after the memories' lead) are met.
        testbench (every bit flipped, both backgrounds, check on and off), which the odd-bit fault patch, moved onto
        a station, must fail; the fault bench adds stuck-at faults at bit positions spread over both halves of the
        word.
-     - to be run: the station's unit testbench ``tests/unit/mbist_compare_tb.sv``; the odd-bit patch on a station,
-       which must fail that testbench and the fault bench; the fault bench's spread stuck-at cases in each memory
+     - the station's unit testbench ``tests/unit/mbist_compare_tb.sv`` (every bit of both widths flipped on four
+       expected values, check off and on); the odd-bit patch on a station fails it (121 errors) and the fault bench
+       (14 cases, 10 of them the spread stuck-at cases at bits 47 and 63); the fault bench's 40 spread stuck-at
+       cases each flag exactly their memory and change the signature (``tests/mbist/README.rst``)
    * - DR-45
      - Read as held bits in ``clk`` flops, the fail flags and signature clear at once on a core reset, while the
        ring side's done stays high until the first push after it (35 ``clk`` cycles after ``rst_n`` rises, then 3
@@ -597,8 +605,10 @@ the Liberty) and hold (0.6 to 0.75 ns of path after the memories' lead) are met.
      - minor
      - the results stay in the status push of the first implementation, which is built, listed in the crossings and
        verified; the held-bit read, which would save about 2,700 um2, is not taken.
-     - to be run: release 1.5's testbench with a core reset after a failing test, reading MBIST_STATUS and both
-       signature bytes before, during and after the reset
+     - the ``self_test`` run of release 1.5's testbench: after the test with every check (0x7E, 0x4D3C) a core
+       reset, with MBIST_STATUS, both signature bytes and MBIST_CONTROL read before, during and right after it
+       (0x7E, 0x3C, 0x4D, 0x3E) and after the first push (0x00, 0x00, 0x00, 0x3E); scratch RTL that reads the
+       results as held bits fails it (``tb/release_1_5/cases_README.rst``)
    * - DR-46
      - The plan added its budget to release 1.4's area and kept 15,000 um2 for the layout's spread. The first
        implementation's T4 drove ten clock pins from one net (limit eight), and T5 kept every tap within eight but
@@ -611,8 +621,12 @@ the Liberty) and hold (0.6 to 0.75 ns of path after the memories' lead) are met.
        0.3 ns before the memory's read registers; the headroom stated from the measured figures; the status path
        decided (DR-45); the first trial judged at placement against the goal and the floorplan check's 1,136,000 um2
        before it is routed.
-     - to be run: a trial placement and a routed trial, each with the clock-net fanout report and the cell classes
-       against release 1.4
+     - trial R1's placement (1,121,854 um2 against the floorplan check's 1,136,000 um2) and routed trials R1 and R2
+       (``runs/mbist.rst``, Revision): R1's nearest tap within the limit left ``u_blk_ram1`` 0.476 ns ahead and cost
+       17,672 um2 more of setup repair than R2, whose leaves of one or two buffers keep every memory 0.25 to 0.36 ns
+       ahead; cell classes against release 1.4 by ``scripts/self_test_area.py``; ``make clock-fanout-check`` (in
+       ``make signoff``): 1,231 nets reach clock pins with at most eight pins, and each memory's two clock pins
+       sit on a leaf of their own
 
 The same review corrected three figures of the plan before they reached the specification: 1,174,630 um2 is 51.79% of
 the core with the memories, not 52.0%; the pilot memory has one access for every four of a 256-word memory, not the

@@ -1431,6 +1431,12 @@ microarchitecture, not a fourth layout attempt, and it follows the same rule wit
 miss, the self-test leaves main's build, which returns to release 1.4's RTL, constraints and flow so that
 ``make signoff`` on main passes again, and the self-test stays in the history at a named commit with its records.
 
+The revision did not miss. Its first attempt (R1) placed inside the floorplan check's plan and, routed, met the cell
+area goal with 1,189,784 um2, but missed the recovery of the core reset after the routed repair and the skew goal,
+and one memory's tap stood 0.476 ns ahead of its readers. Its second (R2), with the reset trees held in the routed
+repair and the memories' leaves of one or two buffers, met every goal: 1,171,389 um2 (51.68%), 45.56 mW, setup
++0.042 ns, hold +0.051 ns, skew 0.299 ns (``runs/mbist.rst``, Revision). Main's ``make signoff`` builds that layout.
+
 Unit interfaces
 ---------------
 

@@ -425,4 +425,21 @@ test (``A_BIST_*``)          1.774 to 3.598   0.299 to 0.699   0.063 to 0.205
 The mutant check as a release judges it, from a scratch configuration whose only bench is the release 1.5
 testbench's twelve runs, caught 26 of 30 mutants over all modules (3 more proved equivalent) and 17 of 20 in control
 (3 set aside by the check's rule), on the RTL of commit 76967c8; the limits are 26 and 14. ``make ci-signoff`` with
-every bench gave the same draw and figures. The survivors are in ``runs/mutation_survivors.rst``.
+every bench gave the same draw and figures. The pull races added to the testbench's ``ring_reset`` run (d8863e3)
+catch control mutant 107, so the control draw stands at 18 of 20. The survivors and their answers are in
+``runs/mutation_survivors.rst``, section Release 1.5 revised draw.
+
+Sign-off of main
+~~~~~~~~~~~~~~~~
+
+Run S1 was ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` on commit 0e158ee, whose build held R2's layout, in
+27 min. The sign-off command gave SIGNOFF PASS with 30 checks passed (frozen, rebuilt, levels and record not
+applicable; the record was written to ``runs/signoff.csv``). Its figures: 70,162 synthesized cells, 1,171,389 um2 of
+cells (51.68%), 45.558 mW, setup +0.042 ns at the slow corner, hold +0.051 ns at the fast corner, mutants 26 of 30
+and 17 of 20 with every bench, and, by the design's own (locked) bench alone, which binds at a release, coverage of
+93.9% of lines and 89.3% of branches and 20 of 30 mutants. The project's own checks passed: the routed floorplan and
+scan check, the scan-shift simulation (7,859 of 7,859 flops in eight chains, 138 gates), the reset-X check, the
+targets, the views check (every port at least 0 through the views at both corners; the least, ``fe_sample[26]``'s
+setup, +0.016 ns), the power sources and the footprint against release 1.0's abstract. The notes tables differed in
+all nine, as a new layout must, and ``make notes-tables`` wrote them again from this run (commit c97e29a). The clock
+fanout check joined ``make signoff`` after S1 started and ran by hand on the same layout.
