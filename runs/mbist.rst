@@ -429,6 +429,17 @@ every bench gave the same draw and figures. The pull races added to the testbenc
 catch control mutant 107, so the control draw stands at 18 of 20. The survivors and their answers are in
 ``runs/mutation_survivors.rst``, section Release 1.5 revised draw.
 
+Random start state
+~~~~~~~~~~~~~~~~~~
+
+The assertions of the wrappers, the traceback and ``frame_ctl`` are now off while their reset is asserted and until
+it has been asserted once, by a flag that synthesis drops (``reset_seen``; the netlist is unchanged). With the RTL and
+testbenches of commit 8ec025e, built in Verilator with ``--x-initial unique --x-assign unique`` and the assertions
+compiled in, every run passed from a random start state (``+verilator+rand+reset+2``) with seeds 1, 2 and 3: the
+twelve runs of release 1.5's testbench and the ten of the locked testbench, 66 of 66. Before the flag, with the
+assertions disabled only in reset, seeds 1 and 6 still stopped at the first ``clk`` edge, which comes before the
+testbenches first assert the reset.
+
 Sign-off of main
 ~~~~~~~~~~~~~~~~
 

@@ -101,3 +101,4 @@ selftest-power-r2,mbist.rst,ac891e5 (revised self-test),make power-selftest on R
 mutants-r15,mbist.rst,76967c8 (revised self-test),mutant check with the release 1.5 testbench alone: 26 of 30 over all modules and 17 of 20 in control; make ci-signoff with every bench the same,,,,,,
 mutants-15c,mutation_survivors.rst,76967c8 (revised self-test),mutant draw without extra benches (26 of 30 and 17 of 20),,,,,,
 mutants-15d,mutation_survivors.rst,76967c8 (revised self-test),mutant draw without extra benches with the settings pull races of d8863e3 (26 of 30 and 18 of 20),,,,,,
+randstart-r15,mbist.rst,8ec025e (revised self-test),both testbenches from a random start state with assertions compiled in: 66 of 66 runs pass (seeds 1 to 3),,,,,,
