@@ -3,108 +3,143 @@ Integration notes
 
 gorizia-mlsd is one hardened block, ``mlsd``, placed once in the receiver. These notes are for the owner of the
 receiver's top level. Ports, registers and protocols are specified in *gorizia-mlsd interface*; the hand-off set is
-built by ``make signoff`` and listed at the end. The notes describe release 1.4 (commit c4c8442), and their layout
-figures come from its release run (run C of ``runs/release_1_4.rst``) unless another run is named. The tables taken
-from that run's reports are generated into ``doc/tables/`` by ``make notes-tables`` (``scripts/notes/``), and
-``make signoff`` writes them again from its own run and fails where one differs from the committed table. What
-changed at releases 1.0 to 1.3 is in ``doc/releases.rst``.
+built by ``make signoff`` and listed at the end. The notes describe the self-test layout of release 1.5, which is
+release 1.4 with the memory self-test of *gorizia-mlsd specification*, section Release 1.5, as main builds it. This
+layout is signed off on main, but it is not yet a release. Release 1.5 follows only when its testbench
+(``tb/release_1_5/``) takes the locked testbench's place, and until then the released block is release 1.4 (commit
+c4c8442). The layout figures come from the sign-off run S1 (``runs/mbist.rst``, Sign-off of main), ``make signoff
+SIGNOFF_FLAGS=--record`` on commit 0e158ee, unless another run is named. The tables taken from S1's reports are
+generated into ``doc/tables/`` by ``make notes-tables`` (``scripts/notes/``), and where they name the release run they
+mean S1. ``make signoff`` writes them again from its own run and fails where one differs from the committed table, as
+S1 did against release 1.4's tables before they were written from S1 (commit c97e29a). What changed at releases 1.0 to
+1.4 is in ``doc/releases.rst``.
 
-Changes from release 1.3
+Changes from release 1.4
 ------------------------
 
-Release 1.4 recovers clock power and cell area. Its RTL, synthesis netlist, constraints, port budgets, function and
-cycle behaviour are release 1.3's (commit 7e01015), and only the clock trees and what follows from them changed:
-legalisation, hold repair, routing and the timing views. It is a physical drop-in: ``make footprint-check`` holds its
-abstract's outline, 113 signal pins and supply shapes to release 1.0's. It is not a timing drop-in, and every view is
-issued anew. The figures are those of release 1.4's release run (``runs/release_1_4.rst``) and, for release 1.3, of
-its own (``runs/release_1_3.rst``); both corners are the sign-off corners (slow 1.08 V, 125 C; fast 1.32 V, -40 C).
+The self-test layout adds the memory self-test (*gorizia-mlsd interface*, Memory self-test) to release 1.4 (commit
+c4c8442). It keeps release 1.4's outline, pins, pin order, supply straps, macro places, port budgets and constraints
+by mode, to which the self-test adds one bound (below), and it is implemented anew from synthesis. While no test is
+requested, every port and register of release 1.4 keeps its cycle behaviour. It is a physical drop-in: ``make
+footprint-check`` held S1's abstract to release 1.0's outline, 113 signal pins and supply shapes. It is not a timing
+drop-in, and every view is issued anew. The figures are those of S1 and, for release 1.4, of its release run
+(``runs/release_1_4.rst``); both corners are the sign-off corners (slow 1.08 V, 125 C; fast 1.32 V, -40 C).
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - release 1.3 (7e01015)
-     - release 1.4
+     - release 1.4 (c4c8442)
+     - self-test layout of release 1.5 (S1)
+   * - registers at 0x08 to 0x0B
+     - unused, read 0
+     - MBIST_CONTROL, MBIST_STATUS, MBIST_SIGNATURE0, MBIST_SIGNATURE1
    * - ``clk`` mean insertion delay, slow / fast
-     - 1.633 / 0.709 ns
      - 1.720 / 0.727 ns
+     - 1.821 / 0.756 ns
    * - ``ring_clk`` mean insertion delay, slow / fast
-     - 0.897 / 0.389 ns
      - 0.831 / 0.359 ns
+     - 0.856 / 0.357 ns
    * - ``clk`` reference register of the views' constraints, slow / fast, without derates
-     - ``u_combiner.start[50]``, 1.574 / 0.641 ns
      - ``u_frame_ctl.u_blk_ram1.read_data[42]``, 1.669 / 0.671 ns
+     - ``u_acs_array.u_pm_regfile.g_entry[62].value[8]``, 1.773 / 0.703 ns
    * - ``ring_clk`` reference register, slow / fast, without derates
-     - ``u_cfg_sync.status_signal0[2]``, 0.886 / 0.378 ns
      - ``u_cfg_sync.status_noise1[1]``, 0.822 / 0.347 ns
+     - ``u_cfg_sync.status_long[7]``, 0.850 / 0.344 ns
    * - ``clk`` skew, port skew (sign-off, slow)
-     - 0.255 ns, 0.080 ns
      - 0.276 ns, 0.120 ns
+     - 0.299 ns, 0.166 ns
    * - port registers' mean arrival against all registers' mean, slow / fast (``make clock-groups`` on sign-off's
        extraction)
-     - -0.041 / -0.039 ns
      - -0.013 / -0.034 ns
+     - +0.003 / +0.006 ns
    * - clock tree buffers below and above the first-level buffers
-     - 1,354: 1,053 ``sg13g2_buf_16``, 286 ``sg13g2_buf_8``, 15 ``sg13g2_buf_4``
      - 1,418: 4 ``sg13g2_buf_16``, 1,028 ``sg13g2_buf_8``, 368 ``sg13g2_buf_4``, 18 ``sg13g2_buf_2``
+     - 1,445: 2 ``sg13g2_buf_16``, 1,175 ``sg13g2_buf_8``, 233 ``sg13g2_buf_4`` (7 of them on the memories' clocks),
+       35 ``sg13g2_buf_2``
+   * - clock gates, scan flops, chains
+     - 136, 7,732, chains of 1,082 to 1,084 and 150 flops
+     - 138, 7,859, chains of 1,096 to 1,099 and 181 flops
    * - memories' clocks ahead of their read registers, slow / fast
-     - 0.232 to 0.443 / 0.113 to 0.195 ns
      - 0.270 to 0.378 / 0.117 to 0.173 ns
-   * - worst setup slack, slow corner, at 6.25 ns / at 7.246 ns
-     - +0.084 / +1.080 ns
-     - +0.125 / +1.121 ns (run F)
+     - 0.227 to 0.388 / 0.070 to 0.170 ns
+   * - worst setup slack, slow corner, at 6.25 ns
+     - +0.125 ns
+     - +0.042 ns
    * - worst hold slack, fast / slow corner
-     - +0.067 / +0.277 ns
      - +0.051 / +0.140 ns
+     - +0.051 / +0.218 ns
    * - power on the sustained workload, typical corner; in the clock network
-     - 47.7 mW; 12.1 mW
      - 44.6 mW; 9.1 mW
+     - 45.6 mW; 9.6 mW
    * - standard-cell area, utilisation with the memories
-     - 1,178,293 um2, 51.91%
      - 1,154,630 um2, 51.13%
+     - 1,171,389 um2, 51.68%
    * - hold cells
-     - 1,010
      - 1,068
+     - 975
    * - static drop
-     - 0.075%
      - 0.059%
+     - 0.051%
 
-The insertion delay of ``clk`` rose by 0.087 ns at the slow corner, and that of ``ring_clk`` fell by 0.066 ns. Every
-port budget counts from the mean clock arrival at the registers, and the views' constraints name the reference
-register above, so a top that balances its tree against the views' ``min_clock_tree_path`` and
-``max_clock_tree_path`` arcs takes the change with the views. A top balanced by hand to release 1.3's figures must
-move its ``clk`` balance 0.087 ns later at the slow corner (0.018 ns at the fast corner) and its ``ring_clk`` balance
-0.066 ns earlier (0.030 ns).
+In S1 the worst setup path at the slow corner enters at a west input (``fe_sample[26]``), and the worst hold path at
+the fast corner runs from the self-test's sequencer to a memory's test input (``A_BIST_DIN[0]`` of
+``u_traceback.u_dec_ram1``).
+
+The insertion delay of ``clk`` rose by 0.101 ns at the slow corner and by 0.029 ns at the fast corner. That of
+``ring_clk`` rose by 0.025 ns at the slow corner and fell by 0.002 ns at the fast corner. Every port budget counts
+from the mean clock arrival at the registers, and the views' constraints name the reference registers above, so a
+top that balances its tree against the views' ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs takes the
+change with the views. A top balanced by hand to release 1.4's figures must move its ``clk`` balance 0.101 ns later
+at the slow corner (0.029 ns at the fast corner) and its ``ring_clk`` balance 0.025 ns later at the slow corner
+(0.002 ns earlier at the fast corner). A top that converts the budgets by hand must use the new reference registers'
+arrivals (Port timing). The west inputs, for example, may now arrive up to 4.71 + 1.861 = 6.571 ns after the clock
+edge at the block's ``clk`` pin at the slow corner, against 4.71 + 1.752 = 6.462 ns in release 1.4.
+
+The netlists, the SPEF, the Liberty views and the constraints are issued anew. ``mlsd_func.sdc`` adds one exception,
+a maximum delay of one ``clk`` period (6.25 ns) through the ``A_BIST_EN`` pins of the five memories, because the
+memories' Liberty has no timing arc at those pins. It is written with ``-through``, and the views check read the
+constraints without a warning. The self-test's start and results cross between the clocks through the block's own
+synchronisers and status push, which sign-off's crossing list names, so the top still needs no constraint between
+``clk`` and ``ring_clk`` beyond declaring them asynchronous.
+
+The registers MBIST_CONTROL, MBIST_STATUS, MBIST_SIGNATURE0 and MBIST_SIGNATURE1 at 0x08 to 0x0B are new. The ring's
+master starts a test by a write of MBIST_CONTROL and reads its result from the other three (*gorizia-mlsd interface*,
+Memory self-test). While a test waits and runs, the block accepts no ``fe_sof``, so the block of a frame in flight
+is detected alone and counted in ALONE.
 
 Port slacks through the hand-off views, the block's budgets included, are the worst of each group in the functional
-mode, in ns (``make views-check``, which now also holds every port to at least 0):
+mode, in ns (``make views-check``):
 
 .. list-table::
    :header-rows: 1
 
    * - ports
-     - release 1.3, setup slow / hold fast
      - release 1.4, setup slow / hold fast
+     - self-test layout (S1), setup slow / hold fast
    * - ``fe_*`` inputs
-     - +0.085 / +0.108
      - +0.152 / +0.055
+     - +0.016 / +0.139
    * - ``fe_*`` outputs
-     - +0.304 / +0.146
      - +0.213 / +0.149
+     - +0.145 / +0.162
    * - ``m_axis_tready``
-     - +0.201 / +0.344
      - +0.248 / +0.319
+     - +0.377 / +0.200
    * - ``m_axis_*`` outputs
-     - +1.659 / +0.067
      - +1.974 / +0.086
+     - +1.743 / +0.100
    * - ``ring_in_*``
-     - +11.809 / +0.159
      - +11.777 / +0.164
+     - +11.271 / +0.296
    * - ``ring_out_*``
-     - +12.408 / +0.171
      - +12.468 / +0.174
+     - +12.662 / +0.118
 
-The abstract (LEF) is release 1.3's but for the pins' antenna figures, which follow the new routing inside the block;
+Every port is met through the views in both directions, at both corners and in both modes. The least slack is the
+west inputs' setup, +0.016 ns at ``fe_sample[26]``, against +0.152 ns in release 1.4.
+
+The pins' antenna figures in the abstract follow the new routing inside the block (Antenna protection).
 ``make footprint-check`` compares outline, pins and supply shapes and allows those.
 
 Placement
@@ -144,7 +179,8 @@ Every signal pin is a stub 0.20 um wide that reaches 0.72 um in from the die edg
 edges and on Metal2 on the north and south edges. Positions are pin centres measured from the lower left corner in
 R0, y on the west and east edges and x on the north and south edges. The bits of a bus are not in order along the
 edge, and the ``fe_tent_*`` pins lie among the ``fe_sample`` bits. Each pin's exact place is in the abstract. The
-tables below are generated by ``make pin-table`` (``scripts/pin_table.py``) from the routed DEF of the release run.
+tables below are generated by ``make pin-table`` (``scripts/pin_table.py``) from a routed DEF. The pins have not
+moved since release 1.0, which ``make footprint-check`` holds at every sign-off run, S1 included.
 
 .. include:: pins.rst
 
@@ -167,17 +203,19 @@ crosses between them, so the top needs no constraint between the two clocks beyo
 clock enters on its own pin and is buffered inside the block. Each clock gate drives one fixed first-level buffer
 beside it, sized for its bank (``sg13g2_buf_2`` to ``sg13g2_buf_8``). The tree is built in two passes, first below
 those buffers and then above the gates, with the trees below the gates held while the trees above are built. Inner
-levels are ``sg13g2_buf_8`` with an ``sg13g2_buf_16`` root, and each leaf, eight clock pins at most, is
+levels are mostly ``sg13g2_buf_8``, with an ``sg13g2_buf_16`` root, and each leaf, eight clock pins at most, is
 ``sg13g2_buf_2``, ``sg13g2_buf_4`` or ``sg13g2_buf_8`` as its load needs (*gorizia-mlsd specification*, Release 1.4
-clock plan). Release 1.4's layout has 1,418 tree buffers, 1,186 of them leaves, and 136 first-level buffers below
-136 gates (``runs/release_1_4.rst``, Clock network power).
+clock plan). The self-test layout has 1,445 tree buffers, 1,192 of them leaves, and 138 first-level buffers below 138
+gates (``make power-breakdown`` on S1's layout).
 
-The tree has one designed offset. Each of the five memories takes its clock from the net of its own branch whose
-arrival comes closest to 0.3 ns ahead of the mean arrival at its read registers, because a read takes 5.53 ns of the
-6.25 ns cycle at the slow corner. On release 1.4's routed layout and sign-off's extraction (run H of
-``runs/release_1_4.rst``, ``make clock-groups``) the memories' clocks arrive 0.270 to 0.378 ns ahead of their read
-registers at the slow corner and 0.117 to 0.173 ns ahead at the fast corner. Their reads keep +0.225 ns or more of
-setup at the slow corner and their inputs +0.165 ns or more of hold at the fast corner. The memories are internal, so
+The tree has one designed offset. Each of the five memories takes its clock, ``A_CLK`` and ``A_BIST_CLK`` together,
+from a leaf of its own beside the memory, one ``sg13g2_buf_4`` or two in series (two for ``u_blk_ram1`` and
+``u_dec_ram1``). The leaf is fed from the net of the memory's branch, among those that stay within eight pins, at
+which ``A_CLK`` arrives closest to 0.3 ns ahead of the mean arrival at the memory's read registers, because a read
+takes 5.53 ns of the 6.25 ns cycle at the slow corner (*gorizia-mlsd specification*, Release 1.5). On S1's layout and
+sign-off's extraction (``make clock-groups``) the memories' clocks arrive 0.227 to 0.388 ns ahead of their read
+registers at the slow corner and 0.070 to 0.170 ns ahead at the fast corner. Their reads keep +0.124 ns or more of
+setup at the slow corner and their inputs +0.051 ns or more of hold at the fast corner. The memories are internal, so
 the offset does not reach the ports.
 
 The insertion delay below is the mean clock arrival at the block's registers, from the clock pin, with extracted
@@ -186,10 +224,10 @@ it.
 
 .. include:: tables/insertion.rst
 
-The port registers' mean arrival lay 0.013 ns before the mean of all registers at the slow corner (run H).
-The Liberty views give the earliest and the latest arrival of each clock at the block's sinks as
-``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, as a function of the slew at the clock pin, in the form
-that a top-level tree builder reads.
+The port registers' mean arrival lay 0.003 ns after the mean of all registers at the slow corner and 0.006 ns after it
+at the fast corner (``make clock-groups`` on S1's extraction). The Liberty views give the earliest and the latest
+arrival of each clock at the block's sinks as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, as a function
+of the slew at the clock pin, in the form that a top-level tree builder reads.
 
 Resets
 ------
@@ -246,9 +284,9 @@ Every input is characterised with an ``sg13g2_buf_2`` driver and every output wi
 
 The hand-off constraints resolve the mean arrival to one reference register for each clock. Every port delay of
 ``mlsd_func.sdc`` and ``mlsd_shift.sdc`` counts from that register's clock pin (``-reference_pin``), which was chosen
-as the register nearest the mean arrival at both corners when the constraints were written. Its arrival in the
-release run, read by the views check on ``mlsd_physical.v`` with the hand-off SPEF, is given without derates and, in
-parentheses, with the constraints' early and late derates of 5%:
+as the register nearest the mean arrival at both corners when the constraints were written. Its arrival in S1, read by
+the views check on ``mlsd_physical.v`` with the hand-off SPEF, is given without derates and, in parentheses, with the
+constraints' early and late derates of 5%:
 
 .. include:: tables/reference_registers.rst
 
@@ -283,9 +321,9 @@ to the block's pins and the block's own grid, because the two drops add.
 Test
 ----
 
-Full scan with eight chains, stitched by location after placement. ``scan_in[i]`` and ``scan_out[i]`` are chain
-``i``, and every chain is non-inverting. The lengths come from ``make scan-shift-check`` on the routed netlist of the
-release run, which also shifted a pattern through every chain:
+Full scan with eight chains, stitched by location after placement. ``scan_in[i]`` and ``scan_out[i]`` are chain ``i``,
+and every chain is non-inverting. The lengths come from ``make scan-shift-check`` on the routed netlist of S1, which
+also shifted a pattern through every chain:
 
 .. include:: tables/scan_chains.rst
 
@@ -306,6 +344,12 @@ pin                functional use
 ``scan_out[7:0]``  may be left open; each follows the last flop of its chain
 =================  =====================================================================
 
+Scan does not reach into the five memories. The block tests them itself on request over the configuration ring, in
+functional operation, and reports a fail bit for each memory and a signature of the whole test (*gorizia-mlsd
+interface*, Memory self-test, with the tester's procedure). A test draws 52.437 mW over 31.9 us at the typical corner
+on this layout (``runs/mbist.rst``, Power during a test), more than the sustained workload's 45.56 mW on which the
+static drop of Supply is computed.
+
 Antenna protection
 ------------------
 
@@ -313,8 +357,8 @@ Each of the block's 74 inputs, the clocks and resets included, has an ``sg13g2_a
 that its net reaches inside the block. That gate is the input buffer (on most data inputs resized to a delay cell by
 hold repair), the root buffer of the clock tree, or a buffer that repair put in their place. The diodes are placed
 before global routing (``flow/global_route.tcl``), and ``make routed-floorplan-check`` found all 74 within 20 um of
-their gates on the release run's layout. Sign-off's antenna check, which applies the technology LEF's rules, found no
-net that breaks them.
+their gates on S1's layout. Sign-off's antenna check, which applies the technology LEF's rules, found no net that
+breaks them.
 
 The abstract gives each input the diode's diffusion area and the gate's area, each on the layer at which the block's
 route joins it to the pin, for example::
@@ -322,8 +366,8 @@ route joins it to the pin, for example::
     ANTENNADIFFAREA 2.015400 LAYER Metal3 ;
     ANTENNAGATEAREA 0.109200 LAYER Metal3 ;
 
-The figures follow the block's own wires to its pins, so they change with every routing of the block. Those of the
-release run, by input:
+The figures follow the block's own wires to its pins, so they change with every routing of the block. Those of S1, by
+input:
 
 .. include:: tables/antenna.rst
 
@@ -336,11 +380,11 @@ top's wire on the gate's layer is held to 200 times the gate area, of which the 
 ratio in the last column, so the top must keep its wire on that layer short.
 
 The outputs carry no diode, and the technology LEF's rules count the driver's diffusion, but the stricter form of the
-deck does not. The top must therefore place a diode beside each of its own gates on a net that a block output
-drives, and protect its gates on the nets into the block's inputs as on any other net, because the block's diode
-reaches them only through the pin. The merged GDS must be checked with the kit's antenna deck, including the stricter
-form, which the block's sign-off does not run. On release 1.4's GDS that stricter form found no marker (run I of
-``runs/release_1_4.rst``).
+deck does not. The top must therefore place a diode beside each of its own gates on a net that a block output drives,
+and protect its gates on the nets into the block's inputs as on any other net, because the block's diode reaches them
+only through the pin. The merged GDS must be checked with the kit's antenna deck, including the stricter form, which
+the block's sign-off does not run. On release 1.4's GDS that stricter form found no marker (run I of
+``runs/release_1_4.rst``). It has not been run on S1's GDS.
 
 Fill and metal density
 ----------------------
@@ -348,10 +392,9 @@ Fill and metal density
 The block carries no metal fill. Its rows are closed with the kit's filler cells (``sg13g2_fill_1`` to
 ``sg13g2_fill_8``) and the flow's decoupling cells (``sg13g2_decap_4`` and ``sg13g2_decap_8``), and the GDS is
 streamed from the final DEF with the cells' and memories' own layouts and nothing else (``flow/fill.tcl``,
-``flow/merge_gds.py``). The release run's GDS has no shape on the fill datatype 22 of any layer. The block's sign-off
-does not check density, so ``make signoff`` runs the kit's density rules (``run_drc.py --density_only``) on the GDS
-with the outline as the only window, for the table below. It reads the block alone against the kit's global
-densities:
+``flow/merge_gds.py``). S1's GDS has no shape on the fill datatype 22 of any layer. The block's sign-off does not
+check density, so ``make signoff`` runs the kit's density rules (``run_drc.py --density_only``) on the GDS with the
+outline as the only window, for the table below. It reads the block alone against the kit's global densities:
 
 .. include:: tables/density.rst
 
@@ -420,12 +463,15 @@ the top's tree builder balances against the insertion delay without derates.
 
 The manifest sets ``handed_off = true`` only if the run's verdict is SIGNOFF PASS, no check was left out, and the run
 judged this very GDS (its SHA-256 in the run's report). Otherwise it names the reason under ``refused`` and
-``make signoff`` fails. The manifest of release 1.4's release run (run C of ``runs/release_1_4.rst``) gives commit
-c4c8442, a clean tree, SIGNOFF PASS with 31 checks passed and none failed, and ``handed_off = true``, and the SHA-256
-sum of its GDS begins with 75aa890e.
+``make signoff`` fails. The manifest of S1 gives commit 0e158ee, ``tree = "1 paths changed or untracked"``, SIGNOFF PASS
+with 30 checks passed and none failed (frozen, rebuilt, levels and record not applicable), and
+``handed_off = true``, and the SHA-256 sum of its GDS begins with 3c8a3c3f. The manifest names no path. S1's own
+record (``SIGNOFF_FLAGS=--record``) had rewritten ``runs/signoff.csv`` before the manifest was written, and that file
+was committed only afterwards (commit c97e29a), so S1's tree was not clean. A run from a clean checkout (S2) is to
+repeat S1.
 
 ``make views-check``, one of the project's own sign-off scripts (``scripts/views/``), holds the set to the final
-layout and to the block's own timing. The figures below are from the release run:
+layout and to the block's own timing. The figures below are from S1:
 
 .. include:: tables/views_check.rst
 
