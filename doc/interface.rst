@@ -251,10 +251,10 @@ memory and a 16-bit signature of the whole test. The sequence, the signature and
 in *gorizia-mlsd specification*, section Release 1.5. The memories are numbered 0 ``u_blk_ram0``, 1 ``u_blk_ram1``,
 2 ``u_pilot_ram``, 3 ``u_dec_ram0`` and 4 ``u_dec_ram1``.
 
-Release 1.5 has not been released. The layout of the self-test's first implementation missed the utilisation window,
-and this section describes the revised self-test of the RTL, whose registers, cycles and reset cases are the same
-(*gorizia-mlsd specification*, Release 1.5). Until a release carries it, the released block is release 1.4, in which
-the self-test registers are unused addresses and read 0.
+Release 1.5 has not been released. This section describes the revised self-test, whose layout is signed off on main
+and whose registers, cycles and reset cases are those of the first implementation (*gorizia-mlsd specification*,
+Release 1.5). Release 1.5 follows when its testbench is locked. Until then the released block is release 1.4, in
+which the self-test registers are unused addresses and read 0.
 
 Self-test registers
 ~~~~~~~~~~~~~~~~~~~

@@ -24,6 +24,9 @@ def part_of(name, cell):
         return "clock gates"
     if name.startswith("clkbuf_") or name.startswith("clkload") or name.startswith("gate_buffer_") or name.startswith("gate_leaf_"):
         return "clock tree buffers"
+    # each memory's clock leaf, one or two buffers (flow/cts.tcl)
+    if re.search(r"_u_macro_clock(_second)?\d*$", name):
+        return "clock tree buffers"
     if name.startswith("hold") or cell.startswith("sg13g2_dlygate"):
         return "hold cells"
     if cell.startswith("RM_IHPSG13"):
