@@ -467,8 +467,10 @@ judged this very GDS (its SHA-256 in the run's report). Otherwise it names the r
 with 30 checks passed and none failed (frozen, rebuilt, levels and record not applicable), and
 ``handed_off = true``, and the SHA-256 sum of its GDS begins with 3c8a3c3f. The manifest names no path. S1's own
 record (``SIGNOFF_FLAGS=--record``) had rewritten ``runs/signoff.csv`` before the manifest was written, and that file
-was committed only afterwards (commit c97e29a), so S1's tree was not clean. A run from a clean checkout (S2) is to
-repeat S1.
+was committed only afterwards (commit c97e29a), so S1's tree was not clean. Run S2, ``make signoff`` from a clean
+checkout of commit ea29f69 with an empty build folder, gave the same GDS (3c8a3c3f) and a manifest with commit
+ea29f69, ``tree = "clean"``, SIGNOFF PASS with 31 checks passed (the record's 16 figures equal to S1's) and
+``handed_off = true``.
 
 ``make views-check``, one of the project's own sign-off scripts (``scripts/views/``), holds the set to the final
 layout and to the block's own timing. The figures below are from S1:

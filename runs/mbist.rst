@@ -454,3 +454,12 @@ targets, the views check (every port at least 0 through the views at both corner
 setup, +0.016 ns), the power sources and the footprint against release 1.0's abstract. The notes tables differed in
 all nine, as a new layout must, and ``make notes-tables`` wrote them again from this run (commit c97e29a). The clock
 fanout check joined ``make signoff`` after S1 started and ran by hand on the same layout.
+
+Run S2 was ``make signoff THREADS=8`` on a clean clone of commit ea29f69 with an empty build folder, in 34 min 40 s.
+It built the layout from synthesis again and gave SIGNOFF PASS with 31 checks passed (frozen, rebuilt and levels not
+applicable), the record's 16 figures equal to S1's. The hand-off manifest gives commit ea29f69, a clean tree and
+``handed_off = true``. Every own script passed: the routed floorplan and scan check, the clock fanout check (1,231
+nets, at most eight pins, each memory's two clock pins on a leaf of their own), the scan-shift simulation (7,859 of
+7,859 flops in eight chains), the reset-X check, the targets, the views check, the notes tables ("9 tables equal the
+committed ones"), the power sources and the footprint; make exited 0. Its GDS (3c8a3c3f...) and DEF (eadef579...)
+equal S1's.

@@ -102,3 +102,5 @@ mutants-r15,mbist.rst,76967c8 (revised self-test),mutant check with the release 
 mutants-15c,mutation_survivors.rst,76967c8 (revised self-test),mutant draw without extra benches (26 of 30 and 17 of 20),,,,,,
 mutants-15d,mutation_survivors.rst,76967c8 (revised self-test),mutant draw without extra benches with the settings pull races of d8863e3 (26 of 30 and 18 of 20),,,,,,
 randstart-r15,mbist.rst,8ec025e (revised self-test),both testbenches from a random start state with assertions compiled in: 66 of 66 runs pass (seeds 1 to 3),,,,,,
+signoff-s1,mbist.rst,0e158ee (revised self-test),make signoff SIGNOFF_FLAGS=--record: SIGNOFF PASS 30 passed (record written); own scripts pass but the notes tables (renewed after),0.042,0,0.051,0,0,1171389
+signoff-s2,mbist.rst,ea29f69 (revised self-test),make signoff on a clean clone with an empty build folder: SIGNOFF PASS 31 passed; record 16 of 16; handed off from a clean tree; every own script passes; 34 min 40 s,0.042,0,0.051,0,0,1171389

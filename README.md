@@ -10,7 +10,8 @@ leave on an AXI4-Stream port; tentative decisions go back to the front end.
 ![routed block](runs/mbist_routed.png)
 
 Main holds release 1.4 with the memory self-test of release 1.5, and its layout is signed off: `make signoff` on main
-gives SIGNOFF PASS (`runs/mbist.rst`, Sign-off of main: run S1, and run S2 from a clean checkout, below). The
+gives SIGNOFF PASS (`runs/mbist.rst`, Sign-off of main: run S2, a clean checkout of commit ea29f69 with an empty
+build folder, 31 checks passed, every own script passing, the hand-off set handed off from a clean tree). The
 self-test (the specification's and the interface's Release 1.5 sections) tests the five macros through their BIST
 ports with one March C- sequencer and a compare station beside each memory, started and read over the configuration
 ring; its design and review are DR-36 to DR-46 of `doc/design_review.rst`. The layout is a physical drop-in for
@@ -30,11 +31,12 @@ its last state is commit f132a95. The revision takes 20,463 um2 against its budg
 ## Targets and results
 
 Release 1.4's figures are those of its release run (`runs/release_1_4.rst`, run C) unless the row names another
-run, and main's those of run S1 (`runs/mbist.rst`) on commit 0e158ee.
+run, and main's those of runs S1 (commit 0e158ee) and S2 (commit ea29f69, the same layout and figures;
+`runs/mbist.rst`).
 
 | target | release 1.4 (c4c8442) | main: release 1.4 with the self-test |
 |---|---|---|
-| sign-off command: SIGNOFF PASS | PASS, 31 passed; `--release` PASS | PASS, 30 passed (record written); `--release` not run |
+| sign-off command: SIGNOFF PASS | PASS, 31 passed; `--release` PASS | PASS, 31 passed (S2); `--release` not run |
 | core clock 6.25 ns (160 MHz; the locked limits: 138 MHz), setup at the slow corner | +0.125 ns; +1.121 ns at 7.246 ns (run F) | +0.042 ns |
 | hold at the fast and the slow corner | +0.051 / +0.140 ns | +0.051 / +0.218 ns |
 | power on the sustained workload (at most 46.5 mW) | 44.63 mW | 45.56 mW |
