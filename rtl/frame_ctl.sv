@@ -138,6 +138,7 @@ module frame_ctl (
   logic         stall_timeout;
   logic         make_alone;
   logic         start_block;
+  logic         frame_serves;
   logic         new_slot;
   logic         new_buffer;
   logic [8:0]   index;
@@ -159,8 +160,9 @@ module frame_ctl (
   assign late_timeout = idle_timeout & (frame_state == FRAME_LATE);
   assign stall_timeout = idle_timeout & (frame_state == FRAME_RECEIVE);
 
-  // attributes of an accepted frame
-  assign new_slot = pilot_lost ? frame_slot : ~frame_slot;
+  // attributes of an accepted frame: the next frame takes the other slot only after a frame whose slot serves a
+  // block (a complete frame, or one whose pilot block a block waited for)
+  assign new_slot = (abandon & ~frame_serves) ? frame_slot : ~frame_slot;
   assign new_buffer = abandon ? frame_buffer : ~frame_buffer;
 
   // frame sequence, restarted after a self-test as after a reset
@@ -199,9 +201,9 @@ module frame_ctl (
   end
 
   // the attributes reset one frame back, so that the first frame accepted after reset takes frame number, slot and
-  // buffer 0. a frame whose pilot block is lost hands its slot on, so that the estimate of a block still waiting for
-  // detection is never overwritten by the frame after next. a stalled frame hands its buffer, and its slot if the
-  // pilot block was lost, to the next frame by turning them back here, as an early fe_sof would.
+  // buffer 0. an abandoned frame whose slot serves no block hands its slot on, so that no frame takes a slot whose
+  // tail words or estimate a waiting block still needs. a stalled frame hands its buffer, and its slot if it serves
+  // no block, to the next frame by turning them back here, as an early fe_sof would.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_slot        <= 1'b1;
@@ -229,9 +231,20 @@ module frame_ctl (
       frame_scale_adj   <= cfg_scale[3:0];
     end else if (stall_timeout) begin
       frame_buffer <= ~frame_buffer;
-      if (pilot_lost) begin
+      if (!frame_serves) begin
         frame_slot <= ~frame_slot;
       end
+    end
+  end
+
+  // the frame's slot serves the block that waited for its pilot block
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_serves <= 1'b0;
+    end else if (frame_restart || frame_accept) begin
+      frame_serves <= 1'b0;
+    end else if (pilot_complete && block_state == BLOCK_WAIT_PILOT) begin
+      frame_serves <= 1'b1;
     end
   end
 
@@ -578,5 +591,80 @@ module frame_ctl (
 
   assign bram_rdata = block_rvalid1 ? block_rdata1 : block_rdata0;
   assign bram_rvalid = block_rvalid0 | block_rvalid1;
+
+  // Slots that a block still needs, for the assertions below: the second endpoint's tail words from its pilot word 47
+  // until the combiner has finished the block, and each endpoint's estimate, once written, until the combiner has read
+  // it with its first two (alone) or four pilot RAM grants after det_start. Only the assertions read these flops.
+  logic       check_busy;
+  logic       check_seen_busy;
+  logic       check_slot_a;
+  logic       check_alone;
+  logic [2:0] check_reads;
+  logic [1:0] tail_needed;
+  logic [1:0] estimate_needed;
+  logic       slot_write;
+  logic       slot_write_tail;
+  logic       slot_write_estimate;
+  logic       slot_write_slot;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      check_busy      <= 1'b0;
+      check_seen_busy <= 1'b0;
+      check_slot_a    <= 1'b0;
+      check_alone     <= 1'b0;
+      check_reads     <= '0;
+    end else if (start_block) begin
+      check_busy      <= 1'b1;
+      check_seen_busy <= 1'b0;
+      check_slot_a    <= block_slot;
+      check_alone     <= block_alone;
+      check_reads     <= block_alone ? 3'd2 : 3'd4;
+    end else begin
+      if (!cmb_idle) begin
+        check_seen_busy <= 1'b1;
+      end
+      if (check_seen_busy && cmb_idle) begin
+        check_busy <= 1'b0;
+      end
+      if (check_reads != '0 && cmb_pram_grant) begin
+        check_reads <= check_reads - 3'd1;
+      end
+    end
+  end
+
+  always_comb begin
+    tail_needed     = '0;
+    estimate_needed = '0;
+    if (block_state != BLOCK_EMPTY) begin
+      estimate_needed[block_slot] = 1'b1;
+    end
+    if ((block_state == BLOCK_WAIT_ESTIMATE || block_state == BLOCK_READY) && !block_alone) begin
+      tail_needed[~block_slot] = 1'b1;
+    end
+    if (block_state == BLOCK_READY && !block_alone) begin
+      estimate_needed[~block_slot] = 1'b1;
+    end
+    if (check_busy && !check_alone) begin
+      tail_needed[~check_slot_a] = 1'b1;
+    end
+    if (check_reads != '0) begin
+      estimate_needed[check_slot_a] = 1'b1;
+      if (!check_alone) begin
+        estimate_needed[~check_slot_a] = 1'b1;
+      end
+    end
+  end
+
+  assign slot_write          = pram_enable & pram_write & (pram_address[5:4] == 2'b11);
+  assign slot_write_slot     = pram_address[3];
+  assign slot_write_tail     = ~pram_address[2];
+  assign slot_write_estimate = (pram_address[2:1] == 2'b10);
+
+  slot_tail_overwrite : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    !(slot_write & slot_write_tail & tail_needed[slot_write_slot]));
+
+  slot_estimate_overwrite : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    !(slot_write & slot_write_estimate & estimate_needed[slot_write_slot]));
 
 endmodule
