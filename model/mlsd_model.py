@@ -221,9 +221,13 @@ def combine(block, result):
         result.B = [(re >> shift_b, im >> shift_b) for re, im in result.wB]
     result.D = [(b[0] - a[0], b[1] - a[1]) for a, b in zip(result.A, result.B)]
 
-    # scale
+    # scale, from the endpoint that combines to the larger signal; the second endpoint's product is taken before its
+    # rotation, which turns its weights and the channel alike
     d = sum(a[0] * h[0] + a[1] * h[1] for a, h in zip(result.A, est_a.h))
-    result.t = min(15, max(0, max(d, 0).bit_length() - 12 + settings["scale_adj"]))
+    if est_b is not None and not settings["interp_off"]:
+        d_b = sum(w[0] * h[0] + w[1] * h[1] for w, h in zip(est_b.w, est_b.h)) >> shift_b
+        d = max(d, d_b)
+    result.t = min(15, max(0, max(d, 0).bit_length() - 11 + settings["scale_adj"]))
 
     # combining
     words = [unpack_word(word) for word in block.frame.words[c.WORDS_PILOT:c.WORDS_FRAME]]
@@ -484,9 +488,11 @@ class Core:
         counters = self.segment.counters
         counters["DROPPED"] += 1
         frame.dropped = True
-        if frame.count < c.WORDS_PILOT:
-            # the lost pilot block leaves its slot free, and the waiting block keeps its own estimate
+        if not frame.serves:
+            # a slot that serves no block is free for the next frame; the others keep theirs
             self.slot = frame.slot
+        if frame.count < c.WORDS_PILOT:
+            # the lost pilot block leaves the waiting block with its own estimate
             if self.pending is not None:
                 counters["ALONE"] += 1
                 self.dispatch(self.pending, None, time)
@@ -526,6 +532,7 @@ class Core:
         new.count = 1
         new.estimate = None
         new.dropped = False
+        new.serves = False
         self.segment.frames.append(new)
         self.count += 1
         self.slot ^= 1
@@ -539,6 +546,7 @@ class Core:
         frame.quality = quality_registers(frame.estimate, frame.quality_number)
         self.segment.estimated.append(frame)
         if self.pending is not None:
+            frame.serves = True
             self.dispatch(self.pending, frame, time + ESTIMATE_CYCLES)
             self.pending = None
 
