@@ -60,12 +60,13 @@ module combiner
   localparam logic [1:0] MODE_SUM  = 2'd1;
   localparam logic [1:0] MODE_DIFF = 2'd2;
 
-  // setup schedule: cross products, scale products, 16 rotations, weight rotations
+  // setup schedule: cross products, first scale products, 16 rotations, second scale products, weight rotations
   localparam logic [5:0] STEP_CROSS   = 6'd0;
   localparam logic [5:0] STEP_DOT     = 6'd8;
   localparam logic [5:0] STEP_ANGLE   = 6'd12;
-  localparam logic [5:0] STEP_ROTATE  = 6'd31;
-  localparam logic [5:0] STEP_END     = 6'd38;
+  localparam logic [5:0] STEP_DOT_B   = 6'd28;
+  localparam logic [5:0] STEP_ROTATE  = 6'd32;
+  localparam logic [5:0] STEP_END     = 6'd39;
   localparam logic [5:0] STEP_END_DOT = 6'd15;
 
   function automatic logic [5:0] bit_length(input logic [33:0] value);
@@ -109,6 +110,7 @@ module combiner
   logic [4:0]         exponent_b;
   logic [3:0]         shift_b;
   logic [3:0]         scale_shift;
+  logic [5:0]         length_a;
 
   // pilot RAM reads
   logic [2:0]  pram_tag;
@@ -593,12 +595,18 @@ module combiner
         setup_x0_next = 22'(start[part]);
         setup_x1_next = 22'(start[part]);
         wide_y        = gain_a[part];
-      end else if (step < STEP_ANGLE + 6'd16) begin
+      end else if (step < STEP_DOT_B) begin
         setup_valid   = 1'b1;
         setup_x0_next = cross_re;
         setup_x1_next = cross_im;
         setup_y0_next = 9'(rot_cos(rotation));
         setup_y1_next = 9'(rot_sin(rotation));
+      end else if (step < STEP_ROTATE) begin
+        // wB . hB, from the raw weights before their rotation
+        setup_valid   = 1'b1;
+        setup_x0_next = 22'(slope[part]);
+        setup_x1_next = 22'(slope[part]);
+        wide_y        = gain_b[part];
       end else if (step >= STEP_ROTATE && step < STEP_ROTATE + 6'd4) begin
         // wB' = wB rotated back by j*
         part          = 2'(step - STEP_ROTATE);
@@ -608,7 +616,7 @@ module combiner
         setup_y0_next = 9'(rot_cos(angle));
         setup_y1_next = 9'(rot_sin(angle));
       end
-      if (step < STEP_ANGLE) begin
+      if (step < STEP_ANGLE || (step >= STEP_DOT_B && step < STEP_ROTATE)) begin
         setup_y0_next = 9'(signed'({1'b0, wide_y[7:0]}));
         setup_y1_next = 9'(wide_y >>> 8);
       end
@@ -691,7 +699,7 @@ module combiner
     if (!rst_n) begin
       setup_sum <= '0;
     end else begin
-      if (product_step < STEP_ANGLE) begin
+      if (product_step < STEP_ANGLE || (product_step >= STEP_DOT_B && product_step < STEP_ROTATE)) begin
         mode = MODE_WIDE;
       end else if (product_step >= STEP_ROTATE && product_step[0] != STEP_ROTATE[0]) begin
         mode = MODE_DIFF;
@@ -718,7 +726,7 @@ module combiner
     if (!rst_n) begin
       setup_acc <= '0;
     end else if (sum_valid) begin
-      if (sum_step == STEP_CROSS || sum_step == STEP_CROSS + 6'd4 || sum_step == STEP_DOT
+      if (sum_step == STEP_CROSS || sum_step == STEP_CROSS + 6'd4 || sum_step == STEP_DOT || sum_step == STEP_DOT_B
           || sum_step >= STEP_ROTATE) begin
         setup_acc <= setup_sum;
       end else if (sum_step == STEP_CROSS + 6'd5 || sum_step == STEP_CROSS + 6'd7) begin
@@ -741,7 +749,7 @@ module combiner
     if (!rst_n) begin
       angle_best <= '0;
       angle      <= '0;
-    end else if (sum_valid && sum_step >= STEP_ANGLE && sum_step < STEP_ANGLE + 6'd16) begin
+    end else if (sum_valid && sum_step >= STEP_ANGLE && sum_step < STEP_DOT_B) begin
       if (sum_step == STEP_ANGLE || setup_sum > angle_best) begin
         angle_best <= setup_sum;
         angle      <= 4'(sum_step - STEP_ANGLE);
@@ -756,14 +764,28 @@ module combiner
     .gated_clk   (cross_clk)
   );
 
-  // cross products and the block scale
-  always_ff @(posedge cross_clk or negedge rst_n) begin
-    logic [5:0]        length;
+  // cross products and the block scale, from the larger endpoint: bitlen(max(dA, dB, 0)) is the larger of the two
+  // lengths, and the length of wB . hB >> shift_b is its own less shift_b
+  function automatic logic [3:0] block_shift(input logic [5:0] length, input logic [3:0] adjust);
     logic signed [7:0] exponent;
+
+    exponent = signed'(8'(length)) - 8'sd11 + 8'(signed'(adjust));
+    if (exponent < 8'sd0) begin
+      block_shift = 4'd0;
+    end else if (exponent > 8'sd15) begin
+      block_shift = 4'd15;
+    end else begin
+      block_shift = exponent[3:0];
+    end
+  endfunction
+
+  always_ff @(posedge cross_clk or negedge rst_n) begin
+    logic [5:0] length;
 
     if (!rst_n) begin
       cross_re    <= '0;
       cross_im    <= '0;
+      length_a    <= '0;
       scale_shift <= '0;
     end else begin
       if (acc_valid && acc_step == STEP_CROSS + 6'd3) begin
@@ -773,15 +795,17 @@ module combiner
         cross_im <= 22'(setup_acc >>> 12);
       end
       if (acc_valid && acc_step == STEP_DOT + 6'd3) begin
-        length   = setup_acc[33] ? 6'd0 : bit_length(setup_acc);
-        exponent = signed'(8'(length)) - 8'sd12 + 8'(signed'(scale_adj));
-        if (exponent < 8'sd0) begin
-          scale_shift <= 4'd0;
-        end else if (exponent > 8'sd15) begin
-          scale_shift <= 4'd15;
-        end else begin
-          scale_shift <= exponent[3:0];
+        length = setup_acc[33] ? 6'd0 : bit_length(setup_acc);
+        length_a    <= length;
+        scale_shift <= block_shift(length, scale_adj);
+      end
+      if (acc_valid && acc_step == STEP_DOT_B + 6'd3) begin
+        length = setup_acc[33] ? 6'd0 : bit_length(setup_acc);
+        length = (length > 6'(shift_b)) ? (length - 6'(shift_b)) : 6'd0;
+        if (length_a > length) begin
+          length = length_a;
         end
+        scale_shift <= block_shift(length, scale_adj);
       end
     end
   end
