@@ -180,13 +180,24 @@ detected alone, or interpolation is off (register CONTROL), ``B = A``. ``D = B -
 The fraction ``f_n / 1024`` approximates ``(n + 12) / 152``, the distance from the middle of one pilot block to the
 middle of the next.
 
-*Scale.* One power of two serves the whole block::
+*Scale.* One power of two serves the whole block, and it is taken from the endpoint that combines to the larger
+signal, so that no weight of the block drives the branch metrics into saturation::
 
-    d = sum_a (A_a.re * hA_a.re + A_a.im * hA_a.im)
-    t = clamp(bitlen(max(d, 0)) - 12 + scale_adj, 0, 15)
+    dA = sum_a (A_a.re * hA_a.re + A_a.im * hA_a.im)
+    dB = (sum_a (wB_a.re * hB_a.re + wB_a.im * hB_a.im)) >> min(s - sB, 15)
+    d  = max(dA, dB), or d = dA where B = A (a block detected alone, or interpolation off)
+    t  = clamp(bitlen(max(d, 0)) - 11 + scale_adj, 0, 15)
 
-``scale_adj`` is a signed setting of the frame (register SCALE). With ``scale_adj = 0`` the combined signal has an
-amplitude between 256 and 512.
+``dB`` is the second endpoint's counterpart of ``dA``: it is taken from frame ``k+1``'s own weights and gains, before
+the alignment, because the rotation by ``j*`` turns the weights and the channel that they meet alike. The adjugate
+weights carry each pilot block's determinant, so ``B`` is often 1.3 to 2 times ``A`` in a channel that does not
+change. ``scale_adj`` is a signed setting of the frame (register SCALE). The combined signal of weight ``w`` has the
+amplitude ``d_w * 127 / 1024 / 2^t``, where ``d_w`` is the weight's product with the channel, so with ``scale_adj =
+0`` the larger endpoint combines to an amplitude from 127 to 254 and the smaller one to no more. The best
+correlation ``C'`` is about half the amplitude, at most 127, which leaves a factor of two below the branch metrics'
+9-bit limit for noise and for a change of the channel within the block. Between the endpoints the weights move in a
+straight line, so in a channel that holds still the amplitude lies between the endpoints' amplitudes. Each
+``scale_adj`` step of -1 doubles the amplitude, so from ``scale_adj = -1`` the best branch metrics can saturate.
 
 *Combining.* Word ``m`` of the block (``m`` = 0 to 255, data words 48 to 303 of the frame; ``m`` = 256 to 259 are
 the next frame's pilot words 0 to 3) belongs to symbol ``n = m >> 1``::
@@ -435,11 +446,31 @@ address                       content
 53 + 8s                       ``w_0.re, w_0.im, w_1.re, w_1.im``, 12 bits each from bit 0, ``sw`` in 52:48
 ============================  ======================================================================
 
-The slot ``s`` of a frame toggles at every accepted ``fe_sof``, except after a frame whose pilot block was lost
-(``fe_sof`` with word 1 to 47, or words stopping before word 47): the next frame then reuses its slot, so that it cannot overwrite the estimate of the
-block that is waiting to be detected alone. The block buffer toggles at an accepted ``fe_sof`` unless the previous
-frame was dropped. The upper 16 bits of pilot and tail words are written as zero. The combiner reads both estimates
-when a block starts and the tail words when it reaches step 128.
+A frame never takes a slot whose tail words or estimate a block that waits or is being detected still needs. A
+frame's slot serves a block if its data block is complete, since its own block is then detected with it as the first
+endpoint, or if a block waited for its pilot block when its pilot word 47 came, since that block is then detected with
+it as the second endpoint. The next accepted frame takes the other slot after a frame whose slot serves a block, and
+the same slot after any other frame: one whose pilot block was lost (``fe_sof`` with word 1 to 47, or words stopping
+before word 47), or one abandoned after its pilot block while no block waited for it. A block's second endpoint is
+therefore always in the slot other than its first, and the slots of a waiting block are taken again only after the
+block has read them:
+
+- its first endpoint's slot at the earliest by the frame after the second endpoint, which starts at the earliest
+  with the second endpoint's word 48. That frame writes its tail words at once, which no block reads, since a block reads only its second endpoint's tail words, and
+  its estimate more than 270 cycles later, after 47 words five cycles apart and pass 2. The block has then read both
+  estimates, since it starts at most about 125 cycles after the second endpoint's pilot block (see `Frame and
+  rates`_);
+- its second endpoint's slot at the earliest 1520 cycles after the second endpoint's pilot block, since the frame
+  before the one that takes it serves a block itself and so has a complete data block or follows a complete frame.
+  The block has then read the tail words at step 128, about 1480 cycles after that pilot block.
+
+Assertions in ``frame_ctl`` check that no tail word or estimate is written into a slot that a block still needs: the
+second endpoint's tail words from its pilot word 47 until the combiner has finished the block, and each endpoint's
+estimate, once written, until the combiner has read it.
+
+The block buffer toggles at an accepted ``fe_sof`` unless the previous frame was dropped. The upper 16 bits of pilot
+and tail words are written as zero. The combiner reads both estimates when a block starts and the tail words when it
+reaches step 128.
 
 A ``fe_sof`` on word 48 starts the next frame while the estimate of the previous one is still running: its pilot
 words 4 and up arrive from about 25 cycles after ``est_start``. ``chan_est`` therefore takes new pilot words for
