@@ -252,6 +252,10 @@ the core reset, and that pull completes only once the ring is out of reset. At p
 #. starts the front end's frames. ``fe_sof`` is ignored until the first settings pull has completed, about 60
    ``clk`` cycles after ``rst_n`` rises.
 
+In a two-state simulation, hold ``rst_n`` and ``ring_rst_n`` high for at least two edges of their clocks before they
+are first asserted, because flops behind clock gates that are closed in reset take the reset only at a falling edge of
+the synchronised reset.
+
 Port timing
 -----------
 

@@ -48,9 +48,10 @@ A word is taken in every cycle in which ``fe_valid`` is high. Words must be at l
 Each detected block produces 128 tentative decisions, one for each data symbol, in symbol order. Pulse ``n`` of a
 block belongs to data symbol ``n`` of frame ``fe_tent_frame``, and ``fe_tent_first`` marks ``n = 0``. The frame
 number counts accepted frames modulo 16, from 0 for the first frame after a core reset. A block is detected after the
-next frame's pilot block has been estimated, so the decision on data symbol ``n`` of frame ``f`` comes between 1520
-and 2300 cycles after that symbol's last word at the nominal rate: detection of block ``f`` starts about 120 cycles
-after the pilot block of frame ``f+1`` ends and takes 10 cycles a step at 8 lanes. No pulses are given while
+next frame's pilot block has been estimated, so at the nominal rate the decision on data symbol ``n`` of frame ``f``
+comes between 1700 and 2000 cycles after that symbol's last word at 8 lanes, between 1450 and 2000 at 12 lanes and
+between 1200 and 2000 at 16 lanes. Detection of block ``f`` starts about 120 cycles after the pilot block of frame
+``f+1`` ends, and a step takes 10, 8 or 6 cycles, less than the 12 cycles of a symbol. No pulses are given while
 ``tent_enable`` (register CONTROL) was low when the frame started, nor for the tail steps.
 
 AXI4-Stream port
@@ -63,7 +64,8 @@ Once ``m_axis_tvalid`` is high it stays high, with ``m_axis_tdata`` and ``m_axis
 transfers. ``m_axis_tready`` may change in any cycle.
 
 Bytes wait in a 64-byte FIFO. A block is admitted whole when its first symbol is decoded and at least 32 entries are
-free, and is otherwise dropped whole and counted in FIFO_DROPS. A receiver that holds ``m_axis_tready`` low therefore
+free, and is otherwise dropped whole and counted in FIFO_DROPS. The output register and the two-entry skid buffer after
+the FIFO hold up to three more bytes, which do not count as entries. A receiver that holds ``m_axis_tready`` low therefore
 loses whole blocks, never parts of one, and never gets a packet longer or shorter than 32 bytes.
 
 Frames
@@ -98,8 +100,8 @@ frame and one 65 cycles after it does not. Once word 303 has come, only the rule
 words without ``fe_sof`` in its window do not restart the count. A stream that stops in the middle of a frame
 therefore has that frame counted in DROPPED, and a block waiting for it is never held.
 
-The first word after word 303 is the expected one even if it arrives late, so a ``fe_sof`` on it is on time
-whenever it comes. A block detected alone has no tail steps and no interpolation. The settings travel with their frame: frame ``f``'s
+The first word after word 303 is the expected one even if it arrives late, so a ``fe_sof`` on it within the 64
+cycles is on time. A block detected alone has no tail steps and no interpolation. The settings travel with their frame: frame ``f``'s
 pilot block is estimated with the ``h_first`` that the core held when frame ``f`` was accepted, and block ``f`` is
 combined and detected with that frame's ``interp_off``, ``scale_adj`` and ``tent_enable``.
 
@@ -424,7 +426,7 @@ pull has completed, about 60 cycles after ``rst_n`` rises. The pull waits 31 cyc
 so that a request still in the ring side's synchroniser from before the reset has been seen and answered. The ring
 node keeps forwarding and serving, and the register bank keeps its contents. The counters and the quality registers
 are cleared in the core, and the ring side reads the values of the last push until the core pushes zeros after its
-reset. That push waits 31 cycles after the reset, as the pull does, and its request rises 35
+reset. A status push in flight when ``rst_n`` falls may complete or be lost. That push waits 31 cycles after the reset, as the pull does, and its request rises 35
 ``clk`` cycles after ``rst_n`` rises (36 if the reset synchroniser's first sample is metastable), so QFRAME reads 0
 from at most 36 ``clk`` + 4 ``ring_clk`` cycles after ``rst_n`` rises until an estimate sets bit 7 again. An estimate
 that has not completed when ``rst_n`` falls is lost.
