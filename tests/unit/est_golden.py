@@ -164,8 +164,25 @@ def write_estimator_cases(path, count, rng):
 
 # combiner
 
-def combine(est_a, est_b, words, alone, interp_off, scale_adj):
-    """Returns (steps, t, j, samples) with samples[n] = (x0.re, x0.im, x1.re, x1.im)."""
+def block_scale(est_a, est_b, alone, interp_off, scale_adj):
+    """Returns (t, dA, dB) of a block; dB is None where B = A."""
+    h_a, w_a, s_a = est_a
+    s = s_a if alone else max(s_a, est_b[2])
+    a_end = [x >> min(s - s_a, 15) for x in w_a]
+    d_a = sum(a_end[2 * a] * h_a[2 * a] + a_end[2 * a + 1] * h_a[2 * a + 1] for a in range(2))
+    d_b = None
+    d = d_a
+    if not alone and not interp_off:
+        h_b, w_b, s_b = est_b
+        d_b = sum(w_b[2 * a] * h_b[2 * a] + w_b[2 * a + 1] * h_b[2 * a + 1] for a in range(2)) >> min(s - s_b, 15)
+        d = max(d_a, d_b)
+    t = min(15, max(0, bitlen(max(d, 0)) - 11 + scale_adj))
+    return t, d_a, d_b
+
+
+def combine(est_a, est_b, words, alone, interp_off, scale_adj, t=None):
+    """Returns (steps, t, j, samples) with samples[n] = (x0.re, x0.im, x1.re, x1.im); t, if given, replaces the
+    block scale."""
     rotation = C.rotation()
     h_a, w_a, s_a = est_a
     j_best = 0
@@ -196,8 +213,8 @@ def combine(est_a, est_b, words, alone, interp_off, scale_adj):
         b_end = [x >> min(s - s_b, 15) for x in w_rot]
         d_end = [b - a for a, b in zip(a_end, b_end)]
 
-    d = sum(a_end[2 * a] * h_a[2 * a] + a_end[2 * a + 1] * h_a[2 * a + 1] for a in range(2))
-    t = min(15, max(0, bitlen(max(d, 0)) - 12 + scale_adj))
+    if t is None:
+        t = block_scale(est_a, est_b, alone, interp_off, scale_adj)[0]
 
     steps = 128 if alone else 130
     samples = []

@@ -99,12 +99,13 @@ def write_cases(path, rng):
     stale = [0, 0, 0, 0]
     changes = []
     for case in range(CASES):
-        est_a, est_b, a_end, table = draw_estimates(rng)
-        d = sum(a * h for a, h in zip(a_end, est_a[0]))
+        est_a, est_b, _, table = draw_estimates(rng)
+        _, d_a, d_b = golden.block_scale(est_a, est_b, 0, 0, 0)
+        length = golden.bitlen(max(d_a, d_b, 0))
 
         # t of 10 to 12 keeps full-scale words mostly clear of saturation
-        scale_adj = max(-8, min(7, rng.randint(10, 12) - (golden.bitlen(max(d, 0)) - 12)))
-        t = min(15, max(0, golden.bitlen(max(d, 0)) - 12 + scale_adj))
+        scale_adj = max(-8, min(7, rng.randint(10, 12) - (length - 11)))
+        t = golden.block_scale(est_a, est_b, 0, 0, scale_adj)[0]
         amplitude = rng.choice([2048, 1500, 1000])
 
         words = []
