@@ -193,6 +193,7 @@ module est_combiner_tb;
   int gap_stolen = 0;
   int span [3] = '{0, 0, 0};
   int spaced [3] = '{0, 0, 0};
+  int case_mismatches = 0;
 
   always @(posedge clk) begin
     if (rst_n && sym_valid && sym_ready) begin
@@ -203,9 +204,18 @@ module est_combiner_tb;
       steps   = int'(control[23:16]);
       want    = cases[current * CASE_WORDS + FIRST_RESULT + received][47:0];
       if ({sym_x1_im, sym_x1_re, sym_x0_im, sym_x0_re} != want) begin
-        $display("ERROR: case %0d step %0d: x %03x %03x %03x %03x, expected %03x %03x %03x %03x", current,
-                 received, sym_x0_re, sym_x0_im, sym_x1_re, sym_x1_im, want[11:0], want[23:12], want[35:24],
-                 want[47:36]);
+        if (case_mismatches < 4) begin
+          $display("ERROR: case %0d step %0d: x %03x %03x %03x %03x, expected %03x %03x %03x %03x", current,
+                   received, sym_x0_re, sym_x0_im, sym_x1_re, sym_x1_im, want[11:0], want[23:12], want[35:24],
+                   want[47:36]);
+        end
+        case_mismatches++;
+        errors++;
+      end
+
+      // the block scale is held from the set-up to the block's end, so it is read once, with the first step
+      if (received == 0 && u_dut.scale_shift != control[27:24]) begin
+        $display("ERROR: case %0d: block scale t = %0d, expected %0d", current, u_dut.scale_shift, control[27:24]);
         errors++;
       end
       if (sym_step != 8'(received) || sym_first != (received == 0) || sym_last != (received == steps - 1)
@@ -345,6 +355,7 @@ module est_combiner_tb;
       end
       current         = k;
       received        = 0;
+      case_mismatches = 0;
       traffic         = k % 3;
       det_buffer      = buffer;
       det_slot_a      = slot_a;
@@ -377,6 +388,9 @@ module est_combiner_tb;
         end
       end
       streaming = 1'b0;
+      if (case_mismatches != 0) begin
+        $display("ERROR: case %0d: %0d of %0d steps differ", k, case_mismatches, steps);
+      end
       if (received != steps) begin
         $display("ERROR: case %0d: %0d of %0d steps received", k, received, steps);
         errors++;

@@ -303,6 +303,114 @@ def write_combiner_cases(path, count, rng):
     return len(scripted)
 
 
+# directed cases of the block scale
+
+# frames k and k+1 of a static channel (h, w, sw), in which the scale from dA alone overdrives the block
+STATIC_K = ([4627, 1435, 1644, -3237], [897, 155, 510, -660], 12)
+STATIC_NEXT = ([-1427, 4623, 3232, 1645], [-278, 809, 473, 201], 13)
+
+
+def static_words(h, level, rng, count=260):
+    """Words of a channel that holds still, at `level` times the pilot reference's amplitude, with random phase."""
+    words = []
+    for _ in range(count):
+        turn = cmath.rect(127 * level / 1024, rng.uniform(-math.pi, math.pi))
+        sample = []
+        for a in range(2):
+            value = complex(h[2 * a], h[2 * a + 1]) * turn + complex(rng.gauss(0, 1), rng.gauss(0, 1))
+            sample += [sat(C.round_away(value.real), 12), sat(C.round_away(value.imag), 12)]
+        words.append(sample)
+    return words
+
+
+def random_words(amplitude, rng, count=260):
+    return [[rng.randint(-amplitude, amplitude - 1) for _ in range(4)] for _ in range(count)]
+
+
+def scale_setups(rng):
+    """(name, est_a, est_b, alone, interp_off, scale_adj, words) of each directed case."""
+    h_k, w_k, s_k = STATIC_K
+    h_next, w_next, s_next = STATIC_NEXT
+    half = (h_k, [x >> 1 for x in w_k], s_k)
+    negated = (h_next, [-x for x in w_next], s_next)
+    doubled = ([2 * x for x in h_next], w_next, s_k)
+    shifted = ([4 * x for x in h_next], [-350, 1018, 595, 253], s_k - 2)
+    below = (h_k, [-20, -6, -11, 14], s_k)
+    small_a = ([100, 50, -30, 10], [3, -2, 1, 0], 20)
+    large_b = ([32767, 32767, -32768, -32768], [1023, 1023, -1024, -1024], 2)
+    weak_a = ([1157, 359, 411, -809], [56, 10, 32, -41], s_k)
+    weak_b = ([-357, 1156, 808, 411], [-35, 101, 59, 25], s_k)
+    return [
+        ("static pair, B larger", STATIC_K, STATIC_NEXT, 0, 0, 0, static_words(h_k, 1, rng)),
+        ("static pair reversed, B smaller", STATIC_NEXT, STATIC_K, 0, 0, 0, static_words(h_next, 1, rng)),
+        ("B larger after its shift by s - sB = 2", half, shifted, 0, 0, 0, static_words(h_k, 2, rng)),
+        ("dB negative, |dB| larger than dA", STATIC_K, negated, 0, 0, 0, static_words(h_k, 1, rng)),
+        ("dA and dB negative", below, negated, 0, 0, 7, random_words(40, rng)),
+        ("interpolation off, dB ignored", STATIC_K, STATIC_NEXT, 0, 1, 0, static_words(h_k, 1, rng)),
+        ("alone, dB ignored", STATIC_K, doubled, 1, 0, 0, static_words(h_k, 1, rng)),
+        ("s - sB = 18, dB shifted by 15", small_a, large_b, 0, 0, 3, random_words(600, rng)),
+        ("scale_adj -8", STATIC_K, STATIC_NEXT, 0, 0, -8, random_words(4, rng)),
+        ("scale_adj -8, t clamped to 0", small_a[:2] + (s_k,), small_a[:2] + (s_k,), 0, 0, -8,
+         random_words(30, rng)),
+        ("scale_adj 7", weak_a, weak_b, 0, 0, 7, random_words(2048, rng)),
+        ("scale_adj 7, t clamped to 15", STATIC_K, STATIC_NEXT, 0, 0, 7, random_words(2048, rng)),
+    ]
+
+
+def model_block(est_a, est_b, words, alone, interp_off, scale_adj):
+    """t and the combined samples of one block from the reference model's combiner."""
+    from types import SimpleNamespace
+    import mlsd_model
+
+    def estimate(est):
+        h, w, s_w = est
+        return SimpleNamespace(h=[(h[0], h[1]), (h[2], h[3])], w=[(w[0], w[1]), (w[2], w[3])], sw=s_w)
+
+    packed = [pack(word, 12) for word in words]
+    frame = SimpleNamespace(estimate=estimate(est_a), settings={"interp_off": interp_off, "scale_adj": scale_adj},
+                            words=[0] * C.WORDS_PILOT + packed[:256])
+    following = None if alone else SimpleNamespace(estimate=estimate(est_b), words=packed[256:])
+    result = mlsd_model.BlockResult()
+    mlsd_model.combine(SimpleNamespace(frame=frame, next=following), result)
+    return result.t, [list(result.x[2 * n]) + list(result.x[2 * n + 1]) for n in range(len(result.x) // 2)]
+
+
+def write_scale_cases(path, rng):
+    """Directed cases of the block scale, each drawn so that the samples of the right t differ from those of every
+    other t that a wrong rule could give."""
+    lines = []
+    table = []
+    for name, est_a, est_b, alone, interp_off, scale_adj, words in scale_setups(rng):
+        t, d_a, d_b = block_scale(est_a, est_b, alone, interp_off, scale_adj)
+        old_t = min(15, max(0, bitlen(max(d_a, 0)) - 12 + scale_adj))
+        steps, _, j_best, samples = combine(est_a, est_b, words, alone, interp_off, scale_adj)
+        if model_block(est_a, est_b, words, alone, interp_off, scale_adj) != (t, samples):
+            raise SystemExit("scale case '%s': the reference model's combiner differs from these formulas" % name)
+        for other in sorted({t - 2, t - 1, t + 1, t + 2, old_t} - {t}):
+            if 0 <= other <= 15 and combine(est_a, est_b, words, alone, interp_off, scale_adj, other)[3] == samples:
+                raise SystemExit("scale case '%s': t = %d and t = %d give the same samples" % (name, t, other))
+        table.append("%-40s dA %10d  dB %10s  t %2d  (from dA with bitlen - 12: %d)"
+                     % (name, d_a, "-" if d_b is None else d_b, t, old_t))
+
+        slot_a = rng.randint(0, 1)
+        block = [0] * CASE_WORDS_CMB
+        block[0] = (alone | (interp_off << 1) | (rng.randint(0, 1) << 2) | (slot_a << 3) | ((1 - slot_a) << 4)
+                    | (rng.randint(0, 1) << 5) | (rng.randint(0, 1) << 6) | (to_unsigned(scale_adj, 4) << 8)
+                    | (rng.randint(0, 15) << 12) | (steps << 16) | (t << 24) | (j_best << 28))
+        block[1] = gain_word(est_a[0])
+        block[2] = weight_word(est_a[1], est_a[2])
+        block[3] = gain_word(est_b[0])
+        block[4] = weight_word(est_b[1], est_b[2])
+        for i in range(260):
+            block[8 + i] = pack(words[i], 12)
+        for n, x in enumerate(samples):
+            block[272 + n] = pack(x, 12)
+        lines += ["%016x" % x for x in block]
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    return table
+
+
 # the reference model's own dumps for one stimulus
 
 def dump_rows(path):
@@ -403,6 +511,10 @@ def main():
     cmb_path = os.path.join(args.out, "est_combiner.hex")
     est_count = write_estimator_cases(est_path, args.est_cases, rng) if args.est_cases else 0
     cmb_count = write_combiner_cases(cmb_path, args.cmb_cases, rng) if args.cmb_cases else 0
+    if args.cmb_cases:
+        scale = write_scale_cases(os.path.join(args.out, "est_combiner_scale.hex"), random.Random(args.seed))
+        print("est_combiner_scale cases %d:" % len(scale))
+        print("\n".join("  %2d %s" % row for row in enumerate(scale)))
 
     if args.corrupt:
         for path, line in ((est_path, 3 * CASE_WORDS_EST + 50), (cmb_path, 2 * CASE_WORDS_CMB + 272 + 77)):

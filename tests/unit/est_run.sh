@@ -52,6 +52,7 @@ if [ "$unit" = combiner ] || [ "$unit" = all ]; then
     "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
     > "$build/combiner_build.log" 2>&1 || { cat "$build/combiner_build.log"; exit 1; }
   "$build/combiner/sim" +cases="$build/cases/est_combiner.hex" +verilator+seed+"$seed"
+  "$build/combiner/sim" +cases="$build/cases/est_combiner_scale.hex" +verilator+seed+"$seed"
   for case in $model_cases; do
     "$build/combiner/sim" +cases="$build/model/$case/est_combiner_model.hex" +verilator+seed+"$seed"
   done
