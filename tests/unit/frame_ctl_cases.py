@@ -93,7 +93,7 @@ class FrameModel:
     def restart_attributes(self):
         # the first frame accepted after a core reset or a self-test is frame 0 in slot 0 and buffer 0
         self.stalled = False
-        self.stalled_pilot_lost = False
+        self.stalled_keeps_slot = False
         self.slot = 1
         self.buffer = 1
         self.number = FRAME_NUMBERS - 1
@@ -117,7 +117,7 @@ class FrameModel:
         self.dets.append({
             "buffer": block["buffer"],
             "slot_a": block["slot"],
-            "slot_b": block["slot"] ^ 1,
+            "slot_b": block.get("slot_b", block["slot"] ^ 1),
             "alone": int(block["alone"]),
             "h_first": block["h_first"],
             "interp_off": block["interp_off"],
@@ -151,8 +151,8 @@ class FrameModel:
             self.idle_since = self.last_word + LATE_WINDOW
             self.counts["dropped"] += 1
             self.stalled = True
-            self.stalled_pilot_lost = self.index < PILOT_WORDS
-            if self.stalled_pilot_lost and self.block is not None and self.block["state"] == "pilot":
+            self.stalled_keeps_slot = not self.frame["serves"]
+            if self.index < PILOT_WORDS and self.block is not None and self.block["state"] == "pilot":
                 self.make_alone(self.last_word + LATE_WINDOW)
 
     def word(self, t, sof, seq):
@@ -175,20 +175,24 @@ class FrameModel:
             self.extra = True
 
     def accept(self, t, seq):
+        # gorizia-mlsd specification, Memories: the next frame takes the other slot after a frame whose slot serves a
+        # block (its data block is complete, or a block waited for its pilot block at its word 47), else the same one
         abandon = self.state == "recv"
         pilot_lost = abandon and self.index < PILOT_WORDS
+        keeps_slot = self.stalled_keeps_slot
         if abandon:
             self.counts["dropped"] += 1
+            keeps_slot = not self.frame["serves"]
             if pilot_lost and self.block is not None and self.block["state"] == "pilot":
                 self.make_alone(t)
         elif self.state == "late" and self.extra:
             self.counts["long"] += 1
-        if not (pilot_lost or self.stalled_pilot_lost):
+        if not keeps_slot:
             self.slot ^= 1
         if not (abandon or self.stalled):
             self.buffer ^= 1
         self.stalled = False
-        self.stalled_pilot_lost = False
+        self.stalled_keeps_slot = False
         self.number = (self.number + 1) % FRAME_NUMBERS
         control, scale = self.held(t)
         self.frame = {
@@ -202,6 +206,7 @@ class FrameModel:
             "scale_adj": scale & 15,
             "base": seq,
             "est": None,
+            "serves": False,
         }
         self.completions.append((t + PULL_OFFSET + PULL_DELAY, self.pull_next))
         self.pull_next += 1
@@ -222,8 +227,10 @@ class FrameModel:
             self.est_count += 1
             self.last_est_done = t + EST_DONE_DELAY + 6
             if self.block is not None and self.block["state"] == "pilot":
+                frame["serves"] = True
                 self.block["est_b"] = frame["est"]
                 self.block["tail"] = frame["base"]
+                self.block["slot_b"] = frame["slot"]
                 self.emit(t + EST_DONE_DELAY + 6)
         if index == FRAME_WORDS - 1:
             if self.block is not None or self.last_det + WAIT_MARGIN > t:
