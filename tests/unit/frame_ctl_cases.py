@@ -7,6 +7,8 @@ import mbist_sequence
 
 FRAME_WORDS = 304
 PILOT_WORDS = 48
+TAIL_WORDS = 4
+TAIL_BASE = 48
 LATE_WINDOW = 64
 FRAME_NUMBERS = 128
 
@@ -64,6 +66,8 @@ class FrameModel:
         self.pull_next = 0
         self.pilots = []
         self.ests = []
+        self.pram_words = []
+        self.frames = []
         self.dets = []
         self.counts = {"dropped": 0, "alone": 0, "long": 0, "pulls": 0}
         self.est_count = 0
@@ -152,6 +156,7 @@ class FrameModel:
             self.counts["dropped"] += 1
             self.stalled = True
             self.stalled_keeps_slot = not self.frame["serves"]
+            self.frame["outcome"] = "stalled"
             if self.index < PILOT_WORDS and self.block is not None and self.block["state"] == "pilot":
                 self.make_alone(self.last_word + LATE_WINDOW)
 
@@ -183,6 +188,7 @@ class FrameModel:
         if abandon:
             self.counts["dropped"] += 1
             keeps_slot = not self.frame["serves"]
+            self.frame["outcome"] = "cut at word %d" % self.index
             if pilot_lost and self.block is not None and self.block["state"] == "pilot":
                 self.make_alone(t)
         elif self.state == "late" and self.extra:
@@ -207,7 +213,10 @@ class FrameModel:
             "base": seq,
             "est": None,
             "serves": False,
+            "outcome": "complete",
         }
+        self.frames.append(self.frame)
+        self.pram_words.append((seq, 0, TAIL_BASE + 8 * self.slot, self.number, self.slot))
         self.completions.append((t + PULL_OFFSET + PULL_DELAY, self.pull_next))
         self.pull_next += 1
         self.counts["pulls"] += 1
@@ -219,6 +228,9 @@ class FrameModel:
         frame = self.frame
         index = self.index
         self.last_word = t
+        if index < PILOT_WORDS:
+            address = TAIL_BASE + 8 * frame["slot"] + index if index < TAIL_WORDS else index
+            self.pram_words.append((seq, index, address, frame["number7"], frame["slot"]))
         if 4 <= index < PILOT_WORDS:
             self.pilots.append((index, seq, frame["h_first"], frame["slot"], frame["number7"]))
         if index == PILOT_WORDS - 1:
@@ -338,6 +350,54 @@ def build(rng):
     stim.frame(first_gap=LATE_WINDOW + 1)
     stim.frame(length=40)
     stim.frame(first_gap=LATE_WINDOW)
+    # Slot rule sequences. Each starts after a core reset, from frame 0 in slot 0, so that a wrong slot shows in the
+    # sequence that causes it. All but the last end with a frame that stops after its word 47, whose pilot block
+    # completes the block before it.
+    # frames 0 and 1 complete, 2 and 3 cut at word 48, 4 and 5 complete: block 1 reads the tail words of frame 2 at
+    # step 128, so frame 4 must take frame 3's slot
+    stim.reset(2000, 40)
+    stim.frame(first_gap=100)
+    stim.frame()
+    stim.frame(length=48)
+    stim.frame(length=48)
+    stim.frame()
+    stim.frame()
+    stim.frame(length=48)
+    # a lost pilot block, then a cut at word 48 with no block waiting: the frames after both keep the slot
+    stim.reset(2000, 40)
+    stim.frame(first_gap=100)
+    stim.frame(length=20)
+    stim.frame(length=48)
+    stim.frame()
+    stim.frame()
+    stim.frame(length=48)
+    # no fe_sof after a complete frame, so its block is detected alone; the next frame stops after word 47 with no
+    # block waiting and hands its slot on
+    stim.reset(2000, 40)
+    stim.frame(first_gap=100)
+    stim.frame(first_gap=LATE_WINDOW + 1, length=48)
+    stim.frame(first_gap=LATE_WINDOW + 1)
+    stim.frame()
+    stim.frame(length=48)
+    # a late fe_sof after three extra words, then a cut at word 48 with a block waiting: the next frame takes the
+    # other slot
+    stim.reset(2000, 40)
+    stim.frame(first_gap=100)
+    stim.words(3, 6)
+    stim.frame(first_gap=20, length=48)
+    stim.frame()
+    stim.frame()
+    stim.frame(length=48)
+    # a frame cut at word 100 serves the block before it; the next stops after word 302 with no block waiting and
+    # hands its slot on, and the one after that stops after word 302 with a block waiting
+    stim.reset(2000, 40)
+    stim.frame(first_gap=100)
+    stim.frame(length=100)
+    stim.frame(length=303)
+    stim.frame(first_gap=LATE_WINDOW + 1)
+    stim.frame(length=303)
+    stim.frame(first_gap=LATE_WINDOW + 1)
+
     # reset in mid-frame, with a sof in the first cycle after it
     stim.frame(length=200)
     stim.reset(6, 40)
@@ -449,6 +509,14 @@ def write(directory, stim, settings, model, rng):
     with open(os.path.join(directory, "estimates.txt"), "w") as out:
         for h_first, slot, base, number in model.ests:
             out.write(f"{h_first} {slot} {base} {number}\n")
+    # every word that frame_ctl writes into the pilot RAM, in order: word, index, address, frame number and slot
+    with open(os.path.join(directory, "pilot_ram_words.txt"), "w") as out:
+        for seq, index, address, number, slot in model.pram_words:
+            out.write(f"{seq} {index} {address} {number} {slot}\n")
+    with open(os.path.join(directory, "frames.txt"), "w") as out:
+        out.write("# frame slot buffer outcome\n")
+        for frame in model.frames:
+            out.write(f"{frame['number7']} {frame['slot']} {frame['buffer']} {frame['outcome']}\n")
     fields = ["buffer", "slot_a", "slot_b", "alone", "h_first", "interp_off", "scale_adj", "tent_enable", "frame",
               "est_a", "est_b", "data", "tail", "longest"]
     with open(os.path.join(directory, "blocks.txt"), "w") as out:

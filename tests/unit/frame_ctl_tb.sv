@@ -10,6 +10,8 @@ module frame_ctl_tb;
   localparam int BUSY_LONG = 1500;
   localparam int BUSY_MIDDLE = 1200;
   localparam int BUSY_SHORT = 400;
+  // the combiner reads the tail words when it reaches step 128, after its start-up and 128 steps of 10 cycles
+  localparam int TAIL_READ_DELAY = 1340;
   localparam int TEST_TOLERANCE = 8;
   // sequencer cycles counted from its start: the first operation, and the first cycle with the sequence done
   localparam int OPERATIONS = 5120;
@@ -207,10 +209,11 @@ module frame_ctl_tb;
   );
 
   int errors = 0;
+  int errors_shown = 20;
 
   task automatic fail(input string message);
     errors++;
-    if (errors <= 20) begin
+    if (errors <= errors_shown) begin
       $display("cycle %0d: %s", cycle, message);
     end
   endtask
@@ -232,6 +235,11 @@ module frame_ctl_tb;
   int          est_slot_expected[$];
   int          est_base_expected[$];
   int          est_frame_expected[$];
+  int          word_seq_expected[$];
+  int          word_index_expected[$];
+  int          word_address_expected[$];
+  int          word_frame_expected[$];
+  int          word_slot_expected[$];
   int          test_check_expected[$];
   int          test_exact_expected[$];
   int          test_wait_expected[$];
@@ -319,6 +327,17 @@ module frame_ctl_tb;
     end
     $fclose(file);
 
+    file = $fopen({directory, "/pilot_ram_words.txt"}, "r");
+    if (file == 0) $fatal(1, "cannot open pilot_ram_words.txt");
+    while ($fscanf(file, "%d %d %d %d %d", a, b, c, d, e) == 5) begin
+      word_seq_expected.push_back(a);
+      word_index_expected.push_back(b);
+      word_address_expected.push_back(c);
+      word_frame_expected.push_back(d);
+      word_slot_expected.push_back(e);
+    end
+    $fclose(file);
+
     file = $fopen({directory, "/blocks.txt"}, "r");
     if (file == 0) $fatal(1, "cannot open blocks.txt");
     while ($fscanf(file, "%d %d %d %d %d %d %d %d %d %d %d %d %d %d", fields[0], fields[1], fields[2], fields[3],
@@ -401,6 +420,7 @@ module frame_ctl_tb;
   int          est_begin = 0;
   int          est_index = 0;
   int          est_slot = 0;
+  int          est_slot_wanted = 0;
   int          est_base = 0;
   int          est_read_address = 0;
   int          est_writes = 0;
@@ -413,6 +433,11 @@ module frame_ctl_tb;
   logic        idle_driven[3] = '{1'b1, 1'b1, 1'b1};
   int          block_pram_address[$];
   logic [63:0] block_pram_data[$];
+  string       block_pram_label[$];
+  int          tail_due[$];
+  int          tail_address[$];
+  logic [63:0] tail_data[$];
+  string       tail_label[$];
   int          block_bram_address[$];
   logic [47:0] block_bram_data[$];
   int          block_bram_sel = 0;
@@ -428,6 +453,7 @@ module frame_ctl_tb;
   int          pram_due[$];
   logic [63:0] pram_expected[$];
   logic        pram_check[$];
+  string       pram_label[$];
   int          bram_due[$];
   logic [47:0] bram_expected[$];
   logic        bram_check[$];
@@ -439,6 +465,10 @@ module frame_ctl_tb;
   logic [47:0] block_shadow[2][256];
   logic        block_known[2][256];
   logic        block_pattern[2][256];
+  int          pilot_write_cycle = -1;
+  int          pilot_write_address = 0;
+  int          block_write_cycle[2] = '{-1, -1};
+  int          block_write_address[2] = '{0, 0};
 
   // self-test control and sequencer stand-in, cycle by cycle as the specification gives it
   bit          test_take = 1'b0;
@@ -490,6 +520,9 @@ module frame_ctl_tb;
   int          bram_blocked_by_word = 0;
   int          waited_for[3] = '{0, 0, 0};
   int          block_reads_checked = 0;
+  int          tail_reads_checked = 0;
+  int          words_written = 0;
+  int          frames_in_wrong_slot = 0;
   int          background_reads_checked = 0;
   logic [11:0] tent_driven = '0;
   logic        reset_driven = 1'b1;
@@ -500,6 +533,11 @@ module frame_ctl_tb;
     pull_index.delete();
     block_pram_address.delete();
     block_pram_data.delete();
+    block_pram_label.delete();
+    tail_due.delete();
+    tail_address.delete();
+    tail_data.delete();
+    tail_label.delete();
     block_bram_address.delete();
     block_bram_data.delete();
     background_pram = 1'b0;
@@ -507,6 +545,7 @@ module frame_ctl_tb;
     pram_due.delete();
     pram_expected.delete();
     pram_check.delete();
+    pram_label.delete();
     bram_due.delete();
     bram_expected.delete();
     bram_check.delete();
@@ -514,6 +553,13 @@ module frame_ctl_tb;
       busy_until[unit] = 0;
     end
     cfg_ready = 1'b0;
+
+    // A write taken in the cycle before the reset reaches the macro after the reset has cleared the wrapper's input
+    // flops, so the word is not known.
+    if (pilot_write_cycle == cycle - 1) pilot_known[pilot_write_address] = 1'b0;
+    for (int buffer = 0; buffer < 2; buffer++) begin
+      if (block_write_cycle[buffer] == cycle - 1) block_known[buffer][block_write_address[buffer]] = 1'b0;
+    end
 
     // a core reset ends a test at once; the memories then hold part of its patterns
     if (test_take || test_waiting || test_running || test_restart) begin
@@ -781,7 +827,8 @@ module frame_ctl_tb;
         est_active = 1'b1;
         est_begin = cycle;
         est_index = est_seen;
-        est_slot = est_slot_expected[est_seen];
+        est_slot = int'(pilot_slot);
+        est_slot_wanted = est_slot_expected[est_seen];
         est_base = est_base_expected[est_seen];
         est_read_address = 4;
         est_writes = 0;
@@ -804,7 +851,7 @@ module frame_ctl_tb;
                          block_seen, det_buffer, det_slot_a, det_slot_b, det_alone, det_h_first, det_interp_off,
                          det_scale_adj, det_tent_enable, det_frame));
         end
-        if (block_pram_address.size() != 0 || block_bram_address.size() != 0) fail("det_start before the last block was read");
+        if (block_pram_address.size() != 0 || block_bram_address.size() != 0 || tail_due.size() != 0) fail("det_start before the last block was read");
         if (expected[9] >= est_finished || (expected[3] == 0 && expected[10] >= est_finished)) fail("det_start before its estimates were done");
 
         // waiting for the last busy unit counts towards coverage
@@ -818,20 +865,26 @@ module frame_ctl_tb;
           busy_until[unit] = cycle + ((unit == expected[13]) ? BUSY_LONG : ((unit == (expected[13] + 1) % 3) ? BUSY_MIDDLE : BUSY_SHORT));
         end
 
-        // read back both estimates, the tail words and the block
-        block_pram_address.push_back(52 + 8 * expected[1]);
-        block_pram_data.push_back(estimate_word(expected[9], 0));
-        block_pram_address.push_back(53 + 8 * expected[1]);
-        block_pram_data.push_back(estimate_word(expected[9], 1));
+        // read back both estimates and the block at once, and the tail words at step 128, from the slots that
+        // frame_ctl gives; the combiner stays busy until it has read them
+        for (int half = 0; half < 2; half++) begin
+          block_pram_address.push_back(52 + 8 * int'(det_slot_a) + half);
+          block_pram_data.push_back(estimate_word(expected[9], half));
+          block_pram_label.push_back($sformatf("block %0d (frame %0d) estimate A word %0d", block_seen, expected[8], half));
+        end
         if (expected[3] == 0) begin
-          block_pram_address.push_back(52 + 8 * expected[2]);
-          block_pram_data.push_back(estimate_word(expected[10], 0));
-          block_pram_address.push_back(53 + 8 * expected[2]);
-          block_pram_data.push_back(estimate_word(expected[10], 1));
-          for (int word = 0; word < 4; word++) begin
-            block_pram_address.push_back(48 + 8 * expected[2] + word);
-            block_pram_data.push_back({16'd0, word_by_seq[expected[12] + word]});
+          for (int half = 0; half < 2; half++) begin
+            block_pram_address.push_back(52 + 8 * int'(det_slot_b) + half);
+            block_pram_data.push_back(estimate_word(expected[10], half));
+            block_pram_label.push_back($sformatf("block %0d (frame %0d) estimate B word %0d", block_seen, expected[8], half));
           end
+          for (int word = 0; word < 4; word++) begin
+            tail_due.push_back(cycle + TAIL_READ_DELAY);
+            tail_address.push_back(48 + 8 * int'(det_slot_b) + word);
+            tail_data.push_back({16'd0, word_by_seq[expected[12] + word]});
+            tail_label.push_back($sformatf("block %0d (frame %0d) tail word %0d", block_seen, expected[8], word));
+          end
+          if (busy_until[0] < cycle + TAIL_READ_DELAY + 8) busy_until[0] = cycle + TAIL_READ_DELAY + 8;
         end
         block_bram_sel = expected[0];
         for (int word = 0; word < 256; word++) begin
@@ -856,11 +909,12 @@ module frame_ctl_tb;
       if (!pram_rvalid) begin
         fail("pilot RAM read data missing");
       end else if (pram_check[0] && pram_rdata !== pram_expected[0]) begin
-        fail($sformatf("pilot RAM read %h, expected %h", pram_rdata, pram_expected[0]));
+        fail($sformatf("%s: pilot RAM read %h, expected %h", pram_label[0], pram_rdata, pram_expected[0]));
       end
       void'(pram_due.pop_front());
       void'(pram_expected.pop_front());
       void'(pram_check.pop_front());
+      void'(pram_label.pop_front());
     end else if (pram_rvalid) begin
       fail("unexpected pilot RAM read data");
     end
@@ -984,6 +1038,12 @@ module frame_ctl_tb;
     cmb_pram_write = 1'b0;
     cmb_pram_addr = 6'($urandom());
     cmb_pram_wdata = {$urandom(), $urandom()};
+    while (tail_due.size() != 0 && tail_due[0] <= cycle) begin
+      void'(tail_due.pop_front());
+      block_pram_address.push_back(tail_address.pop_front());
+      block_pram_data.push_back(tail_data.pop_front());
+      block_pram_label.push_back(tail_label.pop_front());
+    end
     if (block_pram_address.size() != 0) begin
       cmb_pram_req = 1'b1;
       cmb_pram_addr = 6'(block_pram_address[0]);
@@ -1031,7 +1091,7 @@ module frame_ctl_tb;
 
     // the core is idle for the self-test when frame_ctl, the estimator and the detection units all are
     core_idle = frame_idle && idle_driven[0] && idle_driven[1] && idle_driven[2] && !est_active
-                && block_pram_address.size() == 0 && block_bram_address.size() == 0;
+                && block_pram_address.size() == 0 && block_bram_address.size() == 0 && tail_due.size() == 0;
     if ((test_start || test_running || test_restart) && !frame_idle) fail("frame_idle low while the self-test runs");
   endtask
 
@@ -1089,8 +1149,33 @@ module frame_ctl_tb;
       if (cmb_pram_write && pilot_data_in !== cmb_pram_wdata) fail("combiner write data not on the pilot RAM port");
     end
 
+    // words 0 to 3 of every frame go to its slot's tail words, and words 4 to 47 to their own address
+    if (word_write) begin
+      if (words_written >= word_address_expected.size()) begin
+        fail("word written into the pilot RAM beyond those expected");
+      end else begin
+        if (word_index_expected[words_written] == 0 && pilot_address !== 6'(word_address_expected[words_written])) begin
+          frames_in_wrong_slot++;
+          $display("cycle %0d: frame %0d takes slot %0d, expected %0d", cycle, word_frame_expected[words_written],
+                   pilot_address[3], word_slot_expected[words_written]);
+        end
+        if (pilot_address !== 6'(word_address_expected[words_written])) begin
+          fail($sformatf("frame %0d word %0d written at pilot RAM address %0d, expected %0d (slot %0d)",
+                         word_frame_expected[words_written], word_index_expected[words_written], pilot_address,
+                         word_address_expected[words_written], word_slot_expected[words_written]));
+        end
+        if (pilot_data_in !== {16'd0, word_by_seq[word_seq_expected[words_written]]}) begin
+          fail($sformatf("frame %0d word %0d: pilot RAM write data", word_frame_expected[words_written],
+                         word_index_expected[words_written]));
+        end
+      end
+      words_written++;
+    end
+
     if (pilot_enable && pilot_write) begin
       pilot_shadow[pilot_address] = pilot_data_in;
+      pilot_write_cycle = cycle;
+      pilot_write_address = int'(pilot_address);
       pilot_known[pilot_address] = 1'b1;
       pilot_pattern[pilot_address] = 1'b0;
     end
@@ -1107,9 +1192,14 @@ module frame_ctl_tb;
         pram_due.push_back(cycle + 3);
         pram_expected.push_back({16'd0, word_by_seq[est_base + est_read_address]});
         pram_check.push_back(1'b1);
+        pram_label.push_back($sformatf("estimate %0d pilot word %0d", est_index, est_read_address));
         if (pilot_shadow[pilot_address] !== {16'd0, word_by_seq[est_base + est_read_address]}) fail($sformatf("pilot word %0d overwritten before the estimator read it", est_read_address));
         est_read_address++;
       end else begin
+        if (pilot_address !== 6'(52 + 8 * est_slot_wanted + est_writes)) begin
+          fail($sformatf("estimate %0d word %0d written at pilot RAM address %0d, expected %0d (slot %0d)", est_index,
+                         est_writes, pilot_address, 52 + 8 * est_slot_wanted + est_writes, est_slot_wanted));
+        end
         est_writes++;
       end
     end
@@ -1119,8 +1209,11 @@ module frame_ctl_tb;
         pram_due.push_back(cycle + 3);
         pram_expected.push_back(block_pram_data[0]);
         pram_check.push_back(1'b1);
+        pram_label.push_back(block_pram_label[0]);
+        if (block_pram_address[0] >= 48 && block_pram_address[0] % 8 < 4) tail_reads_checked++;
         void'(block_pram_address.pop_front());
         void'(block_pram_data.pop_front());
+        void'(block_pram_label.pop_front());
         block_reads_checked++;
       end else begin
         if (!cmb_pram_write) begin
@@ -1128,6 +1221,7 @@ module frame_ctl_tb;
           pram_due.push_back(cycle + 3);
           pram_expected.push_back(pilot_shadow[pilot_address]);
           pram_check.push_back(pilot_known[pilot_address]);
+          pram_label.push_back($sformatf("background read of address %0d", pilot_address));
           background_reads_checked++;
           if (pilot_pattern[pilot_address]) pattern_reads_checked++;
         end
@@ -1146,6 +1240,8 @@ module frame_ctl_tb;
       if (block_enable[buffer] && !block_write[buffer] && !(cmb_bram_grant && cmb_bram_sel == 1'(buffer))) fail("block buffer read without a grant");
       if (block_enable[buffer] && block_write[buffer]) begin
         block_shadow[buffer][block_address[buffer]] = block_data_in[buffer];
+        block_write_cycle[buffer] = cycle;
+        block_write_address[buffer] = int'(block_address[buffer]);
         block_known[buffer][block_address[buffer]] = 1'b1;
         block_pattern[buffer][block_address[buffer]] = 1'b0;
       end
@@ -1170,6 +1266,7 @@ module frame_ctl_tb;
   endtask
 
   initial begin
+    void'($value$plusargs("errors_shown=%d", errors_shown));
     load();
     for (int address = 0; address < 64; address++) begin
       pilot_known[address] = 1'b0;
@@ -1204,7 +1301,9 @@ module frame_ctl_tb;
     if (dropped_seen != dropped_expected) fail($sformatf("%0d dropped, expected %0d", dropped_seen, dropped_expected));
     if (alone_seen != alone_expected) fail($sformatf("%0d alone, expected %0d", alone_seen, alone_expected));
     if (long_seen != long_expected) fail($sformatf("%0d long, expected %0d", long_seen, long_expected));
-    if (pram_due.size() != 0 || bram_due.size() != 0) fail("reads still in flight");
+    if (pram_due.size() != 0 || bram_due.size() != 0 || tail_due.size() != 0) fail("reads still in flight");
+    if (words_written != word_address_expected.size()) fail($sformatf("%0d words written into the pilot RAM, expected %0d", words_written, word_address_expected.size()));
+    if (frames_in_wrong_slot != 0) fail($sformatf("%0d frames in the wrong slot", frames_in_wrong_slot));
     if (est_blocked_by_word == 0) fail("no estimator read met a word write");
     if (cmb_blocked_by_word == 0) fail("no combiner pilot RAM request met a word write");
     if (cmb_blocked_by_est == 0) fail("no combiner request met an estimator request");
@@ -1223,6 +1322,8 @@ module frame_ctl_tb;
              block_seen, est_seen, pilots_seen, pulls_seen, dropped_seen, alone_seen, long_seen);
     $display("self-tests: %0d completed, %0d ended by a core reset; bits inverted %0d; reads of words a test left %0d",
              tests_completed, tests_aborted, flips_applied, pattern_reads_checked);
+    $display("pilot RAM words written at their addresses %0d; tail words read at step 128 %0d", words_written,
+             tail_reads_checked);
     $display("reads checked: block %0d, background %0d; refusals: estimator by word %0d, combiner by word %0d, by estimator %0d, block buffer by word %0d; waits for cmb/acs/tb %0d/%0d/%0d",
              block_reads_checked, background_reads_checked, est_blocked_by_word, cmb_blocked_by_word,
              cmb_blocked_by_est, bram_blocked_by_word, waited_for[0], waited_for[1], waited_for[2]);
