@@ -189,6 +189,84 @@ def test_frame_rules():
     check("settings two frames later", h_first == [0, 0, 1, 1], f"h_first per frame {h_first}")
 
 
+# pilot RAM slots (gorizia-mlsd specification, Memories)
+
+def frame_slots(name, lines, slots, pairs):
+    core = model.parse_stimulus(["C 01 01", "C 02 00"] + lines)
+    segment = core.segments[-1]
+    have = [frame.slot for frame in segment.frames]
+    blocks = [(block.frame.number, None if block.next is None else block.next.number) for block in segment.blocks]
+    check(f"slots {name}", have == slots and blocks == pairs, f"slot per frame {have}, blocks (frame, next) {blocks}")
+    return segment
+
+
+def test_slot_rule():
+    full = c.WORDS_FRAME
+    pilot = c.WORDS_PILOT
+    # Frame 2 serves block 1, frame 3 serves none. Block 1 reads frame 2's tail words at step 128, about 1480 cycles
+    # after frame 2's pilot block, while frame 4 starts about 300 cycles after it.
+    segment = frame_slots("frames 2 and 3 cut at word 48", words(full, first_gap=400) + words(full) + words(pilot)
+                          + words(pilot) + words(full) + words(full) + words(pilot), [0, 1, 0, 1, 1, 0, 1],
+                          [(0, 1), (1, 2), (4, 5), (5, 6)])
+    frames = segment.frames
+    check("frame 4 keeps clear of block 1's tail words", frames[4].slot != frames[2].slot,
+          f"frame 2 in slot {frames[2].slot}, frame 4 in slot {frames[4].slot}")
+    frame_slots("lost pilot block, then a cut at word 48", words(full, first_gap=400) + words(20) + words(pilot)
+                + words(full) + words(pilot), [0, 1, 1, 1, 0], [(0, None), (3, 4)])
+    frame_slots("cut at word 48 with a block waiting", words(full, first_gap=400) + words(pilot) + words(full)
+                + words(pilot), [0, 1, 0, 1], [(0, 1), (2, 3)])
+    frame_slots("stop after word 47 with a block waiting", words(full, first_gap=400) + words(pilot)
+                + words(full, first_gap=64) + words(pilot), [0, 1, 0, 1], [(0, 1), (2, 3)])
+    frame_slots("missing fe_sof, then a stop after word 47", words(full, first_gap=400) + words(pilot, first_gap=64)
+                + words(full, first_gap=64) + words(pilot), [0, 1, 1, 0], [(0, None), (2, 3)])
+    frame_slots("stop after word 302 with no block waiting", words(full, first_gap=400) + words(100)
+                + words(full - 1) + words(full, first_gap=64) + words(pilot), [0, 1, 0, 0, 1],
+                [(0, 1), (3, 4)])
+
+
+# block scale (gorizia-mlsd specification, Combiner, Scale)
+
+def scale_of(first, second, interp_off=0, scale_adj=0):
+    def estimate(h, w, sw):
+        est = model.Estimate()
+        est.h = h
+        est.w = w
+        est.sw = sw
+        return est
+
+    frame = model.Frame()
+    frame.estimate = estimate(*first)
+    frame.settings = {"interp_off": interp_off, "scale_adj": scale_adj}
+    frame.words = [0] * c.WORDS_FRAME
+    block = model.Block()
+    block.frame = frame
+    block.next = None
+    if second is not None:
+        block.next = model.Frame()
+        block.next.estimate = estimate(*second)
+        block.next.words = [0] * c.WORDS_PILOT
+    result = model.BlockResult()
+    model.combine(block, result)
+    return result
+
+
+def test_block_scale():
+    # Two frames of a static channel. By hand: s = 13, A = wA >> 1 = (448, 77), (255, -330), so dA = 3,670,821
+    # (22 bits); dB = wB . hB = 5,996,094 (23 bits), unshifted, so t = 23 - 11 = 12. Interpolation off leaves dA
+    # alone (t = 11); a block detected alone has s = 12 and A = wA, dA = 7,347,704 (23 bits), so t = 12.
+    first = ([(4627, 1435), (1644, -3237)], [(897, 155), (510, -660)], 12)
+    second = ([(-1427, 4623), (3232, 1645)], [(-278, 809), (473, 201)], 13)
+    result = scale_of(first, second)
+    check("scale of a static pair", (result.j, result.s, result.t) == (4, 13, 12),
+          f"j* {result.j}, s {result.s}, t {result.t}")
+    result = scale_of(first, second, interp_off=1)
+    check("scale of a static pair, interpolation off", result.t == 11, f"t {result.t}")
+    result = scale_of(first, None)
+    check("scale of a block detected alone", (result.s, result.t) == (12, 12), f"s {result.s}, t {result.t}")
+    limits = [scale_of(first, second, scale_adj=adjust).t for adjust in (-8, 7)]
+    check("scale at scale_adj -8 and 7", limits == [4, 15], f"t {limits}")
+
+
 # memory self-test
 
 def documented_signatures():
@@ -276,6 +354,8 @@ def test_regenerate():
 
 if __name__ == "__main__":
     test_frame_rules()
+    test_slot_rule()
+    test_block_scale()
     test_high_snr()
     test_alignment()
     test_ranges()
