@@ -19,16 +19,35 @@ HALF_STEPS = [c.phase_pulse(0.5 * index) for index in range(7)]
 
 
 class Channel:
-    def __init__(self, rng, sigma, turns_per_frame=(0.0, 0.0), amplitude=(450, 700)):
-        magnitude = rng.uniform(amplitude[0], amplitude[1], 2)
+    def __init__(self, rng, sigma, turns_per_frame=(0.0, 0.0), amplitude=(450, 700), magnitudes=None):
+        if magnitudes is None:
+            magnitude = rng.uniform(amplitude[0], amplitude[1], 2)
+        else:
+            magnitude = np.array(magnitudes, dtype=float)
         angle = rng.uniform(0, 2 * math.pi, 2)
         self.gain = magnitude * np.exp(1j * angle)
         self.rate = np.array(turns_per_frame) / (c.SYMBOLS_PILOT + c.SYMBOLS_DATA)
         self.sigma = sigma
         self.interferer = None
+        self.noise_steps = []
+        self.gain_steps = []
 
     def add_interferer(self, first_word, last_word, power, signature):
         self.interferer = (first_word, last_word, power, np.array(signature))
+
+    # from word `word` of frame `frame` on, each antenna's noise sigma
+    def add_noise_step(self, frame, sigmas, word=0):
+        self.noise_steps.append((frame, word, np.array(sigmas, dtype=float)))
+
+    # from word `word` of frame `frame` on, each antenna's gain magnitude, at the same angle
+    def add_gain_step(self, frame, magnitudes, word=0):
+        self.gain_steps.append((frame, word, np.array(magnitudes, dtype=float)))
+
+    def per_word(self, starts, count, steps, first):
+        values = np.tile(np.array(first, dtype=float)[:, None], (1, count))
+        for frame, word, value in sorted(steps, key=lambda step: (step[0], step[1])):
+            values[:, starts[frame] + word:] = value[:, None]
+        return values
 
 
 def frame_spec(**fields):
@@ -66,7 +85,7 @@ def zero_phase(frame_symbols, h_first):
     raise ValueError("no zero-phase ending")
 
 
-def modulate(symbols, indices, channel, rng):
+def modulate(symbols, indices, channel, rng, frame_words=None):
     count = 2 * len(symbols)
     phase = np.zeros(count)
     complete = 0
@@ -80,10 +99,20 @@ def modulate(symbols, indices, channel, rng):
         phase[word] = complete + partial
     time = np.arange(count) / 2.0
     signal = np.exp(2j * math.pi * phase / 16)
+    # gain and noise steps, at word positions of the frames as modulated
+    sigma = [channel.sigma, channel.sigma]
+    magnitude = [1.0, 1.0]
+    if channel.noise_steps or channel.gain_steps:
+        starts = np.concatenate(([0], np.cumsum(frame_words)))
+        if channel.noise_steps:
+            sigma = channel.per_word(starts, count, channel.noise_steps, sigma)
+        if channel.gain_steps:
+            magnitude = channel.per_word(starts, count, channel.gain_steps, np.abs(channel.gain)) / \
+                np.abs(channel.gain)[:, None]
     received = []
     for antenna in (0, 1):
-        gain = channel.gain[antenna] * np.exp(2j * math.pi * channel.rate[antenna] * time)
-        noise = channel.sigma * (rng.standard_normal(count) + 1j * rng.standard_normal(count))
+        gain = channel.gain[antenna] * magnitude[antenna] * np.exp(2j * math.pi * channel.rate[antenna] * time)
+        noise = sigma[antenna] * (rng.standard_normal(count) + 1j * rng.standard_normal(count))
         received.append(gain * signal + noise)
     if channel.interferer is not None:
         first, last, power, signature = channel.interferer
@@ -130,7 +159,7 @@ def stimulus_lines(header, settings, frames, words, gap):
     return lines, starts
 
 
-def build(name, seed, frames, channel_setup, gap=5, settings=(0x01, 0x00), notes=()):
+def build(name, seed, frames, channel_setup, gap=5, settings=(0x01, 0x00), notes=(), decoded=False):
     rng = np.random.default_rng(seed)
     channel = channel_setup(rng)
 
@@ -145,7 +174,8 @@ def build(name, seed, frames, channel_setup, gap=5, settings=(0x01, 0x00), notes
         spec["h_first"] = h_first
 
     symbols, indices = symbol_stream(rng, frames)
-    words = modulate(symbols, indices, channel, rng)
+    frame_words = [2 * (c.SYMBOLS_PILOT + spec["data"] + spec["guard"]) for spec in frames]
+    words = modulate(symbols, indices, channel, rng, frame_words)
     header = [f"{name}: seed {seed}, word gap {gap}, noise sigma {channel.sigma} LSB"] + list(notes)
     lines, starts = stimulus_lines(header, settings, frames, words, gap)
     core = model.run_stimulus(lines)
@@ -155,13 +185,44 @@ def build(name, seed, frames, channel_setup, gap=5, settings=(0x01, 0x00), notes
     truth = []
     for segment_index, segment in enumerate(core.segments):
         for frame in segment.frames:
-            if frame.line not in starts:
-                continue
-            spec = frames[starts.index(frame.line)]
-            if spec["data"] == c.SYMBOLS_DATA and spec["h_first"] == frame.settings["h_first"]:
-                truth.append(f"{segment_index} {frame.number} " + "".join(str(u) for u in spec["symbols"]))
+            sent = symbols_sent(frame, frames, starts)
+            if sent is not None:
+                truth.append(f"{segment_index} {frame.number} " + "".join(str(u) for u in sent))
     texts["truth.txt"] = "\n".join(truth) + "\n"
+    if decoded:
+        check_decoded(name, core, frames, starts)
     return texts
+
+
+def symbols_sent(frame, frames, starts):
+    if frame.line not in starts:
+        return None
+    spec = frames[starts.index(frame.line)]
+    if spec["data"] != c.SYMBOLS_DATA or spec["h_first"] != frame.settings["h_first"]:
+        return None
+    return spec["symbols"]
+
+
+# The cases that the testbench checks against truth.txt must decode without error in the model, except that a block
+# detected alone may miss its last symbol for lack of tail steps.
+def check_decoded(name, core, frames, starts):
+    failures = []
+    for segment_index, segment in enumerate(core.segments):
+        for block in segment.blocks:
+            if block.result is None:
+                continue
+            label = f"segment {segment_index} block of frame {block.frame.number}"
+            sent = symbols_sent(block.frame, frames, starts)
+            if sent is None:
+                failures.append(f"{label}: no symbols sent to compare with")
+                continue
+            wrong = [n for n, (have, want) in enumerate(zip(block.result.symbols, sent)) if have != want]
+            if block.next is None and wrong == [c.SYMBOLS_DATA - 1]:
+                continue
+            if wrong:
+                failures.append(f"{label}: {len(wrong)} symbols wrong, first {wrong[0]}")
+    if failures:
+        raise SystemExit(f"{name}: the model does not decode every block\n  " + "\n  ".join(failures))
 
 
 # channels
@@ -187,6 +248,17 @@ def interfered(sigma, first_word, last_word, power):
 HIGH_SNR_SIGMA = 10
 MIDDLE = 150
 FRAME_WORDS = c.WORDS_FRAME
+LOST_PILOT_WORDS = 20
+
+# scale steps
+NOISE_STEP_FRAMES = 8
+NOISE_STEP_MAGNITUDES = (600, 450)
+CALM_SIGMA = 3
+NOISY_SIGMA = 4.5
+GAIN_STEP_SIGMA = 4
+GAIN_STEP_MAGNITUDES = ((500, 380), (707, 537))
+GAIN_STEP_FRAME = 10
+GAIN_STEP_WORD = c.WORDS_PILOT + c.WORDS_DATA // 2
 
 
 def trailing_pilot(**fields):
@@ -292,6 +364,44 @@ def case_interferer():
                  notes=notes)
 
 
+def case_tail_slots():
+    # each cut frame keeps its pilot block; the frame after one cut with no block waiting must not take the slot
+    # whose tail words the waiting block reads at step 128
+    frames = [frame_spec() for _ in range(2)]
+    frames += [frame_spec(emit=c.WORDS_PILOT), frame_spec(emit=c.WORDS_PILOT)]
+    frames += [frame_spec() for _ in range(2)]
+    frames += [frame_spec(emit=c.WORDS_PILOT), frame_spec(emit=LOST_PILOT_WORDS), frame_spec(emit=c.WORDS_PILOT)]
+    frames += [frame_spec() for _ in range(2)] + [trailing_pilot()]
+    notes = ["frames 2 and 3 end after their pilot blocks, so frame 4 starts while block 1 still waits to read",
+             "frame 2's pilot words 0 to 3 at step 128; frame 6 ends after its pilot block, frame 7 after word "
+             f"{LOST_PILOT_WORDS - 1}",
+             "(pilot block lost) and frame 8 after its pilot block, so frame 9 starts while block 5 waits for",
+             "frame 6's pilot words 0 to 3"]
+    return build("tail_slots", 14, frames, static(HIGH_SNR_SIGMA), gap=4, notes=notes, decoded=True)
+
+
+def scale_channel(rng):
+    channel = Channel(rng, CALM_SIGMA, magnitudes=NOISE_STEP_MAGNITUDES)
+    for frame in range(NOISE_STEP_FRAMES):
+        channel.add_noise_step(frame, (CALM_SIGMA, CALM_SIGMA if frame % 2 == 0 else NOISY_SIGMA))
+    channel.add_noise_step(NOISE_STEP_FRAMES, (GAIN_STEP_SIGMA, GAIN_STEP_SIGMA))
+    channel.add_gain_step(NOISE_STEP_FRAMES, GAIN_STEP_MAGNITUDES[0])
+    channel.add_gain_step(GAIN_STEP_FRAME, GAIN_STEP_MAGNITUDES[1], GAIN_STEP_WORD)
+    return channel
+
+
+def case_scale_steps():
+    frames = [frame_spec() for _ in range(GAIN_STEP_FRAME + 3)] + [trailing_pilot()]
+    notes = [f"frames 0 to {NOISE_STEP_FRAMES - 1}: gains {NOISE_STEP_MAGNITUDES[0]} and {NOISE_STEP_MAGNITUDES[1]} "
+             f"LSB, noise {CALM_SIGMA} LSB on antenna 0, and on antenna 1 {CALM_SIGMA} LSB in even frames and "
+             f"{NOISY_SIGMA} LSB in odd ones;",
+             f"from frame {NOISE_STEP_FRAMES}: gains {GAIN_STEP_MAGNITUDES[0][0]} and {GAIN_STEP_MAGNITUDES[0][1]} "
+             f"LSB with noise {GAIN_STEP_SIGMA} LSB, and both gains 3 dB up to {GAIN_STEP_MAGNITUDES[1][0]} and "
+             f"{GAIN_STEP_MAGNITUDES[1][1]} LSB",
+             f"from word {GAIN_STEP_WORD} of frame {GAIN_STEP_FRAME}, in the middle of its data block"]
+    return build("scale_steps", 26, frames, scale_channel, notes=notes, decoded=True)
+
+
 CASE_BUILDERS = {
     "workload": case_workload,
     "nominal_static": case_nominal_static,
@@ -303,6 +413,8 @@ CASE_BUILDERS = {
     "core_reset": case_core_reset,
     "ring_reset": case_ring_reset,
     "interferer": case_interferer,
+    "tail_slots": case_tail_slots,
+    "scale_steps": case_scale_steps,
 }
 
 
