@@ -110,7 +110,8 @@ top = "mlsd_tb"
 files = ["tb/release_1_5/mlsd_tb.sv"]
 plusargs = ["+case=workload", "+case=nominal_static", "+case=nominal_turning", "+case=settings_every_frame",
             "+case=tready_random", "+case=backpressure", "+case=frame_errors", "+case=core_reset", "+case=ring_reset",
-            "+case=interferer", "+case=self_test", "+case=self_test_traffic"]
+            "+case=interferer", "+case=self_test", "+case=self_test_traffic", "+case=tail_slots +truth",
+            "+case=scale_steps +truth"]
 
 [[extra_bench]]                # tests of the gated register banks, one run for each kind of bank
 top = "gating_tb"

@@ -158,6 +158,15 @@ module mlsd_tb;
   int status_alone;
   int status_long;
 
+  // symbols sent, checked with +truth against every block that comes out
+  bit           truth_check;
+  int           truth_segment[$];
+  int           truth_frame[$];
+  logic [255:0] truth_packet[$];
+  int           axis_truth[$];
+  bit           axis_truth_done[$];
+  int           truth_blocks_wrong;
+
   // shared with the monitors, written with nonblocking assignments
   int  words_since_reset;
   bit  monitors_on;
@@ -433,6 +442,100 @@ module mlsd_tb;
     end
     tent_segment_end.push_back(tent_symbols.size());
     $fclose(file);
+  endtask
+
+  // a truth line's symbols packed as the block's bytes on the stream, byte 0 first and symbol 4j in its low bits
+  task automatic load_truth();
+    int    file;
+    int    code;
+    string line;
+    string first_field;
+    string symbols;
+    int    segment;
+    int    frame;
+    int    value;
+    int    search;
+    logic [255:0] packet;
+
+    file = $fopen({case_path, "/truth.txt"}, "r");
+    if (file == 0) begin
+      report_error({"cannot open ", case_path, "/truth.txt"});
+      finish_run();
+    end
+    while ($fgets(line, file) != 0) begin
+      first_field = "";
+      code = $sscanf(line, "%s", first_field);
+      if (code != 1 || first_field == "" || first_field[0] == "#") continue;
+      code = $sscanf(line, "%d %d %s", segment, frame, symbols);
+      if (code != 3 || symbols.len() != BLOCK_STEPS) begin
+        report_error({"bad truth line: ", line});
+        continue;
+      end
+      packet = '0;
+      for (int n = 0; n < BLOCK_STEPS; n++) begin
+        value = symbols[n] - "0";
+        if (value < 0 || value > 3) begin
+          report_error({"bad truth line: ", line});
+          break;
+        end
+        packet[248 - 8 * (n / 4) + 2 * (n % 4) +: 2] = 2'(value);
+      end
+      truth_segment.push_back(segment);
+      truth_frame.push_back(frame);
+      truth_packet.push_back(packet);
+    end
+    $fclose(file);
+
+    // each expected block takes the next truth line of its segment and frame, since frame numbers wrap at 16
+    search = 0;
+    segment = 0;
+    for (int index = 0; index < axis_expected.size(); index++) begin
+      while (segment < axis_segment_end.size() - 1 && index >= axis_segment_end[segment]) segment++;
+      axis_truth.push_back(-1);
+      axis_truth_done.push_back(1'b0);
+      for (int candidate = search; candidate < truth_packet.size(); candidate++) begin
+        if (truth_segment[candidate] == segment && truth_frame[candidate] == axis_expected_frame[index]) begin
+          axis_truth[index] = candidate;
+          search = candidate + 1;
+          break;
+        end
+      end
+      if (axis_truth[index] < 0) begin
+        report_error($sformatf("block %0d (frame %0d) of expected_axis.txt has no line in truth.txt", index,
+                               axis_expected_frame[index]));
+      end
+    end
+    if (axis_expected.size() == 0) begin
+      report_error("no block to check against truth.txt");
+    end
+  endtask
+
+  task automatic truth_compare(input logic [255:0] packet, input int index);
+    int wrong;
+    int first_wrong;
+    int last_wrong;
+    logic [255:0] sent;
+
+    if (!truth_check || axis_truth[index] < 0) return;
+    sent = truth_packet[axis_truth[index]];
+    wrong = 0;
+    first_wrong = -1;
+    last_wrong = -1;
+    for (int n = 0; n < BLOCK_STEPS; n++) begin
+      if (packet[248 - 8 * (n / 4) + 2 * (n % 4) +: 2] !== sent[248 - 8 * (n / 4) + 2 * (n % 4) +: 2]) begin
+        wrong++;
+        if (first_wrong < 0) first_wrong = n;
+        last_wrong = n;
+      end
+    end
+    axis_truth_done[index] = 1'b1;
+    $display("truth: block %0d (frame %0d) has %0d of %0d symbols wrong", index, axis_expected_frame[index], wrong,
+             BLOCK_STEPS);
+    if (wrong != 0) begin
+      truth_blocks_wrong++;
+      report_error($sformatf("block %0d (frame %0d) differs from truth.txt in %0d symbols, from symbol %0d to %0d",
+                             index, axis_expected_frame[index], wrong, first_wrong, last_wrong));
+    end
   endtask
 
   task automatic load_status();
@@ -1198,6 +1301,11 @@ module mlsd_tb;
         break;
       end
     end
+    if (found >= 0) begin
+      truth_compare(axis_packet, found);
+    end else if (axis_next < segment_end) begin
+      truth_compare(axis_packet, axis_next);
+    end
     if (found == axis_next) begin
       axis_next++;
       axis_received_segment++;
@@ -1312,6 +1420,7 @@ module mlsd_tb;
   int     tent_next;
   int     tent_step;
   int     tent_blocks_done;
+  int     tent_block_differs;
   int     step_cycles_max;
   int     step_blocks_measured;
   longint tent_last_cycle;
@@ -1371,13 +1480,22 @@ module mlsd_tb;
           end else begin
             expected_symbol = hex_value(tent_symbols[tent_next][tent_step]);
             expected_phase = hex_value(tent_phases[tent_next][tent_step]);
+            if (tent_step == 0) begin
+              tent_block_differs = 0;
+            end
+
+            // the first differing pulse of a block is an error and the others are counted, so that one wrong
+            // block does not use up the error limit before its bytes come out
             if (fe_tent_first !== (tent_step == 0) ||
                 fe_tent_frame !== 4'(tent_expected_frame[tent_next]) ||
                 fe_tent_symbol !== 2'(expected_symbol) ||
                 fe_tent_phase !== 4'(expected_phase)) begin
-              report_error($sformatf("tentative pulse %0d of block %0d: first %b frame %0d symbol %0d phase %0d, expected first %b frame %0d symbol %0d phase %0d",
-                                     tent_step, tent_next, fe_tent_first, fe_tent_frame, fe_tent_symbol, fe_tent_phase,
-                                     tent_step == 0, tent_expected_frame[tent_next] % 16, expected_symbol, expected_phase));
+              if (tent_block_differs == 0) begin
+                report_error($sformatf("tentative pulse %0d of block %0d: first %b frame %0d symbol %0d phase %0d, expected first %b frame %0d symbol %0d phase %0d",
+                                       tent_step, tent_next, fe_tent_first, fe_tent_frame, fe_tent_symbol, fe_tent_phase,
+                                       tent_step == 0, tent_expected_frame[tent_next] % 16, expected_symbol, expected_phase));
+              end
+              tent_block_differs++;
             end
             if (tent_step != 0) begin
               if (int'(cycle - tent_last_cycle) > step_cycles_max) begin
@@ -1387,6 +1505,9 @@ module mlsd_tb;
             tent_last_cycle = cycle;
             tent_step++;
             if (tent_step == BLOCK_STEPS) begin
+              if (tent_block_differs != 0) begin
+                $display("tentative block %0d: %0d of %0d pulses differ", tent_next, tent_block_differs, BLOCK_STEPS);
+              end
               tent_step = 0;
               tent_next++;
               tent_blocks_done++;
@@ -1778,6 +1899,15 @@ module mlsd_tb;
     end
     $display("blocks received %0d, missing %0d; tentative blocks %0d", axis_received_segment, missing,
              tent_blocks_done);
+    if (truth_check) begin
+      for (int index = 0; index < axis_expected.size(); index++) begin
+        if (axis_truth[index] >= 0 && !axis_truth_done[index]) begin
+          report_error($sformatf("block %0d (frame %0d) never came out to be checked against truth.txt", index,
+                                 axis_expected_frame[index]));
+        end
+      end
+      $display("truth: %0d blocks wrong", truth_blocks_wrong);
+    end
 
     // counters over the ring, once the last push has settled
     repeat (200) @(negedge clk);
@@ -1832,6 +1962,7 @@ module mlsd_tb;
     tent_next = 0;
     tent_step = 0;
     tent_blocks_done = 0;
+    tent_block_differs = 0;
     step_cycles_max = 0;
     step_blocks_measured = 0;
     tent_last_cycle = 0;
@@ -1872,6 +2003,11 @@ module mlsd_tb;
     load_axis();
     load_tent();
     load_status();
+    truth_check = $test$plusargs("truth");
+    truth_blocks_wrong = 0;
+    if (truth_check) begin
+      load_truth();
+    end
     if (mbist_file_needed) begin
       load_mbist();
     end
