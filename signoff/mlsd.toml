@@ -190,3 +190,15 @@ name = "mbist_compare_odd"
 patch = "tests/faults/mbist_compare_odd.patch"
 command = "tests/mbist/run.sh"
 says = "FAIL own.blk_ram0.stuck1"
+
+[[fault]]                      # the slot rule's own assertions would stop the run before the block's bytes come out
+name = "slot_after_unserved"
+patch = "tests/faults/slot_after_unserved.patch"
+command = "tests/bench/release_run.sh '+case=tail_slots +truth +verilator+noassert'"
+says = "block 1 (frame 1) differs from truth.txt in 4 symbols, from symbol 124 to 127"
+
+[[fault]]
+name = "scale_first_endpoint"
+patch = "tests/faults/scale_first_endpoint.patch"
+command = "tests/bench/release_run.sh '+case=scale_steps +truth'"
+says = "block 0 (frame 0) differs from truth.txt in 14 symbols"

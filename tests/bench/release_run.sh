@@ -38,7 +38,7 @@ fi
 
 failed=0
 for plusargs in $(echo "$runs" | tr ' ' ','); do
-  name=$(echo "$plusargs" | tr -d '+')
+  name=$(echo "$plusargs" | tr -d '+' | tr '/' '_')
   log="$out/$name.log"
   start=$(date +%s.%N)
   "$out/obj/Vmlsd_tb" $(echo "$plusargs" | tr ',' ' ') +period_ns="$period" > "$log" 2>&1 || true
