@@ -365,8 +365,8 @@ def case_interferer():
 
 
 def case_tail_slots():
-    # each cut frame keeps its pilot block; the frame after one cut with no block waiting must not take the slot
-    # whose tail words the waiting block reads at step 128
+    # A cut frame keeps its pilot block. The frame after one cut with no block waiting must not take the slot whose
+    # tail words the waiting block reads at step 128.
     frames = [frame_spec() for _ in range(2)]
     frames += [frame_spec(emit=c.WORDS_PILOT), frame_spec(emit=c.WORDS_PILOT)]
     frames += [frame_spec() for _ in range(2)]
