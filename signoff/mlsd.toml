@@ -110,7 +110,8 @@ top = "mlsd_tb"
 files = ["tb/release_1_5/mlsd_tb.sv"]
 plusargs = ["+case=workload", "+case=nominal_static", "+case=nominal_turning", "+case=settings_every_frame",
             "+case=tready_random", "+case=backpressure", "+case=frame_errors", "+case=core_reset", "+case=ring_reset",
-            "+case=interferer", "+case=self_test", "+case=self_test_traffic"]
+            "+case=interferer", "+case=self_test", "+case=self_test_traffic", "+case=tail_slots +truth",
+            "+case=scale_steps +truth"]
 
 [[extra_bench]]                # tests of the gated register banks, one run for each kind of bank
 top = "gating_tb"
@@ -189,3 +190,15 @@ name = "mbist_compare_odd"
 patch = "tests/faults/mbist_compare_odd.patch"
 command = "tests/mbist/run.sh"
 says = "FAIL own.blk_ram0.stuck1"
+
+[[fault]]                      # the slot rule's own assertions would stop the run before the block's bytes come out
+name = "slot_after_unserved"
+patch = "tests/faults/slot_after_unserved.patch"
+command = "tests/bench/release_run.sh '+case=tail_slots +truth +verilator+noassert'"
+says = "block 1 (frame 1) differs from truth.txt in 4 symbols, from symbol 124 to 127"
+
+[[fault]]
+name = "scale_first_endpoint"
+patch = "tests/faults/scale_first_endpoint.patch"
+command = "tests/bench/release_run.sh '+case=scale_steps +truth'"
+says = "block 0 (frame 0) differs from truth.txt in 14 symbols"
