@@ -1,0 +1,69 @@
+Slot rule and block scale
+=========================
+
+Two defects of commit 295384a delivered wrong symbols at legal input with nothing counted. Both were in the RTL and
+in the specification and reference model that it follows, and both were mended in one change, followed by a new
+layout run and sign-off.
+
+Causes and mends
+----------------
+
+*Tail words overwritten.* ``frame_ctl`` toggled the pilot RAM slot at every accepted ``fe_sof`` except after a frame
+whose pilot block was lost. A frame cut after its pilot block (``fe_sof`` on word 48 to 303) while no block waited
+for it still handed the other slot to the next frame. After two such cuts in a row, or a lost pilot block and then a
+cut, the frame after them took the slot of the frame whose pilot words 0 to 3 a waiting block reads at step 128, about
+265 cycles after that pilot block, while the block read them about 1,460 cycles after it. The slot now toggles only
+after a frame whose slot serves a block: a complete frame, or one whose pilot block a waiting block was detected
+with (*gorizia-mlsd specification*, Memories, which bounds when a waiting block's slots can be taken again). Two
+assertions in ``frame_ctl`` check that no tail word or estimate is written into a slot that a block still needs;
+only they read the flops behind them, so synthesis removes those flops.
+
+*Branch metrics saturated.* The block scale came from the first endpoint's product ``dA`` alone, while the weights
+move from ``A`` to ``B`` across the block, and the adjugate weights carry each pilot block's determinant, so ``B`` is
+often 1.3 to 2 times ``A`` in an unchanged channel. The range stated for ``scale_adj = 0`` (amplitude 256 to 512)
+left no headroom either: the best correlation ``C'`` reaches the 9-bit limit at an amplitude of about 510. The scale
+now comes from the larger of ``dA`` and ``dB``, the second endpoint's product taken from its own weights and gains,
+with one bit more of headroom (``t = bitlen(max(dA, dB)) - 11 + scale_adj``), so the larger endpoint combines to an
+amplitude of 127 to 254 and ``C'`` stays below about 128 (*gorizia-mlsd specification*, Combiner, Scale). In the
+combiner ``dB`` takes the set-up multipliers for four more steps after the angle search, so the set-up runs 39 steps
+in place of 38 and the start-up grows by one cycle.
+
+Tests
+-----
+
+Each defect has a test in the project's own testbench that fails on 295384a and passes after the mend
+(``slot_and_scale_tests.rst``): ``tail_slots`` (blocks 1 and 5 miss symbols 124 to 127 and 125 to 126 before, none
+after) and ``scale_steps`` with a noise step every frame and a 3 dB gain step (blocks 0, 2, 4, 6 and 10 miss 14, 13,
+17, 41 and 26 symbols before, none after), both checked against the symbols sent. The faults ``slot_after_unserved``
+and ``scale_first_endpoint`` of the sign-off configuration put each defect back and must be caught. The unit and
+model tests are in ``unit_slot_scale.rst``: the combiner's twelve directed scale cases fail nine of twelve before,
+and the ``frame_ctl`` testbench finds 26 frames in the wrong slot before.
+
+The expected outputs of every bench case, of the gating bench and of the self-test cases were written again from the
+mended model. Their stimulus, truth and status files are unchanged. The locked ``tests/cases/README.rst`` still gives
+the former error counts of three cases. With the mended model ``settings_every_frame`` has 38 errors in its block with
+``scale_adj = -2`` and none in the one with -1 (21 and 9 before), three of the four blocks of ``frame_errors`` that
+are detected alone miss their last symbol (two before), and ``interferer`` has none (8 before). The project's own
+copy, ``tb/release_1_5/cases_README.rst``, gives the new counts.
+
+Static channel
+--------------
+
+``python3 model/static_channel.py`` decodes 400 frames for each of the seeds 201 to 212 on a static channel (gains
+600 and 450 LSB, 4 LSB of noise per part) with the reference model alone, and lists each block with errors.
+``--model`` runs the model of another checkout.
+
+=======================  ======  =======================================================================
+model                    blocks  blocks with errors (seed/block: wrong symbols)
+=======================  ======  =======================================================================
+295384a                  4,800   11: 202/272: 13, 202/326: 16, 206/59: 11, 207/205: 24, 207/212: 2,
+                                 207/275: 7, 207/384: 13, 208/93: 11, 211/32: 7, 211/257: 2, 212/208: 18
+mended                   4,800   5: 206/59: 11, 207/212: 2, 207/275: 7, 207/384: 13, 211/257: 2
+=======================  ======  =======================================================================
+
+The mend removes the six blocks that failed by saturation and adds none. The five blocks left fail alike under both
+scales, and they do not come from the scale. With no noise at all (``--sigma 0``) the three blocks of seed 207 still
+fail in the same symbols, and for blocks 206/59 and 207/384 the model, with ``t`` forced from 10 to 14, gives the
+same errors at two or three adjacent values of ``t`` and none at another. They are a residual error floor of the
+reduced 64-state trellis, about one block in a thousand at this signal-to-noise ratio, many of them in the last
+symbols before the tail steps. It was not studied further and stays open.
