@@ -104,3 +104,9 @@ mutants-15d,mutation_survivors.rst,76967c8 (revised self-test),mutant draw witho
 randstart-r15,mbist.rst,8ec025e (revised self-test),both testbenches from a random start state with assertions compiled in: 66 of 66 runs pass (seeds 1 to 3),,,,,,
 signoff-s1,mbist.rst,0e158ee (revised self-test),make signoff SIGNOFF_FLAGS=--record: SIGNOFF PASS 30 passed (record written); own scripts pass but the notes tables (renewed after),0.042,0,0.051,0,0,1171389
 signoff-s2,mbist.rst,ea29f69 (revised self-test),make signoff on a clean clone with an empty build folder: SIGNOFF PASS 31 passed; record 16 of 16; handed off from a clean tree; every own script passes; 34 min 40 s,0.042,0,0.051,0,0,1171389
+tent-latency,interface_notes.rst,1040b6d (slot and scale mends),tentative decisions after their symbol in nominal_static: 1740-1994 / 1484-1992 / 1228-1990 cycles at 8 / 12 / 16 lanes,,,,,,
+tests-slot-scale,slot_and_scale_tests.rst,7070648 (slot and scale mends),tail_slots and scale_steps against the symbols sent: every block as sent; on 295384a 2 and 5 blocks wrong,,,,,,
+unit-slot-scale,unit_slot_scale.rst,9690a43 (slot and scale mends),unit and model tests: combiner scale 12 of 12 and frame_ctl slots pass; on 295384a 9 of 12 and 26 frames in the wrong slot,,,,,,
+static-channel,slot_and_scale.rst,a2a6776 (slot and scale mends),model on a static channel: 5 of 4800 blocks with errors against 11 on 295384a's model,,,,,,
+route-l1,slot_and_scale.rst,a2a6776 (slot and scale mends),new layout from synthesis: flow's timing after its routed ECO stage,0.117,0,0.040,0,0,1174998
+signoff-l1,slot_and_scale.rst,a2a6776 (slot and scale mends),make signoff SIGNOFF_FLAGS=--record: SIGNOFF PASS 30 passed (record written); own scripts pass but the notes tables (renewed after),0.072,0,0.025,0,0,1174998

@@ -67,3 +67,44 @@ fail in the same symbols, and for blocks 206/59 and 207/384 the model, with ``t`
 same errors at two or three adjacent values of ``t`` and none at another. They are a residual error floor of the
 reduced 64-state trellis, about one block in a thousand at this signal-to-noise ratio, many of them in the last
 symbols before the tail steps. It was not studied further and stays open.
+
+Layout and sign-off
+-------------------
+
+The change reaches the combiner's set-up schedule and adds seven flops (``frame_serves`` in ``frame_ctl`` and the
+6-bit ``length_a`` in the combiner), so the block was laid out anew from synthesis rather than by an ECO, with the
+flow, constraints, floorplan, pins and supply straps unchanged. Synthesis gives 70,307 cells and 7,866 flops, against
+70,162 cells and 7,859 flops before, and equivalence of the placed netlist with the RTL passes. ``make place`` took
+24 s and ``make route views`` 3 min 30 s on eight threads. Detailed routing ended with no violation, and the flow's own
+timing on the router's extraction after its routed ECO stage read +0.117 ns of setup at the slow corner and +0.040 ns
+of hold at the fast one. The picture is
+``slot_and_scale_routed.png``.
+
+Run L1 is ``make signoff SIGNOFF_FLAGS=--record`` on commit a2a6776, eight threads, 26 min for the sign-off command
+and its own scripts. It gave SIGNOFF PASS with 30 checks passed and wrote its 14 figures to ``signoff.csv``. Every own
+script passed (routed floorplan and scan check, clock fanout with 1,213 nets of at most eight pins and the five
+memories on leaves of their own, scan shift of 7,866 of 7,866 flops in 8 chains behind 138 gates, reset-X, targets,
+views, footprint, power sources) except the notes tables, which differed from the former layout's in all nine, as
+they must, and were written again from L1's reports (commit 1737e13).
+
+=========================================  ===========================  ===========================
+figure                                     former layout (S1)           L1
+=========================================  ===========================  ===========================
+setup, slow corner                         +0.042 ns                    +0.072 ns
+hold, fast / slow corner                   +0.051 / +0.218 ns           +0.025 / +0.247 ns
+power, sustained workload                  45.56 mW                     45.18 mW
+clock network                              9.59 mW                      9.85 mW
+standard-cell area, utilisation            1,171,389 um2, 51.68%        1,174,998 um2, 51.80%
+``clk`` skew, port skew, pin slew          0.299 ns, 0.166 ns, 54.2 ps  0.267 ns, 0.110 ns, 53.1 ps
+``clk`` insertion, slow / fast             1.821 / 0.756 ns             1.810 / 0.756 ns
+static IR drop                             0.051%                       0.048%
+least port slack through the views         +0.016 ns                    +0.048 ns (``m_axis_tready``)
+mutants, coverage (lines / branches)       26 of 30, 17 of 20;          26 of 30, 18 of 20;
+                                           99.44% / 96.20%              99.45% / 96.24%
+=========================================  ===========================  ===========================
+
+The worst setup path enters at ``m_axis_tready`` and ends in the output skid buffer. The worst hold path is the
+pilot memory wrapper's ``write_data_q[40]`` from its ``write_q`` at the fast corner. On L1's extraction
+(``make clock-groups``) the memories' clocks lead their read registers by 0.27 to 0.36 ns at the slow corner and
+0.11 to 0.17 ns at the fast one, with read setup of +0.214 ns or more and input hold of +0.055 ns or more, and the
+port registers sit 0.048 ns after the registers' mean arrival.
