@@ -1393,8 +1393,9 @@ the first row. The layout adds the fourth item and the scan flops; the figures a
      - 21,000
      - 12,617
 
-The whole design synthesizes to 973,053 um2, 15,380 um2 more than release 1.4. The other 2,763 um2 lie in units whose
-RTL did not change, because synthesis optimises the netlist as a whole.
+With the self-test the whole design synthesized to 973,053 um2 (commit 3692347), 15,380 um2 more than release 1.4.
+The other 2,763 um2 lay in units whose RTL did not change, because synthesis optimises the netlist as a whole. The
+mends of the slot rule and the block scale bring it to 975,306 um2.
 
 At placement the budget is 18,000 um2: the first three items and 2,000 um2 of distribution buffers, since the clock
 leaves and hold cells come with the tree. The floorplan check adds it to release 1.0's plan of 1,118,000 um2 of placed

@@ -107,4 +107,5 @@ The worst setup path enters at ``m_axis_tready`` and ends in the output skid buf
 pilot memory wrapper's ``write_data_q[40]`` from its ``write_q`` at the fast corner. On L1's extraction
 (``make clock-groups``) the memories' clocks lead their read registers by 0.27 to 0.36 ns at the slow corner and
 0.11 to 0.17 ns at the fast one, with read setup of +0.214 ns or more and input hold of +0.055 ns or more, and the
-port registers sit 0.048 ns after the registers' mean arrival.
+port registers sit 0.048 ns after the registers' mean arrival. ``make power-selftest`` on L1's layout reads
+52.961 mW over the first self-test of the ``self_test`` run (12,425 to 44,350 ns), against 52.437 mW before.
