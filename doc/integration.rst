@@ -4,97 +4,100 @@ Integration notes
 gorizia-mlsd is one hardened block, ``mlsd``, placed once in the receiver. These notes are for the owner of the
 receiver's top level. Ports, registers and protocols are specified in *gorizia-mlsd interface*; the hand-off set is
 built by ``make signoff`` and listed at the end. The notes describe the self-test layout of release 1.5, which is
-release 1.4 with the memory self-test of *gorizia-mlsd specification*, section Release 1.5, as main builds it. This
-layout is signed off on main, but it is not yet a release. Release 1.5 follows only when its testbench
-(``tb/release_1_5/``) takes the locked testbench's place, and until then the released block is release 1.4 (commit
-c4c8442). The layout figures come from the sign-off run S1 (``runs/mbist.rst``, Sign-off of main), ``make signoff
-SIGNOFF_FLAGS=--record`` on commit 0e158ee, unless another run is named. The tables taken from S1's reports are
-generated into ``doc/tables/`` by ``make notes-tables`` (``scripts/notes/``), and where they name the release run they
-mean S1. ``make signoff`` writes them again from its own run and fails where one differs from the committed table, as
-S1 did against release 1.4's tables before they were written from S1 (commit c97e29a). What changed at releases 1.0 to
-1.4 is in ``doc/releases.rst``.
+release 1.4 with the memory self-test of *gorizia-mlsd specification*, section Release 1.5, and with the mended pilot
+RAM slot rule and block scale (``runs/slot_and_scale.rst``), as main builds it. This layout is signed off on main, but
+it is not yet a release. Release 1.5 follows only when its testbench (``tb/release_1_5/``) takes the locked
+testbench's place, and until then the released block is release 1.4 (commit c4c8442). The layout figures come from
+the sign-off run L1 (``runs/slot_and_scale.rst``, Layout and sign-off), ``make signoff SIGNOFF_FLAGS=--record`` on
+commit a2a6776, unless another run is named. The tables taken from L1's reports are generated into ``doc/tables/`` by
+``make notes-tables`` (``scripts/notes/``), and where they name the release run they mean L1. ``make signoff`` writes
+them again from its own run and fails where one differs from the committed table, as L1 did against the former
+layout's tables (run S1 of ``runs/mbist.rst``) before they were written from L1 (commit 1737e13). What changed at
+releases 1.0 to 1.4 is in ``doc/releases.rst``.
 
 Changes from release 1.4
 ------------------------
 
 The self-test layout adds the memory self-test (*gorizia-mlsd interface*, Memory self-test) to release 1.4 (commit
-c4c8442). It keeps release 1.4's outline, pins, pin order, supply straps, macro places, port budgets and constraints
-by mode, to which the self-test adds one bound (below), and it is implemented anew from synthesis. While no test is
-requested, every port and register of release 1.4 keeps its cycle behaviour. It is a physical drop-in: ``make
-footprint-check`` held S1's abstract to release 1.0's outline, 113 signal pins and supply shapes. It is not a timing
-drop-in, and every view is issued anew. The figures are those of S1 and, for release 1.4, of its release run
-(``runs/release_1_4.rst``); both corners are the sign-off corners (slow 1.08 V, 125 C; fast 1.32 V, -40 C).
+c4c8442) and mends two of release 1.4's rules (below). It keeps release 1.4's outline, pins, pin order, supply straps,
+macro places, port budgets and constraints by mode, to which the self-test adds one bound (below), and it is
+implemented anew from synthesis. While no test is requested, every port and register of release 1.4 keeps its cycle
+behaviour, except where the two mends change it. It is a physical drop-in: ``make footprint-check`` held L1's abstract
+to release 1.0's outline, 113 signal pins and supply shapes. It is not a timing drop-in, and every view is issued
+anew. The figures are those of L1 and, for release 1.4, of its release run (``runs/release_1_4.rst``); both corners
+are the sign-off corners (slow 1.08 V, 125 C; fast 1.32 V, -40 C).
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - release 1.4 (c4c8442)
-     - self-test layout of release 1.5 (S1)
+     - self-test layout of release 1.5 (L1)
    * - registers at 0x08 to 0x0B
      - unused, read 0
      - MBIST_CONTROL, MBIST_STATUS, MBIST_SIGNATURE0, MBIST_SIGNATURE1
    * - ``clk`` mean insertion delay, slow / fast
      - 1.720 / 0.727 ns
-     - 1.821 / 0.756 ns
+     - 1.810 / 0.756 ns
    * - ``ring_clk`` mean insertion delay, slow / fast
      - 0.831 / 0.359 ns
-     - 0.856 / 0.357 ns
+     - 0.882 / 0.366 ns
    * - ``clk`` reference register of the views' constraints, slow / fast, without derates
      - ``u_frame_ctl.u_blk_ram1.read_data[42]``, 1.669 / 0.671 ns
-     - ``u_acs_array.u_pm_regfile.g_entry[62].value[8]``, 1.773 / 0.703 ns
+     - ``u_bmu_corr.x1_im[0]``, 1.763 / 0.701 ns
    * - ``ring_clk`` reference register, slow / fast, without derates
      - ``u_cfg_sync.status_noise1[1]``, 0.822 / 0.347 ns
-     - ``u_cfg_sync.status_long[7]``, 0.850 / 0.344 ns
+     - ``u_cfg_sync.hold_scale[1]``, 0.875 / 0.355 ns
    * - ``clk`` skew, port skew (sign-off, slow)
      - 0.276 ns, 0.120 ns
-     - 0.299 ns, 0.166 ns
+     - 0.267 ns, 0.110 ns
    * - port registers' mean arrival against all registers' mean, slow / fast (``make clock-groups`` on sign-off's
        extraction)
      - -0.013 / -0.034 ns
-     - +0.003 / +0.006 ns
+     - +0.048 / +0.005 ns
    * - clock tree buffers below and above the first-level buffers
      - 1,418: 4 ``sg13g2_buf_16``, 1,028 ``sg13g2_buf_8``, 368 ``sg13g2_buf_4``, 18 ``sg13g2_buf_2``
-     - 1,445: 2 ``sg13g2_buf_16``, 1,175 ``sg13g2_buf_8``, 233 ``sg13g2_buf_4`` (7 of them on the memories' clocks),
-       35 ``sg13g2_buf_2``
+     - 1,427: 2 ``sg13g2_buf_16``, 1,231 ``sg13g2_buf_8``, 183 ``sg13g2_buf_4`` (10 of them on the memories' clocks),
+       11 ``sg13g2_buf_2``
    * - clock gates, scan flops, chains
      - 136, 7,732, chains of 1,082 to 1,084 and 150 flops
-     - 138, 7,859, chains of 1,096 to 1,099 and 181 flops
+     - 138, 7,866, chains of 1,097 to 1,101 and 181 flops
    * - memories' clocks ahead of their read registers, slow / fast
      - 0.270 to 0.378 / 0.117 to 0.173 ns
-     - 0.227 to 0.388 / 0.070 to 0.170 ns
+     - 0.272 to 0.359 / 0.111 to 0.174 ns
    * - worst setup slack, slow corner, at 6.25 ns
      - +0.125 ns
-     - +0.042 ns
+     - +0.072 ns
    * - worst hold slack, fast / slow corner
      - +0.051 / +0.140 ns
-     - +0.051 / +0.218 ns
+     - +0.025 / +0.247 ns
    * - power on the sustained workload, typical corner; in the clock network
      - 44.6 mW; 9.1 mW
-     - 45.6 mW; 9.6 mW
+     - 45.2 mW; 9.8 mW
    * - standard-cell area, utilisation with the memories
      - 1,154,630 um2, 51.13%
-     - 1,171,389 um2, 51.68%
+     - 1,174,998 um2, 51.80%
    * - hold cells
      - 1,068
-     - 975
+     - 922
    * - static drop
      - 0.059%
-     - 0.051%
+     - 0.048%
 
-In S1 the worst setup path at the slow corner enters at a west input (``fe_sample[26]``), and the worst hold path at
-the fast corner runs from the self-test's sequencer to a memory's test input (``A_BIST_DIN[0]`` of
-``u_traceback.u_dec_ram1``).
+In L1 the worst setup path at the slow corner enters at the east input ``m_axis_tready``, through the delay cell that
+hold repair placed behind it, and ends at the output register's skid entry (``u_axis_out.skid_entry0[6]``). The worst
+hold path at the fast corner is a scan path inside the pilot memory's wrapper, from ``write_q`` to the scan input of
+``write_data_q[40]`` (``u_frame_ctl.u_pilot_ram``).
 
-The insertion delay of ``clk`` rose by 0.101 ns at the slow corner and by 0.029 ns at the fast corner. That of
-``ring_clk`` rose by 0.025 ns at the slow corner and fell by 0.002 ns at the fast corner. Every port budget counts
-from the mean clock arrival at the registers, and the views' constraints name the reference registers above, so a
-top that balances its tree against the views' ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs takes the
-change with the views. A top balanced by hand to release 1.4's figures must move its ``clk`` balance 0.101 ns later
-at the slow corner (0.029 ns at the fast corner) and its ``ring_clk`` balance 0.025 ns later at the slow corner
-(0.002 ns earlier at the fast corner). A top that converts the budgets by hand must use the new reference registers'
-arrivals (Port timing). The west inputs, for example, may now arrive up to 4.71 + 1.861 = 6.571 ns after the clock
-edge at the block's ``clk`` pin at the slow corner, against 4.71 + 1.752 = 6.462 ns in release 1.4.
+The insertion delay of ``clk`` rose by 0.090 ns at the slow corner and by 0.029 ns at the fast corner. That of
+``ring_clk`` rose by 0.051 ns at the slow corner and by 0.007 ns at the fast corner. Every port budget counts from the
+mean clock arrival at the registers, and the views' constraints name the reference registers above, so a top that
+balances its tree against the views' ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs takes the change with
+the views. A top balanced by hand to release 1.4's figures must move its ``clk`` balance 0.090 ns later at the slow
+corner (0.029 ns at the fast corner) and its ``ring_clk`` balance 0.051 ns later at the slow corner (0.007 ns at the
+fast corner). A top that converts the budgets by hand must use the new reference registers' arrivals (Port timing).
+The west inputs, for example, may now arrive up to 4.71 + 1.851 = 6.561 ns after the clock edge at the block's ``clk``
+pin at the slow corner, against 4.71 + 1.752 = 6.462 ns in release 1.4.
 
 The netlists, the SPEF, the Liberty views and the constraints are issued anew. ``mlsd_func.sdc`` adds one exception,
 a maximum delay of one ``clk`` period (6.25 ns) through the ``A_BIST_EN`` pins of the five memories, because the
@@ -108,6 +111,14 @@ master starts a test by a write of MBIST_CONTROL and reads its result from the o
 Memory self-test). While a test waits and runs, the block accepts no ``fe_sof``, so the block of a frame in flight
 is detected alone and counted in ALONE.
 
+Two rules of release 1.4 are mended (``runs/slot_and_scale.rst``). The next frame takes the other pilot RAM slot only
+after a frame whose slot serves a block, so that a frame cut after its pilot block no longer hands the frame after it
+the slot whose tail words a waiting block still reads (*gorizia-mlsd specification*, Memories). The block scale comes
+from the larger of the two endpoints' products, with one bit more of headroom (*gorizia-mlsd specification*,
+Combiner). With ``scale_adj = 0`` the larger endpoint combines to an amplitude of 127 to 254, where release 1.4 gave
+256 to 512, and from ``scale_adj = -1`` the best branch metrics can saturate. The combiner's set-up before each block
+takes 39 steps in place of 38, one cycle more.
+
 Port slacks through the hand-off views, the block's budgets included, are the worst of each group in the functional
 mode, in ns (``make views-check``):
 
@@ -116,28 +127,28 @@ mode, in ns (``make views-check``):
 
    * - ports
      - release 1.4, setup slow / hold fast
-     - self-test layout (S1), setup slow / hold fast
+     - self-test layout (L1), setup slow / hold fast
    * - ``fe_*`` inputs
      - +0.152 / +0.055
-     - +0.016 / +0.139
+     - +0.192 / +0.090
    * - ``fe_*`` outputs
      - +0.213 / +0.149
-     - +0.145 / +0.162
+     - +0.233 / +0.099
    * - ``m_axis_tready``
      - +0.248 / +0.319
-     - +0.377 / +0.200
+     - +0.048 / +0.345
    * - ``m_axis_*`` outputs
      - +1.974 / +0.086
-     - +1.743 / +0.100
+     - +1.358 / +0.103
    * - ``ring_in_*``
      - +11.777 / +0.164
-     - +11.271 / +0.296
+     - +11.213 / +0.274
    * - ``ring_out_*``
      - +12.468 / +0.174
-     - +12.662 / +0.118
+     - +12.618 / +0.142
 
-Every port is met through the views in both directions, at both corners and in both modes. The least slack is the
-west inputs' setup, +0.016 ns at ``fe_sample[26]``, against +0.152 ns in release 1.4.
+Every port is met through the views in both directions, at both corners and in both modes. The least slack is
+``m_axis_tready``'s setup, +0.048 ns, against +0.248 ns in release 1.4.
 
 The pins' antenna figures in the abstract follow the new routing inside the block (Antenna protection).
 ``make footprint-check`` compares outline, pins and supply shapes and allows those.
