@@ -40,11 +40,11 @@ folder. The release records in ``runs/`` hold each release's runs and figures.
      - ``runs/release_1_4.rst``
 
 There is no release 1.5 yet. Its memory self-test is on main from the commits after b1d226f. The first
-implementation's layout missed the utilisation window in three attempts, and the revised self-test's layout, which
-``make signoff`` on main now builds, is signed off (run S1 of ``runs/mbist.rst``, Sign-off of main). Release 1.5
-follows when its testbench (``tb/release_1_5/``) takes the locked testbench's place. Until then the released block is
-release 1.4, built from commit c4c8442, or from b1d226f, which builds the same layout with the renewed integration
-notes (``runs/release_1_4.rst``, run M).
+implementation's layout missed the utilisation window in three attempts. The revised self-test's layout, which
+``make signoff`` on main now builds with the mended pilot RAM slot rule and block scale, is signed off (run L1 of
+``runs/slot_and_scale.rst``, Layout and sign-off). Release 1.5 follows when its testbench (``tb/release_1_5/``) takes
+the locked testbench's place. Until then the released block is release 1.4, built from commit c4c8442, or from
+b1d226f, which builds the same layout with the renewed integration notes (``runs/release_1_4.rst``, run M).
 
 The GDS of releases 1.0 and 1.1 carries the date of its build in its header, and a rebuilt GDS differs from the
 released one there alone. Their DEF and netlists are the same. The README of commit 9b8c7e7 still describes release
@@ -54,7 +54,7 @@ about an hour on eight threads, most of it in its two sign-off runs; release 1.3
 
 Releases 1.0 to 1.2 are clocked at 7.246 ns (138 MHz) and releases 1.3 and later at 6.25 ns (160 MHz). Releases 1.1 to
 1.4 keep release 1.0's outline, pins, pin order and supply straps (``make footprint-check``), so each is a physical
-drop-in for the one before it with new timing views. The self-test layout of release 1.5 keeps them too (run S1).
+drop-in for the one before it with new timing views. The self-test layout of release 1.5 keeps them too (run L1).
 
 Changes at each release
 -----------------------
