@@ -4,97 +4,100 @@ Integration notes
 gorizia-mlsd is one hardened block, ``mlsd``, placed once in the receiver. These notes are for the owner of the
 receiver's top level. Ports, registers and protocols are specified in *gorizia-mlsd interface*; the hand-off set is
 built by ``make signoff`` and listed at the end. The notes describe the self-test layout of release 1.5, which is
-release 1.4 with the memory self-test of *gorizia-mlsd specification*, section Release 1.5, as main builds it. This
-layout is signed off on main, but it is not yet a release. Release 1.5 follows only when its testbench
-(``tb/release_1_5/``) takes the locked testbench's place, and until then the released block is release 1.4 (commit
-c4c8442). The layout figures come from the sign-off run S1 (``runs/mbist.rst``, Sign-off of main), ``make signoff
-SIGNOFF_FLAGS=--record`` on commit 0e158ee, unless another run is named. The tables taken from S1's reports are
-generated into ``doc/tables/`` by ``make notes-tables`` (``scripts/notes/``), and where they name the release run they
-mean S1. ``make signoff`` writes them again from its own run and fails where one differs from the committed table, as
-S1 did against release 1.4's tables before they were written from S1 (commit c97e29a). What changed at releases 1.0 to
-1.4 is in ``doc/releases.rst``.
+release 1.4 with the memory self-test of *gorizia-mlsd specification*, section Release 1.5, and with the mended pilot
+RAM slot rule and block scale (``runs/slot_and_scale.rst``), as main builds it. This layout is signed off on main, but
+it is not yet a release. Release 1.5 follows only when its testbench (``tb/release_1_5/``) takes the locked
+testbench's place, and until then the released block is release 1.4 (commit c4c8442). The layout figures come from
+the sign-off run L1 (``runs/slot_and_scale.rst``, Layout and sign-off), ``make signoff SIGNOFF_FLAGS=--record`` on
+commit a2a6776, unless another run is named. The tables taken from L1's reports are generated into ``doc/tables/`` by
+``make notes-tables`` (``scripts/notes/``), and where they name the release run they mean L1. ``make signoff`` writes
+them again from its own run and fails where one differs from the committed table, as L1 did against the former
+layout's tables (run S1 of ``runs/mbist.rst``) before they were written from L1 (commit 1737e13). What changed at
+releases 1.0 to 1.4 is in ``doc/releases.rst``.
 
 Changes from release 1.4
 ------------------------
 
 The self-test layout adds the memory self-test (*gorizia-mlsd interface*, Memory self-test) to release 1.4 (commit
-c4c8442). It keeps release 1.4's outline, pins, pin order, supply straps, macro places, port budgets and constraints
-by mode, to which the self-test adds one bound (below), and it is implemented anew from synthesis. While no test is
-requested, every port and register of release 1.4 keeps its cycle behaviour. It is a physical drop-in: ``make
-footprint-check`` held S1's abstract to release 1.0's outline, 113 signal pins and supply shapes. It is not a timing
-drop-in, and every view is issued anew. The figures are those of S1 and, for release 1.4, of its release run
-(``runs/release_1_4.rst``); both corners are the sign-off corners (slow 1.08 V, 125 C; fast 1.32 V, -40 C).
+c4c8442) and mends two of release 1.4's rules (below). It keeps release 1.4's outline, pins, pin order, supply straps,
+macro places, port budgets and constraints by mode, to which the self-test adds one bound (below), and it is
+implemented anew from synthesis. While no test is requested, every port and register of release 1.4 keeps its cycle
+behaviour, except where the two mends change it. It is a physical drop-in: ``make footprint-check`` held L1's abstract
+to release 1.0's outline, 113 signal pins and supply shapes. It is not a timing drop-in, and every view is issued
+anew. The figures are those of L1 and, for release 1.4, of its release run (``runs/release_1_4.rst``); both corners
+are the sign-off corners (slow 1.08 V, 125 C; fast 1.32 V, -40 C).
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - release 1.4 (c4c8442)
-     - self-test layout of release 1.5 (S1)
+     - self-test layout of release 1.5 (L1)
    * - registers at 0x08 to 0x0B
      - unused, read 0
      - MBIST_CONTROL, MBIST_STATUS, MBIST_SIGNATURE0, MBIST_SIGNATURE1
    * - ``clk`` mean insertion delay, slow / fast
      - 1.720 / 0.727 ns
-     - 1.821 / 0.756 ns
+     - 1.810 / 0.756 ns
    * - ``ring_clk`` mean insertion delay, slow / fast
      - 0.831 / 0.359 ns
-     - 0.856 / 0.357 ns
+     - 0.882 / 0.366 ns
    * - ``clk`` reference register of the views' constraints, slow / fast, without derates
      - ``u_frame_ctl.u_blk_ram1.read_data[42]``, 1.669 / 0.671 ns
-     - ``u_acs_array.u_pm_regfile.g_entry[62].value[8]``, 1.773 / 0.703 ns
+     - ``u_bmu_corr.x1_im[0]``, 1.763 / 0.701 ns
    * - ``ring_clk`` reference register, slow / fast, without derates
      - ``u_cfg_sync.status_noise1[1]``, 0.822 / 0.347 ns
-     - ``u_cfg_sync.status_long[7]``, 0.850 / 0.344 ns
+     - ``u_cfg_sync.hold_scale[1]``, 0.875 / 0.355 ns
    * - ``clk`` skew, port skew (sign-off, slow)
      - 0.276 ns, 0.120 ns
-     - 0.299 ns, 0.166 ns
+     - 0.267 ns, 0.110 ns
    * - port registers' mean arrival against all registers' mean, slow / fast (``make clock-groups`` on sign-off's
        extraction)
      - -0.013 / -0.034 ns
-     - +0.003 / +0.006 ns
+     - +0.048 / +0.005 ns
    * - clock tree buffers below and above the first-level buffers
      - 1,418: 4 ``sg13g2_buf_16``, 1,028 ``sg13g2_buf_8``, 368 ``sg13g2_buf_4``, 18 ``sg13g2_buf_2``
-     - 1,445: 2 ``sg13g2_buf_16``, 1,175 ``sg13g2_buf_8``, 233 ``sg13g2_buf_4`` (7 of them on the memories' clocks),
-       35 ``sg13g2_buf_2``
+     - 1,427: 2 ``sg13g2_buf_16``, 1,231 ``sg13g2_buf_8``, 183 ``sg13g2_buf_4`` (10 of them on the memories' clocks),
+       11 ``sg13g2_buf_2``
    * - clock gates, scan flops, chains
      - 136, 7,732, chains of 1,082 to 1,084 and 150 flops
-     - 138, 7,859, chains of 1,096 to 1,099 and 181 flops
+     - 138, 7,866, chains of 1,097 to 1,101 and 181 flops
    * - memories' clocks ahead of their read registers, slow / fast
      - 0.270 to 0.378 / 0.117 to 0.173 ns
-     - 0.227 to 0.388 / 0.070 to 0.170 ns
+     - 0.272 to 0.359 / 0.111 to 0.174 ns
    * - worst setup slack, slow corner, at 6.25 ns
      - +0.125 ns
-     - +0.042 ns
+     - +0.072 ns
    * - worst hold slack, fast / slow corner
      - +0.051 / +0.140 ns
-     - +0.051 / +0.218 ns
+     - +0.025 / +0.247 ns
    * - power on the sustained workload, typical corner; in the clock network
      - 44.6 mW; 9.1 mW
-     - 45.6 mW; 9.6 mW
+     - 45.2 mW; 9.8 mW
    * - standard-cell area, utilisation with the memories
      - 1,154,630 um2, 51.13%
-     - 1,171,389 um2, 51.68%
+     - 1,174,998 um2, 51.80%
    * - hold cells
      - 1,068
-     - 975
+     - 922
    * - static drop
      - 0.059%
-     - 0.051%
+     - 0.048%
 
-In S1 the worst setup path at the slow corner enters at a west input (``fe_sample[26]``), and the worst hold path at
-the fast corner runs from the self-test's sequencer to a memory's test input (``A_BIST_DIN[0]`` of
-``u_traceback.u_dec_ram1``).
+In L1 the worst setup path at the slow corner enters at the east input ``m_axis_tready``, through the delay cell that
+hold repair placed behind it, and ends at the output register's skid entry (``u_axis_out.skid_entry0[6]``). The worst
+hold path at the fast corner is a scan path inside the pilot memory's wrapper, from ``write_q`` to the scan input of
+``write_data_q[40]`` (``u_frame_ctl.u_pilot_ram``).
 
-The insertion delay of ``clk`` rose by 0.101 ns at the slow corner and by 0.029 ns at the fast corner. That of
-``ring_clk`` rose by 0.025 ns at the slow corner and fell by 0.002 ns at the fast corner. Every port budget counts
-from the mean clock arrival at the registers, and the views' constraints name the reference registers above, so a
-top that balances its tree against the views' ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs takes the
-change with the views. A top balanced by hand to release 1.4's figures must move its ``clk`` balance 0.101 ns later
-at the slow corner (0.029 ns at the fast corner) and its ``ring_clk`` balance 0.025 ns later at the slow corner
-(0.002 ns earlier at the fast corner). A top that converts the budgets by hand must use the new reference registers'
-arrivals (Port timing). The west inputs, for example, may now arrive up to 4.71 + 1.861 = 6.571 ns after the clock
-edge at the block's ``clk`` pin at the slow corner, against 4.71 + 1.752 = 6.462 ns in release 1.4.
+The insertion delay of ``clk`` rose by 0.090 ns at the slow corner and by 0.029 ns at the fast corner. That of
+``ring_clk`` rose by 0.051 ns at the slow corner and by 0.007 ns at the fast corner. Every port budget counts from the
+mean clock arrival at the registers, and the views' constraints name the reference registers above, so a top that
+balances its tree against the views' ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs takes the change with
+the views. A top balanced by hand to release 1.4's figures must move its ``clk`` balance 0.090 ns later at the slow
+corner (0.029 ns at the fast corner) and its ``ring_clk`` balance 0.051 ns later at the slow corner (0.007 ns at the
+fast corner). A top that converts the budgets by hand must use the new reference registers' arrivals (Port timing).
+The west inputs, for example, may now arrive up to 4.71 + 1.851 = 6.561 ns after the clock edge at the block's ``clk``
+pin at the slow corner, against 4.71 + 1.752 = 6.462 ns in release 1.4.
 
 The netlists, the SPEF, the Liberty views and the constraints are issued anew. ``mlsd_func.sdc`` adds one exception,
 a maximum delay of one ``clk`` period (6.25 ns) through the ``A_BIST_EN`` pins of the five memories, because the
@@ -108,6 +111,14 @@ master starts a test by a write of MBIST_CONTROL and reads its result from the o
 Memory self-test). While a test waits and runs, the block accepts no ``fe_sof``, so the block of a frame in flight
 is detected alone and counted in ALONE.
 
+Two rules of release 1.4 are mended (``runs/slot_and_scale.rst``). The next frame takes the other pilot RAM slot only
+after a frame whose slot serves a block, so that a frame cut after its pilot block no longer hands the frame after it
+the slot whose tail words a waiting block still reads (*gorizia-mlsd specification*, Memories). The block scale comes
+from the larger of the two endpoints' products, with one bit more of headroom (*gorizia-mlsd specification*,
+Combiner). With ``scale_adj = 0`` the larger endpoint combines to an amplitude of 127 to 254, where release 1.4 gave
+256 to 512, and from ``scale_adj = -1`` the best branch metrics can saturate. The combiner's set-up before each block
+takes 39 steps in place of 38, one cycle more.
+
 Port slacks through the hand-off views, the block's budgets included, are the worst of each group in the functional
 mode, in ns (``make views-check``):
 
@@ -116,28 +127,28 @@ mode, in ns (``make views-check``):
 
    * - ports
      - release 1.4, setup slow / hold fast
-     - self-test layout (S1), setup slow / hold fast
+     - self-test layout (L1), setup slow / hold fast
    * - ``fe_*`` inputs
      - +0.152 / +0.055
-     - +0.016 / +0.139
+     - +0.192 / +0.090
    * - ``fe_*`` outputs
      - +0.213 / +0.149
-     - +0.145 / +0.162
+     - +0.233 / +0.099
    * - ``m_axis_tready``
      - +0.248 / +0.319
-     - +0.377 / +0.200
+     - +0.048 / +0.345
    * - ``m_axis_*`` outputs
      - +1.974 / +0.086
-     - +1.743 / +0.100
+     - +1.358 / +0.103
    * - ``ring_in_*``
      - +11.777 / +0.164
-     - +11.271 / +0.296
+     - +11.213 / +0.274
    * - ``ring_out_*``
      - +12.468 / +0.174
-     - +12.662 / +0.118
+     - +12.618 / +0.142
 
-Every port is met through the views in both directions, at both corners and in both modes. The least slack is the
-west inputs' setup, +0.016 ns at ``fe_sample[26]``, against +0.152 ns in release 1.4.
+Every port is met through the views in both directions, at both corners and in both modes. The least slack is
+``m_axis_tready``'s setup, +0.048 ns, against +0.248 ns in release 1.4.
 
 The pins' antenna figures in the abstract follow the new routing inside the block (Antenna protection).
 ``make footprint-check`` compares outline, pins and supply shapes and allows those.
@@ -180,7 +191,7 @@ edges and on Metal2 on the north and south edges. Positions are pin centres meas
 R0, y on the west and east edges and x on the north and south edges. The bits of a bus are not in order along the
 edge, and the ``fe_tent_*`` pins lie among the ``fe_sample`` bits. Each pin's exact place is in the abstract. The
 tables below are generated by ``make pin-table`` (``scripts/pin_table.py``) from a routed DEF. The pins have not
-moved since release 1.0, which ``make footprint-check`` holds at every sign-off run, S1 included.
+moved since release 1.0, which ``make footprint-check`` holds at every sign-off run, L1 included.
 
 .. include:: pins.rst
 
@@ -205,17 +216,17 @@ beside it, sized for its bank (``sg13g2_buf_2`` to ``sg13g2_buf_8``). The tree i
 those buffers and then above the gates, with the trees below the gates held while the trees above are built. Inner
 levels are mostly ``sg13g2_buf_8``, with an ``sg13g2_buf_16`` root, and each leaf, eight clock pins at most, is
 ``sg13g2_buf_2``, ``sg13g2_buf_4`` or ``sg13g2_buf_8`` as its load needs (*gorizia-mlsd specification*, Release 1.4
-clock plan). The self-test layout has 1,445 tree buffers, 1,192 of them leaves, and 138 first-level buffers below 138
-gates (``make power-breakdown`` on S1's layout).
+clock plan). The self-test layout has 1,427 tree buffers, 1,158 of them leaves, and 138 first-level buffers below 138
+gates (``make power-breakdown`` on L1's layout).
 
 The tree has one designed offset. Each of the five memories takes its clock, ``A_CLK`` and ``A_BIST_CLK`` together,
-from a leaf of its own beside the memory, one ``sg13g2_buf_4`` or two in series (two for ``u_blk_ram1`` and
-``u_dec_ram1``). The leaf is fed from the net of the memory's branch, among those that stay within eight pins, at
-which ``A_CLK`` arrives closest to 0.3 ns ahead of the mean arrival at the memory's read registers, because a read
-takes 5.53 ns of the 6.25 ns cycle at the slow corner (*gorizia-mlsd specification*, Release 1.5). On S1's layout and
-sign-off's extraction (``make clock-groups``) the memories' clocks arrive 0.227 to 0.388 ns ahead of their read
-registers at the slow corner and 0.070 to 0.170 ns ahead at the fast corner. Their reads keep +0.124 ns or more of
-setup at the slow corner and their inputs +0.051 ns or more of hold at the fast corner. The memories are internal, so
+from a leaf of its own beside the memory, one ``sg13g2_buf_4`` or two in series (two for every memory in L1's
+layout). The leaf is fed from the net of the memory's branch, among those that stay within eight pins, at which
+``A_CLK`` arrives closest to 0.3 ns ahead of the mean arrival at the memory's read registers, because a read takes
+5.53 ns of the 6.25 ns cycle at the slow corner (*gorizia-mlsd specification*, Release 1.5). On L1's layout and
+sign-off's extraction (``make clock-groups``) the memories' clocks arrive 0.272 to 0.359 ns ahead of their read
+registers at the slow corner and 0.111 to 0.174 ns ahead at the fast corner. Their reads keep +0.214 ns or more of
+setup at the slow corner and their inputs +0.055 ns or more of hold at the fast corner. The memories are internal, so
 the offset does not reach the ports.
 
 The insertion delay below is the mean clock arrival at the block's registers, from the clock pin, with extracted
@@ -224,8 +235,8 @@ it.
 
 .. include:: tables/insertion.rst
 
-The port registers' mean arrival lay 0.003 ns after the mean of all registers at the slow corner and 0.006 ns after it
-at the fast corner (``make clock-groups`` on S1's extraction). The Liberty views give the earliest and the latest
+The port registers' mean arrival lay 0.048 ns after the mean of all registers at the slow corner and 0.005 ns after it
+at the fast corner (``make clock-groups`` on L1's extraction). The Liberty views give the earliest and the latest
 arrival of each clock at the block's sinks as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, as a function
 of the slew at the clock pin, in the form that a top-level tree builder reads.
 
@@ -288,7 +299,7 @@ Every input is characterised with an ``sg13g2_buf_2`` driver and every output wi
 
 The hand-off constraints resolve the mean arrival to one reference register for each clock. Every port delay of
 ``mlsd_func.sdc`` and ``mlsd_shift.sdc`` counts from that register's clock pin (``-reference_pin``), which was chosen
-as the register nearest the mean arrival at both corners when the constraints were written. Its arrival in S1, read by
+as the register nearest the mean arrival at both corners when the constraints were written. Its arrival in L1, read by
 the views check on ``mlsd_physical.v`` with the hand-off SPEF, is given without derates and, in parentheses, with the
 constraints' early and late derates of 5%:
 
@@ -326,7 +337,7 @@ Test
 ----
 
 Full scan with eight chains, stitched by location after placement. ``scan_in[i]`` and ``scan_out[i]`` are chain ``i``,
-and every chain is non-inverting. The lengths come from ``make scan-shift-check`` on the routed netlist of S1, which
+and every chain is non-inverting. The lengths come from ``make scan-shift-check`` on the routed netlist of L1, which
 also shifted a pattern through every chain:
 
 .. include:: tables/scan_chains.rst
@@ -350,9 +361,9 @@ pin                functional use
 
 Scan does not reach into the five memories. The block tests them itself on request over the configuration ring, in
 functional operation, and reports a fail bit for each memory and a signature of the whole test (*gorizia-mlsd
-interface*, Memory self-test, with the tester's procedure). A test draws 52.437 mW over 31.9 us at the typical corner
-on this layout (``runs/mbist.rst``, Power during a test), more than the sustained workload's 45.56 mW on which the
-static drop of Supply is computed.
+interface*, Memory self-test, with the tester's procedure). A test draws 52.961 mW over 31.9 us at the typical corner
+on L1's layout (``make power-selftest``), more than the sustained workload's 45.18 mW on which the static drop of
+Supply is computed.
 
 Antenna protection
 ------------------
@@ -361,7 +372,7 @@ Each of the block's 74 inputs, the clocks and resets included, has an ``sg13g2_a
 that its net reaches inside the block. That gate is the input buffer (on most data inputs resized to a delay cell by
 hold repair), the root buffer of the clock tree, or a buffer that repair put in their place. The diodes are placed
 before global routing (``flow/global_route.tcl``), and ``make routed-floorplan-check`` found all 74 within 20 um of
-their gates on S1's layout. Sign-off's antenna check, which applies the technology LEF's rules, found no net that
+their gates on L1's layout. Sign-off's antenna check, which applies the technology LEF's rules, found no net that
 breaks them.
 
 The abstract gives each input the diode's diffusion area and the gate's area, each on the layer at which the block's
@@ -370,7 +381,7 @@ route joins it to the pin, for example::
     ANTENNADIFFAREA 2.015400 LAYER Metal3 ;
     ANTENNAGATEAREA 0.109200 LAYER Metal3 ;
 
-The figures follow the block's own wires to its pins, so they change with every routing of the block. Those of S1, by
+The figures follow the block's own wires to its pins, so they change with every routing of the block. Those of L1, by
 input:
 
 .. include:: tables/antenna.rst
@@ -378,17 +389,17 @@ input:
 The top may rely on these diodes at every input. With 2.0154 um2 of diode on the net, the kit's technology LEF allows
 a cumulative metal area of about 40,000 times the gate area in place of 200 times (``ANTENNACUMDIFFAREARATIO``), so
 the top's antenna check, which reads the abstract, can count the diode on the top's wire to each input. A stricter
-form of the kit's antenna deck gives credit only to diodes and not to drivers, and it counts these as well. Where
-the diode joins on a higher layer than the gate (the rows above whose diode layer lies above the gate layer), the
-top's wire on the gate's layer is held to 200 times the gate area, of which the block's own wire already takes the
-ratio in the last column, so the top must keep its wire on that layer short.
+form of the kit's antenna deck gives credit only to diodes and not to drivers, and it counts these as well. In L1's
+layout every input's diode joins on the same layer as its gate. Where a routing of the block joins the diode on a
+higher layer than the gate, the top's wire on the gate's layer is held to 200 times the gate area, of which the
+block's own wire already takes the ratio in the last column, so the top must then keep its wire on that layer short.
 
 The outputs carry no diode, and the technology LEF's rules count the driver's diffusion, but the stricter form of the
 deck does not. The top must therefore place a diode beside each of its own gates on a net that a block output drives,
 and protect its gates on the nets into the block's inputs as on any other net, because the block's diode reaches them
 only through the pin. The merged GDS must be checked with the kit's antenna deck, including the stricter form, which
 the block's sign-off does not run. On release 1.4's GDS that stricter form found no marker (run I of
-``runs/release_1_4.rst``). It has not been run on S1's GDS.
+``runs/release_1_4.rst``). It has not been run on L1's GDS.
 
 Fill and metal density
 ----------------------
@@ -396,7 +407,7 @@ Fill and metal density
 The block carries no metal fill. Its rows are closed with the kit's filler cells (``sg13g2_fill_1`` to
 ``sg13g2_fill_8``) and the flow's decoupling cells (``sg13g2_decap_4`` and ``sg13g2_decap_8``), and the GDS is
 streamed from the final DEF with the cells' and memories' own layouts and nothing else (``flow/fill.tcl``,
-``flow/merge_gds.py``). S1's GDS has no shape on the fill datatype 22 of any layer. The block's sign-off does not
+``flow/merge_gds.py``). L1's GDS has no shape on the fill datatype 22 of any layer. The block's sign-off does not
 check density, so ``make signoff`` runs the kit's density rules (``run_drc.py --density_only``) on the GDS with the
 outline as the only window, for the table below. It reads the block alone against the kit's global densities:
 
@@ -467,17 +478,20 @@ the top's tree builder balances against the insertion delay without derates.
 
 The manifest sets ``handed_off = true`` only if the run's verdict is SIGNOFF PASS, no check was left out, and the run
 judged this very GDS (its SHA-256 in the run's report). Otherwise it names the reason under ``refused`` and
-``make signoff`` fails. The manifest of S1 gives commit 0e158ee, ``tree = "1 paths changed or untracked"``, SIGNOFF PASS
+``make signoff`` fails. The manifest of L1 gives commit a2a6776, ``tree = "2 paths changed or untracked"``, SIGNOFF PASS
 with 30 checks passed and none failed (frozen, rebuilt, levels and record not applicable), and
-``handed_off = true``, and the SHA-256 sum of its GDS begins with 3c8a3c3f. The manifest names no path. S1's own
-record (``SIGNOFF_FLAGS=--record``) had rewritten ``runs/signoff.csv`` before the manifest was written, and that file
-was committed only afterwards (commit c97e29a), so S1's tree was not clean. Run S2, ``make signoff`` from a clean
-checkout of commit ea29f69 with an empty build folder, gave the same GDS (3c8a3c3f) and a manifest with commit
-ea29f69, ``tree = "clean"``, SIGNOFF PASS with 31 checks passed (the record's 16 figures equal to S1's) and
-``handed_off = true``.
+``handed_off = true``, and the SHA-256 sum of its GDS begins with 362ee274. The manifest does not name the paths. One
+of them is ``runs/signoff.csv``, which L1's own record (``SIGNOFF_FLAGS=--record``) had rewritten before the manifest
+was written and which was committed only afterwards (commit 1737e13), so L1's tree was not clean.
+
+.. Run L2's outcome is still to be added here: its GDS against L1's (362ee274), the manifest's commit and tree, the
+   verdict with its count of checks, and handed_off.
+
+Run L2, ``make signoff`` from a clean checkout of commit 1737e13 with an empty build folder, repeats the run from a
+clean tree (``runs/slot_and_scale.rst``).
 
 ``make views-check``, one of the project's own sign-off scripts (``scripts/views/``), holds the set to the final
-layout and to the block's own timing. The figures below are from S1:
+layout and to the block's own timing. The figures below are from L1:
 
 .. include:: tables/views_check.rst
 
