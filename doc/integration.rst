@@ -484,11 +484,9 @@ with 30 checks passed and none failed (frozen, rebuilt, levels and record not ap
 of them is ``runs/signoff.csv``, which L1's own record (``SIGNOFF_FLAGS=--record``) had rewritten before the manifest
 was written and which was committed only afterwards (commit 1737e13), so L1's tree was not clean.
 
-.. Run L2's outcome is still to be added here: its GDS against L1's (362ee274), the manifest's commit and tree, the
-   verdict with its count of checks, and handed_off.
-
-Run L2, ``make signoff`` from a clean checkout of commit 1737e13 with an empty build folder, repeats the run from a
-clean tree (``runs/slot_and_scale.rst``).
+Run L2, ``make signoff`` from a clean checkout of commit 1737e13 with an empty build folder, gave the same GDS
+(362ee274) and DEF and a manifest with commit 1737e13, ``tree = "clean"``, SIGNOFF PASS with 31 checks passed (the
+record's 16 figures equal to L1's) and ``handed_off = true`` (``runs/slot_and_scale.rst``).
 
 ``make views-check``, one of the project's own sign-off scripts (``scripts/views/``), holds the set to the final
 layout and to the block's own timing. The figures below are from L1:

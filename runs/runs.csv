@@ -110,3 +110,4 @@ unit-slot-scale,unit_slot_scale.rst,9690a43 (slot and scale mends),unit and mode
 static-channel,slot_and_scale.rst,a2a6776 (slot and scale mends),model on a static channel: 5 of 4800 blocks with errors against 11 on 295384a's model,,,,,,
 route-l1,slot_and_scale.rst,a2a6776 (slot and scale mends),new layout from synthesis: flow's timing after its routed ECO stage,0.117,0,0.040,0,0,1174998
 signoff-l1,slot_and_scale.rst,a2a6776 (slot and scale mends),make signoff SIGNOFF_FLAGS=--record: SIGNOFF PASS 30 passed (record written); own scripts pass but the notes tables (renewed after),0.072,0,0.025,0,0,1174998
+signoff-l2,slot_and_scale.rst,1737e13 (slot and scale mends),make signoff on a clean clone with an empty build folder: SIGNOFF PASS 31 passed; record 16 of 16; handed off from a clean tree; every own script passes; 32 min 17 s,0.072,0,0.025,0,0,1174998

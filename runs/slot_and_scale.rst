@@ -109,3 +109,12 @@ pilot memory wrapper's ``write_data_q[40]`` from its ``write_q`` at the fast cor
 0.11 to 0.17 ns at the fast one, with read setup of +0.214 ns or more and input hold of +0.055 ns or more, and the
 port registers sit 0.048 ns after the registers' mean arrival. ``make power-selftest`` on L1's layout reads
 52.961 mW over the first self-test of the ``self_test`` run (12,425 to 44,350 ns), against 52.437 mW before.
+
+Run L2 is ``make signoff`` on a clean clone of commit 1737e13 with an empty build folder, eight threads, 32 min 17 s.
+It gave SIGNOFF PASS with 31 checks passed, the record's 16 figures equal to L1's, and a hand-off manifest with commit
+1737e13, ``tree = "clean"`` and ``handed_off = true``. Every own script passed, the notes tables included ("9 tables
+equal the committed ones"), and make exited without error. Its GDS (SHA-256 362ee274...) and DEF (4c411a4a...) are
+those of L1.
+
+Not run on this layout: ``signoff run --release`` (the locked testbench of release 1.4 has no self-test run, as the
+README explains), the kit's extra DRC rules, the stricter antenna deck, and a gate-level simulation of the self-test.

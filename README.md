@@ -11,7 +11,7 @@ leave on an AXI4-Stream port; tentative decisions go back to the front end.
 
 Main holds release 1.4 with the memory self-test of release 1.5 and two mends of wrong decoded symbols, and its layout
 is signed off: `make signoff` on main gives SIGNOFF PASS (`runs/slot_and_scale.rst`, Layout and sign-off: run L1,
-`make signoff SIGNOFF_FLAGS=--record` on commit a2a6776, 30 checks passed; run L2, L2_RESULT). The two mends
+`make signoff SIGNOFF_FLAGS=--record` on commit a2a6776, 30 checks passed; run L2, `make signoff` on a clean clone of commit 1737e13 with an empty build folder, 31 checks passed with the record's 16 figures equal, every own script passing, the hand-off set handed off from a clean tree, and the same GDS and DEF as L1). The two mends
 (`runs/slot_and_scale.rst`) keep a frame from taking a pilot RAM slot whose tail words or estimate a waiting block
 still needs (*gorizia-mlsd specification*, Memories), and take the block scale from the larger weight endpoint with
 one bit of headroom, so that the branch metrics no longer saturate where the weights grow across a block (Combiner,
@@ -42,7 +42,7 @@ run, and main's those of run L1 (commit a2a6776; `runs/slot_and_scale.rst`).
 
 | target | release 1.4 (c4c8442) | main: release 1.4 with the self-test and the mends |
 |---|---|---|
-| sign-off command: SIGNOFF PASS | PASS, 31 passed; `--release` PASS | PASS, 30 passed (L1, recording); L2_ROW; `--release` not run |
+| sign-off command: SIGNOFF PASS | PASS, 31 passed; `--release` PASS | PASS, 30 passed (L1, recording); 31 passed (L2, clean); `--release` not run |
 | core clock 6.25 ns (160 MHz; the locked limits: 138 MHz), setup at the slow corner | +0.125 ns; +1.121 ns at 7.246 ns (run F) | +0.072 ns |
 | hold at the fast and the slow corner | +0.051 / +0.140 ns | +0.025 / +0.247 ns |
 | power on the sustained workload (at most 46.5 mW) | 44.63 mW | 45.18 mW |
