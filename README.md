@@ -94,8 +94,6 @@ Open, and not checked:
   scale mend. The five fail alike under the former scale, three of them without noise too, so they are a limit of the
   reduced 64-state trellis and not of the scale (`runs/slot_and_scale.rst`, Static channel). They were not studied
   further.
-- The locked `tests/cases/README.rst` still gives the former error counts of `settings_every_frame`, `frame_errors`
-  and `interferer`; `tb/release_1_5/cases_README.rst` gives the counts of the mended model.
 - The compare check shows each memory's fail path, not each bit's compare (DR-44); each bit's compare is verified in
   the RTL by the station's unit testbench only.
 - The block carries no metal fill; the kit's density rules read every layer but GatPoly below its minimum, so the
